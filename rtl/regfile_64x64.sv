@@ -1,0 +1,25 @@
+// Wrapper for the 64x64 two-port tag register file; both ports run on one clock.
+module regfile_64x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_mask,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wmask_in  (write_mask),
+    .wdata_in  (write_data)
+  );
+
+endmodule
