@@ -93,17 +93,17 @@ a write to it has no effect. Other offsets in the page read 0 and ignore writes.
 Hypervisor window
 ~~~~~~~~~~~~~~~~~
 
-=====================  ==========  ======  ==============================================================
-Address                Name        Access  Fields
-=====================  ==========  ======  ==============================================================
-0x10000 + 4*e          SLOT_MAP    RW      7:0: physical slot. 9:8: guest root port. 31: VALID
-0x11000 + 4*(4*f+p)    PORT_MAP    RW      3:0: physical root port for guest root port ``p`` of function ``f``
-0x11400 + 4*f          FN_WEIGHT   RW      3:0: weight ``w``. The function gets ``w + 1`` grants a round
-0x11440 + 4*f          FN_FENCE    RW      0: write 1 to fence, 0 to release the fence. Reads FENCED
-0x11480                MSI_BASE_LO RW      31:4: interrupt message table base, bits 31:4
-0x11484                MSI_BASE_HI RW      31:0: bits 63:32
-0x11488                CPL_ERRORS  RO      15:0: completions discarded or marked as errors (saturates)
-=====================  ==========  ======  ==============================================================
+=====================  ===========  ======  ==============================================================
+Address                Name         Access  Fields
+=====================  ===========  ======  ==============================================================
+0x10000 + 4*e          SLOT_MAP     RW      7:0: physical slot. 9:8: guest root port. 31: VALID
+0x11000 + 4*(4*f+p)    PORT_MAP     RW      3:0: physical root port for guest root port ``p`` of function ``f``
+0x11400 + 4*f          FN_WEIGHT    RW      3:0: weight ``w``. The function gets ``w + 1`` grants a round
+0x11440 + 4*f          FN_FENCE     RW      0: write 1 to fence, 0 to release the fence. Reads FENCED
+0x11480                MSI_BASE_LO  RW      31:4: interrupt message table base, bits 31:4
+0x11484                MSI_BASE_HI  RW      31:0: bits 63:32
+0x11488                CPL_ERRORS   RO      15:0: completions discarded or marked as errors (saturates)
+=====================  ===========  ======  ==============================================================
 
 The slot table entry ``e`` is ``f*1024/N + g``. Entries for functions above N - 1 get an ERROR response. Other
 addresses in the window read 0 and ignore writes.

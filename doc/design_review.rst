@@ -1,0 +1,176 @@
+Alshain-XHCI design review
+==========================
+
+The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
+through it step by step, recomputed its budgets and reported only faults they could show, and the plan was then
+fixed. R1 to R16 come from that review. R17 to R22 come from a second review of the fixed plan, and each became a
+rule of the design. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
+Alshain-XHCI interface. Nothing in the requirements was eased by any fix.
+
+Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are the two Murphi models run by
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset lands between the two W beats of a context write-back. The interconnect still owes the burst its
+       last beat, so the next one-beat event write completes the old burst at the wrong address. An old B on a reused
+       ID is taken for a new write, and dropping a valid before its ready breaks AXI4.
+     - high
+     - On a core reset alone the AXI port finishes started handshakes, sends owed W beats with WSTRB = 0, accepts R
+       and B, and resets only with nothing outstanding.
+     - ``+test=core_reset``, AXI monitor
+   * - R2
+     - A fabric reset alone closed the core ports and flushed doorbells already answered OKAY, cutting a
+       ``desc_valid`` handshake in the middle.
+     - high
+     - A fabric reset holds only the FIFO. Entries accepted before it are delivered, and the handshake clears the
+       pointers.
+     - ``+test=fabric_reset``, with ``desc_ready`` low and an AHB access in the first cycle after reset
+   * - R3
+     - A descheduled guest stops moving ERDP, its event ring fills, the completion waits, ``cpl_ready`` falls for all
+       functions, and the guest's ERDP write waits behind the stuck event in the FIFO. Deadlock.
+     - high
+     - Each granted descriptor reserves an event place, rings of a full interrupter are not granted, and register
+       writes never wait on ring space.
+     - ``+test=event_full``
+   * - R4
+     - The interrupter row needed 305 bits, 325 with segment state, against 256.
+     - high
+     - Message address and data moved to a table in host memory read when a message is sent, and the enqueue state
+       to flops. The row holds 148 bits.
+     - ``+test=interrupt_order`` checks message address and data
+   * - R5
+     - A doorbell coalesces into a pending ring while a refill of the old TRB is in flight. The stale TRB marks the
+       ring empty and the new TRB is never fetched.
+     - high
+     - Per-ring doorbell-seen flag, set by a doorbell and cleared at fetch issue. A mismatch after a later doorbell is
+       fetched again.
+     - ``+test=barrier``, message model
+   * - R6
+     - SRAM contents survive reset. From an all-ones start every tag is valid and dirty and every slot is mapped, and
+       after a core reset old dirty lines hit and are written back over rebuilt memory. Gated flops miss the reset
+       edge.
+     - high
+     - A 256-cycle clear walk after core reset with the ports closed, and the clock gate wrapper ORs reset into its
+       enable.
+     - ``+test=core_reset`` in mid-traffic with a doorbell right after, gate-level run from all ones, four-state
+       reset simulation
+   * - R7
+     - A remap change invalidated the function's dirty lines and lost an advanced dequeue pointer, so TRBs ran twice.
+       A fill issued before the change installed a line read under the old mapping.
+     - high
+     - A remap change flushes only that guest slot, writing back and then invalidating. Fills in flight are marked
+       stale and dropped.
+     - ``+test=remap``
+   * - R8
+     - The single-port data ways are read every cycle, so a fill or victim read never gets a cycle and the missing
+       ring starves.
+     - high
+     - The arbiter leaves a cycle with no grant for each fill write, victim read and write-back read, and a fill
+       register holds the line so R is never held.
+     - ``+test=miss``
+   * - R9
+     - A ring granted in three back-to-back cycles misses on the first. The two younger grants are dropped too, but
+       its count has already fallen and a refill has overwritten the three unsent TRBs.
+     - high
+     - Slots are released for refill only on a hit. Younger grants to a missing ring are cancelled and its count and
+       pointer restored.
+     - ``+test=miss``, with fill and refill returning in both orders, pipeline model
+   * - R10
+     - With slot-parity banks and arbitrated refill, 16 or more rings in step read one bank for a whole round, the
+       write buffer fills with the other parity, R stalls, and ``trb_fetch_rate`` is about 0.5.
+     - high
+     - The banks are scheduled by cycle parity (even cycles read bank 0 and write bank 1, odd the reverse), and the
+       arbiter follows the schedule.
+     - ``+test=virus``, every ring starting at slot 0
+   * - R11
+     - With a round trip of about 72 cycles, 16 four-beat reads give 0.93 beats a cycle at best, and one ring gives
+       at most 4/72 descriptors a cycle.
+     - high
+     - Two-beat pair refills, a read tracker of 40 with 6-bit IDs, and at least 24 busy rings in the throughput run.
+     - ``+test=virus``, ``trb_fetch_rate`` and ``descriptor_rate`` at 64-cycle memory latency
+   * - R12
+     - Software publishes a multi-TRB TD with its first TRB last. A refill gets a stale first TRB with valid later
+       ones, which then slip through the hole.
+     - high
+     - The first mismatch is a barrier. It and every later beat of that ring are dropped, told apart by a per-ring
+       epoch bit, and the pointer stays on it.
+     - ``+test=barrier``
+   * - R13
+     - A transfer event needs the completed TRB's address, which neither the descriptor nor the completion carried,
+       and 115 bits would not fit a 96-bit completion.
+     - high
+     - A 6-bit tag in the descriptor indexes a 64-entry outstanding-descriptor table holding the TRB address and the
+       interrupter.
+     - ``+test=smoke`` and every run, each event's TRB pointer checked against the model
+   * - R14
+     - With 16 functions busy at weight 1, a doorbell arriving just after its function's turn is granted in cycle 18,
+       22 cycles to the descriptor against the limit of 10.
+     - high
+     - A newly pending ring gets the next grant of its bank ahead of the round-robin order, charged to its function's
+       credit.
+     - ``+test=virus``, ``hit_latency`` with every function busy
+   * - R15
+     - The bump array fixed 25 um from the origin left the AXI band and the north corners up to 91 um from a bump of
+       their rail, and the estimated drop was about 2.6% against 2.4%.
+     - medium
+     - The array is centred on the outline, which the integration notes require of the SoC, with a VDD and a VSS
+       strap under every bump column and row.
+     - IR analysis at the virus load, IR maps per rail
+   * - R16
+     - About 16,000 scan flops take 5,830 um2, 78% of the cell estimate of 7,500 um2, before the SRAM hold buffers,
+       so the 204 x 170 um core was too small.
+     - medium
+     - The cell area is re-estimated from a flop count by unit (now about 28,500 flops), and the outline is fixed at
+       RTL freeze from the first routed pass.
+     - first synthesis cell count, utilization check after placement
+   * - R17
+     - At power-up both resets are asserted, but the AXI read tracker holds random state. The deferred reset waits
+       for responses to reads that were never sent, and the block never leaves reset.
+     - high
+     - When both resets are asserted together the AXI port and its tracker reset at once. The deferred reset applies
+       to a core reset alone.
+     - ``+test=power_up``
+   * - R18
+     - A ring has two pair fetches in flight and a doorbell arrives after the first was issued. Issuing the second
+       clears the flag. The first then returns a TRB that does not match, the ring is let go, and the TRB that the
+       doorbell announced is never delivered.
+     - high
+     - Issuing a fetch clears the doorbell-seen flag only when the ring has no other fetch outstanding.
+     - ``+test=barrier``, message model
+   * - R19
+     - Completions for alternating interrupters each read and then write back a row of the single-port interrupter
+       SRAM. Events run at 0.5 a cycle, ``cpl_ready`` falls, and ``descriptor_rate`` drops to about 0.5.
+     - high
+     - Each interrupter's enqueue index, free places and producer cycle state are flops, so an event only reads its
+       row. The row is written only by a register write.
+     - ``+test=virus``, ``descriptor_rate`` with completions spread over all interrupters
+   * - R20
+     - A pair read starting at the last TRB of a 4 KB page reads past the page, which may be unmapped when that TRB is
+       a Link. The error response faults a function whose ring was valid.
+     - high
+     - Fetches end at a 4 KB boundary, and the block fetches beyond it only after the TRB before the boundary returned
+       valid and not a Link. A fetch starting at offset 0xFF0 is one beat.
+     - ``+test=page_link``
+   * - R21
+     - An interrupt message overtakes the event write it announces and the guest finds no new event. A context fill
+       overtakes the write-back of the same line and reads an old dequeue pointer.
+     - high
+     - A message waits for the B responses of the event writes it announces, and a fill waits for the B response of
+       any write-back of its line.
+     - ``+test=interrupt_order`` for messages, ``+test=miss`` for fills
+   * - R22
+     - A ring made pending by a doorbell waits behind fill writes, victim reads and write-back reads for other rings'
+       misses, and its hit takes more than 10 cycles.
+     - medium
+     - In a cycle that serves its bank, a waiting doorbell grant has priority over fill writes, victim reads and
+       write-back reads.
+     - ``+test=miss``, ``hit_latency`` under misses of other rings
