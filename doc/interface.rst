@@ -105,7 +105,8 @@ Address                Name         Access  Fields
 0x11488                CPL_ERRORS   RO      15:0: completions discarded or marked as errors (saturates)
 =====================  ===========  ======  ==============================================================
 
-The slot table entry ``e`` is ``f*1024/N + g``. Entries for functions above N - 1 get an ERROR response. Other
+The slot table entry ``e`` is ``f*1024/N + g``. Entries for functions above N - 1, in every table of the window,
+get an ERROR response. Other
 addresses in the window read 0 and ignore writes.
 
 Register access
@@ -169,7 +170,8 @@ Event ring
 Each interrupter has one event ring segment of ERSTSZ TRBs at ERBA. The block writes events at its enqueue index,
 starting at 0 with producer cycle state 1 when ERSTSZ is written, and flips the cycle state when the index wraps. The
 ring holds at most ERSTSZ - 1 events that software has not consumed. Software consumes events by writing ERDP, and
-the dequeue index is ``(ERDP - ERBA) / 16`` modulo ERSTSZ, taken from address bits 15:4.
+the dequeue index is ``(ERDP - ERBA) / 16`` modulo ERSTSZ, taken from address bits 15:4. Writing ERSTSZ or ERBA
+while the interrupter has descriptors outstanding is a software error, and the events then written are undefined.
 
 A transfer event TRB:
 
@@ -233,8 +235,9 @@ are outstanding. The protocol engine returns one completion for each descriptor,
 the block writes one transfer event on the interrupter that the endpoint context names, with the guest slot from
 the reverse map of the completion's physical slot. The completion code is replaced by 5 when the completion's
 physical slot or DCI differ from its descriptor's, when the reverse map entry is not valid or names another
-function, or when a reserved bit is set. Such completions are counted in CPL_ERRORS. A completion whose tag is not
-outstanding is discarded and counted.
+function, or when a reserved bit is set. Such completions are counted in CPL_ERRORS. The event's DCI is always the
+descriptor's, and its guest slot is 0 when the reverse map entry is not valid or names another function. A completion
+whose tag is not outstanding is discarded and counted.
 
 Events on one interrupter are written in the order in which their completions were accepted. Each granted
 descriptor reserves a place on its interrupter's event ring, and a ring with no free place gets no grant, so a
@@ -259,8 +262,9 @@ Interrupters and interrupt messages
 -----------------------------------
 
 When IE is 1, a written event makes the interrupter pending. A pending interrupter whose IMODC is 0 sends one
-message, then sets IP and loads IMODC with IMODI. IMODC counts down by one every 250 ns (213 core cycles) while it
-is above 0. A message is sent only after the B responses of all event writes that it announces. When IE is 0, events
+message, then sets IP and loads IMODC with IMODI. IMODC counts down by one at each tick of a free-running 250 ns
+timer (213 core cycles) while it is above 0, so two messages of one interrupter are at least (IMODI - 1) x 250 ns
+apart. IP does not hold back later messages. A message is sent only after the B responses of all event writes that it announces. When IE is 0, events
 are written and no message is sent.
 
 Arbitration and fence
