@@ -1,0 +1,218 @@
+Lookup side micro-architecture
+==============================
+
+The lookup side turns doorbells into descriptors. It holds the ring table, the two TRB prefetch banks, the context
+cache, the slot table and reverse map, and the arbiter that grants one ring a core cycle. Seven units make it up:
+``doorbell``, ``arbiter``, ``lookup``, ``remap``, ``ctx_cache``, ``trb_prefetch`` and ``desc_out``. Every unit is
+built for ``NUM_FUNCTIONS`` of 8 or 16, and every function owns 128/N rings, so the function of ring ``r`` is
+``r / (128/N)`` and is never stored.
+
+Lookup pipeline
+---------------
+
+Cycles are counted from the one in which a config entry is readable at the clock-crossing FIFO output.
+
+=====  ==============  ==================================================================================
+Cycle  Unit            Work
+=====  ==============  ==================================================================================
+1      ``regs``        FIFO pop, config bus registered
+2      ``doorbell``    decode, ring match against the function's rings, pending and doorbell-seen flags set
+3      ``arbiter``     one grant among 128 rings, or a bubble for a maintenance operation
+4      all SRAM units  addresses registered: tags, four data ways, slot table word, prefetch bank row
+5      all SRAM units  SRAM read, tag compare and 256-bit way select, slot entry select, TRB address subtract
+6      ``lookup``      hit or miss, descriptor assembly, ``issue_valid`` to the event unit
+7      ``desc_out``    descriptor register at ``desc_data``
+=====  ==============  ==================================================================================
+
+The cycle 3 operation is one bus from the arbiter (``grant_valid``, ``engine_grant``, ``cache_grant``,
+``remap_grant`` and the ``op_*`` key), and each SRAM owner registers its own address from it. A bubble is a cycle in
+which no ring is granted and the SRAM port belongs to the unit that asked for it.
+
+A grant takes a credit of the descriptor port (five entries) and counts against the free tags. The arbiter grants
+only while a credit is left and ``tag_free_count`` exceeds the lookups between cycles 4 and 6. A credit comes back
+one cycle after its descriptor leaves, or at cycle 6 when the lookup sends nothing.
+
+A miss at cycle 6 cancels the lookup and every younger lookup of the same ring at cycles 4 and 5, masks the ring in
+the arbiter in that same cycle, restores the ring's read slot to the missing TRB, turns its granted slots back to
+filled, and sets the ring's wait-for-fill flag. The cache engine fills the line and clears the flag.
+
+Arbiter
+-------
+
+The grant is one cycle. Per-ring eligibility is computed by ``trb_prefetch`` in the cycle before and registered:
+
+- the ring is active and not waiting for a fill,
+- its next TRB slot is filled and lies in the bank that the next cycle reads,
+- its interrupter has event space, and its function is not fenced.
+
+If the ring is granted in the cycle that computes its eligibility, the next slot is used instead of the current
+one. That choice is a final 2:1 multiplexer, so the grant reaches the eligibility flops through one gate.
+
+In cycle 3 the arbiter masks the ring that misses in that cycle and the functions that are fenced or held by a
+flush, and then runs three levels in parallel: a rotating pick among the rings of each function, a fixed pick among
+each function's urgent rings, and three rotating picks among functions (urgent rings, functions with weight credit
+left, any function). The ring key (guest slot, DCI, read slot) is selected inside each function while the function
+level decides, then by the one-hot function grant. All picks use log-depth prefix ORs.
+
+==================================  =========================================================================
+Priority                            Rule
+==================================  =========================================================================
+Urgent ring                         a ring made pending by a doorbell, charged to its function's credit
+Bubble                              remap, then cache engine, then allocation engine, then refill drain
+Weighted round-robin                ``w + 1`` grants a round, rotating among functions with credit left
+New round                           no eligible function has credit: credits reset, rotation past the last
+==================================  =========================================================================
+
+The arbiter also holds FN_WEIGHT, FN_FENCE and FN_STATUS. A fault keeps the first cause. A fence write of 0 clears
+FENCED and the cause.
+
+Ring table
+----------
+
+The ring table is in flops in ``trb_prefetch``. The fetch pointer and the ring key sit behind one clock gate per
+ring each.
+
+=================  ======  ==================================================================================
+Field              Bits    Meaning
+=================  ======  ==================================================================================
+state              2       free, allocating, active, releasing
+guest slot, DCI    6+5     endpoint key (7+5 at N = 8)
+fetch pointer      60      address bits 63:4 of the next TRB to fetch, before the rollback count
+rollback           3       TRBs to step back at the next fetch, after a barrier dropped reserved slots
+cycle state        1       ring cycle state at the fetch pointer
+interrupter        2       the function's own interrupter number (3 at N = 8)
+read slot          2       next slot to grant
+slot state         4 x 2   empty, in flight, filled, granted
+pending            1       set by a doorbell on an active ring, cleared by its next grant
+doorbell seen      1       set by a doorbell, cleared when a fetch issues with no other fetch outstanding
+epoch              1       flips when in-flight beats of the ring must be dropped
+empty              1       a barrier was read with no doorbell seen
+link wait          1       a Link TRB arrived with older TRBs still buffered
+page wait          1       a fetch ended at a 4 KB boundary and its last TRB has not returned valid
+wait fill          1       the context line missed
+fetches            2+2     outstanding fetches of the current epoch, and of the previous one
+=================  ======  ==================================================================================
+
+A TRB occupies slot ``address[5:4]``, so the slot parity is address bit 4 and the bank row is
+``{ring, address[5]}``. A granted TRB's address is the effective fetch pointer minus its distance in slots, so no
+address is stored per slot.
+
+TRB prefetch
+------------
+
+Fetches are pairs at a 32-byte aligned address, or single TRBs at an odd slot; a pair never crosses 4 KB. A fetch
+issues when its slots are empty, so a pair refill follows as soon as both slots of the pair have been read and hit.
+The AXI label is ``{0, ring, slot[1], epoch}`` and the beat's slot is ``{slot[1], RLAST}``.
+
+==================  =====================================================================================
+Beat                Action
+==================  =====================================================================================
+cycle matches       into the refill buffer, written to its bank when the bank is free, then marked filled
+cycle differs       barrier: later reserved slots are dropped, the epoch flips, the pointer steps back to the
+                    first dropped TRB; with no doorbell seen since the fetch the ring is marked empty
+Link TRB            followed only when it is the next TRB to grant and nothing older is buffered; otherwise
+                    treated as a barrier and fetched again once the ring has drained
+other type          malformed: the function faults with cause 2
+error response      dropped like a barrier; the AXI port faults the function
+old epoch           dropped
+==================  =====================================================================================
+
+A valid beat still in the refill buffer is older than any barrier behind it, so the barrier keeps it and moves it to
+the new epoch. An empty ring that has drained is released: the allocation engine writes TR dequeue and DCS into the
+cached context line and frees the ring.
+
+The banks are scheduled by parity. In a cycle of phase ``p`` the arbiter grants only rings whose next slot is in bank
+``p``, so bank ``1 - p`` always takes a refill write and bank ``p`` takes one when nothing is granted. The refill
+buffer has four entries. At three it asks for a drain bubble, and a beat that finds it full is dropped and fetched
+again, so the R channel is never held.
+
+Context cache
+-------------
+
+=================  ======================================================================================
+Item               Value
+=================  ======================================================================================
+Key                slot table entry ``e = f * 1024/N + g`` (10 bits) and DCI (5 bits)
+Set                ``e[5:0] ^ {dci, 0} ^ {00, e[9:6]}``
+Tag                ``{e[9:6], dci}``, 9 bits
+Tag entry          16 bits: 15 valid, 14 dirty, 8:0 tag; four entries a row of ``u_tags``
+Replacement        invalid way first, else tree pseudo-LRU (3 bits a set, in flops)
+Line address       ``{DCBA(f)[63:10] + g, dci, 00000}``
+=================  ======================================================================================
+
+The set mixes the DCI in, so the 31 endpoint contexts of one guest slot fall in 31 different sets. Lookups read the
+tags and all four ways every grant. The cache engine does one job at a time, each step in a bubble:
+
+- fill: probe the set, read a dirty victim and write it back, wait for the B response of any write-back of the
+  same line, read the line into the fill register, write it with its tag;
+- line write: a released context goes into its way, marked dirty, and into a four-entry clean queue;
+- clean: read the line, write it back if it is still dirty and still the same tag, then clear the dirty bit;
+- flush: walk the 64 sets, write back the dirty lines of the function, then invalidate its lines.
+
+The allocation engine in ``lookup`` holds the cache engine between its probe and its line write, so the probed way
+cannot be replaced in between.
+
+Allocation and release
+----------------------
+
+``doorbell`` keeps a two-entry allocation queue and a slot-scan bitmap per function, and offers one request at a
+time, round-robin, from functions that have a free ring and are neither fenced nor held by a flush. The engine in
+``lookup`` serves release requests first, then a running slot scan, then the offered request.
+
+============  ===============================================================================================
+Operation     Steps
+============  ===============================================================================================
+Allocate      take a free ring, read slot table entry and context in one bubble; unmapped slot faults
+              (cause 3); on a miss fill and retry; EP state other than Running frees the ring; an interrupter
+              of 64/N or more faults (cause 2); otherwise load TR dequeue, DCS and interrupter and activate
+Release       read the context in one bubble, replace TR dequeue by the effective fetch pointer and DCS by the
+              cycle state, hand the line to the cache engine as a dirty line write, free the ring
+Slot scan     DCI 1 to 31 in turn: an endpoint that already has a ring gets a doorbell, any other takes a free
+              ring and is allocated like a doorbell
+============  ===============================================================================================
+
+Remap
+-----
+
+The slot table holds four 16-bit entries a word (15 valid, 9:8 guest root port, 7:0 physical slot); the reverse map
+holds one 32-bit entry a physical slot (31 valid, 11:8 function, 6:0 guest slot). SLOT_MAP accesses go through a
+four-entry queue and a one-word write-back register, so entries of one word need one SRAM read and one write. The
+register is forwarded into the cycle 5 entry select. ``remap_config_hold`` asks the config path to stop popping
+when two queue entries are used. A SLOT_MAP write then:
+
+- clears the reverse map entry of the old physical slot if it still names this guest slot,
+- writes the reverse map entry of the new physical slot,
+- holds the function in the arbiter and asks the cache engine to flush the function's lines.
+
+Reverse map lookups from the event unit are answered two cycles after acceptance and are refused in cycles in which
+the sequencer uses the reverse map.
+
+Descriptor port
+---------------
+
+``desc_out`` registers ``desc_valid`` and ``desc_data``; ``desc_ready`` enables the output register directly, and a
+four-entry skid queue sits behind it. The descriptor layout is the one of the interface specification.
+
+Decisions where the interface specification is open
+----------------------------------------------------
+
+- A remap flush covers every cached line of the function, not only the remapped guest slot. It writes back dirty
+  lines first, and the extra misses are the only visible effect.
+- The context is read at allocation and by every lookup, but TR dequeue and DCS come only from the allocation read.
+  CErr and EP type in a descriptor come from the lookup's own read.
+- A slot table entry that is invalid when a lookup reads it faults the function with cause 3, and the descriptor is
+  not sent.
+- A SLOT_MAP write clears the old physical slot's reverse map entry only when that entry still names the written
+  guest slot.
+- A doorbell to a ring that is being released enters the allocation queue, and the ring is taken again after the
+  release has written the context.
+- Dirty lines exist only between a release and its clean-queue write-back, so an eviction writes back only such a
+  line.
+
+Known limits
+------------
+
+- One fill is in flight at a time. Allocations that miss, lookup misses and slot scans are served one after another,
+  and a slot scan reads up to 31 contexts.
+- A flush walks all 64 sets and holds the function for about 320 cycles plus its write-backs.
+- The grant path (cycle 3) and the per-ring eligibility update have not yet been through timing analysis.

@@ -1,0 +1,389 @@
+// One-cycle grant of a ring or a pipeline bubble, weighted round-robin among functions, fence and fault state.
+module arbiter #(
+  parameter int NUM_FUNCTIONS = 16,
+  localparam int RINGS_PER_FN = 128 / NUM_FUNCTIONS,
+  localparam int GUEST_BITS = $clog2(1024 / NUM_FUNCTIONS)
+) (
+  input  logic                                    clk,
+  input  logic                                    reset,
+  input  logic                                    walk_active,
+
+  // CONFIG BUS
+  input  logic                                    cfg_write,
+  input  logic                                    cfg_read,
+  input  logic [14:0]                             cfg_address,
+  // Only the low bits of a config write matter to this unit
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                             cfg_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                                    arbiter_read_done,
+  output logic [31:0]                             arbiter_read_data,
+
+  // FAULTS
+  input  logic                                    fault_valid,
+  input  logic [3:0]                              fault_function,
+  input  logic [2:0]                              fault_cause,
+  input  logic                                    lookup_fault_valid,
+  input  logic [3:0]                              lookup_fault_function,
+  input  logic [2:0]                              lookup_fault_cause,
+  input  logic                                    prefetch_fault_valid,
+  input  logic [3:0]                              prefetch_fault_function,
+  input  logic [2:0]                              prefetch_fault_cause,
+  output logic [NUM_FUNCTIONS-1:0]                fenced,
+
+  // RING STATE
+  input  logic [127:0]                            ring_eligible,
+  input  logic [127:0]                            ring_urgent,
+  input  logic [127:0][GUEST_BITS-1:0]            ring_guest_slot,
+  input  logic [127:0][4:0]                       ring_dci,
+  input  logic [127:0][1:0]                       ring_read_slot,
+  input  logic                                    cancel_valid,
+  input  logic [6:0]                              cancel_ring,
+  input  logic [NUM_FUNCTIONS-1:0]                remap_hold,
+  input  logic                                    grant_enable,
+
+  // BUBBLE REQUESTS
+  input  logic                                    engine_request,
+  input  logic [3:0]                              engine_function,
+  input  logic [GUEST_BITS-1:0]                   engine_guest_slot,
+  input  logic [4:0]                              engine_dci,
+  input  logic [6:0]                              engine_ring,
+  input  logic                                    cache_request,
+  input  logic                                    remap_request,
+  input  logic                                    drain_request,
+
+  // CYCLE 3 OPERATION
+  output logic                                    phase,
+  output logic                                    grant_valid,
+  output logic [6:0]                              grant_ring,
+  output logic [127:0]                            grant_onehot,
+  output logic [1:0]                              grant_slot,
+  output logic                                    engine_grant,
+  output logic                                    cache_grant,
+  output logic                                    remap_grant,
+  output logic [3:0]                              op_function,
+  output logic [GUEST_BITS-1:0]                   op_guest_slot,
+  output logic [4:0]                              op_dci,
+  output logic [6:0]                              op_ring
+);
+
+  localparam int N = NUM_FUNCTIONS;
+  localparam int R = RINGS_PER_FN;
+  localparam int FUNCTION_BITS = $clog2(N);
+  localparam int KEY_BITS = GUEST_BITS + 5 + 2;
+
+  // REGISTERS
+  logic [N-1:0][3:0]   weight;
+  logic [N-1:0][2:0]   cause;
+  logic [N-1:0][4:0]   used;
+  logic [N-1:0]        has_credit;
+  logic [N-1:0]        function_last;
+  logic [N-1:0][R-1:0] ring_start;
+
+  // ELIGIBILITY AFTER A MISS IN THIS CYCLE
+  logic [127:0] cancel_mask;
+  logic [127:0] eligible;
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_cancel
+    assign cancel_mask[ring] = cancel_valid & (cancel_ring == 7'(ring));
+  end
+
+  assign eligible = ring_eligible & ~cancel_mask;
+
+  // PER-FUNCTION PICKS
+  logic [N-1:0]                function_open;
+  logic [N-1:0]                any_normal;
+  logic [N-1:0]                any_urgent;
+  logic [N-1:0][R-1:0]         local_normal;
+  logic [N-1:0][R-1:0]         local_urgent;
+  logic [N-1:0][KEY_BITS-1:0]  key_normal;
+  logic [N-1:0][KEY_BITS-1:0]  key_urgent;
+
+  assign function_open = ~fenced & ~remap_hold;
+
+  for (genvar f = 0; f < N; f++) begin : g_function
+    logic [R-1:0]               request;
+    logic [R-1:0]               urgent_request;
+    logic                       normal_found;
+    logic                       urgent_found;
+    logic [R-1:0][KEY_BITS-1:0] ring_key;
+
+    assign request = eligible[f*R +: R];
+    assign urgent_request = request & ring_urgent[f*R +: R];
+
+    rotate_pick #(.WIDTH(R)) u_normal (
+      .request    (request),
+      .start_mask (ring_start[f]),
+      .grant      (local_normal[f]),
+      .any        (normal_found)
+    );
+
+    priority_pick #(.WIDTH(R)) u_urgent (
+      .request (urgent_request),
+      .grant   (local_urgent[f]),
+      .any     (urgent_found)
+    );
+
+    assign any_normal[f] = normal_found & function_open[f];
+    assign any_urgent[f] = urgent_found & function_open[f];
+
+    for (genvar i = 0; i < R; i++) begin : g_key
+      assign ring_key[i] = {ring_guest_slot[f*R + i], ring_dci[f*R + i], ring_read_slot[f*R + i]};
+    end
+
+    onehot_mux #(.WIDTH(R), .DATA_BITS(KEY_BITS)) u_key_normal (
+      .select (local_normal[f]),
+      .data   (ring_key),
+      .result (key_normal[f])
+    );
+
+    onehot_mux #(.WIDTH(R), .DATA_BITS(KEY_BITS)) u_key_urgent (
+      .select (local_urgent[f]),
+      .data   (ring_key),
+      .result (key_urgent[f])
+    );
+  end
+
+  // FUNCTION LEVEL
+  logic [N-1:0] start_inclusive;
+  logic [N-1:0] start_exclusive;
+  logic [N-1:0] urgent_function;
+  logic [N-1:0] credit_function;
+  logic [N-1:0] round_function;
+  logic         urgent_found_any;
+  logic         credit_found_any;
+  logic         normal_found_any;
+
+  always_comb begin
+    start_inclusive = '0;
+    start_exclusive = '0;
+    for (int j = 0; j < N; j++) begin
+      for (int k = 0; k <= j; k++) begin
+        start_inclusive[j] = start_inclusive[j] | function_last[k];
+        if (k < j)
+          start_exclusive[j] = start_exclusive[j] | function_last[k];
+      end
+    end
+    if (start_exclusive == '0)
+      start_exclusive = '1;
+    if (start_inclusive == '0)
+      start_inclusive = '1;
+  end
+
+  rotate_pick #(.WIDTH(N)) u_urgent_function (
+    .request    (any_urgent),
+    .start_mask (start_inclusive),
+    .grant      (urgent_function),
+    .any        (urgent_found_any)
+  );
+
+  rotate_pick #(.WIDTH(N)) u_credit_function (
+    .request    (any_normal & has_credit),
+    .start_mask (start_inclusive),
+    .grant      (credit_function),
+    .any        (credit_found_any)
+  );
+
+  rotate_pick #(.WIDTH(N)) u_round_function (
+    .request    (any_normal),
+    .start_mask (start_exclusive),
+    .grant      (round_function),
+    .any        (normal_found_any)
+  );
+
+  // DECISION
+  logic         grant_possible;
+  logic         take_urgent;
+  logic         take_normal;
+  logic         new_round;
+  logic         bubble;
+  logic [N-1:0] function_grant;
+
+  assign grant_possible = grant_enable & ~walk_active;
+  assign take_urgent = grant_possible & urgent_found_any;
+  assign bubble = ~walk_active & ~take_urgent & (remap_request | cache_request | engine_request | drain_request);
+  assign take_normal = grant_possible & ~bubble & ~take_urgent & normal_found_any;
+  assign new_round = take_normal & ~credit_found_any;
+
+  assign remap_grant = bubble & remap_request;
+  assign cache_grant = bubble & ~remap_request & cache_request;
+  assign engine_grant = bubble & ~remap_request & ~cache_request & engine_request;
+
+  always_comb begin
+    function_grant = '0;
+    if (take_urgent)
+      function_grant = urgent_function;
+    else if (new_round)
+      function_grant = round_function;
+    else if (take_normal)
+      function_grant = credit_function;
+  end
+
+  // RING GRANT AND KEY
+  logic [N-1:0][KEY_BITS-1:0] key_chosen;
+  logic [KEY_BITS-1:0]        grant_key;
+  logic [FUNCTION_BITS-1:0]   grant_function_index;
+
+  for (genvar f = 0; f < N; f++) begin : g_grant
+    assign grant_onehot[f*R +: R] = {R{function_grant[f]}} & (take_urgent ? local_urgent[f] : local_normal[f]);
+    assign key_chosen[f] = take_urgent ? key_urgent[f] : key_normal[f];
+  end
+
+  onehot_mux #(.WIDTH(N), .DATA_BITS(KEY_BITS)) u_grant_key (
+    .select (function_grant),
+    .data   (key_chosen),
+    .result (grant_key)
+  );
+
+  onehot_encode #(.WIDTH(128)) u_grant_ring (
+    .onehot (grant_onehot),
+    .index  (grant_ring)
+  );
+
+  onehot_encode #(.WIDTH(N)) u_grant_function (
+    .onehot (function_grant),
+    .index  (grant_function_index)
+  );
+
+  assign grant_valid = take_urgent | take_normal;
+  assign grant_slot = grant_key[1:0];
+
+  always_comb begin
+    if (engine_grant) begin
+      op_function = engine_function;
+      op_guest_slot = engine_guest_slot;
+      op_dci = engine_dci;
+      op_ring = engine_ring;
+    end else begin
+      op_function = 4'(grant_function_index);
+      op_guest_slot = grant_key[KEY_BITS-1 -: GUEST_BITS];
+      op_dci = grant_key[6:2];
+      op_ring = grant_ring;
+    end
+  end
+
+  // ROUND-ROBIN STATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= 1'b0;
+      function_last <= '0;
+    end else begin
+      phase <= ~phase;
+      if (take_normal)
+        function_last <= function_grant;
+    end
+  end
+
+  for (genvar f = 0; f < N; f++) begin : g_pointer
+    logic [R-1:0] above;
+
+    always_comb begin
+      above = '0;
+      for (int j = 0; j < R; j++)
+        for (int k = 0; k < j; k++)
+          above[j] = above[j] | local_normal[f][k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        ring_start[f] <= '1;
+      else if (take_normal & function_grant[f])
+        ring_start[f] <= (above == '0) ? '1 : above;
+    end
+  end
+
+  // WEIGHT CREDITS
+  logic [N-1:0][4:0] used_next;
+
+  always_comb begin
+    for (int f = 0; f < N; f++) begin
+      used_next[f] = new_round ? 5'd0 : used[f];
+      if (function_grant[f] && used_next[f] != 5'd31)
+        used_next[f] = used_next[f] + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used <= '0;
+      has_credit <= '1;
+    end else begin
+      used <= used_next;
+      for (int f = 0; f < N; f++)
+        has_credit[f] <= used_next[f] <= {1'b0, weight[f]};
+    end
+  end
+
+  // CONFIG DECODE
+  logic                     hypervisor;
+  logic                     weight_access;
+  logic                     fence_access;
+  logic                     status_access;
+  logic [3:0]               page;
+  logic [3:0]               target;
+
+  assign hypervisor = cfg_address[14];
+  assign page = cfg_address[13:10];
+  assign target = cfg_address[3:0];
+  assign weight_access = hypervisor & (page == 4'd1) & (cfg_address[9:4] == 6'h10) & ({28'd0, target} < N);
+  assign fence_access = hypervisor & (page == 4'd1) & (cfg_address[9:4] == 6'h11) & ({28'd0, target} < N);
+  assign status_access = ~hypervisor & (cfg_address[9:0] == 10'd0) & ({28'd0, page} < N);
+
+  // FENCE AND FAULT
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fenced <= '0;
+      cause <= '0;
+      weight <= '0;
+    end else begin
+      if (cfg_write & weight_access)
+        weight[target[FUNCTION_BITS-1:0]] <= cfg_write_data[3:0];
+
+      if (cfg_write & fence_access) begin
+        if (cfg_write_data[0]) begin
+          fenced[target[FUNCTION_BITS-1:0]] <= 1'b1;
+          if (cause[target[FUNCTION_BITS-1:0]] == 3'd0)
+            cause[target[FUNCTION_BITS-1:0]] <= 3'd4;
+        end else begin
+          fenced[target[FUNCTION_BITS-1:0]] <= 1'b0;
+          cause[target[FUNCTION_BITS-1:0]] <= 3'd0;
+        end
+      end
+
+      // Faults are applied after the fence write of the same cycle, so a fault is never lost to a release.
+      if (fault_valid && {28'd0, fault_function} < N) begin
+        fenced[fault_function[FUNCTION_BITS-1:0]] <= 1'b1;
+        if (cause[fault_function[FUNCTION_BITS-1:0]] == 3'd0)
+          cause[fault_function[FUNCTION_BITS-1:0]] <= fault_cause;
+      end
+      if (lookup_fault_valid && {28'd0, lookup_fault_function} < N) begin
+        fenced[lookup_fault_function[FUNCTION_BITS-1:0]] <= 1'b1;
+        if (cause[lookup_fault_function[FUNCTION_BITS-1:0]] == 3'd0)
+          cause[lookup_fault_function[FUNCTION_BITS-1:0]] <= lookup_fault_cause;
+      end
+      if (prefetch_fault_valid && {28'd0, prefetch_fault_function} < N) begin
+        fenced[prefetch_fault_function[FUNCTION_BITS-1:0]] <= 1'b1;
+        if (cause[prefetch_fault_function[FUNCTION_BITS-1:0]] == 3'd0)
+          cause[prefetch_fault_function[FUNCTION_BITS-1:0]] <= prefetch_fault_cause;
+      end
+    end
+  end
+
+  // READS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arbiter_read_done <= 1'b0;
+      arbiter_read_data <= '0;
+    end else begin
+      arbiter_read_done <= cfg_read & (weight_access | fence_access | status_access);
+      arbiter_read_data <= '0;
+      if (cfg_read & weight_access)
+        arbiter_read_data <= {28'd0, weight[target[FUNCTION_BITS-1:0]]};
+      else if (cfg_read & fence_access)
+        arbiter_read_data <= {31'd0, fenced[target[FUNCTION_BITS-1:0]]};
+      else if (cfg_read & status_access)
+        arbiter_read_data <= {28'd0, cause[page[FUNCTION_BITS-1:0]], fenced[page[FUNCTION_BITS-1:0]]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,255 @@
+// Doorbell decode, ring match and coalescing, allocation queues and slot-scan bitmaps per function.
+module doorbell #(
+  parameter int NUM_FUNCTIONS = 16,
+  localparam int GUEST_BITS = $clog2(1024 / NUM_FUNCTIONS)
+) (
+  input  logic                              clk,
+  input  logic                              reset,
+
+  // CONFIG BUS
+  input  logic                              cfg_write,
+  input  logic                              cfg_read,
+  input  logic [14:0]                       cfg_address,
+  // The doorbell target is bits 4:0
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                       cfg_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                              doorbell_read_done,
+  output logic [31:0]                       doorbell_read_data,
+
+  input  logic [NUM_FUNCTIONS-1:0]          fenced,
+  input  logic [NUM_FUNCTIONS-1:0]          remap_hold,
+
+  // RING TABLE VIEW
+  input  logic [127:0]                      ring_matchable,
+  input  logic [127:0]                      ring_free,
+  input  logic [127:0][GUEST_BITS-1:0]      ring_guest_slot,
+  input  logic [127:0][4:0]                 ring_dci,
+
+  // CYCLE 2 RING MATCH
+  output logic                              doorbell_ring_valid,
+  output logic [6:0]                        doorbell_ring,
+
+  // ALLOCATION REQUEST
+  output logic                              alloc_request_valid,
+  output logic [3:0]                        alloc_request_function,
+  output logic [GUEST_BITS-1:0]             alloc_request_guest_slot,
+  output logic [4:0]                        alloc_request_dci,
+  output logic                              alloc_request_scan,
+  input  logic                              alloc_request_ready
+);
+
+  localparam int N = NUM_FUNCTIONS;
+  localparam int R = 128 / NUM_FUNCTIONS;
+  localparam int SLOTS_PER_FN = 1024 / NUM_FUNCTIONS;
+  localparam int FUNCTION_BITS = $clog2(N);
+  localparam int LOCAL_BITS = $clog2(R);
+
+  // DECODE
+  logic                     doorbell_write;
+  logic [FUNCTION_BITS-1:0] doorbell_function;
+  logic [GUEST_BITS-1:0]    doorbell_guest;
+  logic [4:0]               doorbell_dci;
+  logic                     doorbell_live;
+
+  assign doorbell_function = cfg_address[10 +: FUNCTION_BITS];
+  assign doorbell_guest = cfg_address[GUEST_BITS-1:0];
+  assign doorbell_dci = cfg_write_data[4:0];
+  assign doorbell_write = cfg_write & ~cfg_address[14] & cfg_address[9] & (32'(cfg_address[13:10]) < N)
+                        & (doorbell_dci != 5'd0);
+  assign doorbell_live = doorbell_write & ~fenced[doorbell_function];
+
+  // RING MATCH
+  logic [R-1:0] ring_match;
+  logic [R-1:0] match_pick;
+  logic         match_any;
+  logic [LOCAL_BITS-1:0] match_local;
+
+  for (genvar i = 0; i < R; i++) begin : g_match
+    logic [6:0] ring;
+
+    assign ring = 7'(32'(doorbell_function) * R + i);
+    assign ring_match[i] = ring_matchable[ring] & (ring_guest_slot[ring] == doorbell_guest) & (ring_dci[ring] == doorbell_dci);
+  end
+
+  priority_pick #(.WIDTH(R)) u_match_pick (
+    .request (ring_match),
+    .grant   (match_pick),
+    .any     (match_any)
+  );
+
+  onehot_encode #(.WIDTH(R)) u_match_local (
+    .onehot (match_pick),
+    .index  (match_local)
+  );
+
+  assign doorbell_ring_valid = doorbell_live & match_any;
+  assign doorbell_ring = 7'({doorbell_function, match_local});
+
+  // ALLOCATION QUEUES
+  logic [N-1:0][1:0]                   queue_valid;
+  logic [N-1:0][1:0][GUEST_BITS-1:0]   queue_guest;
+  logic [N-1:0][1:0][4:0]              queue_dci;
+  logic [N-1:0][SLOTS_PER_FN-1:0]      scan_bits;
+  logic                                queued_match;
+  logic                                enqueue;
+  logic                                scan_mark;
+
+  always_comb begin
+    queued_match = 1'b0;
+    for (int entry = 0; entry < 2; entry++)
+      if (queue_valid[doorbell_function][entry] && queue_guest[doorbell_function][entry] == doorbell_guest
+          && queue_dci[doorbell_function][entry] == doorbell_dci)
+        queued_match = 1'b1;
+  end
+
+  assign enqueue = doorbell_live & ~match_any & ~queued_match & ~queue_valid[doorbell_function][1];
+  assign scan_mark = doorbell_live & ~match_any & ~queued_match & queue_valid[doorbell_function][1];
+
+  // REQUEST CHOICE
+  logic [N-1:0]             offer;
+  logic [N-1:0]             offer_pick;
+  logic                     offer_any;
+  logic [N-1:0]             offer_start;
+  logic [N-1:0]             offer_last;
+  logic [FUNCTION_BITS-1:0] offer_function;
+  logic [SLOTS_PER_FN-1:0]  offer_bits;
+  logic [SLOTS_PER_FN-1:0]  scan_pick;
+  logic                     scan_found;
+  logic [GUEST_BITS-1:0]    scan_guest;
+  logic                     request_taken;
+
+  for (genvar f = 0; f < N; f++) begin : g_offer
+    assign offer[f] = (queue_valid[f][0] | (|scan_bits[f])) & ~fenced[f] & ~remap_hold[f] & (|ring_free[f*R +: R]);
+  end
+
+  always_comb begin
+    offer_start = '0;
+    for (int j = 0; j < N; j++)
+      for (int k = 0; k < j; k++)
+        offer_start[j] = offer_start[j] | offer_last[k];
+    if (offer_start == '0)
+      offer_start = '1;
+  end
+
+  rotate_pick #(.WIDTH(N)) u_offer_pick (
+    .request    (offer),
+    .start_mask (offer_start),
+    .grant      (offer_pick),
+    .any        (offer_any)
+  );
+
+  onehot_encode #(.WIDTH(N)) u_offer_function (
+    .onehot (offer_pick),
+    .index  (offer_function)
+  );
+
+  assign offer_bits = scan_bits[offer_function];
+
+  priority_pick #(.WIDTH(SLOTS_PER_FN)) u_scan_pick (
+    .request (offer_bits),
+    .grant   (scan_pick),
+    .any     (scan_found)
+  );
+
+  onehot_encode #(.WIDTH(SLOTS_PER_FN)) u_scan_guest (
+    .onehot (scan_pick),
+    .index  (scan_guest)
+  );
+
+  assign request_taken = alloc_request_valid & alloc_request_ready;
+
+  // The request register is refreshed every cycle except the one after an acceptance, so a popped entry is never offered twice.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_request_valid <= 1'b0;
+      offer_last <= '0;
+    end else begin
+      alloc_request_valid <= offer_any & ~request_taken;
+      if (offer_any & ~request_taken)
+        offer_last <= offer_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_request_function <= 4'(offer_function);
+    alloc_request_scan <= ~queue_valid[offer_function][0] & scan_found;
+    alloc_request_guest_slot <= queue_valid[offer_function][0] ? queue_guest[offer_function][0] : scan_guest;
+    alloc_request_dci <= queue_dci[offer_function][0];
+  end
+
+  // QUEUE AND BITMAP STATE
+  logic [FUNCTION_BITS-1:0] taken_function;
+
+  assign taken_function = alloc_request_function[FUNCTION_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_valid <= '0;
+      scan_bits <= '0;
+    end else begin
+      if (request_taken) begin
+        if (alloc_request_scan) begin
+          scan_bits[taken_function][alloc_request_guest_slot] <= 1'b0;
+        end else begin
+          queue_valid[taken_function][0] <= queue_valid[taken_function][1];
+          queue_valid[taken_function][1] <= 1'b0;
+        end
+      end
+      if (enqueue) begin
+        if (request_taken && !alloc_request_scan && taken_function == doorbell_function)
+          queue_valid[doorbell_function][queue_valid[doorbell_function][1] ? 1 : 0] <= 1'b1;
+        else
+          queue_valid[doorbell_function][queue_valid[doorbell_function][0] ? 1 : 0] <= 1'b1;
+      end
+      if (scan_mark)
+        scan_bits[doorbell_function][doorbell_guest] <= 1'b1;
+      for (int f = 0; f < N; f++) begin
+        if (fenced[f]) begin
+          queue_valid[f] <= '0;
+          scan_bits[f] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_taken && !alloc_request_scan) begin
+      queue_guest[taken_function][0] <= queue_guest[taken_function][1];
+      queue_dci[taken_function][0] <= queue_dci[taken_function][1];
+    end
+    if (enqueue) begin
+      if (request_taken && !alloc_request_scan && taken_function == doorbell_function) begin
+        queue_guest[doorbell_function][queue_valid[doorbell_function][1] ? 1 : 0] <= doorbell_guest;
+        queue_dci[doorbell_function][queue_valid[doorbell_function][1] ? 1 : 0] <= doorbell_dci;
+      end else begin
+        queue_guest[doorbell_function][queue_valid[doorbell_function][0] ? 1 : 0] <= doorbell_guest;
+        queue_dci[doorbell_function][queue_valid[doorbell_function][0] ? 1 : 0] <= doorbell_dci;
+      end
+    end
+  end
+
+  // DROPPED DOORBELLS
+  logic [N-1:0][15:0] dropped;
+  logic               dropped_access;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      dropped <= '0;
+    else if (doorbell_write && fenced[doorbell_function] && dropped[doorbell_function] != 16'hFFFF)
+      dropped[doorbell_function] <= dropped[doorbell_function] + 16'd1;
+  end
+
+  assign dropped_access = ~cfg_address[14] & (cfg_address[9:0] == 10'd1) & (32'(cfg_address[13:10]) < N);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      doorbell_read_done <= 1'b0;
+      doorbell_read_data <= '0;
+    end else begin
+      doorbell_read_done <= cfg_read & dropped_access;
+      doorbell_read_data <= (cfg_read & dropped_access) ? {16'd0, dropped[cfg_address[10 +: FUNCTION_BITS]]} : 32'd0;
+    end
+  end
+
+endmodule

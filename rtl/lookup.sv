@@ -1,0 +1,557 @@
+// Lookup pipeline stages 4 to 6, descriptor assembly, and the engine that allocates and releases rings.
+module lookup #(
+  parameter int NUM_FUNCTIONS = 16,
+  localparam int RINGS_PER_FN = 128 / NUM_FUNCTIONS,
+  localparam int GUEST_BITS = $clog2(1024 / NUM_FUNCTIONS),
+  localparam int INTR_BITS = $clog2(64 / NUM_FUNCTIONS)
+) (
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                walk_active,
+
+  // CONFIG BUS
+  input  logic                                cfg_write,
+  input  logic                                cfg_read,
+  input  logic [14:0]                         cfg_address,
+  input  logic [31:0]                         cfg_write_data,
+  output logic                                lookup_read_done,
+  output logic [31:0]                         lookup_read_data,
+
+  input  logic [NUM_FUNCTIONS-1:0]            fenced,
+  input  logic [NUM_FUNCTIONS-1:0]            remap_hold,
+
+  // CYCLE 3 OPERATION
+  input  logic                                grant_valid,
+  input  logic                                engine_grant,
+  input  logic [6:0]                          op_ring,
+  input  logic [1:0]                          grant_slot,
+  input  logic [3:0]                          op_function,
+  input  logic [4:0]                          op_dci,
+  output logic                                grant_enable,
+  output logic                                engine_request,
+  output logic [3:0]                          engine_function,
+  output logic [GUEST_BITS-1:0]               engine_guest_slot,
+  output logic [4:0]                          engine_dci,
+  output logic [6:0]                          engine_ring,
+
+  // CYCLE 6 RESULTS
+  input  logic                                pipe_hit,
+  input  logic [255:0]                        pipe_line,
+  input  logic                                slot_valid,
+  input  logic [7:0]                          slot_phys_slot,
+  input  logic [3:0]                          slot_phys_port,
+  input  logic [127:0]                        pipe_trb,
+  input  logic [63:4]                         pipe_trb_address,
+  input  logic [5:0]                          pipe_interrupter,
+  input  logic                                pipe_cycle,
+
+  // RING TABLE UPDATES
+  output logic                                release_valid,
+  output logic [6:0]                          release_ring,
+  output logic [1:0]                          release_slot,
+  output logic                                cancel_valid,
+  output logic [6:0]                          cancel_ring,
+  output logic [1:0]                          cancel_slot,
+  input  logic [127:0]                        ring_free,
+  input  logic [127:0]                        ring_release_request,
+  input  logic [127:0]                        ring_matchable,
+  input  logic [127:0][GUEST_BITS-1:0]        ring_guest_slot,
+  input  logic [127:0][4:0]                   ring_dci,
+  output logic                                alloc_start_valid,
+  output logic [6:0]                          alloc_start_ring,
+  output logic [GUEST_BITS-1:0]               alloc_start_guest_slot,
+  output logic [4:0]                          alloc_start_dci,
+  output logic                                alloc_activate_valid,
+  output logic [6:0]                          alloc_activate_ring,
+  output logic [63:4]                         alloc_activate_pointer,
+  output logic                                alloc_activate_cycle,
+  output logic [INTR_BITS-1:0]                alloc_activate_interrupter,
+  output logic                                alloc_abort_valid,
+  output logic [6:0]                          alloc_abort_ring,
+  output logic                                release_start_valid,
+  output logic [6:0]                          release_start_ring,
+  output logic                                release_done_valid,
+  output logic [6:0]                          release_done_ring,
+  output logic                                engine_doorbell_valid,
+  output logic [6:0]                          engine_doorbell_ring,
+
+  // ALLOCATION REQUESTS
+  input  logic                                alloc_request_valid,
+  input  logic [3:0]                          alloc_request_function,
+  input  logic [GUEST_BITS-1:0]               alloc_request_guest_slot,
+  input  logic [4:0]                          alloc_request_dci,
+  input  logic                                alloc_request_scan,
+  output logic                                alloc_request_ready,
+
+  // CONTEXT CACHE ENGINE
+  output logic                                cache_hold,
+  input  logic                                cache_idle,
+  output logic                                fill_request_valid,
+  output logic [3:0]                          fill_request_function,
+  output logic [GUEST_BITS-1:0]               fill_request_guest_slot,
+  output logic [4:0]                          fill_request_dci,
+  input  logic                                fill_request_ready,
+  input  logic                                fill_done_valid,
+  output logic                                write_line_valid,
+  output logic [255:0]                        write_line_data,
+  input  logic                                write_line_ready,
+  output logic [NUM_FUNCTIONS-1:0][63:10]     dcba,
+
+  // DESCRIPTOR ISSUE
+  output logic                                issue_valid,
+  output logic [5:0]                          issue_tag,
+  output logic [63:4]                         issue_trb_address,
+  output logic [5:0]                          issue_interrupter,
+  output logic [3:0]                          issue_function,
+  output logic [7:0]                          issue_phys_slot,
+  output logic [4:0]                          issue_dci,
+  input  logic [5:0]                          tag_next,
+  input  logic [6:0]                          tag_free_count,
+  output logic                                desc_in_valid,
+  output logic [159:0]                        desc_in_data,
+  input  logic                                desc_departed,
+
+  // FAULT
+  output logic                                lookup_fault_valid,
+  output logic [3:0]                          lookup_fault_function,
+  output logic [2:0]                          lookup_fault_cause
+);
+
+  localparam int N = NUM_FUNCTIONS;
+  localparam int R = RINGS_PER_FN;
+  localparam int FUNCTION_BITS = $clog2(N);
+  localparam int INTR_PER_FN = 64 / NUM_FUNCTIONS;
+  localparam int DESC_CREDITS = 5;                 // entries of the descriptor port
+
+  // PIPELINE STAGES 4 TO 6
+  logic                  stage4_valid;
+  logic                  stage4_lookup;
+  logic [6:0]            stage4_ring;
+  logic [1:0]            stage4_slot;
+  logic [3:0]            stage4_function;
+  logic [4:0]            stage4_dci;
+  logic                  stage5_valid;
+  logic                  stage5_lookup;
+  logic [6:0]            stage5_ring;
+  logic [1:0]            stage5_slot;
+  logic [3:0]            stage5_function;
+  logic [4:0]            stage5_dci;
+  logic                  stage6_valid;
+  logic                  stage6_lookup;
+  logic [6:0]            stage6_ring;
+  logic [1:0]            stage6_slot;
+  logic [3:0]            stage6_function;
+  logic [4:0]            stage6_dci;
+  logic                  cancel5;
+  logic                  cancel4;
+  logic                  send;
+
+  // A miss at stage 6 cancels every younger grant of that ring still in the pipeline.
+  assign cancel_valid = stage6_valid & stage6_lookup & ~pipe_hit;
+  assign cancel_ring = stage6_ring;
+  assign cancel_slot = stage6_slot;
+  assign cancel5 = cancel_valid & stage5_valid & stage5_lookup & (stage5_ring == stage6_ring);
+  assign cancel4 = cancel_valid & stage4_valid & stage4_lookup & (stage4_ring == stage6_ring);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
+      stage6_valid <= 1'b0;
+    end else begin
+      stage4_valid <= grant_valid | engine_grant;
+      stage5_valid <= stage4_valid & ~cancel4;
+      stage6_valid <= stage5_valid & ~cancel5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_lookup <= grant_valid;
+    stage4_ring <= op_ring;
+    stage4_slot <= grant_slot;
+    stage4_function <= op_function;
+    stage4_dci <= op_dci;
+    stage5_lookup <= stage4_lookup;
+    stage5_ring <= stage4_ring;
+    stage5_slot <= stage4_slot;
+    stage5_function <= stage4_function;
+    stage5_dci <= stage4_dci;
+    stage6_lookup <= stage5_lookup;
+    stage6_ring <= stage5_ring;
+    stage6_slot <= stage5_slot;
+    stage6_function <= stage5_function;
+    stage6_dci <= stage5_dci;
+  end
+
+  // CYCLE 6: ASSEMBLY
+  assign send = stage6_valid & stage6_lookup & pipe_hit & slot_valid;
+  assign release_valid = send;
+  assign release_ring = stage6_ring;
+  assign release_slot = stage6_slot;
+
+  assign issue_valid = send;
+  assign issue_tag = tag_next;
+  assign issue_trb_address = pipe_trb_address;
+  assign issue_interrupter = pipe_interrupter;
+  assign issue_function = stage6_function;
+  assign issue_phys_slot = slot_phys_slot;
+  assign issue_dci = stage6_dci;
+
+  assign desc_in_valid = send;
+  assign desc_in_data = {pipe_line[37:35], pipe_line[34:33], tag_next, stage6_function, slot_phys_port, stage6_dci,
+                         slot_phys_slot, pipe_trb};
+
+  // GRANT LIMITS: DESCRIPTOR PORT SPACE AND FREE TAGS
+  logic [2:0] credits;
+  logic [2:0] credits_returned;
+  logic [1:0] lookups_in_flight;
+  logic       dropped;
+  logic       lookup4;
+  logic       lookup5;
+  logic       lookup6;
+
+  assign dropped = stage6_valid & stage6_lookup & ~send;
+  assign credits_returned = 3'(desc_departed) + 3'(dropped) + 3'(cancel5) + 3'(cancel4);
+  assign lookup4 = stage4_valid & stage4_lookup;
+  assign lookup5 = stage5_valid & stage5_lookup;
+  assign lookup6 = stage6_valid & stage6_lookup;
+  assign lookups_in_flight = 2'(lookup4) + 2'(lookup5) + 2'(lookup6);
+  assign grant_enable = (credits != 3'd0) & (tag_free_count > {5'd0, lookups_in_flight});
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      credits <= 3'(DESC_CREDITS);
+    else
+      credits <= credits - 3'(grant_valid) + credits_returned;
+  end
+
+  // ENGINE
+  typedef enum logic [3:0] {
+    E_IDLE,
+    E_HOLD,
+    E_REQUEST,
+    E_WAIT,
+    E_FILL,
+    E_FILL_WAIT,
+    E_WRITE_LINE
+  } engine_state_t;
+
+  engine_state_t           engine_state;
+  logic                    engine_release;     // operation is a release, else an allocation
+  logic                    scan_active;
+  logic [3:0]              scan_function;
+  logic [GUEST_BITS-1:0]   scan_guest_slot;
+  logic [4:0]              scan_dci;
+  logic                    stage6_engine;
+  logic [FUNCTION_BITS-1:0] engine_function_index;
+
+  assign stage6_engine = stage6_valid & ~stage6_lookup;
+  assign engine_function_index = engine_function[FUNCTION_BITS-1:0];
+
+  // Release candidates, lowest ring first, skipping functions held by a remap flush
+  logic [127:0] release_candidates;
+  logic [127:0] release_pick;
+  logic         release_any;
+  logic [6:0]   release_pick_ring;
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_release
+    assign release_candidates[ring] = ring_release_request[ring] & ~remap_hold[ring / R];
+  end
+
+  priority_pick #(.WIDTH(128)) u_release_pick (
+    .request (release_candidates),
+    .grant   (release_pick),
+    .any     (release_any)
+  );
+
+  onehot_encode #(.WIDTH(128)) u_release_ring (
+    .onehot (release_pick),
+    .index  (release_pick_ring)
+  );
+
+  // Candidate endpoint: a scan step or the queued doorbell
+  logic                    candidate_scan;
+  // Function numbers are four bits wide; with eight functions the top bit is always 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]              candidate_function;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [GUEST_BITS-1:0]   candidate_guest_slot;
+  logic [4:0]              candidate_dci;
+  logic [R-1:0]            candidate_match;
+  logic [R-1:0]            candidate_free;
+  logic [R-1:0]            free_pick;
+  logic                    free_any;
+  logic [R-1:0]            match_pick;
+  logic                    match_any;
+  logic [6:0]              free_ring;
+  logic [6:0]              match_ring;
+  logic                    scan_step;
+  logic                    scan_blocked;
+
+  assign scan_blocked = fenced[scan_function[FUNCTION_BITS-1:0]] | remap_hold[scan_function[FUNCTION_BITS-1:0]];
+  assign candidate_scan = scan_active & ~scan_blocked;
+  assign candidate_function = candidate_scan ? scan_function : alloc_request_function;
+  assign candidate_guest_slot = candidate_scan ? scan_guest_slot : alloc_request_guest_slot;
+  assign candidate_dci = candidate_scan ? scan_dci : alloc_request_dci;
+
+  for (genvar i = 0; i < R; i++) begin : g_candidate
+    logic [6:0] ring;
+
+    assign ring = 7'(32'(candidate_function[FUNCTION_BITS-1:0]) * R + i);
+    assign candidate_match[i] = ring_matchable[ring] & (ring_guest_slot[ring] == candidate_guest_slot)
+                              & (ring_dci[ring] == candidate_dci);
+    assign candidate_free[i] = ring_free[ring];
+  end
+
+  priority_pick #(.WIDTH(R)) u_free_pick (
+    .request (candidate_free),
+    .grant   (free_pick),
+    .any     (free_any)
+  );
+
+  priority_pick #(.WIDTH(R)) u_match_pick (
+    .request (candidate_match),
+    .grant   (match_pick),
+    .any     (match_any)
+  );
+
+  always_comb begin
+    free_ring = 7'(32'(candidate_function[FUNCTION_BITS-1:0]) * R);
+    match_ring = 7'(32'(candidate_function[FUNCTION_BITS-1:0]) * R);
+    for (int i = 0; i < R; i++) begin
+      if (free_pick[i])
+        free_ring = 7'(32'(candidate_function[FUNCTION_BITS-1:0]) * R + i);
+      if (match_pick[i])
+        match_ring = 7'(32'(candidate_function[FUNCTION_BITS-1:0]) * R + i);
+    end
+  end
+
+  // A scan step either finds the endpoint already served, takes a free ring, or waits for one.
+  assign scan_step = (engine_state == E_IDLE) & ~release_any & candidate_scan & (match_any | free_any | (scan_dci == 5'd0));
+  assign alloc_request_ready = (engine_state == E_IDLE) & ~walk_active & ~release_any & ~candidate_scan & alloc_request_valid
+                             & (alloc_request_scan ? ~scan_active : (match_any | free_any));
+
+  // Context fields
+  logic [2:0] context_state;
+  logic [9:0] context_interrupter;
+  logic       context_running;
+  logic       context_interrupter_ok;
+
+  assign context_state = pipe_line[2:0];
+  assign context_interrupter = pipe_line[159:150];
+  assign context_running = context_state == 3'd1;
+  assign context_interrupter_ok = 32'(context_interrupter) < INTR_PER_FN;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_state <= E_IDLE;
+      engine_release <= 1'b0;
+      scan_active <= 1'b0;
+      alloc_start_valid <= 1'b0;
+      alloc_activate_valid <= 1'b0;
+      alloc_abort_valid <= 1'b0;
+      release_start_valid <= 1'b0;
+      release_done_valid <= 1'b0;
+      engine_doorbell_valid <= 1'b0;
+      lookup_fault_valid <= 1'b0;
+      fill_request_valid <= 1'b0;
+      write_line_valid <= 1'b0;
+    end else begin
+      alloc_start_valid <= 1'b0;
+      alloc_activate_valid <= 1'b0;
+      alloc_abort_valid <= 1'b0;
+      release_start_valid <= 1'b0;
+      release_done_valid <= 1'b0;
+      engine_doorbell_valid <= 1'b0;
+      lookup_fault_valid <= 1'b0;
+
+      // Slot table entry invalid for a granted ring
+      if (stage6_valid & stage6_lookup & pipe_hit & ~slot_valid) begin
+        lookup_fault_valid <= 1'b1;
+        lookup_fault_function <= stage6_function;
+        lookup_fault_cause <= 3'd3;
+      end
+
+      if (scan_active & fenced[scan_function[FUNCTION_BITS-1:0]])
+        scan_active <= 1'b0;
+
+      case (engine_state)
+        E_IDLE: begin
+          if (walk_active) begin
+            engine_state <= E_IDLE;
+          end else if (release_any) begin
+            release_start_valid <= 1'b1;
+            release_start_ring <= release_pick_ring;
+            engine_release <= 1'b1;
+            engine_ring <= release_pick_ring;
+            engine_function <= 4'(32'(release_pick_ring) / R);
+            engine_guest_slot <= ring_guest_slot[release_pick_ring];
+            engine_dci <= ring_dci[release_pick_ring];
+            engine_state <= E_HOLD;
+          end else if (scan_step) begin
+            if (scan_dci == 5'd31)
+              scan_active <= 1'b0;
+            scan_dci <= scan_dci + 5'd1;
+            if (scan_dci == 5'd0) begin
+              engine_state <= E_IDLE;
+            end else if (match_any) begin
+              engine_doorbell_valid <= 1'b1;
+              engine_doorbell_ring <= match_ring;
+            end else begin
+              alloc_start_valid <= 1'b1;
+              alloc_start_ring <= free_ring;
+              alloc_start_guest_slot <= scan_guest_slot;
+              alloc_start_dci <= scan_dci;
+              engine_release <= 1'b0;
+              engine_ring <= free_ring;
+              engine_function <= scan_function;
+              engine_guest_slot <= scan_guest_slot;
+              engine_dci <= scan_dci;
+              engine_state <= E_HOLD;
+            end
+          end else if (alloc_request_ready) begin
+            if (alloc_request_scan) begin
+              scan_active <= 1'b1;
+              scan_function <= alloc_request_function;
+              scan_guest_slot <= alloc_request_guest_slot;
+              scan_dci <= 5'd1;
+            end else if (match_any) begin
+              engine_doorbell_valid <= 1'b1;
+              engine_doorbell_ring <= match_ring;
+            end else if (free_any) begin
+              alloc_start_valid <= 1'b1;
+              alloc_start_ring <= free_ring;
+              alloc_start_guest_slot <= alloc_request_guest_slot;
+              alloc_start_dci <= alloc_request_dci;
+              engine_release <= 1'b0;
+              engine_ring <= free_ring;
+              engine_function <= alloc_request_function;
+              engine_guest_slot <= alloc_request_guest_slot;
+              engine_dci <= alloc_request_dci;
+              engine_state <= E_HOLD;
+            end
+          end
+        end
+
+        // Hold the cache engine so that the line found by the probe stays where it is
+        E_HOLD: begin
+          if (fenced[engine_function_index]) begin
+            alloc_abort_valid <= ~engine_release;
+            alloc_abort_ring <= engine_ring;
+            engine_state <= E_IDLE;
+          end else if (cache_idle) begin
+            engine_state <= E_REQUEST;
+          end
+        end
+
+        E_REQUEST: begin
+          if (engine_grant)
+            engine_state <= E_WAIT;
+        end
+
+        E_WAIT: begin
+          if (stage6_engine) begin
+            if (fenced[engine_function_index]) begin
+              alloc_abort_valid <= ~engine_release;
+              alloc_abort_ring <= engine_ring;
+              engine_state <= E_IDLE;
+            end else if (~engine_release & ~slot_valid) begin
+              lookup_fault_valid <= 1'b1;
+              lookup_fault_function <= engine_function;
+              lookup_fault_cause <= 3'd3;
+              alloc_abort_valid <= 1'b1;
+              alloc_abort_ring <= engine_ring;
+              engine_state <= E_IDLE;
+            end else if (~pipe_hit) begin
+              fill_request_valid <= 1'b1;
+              engine_state <= E_FILL;
+            end else if (engine_release) begin
+              write_line_valid <= 1'b1;
+              write_line_data <= {pipe_line[255:128], pipe_trb_address, pipe_line[67:65], pipe_cycle, pipe_line[63:0]};
+              engine_state <= E_WRITE_LINE;
+            end else if (~context_running) begin
+              alloc_abort_valid <= 1'b1;
+              alloc_abort_ring <= engine_ring;
+              engine_state <= E_IDLE;
+            end else if (~context_interrupter_ok) begin
+              lookup_fault_valid <= 1'b1;
+              lookup_fault_function <= engine_function;
+              lookup_fault_cause <= 3'd2;
+              alloc_abort_valid <= 1'b1;
+              alloc_abort_ring <= engine_ring;
+              engine_state <= E_IDLE;
+            end else begin
+              alloc_activate_valid <= 1'b1;
+              alloc_activate_ring <= engine_ring;
+              alloc_activate_pointer <= pipe_line[127:68];
+              alloc_activate_cycle <= pipe_line[64];
+              alloc_activate_interrupter <= context_interrupter[INTR_BITS-1:0];
+              engine_state <= E_IDLE;
+            end
+          end
+        end
+
+        E_FILL: begin
+          if (fill_request_ready) begin
+            fill_request_valid <= 1'b0;
+            engine_state <= E_FILL_WAIT;
+          end
+        end
+
+        E_FILL_WAIT: begin
+          if (fill_done_valid)
+            engine_state <= E_HOLD;
+        end
+
+        E_WRITE_LINE: begin
+          if (write_line_ready) begin
+            write_line_valid <= 1'b0;
+            release_done_valid <= 1'b1;
+            release_done_ring <= engine_ring;
+            engine_state <= E_IDLE;
+          end
+        end
+
+        default: engine_state <= E_IDLE;
+      endcase
+    end
+  end
+
+  assign cache_hold = (engine_state == E_HOLD) | (engine_state == E_REQUEST) | (engine_state == E_WAIT)
+                    | (engine_state == E_WRITE_LINE);
+  assign engine_request = engine_state == E_REQUEST;
+  assign fill_request_function = engine_function;
+  assign fill_request_guest_slot = engine_guest_slot;
+  assign fill_request_dci = engine_dci;
+
+  // CONTEXT BASE REGISTERS
+  logic                     page_access;
+  logic [FUNCTION_BITS-1:0] page;
+
+  assign page = cfg_address[10 +: FUNCTION_BITS];
+  assign page_access = ~cfg_address[14] & (32'(cfg_address[13:10]) < N) & (cfg_address[9:1] == 9'd1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dcba <= '0;
+    end else if (cfg_write & page_access) begin
+      if (cfg_address[0])
+        dcba[page][63:32] <= cfg_write_data;
+      else
+        dcba[page][31:10] <= cfg_write_data[31:10];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_read_done <= 1'b0;
+      lookup_read_data <= '0;
+    end else begin
+      lookup_read_done <= cfg_read & page_access;
+      lookup_read_data <= '0;
+      if (cfg_read & page_access)
+        lookup_read_data <= cfg_address[0] ? dcba[page][63:32] : {dcba[page][31:10], 10'd0};
+    end
+  end
+
+endmodule
