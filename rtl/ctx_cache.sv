@@ -593,6 +593,27 @@ module ctx_cache #(
   assign flush_active = (job == JOB_FLUSH) & (state != S_IDLE);
   assign flush_function = 4'(job_entry >> GUEST_BITS);
 
+  // JOB DATA
+  logic [3:0] flush_match;
+  logic [3:0] dirty_pick;
+  logic       dirty_any;
+  logic [1:0] dirty_way;
+
+  for (genvar w = 0; w < 4; w++) begin : g_flush_match
+    assign flush_match[w] = stage6_tags[w][15] & ((stage6_tags[w][8:5] >> (GUEST_BITS - 6)) == 4'(job_entry >> GUEST_BITS));
+  end
+
+  priority_pick #(.WIDTH(4)) u_dirty_pick (
+    .request (flush_dirty),
+    .grant   (dirty_pick),
+    .any     (dirty_any)
+  );
+
+  onehot_encode #(.WIDTH(4)) u_dirty_way (
+    .onehot (dirty_pick),
+    .index  (dirty_way)
+  );
+
   // ENGINE
   logic stage6_mine;
 
@@ -787,89 +808,67 @@ module ctx_cache #(
 
         default: state <= S_IDLE;
       endcase
+
+      // Job registers, in the states that load them
+      case (state)
+        S_IDLE: begin
+          if (write_line_valid) begin
+            line <= write_line_data;
+          end else if (clean_full) begin
+            job_set <= clean_set[clean_head];
+            job_way <= clean_way[clean_head];
+          end else if (cache_hold) begin
+            job_set <= job_set;
+          end else if (fill_request_valid) begin
+            job_entry <= entry_of(fill_request_function, fill_request_guest_slot);
+            job_dci <= fill_request_dci;
+          end else if (flush_any) begin
+            job_entry <= 10'(32'(flush_pick_index) * SLOTS_PER_FN);
+            flush_set <= '0;
+          end else if (wait_any) begin
+            job_ring <= wait_ring;
+            job_entry <= entry_of(4'(32'(wait_ring) / RINGS_PER_FN), wait_key[GUEST_BITS+4:5]);
+            job_dci <= wait_key[4:0];
+          end else begin
+            job_set <= clean_set[clean_head];
+            job_way <= clean_way[clean_head];
+          end
+        end
+        S_VICTIM_WAIT, S_CLEAN_WAIT, S_FLUSH_WAY_WAIT: begin
+          if (stage6_mine)
+            line <= pipe_line;
+        end
+        S_FILL_WAIT: begin
+          if (rd_resp_valid) begin
+            if (rd_resp_last)
+              line[255:128] <= rd_resp_data;
+            else
+              line[127:0] <= rd_resp_data;
+          end
+        end
+        S_FLUSH_READ: begin
+          job_set <= flush_set;
+        end
+        S_FLUSH_WAIT: begin
+          if (stage6_mine) begin
+            flush_mask <= flush_match;
+            flush_tags <= stage6_tags;
+            for (int w = 0; w < 4; w++)
+              flush_dirty[w] <= flush_match[w] & stage6_tags[w][14];
+          end
+        end
+        S_FLUSH_STEP: begin
+          if (dirty_any) begin
+            job_way <= dirty_way;
+            victim_entry <= entry_from(flush_tags[dirty_way][8:0], flush_set);
+            victim_dci <= flush_tags[dirty_way][4:0];
+            flush_dirty <= flush_dirty & ~dirty_pick;
+          end
+        end
+        default: begin
+        end
+      endcase
     end
-  end
-
-  // JOB DATA
-  logic [3:0] flush_match;
-  logic [3:0] dirty_pick;
-  logic       dirty_any;
-  logic [1:0] dirty_way;
-
-  for (genvar w = 0; w < 4; w++) begin : g_flush_match
-    assign flush_match[w] = stage6_tags[w][15] & ((stage6_tags[w][8:5] >> (GUEST_BITS - 6)) == 4'(job_entry >> GUEST_BITS));
-  end
-
-  priority_pick #(.WIDTH(4)) u_dirty_pick (
-    .request (flush_dirty),
-    .grant   (dirty_pick),
-    .any     (dirty_any)
-  );
-
-  onehot_encode #(.WIDTH(4)) u_dirty_way (
-    .onehot (dirty_pick),
-    .index  (dirty_way)
-  );
-
-  always_ff @(posedge clk) begin
-    case (state)
-      S_IDLE: begin
-        if (write_line_valid) begin
-          line <= write_line_data;
-        end else if (clean_full) begin
-          job_set <= clean_set[clean_head];
-          job_way <= clean_way[clean_head];
-        end else if (cache_hold) begin
-          job_set <= job_set;
-        end else if (fill_request_valid) begin
-          job_entry <= entry_of(fill_request_function, fill_request_guest_slot);
-          job_dci <= fill_request_dci;
-        end else if (flush_any) begin
-          job_entry <= 10'(32'(flush_pick_index) * SLOTS_PER_FN);
-          flush_set <= '0;
-        end else if (wait_any) begin
-          job_ring <= wait_ring;
-          job_entry <= entry_of(4'(32'(wait_ring) / RINGS_PER_FN), wait_key[GUEST_BITS+4:5]);
-          job_dci <= wait_key[4:0];
-        end else begin
-          job_set <= clean_set[clean_head];
-          job_way <= clean_way[clean_head];
-        end
-      end
-      S_VICTIM_WAIT, S_CLEAN_WAIT, S_FLUSH_WAY_WAIT: begin
-        if (stage6_mine)
-          line <= pipe_line;
-      end
-      S_FILL_WAIT: begin
-        if (rd_resp_valid) begin
-          if (rd_resp_last)
-            line[255:128] <= rd_resp_data;
-          else
-            line[127:0] <= rd_resp_data;
-        end
-      end
-      S_FLUSH_READ: begin
-        job_set <= flush_set;
-      end
-      S_FLUSH_WAIT: begin
-        if (stage6_mine) begin
-          flush_mask <= flush_match;
-          flush_tags <= stage6_tags;
-          for (int w = 0; w < 4; w++)
-            flush_dirty[w] <= flush_match[w] & stage6_tags[w][14];
-        end
-      end
-      S_FLUSH_STEP: begin
-        if (dirty_any) begin
-          job_way <= dirty_way;
-          victim_entry <= entry_from(flush_tags[dirty_way][8:0], flush_set);
-          victim_dci <= flush_tags[dirty_way][4:0];
-          flush_dirty <= flush_dirty & ~dirty_pick;
-        end
-      end
-      default: begin
-      end
-    endcase
   end
 
   // CLEAN QUEUE
