@@ -148,11 +148,16 @@ outstanding, which keeps those counters (8 bits) from wrapping.
 Arbitration
 ~~~~~~~~~~~
 
-Reads are granted round-robin among the context, TRB and message clients, one a cycle, when an ID is free and the
-AR stage has room. Writes are granted round-robin among write-backs, events and messages when both the AW and W
+Reads are granted round-robin among the context, TRB, message and slot-scan clients, one a cycle, when an ID is free
+and the AR stage has room. Writes are granted round-robin among write-backs, events and messages when both the AW and W
 stages have room. A write-back sends AW with its first beat, then its second beat in the next cycle, and takes
 ``wb_req_ready`` only then, so the client holds the data. W may go ahead of its AW, which AXI4 allows. W beats always
 follow AW order. ``rready`` and ``bready`` are high whenever the port is out of reset.
+
+A slave may take a W beat only after its AW, so a W beat issued with its AW usually waits one cycle. The W stage
+therefore has two spare entries behind its output register, which keeps one write a cycle going with W one beat
+behind AW. At a core reset the beats still in the spare entries lose their strobes, because they are owed beats
+that go out after the reset.
 
 An error response sets a pending bit for its function (from the tracker or the ID), and one ``fault_valid``
 (cause 1) is sent a cycle.
@@ -160,9 +165,10 @@ An error response sets a pending bit for its function (from the tracker or the I
 Interfaces defined here
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The context cache and the TRB prefetch have separate read request ports on the AXI master
-(``ctx_rd_req_*``, ``trb_rd_req_*``) and separate ``rd_resp_valid`` strobes (``ctx_rd_resp_valid``,
-``trb_rd_resp_valid``). Both clients see the same data, user, last and error fields. Neither uses the function of
+The context cache, the TRB prefetch and the slot scan of the lookup unit have separate read request ports on the
+AXI master (``ctx_rd_req_*``, ``trb_rd_req_*``, ``scan_rd_req_*``) and separate ``rd_resp_valid`` strobes
+(``ctx_rd_resp_valid``, ``trb_rd_resp_valid``, ``scan_rd_resp_valid``). The clients see the same data, user, last and
+error fields. A scan read is one beat, and its label is the DCI. Neither uses the function of
 a read beat or the error of a write-back, so the AXI master does not return them.
 
 =============================  ===========================  ============================================
@@ -193,7 +199,9 @@ S4       enqueue index and cycle state read and updated in flops, event address,
 =======  ===================================================================================
 
 S1 admits a completion when ``rev_lookup_ready`` is high, the SRAM is free for it in the next cycle, and the
-five-entry event queue has room for every event already in S2 to S4. Nothing after S1 stalls. A completion whose
+five-entry event queue has room for every event already in S2 to S4. The SRAM is taken in the next cycle by a
+starting register operation (P1 read) or by a P3 row write. Reads and reloads write no row, so they cost a
+completion one cycle, and a write costs two. Nothing after S1 stalls. A completion whose
 tag is not outstanding goes through and is counted in CPL_ERRORS at S4. A completion of a fenced function, or for
 an interrupter with ERSTSZ = 0, returns its place and writes nothing.
 
@@ -243,9 +251,13 @@ Interrupt messages
 A written event sets ``pending`` when IE is 1. An interrupter that is pending with IE = 1 and IMODC = 0 is
 selected round-robin into one of four message slots. Selection clears ``pending`` and records the function's
 count of queued events. The slot reads the entry at ``MSI_BASE + 16*k`` and waits until the function's count of
-completed event writes (B) reaches the recorded count. It then writes the message and queues a reload operation,
-which reads IMODI from the row, loads IMODC, sets IP and frees the interrupter for the next selection. IMODC
-counts down on a free-running tick every 213 cycles.
+completed event writes (B) reaches the recorded count. It then writes the message and waits for its reload, which
+loads IMODC from IMODI, sets IP and frees the interrupter for the next selection. IMODC counts down on a free-running
+tick every 213 cycles.
+
+The reload rides on the next completion of the same interrupter: that completion's row arrives at S3 anyway, and its
+IMODI is taken from there, so a reload takes no SRAM cycle of its own under load. A reload operation through the
+register pipeline is queued only when no completion waits at S1, or after 127 cycles of waiting.
 
 Open points of the interface specification
 ------------------------------------------
@@ -256,7 +268,10 @@ These are the choices we made where the interface specification does not decide:
   function above N - 1, as for SLOT_MAP. At N = 16 no address reaches it.
 - An interrupter above 64/N - 1 gets ERROR at every offset of its 32-byte block, the reserved 0x40C included.
 - The moderation tick runs free, so the first step after a reload can be short. Two messages of one interrupter are
-  at least ``(IMODI - 1) * 250 ns`` apart and at most ``IMODI * 250 ns`` after the interrupter became eligible.
+  at least ``(IMODI - 1) * 250 ns`` apart. The reload can come up to about 130 cycles after the message, so the
+  next message can come that much later than ``IMODI * 250 ns``.
+- IMODI is read at the reload. An IMOD write still in the clock-crossing FIFO when the message is written is not
+  seen by that reload.
 - IP does not hold back later messages. It is set after each message and cleared by writing 1.
 - The event's DCI is the descriptor's. The guest slot is 0 when the reverse map entry is not valid or names another
   function.

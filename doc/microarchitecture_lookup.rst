@@ -16,7 +16,7 @@ Cycles are counted from the one in which a config entry is readable at the clock
 Cycle  Unit            Work
 =====  ==============  ==================================================================================
 1      ``regs``        FIFO pop, config bus registered
-2      ``doorbell``    decode, ring match against the function's rings, pending and doorbell-seen flags set
+2      ``doorbell``    decode, ring match against the function's rings, fast-path and doorbell-seen flags set
 3      ``arbiter``     one grant among 128 rings, or a bubble for a maintenance operation
 4      all SRAM units  addresses registered: tags, four data ways, slot table word, prefetch bank row
 5      all SRAM units  SRAM read, tag compare and 256-bit way select, slot entry select, TRB address subtract
@@ -28,9 +28,10 @@ The cycle 3 operation is one bus from the arbiter (``grant_valid``, ``engine_gra
 ``remap_grant`` and the ``op_*`` key), and each SRAM owner registers its own address from it. A bubble is a cycle in
 which no ring is granted and the SRAM port belongs to the unit that asked for it.
 
-A grant takes a credit of the descriptor port (five entries) and counts against the free tags. The arbiter grants
+A grant takes a credit of the descriptor port (seven entries) and counts against the free tags. The arbiter grants
 only while a credit is left and ``tag_free_count`` exceeds the lookups between cycles 4 and 6. A credit comes back
-one cycle after its descriptor leaves, or at cycle 6 when the lookup sends nothing.
+one cycle after its descriptor leaves, or at cycle 6 when the lookup sends nothing. With ``desc_ready`` high a
+credit is back six cycles after its grant, so seven credits keep one grant a cycle with one to spare.
 
 A miss at cycle 6 cancels the lookup and every younger lookup of the same ring at cycles 4 and 5, masks the ring in
 the arbiter in that same cycle, restores the ring's read slot to the missing TRB, turns its granted slots back to
@@ -43,25 +44,42 @@ The grant is one cycle. Per-ring eligibility is computed by ``trb_prefetch`` in 
 
 - the ring is active and not waiting for a fill,
 - its next TRB slot is filled and lies in the bank that the next cycle reads,
-- its interrupter has event space, and its function is not fenced.
+- its interrupter has event space (below), and its function is not fenced.
 
 If the ring is granted in the cycle that computes its eligibility, the next slot is used instead of the current
 one. That choice is a final 2:1 multiplexer, so the grant reaches the eligibility flops through one gate.
 
+A descriptor reserves its event place at issue (cycle 6), and the eligibility flops see the reservation six cycles
+after the grant, so up to five grants are not yet counted. An interrupter with eight free places or more has event
+space for any number of grants. One with one to seven free places has it only in every seventh cycle, when every
+earlier grant has been counted. The arbiter grants one ring a cycle, so that cycle takes at most one of the last
+places, and the last place of a small event ring is still used. The period is odd so that both banks get the turn.
+
 In cycle 3 the arbiter masks the ring that misses in that cycle and the functions that are fenced or held by a
 flush, and then runs three levels in parallel: a rotating pick among the rings of each function, a fixed pick among
-each function's urgent rings, and three rotating picks among functions (urgent rings, functions with weight credit
+each function's fast-path rings, and three rotating picks among functions (fast path, functions with weight credit
 left, any function). The ring key (guest slot, DCI, read slot) is selected inside each function while the function
 level decides, then by the one-hot function grant. All picks use log-depth prefix ORs.
 
 ==================================  =========================================================================
 Priority                            Rule
 ==================================  =========================================================================
-Urgent ring                         a ring made pending by a doorbell, charged to its function's credit
+Fast path                           the oldest waiting doorbell ring (below), charged to its function's credit
 Bubble                              remap, then cache engine, then allocation engine, then refill drain
 Weighted round-robin                ``w + 1`` grants a round, rotating among functions with credit left
 New round                           no eligible function has credit: credits reset, rotation past the last
 ==================================  =========================================================================
+
+Only a doorbell from the FIFO that finds its ring active, not waiting for a fill and holding its next TRB puts the
+ring on the fast path. ``trb_prefetch`` keeps the fast-path rings in a four-entry queue, oldest first, and in each
+cycle registers a one-hot pick for the next cycle: the oldest ring whose next TRB is in the next cycle's bank and
+that has event space. A ring whose doorbell was matched in the last cycle is not in that pick yet, and is offered
+when the pick is empty. The arbiter sees at most one fast-path ring a cycle, so fast-path rings are granted in
+doorbell order, each in the first cycle that serves its bank. A ring leaves the queue at its grant, at a miss or when
+it stops being active. A doorbell that finds the queue full is served by the round-robin.
+
+The set scramble of the granted function (``op_scramble``, below) is selected by the one-hot function grant beside
+the function index, so the context set costs no more logic after the grant than before.
 
 The arbiter also holds FN_WEIGHT, FN_FENCE and FN_STATUS. A fault keeps the first cause. A fence write of 0 clears
 FENCED and the cause.
@@ -83,7 +101,7 @@ cycle state        1       ring cycle state at the fetch pointer
 interrupter        2       the function's own interrupter number (3 at N = 8)
 read slot          2       next slot to grant
 slot state         4 x 2   empty, in flight, filled, granted
-pending            1       set by a doorbell on an active ring, cleared by its next grant
+fast path          1       set by a doorbell that finds the next TRB held, cleared by the next grant or a miss
 doorbell seen      1       set by a doorbell, cleared when a fetch issues with no other fetch outstanding
 epoch              1       flips when in-flight beats of the ring must be dropped
 empty              1       a barrier was read with no doorbell seen
@@ -133,18 +151,22 @@ Context cache
 Item               Value
 =================  ======================================================================================
 Key                slot table entry ``e = f * 1024/N + g`` (10 bits) and DCI (5 bits)
-Set                ``e[5:0] ^ {dci, 0} ^ {00, e[9:6]}``
+Set                ``e[5:0] ^ {dci, 0} ^ s(f)``, with the scramble ``s(f) = 39 * f mod 64``
 Tag                ``{e[9:6], dci}``, 9 bits
 Tag entry          16 bits: 15 valid, 14 dirty, 8:0 tag; four entries a row of ``u_tags``
 Replacement        invalid way first, else tree pseudo-LRU (3 bits a set, in flops)
 Line address       ``{DCBA(f)[63:10] + g, dci, 00000}``
 =================  ======================================================================================
 
-The set mixes the DCI in, so the 31 endpoint contexts of one guest slot fall in 31 different sets. Lookups read the
-tags and all four ways every grant. The cache engine does one job at a time, each step in a bubble:
+The set mixes the DCI in, so the 31 endpoint contexts of one guest slot fall in 31 different sets. The scramble is a
+Fibonacci multiple of the function number, so that equal guest slots and DCIs of different functions, which are the
+common case when guests are set up alike, land in sets far apart. The tag holds the function, so a victim's entry is
+rebuilt from tag and set. Lookups read the tags and all four ways every grant. The cache engine does one job at a time, each step in a bubble:
 
 - fill: probe the set, read a dirty victim and write it back, wait for the B response of any write-back of the
   same line, read the line into the fill register, write it with its tag;
+- every write-back waits for the B response of an earlier write-back of the same line, because memory may complete
+  two writes of one address in either order;
 - line write: a released context goes into its way, marked dirty, and into a four-entry clean queue;
 - clean: read the line, write it back if it is still dirty and still the same tag, then clear the dirty bit;
 - flush: walk the 64 sets, write back the dirty lines of the function, then invalidate its lines.
@@ -157,7 +179,12 @@ Allocation and release
 
 ``doorbell`` keeps a two-entry allocation queue and a slot-scan bitmap per function, and offers one request at a
 time, round-robin, from functions that have a free ring and are neither fenced nor held by a flush. The engine in
-``lookup`` serves release requests first, then a running slot scan, then the offered request.
+``lookup`` serves release requests first, then a running slot scan, then the offered request. While a scan waits
+for its EP-state reads the engine serves other requests.
+
+The scan reads go through their own client of the AXI master (``scan_rd_req_*``), one beat each, labelled with the
+DCI. The EP state is never changed by the block, so memory holds the current value even when a dirty copy of the
+line is cached. A new scan starts only when every read of the last one has returned.
 
 ============  ===============================================================================================
 Operation     Steps
@@ -167,8 +194,10 @@ Allocate      take a free ring, read slot table entry and context in one bubble;
               of 64/N or more faults (cause 2); otherwise load TR dequeue, DCS and interrupter and activate
 Release       read the context in one bubble, replace TR dequeue by the effective fetch pointer and DCS by the
               cycle state, hand the line to the cache engine as a dirty line write, free the ring
-Slot scan     DCI 1 to 31 in turn: an endpoint that already has a ring gets a doorbell, any other takes a free
-              ring and is allocated like a doorbell
+Slot scan     read the slot table entry in one bubble (an unmapped slot faults, cause 3), then read the first
+              beat of the 31 contexts of the slot back to back and keep their EP states, then step through
+              DCI 1 to 31: an endpoint that already has a ring gets a doorbell, a Running one takes a free ring
+              and is allocated like a doorbell, any other is skipped
 ============  ===============================================================================================
 
 Remap
@@ -212,7 +241,8 @@ Decisions where the interface specification is open
 Known limits
 ------------
 
-- One fill is in flight at a time. Allocations that miss, lookup misses and slot scans are served one after another,
-  and a slot scan reads up to 31 contexts.
+- One fill is in flight at a time. Allocations that miss and lookup misses are served one after another. Under the
+  power-virus load every context stays cached, so the steady state sees no fill.
+- A set holds four contexts. Five busy contexts in one set miss on every lookup.
 - A flush walks all 64 sets and holds the function for about 320 cycles plus its write-backs.
 - The grant path (cycle 3) and the per-ring eligibility update have not yet been through timing analysis.

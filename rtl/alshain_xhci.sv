@@ -204,6 +204,7 @@ module alshain_xhci
   logic [3:0]  fault_function;
   logic [2:0]  fault_cause;
   logic [63:0] event_space;
+  logic [63:0] event_some;
   logic        issue_valid;
   logic [5:0]  issue_tag;
   logic [63:4] issue_trb_address;
@@ -239,6 +240,15 @@ module alshain_xhci
   logic [9:0]   rd_resp_user;
   logic         rd_resp_last;
   logic         rd_resp_error;
+  logic         scan_rd_req_valid;
+  logic         scan_rd_req_ready;
+  logic [63:4]  scan_rd_req_address;
+  logic [3:0]   scan_rd_req_function;
+  logic [4:0]   scan_rd_req_user;
+  logic         scan_rd_resp_valid;
+  logic [4:0]   scan_rd_resp_user;
+  logic [2:0]   scan_rd_resp_state;
+  logic         scan_rd_resp_error;
   logic         wb_req_valid;
   logic         wb_req_ready;
   logic [63:5]  wb_req_address;
@@ -288,6 +298,7 @@ module alshain_xhci
   logic [3:0]               op_function;
   logic [GUEST_BITS-1:0]    op_guest_slot;
   logic [4:0]               op_dci;
+  logic [5:0]               op_scramble;
   logic [6:0]               op_ring;
   logic                     cancel_valid;
   logic [6:0]               cancel_ring;
@@ -494,6 +505,7 @@ module alshain_xhci
     .tag_next               (tag_next),
     .tag_free_count         (tag_free_count),
     .event_space            (event_space),
+    .event_some             (event_some),
     .rev_lookup_valid       (rev_lookup_valid),
     .rev_lookup_slot        (rev_lookup_slot),
     .rev_lookup_ready       (rev_lookup_ready),
@@ -525,6 +537,11 @@ module alshain_xhci
   );
 
   // AXI MASTER
+  // A slot scan reads only the EP state, bits 2:0 of the first beat of a context
+  assign scan_rd_resp_user = rd_resp_user[4:0];
+  assign scan_rd_resp_state = rd_resp_data[2:0];
+  assign scan_rd_resp_error = rd_resp_error;
+
   axi_master u_axi_master (
     .clk                    (clk_core),
     .reset                  (core_reset),
@@ -568,8 +585,14 @@ module alshain_xhci
     .trb_rd_req_two_beats   (trb_rd_req_two_beats),
     .trb_rd_req_function    (trb_rd_req_function),
     .trb_rd_req_user        (trb_rd_req_user),
+    .scan_rd_req_valid      (scan_rd_req_valid),
+    .scan_rd_req_ready      (scan_rd_req_ready),
+    .scan_rd_req_address    (scan_rd_req_address),
+    .scan_rd_req_function   (scan_rd_req_function),
+    .scan_rd_req_user       (scan_rd_req_user),
     .ctx_rd_resp_valid      (ctx_rd_resp_valid),
     .trb_rd_resp_valid      (trb_rd_resp_valid),
+    .scan_rd_resp_valid     (scan_rd_resp_valid),
     .rd_resp_data           (rd_resp_data),
     .rd_resp_user           (rd_resp_user),
     .rd_resp_last           (rd_resp_last),

@@ -1,5 +1,7 @@
 // One-cycle grant of a ring or a pipeline bubble, weighted round-robin among functions, fence and fault state.
-module arbiter #(
+module arbiter
+  import xhci_pkg::context_scramble;
+#(
   parameter int NUM_FUNCTIONS = 16,
   localparam int RINGS_PER_FN = 128 / NUM_FUNCTIONS,
   localparam int GUEST_BITS = $clog2(1024 / NUM_FUNCTIONS)
@@ -64,6 +66,7 @@ module arbiter #(
   output logic [3:0]                              op_function,
   output logic [GUEST_BITS-1:0]                   op_guest_slot,
   output logic [4:0]                              op_dci,
+  output logic [5:0]                              op_scramble,
   output logic [6:0]                              op_ring
 );
 
@@ -245,6 +248,20 @@ module arbiter #(
     .index  (grant_function_index)
   );
 
+  // The set scramble of the granted function comes from the one-hot grant, beside the index encoder
+  logic [N-1:0][5:0] scramble_column;
+  logic [5:0]        grant_scramble;
+
+  for (genvar f = 0; f < N; f++) begin : g_scramble
+    assign scramble_column[f] = context_scramble(4'(f));
+  end
+
+  onehot_mux #(.WIDTH(N), .DATA_BITS(6)) u_grant_scramble (
+    .select (function_grant),
+    .data   (scramble_column),
+    .result (grant_scramble)
+  );
+
   assign grant_valid = take_urgent | take_normal;
   assign grant_slot = grant_key[1:0];
 
@@ -253,11 +270,13 @@ module arbiter #(
       op_function = engine_function;
       op_guest_slot = engine_guest_slot;
       op_dci = engine_dci;
+      op_scramble = context_scramble(engine_function);
       op_ring = engine_ring;
     end else begin
       op_function = 4'(grant_function_index);
       op_guest_slot = grant_key[KEY_BITS-1 -: GUEST_BITS];
       op_dci = grant_key[6:2];
+      op_scramble = grant_scramble;
       op_ring = grant_ring;
     end
   end

@@ -46,8 +46,14 @@ module axi_master
   input  logic         trb_rd_req_two_beats,
   input  logic [3:0]   trb_rd_req_function,
   input  logic [9:0]   trb_rd_req_user,
+  input  logic         scan_rd_req_valid,
+  output logic         scan_rd_req_ready,
+  input  logic [63:4]  scan_rd_req_address,
+  input  logic [3:0]   scan_rd_req_function,
+  input  logic [4:0]   scan_rd_req_user,
   output logic         ctx_rd_resp_valid,
   output logic         trb_rd_resp_valid,
+  output logic         scan_rd_resp_valid,
   output logic [127:0] rd_resp_data,
   output logic [9:0]   rd_resp_user,
   output logic         rd_resp_last,
@@ -159,16 +165,16 @@ module axi_master
   assign read_id_available = |read_id_free;
 
   // READ ARBITRATION
-  // Round-robin over the context, TRB and message clients.
-  logic [2:0]  read_request;
-  logic [2:0]  read_grant;
+  // Round-robin over the context, TRB, message and slot scan clients.
+  logic [3:0]  read_request;
+  logic [3:0]  read_grant;
   logic [1:0]  read_last_grant;
   logic        read_issue;
   logic        ar_in_ready;
   logic [66:0] ar_in_data;
   logic [1:0]  read_grant_client;
 
-  assign read_request = {message_read_valid, trb_rd_req_valid, ctx_rd_req_valid};
+  assign read_request = {scan_rd_req_valid, message_read_valid, trb_rd_req_valid, ctx_rd_req_valid};
 
   always_comb begin
     logic [1:0] client;
@@ -176,8 +182,8 @@ module axi_master
     read_grant_client = CLIENT_CONTEXT;
     client = '0;
     if (open && ar_in_ready && read_id_available) begin
-      for (int step = 2; step >= 0; step--) begin
-        client = 2'((32'(read_last_grant) + 1 + step) % 3);
+      for (int step = 3; step >= 0; step--) begin
+        client = read_last_grant + 2'd1 + 2'(step);
         if (read_request[client]) begin
           read_grant = '0;
           read_grant[client] = 1'b1;
@@ -191,10 +197,11 @@ module axi_master
   assign ctx_rd_req_ready = read_grant[0];
   assign trb_rd_req_ready = read_grant[1];
   assign message_read_ready = read_grant[2];
+  assign scan_rd_req_ready = read_grant[3];
 
   always_ff @(posedge clk) begin
     if (port_reset)
-      read_last_grant <= 2'd2;
+      read_last_grant <= 2'd3;
     else if (read_issue)
       read_last_grant <= read_grant_client;
   end
@@ -205,6 +212,8 @@ module axi_master
         ar_in_data = {read_id_next, trb_rd_req_address, trb_rd_req_two_beats};
       CLIENT_MESSAGE:
         ar_in_data = {read_id_next, message_read_address, 1'b0};
+      CLIENT_SCAN:
+        ar_in_data = {read_id_next, scan_rd_req_address, 1'b0};
       default:
         ar_in_data = {read_id_next, ctx_rd_req_address, ctx_rd_req_two_beats};
     endcase
@@ -222,6 +231,10 @@ module axi_master
           read_user[read_id_next] <= 10'(message_read_slot);
           read_function[read_id_next] <= message_read_function;
         end
+        CLIENT_SCAN: begin
+          read_user[read_id_next] <= 10'(scan_rd_req_user);
+          read_function[read_id_next] <= scan_rd_req_function;
+        end
         default: begin
           read_user[read_id_next] <= ctx_rd_req_user;
           read_function[read_id_next] <= ctx_rd_req_function;
@@ -238,6 +251,8 @@ module axi_master
   ) u_ar_stage (
     .clk       (clk),
     .reset     (port_reset),
+    .clear      (1'b0),
+    .clear_mask ('0),
     .in_valid  (read_issue),
     .in_ready  (ar_in_ready),
     .in_data   (ar_in_data),
@@ -284,10 +299,12 @@ module axi_master
     if (port_reset) begin
       ctx_rd_resp_valid <= 1'b0;
       trb_rd_resp_valid <= 1'b0;
+      scan_rd_resp_valid <= 1'b0;
       message_data_valid <= 1'b0;
     end else begin
       ctx_rd_resp_valid <= r_known && !drain_or_reset && r_client == CLIENT_CONTEXT;
       trb_rd_resp_valid <= r_known && !drain_or_reset && r_client == CLIENT_TRB;
+      scan_rd_resp_valid <= r_known && !drain_or_reset && r_client == CLIENT_SCAN;
       message_data_valid <= r_known && !drain_or_reset && r_client == CLIENT_MESSAGE && r_last;
     end
   end
@@ -429,6 +446,8 @@ module axi_master
   ) u_aw_stage (
     .clk       (clk),
     .reset     (port_reset),
+    .clear      (1'b0),
+    .clear_mask ('0),
     .in_valid  (write_issue),
     .in_ready  (aw_in_ready),
     .in_data   (aw_in_data),
@@ -442,11 +461,16 @@ module axi_master
   assign axi_awaddr = {aw_out_data[62:1], 2'b00};
   assign axi_awlen = {7'd0, aw_out_data[0]};
 
+  // The slave may take a W beat only after its AW, so W keeps a second spare entry to run at one beat a cycle.
+  // Beats still waiting in the stage at a core reset go out with no strobes.
   port_stage #(
-    .WIDTH (145)
+    .WIDTH  (145),
+    .SPARES (2)
   ) u_w_stage (
     .clk       (clk),
     .reset     (port_reset),
+    .clear      (drain_or_reset),
+    .clear_mask ({128'd0, 16'hffff, 1'b0}),
     .in_valid  (w_push),
     .in_ready  (w_in_ready),
     .in_data   (w_in_data),

@@ -1,5 +1,7 @@
 // Endpoint context cache: four ways of 64 sets, pseudo-LRU, fills, write-backs and slot flushes.
-module ctx_cache #(
+module ctx_cache
+  import xhci_pkg::context_scramble;
+#(
   parameter int NUM_FUNCTIONS = 16,
   localparam int GUEST_BITS = $clog2(1024 / NUM_FUNCTIONS)
 ) (
@@ -18,6 +20,7 @@ module ctx_cache #(
   input  logic [3:0]                          op_function,
   input  logic [GUEST_BITS-1:0]               op_guest_slot,
   input  logic [4:0]                          op_dci,
+  input  logic [5:0]                          op_scramble,
   output logic                                cache_request,
 
   // CYCLE 6 RESULT
@@ -123,13 +126,18 @@ module ctx_cache #(
   } job_t;
 
   // KEY MAPPING
-  // The set mixes guest slot and endpoint so that one slot's contexts spread over 31 sets.
+  // The set mixes guest slot and endpoint so that one slot's contexts spread over 31 sets, and the function
+  // scramble spreads the functions. The tag holds the function, so the entry can be rebuilt from tag and set.
   function automatic logic [9:0] entry_of(input logic [3:0] function_index, input logic [GUEST_BITS-1:0] guest);
     return 10'(32'(function_index) * SLOTS_PER_FN + 32'(guest));
   endfunction
 
+  function automatic logic [5:0] set_from(input logic [5:0] entry_low, input logic [4:0] dci, input logic [5:0] scramble);
+    return entry_low ^ {dci, 1'b0} ^ scramble;
+  endfunction
+
   function automatic logic [5:0] set_of(input logic [9:0] entry, input logic [4:0] dci);
-    return entry[5:0] ^ {dci, 1'b0} ^ {2'b00, entry[9:6]};
+    return set_from(entry[5:0], dci, context_scramble(4'(entry >> GUEST_BITS)));
   endfunction
 
   function automatic logic [8:0] tag_of(input logic [9:0] entry, input logic [4:0] dci);
@@ -139,7 +147,9 @@ module ctx_cache #(
   endfunction
 
   function automatic logic [9:0] entry_from(input logic [8:0] tag, input logic [5:0] set);
-    return {tag[8:5], set ^ {tag[4:0], 1'b0} ^ {2'b00, tag[8:5]}};
+    logic [9:0] upper;
+    upper = {tag[8:5], 6'd0};
+    return {tag[8:5], set ^ {tag[4:0], 1'b0} ^ context_scramble(4'(upper >> GUEST_BITS))};
   endfunction
 
   // ENGINE REGISTERS
@@ -170,6 +180,7 @@ module ctx_cache #(
   logic [3:0]        writeback_free_pick;
   logic              writeback_free_any;
   logic              writeback_conflict;
+  logic              victim_conflict;
 
   // DIRTY LINES TO CLEAN
   logic [3:0]        clean_valid;
@@ -363,10 +374,10 @@ module ctx_cache #(
 
   always_ff @(posedge clk) begin
     if (grant_valid | engine_grant) begin
-      way_address <= set_of(op_entry, op_dci);
-      tag_read_address <= set_of(op_entry, op_dci);
+      way_address <= set_from(op_entry[5:0], op_dci, op_scramble);
+      tag_read_address <= set_from(op_entry[5:0], op_dci, op_scramble);
       stage4_tag <= tag_of(op_entry, op_dci);
-      stage4_set <= set_of(op_entry, op_dci);
+      stage4_set <= set_from(op_entry[5:0], op_dci, op_scramble);
     end else begin
       way_address <= own_set;
       tag_read_address <= own_set;
@@ -560,12 +571,18 @@ module ctx_cache #(
                             & fill_request_valid;
   assign fill_ring_done_ring = job_ring;
 
-  // WRITE-BACK CONFLICT FOR THE FILL
+  // WRITE-BACK CONFLICTS
+  // A fill of a line and a second write-back of a line both wait for the B of a write-back of that line in
+  // flight, because memory may complete two writes of one address in either order.
   always_comb begin
     writeback_conflict = 1'b0;
-    for (int entry = 0; entry < 4; entry++)
+    victim_conflict = 1'b0;
+    for (int entry = 0; entry < 4; entry++) begin
       if (writeback_valid[entry] && writeback_entry[entry] == job_entry && writeback_dci[entry] == job_dci)
         writeback_conflict = 1'b1;
+      if (writeback_valid[entry] && writeback_entry[entry] == victim_entry && writeback_dci[entry] == victim_dci)
+        victim_conflict = 1'b1;
+    end
   end
 
   priority_pick #(.WIDTH(4)) u_writeback_free (
@@ -724,7 +741,7 @@ module ctx_cache #(
               JOB_FLUSH: state <= S_FLUSH_STEP;
               default: state <= S_FILL_CHECK;
             endcase
-          end else if (~wb_req_valid & writeback_free_any) begin
+          end else if (~wb_req_valid & writeback_free_any & ~victim_conflict) begin
             wb_req_valid <= 1'b1;
             for (int entry = 0; entry < 4; entry++) begin
               if (writeback_free_pick[entry]) begin
@@ -912,7 +929,7 @@ module ctx_cache #(
   assign wb_req_function = 4'(victim_entry >> GUEST_BITS);
 
   always_ff @(posedge clk) begin
-    if (state == S_WB_SEND && ~wb_req_valid && writeback_free_any)
+    if (state == S_WB_SEND && ~wb_req_valid && writeback_free_any && ~victim_conflict)
       wb_req_user <= {6'd0, writeback_free_pick[3] | writeback_free_pick[2], writeback_free_pick[3] | writeback_free_pick[1]};
   end
 

@@ -1,4 +1,4 @@
-// Registered descriptor port with a four-entry skid queue behind the output register.
+// Registered descriptor port with a six-entry skid queue behind the output register.
 module desc_out (
   input  logic         clk,
   input  logic         reset,
@@ -13,12 +13,15 @@ module desc_out (
   output logic [159:0] desc_data
 );
 
-  localparam int SKID_DEPTH = 4;
+  // Seven descriptors can be granted before the first credit comes back, so the port holds seven.
+  localparam int SKID_DEPTH = 6;
 
   logic [SKID_DEPTH-1:0]        skid_valid;
   logic [SKID_DEPTH-1:0][159:0] skid_data;
-  logic [1:0]                   skid_head;
-  logic [1:0]                   skid_tail;
+  logic [2:0]                   skid_head;
+  logic [2:0]                   skid_tail;
+  logic [2:0]                   skid_head_next;
+  logic [2:0]                   skid_tail_next;
   logic                         output_free;
   logic                         skid_empty;
   logic                         take_skid;
@@ -30,6 +33,8 @@ module desc_out (
   assign take_skid = output_free & ~skid_empty;
   assign take_input = output_free & skid_empty & desc_in_valid;
   assign push = desc_in_valid & ~take_input;
+  assign skid_head_next = (skid_head == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_head + 3'd1;
+  assign skid_tail_next = (skid_tail == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_tail + 3'd1;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
@@ -59,11 +64,11 @@ module desc_out (
     end else begin
       if (take_skid) begin
         skid_valid[skid_head] <= 1'b0;
-        skid_head <= skid_head + 2'd1;
+        skid_head <= skid_head_next;
       end
       if (push) begin
         skid_valid[skid_tail] <= 1'b1;
-        skid_tail <= skid_tail + 2'd1;
+        skid_tail <= skid_tail_next;
       end
     end
   end
@@ -74,7 +79,7 @@ module desc_out (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (skid_tail == 2'(entry))),
+      .enable      (push & (skid_tail == 3'(entry))),
       .reset       (reset),
       .scan_enable (scan_en),
       .gated_clk   (entry_clock)

@@ -32,6 +32,7 @@ module event_unit
   output logic [5:0]               tag_next,
   output logic [6:0]               tag_free_count,
   output logic [63:0]              event_space,
+  output logic [63:0]              event_some,
 
   output logic                     rev_lookup_valid,
   output logic [7:0]               rev_lookup_slot,
@@ -447,8 +448,10 @@ module event_unit
   operation_t p1;
   operation_t p2;
 
+  // A completion admitted now reads the row in the next cycle, which a starting operation (P1 read) or a row
+  // write from P3 may need. Reads and moderation reloads write no row, so they leave that slot free.
   assign op_start = op_head_valid && !p2_valid;
-  assign port_free_next = !op_start && !p2_valid;
+  assign port_free_next = !op_start && !(p2_valid && p2_row_write);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -685,6 +688,7 @@ module event_unit
       cycle_state <= '1;
       enabled <= '0;
       event_space <= '0;
+      event_some <= '0;
     end else begin
       for (int k = 0; k < INTERRUPTERS; k++) begin
         if (p3_valid && p3_size_write && p3_interrupter == 6'(k)) begin
@@ -701,6 +705,7 @@ module event_unit
           end
         end
         event_space[k] <= enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN);
+        event_some[k] <= enabled[k] && free_places[k] != '0;
       end
     end
   end
@@ -711,11 +716,31 @@ module event_unit
   logic                    load_apply;
   logic [5:0]              load_target;
   logic [15:0]             load_value;
+  logic                    ride_apply;
+  logic [1:0]              ride_slot;
+  logic [5:0]              ride_target;
+  logic [15:0]             ride_value;
   logic [INTERRUPTERS-1:0] select_hit;
 
   assign load_apply = p2_valid && p2.load;
   assign load_target = p2.interrupter;
   assign load_value = p2_base.imodi;
+
+  // A reload rides on a completion of its interrupter, whose row arrives in S3, so that it takes no SRAM
+  // cycle of its own. Only an interrupter with no completion in a while queues a reload operation.
+  always_comb begin
+    ride_apply = 1'b0;
+    ride_slot = '0;
+    for (int slot = MESSAGE_SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_state[slot] == SLOT_LOAD && s3_valid && s3.known && slot_interrupter[slot] == s3.descriptor.interrupter) begin
+        ride_apply = 1'b1;
+        ride_slot = 2'(slot);
+      end
+    end
+  end
+
+  assign ride_target = s3.descriptor.interrupter;
+  assign ride_value = row_read.imodi;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -739,7 +764,7 @@ module event_unit
           if (p2.data[0])
             interrupt_pending[k] <= 1'b0;
         end
-        if (load_apply && load_target == 6'(k))
+        if ((load_apply && load_target == 6'(k)) || (ride_apply && ride_target == 6'(k)))
           interrupt_pending[k] <= 1'b1;
         // An event in the cycle of a selection leaves the interrupter pending
         if (select_hit[k])
@@ -755,7 +780,7 @@ module event_unit
 
   clock_gate u_moderation_gate (
     .clk         (clk),
-    .enable      (tick || load_apply),
+    .enable      (tick || load_apply || ride_apply),
     .reset       (reset),
     .scan_enable (scan_en),
     .gated_clk   (moderation_clk)
@@ -767,6 +792,8 @@ module event_unit
         moderation[k] <= '0;
       else if (load_apply && load_target == 6'(k))
         moderation[k] <= load_value;
+      else if (ride_apply && ride_target == 6'(k))
+        moderation[k] <= ride_value;
       else if (tick && moderation[k] != '0)
         moderation[k] <= moderation[k] - 16'd1;
     end
@@ -891,7 +918,17 @@ module event_unit
   assign message_write_data = slot_data[write_pick];
   assign message_write_function = slot_function[write_pick];
 
-  assign load_request = load_pick_valid;
+  // A reload operation is queued only when no completion waits for the SRAM, or after a long wait
+  logic [6:0] load_wait;
+
+  assign load_request = load_pick_valid && !ride_apply && (!completion_valid || load_wait == 7'h7f);
+
+  always_ff @(posedge clk) begin
+    if (reset || !load_pick_valid || load_accept || ride_apply)
+      load_wait <= '0;
+    else if (load_wait != 7'h7f)
+      load_wait <= load_wait + 7'd1;
+  end
   assign load_interrupter = slot_interrupter[load_pick];
 
   always_ff @(posedge clk) begin
@@ -908,6 +945,8 @@ module event_unit
       end
       if (load_apply)
         message_busy[load_target] <= 1'b0;
+      if (ride_apply)
+        message_busy[ride_target] <= 1'b0;
       for (int s = 0; s < MESSAGE_SLOTS; s++) begin
         case (slot_state[s])
           SLOT_READ: begin
@@ -934,7 +973,7 @@ module event_unit
               slot_state[s] <= SLOT_LOAD;
           end
           SLOT_LOAD: begin
-            if (load_accept && load_pick == 2'(s))
+            if ((load_accept && load_pick == 2'(s)) || (ride_apply && ride_slot == 2'(s)))
               slot_state[s] <= SLOT_IDLE;
           end
           default: begin

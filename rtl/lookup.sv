@@ -97,6 +97,17 @@ module lookup #(
   input  logic                                write_line_ready,
   output logic [NUM_FUNCTIONS-1:0][63:10]     dcba,
 
+  // SLOT SCAN READS
+  output logic                                scan_rd_req_valid,
+  input  logic                                scan_rd_req_ready,
+  output logic [63:4]                         scan_rd_req_address,
+  output logic [3:0]                          scan_rd_req_function,
+  output logic [4:0]                          scan_rd_req_user,
+  input  logic                                scan_rd_resp_valid,
+  input  logic [4:0]                          scan_rd_resp_user,
+  input  logic [2:0]                          scan_rd_resp_state,
+  input  logic                                scan_rd_resp_error,
+
   // DESCRIPTOR ISSUE
   output logic                                issue_valid,
   output logic [5:0]                          issue_tag,
@@ -121,7 +132,7 @@ module lookup #(
   localparam int R = RINGS_PER_FN;
   localparam int FUNCTION_BITS = $clog2(N);
   localparam int INTR_PER_FN = 64 / NUM_FUNCTIONS;
-  localparam int DESC_CREDITS = 5;                 // entries of the descriptor port
+  localparam int DESC_CREDITS = 7;                 // entries of the descriptor port
 
   // PIPELINE STAGES 4 TO 6
   logic                  stage4_valid;
@@ -202,6 +213,7 @@ module lookup #(
                          slot_phys_slot, pipe_trb};
 
   // GRANT LIMITS: DESCRIPTOR PORT SPACE AND FREE TAGS
+  // A credit comes back six cycles after its grant when desc_ready is high, so seven keep one grant a cycle.
   logic [2:0] credits;
   logic [2:0] credits_returned;
   logic [1:0] lookups_in_flight;
@@ -236,12 +248,26 @@ module lookup #(
     E_WRITE_LINE
   } engine_state_t;
 
+  // A slot scan first reads the slot table entry, then the EP state of the 31 contexts in one burst of reads,
+  // then steps through the endpoints that have a ring or are Running.
+  typedef enum logic [1:0] {
+    SCAN_CHECK,
+    SCAN_READ,
+    SCAN_STEP
+  } scan_mode_t;
+
   engine_state_t           engine_state;
   logic                    engine_release;     // operation is a release, else an allocation
+  logic                    engine_check;       // slot table check of a scan
   logic                    scan_active;
+  scan_mode_t              scan_mode;
   logic [3:0]              scan_function;
   logic [GUEST_BITS-1:0]   scan_guest_slot;
   logic [4:0]              scan_dci;
+  logic [4:0]              scan_issue_dci;
+  logic [4:0]              scan_returned;
+  logic [5:0]              scan_open;          // reads issued and not answered
+  logic [31:0]             scan_running;       // bit 0 is never set
   logic                    stage6_engine;
   logic [FUNCTION_BITS-1:0] engine_function_index;
 
@@ -289,7 +315,7 @@ module lookup #(
   logic                    scan_blocked;
 
   assign scan_blocked = fenced[scan_function[FUNCTION_BITS-1:0]] | remap_hold[scan_function[FUNCTION_BITS-1:0]];
-  assign candidate_scan = scan_active & ~scan_blocked;
+  assign candidate_scan = scan_active & (scan_mode != SCAN_READ) & ~scan_blocked;
   assign candidate_function = candidate_scan ? scan_function : alloc_request_function;
   assign candidate_guest_slot = candidate_scan ? scan_guest_slot : alloc_request_guest_slot;
   assign candidate_dci = candidate_scan ? scan_dci : alloc_request_dci;
@@ -326,10 +352,19 @@ module lookup #(
     end
   end
 
-  // A scan step either finds the endpoint already served, takes a free ring, or waits for one.
-  assign scan_step = (engine_state == E_IDLE) & ~release_any & candidate_scan & (match_any | free_any | (scan_dci == 5'd0));
+  // A scan step either finds the endpoint already served, skips one that is not Running, takes a free ring,
+  // or waits for one.
+  logic scan_skip;
+  logic scan_issue;
+
+  assign scan_skip = ~match_any & ~scan_running[scan_dci];
+  assign scan_issue = scan_active & (scan_mode == SCAN_READ) & (scan_issue_dci != 5'd0) & ~scan_blocked
+                    & (~scan_rd_req_valid | scan_rd_req_ready);
+  assign scan_rd_req_function = scan_function;
+  assign scan_step = (engine_state == E_IDLE) & ~release_any & candidate_scan
+                   & ((scan_mode == SCAN_CHECK) | match_any | free_any | scan_skip);
   assign alloc_request_ready = (engine_state == E_IDLE) & ~walk_active & ~release_any & ~candidate_scan & alloc_request_valid
-                             & (alloc_request_scan ? ~scan_active : (match_any | free_any));
+                             & (alloc_request_scan ? (~scan_active & (scan_open == 6'd0)) : (match_any | free_any));
 
   // Context fields
   logic [2:0] context_state;
@@ -346,7 +381,10 @@ module lookup #(
     if (reset) begin
       engine_state <= E_IDLE;
       engine_release <= 1'b0;
+      engine_check <= 1'b0;
       scan_active <= 1'b0;
+      scan_open <= '0;
+      scan_rd_req_valid <= 1'b0;
       alloc_start_valid <= 1'b0;
       alloc_activate_valid <= 1'b0;
       alloc_abort_valid <= 1'b0;
@@ -375,6 +413,25 @@ module lookup #(
       if (scan_active & fenced[scan_function[FUNCTION_BITS-1:0]])
         scan_active <= 1'b0;
 
+      // SLOT SCAN READS
+      if (scan_rd_req_ready)
+        scan_rd_req_valid <= 1'b0;
+      if (scan_issue) begin
+        scan_rd_req_valid <= 1'b1;
+        scan_rd_req_address <= {dcba[scan_function[FUNCTION_BITS-1:0]] + 54'(scan_guest_slot), scan_issue_dci, 1'b0};
+        scan_rd_req_user <= scan_issue_dci;
+        scan_issue_dci <= scan_issue_dci + 5'd1;
+      end
+      scan_open <= scan_open + 6'(scan_issue) - 6'(scan_rd_resp_valid);
+      if (scan_rd_resp_valid & scan_active & (scan_mode == SCAN_READ)) begin
+        scan_running[scan_rd_resp_user] <= (scan_rd_resp_state == 3'd1) & ~scan_rd_resp_error;
+        scan_returned <= scan_returned + 5'd1;
+      end
+      if (scan_active & (scan_mode == SCAN_READ) & (scan_returned == 5'd31)) begin
+        scan_mode <= SCAN_STEP;
+        scan_dci <= 5'd1;
+      end
+
       case (engine_state)
         E_IDLE: begin
           if (walk_active) begin
@@ -383,26 +440,34 @@ module lookup #(
             release_start_valid <= 1'b1;
             release_start_ring <= release_pick_ring;
             engine_release <= 1'b1;
+            engine_check <= 1'b0;
             engine_ring <= release_pick_ring;
             engine_function <= 4'(32'(release_pick_ring) / R);
             engine_guest_slot <= ring_guest_slot[release_pick_ring];
             engine_dci <= ring_dci[release_pick_ring];
             engine_state <= E_HOLD;
+          end else if (scan_step & (scan_mode == SCAN_CHECK)) begin
+            engine_release <= 1'b0;
+            engine_check <= 1'b1;
+            engine_ring <= free_ring;
+            engine_function <= scan_function;
+            engine_guest_slot <= scan_guest_slot;
+            engine_dci <= 5'd1;
+            engine_state <= E_HOLD;
           end else if (scan_step) begin
             if (scan_dci == 5'd31)
               scan_active <= 1'b0;
             scan_dci <= scan_dci + 5'd1;
-            if (scan_dci == 5'd0) begin
-              engine_state <= E_IDLE;
-            end else if (match_any) begin
+            if (match_any) begin
               engine_doorbell_valid <= 1'b1;
               engine_doorbell_ring <= match_ring;
-            end else begin
+            end else if (~scan_skip) begin
               alloc_start_valid <= 1'b1;
               alloc_start_ring <= free_ring;
               alloc_start_guest_slot <= scan_guest_slot;
               alloc_start_dci <= scan_dci;
               engine_release <= 1'b0;
+              engine_check <= 1'b0;
               engine_ring <= free_ring;
               engine_function <= scan_function;
               engine_guest_slot <= scan_guest_slot;
@@ -412,6 +477,7 @@ module lookup #(
           end else if (alloc_request_ready) begin
             if (alloc_request_scan) begin
               scan_active <= 1'b1;
+              scan_mode <= SCAN_CHECK;
               scan_function <= alloc_request_function;
               scan_guest_slot <= alloc_request_guest_slot;
               scan_dci <= 5'd1;
@@ -424,6 +490,7 @@ module lookup #(
               alloc_start_guest_slot <= alloc_request_guest_slot;
               alloc_start_dci <= alloc_request_dci;
               engine_release <= 1'b0;
+              engine_check <= 1'b0;
               engine_ring <= free_ring;
               engine_function <= alloc_request_function;
               engine_guest_slot <= alloc_request_guest_slot;
@@ -436,7 +503,7 @@ module lookup #(
         // Hold the cache engine so that the line found by the probe stays where it is
         E_HOLD: begin
           if (fenced[engine_function_index]) begin
-            alloc_abort_valid <= ~engine_release;
+            alloc_abort_valid <= ~engine_release & ~engine_check;
             alloc_abort_ring <= engine_ring;
             engine_state <= E_IDLE;
           end else if (cache_idle) begin
@@ -451,7 +518,19 @@ module lookup #(
 
         E_WAIT: begin
           if (stage6_engine) begin
-            if (fenced[engine_function_index]) begin
+            if (engine_check) begin
+              // Only the slot table entry matters to the check, hit or miss
+              if (~slot_valid) begin
+                lookup_fault_valid <= 1'b1;
+                lookup_fault_function <= engine_function;
+                lookup_fault_cause <= 3'd3;
+                scan_active <= 1'b0;
+              end
+              scan_mode <= SCAN_READ;
+              scan_issue_dci <= 5'd1;
+              scan_returned <= 5'd0;
+              engine_state <= E_IDLE;
+            end else if (fenced[engine_function_index]) begin
               alloc_abort_valid <= ~engine_release;
               alloc_abort_ring <= engine_ring;
               engine_state <= E_IDLE;

@@ -11,6 +11,7 @@ module trb_prefetch #(
 
   input  logic [NUM_FUNCTIONS-1:0]          fenced,
   input  logic [63:0]                       event_space,
+  input  logic [63:0]                       event_some,
   input  logic                              phase,
 
   // CYCLE 3 OPERATION
@@ -116,7 +117,11 @@ module trb_prefetch #(
   logic [127:0][INTR_BITS-1:0]  interrupter;
   logic [127:0][1:0]            read_slot;
   logic [127:0][3:0][1:0]       slot_state;
-  logic [127:0]                 urgent;
+  logic [127:0]                 urgent;            // on the fast path, waiting for its grant
+  logic [127:0]                 urgent_new;        // joined the fast path in the last cycle
+  logic [127:0]                 fast_join;
+  logic [127:0]                 fast_next;
+  logic                         fast_room;
   logic [127:0]                 doorbell_seen;
   logic [127:0]                 epoch;
   logic [127:0]                 empty;
@@ -487,6 +492,119 @@ module trb_prefetch #(
     end
   end
 
+  // SCARCE EVENT SPACE
+  // A grant reserves its event place at descriptor issue, and eligibility sees the reservation six cycles after
+  // the grant. With eight places or more the rings of an interrupter are granted freely. With fewer, a grant is
+  // allowed only in every seventh cycle, when every earlier grant has been counted, so the last places are used
+  // and never overdrawn. The odd period lets both banks take their turn.
+  localparam int SCARCE_PERIOD = 7;
+
+  logic [2:0] scarce_count;
+  logic       scarce_next;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      scarce_count <= '0;
+    else
+      scarce_count <= scarce_next ? 3'd0 : scarce_count + 3'd1;
+  end
+
+  assign scarce_next = scarce_count == 3'(SCARCE_PERIOD - 1);
+
+  // FAST PATH ORDER
+  // Rings that doorbells put on the fast path are kept oldest first. In each cycle the oldest one that the next
+  // cycle can grant is registered, so the arbiter grants fast-path rings in doorbell order. A ring that joined in
+  // the last cycle is not in that pick yet and is granted when no older ring is.
+  localparam int FAST_DEPTH = 4;
+
+  logic [FAST_DEPTH-1:0]       fast_valid;
+  logic [FAST_DEPTH-1:0][6:0]  fast_ring;
+  logic                        join_valid;
+  logic [6:0]                  join_ring;
+  logic                        join_live;
+  logic [FAST_DEPTH-1:0]       fast_keep;
+  logic [FAST_DEPTH:0]         fast_candidate;
+  logic [FAST_DEPTH:0][6:0]    fast_candidate_ring;
+  logic [FAST_DEPTH:0]         fast_pick;
+  logic                        fast_pick_any;
+  logic [6:0]                  fast_pick_ring;
+  logic [127:0]                fast_top;
+  logic                        fast_top_any;
+  logic [2:0]                  fast_count;
+
+  // The doorbell of the last cycle joined when its ring is marked new
+  assign join_live = join_valid & urgent_new[join_ring];
+
+  always_comb begin
+    fast_count = '0;
+    for (int entry = 0; entry < FAST_DEPTH; entry++) begin
+      fast_keep[entry] = fast_valid[entry] & urgent[fast_ring[entry]];
+      fast_candidate[entry] = fast_keep[entry] & fast_next[fast_ring[entry]];
+      fast_candidate_ring[entry] = fast_ring[entry];
+      fast_count = fast_count + 3'(fast_valid[entry]);
+    end
+    fast_candidate[FAST_DEPTH] = join_live & fast_next[join_ring];
+    fast_candidate_ring[FAST_DEPTH] = join_ring;
+  end
+
+  // A join needs room for itself and for the one still waiting to enter
+  assign fast_room = (32'(fast_count) + 32'(join_valid)) < FAST_DEPTH;
+
+  priority_pick #(.WIDTH(FAST_DEPTH + 1)) u_fast_pick (
+    .request (fast_candidate),
+    .grant   (fast_pick),
+    .any     (fast_pick_any)
+  );
+
+  onehot_mux #(.WIDTH(FAST_DEPTH + 1), .DATA_BITS(7)) u_fast_pick_ring (
+    .select (fast_pick),
+    .data   (fast_candidate_ring),
+    .result (fast_pick_ring)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fast_top <= '0;
+      fast_top_any <= 1'b0;
+      join_valid <= 1'b0;
+      fast_valid <= '0;
+    end else begin
+      fast_top <= fast_pick_any ? (128'd1 << fast_pick_ring) : 128'd0;
+      fast_top_any <= fast_pick_any;
+      join_valid <= doorbell_ring_valid;
+      // Kept entries move up in order, and the ring that joined goes behind them
+      fast_valid <= '0;
+      begin
+        int position;
+        position = 0;
+        for (int entry = 0; entry < FAST_DEPTH; entry++) begin
+          if (fast_keep[entry]) begin
+            fast_valid[position] <= 1'b1;
+            position = position + 1;
+          end
+        end
+        if (join_live && position < FAST_DEPTH)
+          fast_valid[position] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    join_ring <= doorbell_ring;
+    begin
+      int position;
+      position = 0;
+      for (int entry = 0; entry < FAST_DEPTH; entry++) begin
+        if (fast_keep[entry]) begin
+          fast_ring[position] <= fast_ring[entry];
+          position = position + 1;
+        end
+      end
+      if (join_live && position < FAST_DEPTH)
+        fast_ring[position] <= join_ring;
+    end
+  end
+
   // PER-RING STATE
   for (genvar ring = 0; ring < 128; ring++) begin : g_ring
     logic [1:0]            state_next;
@@ -504,6 +622,7 @@ module trb_prefetch #(
     logic [1:0]            effective_slot;
     logic                  drained;
     logic [5:0]            event_index;
+    logic                  space_ok;
     logic                  pointer_enable;
     logic                  pointer_clock;
     logic                  key_enable;
@@ -577,6 +696,8 @@ module trb_prefetch #(
                           & (state_next == RING_ACTIVE);
 
     // ELIGIBILITY FOR THE NEXT CYCLE
+    assign space_ok = event_space[event_index] | (event_some[event_index] & scarce_next);
+
     assign event_index = 6'((ring / R) * INTR_PER_FN) + 6'(interrupter[ring]);
     assign filled_here = (slots_next[read_next] == SLOT_FILLED) & (read_next[0] == ~phase);
     assign filled_after = slots_next[read_next + 2'd1] == SLOT_FILLED;
@@ -586,7 +707,7 @@ module trb_prefetch #(
         ring_eligible[ring] <= 1'b0;
       else
         ring_eligible[ring] <= (state_next == RING_ACTIVE) & ~wait_fill_next & ~ring_fenced[ring]
-                             & event_space[event_index] & (grant_onehot[ring] ? filled_after : filled_here);
+                             & space_ok & (grant_onehot[ring] ? filled_after : filled_here);
     end
 
     // FETCH NEED
@@ -610,7 +731,17 @@ module trb_prefetch #(
     assign ring_matchable[ring] = (ring_state[ring] == RING_ALLOC) | (ring_state[ring] == RING_ACTIVE);
     assign ring_wait_fill[ring] = wait_fill[ring];
     assign ring_read_slot[ring] = read_slot[ring];
-    assign ring_urgent[ring] = urgent[ring];
+    assign ring_urgent[ring] = fast_top[ring] | (urgent_new[ring] & ~fast_top_any);
+
+    // Only a doorbell from the FIFO that finds the next TRB of its ring held joins the fast path
+    assign fast_join[ring] = doorbell_ring_valid & (doorbell_ring == 7'(ring)) & (ring_state[ring] == RING_ACTIVE)
+                           & ~urgent[ring] & ~wait_fill[ring] & fast_room
+                           & (slot_state[ring][read_slot[ring]] == SLOT_FILLED);
+
+    // A fast-path ring that the next cycle can grant, from this cycle's flops
+    assign fast_next[ring] = urgent[ring] & (read_slot[ring][0] == ~phase) & (ring_state[ring] == RING_ACTIVE)
+                           & (slot_state[ring][read_slot[ring]] == SLOT_FILLED) & ~wait_fill[ring] & ~ring_fenced[ring]
+                           & space_ok;
 
     // CONTROL FLAGS
     always_ff @(posedge clk) begin
@@ -622,6 +753,7 @@ module trb_prefetch #(
         stale_out[ring] <= '0;
         epoch[ring] <= 1'b0;
         urgent[ring] <= 1'b0;
+        urgent_new[ring] <= 1'b0;
         doorbell_seen[ring] <= 1'b0;
         empty[ring] <= 1'b0;
         link_wait[ring] <= 1'b0;
@@ -644,9 +776,10 @@ module trb_prefetch #(
         if (flip)
           epoch[ring] <= ~epoch[ring];
 
-        if (grant_onehot[ring] | (state_next != RING_ACTIVE))
+        urgent_new[ring] <= fast_join[ring] & ~grant_onehot[ring];
+        if (grant_onehot[ring] | (state_next != RING_ACTIVE) | cancel_hit[ring])
           urgent[ring] <= 1'b0;
-        else if (doorbell_hit[ring] & (ring_state[ring] == RING_ACTIVE))
+        else if (fast_join[ring])
           urgent[ring] <= 1'b1;
 
         if (start_hit[ring])

@@ -8,7 +8,9 @@ package xhci_pkg;
   localparam int INTERRUPTERS = 64;
   localparam int SLOT_ENTRIES = 1024;
   localparam int TAGS = 64;
+  /* verilator lint_off UNUSEDPARAM */
   localparam int RINGS_PER_FN = RINGS / NUM_FUNCTIONS;
+  /* verilator lint_on UNUSEDPARAM */
   localparam int INTR_PER_FN = INTERRUPTERS / NUM_FUNCTIONS;
   localparam int SLOTS_PER_FN = SLOT_ENTRIES / NUM_FUNCTIONS;
 
@@ -55,6 +57,7 @@ package xhci_pkg;
   localparam logic [1:0] CLIENT_CONTEXT = 2'd0;
   localparam logic [1:0] CLIENT_TRB = 2'd1;
   localparam logic [1:0] CLIENT_MESSAGE = 2'd2;
+  localparam logic [1:0] CLIENT_SCAN = 2'd3;
 
   // FAULT CAUSE OF AN AXI ERROR RESPONSE
   localparam logic [2:0] FAULT_AXI_ERROR = 3'd1;
@@ -80,6 +83,13 @@ package xhci_pkg;
   localparam logic [13:0] HYP_MSI_BASE_LO = 14'h0520;
   localparam logic [13:0] HYP_MSI_BASE_HI = 14'h0521;
   localparam logic [13:0] HYP_CPL_ERRORS = 14'h0522;
+
+  // CONTEXT CACHE SET
+  // Each function's contexts are shifted by a Fibonacci multiple of its number, so that equal guest slots and
+  // endpoints of different functions fall in different sets.
+  function automatic logic [5:0] context_scramble(input logic [3:0] function_number);
+    return 6'(32'(function_number) * 39);
+  endfunction
 
   // Decode functions take the whole address, whatever bits they look at
   /* verilator lint_off UNUSEDSIGNAL */
