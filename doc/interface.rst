@@ -325,8 +325,10 @@ other through a request and acknowledge handshake, and the FIFO pointers are cle
 
 - Both resets asserted together (power-up). Every register of both domains, the AXI port and its read tracker
   included, is reset at once, whatever it held.
-- Fabric reset alone. The AHB slave drives ``ahb_hreadyout`` high and OKAY while in reset and answers ERROR after it
-  until the handshake ends. Writes accepted before the reset are still applied. The core ports keep running.
+- Fabric reset alone. The AHB slave drives ``ahb_hreadyout`` high and OKAY while ``rst_fabric_n`` is low. Every
+  transfer whose address phase comes later, before the handshake ends, gets ERROR. That includes a transfer in the
+  first cycles after ``rst_fabric_n`` rises, while the synchronized reset is still asserted, so no write is answered
+  OKAY and then dropped. Writes accepted before the reset are still applied. The core ports keep running.
 - Core reset alone. Everything behind the FIFO restarts and queued entries are discarded. The AXI port finishes
   every handshake it has started, sends the W beats it still owes with WSTRB = 0, accepts R and B beats, and takes
   the reset only when it has no read or write outstanding. An AHB read waiting for its data gets ERROR.

@@ -1,0 +1,237 @@
+Alshain-XHCI verification
+=========================
+
+The top-level testbench drives ``alshain_xhci`` from its ports alone and checks it against a reference model written
+from the Alshain-XHCI interface note. It runs on Verilator (``--binary --timing``), needs no DPI and writes no file.
+Each run is chosen with ``+test=NAME`` and an optional ``+seed=N``. ``+period_ns`` sets the core clock period, and
+the fabric clock is fixed at 2.5 ns. A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line that starts with ``BENCH FAIL`` and says what was expected and what was seen. A watchdog ends any run that is
+still going after 150 us of simulated time.
+
+Testbench
+---------
+
+The bench is plain SystemVerilog, one package or module a file.
+
+=============================  ===============================================================================
+File                           Contents
+=============================  ===============================================================================
+``tb/xhci_tb_pkg.sv``          host memory (sparse, 16-byte words), address layout, TRB and context helpers,
+                               memory and stream knobs, the time base, ``fail`` and ``note``
+``tb/xhci_model_pkg.sv``       reference model: rings, slot mapping, register mirror, tags, event rings,
+                               interrupters, fence and fault state
+``tb/xhci_runs_pkg.sv``        guest software (contexts, rings, event rings, message table, register
+                               programming, ERDP updates) and the twelve runs
+``tb/ahb_master.sv``           AHB-Lite master: back-to-back transfers, IDLE and BUSY cycles, a second slave
+                               that inserts wait states, response checks
+``tb/host_memory.sv``          AXI4 memory: 64-cycle read latency, responses reordered across IDs, B delays,
+                               error injection, DECERR pages, stalls on W
+``tb/axi_checker.sv``          AXI4 protocol checks on every channel
+``tb/protocol_engine.sv``      descriptor sink with ``desc_ready`` stalls, completions returned out of order
+``tb/alshain_xhci_tb.sv``      clocks, pins, the block, the components above, watchdog
+=============================  ===============================================================================
+
+The guest and the runs live in a class, and the runs act at the falling edge of each clock, so everything they
+drive is sampled by the block at the next rising edge. Every bench variable is set where it is declared, because the
+gate-level runs start from random and all-ones states.
+
+Reference model
+---------------
+
+The guest writes contexts, rings and tables into host memory and tells the model, and the model then predicts what
+the block must do from memory and from the register writes that were answered OKAY, in bus order.
+
+- Descriptors. A descriptor is mapped to its ring by function, physical slot, root port and DCI through the slot table
+  the guest programmed. Its TRB must be the next valid transfer TRB of that ring, following valid Link TRBs and
+  toggling the cycle state where they say. The header must carry the physical slot and root port of the mapping, the
+  function, a tag that no outstanding descriptor holds, and CErr and EP type from the context. No descriptor may
+  leave while 64 are outstanding, for an endpoint that is not Running, or past a TRB that is not valid.
+- Completions and events. Each completion accepted on ``cpl_*`` gives one event on the interrupter that the
+  context names, in acceptance order, at ERBA + 16 times the enqueue index, with the producer cycle state. The
+  event carries the TRB address, length and code, type 32, DCI and the guest slot from the reverse map. The code
+  becomes 5, and CPL_ERRORS counts one, when slot or DCI differ from the descriptor, a reserved bit is set, or the
+  reverse map entry is not valid or belongs to another function. A completion whose tag is not outstanding writes
+  nothing and counts one.
+- Event ring space. A descriptor reserves a place on its interrupter's ring. The model fails the block when reserved
+  places and unconsumed events would exceed ERSTSZ - 1.
+- Messages. A message must use the table entry of its interrupter (address, data, one beat, the four strobes at the
+  address), must follow a read of that entry, must come only when IE is 1 and only after the B of at least one event
+  that no earlier message announced. Two messages of one interrupter are at least (IMODI - 1) x 213 core cycles apart.
+  When the block is idle, every event written with IE set has been announced.
+- Context write-backs. A write to a context line is two beats with all strobes, changes no bits other than TR dequeue
+  and DCS, and carries a dequeue pointer that the ring can stand at, no more than a few TRBs ahead of the last
+  descriptor. When the block is idle, every ring that was rung has its context written back with TR dequeue at the
+  first TRB not delivered and the matching DCS. A fenced function writes no context back.
+- Registers. Every read is compared with the mirror, over the bits that are predictable (IP and IMODC are read and
+  checked by the runs that drive them). Reset values, field widths, read-only registers, ignored offsets and the
+  ERROR cases of the address map are all predicted.
+- Fence and faults. After a fence takes effect at most four descriptors of the function may leave, it writes no event
+  and no context, its doorbells are counted in FN_DROPPED, and FN_STATUS shows FENCED and the cause.
+- End state. When a run drains, every TRB that was written before a doorbell of its ring has been delivered, every
+  predicted event has been written, and no descriptor is left without a completion.
+
+Remap changes allow either mapping for 300 core cycles after the data phase of the SLOT_MAP write, as the interface
+note permits, and the new one after that.
+
+After a fence is lifted a ring may start again either from its context in memory or from a dequeue pointer the block
+still holds, because the interface note leaves that open. The first descriptor after the restart may therefore skip
+forward along the ring, and every later one is checked strictly.
+
+AXI and stream checks
+---------------------
+
+- AR, AW and W hold valid and payload until ready, across a core reset as well. ``desc_valid`` does the same until
+  ``desc_ready``.
+- Bursts are one or two beats, reads are 16-byte aligned, writes are 4-byte aligned, and nothing crosses 4 KB.
+- W beats follow the AW order and WLAST marks the last beat. A beat owed across a core reset and first driven more
+  than eight core cycles after ``rst_core_n`` falls must have WSTRB = 0.
+- Each outstanding read has its own ARID, and no more than 40 reads are outstanding.
+- A context fill is not issued while a write-back of that line has no B.
+- A TRB fetch of the first TRB of a 4 KB page follows the return of a valid transfer TRB at the end of the previous
+  page of that ring, and never follows a Link TRB there.
+- From eight core cycles after ``rst_core_n`` falls until 256 cycles after it rises, no new AR or AW valid,
+  ``desc_valid`` or ``cpl_ready`` may appear.
+- AHB: ERROR is the two-cycle response, and the slave is ready and OKAY whenever it owns no data phase.
+
+Runs
+----
+
+The review items are those of the Alshain-XHCI design review (R1 to R22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Run
+     - Drives
+     - Checks and review items
+   * - ``basic``
+     - Reset values of every register kind, two write patterns, wrong sizes, interrupters and doorbells beyond the
+       function's share, IDLE, BUSY and SEQ transfers, a second slave with wait states in front of a transfer, then
+       a smoke transfer on two rings (one of three short segments) with messages, IP cleared by writing 1, and a
+       second round that starts from the written-back contexts
+     - Register mirror, AHB responses, FN_DROPPED counting only real transfers, every model check; R4, R13
+   * - ``virus``
+     - All 16 functions, four rings each on two guest slots, every ring starting at slot 0 and half of them ending
+       with a Link at a 4 KB boundary, 64 interrupters with IE set (IMODI 1 while priming, 40 from just before the
+       window), a doorbell in every fabric cycle for 2,400 fabric cycles, TRBs with random payload refilled as they
+       are delivered, 64-cycle memory latency
+     - The figures below, every moderation counter running through the window and reading back close to the value
+       its last message predicts, every model check; R10, R11, R14, R19
+   * - ``reset_core``
+     - Short TDs on eight rings so that rings go idle often; W held after the first beat of a context write-back and
+       ``rst_core_n`` asserted there, an AHB read in flight; writes from the first fabric cycle after reset; the same
+       rings started again from memory
+     - Owed beat with WSTRB = 0, ports closed during the walk, AHB ERROR until the walk ends, registers and slot table
+       back to 0, the first access served normally, events after the reset; R1, R6
+   * - ``reset_fabric``
+     - Last TRBs and doorbells of eight rings, and register writes, streaming when ``rst_fabric_n`` falls, with
+       ``desc_ready`` low; ``desc_ready`` raised during the reset; a write in the first fabric cycle after it
+     - Slave ready and OKAY in reset, descriptors keep leaving during it, writes answered OKAY before it take effect,
+       the first access either ERROR or applied, no doorbell lost; R2
+   * - ``power_up``
+     - Twelve rings with 150-cycle memory latency and W stalls, both resets asserted together with at least ten reads
+       outstanding, the interconnect reset with them
+     - AXI valids, ``desc_valid`` and ``cpl_ready`` low six cycles into the reset, the first access after it, normal
+       operation afterwards with no response to the old reads; R17
+   * - ``fence``
+     - Six functions busy; FN_FENCE written for one of them with its reads in flight and its completions held; five
+       doorbells to it; SLVERR on a TRB fetch of another; both released
+     - At most four descriptors after the fence, no event or write-back for it, FN_STATUS, FN_FENCE, FN_DROPPED,
+       other functions keep delivering, restart after release
+   * - ``remap``
+     - A ring run once to idle, then busy again with its completions held, a fill of a second ring of the slot in
+       flight (94-cycle fill latency), the SLOT_MAP write to a new physical slot and port, then a second guest slot
+       mapped to the same physical slot
+     - Either mapping within 300 cycles and the new one after, completions with the old slot get code 5, the
+       advanced dequeue pointer kept, the later write owns the reverse map; R7
+   * - ``event_full``
+     - Eight functions busy, one interrupter with ERSTSZ 8 that the guest does not consume, then ERDP writes
+     - Exactly seven descriptors for the full ring, the others above 0.5 descriptors a cycle, ERDP writes without wait
+       states free the ring; R3
+   * - ``miss``
+     - Eight functions of hot rings, four victim rings blocked by full event rings while 384 endpoints of four other
+       functions are rung once each, in two rounds (fills answered first, then TRB reads first); victims freed by ERDP
+     - Victim contexts filled again, each victim TRB once and in order, hit latency under misses at most 10; R8, R9,
+       R22
+   * - ``ring_order``
+     - Doorbells 0 to 60 cycles after the refill of the same TRB was issued (read held 150 cycles); the first TRB of
+       a TD published last, with and without a refill in flight; a Link at the end of a page whose next page answers
+       DECERR; a ring across a 4 KB boundary; three segments starting mid-segment with DCS 0; DCI 0; a Stopped
+       endpoint; twenty coalescing doorbells; doorbells while rings are let go
+     - Every TRB once and in order, no read of the unmapped page, no fault; R5, R12, R18, R20
+   * - ``faults``
+     - Completions with wrong slot, wrong DCI, a reserved bit, another function's slot and an unknown tag; a doorbell
+       to an unmapped guest slot; a malformed TRB after five valid ones; a context naming interrupter 4; DECERR on a
+       context fill; all released and rung again
+     - CPL_ERRORS and code 5, FN_STATUS causes 3, 2, 2 and 1, FN_DROPPED, nothing delivered from or after the
+       malformed TRB, other functions unaffected, restart after release
+   * - ``interrupts``
+     - Event B held 300 cycles, an interrupter with IE 0, continuous events at IMODI 3, IP cleared by writing 1,
+       write-back B held 400 cycles while the same rings are rung again
+     - Message only after the B of its event, none with IE 0, spacing, IMODC at or below IMODI, IP, fills after the
+       write-back B; R4, R21
+
+Figures
+-------
+
+The ``virus`` run prints six figures. Its window starts 40 fabric cycles after a queue of 2,700 doorbell writes has
+begun to stream and lasts 2,400 fabric cycles (6 us, about 5,100 core cycles). ``virus_start_ns`` and
+``virus_end_ns`` are the ends of that window, and the power analysis takes its activity from it.
+
+=====================  ==========================================================================================
+FIGURE                 Measured as
+=====================  ==========================================================================================
+``doorbell_rate``      doorbell writes answered OKAY in the window, over fabric cycles in the window
+``descriptor_rate``    descriptor handshakes in the window, over core cycles in the window, with ``desc_ready``
+                       held high. The log gives the number of context fills in the window, which is 0 when every
+                       lookup hits.
+``trb_fetch_rate``     TRB beats accepted on R, over the core cycles in which the memory offered a TRB beat. The
+                       memory sends beats back to back whenever a read is due, so this is the share of offered
+                       beats that the block took at once. The log also gives R beats per core cycle.
+``hit_latency``        worst latency of a doorbell that hits, as defined below
+``virus_start_ns``     start of the window
+``virus_end_ns``       end of the window
+=====================  ==========================================================================================
+
+A doorbell counts as a hit when the TRB that its ring owes next had already come back on R, with the contents that
+memory holds, at the data phase of the doorbell. The context side cannot be seen directly, and the log line of the
+window shows whether any context was filled in it. Doorbells whose ring has not yet received its next TRB are skipped and counted in the log, as are samples
+taken while ``desc_ready`` was low. The latency of a hit is the number of core rising edges from the fabric edge
+that ends the doorbell's data phase up to the edge at which ``desc_valid`` first shows the next descriptor of that
+ring, minus 2.
+
+The FIFO crossing cannot be seen from the ports, so we bound it. The write enters the FIFO at the earliest at the
+fabric edge that ends its data phase, and its write pointer must pass the two synchronizer flops of ``clk_core``
+before the entry can be read. The entry therefore cannot leave the FIFO before the second core edge after that
+fabric edge, and those two edges are subtracted. Any register stage on the fabric side in front of the FIFO stays in
+the figure, so it is an upper bound on the latency from the FIFO output. The ``miss`` run measures the same way
+under misses of other rings and fails above 10.
+
+Running the bench
+-----------------
+
+The bench is built with the RTL file list, the SRAM models in ``models/`` and the kit's models of
+``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_256x32``, which must write the word rather than OR it into the
+array (sign-off corrects this, and local runs use a corrected copy under ``build/``). Local runs also need a model of
+``ICGx1_ASAP7_75t_L``. The time unit is 1 ns with 1 ps precision (``--timescale 1ns/1ps``).
+
+::
+
+    verilator --binary --timing -j 4 --timescale 1ns/1ps --top alshain_xhci_tb <models> <rtl files> <tb files>
+    obj_dir/Valshain_xhci_tb +test=virus +period_ns=1.176
+
+``+trace`` prints every AHB transfer, AXI address, write burst, descriptor and completion, which is the quickest way
+to follow a failure.
+
+Limits
+------
+
+- Values are two-state. Unknowns after reset are the subject of the four-state reset simulation and the gate-level
+  runs from random and all-ones starts.
+- PORT_MAP is not changed while traffic runs, and FN_DROPPED and CPL_ERRORS are not driven to saturation.
+- The case of R9 needs the block to evict the context of a ring that still holds prefetched TRBs. The ``miss`` run
+  fails when no victim's context is filled a second time, rather than passing without the case.
+- A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, because
+  the interface note does not say when a TRB is examined. The ``faults`` run therefore checks only that nothing from
+  the malformed TRB onwards is delivered.

@@ -1,0 +1,1548 @@
+package xhci_runs_pkg;
+
+  import xhci_tb_pkg::*;
+  import xhci_model_pkg::*;
+
+  // Guest software and the runs of the testbench.
+  class xhci_runs;
+
+    // AHB CALLER SIDE
+    task ahb_collect(int serial, output ahb_result_t result);
+      int guard = 0;
+      while (!ahb_results[serial].done) begin
+        @(fabric_tick);
+        guard++;
+        if (guard == 4000) begin
+          fail($sformatf("AHB transfer %0d never completed", serial));
+          ahb_results[serial].done = 1;
+          ahb_results[serial].error = 1;
+        end
+      end
+      result = ahb_results[serial];
+      ahb_results.delete(serial);
+    endtask
+
+    task ahb_write(int address, logic [31:0] data, int size = 2);
+      void'(ahb_submit(ahb_make(1, address, data, size)));
+    endtask
+
+    task ahb_write_wait(int address, logic [31:0] data, output bit error, input int size = 2);
+      ahb_request_t request = ahb_make(1, address, data, size);
+      ahb_result_t result;
+      request.keep = 1;
+      ahb_collect(ahb_submit(request), result);
+      error = result.error;
+    endtask
+
+    task ahb_read(int address, output logic [31:0] data, output bit error, input bit check = 1, input int size = 2);
+      ahb_request_t request = ahb_make(0, address, '0, size);
+      ahb_result_t result;
+      request.keep = 1;
+      request.check = check;
+      ahb_collect(ahb_submit(request), result);
+      data = result.data;
+      error = result.error;
+    endtask
+
+    task ahb_read_check(int address);
+      void'(ahb_submit(ahb_make(0, address, '0)));
+    endtask
+
+    task ahb_wait_idle();
+      while (ahb_queue.size() != 0 || ahb_busy)
+        @(fabric_tick);
+    endtask
+
+    int          next_physical_slot = 1;
+    int          physical_of [int];
+    bit          pump_on = 0;
+    bit          guest_on = 0;
+    int          pump_rings [$];
+    bit          consumer_on = 0;
+    bit          consumer_skip [NUM_INTERRUPTERS];
+
+    function new();
+      foreach (consumer_skip[k])
+        consumer_skip[k] = 0;
+    endfunction
+
+    function longint edge_now();
+      return core_edges_at(now_ps());
+    endfunction
+
+    task core_cycles(int count);
+      repeat (count) @(core_tick);
+    endtask
+
+    task fabric_cycles(int count);
+      repeat (count) @(fabric_tick);
+    endtask
+
+    task reg_write(int address, logic [31:0] data);
+      ahb_write(address, data);
+    endtask
+
+    task reg_check(int address);
+      ahb_read_check(address);
+    endtask
+
+    task reg_read(int address, output logic [31:0] data, input bit check = 1);
+      bit error;
+      ahb_read(address, data, error, check);
+      if (error)
+        fail($sformatf("AHB read of %h got ERROR", address));
+    endtask
+
+    // Polls a register until the slave answers OKAY, starting once the reset synchronizers have let go.
+    task wait_ready(int limit, output int cycles);
+      logic [31:0] data;
+      bit error = 1;
+      longint start = fabric_cycle;
+      fabric_cycles(8);
+      knobs.ahb_lenient = 1;
+      while (error && fabric_cycle - start < limit)
+        ahb_read(FN_WEIGHT, data, error);
+      knobs.ahb_lenient = 0;
+      cycles = int'(fabric_cycle - start);
+      if (error)
+        fail($sformatf("register access still answered ERROR %0d fabric cycles after reset", limit));
+    endtask
+
+    task power_up();
+      int cycles;
+      pump_on = 0;
+      consumer_on = 0;
+      @(core_tick);
+      knobs.core_reset_pin = 0;
+      knobs.fabric_reset_pin = 0;
+      knobs.bus_reset_pin = 1;
+      knobs.ports_closed_from = edge_now() + 8;
+      knobs.ports_closed_until = edge_now() + 100000;
+      model.core_reset();
+      fabric_cycles(12);
+      @(core_tick);
+      knobs.core_reset_pin = 1;
+      knobs.fabric_reset_pin = 1;
+      knobs.bus_reset_pin = 0;
+      knobs.ports_closed_until = edge_now() + 256;
+      wait_ready(1500, cycles);
+    endtask
+
+    task setup_msi_table();
+      for (int k = 0; k < NUM_INTERRUPTERS; k++) begin
+        logic [127:0] entry = '0;
+        longint unsigned target = message_address(k);
+        entry[63:0] = target;
+        entry[95:64] = $urandom;
+        entry[127:96] = $urandom;
+        memory_write(MSI_TABLE_BASE + 16 * k, entry);
+      end
+      reg_write(MSI_BASE_LO, MSI_TABLE_BASE[31:0]);
+      reg_write(MSI_BASE_HI, MSI_TABLE_BASE[63:32]);
+    endtask
+
+    task setup_function(int function_number, int weight = 0);
+      longint unsigned base = dcba_of(function_number);
+      reg_write(function_register(function_number, DCBA_LO), base[31:0]);
+      reg_write(function_register(function_number, DCBA_HI), base[63:32]);
+      for (int port = 0; port < 4; port++)
+        reg_write(port_map_register(function_number, port), (function_number * 3 + port * 5 + 1) & 15);
+      reg_write(FN_WEIGHT + 4 * function_number, weight);
+    endtask
+
+    task map_slot(int function_number, int guest_slot, int port = -1);
+      int physical = next_physical_slot;
+      logic [31:0] value;
+      next_physical_slot = (next_physical_slot + 1) % 256;
+      if (port < 0)
+        port = guest_slot % 4;
+      value = 32'h8000_0000 | (port << 8) | physical;
+      physical_of[function_number * SLOTS_PER_FUNCTION + guest_slot] = physical;
+      reg_write(slot_map_register(function_number, guest_slot), value);
+    endtask
+
+    task setup_interrupter(int k, int size, int interval, bit enable);
+      int function_number = k / INTERRUPTERS_PER_FUNCTION;
+      int own = k % INTERRUPTERS_PER_FUNCTION;
+      longint unsigned base = event_ring_base(k);
+      reg_write(interrupter_register(function_number, own, ERBA_LO), base[31:0]);
+      reg_write(interrupter_register(function_number, own, ERBA_HI), base[63:32]);
+      reg_write(interrupter_register(function_number, own, ERSTSZ), size);
+      reg_write(interrupter_register(function_number, own, ERDP_LO), base[31:0]);
+      reg_write(interrupter_register(function_number, own, ERDP_HI), base[63:32]);
+      reg_write(interrupter_register(function_number, own, IMOD), interval);
+      reg_write(interrupter_register(function_number, own, IMAN), enable ? 2 : 0);
+    endtask
+
+    function int new_ring(int function_number, int guest_slot, int dci, int interrupter,
+                                    int ahead = 0, int slots = 64, int segments = 1,
+                                    longint unsigned first_offset = 0, bit random_types = 1);
+      int id = model.add_ring(function_number, guest_slot, dci, interrupter, first_offset, slots, segments);
+      model.rings[id].produce_ahead = ahead;
+      model.rings[id].random_types = random_types;
+      if (ahead > 0)
+        model.produce(id, ahead);
+      return id;
+    endfunction
+
+    task ring(int id);
+      ring_record record = model.rings[id];
+      reg_write(doorbell_register(record.function_number, record.guest_slot), record.dci);
+    endtask
+
+    // The guest rings every ring that it has written since its last doorbell.
+    task pump();
+      while (pump_on) begin
+        foreach (pump_rings[i]) begin
+          int id = pump_rings[i];
+          if (pump_on && !model.rings[id].doorbell_after_write && ahb_queue.size() < 4)
+            ring(id);
+        end
+        @(fabric_tick);
+      end
+    endtask
+
+    task start_pump();
+      pump_on = 1;
+      fork
+        pump();
+      join_none
+    endtask
+
+    function int written_index(int k);
+      interrupter_record state = model.interrupters[k];
+      if (state.size == 0)
+        return 0;
+      return (state.enqueue - state.expected.size() + state.size) % state.size;
+    endfunction
+
+    task consume_events(int k);
+      interrupter_record state = model.interrupters[k];
+      longint unsigned pointer;
+      if (state.size == 0 || written_index(k) == state.dequeue_index)
+        return;
+      pointer = state.base + 16 * longint'(written_index(k));
+      reg_write(interrupter_register(k / INTERRUPTERS_PER_FUNCTION, k % INTERRUPTERS_PER_FUNCTION, ERDP_LO),
+                pointer[31:0]);
+    endtask
+
+    task consume_all();
+      for (int k = 0; k < NUM_INTERRUPTERS; k++)
+        if (!consumer_skip[k])
+          consume_events(k);
+    endtask
+
+    // The guest advances ERDP over written events now and then.
+    task consumer();
+      while (consumer_on) begin
+        core_cycles(300);
+        if (consumer_on)
+          consume_all();
+      end
+    endtask
+
+    task start_consumer();
+      consumer_on = 1;
+      fork
+        consumer();
+      join_none
+    endtask
+
+    task ring_unrung();
+      foreach (model.rings[id])
+        if (!model.rings[id].doorbell_after_write && !model.rings[id].frozen && model.rings[id].awake)
+          ring(id);
+    endtask
+
+    // Waits until the block owes nothing and the AXI port has been quiet for a while, then checks the end state.
+    task drain(int limit, bit need_messages = 1, bit check = 1);
+      longint start = edge_now();
+      pump_on = 0;
+      model.producer_on = 0;
+      ring_unrung();
+      ahb_wait_idle();
+      while (edge_now() - start < limit) begin
+        core_cycles(32);
+        if (edge_now() % 512 < 32)
+          consume_all();
+        if (model.work_left(need_messages) == 0 && memory_idle && engine_idle && ahb_queue.size() == 0
+            && edge_now() - last_activity > 400)
+          break;
+      end
+      if (edge_now() - start >= limit) begin
+        fail($sformatf("block not idle %0d core cycles into the drain", limit));
+        model.report_work_left();
+      end
+      consume_all();
+      ahb_wait_idle();
+      if (check)
+        model.check_quiet(need_messages);
+    endtask
+
+    function int function_deliveries(int function_number);
+      int total = 0;
+      foreach (model.rings[id])
+        if (model.rings[id].function_number == function_number)
+          total += model.rings[id].delivered;
+      return total;
+    endfunction
+
+    // Waits until every function from first to last has delivered some descriptors, so traffic is really running.
+    task wait_running(int first, int last, int count = 8, int limit = 20000);
+      longint start = edge_now();
+      bit running = 0;
+      while (!running && edge_now() - start < limit) begin
+        core_cycles(32);
+        running = 1;
+        for (int f = first; f <= last; f++)
+          if (function_deliveries(f) < count)
+            running = 0;
+      end
+      if (!running)
+        for (int f = first; f <= last; f++)
+          if (function_deliveries(f) < count)
+            fail($sformatf("function %0d delivered %0d descriptors in %0d core cycles of traffic", f,
+                           function_deliveries(f), limit));
+    endtask
+
+    // Standard traffic: every listed function gets two busy rings on two guest slots.
+    task busy_functions(int first, int last, int ahead, int size = 256, int interval = 0,
+                                  bit enable = 1, int weight = 0);
+
+      for (int f = first; f <= last; f++) begin
+        setup_function(f, weight);
+        map_slot(f, 2 + f % 7);
+        map_slot(f, 40 + f);
+        for (int i = 0; i < 2; i++)
+          setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + i, size, interval, enable);
+        pump_rings.push_back(new_ring(f, 2 + f % 7, 3 + f % 5, 0, ahead));
+        pump_rings.push_back(new_ring(f, 40 + f, 9 + f % 11, 1, ahead, 32, 2, 'h800));
+      end
+    endtask
+
+    task finish_run();
+      if (failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d failures in %s", failures, test_name);
+      $finish;
+    endtask
+
+    task write_slot_map(int function_number, int guest_slot, int physical, int port);
+      physical_of[function_number * SLOTS_PER_FUNCTION + guest_slot] = physical;
+      reg_write(slot_map_register(function_number, guest_slot), 32'h8000_0000 | (port << 8) | physical);
+    endtask
+
+    // Same mapping, functions and interrupters again, after a reset that cleared them.
+    task program_again(int first, int last, int size, int interval);
+      setup_msi_table();
+      for (int f = first; f <= last; f++) begin
+        setup_function(f);
+        for (int g = 0; g < SLOTS_PER_FUNCTION; g++)
+          if (physical_of.exists(f * SLOTS_PER_FUNCTION + g))
+            write_slot_map(f, g, physical_of[f * SLOTS_PER_FUNCTION + g], g % 4);
+        for (int i = 0; i < 2; i++)
+          setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + i, size, interval, 1);
+      end
+      foreach (model.rings[id])
+        if (model.rings[id].function_number >= first && model.rings[id].function_number <= last)
+          model.sync_ring(id);
+    endtask
+
+    // From the first fabric cycle after a reset, writes go out back to back until a read is served. Every write
+    // answered OKAY must have taken effect and every write answered ERROR must not, the first one included.
+    task first_access_after_reset(int limit, string what);
+      bit error = 1;
+      bit first_error = 1;
+      int count = 0;
+      logic [31:0] value;
+      knobs.ahb_lenient = 1;
+      while (error && count < limit) begin
+        ahb_write_wait(function_register(count % NUM_FUNCTIONS, DCBA_LO), (count + 1) << 10, error);
+        if (count == 0)
+          first_error = error;
+        if (!error)
+          ahb_read(function_register(count % NUM_FUNCTIONS, DCBA_LO), value, error, 0);
+        count++;
+      end
+      knobs.ahb_lenient = 0;
+      if (error)
+        fail($sformatf("no access served within %0d accesses after the %s", limit, what));
+      else
+        note($sformatf("after the %s: first access answered %s, a read first served after %0d writes", what,
+                       first_error ? "ERROR" : "OKAY", count));
+      reg_read(function_register(0, DCBA_LO), value, 0);
+      if (!first_error && count <= NUM_FUNCTIONS && value != 32'h400)
+        fail($sformatf("the write in the first cycle after the %s was answered OKAY but not applied (DCBA_LO %h)",
+                       what, value));
+      for (int f = 0; f < NUM_FUNCTIONS; f++)
+        reg_check(function_register(f, DCBA_LO));
+    endtask
+
+    task bursty_guest(input int ids [$]);
+      while (guest_on) begin
+        int id = ids[$urandom_range(ids.size() - 1)];
+        model.produce(id, $urandom_range(1, 3));
+        ring(id);
+        fabric_cycles($urandom_range(20, 60));
+      end
+    endtask
+
+    // ==================================================================
+    // RUN basic: register map, responses, bus control and a smoke transfer
+
+    task run_basic();
+      int          plain [6] = '{FN_STATUS, FN_DROPPED, DCBA_LO, DCBA_HI, 'h010, 'h3fc};
+      int          per_interrupter [8] = '{IMAN, IMOD, ERSTSZ, 'h40c, ERBA_LO, ERBA_HI, ERDP_LO, ERDP_HI};
+      int          window [10] = '{slot_map_register(0, 0), slot_map_register(15, 63), port_map_register(0, 0),
+                                   port_map_register(15, 3), FN_WEIGHT, FN_WEIGHT + 60, FN_FENCE, MSI_BASE_LO,
+                                   CPL_ERRORS, 'h11500};
+      logic [31:0] patterns [3];
+      logic [31:0] value;
+      bit          error;
+      int          ring_a;
+      int          ring_b;
+      ahb_request_t request;
+
+      power_up();
+
+      // RESET VALUES
+      for (int f = 0; f < NUM_FUNCTIONS; f += 7) begin
+        foreach (plain[o])
+          reg_check(function_register(f, plain[o]));
+        for (int i = 0; i < INTERRUPTERS_PER_FUNCTION; i++)
+          foreach (per_interrupter[o])
+            reg_check(interrupter_register(f, i, per_interrupter[o]));
+        reg_check(doorbell_register(f, 0));
+        reg_check(doorbell_register(f, 63));
+      end
+      foreach (window[o])
+        reg_check(window[o]);
+      reg_check(MSI_BASE_HI);
+      reg_check('h1f000);
+
+      // WRITE AND READ BACK
+      patterns = '{32'hffff_ffff, $urandom, 32'h0};
+      foreach (patterns[p]) begin
+        for (int f = 3; f < NUM_FUNCTIONS; f += 9) begin
+          foreach (plain[o])
+            reg_write(function_register(f, plain[o]), patterns[p] ^ o);
+          for (int i = 0; i < INTERRUPTERS_PER_FUNCTION; i++)
+            foreach (per_interrupter[o])
+              reg_write(interrupter_register(f, i, per_interrupter[o]),
+                        (patterns[p] ^ (i << 4)) & (per_interrupter[o] == ERSTSZ ? 32'h0fff : 32'hffff_ffff));
+          foreach (plain[o])
+            reg_check(function_register(f, plain[o]));
+          for (int i = 0; i < INTERRUPTERS_PER_FUNCTION; i++)
+            foreach (per_interrupter[o])
+              reg_check(interrupter_register(f, i, per_interrupter[o]));
+        end
+        foreach (window[o])
+          if (window[o] != FN_FENCE)
+            reg_write(window[o], patterns[p] + o);
+        reg_write(slot_map_register(4, 17), patterns[p]);
+        reg_write(MSI_BASE_HI, ~patterns[p]);
+        foreach (window[o])
+          reg_check(window[o]);
+        reg_check(slot_map_register(4, 17));
+        reg_check(MSI_BASE_HI);
+      end
+
+      // ERROR RESPONSES: sizes, interrupters and doorbells beyond the function's share
+      ahb_write(function_register(4, DCBA_LO), 32'hffff_ffff, 0);
+      ahb_write(function_register(4, DCBA_LO), 32'hffff_ffff, 1);
+      ahb_write(function_register(4, DCBA_LO), 32'hffff_ffff, 3);
+      reg_check(function_register(4, DCBA_LO));
+      ahb_read(function_register(4, DCBA_HI), value, error, 1, 1);
+      ahb_read(slot_map_register(2, 2), value, error, 1, 0);
+      reg_write(interrupter_register(2, 4, IMAN), 2);
+      reg_write(interrupter_register(6, 31, ERDP_HI), 32'h1234);
+      reg_check(interrupter_register(6, 9, ERSTSZ));
+      reg_write(doorbell_register(3, 64), 1);
+      reg_write(doorbell_register(3, 511), 1);
+      reg_check(doorbell_register(9, 300));
+      reg_check(function_register(2, FN_STATUS));
+      reg_check(function_register(3, FN_STATUS));
+
+      // BUS CONTROL: only real transfers to this slave count, and only once
+      reg_write(FN_FENCE + 4 * 15, 1);
+      ahb_wait_idle();
+      core_cycles(80);
+      request = ahb_make(1, doorbell_register(15, 3), 2);
+      request.trans = 2'b00;
+      void'(ahb_submit(request));
+      request.trans = 2'b01;
+      void'(ahb_submit(request));
+      request.trans = 2'b10;
+      request.select = 0;
+      request.other_waits = 4;
+      void'(ahb_submit(request));
+      request.select = 1;
+      request.other_waits = 0;
+      void'(ahb_submit(request));
+      request.trans = 2'b11;
+      void'(ahb_submit(request));
+      request = ahb_make(0, function_register(15, FN_DROPPED), 0);
+      request.select = 0;
+      request.other_waits = 2;
+      void'(ahb_submit(request));
+      reg_check(function_register(15, FN_DROPPED));
+      reg_check(function_register(15, FN_STATUS));
+      reg_check(FN_FENCE + 4 * 15);
+      ahb_wait_idle();
+      if (model.dropped[15] != 2)
+        fail($sformatf("bench counted %0d dropped doorbells, expected 2", model.dropped[15]));
+      reg_write(FN_FENCE + 4 * 15, 0);
+      reg_check(function_register(15, FN_STATUS));
+      reg_check(function_register(15, FN_DROPPED));
+
+      // SMOKE TRANSFER
+      setup_msi_table();
+      setup_function(1);
+      map_slot(1, 5, 2);
+      map_slot(1, 9, 1);
+      setup_interrupter(4, 16, 0, 1);
+      setup_interrupter(5, 16, 2, 1);
+      ring_a = new_ring(1, 5, 1, 0, 0, 16);
+      ring_b = new_ring(1, 9, 4, 1, 0, 4, 3);
+      model.produce(ring_a, 6);
+      model.produce(ring_b, 7);
+      ring(ring_a);
+      ring(ring_b);
+      drain(8000);
+      reg_read(interrupter_register(1, 0, IMAN), value);
+      if (value[0] != 1)
+        fail("IMAN IP clear after a message was sent");
+      reg_write(interrupter_register(1, 0, IMAN), 3);
+      reg_read(interrupter_register(1, 0, IMAN), value);
+      if (value[0] != 0)
+        fail("IMAN IP still set after writing 1 to it");
+      reg_check(CPL_ERRORS);
+      reg_check(function_register(1, FN_STATUS));
+      model.produce(ring_a, 12);
+      model.produce(ring_b, 5);
+      ring(ring_a);
+      ring(ring_b);
+      drain(8000);
+      reg_read(interrupter_register(1, 1, IMOD), value);
+      if (value[31:16] > 2)
+        fail($sformatf("IMODC %0d above IMODI 2", value[31:16]));
+    endtask
+
+    // ==================================================================
+    // RUN virus: sustained workload, power-virus activity and the throughput figures
+
+    task run_virus();
+      int          window = 2400;
+      int          slots [2];
+      int          dcis [4];
+      int          order [$];
+      int          fills_before;
+      real         start_ns;
+      real         end_ns;
+      longint      window_end_edge;
+      logic [31:0] value;
+      bit          primed = 0;
+      longint      start;
+
+      power_up();
+      setup_msi_table();
+      for (int f = 0; f < NUM_FUNCTIONS; f++) begin
+        setup_function(f, 0);
+        slots = '{4 + f % 3, 33 + f};
+        map_slot(f, slots[0]);
+        map_slot(f, slots[1]);
+        for (int i = 0; i < INTERRUPTERS_PER_FUNCTION; i++)
+          setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + i, 512, 1, 1);
+        dcis = '{1 + f % 5, 8 + f % 7, 17 + f % 3, 24 + f % 6};
+        for (int j = 0; j < 4; j++)
+          pump_rings.push_back(new_ring(f, slots[j / 2], dcis[j], j, 16, 64, 1, (j % 2) ? 'hc00 : 'h0));
+      end
+      ahb_wait_idle();
+      foreach (pump_rings[i])
+        ring(pump_rings[i]);
+      start_consumer();
+
+      // PRIME: every context cached, first message of every interrupter sent
+      start = edge_now();
+      while (!primed && edge_now() - start < 20000) begin
+        core_cycles(64);
+        primed = 1;
+        foreach (pump_rings[i])
+          if (model.rings[pump_rings[i]].delivered < 8)
+            primed = 0;
+        foreach (model.interrupters[k])
+          if (model.interrupters[k].messages == 0)
+            primed = 0;
+      end
+      if (!primed) begin
+        fail("virus rings or interrupters not all running after 20000 core cycles");
+        foreach (pump_rings[i])
+          if (model.rings[pump_rings[i]].delivered < 8)
+            note($sformatf("ring %0d (function %0d slot %0d DCI %0d) delivered %0d, %0d context fills, %0d TRBs fetched",
+                           pump_rings[i], model.rings[pump_rings[i]].function_number,
+                           model.rings[pump_rings[i]].guest_slot, model.rings[pump_rings[i]].dci,
+                           model.rings[pump_rings[i]].delivered, model.rings[pump_rings[i]].context_fills,
+                           model.rings[pump_rings[i]].fetched.size()));
+        foreach (model.interrupters[k])
+          if (model.interrupters[k].messages == 0)
+            note($sformatf("interrupter %0d: no message, %0d events written, %0d table reads", k,
+                           model.interrupters[k].written, model.interrupters[k].table_reads.size()));
+      end
+
+      // every counter is loaded with 40 (10 us) at its next message, so all of them run through the window
+      for (int k = 0; k < NUM_INTERRUPTERS; k++)
+        reg_write(interrupter_register(k / INTERRUPTERS_PER_FUNCTION, k % INTERRUPTERS_PER_FUNCTION, IMOD), 40);
+      ahb_wait_idle();
+      core_cycles(2 * MODERATION_STEP + 200);
+      consumer_on = 0;
+      consume_all();
+      ahb_wait_idle();
+
+      // STEADY STATE: a doorbell in every fabric cycle
+      for (int n = 0; n < window + 300; n++) begin
+        ahb_request_t request;
+        int id;
+        if (order.size() == 0) begin
+          order = pump_rings;
+          order.shuffle();
+        end
+        id = order.pop_front();
+        request = ahb_make(1, doorbell_register(model.rings[id].function_number, model.rings[id].guest_slot),
+                             model.rings[id].dci);
+        void'(ahb_submit(request));
+      end
+      model.latency_on = 1;
+      fabric_cycles(40);
+      fills_before = model.context_fills;
+      knobs.ahb_count_on = 1;
+      knobs.engine_count_on = 1;
+      knobs.memory_count_on = 1;
+      start_ns = now_ns();
+      fabric_cycles(window);
+      knobs.ahb_count_on = 0;
+      knobs.engine_count_on = 0;
+      knobs.memory_count_on = 0;
+      end_ns = now_ns();
+      window_end_edge = edge_now();
+      model.latency_on = 0;
+      note($sformatf("window: %0d doorbells in %0d fabric cycles, %0d descriptors in %0d core cycles, %0d TRB beats in %0d offered cycles, %0d context fills",
+                     ahb_counted_doorbells, ahb_counted_cycles, engine_counted_descriptors,
+                     engine_counted_cycles, memory_accepted_trb_beats, memory_offered_trb_cycles,
+                     model.context_fills - fills_before));
+      note($sformatf("R beats per core cycle %0.3f, most reads outstanding %0d, hit doorbells measured %0d, skipped %0d",
+                     real'(memory_accepted_beats) / memory_counted_cycles, checker_most_reads,
+                     model.latency_samples, model.latency_skipped));
+
+      ahb_wait_idle();
+
+      // every moderation counter ran through the window and counts down from its last message
+      for (int k = 0; k < NUM_INTERRUPTERS; k++) begin
+        longint last = model.interrupters[k].last_message_edge;
+        longint expected;
+        if (last < 0 || last + 39 * MODERATION_STEP < window_end_edge)
+          fail($sformatf("interrupter %0d: moderation counter not running through the window (last message at edge %0d)",
+                         k, last));
+        reg_read(interrupter_register(k / INTERRUPTERS_PER_FUNCTION, k % INTERRUPTERS_PER_FUNCTION, IMOD), value);
+        expected = 40 - (edge_now() - last) / MODERATION_STEP;
+        if (expected >= 3 && (value[31:16] > expected + 2 || value[31:16] + 2 < expected))
+          fail($sformatf("interrupter %0d: IMODC %0d, expected about %0d", k, value[31:16], expected));
+        if (expected < 3 && value[31:16] > 3)
+          fail($sformatf("interrupter %0d: IMODC %0d, expected at most 3", k, value[31:16]));
+      end
+
+      drain(15000);
+
+      if (ahb_counted_cycles == 0 || engine_counted_cycles == 0 || memory_offered_trb_cycles == 0)
+        fail("virus window measured nothing");
+      else begin
+        $display("FIGURE doorbell_rate %0.4f", $floor(10000.0 * ahb_counted_doorbells / ahb_counted_cycles) / 10000.0);
+        $display("FIGURE descriptor_rate %0.4f",
+                 $floor(10000.0 * engine_counted_descriptors / engine_counted_cycles) / 10000.0);
+        $display("FIGURE trb_fetch_rate %0.4f",
+                 $floor(10000.0 * memory_accepted_trb_beats / memory_offered_trb_cycles) / 10000.0);
+      end
+      note($sformatf("hit latency: %0d at most 10, %0d from 11 to 20, %0d from 21 to 50, %0d above 50; worst on ring %0d for the doorbell at core edge %0d",
+                     model.latency_histogram[0], model.latency_histogram[1], model.latency_histogram[2],
+                     model.latency_histogram[3], model.latency_worst_ring, model.latency_worst_doorbell));
+      if (model.latency_samples == 0)
+        fail("no doorbell that hits was measured");
+      else
+        $display("FIGURE hit_latency %0d", model.latency_worst);
+      $display("FIGURE virus_start_ns %0.1f", start_ns);
+      $display("FIGURE virus_end_ns %0.1f", end_ns);
+    endtask
+
+    // ==================================================================
+    // RUN reset_core: core reset alone in mid-traffic, cutting a context write-back between its beats
+
+    task run_reset_core();
+      int ids [$];
+      longint release_edge;
+
+      power_up();
+      setup_msi_table();
+      knobs.read_latency = 40;
+      knobs.read_jitter = 30;
+      for (int f = 0; f < 4; f++) begin
+        setup_function(f);
+        map_slot(f, 6);
+        map_slot(f, 21);
+        for (int i = 0; i < 2; i++)
+          setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + i, 64, 1, 1);
+        ids.push_back(new_ring(f, 6, 2, 0, 0, 16));
+        ids.push_back(new_ring(f, 21, 7, 1, 0, 16, 2));
+      end
+      guest_on = 1;
+      fork
+        bursty_guest(ids);
+      join_none
+      start_consumer();
+      while (model.writebacks < 4 && edge_now() < 40000)
+        core_cycles(16);
+      if (model.writebacks < 4)
+        fail("rings never went idle before the core reset");
+
+      // R1: reset while the second beat of a write-back is owed
+      knobs.context_beat_stall = 60;
+      knobs.context_beat_stalled = 0;
+      knobs.stall_context_second_beat = 1;
+      for (int n = 0; n < 20000 && !knobs.context_beat_stalled; n++)
+        @(core_tick);
+      if (!knobs.context_beat_stalled)
+        fail("no context write-back to stall between its beats");
+      knobs.ahb_lenient = 1;
+      reg_check(function_register(0, DCBA_LO));
+      fabric_cycles(2);
+      guest_on = 0;
+      consumer_on = 0;
+      @(core_tick);
+      knobs.core_reset_pin = 0;
+      knobs.ports_closed_from = edge_now() + 8;
+      knobs.ports_closed_until = edge_now() + 100000;
+      model.core_reset();
+      core_cycles(24);
+      knobs.core_reset_pin = 1;
+      release_edge = edge_now();
+      knobs.ports_closed_until = release_edge + 256;
+      @(fabric_tick);
+      first_access_after_reset(400, "core reset");
+      foreach (physical_of[e])
+        reg_check(slot_map_register(e / SLOTS_PER_FUNCTION, e % SLOTS_PER_FUNCTION));
+      reg_check(interrupter_register(0, 0, ERSTSZ));
+      reg_check(MSI_BASE_LO);
+
+      // restart from the contexts that memory holds
+      knobs.read_latency = 64;
+      knobs.read_jitter = 0;
+      program_again(0, 3, 64, 1);
+      foreach (ids[i])
+        ring(ids[i]);
+      guest_on = 1;
+      fork
+        bursty_guest(ids);
+      join_none
+      start_consumer();
+      core_cycles(3000);
+      guest_on = 0;
+      drain(12000);
+    endtask
+
+    // ==================================================================
+    // RUN reset_fabric: fabric reset alone with descriptors waiting on desc_ready
+
+    task run_reset_fabric();
+      int descriptors_before;
+      int during;
+      int old_rings [$];
+
+      power_up();
+      setup_msi_table();
+      busy_functions(0, 3, 12);
+      start_pump();
+      start_consumer();
+      wait_running(0, 3);
+      pump_on = 0;
+      model.producer_on = 0;
+      ahb_wait_idle();
+
+      // last TRBs and doorbells of these rings, and register writes, streaming when the reset comes
+      old_rings = pump_rings;
+      foreach (old_rings[i]) begin
+        model.rings[old_rings[i]].produce_ahead = 0;
+        model.produce(old_rings[i], 3);
+      end
+      knobs.desc_ready_low = 1;
+      core_cycles(40);
+      foreach (old_rings[i])
+        ring(old_rings[i]);
+      for (int f = 8; f < 12; f++)
+        reg_write(FN_WEIGHT + 4 * f, f - 7);
+      reg_write(function_register(9, DCBA_LO), 32'h1234_5400);
+      for (int f = 12; f < 16; f++)
+        reg_write(FN_WEIGHT + 4 * f, f - 3);
+      fabric_cycles(14);
+      knobs.fabric_reset_pin = 0;
+      fabric_cycles(4);
+      descriptors_before = model.descriptors;
+      for (int n = 0; n < 150; n++) begin
+        if (!observed_hreadyout || observed_hresp)
+          fail("AHB slave not ready and OKAY while its domain is in reset");
+        if (n == 20)
+          knobs.desc_ready_low = 0;
+        @(fabric_tick);
+      end
+      during = model.descriptors - descriptors_before;
+      if (during < 8)
+        fail($sformatf("only %0d descriptors left the block during the fabric reset", during));
+      knobs.fabric_reset_pin = 1;
+      @(fabric_tick);
+      first_access_after_reset(200, "fabric reset");
+      for (int f = 8; f < 16; f++)
+        reg_check(FN_WEIGHT + 4 * f);
+      reg_check(function_register(9, DCBA_LO));
+
+      // new traffic on other functions; the old rings get no further doorbell
+      pump_rings.delete();
+      busy_functions(4, 5, 12);
+      model.producer_on = 1;
+      start_pump();
+      core_cycles(2000);
+      drain(12000);
+    endtask
+
+    // ==================================================================
+    // RUN power_up: both resets together in mid-traffic, reads and writes outstanding
+
+    task run_power_up();
+      int cycles;
+
+      power_up();
+      setup_msi_table();
+      knobs.read_latency = 150;
+      knobs.read_jitter = 60;
+      knobs.wready_percent = 40;
+      knobs.b_jitter = 30;
+      busy_functions(0, 5, 12, 64, 1);
+      start_pump();
+      start_consumer();
+      wait_running(0, 5, 4);
+      while (checker_reads_open < 10 && edge_now() < 30000)
+        core_cycles(1);
+      if (checker_reads_open < 10)
+        fail("fewer than 10 reads outstanding before the power-up reset");
+      pump_on = 0;
+      consumer_on = 0;
+      @(core_tick);
+      knobs.core_reset_pin = 0;
+      knobs.fabric_reset_pin = 0;
+      knobs.bus_reset_pin = 1;
+      knobs.ports_closed_from = edge_now() + 8;
+      knobs.ports_closed_until = edge_now() + 100000;
+      model.core_reset();
+      core_cycles(6);
+      for (int n = 0; n < 20; n++) begin
+        @(core_tick);
+        if (observed_closed_ports)
+          fail("AXI or stream valid still high six core cycles into a power-up reset");
+        if (!observed_hreadyout || observed_hresp)
+          fail("AHB slave not ready and OKAY in a power-up reset");
+      end
+      knobs.core_reset_pin = 1;
+      knobs.fabric_reset_pin = 1;
+      knobs.bus_reset_pin = 0;
+      knobs.ports_closed_until = edge_now() + 256;
+      @(fabric_tick);
+      first_access_after_reset(600, "power-up reset");
+      foreach (physical_of[e])
+        reg_check(slot_map_register(e / SLOTS_PER_FUNCTION, e % SLOTS_PER_FUNCTION));
+      reg_check(interrupter_register(3, 1, ERSTSZ));
+
+      knobs.read_latency = 64;
+      knobs.read_jitter = 0;
+      knobs.wready_percent = 100;
+      knobs.b_jitter = 0;
+      program_again(0, 5, 64, 1);
+      model.producer_on = 1;
+      start_pump();
+      start_consumer();
+      core_cycles(3000);
+      drain(12000);
+    endtask
+
+    // ==================================================================
+    // RUN fence: fence write and AXI error response while other functions run
+
+    task run_fence();
+      int fenced_rings [$];
+      int others_before [NUM_FUNCTIONS];
+      int target;
+      bit seen;
+      int open;
+
+      power_up();
+      setup_msi_table();
+      knobs.read_latency = 90;
+      knobs.read_jitter = 60;
+      busy_functions(0, 5, 12);
+      foreach (pump_rings[i])
+        if (model.rings[pump_rings[i]].function_number == 2)
+          fenced_rings.push_back(pump_rings[i]);
+      start_pump();
+      start_consumer();
+      wait_running(0, 5);
+
+      // FENCE WRITE with reads of the function in flight
+      pump_rings = pump_rings.find(id) with (model.rings[id].function_number != 2);
+      knobs.completion_hold[2] = 1;
+      open = 0;
+      while (open == 0 && edge_now() < 40000) begin
+        @(core_tick);
+        open = memory_reads_of_function(2);
+      end
+      if (open == 0)
+        fail("no read of function 2 in flight before its fence");
+      foreach (others_before[f])
+        others_before[f] = function_deliveries(f);
+      reg_write(FN_FENCE + 8, 1);
+      ahb_wait_idle();
+      core_cycles(100);
+      repeat (5)
+        ring(fenced_rings[0]);
+      core_cycles(300);
+      knobs.completion_hold[2] = 0;
+      core_cycles(300);
+      reg_check(function_register(2, FN_STATUS));
+      reg_check(FN_FENCE + 8);
+      reg_check(function_register(2, FN_DROPPED));
+      for (int f = 0; f <= 5; f++)
+        if (f != 2 && function_deliveries(f) - others_before[f] < 40)
+          fail($sformatf("function %0d delivered %0d descriptors while function 2 was fenced", f,
+                         function_deliveries(f) - others_before[f]));
+
+      // AXI ERROR RESPONSE on a TRB fetch of function 4
+      target = pump_rings[$];
+      foreach (pump_rings[i])
+        if (model.rings[pump_rings[i]].function_number == 4)
+          target = pump_rings[i];
+      knobs.completion_hold[4] = 1;
+      for (int n = 0; n < 12; n++)
+        read_error_at[model.sequence_address(target, model.rings[target].delivered + 6 + n)] = 2'b10;
+      seen = 0;
+      for (int n = 0; n < 8000 && !seen; n++) begin
+        @(core_tick);
+        seen = model.fenced[4];
+      end
+      if (!seen)
+        fail("function 4 never fetched the TRB that answers SLVERR");
+      read_error_at.delete();
+      pump_rings = pump_rings.find(id) with (model.rings[id].function_number != 4);
+      core_cycles(300);
+      knobs.completion_hold[4] = 0;
+      core_cycles(300);
+      reg_check(function_register(4, FN_STATUS));
+
+      // RELEASE: both start again with no active ring
+      reg_write(FN_FENCE + 8, 0);
+      reg_write(FN_FENCE + 16, 0);
+      reg_check(function_register(2, FN_STATUS));
+      reg_check(function_register(4, FN_STATUS));
+      ahb_wait_idle();
+      foreach (model.rings[id])
+        if (model.rings[id].function_number == 2 || model.rings[id].function_number == 4)
+          pump_rings.push_back(id);
+      core_cycles(2500);
+      drain(12000);
+    endtask
+
+    // ==================================================================
+    // RUN remap: slot remap with a written-back line, descriptors and a context fill in flight
+
+    task run_remap();
+      int hot;
+      int cold;
+      int new_physical;
+      bit filled;
+
+      power_up();
+      setup_msi_table();
+      busy_functions(2, 5, 12);
+      start_pump();
+      start_consumer();
+      wait_running(2, 5, 4);
+      setup_function(1);
+      map_slot(1, 7, 0);
+      map_slot(1, 9, 1);
+      setup_interrupter(4, 256, 0, 1);
+      setup_interrupter(5, 256, 0, 1);
+      hot = new_ring(1, 7, 2, 0, 0, 64);
+      cold = new_ring(1, 7, 5, 1, 0, 64);
+
+      // the hot ring runs and goes idle once, so its line has been written back
+      model.produce(hot, 6);
+      ring(hot);
+      core_cycles(800);
+
+      // hot ring busy again, cold ring filling, then the remap
+      knobs.completion_hold[1] = 1;
+      knobs.context_read_extra = 30;
+      model.produce(hot, 40);
+      model.produce(cold, 10);
+      ring(hot);
+      ring(cold);
+      filled = 0;
+      for (int n = 0; n < 4000 && !filled; n++) begin
+        @(core_tick);
+        filled = model.rings[cold].context_fills != 0;
+      end
+      if (!filled)
+        fail("no context fill for the cold ring before the remap");
+      new_physical = next_physical_slot;
+      next_physical_slot++;
+      write_slot_map(1, 7, new_physical, 3);
+      ahb_wait_idle();
+      knobs.context_read_extra = 0;
+      core_cycles(450);
+      knobs.completion_hold[1] = 0;
+      core_cycles(1500);
+
+      // a second guest slot mapped to the same physical slot takes the reverse map
+      write_slot_map(1, 9, new_physical, 1);
+      model.produce(hot, 10);
+      ring(hot);
+      core_cycles(1500);
+      drain(12000);
+      reg_check(CPL_ERRORS);
+    endtask
+
+    // ==================================================================
+    // RUN event_full: one interrupter's event ring full while the others run, freed by ERDP writes
+
+    task run_event_full();
+      int blocked;
+      int descriptors_before;
+      int others;
+      int full = 3 * INTERRUPTERS_PER_FUNCTION + 2;
+
+      power_up();
+      setup_msi_table();
+      busy_functions(0, 7, 12, 256, 4);
+      map_slot(3, 50, 1);
+      setup_interrupter(full, 8, 0, 1);
+      blocked = new_ring(3, 50, 6, 2, 0, 64);
+      consumer_skip[full] = 1;
+      start_pump();
+      start_consumer();
+      wait_running(0, 7, 4);
+      model.produce(blocked, 30);
+      ring(blocked);
+      core_cycles(2500);
+      if (model.rings[blocked].delivered != 7)
+        fail($sformatf("ring of an interrupter with 7 free places delivered %0d descriptors",
+                       model.rings[blocked].delivered));
+      descriptors_before = model.descriptors - model.rings[blocked].delivered;
+      core_cycles(2000);
+      others = model.descriptors - model.rings[blocked].delivered - descriptors_before;
+      note($sformatf("other rings: %0d descriptors in 2000 core cycles while interrupter %0d is full", others, full));
+      if (others < 1000)
+        fail($sformatf("other functions slowed to %0d descriptors in 2000 core cycles", others));
+
+      // ERDP writes free the ring
+      for (int n = 0; n < 40 && model.rings[blocked].delivered < 30; n++) begin
+        consume_events(full);
+        core_cycles(400);
+      end
+      if (model.rings[blocked].delivered != 30)
+        fail($sformatf("blocked ring delivered %0d of 30 after ERDP writes", model.rings[blocked].delivered));
+      if (ahb_write_waits != 0)
+        fail($sformatf("%0d register writes met wait states", ahb_write_waits));
+      consumer_skip[full] = 0;
+      drain(12000);
+    endtask
+
+    // ==================================================================
+    // RUN miss: misses under full hit traffic, grants to a missing ring, doorbell latency under misses
+
+    task run_miss();
+      int victims [$];
+      int churn [$];
+      int refilled = 0;
+      int target;
+
+      power_up();
+      setup_msi_table();
+      busy_functions(0, 7, 12);
+      for (int f = 8; f < 12; f++) begin
+        int id;
+        setup_function(f, 15);
+        map_slot(f, 3);
+        setup_interrupter(f * INTERRUPTERS_PER_FUNCTION, 4, 0, 1);
+        consumer_skip[f * INTERRUPTERS_PER_FUNCTION] = 1;
+        id = new_ring(f, 3, 4, 0, 0, 64);
+        model.produce(id, 24);
+        victims.push_back(id);
+      end
+      for (int f = 12; f < 16; f++) begin
+        setup_function(f, 0);
+        setup_interrupter(f * INTERRUPTERS_PER_FUNCTION, 1024, 0, 1);
+        for (int g = 1; g <= 32; g++) begin
+          map_slot(f, g);
+          churn.push_back(new_ring(f, g, 2 + g % 3, 0, 0, 8));
+          churn.push_back(new_ring(f, g, 12 + g % 5, 0, 0, 8));
+          churn.push_back(new_ring(f, g, 25, 0, 0, 8));
+        end
+      end
+      start_pump();
+      start_consumer();
+      wait_running(0, 7, 4);
+      foreach (victims[v])
+        ring(victims[v]);
+      target = 3;
+      for (int n = 0; n < 8000; n += 16) begin
+        bit done = 1;
+        foreach (victims[v])
+          if (model.rings[victims[v]].delivered < target)
+            done = 0;
+        if (done)
+          break;
+        core_cycles(16);
+      end
+
+      // two rounds of cache pressure: fills answered first, then refills answered first
+      model.latency_on = 1;
+      for (int phase = 0; phase < 2; phase++) begin
+        knobs.context_read_extra = phase ? 80 : 0;
+        knobs.trb_read_extra = phase ? 0 : 80;
+        for (int i = phase; i < churn.size(); i += 2) begin
+          while (ahb_queue.size() > 6)
+            @(fabric_tick);
+          model.produce(churn[i], 1);
+          ring(churn[i]);
+        end
+        core_cycles(1500);
+        target += 3;
+        foreach (victims[v]) begin
+          consume_events(model.rings[victims[v]].function_number * INTERRUPTERS_PER_FUNCTION);
+          ring(victims[v]);
+        end
+        for (int n = 0; n < 8000; n += 16) begin
+          bit done = 1;
+          foreach (victims[v])
+            if (model.rings[victims[v]].delivered < target)
+              done = 0;
+          if (done)
+            break;
+          core_cycles(16);
+        end
+      end
+      model.latency_on = 0;
+      knobs.context_read_extra = 0;
+      knobs.trb_read_extra = 0;
+      foreach (victims[v]) begin
+        if (model.rings[victims[v]].context_fills > 1)
+          refilled++;
+        if (model.rings[victims[v]].delivered < target)
+          fail($sformatf("victim ring %0d delivered %0d, expected %0d", victims[v],
+                         model.rings[victims[v]].delivered, target));
+      end
+      note($sformatf("victim rings whose context was filled again: %0d of %0d; hit latency under misses %0d over %0d doorbells, worst on ring %0d for the doorbell at core edge %0d",
+                     refilled, victims.size(), model.latency_worst, model.latency_samples, model.latency_worst_ring,
+                     model.latency_worst_doorbell));
+      if (refilled == 0)
+        fail("no victim ring missed in the context cache, so the miss case was not exercised");
+      if (model.latency_samples == 0)
+        fail("no doorbell that hits was measured under misses");
+      else if (model.latency_worst > HIT_LIMIT)
+        fail($sformatf("hit latency %0d core cycles under misses, limit %0d", model.latency_worst, HIT_LIMIT));
+
+      foreach (victims[v])
+        consumer_skip[model.rings[victims[v]].function_number * INTERRUPTERS_PER_FUNCTION] = 0;
+      drain(15000);
+    endtask
+
+    // ==================================================================
+    // RUN ring_order: refills racing doorbells, TRBs published out of order, 4 KB boundaries, Links
+
+    task race_doorbell(int id, int position, int delay, int count);
+      longint unsigned address = model.sequence_address(id, position);
+      int guard = 0;
+      while (!model.rings[id].fetched.exists(address) && guard < 6000) begin
+        @(core_tick);
+        guard++;
+      end
+      if (guard == 6000)
+        fail($sformatf("ring %0d never fetched %h", id, address));
+      core_cycles(delay);
+      for (int n = 0; n < count; n++)
+        model.write_position(id, position + n, random_transfer_type());
+      if (model.rings[id].produced < position + count)
+        model.rings[id].produced = position + count;
+      ring(id);
+    endtask
+
+    task run_ring_order();
+      int doorbell_race [$];
+      int published_late [$];
+      int boundary;
+      int crossing;
+      int middle;
+      int stopped;
+      int coalesced;
+      int letgo [$];
+
+      power_up();
+      setup_msi_table();
+      busy_functions(4, 7, 12);
+      start_pump();
+      start_consumer();
+      wait_running(4, 7, 4);
+      for (int f = 0; f < 4; f++) begin
+        setup_function(f);
+        setup_interrupter(f * INTERRUPTERS_PER_FUNCTION, 256, 0, 1);
+      end
+
+      // R5 and rule 2: the doorbell arrives while the refill of that TRB is in flight
+      for (int n = 0; n < 6; n++) begin
+        int id;
+        map_slot(0, 10 + n);
+        id = new_ring(0, 10 + n, 2 + n, 0, 0, 64);
+        model.produce(id, 4);
+        for (int p = 3; p < 8; p++)
+          read_extra_at[model.sequence_address(id, p)] = 150;
+        doorbell_race.push_back(id);
+        ring(id);
+      end
+      foreach (doorbell_race[i]) begin
+        automatic int id = doorbell_race[i];
+        automatic int delay = 12 * i;
+        fork
+          race_doorbell(id, 4, delay, 6);
+        join_none
+      end
+
+      // R12: the first TRB of a TD published last, with and without a refill in flight
+      for (int n = 0; n < 3; n++) begin
+        int id;
+        map_slot(1, 12 + n);
+        id = new_ring(1, 12 + n, 3, 0, 0, 64);
+        model.produce(id, 4);
+        for (int p = 5; p < 8; p++)
+          model.write_position(id, p, TRB_NORMAL);
+        model.rings[id].produced = 8;
+        if (n == 0)
+          read_extra_at[model.sequence_address(id, 4)] = 120;
+        published_late.push_back(id);
+        ring(id);
+      end
+      foreach (published_late[i]) begin
+        automatic int id = published_late[i];
+        automatic int delay = 30 * i;
+        fork
+          race_doorbell(id, 4, delay, 1);
+        join_none
+      end
+
+      // rule 4: a Link ends a 4 KB page and the next page is not mapped; another ring runs across a page
+      map_slot(2, 20);
+      boundary = new_ring(2, 20, 4, 0, 12, 16, 1, 'hf00);
+      decerr_page[(ring_area(boundary) + 'h1000) >> 12] = 1;
+      map_slot(2, 21);
+      crossing = new_ring(2, 21, 5, 0, 12, 24, 1, 'hf80);
+      pump_rings.push_back(boundary);
+      pump_rings.push_back(crossing);
+
+      // TR dequeue inside a segment with DCS 0, and three segments
+      map_slot(3, 30);
+      middle = model.add_ring(3, 30, 7, 0, 'h50, 10, 3, 'h300, 0);
+      model.rings[middle].produce_ahead = 8;
+      model.produce(middle, 8);
+      pump_rings.push_back(middle);
+
+      // DCI 0 is ignored; a Stopped endpoint is discarded; twenty doorbells coalesce
+      reg_write(doorbell_register(3, 30), 0);
+      map_slot(3, 31);
+      stopped = model.add_ring(3, 31, 9, 0, 0, 16, 1, 'h400, 1, 3);
+      model.produce(stopped, 5);
+      ring(stopped);
+      map_slot(3, 32);
+      coalesced = new_ring(3, 32, 11, 0, 0, 32);
+      model.produce(coalesced, 10);
+      repeat (20)
+        ring(coalesced);
+
+      // doorbells while their rings are being let go
+      for (int n = 0; n < 6; n++) begin
+        int id;
+        map_slot(3, 40 + n);
+        id = new_ring(3, 40 + n, 2, 0, 0, 16);
+        model.produce(id, 1);
+        ring(id);
+        letgo.push_back(id);
+      end
+      foreach (letgo[i]) begin
+        automatic int id = letgo[i];
+        automatic int delay = 40 + 24 * i;
+        fork
+          begin
+            core_cycles(delay);
+            model.produce(id, 1);
+            ring(id);
+          end
+        join_none
+      end
+
+      core_cycles(4000);
+      drain(12000);
+      if (decerr_reads != 0)
+        fail($sformatf("%0d reads reached the unmapped page behind a Link", decerr_reads));
+      for (int f = 0; f < 4; f++)
+        reg_check(function_register(f, FN_STATUS));
+    endtask
+
+    // ==================================================================
+    // RUN faults: unmapped slot, malformed TRB and context, AXI DECERR, completion errors
+
+    task run_faults();
+      int errors_ring;
+      int unmapped_ring;
+      int malformed;
+      int bad_context;
+      int decerr_ring;
+      logic [31:0] value;
+      logic [255:0] line;
+      longint start;
+
+      power_up();
+      setup_msi_table();
+
+      // COMPLETION ERRORS: slot, DCI, reserved bit, another function's slot, unknown tag
+      busy_functions(5, 5, 12);
+      setup_function(4);
+      map_slot(4, 8);
+      setup_interrupter(16, 256, 0, 1);
+      errors_ring = new_ring(4, 8, 2, 0, 0, 64);
+      knobs.foreign_slot = physical_of[5 * SLOTS_PER_FUNCTION + 2 + 5 % 7];
+      knobs.completion_mutations = '{WRONG_SLOT, WRONG_DCI, RESERVED_BIT,
+                             FOREIGN_SLOT};
+      model.produce(errors_ring, 6);
+      ring(errors_ring);
+      drain(8000);
+      injected_completions.push_back(96'h0000_0000_0000_0000_0000_0021);
+      core_cycles(200);
+      reg_check(CPL_ERRORS);
+      if (model.cpl_errors != 5)
+        fail($sformatf("bench counted %0d completion errors, expected 5", model.cpl_errors));
+
+      busy_functions(6, 7, 12);
+      model.producer_on = 1;
+      start_pump();
+      start_consumer();
+      wait_running(6, 7, 4);
+
+      // UNMAPPED GUEST SLOT
+      setup_function(0);
+      map_slot(0, 4);
+      setup_interrupter(0, 256, 0, 1);
+      unmapped_ring = new_ring(0, 4, 2, 0, 0, 64);
+      model.produce(unmapped_ring, 30);
+      ring(unmapped_ring);
+      core_cycles(200);
+      knobs.completion_hold[0] = 1;
+      reg_write(doorbell_register(0, 30), 2);
+      value = 0;
+      start = edge_now();
+      while (!value[0] && edge_now() - start < 6000)
+        reg_read(function_register(0, FN_STATUS), value, 0);
+      if (!value[0])
+        fail("doorbell to an unmapped guest slot did not fault its function");
+      model.fence(0, 3, edge_now());
+      core_cycles(100);
+      repeat (3)
+        ring(unmapped_ring);
+      core_cycles(200);
+      reg_check(function_register(0, FN_STATUS));
+      reg_check(function_register(0, FN_DROPPED));
+      knobs.completion_hold[0] = 0;
+
+      // MALFORMED TRB: nothing from it or after it
+      setup_function(1);
+      map_slot(1, 6);
+      setup_interrupter(4, 256, 0, 1);
+      malformed = new_ring(1, 6, 3, 0, 0, 64);
+      knobs.completion_hold[1] = 1;
+      model.produce(malformed, 5);
+      model.write_position(malformed, 5, 6'd7);
+      for (int p = 6; p < 9; p++)
+        model.write_position(malformed, p, TRB_NORMAL);
+      model.rings[malformed].produced = 9;
+      ring(malformed);
+      value = 0;
+      start = edge_now();
+      while (!value[0] && edge_now() - start < 6000)
+        reg_read(function_register(1, FN_STATUS), value, 0);
+      if (!value[0])
+        fail("malformed TRB did not fault its function");
+      model.fence(1, 2, edge_now());
+      reg_check(function_register(1, FN_STATUS));
+      core_cycles(200);
+      knobs.completion_hold[1] = 0;
+      note($sformatf("ring with a malformed sixth TRB delivered %0d descriptors before its function faulted",
+                     model.rings[malformed].delivered));
+
+      // MALFORMED CONTEXT: interrupter beyond the function's share
+      setup_function(2);
+      map_slot(2, 9);
+      setup_interrupter(8, 256, 0, 1);
+      bad_context = new_ring(2, 9, 4, INTERRUPTERS_PER_FUNCTION, 0, 64);
+      model.rings[bad_context].running = 0;
+      model.produce(bad_context, 3);
+      ring(bad_context);
+      value = 0;
+      start = edge_now();
+      while (!value[0] && edge_now() - start < 6000)
+        reg_read(function_register(2, FN_STATUS), value, 0);
+      if (!value[0])
+        fail("context with an out-of-range interrupter did not fault its function");
+      model.fence(2, 2, edge_now());
+      reg_check(function_register(2, FN_STATUS));
+
+      // DECERR on a context fill
+      setup_function(3);
+      map_slot(3, 11);
+      setup_interrupter(12, 256, 0, 1);
+      decerr_ring = new_ring(3, 11, 6, 0, 0, 64);
+      model.produce(decerr_ring, 4);
+      read_error_at[context_address(3, 11, 6)] = 2'b11;
+      ring(decerr_ring);
+      start = edge_now();
+      while (!model.fenced[3] && edge_now() - start < 6000)
+        core_cycles(1);
+      if (!model.fenced[3])
+        fail("context fill answering DECERR was never issued");
+      core_cycles(200);
+      reg_check(function_register(3, FN_STATUS));
+
+      // RELEASE: faults cleared, rings restart from their contexts
+      model.write_position(malformed, 5, TRB_NORMAL);
+      // the guest repairs the context, and the hypervisor rewrites the slot entry so that no stale copy is used
+      line = model.rings[bad_context].context_image;
+      line[159:150] = '0;
+      memory_write_line(model.rings[bad_context].context_line, line);
+      model.rings[bad_context].running = 1;
+      write_slot_map(2, 9, physical_of[2 * SLOTS_PER_FUNCTION + 9], 9 % 4);
+      for (int f = 0; f < 4; f++)
+        reg_write(FN_FENCE + 4 * f, 0);
+      for (int f = 0; f < 4; f++)
+        reg_check(function_register(f, FN_STATUS));
+      ahb_wait_idle();
+      ring(unmapped_ring);
+      ring(malformed);
+      ring(bad_context);
+      ring(decerr_ring);
+      core_cycles(2000);
+      drain(12000);
+    endtask
+
+    // ==================================================================
+    // RUN interrupts: delayed B descriptors_before messages, IE, moderation spacing, IP, fills after write-back B
+
+    task run_interrupts();
+      int delayed;
+      int disabled;
+      int moderated;
+      int writebacks [$];
+      logic [31:0] value;
+
+      power_up();
+      setup_msi_table();
+      for (int f = 0; f < 4; f++) begin
+        setup_function(f);
+        map_slot(f, 5);
+      end
+      setup_interrupter(0, 64, 0, 1);
+      setup_interrupter(1, 64, 0, 0);
+      setup_interrupter(2, 256, 3, 1);
+      setup_interrupter(3, 64, 0, 1);
+      for (int f = 1; f < 4; f++)
+        setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + f, 64, 0, 1);
+
+      // rule 5: messages wait for the B of the events they announce
+      knobs.event_b_extra = 300;
+      delayed = new_ring(0, 5, 2, 0, 0, 64);
+      disabled = new_ring(0, 5, 3, 1, 0, 64);
+      for (int n = 0; n < 4; n++) begin
+        model.produce(delayed, 1 + n % 2);
+        model.produce(disabled, 2);
+        ring(delayed);
+        ring(disabled);
+        core_cycles(700);
+      end
+      if (model.interrupters[0].messages == 0)
+        fail("no message after the delayed events");
+      reg_read(interrupter_register(0, 1, IMAN), value);
+      if (value[0])
+        fail("IP set on an interrupter with IE 0");
+      reg_read(interrupter_register(0, 0, IMAN), value);
+      if (!value[0])
+        fail("IP clear after messages");
+      reg_write(interrupter_register(0, 0, IMAN), 3);
+      reg_read(interrupter_register(0, 0, IMAN), value);
+      if (value[0])
+        fail("IP still set after writing 1 to it");
+      knobs.event_b_extra = 0;
+
+      // moderation: continuous events, messages spaced by IMODI
+      moderated = new_ring(0, 5, 4, 2, 10, 64);
+      pump_rings.push_back(moderated);
+      start_pump();
+      start_consumer();
+      for (int n = 0; n < 6; n++) begin
+        core_cycles(1000);
+        reg_read(interrupter_register(0, 2, IMOD), value);
+        if (value[31:16] > 3)
+          fail($sformatf("IMODC %0d above IMODI 3", value[31:16]));
+      end
+      if (model.interrupters[2].messages < 5)
+        fail($sformatf("only %0d messages in 6000 core cycles of events at IMODI 3", model.interrupters[2].messages));
+      pump_on = 0;
+
+      // rule 5: a context fill waits for the B of that line's write-back
+      knobs.writeback_b_extra = 400;
+      for (int f = 1; f < 4; f++)
+        writebacks.push_back(new_ring(f, 5, 6, f, 0, 64));
+      for (int n = 0; n < 5; n++) begin
+        foreach (writebacks[i]) begin
+          model.produce(writebacks[i], 2);
+          ring(writebacks[i]);
+        end
+        core_cycles(180 + 40 * n);
+      end
+      core_cycles(800);
+      knobs.writeback_b_extra = 0;
+      drain(15000);
+    endtask
+
+
+    task run(string name);
+      test_name = name;
+      case (name)
+        "basic":        run_basic();
+        "virus":        run_virus();
+        "reset_core":   run_reset_core();
+        "reset_fabric": run_reset_fabric();
+        "power_up":     run_power_up();
+        "fence":        run_fence();
+        "remap":        run_remap();
+        "event_full":   run_event_full();
+        "miss":         run_miss();
+        "ring_order":   run_ring_order();
+        "faults":       run_faults();
+        "interrupts":   run_interrupts();
+        default:        fail($sformatf("unknown run %s", name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
