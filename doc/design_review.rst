@@ -26,14 +26,14 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - high
      - On a core reset alone the AXI port finishes started handshakes, sends owed W beats with WSTRB = 0, accepts R
        and B, and resets only with nothing outstanding.
-     - ``+test=core_reset``, AXI monitor
+     - ``+test=reset_core``, AXI monitor
    * - R2
      - A fabric reset alone closed the core ports and flushed doorbells already answered OKAY, cutting a
        ``desc_valid`` handshake in the middle.
      - high
      - A fabric reset holds only the FIFO. Entries accepted before it are delivered, and the handshake clears the
        pointers.
-     - ``+test=fabric_reset``, with ``desc_ready`` low and an AHB access in the first cycle after reset
+     - ``+test=reset_fabric``, with ``desc_ready`` low and an AHB access in the first cycle after reset
    * - R3
      - A descheduled guest stops moving ERDP, its event ring fills, the completion waits, ``cpl_ready`` falls for all
        functions, and the guest's ERDP write waits behind the stuck event in the FIFO. Deadlock.
@@ -46,14 +46,14 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - high
      - Message address and data moved to a table in host memory read when a message is sent, and the enqueue state
        to flops. The row holds 148 bits.
-     - ``+test=interrupt_order`` checks message address and data
+     - ``+test=interrupts`` checks message address and data
    * - R5
      - A doorbell coalesces into a pending ring while a refill of the old TRB is in flight. The stale TRB marks the
        ring empty and the new TRB is never fetched.
      - high
      - Per-ring doorbell-seen flag, set by a doorbell and cleared at fetch issue. A mismatch after a later doorbell is
        fetched again.
-     - ``+test=barrier``, message model
+     - ``+test=ring_order``, message model
    * - R6
      - SRAM contents survive reset. From an all-ones start every tag is valid and dirty and every slot is mapped, and
        after a core reset old dirty lines hit and are written back over rebuilt memory. Gated flops miss the reset
@@ -61,7 +61,7 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - high
      - A 256-cycle clear walk after core reset with the ports closed, and the clock gate wrapper ORs reset into its
        enable.
-     - ``+test=core_reset`` in mid-traffic with a doorbell right after, gate-level run from all ones, four-state
+     - ``+test=reset_core`` in mid-traffic with a doorbell right after, gate-level run from all ones, four-state
        reset simulation
    * - R7
      - A remap change invalidated the function's dirty lines and lost an advanced dequeue pointer, so TRBs ran twice.
@@ -103,14 +103,14 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - high
      - The first mismatch is a barrier. It and every later beat of that ring are dropped, told apart by a per-ring
        epoch bit, and the pointer stays on it.
-     - ``+test=barrier``
+     - ``+test=ring_order``
    * - R13
      - A transfer event needs the completed TRB's address, which neither the descriptor nor the completion carried,
        and 115 bits would not fit a 96-bit completion.
      - high
      - A 6-bit tag in the descriptor indexes a 64-entry outstanding-descriptor table holding the TRB address and the
        interrupter.
-     - ``+test=smoke`` and every run, each event's TRB pointer checked against the model
+     - ``+test=basic`` and every run, each event's TRB pointer checked against the model
    * - R14
      - With 16 functions busy at weight 1, a doorbell arriving just after its function's turn is granted in cycle 18,
        22 cycles to the descriptor against the limit of 10.
@@ -145,7 +145,7 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
        doorbell announced is never delivered.
      - high
      - Issuing a fetch clears the doorbell-seen flag only when the ring has no other fetch outstanding.
-     - ``+test=barrier``, message model
+     - ``+test=ring_order``, message model
    * - R19
      - Completions for alternating interrupters each read and then write back a row of the single-port interrupter
        SRAM. Events run at 0.5 a cycle, ``cpl_ready`` falls, and ``descriptor_rate`` drops to about 0.5.
@@ -159,14 +159,14 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - high
      - Fetches end at a 4 KB boundary, and the block fetches beyond it only after the TRB before the boundary returned
        valid and not a Link. A fetch starting at offset 0xFF0 is one beat.
-     - ``+test=page_link``
+     - ``+test=ring_order``
    * - R21
      - An interrupt message overtakes the event write it announces and the guest finds no new event. A context fill
        overtakes the write-back of the same line and reads an old dequeue pointer.
      - high
      - A message waits for the B responses of the event writes it announces, and a fill waits for the B response of
        any write-back of its line.
-     - ``+test=interrupt_order`` for messages, ``+test=miss`` for fills
+     - ``+test=interrupts`` for messages, ``+test=miss`` for fills
    * - R22
      - A ring made pending by a doorbell waits behind fill writes, victim reads and write-back reads for other rings'
        misses, and its hit takes more than 10 cycles.
@@ -174,3 +174,27 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - In a cycle that serves its bank, a waiting doorbell grant has priority over fill writes, victim reads and
        write-back reads.
      - ``+test=miss``, ``hit_latency`` under misses of other rings
+   * - R23
+     - A refetch that meets the barrier again flips the ring's single epoch bit back, and a late beat of the first
+       fetch is then taken into a dropped slot.
+     - high
+     - No fetch is sent while a fetch of the previous epoch is still outstanding.
+     - Message model (``ring-epoch-old``), ``+test=ring_order``
+   * - R24
+     - A ring-release write-back and a later eviction write-back of the same line complete in reverse order, and the
+       older context stays in memory.
+     - high
+     - A write-back of a line waits for the B response of an earlier write-back of the same line.
+     - Message model (``context-write-old``), ``+test=miss``
+   * - R25
+     - Two newly pending rings that still wait for their fetches take the fast path ahead of a ring holding its TRB,
+       and that hit's descriptor comes 11 cycles after the FIFO. Rings served in ring-index order leave no margin.
+     - medium
+     - Only a doorbell whose ring already holds its next TRB takes the fast path, and the oldest doorbell goes first.
+     - Pipeline model (a one-off run at 3 rings and 2 ways, 506 s), ``+test=virus`` ``hit_latency``
+   * - R26
+     - A write in the first fabric cycles after ``rst_fabric_n`` rises, while the synchronized reset is still
+       asserted, was answered OKAY and then dropped, so a port accepted a transfer with its logic in reset.
+     - high
+     - Every transfer from the rise of ``rst_fabric_n`` until the handshake ends gets ERROR.
+     - ``+test=reset_fabric``, ``+test=power_up``
