@@ -447,6 +447,7 @@ module event_unit
   logic       p3_valid;
   operation_t p1;
   operation_t p2;
+  logic       p2_row_write;
 
   // A completion admitted now reads the row in the next cycle, which a starting operation (P1 read) or a row
   // write from P3 may need. Reads and moderation reloads write no row, so they leave that slot free.
@@ -475,7 +476,6 @@ module event_unit
   row_t        p3_row_out;
   row_t        p2_base;
   row_t        p2_merged;
-  logic        p2_row_write;
   logic [31:0] p2_answer;
   logic        p2_erdp_write;
   logic        p2_size_write;
@@ -710,6 +710,23 @@ module event_unit
     end
   end
 
+  // MESSAGE SLOT STATE
+  typedef enum logic [2:0] {
+    SLOT_IDLE,
+    SLOT_READ,
+    SLOT_DATA,
+    SLOT_WAIT,
+    SLOT_WRITE,
+    SLOT_LOAD
+  } slot_state_t;
+
+  slot_state_t slot_state [MESSAGE_SLOTS];
+  logic [5:0]  slot_interrupter [MESSAGE_SLOTS];
+  logic [3:0]  slot_function [MESSAGE_SLOTS];
+  logic [7:0]  slot_mark [MESSAGE_SLOTS];
+  logic [63:2] slot_address [MESSAGE_SLOTS];
+  logic [31:0] slot_data [MESSAGE_SLOTS];
+
   // INTERRUPT MANAGEMENT
   logic                    tick;
   logic [7:0]              prescale;
@@ -818,21 +835,6 @@ module event_unit
   // A slot takes one interrupter from selection to the moderation reload: entry
   // read, wait for the B responses of the events queued before selection, message
   // write, reload request.
-  typedef enum logic [2:0] {
-    SLOT_IDLE,
-    SLOT_READ,
-    SLOT_DATA,
-    SLOT_WAIT,
-    SLOT_WRITE,
-    SLOT_LOAD
-  } slot_state_t;
-
-  slot_state_t slot_state [MESSAGE_SLOTS];
-  logic [5:0]  slot_interrupter [MESSAGE_SLOTS];
-  logic [3:0]  slot_function [MESSAGE_SLOTS];
-  logic [7:0]  slot_mark [MESSAGE_SLOTS];
-  logic [63:2] slot_address [MESSAGE_SLOTS];
-  logic [31:0] slot_data [MESSAGE_SLOTS];
 
   // Selection, round-robin from the last interrupter served
   logic [INTERRUPTERS-1:0] candidates;
