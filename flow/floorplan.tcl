@@ -1,0 +1,141 @@
+source flow/platform.tcl
+
+set out_dir $::env(STAGE_DIR)
+set top alshain_xhci
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design $top
+set_cell_choice
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+# OUTLINE
+# Core area from the measured cell area after the scan swap. The 17% growth covers repair buffers, hold
+# buffers on the SRAM inputs, taps and the clock tree; macros count in full. CORE_SIZE fixes the outline.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set growth 1.17
+set utilization 0.56
+set aspect 1.2
+set row_height 0.270
+set site_width 0.054
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+} else {
+  set core_target [expr {($cell_area * $growth + $macro_area) / $utilization}]
+  set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
+  set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+}
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2 (scan), macros %.0f um2" \
+  $core_width $core_height $cell_area $macro_area]
+puts [format "floorplan: utilization now %.1f%%, %.1f%% expected after growth of %.2f" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * ($cell_area * $growth + $macro_area) / ($core_width * $core_height)}] $growth]
+
+# MACROS
+# Positions in um from the core's corners, lower left of each macro. Left-column data ways are mirrored so that
+# both columns face the way-select channel; the tag file closes the channel's south end.
+proc place_ram {name orientation x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "floorplan: no macro $name"
+  }
+  set x [expr {$::margin + round($x / $::site_width) * $::site_width}]
+  set y [expr {$::margin + round($y / $::row_height) * $::row_height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+set way_width 33.25
+set way_height 46.8
+set channel 28.0
+set north_band 27.0
+set ways_left [expr {($core_width - 2 * $way_width - $channel) / 2 - 8.0}]
+set ways_right [expr {$ways_left + $way_width + $channel}]
+set ways_top [expr {$core_height - $north_band - $way_height}]
+set ways_bottom [expr {$ways_top - $way_height - 2.16}]
+place_ram u_ctx_cache.u_way0.u_macro MY $ways_left $ways_top
+place_ram u_ctx_cache.u_way1.u_macro R0 $ways_right $ways_top
+place_ram u_ctx_cache.u_way2.u_macro MY $ways_left $ways_bottom
+place_ram u_ctx_cache.u_way3.u_macro R0 $ways_right $ways_bottom
+place_ram u_ctx_cache.u_tags.u_macro R0 [expr {$ways_left + $way_width + ($channel - 8.36) / 2}] \
+  [expr {$ways_bottom - 28.0 - 2.16}]
+
+# Slot table between the arbiter and the cache block, pins towards the arbiter
+place_ram u_remap.u_slot_table.u_macro R0 [expr {$ways_left - 16.72 - 8.0}] [expr {$ways_bottom + 20.0}]
+
+# Prefetch banks facing each other across the descriptor channel, clear of the east pins
+set bank_channel 20.0
+set bank1_x [expr {$core_width - 8.0 - 16.72}]
+set bank0_x [expr {$bank1_x - $bank_channel - 16.72}]
+set banks_y [expr {($core_height - 84.0) / 2 - 6.0}]
+place_ram u_trb_prefetch.u_bank0.u_macro MY $bank0_x $banks_y
+place_ram u_trb_prefetch.u_bank1.u_macro R0 $bank1_x $banks_y
+
+# South: interrupter state beside the event logic, reverse map facing the completion pins
+place_ram u_event.u_interrupter_state.u_macro R0 [expr {$ways_right + 4.0}] 2.16
+place_ram u_remap.u_reverse_map.u_macro MY [expr {$bank0_x + 4.0}] 2.16
+
+# Every macro placed, inside the core, on the row grid, and apart
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend rams $inst }
+}
+if {[llength $rams] != 10} {
+  error "floorplan: [llength $rams] macros, expected 10"
+}
+set core [$block getCoreArea]
+foreach inst $rams {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    error "floorplan: [$inst getName] is not fixed"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "floorplan: [$inst getName] in [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] leaves the core"
+  }
+  foreach other $rams {
+    if {$other eq $inst} continue
+    set them [$other getBBox]
+    if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# ROWS AND TAPS
+# Rows stop 2.16 um short of every macro, which keeps the placer off its edges
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2.16 -halo_width_y 2.16
+
+# PINS
+source flow/pins.tcl
+
+write_db $out_dir/$top.odb
+puts "floorplan: written $out_dir/$top.odb"

@@ -1,0 +1,141 @@
+source flow/platform.tcl
+
+set out_dir $::env(STAGE_DIR)
+set top alshain_xhci
+read_db $::env(FLOORPLAN_DB)
+set block [ord::get_db_block]
+
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+proc macro_box {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "pdn: no macro $name"
+  }
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+}
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMPS
+# A 50 um array centred on the die, VDD and VSS in a checkerboard. Each column and each row gets a VDD and
+# a VSS strap on M9 and M8, so that every bump lands on a strap of its own net.
+set bump_pitch 50.0
+set columns [expr {max(1, round($die_width / $bump_pitch))}]
+set rows [expr {max(1, round($die_height / $bump_pitch))}]
+set first_x [expr {$die_width / 2 - ($columns - 1) * $bump_pitch / 2}]
+set first_y [expr {$die_height / 2 - ($rows - 1) * $bump_pitch / 2}]
+set stream [open $out_dir/bumps.csv w]
+puts $stream "name,net,x,y"
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    puts $stream [format "B%d%d,%s,%.3f,%.3f" $column $row $net \
+      [expr {$first_x + $column * $bump_pitch}] [expr {$first_y + $row * $bump_pitch}]]
+  }
+}
+close $stream
+puts "pdn: $columns x $rows bumps at $bump_pitch um"
+
+# STANDARD CELL GRID
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Adds VDD and VSS strap pairs at the given pitch between two coordinates along the layer's cross direction
+proc add_straps {layer width spacing pitch from to origin} {
+  set count [expr {int(($to - $from) / $pitch)}]
+  if {$count < 1} return
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset [expr {$from - $origin}] -number_of_straps [expr {2 * $count}] -starts_with POWER
+}
+
+# M5 and M7 run north to south. Sparse over the way-select channel and the descriptor channel, which carry
+# the 1,024 way read wires and the TRB read path, and dense elsewhere for the flop arrays.
+lassign [macro_box u_ctx_cache.u_way0.u_macro] - - way_channel_left -
+lassign [macro_box u_ctx_cache.u_way1.u_macro] way_channel_right - - ways_top
+lassign [macro_box u_trb_prefetch.u_bank0.u_macro] - - bank_channel_left -
+lassign [macro_box u_trb_prefetch.u_bank1.u_macro] bank_channel_right - - -
+foreach {layer width spacing dense sparse} {M5 0.12 0.072 5.4 16.2 M7 0.544 0.544 10.8 21.6} {
+  add_straps $layer $width $spacing $dense $core_left $way_channel_left $core_left
+  add_straps $layer $width $spacing $sparse $way_channel_left $way_channel_right $core_left
+  add_straps $layer $width $spacing $dense $way_channel_right $bank_channel_left $core_left
+  add_straps $layer $width $spacing $sparse $bank_channel_left $bank_channel_right $core_left
+  add_straps $layer $width $spacing $dense $bank_channel_right $core_right $core_left
+}
+
+# M6 runs east to west, sparse over the AXI band along the north edge
+add_straps M6 0.288 0.096 5.4 $core_bottom $ways_top $core_bottom
+add_straps M6 0.288 0.096 16.2 $ways_top $core_top $core_bottom
+
+# M8 and M9: a strap pair centred under every bump row and column, and one midway
+set power_width 1.6
+set power_spacing 1.6
+set pair [expr {$power_width + $power_spacing / 2}]
+set half_pitch [expr {$bump_pitch / 2}]
+foreach {layer first origin} [list M9 $first_x $core_left M8 $first_y $core_bottom] {
+  set start [expr {$first - $pair - floor(($first - $pair - $origin) / $half_pitch) * $half_pitch}]
+  add_pdn_stripe -grid core -layer $layer -width $power_width -spacing $power_spacing -pitch $half_pitch \
+    -offset [expr {$start - $origin}] -starts_with POWER -extend_to_boundary
+}
+
+# VIAS
+# V6 and V8 arrays at the cut pitches that the deck's spacing rules need
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM GRID
+# The macros bring their rails on M4. The core's M5 straps cross them and drop vias inside a 2 um halo.
+define_pdn_grid -name sram -macro -default -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals -error_file $out_dir/grid_$net.rpt
+}
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open]} {
+  error "pdn: [llength $open] supply pins unconnected, first [lrange $open 0 4]"
+}
+
+# M9 STRAPS FOR THE FEED POINTS
+set stream [open $out_dir/straps.csv w]
+puts $stream "net,x_min,x_max,y_min,y_max"
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      puts $stream [format "%s,%.3f,%.3f,%.3f,%.3f" $name [ord::dbu_to_microns [$box xMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+}
+close $stream
+
+write_db $out_dir/$top.odb
+puts "pdn: written $out_dir/$top.odb"

@@ -1,0 +1,13 @@
+# North: AXI. East: descriptors in the upper half, completions in the lower half. West: AHB, clocks, resets, test.
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+  return $names
+}
+set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+set_io_pin_constraint -pin_names [port_names axi_*] -region top:*
+set_io_pin_constraint -pin_names [port_names desc_*] -region right:[expr {$die_height / 2 + 4}]-[expr {$die_height - 4}]
+set_io_pin_constraint -pin_names [port_names cpl_*] -region right:4-[expr {$die_height / 2 - 4}]
+set_io_pin_constraint -pin_names [port_names {ahb_* clk_* rst_* test_mode scan_*}] -region left:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+
