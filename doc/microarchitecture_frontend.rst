@@ -83,7 +83,9 @@ handshake has finished and neither core signal is high.
 Fabric reset alone:
 
 1. The AHB slave is held in reset with ``ahb_hreadyout`` high and OKAY, and pushes nothing.
-   ``fabric_request`` is high.
+   ``fabric_request`` is high. The master leaves reset with the pin, up to three fabric cycles before the slave,
+   whose reset comes through ``reset_sync``. A transfer seen while the slave is still in reset therefore gets ERROR,
+   like every transfer until the handshake ends, because OKAY would acknowledge a write that is never pushed.
 2. The core waits three cycles for a pointer change still in its synchronizer, then keeps popping until the FIFO
    is empty and no read answer is in its return handshake.
 3. The core clears its read pointer, waits five cycles so the zero pointer reaches the fabric, and raises

@@ -71,7 +71,9 @@ New round                           no eligible function has credit: credits res
 ==================================  =========================================================================
 
 Only a doorbell from the FIFO that finds its ring active, not waiting for a fill and holding its next TRB puts the
-ring on the fast path. ``trb_prefetch`` keeps the fast-path rings in a four-entry queue, oldest first, and in each
+ring on the fast path. The next TRB counts as held when it is in its slot, in the refill buffer or on R in the
+matching cycle. A TRB counts as prefetched from its R beat on, and its bank write follows within two cycles, so a
+doorbell that races the bank write is still granted ahead of the round-robin. ``trb_prefetch`` keeps the fast-path rings in a four-entry queue, oldest first, and in each
 cycle registers a one-hot pick for the next cycle: the oldest ring whose next TRB is in the next cycle's bank and
 that has event space. A ring whose doorbell was matched in the last cycle is not in that pick yet, and is offered
 when the pick is empty. The arbiter sees at most one fast-path ring a cycle, so fast-path rings are granted in
@@ -107,6 +109,7 @@ epoch              1       flips when in-flight beats of the ring must be droppe
 empty              1       a barrier was read with no doorbell seen
 link wait          1       a Link TRB arrived with older TRBs still buffered
 page wait          1       a fetch ended at a 4 KB boundary and its last TRB has not returned valid
+order wait         1       a mismatch overtook an earlier beat, so one fetch at a time until the next barrier
 wait fill          1       the context line missed
 fetches            2+2     outstanding fetches of the current epoch, and of the previous one
 =================  ======  ==================================================================================
@@ -128,6 +131,8 @@ Beat                Action
 cycle matches       into the refill buffer, written to its bank when the bank is free, then marked filled
 cycle differs       barrier: later reserved slots are dropped, the epoch flips, the pointer steps back to the
                     first dropped TRB; with no doorbell seen since the fetch the ring is marked empty
+early mismatch      cycle differs while a slot ahead in ring order has not arrived: the same rollback, but the
+                    ring is not marked empty and sets order wait, because that slot may hold a valid TRB
 Link TRB            followed only when it is the next TRB to grant and nothing older is buffered; otherwise
                     treated as a barrier and fetched again once the ring has drained
 other type          malformed: the function faults with cause 2
@@ -136,7 +141,11 @@ old epoch           dropped
 ==================  =====================================================================================
 
 A valid beat still in the refill buffer is older than any barrier behind it, so the barrier keeps it and moves it to
-the new epoch. An empty ring that has drained is released: the allocation engine writes TR dequeue and DCS into the
+the new epoch. The cycle check runs in ring order. Pair fetches of one ring can return in either order, and a
+mismatch that overtakes an earlier valid TRB is no barrier for that TRB. Marking the ring empty there would write
+TR dequeue back in front of TRBs that software wrote before its doorbell. The ring therefore refetches from the first
+dropped slot, one fetch at a time while order wait is set, so its next barrier is seen in order. Order wait clears
+at that barrier, at a fetch whose last beat returns valid, at a Link that is followed, and at activation. An empty ring that has drained is released: the allocation engine writes TR dequeue and DCS into the
 cached context line and frees the ring.
 
 The banks are scheduled by parity. In a cycle of phase ``p`` the arbiter grants only rings whose next slot is in bank

@@ -49,6 +49,7 @@ module ahb_slave
   logic write_push;
   logic room_after_push;
   logic room_now;
+  logic up;
 
   assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign range_ok = address_in_range(ahb_haddr);
@@ -57,6 +58,7 @@ module ahb_slave
   assign write_push = phase == PHASE_WRITE && ahb_hreadyout;
   assign room_now = fifo_used < 5'(FIFO_DEPTH);
   assign room_after_push = 6'(fifo_used) + 6'(write_push) < 6'(FIFO_DEPTH);
+  assign up = link_up && !reset;
 
   // READ RESPONSE CROSSING
   // The acknowledge follows the synchronized valid. A rising valid while a read
@@ -80,8 +82,10 @@ module ahb_slave
   assign response_arrives = response_seen && !response_ack;
 
   // DATA PHASE
+  // The master leaves reset with the pin, up to three cycles before this slave does. A transfer seen in that
+  // window gets ERROR, because the slave cannot push it yet and OKAY would lose a write.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset && !transfer && phase != PHASE_ERROR) begin
       phase <= PHASE_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
@@ -91,7 +95,7 @@ module ahb_slave
         ahb_hresp <= 1'b0;
         phase <= PHASE_IDLE;
         if (transfer) begin
-          if (!range_ok || !size_ok || !link_up) begin
+          if (!range_ok || !size_ok || !up) begin
             phase <= PHASE_ERROR;
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b1;
@@ -106,7 +110,7 @@ module ahb_slave
       end else begin
         case (phase)
           PHASE_WRITE: begin
-            if (!link_up) begin
+            if (!up) begin
               phase <= PHASE_ERROR;
               ahb_hresp <= 1'b1;
             end else begin
@@ -114,7 +118,7 @@ module ahb_slave
             end
           end
           PHASE_READ_PUSH: begin
-            if (!link_up) begin
+            if (!up) begin
               phase <= PHASE_ERROR;
               ahb_hresp <= 1'b1;
             end else if (room_now) begin
@@ -164,6 +168,6 @@ module ahb_slave
   end
 
   assign push_entry = entry;
-  assign push_valid = write_push || (phase == PHASE_READ_PUSH && room_now && link_up);
+  assign push_valid = write_push || (phase == PHASE_READ_PUSH && room_now && up);
 
 endmodule

@@ -127,6 +127,7 @@ module trb_prefetch #(
   logic [127:0]                 empty;
   logic [127:0]                 link_wait;
   logic [127:0]                 page_wait;
+  logic [127:0]                 order_wait;
   logic [127:0]                 wait_fill;
   logic [127:0][1:0]            current_out;
   logic [127:0][1:0]            stale_out;
@@ -188,7 +189,9 @@ module trb_prefetch #(
   logic         beat_follow;
   logic         beat_push;
   logic         beat_fault;
+  logic         beat_in_order;
   logic         beat_empty;
+  logic         beat_out_of_order;
   logic         beat_link_wait;
   logic [127:0] beat_hit;
   logic [127:0] beat_done_current;
@@ -250,7 +253,13 @@ module trb_prefetch #(
   assign beat_fault = beat_live & ~rd_resp_error & ~beat_mismatch & ~beat_transfer & ~beat_link;
   assign beat_rollback = beat_live & (rd_resp_error | beat_mismatch | (beat_link & ~beat_followable)
                                     | (beat_transfer & buffer_full));
-  assign beat_empty = beat_live & ~rd_resp_error & beat_mismatch & ~doorbell_seen[beat_ring];
+  // The cycle check runs in ring order, so a mismatch counts as a barrier only when every slot ahead of it has
+  // arrived. A mismatch that overtakes an earlier beat rolls the ring back without marking it empty, and the ring
+  // then fetches one read at a time until its next barrier, so that barrier is seen in order.
+  assign beat_in_order = (beat_slot == beat_read_slot) | (run0 & (beat_slot == beat_read_slot + 2'd1))
+                       | (run1 & (beat_slot == beat_read_slot + 2'd2)) | (run2 & (beat_slot == beat_read_slot + 2'd3));
+  assign beat_empty = beat_live & ~rd_resp_error & beat_mismatch & beat_in_order & ~doorbell_seen[beat_ring];
+  assign beat_out_of_order = beat_live & ~rd_resp_error & beat_mismatch & ~beat_in_order;
   assign beat_link_wait = beat_live & ~rd_resp_error & ~beat_mismatch & beat_link & ~beat_followable;
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_beat
@@ -274,6 +283,24 @@ module trb_prefetch #(
   logic [1:0][127:0]  commit_hit;
 
   assign buffer_full = &buffer_valid;
+
+  // NEXT TRB LANDING
+  // A next TRB that sits in the refill buffer, or arrives on R in this cycle, counts as held for the fast path. Its
+  // bank write follows within two cycles, and a doorbell behind it would otherwise wait for the round-robin.
+  logic [3:0] entry_next;
+  logic       doorbell_landing;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry_next
+    assign entry_next[entry] = buffer_valid[entry] & (buffer_slot[entry] == read_slot[buffer_ring[entry]])
+                             & (buffer_epoch[entry] == epoch[buffer_ring[entry]]);
+  end
+
+  always_comb begin
+    doorbell_landing = beat_push & (beat_ring == doorbell_ring) & (beat_slot == beat_read_slot);
+    for (int entry = 0; entry < 4; entry++)
+      if (entry_next[entry] && buffer_ring[entry] == doorbell_ring)
+        doorbell_landing = 1'b1;
+  end
 
   priority_pick #(.WIDTH(4)) u_buffer_free (
     .request (~buffer_valid),
@@ -722,6 +749,7 @@ module trb_prefetch #(
 
     assign need_now[ring] = (ring_state[ring] == RING_ACTIVE) & ~empty[ring] & ~page_wait[ring] & ~ring_fenced[ring]
                           & (stale_out[ring] == 2'd0) & (current_out[ring] != 2'd3) & (~link_wait[ring] | drained)
+                          & (~order_wait[ring] | (current_out[ring] == 2'd0))
                           & (slot_state[ring][effective_slot] == SLOT_EMPTY)
                           & (effective_slot[0] | (slot_state[ring][effective_slot + 2'd1] == SLOT_EMPTY));
 
@@ -736,7 +764,8 @@ module trb_prefetch #(
     // Only a doorbell from the FIFO that finds the next TRB of its ring held joins the fast path
     assign fast_join[ring] = doorbell_ring_valid & (doorbell_ring == 7'(ring)) & (ring_state[ring] == RING_ACTIVE)
                            & ~urgent[ring] & ~wait_fill[ring] & fast_room
-                           & (slot_state[ring][read_slot[ring]] == SLOT_FILLED);
+                           & ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
+                            | ((slot_state[ring][read_slot[ring]] == SLOT_INFLIGHT) & doorbell_landing));
 
     // A fast-path ring that the next cycle can grant, from this cycle's flops
     assign fast_next[ring] = urgent[ring] & (read_slot[ring][0] == ~phase) & (ring_state[ring] == RING_ACTIVE)
@@ -758,6 +787,7 @@ module trb_prefetch #(
         empty[ring] <= 1'b0;
         link_wait[ring] <= 1'b0;
         page_wait[ring] <= 1'b0;
+        order_wait[ring] <= 1'b0;
         wait_fill[ring] <= 1'b0;
         need_fetch[ring] <= 1'b0;
         cycle_state[ring] <= 1'b0;
@@ -798,6 +828,13 @@ module trb_prefetch #(
           link_wait[ring] <= 1'b0;
         else if (beat_link_wait & beat_hit[ring])
           link_wait[ring] <= 1'b1;
+
+        if (activate_hit[ring] | follow_hit)
+          order_wait[ring] <= 1'b0;
+        else if (beat_out_of_order & beat_hit[ring])
+          order_wait[ring] <= 1'b1;
+        else if (beat_live & beat_hit[ring] & (beat_mismatch | rd_resp_last))
+          order_wait[ring] <= 1'b0;
 
         if (activate_hit[ring] | follow_hit | rollback_hit)
           page_wait[ring] <= 1'b0;
