@@ -146,6 +146,8 @@ Interrupter     159:150  interrupter target, the function's own number; above 64
 
 The block loads TR dequeue and DCS when it starts working on the endpoint, and writes them back when it lets the
 ring go idle. While the ring is active the context in memory is not updated, and software must not change it.
+Software writes DCBA only while the function has no active ring (before its first doorbell, or after a fence).
+A ring that is active when DCBA is written writes its context back at the new base.
 
 Transfer ring
 ~~~~~~~~~~~~~
