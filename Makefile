@@ -20,6 +20,10 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PDN_DB := $(BUILD)/pdn/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
+# Outline from the first synthesis of the full RTL at 56% expected utilization and 1.2:1. It is held here so that
+# the bump map and the power sources stay put while the RTL changes; the outline is frozen with the RTL.
+CORE_SIZE ?= 356.724 297.27
+
 # Registers whose placement density is held below the average
 SPARSE_REGISTERS := u_doorbell.* u_remap.port_map* u_event.moderation*
 

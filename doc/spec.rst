@@ -541,6 +541,8 @@ Each rate is taken over at least 2,000 cycles.
 Status
 ------
 
-The RTL is frozen later. Nothing in this document has been measured yet. The flop count, the cell area, the outline
-and the clock and timing figures are estimates derived above, and the outline stays provisional until the first
-routed pass, from which it is fixed at freeze.
+The RTL is not frozen. The first synthesis of the full RTL gave 327,799 cells and 49,518 um2 with the macros,
+against the 9,000 um2 of cells estimated above, and the trial placement missed the core clock by about 1 ns (see the
+run records). We hold the outline at 356.7 x 297.3 um, the size that 56% utilization gives for that netlist, so
+that the bump map and power sources stay put while the RTL changes. The estimates above stand as the plan. The
+outline is fixed at freeze from the first routed pass.

@@ -77,6 +77,15 @@ After a fence is lifted a ring may start again either from its context in memory
 still holds, because the interface note leaves that open. The first descriptor after the restart may therefore skip
 forward along the ring, and every later one is checked strictly.
 
+The runs ``reset_core``, ``reset_fabric`` and ``power_up`` check the first access after their reset in the same way.
+From the first fabric cycle after the reset, we write IMOD of the last interrupter of each function in turn and read
+it back after every write answered OKAY, until a read is served. These interrupters carry no traffic in the three
+runs, so the writes disturb nothing the block is working on. DCBA is not used for this step because software may not
+write it while the function has an active ring. Every write answered OKAY must take effect and every write answered
+ERROR must not, so the write of the first cycle is either refused or applied, never answered OKAY and lost. DCBA_LO
+of every function is then read, which shows that it was kept through a fabric reset and cleared by a core or power-up
+reset.
+
 AXI and stream checks
 ---------------------
 

@@ -350,19 +350,22 @@ package xhci_runs_pkg;
     endtask
 
     // From the first fabric cycle after a reset, writes go out back to back until a read is served. Every write
-    // answered OKAY must have taken effect and every write answered ERROR must not, the first one included.
+    // answered OKAY must have taken effect and every write answered ERROR must not, the first one included. The
+    // writes go to IMOD of the last interrupter of each function, which these runs leave without traffic, because
+    // DCBA may not be written while a function still has an active ring.
     task first_access_after_reset(int limit, string what);
+      int spare = INTERRUPTERS_PER_FUNCTION - 1;
       bit error = 1;
       bit first_error = 1;
       int count = 0;
       logic [31:0] value;
       knobs.ahb_lenient = 1;
       while (error && count < limit) begin
-        ahb_write_wait(function_register(count % NUM_FUNCTIONS, DCBA_LO), (count + 1) << 10, error);
+        ahb_write_wait(interrupter_register(count % NUM_FUNCTIONS, spare, IMOD), count + 1, error);
         if (count == 0)
           first_error = error;
         if (!error)
-          ahb_read(function_register(count % NUM_FUNCTIONS, DCBA_LO), value, error, 0);
+          ahb_read(interrupter_register(count % NUM_FUNCTIONS, spare, IMOD), value, error, 0);
         count++;
       end
       knobs.ahb_lenient = 0;
@@ -371,12 +374,14 @@ package xhci_runs_pkg;
       else
         note($sformatf("after the %s: first access answered %s, a read first served after %0d writes", what,
                        first_error ? "ERROR" : "OKAY", count));
-      reg_read(function_register(0, DCBA_LO), value, 0);
-      if (!first_error && count <= NUM_FUNCTIONS && value != 32'h400)
-        fail($sformatf("the write in the first cycle after the %s was answered OKAY but not applied (DCBA_LO %h)",
-                       what, value));
-      for (int f = 0; f < NUM_FUNCTIONS; f++)
+      reg_read(interrupter_register(0, spare, IMOD), value, 0);
+      if (!first_error && count <= NUM_FUNCTIONS && value[15:0] != 16'd1)
+        fail($sformatf("the write in the first cycle after the %s was answered OKAY but not applied (IMODI %0d)",
+                       what, value[15:0]));
+      for (int f = 0; f < NUM_FUNCTIONS; f++) begin
+        reg_check(interrupter_register(f, spare, IMOD));
         reg_check(function_register(f, DCBA_LO));
+      end
     endtask
 
     task bursty_guest(input int ids [$]);
