@@ -12,6 +12,8 @@ CONFIG := signoff/$(TOP).toml
 export TMPDIR := /tmp
 export TERM ?= xterm
 
+export FLOW_HOME ?= /opt/orfs/flow
+
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 RTL_FILES = $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON))
 
