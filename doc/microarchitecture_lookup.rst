@@ -135,7 +135,8 @@ early mismatch      cycle differs while a slot ahead in ring order has not arriv
                     ring is not marked empty and sets order wait, because that slot may hold a valid TRB
 Link TRB            followed only when it is the next TRB to grant and nothing older is buffered; otherwise
                     treated as a barrier and fetched again once the ring has drained
-other type          malformed: the function faults with cause 2
+other type          malformed: the function faults with cause 2 when the beat is in ring order. Out of order it is
+                    an early mismatch, because a fetch may run past a Link that has not yet returned
 error response      dropped like a barrier; the AXI port faults the function
 old epoch           dropped
 ==================  =====================================================================================

@@ -188,6 +188,7 @@ module trb_prefetch #(
   logic         beat_rollback;
   logic         beat_follow;
   logic         beat_push;
+  logic         beat_malformed;
   logic         beat_fault;
   logic         beat_in_order;
   logic         beat_empty;
@@ -250,16 +251,20 @@ module trb_prefetch #(
 
   assign beat_follow = beat_live & ~rd_resp_error & ~beat_mismatch & beat_link & beat_followable;
   assign beat_push = beat_live & ~rd_resp_error & ~beat_mismatch & beat_transfer & ~buffer_full;
-  assign beat_fault = beat_live & ~rd_resp_error & ~beat_mismatch & ~beat_transfer & ~beat_link;
-  assign beat_rollback = beat_live & (rd_resp_error | beat_mismatch | (beat_link & ~beat_followable)
+  assign beat_malformed = ~beat_mismatch & ~beat_transfer & ~beat_link;
+  assign beat_fault = beat_live & ~rd_resp_error & beat_malformed & beat_in_order;
+  assign beat_rollback = beat_live & (rd_resp_error | beat_mismatch | beat_malformed | (beat_link & ~beat_followable)
                                     | (beat_transfer & buffer_full));
   // The cycle check runs in ring order, so a mismatch counts as a barrier only when every slot ahead of it has
   // arrived. A mismatch that overtakes an earlier beat rolls the ring back without marking it empty, and the ring
   // then fetches one read at a time until its next barrier, so that barrier is seen in order.
+  // A malformed type faults the function only in ring order too. A fetch may run past a Link that has not yet
+  // returned, and the word beyond it is not part of the ring, so a malformed beat that overtakes an earlier one
+  // is handled like an early mismatch.
   assign beat_in_order = (beat_slot == beat_read_slot) | (run0 & (beat_slot == beat_read_slot + 2'd1))
                        | (run1 & (beat_slot == beat_read_slot + 2'd2)) | (run2 & (beat_slot == beat_read_slot + 2'd3));
   assign beat_empty = beat_live & ~rd_resp_error & beat_mismatch & beat_in_order & ~doorbell_seen[beat_ring];
-  assign beat_out_of_order = beat_live & ~rd_resp_error & beat_mismatch & ~beat_in_order;
+  assign beat_out_of_order = beat_live & ~rd_resp_error & (beat_mismatch | beat_malformed) & ~beat_in_order;
   assign beat_link_wait = beat_live & ~rd_resp_error & ~beat_mismatch & beat_link & ~beat_followable;
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_beat
