@@ -1,8 +1,8 @@
 First run of the committed flow
 ===============================
 
-The committed flow (``make place``) was run from synthesis to detailed placement on the RTL as it stood just before
-the ring-order and reset-window fixes, with 8 threads. It is the first run with the outline sized by the flow itself,
+The committed flow (``make place``) was run from synthesis to detailed placement with 8 threads. A clean checkout of
+commit c3cec5f, run later through ``make ci``, gave the same figures to the last digit. It is the first run with the outline sized by the flow itself,
 and it set the provisional outline that the Makefile now holds.
 
 .. image:: first_flow_placement.png

@@ -18,8 +18,8 @@ and the RTL are not frozen.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` on commit 1fd7228. Layout figures come from the run
-in runs/first_flow_placement.rst, made on the RTL just before commit 577b6f5.
+Bench figures come from `signoff run --only lock,design,bench` on commit 1fd7228. Layout figures come from `make ci`
+on a clean checkout of commit c3cec5f, which gave the same figures as the run in runs/first_flow_placement.rst.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -71,7 +71,7 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-takes about 90 minutes on 8 threads, mostly synthesis and placement of the oversized netlist.
+took 88 minutes on a clean checkout with 8 threads, mostly synthesis and placement of the oversized netlist.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (needs the Debian package
 `rumur`), `make power-sources`.
