@@ -60,6 +60,8 @@ Open, each also in signoff/pending where the sign-off command judges it:
 - Size: 327,799 cells after synthesis against about 50,000 planned. The ring table, its per-ring control and the
   outstanding-descriptor table dominate. `NUM_FUNCTIONS` = 8 saves only about 1%, so the block stays at 16.
 - Timing: the tag hit, the R-beat decode and the fence vector fan out to all 128 rings in one cycle.
+- Seen outside the sign-off runs: `+test=ring_order` fails with `+seed=3` and `+seed=4` (not yet diagnosed), and
+  `+test=virus` reached a hit latency of exactly 10 in one local build, against 9 in the sign-off run.
 - Not yet written: clock tree, routing, ECO, sign-off run, hand-off views, power and IR analysis, gate-level and
   scan shift simulations, coverage and mutants.
 
