@@ -252,6 +252,9 @@ module alshain_xhci_tb;
     observed_hresp = ahb_hresp;
   end
 
+  always @(rst_core_n)
+    observed_core_reset_n = rst_core_n;
+
   // ACTIVITY AND WATCHDOG
   always @(posedge clk_core)
     if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rvalid || axi_bvalid || desc_valid || cpl_valid)

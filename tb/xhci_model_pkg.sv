@@ -269,6 +269,10 @@ package xhci_model_pkg;
       memory_write_line(ring.context_line, ring.context_image);
       ring.dequeue_address = ring.segment_base[0];
       ring.dequeue_cycle = initial_cycle;
+      if (!initial_cycle)
+        foreach (ring.segment_base[s])
+          for (int n = 0; n < slots - 1; n++)
+            memory_write(ring.segment_base[s] + 16 * longint'(n), 128'(1) << 96);
       for (int s = 0; s < segments; s++)
         write_link(ring, s, initial_cycle ^ 1'b1);
       rings[ring.id] = ring;

@@ -111,6 +111,7 @@ package xhci_tb_pkg;
 
   // PINS DRIVEN BY THE RUNS, OUTPUTS THEY WATCH
   logic   observed_closed_ports = 0;
+  logic   observed_core_reset_n = 0;
   logic   observed_hreadyout = 1;
   logic   observed_hresp = 0;
   longint last_activity = 0;
