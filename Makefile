@@ -42,7 +42,7 @@ define stamp
 endef
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),abc_area.script 1176)
+	$(call stamp,flow/synth.tcl flow/abc.script $(DESIGN_JSON) $(RTL_FILES),1176)
 
 $(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
 	$(call stamp,flow/floorplan.tcl flow/platform.tcl flow/scan_swap.tcl flow/pins.tcl $(NETLIST),$(CORE_SIZE))
@@ -58,7 +58,7 @@ $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
 synth: $(NETLIST)
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	@echo "synth: $(DESIGN_JSON) -> $@"
-	@DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(@D) CORE_PERIOD_PS=1176 ABC_SCRIPT=abc_area.script \
+	@DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(@D) CORE_PERIOD_PS=1176 ABC_SCRIPT=flow/abc.script \
 	  yosys -c flow/synth.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
 	@grep -E "Chip area|cells$$" $(@D)/stat.rpt | tail -3
 

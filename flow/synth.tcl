@@ -76,10 +76,11 @@ puts $stream "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $stream "set_load 3.898"
 close $stream
 
-# The platform's area script is the delay-driven one, with its repeated &synch2 and &if rounds
+# The platform's area script maps for delay with area recovery. Ours is the same without its fanout buffering,
+# because placement removes those buffers and repairs fanout from the placed wires.
 set liberty_args {}
 foreach lib $cell_libs { lappend liberty_args -liberty $lib }
-abc -D $::env(CORE_PERIOD_PS) -script $::env(FLOW_HOME)/scripts/$::env(ABC_SCRIPT) \
+abc -D $::env(CORE_PERIOD_PS) -script $::env(ABC_SCRIPT) \
   {*}$liberty_args {*}$dont_use_args -constr $constraints
 
 mark mapped
