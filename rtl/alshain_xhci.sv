@@ -120,6 +120,12 @@ module alshain_xhci
   // Core-side common signals
   logic                     walk_active;
   logic [7:0]               walk_index;
+  logic                     walk_active_arbiter;
+  logic                     walk_active_lookup;
+  logic                     walk_active_remap;
+  logic                     walk_active_cache;
+  logic                     walk_active_event;
+  logic                     walk_active_axi;
   logic [NUM_FUNCTIONS-1:0] fenced;
 
   cdc_fifo u_cdc_fifo (
@@ -189,10 +195,16 @@ module alshain_xhci
   assign config_hold = event_config_hold || remap_config_hold;
 
   clear_walk u_clear_walk (
-    .clk         (clk_core),
-    .reset       (core_reset),
-    .walk_active (walk_active),
-    .walk_index  (walk_index)
+    .clk                 (clk_core),
+    .reset               (core_reset),
+    .walk_active         (walk_active),
+    .walk_index          (walk_index),
+    .walk_active_arbiter (walk_active_arbiter),
+    .walk_active_lookup  (walk_active_lookup),
+    .walk_active_remap   (walk_active_remap),
+    .walk_active_cache   (walk_active_cache),
+    .walk_active_event   (walk_active_event),
+    .walk_active_axi     (walk_active_axi)
   );
 
   // LOOKUP SIDE
@@ -383,24 +395,27 @@ module alshain_xhci
   arbiter #(
     .NUM_FUNCTIONS (NUM_FUNCTIONS)
   ) u_arbiter (
-    .clk   (clk_core),
-    .reset (core_reset),
+    .clk         (clk_core),
+    .reset       (core_reset),
+    .walk_active (walk_active_arbiter),
     .*
   );
 
   lookup #(
     .NUM_FUNCTIONS (NUM_FUNCTIONS)
   ) u_lookup (
-    .clk   (clk_core),
-    .reset (core_reset),
+    .clk         (clk_core),
+    .reset       (core_reset),
+    .walk_active (walk_active_lookup),
     .*
   );
 
   remap #(
     .NUM_FUNCTIONS (NUM_FUNCTIONS)
   ) u_remap (
-    .clk   (clk_core),
-    .reset (core_reset),
+    .clk         (clk_core),
+    .reset       (core_reset),
+    .walk_active (walk_active_remap),
     .*
   );
 
@@ -409,6 +424,7 @@ module alshain_xhci
   ) u_ctx_cache (
     .clk              (clk_core),
     .reset            (core_reset),
+    .walk_active      (walk_active_cache),
     .rd_req_valid     (ctx_rd_req_valid),
     .rd_req_ready     (ctx_rd_req_ready),
     .rd_req_address   (ctx_rd_req_address),
@@ -469,6 +485,7 @@ module alshain_xhci
   cpl_in u_cpl_in (
     .clk              (clk_core),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .walk_active      (walk_active),
     .cpl_valid        (cpl_valid),
     .cpl_ready        (cpl_ready),
@@ -482,7 +499,7 @@ module alshain_xhci
     .clk                    (clk_core),
     .reset                  (core_reset),
     .scan_en                (scan_en),
-    .walk_active            (walk_active),
+    .walk_active            (walk_active_event),
     .walk_index             (walk_index),
     .cfg_write              (cfg_write),
     .cfg_read               (cfg_read),
@@ -547,7 +564,8 @@ module alshain_xhci
     .reset                  (core_reset),
     .rst_fabric_n           (rst_fabric_n),
     .test_mode              (test_mode),
-    .walk_active            (walk_active),
+    .scan_en                (scan_en),
+    .walk_active            (walk_active_axi),
     .axi_awid               (axi_awid),
     .axi_awaddr             (axi_awaddr),
     .axi_awlen              (axi_awlen),

@@ -83,35 +83,38 @@ module arbiter
   logic [N-1:0]        function_last;
   logic [N-1:0][R-1:0] ring_start;
 
-  // ELIGIBILITY AFTER A MISS IN THIS CYCLE
+  // MISS OF THIS CYCLE
+  // The ring that misses at stage 6 is not masked ahead of the picks. A grant that falls on it is dropped at the
+  // end of the cycle instead, so the late tag hit only gates the grant outputs.
   logic [127:0] cancel_mask;
-  logic [127:0] eligible;
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_cancel
     assign cancel_mask[ring] = cancel_valid & (cancel_ring == 7'(ring));
   end
 
-  assign eligible = ring_eligible & ~cancel_mask;
-
   // PER-FUNCTION PICKS
+  localparam int LOCAL_BITS = $clog2(R);
+  localparam int PICK_BITS = KEY_BITS + LOCAL_BITS;
+
   logic [N-1:0]                function_open;
   logic [N-1:0]                any_normal;
   logic [N-1:0]                any_urgent;
   logic [N-1:0][R-1:0]         local_normal;
-  logic [N-1:0][R-1:0]         local_urgent;
-  logic [N-1:0][KEY_BITS-1:0]  key_normal;
-  logic [N-1:0][KEY_BITS-1:0]  key_urgent;
+  logic [N-1:0][R-1:0]         local_pick;
+  logic [N-1:0][PICK_BITS-1:0] key_pick;
+  logic [N-1:0]                pick_cancelled;
 
   assign function_open = ~fenced & ~remap_hold;
 
   for (genvar f = 0; f < N; f++) begin : g_function
-    logic [R-1:0]               request;
-    logic [R-1:0]               urgent_request;
-    logic                       normal_found;
-    logic                       urgent_found;
-    logic [R-1:0][KEY_BITS-1:0] ring_key;
+    logic [R-1:0]                request;
+    logic [R-1:0]                urgent_request;
+    logic [R-1:0]                local_urgent;
+    logic                        normal_found;
+    logic                        urgent_found;
+    logic [R-1:0][PICK_BITS-1:0] ring_key;
 
-    assign request = eligible[f*R +: R];
+    assign request = ring_eligible[f*R +: R];
     assign urgent_request = request & ring_urgent[f*R +: R];
 
     rotate_pick #(.WIDTH(R)) u_normal (
@@ -123,28 +126,27 @@ module arbiter
 
     priority_pick #(.WIDTH(R)) u_urgent (
       .request (urgent_request),
-      .grant   (local_urgent[f]),
+      .grant   (local_urgent),
       .any     (urgent_found)
     );
 
     assign any_normal[f] = normal_found & function_open[f];
     assign any_urgent[f] = urgent_found & function_open[f];
 
+    // An open function with a fast-path ring is granted only for that ring, so one key select serves both levels.
+    assign local_pick[f] = urgent_found ? local_urgent : local_normal[f];
+
     for (genvar i = 0; i < R; i++) begin : g_key
-      assign ring_key[i] = {ring_guest_slot[f*R + i], ring_dci[f*R + i], ring_read_slot[f*R + i]};
+      assign ring_key[i] = {ring_guest_slot[f*R + i], ring_dci[f*R + i], ring_read_slot[f*R + i], LOCAL_BITS'(i)};
     end
 
-    onehot_mux #(.WIDTH(R), .DATA_BITS(KEY_BITS)) u_key_normal (
-      .select (local_normal[f]),
+    onehot_mux #(.WIDTH(R), .DATA_BITS(PICK_BITS)) u_key (
+      .select (local_pick[f]),
       .data   (ring_key),
-      .result (key_normal[f])
+      .result (key_pick[f])
     );
 
-    onehot_mux #(.WIDTH(R), .DATA_BITS(KEY_BITS)) u_key_urgent (
-      .select (local_urgent[f]),
-      .data   (ring_key),
-      .result (key_urgent[f])
-    );
+    assign pick_cancelled[f] = |(local_pick[f] & cancel_mask[f*R +: R]);
   end
 
   // FUNCTION LEVEL
@@ -222,31 +224,37 @@ module arbiter
       function_grant = credit_function;
   end
 
+  // Whether the grant falls on the missing ring, worked out for each of the three function picks
+  logic cancel_urgent;
+  logic cancel_round;
+  logic cancel_credit;
+  logic grant_cancelled;
+
+  assign cancel_urgent = |(urgent_function & pick_cancelled);
+  assign cancel_round = |(round_function & pick_cancelled);
+  assign cancel_credit = |(credit_function & pick_cancelled);
+  assign grant_cancelled = take_urgent ? cancel_urgent : new_round ? cancel_round : cancel_credit;
+
   // RING GRANT AND KEY
-  logic [N-1:0][KEY_BITS-1:0] key_chosen;
-  logic [KEY_BITS-1:0]        grant_key;
+  logic [PICK_BITS-1:0]       grant_key;
   logic [FUNCTION_BITS-1:0]   grant_function_index;
 
-  for (genvar f = 0; f < N; f++) begin : g_grant
-    assign grant_onehot[f*R +: R] = {R{function_grant[f]}} & (take_urgent ? local_urgent[f] : local_normal[f]);
-    assign key_chosen[f] = take_urgent ? key_urgent[f] : key_normal[f];
-  end
-
-  onehot_mux #(.WIDTH(N), .DATA_BITS(KEY_BITS)) u_grant_key (
+  onehot_mux #(.WIDTH(N), .DATA_BITS(PICK_BITS)) u_grant_key (
     .select (function_grant),
-    .data   (key_chosen),
+    .data   (key_pick),
     .result (grant_key)
-  );
-
-  onehot_encode #(.WIDTH(128)) u_grant_ring (
-    .onehot (grant_onehot),
-    .index  (grant_ring)
   );
 
   onehot_encode #(.WIDTH(N)) u_grant_function (
     .onehot (function_grant),
     .index  (grant_function_index)
   );
+
+  for (genvar f = 0; f < N; f++) begin : g_grant
+    assign grant_onehot[f*R +: R] = {R{function_grant[f]}} & local_pick[f] & ~cancel_mask[f*R +: R];
+  end
+
+  assign grant_ring = 7'({grant_function_index, grant_key[LOCAL_BITS-1:0]});
 
   // The set scramble of the granted function comes from the one-hot grant, beside the index encoder
   logic [N-1:0][5:0] scramble_column;
@@ -262,8 +270,8 @@ module arbiter
     .result (grant_scramble)
   );
 
-  assign grant_valid = take_urgent | take_normal;
-  assign grant_slot = grant_key[1:0];
+  assign grant_valid = (take_urgent | take_normal) & ~grant_cancelled;
+  assign grant_slot = grant_key[LOCAL_BITS +: 2];
 
   always_comb begin
     if (engine_grant) begin
@@ -274,8 +282,8 @@ module arbiter
       op_ring = engine_ring;
     end else begin
       op_function = 4'(grant_function_index);
-      op_guest_slot = grant_key[KEY_BITS-1 -: GUEST_BITS];
-      op_dci = grant_key[6:2];
+      op_guest_slot = grant_key[PICK_BITS-1 -: GUEST_BITS];
+      op_dci = grant_key[LOCAL_BITS + 2 +: 5];
       op_scramble = grant_scramble;
       op_ring = grant_ring;
     end

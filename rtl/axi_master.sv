@@ -6,6 +6,7 @@ module axi_master
   input  logic         reset,            // core reset
   input  logic         rst_fabric_n,     // raw, to tell a power-up from a core reset alone
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         walk_active,
 
   output logic [5:0]   axi_awid,
@@ -219,28 +220,54 @@ module axi_master
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_client[read_id_next] <= read_grant_client;
-      case (read_grant_client)
-        CLIENT_TRB: begin
-          read_user[read_id_next] <= trb_rd_req_user;
-          read_function[read_id_next] <= trb_rd_req_function;
-        end
-        CLIENT_MESSAGE: begin
-          read_user[read_id_next] <= 10'(message_read_slot);
-          read_function[read_id_next] <= message_read_function;
-        end
-        CLIENT_SCAN: begin
-          read_user[read_id_next] <= 10'(scan_rd_req_user);
-          read_function[read_id_next] <= scan_rd_req_function;
-        end
-        default: begin
-          read_user[read_id_next] <= ctx_rd_req_user;
-          read_function[read_id_next] <= ctx_rd_req_function;
-        end
-      endcase
+  // Tracker entries, each loaded through its own clock gate at issue
+  logic [9:0] issue_user;
+  logic [3:0] issue_function;
+
+  always_comb begin
+    case (read_grant_client)
+      CLIENT_TRB: begin
+        issue_user = trb_rd_req_user;
+        issue_function = trb_rd_req_function;
+      end
+      CLIENT_MESSAGE: begin
+        issue_user = 10'(message_read_slot);
+        issue_function = message_read_function;
+      end
+      CLIENT_SCAN: begin
+        issue_user = 10'(scan_rd_req_user);
+        issue_function = scan_rd_req_function;
+      end
+      default: begin
+        issue_user = ctx_rd_req_user;
+        issue_function = ctx_rd_req_function;
+      end
+    endcase
+  end
+
+  for (genvar id = 0; id < READ_IDS; id++) begin : g_read_entry
+    logic       entry_clk;
+    logic [1:0] stored_client;
+    logic [9:0] stored_user;
+    logic [3:0] stored_function;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_issue && read_id_next == 6'(id)),
+      .reset       (1'b0),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_client <= read_grant_client;
+      stored_user <= issue_user;
+      stored_function <= issue_function;
     end
+
+    assign read_client[id] = stored_client;
+    assign read_user[id] = stored_user;
+    assign read_function[id] = stored_function;
   end
 
   // AR CHANNEL
@@ -309,13 +336,22 @@ module axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_valid) begin
-      rd_resp_data <= r_data;
-      rd_resp_user <= read_user[r_id];
-      rd_resp_last <= r_last;
-      rd_resp_error <= r_error;
-    end
+  // The beat and its label leave from registers behind one gate, with no logic after them
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (r_valid),
+    .reset       (1'b0),
+    .scan_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rd_resp_data <= r_data;
+    rd_resp_user <= read_user[r_id];
+    rd_resp_last <= r_last;
+    rd_resp_error <= r_error;
   end
 
   assign message_data_slot = rd_resp_user[1:0];
@@ -430,11 +466,26 @@ module axi_master
 
   assign w_push = write_issue || second_beat;
 
-  always_ff @(posedge clk) begin
-    if (write_grant[0]) begin
-      write_back_user[write_back_next] <= wb_req_user;
-      write_back_function[write_back_next] <= wb_req_function;
+  for (genvar id = 0; id < WRITE_BACK_IDS; id++) begin : g_write_back_entry
+    logic       entry_clk;
+    logic [7:0] stored_user;
+    logic [3:0] stored_function;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_grant[0] && write_back_next == 4'(id)),
+      .reset       (1'b0),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_user <= wb_req_user;
+      stored_function <= wb_req_function;
     end
+
+    assign write_back_user[id] = stored_user;
+    assign write_back_function[id] = stored_function;
   end
 
   // AW AND W CHANNELS

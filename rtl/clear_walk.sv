@@ -5,18 +5,38 @@ module clear_walk
   input  logic       clk,
   input  logic       reset,
   output logic       walk_active,
-  output logic [7:0] walk_index
+  output logic [7:0] walk_index,
+  output logic       walk_active_arbiter,
+  output logic       walk_active_lookup,
+  output logic       walk_active_remap,
+  output logic       walk_active_cache,
+  output logic       walk_active_event,
+  output logic       walk_active_axi
 );
 
+  logic walk_continue;
+
+  assign walk_continue = reset || (walk_active && walk_index != 8'(WALK_CYCLES - 1));
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      walk_active <= 1'b1;
+    if (reset)
       walk_index <= '0;
-    end else if (walk_active) begin
+    else if (walk_active)
       walk_index <= walk_index + 8'd1;
-      if (walk_index == 8'(WALK_CYCLES - 1))
-        walk_active <= 1'b0;
-    end
   end
+
+  always_ff @(posedge clk) begin
+    walk_active <= walk_continue;
+  end
+
+  // COPIES PER CONSUMER
+  // Each unit gets its own register with the same next state, so the walk's end reaches every unit in the
+  // same cycle without one net spanning the die. The copies are kept apart from each other in synthesis.
+  (* keep *) always_ff @(posedge clk) walk_active_arbiter <= walk_continue;
+  (* keep *) always_ff @(posedge clk) walk_active_lookup <= walk_continue;
+  (* keep *) always_ff @(posedge clk) walk_active_remap <= walk_continue;
+  (* keep *) always_ff @(posedge clk) walk_active_cache <= walk_continue;
+  (* keep *) always_ff @(posedge clk) walk_active_event <= walk_continue;
+  (* keep *) always_ff @(posedge clk) walk_active_axi <= walk_continue;
 
 endmodule

@@ -2,6 +2,7 @@
 module cpl_in (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        walk_active,
 
   input  logic        cpl_valid,
@@ -44,6 +45,7 @@ module cpl_in (
   ) u_buffer (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .push       (port_valid),
     .push_data  (packed_completion),
     .pop        (pop),

@@ -372,8 +372,10 @@ module ctx_cache
     end
   end
 
+  // The address is taken from the cycle 3 operation unless the engine owns the bubble. The grant itself is
+  // settled late in the cycle, and an address without a grant reads nothing.
   always_ff @(posedge clk) begin
-    if (grant_valid | engine_grant) begin
+    if (!cache_grant) begin
       way_address <= set_from(op_entry[5:0], op_dci, op_scramble);
       tag_read_address <= set_from(op_entry[5:0], op_dci, op_scramble);
       stage4_tag <= tag_of(op_entry, op_dci);
@@ -675,7 +677,7 @@ module ctx_cache
           end else if (flush_any) begin
             job <= JOB_FLUSH;
             flush_accept_valid <= 1'b1;
-            state <= S_FLUSH_READ;
+            state <= function_cached[flush_pick_index[$clog2(N)-1:0]] ? S_FLUSH_READ : S_IDLE;
           end else if (wait_any) begin
             job <= JOB_FILL_RING;
             state <= S_PROBE;
@@ -885,6 +887,29 @@ module ctx_cache
         default: begin
         end
       endcase
+    end
+  end
+
+  // FUNCTIONS WITH CACHED LINES
+  // A function is marked when one of its lines is written and cleared when its flush starts, because the
+  // flush runs as one job. A flush of an unmarked function has no line to visit and ends at once.
+  logic [N-1:0] function_cached;
+  // Only the function bits of the written entry matter here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]   written_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign written_entry = (state == S_LINE_WRITE) ? entry_from(engine_tag, engine_set) : job_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      function_cached <= '0;
+    end else begin
+      if (state == S_IDLE && !walk_active && !write_line_valid && !clean_full && !cache_hold && !fill_request_valid
+          && flush_any)
+        function_cached[flush_pick_index[$clog2(N)-1:0]] <= 1'b0;
+      if (cache_grant && (state == S_FILL_WRITE || state == S_LINE_WRITE))
+        function_cached[written_entry[GUEST_BITS +: $clog2(N)]] <= 1'b1;
     end
   end
 

@@ -5,6 +5,7 @@ module doorbell #(
 ) (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              scan_en,
 
   // CONFIG BUS
   input  logic                              cfg_write,
@@ -86,6 +87,28 @@ module doorbell #(
   assign doorbell_ring_valid = doorbell_live & match_any;
   assign doorbell_ring = 7'({doorbell_function, match_local});
 
+  // DOORBELLS WITHOUT A RING
+  // A doorbell that matched no ring is queued one cycle later, so the queue writes hang off registers and not
+  // off the ring match. Its queue check also covers the doorbell held here.
+  logic                     pending_valid;
+  logic [FUNCTION_BITS-1:0] pending_function;
+  logic [GUEST_BITS-1:0]    pending_guest;
+  logic [4:0]               pending_dci;
+  logic                     pending_repeat;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      pending_valid <= 1'b0;
+    else
+      pending_valid <= doorbell_live & ~match_any & ~pending_repeat;
+    pending_function <= doorbell_function;
+    pending_guest <= doorbell_guest;
+    pending_dci <= doorbell_dci;
+  end
+
+  assign pending_repeat = pending_valid & (pending_function == doorbell_function) & (pending_guest == doorbell_guest)
+                        & (pending_dci == doorbell_dci);
+
   // ALLOCATION QUEUES
   logic [N-1:0][1:0]                   queue_valid;
   logic [N-1:0][1:0][GUEST_BITS-1:0]   queue_guest;
@@ -98,16 +121,20 @@ module doorbell #(
   always_comb begin
     queued_match = 1'b0;
     for (int entry = 0; entry < 2; entry++)
-      if (queue_valid[doorbell_function][entry] && queue_guest[doorbell_function][entry] == doorbell_guest
-          && queue_dci[doorbell_function][entry] == doorbell_dci)
+      if (queue_valid[pending_function][entry] && queue_guest[pending_function][entry] == pending_guest
+          && queue_dci[pending_function][entry] == pending_dci)
         queued_match = 1'b1;
   end
 
-  assign enqueue = doorbell_live & ~match_any & ~queued_match & ~queue_valid[doorbell_function][1];
-  assign scan_mark = doorbell_live & ~match_any & ~queued_match & queue_valid[doorbell_function][1];
+  assign enqueue = pending_valid & ~queued_match & ~queue_valid[pending_function][1];
+  assign scan_mark = pending_valid & ~queued_match & queue_valid[pending_function][1];
 
   // REQUEST CHOICE
+  // Functions with work are registered first, so the rotating pick starts from local flops. The request register
+  // is loaded only while the picked function still holds work.
   logic [N-1:0]             offer;
+  logic [N-1:0]             offer_ready;
+  logic [N-1:0]             work;
   logic [N-1:0]             offer_pick;
   logic                     offer_any;
   logic [N-1:0]             offer_start;
@@ -118,9 +145,23 @@ module doorbell #(
   logic                     scan_found;
   logic [GUEST_BITS-1:0]    scan_guest;
   logic                     request_taken;
+  logic [FUNCTION_BITS-1:0] taken_function;
+  logic [N-1:0]             taken;
+
+  assign request_taken = alloc_request_valid & alloc_request_ready;
+  assign taken_function = alloc_request_function[FUNCTION_BITS-1:0];
 
   for (genvar f = 0; f < N; f++) begin : g_offer
-    assign offer[f] = (queue_valid[f][0] | (|scan_bits[f])) & ~fenced[f] & ~remap_hold[f] & (|ring_free[f*R +: R]);
+    assign work[f] = queue_valid[f][0] | (|scan_bits[f]);
+    assign taken[f] = request_taken & (taken_function == FUNCTION_BITS'(f));
+    assign offer[f] = work[f] & ~fenced[f] & ~remap_hold[f] & (|ring_free[f*R +: R]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      offer_ready <= '0;
+    else
+      offer_ready <= offer;
   end
 
   always_comb begin
@@ -133,7 +174,7 @@ module doorbell #(
   end
 
   rotate_pick #(.WIDTH(N)) u_offer_pick (
-    .request    (offer),
+    .request    (offer_ready),
     .start_mask (offer_start),
     .grant      (offer_pick),
     .any        (offer_any)
@@ -157,15 +198,13 @@ module doorbell #(
     .index  (scan_guest)
   );
 
-  assign request_taken = alloc_request_valid & alloc_request_ready;
-
   // The request register is refreshed every cycle except the one after an acceptance, so a popped entry is never offered twice.
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_request_valid <= 1'b0;
       offer_last <= '0;
     end else begin
-      alloc_request_valid <= offer_any & ~request_taken;
+      alloc_request_valid <= offer_any & ~request_taken & (|(offer_pick & work));
       if (offer_any & ~request_taken)
         offer_last <= offer_pick;
     end
@@ -179,65 +218,126 @@ module doorbell #(
   end
 
   // QUEUE AND BITMAP STATE
-  logic [FUNCTION_BITS-1:0] taken_function;
+  logic [N-1:0] pending_onehot;
+  logic [N-1:0] pop;
+  logic [SLOTS_PER_FN-1:0] mark_slot;
+  logic [SLOTS_PER_FN-1:0] clear_slot;
 
-  assign taken_function = alloc_request_function[FUNCTION_BITS-1:0];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_valid <= '0;
-      scan_bits <= '0;
-    end else begin
-      if (request_taken) begin
-        if (alloc_request_scan) begin
-          scan_bits[taken_function][alloc_request_guest_slot] <= 1'b0;
-        end else begin
-          queue_valid[taken_function][0] <= queue_valid[taken_function][1];
-          queue_valid[taken_function][1] <= 1'b0;
-        end
-      end
-      if (enqueue) begin
-        if (request_taken && !alloc_request_scan && taken_function == doorbell_function)
-          queue_valid[doorbell_function][queue_valid[doorbell_function][1] ? 1 : 0] <= 1'b1;
-        else
-          queue_valid[doorbell_function][queue_valid[doorbell_function][0] ? 1 : 0] <= 1'b1;
-      end
-      if (scan_mark)
-        scan_bits[doorbell_function][doorbell_guest] <= 1'b1;
-      for (int f = 0; f < N; f++) begin
-        if (fenced[f]) begin
-          queue_valid[f] <= '0;
-          scan_bits[f] <= '0;
-        end
-      end
-    end
+  for (genvar f = 0; f < N; f++) begin : g_queue_decode
+    assign pending_onehot[f] = pending_function == FUNCTION_BITS'(f);
+    assign pop[f] = taken[f] & ~alloc_request_scan;
   end
 
-  always_ff @(posedge clk) begin
-    if (request_taken && !alloc_request_scan) begin
-      queue_guest[taken_function][0] <= queue_guest[taken_function][1];
-      queue_dci[taken_function][0] <= queue_dci[taken_function][1];
-    end
-    if (enqueue) begin
-      if (request_taken && !alloc_request_scan && taken_function == doorbell_function) begin
-        queue_guest[doorbell_function][queue_valid[doorbell_function][1] ? 1 : 0] <= doorbell_guest;
-        queue_dci[doorbell_function][queue_valid[doorbell_function][1] ? 1 : 0] <= doorbell_dci;
+  for (genvar g = 0; g < SLOTS_PER_FN; g++) begin : g_slot_decode
+    assign mark_slot[g] = pending_guest == GUEST_BITS'(g);
+    assign clear_slot[g] = alloc_request_guest_slot == GUEST_BITS'(g);
+  end
+
+  for (genvar f = 0; f < N; f++) begin : g_queue
+    logic                  push;
+    logic                  push_first;
+    logic                  first_enable;
+    logic                  second_enable;
+    logic                  first_clock;
+    logic                  second_clock;
+    logic                  mark;
+    logic                  clear;
+    logic [GUEST_BITS-1:0] first_guest;
+    logic [4:0]            first_dci;
+    logic [GUEST_BITS-1:0] second_guest;
+    logic [4:0]            second_dci;
+
+    // A pop in the same cycle moves the second entry up, so the new doorbell goes to the entry left free
+    assign push = enqueue & pending_onehot[f];
+    assign push_first = pop[f] ? ~queue_valid[f][1] : ~queue_valid[f][0];
+    assign mark = scan_mark & pending_onehot[f];
+    assign clear = taken[f] & alloc_request_scan;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        queue_valid[f] <= '0;
+        scan_bits[f] <= '0;
+      end else if (fenced[f]) begin
+        queue_valid[f] <= '0;
+        scan_bits[f] <= '0;
       end else begin
-        queue_guest[doorbell_function][queue_valid[doorbell_function][0] ? 1 : 0] <= doorbell_guest;
-        queue_dci[doorbell_function][queue_valid[doorbell_function][0] ? 1 : 0] <= doorbell_dci;
+        if (pop[f])
+          queue_valid[f] <= {1'b0, queue_valid[f][1]};
+        if (push)
+          queue_valid[f][push_first ? 0 : 1] <= 1'b1;
+        for (int g = 0; g < SLOTS_PER_FN; g++)
+          scan_bits[f][g] <= (scan_bits[f][g] & ~(clear & clear_slot[g])) | (mark & mark_slot[g]);
       end
     end
+
+    // Queue entries sit behind clock gates, so they need no hold multiplexers
+    assign first_enable = pop[f] | (push & push_first);
+    assign second_enable = push & ~push_first;
+
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_enable),
+      .reset       (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (first_clock)
+    );
+
+    clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_enable),
+      .reset       (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (second_clock)
+    );
+
+    always_ff @(posedge first_clock) begin
+      if (push & push_first) begin
+        first_guest <= pending_guest;
+        first_dci <= pending_dci;
+      end else begin
+        first_guest <= second_guest;
+        first_dci <= second_dci;
+      end
+    end
+
+    always_ff @(posedge second_clock) begin
+      second_guest <= pending_guest;
+      second_dci <= pending_dci;
+    end
+
+    assign queue_guest[f] = {second_guest, first_guest};
+    assign queue_dci[f] = {second_dci, first_dci};
   end
 
   // DROPPED DOORBELLS
   logic [N-1:0][15:0] dropped;
+  logic [15:0]        dropped_next;
+  logic               drop;
   logic               dropped_access;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      dropped <= '0;
-    else if (doorbell_write && fenced[doorbell_function] && dropped[doorbell_function] != 16'hFFFF)
-      dropped[doorbell_function] <= dropped[doorbell_function] + 16'd1;
+  assign drop = doorbell_write & fenced[doorbell_function] & (dropped[doorbell_function] != 16'hFFFF);
+  assign dropped_next = dropped[doorbell_function] + 16'd1;
+
+  for (genvar f = 0; f < N; f++) begin : g_dropped
+    logic        dropped_clock;
+    logic [15:0] count;
+
+    clock_gate u_dropped_gate (
+      .clk         (clk),
+      .enable      (drop & (doorbell_function == FUNCTION_BITS'(f))),
+      .reset       (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (dropped_clock)
+    );
+
+    always_ff @(posedge dropped_clock) begin
+      if (reset)
+        count <= '0;
+      else
+        count <= dropped_next;
+    end
+
+    assign dropped[f] = count;
   end
 
   assign dropped_access = ~cfg_address[14] & (cfg_address[9:0] == 10'd1) & (32'(cfg_address[13:10]) < N);

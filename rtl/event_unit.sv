@@ -26,7 +26,9 @@ module event_unit
   input  logic [5:0]               issue_tag,
   input  logic [63:4]              issue_trb_address,
   input  logic [5:0]               issue_interrupter,
-  input  logic [3:0]               issue_function,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]               issue_function,      // the interrupter names it
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]               issue_phys_slot,
   input  logic [4:0]               issue_dci,
   output logic [5:0]               tag_next,
@@ -71,6 +73,17 @@ module event_unit
   localparam int EVENT_QUEUE_DEPTH = 5;
   localparam int OP_QUEUE_DEPTH = 4;
 
+  // LOCAL RESET
+  // The unit takes the core reset one cycle late from its own register, which keeps the large reset net off
+  // its paths. The clear walk starts in the same cycle and holds every port of the unit closed. The wide
+  // interrupter and function state (moderation counters, IMAN, event counts, MSI_BASE) is cleared while the
+  // walk runs instead, so the local reset reaches only the control flops.
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // INTERRUPTER ROW
   typedef struct packed {
     logic [255:159] unused;
@@ -96,21 +109,20 @@ module event_unit
 
   // OUTSTANDING-DESCRIPTOR TABLE
   // One entry per tag, written at issue behind its own clock gate.
+  // The function is not stored: an interrupter belongs to exactly one function.
   typedef struct packed {
     logic [63:4] trb_address;
     logic [5:0]  interrupter;
-    logic [3:0]  function_number;
     logic [7:0]  phys_slot;
     logic [4:0]  dci;
   } descriptor_t;
 
   descriptor_t       descriptor_table [TAGS];
-  logic [TAGS-1:0]   table_valid;
+  logic [TAGS-1:0]   tag_free;
   descriptor_t       issued_descriptor;
 
   assign issued_descriptor.trb_address = issue_trb_address;
   assign issued_descriptor.interrupter = issue_interrupter;
-  assign issued_descriptor.function_number = issue_function;
   assign issued_descriptor.phys_slot = issue_phys_slot;
   assign issued_descriptor.dci = issue_dci;
 
@@ -167,37 +179,73 @@ module event_unit
   assign completion_ready = advance;
 
   // FREE TAGS
-  logic [TAGS-1:0] tag_free;
-  logic [TAGS-1:0] tag_free_next;
+  // A tag is outstanding exactly while its bit is clear. The lookup always issues tag_next, so the next
+  // offer is picked from both cases and the late issue_valid only selects between them. A tag released in
+  // this cycle is not offered before the next one, which never leaves a granted lookup without a tag,
+  // because the grant limit counts only tags that were free when it was given.
   logic            tag_release;
+  logic [TAGS-1:0] issue_tag_hit;
+  logic [TAGS-1:0] release_tag_hit;
+  logic [TAGS-1:0] offered_tag;
+  logic [TAGS-1:0] lowest_free;
+  logic [TAGS-1:0] lowest_other;
+  logic [5:0]      lowest_free_index;
+  logic [5:0]      lowest_other_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic            any_free;            // the grant limit already ensures a free tag
+  logic            any_other;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign tag_release = advance && table_valid[completion_tag];
+  assign tag_release = advance && !tag_free[completion_tag];
 
   always_comb begin
-    tag_free_next = tag_free;
-    if (issue_valid)
-      tag_free_next[issue_tag] = 1'b0;
-    if (tag_release)
-      tag_free_next[completion_tag] = 1'b1;
+    issue_tag_hit = '0;
+    release_tag_hit = '0;
+    offered_tag = '0;
+    issue_tag_hit[issue_tag] = issue_valid;
+    release_tag_hit[completion_tag] = tag_release;
+    offered_tag[tag_next] = 1'b1;
   end
 
+  priority_pick #(
+    .WIDTH (TAGS)
+  ) u_lowest_free (
+    .request (tag_free),
+    .grant   (lowest_free),
+    .any     (any_free)
+  );
+
+  priority_pick #(
+    .WIDTH (TAGS)
+  ) u_lowest_other (
+    .request (tag_free & ~offered_tag),
+    .grant   (lowest_other),
+    .any     (any_other)
+  );
+
+  onehot_encode #(
+    .WIDTH (TAGS)
+  ) u_lowest_free_index (
+    .onehot (lowest_free),
+    .index  (lowest_free_index)
+  );
+
+  onehot_encode #(
+    .WIDTH (TAGS)
+  ) u_lowest_other_index (
+    .onehot (lowest_other),
+    .index  (lowest_other_index)
+  );
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       tag_free <= '1;
-      table_valid <= '0;
       tag_next <= '0;
       tag_free_count <= 7'(TAGS);
     end else begin
-      tag_free <= tag_free_next;
-      if (issue_valid)
-        table_valid[issue_tag] <= 1'b1;
-      if (tag_release)
-        table_valid[completion_tag] <= 1'b0;
+      tag_free <= (tag_free & ~issue_tag_hit) | release_tag_hit;
+      tag_next <= issue_valid ? lowest_other_index : lowest_free_index;
       tag_free_count <= tag_free_count - 7'(issue_valid) + 7'(tag_release);
-      for (int i = TAGS - 1; i >= 0; i--) begin
-        if (tag_free_next[i])
-          tag_next <= 6'(i);
-      end
     end
   end
 
@@ -218,7 +266,7 @@ module event_unit
   stage_t s3;
   stage_t s1;
 
-  assign s1.known = table_valid[completion_tag];
+  assign s1.known = !tag_free[completion_tag];
   assign s1.cpl_slot = completion_slot;
   assign s1.cpl_dci = completion_dci;
   assign s1.code = completion_code;
@@ -245,11 +293,14 @@ module event_unit
   logic        s3_mismatch;
   logic        s3_rev_ok;
 
-  assign s3_rev_ok = rev_result_valid && rev_result_entry_valid && rev_result_function == s3.descriptor.function_number;
+  logic [3:0]  s3_function;
+
+  assign s3_function = 4'(s3.descriptor.interrupter >> INTR_SHIFT);
+  assign s3_rev_ok = rev_result_valid && rev_result_entry_valid && rev_result_function == s3_function;
   assign s3_mismatch = s3.cpl_slot != s3.descriptor.phys_slot || s3.cpl_dci != s3.descriptor.dci || s3.reserved || !s3_rev_ok;
 
   always_ff @(posedge clk) begin
-    if (reset || walk_active) begin
+    if (unit_reset || walk_active) begin
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
@@ -270,7 +321,7 @@ module event_unit
     s4_length <= s3.length;
     s4_trb_address <= s3.descriptor.trb_address;
     s4_interrupter <= s3.descriptor.interrupter;
-    s4_function <= s3.descriptor.function_number;
+    s4_function <= s3_function;
     s4_dci <= s3.descriptor.dci;
     s4_erba <= row_read.erba;
     s4_size <= row_read.size;
@@ -323,7 +374,8 @@ module event_unit
     .DEPTH (EVENT_QUEUE_DEPTH)
   ) u_event_queue (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (unit_reset),
+    .scan_en    (scan_en),
     .push       (s4_write),
     .push_data  (s4_event),
     .pop        (event_write_valid && event_write_ready),
@@ -354,7 +406,7 @@ module event_unit
   logic [7:0] events_done [NUM_FUNCTIONS];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (walk_active) begin
       for (int f = 0; f < NUM_FUNCTIONS; f++) begin
         events_queued[f] <= '0;
         events_done[f] <= '0;
@@ -424,7 +476,8 @@ module event_unit
     .DEPTH (OP_QUEUE_DEPTH)
   ) u_op_queue (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (unit_reset),
+    .scan_en    (scan_en),
     .push       (op_push),
     .push_data  (op_push_data),
     .pop        (op_start),
@@ -436,7 +489,7 @@ module event_unit
   assign op_head = op_head_bits;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       event_config_hold <= 1'b0;
     else
       event_config_hold <= 32'(op_count) + 32'(op_push) - 32'(op_start) >= OP_QUEUE_DEPTH - 1;
@@ -455,7 +508,7 @@ module event_unit
   assign port_free_next = !op_start && !(p2_valid && p2_row_write);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
     end else begin
@@ -468,6 +521,26 @@ module event_unit
     if (op_start)
       p1 <= op_head;
     p2 <= p1;
+  end
+
+  // DESCRIPTORS OUTSTANDING ON THE INTERRUPTER
+  // An ERSTSZ write needs them at P3. The table is compared at P1 and counted at P2, and the one issue that
+  // the P1 snapshot cannot see (in the P1 cycle itself) is added from the issue register.
+  logic [TAGS-1:0] p2_size_match;
+  logic [6:0]      p2_reserved;
+  logic [6:0]      p3_reserved;
+  logic            issued_valid;
+  logic [5:0]      issued_interrupter;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++)
+      p2_size_match[t] <= !tag_free[t] && descriptor_table[t].interrupter == p1.interrupter;
+  end
+
+  always_comb begin
+    p2_reserved = 7'(issued_valid && issued_interrupter == p2.interrupter);
+    for (int t = 0; t < TAGS; t++)
+      p2_reserved = p2_reserved + 7'(p2_size_match[t]);
   end
 
   // P2: MERGE
@@ -532,20 +605,24 @@ module event_unit
   logic            p3_erdp_write;
   logic            p3_size_write;
   logic [11:0]     p3_erdp_index;
-  logic [TAGS-1:0] p3_size_match;
+  logic [12:0]     p3_usable;
   logic [11:0]     p3_offset;
   logic [11:0]     p3_dequeue;
-  logic [6:0]      p3_reserved;
   logic [12:0]     p3_free;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset)
       p3_valid <= 1'b0;
-      event_read_done <= 1'b0;
-    end else begin
+    else
       p3_valid <= p2_valid;
+  end
+
+  // The read answer keeps the core reset itself, so that no answer reaches the register path after it
+  always_ff @(posedge clk) begin
+    if (reset)
+      event_read_done <= 1'b0;
+    else
       event_read_done <= p2_valid && p2.read;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -556,8 +633,8 @@ module event_unit
     p3_size_write <= p2_size_write;
     p3_erdp_index <= p2.data[15:4];
     event_read_data <= p2_valid && p2.read ? p2_answer : 32'd0;
-    for (int t = 0; t < TAGS; t++)
-      p3_size_match[t] <= table_valid[t] && descriptor_table[t].interrupter == p2.interrupter;
+    p3_reserved <= p2_reserved;
+    p3_usable <= p2_merged.size > 13'd4096 ? 13'd4095 : p2_merged.size - 13'd1;
   end
 
   assign p3_offset = p3_erdp_index - {p3_row.erba[15:6], 2'b00};
@@ -578,18 +655,10 @@ module event_unit
 
   // A new ring holds size - 1 events, less those already reserved on it
   always_comb begin
-    p3_reserved = '0;
-    for (int t = 0; t < TAGS; t++)
-      p3_reserved = p3_reserved + 7'(p3_size_match[t]);
-  end
-
-  always_comb begin
-    logic [12:0] usable;
-    usable = p3_row.size > 13'd4096 ? 13'd4095 : p3_row.size - 13'd1;
-    if (p3_row.size == '0 || 13'(p3_reserved) > usable)
+    if (p3_row.size == '0 || 13'(p3_reserved) > p3_usable)
       p3_free = '0;
     else
-      p3_free = usable - 13'(p3_reserved);
+      p3_free = p3_usable - 13'(p3_reserved);
   end
 
   // P4, P5: PLACES FREED BY AN ERDP WRITE
@@ -601,9 +670,23 @@ module event_unit
   logic        p5_valid;
   logic [5:0]  p5_interrupter;
   logic [12:0] p5_consumed;
+  logic [12:0] p5_base;
+  logic [INTERRUPTERS-1:0] p4_select;
+  logic [INTERRUPTERS-1:0][12:0] free_places_next;
+  logic [12:0] p4_base;
+
+  // The P4 read of the entry uses a one-hot select registered at P3, which keeps the 64-way select shallow
+  onehot_mux #(
+    .WIDTH     (INTERRUPTERS),
+    .DATA_BITS (13)
+  ) u_p4_base (
+    .select (p4_select),
+    .data   (free_places_next),
+    .result (p4_base)
+  );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       p4_valid <= 1'b0;
       p5_valid <= 1'b0;
     end else begin
@@ -618,6 +701,8 @@ module event_unit
     p4_new <= p3_dequeue;
     p4_size <= p3_row.size;
     p5_interrupter <= p4_interrupter;
+    p5_base <= p4_base;
+    p4_select <= INTERRUPTERS'(1) << p3_interrupter;
     p5_consumed <= p4_new >= p4_old ? 13'(p4_new - p4_old) : 13'(p4_new) + p4_size - 13'(p4_old);
   end
 
@@ -661,51 +746,75 @@ module event_unit
   );
 
   // RING STATE FLOPS
-  // Free places: a grant reserves one, a dropped event returns it, an ERDP write
-  // returns what software consumed. A written event keeps its place.
+  // Free places: a grant reserves one, a dropped event returns it, an ERDP write returns what software
+  // consumed. A written event keeps its place. The issue is applied one cycle late from its own register, so
+  // that the late issue_valid reaches only a few flops. event_space and event_some subtract that pending issue
+  // and keep the timing they had with the issue applied at once.
   logic [INTERRUPTERS-1:0] issue_hit;
   logic [INTERRUPTERS-1:0] release_hit;
-  logic [INTERRUPTERS-1:0] consumed_hit;
+  logic                    place_load;
+  logic [5:0]              place_target;
+  logic [12:0]             place_value;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset)
+      issued_valid <= 1'b0;
+    else
+      issued_valid <= issue_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    issued_interrupter <= issue_interrupter;
+  end
 
   always_comb begin
     issue_hit = '0;
     release_hit = '0;
-    consumed_hit = '0;
-    if (issue_valid)
-      issue_hit[issue_interrupter] = 1'b1;
-    if (s4_release)
-      release_hit[s4_interrupter] = 1'b1;
-    if (p5_valid)
-      consumed_hit[p5_interrupter] = 1'b1;
+    issue_hit[issued_interrupter] = issued_valid;
+    release_hit[s4_interrupter] = s4_release;
+  end
+
+  // A size write (P3) and an ERDP return (P5) never meet, because an operation starts only when P2 is empty
+  assign place_load = (p3_valid && p3_size_write) || p5_valid;
+  assign place_target = p5_valid ? p5_interrupter : p3_interrupter;
+  assign place_value = p5_valid ? p5_base + p5_consumed : p3_free;
+
+  for (genvar k = 0; k < INTERRUPTERS; k++) begin : g_places
+    logic        take;
+    logic        give;
+    logic [12:0] base;
+
+    assign take = issue_hit[k] && !release_hit[k];
+    assign give = release_hit[k] && !issue_hit[k];
+    assign base = place_load && place_target == 6'(k) ? place_value : free_places[k];
+    assign free_places_next[k] = base + {{12{take}}, take || give};
+
+    always_ff @(posedge clk) begin
+      free_places[k] <= free_places_next[k];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int k = 0; k < INTERRUPTERS; k++) begin
+    for (int k = 0; k < INTERRUPTERS; k++) begin
+      if (walk_active)
+        enabled[k] <= 1'b0;
+      else if (p3_valid && p3_size_write && p3_interrupter == 6'(k))
+        enabled[k] <= p3_row.size != '0;
+      event_space[k] <= enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN) + 13'(issue_hit[k]);
+      event_some[k] <= enabled[k] && free_places[k] > 13'(issue_hit[k]);
+    end
+  end
+
+  // The enqueue index and cycle state start over at a size write, which also sets enabled, so they need no reset
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < INTERRUPTERS; k++) begin
+      if (p3_valid && p3_size_write && p3_interrupter == 6'(k)) begin
         enqueue[k] <= '0;
-        free_places[k] <= '0;
-      end
-      cycle_state <= '1;
-      enabled <= '0;
-      event_space <= '0;
-      event_some <= '0;
-    end else begin
-      for (int k = 0; k < INTERRUPTERS; k++) begin
-        if (p3_valid && p3_size_write && p3_interrupter == 6'(k)) begin
-          free_places[k] <= p3_free + 13'(release_hit[k]) - 13'(issue_hit[k]);
-          enqueue[k] <= '0;
-          cycle_state[k] <= 1'b1;
-          enabled[k] <= p3_row.size != '0;
-        end else begin
-          free_places[k] <= free_places[k] + (consumed_hit[k] ? p5_consumed : 13'd0) + 13'(release_hit[k]) - 13'(issue_hit[k]);
-          if (s4_write && s4_interrupter == 6'(k)) begin
-            enqueue[k] <= s4_enqueue_next;
-            if (s4_wrap)
-              cycle_state[k] <= !cycle_state[k];
-          end
-        end
-        event_space[k] <= enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN);
-        event_some[k] <= enabled[k] && free_places[k] != '0;
+        cycle_state[k] <= 1'b1;
+      end else if (s4_write && s4_interrupter == 6'(k)) begin
+        enqueue[k] <= s4_enqueue_next;
+        if (s4_wrap)
+          cycle_state[k] <= !cycle_state[k];
       end
     end
   end
@@ -713,11 +822,12 @@ module event_unit
   // MESSAGE SLOT STATE
   typedef enum logic [2:0] {
     SLOT_IDLE,
-    SLOT_READ,
-    SLOT_DATA,
-    SLOT_WAIT,
-    SLOT_WRITE,
-    SLOT_LOAD
+    SLOT_READ,    // entry read wanted
+    SLOT_DATA,    // entry read in the request register or on AXI
+    SLOT_WAIT,    // B responses of the announced events
+    SLOT_WRITE,   // message write wanted
+    SLOT_SEND,    // message write offered
+    SLOT_LOAD     // moderation reload
   } slot_state_t;
 
   slot_state_t slot_state [MESSAGE_SLOTS];
@@ -760,7 +870,7 @@ module event_unit
   assign ride_value = row_read.imodi;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       prescale <= '0;
       tick <= 1'b0;
     end else begin
@@ -770,7 +880,7 @@ module event_unit
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (walk_active) begin
       interrupt_enable <= '0;
       interrupt_pending <= '0;
       pending <= '0;
@@ -792,20 +902,20 @@ module event_unit
     end
   end
 
-  // Moderation counters, clocked only on a tick or a reload
+  // Moderation counters, clocked only on a tick, a reload or the walk
   logic moderation_clk;
 
   clock_gate u_moderation_gate (
     .clk         (clk),
-    .enable      (tick || load_apply || ride_apply),
-    .reset       (reset),
+    .enable      (tick || load_apply || ride_apply || walk_active),
+    .reset       (unit_reset),
     .scan_enable (scan_en),
     .gated_clk   (moderation_clk)
   );
 
   always_ff @(posedge moderation_clk) begin
     for (int k = 0; k < INTERRUPTERS; k++) begin
-      if (reset)
+      if (walk_active)
         moderation[k] <= '0;
       else if (load_apply && load_target == 6'(k))
         moderation[k] <= load_value;
@@ -818,7 +928,7 @@ module event_unit
 
   // HYPERVISOR REGISTERS
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (walk_active) begin
       msi_base <= '0;
       completion_errors <= '0;
     end else begin
@@ -838,6 +948,9 @@ module event_unit
 
   // Selection, round-robin from the last interrupter served
   logic [INTERRUPTERS-1:0] candidates;
+  logic [INTERRUPTERS-1:0] select_start;
+  logic [INTERRUPTERS-1:0] select_grant;
+  logic                    select_any;
   logic                    select_valid;
   logic [5:0]              select_interrupter;
   logic [5:0]              select_last;
@@ -856,28 +969,30 @@ module event_unit
   end
 
   always_comb begin
-    for (int k = 0; k < INTERRUPTERS; k++)
+    for (int k = 0; k < INTERRUPTERS; k++) begin
       candidates[k] = pending[k] && interrupt_enable[k] && moderation[k] == '0 && !message_busy[k];
+      select_start[k] = 6'(k) > select_last;
+    end
   end
 
-  always_comb begin
-    logic [5:0] k;
-    select_valid = 1'b0;
-    select_interrupter = '0;
-    select_hit = '0;
-    k = '0;
-    if (slot_available && !walk_active) begin
-      for (int step = INTERRUPTERS - 1; step >= 0; step--) begin
-        k = select_last + 6'd1 + 6'(step);
-        if (candidates[k]) begin
-          select_valid = 1'b1;
-          select_interrupter = k;
-        end
-      end
-    end
-    if (select_valid)
-      select_hit[select_interrupter] = 1'b1;
-  end
+  rotate_pick #(
+    .WIDTH (INTERRUPTERS)
+  ) u_select (
+    .request    (candidates),
+    .start_mask (select_start),
+    .grant      (select_grant),
+    .any        (select_any)
+  );
+
+  onehot_encode #(
+    .WIDTH (INTERRUPTERS)
+  ) u_select_index (
+    .onehot (select_grant),
+    .index  (select_interrupter)
+  );
+
+  assign select_valid = select_any && slot_available && !walk_active;
+  assign select_hit = select_valid ? select_grant : '0;
 
   // Requests, lowest slot first
   logic       read_pick_valid;
@@ -910,15 +1025,44 @@ module event_unit
     end
   end
 
-  assign message_read_valid = read_pick_valid;
-  assign message_read_address = msi_base + 60'(slot_interrupter[read_pick]);
-  assign message_read_slot = read_pick;
-  assign message_read_function = slot_function[read_pick];
+  // Both AXI requests leave from registers, so the AXI master's arbitration starts from flops. A request is
+  // loaded only into an empty register, which costs a message one cycle and keeps ready off the load enables.
+  logic       read_load;
+  logic       write_load;
+  logic [1:0] write_slot;
 
-  assign message_write_valid = write_pick_valid;
-  assign message_write_address = slot_address[write_pick];
-  assign message_write_data = slot_data[write_pick];
-  assign message_write_function = slot_function[write_pick];
+  assign read_load = read_pick_valid && !message_read_valid;
+  assign write_load = write_pick_valid && !message_write_valid;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      message_read_valid <= 1'b0;
+      message_write_valid <= 1'b0;
+    end else begin
+      if (read_load)
+        message_read_valid <= 1'b1;
+      else if (message_read_ready)
+        message_read_valid <= 1'b0;
+      if (write_load)
+        message_write_valid <= 1'b1;
+      else if (message_write_ready)
+        message_write_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      message_read_address <= msi_base + 60'(slot_interrupter[read_pick]);
+      message_read_slot <= read_pick;
+      message_read_function <= slot_function[read_pick];
+    end
+    if (write_load)
+      write_slot <= write_pick;
+  end
+
+  assign message_write_address = slot_address[write_slot];
+  assign message_write_data = slot_data[write_slot];
+  assign message_write_function = slot_function[write_slot];
 
   // A reload operation is queued only when no completion waits for the SRAM, or after a long wait
   logic [6:0] load_wait;
@@ -926,7 +1070,7 @@ module event_unit
   assign load_request = load_pick_valid && !ride_apply && (!completion_valid || load_wait == 7'h7f);
 
   always_ff @(posedge clk) begin
-    if (reset || !load_pick_valid || load_accept || ride_apply)
+    if (unit_reset || !load_pick_valid || load_accept || ride_apply)
       load_wait <= '0;
     else if (load_wait != 7'h7f)
       load_wait <= load_wait + 7'd1;
@@ -934,7 +1078,7 @@ module event_unit
   assign load_interrupter = slot_interrupter[load_pick];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       select_last <= 6'd63;
       message_busy <= '0;
       for (int s = 0; s < MESSAGE_SLOTS; s++)
@@ -952,7 +1096,7 @@ module event_unit
       for (int s = 0; s < MESSAGE_SLOTS; s++) begin
         case (slot_state[s])
           SLOT_READ: begin
-            if (message_read_ready && read_pick == 2'(s))
+            if (read_load && read_pick == 2'(s))
               slot_state[s] <= SLOT_DATA;
           end
           SLOT_DATA: begin
@@ -971,7 +1115,11 @@ module event_unit
               slot_state[s] <= SLOT_WRITE;
           end
           SLOT_WRITE: begin
-            if (message_write_ready && write_pick == 2'(s))
+            if (write_load && write_pick == 2'(s))
+              slot_state[s] <= SLOT_SEND;
+          end
+          SLOT_SEND: begin
+            if (message_write_valid && message_write_ready && write_slot == 2'(s))
               slot_state[s] <= SLOT_LOAD;
           end
           SLOT_LOAD: begin
@@ -992,11 +1140,30 @@ module event_unit
         slot_function[s] <= 4'(select_interrupter >> INTR_SHIFT);
         slot_mark[s] <= events_queued[4'(select_interrupter >> INTR_SHIFT)];
       end
-      if (message_data_valid && message_data_slot == 2'(s)) begin
-        slot_address[s] <= message_data[63:2];
-        slot_data[s] <= message_data[95:64];
-      end
     end
+  end
+
+  // The message address and data of a slot load only through its own gate
+  for (genvar s = 0; s < MESSAGE_SLOTS; s++) begin : g_slot_message
+    logic        message_clk;
+    logic [63:2] stored_address;
+    logic [31:0] stored_data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (message_data_valid && message_data_slot == 2'(s)),
+      .reset       (1'b0),
+      .scan_enable (scan_en),
+      .gated_clk   (message_clk)
+    );
+
+    always_ff @(posedge message_clk) begin
+      stored_address <= message_data[63:2];
+      stored_data <= message_data[95:64];
+    end
+
+    assign slot_address[s] = stored_address;
+    assign slot_data[s] = stored_data;
   end
 
 endmodule

@@ -8,6 +8,7 @@ module lookup #(
   input  logic                                clk,
   input  logic                                reset,
   input  logic                                walk_active,
+  input  logic                                scan_en,
 
   // CONFIG BUS
   input  logic                                cfg_write,
@@ -240,6 +241,7 @@ module lookup #(
   // ENGINE
   typedef enum logic [3:0] {
     E_IDLE,
+    E_MATCH,
     E_HOLD,
     E_REQUEST,
     E_WAIT,
@@ -274,14 +276,42 @@ module lookup #(
   assign stage6_engine = stage6_valid & ~stage6_lookup;
   assign engine_function_index = engine_function[FUNCTION_BITS-1:0];
 
-  // Release candidates, lowest ring first, skipping functions held by a remap flush
-  logic [127:0] release_candidates;
-  logic [127:0] release_pick;
-  logic         release_any;
-  logic [6:0]   release_pick_ring;
+  // Fence and remap hold, one cycle late. They only keep new engine work from starting, and every started
+  // operation checks the fence again, so the copy keeps the wide broadcast nets off the engine's decisions.
+  logic [N-1:0] fence_late;
+  logic [N-1:0] hold_late;
+  logic [N-1:0] blocked;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fence_late <= '0;
+      hold_late <= '0;
+    end else begin
+      fence_late <= fenced;
+      hold_late <= remap_hold;
+    end
+  end
+
+  assign blocked = fence_late | hold_late;
+
+  // RELEASE PICK
+  // The lowest ring asking for release is picked and its key registered a cycle ahead of the engine. The engine
+  // checks that the ring still asks, so a doorbell that has just reached the ring keeps it.
+  logic [127:0]            release_candidates;
+  logic [127:0]            release_pick;
+  logic                    release_any;
+  logic [6:0]              release_pick_ring;
+  logic [GUEST_BITS+4:0]   release_pick_key;
+  logic [127:0][GUEST_BITS+4:0] ring_key;
+  logic                    release_waiting;
+  logic [6:0]              release_waiting_ring;
+  logic [GUEST_BITS-1:0]   release_waiting_guest;
+  logic [4:0]              release_waiting_dci;
+  logic                    release_go;
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_release
-    assign release_candidates[ring] = ring_release_request[ring] & ~remap_hold[ring / R];
+    assign release_candidates[ring] = ring_release_request[ring] & ~blocked[ring / R];
+    assign ring_key[ring] = {ring_guest_slot[ring], ring_dci[ring]};
   end
 
   priority_pick #(.WIDTH(128)) u_release_pick (
@@ -295,8 +325,27 @@ module lookup #(
     .index  (release_pick_ring)
   );
 
-  // Candidate endpoint: a scan step or the queued doorbell
-  logic                    candidate_scan;
+  assign release_pick_key = ring_key[release_pick_ring];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      release_waiting <= 1'b0;
+    else
+      release_waiting <= release_any;
+    release_waiting_ring <= release_pick_ring;
+    release_waiting_guest <= release_pick_key[GUEST_BITS+4:5];
+    release_waiting_dci <= release_pick_key[4:0];
+  end
+
+  assign release_go = release_waiting & ring_release_request[release_waiting_ring]
+                    & ~blocked[32'(release_waiting_ring) / R];
+
+  // CANDIDATE ENDPOINT
+  // A scan step or a queued doorbell is registered as the candidate and matched against the function's rings in
+  // the next cycle (E_MATCH). A queued doorbell that finds neither its ring nor a free one stays the candidate
+  // and is tried again after any waiting release.
+  logic                    candidate_valid;
+  logic                    candidate_scan;     // candidate is a scan step, else a queued doorbell
   // Function numbers are four bits wide; with eight functions the top bit is always 0
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]              candidate_function;
@@ -311,22 +360,32 @@ module lookup #(
   logic                    match_any;
   logic [6:0]              free_ring;
   logic [6:0]              match_ring;
-  logic                    scan_step;
   logic                    scan_blocked;
+  logic                    scan_ready;
 
-  assign scan_blocked = fenced[scan_function[FUNCTION_BITS-1:0]] | remap_hold[scan_function[FUNCTION_BITS-1:0]];
-  assign candidate_scan = scan_active & (scan_mode != SCAN_READ) & ~scan_blocked;
-  assign candidate_function = candidate_scan ? scan_function : alloc_request_function;
-  assign candidate_guest_slot = candidate_scan ? scan_guest_slot : alloc_request_guest_slot;
-  assign candidate_dci = candidate_scan ? scan_dci : alloc_request_dci;
+  assign scan_blocked = blocked[scan_function[FUNCTION_BITS-1:0]];
+  assign scan_ready = scan_active & (scan_mode != SCAN_READ) & ~scan_blocked;
+
+  // The candidate function is also kept one-hot, so each select line drives one column of the ring view
+  logic [N-1:0] candidate_onehot;
 
   for (genvar i = 0; i < R; i++) begin : g_candidate
-    logic [6:0] ring;
+    logic [N-1:0][GUEST_BITS+6:0] column;
+    logic [GUEST_BITS+6:0]        selected;
 
-    assign ring = 7'(32'(candidate_function[FUNCTION_BITS-1:0]) * R + i);
-    assign candidate_match[i] = ring_matchable[ring] & (ring_guest_slot[ring] == candidate_guest_slot)
-                              & (ring_dci[ring] == candidate_dci);
-    assign candidate_free[i] = ring_free[ring];
+    for (genvar f = 0; f < N; f++) begin : g_column
+      assign column[f] = {ring_matchable[f*R + i], ring_free[f*R + i], ring_guest_slot[f*R + i], ring_dci[f*R + i]};
+    end
+
+    onehot_mux #(.WIDTH(N), .DATA_BITS(GUEST_BITS + 7)) u_column (
+      .select (candidate_onehot),
+      .data   (column),
+      .result (selected)
+    );
+
+    assign candidate_match[i] = selected[GUEST_BITS+6] & (selected[GUEST_BITS+4:5] == candidate_guest_slot)
+                              & (selected[4:0] == candidate_dci);
+    assign candidate_free[i] = selected[GUEST_BITS+5];
   end
 
   priority_pick #(.WIDTH(R)) u_free_pick (
@@ -356,15 +415,16 @@ module lookup #(
   // or waits for one.
   logic scan_skip;
   logic scan_issue;
+  logic base_read;
 
-  assign scan_skip = ~match_any & ~scan_running[scan_dci];
+  assign scan_skip = ~match_any & ~scan_running[candidate_dci];
   assign scan_issue = scan_active & (scan_mode == SCAN_READ) & (scan_issue_dci != 5'd0) & ~scan_blocked
-                    & (~scan_rd_req_valid | scan_rd_req_ready);
+                    & (~scan_rd_req_valid | scan_rd_req_ready) & ~base_read;
   assign scan_rd_req_function = scan_function;
-  assign scan_step = (engine_state == E_IDLE) & ~release_any & candidate_scan
-                   & ((scan_mode == SCAN_CHECK) | match_any | free_any | scan_skip);
-  assign alloc_request_ready = (engine_state == E_IDLE) & ~walk_active & ~release_any & ~candidate_scan & alloc_request_valid
-                             & (alloc_request_scan ? (~scan_active & (scan_open == 6'd0)) : (match_any | free_any));
+  // A waiting release blocks the queued doorbell even when its ring has stopped asking, so the ready goes out
+  // from registers alone.
+  assign alloc_request_ready = (engine_state == E_IDLE) & ~walk_active & ~release_waiting & ~candidate_valid & ~scan_ready
+                             & alloc_request_valid & (~alloc_request_scan | (~scan_active & (scan_open == 6'd0)));
 
   // Context fields
   logic [2:0] context_state;
@@ -377,11 +437,25 @@ module lookup #(
   assign context_running = context_state == 3'd1;
   assign context_interrupter_ok = 32'(context_interrupter) < INTR_PER_FN;
 
+  // CONTEXT BASE READ
+  // One selector serves register reads and scan addresses. A scan read waits in a cycle with a register read.
+  logic [FUNCTION_BITS-1:0] base_function;
+  logic [63:10]             base_selected;
+  logic                     page_access;
+  logic [FUNCTION_BITS-1:0] page;
+
+  assign page = cfg_address[10 +: FUNCTION_BITS];
+  assign page_access = ~cfg_address[14] & (32'(cfg_address[13:10]) < N) & (cfg_address[9:1] == 9'd1);
+  assign base_read = cfg_read & page_access;
+  assign base_function = base_read ? page : scan_function[FUNCTION_BITS-1:0];
+  assign base_selected = dcba[base_function];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_state <= E_IDLE;
       engine_release <= 1'b0;
       engine_check <= 1'b0;
+      candidate_valid <= 1'b0;
       scan_active <= 1'b0;
       scan_open <= '0;
       scan_rd_req_valid <= 1'b0;
@@ -418,7 +492,7 @@ module lookup #(
         scan_rd_req_valid <= 1'b0;
       if (scan_issue) begin
         scan_rd_req_valid <= 1'b1;
-        scan_rd_req_address <= {dcba[scan_function[FUNCTION_BITS-1:0]] + 54'(scan_guest_slot), scan_issue_dci, 1'b0};
+        scan_rd_req_address <= {base_selected + 54'(scan_guest_slot), scan_issue_dci, 1'b0};
         scan_rd_req_user <= scan_issue_dci;
         scan_issue_dci <= scan_issue_dci + 5'd1;
       end
@@ -436,44 +510,33 @@ module lookup #(
         E_IDLE: begin
           if (walk_active) begin
             engine_state <= E_IDLE;
-          end else if (release_any) begin
+          end else if (release_go) begin
             release_start_valid <= 1'b1;
-            release_start_ring <= release_pick_ring;
+            release_start_ring <= release_waiting_ring;
             engine_release <= 1'b1;
             engine_check <= 1'b0;
-            engine_ring <= release_pick_ring;
-            engine_function <= 4'(32'(release_pick_ring) / R);
-            engine_guest_slot <= ring_guest_slot[release_pick_ring];
-            engine_dci <= ring_dci[release_pick_ring];
+            engine_ring <= release_waiting_ring;
+            engine_function <= 4'(32'(release_waiting_ring) / R);
+            engine_guest_slot <= release_waiting_guest;
+            engine_dci <= release_waiting_dci;
             engine_state <= E_HOLD;
-          end else if (scan_step & (scan_mode == SCAN_CHECK)) begin
+          end else if (candidate_valid) begin
+            engine_state <= E_MATCH;
+          end else if (scan_ready & (scan_mode == SCAN_CHECK)) begin
             engine_release <= 1'b0;
             engine_check <= 1'b1;
-            engine_ring <= free_ring;
             engine_function <= scan_function;
             engine_guest_slot <= scan_guest_slot;
             engine_dci <= 5'd1;
             engine_state <= E_HOLD;
-          end else if (scan_step) begin
-            if (scan_dci == 5'd31)
-              scan_active <= 1'b0;
-            scan_dci <= scan_dci + 5'd1;
-            if (match_any) begin
-              engine_doorbell_valid <= 1'b1;
-              engine_doorbell_ring <= match_ring;
-            end else if (~scan_skip) begin
-              alloc_start_valid <= 1'b1;
-              alloc_start_ring <= free_ring;
-              alloc_start_guest_slot <= scan_guest_slot;
-              alloc_start_dci <= scan_dci;
-              engine_release <= 1'b0;
-              engine_check <= 1'b0;
-              engine_ring <= free_ring;
-              engine_function <= scan_function;
-              engine_guest_slot <= scan_guest_slot;
-              engine_dci <= scan_dci;
-              engine_state <= E_HOLD;
-            end
+          end else if (scan_ready) begin
+            candidate_valid <= 1'b1;
+            candidate_scan <= 1'b1;
+            candidate_function <= scan_function;
+            candidate_onehot <= N'(1) << scan_function[FUNCTION_BITS-1:0];
+            candidate_guest_slot <= scan_guest_slot;
+            candidate_dci <= scan_dci;
+            engine_state <= E_MATCH;
           end else if (alloc_request_ready) begin
             if (alloc_request_scan) begin
               scan_active <= 1'b1;
@@ -481,22 +544,54 @@ module lookup #(
               scan_function <= alloc_request_function;
               scan_guest_slot <= alloc_request_guest_slot;
               scan_dci <= 5'd1;
-            end else if (match_any) begin
+            end else begin
+              candidate_valid <= 1'b1;
+              candidate_scan <= 1'b0;
+              candidate_function <= alloc_request_function;
+              candidate_onehot <= N'(1) << alloc_request_function[FUNCTION_BITS-1:0];
+              candidate_guest_slot <= alloc_request_guest_slot;
+              candidate_dci <= alloc_request_dci;
+              engine_state <= E_MATCH;
+            end
+          end
+        end
+
+        // A candidate of a fenced function is dropped, because the fence voids its queued doorbells
+        E_MATCH: begin
+          engine_state <= E_IDLE;
+          if (fence_late[candidate_function[FUNCTION_BITS-1:0]]) begin
+            candidate_valid <= 1'b0;
+          end else if (match_any | free_any | (candidate_scan & scan_skip)) begin
+            candidate_valid <= 1'b0;
+            if (candidate_scan) begin
+              if (candidate_dci == 5'd31)
+                scan_active <= 1'b0;
+              scan_dci <= candidate_dci + 5'd1;
+              // A step that takes no ring goes straight on to the next endpoint unless a release waits
+              if ((match_any | scan_skip) & (candidate_dci != 5'd31) & ~release_waiting & ~scan_blocked) begin
+                candidate_valid <= 1'b1;
+                candidate_dci <= candidate_dci + 5'd1;
+                engine_state <= E_MATCH;
+              end
+            end
+            if (match_any) begin
               engine_doorbell_valid <= 1'b1;
               engine_doorbell_ring <= match_ring;
-            end else if (free_any) begin
+            end else if (~candidate_scan | ~scan_skip) begin
               alloc_start_valid <= 1'b1;
               alloc_start_ring <= free_ring;
-              alloc_start_guest_slot <= alloc_request_guest_slot;
-              alloc_start_dci <= alloc_request_dci;
+              alloc_start_guest_slot <= candidate_guest_slot;
+              alloc_start_dci <= candidate_dci;
               engine_release <= 1'b0;
               engine_check <= 1'b0;
               engine_ring <= free_ring;
-              engine_function <= alloc_request_function;
-              engine_guest_slot <= alloc_request_guest_slot;
-              engine_dci <= alloc_request_dci;
+              engine_function <= candidate_function;
+              engine_guest_slot <= candidate_guest_slot;
+              engine_dci <= candidate_dci;
               engine_state <= E_HOLD;
             end
+          end else if (candidate_scan) begin
+            candidate_valid <= 1'b0;
           end
         end
 
@@ -604,21 +699,44 @@ module lookup #(
   assign fill_request_dci = engine_dci;
 
   // CONTEXT BASE REGISTERS
-  logic                     page_access;
-  logic [FUNCTION_BITS-1:0] page;
+  // Each half of a function's base sits behind its own clock gate, so the write needs no hold multiplexer.
+  for (genvar f = 0; f < N; f++) begin : g_dcba
+    logic         low_clock;
+    logic         high_clock;
+    logic [31:10] low_q;
+    logic [63:32] high_q;
 
-  assign page = cfg_address[10 +: FUNCTION_BITS];
-  assign page_access = ~cfg_address[14] & (32'(cfg_address[13:10]) < N) & (cfg_address[9:1] == 9'd1);
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (cfg_write & page_access & (page == FUNCTION_BITS'(f)) & ~cfg_address[0]),
+      .reset       (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (low_clock)
+    );
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      dcba <= '0;
-    end else if (cfg_write & page_access) begin
-      if (cfg_address[0])
-        dcba[page][63:32] <= cfg_write_data;
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (cfg_write & page_access & (page == FUNCTION_BITS'(f)) & cfg_address[0]),
+      .reset       (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      if (reset)
+        low_q <= '0;
       else
-        dcba[page][31:10] <= cfg_write_data[31:10];
+        low_q <= cfg_write_data[31:10];
     end
+
+    always_ff @(posedge high_clock) begin
+      if (reset)
+        high_q <= '0;
+      else
+        high_q <= cfg_write_data;
+    end
+
+    assign dcba[f] = {high_q, low_q};
   end
 
   always_ff @(posedge clk) begin
@@ -626,10 +744,10 @@ module lookup #(
       lookup_read_done <= 1'b0;
       lookup_read_data <= '0;
     end else begin
-      lookup_read_done <= cfg_read & page_access;
+      lookup_read_done <= base_read;
       lookup_read_data <= '0;
-      if (cfg_read & page_access)
-        lookup_read_data <= cfg_address[0] ? dcba[page][63:32] : {dcba[page][31:10], 10'd0};
+      if (base_read)
+        lookup_read_data <= cfg_address[0] ? base_selected[63:32] : {base_selected[31:10], 10'd0};
     end
   end
 

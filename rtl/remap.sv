@@ -171,9 +171,6 @@ module remap #(
   logic [3:0]  stage4_function;
   logic [3:0]  stage5_function;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]  stage6_function;
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] stage6_entry;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] stage6_word;
@@ -203,10 +200,10 @@ module remap #(
   always_ff @(posedge clk) begin
     if (walk_active)
       table_address <= walk_index;
-    else if (grant_valid | engine_grant)
-      table_address <= op_entry[9:2];
-    else
+    else if (remap_grant)
       table_address <= word_address;
+    else
+      table_address <= op_entry[9:2];
     table_write_data <= walk_active ? 64'd0 : word_data;
     stage4_entry <= op_entry;
     stage4_function <= op_function;
@@ -248,13 +245,19 @@ module remap #(
       stage6_entry <= stage5_word[16*stage5_entry[1:0] +: 16];
     if (stage5_own)
       stage6_word <= table_read_data;
-    stage6_function <= stage5_function;
   end
 
   // CYCLE 6
+  // The function's four port entries are registered at cycle 5, so the port select after the SRAM is 4:1.
+  logic [3:0][3:0] stage6_ports;
+
+  always_ff @(posedge clk) begin
+    stage6_ports <= port_map[stage5_function[FUNCTION_BITS-1:0]];
+  end
+
   assign slot_valid = stage6_entry[15];
   assign slot_phys_slot = stage6_entry[7:0];
-  assign slot_phys_port = port_map[stage6_function[FUNCTION_BITS-1:0]][stage6_entry[9:8]];
+  assign slot_phys_port = stage6_ports[stage6_entry[9:8]];
 
   // REVERSE MAP SRAM
   logic        rev_enable;
@@ -365,6 +368,9 @@ module remap #(
               state <= M_REV_SET;
           end else if (queue_valid[queue_head] & ~head_hit) begin
             state <= word_dirty ? M_WRITE_REQUEST : M_READ_REQUEST;
+            // The word address moves to the new word now, so its stale data must not be forwarded to lookups
+            if (~word_dirty)
+              word_valid <= 1'b0;
           end else if (~queue_valid[queue_head] & word_dirty) begin
             state <= M_WRITE_REQUEST;
           end

@@ -1,10 +1,11 @@
-// Small single-clock FIFO in flops; the head is read through a multiplexer.
+// Small single-clock FIFO in flops behind one clock gate per entry; the head is read through a multiplexer.
 module sync_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -36,9 +37,24 @@ module sync_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      storage[write_pointer] <= push_data;
+  // Each entry loads only through its gate, so the entries need no hold multiplexer
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_BITS'(entry)),
+      .reset       (1'b0),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
+    end
+
+    assign storage[entry] = stored;
   end
 
 endmodule
