@@ -226,6 +226,14 @@ Bits       Field          Use
 Flops per interrupter hold the enqueue index, free places (13 bits), producer cycle state, enabled (ERSTSZ not 0),
 IE, IP, pending and IMODC. An event only reads the row, so events run one a cycle on any mix of interrupters.
 
+The unit takes the core reset from a register of its own, one cycle after the synchronizer, and the clear walk
+starts in that same cycle and keeps every port of the unit closed. The moderation counters, IMAN, IP, pending, the
+event counts, MSI_BASE and CPL_ERRORS are cleared by the walk rather than by the reset, which keeps the reset net
+small. Free places, the enqueue index and the cycle state have no reset, because the ERSTSZ write that sets
+``enabled`` also initializes them. A grant's reservation of a free place is applied one cycle late from the issue
+register, and ``event_space`` and ``event_some`` subtract that pending reservation, so the arbiter sees the same
+figures as before.
+
 Free places are what ``event_space`` is made of (bit ``k`` is 1 when at least 8 are free):
 
 - a descriptor issue takes one.
@@ -253,7 +261,8 @@ Interrupt messages
 A written event sets ``pending`` when IE is 1. An interrupter that is pending with IE = 1 and IMODC = 0 is
 selected round-robin into one of four message slots. Selection clears ``pending`` and records the function's
 count of queued events. The slot reads the entry at ``MSI_BASE + 16*k`` and waits until the function's count of
-completed event writes (B) reaches the recorded count. It then writes the message and waits for its reload, which
+completed event writes (B) reaches the recorded count. Both AXI requests of a slot leave from registers that are
+loaded only when empty, so a message takes one cycle more than its requests need. It then writes the message and waits for its reload, which
 loads IMODC from IMODI, sets IP and frees the interrupter for the next selection. IMODC counts down on a free-running
 tick every 213 cycles.
 

@@ -33,9 +33,12 @@ only while a credit is left and ``tag_free_count`` exceeds the lookups between c
 one cycle after its descriptor leaves, or at cycle 6 when the lookup sends nothing. With ``desc_ready`` high a
 credit is back six cycles after its grant, so seven credits keep one grant a cycle with one to spare.
 
-A miss at cycle 6 cancels the lookup and every younger lookup of the same ring at cycles 4 and 5, masks the ring in
-the arbiter in that same cycle, restores the ring's read slot to the missing TRB, turns its granted slots back to
-filled, and sets the ring's wait-for-fill flag. The cache engine fills the line and clears the flag.
+A miss at cycle 6 cancels the lookup and every younger lookup of the same ring at cycles 4 and 5, drops a grant to
+that ring in the same cycle, restores the ring's read slot to the missing TRB, turns its granted slots back to
+filled, and sets the ring's wait-for-fill flag. The cache engine fills the line and clears the flag. The arbiter
+does not mask the missing ring ahead of its picks, because the tag hit arrives late in the cycle. When the pick
+falls on that ring, no ring is granted in that cycle, and the function's weight credit and the rotation still
+advance.
 
 Arbiter
 -------
@@ -55,8 +58,8 @@ space for any number of grants. One with one to seven free places has it only in
 earlier grant has been counted. The arbiter grants one ring a cycle, so that cycle takes at most one of the last
 places, and the last place of a small event ring is still used. The period is odd so that both banks get the turn.
 
-In cycle 3 the arbiter masks the ring that misses in that cycle and the functions that are fenced or held by a
-flush, and then runs three levels in parallel: a rotating pick among the rings of each function, a fixed pick among
+In cycle 3 the arbiter masks the functions that are fenced or held by a flush, and then runs three levels in
+parallel: a rotating pick among the rings of each function, a fixed pick among
 each function's fast-path rings, and three rotating picks among functions (fast path, functions with weight credit
 left, any function). The ring key (guest slot, DCI, read slot) is selected inside each function while the function
 level decides, then by the one-hot function grant. All picks use log-depth prefix ORs.
@@ -71,7 +74,8 @@ New round                           no eligible function has credit: credits res
 ==================================  =========================================================================
 
 Only a doorbell from the FIFO that finds its ring active, not waiting for a fill and holding its next TRB puts the
-ring on the fast path. The next TRB counts as held when it is in its slot, in the refill buffer or on R in the
+ring on the fast path. In a cycle with no ordered fast-path pick, every ring on the fast path is offered as urgent,
+so a ring whose TRB reached its bank a cycle after the pick takes the next turn of that bank. The next TRB counts as held when it is in its slot, in the refill buffer or on R in the
 matching cycle. A TRB counts as prefetched from its R beat on, and its bank write follows within two cycles, so a
 doorbell that races the bank write is still granted ahead of the round-robin. ``trb_prefetch`` keeps the fast-path rings in a four-entry queue, oldest first, and in each
 cycle registers a one-hot pick for the next cycle: the oldest ring whose next TRB is in the next cycle's bank and
@@ -133,8 +137,9 @@ cycle differs       barrier: later reserved slots are dropped, the epoch flips, 
                     first dropped TRB; with no doorbell seen since the fetch the ring is marked empty
 early mismatch      cycle differs while a slot ahead in ring order has not arrived: the same rollback, but the
                     ring is not marked empty and sets order wait, because that slot may hold a valid TRB
-Link TRB            followed only when it is the next TRB to grant and nothing older is buffered; otherwise
-                    treated as a barrier and fetched again once the ring has drained
+Link TRB            followed only when it is the next TRB to grant and nothing older is buffered; when it is
+                    the newest slot fetched it drops only itself, with no epoch flip, and is fetched again
+                    once the ring has drained; otherwise treated as a barrier and fetched again likewise
 other type          malformed: the function faults with cause 2 when the beat is in ring order. Out of order it is
                     an early mismatch, because a fetch may run past a Link that has not yet returned
 error response      dropped like a barrier; the AXI port faults the function
@@ -148,6 +153,14 @@ TR dequeue back in front of TRBs that software wrote before its doorbell. The ri
 dropped slot, one fetch at a time while order wait is set, so its next barrier is seen in order. Order wait clears
 at that barrier, at a fetch whose last beat returns valid, at a Link that is followed, and at activation. An empty ring that has drained is released: the allocation engine writes TR dequeue and DCS into the
 cached context line and frees the ring.
+
+Timing sets three rules here. The R beat is registered with the state of its ring and acts one cycle later, with
+a fetch commit or release of the same ring, a doorbell, and the beat ahead of it forwarded into that state, and a
+beat ahead that flips the epoch, or a fence, kills it. A fetch takes three cycles: pick, registered pointer read,
+commit. The staged fetch is dropped when its ring rolls back or follows a Link in between, and a commit waits while
+the beat register holds a beat of its ring or any Link, or an activation uses the pointer bus. Each ring's fetch
+pointer loads from one shared write bus under the ring's own clock gate (activation first, then a followed Link,
+then the fetch commit), so the ring table needs no source multiplexer per bit.
 
 The banks are scheduled by parity. In a cycle of phase ``p`` the arbiter grants only rings whose next slot is in bank
 ``p``, so bank ``1 - p`` always takes a refill write and bank ``p`` takes one when nothing is granted. The refill
@@ -191,6 +204,13 @@ Allocation and release
 time, round-robin, from functions that have a free ring and are neither fenced nor held by a flush. The engine in
 ``lookup`` serves release requests first, then a running slot scan, then the offered request. While a scan waits
 for its EP-state reads the engine serves other requests.
+
+A doorbell that matches no ring enters its function's allocation queue one cycle after the match, from a pending
+register, and a repeat of the same endpoint in that cycle coalesces there. The engine registers its candidate and
+matches it against the function's rings one cycle later. Fence and remap hold reach the engine one cycle late,
+since they only stop new work, and an operation already started checks the current fence. A candidate that finds
+neither its ring nor a free ring stays the candidate and is tried again after any waiting release. A flush of a
+function that has no line in the cache ends at once.
 
 The scan reads go through their own client of the AXI master (``scan_rd_req_*``), one beat each, labelled with the
 DCI. The EP state is never changed by the block, so memory holds the current value even when a dirty copy of the

@@ -141,7 +141,7 @@ Arbiter and fence
   writes, victim reads and write-back reads, so misses of other rings never push a hit past ten cycles.
 - On a miss the grant is dropped, the younger grants to the same ring still in the pipeline (two at most) are
   cancelled, the ring's count and read pointer go back to the oldest cancelled grant, and the ring is skipped until
-  its fill is written.
+  its fill is written. A grant to that ring in the cycle of the miss is dropped too, and that cycle grants nothing.
 - A fenced function is masked at once. Its pending state is cleared, its later doorbells are dropped and counted, and
   responses to its AXI transactions are accepted and discarded. No other function stalls.
 

@@ -111,6 +111,7 @@ module trb_prefetch #(
 
   // RING TABLE
   logic [127:0][1:0]            ring_state;
+  logic [127:0]                 ring_active;
   logic [127:0][59:0]           fetch_pointer;     // bits 63:4, ahead of the rollback count
   logic [127:0][2:0]            rollback;          // TRBs to step back before the next fetch
   logic [127:0]                 cycle_state;
@@ -119,6 +120,7 @@ module trb_prefetch #(
   logic [127:0][3:0][1:0]       slot_state;
   logic [127:0]                 urgent;            // on the fast path, waiting for its grant
   logic [127:0]                 urgent_new;        // joined the fast path in the last cycle
+  logic [127:0]                 join_ready;
   logic [127:0]                 fast_join;
   logic [127:0]                 fast_next;
   logic                         fast_room;
@@ -132,6 +134,7 @@ module trb_prefetch #(
   logic [127:0][1:0]            current_out;
   logic [127:0][1:0]            stale_out;
   logic [127:0]                 need_fetch;
+  logic [127:0]                 need_now;
 
   // EVENT DECODE
   logic [127:0] release_hit;
@@ -157,6 +160,7 @@ module trb_prefetch #(
     assign release_done_hit[ring] = release_done_valid & (release_done_ring == 7'(ring));
     assign fill_done_hit[ring] = fill_ring_done_valid & (fill_ring_done_ring == 7'(ring));
     assign ring_fenced[ring] = fenced[ring / R];
+    assign ring_active[ring] = ring_state[ring] == RING_ACTIVE;
   end
 
   // REFILL BUFFER ENTRIES
@@ -166,112 +170,281 @@ module trb_prefetch #(
   logic [3:0]         buffer_epoch;
   logic [3:0][127:0]  buffer_data;
 
-  // TRB BEAT
+  // FETCH COMMIT, USED AHEAD OF ITS SECTION
+  logic         fetch_commit;
+  logic [6:0]   fetch_ring;
+  logic [3:0]   fetch_slots;
+  logic [127:0] commit_onehot;
+
+  // BEAT ARRIVAL
+  // An R beat is registered together with the state of its ring and acts in the next cycle. Events of the arrival
+  // cycle that change what the beat will decide are forwarded into the captured state: a fetch commit or a release
+  // of the same ring, a doorbell, and the push or Link drop of the beat ahead of it. A beat ahead that flips the
+  // epoch of the ring, or a fence, kills the beat. Grants, misses and refill writes need no forwarding, because
+  // they leave the run of held slots, the dropped slots and the Link rule as they were.
+  logic [6:0]          arrive_ring;
+  logic [3:0]          arrive_function;
+  logic [127:0]        arrive_select;
+  logic [127:0][16:0]  arrive_column;
+  logic                arrive_active;
+  logic                arrive_epoch;
+  logic                arrive_cycle;
+  logic [3:0][1:0]     arrive_slots;
+  logic [1:0]          arrive_read;
+  logic                arrive_seen;
+  logic [2:0]          arrive_rollback;
+  logic [5:0]          arrive_type;
+  logic                ahead_same;
+  logic                commit_same;
+  logic                release_same;
+  logic                doorbell_same;
+  logic [3:0][1:0]     capture_slots;
+  logic [2:0]          capture_rollback;
+  logic [3:0]          capture_arrived;
+  logic                beat_clock;
+
+  // TRB BEAT, ONE CYCLE AFTER R
   logic         beat_valid;
   logic [6:0]   beat_ring;
+  logic [3:0]   beat_function;
   logic [1:0]   beat_slot;
   logic         beat_epoch;
-  logic         beat_live;
-  logic [5:0]   beat_type;
+  logic         beat_last;
+  logic         beat_error;
+  logic [127:0] beat_data;
   logic         beat_transfer;
   logic         beat_link;
+  logic         held_active;
+  logic         held_epoch;
+  logic         held_cycle;
+  logic [3:0][1:0] held_slots;
+  logic [1:0]   held_read;
+  logic         held_seen;
+  logic [2:0]   held_rollback;
+  logic [3:0]   held_arrived;
+  logic         held_kill;
+
+  assign arrive_ring = rd_resp_user[8:2];
+  assign arrive_function = 4'(arrive_ring >> LOCAL_BITS);
+  assign arrive_type = rd_resp_data[111:106];
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_arrive
+    assign arrive_select[ring] = arrive_ring == 7'(ring);
+    assign arrive_column[ring] = {ring_active[ring], epoch[ring], cycle_state[ring], slot_state[ring], read_slot[ring],
+                                  doorbell_seen[ring], rollback[ring]};
+  end
+
+  onehot_mux #(.WIDTH(128), .DATA_BITS(17)) u_arrive_state (
+    .select (arrive_select),
+    .data   (arrive_column),
+    .result ({arrive_active, arrive_epoch, arrive_cycle, arrive_slots, arrive_read, arrive_seen, arrive_rollback})
+  );
+
+  logic         beat_push;
+  logic         beat_rollback;
+  logic         beat_flip;
+  logic         beat_follow;
+  logic         beat_link_early;
+
+  assign ahead_same = beat_valid & (beat_ring == arrive_ring);
+  assign commit_same = fetch_commit & (fetch_ring == arrive_ring);
+  assign release_same = release_valid & (release_ring == arrive_ring);
+  assign doorbell_same = (doorbell_ring_valid & (doorbell_ring == arrive_ring))
+                       | (engine_doorbell_valid & (engine_doorbell_ring == arrive_ring));
+
+  always_comb begin
+    capture_slots = arrive_slots;
+    capture_rollback = arrive_rollback;
+    if (commit_same) begin
+      capture_rollback = '0;
+      for (int k = 0; k < 4; k++)
+        if (fetch_slots[k])
+          capture_slots[k] = SLOT_INFLIGHT;
+    end
+    if (ahead_same && beat_link_early) begin
+      capture_rollback = arrive_rollback + 3'd1;
+      capture_slots[beat_slot] = SLOT_EMPTY;
+    end
+    for (int k = 0; k < 4; k++)
+      if (release_same && release_slot == 2'(k) && arrive_slots[k] == SLOT_GRANTED)
+        capture_slots[k] = SLOT_EMPTY;
+
+    capture_arrived = '0;
+    for (int entry = 0; entry < 4; entry++)
+      if (buffer_valid[entry] && buffer_ring[entry] == arrive_ring && buffer_epoch[entry] == rd_resp_user[0])
+        capture_arrived[buffer_slot[entry]] = 1'b1;
+    if (ahead_same && beat_push)
+      capture_arrived[beat_slot] = 1'b1;
+  end
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (rd_resp_valid),
+    .reset       (reset),
+    .scan_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= rd_resp_valid;
+  end
+
+  always_ff @(posedge beat_clock) begin
+    beat_ring <= arrive_ring;
+    beat_slot <= {rd_resp_user[1], rd_resp_last};
+    beat_epoch <= rd_resp_user[0];
+    beat_last <= rd_resp_last;
+    beat_error <= rd_resp_error;
+    beat_data <= rd_resp_data;
+    beat_link <= arrive_type == 6'd6;
+    beat_transfer <= (arrive_type == 6'd1) | (arrive_type == 6'd2) | (arrive_type == 6'd3) | (arrive_type == 6'd4)
+                   | (arrive_type == 6'd5) | (arrive_type == 6'd8);
+    held_active <= arrive_active;
+    held_epoch <= arrive_epoch == rd_resp_user[0];
+    held_cycle <= arrive_cycle;
+    held_slots <= capture_slots;
+    held_read <= arrive_read;
+    held_seen <= arrive_seen | doorbell_same;
+    held_rollback <= capture_rollback;
+    held_arrived <= capture_arrived;
+    held_kill <= (ahead_same & (beat_flip | beat_follow)) | fenced[arrive_function];
+  end
+
+  // BEAT DECISION
+  logic         beat_live;
   logic         beat_mismatch;
-  logic [3:0][1:0] beat_slots;
-  logic [1:0]   beat_read_slot;
   logic         run0;
   logic         run1;
   logic         run2;
+  logic [3:0]   beat_run_slot;
   logic [3:0]   beat_keep;
   logic [3:0]   beat_drop;
   logic [2:0]   beat_drop_count;
+  logic         beat_link_last;
   logic         beat_followable;
-  logic         beat_rollback;
-  logic         beat_follow;
-  logic         beat_push;
   logic         beat_malformed;
   logic         beat_fault;
   logic         beat_in_order;
   logic         beat_empty;
   logic         beat_out_of_order;
   logic         beat_link_wait;
+  logic [127:0] beat_select;
   logic [127:0] beat_hit;
-  logic [127:0] beat_done_current;
-  logic [127:0] beat_done_stale;
   logic         buffer_full;
-  logic [3:0]   beat_arrived;
-  logic [3:0]   beat_run_slot;
 
-  assign beat_valid = rd_resp_valid;
-  assign beat_ring = rd_resp_user[8:2];
-  assign beat_slot = {rd_resp_user[1], rd_resp_last};
-  assign beat_epoch = rd_resp_user[0];
-  assign beat_type = rd_resp_data[111:106];
-  assign beat_link = beat_type == 6'd6;
-  assign beat_transfer = (beat_type == 6'd1) | (beat_type == 6'd2) | (beat_type == 6'd3) | (beat_type == 6'd4)
-                       | (beat_type == 6'd5) | (beat_type == 6'd8);
-  assign beat_mismatch = rd_resp_data[96] != cycle_state[beat_ring];
-  assign beat_slots = slot_state[beat_ring];
-  assign beat_read_slot = read_slot[beat_ring];
-  assign beat_live = beat_valid & (ring_state[beat_ring] == RING_ACTIVE) & (beat_epoch == epoch[beat_ring])
-                   & ~ring_fenced[beat_ring];
+  assign beat_function = 4'(beat_ring >> LOCAL_BITS);
+  assign beat_mismatch = beat_data[96] != held_cycle;
+  assign beat_live = beat_valid & held_active & held_epoch & ~held_kill & ~fenced[beat_function];
 
   // The run of filled slots from the read slot is kept; every later reserved slot is dropped and fetched again.
   // A valid beat still in the refill buffer counts as filled, because it is older than the barrier.
-  always_comb begin
-    beat_arrived = '0;
-    for (int entry = 0; entry < 4; entry++)
-      if (buffer_valid[entry] && buffer_ring[entry] == beat_ring && buffer_epoch[entry] == epoch[beat_ring])
-        beat_arrived[buffer_slot[entry]] = 1'b1;
-    for (int k = 0; k < 4; k++)
-      beat_run_slot[k] = (beat_slots[k] == SLOT_FILLED) | beat_arrived[k];
+  for (genvar k = 0; k < 4; k++) begin : g_run
+    assign beat_run_slot[k] = (held_slots[k] == SLOT_FILLED) | held_arrived[k];
   end
 
-  assign run0 = beat_run_slot[beat_read_slot];
-  assign run1 = run0 & beat_run_slot[beat_read_slot + 2'd1];
-  assign run2 = run1 & beat_run_slot[beat_read_slot + 2'd2];
+  assign run0 = beat_run_slot[held_read];
+  assign run1 = run0 & beat_run_slot[held_read + 2'd1];
+  assign run2 = run1 & beat_run_slot[held_read + 2'd2];
+
+  // A Link that is the newest slot fetched drops only itself, in whatever order it returns, and the ring keeps
+  // its epoch. A Link can overtake the pair ahead of it on R, and those TRBs stay valid whether they have
+  // arrived or not, so dropping them would cost two more round trips. The Link is the newest slot when the slot
+  // after it is free, granted or the read slot.
+  always_comb begin
+    beat_link_last = (beat_slot + 2'd1) == held_read;
+    for (int k = 0; k < 4; k++)
+      if ((beat_slot + 2'd1) == 2'(k) && (held_slots[k] == SLOT_EMPTY || held_slots[k] == SLOT_GRANTED))
+        beat_link_last = 1'b1;
+  end
 
   always_comb begin
     beat_keep = '0;
-    beat_keep[beat_read_slot] = run0;
-    beat_keep[beat_read_slot + 2'd1] = run1;
-    beat_keep[beat_read_slot + 2'd2] = run2;
+    beat_keep[held_read] = run0;
+    beat_keep[held_read + 2'd1] = run1;
+    beat_keep[held_read + 2'd2] = run2;
     beat_drop_count = '0;
     for (int k = 0; k < 4; k++) begin
-      beat_drop[k] = ~beat_keep[k] & ((beat_slots[k] == SLOT_INFLIGHT) | (beat_slots[k] == SLOT_FILLED));
+      if (beat_link_early)
+        beat_drop[k] = beat_slot == 2'(k);
+      else
+        beat_drop[k] = ~beat_keep[k] & ((held_slots[k] == SLOT_INFLIGHT) | (held_slots[k] == SLOT_FILLED));
       beat_drop_count = beat_drop_count + {2'd0, beat_drop[k]};
     end
   end
 
+  // A Link that arrives in the cycle of an activation is not followed, because the activation has the pointer
+  // write bus. It is handled as a Link with older TRBs ahead and fetched again once the ring has drained.
   always_comb begin
-    beat_followable = (beat_slot == beat_read_slot) & (beat_arrived == 4'd0);
+    beat_followable = (beat_slot == held_read) & (held_arrived == 4'd0) & ~alloc_activate_valid;
     for (int k = 0; k < 4; k++)
-      if (beat_slots[k] == SLOT_FILLED || beat_slots[k] == SLOT_GRANTED)
+      if (held_slots[k] == SLOT_FILLED || held_slots[k] == SLOT_GRANTED)
         beat_followable = 1'b0;
   end
 
-  assign beat_follow = beat_live & ~rd_resp_error & ~beat_mismatch & beat_link & beat_followable;
-  assign beat_push = beat_live & ~rd_resp_error & ~beat_mismatch & beat_transfer & ~buffer_full;
+  assign beat_follow = beat_live & ~beat_error & ~beat_mismatch & beat_link & beat_followable;
+  assign beat_push = beat_live & ~beat_error & ~beat_mismatch & beat_transfer & ~buffer_full;
   assign beat_malformed = ~beat_mismatch & ~beat_transfer & ~beat_link;
-  assign beat_fault = beat_live & ~rd_resp_error & beat_malformed & beat_in_order;
-  assign beat_rollback = beat_live & (rd_resp_error | beat_mismatch | beat_malformed | (beat_link & ~beat_followable)
+  assign beat_fault = beat_live & ~beat_error & beat_malformed & beat_in_order;
+  assign beat_rollback = beat_live & (beat_error | beat_mismatch | beat_malformed | (beat_link & ~beat_followable)
                                     | (beat_transfer & buffer_full));
+  assign beat_link_early = beat_live & ~beat_error & ~beat_mismatch & beat_link & ~beat_followable & beat_link_last;
+  assign beat_flip = beat_rollback & ~beat_link_early;
   // The cycle check runs in ring order, so a mismatch counts as a barrier only when every slot ahead of it has
   // arrived. A mismatch that overtakes an earlier beat rolls the ring back without marking it empty, and the ring
   // then fetches one read at a time until its next barrier, so that barrier is seen in order.
   // A malformed type faults the function only in ring order too. A fetch may run past a Link that has not yet
   // returned, and the word beyond it is not part of the ring, so a malformed beat that overtakes an earlier one
   // is handled like an early mismatch.
-  assign beat_in_order = (beat_slot == beat_read_slot) | (run0 & (beat_slot == beat_read_slot + 2'd1))
-                       | (run1 & (beat_slot == beat_read_slot + 2'd2)) | (run2 & (beat_slot == beat_read_slot + 2'd3));
-  assign beat_empty = beat_live & ~rd_resp_error & beat_mismatch & beat_in_order & ~doorbell_seen[beat_ring];
-  assign beat_out_of_order = beat_live & ~rd_resp_error & (beat_mismatch | beat_malformed) & ~beat_in_order;
-  assign beat_link_wait = beat_live & ~rd_resp_error & ~beat_mismatch & beat_link & ~beat_followable;
+  assign beat_in_order = (beat_slot == held_read) | (run0 & (beat_slot == held_read + 2'd1))
+                       | (run1 & (beat_slot == held_read + 2'd2)) | (run2 & (beat_slot == held_read + 2'd3));
+  assign beat_empty = beat_live & ~beat_error & beat_mismatch & beat_in_order & ~held_seen;
+  assign beat_out_of_order = beat_live & ~beat_error & (beat_mismatch | beat_malformed) & ~beat_in_order;
+  assign beat_link_wait = beat_live & ~beat_error & ~beat_mismatch & beat_link & ~beat_followable;
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_beat
-    assign beat_hit[ring] = beat_valid & (beat_ring == 7'(ring));
-    assign beat_done_current[ring] = beat_hit[ring] & rd_resp_last & (beat_epoch == epoch[ring]);
-    assign beat_done_stale[ring] = beat_hit[ring] & rd_resp_last & (beat_epoch != epoch[ring]);
+    assign beat_select[ring] = beat_ring == 7'(ring);
+    assign beat_hit[ring] = beat_valid & beat_select[ring];
   end
+
+  // POINTER TABLE WRITE BUS
+  // Every ring loads its pointer and cycle state from one bus under its own clock gate. An activation has the bus
+  // first, then a followed Link; a fetch commit waits for a cycle with neither. The rollback count has a bus of its
+  // own, written by a barrier, and is cleared by every pointer write.
+  logic [59:0]  table_pointer;
+  logic         table_cycle;
+  logic [2:0]   table_rollback;
+  logic [59:0]  fetch_next;
+  logic         fetch_cycle;
+
+  always_comb begin
+    if (reset) begin
+      table_pointer = '0;
+      table_cycle = 1'b0;
+    end else if (alloc_activate_valid) begin
+      table_pointer = alloc_activate_pointer;
+      table_cycle = alloc_activate_cycle;
+    end else if (beat_valid & beat_link) begin
+      table_pointer = beat_data[63:4];
+      table_cycle = held_cycle ^ beat_data[97];
+    end else begin
+      table_pointer = fetch_next;
+      table_cycle = fetch_cycle;
+    end
+  end
+
+  assign table_rollback = reset ? 3'd0 : held_rollback + beat_drop_count;
+
+  // RING KEY BUSES
+  logic [GUEST_BITS-1:0] key_guest_slot;
+  logic [4:0]            key_dci;
+  logic [INTR_BITS-1:0]  key_interrupter;
+
+  assign key_guest_slot = reset ? '0 : alloc_start_guest_slot;
+  assign key_dci = reset ? '0 : alloc_start_dci;
+  assign key_interrupter = reset ? '0 : alloc_activate_interrupter;
 
   // REFILL WRITE BUFFER
   logic [3:0]         buffer_free_pick;
@@ -286,26 +459,54 @@ module trb_prefetch #(
   logic [1:0]         commit_live;
   logic [1:0][127:0]  commit_data;
   logic [1:0][127:0]  commit_hit;
+  logic [127:0]       refill_hit;
+  logic [1:0]         refill_slot;
 
   assign buffer_full = &buffer_valid;
 
   // NEXT TRB LANDING
-  // A next TRB that sits in the refill buffer, or arrives on R in this cycle, counts as held for the fast path. Its
-  // bank write follows within two cycles, and a doorbell behind it would otherwise wait for the round-robin.
-  logic [3:0] entry_next;
-  logic       doorbell_landing;
+  // A next TRB that sits in the refill buffer, waits in the beat register or arrives on R counts as held for the
+  // fast path. Its bank write follows within three cycles, and a doorbell behind it would otherwise wait for the
+  // round-robin. Each ring knows this ahead of the doorbell match, so the doorbell meets only its decode. An
+  // arriving beat is taken on its type and cycle bit alone, and a ring that it marks wrongly waits on the fast
+  // path until its next TRB is filled or the ring stops.
+  logic [3:0]          entry_next;
+  logic [3:0][127:0]   entry_select;
+  logic                push_next;
+  logic                arrive_next;
+  logic [1:0]          beat_live_read;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry_next
-    assign entry_next[entry] = buffer_valid[entry] & (buffer_slot[entry] == read_slot[buffer_ring[entry]])
-                             & (buffer_epoch[entry] == epoch[buffer_ring[entry]]);
+    logic [127:0][2:0] entry_column;
+    logic [1:0]        entry_read;
+    logic              entry_epoch;
+
+    for (genvar ring = 0; ring < 128; ring++) begin : g_ring
+      assign entry_select[entry][ring] = buffer_ring[entry] == 7'(ring);
+      assign entry_column[ring] = {read_slot[ring], epoch[ring]};
+    end
+
+    onehot_mux #(.WIDTH(128), .DATA_BITS(3)) u_entry_state (
+      .select (entry_select[entry]),
+      .data   (entry_column),
+      .result ({entry_read, entry_epoch})
+    );
+
+    assign entry_next[entry] = buffer_valid[entry] & (buffer_slot[entry] == entry_read)
+                             & (buffer_epoch[entry] == entry_epoch);
   end
 
-  always_comb begin
-    doorbell_landing = beat_push & (beat_ring == doorbell_ring) & (beat_slot == beat_read_slot);
-    for (int entry = 0; entry < 4; entry++)
-      if (entry_next[entry] && buffer_ring[entry] == doorbell_ring)
-        doorbell_landing = 1'b1;
-  end
+  onehot_mux #(.WIDTH(128), .DATA_BITS(2)) u_beat_read (
+    .select (beat_select),
+    .data   (read_slot),
+    .result (beat_live_read)
+  );
+
+  assign push_next = beat_push & (beat_slot == beat_live_read);
+  assign arrive_next = rd_resp_valid & ({rd_resp_user[1], rd_resp_last} == arrive_read) & arrive_active
+                     & (rd_resp_user[0] == arrive_epoch) & (rd_resp_data[96] == arrive_cycle) & ~rd_resp_error
+                     & ((arrive_type == 6'd1) | (arrive_type == 6'd2) | (arrive_type == 6'd3) | (arrive_type == 6'd4)
+                      | (arrive_type == 6'd5) | (arrive_type == 6'd8));
 
   priority_pick #(.WIDTH(4)) u_buffer_free (
     .request (~buffer_valid),
@@ -314,8 +515,13 @@ module trb_prefetch #(
   );
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_pick
-    logic [3:0] bank_request;
-    logic [3:0] commit_epoch_column;
+    logic [3:0]        bank_request;
+    logic [3:0]        commit_epoch_column;
+    logic [127:0]      commit_select;
+    logic [127:0][9:0] commit_column;
+    logic              commit_active;
+    logic              commit_epoch;
+    logic [3:0][1:0]   commit_slots;
 
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
       assign bank_request[entry] = buffer_valid[entry] & (buffer_slot[entry][0] == 1'(bank));
@@ -335,18 +541,33 @@ module trb_prefetch #(
       .result ({commit_ring[bank], commit_slot[bank], commit_data[bank]})
     );
 
-    // A bank is read only when the grant of this cycle names it
-    assign bank_writable[bank] = ~(grant_valid & (grant_slot[0] == 1'(bank)));
-    assign commit_live[bank] = bank_pick_any[bank] & bank_writable[bank]
-                             & (ring_state[commit_ring[bank]] == RING_ACTIVE)
-                             & ((|commit_epoch_column) == epoch[commit_ring[bank]])
-                             & (slot_state[commit_ring[bank]][commit_slot[bank]] == SLOT_INFLIGHT)
-                             & ~ring_fenced[commit_ring[bank]];
+    for (genvar ring = 0; ring < 128; ring++) begin : g_column
+      assign commit_select[ring] = commit_ring[bank] == 7'(ring);
+      assign commit_column[ring] = {ring_active[ring], epoch[ring], slot_state[ring]};
+    end
+
+    onehot_mux #(.WIDTH(128), .DATA_BITS(10)) u_commit_state (
+      .select (commit_select),
+      .data   (commit_column),
+      .result ({commit_active, commit_epoch, commit_slots})
+    );
+
+    // A bank is read only in the cycle of its phase, when the grant names it. The arbiter grants only rings whose
+    // next slot lies in the bank of the phase, so the other bank is always writable.
+    assign bank_writable[bank] = ~(grant_valid & (phase == 1'(bank)));
+    assign commit_live[bank] = bank_pick_any[bank] & bank_writable[bank] & commit_active
+                             & ((|commit_epoch_column) == commit_epoch)
+                             & (commit_slots[commit_slot[bank]] == SLOT_INFLIGHT)
+                             & ~fenced[4'(commit_ring[bank] >> LOCAL_BITS)];
 
     for (genvar ring = 0; ring < 128; ring++) begin : g_hit
-      assign commit_hit[bank][ring] = commit_live[bank] & (commit_ring[bank] == 7'(ring));
+      assign commit_hit[bank][ring] = commit_live[bank] & commit_select[ring];
     end
   end
+
+  // The write into the bank that the next cycle reads decides eligibility, and it never waits for a grant
+  assign refill_hit = phase ? commit_hit[0] : commit_hit[1];
+  assign refill_slot = phase ? commit_slot[0] : commit_slot[1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -367,11 +588,11 @@ module trb_prefetch #(
         buffer_ring[entry] <= beat_ring;
         buffer_slot[entry] <= beat_slot;
         buffer_epoch[entry] <= beat_epoch;
-        buffer_data[entry] <= rd_resp_data;
-      end else if (beat_rollback && buffer_ring[entry] == beat_ring && buffer_epoch[entry] == epoch[beat_ring]
+        buffer_data[entry] <= beat_data;
+      end else if (beat_flip && buffer_ring[entry] == beat_ring && buffer_epoch[entry] == beat_epoch
                    && beat_keep[buffer_slot[entry]]) begin
         // Kept beats move to the new epoch with their ring
-        buffer_epoch[entry] <= ~epoch[beat_ring];
+        buffer_epoch[entry] <= ~beat_epoch;
       end
     end
   end
@@ -433,13 +654,13 @@ module trb_prefetch #(
   logic [127:0] fetch_pick;
   logic         fetch_pick_any;
   logic [127:0] fetch_pick_prefix;
-  logic         stage_valid;
-  logic [127:0] stage_onehot;
-  logic [6:0]   stage_ring;
-  logic [127:0] need_now;
+  logic         read_valid;
+  logic [127:0] read_onehot;
+  logic         fetch_valid;
+  logic [127:0] fetch_select;
 
   rotate_pick #(.WIDTH(128)) u_fetch_pick (
-    .request    (need_fetch & ~(stage_valid ? stage_onehot : 128'd0)),
+    .request    (need_fetch & ~(read_valid ? read_onehot : 128'd0) & ~(fetch_valid ? fetch_select : 128'd0)),
     .start_mask (fetch_start),
     .grant      (fetch_pick),
     .any        (fetch_pick_any)
@@ -450,61 +671,164 @@ module trb_prefetch #(
     .result (fetch_pick_prefix)
   );
 
-  // FETCH COMMIT
-  logic         request_free;
-  logic         stage_need;
-  logic [62:0]  stage_pointer;
-  logic [59:0]  fetch_address;
-  logic         fetch_pair;
-  logic [59:0]  fetch_next;
-  logic         fetch_commit;
-  logic         fetch_page_end;
-  logic [127:0] commit_onehot;
-  logic [127:0][62:0] pointer_column;
+  // FETCH POINTER READ
+  // The picked ring's pointer is read in its own cycle and registered, and the fetch commits one cycle later. A
+  // barrier or a followed Link of the same ring in between makes the read stale, and the fetch is dropped and
+  // picked again. Every other change that could end the need of a ring comes from its own beats or a fence.
+  logic [127:0][64:0] fetch_column;
+  logic [59:0]        read_pointer;
+  logic [2:0]         read_rollback;
+  logic               read_cycle;
+  logic               read_epoch;
+  logic [6:0]         read_ring;
+  logic               read_need;
+  logic               read_stale;
+  logic               read_free;
+  logic               read_clock;
 
-  for (genvar ring = 0; ring < 128; ring++) begin : g_pointer_column
-    assign pointer_column[ring] = {fetch_pointer[ring], rollback[ring]};
+  for (genvar ring = 0; ring < 128; ring++) begin : g_fetch_column
+    assign fetch_column[ring] = {fetch_pointer[ring], rollback[ring], cycle_state[ring], epoch[ring]};
   end
 
-  onehot_mux #(.WIDTH(128), .DATA_BITS(63)) u_stage_pointer (
-    .select (stage_onehot),
-    .data   (pointer_column),
-    .result (stage_pointer)
+  onehot_mux #(.WIDTH(128), .DATA_BITS(65)) u_read_pointer (
+    .select (read_onehot),
+    .data   (fetch_column),
+    .result ({read_pointer, read_rollback, read_cycle, read_epoch})
   );
 
+  onehot_encode #(.WIDTH(128)) u_read_ring (
+    .onehot (read_onehot),
+    .index  (read_ring)
+  );
+
+  assign read_need = |(read_onehot & need_now);
+  assign read_stale = beat_valid & (beat_ring == read_ring) & (beat_rollback | beat_follow);
+
+  // FETCH ADDRESS AND NEXT POINTER
+  // The fetch address is the pointer less the rollback count, and the next pointer is the even address after the
+  // fetched slots, so it is {address[59:1] + 1, 0} for a pair and for a single TRB alike. Both differ from the
+  // pointer above bit 2 by -1, 0 or +1, so the two carry chains run beside the multiplexer output and the low bits
+  // pick among them.
+  logic [3:0]         read_low;
+  logic               read_borrow;
+  logic [2:0]         read_next_low;
+  logic [56:0]        read_high;
+  logic [56:0]        read_high_up;
+  logic [56:0]        read_high_down;
+  logic [55:0]        read_zeros_below;
+  logic [55:0]        read_ones_below;
+  logic [59:0]        read_address;
+  logic [59:0]        read_next_pointer;
+
+  assign read_high = read_pointer[59:3];
+  assign read_low = {1'b0, read_pointer[2:0]} - {1'b0, read_rollback};
+  assign read_borrow = read_low[3];
+  assign read_next_low = {1'b0, read_low[2:1]} + 3'd1;
+
+  prefix_or #(.WIDTH(56)) u_read_zero_scan (
+    .value  (~read_high[55:0]),
+    .result (read_zeros_below)
+  );
+
+  prefix_or #(.WIDTH(56)) u_read_one_scan (
+    .value  (read_high[55:0]),
+    .result (read_ones_below)
+  );
+
+  for (genvar i = 0; i < 57; i++) begin : g_read_carry
+    if (i == 0) begin : g_first
+      assign read_high_up[i] = ~read_high[i];
+      assign read_high_down[i] = ~read_high[i];
+    end else begin : g_rest
+      assign read_high_up[i] = read_high[i] ^ ~read_zeros_below[i - 1];
+      assign read_high_down[i] = read_high[i] ^ ~read_ones_below[i - 1];
+    end
+  end
+
+  assign read_address = {read_borrow ? read_high_down : read_high, read_low[2:0]};
+  assign read_next_pointer[2:0] = {read_next_low[1:0], 1'b0};
+  assign read_next_pointer[59:3] = (read_next_low[2] & ~read_borrow) ? read_high_up
+                         : (~read_next_low[2] & read_borrow) ? read_high_down : read_high;
+
+  // FETCH COMMIT
+  logic         request_free;
+  logic [59:0]  fetch_address;
+  logic         fetch_epoch;
+  logic [3:0]   fetch_function;
+  logic         fetch_pair;
+  logic         fetch_page_end;
+  logic         fetch_hold;
+  logic         fetch_drop;
+  logic         fetch_free;
+  logic         fetch_clock;
+  logic         request_clock;
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_fetch_select
+    assign fetch_select[ring] = fetch_ring == 7'(ring);
+  end
+
   assign request_free = ~rd_req_valid | rd_req_ready;
-  assign stage_need = |(stage_onehot & need_now);
-  assign fetch_address = stage_pointer[62:3] - {57'd0, stage_pointer[2:0]};
+  assign fetch_function = 4'(fetch_ring >> LOCAL_BITS);
   assign fetch_pair = ~fetch_address[0];
-  assign fetch_next = fetch_address + (fetch_pair ? 60'd2 : 60'd1);
   assign fetch_page_end = fetch_pair ? (fetch_address[7:0] == 8'hFE) : (fetch_address[7:0] == 8'hFF);
-  // A beat of the same ring in this cycle may roll the ring back, so its fetch waits a cycle.
-  assign fetch_commit = stage_valid & stage_need & request_free & ~(beat_valid & (beat_ring == stage_ring));
-  assign commit_onehot = fetch_commit ? stage_onehot : 128'd0;
+
+  for (genvar k = 0; k < 4; k++) begin : g_fetch_slots
+    assign fetch_slots[k] = (fetch_address[1:0] == 2'(k)) | (fetch_pair & ((fetch_address[1:0] + 2'd1) == 2'(k)));
+  end
+
+  // A fetch waits while the beat register holds a beat of its ring, which may roll the ring back, or a Link,
+  // which may take the pointer write bus.
+  assign fetch_hold = beat_valid & (beat_link | (beat_ring == fetch_ring));
+  assign fetch_commit = fetch_valid & request_free & ~alloc_activate_valid & ~fetch_hold & ~fenced[fetch_function];
+  assign fetch_drop = fetch_valid & (((beat_ring == fetch_ring) & (beat_rollback | beat_follow))
+                                     | fenced[fetch_function]);
+  assign fetch_free = ~fetch_valid | fetch_commit | fetch_drop;
+  assign read_free = ~read_valid | fetch_free;
+  assign commit_onehot = fetch_commit ? fetch_select : 128'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid <= 1'b0;
+      read_valid <= 1'b0;
+      fetch_valid <= 1'b0;
       fetch_start <= '1;
     end else begin
-      if (~stage_valid | fetch_commit | ~stage_need) begin
-        stage_valid <= fetch_pick_any;
+      if (fetch_free)
+        fetch_valid <= read_valid & read_need & ~read_stale;
+      if (read_free) begin
+        read_valid <= fetch_pick_any;
         if (fetch_pick_any)
           fetch_start <= fetch_pick[127] ? '1 : (fetch_pick_prefix & ~fetch_pick);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stage_valid | fetch_commit | ~stage_need) begin
-      stage_onehot <= fetch_pick;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_free),
+    .reset       (reset),
+    .scan_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_onehot <= fetch_pick;
   end
 
-  onehot_encode #(.WIDTH(128)) u_stage_ring (
-    .onehot (stage_onehot),
-    .index  (stage_ring)
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_free),
+    .reset       (reset),
+    .scan_enable (scan_en),
+    .gated_clk   (fetch_clock)
   );
+
+  always_ff @(posedge fetch_clock) begin
+    fetch_ring <= read_ring;
+    fetch_address <= read_address;
+    fetch_next <= read_next_pointer;
+    fetch_cycle <= read_cycle;
+    fetch_epoch <= read_epoch;
+  end
 
   // READ REQUEST REGISTER
   always_ff @(posedge clk) begin
@@ -514,14 +838,20 @@ module trb_prefetch #(
       rd_req_valid <= fetch_commit;
   end
 
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (fetch_commit),
+    .reset       (reset),
+    .scan_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
   // The beat slot is {user bit 1, last}: pairs start at an even slot, single fetches only at an odd one.
-  always_ff @(posedge clk) begin
-    if (fetch_commit) begin
-      rd_req_address <= fetch_address;
-      rd_req_two_beats <= fetch_pair;
-      rd_req_function <= 4'(32'(stage_ring) >> LOCAL_BITS);
-      rd_req_user <= {1'b0, stage_ring, fetch_address[1], epoch[stage_ring]};
-    end
+  always_ff @(posedge request_clock) begin
+    rd_req_address <= fetch_address;
+    rd_req_two_beats <= fetch_pair;
+    rd_req_function <= fetch_function;
+    rd_req_user <= {1'b0, fetch_ring, fetch_address[1], fetch_epoch};
   end
 
   // SCARCE EVENT SPACE
@@ -546,7 +876,9 @@ module trb_prefetch #(
   // FAST PATH ORDER
   // Rings that doorbells put on the fast path are kept oldest first. In each cycle the oldest one that the next
   // cycle can grant is registered, so the arbiter grants fast-path rings in doorbell order. A ring that joined in
-  // the last cycle is not in that pick yet and is granted when no older ring is.
+  // the last cycle is not in that pick yet, and a ring whose next TRB is written into the bank only in the cycle of
+  // the pick misses it too. Both are offered as urgent when the pick is empty, because a beat takes three cycles
+  // from R to the bank and a doorbell that landed on it would otherwise lose a bank turn.
   localparam int FAST_DEPTH = 4;
 
   logic [FAST_DEPTH-1:0]       fast_valid;
@@ -646,20 +978,26 @@ module trb_prefetch #(
     logic                  follow_hit;
     logic                  flip;
     logic                  fence_drop;
+    logic                  done_current;
+    logic                  done_stale;
     logic [1:0]            current_next;
     logic [1:0]            stale_next;
     logic                  wait_fill_next;
+    logic                  ready_base;
     logic                  filled_here;
     logic                  filled_after;
+    logic                  landing;
     logic [1:0]            effective_slot;
     logic                  drained;
     logic [5:0]            event_index;
     logic                  space_ok;
-    logic                  pointer_enable;
+    logic                  pointer_write;
     logic                  pointer_clock;
-    logic                  key_enable;
+    logic                  rollback_clock;
     logic                  key_clock;
+    logic                  interrupter_clock;
     logic [59:0]           pointer_q;
+    logic                  cycle_q;
     logic [2:0]            rollback_q;
     logic [GUEST_BITS-1:0] guest_q;
     logic [4:0]            dci_q;
@@ -667,8 +1005,10 @@ module trb_prefetch #(
 
     assign rollback_hit = beat_rollback & beat_hit[ring];
     assign follow_hit = beat_follow & beat_hit[ring];
+    assign done_current = beat_hit[ring] & beat_last & (beat_epoch == epoch[ring]);
+    assign done_stale = beat_hit[ring] & beat_last & (beat_epoch != epoch[ring]);
     assign fence_drop = ring_fenced[ring] & ((ring_state[ring] != RING_FREE) | (current_out[ring] != 2'd0));
-    assign flip = rollback_hit | follow_hit | (fence_drop & (current_out[ring] != 2'd0));
+    assign flip = (beat_flip & beat_hit[ring]) | follow_hit | (fence_drop & (current_out[ring] != 2'd0));
 
     // SLOT STATES WITHOUT THE GRANT
     always_comb begin
@@ -680,7 +1020,7 @@ module trb_prefetch #(
           slots_next[k] = SLOT_FILLED;
         if ((commit_hit[0][ring] && commit_slot[0] == 2'(k)) || (commit_hit[1][ring] && commit_slot[1] == 2'(k)))
           slots_next[k] = SLOT_FILLED;
-        if (commit_onehot[ring] && (fetch_address[1:0] == 2'(k) || (fetch_pair && (fetch_address[1:0] + 2'd1) == 2'(k))))
+        if (commit_onehot[ring] && fetch_slots[k])
           slots_next[k] = SLOT_INFLIGHT;
         if (rollback_hit && beat_drop[k])
           slots_next[k] = SLOT_EMPTY;
@@ -696,7 +1036,7 @@ module trb_prefetch #(
       if (cancel_hit[ring])
         read_next = cancel_slot;
       if (follow_hit)
-        read_next = rd_resp_data[5:4];
+        read_next = beat_data[5:4];
       if (activate_hit[ring])
         read_next = alloc_activate_pointer[5:4];
     end
@@ -716,11 +1056,11 @@ module trb_prefetch #(
     // OUTSTANDING FETCHES
     always_comb begin
       if (flip) begin
-        stale_next = stale_out[ring] - 2'(beat_done_stale[ring]) + current_out[ring] - 2'(beat_done_current[ring]);
+        stale_next = stale_out[ring] - 2'(done_stale) + current_out[ring] - 2'(done_current);
         current_next = 2'd0;
       end else begin
-        stale_next = stale_out[ring] - 2'(beat_done_stale[ring]);
-        current_next = current_out[ring] - 2'(beat_done_current[ring]) + 2'(commit_onehot[ring]);
+        stale_next = stale_out[ring] - 2'(done_stale);
+        current_next = current_out[ring] - 2'(done_current) + 2'(commit_onehot[ring]);
       end
     end
 
@@ -728,18 +1068,24 @@ module trb_prefetch #(
                           & (state_next == RING_ACTIVE);
 
     // ELIGIBILITY FOR THE NEXT CYCLE
-    assign space_ok = event_space[event_index] | (event_some[event_index] & scarce_next);
-
+    // Eligibility is built from this cycle's flops and the refill write into the bank of the next cycle. The grant
+    // and the miss of this cycle come last: a grant moves the check to the next slot, and a miss makes the ring
+    // wait for its fill. Barriers, followed Links, releases and fetches never change whether the read slot or the
+    // one after it is filled, so they are left out.
     assign event_index = 6'((ring / R) * INTR_PER_FN) + 6'(interrupter[ring]);
-    assign filled_here = (slots_next[read_next] == SLOT_FILLED) & (read_next[0] == ~phase);
-    assign filled_after = slots_next[read_next + 2'd1] == SLOT_FILLED;
+    assign space_ok = event_space[event_index] | (event_some[event_index] & scarce_next);
+    assign ready_base = ring_active[ring] & (~wait_fill[ring] | fill_done_hit[ring]) & ~ring_fenced[ring] & space_ok;
+    assign filled_here = ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
+                        | (refill_hit[ring] & (refill_slot == read_slot[ring])))
+                       & (read_slot[ring][0] == ~phase);
+    assign filled_after = (slot_state[ring][read_slot[ring] + 2'd1] == SLOT_FILLED)
+                        | (refill_hit[ring] & (refill_slot == read_slot[ring] + 2'd1));
 
     always_ff @(posedge clk) begin
       if (reset)
         ring_eligible[ring] <= 1'b0;
       else
-        ring_eligible[ring] <= (state_next == RING_ACTIVE) & ~wait_fill_next & ~ring_fenced[ring]
-                             & space_ok & (grant_onehot[ring] ? filled_after : filled_here);
+        ring_eligible[ring] <= ready_base & ~cancel_hit[ring] & (grant_onehot[ring] ? filled_after : filled_here);
     end
 
     // FETCH NEED
@@ -752,28 +1098,32 @@ module trb_prefetch #(
           drained = 1'b0;
     end
 
-    assign need_now[ring] = (ring_state[ring] == RING_ACTIVE) & ~empty[ring] & ~page_wait[ring] & ~ring_fenced[ring]
+    assign need_now[ring] = ring_active[ring] & ~empty[ring] & ~page_wait[ring] & ~ring_fenced[ring]
                           & (stale_out[ring] == 2'd0) & (current_out[ring] != 2'd3) & (~link_wait[ring] | drained)
                           & (~order_wait[ring] | (current_out[ring] == 2'd0))
                           & (slot_state[ring][effective_slot] == SLOT_EMPTY)
                           & (effective_slot[0] | (slot_state[ring][effective_slot + 2'd1] == SLOT_EMPTY));
 
-    assign ring_release_request[ring] = (ring_state[ring] == RING_ACTIVE) & empty[ring] & drained
+    assign ring_release_request[ring] = ring_active[ring] & empty[ring] & drained
                                       & (current_out[ring] == 2'd0) & ~ring_fenced[ring];
     assign ring_free[ring] = (ring_state[ring] == RING_FREE) & (current_out[ring] == 2'd0) & (stale_out[ring] == 2'd0);
-    assign ring_matchable[ring] = (ring_state[ring] == RING_ALLOC) | (ring_state[ring] == RING_ACTIVE);
+    assign ring_matchable[ring] = (ring_state[ring] == RING_ALLOC) | ring_active[ring];
     assign ring_wait_fill[ring] = wait_fill[ring];
     assign ring_read_slot[ring] = read_slot[ring];
-    assign ring_urgent[ring] = fast_top[ring] | (urgent_new[ring] & ~fast_top_any);
+    assign ring_urgent[ring] = fast_top[ring] | ((urgent[ring] | urgent_new[ring]) & ~fast_top_any);
 
+    // FAST PATH JOIN
     // Only a doorbell from the FIFO that finds the next TRB of its ring held joins the fast path
-    assign fast_join[ring] = doorbell_ring_valid & (doorbell_ring == 7'(ring)) & (ring_state[ring] == RING_ACTIVE)
-                           & ~urgent[ring] & ~wait_fill[ring] & fast_room
-                           & ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
-                            | ((slot_state[ring][read_slot[ring]] == SLOT_INFLIGHT) & doorbell_landing));
+    assign landing = |(entry_next & {entry_select[3][ring], entry_select[2][ring], entry_select[1][ring],
+                                     entry_select[0][ring]})
+                   | (push_next & beat_select[ring]) | (arrive_next & arrive_select[ring]);
+    assign join_ready[ring] = ring_active[ring] & ~urgent[ring] & ~wait_fill[ring]
+                            & ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
+                             | ((slot_state[ring][read_slot[ring]] == SLOT_INFLIGHT) & landing));
+    assign fast_join[ring] = doorbell_ring_valid & (doorbell_ring == 7'(ring)) & fast_room & join_ready[ring];
 
     // A fast-path ring that the next cycle can grant, from this cycle's flops
-    assign fast_next[ring] = urgent[ring] & (read_slot[ring][0] == ~phase) & (ring_state[ring] == RING_ACTIVE)
+    assign fast_next[ring] = urgent[ring] & (read_slot[ring][0] == ~phase) & ring_active[ring]
                            & (slot_state[ring][read_slot[ring]] == SLOT_FILLED) & ~wait_fill[ring] & ~ring_fenced[ring]
                            & space_ok;
 
@@ -795,7 +1145,6 @@ module trb_prefetch #(
         order_wait[ring] <= 1'b0;
         wait_fill[ring] <= 1'b0;
         need_fetch[ring] <= 1'b0;
-        cycle_state[ring] <= 1'b0;
       end else begin
         ring_state[ring] <= state_next;
         slot_state[ring] <= slots_next;
@@ -838,7 +1187,7 @@ module trb_prefetch #(
           order_wait[ring] <= 1'b0;
         else if (beat_out_of_order & beat_hit[ring])
           order_wait[ring] <= 1'b1;
-        else if (beat_live & beat_hit[ring] & (beat_mismatch | rd_resp_last))
+        else if (beat_live & beat_hit[ring] & (beat_mismatch | beat_last))
           order_wait[ring] <= 1'b0;
 
         if (activate_hit[ring] | follow_hit | rollback_hit)
@@ -847,68 +1196,67 @@ module trb_prefetch #(
           page_wait[ring] <= 1'b1;
         else if (beat_push & beat_hit[ring] & (beat_slot == 2'd3))
           page_wait[ring] <= 1'b0;
-
-        if (activate_hit[ring])
-          cycle_state[ring] <= alloc_activate_cycle;
-        else if (follow_hit)
-          cycle_state[ring] <= cycle_state[ring] ^ rd_resp_data[97];
       end
     end
 
-    // FETCH POINTER, GATED PER RING
-    assign pointer_enable = activate_hit[ring] | follow_hit | rollback_hit | commit_onehot[ring];
+    // POINTER, GATED PER RING
+    // No source multiplexer sits in front of these flops: the write bus carries the value, and the gate opens only
+    // for the ring that it names.
+    assign pointer_write = activate_hit[ring] | follow_hit | commit_onehot[ring];
 
     clock_gate u_pointer_gate (
       .clk         (clk),
-      .enable      (pointer_enable),
+      .enable      (pointer_write),
       .reset       (reset),
       .scan_enable (scan_en),
       .gated_clk   (pointer_clock)
     );
 
     always_ff @(posedge pointer_clock) begin
-      if (reset) begin
-        pointer_q <= '0;
-        rollback_q <= '0;
-      end else if (activate_hit[ring]) begin
-        pointer_q <= alloc_activate_pointer;
-        rollback_q <= '0;
-      end else if (follow_hit) begin
-        pointer_q <= rd_resp_data[63:4];
-        rollback_q <= '0;
-      end else if (rollback_hit) begin
-        rollback_q <= rollback_q + beat_drop_count;
-      end else if (commit_onehot[ring]) begin
-        pointer_q <= fetch_next;
-        rollback_q <= '0;
-      end
+      pointer_q <= table_pointer;
+      cycle_q <= table_cycle;
+    end
+
+    clock_gate u_rollback_gate (
+      .clk         (clk),
+      .enable      (pointer_write | rollback_hit),
+      .reset       (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (rollback_clock)
+    );
+
+    always_ff @(posedge rollback_clock) begin
+      rollback_q <= pointer_write ? 3'd0 : table_rollback;
     end
 
     assign fetch_pointer[ring] = pointer_q;
+    assign cycle_state[ring] = cycle_q;
     assign rollback[ring] = rollback_q;
 
     // RING KEY, GATED PER RING
-    assign key_enable = start_hit[ring] | activate_hit[ring];
-
     clock_gate u_key_gate (
       .clk         (clk),
-      .enable      (key_enable),
+      .enable      (start_hit[ring]),
       .reset       (reset),
       .scan_enable (scan_en),
       .gated_clk   (key_clock)
     );
 
     always_ff @(posedge key_clock) begin
-      if (reset) begin
-        guest_q <= '0;
-        dci_q <= '0;
-        interrupter_q <= '0;
-      end else if (start_hit[ring]) begin
-        guest_q <= alloc_start_guest_slot;
-        dci_q <= alloc_start_dci;
-      end else if (activate_hit[ring]) begin
-        interrupter_q <= alloc_activate_interrupter;
-      end
+      guest_q <= key_guest_slot;
+      dci_q <= key_dci;
+    end
+
+    clock_gate u_interrupter_gate (
+      .clk         (clk),
+      .enable      (activate_hit[ring]),
+      .reset       (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (interrupter_clock)
+    );
+
+    always_ff @(posedge interrupter_clock) begin
+      interrupter_q <= key_interrupter;
     end
 
     assign ring_guest_slot[ring] = guest_q;
@@ -924,11 +1272,10 @@ module trb_prefetch #(
       prefetch_fault_cause <= '0;
     end else begin
       prefetch_fault_valid <= beat_fault;
-      prefetch_fault_function <= 4'(beat_ring >> LOCAL_BITS);
+      prefetch_fault_function <= beat_function;
       prefetch_fault_cause <= 3'd2;
     end
   end
-
   // LOOKUP STAGES 4 AND 5
   logic                 stage4_valid;
   logic                 stage4_grant;
@@ -948,9 +1295,12 @@ module trb_prefetch #(
   logic [127:0][INTR_BITS:0] side_column;
   logic [127:0]         op_onehot;
 
+  logic [127:0][62:0]   pointer_column;
+
   for (genvar ring = 0; ring < 128; ring++) begin : g_op_decode
     assign op_onehot[ring] = engine_grant & (op_ring == 7'(ring));
     assign side_column[ring] = {interrupter[ring], cycle_state[ring]};
+    assign pointer_column[ring] = {fetch_pointer[ring], rollback[ring]};
   end
 
   always_ff @(posedge clk) begin
