@@ -326,5 +326,22 @@ if {[llength $sparse]} {
 }
 verdict local-density $problems
 
+# THRESHOLD MIX
+# SLVT at most 32% of the cells, not counting taps, fill, decap and macros
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / max(1, $cells)}]
+puts [format "threshold mix: %d of %d cells are SLVT (%.1f%%)" $slvt $cells $share]
+set problems {}
+if {!$cells} { lappend problems "no standard cells" }
+if {$share > 32.0} { lappend problems [format "SLVT share %.1f%% over 32%%" $share] }
+verdict slvt-share $problems
+
 puts "check_floorplan: [expr {$checks - $failures}] of $checks checks pass"
 exit [expr {$failures ? 1 : 0}]
