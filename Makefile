@@ -89,8 +89,10 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha
 power-sources: $(PDN_DB)
 	tclsh scripts/power_sources.tcl $(BUILD)/pdn/bumps.csv $(BUILD)/pdn/straps.csv signoff/$(TOP).power.toml
 
-check-floorplan: $(PLACE_DB)
-	CHECK_DB=$(PLACE_DB) SPARSE_REGISTERS="$(SPARSE_REGISTERS)" $(OPENROAD) scripts/check_floorplan.tcl
+# The floorplan check reads the placed database in CI and the final one in make signoff
+CHECK_FLOORPLAN_DB ?= $(PLACE_DB)
+check-floorplan: $(CHECK_FLOORPLAN_DB)
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) SPARSE_REGISTERS="$(SPARSE_REGISTERS)" $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(PLACE_DB)
 	signoff run $(CONFIG) --early $(PLACE_DB) --out $(BUILD)/signoff/early -j $(THREADS)
@@ -106,4 +108,119 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/signoff $(BUILD)/cts $(BUILD)/route \
+	  $(BUILD)/final $(BUILD)/gds $(BUILD)/views $(BUILD)/checks
+
+# LAYOUT AFTER PLACEMENT
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+GDS := $(BUILD)/gds/$(TOP).gds
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.lef .v .spef .sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+STAGE_SDC := constraints/func.sdc constraints/common.sdc
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+STAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Wall time and peak memory of each stage, beside its log
+TIMED = /usr/bin/time -o $(@D)/time.log -f "%e s, %M kB peak"
+
+# Own checks that make signoff runs after the sign-off command
+PROJECT_CHECKS := check-floorplan scan-shift reset-check check-clock
+
+.PHONY: cts route final gds views signoff scan-shift reset-check check-clock
+
+$(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,flow/cts.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(PLACE_DB),)
+
+$(BUILD)/route/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,flow/route.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(CTS_DB),)
+
+$(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,flow/final.tcl flow/common.tcl $(ROUTE_DB),)
+
+$(BUILD)/gds/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(BUILD)/final/$(TOP).def $(PLATFORM_DIR)/KLayout/asap7.lyt $(STAGE_LEFS) $(CELL_GDS),)
+
+$(BUILD)/views/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,flow/views.tcl flow/timing_model.tcl flow/platform.tcl $(STAGE_SDC) $(FINAL_DB),$(VIEW_CORNERS))
+
+cts: $(CTS_DB)
+$(CTS_DB): $(BUILD)/cts/inputs.sha
+	@echo "cts: $(PLACE_DB) -> $@"
+	@STAGE_DIR=$(@D) PLACE_DB=$(PLACE_DB) $(TIMED) $(OPENROAD) flow/cts.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
+	@sed -n '/^reports/,$$p' $(@D)/log
+	@cat $(@D)/clock_tree.rpt $(@D)/time.log
+
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(BUILD)/route/inputs.sha
+	@echo "route: $(CTS_DB) -> $@"
+	@STAGE_DIR=$(@D) CTS_DB=$(CTS_DB) $(TIMED) $(OPENROAD) flow/route.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
+	@sed -n '/GRT-0096/,/GRT-0018/p' $(@D)/log
+	@grep -A4 "^route:" $(@D)/log
+	@sed -n '/^reports (route)/,$$p' $(@D)/log
+	@cat $(@D)/clock_tree.rpt $(@D)/time.log
+
+final: $(FINAL_DB)
+$(FINAL_DB): $(BUILD)/final/inputs.sha
+	@echo "final: $(ROUTE_DB) -> $@"
+	@STAGE_DIR=$(@D) ROUTE_DB=$(ROUTE_DB) $(TIMED) $(OPENROAD) flow/final.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
+	@grep "^final:" $(@D)/log
+	@cat $(@D)/time.log
+
+# GDS
+# The technology file is written next to the DEF, because KLayout reads its LEF paths relative to the
+# DEF's folder. The fakeram macros come without layout and stay empty cells in the stream.
+gds: $(GDS)
+$(GDS): $(BUILD)/gds/inputs.sha
+	@echo "gds: $(BUILD)/final/$(TOP).def -> $@"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final --lef-files $(STAGE_LEFS)
+	@GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final/$(TOP).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/final/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
+	@grep -E "ERROR|WARNING" $(@D)/log | sort | uniq -c | head -20
+	@cat $(@D)/time.log
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session that holds its corner alone
+views: $(VIEWS)
+$(VIEW_DIR)/$(TOP).lef: $(BUILD)/views/inputs.sha
+	@echo "views: $(FINAL_DB) -> $(VIEW_DIR)"
+	@STAGE_DIR=$(@D) FINAL_DB=$(FINAL_DB) $(TIMED) $(OPENROAD) flow/views.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
+	@grep "^views:" $(@D)/log
+
+$(addprefix $(VIEW_DIR)/$(TOP),.v .spef .sdc): $(VIEW_DIR)/$(TOP).lef ;
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP).spef
+	@STAGE_DIR=$(@D) FINAL_DB=$(FINAL_DB) SPEF=$< CORNER=$* \
+	  /usr/bin/time -o $(@D)/time_$*.log -f "%e s, %M kB peak" $(OPENROAD) flow/timing_model.tcl > $(@D)/log_$* 2>&1 \
+	  || { tail -30 $(@D)/log_$*; exit 1; }
+	@grep "^views:" $(@D)/log_$*
+
+# OWN CHECKS ON THE ROUTED DESIGN
+scan-shift: $(ROUTE_DB)
+	THREADS=4 scripts/scan_shift.sh $(ROUTE_DB) $(BUILD)/checks/scan_shift
+
+reset-check: $(VIEW_DIR)/$(TOP).v
+	scripts/reset_check.sh $(VIEW_DIR)/$(TOP).v $(BUILD)/checks/reset
+
+check-clock: $(ROUTE_DB)
+	CHECK_DB=$(ROUTE_DB) CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef $(OPENROAD) scripts/check_clock.tcl
+
+# SIGN-OFF
+# Rebuilds every stage whose inputs changed, then runs the sign-off command and each own check, and fails
+# if any of them failed
+signoff: $(GDS) $(VIEWS)
+	@status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_FLOORPLAN_DB=$(FINAL_DB) || status=1; \
+	done; \
+	exit $$status

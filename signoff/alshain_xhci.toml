@@ -2,12 +2,12 @@ include = ["signoff/alshain_xhci.limits.toml", "signoff/alshain_xhci.power.toml"
 design = "design.json"
 
 [vars]
-database = "build/route/alshain_xhci.odb"
+database = "build/final/alshain_xhci.odb"
 
 [files]
 synth = "build/synth/alshain_xhci.v"
 odb = "$database"
-gds = "build/final/alshain_xhci.gds"
+gds = "build/gds/alshain_xhci.gds"
 
 # MODES
 [[mode]]
