@@ -4,7 +4,8 @@ Alshain-XHCI design review
 The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
 through it step by step, recomputed its budgets and reported only faults they could show, and the plan was then
 fixed. R1 to R16 come from that review. R17 to R22 come from a second review of the fixed plan, and each became a
-rule of the design. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
+rule of the design. R23 to R26 were found by the models and the bench, and R27 to R29 while the RTL was reworked
+for timing. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
 Alshain-XHCI interface. Nothing in the requirements was eased by any fix.
 
 Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are the two Murphi models run by
@@ -198,3 +199,24 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - high
      - Every transfer from the rise of ``rst_fabric_n`` until the handshake ends gets ERROR.
      - ``+test=reset_fabric``, ``+test=power_up``
+   * - R27
+     - The slot-table word register of the remap unit moved to a new word and still forwarded the data of the old
+       one, so a lookup right after could see the wrong physical slot and fault its function.
+     - high
+     - The forwarding valid bit is cleared whenever the register moves to another word.
+     - ``+test=remap``
+   * - R28
+     - A Link TRB at a page end returns on R ahead of the older pair of its ring. Taken as a barrier, it drops the
+       older TRBs on arrival, the ring fetches both pairs again, and a doorbell that counted as a hit waits 173
+       cycles.
+     - medium
+     - A Link that is the newest slot fetched drops only itself, with no epoch flip, and is fetched again once the
+       ring has drained.
+     - ``+test=virus`` ``hit_latency`` (seeds 1 to 11, 28 and 30)
+   * - R29
+     - With the refill path registered, a beat takes three cycles from R to its bank, and a doorbell whose next TRB
+       is still landing waits for its bank's turn behind other fast-path rings. The worst hit takes 11 cycles.
+     - medium
+     - Open. In a cycle without an ordered fast-path pick every fast-path ring is offered as urgent, which brought
+       the worst case from 173 to 11 cycles, not to 10.
+     - ``+test=virus`` ``hit_latency``

@@ -77,6 +77,11 @@ After a fence is lifted a ring may start again either from its context in memory
 still holds, because the interface note leaves that open. The first descriptor after the restart may therefore skip
 forward along the ring, and every later one is checked strictly.
 
+The model is reset when ``rst_core_n`` is seen low, not when a run asks for the reset, because the block may still
+send an event, a message or a descriptor at the clock edge in between. A ring set up with DCS 0 starts with every
+unproduced slot holding cycle bit 1, as software leaves a ring on its second lap, so a zero word is never taken for
+a valid TRB.
+
 The runs ``reset_core``, ``reset_fabric`` and ``power_up`` check the first access after their reset in the same way.
 From the first fabric cycle after the reset, we write IMOD of the last interrupter of each function in turn and read
 it back after every write answered OKAY, until a read is served. These interrupters carry no traffic in the three

@@ -9,6 +9,10 @@ Run                         Stage        WNS (ps)    TNS (ns)       Hold    Over
 ==========================  ===========  ==========  =============  ======  ========  =====  ==========  ======================
 Trial placement             placement    -1,035.7    -9,389         --      --        --     54,646      trial_placement.rst
 First flow run              placement    -1,187.2    -10,503        --      --        --     57,896      first_flow_placement.rst
+Placement of 9d0be5c        placement    -1,518.0    -11,055        --      --        --     57,728      first_clock_tree.rst
+First clock tree            clock tree   -1,222.1    -11,821        --      --        --     --          first_clock_tree.rst
+Timing rework               placement    -1,054.4    -2,610         --      --        --     50,172      timing_rework_placement.rst
 ==========================  ===========  ==========  =============  ======  ========  =====  ==========  ======================
 
-Area is the placed standard-cell and macro area that OpenROAD reports.
+Area is the placed standard-cell and macro area that OpenROAD reports. The clock-tree row gives the slack where
+setup repair was stopped, and no hold figure, because hold repair was stopped before it finished.

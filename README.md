@@ -7,63 +7,70 @@ caches endpoint contexts in a 4-way cache, prefetches four TRBs for each of 128 
 to the protocol engine. Completions come back on a 96-bit stream and become event TRBs and interrupt messages,
 written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
-![First flow placement](runs/first_flow_placement.png)
+![Timing rework placement](runs/timing_rework_placement.png)
 
-The picture is the first placement by the committed flow (runs/first_flow_placement.rst): SRAMs in orange,
-registers dark blue, M8 and M9 supply straps in red (VDD) and green (VSS).
+The picture is the placement of commit f812c01 (runs/timing_rework_placement.rst): SRAMs in orange, registers dark
+blue, M8 and M9 supply straps in red (VDD) and green (VSS).
 
-**The design is not signed off.** It is in its first full pass. The RTL passes ten of the twelve testbench runs, but
-it is about six times the planned cell count and misses the core clock by about 1.2 ns at placement, so the outline
-and the RTL are not frozen.
+**The design is not signed off.** It is in its first full pass. The RTL passes eleven of the twelve testbench runs,
+but it is about five times the planned cell count and misses the core clock by about 1.05 ns at placement, the
+clock tree misses its insertion and skew targets, and no database has been routed yet, so the outline and the RTL
+are not frozen.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` on commit 1fd7228. Layout figures come from `make ci`
-on a clean checkout of commit c3cec5f, which gave the same figures as the run in runs/first_flow_placement.rst.
+Bench figures come from `signoff run --only lock,design,bench` and layout figures from `make ci`, both on a clean
+checkout of commit f812c01. Clock-tree figures come from the first tree, built on the placement of commit 9d0be5c
+(runs/first_clock_tree.rst). Later commits change only the flow after placement, the checks and documents.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -1,187 ps at placement (open) | runs/first_flow_placement.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +1,046 ps at placement | runs/first_flow_placement.rst |
-| Hold at FF | slack >= 0 | not run (no clock tree yet) | |
-| Cells | about 50,000 | 327,799 after synthesis (open) | runs/first_flow_placement.rst |
-| Outline | 1.2:1, 56% utilization | 356.7 x 297.3 um core, 55% after placement | runs/first_flow_placement.rst |
-| Pin edges | AXI north, streams east, AHB and test west | pins placed by side in flow/pins.tcl, held by scripts/check_floorplan.tcl in CI | |
-| Signal layers | M1 to M7 | set in the flow; not routed yet | flow/platform.tcl |
-| SLVT share | at most 32% of cells | 21.0% after placement | runs/first_flow_placement.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | not run (no clock tree yet) | |
+| Core clock at SS | 850 MHz, WNS >= 0 | WNS -1,054 ps, TNS -2,610 ns at placement (open) | runs/timing_rework_placement.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +1,053 ps at placement | runs/timing_rework_placement.rst |
+| Hold at FF | slack >= 0 | not reached (hold repair stopped on the first tree) | runs/first_clock_tree.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 249,699 after synthesis (open) | runs/timing_rework_placement.rst |
+| Outline | 1.2:1, 56% utilization | 356.7 x 297.3 um core held, 47% after placement | runs/timing_rework_placement.rst |
+| Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl in CI (pass) | |
+| Signal layers | M1 to M7 | set in the flow and held by the floorplan check; not routed yet | flow/route.tcl |
+| SLVT share | at most 32% of cells | 17.6% after placement | runs/timing_rework_placement.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 127 ps / 625 ps on the first tree (open) | runs/first_clock_tree.rst |
 | Static IR drop | 3% at 1.25 x virus power | not run | |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
-| descriptor_rate | >= 1.0 per core cycle | 0.98 (open) | `+test=virus` |
+| descriptor_rate | >= 1.0 per core cycle | 0.9811 (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
-| hit_latency | <= 10 core cycles | 9 | `+test=virus` |
+| hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
 
 ## Status
 
 Closed:
 
-- Interface specification, plan, review table (R1 to R26) and integration notes in doc/.
+- Interface specification, plan, review table (R1 to R29) and integration notes in doc/.
 - Murphi models of the prefetch protocol and of the lookup pipeline (`make model`), with every old rule shown
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
-- Self-checking testbench with its reference model, twelve runs.
+- Self-checking testbench with its reference model, twelve runs; eleven pass, including `+test=fence`.
 - Constraints for `func` and `shift`, and the flow through placement, with scan chains stitched after global
   placement.
+- Flow stages after placement (clock tree with the SRAM clock pins on the register tree, routing, fill, GDS,
+  LEF, Liberty per corner, netlist, SPEF, SDC) and `make signoff`. Only the clock tree has run on the real design.
+- Own checks: scan shift through all 16 chains (pass on the placed design of commit c3cec5f), four-state reset in
+  Icarus (the 9 control outputs known after reset on the synthesized and placed netlists of c3cec5f), clock skew and
+  insertion, SLVT share, and the floorplan and scan check in CI. Each was seen to fail on a bad input.
 
-Open, each also in signoff/pending where the sign-off command judges it:
+Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
+project's scripts:
 
-- `+test=miss` fails: allocation runs at about six contexts a microsecond with one context fill in flight, so the
-  run's churn of 384 contexts never evicts its victims.
-- `+test=fence` fails its rate check: other functions deliver 37 descriptors in about 700 core cycles while one is
-  fenced, against 40 asked. Four prefetch slots a ring and three round trips at each Link TRB limit the supply.
+- Timing: the grant loop (fast-path flags, three-level arbiter pick, key and set scramble into the stage-4 SRAM
+  addresses) is the worst path at -1,054 ps, followed by the fence vector and the reset into many units.
+- Size: 249,699 cells after synthesis against 150,000 allowed. `NUM_FUNCTIONS` = 8 saved only about 1% at the
+  first synthesis, so the block stays at 16.
+- `+test=miss` fails: allocation runs with one context fill in flight, so the run's churn of 384 contexts never
+  evicts its victims.
+- hit_latency is 11 against 10: a refill beat now takes three cycles from R to its bank (review item R29).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
-- Size: 327,799 cells after synthesis against about 50,000 planned. The ring table, its per-ring control and the
-  outstanding-descriptor table dominate. `NUM_FUNCTIONS` = 8 saves only about 1%, so the block stays at 16.
-- Timing: the tag hit, the R-beat decode and the fence vector fan out to all 128 rings in one cycle.
-- Seen outside the sign-off runs: `+test=ring_order` fails with `+seed=3` and `+seed=4` (not yet diagnosed), and
-  `+test=virus` reached a hit latency of exactly 10 in one local build, against 9 in the sign-off run.
-- Not yet written: clock tree, routing, ECO, sign-off run, hand-off views, power and IR analysis, gate-level and
-  scan shift simulations, coverage and mutants.
+- Clock tree: 625 ps insertion and 127 ps skew against 350 and 80; hold repair at this size was too slow to finish.
+- Not yet reached: detailed routing, a routed GDS, the whole sign-off run in both modes, power and IR analysis,
+  gate-level simulation, coverage and mutants (mutants wait for a bench that passes whole).
 
 ## Building and testing
 
@@ -73,13 +80,17 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-took 88 minutes on a clean checkout with 8 threads, mostly synthesis and placement of the oversized netlist.
+took 62 minutes on a clean checkout of f812c01 with 8 threads, mostly synthesis and placement of the oversized
+netlist.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (needs the Debian package
-`rumur`), `make power-sources`.
+`make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the own checks
+(`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`). It has not been run to the
+end. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`, `gds`, `views`, `model`
+(needs the Debian package `rumur`), `power-sources`.
 
-Tools: Yosys with `read_slang`, OpenROAD, Verilator, Tcl with tcllib, the ASAP7 platform of OpenROAD-flow-scripts,
-and the installed `signoff` command, which is the project's sign-off and is not part of this repository.
+Tools: Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Tcl with tcllib, the ASAP7 platform of
+OpenROAD-flow-scripts, and the installed `signoff` command, which is the project's sign-off and is not part of this
+repository.
 
 ## Layout of the repository
 
@@ -92,6 +103,7 @@ and the installed `signoff` command, which is the project's sign-off and is not 
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | one Tcl script a flow stage |
 | scripts/ | own checks and generators |
+| tests/cases/ | own test inputs (the clock gate model for the scan and reset simulations) |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification and notes (reStructuredText) |
 | runs/ | run table and run records |
