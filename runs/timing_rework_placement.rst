@@ -53,10 +53,18 @@ scramble into the stage-4 SRAM address registers of the cache and the slot table
 to compute the stage-4 addresses of every ring ahead, so that the one-hot grant only selects them, and to register
 the fence and the reset once more in each consumer.
 
+Checks on this placement
+------------------------
+
+- The floorplan check passed its eight checks. The scan chains are 2,558 or 2,559 flops on clk_core and 439 on
+  clk_fabric, and scripts/scan_shift.sh shifted a stream through all 16 and got it back after exactly each
+  chain's length. scripts/reset_check.sh on the synthesized netlist found the 9 control outputs known after reset
+  (473 of 577 data output bits stay unknown, which the check allows).
+- The tree step of flow/cts.tcl alone (repair not run) gives clk_core 477 to 635 ps at SS, skew 157 ps, with the
+  SRAM clock pins at 594 to 633 ps. The netlist now has 741 clock gates against 327, and the skew grew with them.
+
 What was not checked
 --------------------
 
-- The scan chains are 2,558 or 2,559 flops on clk_core and 439 on clk_fabric; the floorplan check passed its eight
-  checks. No clock tree was built on this placement.
 - The outline was sized for the earlier netlist, so utilization is 47% against the 56% target. It stays until the
   RTL is frozen, so that the bump map and power sources do not move.

@@ -20,8 +20,9 @@ are not frozen.
 ## Targets and results
 
 Bench figures come from `signoff run --only lock,design,bench` and layout figures from `make ci`, both on a clean
-checkout of commit f812c01. Clock-tree figures come from the first tree, built on the placement of commit 9d0be5c
-(runs/first_clock_tree.rst). Later commits change only the flow after placement, the checks and documents.
+checkout of commit f812c01, and the clock-tree figures from the tree step of flow/cts.tcl on that placement. Repair
+after the tree ran only on the placement of 9d0be5c (runs/first_clock_tree.rst). Later commits change only the flow
+after placement, the checks and documents.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -33,7 +34,7 @@ checkout of commit f812c01. Clock-tree figures come from the first tree, built o
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl in CI (pass) | |
 | Signal layers | M1 to M7 | set in the flow and held by the floorplan check; not routed yet | flow/route.tcl |
 | SLVT share | at most 32% of cells | 17.6% after placement | runs/timing_rework_placement.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | 127 ps / 625 ps on the first tree (open) | runs/first_clock_tree.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 157 ps / 635 ps on a tree of the f812c01 placement (open) | runs/timing_rework_placement.rst |
 | Static IR drop | 3% at 1.25 x virus power | not run | |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9811 (open) | `+test=virus` |
@@ -53,9 +54,9 @@ Closed:
   placement.
 - Flow stages after placement (clock tree with the SRAM clock pins on the register tree, routing, fill, GDS,
   LEF, Liberty per corner, netlist, SPEF, SDC) and `make signoff`. Only the clock tree has run on the real design.
-- Own checks: scan shift through all 16 chains (pass on the placed design of commit c3cec5f), four-state reset in
-  Icarus (the 9 control outputs known after reset on the synthesized and placed netlists of c3cec5f), clock skew and
-  insertion, SLVT share, and the floorplan and scan check in CI. Each was seen to fail on a bad input.
+- Own checks: scan shift through all 16 chains (pass on the placement of f812c01), four-state reset in Icarus (the 9
+  control outputs known after reset on the synthesized netlist of f812c01), clock skew and insertion, SLVT share,
+  and the floorplan and scan check in CI. Each was seen to fail on a bad input.
 
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
@@ -68,7 +69,7 @@ project's scripts:
   evicts its victims.
 - hit_latency is 11 against 10: a refill beat now takes three cycles from R to its bank (review item R29).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
-- Clock tree: 625 ps insertion and 127 ps skew against 350 and 80; hold repair at this size was too slow to finish.
+- Clock tree: 635 ps insertion and 157 ps skew against 350 and 80; hold repair at this size was too slow to finish.
 - Not yet reached: detailed routing, a routed GDS, the whole sign-off run in both modes, power and IR analysis,
   gate-level simulation, coverage and mutants (mutants wait for a bench that passes whole).
 
