@@ -71,7 +71,8 @@ project's scripts:
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
 - Clock tree: 635 ps insertion and 157 ps skew against 350 and 80; hold repair at this size was too slow to finish.
 - Not yet reached: detailed routing, a routed GDS, the whole sign-off run in both modes, power and IR analysis,
-  gate-level simulation, coverage and mutants (mutants wait for a bench that passes whole).
+  gate-level simulation, coverage and mutants. Both of the last need every run to pass, and `signoff run --only
+  coverage` on f27c542 stopped at `+test=miss`.
 
 ## Building and testing
 
