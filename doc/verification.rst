@@ -164,10 +164,12 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
      - Exactly seven descriptors for the full ring, the others above 0.5 descriptors a cycle, ERDP writes without wait
        states free the ring; R3
    * - ``miss``
-     - Eight functions of hot rings, four victim rings blocked by full event rings while 384 endpoints of four other
-       functions are rung once each, in two rounds (fills answered first, then TRB reads first); victims freed by ERDP
-     - Victim contexts filled again, each victim TRB once and in order, hit latency under misses at most 10; R8, R9,
-       R22
+     - Eight functions of hot rings and four victim rings blocked by full event rings, each victim in a context set
+       that holds no hot context. In each of two rounds (fills answered first, then TRB reads first) four other
+       functions ring 32 new endpoints once each, eight in the set of every victim, with at most two doorbells of a
+       function waiting for allocation. The victims are freed by ERDP once every churn ring has delivered
+     - A victim context filled again in each round, each victim TRB once and in order, every churn ring delivered
+       within 20,000 core cycles, hit latency under misses at most 10; R8, R9, R22
    * - ``ring_order``
      - Doorbells 0 to 60 cycles after the refill of the same TRB was issued (read held 150 cycles); the first TRB of
        a TD published last, with and without a refill in flight; a Link at the end of a page whose next page answers
@@ -245,7 +247,11 @@ Limits
   runs from random and all-ones starts.
 - PORT_MAP is not changed while traffic runs, and FN_DROPPED and CPL_ERRORS are not driven to saturation.
 - The case of R9 needs the block to evict the context of a ring that still holds prefetched TRBs. The ``miss`` run
-  fails when no victim's context is filled a second time, rather than passing without the case.
+  fails when no victim's context is filled a second time in a round, rather than passing without the case.
+- Allocation throughput is not specified, and the block serves one context fill at a time, so churn spread over all
+  64 sets does not evict a victim within the run. The ``miss`` run therefore picks its endpoints with the set mapping
+  of the lookup micro-architecture note (entry bits 5:0, the DCI shifted up by one and 39 times the function, XORed).
+  If that mapping changes, the run fails its coverage check.
 - A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, because
   the interface note does not say when a TRB is examined. The ``faults`` run therefore checks only that nothing from
   the malformed TRB onwards is delivered.

@@ -1071,77 +1071,165 @@ package xhci_runs_pkg;
     // ==================================================================
     // RUN miss: misses under full hit traffic, grants to a missing ring, doorbell latency under misses
 
+    // Context cache set of an endpoint: the low six bits of its slot table entry, the DCI shifted up by one and the
+    // function's scramble 39 * f, all XORed.
+    function int context_set(int function_number, int guest_slot, int dci);
+      int entry = function_number * SLOTS_PER_FUNCTION + guest_slot;
+      return (entry ^ (dci << 1) ^ (39 * function_number)) & 63;
+    endfunction
+
+    function bit set_in_use(int cache_set, int ids [$]);
+      foreach (ids[i])
+        if (context_set(model.rings[ids[i]].function_number, model.rings[ids[i]].guest_slot,
+                        model.rings[ids[i]].dci) == cache_set)
+          return 1;
+      return 0;
+    endfunction
+
+    // Churn rings of one function that were rung and whose allocation has not been seen on AXI yet.
+    function int allocations_waiting(int ids [$], bit rung [int], int function_number);
+      int count = 0;
+      foreach (ids[i])
+        if (rung.exists(ids[i]) && model.rings[ids[i]].function_number == function_number
+            && model.rings[ids[i]].context_fills == 0 && model.rings[ids[i]].fetched.size() == 0)
+          count++;
+      return count;
+    endfunction
+
+    task wait_delivered(input int ids [$], input int count, input int limit, output bit reached);
+      longint start = edge_now();
+      while (1) begin
+        reached = 1;
+        foreach (ids[i])
+          if (model.rings[ids[i]].delivered < count)
+            reached = 0;
+        if (reached || edge_now() - start >= limit)
+          break;
+        core_cycles(16);
+      end
+    endtask
+
     task run_miss();
       int victims [$];
-      int churn [$];
+      int churn [2][$];
+      bit slot_taken [int];
+      bit rung [int];
+      int victim_fills [$];
       int refilled = 0;
       int target;
+      bit reached;
+      int churn_limit = 20000;            // core cycles for a churn round
 
       power_up();
       setup_msi_table();
       busy_functions(0, 7, 12);
+
+      // Victim sets hold no hot context. A line hit every few cycles keeps tree pseudo-LRU pointing away from its
+      // half of the set, so a victim in that half would never be replaced.
       for (int f = 8; f < 12; f++) begin
         int id;
+        int dci = 4;
+        while (dci < 31 && (set_in_use(context_set(f, 3, dci), pump_rings)
+                            || set_in_use(context_set(f, 3, dci), victims)))
+          dci++;
         setup_function(f, 15);
         map_slot(f, 3);
         setup_interrupter(f * INTERRUPTERS_PER_FUNCTION, 4, 0, 1);
         consumer_skip[f * INTERRUPTERS_PER_FUNCTION] = 1;
-        id = new_ring(f, 3, 4, 0, 0, 64);
+        id = new_ring(f, 3, dci, 0, 0, 64);
         model.produce(id, 24);
         victims.push_back(id);
       end
+
+      // CHURN ENDPOINTS
+      // Every round puts two new contexts of each churn function into the set of each victim, eight a set. The
+      // blocked victim is not looked up meanwhile, so pseudo-LRU evicts it after about four. One context fill is
+      // served at a time, so churn spread over all 64 sets would not reach the victims in time.
       for (int f = 12; f < 16; f++) begin
         setup_function(f, 0);
         setup_interrupter(f * INTERRUPTERS_PER_FUNCTION, 1024, 0, 1);
-        for (int g = 1; g <= 32; g++) begin
-          map_slot(f, g);
-          churn.push_back(new_ring(f, g, 2 + g % 3, 0, 0, 8));
-          churn.push_back(new_ring(f, g, 12 + g % 5, 0, 0, 8));
-          churn.push_back(new_ring(f, g, 25, 0, 0, 8));
-        end
       end
+      for (int round = 0; round < 2; round++)
+        foreach (victims[v]) begin
+          ring_record victim = model.rings[victims[v]];
+          int victim_set = context_set(victim.function_number, victim.guest_slot, victim.dci);
+          for (int f = 12; f < 16; f++) begin
+            int taken = 0;
+            for (int g = 1; g < 64 && taken < 2; g++)
+              for (int dci = 2; dci < 32 && taken < 2; dci++)
+                if (!slot_taken.exists(f * SLOTS_PER_FUNCTION + g) && context_set(f, g, dci) == victim_set) begin
+                  slot_taken[f * SLOTS_PER_FUNCTION + g] = 1;
+                  map_slot(f, g);
+                  churn[round].push_back(new_ring(f, g, dci, 0, 0, 8));
+                  taken++;
+                end
+            if (taken < 2)
+              fail($sformatf("function %0d has no two free guest slots for context set %0d", f, victim_set));
+          end
+        end
+
       start_pump();
       start_consumer();
       wait_running(0, 7, 4);
       foreach (victims[v])
         ring(victims[v]);
       target = 3;
-      for (int n = 0; n < 8000; n += 16) begin
-        bit done = 1;
-        foreach (victims[v])
-          if (model.rings[victims[v]].delivered < target)
-            done = 0;
-        if (done)
-          break;
-        core_cycles(16);
-      end
+      wait_delivered(victims, target, 8000, reached);
 
       // two rounds of cache pressure: fills answered first, then refills answered first
       model.latency_on = 1;
-      for (int phase = 0; phase < 2; phase++) begin
-        knobs.context_read_extra = phase ? 80 : 0;
-        knobs.trb_read_extra = phase ? 0 : 80;
-        for (int i = phase; i < churn.size(); i += 2) begin
-          while (ahb_queue.size() > 6)
-            @(fabric_tick);
-          model.produce(churn[i], 1);
-          ring(churn[i]);
+      for (int round = 0; round < 2; round++) begin
+        longint start;
+        int round_refilled = 0;
+        string order;
+        knobs.context_read_extra = round ? 80 : 0;
+        knobs.trb_read_extra = round ? 0 : 80;
+        start = edge_now();
+
+        // At most two doorbells of a function wait for allocation, so its allocation queue never overflows into a
+        // slot scan. A scan reads the first beat of all 31 contexts of its slot, and scans run one after another, so
+        // they would take most of the round.
+        rung.delete();
+        while (rung.size() < churn[round].size() && edge_now() - start < churn_limit) begin
+          foreach (churn[round][i]) begin
+            int id = churn[round][i];
+            if (!rung.exists(id) && ahb_queue.size() < 4
+                && allocations_waiting(churn[round], rung, model.rings[id].function_number) < 2) begin
+              model.produce(id, 1);
+              ring(id);
+              rung[id] = 1;
+            end
+          end
+          core_cycles(4);
         end
-        core_cycles(1500);
+
+        // Every churn context has been filled once its descriptor is out, so the victims are rung only then.
+        wait_delivered(churn[round], 1, churn_limit - int'(edge_now() - start), reached);
+        if (!reached)
+          fail($sformatf("churn round %0d: not every churn ring delivered within %0d core cycles", round,
+                         churn_limit));
+        note($sformatf("churn round %0d: %0d contexts in %0d core cycles", round, churn[round].size(),
+                       edge_now() - start));
+
         target += 3;
+        victim_fills.delete();
         foreach (victims[v]) begin
+          victim_fills.push_back(model.rings[victims[v]].context_fills);
           consume_events(model.rings[victims[v]].function_number * INTERRUPTERS_PER_FUNCTION);
           ring(victims[v]);
         end
-        for (int n = 0; n < 8000; n += 16) begin
-          bit done = 1;
-          foreach (victims[v])
-            if (model.rings[victims[v]].delivered < target)
-              done = 0;
-          if (done)
-            break;
-          core_cycles(16);
-        end
+        wait_delivered(victims, target, 8000, reached);
+        foreach (victims[v])
+          if (model.rings[victims[v]].context_fills > victim_fills[v])
+            round_refilled++;
+        note($sformatf("churn round %0d: %0d of %0d victim contexts filled again", round, round_refilled,
+                       victims.size()));
+        if (round)
+          order = "refills";
+        else
+          order = "fills";
+        if (round_refilled == 0)
+          fail($sformatf("no victim ring missed in churn round %0d (%s answered first)", round, order));
       end
       model.latency_on = 0;
       knobs.context_read_extra = 0;
