@@ -31,6 +31,7 @@
   "rtl/sram_64x256.sv",
   "rtl/sync_bit.sv",
   "rtl/sync_fifo.sv",
+  "rtl/prefetch_decode.sv",
   "rtl/trb_prefetch.sv"
  ],
  "inc": [],

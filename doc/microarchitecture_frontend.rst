@@ -259,16 +259,23 @@ Interrupt messages
 ~~~~~~~~~~~~~~~~~~
 
 A written event sets ``pending`` when IE is 1. An interrupter that is pending with IE = 1 and IMODC = 0 is
-selected round-robin into one of four message slots. Selection clears ``pending`` and records the function's
-count of queued events. The slot reads the entry at ``MSI_BASE + 16*k`` and waits until the function's count of
-completed event writes (B) reaches the recorded count. Both AXI requests of a slot leave from registers that are
+selected round-robin into one of four message slots. Selection clears ``pending`` and copies the function's count
+of open event writes (issued, B not yet returned) into the slot. The slot reads the entry at ``MSI_BASE + 16*k`` and
+counts that copy down on the function's B responses until it reaches zero, so it may wait for a few events more
+than it announces, never fewer. Both AXI requests of a slot leave from registers that are
 loaded only when empty, so a message takes one cycle more than its requests need. It then writes the message and waits for its reload, which
 loads IMODC from IMODI, sets IP and frees the interrupter for the next selection. IMODC counts down on a free-running
 tick every 213 cycles.
 
-The reload rides on the next completion of the same interrupter: that completion's row arrives at S3 anyway, and its
+Each counter has its own clock gate. The reload rides on the next completion of the same interrupter: that completion's row arrives at S3 anyway, and its
 IMODI is taken from there, so a reload takes no SRAM cycle of its own under load. A reload operation through the
-register pipeline is queued only when no completion waits at S1, or after 127 cycles of waiting.
+register pipeline is queued only when no completion waits at S1, or after 127 cycles of waiting. A reload that
+rides on a completion yields to a queued reload in the same cycle, so one counter is loaded at a time.
+
+The fence reaches the event pipeline registered at S3 and acts at S4, one cycle after FN_FENCE or the fault that
+sets it. The interface specification orders a fence only against doorbells of the same function, and completions
+arrive on their own port, so an event still written in that cycle is the same as its completion arriving one cycle
+earlier.
 
 Open points of the interface specification
 ------------------------------------------

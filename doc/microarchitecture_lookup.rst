@@ -84,8 +84,11 @@ when the pick is empty. The arbiter sees at most one fast-path ring a cycle, so 
 doorbell order, each in the first cycle that serves its bank. A ring leaves the queue at its grant, at a miss or when
 it stops being active. A doorbell that finds the queue full is served by the round-robin.
 
-The set scramble of the granted function (``op_scramble``, below) is selected by the one-hot function grant beside
-the function index, so the context set costs no more logic after the grant than before.
+Each function's pick carries the whole cycle-4 word: context set, function, guest slot, DCI, read slot and ring.
+The set (guest slot, DCI and the function's scramble, XORed) is formed beside the per-function picks, in parallel
+with the longer pick across functions, so the one-hot function grant only selects the finished word (``op_set``
+and the rest of the operation bus) in one AND-OR level. The ring key that the set comes from changes only at
+allocation, while the ring cannot be granted.
 
 The arbiter also holds FN_WEIGHT, FN_FENCE and FN_STATUS. A fault keeps the first cause. A fence write of 0 clears
 FENCED and the cause.

@@ -310,7 +310,7 @@ module alshain_xhci
   logic [3:0]               op_function;
   logic [GUEST_BITS-1:0]    op_guest_slot;
   logic [4:0]               op_dci;
-  logic [5:0]               op_scramble;
+  logic [5:0]               op_set;
   logic [6:0]               op_ring;
   logic                     cancel_valid;
   logic [6:0]               cancel_ring;

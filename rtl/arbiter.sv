@@ -66,7 +66,7 @@ module arbiter
   output logic [3:0]                              op_function,
   output logic [GUEST_BITS-1:0]                   op_guest_slot,
   output logic [4:0]                              op_dci,
-  output logic [5:0]                              op_scramble,
+  output logic [5:0]                              op_set,
   output logic [6:0]                              op_ring
 );
 
@@ -93,15 +93,19 @@ module arbiter
   end
 
   // PER-FUNCTION PICKS
+  // Each function's pick carries the whole cycle 4 operation word of its ring, context set included. The set is a
+  // function of the ring's registered key only, so it is worked out beside the picks, and after the function
+  // grant one AND-OR selects the word.
   localparam int LOCAL_BITS = $clog2(R);
   localparam int PICK_BITS = KEY_BITS + LOCAL_BITS;
+  localparam int WORD_BITS = 6 + 4 + KEY_BITS + 7;
 
   logic [N-1:0]                function_open;
   logic [N-1:0]                any_normal;
   logic [N-1:0]                any_urgent;
   logic [N-1:0][R-1:0]         local_normal;
   logic [N-1:0][R-1:0]         local_pick;
-  logic [N-1:0][PICK_BITS-1:0] key_pick;
+  logic [N-1:0][WORD_BITS-1:0] function_word;
   logic [N-1:0]                pick_cancelled;
 
   assign function_open = ~fenced & ~remap_hold;
@@ -113,8 +117,13 @@ module arbiter
     logic                        normal_found;
     logic                        urgent_found;
     logic [R-1:0][PICK_BITS-1:0] ring_key;
+    logic [PICK_BITS-1:0]        key_pick;
+    logic [GUEST_BITS-1:0]       pick_guest_slot;
+    logic [4:0]                  pick_dci;
+    logic [5:0]                  pick_set;
 
-    assign request = ring_eligible[f*R +: R];
+    // The fence and the flush hold are flops, so they mask the requests ahead of the late fast-path flags
+    assign request = ring_eligible[f*R +: R] & {R{function_open[f]}};
     assign urgent_request = request & ring_urgent[f*R +: R];
 
     rotate_pick #(.WIDTH(R)) u_normal (
@@ -130,8 +139,8 @@ module arbiter
       .any     (urgent_found)
     );
 
-    assign any_normal[f] = normal_found & function_open[f];
-    assign any_urgent[f] = urgent_found & function_open[f];
+    assign any_normal[f] = normal_found;
+    assign any_urgent[f] = urgent_found;
 
     // An open function with a fast-path ring is granted only for that ring, so one key select serves both levels.
     assign local_pick[f] = urgent_found ? local_urgent : local_normal[f];
@@ -143,8 +152,14 @@ module arbiter
     onehot_mux #(.WIDTH(R), .DATA_BITS(PICK_BITS)) u_key (
       .select (local_pick[f]),
       .data   (ring_key),
-      .result (key_pick[f])
+      .result (key_pick)
     );
+
+    assign pick_guest_slot = key_pick[PICK_BITS-1 -: GUEST_BITS];
+    assign pick_dci = key_pick[LOCAL_BITS + 2 +: 5];
+    assign pick_set = pick_guest_slot[5:0] ^ {pick_dci, 1'b0} ^ context_scramble(4'(f));
+    assign function_word[f] = {pick_set, 4'(f), key_pick[PICK_BITS-1:LOCAL_BITS],
+                               7'(f * R) | 7'(key_pick[LOCAL_BITS-1:0])};
 
     assign pick_cancelled[f] = |(local_pick[f] & cancel_mask[f*R +: R]);
   end
@@ -198,96 +213,63 @@ module arbiter
 
   // DECISION
   logic         grant_possible;
+  logic         bubble_request;
   logic         take_urgent;
   logic         take_normal;
   logic         new_round;
   logic         bubble;
+  logic [N-1:0] normal_function;
   logic [N-1:0] function_grant;
 
   assign grant_possible = grant_enable & ~walk_active;
+  assign bubble_request = remap_request | cache_request | engine_request | drain_request;
   assign take_urgent = grant_possible & urgent_found_any;
-  assign bubble = ~walk_active & ~take_urgent & (remap_request | cache_request | engine_request | drain_request);
-  assign take_normal = grant_possible & ~bubble & ~take_urgent & normal_found_any;
+  assign bubble = ~walk_active & ~take_urgent & bubble_request;
+  assign take_normal = grant_possible & ~urgent_found_any & ~bubble_request & normal_found_any;
   assign new_round = take_normal & ~credit_found_any;
 
   assign remap_grant = bubble & remap_request;
   assign cache_grant = bubble & ~remap_request & cache_request;
   assign engine_grant = bubble & ~remap_request & ~cache_request & engine_request;
 
-  always_comb begin
-    function_grant = '0;
-    if (take_urgent)
-      function_grant = urgent_function;
-    else if (new_round)
-      function_grant = round_function;
-    else if (take_normal)
-      function_grant = credit_function;
-  end
-
-  // Whether the grant falls on the missing ring, worked out for each of the three function picks
-  logic cancel_urgent;
-  logic cancel_round;
-  logic cancel_credit;
-  logic grant_cancelled;
-
-  assign cancel_urgent = |(urgent_function & pick_cancelled);
-  assign cancel_round = |(round_function & pick_cancelled);
-  assign cancel_credit = |(credit_function & pick_cancelled);
-  assign grant_cancelled = take_urgent ? cancel_urgent : new_round ? cancel_round : cancel_credit;
-
-  // RING GRANT AND KEY
-  logic [PICK_BITS-1:0]       grant_key;
-  logic [FUNCTION_BITS-1:0]   grant_function_index;
-
-  onehot_mux #(.WIDTH(N), .DATA_BITS(PICK_BITS)) u_grant_key (
-    .select (function_grant),
-    .data   (key_pick),
-    .result (grant_key)
-  );
-
-  onehot_encode #(.WIDTH(N)) u_grant_function (
-    .onehot (function_grant),
-    .index  (grant_function_index)
-  );
+  assign normal_function = credit_found_any ? credit_function : round_function;
+  assign function_grant = ({N{take_urgent}} & urgent_function) | ({N{take_normal}} & normal_function);
 
   for (genvar f = 0; f < N; f++) begin : g_grant
     assign grant_onehot[f*R +: R] = {R{function_grant[f]}} & local_pick[f] & ~cancel_mask[f*R +: R];
   end
 
-  assign grant_ring = 7'({grant_function_index, grant_key[LOCAL_BITS-1:0]});
+  assign grant_valid = |(function_grant & ~pick_cancelled);
 
-  // The set scramble of the granted function comes from the one-hot grant, beside the index encoder
-  logic [N-1:0][5:0] scramble_column;
-  logic [5:0]        grant_scramble;
+  // CYCLE 4 OPERATION WORD
+  // The engine's word joins the same AND-OR as the function words, so each unit registers its SRAM address from
+  // the operation bus with no logic behind the grant.
+  logic [WORD_BITS-1:0] engine_word;
+  logic [WORD_BITS-1:0] operation;
 
-  for (genvar f = 0; f < N; f++) begin : g_scramble
-    assign scramble_column[f] = context_scramble(4'(f));
-  end
+  assign engine_word = {engine_guest_slot[5:0] ^ {engine_dci, 1'b0} ^ context_scramble(engine_function),
+                        engine_function, engine_guest_slot, engine_dci, 2'd0, engine_ring};
 
-  onehot_mux #(.WIDTH(N), .DATA_BITS(6)) u_grant_scramble (
-    .select (function_grant),
-    .data   (scramble_column),
-    .result (grant_scramble)
+  onehot_mux #(.WIDTH(N + 1), .DATA_BITS(WORD_BITS)) u_operation (
+    .select ({engine_grant, function_grant}),
+    .data   ({engine_word, function_word}),
+    .result (operation)
   );
 
-  assign grant_valid = (take_urgent | take_normal) & ~grant_cancelled;
-  assign grant_slot = grant_key[LOCAL_BITS +: 2];
+  assign {op_set, op_function, op_guest_slot, op_dci, grant_slot, op_ring} = operation;
 
-  always_comb begin
-    if (engine_grant) begin
-      op_function = engine_function;
-      op_guest_slot = engine_guest_slot;
-      op_dci = engine_dci;
-      op_scramble = context_scramble(engine_function);
-      op_ring = engine_ring;
-    end else begin
-      op_function = 4'(grant_function_index);
-      op_guest_slot = grant_key[PICK_BITS-1 -: GUEST_BITS];
-      op_dci = grant_key[LOCAL_BITS + 2 +: 5];
-      op_scramble = grant_scramble;
-      op_ring = grant_ring;
-    end
+  // The prefetch bank address takes the granted ring without the engine term
+  logic [N-1:0][6:0] function_ring;
+
+  for (genvar f = 0; f < N; f++) begin : g_function_ring
+    assign function_ring[f] = function_word[f][6:0];
   end
+
+  onehot_mux #(.WIDTH(N), .DATA_BITS(7)) u_grant_ring (
+    .select (function_grant),
+    .data   (function_ring),
+    .result (grant_ring)
+  );
 
   // ROUND-ROBIN STATE
   always_ff @(posedge clk) begin

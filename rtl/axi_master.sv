@@ -166,7 +166,9 @@ module axi_master
   assign read_id_available = |read_id_free;
 
   // READ ARBITRATION
-  // Round-robin over the context, TRB, message and slot scan clients.
+  // Round-robin over the context, TRB, message and slot scan clients. The client is chosen from the requests
+  // alone and the port state only enables the grant, so the core reset reaches the tracker entries through
+  // their gate enables and not through their data.
   logic [3:0]  read_request;
   logic [3:0]  read_grant;
   logic [1:0]  read_last_grant;
@@ -179,22 +181,22 @@ module axi_master
 
   always_comb begin
     logic [1:0] client;
-    read_grant = '0;
     read_grant_client = CLIENT_CONTEXT;
     client = '0;
-    if (open && ar_in_ready && read_id_available) begin
-      for (int step = 3; step >= 0; step--) begin
-        client = read_last_grant + 2'd1 + 2'(step);
-        if (read_request[client]) begin
-          read_grant = '0;
-          read_grant[client] = 1'b1;
-          read_grant_client = client;
-        end
-      end
+    for (int step = 3; step >= 0; step--) begin
+      client = read_last_grant + 2'd1 + 2'(step);
+      if (read_request[client])
+        read_grant_client = client;
     end
   end
 
-  assign read_issue = |read_grant;
+  assign read_issue = open && ar_in_ready && read_id_available && |read_request;
+
+  always_comb begin
+    read_grant = '0;
+    read_grant[read_grant_client] = read_issue;
+  end
+
   assign ctx_rd_req_ready = read_grant[0];
   assign trb_rd_req_ready = read_grant[1];
   assign message_read_ready = read_grant[2];

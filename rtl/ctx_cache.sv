@@ -20,7 +20,7 @@ module ctx_cache
   input  logic [3:0]                          op_function,
   input  logic [GUEST_BITS-1:0]               op_guest_slot,
   input  logic [4:0]                          op_dci,
-  input  logic [5:0]                          op_scramble,
+  input  logic [5:0]                          op_set,
   output logic                                cache_request,
 
   // CYCLE 6 RESULT
@@ -214,7 +214,6 @@ module ctx_cache
   logic [3:0]        way_enable;
   logic [3:0]        way_write;
   logic [5:0]        way_address;
-  logic [255:0]      way_write_data;
   logic [3:0][255:0] way_read_data;
   logic              tag_read_enable;
   logic [5:0]        tag_read_address;
@@ -224,12 +223,13 @@ module ctx_cache
   logic [63:0]       tag_write_mask;
   logic [63:0]       tag_write_data;
 
+  // The ways write straight from the line register, which keeps its value through the write cycle after the grant
   sram_64x256 u_way0 (
     .clk        (clk),
     .enable     (way_enable[0]),
     .write      (way_write[0]),
     .address    (way_address),
-    .write_data (way_write_data),
+    .write_data (line),
     .read_data  (way_read_data[0])
   );
 
@@ -238,7 +238,7 @@ module ctx_cache
     .enable     (way_enable[1]),
     .write      (way_write[1]),
     .address    (way_address),
-    .write_data (way_write_data),
+    .write_data (line),
     .read_data  (way_read_data[1])
   );
 
@@ -247,7 +247,7 @@ module ctx_cache
     .enable     (way_enable[2]),
     .write      (way_write[2]),
     .address    (way_address),
-    .write_data (way_write_data),
+    .write_data (line),
     .read_data  (way_read_data[2])
   );
 
@@ -256,7 +256,7 @@ module ctx_cache
     .enable     (way_enable[3]),
     .write      (way_write[3]),
     .address    (way_address),
-    .write_data (way_write_data),
+    .write_data (line),
     .read_data  (way_read_data[3])
   );
 
@@ -376,10 +376,10 @@ module ctx_cache
   // settled late in the cycle, and an address without a grant reads nothing.
   always_ff @(posedge clk) begin
     if (!cache_grant) begin
-      way_address <= set_from(op_entry[5:0], op_dci, op_scramble);
-      tag_read_address <= set_from(op_entry[5:0], op_dci, op_scramble);
+      way_address <= op_set;
+      tag_read_address <= op_set;
       stage4_tag <= tag_of(op_entry, op_dci);
-      stage4_set <= set_from(op_entry[5:0], op_dci, op_scramble);
+      stage4_set <= op_set;
     end else begin
       way_address <= own_set;
       tag_read_address <= own_set;
@@ -387,7 +387,6 @@ module ctx_cache
       stage4_set <= own_set;
     end
     stage4_way <= own_way;
-    way_write_data <= line;
     if (walk_active) begin
       tag_write_address <= walk_index[5:0];
       tag_write_mask <= '1;

@@ -140,6 +140,9 @@ module doorbell #(
   logic [N-1:0]             offer_start;
   logic [N-1:0]             offer_last;
   logic [FUNCTION_BITS-1:0] offer_function;
+  logic                     picked_first;
+  logic [GUEST_BITS-1:0]    picked_guest;
+  logic [4:0]               picked_dci;
   logic [SLOTS_PER_FN-1:0]  offer_bits;
   logic [SLOTS_PER_FN-1:0]  scan_pick;
   logic                     scan_found;
@@ -185,7 +188,19 @@ module doorbell #(
     .index  (offer_function)
   );
 
-  assign offer_bits = scan_bits[offer_function];
+  // The picked function's bitmap and queue head, through the one-hot pick rather than its encoded index
+  always_comb begin
+    offer_bits = '0;
+    picked_first = 1'b0;
+    picked_guest = '0;
+    picked_dci = '0;
+    for (int f = 0; f < N; f++) begin
+      offer_bits = offer_bits | (scan_bits[f] & {SLOTS_PER_FN{offer_pick[f]}});
+      picked_first = picked_first | (queue_valid[f][0] & offer_pick[f]);
+      picked_guest = picked_guest | (queue_guest[f][0] & {GUEST_BITS{offer_pick[f]}});
+      picked_dci = picked_dci | (queue_dci[f][0] & {5{offer_pick[f]}});
+    end
+  end
 
   priority_pick #(.WIDTH(SLOTS_PER_FN)) u_scan_pick (
     .request (offer_bits),
@@ -212,9 +227,9 @@ module doorbell #(
 
   always_ff @(posedge clk) begin
     alloc_request_function <= 4'(offer_function);
-    alloc_request_scan <= ~queue_valid[offer_function][0] & scan_found;
-    alloc_request_guest_slot <= queue_valid[offer_function][0] ? queue_guest[offer_function][0] : scan_guest;
-    alloc_request_dci <= queue_dci[offer_function][0];
+    alloc_request_scan <= ~picked_first & scan_found;
+    alloc_request_guest_slot <= picked_first ? picked_guest : scan_guest;
+    alloc_request_dci <= picked_dci;
   end
 
   // QUEUE AND BITMAP STATE

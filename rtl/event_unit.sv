@@ -95,15 +95,15 @@ module event_unit
   } row_t;
 
   // Interrupter state in flops
-  logic [11:0] enqueue [INTERRUPTERS];
-  logic [12:0] free_places [INTERRUPTERS];
-  logic [INTERRUPTERS-1:0] cycle_state;
-  logic [INTERRUPTERS-1:0] enabled;
+  logic [INTERRUPTERS-1:0][12:0] ring_enqueue;    // cycle state, enqueue index
+  logic [INTERRUPTERS-1:0][12:0] free_places;
+  logic [INTERRUPTERS-1:0]       enabled;
   logic [INTERRUPTERS-1:0] interrupt_enable;
   logic [INTERRUPTERS-1:0] interrupt_pending;
   logic [INTERRUPTERS-1:0] pending;
   logic [INTERRUPTERS-1:0] message_busy;
-  logic [15:0] moderation [INTERRUPTERS];
+  logic [INTERRUPTERS-1:0][15:0] moderation;
+  logic [INTERRUPTERS-1:0]       moderation_zero;
   logic [63:4] msi_base;
   logic [15:0] completion_errors;
 
@@ -285,8 +285,9 @@ module event_unit
   logic [7:0]  s4_code;
   logic [23:0] s4_length;
   logic [63:4] s4_trb_address;
-  logic [5:0]  s4_interrupter;
   logic [3:0]  s4_function;
+  logic [INTERRUPTERS-1:0] s4_select;
+  logic        s4_fenced;
   logic [4:0]  s4_dci;
   logic [63:6] s4_erba;
   logic [12:0] s4_size;
@@ -320,8 +321,9 @@ module event_unit
     s4_code <= s3.code;
     s4_length <= s3.length;
     s4_trb_address <= s3.descriptor.trb_address;
-    s4_interrupter <= s3.descriptor.interrupter;
+    s4_select <= INTERRUPTERS'(1) << s3.descriptor.interrupter;
     s4_function <= s3_function;
+    s4_fenced <= fenced[s3_function];
     s4_dci <= s3.descriptor.dci;
     s4_erba <= row_read.erba;
     s4_size <= row_read.size;
@@ -336,10 +338,26 @@ module event_unit
   logic [11:0] s4_enqueue_next;
   logic [63:4] s4_event_address;
 
-  assign s4_write = s4_valid && s4_known && !fenced[s4_function] && s4_size != '0;
+  // The fence is sampled at S3, so an event that is in S4 in the first cycle of a fence is still written.
+  // Completions and FN_FENCE writes reach the unit by separate ports with no order between them, so this is the
+  // same as the completion having arrived one cycle earlier.
+  assign s4_write = s4_valid && s4_known && !s4_fenced && s4_size != '0;
   assign s4_release = s4_valid && s4_known && !s4_write;
   assign s4_count_error = s4_valid && (!s4_known || s4_mismatch);
-  assign s4_enqueue = enqueue[s4_interrupter];
+  logic [12:0] s4_ring;
+  logic        s4_cycle;
+
+  onehot_mux #(
+    .WIDTH     (INTERRUPTERS),
+    .DATA_BITS (13)
+  ) u_s4_enqueue (
+    .select (s4_select),
+    .data   (ring_enqueue),
+    .result (s4_ring)
+  );
+
+  assign s4_enqueue = s4_ring[11:0];
+  assign s4_cycle = s4_ring[12];
   assign s4_wrap = 13'(s4_enqueue) + 13'd1 >= s4_size || s4_enqueue == 12'hfff;
   assign s4_enqueue_next = s4_wrap ? 12'd0 : s4_enqueue + 12'd1;
   assign s4_event_address = {s4_erba, 2'b00} + 60'(s4_enqueue);
@@ -365,7 +383,7 @@ module event_unit
   assign s4_event.trb_address = s4_trb_address;
   assign s4_event.length = s4_length;
   assign s4_event.code = s4_mismatch ? CODE_TRB_ERROR : s4_code;
-  assign s4_event.cycle = cycle_state[s4_interrupter];
+  assign s4_event.cycle = s4_cycle;
   assign s4_event.dci = s4_dci;
   assign s4_event.guest_slot = s4_guest_slot;
 
@@ -400,22 +418,22 @@ module event_unit
   end
 
   // EVENT WRITES PER FUNCTION
-  // Counted when queued and when their B returns. One AXI ID per function keeps
-  // the B responses of a function in order, so two counters tell which are done.
-  logic [7:0] events_queued [NUM_FUNCTIONS];
-  logic [7:0] events_done [NUM_FUNCTIONS];
+  // Counted from queueing until their B returns. One AXI ID per function keeps the B responses of a function
+  // in order, so a message slot only needs to count down the writes that were open when it started.
+  logic [NUM_FUNCTIONS-1:0][7:0] events_open;
 
-  always_ff @(posedge clk) begin
-    if (walk_active) begin
-      for (int f = 0; f < NUM_FUNCTIONS; f++) begin
-        events_queued[f] <= '0;
-        events_done[f] <= '0;
-      end
-    end else begin
-      if (s4_write)
-        events_queued[s4_function] <= events_queued[s4_function] + 8'd1;
-      if (event_done_valid)
-        events_done[event_done_function] <= events_done[event_done_function] + 8'd1;
+  for (genvar f = 0; f < NUM_FUNCTIONS; f++) begin : g_events_open
+    logic queued;
+    logic done;
+
+    assign queued = s4_write && s4_function == 4'(f);
+    assign done = event_done_valid && event_done_function == 4'(f);
+
+    always_ff @(posedge clk) begin
+      if (walk_active)
+        events_open[f] <= '0;
+      else
+        events_open[f] <= events_open[f] + 8'(queued) - 8'(done);
     end
   end
 
@@ -524,23 +542,32 @@ module event_unit
   end
 
   // DESCRIPTORS OUTSTANDING ON THE INTERRUPTER
-  // An ERSTSZ write needs them at P3. The table is compared at P1 and counted at P2, and the one issue that
-  // the P1 snapshot cannot see (in the P1 cycle itself) is added from the issue register.
-  logic [TAGS-1:0] p2_size_match;
+  // An ERSTSZ write needs them at P3. The table is compared and counted in groups of eight at P1 and the groups
+  // are summed at P2, and the one issue that the P1 snapshot cannot see (in the P1 cycle itself) is added from
+  // the issue register.
+  logic [TAGS/8-1:0][3:0] p2_size_count;
   logic [6:0]      p2_reserved;
   logic [6:0]      p3_reserved;
   logic            issued_valid;
   logic [5:0]      issued_interrupter;
+  logic [INTERRUPTERS-1:0] issued_hit;
+
+  logic [TAGS/8-1:0][3:0] p1_size_count;
+
+  always_comb begin
+    p1_size_count = '0;
+    for (int t = 0; t < TAGS; t++)
+      p1_size_count[t / 8] = p1_size_count[t / 8] + 4'(!tag_free[t] && descriptor_table[t].interrupter == p1.interrupter);
+  end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < TAGS; t++)
-      p2_size_match[t] <= !tag_free[t] && descriptor_table[t].interrupter == p1.interrupter;
+    p2_size_count <= p1_size_count;
   end
 
   always_comb begin
     p2_reserved = 7'(issued_valid && issued_interrupter == p2.interrupter);
-    for (int t = 0; t < TAGS; t++)
-      p2_reserved = p2_reserved + 7'(p2_size_match[t]);
+    for (int group = 0; group < TAGS / 8; group++)
+      p2_reserved = p2_reserved + 7'(p2_size_count[group]);
   end
 
   // P2: MERGE
@@ -672,18 +699,30 @@ module event_unit
   logic [12:0] p5_consumed;
   logic [12:0] p5_base;
   logic [INTERRUPTERS-1:0] p4_select;
-  logic [INTERRUPTERS-1:0][12:0] free_places_next;
+  logic [12:0] p4_read;
   logic [12:0] p4_base;
+  logic        p4_issue_meet;
+  logic        p4_release_meet;
+  logic        place_load;
+  logic [5:0]  place_target;
+  logic [12:0] place_value;
 
-  // The P4 read of the entry uses a one-hot select registered at P3, which keeps the 64-way select shallow
+  // P4 reads the count before this cycle's updates, through a one-hot select registered at P3. A load of the
+  // same interrupter in this cycle (a size write, or the P5 of an earlier ERDP write) replaces it, and a grant
+  // or a dropped event in this cycle is added to the places consumed, so P5 starts from the count as it stands
+  // after this cycle.
   onehot_mux #(
     .WIDTH     (INTERRUPTERS),
     .DATA_BITS (13)
-  ) u_p4_base (
+  ) u_p4_read (
     .select (p4_select),
-    .data   (free_places_next),
-    .result (p4_base)
+    .data   (free_places),
+    .result (p4_read)
   );
+
+  assign p4_base = place_load && place_target == p4_interrupter ? place_value : p4_read;
+  assign p4_issue_meet = |(issued_hit & p4_select);
+  assign p4_release_meet = s4_release && |(s4_select & p4_select);
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
@@ -703,7 +742,8 @@ module event_unit
     p5_interrupter <= p4_interrupter;
     p5_base <= p4_base;
     p4_select <= INTERRUPTERS'(1) << p3_interrupter;
-    p5_consumed <= p4_new >= p4_old ? 13'(p4_new - p4_old) : 13'(p4_new) + p4_size - 13'(p4_old);
+    p5_consumed <= (p4_new >= p4_old ? 13'(p4_new - p4_old) : 13'(p4_new) + p4_size - 13'(p4_old))
+                   - 13'(p4_issue_meet && !p4_release_meet) + 13'(p4_release_meet && !p4_issue_meet);
   end
 
   // INTERRUPTER SRAM
@@ -747,31 +787,23 @@ module event_unit
 
   // RING STATE FLOPS
   // Free places: a grant reserves one, a dropped event returns it, an ERDP write returns what software
-  // consumed. A written event keeps its place. The issue is applied one cycle late from its own register, so
-  // that the late issue_valid reaches only a few flops. event_space and event_some subtract that pending issue
-  // and keep the timing they had with the issue applied at once.
-  logic [INTERRUPTERS-1:0] issue_hit;
-  logic [INTERRUPTERS-1:0] release_hit;
-  logic                    place_load;
-  logic [5:0]              place_target;
-  logic [12:0]             place_value;
+  // consumed. A written event keeps its place. The issue is applied one cycle late from a register of
+  // per-interrupter hits, which keeps the late issue_valid off the count adders. event_space and event_some
+  // subtract that pending issue and keep the timing they had with the issue applied at once.
+  logic [12:0]             free_places_next [INTERRUPTERS];
 
   always_ff @(posedge clk) begin
-    if (unit_reset)
+    if (unit_reset) begin
       issued_valid <= 1'b0;
-    else
+      issued_hit <= '0;
+    end else begin
       issued_valid <= issue_valid;
+      issued_hit <= issue_valid ? INTERRUPTERS'(1) << issue_interrupter : '0;
+    end
   end
 
   always_ff @(posedge clk) begin
     issued_interrupter <= issue_interrupter;
-  end
-
-  always_comb begin
-    issue_hit = '0;
-    release_hit = '0;
-    issue_hit[issued_interrupter] = issued_valid;
-    release_hit[s4_interrupter] = s4_release;
   end
 
   // A size write (P3) and an ERDP return (P5) never meet, because an operation starts only when P2 is empty
@@ -780,43 +812,61 @@ module event_unit
   assign place_value = p5_valid ? p5_base + p5_consumed : p3_free;
 
   for (genvar k = 0; k < INTERRUPTERS; k++) begin : g_places
+    logic        issue_hit;
+    logic        release_hit;
     logic        take;
     logic        give;
     logic [12:0] base;
 
-    assign take = issue_hit[k] && !release_hit[k];
-    assign give = release_hit[k] && !issue_hit[k];
+    assign issue_hit = issued_hit[k];
+    assign release_hit = s4_release && s4_select[k];
+    assign take = issue_hit && !release_hit;
+    assign give = release_hit && !issue_hit;
     assign base = place_load && place_target == 6'(k) ? place_value : free_places[k];
     assign free_places_next[k] = base + {{12{take}}, take || give};
 
     always_ff @(posedge clk) begin
       free_places[k] <= free_places_next[k];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < INTERRUPTERS; k++) begin
+    always_ff @(posedge clk) begin
       if (walk_active)
         enabled[k] <= 1'b0;
       else if (p3_valid && p3_size_write && p3_interrupter == 6'(k))
         enabled[k] <= p3_row.size != '0;
-      event_space[k] <= enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN) + 13'(issue_hit[k]);
-      event_some[k] <= enabled[k] && free_places[k] > 13'(issue_hit[k]);
+      event_space[k] <= enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN) + 13'(issue_hit);
+      event_some[k] <= enabled[k] && free_places[k] > 13'(issue_hit);
     end
   end
 
   // The enqueue index and cycle state start over at a size write, which also sets enabled, so they need no reset
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < INTERRUPTERS; k++) begin
-      if (p3_valid && p3_size_write && p3_interrupter == 6'(k)) begin
-        enqueue[k] <= '0;
-        cycle_state[k] <= 1'b1;
-      end else if (s4_write && s4_interrupter == 6'(k)) begin
-        enqueue[k] <= s4_enqueue_next;
-        if (s4_wrap)
-          cycle_state[k] <= !cycle_state[k];
+  for (genvar k = 0; k < INTERRUPTERS; k++) begin : g_enqueue
+    logic        size_hit;
+    logic        enqueue_clk;
+    logic [11:0] index;
+    logic        cycle;
+
+    assign size_hit = p3_valid && p3_size_write && p3_interrupter == 6'(k);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (size_hit || (s4_write && s4_select[k])),
+      .reset       (1'b0),
+      .scan_enable (scan_en),
+      .gated_clk   (enqueue_clk)
+    );
+
+    always_ff @(posedge enqueue_clk) begin
+      if (size_hit) begin
+        index <= '0;
+        cycle <= 1'b1;
+      end else begin
+        index <= s4_enqueue_next;
+        cycle <= cycle ^ s4_wrap;
       end
     end
+
+    assign ring_enqueue[k] = {cycle, index};
   end
 
   // MESSAGE SLOT STATE
@@ -833,7 +883,7 @@ module event_unit
   slot_state_t slot_state [MESSAGE_SLOTS];
   logic [5:0]  slot_interrupter [MESSAGE_SLOTS];
   logic [3:0]  slot_function [MESSAGE_SLOTS];
-  logic [7:0]  slot_mark [MESSAGE_SLOTS];
+  logic [7:0]  slot_owed [MESSAGE_SLOTS];
   logic [63:2] slot_address [MESSAGE_SLOTS];
   logic [31:0] slot_data [MESSAGE_SLOTS];
 
@@ -854,12 +904,14 @@ module event_unit
   assign load_value = p2_base.imodi;
 
   // A reload rides on a completion of its interrupter, whose row arrives in S3, so that it takes no SRAM
-  // cycle of its own. Only an interrupter with no completion in a while queues a reload operation.
+  // cycle of its own. Only an interrupter with no completion in a while queues a reload operation. A ride
+  // waits while a queued reload is applied, so that one counter at most is loaded in a cycle.
   always_comb begin
     ride_apply = 1'b0;
     ride_slot = '0;
     for (int slot = MESSAGE_SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_state[slot] == SLOT_LOAD && s3_valid && s3.known && slot_interrupter[slot] == s3.descriptor.interrupter) begin
+      if (slot_state[slot] == SLOT_LOAD && s3_valid && s3.known && !load_apply
+          && slot_interrupter[slot] == s3.descriptor.interrupter) begin
         ride_apply = 1'b1;
         ride_slot = 2'(slot);
       end
@@ -891,39 +943,54 @@ module event_unit
           if (p2.data[0])
             interrupt_pending[k] <= 1'b0;
         end
-        if ((load_apply && load_target == 6'(k)) || (ride_apply && ride_target == 6'(k)))
+        if (set_apply && set_target == 6'(k))
           interrupt_pending[k] <= 1'b1;
         // An event in the cycle of a selection leaves the interrupter pending
         if (select_hit[k])
           pending[k] <= 1'b0;
-        if (s4_write && s4_interrupter == 6'(k) && interrupt_enable[k])
+        if (s4_write && s4_select[k] && interrupt_enable[k])
           pending[k] <= 1'b1;
       end
     end
   end
 
-  // Moderation counters, clocked only on a tick, a reload or the walk
-  logic moderation_clk;
+  // MODERATION COUNTERS
+  // Each counter sits behind its own gate, clocked on a tick while above 0, a reload or the walk. A reload
+  // only ever meets a counter at 0, so it never meets a tick step of the same counter.
+  logic        set_apply;
+  logic [5:0]  set_target;
+  logic [15:0] set_value;
 
-  clock_gate u_moderation_gate (
-    .clk         (clk),
-    .enable      (tick || load_apply || ride_apply || walk_active),
-    .reset       (unit_reset),
-    .scan_enable (scan_en),
-    .gated_clk   (moderation_clk)
-  );
+  assign set_apply = load_apply || ride_apply;
+  assign set_target = load_apply ? load_target : ride_target;
+  assign set_value = load_apply ? load_value : ride_value;
 
-  always_ff @(posedge moderation_clk) begin
-    for (int k = 0; k < INTERRUPTERS; k++) begin
+  for (genvar k = 0; k < INTERRUPTERS; k++) begin : g_moderation
+    logic        set_hit;
+    logic        moderation_clk;
+    logic [15:0] count;
+
+    assign set_hit = set_apply && set_target == 6'(k);
+    assign moderation_zero[k] = count == '0;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set_hit || (tick && !moderation_zero[k]) || walk_active),
+      .reset       (1'b0),
+      .scan_enable (scan_en),
+      .gated_clk   (moderation_clk)
+    );
+
+    always_ff @(posedge moderation_clk) begin
       if (walk_active)
-        moderation[k] <= '0;
-      else if (load_apply && load_target == 6'(k))
-        moderation[k] <= load_value;
-      else if (ride_apply && ride_target == 6'(k))
-        moderation[k] <= ride_value;
-      else if (tick && moderation[k] != '0)
-        moderation[k] <= moderation[k] - 16'd1;
+        count <= '0;
+      else if (set_hit)
+        count <= set_value;
+      else
+        count <= count - 16'd1;
     end
+
+    assign moderation[k] = count;
   end
 
   // HYPERVISOR REGISTERS
@@ -943,8 +1010,8 @@ module event_unit
 
   // MESSAGE SLOTS
   // A slot takes one interrupter from selection to the moderation reload: entry
-  // read, wait for the B responses of the events queued before selection, message
-  // write, reload request.
+  // read, wait for the B responses of the events queued before the entry read,
+  // message write, reload request.
 
   // Selection, round-robin from the last interrupter served
   logic [INTERRUPTERS-1:0] candidates;
@@ -970,7 +1037,7 @@ module event_unit
 
   always_comb begin
     for (int k = 0; k < INTERRUPTERS; k++) begin
-      candidates[k] = pending[k] && interrupt_enable[k] && moderation[k] == '0 && !message_busy[k];
+      candidates[k] = pending[k] && interrupt_enable[k] && moderation_zero[k] && !message_busy[k];
       select_start[k] = 6'(k) > select_last;
     end
   end
@@ -1111,7 +1178,7 @@ module event_unit
             end
           end
           SLOT_WAIT: begin
-            if (8'(events_done[slot_function[s]] - slot_mark[s]) <= 8'(events_queued[slot_function[s]] - slot_mark[s]))
+            if (slot_owed[s] == '0)
               slot_state[s] <= SLOT_WRITE;
           end
           SLOT_WRITE: begin
@@ -1138,8 +1205,29 @@ module event_unit
       if (select_valid && slot_free_index == 2'(s)) begin
         slot_interrupter[s] <= select_interrupter;
         slot_function[s] <= 4'(select_interrupter >> INTR_SHIFT);
-        slot_mark[s] <= events_queued[4'(select_interrupter >> INTR_SHIFT)];
       end
+    end
+  end
+
+  // The writes owed are taken when the entry read leaves, not at selection, to keep the selection off the
+  // event counters. The slot then also waits for events queued in between, which only makes it wait longer.
+  // A B response in the cycle of the capture is taken off at once, because the count still holds it.
+  logic [7:0] read_open_count;
+  logic       read_open_done;
+
+  assign read_open_count = events_open[slot_function[read_pick]];
+  assign read_open_done = event_done_valid && event_done_function == slot_function[read_pick];
+
+  for (genvar s = 0; s < MESSAGE_SLOTS; s++) begin : g_slot_owed
+    logic done;
+
+    assign done = event_done_valid && event_done_function == slot_function[s];
+
+    always_ff @(posedge clk) begin
+      if (read_load && read_pick == 2'(s))
+        slot_owed[s] <= read_open_count - 8'(read_open_done);
+      else if (done && slot_owed[s] != '0)
+        slot_owed[s] <= slot_owed[s] - 8'd1;
     end
   end
 

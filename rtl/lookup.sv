@@ -246,8 +246,7 @@ module lookup #(
     E_REQUEST,
     E_WAIT,
     E_FILL,
-    E_FILL_WAIT,
-    E_WRITE_LINE
+    E_FILL_WAIT
   } engine_state_t;
 
   // A slot scan first reads the slot table entry, then the EP state of the 31 contexts in one burst of reads,
@@ -276,8 +275,9 @@ module lookup #(
   assign stage6_engine = stage6_valid & ~stage6_lookup;
   assign engine_function_index = engine_function[FUNCTION_BITS-1:0];
 
-  // Fence and remap hold, one cycle late. They only keep new engine work from starting, and every started
-  // operation checks the fence again, so the copy keeps the wide broadcast nets off the engine's decisions.
+  // Fence and remap hold, one cycle late. They only keep new engine work from starting, and the result of a
+  // started operation checks the current fence in E_WAIT, so the copy keeps the wide broadcast nets off the
+  // engine's decisions.
   logic [N-1:0] fence_late;
   logic [N-1:0] hold_late;
   logic [N-1:0] blocked;
@@ -295,18 +295,18 @@ module lookup #(
   assign blocked = fence_late | hold_late;
 
   // RELEASE PICK
-  // The lowest ring asking for release is picked and its key registered a cycle ahead of the engine. The engine
-  // checks that the ring still asks, so a doorbell that has just reached the ring keeps it.
+  // The lowest ring asking for release is picked and registered a cycle ahead of the engine. The engine checks
+  // that the ring still asks, so a doorbell that has just reached the ring keeps it. The ring key does not change
+  // while the ring asks, so it is read behind the registered pick and stays off the late request path.
   logic [127:0]            release_candidates;
   logic [127:0]            release_pick;
   logic                    release_any;
   logic [6:0]              release_pick_ring;
-  logic [GUEST_BITS+4:0]   release_pick_key;
   logic [127:0][GUEST_BITS+4:0] ring_key;
   logic                    release_waiting;
   logic [6:0]              release_waiting_ring;
-  logic [GUEST_BITS-1:0]   release_waiting_guest;
-  logic [4:0]              release_waiting_dci;
+  logic [127:0]            release_waiting_select;
+  logic [GUEST_BITS+4:0]   release_waiting_key;
   logic                    release_go;
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_release
@@ -325,19 +325,33 @@ module lookup #(
     .index  (release_pick_ring)
   );
 
-  assign release_pick_key = ring_key[release_pick_ring];
-
   always_ff @(posedge clk) begin
     if (reset)
       release_waiting <= 1'b0;
     else
       release_waiting <= release_any;
     release_waiting_ring <= release_pick_ring;
-    release_waiting_guest <= release_pick_key[GUEST_BITS+4:5];
-    release_waiting_dci <= release_pick_key[4:0];
   end
 
-  assign release_go = release_waiting & ring_release_request[release_waiting_ring]
+  // The request is still read live, because a fence or a doorbell may have taken it back since the pick. The
+  // select is decoded from the registered ring, so the late request passes only an AND-OR.
+  logic [7:0]  release_select_low;
+  logic [15:0] release_select_high;
+
+  assign release_select_low = 8'(1) << release_waiting_ring[2:0];
+  assign release_select_high = 16'(1) << release_waiting_ring[6:3];
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_release_select
+    assign release_waiting_select[ring] = release_select_high[ring / 8] & release_select_low[ring % 8];
+  end
+
+  onehot_mux #(.WIDTH(128), .DATA_BITS(GUEST_BITS + 5)) u_release_key (
+    .select (release_waiting_select),
+    .data   (ring_key),
+    .result (release_waiting_key)
+  );
+
+  assign release_go = release_waiting & (|(ring_release_request & release_waiting_select))
                     & ~blocked[32'(release_waiting_ring) / R];
 
   // CANDIDATE ENDPOINT
@@ -467,7 +481,6 @@ module lookup #(
       engine_doorbell_valid <= 1'b0;
       lookup_fault_valid <= 1'b0;
       fill_request_valid <= 1'b0;
-      write_line_valid <= 1'b0;
     end else begin
       alloc_start_valid <= 1'b0;
       alloc_activate_valid <= 1'b0;
@@ -484,7 +497,7 @@ module lookup #(
         lookup_fault_cause <= 3'd3;
       end
 
-      if (scan_active & fenced[scan_function[FUNCTION_BITS-1:0]])
+      if (scan_active & fence_late[scan_function[FUNCTION_BITS-1:0]])
         scan_active <= 1'b0;
 
       // SLOT SCAN READS
@@ -517,8 +530,8 @@ module lookup #(
             engine_check <= 1'b0;
             engine_ring <= release_waiting_ring;
             engine_function <= 4'(32'(release_waiting_ring) / R);
-            engine_guest_slot <= release_waiting_guest;
-            engine_dci <= release_waiting_dci;
+            engine_guest_slot <= release_waiting_key[GUEST_BITS+4:5];
+            engine_dci <= release_waiting_key[4:0];
             engine_state <= E_HOLD;
           end else if (candidate_valid) begin
             engine_state <= E_MATCH;
@@ -595,9 +608,10 @@ module lookup #(
           end
         end
 
-        // Hold the cache engine so that the line found by the probe stays where it is
+        // Hold the cache engine so that the line found by the probe stays where it is. The late fence is enough
+        // here, because E_WAIT checks the current one before anything is written.
         E_HOLD: begin
-          if (fenced[engine_function_index]) begin
+          if (fence_late[engine_function_index]) begin
             alloc_abort_valid <= ~engine_release & ~engine_check;
             alloc_abort_ring <= engine_ring;
             engine_state <= E_IDLE;
@@ -640,9 +654,9 @@ module lookup #(
               fill_request_valid <= 1'b1;
               engine_state <= E_FILL;
             end else if (engine_release) begin
-              write_line_valid <= 1'b1;
-              write_line_data <= {pipe_line[255:128], pipe_trb_address, pipe_line[67:65], pipe_cycle, pipe_line[63:0]};
-              engine_state <= E_WRITE_LINE;
+              release_done_valid <= 1'b1;
+              release_done_ring <= engine_ring;
+              engine_state <= E_IDLE;
             end else if (~context_running) begin
               alloc_abort_valid <= 1'b1;
               alloc_abort_ring <= engine_ring;
@@ -677,23 +691,26 @@ module lookup #(
             engine_state <= E_HOLD;
         end
 
-        E_WRITE_LINE: begin
-          if (write_line_ready) begin
-            write_line_valid <= 1'b0;
-            release_done_valid <= 1'b1;
-            release_done_ring <= engine_ring;
-            engine_state <= E_IDLE;
-          end
-        end
-
         default: engine_state <= E_IDLE;
       endcase
     end
   end
 
-  assign cache_hold = (engine_state == E_HOLD) | (engine_state == E_REQUEST) | (engine_state == E_WAIT)
-                    | (engine_state == E_WRITE_LINE);
+  assign cache_hold = (engine_state == E_HOLD) | (engine_state == E_REQUEST) | (engine_state == E_WAIT);
   assign engine_request = engine_state == E_REQUEST;
+
+  // RELEASED LINE
+  // The line goes to the cache engine straight from stage 6, in the cycle of the release read. The hold keeps
+  // the cache engine in S_IDLE from E_HOLD on, so it takes the line at once and no copy is kept here.
+  assign write_line_valid = (engine_state == E_WAIT) & stage6_engine & ~engine_check & engine_release
+                          & ~fenced[engine_function_index] & pipe_hit;
+  assign write_line_data = {pipe_line[255:128], pipe_trb_address, pipe_line[67:65], pipe_cycle, pipe_line[63:0]};
+
+  always_ff @(posedge clk) begin
+    if (!reset && write_line_valid)
+      assert (write_line_ready) else $error("released line offered while the cache engine is busy");
+  end
+
   assign fill_request_function = engine_function;
   assign fill_request_guest_slot = engine_guest_slot;
   assign fill_request_dci = engine_dci;

@@ -148,17 +148,28 @@ module trb_prefetch #(
   logic [127:0] fill_done_hit;
   logic [127:0] ring_fenced;
 
-  for (genvar ring = 0; ring < 128; ring++) begin : g_decode
-    assign release_hit[ring] = release_valid & (release_ring == 7'(ring));
-    assign cancel_hit[ring] = cancel_valid & (cancel_ring == 7'(ring));
-    assign doorbell_hit[ring] = (doorbell_ring_valid & (doorbell_ring == 7'(ring)))
-                              | (engine_doorbell_valid & (engine_doorbell_ring == 7'(ring)));
-    assign start_hit[ring] = alloc_start_valid & (alloc_start_ring == 7'(ring));
-    assign activate_hit[ring] = alloc_activate_valid & (alloc_activate_ring == 7'(ring));
-    assign abort_hit[ring] = alloc_abort_valid & (alloc_abort_ring == 7'(ring));
-    assign release_start_hit[ring] = release_start_valid & (release_start_ring == 7'(ring));
-    assign release_done_hit[ring] = release_done_valid & (release_done_ring == 7'(ring));
-    assign fill_done_hit[ring] = fill_ring_done_valid & (fill_ring_done_ring == 7'(ring));
+  logic [127:0] doorbell_fifo_hit;
+  logic [127:0] doorbell_engine_hit;
+
+  prefetch_decode u_release_decode (.valid (release_valid), .index (release_ring), .onehot (release_hit));
+  prefetch_decode u_cancel_decode (.valid (cancel_valid), .index (cancel_ring), .onehot (cancel_hit));
+  prefetch_decode u_doorbell_decode (.valid (doorbell_ring_valid), .index (doorbell_ring), .onehot (doorbell_fifo_hit));
+  prefetch_decode u_engine_decode (.valid (engine_doorbell_valid), .index (engine_doorbell_ring),
+                                   .onehot (doorbell_engine_hit));
+  prefetch_decode u_start_decode (.valid (alloc_start_valid), .index (alloc_start_ring), .onehot (start_hit));
+  prefetch_decode u_activate_decode (.valid (alloc_activate_valid), .index (alloc_activate_ring),
+                                     .onehot (activate_hit));
+  prefetch_decode u_abort_decode (.valid (alloc_abort_valid), .index (alloc_abort_ring), .onehot (abort_hit));
+  prefetch_decode u_release_start_decode (.valid (release_start_valid), .index (release_start_ring),
+                                          .onehot (release_start_hit));
+  prefetch_decode u_release_done_decode (.valid (release_done_valid), .index (release_done_ring),
+                                         .onehot (release_done_hit));
+  prefetch_decode u_fill_done_decode (.valid (fill_ring_done_valid), .index (fill_ring_done_ring),
+                                      .onehot (fill_done_hit));
+
+  assign doorbell_hit = doorbell_fifo_hit | doorbell_engine_hit;
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_ring_flags
     assign ring_fenced[ring] = fenced[ring / R];
     assign ring_active[ring] = ring_state[ring] == RING_ACTIVE;
   end
@@ -228,8 +239,9 @@ module trb_prefetch #(
   assign arrive_function = 4'(arrive_ring >> LOCAL_BITS);
   assign arrive_type = rd_resp_data[111:106];
 
+  prefetch_decode u_arrive_decode (.valid (1'b1), .index (arrive_ring), .onehot (arrive_select));
+
   for (genvar ring = 0; ring < 128; ring++) begin : g_arrive
-    assign arrive_select[ring] = arrive_ring == 7'(ring);
     assign arrive_column[ring] = {ring_active[ring], epoch[ring], cycle_state[ring], slot_state[ring], read_slot[ring],
                                   doorbell_seen[ring], rollback[ring]};
   end
@@ -404,23 +416,30 @@ module trb_prefetch #(
   assign beat_out_of_order = beat_live & ~beat_error & (beat_mismatch | beat_malformed) & ~beat_in_order;
   assign beat_link_wait = beat_live & ~beat_error & ~beat_mismatch & beat_link & ~beat_followable;
 
-  for (genvar ring = 0; ring < 128; ring++) begin : g_beat
-    assign beat_select[ring] = beat_ring == 7'(ring);
-    assign beat_hit[ring] = beat_valid & beat_select[ring];
-  end
+  prefetch_decode u_beat_decode (.valid (1'b1), .index (beat_ring), .onehot (beat_select));
+
+  assign beat_hit = beat_valid ? beat_select : 128'd0;
 
   // POINTER TABLE WRITE BUS
   // Every ring loads its pointer and cycle state from one bus under its own clock gate. An activation has the bus
   // first, then a followed Link; a fetch commit waits for a cycle with neither. The rollback count has a bus of its
   // own, written by a barrier, and is cleared by every pointer write.
+  logic         table_reset;
   logic [59:0]  table_pointer;
   logic         table_cycle;
   logic [2:0]   table_rollback;
   logic [59:0]  fetch_next;
   logic         fetch_cycle;
 
+  // The per-ring gates and the table buses take the reset one cycle late from a local flop, which keeps the core
+  // reset off 512 gate enables. Every bus source is held in reset, so the extra cleared cycle after reset loses
+  // no write.
+  always_ff @(posedge clk) begin
+    table_reset <= reset;
+  end
+
   always_comb begin
-    if (reset) begin
+    if (table_reset) begin
       table_pointer = '0;
       table_cycle = 1'b0;
     end else if (alloc_activate_valid) begin
@@ -435,16 +454,16 @@ module trb_prefetch #(
     end
   end
 
-  assign table_rollback = reset ? 3'd0 : held_rollback + beat_drop_count;
+  assign table_rollback = table_reset ? 3'd0 : held_rollback + beat_drop_count;
 
   // RING KEY BUSES
   logic [GUEST_BITS-1:0] key_guest_slot;
   logic [4:0]            key_dci;
   logic [INTR_BITS-1:0]  key_interrupter;
 
-  assign key_guest_slot = reset ? '0 : alloc_start_guest_slot;
-  assign key_dci = reset ? '0 : alloc_start_dci;
-  assign key_interrupter = reset ? '0 : alloc_activate_interrupter;
+  assign key_guest_slot = table_reset ? '0 : alloc_start_guest_slot;
+  assign key_dci = table_reset ? '0 : alloc_start_dci;
+  assign key_interrupter = table_reset ? '0 : alloc_activate_interrupter;
 
   // REFILL WRITE BUFFER
   logic [3:0]         buffer_free_pick;
@@ -481,8 +500,9 @@ module trb_prefetch #(
     logic [1:0]        entry_read;
     logic              entry_epoch;
 
+    prefetch_decode u_entry_decode (.valid (1'b1), .index (buffer_ring[entry]), .onehot (entry_select[entry]));
+
     for (genvar ring = 0; ring < 128; ring++) begin : g_ring
-      assign entry_select[entry][ring] = buffer_ring[entry] == 7'(ring);
       assign entry_column[ring] = {read_slot[ring], epoch[ring]};
     end
 
@@ -518,10 +538,9 @@ module trb_prefetch #(
     logic [3:0]        bank_request;
     logic [3:0]        commit_epoch_column;
     logic [127:0]      commit_select;
-    logic [127:0][9:0] commit_column;
-    logic              commit_active;
+    logic [127:0]      commit_match;
     logic              commit_epoch;
-    logic [3:0][1:0]   commit_slots;
+    logic              commit_ready;
 
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
       assign bank_request[entry] = buffer_valid[entry] & (buffer_slot[entry][0] == 1'(bank));
@@ -541,28 +560,23 @@ module trb_prefetch #(
       .result ({commit_ring[bank], commit_slot[bank], commit_data[bank]})
     );
 
-    for (genvar ring = 0; ring < 128; ring++) begin : g_column
-      assign commit_select[ring] = commit_ring[bank] == 7'(ring);
-      assign commit_column[ring] = {ring_active[ring], epoch[ring], slot_state[ring]};
-    end
+    prefetch_decode u_commit_decode (.valid (1'b1), .index (commit_ring[bank]), .onehot (commit_select));
 
-    onehot_mux #(.WIDTH(128), .DATA_BITS(10)) u_commit_state (
-      .select (commit_select),
-      .data   (commit_column),
-      .result ({commit_active, commit_epoch, commit_slots})
-    );
+    // Each ring checks the picked entry against its own state, so the hit vector needs no 128-way read and no
+    // wide OR in front of the ring flops.
+    assign commit_epoch = |commit_epoch_column;
+
+    for (genvar ring = 0; ring < 128; ring++) begin : g_match
+      assign commit_match[ring] = commit_select[ring] & ring_active[ring] & (epoch[ring] == commit_epoch)
+                                & (slot_state[ring][{commit_slot[bank][1], 1'(bank)}] == SLOT_INFLIGHT);
+    end
 
     // A bank is read only in the cycle of its phase, when the grant names it. The arbiter grants only rings whose
     // next slot lies in the bank of the phase, so the other bank is always writable.
     assign bank_writable[bank] = ~(grant_valid & (phase == 1'(bank)));
-    assign commit_live[bank] = bank_pick_any[bank] & bank_writable[bank] & commit_active
-                             & ((|commit_epoch_column) == commit_epoch)
-                             & (commit_slots[commit_slot[bank]] == SLOT_INFLIGHT)
-                             & ~fenced[4'(commit_ring[bank] >> LOCAL_BITS)];
-
-    for (genvar ring = 0; ring < 128; ring++) begin : g_hit
-      assign commit_hit[bank][ring] = commit_live[bank] & commit_select[ring];
-    end
+    assign commit_ready = bank_pick_any[bank] & bank_writable[bank] & ~fenced[4'(commit_ring[bank] >> LOCAL_BITS)];
+    assign commit_hit[bank] = commit_ready ? commit_match : 128'd0;
+    assign commit_live[bank] = commit_ready & (|commit_match);
   end
 
   // The write into the bank that the next cycle reads decides eligibility, and it never waits for a grant
@@ -763,9 +777,7 @@ module trb_prefetch #(
   logic         fetch_clock;
   logic         request_clock;
 
-  for (genvar ring = 0; ring < 128; ring++) begin : g_fetch_select
-    assign fetch_select[ring] = fetch_ring == 7'(ring);
-  end
+  prefetch_decode u_fetch_decode (.valid (1'b1), .index (fetch_ring), .onehot (fetch_select));
 
   assign request_free = ~rd_req_valid | rd_req_ready;
   assign fetch_function = 4'(fetch_ring >> LOCAL_BITS);
@@ -775,6 +787,7 @@ module trb_prefetch #(
   for (genvar k = 0; k < 4; k++) begin : g_fetch_slots
     assign fetch_slots[k] = (fetch_address[1:0] == 2'(k)) | (fetch_pair & ((fetch_address[1:0] + 2'd1) == 2'(k)));
   end
+
 
   // A fetch waits while the beat register holds a beat of its ring, which may roll the ring back, or a Link,
   // which may take the pointer write bus.
@@ -873,6 +886,10 @@ module trb_prefetch #(
 
   assign scarce_next = scarce_count == 3'(SCARCE_PERIOD - 1);
 
+  logic [63:0] space_ready;
+
+  assign space_ready = event_space | (scarce_next ? event_some : 64'd0);
+
   // FAST PATH ORDER
   // Rings that doorbells put on the fast path are kept oldest first. In each cycle the oldest one that the next
   // cycle can grant is registered, so the arbiter grants fast-path rings in doorbell order. A ring that joined in
@@ -892,12 +909,12 @@ module trb_prefetch #(
   logic [FAST_DEPTH:0]         fast_pick;
   logic                        fast_pick_any;
   logic [6:0]                  fast_pick_ring;
-  logic [127:0]                fast_top;
-  logic                        fast_top_any;
+  logic [127:0]                fast_top_next;
   logic [2:0]                  fast_count;
 
-  // The doorbell of the last cycle joined when its ring is marked new
-  assign join_live = join_valid & urgent_new[join_ring];
+  // Only the ring of the last cycle's doorbell can be marked new, so the new flags are read with a plain OR
+  // instead of a multiplexer on the registered ring number.
+  assign join_live = |urgent_new;
 
   always_comb begin
     fast_count = '0;
@@ -907,7 +924,7 @@ module trb_prefetch #(
       fast_candidate_ring[entry] = fast_ring[entry];
       fast_count = fast_count + 3'(fast_valid[entry]);
     end
-    fast_candidate[FAST_DEPTH] = join_live & fast_next[join_ring];
+    fast_candidate[FAST_DEPTH] = |(urgent_new & fast_next);
     fast_candidate_ring[FAST_DEPTH] = join_ring;
   end
 
@@ -928,13 +945,9 @@ module trb_prefetch #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fast_top <= '0;
-      fast_top_any <= 1'b0;
       join_valid <= 1'b0;
       fast_valid <= '0;
     end else begin
-      fast_top <= fast_pick_any ? (128'd1 << fast_pick_ring) : 128'd0;
-      fast_top_any <= fast_pick_any;
       join_valid <= doorbell_ring_valid;
       // Kept entries move up in order, and the ring that joined goes behind them
       fast_valid <= '0;
@@ -952,6 +965,8 @@ module trb_prefetch #(
       end
     end
   end
+
+  prefetch_decode u_fast_top_decode (.valid (fast_pick_any), .index (fast_pick_ring), .onehot (fast_top_next));
 
   always_ff @(posedge clk) begin
     join_ring <= doorbell_ring;
@@ -991,6 +1006,11 @@ module trb_prefetch #(
     logic                  drained;
     logic [5:0]            event_index;
     logic                  space_ok;
+    logic                  urgent_clear;
+    logic                  eligible_granted;
+    logic                  eligible_held;
+    logic                  urgent_next;
+    logic                  urgent_new_next;
     logic                  pointer_write;
     logic                  pointer_clock;
     logic                  rollback_clock;
@@ -1010,25 +1030,30 @@ module trb_prefetch #(
     assign fence_drop = ring_fenced[ring] & ((ring_state[ring] != RING_FREE) | (current_out[ring] != 2'd0));
     assign flip = (beat_flip & beat_hit[ring]) | follow_hit | (fence_drop & (current_out[ring] != 2'd0));
 
-    // SLOT STATES WITHOUT THE GRANT
-    always_comb begin
-      slots_next = slot_state[ring];
-      for (int k = 0; k < 4; k++) begin
-        if (release_hit[ring] && release_slot == 2'(k) && slot_state[ring][k] == SLOT_GRANTED)
-          slots_next[k] = SLOT_EMPTY;
-        if (cancel_hit[ring] && slot_state[ring][k] == SLOT_GRANTED)
-          slots_next[k] = SLOT_FILLED;
-        if ((commit_hit[0][ring] && commit_slot[0] == 2'(k)) || (commit_hit[1][ring] && commit_slot[1] == 2'(k)))
-          slots_next[k] = SLOT_FILLED;
-        if (commit_onehot[ring] && fetch_slots[k])
-          slots_next[k] = SLOT_INFLIGHT;
-        if (rollback_hit && beat_drop[k])
-          slots_next[k] = SLOT_EMPTY;
-        if (follow_hit && slot_state[ring][k] != SLOT_GRANTED)
-          slots_next[k] = SLOT_EMPTY;
-        if (ring_fenced[ring] || start_hit[ring] || activate_hit[ring])
-          slots_next[k] = SLOT_EMPTY;
-      end
+    // SLOT STATES
+    // In rising priority a slot is freed by its release, filled by a cancel or a refill write, reserved by a
+    // fetch, emptied by a barrier, a followed Link, a fence or a new ring, and taken by the grant. A refill write
+    // can only come from the bank of the slot's parity.
+    for (genvar k = 0; k < 4; k++) begin : g_slot
+      logic granted;
+      logic slot_free;
+      logic slot_fill;
+      logic slot_fetch;
+      logic slot_clear;
+      logic slot_grant;
+
+      assign granted = slot_state[ring][k] == SLOT_GRANTED;
+      assign slot_free = release_hit[ring] & (release_slot == 2'(k)) & granted;
+      assign slot_fill = (cancel_hit[ring] & granted)
+                       | (commit_hit[k % 2][ring] & (commit_slot[k % 2][1] == 1'(k / 2)));
+      assign slot_fetch = commit_onehot[ring] & fetch_slots[k];
+      assign slot_clear = (rollback_hit & beat_drop[k]) | (follow_hit & ~granted) | ring_fenced[ring] | start_hit[ring]
+                        | activate_hit[ring];
+      assign slot_grant = grant_onehot[ring] & (read_next == 2'(k));
+      assign slots_next[k][1] = slot_grant
+                              | (~slot_clear & ~slot_fetch & (slot_fill | (~slot_free & slot_state[ring][k][1])));
+      assign slots_next[k][0] = slot_grant
+                              | (~slot_clear & (slot_fetch | (~slot_fill & ~slot_free & slot_state[ring][k][0])));
     end
 
     always_comb begin
@@ -1073,7 +1098,7 @@ module trb_prefetch #(
     // wait for its fill. Barriers, followed Links, releases and fetches never change whether the read slot or the
     // one after it is filled, so they are left out.
     assign event_index = 6'((ring / R) * INTR_PER_FN) + 6'(interrupter[ring]);
-    assign space_ok = event_space[event_index] | (event_some[event_index] & scarce_next);
+    assign space_ok = space_ready[event_index];
     assign ready_base = ring_active[ring] & (~wait_fill[ring] | fill_done_hit[ring]) & ~ring_fenced[ring] & space_ok;
     assign filled_here = ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
                         | (refill_hit[ring] & (refill_slot == read_slot[ring])))
@@ -1081,11 +1106,15 @@ module trb_prefetch #(
     assign filled_after = (slot_state[ring][read_slot[ring] + 2'd1] == SLOT_FILLED)
                         | (refill_hit[ring] & (refill_slot == read_slot[ring] + 2'd1));
 
+    // The grant arrives late, so it only picks between two terms that are ready before it
+    assign eligible_granted = ready_base & ~cancel_hit[ring] & filled_after;
+    assign eligible_held = ready_base & ~cancel_hit[ring] & filled_here;
+
     always_ff @(posedge clk) begin
       if (reset)
         ring_eligible[ring] <= 1'b0;
       else
-        ring_eligible[ring] <= ready_base & ~cancel_hit[ring] & (grant_onehot[ring] ? filled_after : filled_here);
+        ring_eligible[ring] <= grant_onehot[ring] ? eligible_granted : eligible_held;
     end
 
     // FETCH NEED
@@ -1110,17 +1139,23 @@ module trb_prefetch #(
     assign ring_matchable[ring] = (ring_state[ring] == RING_ALLOC) | ring_active[ring];
     assign ring_wait_fill[ring] = wait_fill[ring];
     assign ring_read_slot[ring] = read_slot[ring];
-    assign ring_urgent[ring] = fast_top[ring] | ((urgent[ring] | urgent_new[ring]) & ~fast_top_any);
 
     // FAST PATH JOIN
-    // Only a doorbell from the FIFO that finds the next TRB of its ring held joins the fast path
+    // Only a doorbell from the FIFO that finds the next TRB of its ring held joins the fast path. A ring without
+    // event space cannot be granted, so it stays out of the queue rather than hold back the rings behind it.
     assign landing = |(entry_next & {entry_select[3][ring], entry_select[2][ring], entry_select[1][ring],
                                      entry_select[0][ring]})
                    | (push_next & beat_select[ring]) | (arrive_next & arrive_select[ring]);
-    assign join_ready[ring] = ring_active[ring] & ~urgent[ring] & ~wait_fill[ring]
+    assign join_ready[ring] = ring_active[ring] & ~urgent[ring] & ~wait_fill[ring] & space_ok
                             & ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
                              | ((slot_state[ring][read_slot[ring]] == SLOT_INFLIGHT) & landing));
-    assign fast_join[ring] = doorbell_ring_valid & (doorbell_ring == 7'(ring)) & fast_room & join_ready[ring];
+    assign fast_join[ring] = doorbell_fifo_hit[ring] & fast_room & join_ready[ring];
+
+    // The urgent output is registered from the next state of the fast-path flags and of the pick, so it leaves
+    // the unit from a flop and the pick's fanout stays out of the arbiter's grant loop.
+    assign urgent_clear = grant_onehot[ring] | (state_next != RING_ACTIVE) | cancel_hit[ring];
+    assign urgent_next = ~urgent_clear & (urgent[ring] | fast_join[ring]);
+    assign urgent_new_next = fast_join[ring] & ~grant_onehot[ring];
 
     // A fast-path ring that the next cycle can grant, from this cycle's flops
     assign fast_next[ring] = urgent[ring] & (read_slot[ring][0] == ~phase) & ring_active[ring]
@@ -1138,6 +1173,7 @@ module trb_prefetch #(
         epoch[ring] <= 1'b0;
         urgent[ring] <= 1'b0;
         urgent_new[ring] <= 1'b0;
+        ring_urgent[ring] <= 1'b0;
         doorbell_seen[ring] <= 1'b0;
         empty[ring] <= 1'b0;
         link_wait[ring] <= 1'b0;
@@ -1149,9 +1185,6 @@ module trb_prefetch #(
         ring_state[ring] <= state_next;
         slot_state[ring] <= slots_next;
         read_slot[ring] <= grant_onehot[ring] ? read_next + 2'd1 : read_next;
-        for (int k = 0; k < 4; k++)
-          if (grant_onehot[ring] && read_next == 2'(k))
-            slot_state[ring][k] <= SLOT_GRANTED;
         current_out[ring] <= current_next;
         stale_out[ring] <= stale_next;
         wait_fill[ring] <= wait_fill_next;
@@ -1160,11 +1193,9 @@ module trb_prefetch #(
         if (flip)
           epoch[ring] <= ~epoch[ring];
 
-        urgent_new[ring] <= fast_join[ring] & ~grant_onehot[ring];
-        if (grant_onehot[ring] | (state_next != RING_ACTIVE) | cancel_hit[ring])
-          urgent[ring] <= 1'b0;
-        else if (fast_join[ring])
-          urgent[ring] <= 1'b1;
+        urgent_new[ring] <= urgent_new_next;
+        urgent[ring] <= urgent_next;
+        ring_urgent[ring] <= fast_top_next[ring] | ((urgent_next | urgent_new_next) & ~fast_pick_any);
 
         if (start_hit[ring])
           doorbell_seen[ring] <= 1'b0;
@@ -1207,7 +1238,7 @@ module trb_prefetch #(
     clock_gate u_pointer_gate (
       .clk         (clk),
       .enable      (pointer_write),
-      .reset       (reset),
+      .reset       (table_reset),
       .scan_enable (scan_en),
       .gated_clk   (pointer_clock)
     );
@@ -1220,7 +1251,7 @@ module trb_prefetch #(
     clock_gate u_rollback_gate (
       .clk         (clk),
       .enable      (pointer_write | rollback_hit),
-      .reset       (reset),
+      .reset       (table_reset),
       .scan_enable (scan_en),
       .gated_clk   (rollback_clock)
     );
@@ -1237,7 +1268,7 @@ module trb_prefetch #(
     clock_gate u_key_gate (
       .clk         (clk),
       .enable      (start_hit[ring]),
-      .reset       (reset),
+      .reset       (table_reset),
       .scan_enable (scan_en),
       .gated_clk   (key_clock)
     );
@@ -1250,7 +1281,7 @@ module trb_prefetch #(
     clock_gate u_interrupter_gate (
       .clk         (clk),
       .enable      (activate_hit[ring]),
-      .reset       (reset),
+      .reset       (table_reset),
       .scan_enable (scan_en),
       .gated_clk   (interrupter_clock)
     );
@@ -1297,8 +1328,9 @@ module trb_prefetch #(
 
   logic [127:0][62:0]   pointer_column;
 
-  for (genvar ring = 0; ring < 128; ring++) begin : g_op_decode
-    assign op_onehot[ring] = engine_grant & (op_ring == 7'(ring));
+  prefetch_decode u_op_decode (.valid (engine_grant), .index (op_ring), .onehot (op_onehot));
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_op_column
     assign side_column[ring] = {interrupter[ring], cycle_state[ring]};
     assign pointer_column[ring] = {fetch_pointer[ring], rollback[ring]};
   end
