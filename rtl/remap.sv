@@ -414,7 +414,11 @@ module remap #(
     if (state == M_READ_WAIT && stage6_own)
       word_data <= stage6_word;
     if (apply_write) begin
-      word_data[16*head_entry[1:0] +: 16] <= new_entry;
+      // Each lane is written under its own select rather than through a variable part-select. Yosys turns that
+      // select into a shift with a negative offset, which Verilator does not evaluate as the standard says.
+      for (int lane = 0; lane < 4; lane++)
+        if (head_entry[1:0] == 2'(lane))
+          word_data[16*lane +: 16] <= new_entry;
       rev_old_slot <= old_entry[7:0];
       rev_new_slot <= new_entry[7:0];
       rev_new_valid <= new_entry[15];
