@@ -27,7 +27,7 @@ PLACE_DB := $(BUILD)/place/$(TOP).odb
 CORE_SIZE ?= 356.724 297.27
 
 # Registers whose placement density is held below the average
-SPARSE_REGISTERS := u_doorbell.* u_remap.port_map* u_event.moderation*
+SPARSE_REGISTERS := u_doorbell.* u_remap.port_map* u_event.g_moderation*
 
 .PHONY: all synth floorplan pdn place ci early check-floorplan power-sources model clean FORCE
 all: place
@@ -109,10 +109,11 @@ model:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/signoff $(BUILD)/cts $(BUILD)/route \
-	  $(BUILD)/final $(BUILD)/gds $(BUILD)/views $(BUILD)/checks
+	  $(BUILD)/grt $(BUILD)/final $(BUILD)/gds $(BUILD)/views $(BUILD)/checks
 
 # LAYOUT AFTER PLACEMENT
 CTS_DB := $(BUILD)/cts/$(TOP).odb
+GRT_DB := $(BUILD)/grt/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
 FINAL_DB := $(BUILD)/final/$(TOP).odb
 GDS := $(BUILD)/gds/$(TOP).gds
@@ -134,13 +135,16 @@ TIMED = /usr/bin/time -o $(@D)/time.log -f "%e s, %M kB peak"
 # Own checks that make signoff runs after the sign-off command
 PROJECT_CHECKS := check-floorplan scan-shift reset-check check-clock
 
-.PHONY: cts route final gds views signoff scan-shift reset-check check-clock
+.PHONY: cts grt route final gds views signoff scan-shift reset-check check-clock
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,flow/cts.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(PLACE_DB),)
 
-$(BUILD)/route/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,flow/route.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(CTS_DB),)
+$(BUILD)/grt/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,flow/global_route.tcl flow/common.tcl flow/platform.tcl $(STAGE_SDC) $(CTS_DB),)
+
+$(BUILD)/route/inputs.sha: $(GRT_DB) FORCE
+	$(call stamp,flow/route.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(GRT_DB),)
 
 $(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
 	$(call stamp,flow/final.tcl flow/common.tcl $(ROUTE_DB),)
@@ -158,12 +162,19 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha
 	@sed -n '/^reports/,$$p' $(@D)/log
 	@cat $(@D)/clock_tree.rpt $(@D)/time.log
 
+grt: $(GRT_DB)
+$(GRT_DB): $(BUILD)/grt/inputs.sha
+	@echo "grt: $(CTS_DB) -> $@"
+	@STAGE_DIR=$(@D) CTS_DB=$(CTS_DB) $(TIMED) $(OPENROAD) flow/global_route.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
+	@sed -n '/GRT-0096/,/GRT-0018/p' $(@D)/log
+	@grep -A4 "^grt:" $(@D)/log
+	@cat $(@D)/time.log
+
 route: $(ROUTE_DB)
 $(ROUTE_DB): $(BUILD)/route/inputs.sha
-	@echo "route: $(CTS_DB) -> $@"
-	@STAGE_DIR=$(@D) CTS_DB=$(CTS_DB) $(TIMED) $(OPENROAD) flow/route.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
-	@sed -n '/GRT-0096/,/GRT-0018/p' $(@D)/log
-	@grep -A4 "^route:" $(@D)/log
+	@echo "route: $(GRT_DB) -> $@"
+	@STAGE_DIR=$(@D) GRT_DB=$(GRT_DB) $(TIMED) $(OPENROAD) flow/route.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
+	@grep -A1 "^route:" $(@D)/log
 	@sed -n '/^reports (route)/,$$p' $(@D)/log
 	@cat $(@D)/clock_tree.rpt $(@D)/time.log
 

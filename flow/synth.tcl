@@ -47,8 +47,6 @@ mark elaborated
 
 # GENERIC SYNTHESIS
 # No adder map and no pre-mapping by the internal ABC, so that the liberty ABC run below sees whole adders.
-# The hierarchy stays until after mapping: ABC module by module took 14 minutes, against 32 for the flat
-# design, for 10% more area.
 synth -top $top -noabc -run :fine
 synth -top $top -noabc -run fine:check
 chformal -remove
@@ -63,9 +61,18 @@ tee -o $out_dir/generic_check.rpt check -assert
 # REGISTER NAMES
 splitnets
 yosys rename -wire t:*DFF*
+mark renamed
+
+# FLATTENING
+# Registers are named in their modules first, so that they keep their instance paths. The design is flattened
+# ahead of mapping, because constants and equal logic on unit ports are only removed across the boundaries.
+# Mapped module by module, with the hierarchy kept, the netlist had 249,699 cells and 1,078 gate inputs on the
+# constant-0 net; flat, it had 199,737 cells, and ABC took 14 minutes either way.
+flatten
+opt -full -purge
+mark flattened
 
 # MAPPING
-mark renamed
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 setundef -zero
@@ -84,7 +91,6 @@ abc -D $::env(CORE_PERIOD_PS) -script $::env(ABC_SCRIPT) \
   {*}$liberty_args {*}$dont_use_args -constr $constraints
 
 mark mapped
-flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
