@@ -4,7 +4,7 @@ Alshain-XHCI design review
 The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
 through it step by step, recomputed its budgets and reported only faults they could show, and the plan was then
 fixed. R1 to R16 come from that review. R17 to R22 come from a second review of the fixed plan, and each became a
-rule of the design. R23 to R26 were found by the models and the bench, and R27 to R29 while the RTL was reworked
+rule of the design. R23 to R26 were found by the models and the bench, and R27 to R30 while the RTL was reworked
 for timing. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
 Alshain-XHCI interface. Nothing in the requirements was eased by any fix.
 
@@ -218,5 +218,15 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
        is still landing waits for its bank's turn behind other fast-path rings. The worst hit takes 11 cycles.
      - medium
      - Open. In a cycle without an ordered fast-path pick every fast-path ring is offered as urgent, which brought
-       the worst case from 173 to 11 cycles, not to 10.
+       the worst case from 173 to 11 cycles, not to 10. Writing a pushed beat for its ring's read slot straight
+       into its bank, when that bank holds no buffered entry, gave 9 to 10 cycles on four seeds but lowered
+       ``descriptor_rate`` from 0.9811 to 0.9803 on the sign-off seed, and it is a bypass that the pipeline model
+       would need first, so it is not taken.
      - ``+test=virus`` ``hit_latency``
+   * - R30
+     - A ring whose interrupter had no event space still joined the four-entry fast-path queue on a doorbell. In
+       ``+test=miss`` the blocked victim rings filled the queue, and a doorbell of a busy ring that found it full
+       waited for the round-robin: 16 cycles from the FIFO to ``desc_valid``.
+     - medium
+     - A ring joins the fast path only while its interrupter has event space, since it cannot be granted without.
+     - ``+test=miss`` (hit latency under misses)

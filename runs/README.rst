@@ -4,15 +4,19 @@ Runs
 One row for each run of the flow that decided something. Times are at the SS corner. A dash means that the stage
 was not reached.
 
-==========================  ===========  ==========  =============  ======  ========  =====  ==========  ======================
-Run                         Stage        WNS (ps)    TNS (ns)       Hold    Overflow  DRC    Area (um2)  Record
-==========================  ===========  ==========  =============  ======  ========  =====  ==========  ======================
-Trial placement             placement    -1,035.7    -9,389         --      --        --     54,646      trial_placement.rst
-First flow run              placement    -1,187.2    -10,503        --      --        --     57,896      first_flow_placement.rst
-Placement of 9d0be5c        placement    -1,518.0    -11,055        --      --        --     57,728      first_clock_tree.rst
-First clock tree            clock tree   -1,222.1    -11,821        --      --        --     --          first_clock_tree.rst
-Timing rework               placement    -1,054.4    -2,610         --      --        --     50,172      timing_rework_placement.rst
-==========================  ===========  ==========  =============  ======  ========  =====  ==========  ======================
+=======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
+Run                      Stage         WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2)  Record
+=======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
+Trial placement          placement     -1,035.7  -9,389    --    --        --   54,646      trial_placement.rst
+First flow run           placement     -1,187.2  -10,503   --    --        --   57,896      first_flow_placement.rst
+Placement of 9d0be5c     placement     -1,518.0  -11,055   --    --        --   57,728      first_clock_tree.rst
+First clock tree         clock tree    -1,222.1  -11,821   --    --        --   --          first_clock_tree.rst
+Timing rework            placement     -1,054.4  -2,610    --    --        --   50,172      timing_rework_placement.rst
+Routing of f812c01       global route  -1,325.6  -4,249    --    0         --   --          first_routing_attempt.rst
+Routing of f812c01       detail route  --        --        --    --        --   --          first_routing_attempt.rst
+Flat synthesis, 2a925c3  placement     -815.8    -2,620    --    --        --   45,242      rtl_round3_placement.rst
+=======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
 
 Area is the placed standard-cell and macro area that OpenROAD reports. The clock-tree row gives the slack where
-setup repair was stopped, and no hold figure, because hold repair was stopped before it finished.
+setup repair was stopped, and no hold figure, because hold repair was stopped before it finished. Detailed routing
+of f812c01 ran out of memory in its first iteration, so that row has no figures.
