@@ -98,7 +98,7 @@ early: $(PLACE_DB)
 	signoff run $(CONFIG) --early $(PLACE_DB) --out $(BUILD)/signoff/early -j $(THREADS)
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 	$(MAKE) place
 	tclsh scripts/power_sources.tcl $(BUILD)/pdn/bumps.csv $(BUILD)/pdn/straps.csv signoff/$(TOP).power.toml --check
 	$(MAKE) early
