@@ -542,9 +542,11 @@ Status
 ------
 
 The RTL is not frozen. The first synthesis of the full RTL gave 327,799 cells and 49,518 um2 with the macros,
-against the 9,000 um2 of cells estimated above. After the timing rework the netlist is 249,699 cells and 41,708 um2
-with the macros, and placement misses the core clock by 1,054 ps (see the run records). The ring table with its
-per-ring control, the outstanding-descriptor table and the per-interrupter state in flops hold most of the cells,
-and 36,695 flops are more than twice the 16,000 estimated, so the estimates above do not hold for this RTL.
-We hold the outline at 356.7 x 297.3 um, the size that 56% utilization gave for the first netlist, so that the bump
-map and power sources stay put while the RTL changes. The outline is fixed at freeze from the first routed pass.
+against the 9,000 um2 of cells estimated above. With the later RTL rounds and synthesis flattened before mapping,
+the netlist is 189,167 cells and 36,826 um2 with the macros, and placement misses the core clock by 816 ps on the
+one-cycle grant (see the run records). The ring table with its per-ring control, the outstanding-descriptor table
+and the per-interrupter state in flops hold most of the cells, and 36,600 flops are more than twice the 16,000
+estimated, so the estimates above do not hold for this RTL. Detailed routing of an earlier 298,000-cell placement
+ran out of the build machine's 47 GB, so no routed pass exists yet. We hold the outline at 356.7 x 297.3 um, the
+size that 56% utilization gave for the first netlist, so that the bump map and power sources stay put while the
+RTL changes. The outline is fixed at freeze from the first routed pass.

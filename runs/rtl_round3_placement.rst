@@ -58,5 +58,8 @@ Checks on this placement
 
 - The floorplan check (scripts/check_floorplan.tcl) passed all eight checks, with chains of 2,514 or 2,515 flops on
   clk_core and 439 on clk_fabric.
-- Not run on this placement: ``signoff run --early``, the scan shift and the reset simulation (they run in CI and
-  ``make signoff`` on a clean checkout), and every stage after placement.
+- The tree step of flow/cts.tcl (4 threads, 10 minutes; stopped before its repair) and scripts/check_clock.tcl on
+  its database gave 35,217 clk_core sinks (11 SRAM clock pins) with latencies of 511.2 to 683.6 ps, so the skew of
+  172.4 ps and the insertion of 683.6 ps both fail, against 157 and 635 ps on the tree of f812c01.
+- Not run on this placement: ``signoff run --early`` (CI runs it on a clean checkout), the scan shift and the reset
+  simulation (``make signoff`` runs them), and every stage after the tree.

@@ -7,53 +7,60 @@ caches endpoint contexts in a 4-way cache, prefetches four TRBs for each of 128 
 to the protocol engine. Completions come back on a 96-bit stream and become event TRBs and interrupt messages,
 written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
-![Timing rework placement](runs/timing_rework_placement.png)
+![Flat-synthesis placement](runs/rtl_round3_placement.png)
 
-The picture is the placement of commit f812c01 (runs/timing_rework_placement.rst): SRAMs in orange, registers dark
-blue, M8 and M9 supply straps in red (VDD) and green (VSS).
+The picture is the placement of the RTL of commit 2a925c3 with flat synthesis (runs/rtl_round3_placement.rst):
+SRAMs in orange, registers dark blue, M8 and M9 supply straps in red (VDD) and green (VSS).
 
-**The design is not signed off.** It is in its first full pass. The RTL passes eleven of the twelve testbench runs,
-but it is about five times the planned cell count and misses the core clock by about 1.05 ns at placement, the
-clock tree misses its insertion and skew targets, and no database has been routed yet, so the outline and the RTL
-are not frozen.
+**The design is not signed off.** It is in its first full pass. Every testbench run passes and the RTL reaches the
+coverage bar, but the mutant check misses its bar, the netlist is nearly four times the planned cell count, the core
+clock misses by about 0.8 ns at placement, the clock tree misses its insertion and skew targets, and detailed
+routing of this size runs out of the build machine's memory, so no database has been routed and the outline and
+the RTL are not frozen.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` and layout figures from `make ci`, both on a clean
-checkout of commit f812c01, and the clock-tree figures from the tree step of flow/cts.tcl on that placement. Repair
-after the tree ran only on the placement of 9d0be5c (runs/first_clock_tree.rst). Later commits change only the flow
-after placement, the checks and documents.
+Layout figures come from the placement of 2a925c3 with the flow of 1aa2de7 (runs/rtl_round3_placement.rst), bench
+figures from `signoff run --only bench` on 2a925c3, coverage from 9d7a38c and mutants from 624554c. 624554c changes
+one remap statement without changing behaviour, and later commits change only CI, records and documents. The
+clock-tree figures are from the tree step of flow/cts.tcl on the same placement, and the routing figures from the
+routing attempt on the placement of f812c01 (runs/first_routing_attempt.rst).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -1,054 ps, TNS -2,610 ns at placement (open) | runs/timing_rework_placement.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +1,053 ps at placement | runs/timing_rework_placement.rst |
-| Hold at FF | slack >= 0 | not reached (hold repair stopped on the first tree) | runs/first_clock_tree.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 249,699 after synthesis (open) | runs/timing_rework_placement.rst |
-| Outline | 1.2:1, 56% utilization | 356.7 x 297.3 um core held, 47% after placement | runs/timing_rework_placement.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | WNS -815.8 ps, TNS -2,620 ns at placement (open) | runs/rtl_round3_placement.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +930.5 ps at placement | runs/rtl_round3_placement.rst |
+| Hold at FF | slack >= 0 | not reached | |
+| Cells | about 50,000 (sign-off allows 150,000) | 189,167 after synthesis (open) | runs/rtl_round3_placement.rst |
+| Outline | 1.2:1, 56% utilization | 356.7 x 297.3 um core held, 43% after placement | runs/rtl_round3_placement.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl in CI (pass) | |
-| Signal layers | M1 to M7 | set in the flow and held by the floorplan check; not routed yet | flow/route.tcl |
-| SLVT share | at most 32% of cells | 17.6% after placement | runs/timing_rework_placement.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | 157 ps / 635 ps on a tree of the f812c01 placement (open) | runs/timing_rework_placement.rst |
+| Signal layers | M1 to M7 | set in the flow and held by the floorplan check; global routing of f812c01 used M2 to M7 with no overflow | runs/first_routing_attempt.rst |
+| SLVT share | at most 32% of cells | 2.6% after placement | runs/rtl_round3_placement.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 172 ps / 684 ps on a tree of the 2a925c3 placement (open) | runs/rtl_round3_placement.rst |
 | Static IR drop | 3% at 1.25 x virus power | not run | |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9811 (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
+| Coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 23 of 30 (open), 16 of 20 | `signoff run --only mutants` |
 
 ## Status
 
 Closed:
 
-- Interface specification, plan, review table (R1 to R29) and integration notes in doc/.
+- Interface specification, plan, review table (R1 to R30) and integration notes in doc/.
 - Murphi models of the prefetch protocol and of the lookup pipeline (`make model`), with every old rule shown
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
-- Self-checking testbench with its reference model, twelve runs; eleven pass, including `+test=fence`.
-- Constraints for `func` and `shift`, and the flow through placement, with scan chains stitched after global
-  placement.
-- Flow stages after placement (clock tree with the SRAM clock pins on the register tree, routing, fill, GDS,
-  LEF, Liberty per corner, netlist, SPEF, SDC) and `make signoff`. Only the clock tree has run on the real design.
+- Self-checking testbench with its reference model: all twelve runs pass, including `+test=fence` and `+test=miss`,
+  whose churn now aims at the victims' context sets so that they are evicted and filled again in each round.
+- Line and branch coverage of the twelve runs passes the sign-off bar.
+- Constraints for `func` and `shift`, and the flow through placement, with synthesis flattened before mapping and
+  scan chains stitched after global placement.
+- Flow stages after placement (clock tree with the SRAM clock pins on the register tree, global routing, detailed
+  routing, fill, GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and `make signoff`. The clock tree and global
+  routing have run on the real design.
 - Own checks: scan shift through all 16 chains (pass on the placement of f812c01), four-state reset in Icarus (the 9
   control outputs known after reset on the synthesized netlist of f812c01), clock skew and insertion, SLVT share,
   and the floorplan and scan check in CI. Each was seen to fail on a bad input.
@@ -61,18 +68,19 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Timing: the grant loop (fast-path flags, three-level arbiter pick, key and set scramble into the stage-4 SRAM
-  addresses) is the worst path at -1,054 ps, followed by the fence vector and the reset into many units.
-- Size: 249,699 cells after synthesis against 150,000 allowed. `NUM_FUNCTIONS` = 8 saved only about 1% at the
-  first synthesis, so the block stays at 16.
-- `+test=miss` fails: allocation runs with one context fill in flight, so the run's churn of 384 contexts never
-  evicts its victims.
-- hit_latency is 11 against 10: a refill beat now takes three cycles from R to its bank (review item R29).
+- Timing: the one-cycle grant is the worst path at -816 ps, headed by the fence vector and running through the
+  pick of 128 rings into the ring table and the stage-4 registers.
+- Size: 189,167 cells after synthesis against 150,000 allowed. The 36,600 flops (the plan estimated 16,000) and the
+  64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them.
+  `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block stays at 16.
+- Mutants: 23 of 30 caught over all modules against 26; the survivors are listed in signoff/pending.
+- hit_latency is 11 against 10: a refill beat takes three cycles from R to its bank (review item R29).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
-- Clock tree: 635 ps insertion and 157 ps skew against 350 and 80; hold repair at this size was too slow to finish.
-- Not yet reached: detailed routing, a routed GDS, the whole sign-off run in both modes, power and IR analysis,
-  gate-level simulation, coverage and mutants. Both of the last need every run to pass, and `signoff run --only
-  coverage` on f27c542 stopped at `+test=miss`.
+- Clock tree: 684 ps insertion and 172 ps skew against 350 and 80 on the 2a925c3 placement; hold repair at this size was
+  too slow to finish.
+- Routing: global routing of the f812c01 placement converged with no overflow, but detailed routing grew past 43 GB
+  in its first iteration and was stopped by the kernel. Not yet reached because of it: a routed GDS, the whole
+  sign-off run in both modes, power and IR analysis and gate-level simulation.
 
 ## Building and testing
 
@@ -80,14 +88,14 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench`, the flow through placement, the
-generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-took 62 minutes on a clean checkout of f812c01 with 8 threads, mostly synthesis and placement of the oversized
-netlist.
+It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
+generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. The
+mutant check ends OPEN while its row stands in signoff/pending. It took 62 minutes on a clean checkout of f812c01
+with 8 threads, before the mutant check was added, mostly synthesis and placement of the oversized netlist.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`). It has not been run to the
-end. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`, `gds`, `views`, `model`
+end. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, `model`
 (needs the Debian package `rumur`), `power-sources`.
 
 Tools: Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Tcl with tcllib, the ASAP7 platform of
