@@ -35,6 +35,19 @@ The guest and the runs live in a class, and the runs act at the falling edge of 
 drive is sampled by the block at the next rising edge. Every bench variable is set where it is declared, because the
 gate-level runs start from random and all-ones states.
 
+Host memory regions are placed high in the 64-bit space, so that a lost or stuck upper address bit shows up as a
+wrong fetch, a wrong write address or a wrong TRB pointer in an event.
+
+==================  =========================  ===============================================
+Region              Base                       Layout
+==================  =========================  ===============================================
+Contexts            ``0x5A3C_C3A5_8000_0000``  1 MB a function, DCBA of function ``f``
+Transfer rings      ``0xFFFF_FFFF_FE00_0000``  8 KB a ring, so bits 63:25 are 1 in every ring
+Event rings         ``0xA5C3_3C5A_4000_0000``  64 KB an interrupter
+Message table       ``0xC35A_A53C_0000_0000``  16 bytes an interrupter
+Message targets     ``0x3CA5_5AC3_C000_0000``  64 bytes an interrupter
+==================  =========================  ===============================================
+
 Reference model
 ---------------
 
@@ -66,7 +79,8 @@ the block must do from memory and from the register writes that were answered OK
   checked by the runs that drive them). Reset values, field widths, read-only registers, ignored offsets and the
   ERROR cases of the address map are all predicted.
 - Fence and faults. After a fence takes effect at most four descriptors of the function may leave, it writes no event
-  and no context, its doorbells are counted in FN_DROPPED, and FN_STATUS shows FENCED and the cause.
+  and no context, its doorbells are counted in FN_DROPPED, and FN_STATUS shows FENCED and the cause. An error
+  response to a read or a write faults the function that owns the address, with cause 1.
 - End state. When a run drains, every TRB that was written before a doorbell of its ring has been delivered, every
   predicted event has been written, and no descriptor is left without a completion.
 
@@ -133,16 +147,20 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
      - The figures below, every moderation counter running through the window and reading back close to the value
        its last message predicts, every model check; R10, R11, R14, R19
    * - ``reset_core``
-     - Short TDs on eight rings so that rings go idle often; W held after the first beat of a context write-back and
+     - Short TDs on eight rings, four of them running over the end of a 4 KB page, so that rings go idle often; W
+       held after the first beat of a context write-back and
        ``rst_core_n`` asserted there, an AHB read in flight; writes from the first fabric cycle after reset; the same
        rings started again from memory
      - Owed beat with WSTRB = 0, ports closed during the walk, AHB ERROR until the walk ends, registers and slot table
        back to 0, the first access served normally, events after the reset; R1, R6
    * - ``reset_fabric``
      - Last TRBs and doorbells of eight rings, and register writes, streaming when ``rst_fabric_n`` falls, with
-       ``desc_ready`` low; ``desc_ready`` raised during the reset; a write in the first fabric cycle after it
+       ``desc_ready`` low; ``desc_ready`` raised during the reset; a write in the first fabric cycle after it; then
+       all eight rings of functions 2, 5, 11 and 12 at once, with weights 4, 12, 13 and 10, at most two doorbells
+       of a function waiting for allocation
      - Slave ready and OKAY in reset, descriptors keep leaving during it, writes answered OKAY before it take effect,
-       the first access either ERROR or applied, no doorbell lost; R2
+       the first access either ERROR or applied, no doorbell lost, each of the 32 rings delivering in an 800-cycle
+       window; R2
    * - ``power_up``
      - Twelve rings with 150-cycle memory latency and W stalls, both resets asserted together with at least ten reads
        outstanding, the interconnect reset with them
@@ -173,15 +191,16 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
    * - ``ring_order``
      - Doorbells 0 to 60 cycles after the refill of the same TRB was issued (read held 150 cycles); the first TRB of
        a TD published last, with and without a refill in flight; a Link at the end of a page whose next page answers
-       DECERR; a ring across a 4 KB boundary; three segments starting mid-segment with DCS 0; DCI 0; a Stopped
-       endpoint; twenty coalescing doorbells; doorbells while rings are let go
+       DECERR; a ring across a 4 KB boundary; on both, the read that ends the page held 150 cycles; three segments
+       starting mid-segment with DCS 0; DCI 0; a Stopped endpoint; twenty coalescing doorbells; doorbells while
+       rings are let go
      - Every TRB once and in order, no read of the unmapped page, no fault; R5, R12, R18, R20
    * - ``faults``
      - Completions with wrong slot, wrong DCI, a reserved bit, another function's slot and an unknown tag; a doorbell
        to an unmapped guest slot; a malformed TRB after five valid ones; a context naming interrupter 4; DECERR on a
-       context fill; all released and rung again
-     - CPL_ERRORS and code 5, FN_STATUS causes 3, 2, 2 and 1, FN_DROPPED, nothing delivered from or after the
-       malformed TRB, other functions unaffected, restart after release
+       context fill; SLVERR on a context write-back of function 8; all released and rung again
+     - CPL_ERRORS and code 5, FN_STATUS causes 3, 2, 2, 1 and 1 read for every function, FN_DROPPED, nothing
+       delivered from or after the malformed TRB, other functions unaffected, restart after release
    * - ``interrupts``
      - Event B held 300 cycles, an interrupter with IE 0, continuous events at IMODI 3, IP cleared by writing 1,
        write-back B held 400 cycles while the same rings are rung again
@@ -246,6 +265,8 @@ Limits
 - Values are two-state. Unknowns after reset are the subject of the four-state reset simulation and the gate-level
   runs from random and all-ones starts.
 - PORT_MAP is not changed while traffic runs, and FN_DROPPED and CPL_ERRORS are not driven to saturation.
+- Grant shares by weight are not checked. The ``reset_fabric`` run prints the descriptors of each of its four
+  weighted functions in its window, but no bound on them has been shown to hold on the block.
 - The case of R9 needs the block to evict the context of a ring that still holds prefetched TRBs. The ``miss`` run
   fails when no victim's context is filled a second time in a round, rather than passing without the case.
 - Allocation throughput is not specified, and the block serves one context fill at a time, so churn spread over all

@@ -241,7 +241,10 @@ module host_memory (
         beat_strobe[beat_count] = wstrb;
         if (decerr_page.exists((write.address + 16 * beat_count) >> 12))
           write_response_code = 2'b11;
-        else
+        else if (beat_count == 0 && write_error_at.exists(write.address) && !write.stale) begin
+          write_response_code = write_error_at[write.address];
+          write_error_at.delete(write.address);
+        end else if (write_response_code == 2'b00)
           memory_write_strobed((write.address & ~64'hf) + 16 * beat_count, wdata, wstrb);
         if (knobs.stall_context_second_beat && write.is_writeback && beat_count == 0 && write.beats == 2
             && !write.stale) begin

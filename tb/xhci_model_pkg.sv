@@ -1032,6 +1032,8 @@ package xhci_model_pkg;
     function void write_response(write_record write, logic [1:0] response, longint stamp);
       if (write.stale)
         return;
+      if (response != 2'b00 && function_of_address(write.address) >= 0)
+        fence(function_of_address(write.address), 1, stamp + 3);
       if (write.is_writeback)
         writebacks_open[write.address & ~64'h1f]--;
       if (write.is_event) begin

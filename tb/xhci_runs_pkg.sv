@@ -385,6 +385,63 @@ package xhci_runs_pkg;
       end
     endtask
 
+    // Four functions run all eight of their rings, each with TRBs published well ahead and each function with its
+    // own weight. Between them they use rings of the table that the other runs leave idle, and every ring must
+    // keep delivering.
+    task full_functions(int window);
+      int functions [4] = '{2, 5, 11, 12};
+      int weights [4] = '{4, 12, 13, 10};
+      int ids [$];
+      int start_counts [$];
+      int counts [4];
+      bit rung [int];
+      bit reached;
+      string list = "";
+      longint start = edge_now();
+
+      foreach (functions[n]) begin
+        int f = functions[n];
+        setup_function(f, weights[n]);
+        map_slot(f, 20);
+        map_slot(f, 21);
+        for (int i = 2; i < INTERRUPTERS_PER_FUNCTION; i++)
+          setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + i, 1024, 0, 0);
+        for (int r = 0; r < RINGS_PER_FUNCTION; r++)
+          ids.push_back(new_ring(f, 20 + r / 4, 2 + 3 * (r % 4), 2 + r % 2, 40, 64));
+      end
+
+      // At most two doorbells of a function wait for allocation, so no allocation queue overflows into a slot scan
+      while (rung.size() < ids.size() && edge_now() - start < 12000) begin
+        foreach (ids[i])
+          if (!rung.exists(ids[i]) && ahb_queue.size() < 4
+              && allocations_waiting(ids, rung, model.rings[ids[i]].function_number) < 2) begin
+            ring(ids[i]);
+            rung[ids[i]] = 1;
+          end
+        core_cycles(4);
+      end
+      wait_delivered(ids, 4, 12000 - int'(edge_now() - start), reached);
+      if (!reached)
+        fail("not every ring of functions 2, 5, 11 and 12 delivered four descriptors within 12000 core cycles");
+
+      // WINDOW
+      foreach (ids[i])
+        start_counts.push_back(model.rings[ids[i]].delivered);
+      foreach (counts[n])
+        counts[n] = function_deliveries(functions[n]);
+      core_cycles(window);
+      foreach (ids[i])
+        if (model.rings[ids[i]].delivered == start_counts[i])
+          fail($sformatf("ring %0d of function %0d delivered nothing in %0d core cycles", ids[i],
+                         model.rings[ids[i]].function_number, window));
+      foreach (counts[n])
+        list = {list, $sformatf(" %0d (weight %0d)", function_deliveries(functions[n]) - counts[n], weights[n])};
+      note($sformatf("descriptors of functions 2, 5, 11 and 12 in %0d core cycles:%s", window, list));
+
+      foreach (ids[i])
+        model.rings[ids[i]].produce_ahead = 0;
+    endtask
+
     task bursty_guest(input int ids [$]);
       while (guest_on) begin
         int id = ids[$urandom_range(ids.size() - 1)];
@@ -696,7 +753,7 @@ package xhci_runs_pkg;
         map_slot(f, 21);
         for (int i = 0; i < 2; i++)
           setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + i, 64, 1, 1);
-        ids.push_back(new_ring(f, 6, 2, 0, 0, 16));
+        ids.push_back(new_ring(f, 6, 2, 0, 0, 16, 1, 'hf80));
         ids.push_back(new_ring(f, 21, 7, 1, 0, 16, 2));
       end
       guest_on = 1;
@@ -809,12 +866,10 @@ package xhci_runs_pkg;
         reg_check(FN_WEIGHT + 4 * f);
       reg_check(function_register(9, DCBA_LO));
 
-      // new traffic on other functions; the old rings get no further doorbell
+      // new traffic on every ring of four functions; the old rings get no further doorbell
       pump_rings.delete();
-      busy_functions(4, 5, 12);
       model.producer_on = 1;
-      start_pump();
-      core_cycles(2000);
+      full_functions(800);
       drain(12000);
     endtask
 
@@ -1344,6 +1399,9 @@ package xhci_runs_pkg;
       decerr_page[(ring_area(boundary) + 'h1000) >> 12] = 1;
       map_slot(2, 21);
       crossing = new_ring(2, 21, 5, 0, 12, 24, 1, 'hf80);
+      // The reads that end both pages are held, so the slots before them drain while the page end is outstanding
+      read_extra_at[ring_area(boundary) + 'hfe0] = 150;
+      read_extra_at[ring_area(crossing) + 'hfe0] = 150;
       pump_rings.push_back(boundary);
       pump_rings.push_back(crossing);
 
@@ -1404,6 +1462,7 @@ package xhci_runs_pkg;
       int malformed;
       int bad_context;
       int decerr_ring;
+      int writeback_ring;
       logic [31:0] value;
       logic [255:0] line;
       longint start;
@@ -1518,6 +1577,27 @@ package xhci_runs_pkg;
       core_cycles(200);
       reg_check(function_register(3, FN_STATUS));
 
+      // SLVERR on a context write-back
+      // The B is held back so that the ring's events and message are out before the fault. FN_STATUS of every
+      // function is read afterwards, so a fault charged to the wrong function is seen.
+      setup_function(8);
+      map_slot(8, 13);
+      setup_interrupter(32, 256, 0, 1);
+      writeback_ring = new_ring(8, 13, 5, 0, 0, 64);
+      model.produce(writeback_ring, 3);
+      write_error_at[model.rings[writeback_ring].context_line] = 2'b10;
+      knobs.writeback_b_extra = 150;
+      ring(writeback_ring);
+      start = edge_now();
+      while (!model.fenced[8] && edge_now() - start < 6000)
+        core_cycles(1);
+      if (!model.fenced[8])
+        fail("no context write-back of function 8 to answer with SLVERR");
+      knobs.writeback_b_extra = 0;
+      core_cycles(40);
+      for (int f = 0; f < NUM_FUNCTIONS; f++)
+        reg_check(function_register(f, FN_STATUS));
+
       // RELEASE: faults cleared, rings restart from their contexts
       model.write_position(malformed, 5, TRB_NORMAL);
       // the guest repairs the context, and the hypervisor rewrites the slot entry so that no stale copy is used
@@ -1528,7 +1608,8 @@ package xhci_runs_pkg;
       write_slot_map(2, 9, physical_of[2 * SLOTS_PER_FUNCTION + 9], 9 % 4);
       for (int f = 0; f < 4; f++)
         reg_write(FN_FENCE + 4 * f, 0);
-      for (int f = 0; f < 4; f++)
+      reg_write(FN_FENCE + 32, 0);
+      for (int f = 0; f < NUM_FUNCTIONS; f++)
         reg_check(function_register(f, FN_STATUS));
       ahb_wait_idle();
       ring(unmapped_ring);

@@ -15,15 +15,17 @@ package xhci_tb_pkg;
   localparam int SYNC_EDGES = 2;             // core edges before a FIFO entry can be readable
 
   // HOST MEMORY LAYOUT
-  localparam longint unsigned CONTEXT_BASE   = 64'h0000_0004_0000_0000;
+  // The regions are placed high in the 64-bit space. Every ring address has bits 63:25 set, and the other regions
+  // mix ones and zeros there, so a lost or stuck upper address bit changes a fetch, a write or an event.
+  localparam longint unsigned CONTEXT_BASE   = 64'h5a3c_c3a5_8000_0000;
   localparam longint unsigned CONTEXT_STRIDE = 64'h0000_0000_0010_0000;
-  localparam longint unsigned RING_BASE      = 64'h0000_0008_0000_0000;
+  localparam longint unsigned RING_BASE      = 64'hffff_ffff_fe00_0000;
   localparam longint unsigned RING_STRIDE    = 64'h0000_0000_0000_2000;
   localparam int              RING_LIMIT     = 2048;
-  localparam longint unsigned EVENT_BASE     = 64'h0000_000c_0000_0000;
+  localparam longint unsigned EVENT_BASE     = 64'ha5c3_3c5a_4000_0000;
   localparam longint unsigned EVENT_STRIDE   = 64'h0000_0000_0001_0000;
-  localparam longint unsigned MSI_TABLE_BASE = 64'h0000_0010_0000_0000;
-  localparam longint unsigned MESSAGE_BASE   = 64'h0000_0014_0000_0000;
+  localparam longint unsigned MSI_TABLE_BASE = 64'hc35a_a53c_0000_0000;
+  localparam longint unsigned MESSAGE_BASE   = 64'h3ca5_5ac3_c000_0000;
   localparam longint unsigned MESSAGE_STRIDE = 64'h0000_0000_0000_0040;
 
   typedef enum int {
@@ -126,6 +128,7 @@ package xhci_tb_pkg;
   // MEMORY KNOBS
   int  read_extra_at[longint unsigned];  // one-shot extra latency for a read at this address
   logic [1:0] read_error_at[longint unsigned];   // one-shot response for a read at this address
+  logic [1:0] write_error_at[longint unsigned];  // one-shot B response for a write to this address
   bit  decerr_page[longint unsigned];    // 4 KB pages that answer DECERR
   int  decerr_reads = 0;
 
