@@ -39,8 +39,9 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Every synchronizer's first register is named first_stage, whatever its instance is called
 proc first_stage {inst} {
-  return [string match *u_sync.first_stage* [$inst getName]]
+  return [string match *.first_stage* [$inst getName]]
 }
 
 # CHAINS
