@@ -15,8 +15,16 @@ Timing rework            placement     -1,054.4  -2,610    --    --        --   
 Routing of f812c01       global route  -1,325.6  -4,249    --    0         --   --          first_routing_attempt.rst
 Routing of f812c01       detail route  --        --        --    --        --   --          first_routing_attempt.rst
 Flat synthesis, 2a925c3  placement     -815.8    -2,620    --    --        --   45,242      rtl_round3_placement.rst
+CI of 59fb26d            placement     -914.5    -2,672    --    --        --   45,192      (below)
 =======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
 
 Area is the placed standard-cell and macro area that OpenROAD reports. The clock-tree row gives the slack where
 setup repair was stopped, and no hold figure, because hold repair was stopped before it finished. Detailed routing
 of f812c01 ran out of memory in its first iteration, so that row has no figures.
+
+The CI row is ``make ci`` on a clean checkout of 59fb26d. Its scan stitching ended chain 15 on the first stage of a
+synchronizer (``u_cdc_fifo.u_sync_core_request.first_stage``), which the floorplan check failed, because the stitch
+recognized only synchronizers whose instance is named ``u_sync``. With the stitch matching every ``first_stage``
+register (26b4415), the placement was repeated from the same power-grid database and all eight floorplan checks passed; the
+figures in the row are from that repeat (237,313 placed cells, SLVT 2.5%, 42.6% utilization). It differs from the
+2a925c3 placement by 99 ps on the same grant-loop paths, with one equivalent RTL statement changed in between.
