@@ -316,6 +316,8 @@ module alshain_xhci
   logic [6:0]               cancel_ring;
   logic [1:0]               cancel_slot;
   logic [NUM_FUNCTIONS-1:0] remap_hold;
+  logic [NUM_FUNCTIONS-1:0] remap_hold_next;
+  logic [NUM_FUNCTIONS-1:0] function_open_next;
 
   // Doorbells and ring allocation
   logic                  doorbell_ring_valid;

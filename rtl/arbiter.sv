@@ -41,7 +41,8 @@ module arbiter
   input  logic [127:0][1:0]                       ring_read_slot,
   input  logic                                    cancel_valid,
   input  logic [6:0]                              cancel_ring,
-  input  logic [NUM_FUNCTIONS-1:0]                remap_hold,
+  input  logic [NUM_FUNCTIONS-1:0]                remap_hold_next,
+  output logic [NUM_FUNCTIONS-1:0]                function_open_next,
   input  logic                                    grant_enable,
 
   // BUBBLE REQUESTS
@@ -100,15 +101,12 @@ module arbiter
   localparam int PICK_BITS = KEY_BITS + LOCAL_BITS;
   localparam int WORD_BITS = 6 + 4 + KEY_BITS + 7;
 
-  logic [N-1:0]                function_open;
   logic [N-1:0]                any_normal;
   logic [N-1:0]                any_urgent;
   logic [N-1:0][R-1:0]         local_normal;
   logic [N-1:0][R-1:0]         local_pick;
   logic [N-1:0][WORD_BITS-1:0] function_word;
   logic [N-1:0]                pick_cancelled;
-
-  assign function_open = ~fenced & ~remap_hold;
 
   for (genvar f = 0; f < N; f++) begin : g_function
     logic [R-1:0]                request;
@@ -122,8 +120,8 @@ module arbiter
     logic [4:0]                  pick_dci;
     logic [5:0]                  pick_set;
 
-    // The fence and the flush hold are flops, so they mask the requests ahead of the late fast-path flags
-    assign request = ring_eligible[f*R +: R] & {R{function_open[f]}};
+    // Fenced and held functions are already masked in the eligibility flops, from their next state
+    assign request = ring_eligible[f*R +: R];
     assign urgent_request = request & ring_urgent[f*R +: R];
 
     rotate_pick #(.WIDTH(R)) u_normal (
@@ -339,44 +337,61 @@ module arbiter
   assign status_access = ~hypervisor & (cfg_address[9:0] == 10'd0) & ({28'd0, page} < N);
 
   // FENCE AND FAULT
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fenced <= '0;
-      cause <= '0;
-      weight <= '0;
-    end else begin
-      if (cfg_write & weight_access)
-        weight[target[FUNCTION_BITS-1:0]] <= cfg_write_data[3:0];
+  logic [N-1:0]      fenced_next;
+  logic [N-1:0][2:0] cause_next;
+  logic [N-1:0][3:0] weight_next;
 
-      if (cfg_write & fence_access) begin
-        if (cfg_write_data[0]) begin
-          fenced[target[FUNCTION_BITS-1:0]] <= 1'b1;
-          if (cause[target[FUNCTION_BITS-1:0]] == 3'd0)
-            cause[target[FUNCTION_BITS-1:0]] <= 3'd4;
-        end else begin
-          fenced[target[FUNCTION_BITS-1:0]] <= 1'b0;
-          cause[target[FUNCTION_BITS-1:0]] <= 3'd0;
-        end
-      end
+  always_comb begin
+    fenced_next = fenced;
+    cause_next = cause;
+    weight_next = weight;
+    if (cfg_write & weight_access)
+      weight_next[target[FUNCTION_BITS-1:0]] = cfg_write_data[3:0];
 
-      // Faults are applied after the fence write of the same cycle, so a fault is never lost to a release.
-      if (fault_valid && {28'd0, fault_function} < N) begin
-        fenced[fault_function[FUNCTION_BITS-1:0]] <= 1'b1;
-        if (cause[fault_function[FUNCTION_BITS-1:0]] == 3'd0)
-          cause[fault_function[FUNCTION_BITS-1:0]] <= fault_cause;
-      end
-      if (lookup_fault_valid && {28'd0, lookup_fault_function} < N) begin
-        fenced[lookup_fault_function[FUNCTION_BITS-1:0]] <= 1'b1;
-        if (cause[lookup_fault_function[FUNCTION_BITS-1:0]] == 3'd0)
-          cause[lookup_fault_function[FUNCTION_BITS-1:0]] <= lookup_fault_cause;
-      end
-      if (prefetch_fault_valid && {28'd0, prefetch_fault_function} < N) begin
-        fenced[prefetch_fault_function[FUNCTION_BITS-1:0]] <= 1'b1;
-        if (cause[prefetch_fault_function[FUNCTION_BITS-1:0]] == 3'd0)
-          cause[prefetch_fault_function[FUNCTION_BITS-1:0]] <= prefetch_fault_cause;
+    if (cfg_write & fence_access) begin
+      if (cfg_write_data[0]) begin
+        fenced_next[target[FUNCTION_BITS-1:0]] = 1'b1;
+        if (cause[target[FUNCTION_BITS-1:0]] == 3'd0)
+          cause_next[target[FUNCTION_BITS-1:0]] = 3'd4;
+      end else begin
+        fenced_next[target[FUNCTION_BITS-1:0]] = 1'b0;
+        cause_next[target[FUNCTION_BITS-1:0]] = 3'd0;
       end
     end
+
+    // Faults are applied after the fence write of the same cycle, so a fault is never lost to a release.
+    if (fault_valid && {28'd0, fault_function} < N) begin
+      fenced_next[fault_function[FUNCTION_BITS-1:0]] = 1'b1;
+      if (cause[fault_function[FUNCTION_BITS-1:0]] == 3'd0)
+        cause_next[fault_function[FUNCTION_BITS-1:0]] = fault_cause;
+    end
+    if (lookup_fault_valid && {28'd0, lookup_fault_function} < N) begin
+      fenced_next[lookup_fault_function[FUNCTION_BITS-1:0]] = 1'b1;
+      if (cause[lookup_fault_function[FUNCTION_BITS-1:0]] == 3'd0)
+        cause_next[lookup_fault_function[FUNCTION_BITS-1:0]] = lookup_fault_cause;
+    end
+    if (prefetch_fault_valid && {28'd0, prefetch_fault_function} < N) begin
+      fenced_next[prefetch_fault_function[FUNCTION_BITS-1:0]] = 1'b1;
+      if (cause[prefetch_fault_function[FUNCTION_BITS-1:0]] == 3'd0)
+        cause_next[prefetch_fault_function[FUNCTION_BITS-1:0]] = prefetch_fault_cause;
+    end
+
+    if (reset) begin
+      fenced_next = '0;
+      cause_next = '0;
+      weight_next = '0;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    fenced <= fenced_next;
+    cause <= cause_next;
+    weight <= weight_next;
+  end
+
+  // The prefetch unit masks each ring's eligibility flop with the function's state of the next cycle, so the fence
+  // and the flush hold never enter the one-cycle grant.
+  assign function_open_next = ~fenced_next & ~remap_hold_next;
 
   // READS
   always_ff @(posedge clk) begin

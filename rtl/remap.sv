@@ -48,7 +48,8 @@ module remap #(
   input  logic [3:0]                  flush_accept_function,
   input  logic                        flush_active,
   input  logic [3:0]                  flush_function,
-  output logic [NUM_FUNCTIONS-1:0]    remap_hold
+  output logic [NUM_FUNCTIONS-1:0]    remap_hold,
+  output logic [NUM_FUNCTIONS-1:0]    remap_hold_next
 );
 
   localparam int N = NUM_FUNCTIONS;
@@ -428,20 +429,28 @@ module remap #(
   end
 
   // FLUSH REQUESTS AND HOLD
+  // The next hold goes to the arbiter too, which masks the function's rings in their eligibility flops
+  always_comb begin
+    for (int f = 0; f < N; f++)
+      remap_hold_next[f] = ~reset & (flush_request[f] | (apply_write && head_function == 4'(f))
+                                     | (flush_active && flush_function == 4'(f)));
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_request <= '0;
-      remap_hold <= '0;
     end else begin
       for (int f = 0; f < N; f++) begin
         if (apply_write && head_function == 4'(f))
           flush_request[f] <= 1'b1;
         else if (flush_accept_valid && flush_accept_function == 4'(f))
           flush_request[f] <= 1'b0;
-        remap_hold[f] <= flush_request[f] | (apply_write && head_function == 4'(f))
-                       | (flush_active && flush_function == 4'(f));
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    remap_hold <= remap_hold_next;
   end
 
   // READ ANSWERS

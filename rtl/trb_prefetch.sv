@@ -10,6 +10,7 @@ module trb_prefetch #(
   input  logic                              scan_en,
 
   input  logic [NUM_FUNCTIONS-1:0]          fenced,
+  input  logic [NUM_FUNCTIONS-1:0]          function_open_next,
   input  logic [63:0]                       event_space,
   input  logic [63:0]                       event_some,
   input  logic                              phase,
@@ -1114,7 +1115,7 @@ module trb_prefetch #(
       if (reset)
         ring_eligible[ring] <= 1'b0;
       else
-        ring_eligible[ring] <= grant_onehot[ring] ? eligible_granted : eligible_held;
+        ring_eligible[ring] <= (grant_onehot[ring] ? eligible_granted : eligible_held) & function_open_next[ring / R];
     end
 
     // FETCH NEED

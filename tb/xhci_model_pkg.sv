@@ -196,6 +196,11 @@ package xhci_model_pkg;
     longint            latency_worst_doorbell;
     longint            ready_low_edge;
 
+    // descriptor order, for the grant spacing checks
+    bit                order_on;
+    int                order_functions [$];
+    longint            order_edges [$];
+
     function new();
       foreach (interrupters[k])
         interrupters[k] = new();
@@ -232,6 +237,7 @@ package xhci_model_pkg;
       foreach (latency_histogram[b])
         latency_histogram[b] = 0;
       ready_low_edge = 0;
+      order_on = 0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -699,6 +705,10 @@ package xhci_model_pkg;
       interrupter_record state;
 
       descriptors++;
+      if (order_on) begin
+        order_functions.push_back(function_number);
+        order_edges.push_back(core_edges_at(now_ps()));
+      end
       if (stamp > knobs.ports_closed_from && stamp <= knobs.ports_closed_until)
         fail($sformatf("descriptor while the core ports must be closed (until stamp %0d)", knobs.ports_closed_until));
       if (tag_busy[tag])

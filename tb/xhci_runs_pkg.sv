@@ -1024,8 +1024,11 @@ package xhci_runs_pkg;
     task run_remap();
       int hot;
       int cold;
+      int idle;
+      int idle_fills;
       int new_physical;
       bit filled;
+      logic [255:0] line;
 
       power_up();
       setup_msi_table();
@@ -1040,11 +1043,29 @@ package xhci_runs_pkg;
       setup_interrupter(5, 256, 0, 1);
       hot = new_ring(1, 7, 2, 0, 0, 64);
       cold = new_ring(1, 7, 5, 1, 0, 64);
+      setup_function(0);
+      map_slot(0, 11, 2);
+      setup_interrupter(0, 256, 0, 1);
+      idle = new_ring(0, 11, 6, 0, 0, 64);
 
-      // the hot ring runs and goes idle once, so its line has been written back
+      // the hot ring and a ring of function 0 run and go idle once, so their lines have been written back
       model.produce(hot, 6);
+      model.produce(idle, 5);
       ring(hot);
+      ring(idle);
       core_cycles(800);
+
+      // Software changes CErr and EP type of the idle endpoint. Only the flush of the remap below drops the cached
+      // line, so the descriptors after it show whether the context was read again.
+      line = memory_read_line(model.rings[idle].context_line);
+      if (model.rings[idle].delivered != 5 || line[127:68] != model.rings[idle].dequeue_address[63:4])
+        fail($sformatf("ring of function 0 delivered %0d of 5 and has TR dequeue %h in memory, expected %h",
+                       model.rings[idle].delivered, {line[127:68], 4'b0}, model.rings[idle].dequeue_address));
+      line[34:33] = ~line[34:33];
+      line[37:35] = (line[37:35] == 3'd7) ? 3'd1 : line[37:35] + 3'd1;
+      memory_write_line(model.rings[idle].context_line, line);
+      model.rings[idle].context_image = line;
+      idle_fills = model.rings[idle].context_fills;
 
       // hot ring busy again, cold ring filling, then the remap
       knobs.completion_hold[1] = 1;
@@ -1063,11 +1084,18 @@ package xhci_runs_pkg;
       new_physical = next_physical_slot;
       next_physical_slot++;
       write_slot_map(1, 7, new_physical, 3);
+      write_slot_map(0, 11, next_physical_slot, 1);
+      next_physical_slot++;
       ahb_wait_idle();
       knobs.context_read_extra = 0;
       core_cycles(450);
       knobs.completion_hold[1] = 0;
+      model.produce(idle, 5);
+      ring(idle);
       core_cycles(1500);
+      if (model.rings[idle].context_fills == idle_fills || model.rings[idle].delivered != 10)
+        fail($sformatf("ring of function 0 delivered %0d of 10 with %0d context fills after its slot was remapped",
+                       model.rings[idle].delivered, model.rings[idle].context_fills - idle_fills));
 
       // a second guest slot mapped to the same physical slot takes the reverse map
       write_slot_map(1, 9, new_physical, 1);
@@ -1620,6 +1648,32 @@ package xhci_runs_pkg;
       drain(12000);
     endtask
 
+    // Five rings of a function hold a TRB each that is never granted, because their interrupter has no event ring,
+    // so the sixth endpoint rung takes the sixth ring of the function. It uses the second interrupter, which has no
+    // event ring yet either.
+    task park_function(int function_number, int guest_slot, output int alone);
+      setup_function(function_number, 15);
+      map_slot(function_number, guest_slot);
+      for (int dci = 2; dci < 7; dci++) begin
+        int id = new_ring(function_number, guest_slot, dci, 0, 0, 64);
+        model.produce(id, 1);
+        ring(id);
+      end
+      alone = new_ring(function_number, guest_slot, 7, 1, 0, 64);
+      model.produce(alone, 4);
+      ring(alone);
+    endtask
+
+    task check_held(int id);
+      for (int i = 0; i < 4; i++)
+        if (!model.rings[id].received_data.exists(model.sequence_address(id, i)))
+          fail($sformatf("TRB %0d of ring %0d (function %0d) not fetched before its interrupter got an event ring",
+                         i, id, model.rings[id].function_number));
+      if (model.rings[id].delivered != 0)
+        fail($sformatf("ring %0d delivered %0d TRBs while its interrupter had no event ring", id,
+                       model.rings[id].delivered));
+    endtask
+
     // ==================================================================
     // RUN interrupts: delayed B descriptors_before messages, IE, moderation spacing, IP, fills after write-back B
 
@@ -1628,6 +1682,8 @@ package xhci_runs_pkg;
       int disabled;
       int moderated;
       int writebacks [$];
+      int alone;
+      int flushed;
       logic [31:0] value;
 
       power_up();
@@ -1643,6 +1699,10 @@ package xhci_runs_pkg;
       for (int f = 1; f < 4; f++)
         setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + f, 64, 0, 1);
 
+      // SIXTH RING OF FUNCTIONS 11 AND 14
+      park_function(11, 30, alone);
+      park_function(14, 30, flushed);
+
       // rule 5: messages wait for the B of the events they announce
       knobs.event_b_extra = 300;
       delayed = new_ring(0, 5, 2, 0, 0, 64);
@@ -1652,7 +1712,32 @@ package xhci_runs_pkg;
         model.produce(disabled, 2);
         ring(delayed);
         ring(disabled);
-        core_cycles(700);
+        core_cycles(350);
+
+        // Prefetched TRBs are granted one a core cycle, so the four that the sixth ring of function 11 holds
+        // leave together once its interrupter gets an event ring.
+        if (n == 2) begin
+          check_held(alone);
+          model.order_functions.delete();
+          model.order_edges.delete();
+          model.order_on = 1;
+          setup_interrupter(11 * INTERRUPTERS_PER_FUNCTION + 1, 64, 0, 0);
+        end
+        if (n == 3) begin
+          longint edges [$];
+          model.order_on = 0;
+          foreach (model.order_functions[i])
+            if (model.order_functions[i] == 11)
+              edges.push_back(model.order_edges[i]);
+          if (edges.size() != 4)
+            fail($sformatf("%0d descriptors of function 11 after its event ring was set up, expected 4", edges.size()));
+          else if (edges[3] - edges[0] > 5)
+            fail($sformatf("four prefetched TRBs of one ring left over %0d core cycles", edges[3] - edges[0] + 1));
+          else
+            note($sformatf("four prefetched TRBs of one ring left over %0d core cycles", edges[3] - edges[0] + 1));
+          setup_interrupter(11 * INTERRUPTERS_PER_FUNCTION, 64, 0, 0);
+        end
+        core_cycles(350);
       end
       if (model.interrupters[0].messages == 0)
         fail("no message after the delayed events");
@@ -1678,6 +1763,22 @@ package xhci_runs_pkg;
         reg_read(interrupter_register(0, 2, IMOD), value);
         if (value[31:16] > 3)
           fail($sformatf("IMODC %0d above IMODI 3", value[31:16]));
+
+        // The sixth ring of function 14 holds its TRBs when a remap flushes its context, so its first grant
+        // misses and must wait for the fill.
+        if (n == 0) begin
+          check_held(flushed);
+          write_slot_map(14, 30, next_physical_slot, 2);
+          next_physical_slot++;
+        end
+        if (n == 1)
+          setup_interrupter(14 * INTERRUPTERS_PER_FUNCTION + 1, 64, 0, 0);
+        if (n == 2) begin
+          if (model.rings[flushed].delivered != 4)
+            fail($sformatf("ring of function 14 delivered %0d of 4 TRBs in the 2000 core cycles after its remap",
+                           model.rings[flushed].delivered));
+          setup_interrupter(14 * INTERRUPTERS_PER_FUNCTION, 64, 0, 0);
+        end
       end
       if (model.interrupters[2].messages < 5)
         fail($sformatf("only %0d messages in 6000 core cycles of events at IMODI 3", model.interrupters[2].messages));
