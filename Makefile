@@ -22,9 +22,10 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PDN_DB := $(BUILD)/pdn/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
-# Outline from the first synthesis of the full RTL at 56% expected utilization and 1.2:1. It is held here so that
-# the bump map and the power sources stay put while the RTL changes; the outline is frozen with the RTL.
-CORE_SIZE ?= 356.724 297.27
+# Outline at 1.2:1 for 56% utilization, from the placed cell area of 26b4415 (33,300 um2 of cells, 11,877 um2 of
+# macros) with 4% more for the clock tree and hold buffers. It is held here so that the bump map and the power
+# sources stay put while the RTL changes; the outline is frozen with the RTL.
+CORE_SIZE ?= 315.252 262.71
 
 # Registers whose placement density is held below the average
 SPARSE_REGISTERS := u_doorbell.* u_remap.port_map* u_event.g_moderation*
@@ -138,7 +139,7 @@ PROJECT_CHECKS := check-floorplan scan-shift reset-check check-clock
 .PHONY: cts grt route final gds views signoff scan-shift reset-check check-clock
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,flow/cts.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(PLACE_DB),)
+	$(call stamp,flow/cts.tcl flow/scan_reorder.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(PLACE_DB),)
 
 $(BUILD)/grt/inputs.sha: $(CTS_DB) FORCE
 	$(call stamp,flow/global_route.tcl flow/common.tcl flow/platform.tcl $(STAGE_SDC) $(CTS_DB),)

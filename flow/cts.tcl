@@ -48,6 +48,9 @@ foreach entry $sram_clocks {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+source flow/scan_reorder.tcl
+
 write_db $out_dir/tree.odb
 
 # Port budgets count from the mean arrival at the registers, so the SDC is read again on the built tree

@@ -10,8 +10,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # LOCAL DENSITY
-# Doorbell pending, port remap and moderation counter flops get six sites either side, so that their clock
-# buffers do not stack up into local current peaks.
+# Doorbell pending, port remap and moderation counter flops get 16 sites either side, so that their clock
+# buffers do not stack up into local current peaks. The placer packs to the target density over the padded
+# outlines, and with six sites the bins around these flops still came out above the average of the core.
 set sparse {}
 foreach pattern $::env(SPARSE_REGISTERS) {
   set found [get_cells -quiet -filter "ref_name =~ SDFH*" $pattern]
@@ -20,14 +21,16 @@ foreach pattern $::env(SPARSE_REGISTERS) {
   }
   set sparse [concat $sparse $found]
 }
-set_placement_padding -instances $sparse -left 6 -right 6
+set_placement_padding -instances $sparse -left 16 -right 16
 puts "place: [llength $sparse] registers padded"
 
 # GLOBAL PLACEMENT
-# The target density sits five points over the average of the free core, so that cells spread evenly and the
-# padded registers end below the average. A first pass without the ports places the pins by their logic, then
-# the timing-driven pass runs at the slow corner, with one net reweighting late in the spreading because each
-# takes about ten minutes at this size.
+# The target density is well above the average over the free core, so that connected logic packs together and
+# the grant loop and the wide read multiplexers keep their wires short. At the average plus five points the
+# cells spread evenly over the core, and the worst placed path was two thirds wire and buffer delay. The padded
+# registers stay below the average through their padding. A first pass without the ports places the pins by
+# their logic, then the timing-driven pass runs at the slow corner, with one net reweighting late in the
+# spreading because each takes about ten minutes at this size.
 set cell_area 0.0
 set free_area [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] * [ord::dbu_to_microns [[$block getCoreArea] dy]]}]
 foreach inst [$block getInsts] {
@@ -39,7 +42,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set density [format %.2f [expr {$cell_area / $free_area + 0.05}]]
+set density 0.62
 puts "place: cells cover [format %.1f [expr {100 * $cell_area / $free_area}]]% of the free core, target density $density"
 remove_buffers
 global_placement -skip_io -density $density
@@ -56,6 +59,11 @@ require_constrained
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# SETUP REPAIR AT THE SLOW CORNER
+# Bounded, because the far misses come from the RTL. The worst fifth of the failing endpoints is worked on, where
+# the grant loop's paths share most of their gates; nearly every move is a resize.
+repair_timing -setup -repair_tns 20 -max_iterations 400 -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
