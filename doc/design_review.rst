@@ -230,3 +230,11 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - medium
      - A ring joins the fast path only while its interrupter has event space, since it cannot be granted without.
      - ``+test=miss`` (hit latency under misses)
+   * - R31
+     - The fence and flush-hold flops masked every ring request at the head of the one-cycle grant. Placed, the
+       fence bit of one function reached its pick through a mask gate and four wire buffers, and the grant loop
+       missed by 803 ps, about 150 ps of it before the first pick gate.
+     - medium
+     - The arbiter hands the next state of both to the prefetch unit, which masks each ring's eligibility flop
+       with it, so a fence or fault still stops the function's grants from the next cycle.
+     - ``+test=fence``, ``+test=remap``; runs/packed_placement.rst

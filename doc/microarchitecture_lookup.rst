@@ -47,7 +47,10 @@ The grant is one cycle. Per-ring eligibility is computed by ``trb_prefetch`` in 
 
 - the ring is active and not waiting for a fill,
 - its next TRB slot is filled and lies in the bank that the next cycle reads,
-- its interrupter has event space (below), and its function is not fenced.
+- its interrupter has event space (below), and its function is neither fenced nor held by a flush in the cycle
+  of the grant. The arbiter supplies that from the next state of its fence flops and of the remap unit's hold
+  flops, so a fence or a fault takes effect in the first cycle after it, as before, but the fence vector no longer
+  enters the one-cycle grant.
 
 If the ring is granted in the cycle that computes its eligibility, the next slot is used instead of the current
 one. That choice is a final 2:1 multiplexer, so the grant reaches the eligibility flops through one gate.
@@ -58,8 +61,7 @@ space for any number of grants. One with one to seven free places has it only in
 earlier grant has been counted. The arbiter grants one ring a cycle, so that cycle takes at most one of the last
 places, and the last place of a small event ring is still used. The period is odd so that both banks get the turn.
 
-In cycle 3 the arbiter masks the functions that are fenced or held by a flush, and then runs three levels in
-parallel: a rotating pick among the rings of each function, a fixed pick among
+In cycle 3 the arbiter runs three levels in parallel: a rotating pick among the rings of each function, a fixed pick among
 each function's fast-path rings, and three rotating picks among functions (fast path, functions with weight credit
 left, any function). The ring key (guest slot, DCI, read slot) is selected inside each function while the function
 level decides, then by the one-hot function grant. All picks use log-depth prefix ORs.

@@ -323,14 +323,14 @@ The densest edge, the north, places a pin every 11 M5 tracks (0.048 um pitch), s
 Bumps
 ~~~~~
 
-The bump array is centred on the outline at 50 um pitch. Across 250 um, five columns span 200 um and leave 25 um at
-each side. Across 208 um, four rows span 150 um and leave 29 um. That gives 20 bumps, 10 VDD and 10 VSS in a
-checkerboard, with VDD at the south-west bump.
+The bump array is centred on the outline at 50 um pitch. The die of the held outline is 317.4 x 264.9 um. Across
+its width, six columns span 250 um and leave 33.7 um at each side. Across its height, five rows span 200 um and
+leave 32.4 um. That gives 30 bumps, 15 VDD and 15 VSS in a checkerboard, with VDD at the south-west bump.
 
 - Inside the array, the farthest point from a bump of one rail is a bump of the other rail, 50 um away.
-- At the corners the farthest point is 80 um from a bump, of VSS at the two south corners and of VDD at the two
-  north corners. The corners hold only the ends of the fabric and AXI bands. The cache block and the prefetch banks,
-  where the current is drawn, lie under the array, within 50 um of a bump of each rail.
+- At a corner of the die the nearest bump is 47 um away and the nearest bump of the other rail 89 um. The corners
+  hold only the ends of the fabric and AXI bands. The cache block and the prefetch banks, where the current is
+  drawn, lie under the array, within 50 um of a bump of each rail.
 
 IR budget and SRAM power
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,7 +495,10 @@ Test
 - With 27,515 core flops and 1,015 fabric flops, core chains hold about 1,965 flops and fabric chains about 508. A
   load at 100 MHz takes about 19.7 us.
 - Every clock gate opens in ``shift`` through its test enable on ``scan_en``. SRAMs are not scanned.
-- Scan flops are mapped in synthesis and stitched after global placement, in placement order.
+- Scan flops are mapped in synthesis and stitched after global placement, in placement order. Once the clock tree
+  is built, each chain keeps its flops but is ordered again leaf by leaf of the tree, so that only the links between
+  leaves see clock skew on their scan paths. On the placement of 26b4415 that cut such links from 31,263 to 6,911
+  and the scan-input hold misses at the fast corner from 15,742 to 3,015.
 
 Targets
 -------
@@ -543,10 +546,11 @@ Status
 
 The RTL is not frozen. The first synthesis of the full RTL gave 327,799 cells and 49,518 um2 with the macros,
 against the 9,000 um2 of cells estimated above. With the later RTL rounds and synthesis flattened before mapping,
-the netlist is 189,167 cells and 36,826 um2 with the macros, and placement misses the core clock by 816 ps on the
-one-cycle grant (see the run records). The ring table with its per-ring control, the outstanding-descriptor table
-and the per-interrupter state in flops hold most of the cells, and 36,600 flops are more than twice the 16,000
-estimated, so the estimates above do not hold for this RTL. Detailed routing of an earlier 298,000-cell placement
-ran out of the build machine's 47 GB, so no routed pass exists yet. We hold the outline at 356.7 x 297.3 um, the
-size that 56% utilization gave for the first netlist, so that the bump map and power sources stay put while the
-RTL changes. The outline is fixed at freeze from the first routed pass.
+the netlist of 2b7f9a4 is 190,635 cells, and placement misses the core clock by 256 ps (see the run records). The
+ring table with its per-ring control, the outstanding-descriptor table and the per-interrupter state in flops hold
+most of the cells, and 36,600 flops are more than twice the 16,000 estimated, so the estimates above do not hold
+for this RTL. Detailed routing of an earlier 298,000-cell placement ran out of the build machine's 47 GB, so no
+routed pass exists yet. The core is now 315.25 x 262.71 um, the 1.2:1 outline that gives 56% with the placed area
+of 26b4415 and 4% more for the clock tree and hold buffers, which puts the bumps in six columns and five rows. It is
+held while the RTL changes, so that the bump map and power sources stay put, and fixed at freeze from the first
+routed pass.

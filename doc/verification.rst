@@ -174,9 +174,11 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
    * - ``remap``
      - A ring run once to idle, then busy again with its completions held, a fill of a second ring of the slot in
        flight (94-cycle fill latency), the SLOT_MAP write to a new physical slot and port, then a second guest slot
-       mapped to the same physical slot
+       mapped to the same physical slot; a ring of function 0 run to idle, its CErr and EP type changed in memory,
+       its slot remapped and the ring started again
      - Either mapping within 300 cycles and the new one after, completions with the old slot get code 5, the
-       advanced dequeue pointer kept, the later write owns the reverse map; R7
+       advanced dequeue pointer kept, the later write owns the reverse map, the remapped idle context read again
+       and its new CErr and EP type in the descriptors; R7
    * - ``event_full``
      - Eight functions busy, one interrupter with ERSTSZ 8 that the guest does not consume, then ERDP writes
      - Exactly seven descriptors for the full ring, the others above 0.5 descriptors a cycle, ERDP writes without wait
@@ -203,9 +205,13 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
        delivered from or after the malformed TRB, other functions unaffected, restart after release
    * - ``interrupts``
      - Event B held 300 cycles, an interrupter with IE 0, continuous events at IMODI 3, IP cleared by writing 1,
-       write-back B held 400 cycles while the same rings are rung again
+       write-back B held 400 cycles while the same rings are rung again. Beside them, functions 11 and 14 each
+       hold five rings on an interrupter without an event ring, so a sixth endpoint takes the sixth ring of the
+       function and holds four TRBs on its own such interrupter. Function 11 then gets its event ring, and
+       function 14 gets a SLOT_MAP write first
      - Message only after the B of its event, none with IE 0, spacing, IMODC at or below IMODI, IP, fills after the
-       write-back B; R4, R21
+       write-back B, the four held TRBs of function 11 leaving within six cycles, the four of function 14
+       delivered after the flush; R4, R21
 
 Figures
 -------
@@ -266,7 +272,11 @@ Limits
   runs from random and all-ones starts.
 - PORT_MAP is not changed while traffic runs, and FN_DROPPED and CPL_ERRORS are not driven to saturation.
 - Grant shares by weight are not checked. The ``reset_fabric`` run prints the descriptors of each of its four
-  weighted functions in its window, but no bound on them has been shown to hold on the block.
+  weighted functions in its window, but no bound on them has been shown to hold on the block. A burst from full
+  prefetch buffers does not give one either. A ring is granted slot by slot across the two prefetch banks, so all
+  rings of a function can end up waiting for the same bank. When every other function waits for the bank that a
+  cycle does not serve, a new round starts and the function whose rings suit that bank is granted again. Such a
+  function can send every TRB it holds in one run while the other functions hold TRBs too.
 - The case of R9 needs the block to evict the context of a ring that still holds prefetched TRBs. The ``miss`` run
   fails when no victim's context is filled a second time in a round, rather than passing without the case.
 - Allocation throughput is not specified, and the block serves one context fill at a time, so churn spread over all
@@ -276,3 +286,17 @@ Limits
 - A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, because
   the interface note does not say when a TRB is examined. The ``faults`` run therefore checks only that nothing from
   the malformed TRB onwards is delivered.
+- Five mutants of the sign-off draw on 1a3f359 survive. Four were judged, by reading the RTL and the interface
+  note rather than by a proof, to change nothing that the interface bounds:
+
+  - the interrupter SRAM's chip enable held at 1 adds reads whose data no stage takes, and during the clear walk
+    writes zeros over rows that are already zero;
+  - a ring offset of 6 read as 7 in the lookup's match of queued doorbells only makes the neighbouring ring fetch
+    once more, because a doorbell queued before its ring existed is already covered by the ring's first fetch;
+  - one inverted stage of the fetch pick's prefix OR moves where the fetch rotation starts, and the order of fetches
+    between rings is free;
+  - the fill request held at 0 in the context cache's job-ring logic only skips a load of the ring number that every
+    ring fill repeats before using it.
+
+  The fifth, a credit-count bit of the arbiter stuck at 0, lets function 12 run past its weight. No check of the
+  grant shares caught it without also failing the correct RTL, for the reason in the first item of this list.

@@ -16,6 +16,12 @@ Routing of f812c01       global route  -1,325.6  -4,249    --    0         --   
 Routing of f812c01       detail route  --        --        --    --        --   --          first_routing_attempt.rst
 Flat synthesis, 2a925c3  placement     -815.8    -2,620    --    --        --   45,242      rtl_round3_placement.rst
 CI of 59fb26d            placement     -914.5    -2,672    --    --        --   45,192      (below)
+Routing memory probes    detail route  --        --        --    --        --   --          routing_memory.rst
+56% outline, packed      placement     -803.1    -1,746    --    --        --   44,466      packed_placement.rst
+Setup repair, d279ffd    placement     -313.7    -686      --    --        --   44,488      packed_placement.rst
+Tree on the packing      clock tree    --        --        -109  --        --   --          packed_placement.rst
+CI of 2b7f9a4            placement     -256.0    -388      --    --        --   43,884      packed_placement.rst
+Padding 16, 6bdb007      placement     -256.0    -394      --    --        --   43,884      packed_placement.rst
 =======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
 
 Area is the placed standard-cell and macro area that OpenROAD reports. The clock-tree row gives the slack where

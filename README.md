@@ -7,63 +7,62 @@ caches endpoint contexts in a 4-way cache, prefetches four TRBs for each of 128 
 to the protocol engine. Completions come back on a 96-bit stream and become event TRBs and interrupt messages,
 written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
-![Flat-synthesis placement](runs/rtl_round3_placement.png)
+![Packed placement](runs/packed_placement.png)
 
-The picture is the placement of the RTL of commit 2a925c3 with flat synthesis (runs/rtl_round3_placement.rst):
-SRAMs in orange, registers dark blue, M8 and M9 supply straps in red (VDD) and green (VSS). The placement of the
-current RTL looks the same.
+The picture is the placement that CI built from commit 2b7f9a4 (runs/packed_placement.rst): SRAMs in orange,
+registers dark blue, M8 and M9 supply straps in red (VDD) and green (VSS). The core is 315.3 x 262.7 um.
 
 **The design is not signed off.** It is in its first full pass. Every testbench run passes and the RTL meets the
-coverage and mutant bars, but the netlist is nearly four times the planned cell count, the core
-clock misses by about 0.9 ns at placement, the clock tree misses its insertion and skew targets, and detailed
-routing of this size runs out of the build machine's memory, so no database has been routed and the outline and
-the RTL are not frozen.
+mutant bar, but the netlist is nearly four times the planned cell count, the core clock misses by 256 ps at
+placement, the clock tree misses its insertion and skew targets, and detailed routing of this size runs out of the
+build machine's memory, so no database has been routed and the outline and the RTL are not frozen.
 
 ## Targets and results
 
-Layout figures come from `make ci` on a clean checkout of 59fb26d, with its placement repeated after the scan-stitch
-fix of 26b4415 (the RTL and synthesis are those of the current commit). Bench and mutant
-figures come from `signoff run --only lock,design,bench,mutants` on a clean checkout of b093bc8, coverage from
-9d7a38c (the RTL changed since; coverage is not in CI). The clock-tree figures are from the tree step of flow/cts.tcl
-on the placement of 2a925c3 (runs/rtl_round3_placement.rst), and the routing figures from the routing attempt on the
-placement of f812c01 (runs/first_routing_attempt.rst).
+Placement figures come from the flow of `make ci` on a clean checkout of 6bdb007, which reused the synthesis of
+the clean-checkout `make ci` of 2b7f9a4 (same RTL and scripts; 190,635 cells) and passed the power-source, early
+sign-off and floorplan checks. Bench and mutant figures come from `signoff run --only lock,design,bench,mutants`
+on a clean checkout of 1a3f359. Coverage is from 9d7a38c (the RTL changed since; coverage is not in CI). The
+clock-tree figures are from flow/cts.tcl on the packed placement of d279ffd, and the routing figures from the
+routing attempt and probes on the placement of f812c01 (runs/first_routing_attempt.rst, runs/routing_memory.rst).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -914.5 ps, TNS -2,672 ns, 8,297 failing endpoints at placement (open) | runs/README.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +855.5 ps at placement | runs/README.rst |
-| Hold at FF | slack >= 0 | not reached | |
-| Cells | about 50,000 (sign-off allows 150,000) | 190,306 after synthesis, 237,313 placed (open) | runs/README.rst |
-| Outline | 1.2:1, 56% utilization | 356.7 x 297.3 um core held, 42.6% after placement | runs/README.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | WNS -256.0 ps, TNS -394 ns, 4,582 failing endpoints at placement (open) | runs/packed_placement.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +914.3 ps at placement | runs/packed_placement.rst |
+| Hold at FF | slack >= 0 | not reached; hold repair after the tree stalled at -109 ps on the AXI R data registers | runs/packed_placement.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 190,635 after synthesis, 231,120 placed (open) | runs/routing_memory.rst |
+| Outline | 1.2:1, 56% utilization | 315.3 x 262.7 um core, 53.0% after placement | runs/packed_placement.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl in CI (pass) | |
 | Signal layers | M1 to M7 | set in the flow and held by the floorplan check; global routing of f812c01 used M2 to M7 with no overflow | runs/first_routing_attempt.rst |
-| SLVT share | at most 32% of cells | 2.5% after placement | runs/README.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | 172 ps / 684 ps on a tree of the 2a925c3 placement (open) | runs/rtl_round3_placement.rst |
+| SLVT share | at most 32% of cells | 3.4% after placement | runs/packed_placement.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 143 ps / 628 ps on the packed placement (open) | runs/packed_placement.rst |
 | Static IR drop | 3% at 1.25 x virus power | not run | |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9811 (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
-| Coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | pass on 9d7a38c | `signoff run --only coverage` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants` |
+| Bench run time | twelve runs, under 40 s together | 42 s on the loaded build machine (open) | `signoff run --only bench` |
 
 ## Status
 
 Closed:
 
-- Interface specification, plan, review table (R1 to R30) and integration notes in doc/.
+- Interface specification, plan, review table (R1 to R31) and integration notes in doc/.
 - Murphi models of the prefetch protocol and of the lookup pipeline (`make model`), with every old rule shown
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
-- Self-checking testbench with its reference model: all twelve runs pass, including `+test=fence` and `+test=miss`,
-  whose churn now aims at the victims' context sets so that they are evicted and filled again in each round.
-- Line and branch coverage of the twelve runs passes the sign-off bar, and the mutant check passes (26 of 30 caught
-  over all modules, 17 of 20 in control logic). It runs in CI.
-- Constraints for `func` and `shift`, and the flow through placement, with synthesis flattened before mapping and
-  scan chains stitched after global placement.
-- Flow stages after placement (clock tree with the SRAM clock pins on the register tree, global routing, detailed
-  routing, fill, GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and `make signoff`. The clock tree and global
-  routing have run on the real design.
+- Self-checking testbench with its reference model: all twelve runs pass, including `+test=fence` and `+test=miss`.
+- The mutant check passes and runs in CI (26 of 30 caught over all modules, 19 of 20 in control logic, on
+  1a3f359). Line and branch coverage passed on 9d7a38c.
+- Constraints for `func` and `shift`, and the flow through placement: synthesis flattened before mapping, a core
+  sized for 56%, placement packed at a target density of 0.62 and repaired for setup at the slow corner, and scan
+  chains stitched after global placement.
+- Flow stages after placement (clock tree with the SRAM clock pins on the register tree and the scan chains
+  reordered leaf by leaf, global routing, detailed routing, fill, GDS, LEF, Liberty per corner, netlist, SPEF,
+  SDC) and `make signoff`. The clock tree and global routing have run on the real design.
 - Own checks: scan shift through all 16 chains (pass on the placement of f812c01), four-state reset in Icarus (the 9
   control outputs known after reset on the synthesized netlist of f812c01), clock skew and insertion, SLVT share,
   and the floorplan and scan check in CI. Each was seen to fail on a bad input.
@@ -71,24 +70,34 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Timing: the one-cycle grant is the worst path at -914.5 ps, headed by the fence vector and running through the
-  pick of 128 rings into the ring table and the stage-4 registers. Placements of 2a925c3 and 624554c, whose RTL
-  differs by one equivalent statement (189,167 and 190,306 cells after synthesis), differed by 99 ps.
-- Size: 190,306 cells after synthesis against 150,000 allowed. The 36,600 flops (the plan estimated 16,000) and the
-  64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them.
-  `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block stays at 16.
-- Mutants: the four survivors of the draw over all modules are a credit-count bit of the arbiter, a ring-index bit
-  of the lookup's ring match, a bit of the fetch pick's prefix OR, and the interrupter SRAM's enable stuck at 1, which
-  only adds reads whose data no stage uses. The bench measures the grant shares of four functions with weights 4,
-  10, 12 and 13 but found no share bound that the correct RTL holds, so whether the weighted round-robin follows the
-  weights under these loads is still to be examined.
+- Floorplan check: the local density around the padded registers passes by 0.1 point (47.3% against 47.4%).
+- Timing: -256.0 ps at placement. The worst paths are now the scarce event-space count into the registered
+  fast-path flags of the prefetch unit (-256), the config address into the ring flags (-215), the ring eligibility
+  into the weight credits (-215) and the doorbell allocation request (-212). Taking the fence out of the grant
+  (review item R31) and the packed placement with setup repair brought the core clock from -914.5 ps.
+- Size: 190,635 cells after synthesis against 150,000 allowed. The 36,600 flops (the plan estimated 16,000) and the
+  64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
+  (runs/routing_memory.rst counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first
+  synthesis, so the block stays at 16.
+- Mutants: the survivors of the draw over all modules are a credit-count bit of the arbiter, a ring-index bit of
+  the lookup's ring match, a bit of the fetch pick's prefix OR, and the interrupter SRAM's enable stuck at 1. In
+  control logic the fill request in the cache's job-ring logic survives. doc/verification.rst gives the reason
+  for each: all but the credit bit change nothing that the interface specification bounds. For the credit bit no
+  check of the grant shares has been found that the correct RTL holds: when every other function waits for the
+  prefetch bank that a cycle does not serve, a new round starts and one function can be granted for a whole burst,
+  so the interface's rule of w + 1 grants a round is weaker at the ports than it reads and needs restating.
+- The twelve bench runs take 42 s together on the loaded build machine, against 40 s.
 - hit_latency is 11 against 10: a refill beat takes three cycles from R to its bank (review item R29).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
-- Clock tree: 684 ps insertion and 172 ps skew against 350 and 80 on the 2a925c3 placement; hold repair at this size was
-  too slow to finish.
-- Routing: global routing of the f812c01 placement converged with no overflow, but detailed routing grew past 43 GB
-  in its first iteration and was stopped by the kernel. Not yet reached because of it: a routed GDS, the whole
-  sign-off run in both modes, power and IR analysis and gate-level simulation.
+- Clock tree: 628 ps insertion and 143 ps skew against 350 and 80 on the packed placement. The tree builder puts
+  five 24 ps delay cells at the root to balance the registers against the 868 clock gates, and the clock port is
+  105 ps of wire buffers from the root. Hold repair stalled at -109 ps on the AXI R data registers.
+- Routability: global routing of the packed placement (target density 0.62) had not converged after 66 overflow
+  iterations in about three hours, where the spread placement routed globally in 15 minutes.
+- Routing: detailed routing of a database this size grows by about 2.5 GB for each percent of its first
+  iteration, whatever the allocator, DRC report or supply rails (runs/routing_memory.rst), so it cannot finish in
+  the machine's 47 GB. Not yet reached because of it: a routed GDS, the whole sign-off run in both modes, power
+  and IR analysis and gate-level simulation.
 
 ## Building and testing
 
@@ -98,8 +107,9 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-took 76 minutes on a clean checkout of 59fb26d with 8 threads (17 minutes of mutants, and about 17 of synthesis and 25
-of placement), against the 20 minutes aimed at.
+passed on a clean checkout of 15c7a5a in 75 minutes with 8 threads, while another run shared the machine (about 14
+minutes of mutants, 15 of synthesis and 40 of placement, of which setup repair takes about 11), against the 20
+minutes aimed at.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`). It has not been run to the
