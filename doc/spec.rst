@@ -546,7 +546,7 @@ Status
 
 The RTL is not frozen. The first synthesis of the full RTL gave 327,799 cells and 49,518 um2 with the macros,
 against the 9,000 um2 of cells estimated above. With the later RTL rounds and synthesis flattened before mapping,
-the netlist of 2b7f9a4 is 190,635 cells, and placement misses the core clock by 256 ps (see the run records). The
+the netlist of 47937ed is 190,635 cells, and placement misses the core clock by 256 ps (see the run records). The
 ring table with its per-ring control, the outstanding-descriptor table and the per-interrupter state in flops hold
 most of the cells, and 36,600 flops are more than twice the 16,000 estimated, so the estimates above do not hold
 for this RTL. Detailed routing of an earlier 298,000-cell placement ran out of the build machine's 47 GB, so no

@@ -286,7 +286,7 @@ Limits
 - A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, because
   the interface note does not say when a TRB is examined. The ``faults`` run therefore checks only that nothing from
   the malformed TRB onwards is delivered.
-- Five mutants of the sign-off draw on 1a3f359 survive. Four were judged, by reading the RTL and the interface
+- Five mutants of the sign-off draw on the RTL and bench of 47937ed survive. Four were judged, by reading the RTL and the interface
   note rather than by a proof, to change nothing that the interface bounds:
 
   - the interrupter SRAM's chip enable held at 1 adds reads whose data no stage takes, and during the clear walk

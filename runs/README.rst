@@ -18,11 +18,16 @@ Flat synthesis, 2a925c3  placement     -815.8    -2,620    --    --        --   
 CI of 59fb26d            placement     -914.5    -2,672    --    --        --   45,192      (below)
 Routing memory probes    detail route  --        --        --    --        --   --          routing_memory.rst
 56% outline, packed      placement     -803.1    -1,746    --    --        --   44,466      packed_placement.rst
-Setup repair, d279ffd    placement     -313.7    -686      --    --        --   44,488      packed_placement.rst
+Setup repair, 26b4415    placement     -313.7    -686      --    --        --   44,488      packed_placement.rst
 Tree on the packing      clock tree    --        --        -109  --        --   --          packed_placement.rst
-CI of 2b7f9a4            placement     -256.0    -388      --    --        --   43,884      packed_placement.rst
-Padding 16, 6bdb007      placement     -256.0    -394      --    --        --   43,884      packed_placement.rst
+CI, RTL of 47937ed       placement     -256.0    -388      --    --        --   43,884      packed_placement.rst
+Padding 16, fe40835      placement     -256.0    -394      --    --        --   43,884      packed_placement.rst
+CI of dcfe7e6            placement     -256.0    -394      --    --        --   43,884      packed_placement.rst
+Scarce flag registered   placement     -306.5    -556      --    --        --   43,669      packed_placement.rst
 =======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
+
+The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were
+rewritten before they landed; each names the landed commit whose RTL or flow it ran.
 
 Area is the placed standard-cell and macro area that OpenROAD reports. The clock-tree row gives the slack where
 setup repair was stopped, and no hold figure, because hold repair was stopped before it finished. Detailed routing

@@ -26,8 +26,12 @@ Changes
   free. The padded doorbell, port-remap and moderation registers keep their spacing through their padding.
 - Placement repairs setup at the slow corner after repair_design, on the worst fifth of the failing endpoints and
   bounded at 400 iterations, before legalization.
-- Separately, the fence vector and the flush hold were taken out of the grant (2b7f9a4): the arbiter hands their
+- Separately, the fence vector and the flush hold were taken out of the grant (47937ed): the arbiter hands their
   next state to the prefetch unit, which masks the ring eligibility flops with it.
+
+The runs below were made on an earlier build machine from commits that were rewritten before they landed. Their
+RTL and scripts are those named in each row: the RTL of 26b4415 or 47937ed, and the flow of fe40835 with six
+or sixteen sites of padding around the sparse registers. The clean-checkout CI of dcfe7e6 repeats the last row.
 
 Results
 -------
@@ -39,8 +43,8 @@ Run                                         WNS (ps)  TNS (ns)  Failing  Cells  
 ==========================================  ========  ========  =======  ========  ======  ===========
 CI of 59fb26d, old outline, density 0.35    -914.5    -2,672    8,297    237,313   2.5%    42.6%
 56% outline, density 0.62, no repair        -803.1    -1,746    6,434    231,122   2.6%    54%
-as above with setup repair (d279ffd)        -313.7    -686      6,044    231,189   4.2%    54%
-with the fence out of the grant, CI 2b7f9a4  -256.0    -388      4,492    231,120   3.4%    53%
+as above with setup repair (RTL 26b4415)    -313.7    -686      6,044    231,189   4.2%    54%
+fence out of the grant (RTL 47937ed), CI     -256.0    -388      4,492    231,120   3.4%    53%
 ==========================================  ========  ========  =======  ========  ======  ===========
 
 A first trial of the same repair on the unrepaired placement (-322.6 ps after legalization) took 11 minutes on 4
@@ -49,7 +53,7 @@ cloned), and the design area grew from 44,466 to 44,489 um2.
 
 After the repair the worst groups were inside the prefetch unit (the scarce event-space count into the registered
 fast-path flags, -313.7 ps) and the fence vector into the ring table (-312.2 ps). With the fence out of the grant
-(2b7f9a4, synthesized to 190,635 cells) the clean-checkout CI placement gave:
+(RTL of 47937ed, synthesized to 190,635 cells) the clean-checkout CI placement gave:
 
 ::
 
@@ -63,7 +67,7 @@ The fabric clock has +914.3 ps. The grant loop itself (ring eligibility through 
 the ring table) is now at -215 ps. That run's floorplan check failed one item, the local density around the
 padded doorbell, port-remap and moderation registers: 47.9% in their 87 bins against 47.4% over the free core,
 because the placer packs to the target density over the padded outlines. With the padding raised from 6 to 16
-sites a side (6bdb007, placed from the same synthesis on a clean checkout) all eight floorplan checks pass, the
+sites a side (the flow of fe40835, placed from the same synthesis on a clean checkout) all eight floorplan checks pass, the
 local density only just (47.3% in 88 bins against 47.4%), and the timing is unchanged: WNS -256.0 ps, TNS -394 ns,
 4,582 failing endpoints. The placer keeps packing the logic around the padded registers, so the padding buys
 little. A density limit over their regions would hold them lower.
@@ -97,6 +101,34 @@ minutes with other runs on the machine. The router then ran 66 overflow iteratio
 converging and was stopped, where the f812c01 placement at density 0.35 had routed in 15 minutes with no
 overflow. The packing that bought the timing costs routing room, and the target density has to be judged at
 global routing before the next detailed-routing attempt.
+
+Clean-checkout CI of dcfe7e6
+----------------------------
+
+``make ci`` on a clean checkout of dcfe7e6 (RTL of 47937ed, flow of fe40835), on a new build machine with an
+empty HOME, gave the same placement to the last digit: 190,635 cells after synthesis, 231,120 placed, clk_core WNS
+-256.0 ps, TNS -393.8 ns, 4,582 failing endpoints, clk_fabric +914.3 ps, SLVT 3.4%, 53.0% utilization, and all eight
+floorplan checks (local density 47.3% in 88 bins against 47.4%). The flow repeats exactly at 8 threads across
+machines.
+
+Registered scarce flag (not taken)
+----------------------------------
+
+The worst group starts at the scarce event-space counter. As a probe, its compare was registered one count ahead
+and the flag was moved into the last gate of each ring's space flag (an equivalent change: the flag is 1 exactly
+when the count is 6). Synthesis gave 187,853 cells and the placement, from the same scripts:
+
+::
+
+   clock        from             to                 paths  worst_ps  worst start -> end
+   clk_core     u_axi_master     u_trb_prefetch       281    -306.5  u_axi_master.rd_resp_user[3] -> ring_urgent[1]
+   clk_core     u_regs           u_trb_prefetch       333    -280.2  u_regs.cfg_address[10] -> ring_urgent[33]
+   clk_core     u_trb_prefetch   u_trb_prefetch       837    -254.6  scarce_next -> ring_urgent[65]
+
+The scarce group moved by 1.4 ps: its delay lies after the space flag, in the fast-path join and pick that feed
+ring_urgent, which the read-response and config-address paths share. The whole placement came out 50 ps worse
+(TNS -556 ns, 6,309 failing), so run-to-run spread from a changed netlist is larger than the gain of a one-gate
+change, and the change was not taken. The next RTL round has to shorten the fast-path pick into ring_urgent itself.
 
 Not checked
 -----------

@@ -9,7 +9,7 @@ written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
 ![Packed placement](runs/packed_placement.png)
 
-The picture is the placement that CI built from commit 2b7f9a4 (runs/packed_placement.rst): SRAMs in orange,
+The picture is the placement that CI built from commit dcfe7e6 (runs/packed_placement.rst): SRAMs in orange,
 registers dark blue, M8 and M9 supply straps in red (VDD) and green (VSS). The core is 315.3 x 262.7 um.
 
 **The design is not signed off.** It is in its first full pass. Every testbench run passes and the RTL meets the
@@ -19,12 +19,12 @@ build machine's memory, so no database has been routed and the outline and the R
 
 ## Targets and results
 
-Placement figures come from the flow of `make ci` on a clean checkout of 6bdb007, which reused the synthesis of
-the clean-checkout `make ci` of 2b7f9a4 (same RTL and scripts; 190,635 cells) and passed the power-source, early
-sign-off and floorplan checks. Bench and mutant figures come from `signoff run --only lock,design,bench,mutants`
-on a clean checkout of 1a3f359. Coverage is from 9d7a38c (the RTL changed since; coverage is not in CI). The
-clock-tree figures are from flow/cts.tcl on the packed placement of d279ffd, and the routing figures from the
-routing attempt and probes on the placement of f812c01 (runs/first_routing_attempt.rst, runs/routing_memory.rst).
+Placement, bench and mutant figures come from `make ci` on a clean checkout of dcfe7e6 with an empty HOME
+(synthesis 190,635 cells; the power-source, early sign-off and floorplan checks passed). Coverage is from 9d7a38c
+(the RTL changed since; coverage is not in CI). The clock-tree figures are from flow/cts.tcl on the packed
+placement of the RTL of 26b4415 with the flow of fe40835, run on an earlier build machine, and the routing figures
+from the routing attempt and probes on the placement of f812c01 (runs/first_routing_attempt.rst,
+runs/routing_memory.rst).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -44,7 +44,7 @@ routing attempt and probes on the placement of f812c01 (runs/first_routing_attem
 | hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
 | Coverage | 90% of lines and branches | pass on 9d7a38c | `signoff run --only coverage` |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants` |
-| Bench run time | twelve runs, under 40 s together | 42 s on the loaded build machine (open) | `signoff run --only bench` |
+| Bench run time | twelve runs, under 40 s together | 24.1 s of simulation (`rtl_simulation_s`) | `signoff run --only bench` |
 
 ## Status
 
@@ -56,7 +56,9 @@ Closed:
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
 - Self-checking testbench with its reference model: all twelve runs pass, including `+test=fence` and `+test=miss`.
 - The mutant check passes and runs in CI (26 of 30 caught over all modules, 19 of 20 in control logic, on
-  1a3f359). Line and branch coverage passed on 9d7a38c.
+  dcfe7e6). Line and branch coverage passed on 9d7a38c.
+- The twelve bench runs take 24.1 s of simulation together (dcfe7e6), under the 40 s allowed. An earlier
+  machine, loaded by other runs, took 42 s.
 - Constraints for `func` and `shift`, and the flow through placement: synthesis flattened before mapping, a core
   sized for 56%, placement packed at a target density of 0.62 and repaired for setup at the slow corner, and scan
   chains stitched after global placement.
@@ -86,7 +88,6 @@ project's scripts:
   check of the grant shares has been found that the correct RTL holds: when every other function waits for the
   prefetch bank that a cycle does not serve, a new round starts and one function can be granted for a whole burst,
   so the interface's rule of w + 1 grants a round is weaker at the ports than it reads and needs restating.
-- The twelve bench runs take 42 s together on the loaded build machine, against 40 s.
 - hit_latency is 11 against 10: a refill beat takes three cycles from R to its bank (review item R29).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
 - Clock tree: 628 ps insertion and 143 ps skew against 350 and 80 on the packed placement. The tree builder puts
@@ -107,9 +108,9 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-passed on a clean checkout of 15c7a5a in 75 minutes with 8 threads, while another run shared the machine (about 14
-minutes of mutants, 15 of synthesis and 40 of placement, of which setup repair takes about 11), against the 20
-minutes aimed at.
+passed on a clean checkout of dcfe7e6 with an empty HOME in 38 minutes with 8 threads (about 4 minutes of bench,
+10 of mutants, 4 of synthesis and floorplan, and 19 of power grid, placement and checks), against the 20 minutes
+aimed at. An earlier, slower machine took 75.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`). It has not been run to the
