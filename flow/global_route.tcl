@@ -19,6 +19,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+# The tree builder gives 1,857 clock nets double spacing. Under congestion the router drops that rule on
+# about 30 nets at a time and reruns all its congestion iterations, which did not end in hours, so the rule
+# is taken off every clock net here.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 pin_access
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
 write_db $out_dir/$top.odb

@@ -92,8 +92,11 @@ foreach {layer first origin} [list M9 $first_x $core_left M8 $first_y $core_bott
 }
 
 # VIAS
+# The M1 and M2 rails overlap over their whole length, and by default every row would get a V1 cut at the
+# minimum pitch along it (about ten million cuts). The detailed router loads each of them into the DRC engine
+# of every worker that covers it, so the rails are joined by a cut every 0.54 um instead.
 # V6 and V8 arrays at the cut pitches that the deck's spacing rules need
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
