@@ -4,30 +4,37 @@ Runs
 One row for each run of the flow that decided something. Times are at the SS corner. A dash means that the stage
 was not reached.
 
-=======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
-Run                      Stage         WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2)  Record
-=======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
-Trial placement          placement     -1,035.7  -9,389    --    --        --   54,646      trial_placement.rst
-First flow run           placement     -1,187.2  -10,503   --    --        --   57,896      first_flow_placement.rst
-Placement of 9d0be5c     placement     -1,518.0  -11,055   --    --        --   57,728      first_clock_tree.rst
-First clock tree         clock tree    -1,222.1  -11,821   --    --        --   --          first_clock_tree.rst
-Timing rework            placement     -1,054.4  -2,610    --    --        --   50,172      timing_rework_placement.rst
-Routing of f812c01       global route  -1,325.6  -4,249    --    0         --   --          first_routing_attempt.rst
-Routing of f812c01       detail route  --        --        --    --        --   --          first_routing_attempt.rst
-Flat synthesis, 2a925c3  placement     -815.8    -2,620    --    --        --   45,242      rtl_round3_placement.rst
-CI of 59fb26d            placement     -914.5    -2,672    --    --        --   45,192      (below)
-Routing memory probes    detail route  --        --        --    --        --   --          routing_memory.rst
-56% outline, packed      placement     -803.1    -1,746    --    --        --   44,466      packed_placement.rst
-Setup repair, 26b4415    placement     -313.7    -686      --    --        --   44,488      packed_placement.rst
-Tree on the packing      clock tree    --        --        -109  --        --   --          packed_placement.rst
-CI, RTL of 47937ed       placement     -256.0    -388      --    --        --   43,884      packed_placement.rst
-Padding 16, fe40835      placement     -256.0    -394      --    --        --   43,884      packed_placement.rst
-CI of dcfe7e6            placement     -256.0    -394      --    --        --   43,884      packed_placement.rst
-Scarce flag registered   placement     -306.5    -556      --    --        --   43,669      packed_placement.rst
-=======================  ============  ========  ========  ====  ========  ===  ==========  ===========================
+=======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
+Run                      Stage         WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
+=======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
+Trial placement          placement     -1,035.7  -9,389    --      --        --   54,646      trial_placement.rst
+First flow run           placement     -1,187.2  -10,503   --      --        --   57,896      first_flow_placement.rst
+Placement of 9d0be5c     placement     -1,518.0  -11,055   --      --        --   57,728      first_clock_tree.rst
+First clock tree         clock tree    -1,222.1  -11,821   --      --        --   --          first_clock_tree.rst
+Timing rework            placement     -1,054.4  -2,610    --      --        --   50,172      timing_rework_placement.rst
+Routing of f812c01       global route  -1,325.6  -4,249    --      0         --   --          first_routing_attempt.rst
+Routing of f812c01       detail route  --        --        --      --        --   --          first_routing_attempt.rst
+Flat synthesis, 2a925c3  placement     -815.8    -2,620    --      --        --   45,242      rtl_round3_placement.rst
+CI of 59fb26d            placement     -914.5    -2,672    --      --        --   45,192      (below)
+Routing memory probes    detail route  --        --        --      --        --   --          routing_memory.rst
+56% outline, packed      placement     -803.1    -1,746    --      --        --   44,466      packed_placement.rst
+Setup repair, 26b4415    placement     -313.7    -686      --      --        --   44,488      packed_placement.rst
+Tree on the packing      clock tree    --        --        -109    --        --   --          packed_placement.rst
+CI, RTL of 47937ed       placement     -256.0    -388      --      --        --   43,884      packed_placement.rst
+Padding 16, fe40835      placement     -256.0    -394      --      --        --   43,884      packed_placement.rst
+CI of dcfe7e6            placement     -256.0    -394      --      --        --   43,884      packed_placement.rst
+Scarce flag registered   placement     -306.5    -556      --      --        --   43,669      packed_placement.rst
+Tree, flow of ea13a7c    clock tree    -288.7    -589      -89.6   --        --   47,535      packed_routing.rst
+Routing, ea13a7c         global route  -1,507.5  -3,036    --      38,757    --   --          packed_routing.rst
+Routing, ea13a7c         detail route  --        --        --      --        --   --          packed_routing.rst
+=======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were
 rewritten before they landed; each names the landed commit whose RTL or flow it ran.
+
+The last three rows ran the RTL of 47937ed. The tree row's hold figure is the worst slack against the repair's
+15 ps margin where hold repair stopped. Detailed routing of ea13a7c was stopped by a memory watchdog early in its
+first iteration.
 
 Area is the placed standard-cell and macro area that OpenROAD reports. The clock-tree row gives the slack where
 setup repair was stopped, and no hold figure, because hold repair was stopped before it finished. Detailed routing
