@@ -127,6 +127,7 @@ module alshain_xhci
   logic                     walk_active_event;
   logic                     walk_active_axi;
   logic [NUM_FUNCTIONS-1:0] fenced;
+  logic [NUM_FUNCTIONS-1:0] fenced_next;
 
   cdc_fifo u_cdc_fifo (
     .clk_fabric     (clk_fabric),
@@ -217,6 +218,8 @@ module alshain_xhci
   logic [2:0]  fault_cause;
   logic [63:0] event_space;
   logic [63:0] event_some;
+  logic [63:0] event_space_next;
+  logic [63:0] event_some_next;
   logic        issue_valid;
   logic [5:0]  issue_tag;
   logic [63:4] issue_trb_address;
@@ -322,6 +325,7 @@ module alshain_xhci
   // Doorbells and ring allocation
   logic                  doorbell_ring_valid;
   logic [6:0]            doorbell_ring;
+  logic [127:0]          doorbell_ring_hit;
   logic                  alloc_request_valid;
   logic                  alloc_request_scan;
   logic                  alloc_request_ready;
@@ -525,6 +529,8 @@ module alshain_xhci
     .tag_free_count         (tag_free_count),
     .event_space            (event_space),
     .event_some             (event_some),
+    .event_space_next       (event_space_next),
+    .event_some_next        (event_some_next),
     .rev_lookup_valid       (rev_lookup_valid),
     .rev_lookup_slot        (rev_lookup_slot),
     .rev_lookup_ready       (rev_lookup_ready),

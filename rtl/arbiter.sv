@@ -32,6 +32,7 @@ module arbiter
   input  logic [3:0]                              prefetch_fault_function,
   input  logic [2:0]                              prefetch_fault_cause,
   output logic [NUM_FUNCTIONS-1:0]                fenced,
+  output logic [NUM_FUNCTIONS-1:0]                fenced_next,
 
   // RING STATE
   input  logic [127:0]                            ring_eligible,
@@ -81,7 +82,8 @@ module arbiter
   logic [N-1:0][2:0]   cause;
   logic [N-1:0][4:0]   used;
   logic [N-1:0]        has_credit;
-  logic [N-1:0]        function_last;
+  logic [N-1:0]        start_inclusive;   // functions at and above the last normal grant
+  logic [N-1:0]        start_exclusive;   // functions above the last normal grant
   logic [N-1:0][R-1:0] ring_start;
 
   // MISS OF THIS CYCLE
@@ -163,30 +165,14 @@ module arbiter
   end
 
   // FUNCTION LEVEL
-  logic [N-1:0] start_inclusive;
-  logic [N-1:0] start_exclusive;
+  // The rotation start masks are kept in flops rather than derived from the last granted function, so the
+  // function picks start from local flops.
   logic [N-1:0] urgent_function;
   logic [N-1:0] credit_function;
   logic [N-1:0] round_function;
   logic         urgent_found_any;
   logic         credit_found_any;
   logic         normal_found_any;
-
-  always_comb begin
-    start_inclusive = '0;
-    start_exclusive = '0;
-    for (int j = 0; j < N; j++) begin
-      for (int k = 0; k <= j; k++) begin
-        start_inclusive[j] = start_inclusive[j] | function_last[k];
-        if (k < j)
-          start_exclusive[j] = start_exclusive[j] | function_last[k];
-      end
-    end
-    if (start_exclusive == '0)
-      start_exclusive = '1;
-    if (start_inclusive == '0)
-      start_inclusive = '1;
-  end
 
   rotate_pick #(.WIDTH(N)) u_urgent_function (
     .request    (any_urgent),
@@ -270,14 +256,33 @@ module arbiter
   );
 
   // ROUND-ROBIN STATE
+  logic [N-1:0] credit_prefix;
+  logic [N-1:0] round_prefix;
+  logic [N-1:0] normal_prefix;
+
+  prefix_or #(.WIDTH(N)) u_credit_prefix (
+    .value  (credit_function),
+    .result (credit_prefix)
+  );
+
+  prefix_or #(.WIDTH(N)) u_round_prefix (
+    .value  (round_function),
+    .result (round_prefix)
+  );
+
+  assign normal_prefix = credit_found_any ? credit_prefix : round_prefix;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 1'b0;
-      function_last <= '0;
+      start_inclusive <= '1;
+      start_exclusive <= '1;
     end else begin
       phase <= ~phase;
-      if (take_normal)
-        function_last <= function_grant;
+      if (take_normal) begin
+        start_inclusive <= normal_prefix;
+        start_exclusive <= normal_function[N-1] ? '1 : normal_prefix & ~normal_function;
+      end
     end
   end
 
@@ -300,14 +305,17 @@ module arbiter
   end
 
   // WEIGHT CREDITS
-  logic [N-1:0][4:0] used_next;
+  // Every outcome is prepared from the flops, and the late grant and new round only select among them.
+  logic [N-1:0][4:0] used_up;
+  logic [N-1:0]      credit_up;
+  logic [N-1:0]      credit_keep;
+  logic [N-1:0]      credit_new;
 
-  always_comb begin
-    for (int f = 0; f < N; f++) begin
-      used_next[f] = new_round ? 5'd0 : used[f];
-      if (function_grant[f] && used_next[f] != 5'd31)
-        used_next[f] = used_next[f] + 5'd1;
-    end
+  for (genvar f = 0; f < N; f++) begin : g_credit
+    assign used_up[f] = (used[f] == 5'd31) ? 5'd31 : used[f] + 5'd1;
+    assign credit_up[f] = used[f] < {1'b0, weight[f]};
+    assign credit_keep[f] = used[f] <= {1'b0, weight[f]};
+    assign credit_new[f] = weight[f] != 4'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -315,9 +323,15 @@ module arbiter
       used <= '0;
       has_credit <= '1;
     end else begin
-      used <= used_next;
-      for (int f = 0; f < N; f++)
-        has_credit[f] <= used_next[f] <= {1'b0, weight[f]};
+      for (int f = 0; f < N; f++) begin
+        if (new_round) begin
+          used[f] <= {4'd0, function_grant[f]};
+          has_credit[f] <= ~function_grant[f] | credit_new[f];
+        end else begin
+          used[f] <= function_grant[f] ? used_up[f] : used[f];
+          has_credit[f] <= function_grant[f] ? credit_up[f] : credit_keep[f];
+        end
+      end
     end
   end
 
@@ -337,7 +351,6 @@ module arbiter
   assign status_access = ~hypervisor & (cfg_address[9:0] == 10'd0) & ({28'd0, page} < N);
 
   // FENCE AND FAULT
-  logic [N-1:0]      fenced_next;
   logic [N-1:0][2:0] cause_next;
   logic [N-1:0][3:0] weight_next;
 

@@ -30,6 +30,7 @@ module doorbell #(
   // CYCLE 2 RING MATCH
   output logic                              doorbell_ring_valid,
   output logic [6:0]                        doorbell_ring,
+  output logic [127:0]                      doorbell_ring_hit,
 
   // ALLOCATION REQUEST
   output logic                              alloc_request_valid,
@@ -61,23 +62,41 @@ module doorbell #(
   assign doorbell_live = doorbell_write & ~fenced[doorbell_function];
 
   // RING MATCH
-  logic [R-1:0] ring_match;
-  logic [R-1:0] match_pick;
-  logic         match_any;
+  // Every ring compares its own key, so the match needs no multiplexer on the function number, and the prefetch
+  // unit takes the one-hot hit without decoding the ring number again.
+  logic [N-1:0][R-1:0] function_match;
+  logic [N-1:0][R-1:0] function_pick;
+  logic [N-1:0]        function_any;
+  logic [R-1:0]        match_pick;
+  logic                match_any;
   logic [LOCAL_BITS-1:0] match_local;
 
-  for (genvar i = 0; i < R; i++) begin : g_match
-    logic [6:0] ring;
+  for (genvar f = 0; f < N; f++) begin : g_match
+    logic addressed;
 
-    assign ring = 7'(32'(doorbell_function) * R + i);
-    assign ring_match[i] = ring_matchable[ring] & (ring_guest_slot[ring] == doorbell_guest) & (ring_dci[ring] == doorbell_dci);
+    assign addressed = doorbell_function == FUNCTION_BITS'(f);
+
+    for (genvar i = 0; i < R; i++) begin : g_ring
+      assign function_match[f][i] = addressed & ring_matchable[f*R + i] & (ring_guest_slot[f*R + i] == doorbell_guest)
+                                  & (ring_dci[f*R + i] == doorbell_dci);
+    end
+
+    priority_pick #(.WIDTH(R)) u_match_pick (
+      .request (function_match[f]),
+      .grant   (function_pick[f]),
+      .any     (function_any[f])
+    );
+
+    assign doorbell_ring_hit[f*R +: R] = doorbell_live ? function_pick[f] : '0;
   end
 
-  priority_pick #(.WIDTH(R)) u_match_pick (
-    .request (ring_match),
-    .grant   (match_pick),
-    .any     (match_any)
-  );
+  always_comb begin
+    match_pick = '0;
+    for (int f = 0; f < N; f++)
+      match_pick = match_pick | function_pick[f];
+  end
+
+  assign match_any = |function_any;
 
   onehot_encode #(.WIDTH(R)) u_match_local (
     .onehot (match_pick),
@@ -137,8 +156,7 @@ module doorbell #(
   logic [N-1:0]             work;
   logic [N-1:0]             offer_pick;
   logic                     offer_any;
-  logic [N-1:0]             offer_start;
-  logic [N-1:0]             offer_last;
+  logic [N-1:0]             offer_start;       // functions above the last pick
   logic [FUNCTION_BITS-1:0] offer_function;
   logic                     picked_first;
   logic [GUEST_BITS-1:0]    picked_guest;
@@ -165,15 +183,6 @@ module doorbell #(
       offer_ready <= '0;
     else
       offer_ready <= offer;
-  end
-
-  always_comb begin
-    offer_start = '0;
-    for (int j = 0; j < N; j++)
-      for (int k = 0; k < j; k++)
-        offer_start[j] = offer_start[j] | offer_last[k];
-    if (offer_start == '0)
-      offer_start = '1;
   end
 
   rotate_pick #(.WIDTH(N)) u_offer_pick (
@@ -214,14 +223,21 @@ module doorbell #(
   );
 
   // The request register is refreshed every cycle except the one after an acceptance, so a popped entry is never offered twice.
+  logic [N-1:0] offer_prefix;
+
+  prefix_or #(.WIDTH(N)) u_offer_prefix (
+    .value  (offer_pick),
+    .result (offer_prefix)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_request_valid <= 1'b0;
-      offer_last <= '0;
+      offer_start <= '1;
     end else begin
       alloc_request_valid <= offer_any & ~request_taken & (|(offer_pick & work));
       if (offer_any & ~request_taken)
-        offer_last <= offer_pick;
+        offer_start <= offer_pick[N-1] ? '1 : offer_prefix & ~offer_pick;
     end
   end
 

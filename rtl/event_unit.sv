@@ -35,6 +35,8 @@ module event_unit
   output logic [6:0]               tag_free_count,
   output logic [63:0]              event_space,
   output logic [63:0]              event_some,
+  output logic [63:0]              event_space_next,
+  output logic [63:0]              event_some_next,
 
   output logic                     rev_lookup_valid,
   output logic [7:0]               rev_lookup_slot,
@@ -834,9 +836,12 @@ module event_unit
         enabled[k] <= 1'b0;
       else if (p3_valid && p3_size_write && p3_interrupter == 6'(k))
         enabled[k] <= p3_row.size != '0;
-      event_space[k] <= enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN) + 13'(issue_hit);
-      event_some[k] <= enabled[k] && free_places[k] > 13'(issue_hit);
+      event_space[k] <= event_space_next[k];
+      event_some[k] <= event_some_next[k];
     end
+
+    assign event_space_next[k] = enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN) + 13'(issue_hit);
+    assign event_some_next[k] = enabled[k] && free_places[k] > 13'(issue_hit);
   end
 
   // The enqueue index and cycle state start over at a size write, which also sets enabled, so they need no reset

@@ -10,9 +10,12 @@ module trb_prefetch #(
   input  logic                              scan_en,
 
   input  logic [NUM_FUNCTIONS-1:0]          fenced,
+  input  logic [NUM_FUNCTIONS-1:0]          fenced_next,
   input  logic [NUM_FUNCTIONS-1:0]          function_open_next,
   input  logic [63:0]                       event_space,
   input  logic [63:0]                       event_some,
+  input  logic [63:0]                       event_space_next,
+  input  logic [63:0]                       event_some_next,
   input  logic                              phase,
 
   // CYCLE 3 OPERATION
@@ -38,6 +41,7 @@ module trb_prefetch #(
   // DOORBELL MATCH
   input  logic                              doorbell_ring_valid,
   input  logic [6:0]                        doorbell_ring,
+  input  logic [127:0]                      doorbell_ring_hit,
   input  logic                              engine_doorbell_valid,
   input  logic [6:0]                        engine_doorbell_ring,
 
@@ -123,7 +127,7 @@ module trb_prefetch #(
   logic [127:0]                 urgent_new;        // joined the fast path in the last cycle
   logic [127:0]                 join_ready;
   logic [127:0]                 fast_join;
-  logic [127:0]                 fast_next;
+  logic [127:0]                 fast_ready;        // the next cycle can grant it, registered from next state
   logic                         fast_room;
   logic [127:0]                 doorbell_seen;
   logic [127:0]                 epoch;
@@ -154,7 +158,7 @@ module trb_prefetch #(
 
   prefetch_decode u_release_decode (.valid (release_valid), .index (release_ring), .onehot (release_hit));
   prefetch_decode u_cancel_decode (.valid (cancel_valid), .index (cancel_ring), .onehot (cancel_hit));
-  prefetch_decode u_doorbell_decode (.valid (doorbell_ring_valid), .index (doorbell_ring), .onehot (doorbell_fifo_hit));
+  assign doorbell_fifo_hit = doorbell_ring_hit;
   prefetch_decode u_engine_decode (.valid (engine_doorbell_valid), .index (engine_doorbell_ring),
                                    .onehot (doorbell_engine_hit));
   prefetch_decode u_start_decode (.valid (alloc_start_valid), .index (alloc_start_ring), .onehot (start_hit));
@@ -493,7 +497,8 @@ module trb_prefetch #(
   logic [3:0]          entry_next;
   logic [3:0][127:0]   entry_select;
   logic                push_next;
-  logic                arrive_next;
+  logic                arrive_beat;
+  logic [127:0]        arrive_next;
   logic [1:0]          beat_live_read;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry_next
@@ -524,10 +529,16 @@ module trb_prefetch #(
   );
 
   assign push_next = beat_push & (beat_slot == beat_live_read);
-  assign arrive_next = rd_resp_valid & ({rd_resp_user[1], rd_resp_last} == arrive_read) & arrive_active
-                     & (rd_resp_user[0] == arrive_epoch) & (rd_resp_data[96] == arrive_cycle) & ~rd_resp_error
+  // Each ring checks the arriving beat against its own flops, so no 128-way read sits in front of the fast-path join
+  assign arrive_beat = rd_resp_valid & ~rd_resp_error
                      & ((arrive_type == 6'd1) | (arrive_type == 6'd2) | (arrive_type == 6'd3) | (arrive_type == 6'd4)
                       | (arrive_type == 6'd5) | (arrive_type == 6'd8));
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_arrive_next
+    assign arrive_next[ring] = arrive_select[ring] & arrive_beat & ({rd_resp_user[1], rd_resp_last} == read_slot[ring])
+                             & ring_active[ring] & (rd_resp_user[0] == epoch[ring])
+                             & (rd_resp_data[96] == cycle_state[ring]);
+  end
 
   priority_pick #(.WIDTH(4)) u_buffer_free (
     .request (~buffer_valid),
@@ -722,52 +733,52 @@ module trb_prefetch #(
   // FETCH ADDRESS AND NEXT POINTER
   // The fetch address is the pointer less the rollback count, and the next pointer is the even address after the
   // fetched slots, so it is {address[59:1] + 1, 0} for a pair and for a single TRB alike. Both differ from the
-  // pointer above bit 2 by -1, 0 or +1, so the two carry chains run beside the multiplexer output and the low bits
-  // pick among them.
+  // pointer above bit 2 by -1, 0 or +1. The read stage registers the pointer's upper bits and the low difference,
+  // and the two carry chains run after that register, where the low bits pick among them.
   logic [3:0]         read_low;
-  logic               read_borrow;
-  logic [2:0]         read_next_low;
   logic [56:0]        read_high;
-  logic [56:0]        read_high_up;
-  logic [56:0]        read_high_down;
-  logic [55:0]        read_zeros_below;
-  logic [55:0]        read_ones_below;
-  logic [59:0]        read_address;
-  logic [59:0]        read_next_pointer;
+  logic [3:0]         fetch_low;
+  logic [56:0]        fetch_high;
+  logic               fetch_borrow;
+  logic [2:0]         fetch_next_low;
+  logic [56:0]        fetch_high_up;
+  logic [56:0]        fetch_high_down;
+  logic [55:0]        fetch_zeros_below;
+  logic [55:0]        fetch_ones_below;
+  logic [59:0]        fetch_address;
 
   assign read_high = read_pointer[59:3];
   assign read_low = {1'b0, read_pointer[2:0]} - {1'b0, read_rollback};
-  assign read_borrow = read_low[3];
-  assign read_next_low = {1'b0, read_low[2:1]} + 3'd1;
+  assign fetch_borrow = fetch_low[3];
+  assign fetch_next_low = {1'b0, fetch_low[2:1]} + 3'd1;
 
-  prefix_or #(.WIDTH(56)) u_read_zero_scan (
-    .value  (~read_high[55:0]),
-    .result (read_zeros_below)
+  prefix_or #(.WIDTH(56)) u_fetch_zero_scan (
+    .value  (~fetch_high[55:0]),
+    .result (fetch_zeros_below)
   );
 
-  prefix_or #(.WIDTH(56)) u_read_one_scan (
-    .value  (read_high[55:0]),
-    .result (read_ones_below)
+  prefix_or #(.WIDTH(56)) u_fetch_one_scan (
+    .value  (fetch_high[55:0]),
+    .result (fetch_ones_below)
   );
 
-  for (genvar i = 0; i < 57; i++) begin : g_read_carry
+  for (genvar i = 0; i < 57; i++) begin : g_fetch_carry
     if (i == 0) begin : g_first
-      assign read_high_up[i] = ~read_high[i];
-      assign read_high_down[i] = ~read_high[i];
+      assign fetch_high_up[i] = ~fetch_high[i];
+      assign fetch_high_down[i] = ~fetch_high[i];
     end else begin : g_rest
-      assign read_high_up[i] = read_high[i] ^ ~read_zeros_below[i - 1];
-      assign read_high_down[i] = read_high[i] ^ ~read_ones_below[i - 1];
+      assign fetch_high_up[i] = fetch_high[i] ^ ~fetch_zeros_below[i - 1];
+      assign fetch_high_down[i] = fetch_high[i] ^ ~fetch_ones_below[i - 1];
     end
   end
 
-  assign read_address = {read_borrow ? read_high_down : read_high, read_low[2:0]};
-  assign read_next_pointer[2:0] = {read_next_low[1:0], 1'b0};
-  assign read_next_pointer[59:3] = (read_next_low[2] & ~read_borrow) ? read_high_up
-                         : (~read_next_low[2] & read_borrow) ? read_high_down : read_high;
+  assign fetch_address = {fetch_borrow ? fetch_high_down : fetch_high, fetch_low[2:0]};
+  assign fetch_next[2:0] = {fetch_next_low[1:0], 1'b0};
+  assign fetch_next[59:3] = (fetch_next_low[2] & ~fetch_borrow) ? fetch_high_up
+                          : (~fetch_next_low[2] & fetch_borrow) ? fetch_high_down : fetch_high;
 
   // FETCH COMMIT
   logic         request_free;
-  logic [59:0]  fetch_address;
   logic         fetch_epoch;
   logic [3:0]   fetch_function;
   logic         fetch_pair;
@@ -838,8 +849,8 @@ module trb_prefetch #(
 
   always_ff @(posedge fetch_clock) begin
     fetch_ring <= read_ring;
-    fetch_address <= read_address;
-    fetch_next <= read_next_pointer;
+    fetch_high <= read_high;
+    fetch_low <= read_low;
     fetch_cycle <= read_cycle;
     fetch_epoch <= read_epoch;
   end
@@ -888,8 +899,10 @@ module trb_prefetch #(
   assign scarce_next = scarce_count == 3'(SCARCE_PERIOD - 1);
 
   logic [63:0] space_ready;
+  logic [63:0] space_ready_next;
 
   assign space_ready = event_space | (scarce_next ? event_some : 64'd0);
+  assign space_ready_next = event_space_next | ((scarce_count == 3'(SCARCE_PERIOD - 2)) ? event_some_next : 64'd0);
 
   // FAST PATH ORDER
   // Rings that doorbells put on the fast path are kept oldest first. In each cycle the oldest one that the next
@@ -921,11 +934,11 @@ module trb_prefetch #(
     fast_count = '0;
     for (int entry = 0; entry < FAST_DEPTH; entry++) begin
       fast_keep[entry] = fast_valid[entry] & urgent[fast_ring[entry]];
-      fast_candidate[entry] = fast_keep[entry] & fast_next[fast_ring[entry]];
+      fast_candidate[entry] = fast_keep[entry] & fast_ready[fast_ring[entry]];
       fast_candidate_ring[entry] = fast_ring[entry];
       fast_count = fast_count + 3'(fast_valid[entry]);
     end
-    fast_candidate[FAST_DEPTH] = |(urgent_new & fast_next);
+    fast_candidate[FAST_DEPTH] = |(urgent_new & fast_ready);
     fast_candidate_ring[FAST_DEPTH] = join_ring;
   end
 
@@ -989,6 +1002,7 @@ module trb_prefetch #(
   for (genvar ring = 0; ring < 128; ring++) begin : g_ring
     logic [1:0]            state_next;
     logic [3:0][1:0]       slots_next;
+    logic [3:0]            filled_next;
     logic [1:0]            read_next;
     logic                  rollback_hit;
     logic                  follow_hit;
@@ -1007,6 +1021,7 @@ module trb_prefetch #(
     logic                  drained;
     logic [5:0]            event_index;
     logic                  space_ok;
+    logic                  space_ok_next;
     logic                  urgent_clear;
     logic                  eligible_granted;
     logic                  eligible_held;
@@ -1055,6 +1070,9 @@ module trb_prefetch #(
                               | (~slot_clear & ~slot_fetch & (slot_fill | (~slot_free & slot_state[ring][k][1])));
       assign slots_next[k][0] = slot_grant
                               | (~slot_clear & (slot_fetch | (~slot_fill & ~slot_free & slot_state[ring][k][0])));
+
+      // Filled in the next cycle unless granted now
+      assign filled_next[k] = ~slot_clear & ~slot_fetch & (slot_fill | (slot_state[ring][k] == SLOT_FILLED));
     end
 
     always_comb begin
@@ -1146,7 +1164,7 @@ module trb_prefetch #(
     // event space cannot be granted, so it stays out of the queue rather than hold back the rings behind it.
     assign landing = |(entry_next & {entry_select[3][ring], entry_select[2][ring], entry_select[1][ring],
                                      entry_select[0][ring]})
-                   | (push_next & beat_select[ring]) | (arrive_next & arrive_select[ring]);
+                   | (push_next & beat_select[ring]) | arrive_next[ring];
     assign join_ready[ring] = ring_active[ring] & ~urgent[ring] & ~wait_fill[ring] & space_ok
                             & ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
                              | ((slot_state[ring][read_slot[ring]] == SLOT_INFLIGHT) & landing));
@@ -1158,10 +1176,19 @@ module trb_prefetch #(
     assign urgent_next = ~urgent_clear & (urgent[ring] | fast_join[ring]);
     assign urgent_new_next = fast_join[ring] & ~grant_onehot[ring];
 
-    // A fast-path ring that the next cycle can grant, from this cycle's flops
-    assign fast_next[ring] = urgent[ring] & (read_slot[ring][0] == ~phase) & ring_active[ring]
-                           & (slot_state[ring][read_slot[ring]] == SLOT_FILLED) & ~wait_fill[ring] & ~ring_fenced[ring]
-                           & space_ok;
+    // A fast-path ring that the next cycle can grant, registered from the next state of its flags. A grant or a
+    // miss clears the flag. A followed Link or an activation leaves no slot filled, so the read slot and the
+    // interrupter of this cycle stand in for their next values.
+    assign space_ok_next = space_ready_next[event_index];
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        fast_ready[ring] <= 1'b0;
+      else
+        fast_ready[ring] <= ~grant_onehot[ring] & ~cancel_hit[ring] & (urgent[ring] | fast_join[ring])
+                          & (state_next == RING_ACTIVE) & (read_slot[ring][0] == phase) & filled_next[read_slot[ring]]
+                          & ~wait_fill_next & ~fenced_next[ring / R] & space_ok_next;
+    end
 
     // CONTROL FLAGS
     always_ff @(posedge clk) begin
