@@ -34,7 +34,7 @@ module cpl_in (
   logic [51:0] packed_completion;
   logic        pop;
   logic [2:0]  count;
-  logic [2:0]  count_next;
+  logic [3:0]  count_held;
 
   assign packed_completion = {|port_data[95:51], port_data[50:0]};
   assign pop = completion_valid && completion_ready;
@@ -56,14 +56,14 @@ module cpl_in (
 
   // READY
   // A ready given now can still bring a beat one cycle later, so the buffer keeps
-  // room for the beat in flight and the next one.
-  assign count_next = count + 3'(port_valid) - 3'(pop);
+  // room for the beat in flight and the next one. The late pop only selects the bound.
+  assign count_held = 4'(count) + 4'(port_valid) + 4'(cpl_ready);
 
   always_ff @(posedge clk) begin
     if (reset)
       cpl_ready <= 1'b0;
     else
-      cpl_ready <= !walk_active && count_next + 3'(cpl_ready) <= 3'd2;
+      cpl_ready <= !walk_active && count_held <= (pop ? 4'd3 : 4'd2);
   end
 
 endmodule

@@ -73,8 +73,10 @@ module doorbell #(
 
   for (genvar f = 0; f < N; f++) begin : g_match
     logic addressed;
+    logic live;
 
     assign addressed = doorbell_function == FUNCTION_BITS'(f);
+    assign live = doorbell_write & addressed & ~fenced[f];
 
     for (genvar i = 0; i < R; i++) begin : g_ring
       assign function_match[f][i] = addressed & ring_matchable[f*R + i] & (ring_guest_slot[f*R + i] == doorbell_guest)
@@ -87,7 +89,7 @@ module doorbell #(
       .any     (function_any[f])
     );
 
-    assign doorbell_ring_hit[f*R +: R] = doorbell_live ? function_pick[f] : '0;
+    assign doorbell_ring_hit[f*R +: R] = live ? function_pick[f] : '0;
   end
 
   always_comb begin

@@ -566,10 +566,17 @@ module event_unit
     p2_size_count <= p1_size_count;
   end
 
+  // Summed as a tree, with the issue last, because the interrupter compare is the late input
+  logic [TAGS/8-1:0][6:0] p2_size_sum;
+
   always_comb begin
-    p2_reserved = 7'(issued_valid && issued_interrupter == p2.interrupter);
+    p2_size_sum = '0;
     for (int group = 0; group < TAGS / 8; group++)
-      p2_reserved = p2_reserved + 7'(p2_size_count[group]);
+      p2_size_sum[group] = 7'(p2_size_count[group]);
+    for (int width = 1; width < TAGS / 8; width = width * 2)
+      for (int group = 0; group + width < TAGS / 8; group = group + 2 * width)
+        p2_size_sum[group] = p2_size_sum[group] + p2_size_sum[group + width];
+    p2_reserved = p2_size_sum[0] + 7'(issued_valid && issued_interrupter == p2.interrupter);
   end
 
   // P2: MERGE

@@ -493,43 +493,30 @@ module trb_prefetch #(
   // fast path. Its bank write follows within three cycles, and a doorbell behind it would otherwise wait for the
   // round-robin. Each ring knows this ahead of the doorbell match, so the doorbell meets only its decode. An
   // arriving beat is taken on its type and cycle bit alone, and a ring that it marks wrongly waits on the fast
-  // path until its next TRB is filled or the ring stops.
-  logic [3:0]          entry_next;
+  // path until its next TRB is filled or the ring stops. Each ring checks the buffer entries, the beat register
+  // and the R beat against its own flops, so no 128-way read sits in front of the fast-path join.
   logic [3:0][127:0]   entry_select;
-  logic                push_next;
+  logic [127:0]        entry_next;
+  logic [127:0]        push_next;
   logic                arrive_beat;
   logic [127:0]        arrive_next;
-  logic [1:0]          beat_live_read;
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_entry_next
-    logic [127:0][2:0] entry_column;
-    logic [1:0]        entry_read;
-    logic              entry_epoch;
-
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry_decode
     prefetch_decode u_entry_decode (.valid (1'b1), .index (buffer_ring[entry]), .onehot (entry_select[entry]));
-
-    for (genvar ring = 0; ring < 128; ring++) begin : g_ring
-      assign entry_column[ring] = {read_slot[ring], epoch[ring]};
-    end
-
-    onehot_mux #(.WIDTH(128), .DATA_BITS(3)) u_entry_state (
-      .select (entry_select[entry]),
-      .data   (entry_column),
-      .result ({entry_read, entry_epoch})
-    );
-
-    assign entry_next[entry] = buffer_valid[entry] & (buffer_slot[entry] == entry_read)
-                             & (buffer_epoch[entry] == entry_epoch);
   end
 
-  onehot_mux #(.WIDTH(128), .DATA_BITS(2)) u_beat_read (
-    .select (beat_select),
-    .data   (read_slot),
-    .result (beat_live_read)
-  );
+  for (genvar ring = 0; ring < 128; ring++) begin : g_entry_next
+    logic [3:0] entry_hit;
 
-  assign push_next = beat_push & (beat_slot == beat_live_read);
-  // Each ring checks the arriving beat against its own flops, so no 128-way read sits in front of the fast-path join
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      assign entry_hit[entry] = entry_select[entry][ring] & buffer_valid[entry] & (buffer_slot[entry] == read_slot[ring])
+                              & (buffer_epoch[entry] == epoch[ring]);
+    end
+
+    assign entry_next[ring] = |entry_hit;
+    assign push_next[ring] = beat_select[ring] & beat_push & (beat_slot == read_slot[ring]);
+  end
+
   assign arrive_beat = rd_resp_valid & ~rd_resp_error
                      & ((arrive_type == 6'd1) | (arrive_type == 6'd2) | (arrive_type == 6'd3) | (arrive_type == 6'd4)
                       | (arrive_type == 6'd5) | (arrive_type == 6'd8));
@@ -572,21 +559,22 @@ module trb_prefetch #(
       .result ({commit_ring[bank], commit_slot[bank], commit_data[bank]})
     );
 
-    prefetch_decode u_commit_decode (.valid (1'b1), .index (commit_ring[bank]), .onehot (commit_select));
-
     // Each ring checks the picked entry against its own state, so the hit vector needs no 128-way read and no
-    // wide OR in front of the ring flops.
+    // wide OR in front of the ring flops. The ring select comes from the entries' own decodes.
     assign commit_epoch = |commit_epoch_column;
 
     for (genvar ring = 0; ring < 128; ring++) begin : g_match
-      assign commit_match[ring] = commit_select[ring] & ring_active[ring] & (epoch[ring] == commit_epoch)
+      assign commit_select[ring] = |(bank_pick[bank] & {entry_select[3][ring], entry_select[2][ring],
+                                                        entry_select[1][ring], entry_select[0][ring]});
+      assign commit_match[ring] = commit_select[ring] & ring_active[ring] & ~ring_fenced[ring]
+                                & (epoch[ring] == commit_epoch)
                                 & (slot_state[ring][{commit_slot[bank][1], 1'(bank)}] == SLOT_INFLIGHT);
     end
 
     // A bank is read only in the cycle of its phase, when the grant names it. The arbiter grants only rings whose
     // next slot lies in the bank of the phase, so the other bank is always writable.
     assign bank_writable[bank] = ~(grant_valid & (phase == 1'(bank)));
-    assign commit_ready = bank_pick_any[bank] & bank_writable[bank] & ~fenced[4'(commit_ring[bank] >> LOCAL_BITS)];
+    assign commit_ready = bank_pick_any[bank] & bank_writable[bank];
     assign commit_hit[bank] = commit_ready ? commit_match : 128'd0;
     assign commit_live[bank] = commit_ready & (|commit_match);
   end
@@ -919,10 +907,9 @@ module trb_prefetch #(
   logic                        join_live;
   logic [FAST_DEPTH-1:0]       fast_keep;
   logic [FAST_DEPTH:0]         fast_candidate;
-  logic [FAST_DEPTH:0][6:0]    fast_candidate_ring;
+  logic [FAST_DEPTH:0][127:0]  fast_select;
   logic [FAST_DEPTH:0]         fast_pick;
   logic                        fast_pick_any;
-  logic [6:0]                  fast_pick_ring;
   logic [127:0]                fast_top_next;
   logic [2:0]                  fast_count;
 
@@ -935,11 +922,9 @@ module trb_prefetch #(
     for (int entry = 0; entry < FAST_DEPTH; entry++) begin
       fast_keep[entry] = fast_valid[entry] & urgent[fast_ring[entry]];
       fast_candidate[entry] = fast_keep[entry] & fast_ready[fast_ring[entry]];
-      fast_candidate_ring[entry] = fast_ring[entry];
       fast_count = fast_count + 3'(fast_valid[entry]);
     end
     fast_candidate[FAST_DEPTH] = |(urgent_new & fast_ready);
-    fast_candidate_ring[FAST_DEPTH] = join_ring;
   end
 
   // A join needs room for itself and for the one still waiting to enter
@@ -951,11 +936,23 @@ module trb_prefetch #(
     .any     (fast_pick_any)
   );
 
-  onehot_mux #(.WIDTH(FAST_DEPTH + 1), .DATA_BITS(7)) u_fast_pick_ring (
-    .select (fast_pick),
-    .data   (fast_candidate_ring),
-    .result (fast_pick_ring)
-  );
+  // The pick selects among ring decodes made from flops, so no ring number is decoded after it. The new flags
+  // are the decode of the joined ring.
+  for (genvar entry = 0; entry < FAST_DEPTH; entry++) begin : g_fast_select
+    prefetch_decode u_fast_decode (.valid (1'b1), .index (fast_ring[entry]), .onehot (fast_select[entry]));
+  end
+
+  assign fast_select[FAST_DEPTH] = urgent_new;
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_fast_top
+    logic [FAST_DEPTH:0] fast_column;
+
+    for (genvar entry = 0; entry <= FAST_DEPTH; entry++) begin : g_entry
+      assign fast_column[entry] = fast_select[entry][ring];
+    end
+
+    assign fast_top_next[ring] = |(fast_pick & fast_column);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -979,8 +976,6 @@ module trb_prefetch #(
       end
     end
   end
-
-  prefetch_decode u_fast_top_decode (.valid (fast_pick_any), .index (fast_pick_ring), .onehot (fast_top_next));
 
   always_ff @(posedge clk) begin
     join_ring <= doorbell_ring;
@@ -1162,9 +1157,7 @@ module trb_prefetch #(
     // FAST PATH JOIN
     // Only a doorbell from the FIFO that finds the next TRB of its ring held joins the fast path. A ring without
     // event space cannot be granted, so it stays out of the queue rather than hold back the rings behind it.
-    assign landing = |(entry_next & {entry_select[3][ring], entry_select[2][ring], entry_select[1][ring],
-                                     entry_select[0][ring]})
-                   | (push_next & beat_select[ring]) | arrive_next[ring];
+    assign landing = entry_next[ring] | push_next[ring] | arrive_next[ring];
     assign join_ready[ring] = ring_active[ring] & ~urgent[ring] & ~wait_fill[ring] & space_ok
                             & ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
                              | ((slot_state[ring][read_slot[ring]] == SLOT_INFLIGHT) & landing));
