@@ -163,6 +163,7 @@ module ctx_cache
   logic          job_error;
   logic [9:0]    victim_entry;
   logic [4:0]    victim_dci;
+  logic          victim_address;   // the state is S_WB_ADDRESS
   logic [255:0]  line;
   logic [5:0]    flush_set;
   logic [3:0]    flush_mask;
@@ -598,8 +599,10 @@ module ctx_cache
   logic [3:0]  address_function;
   logic [GUEST_BITS-1:0] address_guest;
 
-  assign address_entry = (state == S_WB_ADDRESS) ? victim_entry : job_entry;
-  assign address_dci = (state == S_WB_ADDRESS) ? victim_dci : job_dci;
+  // The source is chosen by a flop of its own rather than a state decode, because it fans out to the base address
+  // multiplexer.
+  assign address_entry = victim_address ? victim_entry : job_entry;
+  assign address_dci = victim_address ? victim_dci : job_dci;
   assign address_function = 4'(address_entry >> GUEST_BITS);
   assign address_guest = address_entry[GUEST_BITS-1:0];
 
@@ -649,8 +652,10 @@ module ctx_cache
       flush_accept_valid <= 1'b0;
       writeback_valid <= '0;
       job_error <= 1'b0;
+      victim_address <= 1'b0;
     end else begin
       fill_done_valid <= 1'b0;
+      victim_address <= 1'b0;
       fill_ring_done_valid <= 1'b0;
       flush_accept_valid <= 1'b0;
 
@@ -715,18 +720,22 @@ module ctx_cache
         end
 
         S_VICTIM_WAIT, S_FLUSH_WAY_WAIT: begin
-          if (stage6_mine)
+          if (stage6_mine) begin
             state <= S_WB_ADDRESS;
+            victim_address <= 1'b1;
+          end
         end
 
         S_CLEAN_WAIT: begin
           if (stage6_mine) begin
             victim_entry <= entry_from(clean_tag[clean_head], clean_set[clean_head]);
             victim_dci <= clean_tag[clean_head][4:0];
-            if (stage6_tags[job_way][15] & stage6_tags[job_way][14] & (stage6_tags[job_way][8:0] == clean_tag[clean_head]))
+            if (stage6_tags[job_way][15] & stage6_tags[job_way][14] & (stage6_tags[job_way][8:0] == clean_tag[clean_head])) begin
               state <= S_WB_ADDRESS;
-            else
+              victim_address <= 1'b1;
+            end else begin
               state <= S_IDLE;
+            end
           end
         end
 

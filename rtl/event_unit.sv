@@ -566,8 +566,9 @@ module event_unit
     p2_size_count <= p1_size_count;
   end
 
-  // Summed as a tree, with the issue last, because the interrupter compare is the late input
+  // Summed as a tree. The interrupter compare is the late input, so it only selects the sum or the sum plus one.
   logic [TAGS/8-1:0][6:0] p2_size_sum;
+  logic [6:0]             p2_size_up;
 
   always_comb begin
     p2_size_sum = '0;
@@ -576,8 +577,10 @@ module event_unit
     for (int width = 1; width < TAGS / 8; width = width * 2)
       for (int group = 0; group + width < TAGS / 8; group = group + 2 * width)
         p2_size_sum[group] = p2_size_sum[group] + p2_size_sum[group + width];
-    p2_reserved = p2_size_sum[0] + 7'(issued_valid && issued_interrupter == p2.interrupter);
   end
+
+  assign p2_size_up = p2_size_sum[0] + 7'd1;
+  assign p2_reserved = (issued_valid && issued_interrupter == p2.interrupter) ? p2_size_up : p2_size_sum[0];
 
   // P2: MERGE
   logic        p3_row_write;
