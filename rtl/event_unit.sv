@@ -1132,9 +1132,16 @@ module event_unit
     end
   end
 
+  // The table base above the entry index is incremented ahead, and the carry of the low add selects it
+  logic [63:10] msi_base_up;
+  logic [6:0]   message_low;
+
+  assign msi_base_up = msi_base[63:10] + 54'd1;
+  assign message_low = {1'b0, msi_base[9:4]} + 7'(slot_interrupter[read_pick]);
+
   always_ff @(posedge clk) begin
     if (read_load) begin
-      message_read_address <= msi_base + 60'(slot_interrupter[read_pick]);
+      message_read_address <= {message_low[6] ? msi_base_up : msi_base[63:10], message_low[5:0]};
       message_read_slot <= read_pick;
       message_read_function <= slot_function[read_pick];
     end
@@ -1226,21 +1233,18 @@ module event_unit
 
   // The writes owed are taken when the entry read leaves, not at selection, to keep the selection off the
   // event counters. The slot then also waits for events queued in between, which only makes it wait longer.
-  // A B response in the cycle of the capture is taken off at once, because the count still holds it.
-  logic [7:0] read_open_count;
-  logic       read_open_done;
-
-  assign read_open_count = events_open[slot_function[read_pick]];
-  assign read_open_done = event_done_valid && event_done_function == slot_function[read_pick];
-
+  // A B response in the cycle of the capture is taken off at once, because the count still holds it. Each slot
+  // reads the count of its own function, so the read pick only enables the load.
   for (genvar s = 0; s < MESSAGE_SLOTS; s++) begin : g_slot_owed
-    logic done;
+    logic       done;
+    logic [7:0] open_count;
 
     assign done = event_done_valid && event_done_function == slot_function[s];
+    assign open_count = events_open[slot_function[s]];
 
     always_ff @(posedge clk) begin
       if (read_load && read_pick == 2'(s))
-        slot_owed[s] <= read_open_count - 8'(read_open_done);
+        slot_owed[s] <= open_count - 8'(done);
       else if (done && slot_owed[s] != '0)
         slot_owed[s] <= slot_owed[s] - 8'd1;
     end

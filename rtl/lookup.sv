@@ -298,10 +298,17 @@ module lookup #(
   // The lowest ring asking for release is picked and registered a cycle ahead of the engine. The engine checks
   // that the ring still asks, so a doorbell that has just reached the ring keeps it. The ring key does not change
   // while the ring asks, so it is read behind the registered pick and stays off the late request path.
-  logic [127:0]            release_candidates;
-  logic [127:0]            release_pick;
-  logic                    release_any;
-  logic [6:0]              release_pick_ring;
+  // The pick runs in two levels, the lowest ring of each function beside the lowest function, so the function
+  // mask enters at the short level.
+  localparam int LOCAL_BITS = $clog2(R);
+
+  logic [N-1:0]                 release_function_request;
+  logic [N-1:0]                 release_function_pick;
+  logic [N-1:0][LOCAL_BITS-1:0] release_local;
+  logic [FUNCTION_BITS-1:0]     release_function;
+  logic [LOCAL_BITS-1:0]        release_local_pick;
+  logic                         release_any;
+  logic [6:0]                   release_pick_ring;
   logic [127:0][GUEST_BITS+4:0] ring_key;
   logic                    release_waiting;
   logic [6:0]              release_waiting_ring;
@@ -310,20 +317,45 @@ module lookup #(
   logic                    release_go;
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_release
-    assign release_candidates[ring] = ring_release_request[ring] & ~blocked[ring / R];
     assign ring_key[ring] = {ring_guest_slot[ring], ring_dci[ring]};
   end
 
-  priority_pick #(.WIDTH(128)) u_release_pick (
-    .request (release_candidates),
-    .grant   (release_pick),
+  for (genvar f = 0; f < N; f++) begin : g_release_local
+    logic [R-1:0] local_pick;
+    logic         local_any;
+
+    priority_pick #(.WIDTH(R)) u_local_pick (
+      .request (ring_release_request[f*R +: R]),
+      .grant   (local_pick),
+      .any     (local_any)
+    );
+
+    onehot_encode #(.WIDTH(R)) u_local_index (
+      .onehot (local_pick),
+      .index  (release_local[f])
+    );
+
+    assign release_function_request[f] = local_any & ~blocked[f];
+  end
+
+  priority_pick #(.WIDTH(N)) u_release_pick (
+    .request (release_function_request),
+    .grant   (release_function_pick),
     .any     (release_any)
   );
 
-  onehot_encode #(.WIDTH(128)) u_release_ring (
-    .onehot (release_pick),
-    .index  (release_pick_ring)
+  onehot_encode #(.WIDTH(N)) u_release_function (
+    .onehot (release_function_pick),
+    .index  (release_function)
   );
+
+  onehot_mux #(.WIDTH(N), .DATA_BITS(LOCAL_BITS)) u_release_local (
+    .select (release_function_pick),
+    .data   (release_local),
+    .result (release_local_pick)
+  );
+
+  assign release_pick_ring = 7'({release_function, release_local_pick});
 
   always_ff @(posedge clk) begin
     if (reset)
