@@ -533,28 +533,17 @@ module trb_prefetch #(
     .any     (buffer_free_any)
   );
 
-  // Each entry checks its ring's state from flops, ahead of the bank pick: the ring is active and not fenced,
-  // the epoch matches and the slot is in flight. The pick then selects among these results.
-  logic [3:0][127:0] entry_fits;
-  logic [3:0]        entry_fit_any;
-
-  for (genvar entry = 0; entry < 4; entry++) begin : g_entry_fits
-    for (genvar ring = 0; ring < 128; ring++) begin : g_ring
-      assign entry_fits[entry][ring] = entry_select[entry][ring] & ring_active[ring] & ~ring_fenced[ring]
-                                     & (epoch[ring] == buffer_epoch[entry])
-                                     & (slot_state[ring][buffer_slot[entry]] == SLOT_INFLIGHT);
-    end
-
-    assign entry_fit_any[entry] = |entry_fits[entry];
-  end
-
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_pick
     logic [3:0]        bank_request;
+    logic [3:0]        commit_epoch_column;
+    logic [127:0]      commit_select;
     logic [127:0]      commit_match;
+    logic              commit_epoch;
     logic              commit_ready;
 
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
       assign bank_request[entry] = buffer_valid[entry] & (buffer_slot[entry][0] == 1'(bank));
+      assign commit_epoch_column[entry] = bank_pick[bank][entry] & buffer_epoch[entry];
     end
 
     priority_pick #(.WIDTH(4)) u_pick (
@@ -570,9 +559,16 @@ module trb_prefetch #(
       .result ({commit_ring[bank], commit_slot[bank], commit_data[bank]})
     );
 
+    // Each ring checks the picked entry against its own state, so the hit vector needs no 128-way read and no
+    // wide OR in front of the ring flops. The ring select comes from the entries' own decodes.
+    assign commit_epoch = |commit_epoch_column;
+
     for (genvar ring = 0; ring < 128; ring++) begin : g_match
-      assign commit_match[ring] = |(bank_pick[bank] & {entry_fits[3][ring], entry_fits[2][ring], entry_fits[1][ring],
-                                                        entry_fits[0][ring]});
+      assign commit_select[ring] = |(bank_pick[bank] & {entry_select[3][ring], entry_select[2][ring],
+                                                        entry_select[1][ring], entry_select[0][ring]});
+      assign commit_match[ring] = commit_select[ring] & ring_active[ring] & ~ring_fenced[ring]
+                                & (epoch[ring] == commit_epoch)
+                                & (slot_state[ring][{commit_slot[bank][1], 1'(bank)}] == SLOT_INFLIGHT);
     end
 
     // A bank is read only in the cycle of its phase, when the grant names it. The arbiter grants only rings whose
@@ -580,7 +576,7 @@ module trb_prefetch #(
     assign bank_writable[bank] = ~(grant_valid & (phase == 1'(bank)));
     assign commit_ready = bank_pick_any[bank] & bank_writable[bank];
     assign commit_hit[bank] = commit_ready ? commit_match : 128'd0;
-    assign commit_live[bank] = commit_ready & (|(bank_pick[bank] & entry_fit_any));
+    assign commit_live[bank] = commit_ready & (|commit_match);
   end
 
   // The write into the bank that the next cycle reads decides eligibility, and it never waits for a grant
