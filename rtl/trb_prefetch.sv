@@ -938,16 +938,16 @@ module trb_prefetch #(
 
   // The pick selects among ring decodes made from flops, so no ring number is decoded after it. The new flags
   // are the decode of the joined ring.
-  for (genvar entry = 0; entry < FAST_DEPTH; entry++) begin : g_fast_select
-    prefetch_decode u_fast_decode (.valid (1'b1), .index (fast_ring[entry]), .onehot (fast_select[entry]));
-  end
-
   assign fast_select[FAST_DEPTH] = urgent_new;
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_fast_top
     logic [FAST_DEPTH:0] fast_column;
 
-    for (genvar entry = 0; entry <= FAST_DEPTH; entry++) begin : g_entry
+    for (genvar entry = 0; entry < FAST_DEPTH; entry++) begin : g_entry
+      assign fast_select[entry][ring] = fast_ring[entry] == 7'(ring);
+    end
+
+    for (genvar entry = 0; entry <= FAST_DEPTH; entry++) begin : g_column
       assign fast_column[entry] = fast_select[entry][ring];
     end
 
