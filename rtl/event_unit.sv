@@ -35,6 +35,8 @@ module event_unit
   output logic [6:0]               tag_free_count,
   output logic [63:0]              event_space,
   output logic [63:0]              event_some,
+  output logic [63:0]              event_space_next,
+  output logic [63:0]              event_some_next,
 
   output logic                     rev_lookup_valid,
   output logic [7:0]               rev_lookup_slot,
@@ -564,11 +566,21 @@ module event_unit
     p2_size_count <= p1_size_count;
   end
 
+  // Summed as a tree. The interrupter compare is the late input, so it only selects the sum or the sum plus one.
+  logic [TAGS/8-1:0][6:0] p2_size_sum;
+  logic [6:0]             p2_size_up;
+
   always_comb begin
-    p2_reserved = 7'(issued_valid && issued_interrupter == p2.interrupter);
+    p2_size_sum = '0;
     for (int group = 0; group < TAGS / 8; group++)
-      p2_reserved = p2_reserved + 7'(p2_size_count[group]);
+      p2_size_sum[group] = 7'(p2_size_count[group]);
+    for (int width = 1; width < TAGS / 8; width = width * 2)
+      for (int group = 0; group + width < TAGS / 8; group = group + 2 * width)
+        p2_size_sum[group] = p2_size_sum[group] + p2_size_sum[group + width];
   end
+
+  assign p2_size_up = p2_size_sum[0] + 7'd1;
+  assign p2_reserved = (issued_valid && issued_interrupter == p2.interrupter) ? p2_size_up : p2_size_sum[0];
 
   // P2: MERGE
   logic        p3_row_write;
@@ -834,9 +846,12 @@ module event_unit
         enabled[k] <= 1'b0;
       else if (p3_valid && p3_size_write && p3_interrupter == 6'(k))
         enabled[k] <= p3_row.size != '0;
-      event_space[k] <= enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN) + 13'(issue_hit);
-      event_some[k] <= enabled[k] && free_places[k] > 13'(issue_hit);
+      event_space[k] <= event_space_next[k];
+      event_some[k] <= event_some_next[k];
     end
+
+    assign event_space_next[k] = enabled[k] && free_places[k] >= 13'(EVENT_SPACE_MIN) + 13'(issue_hit);
+    assign event_some_next[k] = enabled[k] && free_places[k] > 13'(issue_hit);
   end
 
   // The enqueue index and cycle state start over at a size write, which also sets enabled, so they need no reset
@@ -1117,9 +1132,16 @@ module event_unit
     end
   end
 
+  // The table base above the entry index is incremented ahead, and the carry of the low add selects it
+  logic [63:10] msi_base_up;
+  logic [6:0]   message_low;
+
+  assign msi_base_up = msi_base[63:10] + 54'd1;
+  assign message_low = {1'b0, msi_base[9:4]} + 7'(slot_interrupter[read_pick]);
+
   always_ff @(posedge clk) begin
     if (read_load) begin
-      message_read_address <= msi_base + 60'(slot_interrupter[read_pick]);
+      message_read_address <= {message_low[6] ? msi_base_up : msi_base[63:10], message_low[5:0]};
       message_read_slot <= read_pick;
       message_read_function <= slot_function[read_pick];
     end
@@ -1211,21 +1233,18 @@ module event_unit
 
   // The writes owed are taken when the entry read leaves, not at selection, to keep the selection off the
   // event counters. The slot then also waits for events queued in between, which only makes it wait longer.
-  // A B response in the cycle of the capture is taken off at once, because the count still holds it.
-  logic [7:0] read_open_count;
-  logic       read_open_done;
-
-  assign read_open_count = events_open[slot_function[read_pick]];
-  assign read_open_done = event_done_valid && event_done_function == slot_function[read_pick];
-
+  // A B response in the cycle of the capture is taken off at once, because the count still holds it. Each slot
+  // reads the count of its own function, so the read pick only enables the load.
   for (genvar s = 0; s < MESSAGE_SLOTS; s++) begin : g_slot_owed
-    logic done;
+    logic       done;
+    logic [7:0] open_count;
 
     assign done = event_done_valid && event_done_function == slot_function[s];
+    assign open_count = events_open[slot_function[s]];
 
     always_ff @(posedge clk) begin
       if (read_load && read_pick == 2'(s))
-        slot_owed[s] <= read_open_count - 8'(read_open_done);
+        slot_owed[s] <= open_count - 8'(done);
       else if (done && slot_owed[s] != '0)
         slot_owed[s] <= slot_owed[s] - 8'd1;
     end

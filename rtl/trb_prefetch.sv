@@ -10,9 +10,12 @@ module trb_prefetch #(
   input  logic                              scan_en,
 
   input  logic [NUM_FUNCTIONS-1:0]          fenced,
+  input  logic [NUM_FUNCTIONS-1:0]          fenced_next,
   input  logic [NUM_FUNCTIONS-1:0]          function_open_next,
   input  logic [63:0]                       event_space,
   input  logic [63:0]                       event_some,
+  input  logic [63:0]                       event_space_next,
+  input  logic [63:0]                       event_some_next,
   input  logic                              phase,
 
   // CYCLE 3 OPERATION
@@ -38,6 +41,7 @@ module trb_prefetch #(
   // DOORBELL MATCH
   input  logic                              doorbell_ring_valid,
   input  logic [6:0]                        doorbell_ring,
+  input  logic [127:0]                      doorbell_ring_hit,
   input  logic                              engine_doorbell_valid,
   input  logic [6:0]                        engine_doorbell_ring,
 
@@ -123,7 +127,7 @@ module trb_prefetch #(
   logic [127:0]                 urgent_new;        // joined the fast path in the last cycle
   logic [127:0]                 join_ready;
   logic [127:0]                 fast_join;
-  logic [127:0]                 fast_next;
+  logic [127:0]                 fast_ready;        // the next cycle can grant it, registered from next state
   logic                         fast_room;
   logic [127:0]                 doorbell_seen;
   logic [127:0]                 epoch;
@@ -154,7 +158,7 @@ module trb_prefetch #(
 
   prefetch_decode u_release_decode (.valid (release_valid), .index (release_ring), .onehot (release_hit));
   prefetch_decode u_cancel_decode (.valid (cancel_valid), .index (cancel_ring), .onehot (cancel_hit));
-  prefetch_decode u_doorbell_decode (.valid (doorbell_ring_valid), .index (doorbell_ring), .onehot (doorbell_fifo_hit));
+  assign doorbell_fifo_hit = doorbell_ring_hit;
   prefetch_decode u_engine_decode (.valid (engine_doorbell_valid), .index (engine_doorbell_ring),
                                    .onehot (doorbell_engine_hit));
   prefetch_decode u_start_decode (.valid (alloc_start_valid), .index (alloc_start_ring), .onehot (start_hit));
@@ -489,45 +493,39 @@ module trb_prefetch #(
   // fast path. Its bank write follows within three cycles, and a doorbell behind it would otherwise wait for the
   // round-robin. Each ring knows this ahead of the doorbell match, so the doorbell meets only its decode. An
   // arriving beat is taken on its type and cycle bit alone, and a ring that it marks wrongly waits on the fast
-  // path until its next TRB is filled or the ring stops.
-  logic [3:0]          entry_next;
+  // path until its next TRB is filled or the ring stops. Each ring checks the buffer entries, the beat register
+  // and the R beat against its own flops, so no 128-way read sits in front of the fast-path join.
   logic [3:0][127:0]   entry_select;
-  logic                push_next;
-  logic                arrive_next;
-  logic [1:0]          beat_live_read;
+  logic [127:0]        entry_next;
+  logic [127:0]        push_next;
+  logic                arrive_beat;
+  logic [127:0]        arrive_next;
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_entry_next
-    logic [127:0][2:0] entry_column;
-    logic [1:0]        entry_read;
-    logic              entry_epoch;
-
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry_decode
     prefetch_decode u_entry_decode (.valid (1'b1), .index (buffer_ring[entry]), .onehot (entry_select[entry]));
-
-    for (genvar ring = 0; ring < 128; ring++) begin : g_ring
-      assign entry_column[ring] = {read_slot[ring], epoch[ring]};
-    end
-
-    onehot_mux #(.WIDTH(128), .DATA_BITS(3)) u_entry_state (
-      .select (entry_select[entry]),
-      .data   (entry_column),
-      .result ({entry_read, entry_epoch})
-    );
-
-    assign entry_next[entry] = buffer_valid[entry] & (buffer_slot[entry] == entry_read)
-                             & (buffer_epoch[entry] == entry_epoch);
   end
 
-  onehot_mux #(.WIDTH(128), .DATA_BITS(2)) u_beat_read (
-    .select (beat_select),
-    .data   (read_slot),
-    .result (beat_live_read)
-  );
+  for (genvar ring = 0; ring < 128; ring++) begin : g_entry_next
+    logic [3:0] entry_hit;
 
-  assign push_next = beat_push & (beat_slot == beat_live_read);
-  assign arrive_next = rd_resp_valid & ({rd_resp_user[1], rd_resp_last} == arrive_read) & arrive_active
-                     & (rd_resp_user[0] == arrive_epoch) & (rd_resp_data[96] == arrive_cycle) & ~rd_resp_error
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      assign entry_hit[entry] = entry_select[entry][ring] & buffer_valid[entry] & (buffer_slot[entry] == read_slot[ring])
+                              & (buffer_epoch[entry] == epoch[ring]);
+    end
+
+    assign entry_next[ring] = |entry_hit;
+    assign push_next[ring] = beat_select[ring] & beat_push & (beat_slot == read_slot[ring]);
+  end
+
+  assign arrive_beat = rd_resp_valid & ~rd_resp_error
                      & ((arrive_type == 6'd1) | (arrive_type == 6'd2) | (arrive_type == 6'd3) | (arrive_type == 6'd4)
                       | (arrive_type == 6'd5) | (arrive_type == 6'd8));
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_arrive_next
+    assign arrive_next[ring] = arrive_select[ring] & arrive_beat & ({rd_resp_user[1], rd_resp_last} == read_slot[ring])
+                             & ring_active[ring] & (rd_resp_user[0] == epoch[ring])
+                             & (rd_resp_data[96] == cycle_state[ring]);
+  end
 
   priority_pick #(.WIDTH(4)) u_buffer_free (
     .request (~buffer_valid),
@@ -561,21 +559,22 @@ module trb_prefetch #(
       .result ({commit_ring[bank], commit_slot[bank], commit_data[bank]})
     );
 
-    prefetch_decode u_commit_decode (.valid (1'b1), .index (commit_ring[bank]), .onehot (commit_select));
-
     // Each ring checks the picked entry against its own state, so the hit vector needs no 128-way read and no
-    // wide OR in front of the ring flops.
+    // wide OR in front of the ring flops. The ring select comes from the entries' own decodes.
     assign commit_epoch = |commit_epoch_column;
 
     for (genvar ring = 0; ring < 128; ring++) begin : g_match
-      assign commit_match[ring] = commit_select[ring] & ring_active[ring] & (epoch[ring] == commit_epoch)
+      assign commit_select[ring] = |(bank_pick[bank] & {entry_select[3][ring], entry_select[2][ring],
+                                                        entry_select[1][ring], entry_select[0][ring]});
+      assign commit_match[ring] = commit_select[ring] & ring_active[ring] & ~ring_fenced[ring]
+                                & (epoch[ring] == commit_epoch)
                                 & (slot_state[ring][{commit_slot[bank][1], 1'(bank)}] == SLOT_INFLIGHT);
     end
 
     // A bank is read only in the cycle of its phase, when the grant names it. The arbiter grants only rings whose
     // next slot lies in the bank of the phase, so the other bank is always writable.
     assign bank_writable[bank] = ~(grant_valid & (phase == 1'(bank)));
-    assign commit_ready = bank_pick_any[bank] & bank_writable[bank] & ~fenced[4'(commit_ring[bank] >> LOCAL_BITS)];
+    assign commit_ready = bank_pick_any[bank] & bank_writable[bank];
     assign commit_hit[bank] = commit_ready ? commit_match : 128'd0;
     assign commit_live[bank] = commit_ready & (|commit_match);
   end
@@ -722,52 +721,52 @@ module trb_prefetch #(
   // FETCH ADDRESS AND NEXT POINTER
   // The fetch address is the pointer less the rollback count, and the next pointer is the even address after the
   // fetched slots, so it is {address[59:1] + 1, 0} for a pair and for a single TRB alike. Both differ from the
-  // pointer above bit 2 by -1, 0 or +1, so the two carry chains run beside the multiplexer output and the low bits
-  // pick among them.
+  // pointer above bit 2 by -1, 0 or +1. The read stage registers the pointer's upper bits and the low difference,
+  // and the two carry chains run after that register, where the low bits pick among them.
   logic [3:0]         read_low;
-  logic               read_borrow;
-  logic [2:0]         read_next_low;
   logic [56:0]        read_high;
-  logic [56:0]        read_high_up;
-  logic [56:0]        read_high_down;
-  logic [55:0]        read_zeros_below;
-  logic [55:0]        read_ones_below;
-  logic [59:0]        read_address;
-  logic [59:0]        read_next_pointer;
+  logic [3:0]         fetch_low;
+  logic [56:0]        fetch_high;
+  logic               fetch_borrow;
+  logic [2:0]         fetch_next_low;
+  logic [56:0]        fetch_high_up;
+  logic [56:0]        fetch_high_down;
+  logic [55:0]        fetch_zeros_below;
+  logic [55:0]        fetch_ones_below;
+  logic [59:0]        fetch_address;
 
   assign read_high = read_pointer[59:3];
   assign read_low = {1'b0, read_pointer[2:0]} - {1'b0, read_rollback};
-  assign read_borrow = read_low[3];
-  assign read_next_low = {1'b0, read_low[2:1]} + 3'd1;
+  assign fetch_borrow = fetch_low[3];
+  assign fetch_next_low = {1'b0, fetch_low[2:1]} + 3'd1;
 
-  prefix_or #(.WIDTH(56)) u_read_zero_scan (
-    .value  (~read_high[55:0]),
-    .result (read_zeros_below)
+  prefix_or #(.WIDTH(56)) u_fetch_zero_scan (
+    .value  (~fetch_high[55:0]),
+    .result (fetch_zeros_below)
   );
 
-  prefix_or #(.WIDTH(56)) u_read_one_scan (
-    .value  (read_high[55:0]),
-    .result (read_ones_below)
+  prefix_or #(.WIDTH(56)) u_fetch_one_scan (
+    .value  (fetch_high[55:0]),
+    .result (fetch_ones_below)
   );
 
-  for (genvar i = 0; i < 57; i++) begin : g_read_carry
+  for (genvar i = 0; i < 57; i++) begin : g_fetch_carry
     if (i == 0) begin : g_first
-      assign read_high_up[i] = ~read_high[i];
-      assign read_high_down[i] = ~read_high[i];
+      assign fetch_high_up[i] = ~fetch_high[i];
+      assign fetch_high_down[i] = ~fetch_high[i];
     end else begin : g_rest
-      assign read_high_up[i] = read_high[i] ^ ~read_zeros_below[i - 1];
-      assign read_high_down[i] = read_high[i] ^ ~read_ones_below[i - 1];
+      assign fetch_high_up[i] = fetch_high[i] ^ ~fetch_zeros_below[i - 1];
+      assign fetch_high_down[i] = fetch_high[i] ^ ~fetch_ones_below[i - 1];
     end
   end
 
-  assign read_address = {read_borrow ? read_high_down : read_high, read_low[2:0]};
-  assign read_next_pointer[2:0] = {read_next_low[1:0], 1'b0};
-  assign read_next_pointer[59:3] = (read_next_low[2] & ~read_borrow) ? read_high_up
-                         : (~read_next_low[2] & read_borrow) ? read_high_down : read_high;
+  assign fetch_address = {fetch_borrow ? fetch_high_down : fetch_high, fetch_low[2:0]};
+  assign fetch_next[2:0] = {fetch_next_low[1:0], 1'b0};
+  assign fetch_next[59:3] = (fetch_next_low[2] & ~fetch_borrow) ? fetch_high_up
+                          : (~fetch_next_low[2] & fetch_borrow) ? fetch_high_down : fetch_high;
 
   // FETCH COMMIT
   logic         request_free;
-  logic [59:0]  fetch_address;
   logic         fetch_epoch;
   logic [3:0]   fetch_function;
   logic         fetch_pair;
@@ -838,8 +837,8 @@ module trb_prefetch #(
 
   always_ff @(posedge fetch_clock) begin
     fetch_ring <= read_ring;
-    fetch_address <= read_address;
-    fetch_next <= read_next_pointer;
+    fetch_high <= read_high;
+    fetch_low <= read_low;
     fetch_cycle <= read_cycle;
     fetch_epoch <= read_epoch;
   end
@@ -888,8 +887,10 @@ module trb_prefetch #(
   assign scarce_next = scarce_count == 3'(SCARCE_PERIOD - 1);
 
   logic [63:0] space_ready;
+  logic [63:0] space_ready_next;
 
   assign space_ready = event_space | (scarce_next ? event_some : 64'd0);
+  assign space_ready_next = event_space_next | ((scarce_count == 3'(SCARCE_PERIOD - 2)) ? event_some_next : 64'd0);
 
   // FAST PATH ORDER
   // Rings that doorbells put on the fast path are kept oldest first. In each cycle the oldest one that the next
@@ -906,10 +907,9 @@ module trb_prefetch #(
   logic                        join_live;
   logic [FAST_DEPTH-1:0]       fast_keep;
   logic [FAST_DEPTH:0]         fast_candidate;
-  logic [FAST_DEPTH:0][6:0]    fast_candidate_ring;
+  logic [FAST_DEPTH:0][127:0]  fast_select;
   logic [FAST_DEPTH:0]         fast_pick;
   logic                        fast_pick_any;
-  logic [6:0]                  fast_pick_ring;
   logic [127:0]                fast_top_next;
   logic [2:0]                  fast_count;
 
@@ -921,12 +921,10 @@ module trb_prefetch #(
     fast_count = '0;
     for (int entry = 0; entry < FAST_DEPTH; entry++) begin
       fast_keep[entry] = fast_valid[entry] & urgent[fast_ring[entry]];
-      fast_candidate[entry] = fast_keep[entry] & fast_next[fast_ring[entry]];
-      fast_candidate_ring[entry] = fast_ring[entry];
+      fast_candidate[entry] = fast_keep[entry] & fast_ready[fast_ring[entry]];
       fast_count = fast_count + 3'(fast_valid[entry]);
     end
-    fast_candidate[FAST_DEPTH] = |(urgent_new & fast_next);
-    fast_candidate_ring[FAST_DEPTH] = join_ring;
+    fast_candidate[FAST_DEPTH] = |(urgent_new & fast_ready);
   end
 
   // A join needs room for itself and for the one still waiting to enter
@@ -938,11 +936,23 @@ module trb_prefetch #(
     .any     (fast_pick_any)
   );
 
-  onehot_mux #(.WIDTH(FAST_DEPTH + 1), .DATA_BITS(7)) u_fast_pick_ring (
-    .select (fast_pick),
-    .data   (fast_candidate_ring),
-    .result (fast_pick_ring)
-  );
+  // The pick selects among ring decodes made from flops, so no ring number is decoded after it. The new flags
+  // are the decode of the joined ring.
+  assign fast_select[FAST_DEPTH] = urgent_new;
+
+  for (genvar ring = 0; ring < 128; ring++) begin : g_fast_top
+    logic [FAST_DEPTH:0] fast_column;
+
+    for (genvar entry = 0; entry < FAST_DEPTH; entry++) begin : g_entry
+      assign fast_select[entry][ring] = fast_ring[entry] == 7'(ring);
+    end
+
+    for (genvar entry = 0; entry <= FAST_DEPTH; entry++) begin : g_column
+      assign fast_column[entry] = fast_select[entry][ring];
+    end
+
+    assign fast_top_next[ring] = |(fast_pick & fast_column);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -967,8 +977,6 @@ module trb_prefetch #(
     end
   end
 
-  prefetch_decode u_fast_top_decode (.valid (fast_pick_any), .index (fast_pick_ring), .onehot (fast_top_next));
-
   always_ff @(posedge clk) begin
     join_ring <= doorbell_ring;
     begin
@@ -989,6 +997,7 @@ module trb_prefetch #(
   for (genvar ring = 0; ring < 128; ring++) begin : g_ring
     logic [1:0]            state_next;
     logic [3:0][1:0]       slots_next;
+    logic [3:0]            filled_next;
     logic [1:0]            read_next;
     logic                  rollback_hit;
     logic                  follow_hit;
@@ -1007,6 +1016,7 @@ module trb_prefetch #(
     logic                  drained;
     logic [5:0]            event_index;
     logic                  space_ok;
+    logic                  space_ok_next;
     logic                  urgent_clear;
     logic                  eligible_granted;
     logic                  eligible_held;
@@ -1055,6 +1065,9 @@ module trb_prefetch #(
                               | (~slot_clear & ~slot_fetch & (slot_fill | (~slot_free & slot_state[ring][k][1])));
       assign slots_next[k][0] = slot_grant
                               | (~slot_clear & (slot_fetch | (~slot_fill & ~slot_free & slot_state[ring][k][0])));
+
+      // Filled in the next cycle unless granted now
+      assign filled_next[k] = ~slot_clear & ~slot_fetch & (slot_fill | (slot_state[ring][k] == SLOT_FILLED));
     end
 
     always_comb begin
@@ -1144,9 +1157,7 @@ module trb_prefetch #(
     // FAST PATH JOIN
     // Only a doorbell from the FIFO that finds the next TRB of its ring held joins the fast path. A ring without
     // event space cannot be granted, so it stays out of the queue rather than hold back the rings behind it.
-    assign landing = |(entry_next & {entry_select[3][ring], entry_select[2][ring], entry_select[1][ring],
-                                     entry_select[0][ring]})
-                   | (push_next & beat_select[ring]) | (arrive_next & arrive_select[ring]);
+    assign landing = entry_next[ring] | push_next[ring] | arrive_next[ring];
     assign join_ready[ring] = ring_active[ring] & ~urgent[ring] & ~wait_fill[ring] & space_ok
                             & ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
                              | ((slot_state[ring][read_slot[ring]] == SLOT_INFLIGHT) & landing));
@@ -1158,10 +1169,19 @@ module trb_prefetch #(
     assign urgent_next = ~urgent_clear & (urgent[ring] | fast_join[ring]);
     assign urgent_new_next = fast_join[ring] & ~grant_onehot[ring];
 
-    // A fast-path ring that the next cycle can grant, from this cycle's flops
-    assign fast_next[ring] = urgent[ring] & (read_slot[ring][0] == ~phase) & ring_active[ring]
-                           & (slot_state[ring][read_slot[ring]] == SLOT_FILLED) & ~wait_fill[ring] & ~ring_fenced[ring]
-                           & space_ok;
+    // A fast-path ring that the next cycle can grant, registered from the next state of its flags. A grant or a
+    // miss clears the flag. A followed Link or an activation leaves no slot filled, so the read slot and the
+    // interrupter of this cycle stand in for their next values.
+    assign space_ok_next = space_ready_next[event_index];
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        fast_ready[ring] <= 1'b0;
+      else
+        fast_ready[ring] <= ~grant_onehot[ring] & ~cancel_hit[ring] & (urgent[ring] | fast_join[ring])
+                          & (state_next == RING_ACTIVE) & (read_slot[ring][0] == phase) & filled_next[read_slot[ring]]
+                          & ~wait_fill_next & ~fenced_next[ring / R] & space_ok_next;
+    end
 
     // CONTROL FLAGS
     always_ff @(posedge clk) begin
