@@ -84,11 +84,14 @@ proc first_stage {inst} {
 
 # CHAINS AFTER THE TREE
 # The chains were cut and ordered by placement, before the clock tree existed, so neighbours often hang on
-# different leaves of the tree, and the skew between leaves then breaks hold on their scan paths. Each chain
-# keeps its registers and is ordered again here, leaf by leaf: the leaves of a chain go south to north by their
-# mean position, and the registers of a leaf south to north. Only the links between leaves still see skew.
+# different leaves, and a shift path from an early leaf to a later one fails hold at the fast corner. Each chain
+# keeps its registers and is ordered again here from the latest leaf to the earliest, so that every link between
+# leaves runs from a later clock to an earlier one. Leaves whose fast-corner arrivals lie within one band are
+# taken south to north and back in turn, to keep the chain short, and only their links see the band's spread.
+set band_ps 10.0
 set links_before 0
 set links_after 0
+set late_links 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set head [head_net "scan_in\[$chain\]"]
   set load [tail_load "scan_out\[$chain\]"]
@@ -112,20 +115,37 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set leaf [[[$inst findITerm CLK] getNet] getName]
     if {$previous ne "" && $leaf ne $previous} { incr links_before }
     set previous $leaf
-    set box [$inst getBBox]
-    dict lappend leaves $leaf [list [$box yMin] $inst]
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+    dict lappend leaves $leaf [list [[$inst getBBox] yMin] $arrival $inst]
   }
 
-  set groups {}
+  set bands {}
   dict for {leaf entries} $leaves {
-    set sum 0
-    foreach entry $entries { incr sum [lindex $entry 0] }
-    lappend groups [list [expr {$sum / [llength $entries]}] [lmap entry [lsort -integer -index 0 $entries] { lindex $entry 1 }]]
+    set y_sum 0
+    set arrival_sum 0.0
+    foreach entry $entries {
+      incr y_sum [lindex $entry 0]
+      set arrival_sum [expr {$arrival_sum + [lindex $entry 1]}]
+    }
+    set arrival [expr {$arrival_sum / [llength $entries]}]
+    dict lappend bands [expr {int(floor($arrival / $band_ps))}] \
+      [list [expr {$y_sum / [llength $entries]}] $arrival [lsort -integer -index 0 $entries]]
   }
   set order {}
-  foreach group [lsort -integer -index 0 $groups] {
-    set order [concat $order [lindex $group 1]]
-    incr links_after
+  set northward 1
+  set last_arrival ""
+  foreach band [lsort -integer -decreasing [dict keys $bands]] {
+    set groups [lsort -integer -index 0 [dict get $bands $band]]
+    if {!$northward} { set groups [lreverse $groups] }
+    foreach group $groups {
+      set entries [lindex $group 2]
+      if {!$northward} { set entries [lreverse $entries] }
+      set order [concat $order [lmap entry $entries { lindex $entry 2 }]]
+      if {$last_arrival ne "" && [lindex $group 1] > $last_arrival} { incr late_links }
+      set last_arrival [lindex $group 1]
+      incr links_after
+    }
+    set northward [expr {!$northward}]
   }
   incr links_after -1
 
@@ -167,4 +187,5 @@ while {$again} {
     set again 1
   }
 }
-puts "scan reorder: links between clock leaves $links_before before, $links_after after, $removed idle buffers removed"
+puts "scan reorder: links between clock leaves $links_before before, $links_after after ($late_links into a later leaf),\
+  $removed idle buffers removed"
