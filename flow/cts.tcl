@@ -149,8 +149,9 @@ estimate_parasitics -placement
 report_clock_tree $out_dir/clock_tree_unpadded.rpt
 
 # SKEW WINDOW
-# Leaf drivers whose registers arrive more than 70 ps before the latest clock pin get a BUFx2 ahead of them,
-# one a pass. A driver whose own spread would then pass the latest pin is left alone.
+# Leaf drivers whose registers arrive more than 60 ps before the latest register get a BUFx2 ahead of them,
+# one a pass, unless the pad would carry their latest register past that one. The passes run again after
+# legalization, which moves the new buffers and shifts the arrivals by up to 25 ps.
 set pad_count 0
 proc add_pad {iterm master location} {
   global pad_count
@@ -160,48 +161,44 @@ proc add_pad {iterm master location} {
   $iterm connect $output
 }
 
-set window 70.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set drivers {}
-  set latest 0.0
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-    dict lappend drivers [[$driver getInst] getName] $arrival
-  }
-  set srams {}
-  foreach entry $sram_clocks {
-    set iterm [lindex $entry 0]
-    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    lappend srams [list $iterm $arrival]
-  }
-  if {$pass == 0} {
-    set floor [expr {$latest - $window}]
-  }
-
-  set padded 0
-  dict for {name arrivals} $drivers {
-    if {[tcl::mathfunc::min {*}$arrivals] > $floor - 20.0} continue
-    if {[tcl::mathfunc::max {*}$arrivals] + 40.0 > $latest} continue
-    set inst [$block findInst $name]
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
+proc pad_early_drivers {passes} {
+  global floor
+  set block [ord::get_db_block]
+  set pad_delay 42.0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set drivers {}
+    set latest 0.0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+      dict lappend drivers [[$driver getInst] getName] $arrival
     }
-    add_pad $input BUFx2_ASAP7_75t_R [$inst getLocation]
-    incr padded
+    if {![info exists floor]} {
+      set floor [expr {$latest - 60.0}]
+    }
+
+    set padded 0
+    dict for {name arrivals} $drivers {
+      if {[tcl::mathfunc::min {*}$arrivals] > $floor - $pad_delay / 2} continue
+      if {[tcl::mathfunc::max {*}$arrivals] + $pad_delay > $latest} continue
+      set inst [$block findInst $name]
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      add_pad $input BUFx2_ASAP7_75t_R [$inst getLocation]
+      incr padded
+    }
+    puts "cts: pass $pass, latest [format %.1f $latest] ps, $padded leaf drivers padded"
+    estimate_parasitics -placement
   }
-  foreach entry $srams {
-    lassign $entry iterm arrival
-    if {$arrival > $floor - 20.0} continue
-    add_pad $iterm BUFx4f_ASAP7_75t_R [pin_center $iterm]
-    incr padded
-  }
-  puts "cts: pass $pass, latest [format %.1f $latest] ps, $padded leaf drivers padded"
-  estimate_parasitics -placement
 }
+
+pad_early_drivers 3
+detailed_placement
+estimate_parasitics -placement
+pad_early_drivers 2
 detailed_placement
 estimate_parasitics -placement
 
