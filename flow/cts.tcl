@@ -206,6 +206,9 @@ estimate_parasitics -placement
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
 
+# The new chain order spans the die once for each band, and placement buffered none of these wires
+repair_design -slew_margin 10 -cap_margin 10
+
 write_db $out_dir/tree.odb
 report_clock_tree $out_dir/clock_tree_built.rpt
 puts "cts: tree built, [clock format [clock seconds] -format %H:%M]"
