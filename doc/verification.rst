@@ -286,7 +286,7 @@ Limits
 - A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, because
   the interface note does not say when a TRB is examined. The ``faults`` run therefore checks only that nothing from
   the malformed TRB onwards is delivered.
-- Five mutants of the sign-off draw on the RTL and bench of 47937ed survive. Four were judged, by reading the RTL and the interface
+- Six mutants of the sign-off draw on the RTL and bench of a426944 survive. Four were judged, by reading the RTL and the interface
   note rather than by a proof, to change nothing that the interface bounds:
 
   - the interrupter SRAM's chip enable held at 1 adds reads whose data no stage takes, and during the clear walk
@@ -300,3 +300,7 @@ Limits
 
   The fifth, a credit-count bit of the arbiter stuck at 0, lets function 12 run past its weight. No check of the
   grant shares caught it without also failing the correct RTL, for the reason in the first item of this list.
+
+  The sixth removes the reset of a ring's fill-wait flag in the prefetch unit (rtl/trb_prefetch.sv, line 1188 of
+  a426944). It has not been judged, and no run catches it yet. A core reset that arrives while a ring waits for
+  its context fill, followed by traffic on the same ring, is the case that a better test needs.

@@ -27,13 +27,14 @@ Scarce flag registered   placement     -306.5    -556      --      --        -- 
 Tree, flow of ea13a7c    clock tree    -288.7    -589      -89.6   --        --   47,535      packed_routing.rst
 Routing, ea13a7c         global route  -1,507.5  -3,036    --      38,757    --   --          packed_routing.rst
 Routing, ea13a7c         detail route  --        --        --      --        --   --          packed_routing.rst
+CI of 8bcfd4c            placement     -90.0     -34.5     --      --        --   44,556      timing_round4_placement.rst
 Tree rework, 8a43ea6     clock tree    -243.8    -478      -4.1    --        --   --          clock_tree_rework.rst
 =======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were
 rewritten before they landed; each names the landed commit whose RTL or flow it ran.
 
-The last four rows ran the RTL of 47937ed. The hold figures of the tree rows are the worst slack where hold
+The rows "Tree, flow of ea13a7c", "Routing, ea13a7c" and "Tree rework" ran the RTL of 47937ed. The hold figures of the tree rows are the worst slack where hold
 repair stopped, which works to a margin of 15 ps. Detailed routing of ea13a7c was stopped by a memory watchdog early in its
 first iteration.
 

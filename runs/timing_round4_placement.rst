@@ -60,7 +60,29 @@ The mutant check on a426944 caught 26 of 30 over all modules and 18 of 20 in con
 survivors in control are the context cache's fill request (as before) and the reset value of a ring's fill-wait
 flag; the second has no better test yet.
 
+Clean-checkout CI of 8bcfd4c
+----------------------------
+
+The RTL of a426944, with the flow of ea13a7c, was placed by ``make ci`` on a clean checkout of 8bcfd4c with an
+empty HOME (8 threads, 36 minutes, exit 0). Synthesis gave 200,480 cells, and the placement:
+
+::
+
+   clock            wns_ps       tns_ps    failing
+   clk_core          -90.0     -34500.2       1470
+   clk_fabric        775.8          0.0          0
+   cells 236673 (no taps or macros): LVT 103588, RVT 123911, SLVT 9174 (3.9%)
+
+   clk_core     u_trb_prefetch   u_trb_prefetch       742     -90.0  buffer_slot[0] -> bank_enable[1]
+   clk_core     u_event          u_event              282     -89.4  g_moderation[15].count[2] -> slot_interrupter[2][1]
+   clk_core     u_remap          u_event               70     -88.8  rev_function[0] -> tag_free[49]
+   clk_core     u_lookup         u_axi_master          69     -86.7  scan_rd_req_valid -> u_ar_stage.out_data[2]
+
+Design area 44,556 um2 (54%). Early sign-off (placement, exceptions, constrained, sdc) and all eight floorplan
+checks passed, the local density with more margin than before (47.1% in 78 bins of padded registers against
+48.4% over the free core). The bench took 18.2 s of simulation. The picture is timing_round4_placement.png.
+
 Not checked
 -----------
 
-a426944 was not placed in this round. Its placement is the clean-checkout CI run in the README.
+The 8-thread placement of bbdcb69, for a like-for-like comparison with the CI figure.
