@@ -83,6 +83,21 @@ router at about 32 GB and less than 6 GB left on the machine (two other 4-thread
 20% mark printed. The router's source creates its tiles in batches of up to 1,024 and deletes them only when a
 batch ends, which would explain a peak that does not follow the thread count, but that was read, not measured.
 
+A second run from the same global routes, with only a 6 GB job beside it, reached 10% of the first iteration in
+2.5 minutes at 18.6 GB again, grew to 33.3 GB six minutes later and then fell back to 31.7 GB, which would fit the
+end of a batch. Within seconds the router stopped with an error, before printing its 20% mark:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net axi_arlen[1] in worker of routeBox ( 167580 31920 ) ( 171570 35910 ).
+   Failed to find a path between pin u_event.u_interrupter_state.u_macro/clk and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_583_clk_core_regs in worker of routeBox ( 167580 47880 ) ( 171570 51870 ).
+
+Ten nets failed, all in tiles along two SRAM pin edges: six at x = 167.6 um, the pin column of the interrupter
+SRAM (its read data, the register-tree leaf that its clock pin was joined to, and ``axi_arlen[1]``, a 159-pin
+net), and four at x = 143.6 um, the pin column of the tag file (its read and write data and two more nets). The
+placement packs logic against those pin edges, so the next attempt has to keep room for pin access there.
+
 Not checked
 -----------
 

@@ -102,8 +102,10 @@ project's scripts:
   room (runs/packed_routing.rst).
 - Routing: with the rail vias thinned from 7.0 million to 0.47 million cuts, detailed routing reached 10% of its
   first iteration in 2.5 minutes at 18.6 GB, against 10 minutes and 33 GB before, but it still grew to about
-  32 GB soon after and was stopped with the machine nearly full. Not yet reached: a routed GDS, the whole sign-off
-  run in both modes, power and IR analysis and gate-level simulation.
+  32 GB soon after and was stopped with the machine nearly full. A second try fell back from 33.3 to 31.7 GB and
+  then stopped on unroutable nets (DRT-0255) in the tiles along the pin edges of the interrupter SRAM and the tag
+  file, where the placement packs logic. Not yet reached: a routed GDS, the whole sign-off run in both modes, power
+  and IR analysis and gate-level simulation.
 
 ## Building and testing
 
