@@ -110,6 +110,59 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# PIN EDGES
+# Every macro has its signal pins on M4 along one edge. An M5 strap on or beside that edge leaves a pin no way
+# up, and detailed routing stopped there with unroutable nets (DRT-0255). The straps are cut back along each
+# pin edge, with the vias that hung from them.
+set clearance 1.5
+set cut_straps 0
+set cut_vias 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set zone_left [expr {$edge - [ord::microns_to_dbu $clearance]}]
+  set zone_right [expr {$edge + [ord::microns_to_dbu $clearance]}]
+  set zone_bottom [expr {[$box yMin] - [ord::microns_to_dbu $clearance]}]
+  set zone_top [expr {[$box yMax] + [ord::microns_to_dbu $clearance]}]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      set straps {}
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+        if {[$shape xMax] <= $zone_left || [$shape xMin] >= $zone_right} continue
+        if {[$shape yMax] <= $zone_bottom || [$shape yMin] >= $zone_top} continue
+        lappend straps [list [$shape xMin] [$shape xMax]]
+        set layer [$shape getTechLayer]
+        set type [$shape getWireShapeType]
+        if {[$shape yMin] < $zone_bottom} {
+          odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] $zone_bottom $type
+        }
+        if {[$shape yMax] > $zone_top} {
+          odb::dbSBox_create $swire $layer [$shape xMin] $zone_top [$shape xMax] [$shape yMax] $type
+        }
+        odb::dbSBox_destroy $shape
+        incr cut_straps
+      }
+      # Vias and landing pads that stood on a removed piece
+      foreach strap $straps {
+        lassign $strap strap_left strap_right
+        foreach shape [$swire getWires] {
+          if {[$shape xMin] < $strap_left || [$shape xMax] > $strap_right} continue
+          if {[$shape yMin] < $zone_bottom || [$shape yMax] > $zone_top} continue
+          if {[$shape isVia]} {
+            incr cut_vias
+          } elseif {[[$shape getTechLayer] getName] ni {M3 M4}} {
+            continue
+          }
+          odb::dbSBox_destroy $shape
+        }
+      }
+    }
+  }
+}
+puts "pdn: $cut_straps M5 strap pieces cut back along the macro pin edges, $cut_vias vias removed"
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals -error_file $out_dir/grid_$net.rpt

@@ -13,7 +13,10 @@ set block [ord::get_db_block]
 # DETAILED ROUTING
 # The guides come from the global routing stage's database
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+# DRT_END_ITER bounds the search and repair iterations (the router's default is 64), so that a first pass
+# of a congested placement still ends with a database, its violations counted in drc.rpt
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter $end_iter
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
 
 # ANTENNAS
