@@ -737,10 +737,46 @@ package xhci_runs_pkg;
     endtask
 
     // ==================================================================
-    // RUN reset_core: core reset alone in mid-traffic, cutting a context write-back between its beats
+    // RUN reset_core: core reset alone in mid-traffic, cutting a context write-back between its beats, then a
+    // second one while rings wait for their context fills
+
+    // Rings each endpoint once, with at most two doorbells of a function waiting for allocation, so that no
+    // allocation queue overflows into a slot scan. An endpoint counts as allocated once a TRB fetch of it is seen.
+    task ring_allocating(input int ids [$], input int limit);
+      bit rung [int];
+      longint start = edge_now();
+      while (rung.size() < ids.size() && edge_now() - start < limit) begin
+        foreach (ids[i]) begin
+          int waiting = 0;
+          foreach (ids[j])
+            if (rung.exists(ids[j]) && model.rings[ids[j]].fetched.size() == 0
+                && model.rings[ids[j]].function_number == model.rings[ids[i]].function_number)
+              waiting++;
+          if (!rung.exists(ids[i]) && ahb_queue.size() < 4 && waiting < 2) begin
+            ring(ids[i]);
+            rung[ids[i]] = 1;
+          end
+        end
+        core_cycles(4);
+      end
+      if (rung.size() < ids.size())
+        fail($sformatf("only %0d of %0d endpoints allocated within %0d core cycles", rung.size(), ids.size(), limit));
+    endtask
+
+    function bit holds_first_four(int id);
+      for (int i = 0; i < 4; i++)
+        if (!model.rings[id].received_data.exists(model.sequence_address(id, i)))
+          return 0;
+      return 1;
+    endfunction
 
     task run_reset_core();
       int ids [$];
+      int parked [$];
+      int fills_before [$];
+      bit all_held = 0;
+      bit all_filled = 0;
+      longint start;
       longint release_edge;
 
       power_up();
@@ -809,6 +845,87 @@ package xhci_runs_pkg;
       start_consumer();
       core_cycles(3000);
       guest_on = 0;
+      drain(12000);
+
+      // EIGHT RINGS WAITING FOR FILLS
+      // Every ring of function 14 holds four TRBs on an interrupter without an event ring, so none is granted. A
+      // SLOT_MAP write then flushes their contexts, and once the event ring is set up the first grant of each ring
+      // misses and must wait for its fill.
+      setup_function(14, 15);
+      map_slot(14, 30);
+      for (int dci = 2; dci < 2 + RINGS_PER_FUNCTION; dci++) begin
+        int id = new_ring(14, 30, dci, 0, 0, 64);
+        model.produce(id, 4);
+        parked.push_back(id);
+      end
+      ring_allocating(parked, 3000);
+      start = edge_now();
+      while (!all_held && edge_now() - start < 3000) begin
+        core_cycles(16);
+        all_held = 1;
+        foreach (parked[i])
+          if (!holds_first_four(parked[i]))
+            all_held = 0;
+      end
+      foreach (parked[i])
+        check_held(parked[i]);
+      write_slot_map(14, 30, next_physical_slot, 2);
+      next_physical_slot++;
+      core_cycles(REMAP_WINDOW + 100);
+
+      // Context reads answer 120 cycles late. The reset pin falls one cycle after the last fill read is issued, so
+      // that fill is still in flight when the reset reaches the AXI port.
+      knobs.context_read_extra = 120;
+      foreach (parked[i])
+        fills_before.push_back(model.rings[parked[i]].context_fills);
+      setup_interrupter(14 * INTERRUPTERS_PER_FUNCTION, 64, 0, 0);
+      ahb_wait_idle();
+      start = edge_now();
+      while (!all_filled && edge_now() - start < 4000) begin
+        @(core_tick);
+        all_filled = 1;
+        foreach (parked[i])
+          if (model.rings[parked[i]].context_fills == fills_before[i])
+            all_filled = 0;
+      end
+      foreach (parked[i])
+        if (model.rings[parked[i]].context_fills == fills_before[i])
+          fail($sformatf("ring %0d (function 14, DCI %0d) got no context fill after its flush, %0d of 4 TRBs delivered in 4000 core cycles",
+                         parked[i], model.rings[parked[i]].dci, model.rings[parked[i]].delivered));
+      note($sformatf("function 14: last context fill read %0d core cycles after the event ring was set up, %0d TRBs delivered",
+                     edge_now() - start, function_deliveries(14)));
+
+      // SECOND CORE RESET
+      consumer_on = 0;
+      @(core_tick);
+      knobs.core_reset_pin = 0;
+      knobs.ports_closed_from = edge_now() + 8;
+      knobs.ports_closed_until = edge_now() + 100000;
+      wait (!observed_core_reset_n);
+      model.core_reset();
+      core_cycles(24);
+      knobs.core_reset_pin = 1;
+      release_edge = edge_now();
+      knobs.ports_closed_until = release_edge + 256;
+      @(fabric_tick);
+      first_access_after_reset(400, "core reset during context fills");
+      ahb_wait_idle();
+      if (checker_reads_open != 0)
+        fail($sformatf("%0d reads outstanding at the core reset still unanswered %0d core cycles after it ended",
+                       checker_reads_open, edge_now() - release_edge));
+
+      // the same endpoints again, from the contexts that memory holds
+      knobs.context_read_extra = 0;
+      program_again(0, 3, 64, 1);
+      program_again(14, 14, 64, 1);
+      foreach (ids[i]) begin
+        model.produce(ids[i], 2);
+        ring(ids[i]);
+      end
+      foreach (parked[i])
+        model.produce(parked[i], 2);
+      ring_allocating(parked, 3000);
+      start_consumer();
       drain(12000);
     endtask
 
