@@ -150,9 +150,14 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
      - Short TDs on eight rings, four of them running over the end of a 4 KB page, so that rings go idle often; W
        held after the first beat of a context write-back and
        ``rst_core_n`` asserted there, an AHB read in flight; writes from the first fabric cycle after reset; the same
-       rings started again from memory
+       rings started again from memory. Then all eight rings of function 14 hold four TRBs each on an interrupter
+       without an event ring, a SLOT_MAP write flushes their contexts, and the event ring is set up with context
+       reads answering 120 cycles late, so that every first grant misses; a second core reset one cycle after the
+       last fill read; registers programmed again and the same endpoints rung, with those of functions 0 to 3
      - Owed beat with WSTRB = 0, ports closed during the walk, AHB ERROR until the walk ends, registers and slot table
-       back to 0, the first access served normally, events after the reset; R1, R6
+       back to 0, the first access served normally, events after the reset, a context fill for every flushed ring
+       within 4,000 core cycles, the reads outstanding at the second reset answered, delivery from the contexts in
+       memory after it; R1, R6
    * - ``reset_fabric``
      - Last TRBs and doorbells of eight rings, and register writes, streaming when ``rst_fabric_n`` falls, with
        ``desc_ready`` low; ``desc_ready`` raised during the reset; a write in the first fabric cycle after it; then
@@ -286,8 +291,9 @@ Limits
 - A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, because
   the interface note does not say when a TRB is examined. The ``faults`` run therefore checks only that nothing from
   the malformed TRB onwards is delivered.
-- Six mutants of the sign-off draw on the RTL and bench of a426944 survive. Four were judged, by reading the RTL and the interface
-  note rather than by a proof, to change nothing that the interface bounds:
+- With the bench of a426944, six mutants of the sign-off draw on the RTL of a426944 survived. With the bench of
+  8b5f1ce, five survive (26 of 30 caught over all modules, 19 of 20 in control logic). Four were judged, by reading
+  the RTL and the interface note rather than by a proof, to change nothing that the interface bounds:
 
   - the interrupter SRAM's chip enable held at 1 adds reads whose data no stage takes, and during the clear walk
     writes zeros over rows that are already zero;
@@ -301,6 +307,23 @@ Limits
   The fifth, a credit-count bit of the arbiter stuck at 0, lets function 12 run past its weight. No check of the
   grant shares caught it without also failing the correct RTL, for the reason in the first item of this list.
 
-  The sixth removes the reset of a ring's fill-wait flag in the prefetch unit (rtl/trb_prefetch.sv, line 1188 of
-  a426944). It has not been judged, and no run catches it yet. A core reset that arrives while a ring waits for
-  its context fill, followed by traffic on the same ring, is the case that a better test needs.
+  The mutant that ``reset_core`` now catches is reported at the reset branch of a ring's fill-wait flag in the
+  prefetch unit (rtl/trb_prefetch.sv, line 1188 of a426944), but it does not remove the reset. It holds the flag's
+  next value at 0 for ring 118, the seventh ring of function 14, so the flag is never set. A miss on that ring then
+  never asks the context cache for its fill, and the ring is granted and misses again without end. No run had let
+  that ring miss. The second part of ``reset_core`` makes every ring of function 14 miss and requires a fill for
+  each before its second core reset. On a copy of the RTL with the flag of ring 118 held at 0 the run fails, from
+  a start of zeros and of all ones, with::
+
+      BENCH FAIL 12532.407 ns [reset_core]: ring 14 (function 14, DCI 8) got no context fill after its flush, 0 of 4 TRBs delivered in 4000 core cycles
+
+  Ring 14 is the bench's number for that endpoint. The mutant check on 8b5f1ce reports the mutant as caught by
+  ``reset_core`` with the same line at 12025.120 ns.
+
+  A lost reset of the same flag, removed by hand on another copy, passes all twelve runs from a start of all ones
+  with ``+verilator+seed+1``, and ``reset_core`` also from zeros. We take it to be equivalent at the ports. The
+  ring state resets to free, so the flag clears in the first cycle after the reset, and in that cycle the clear
+  walk holds the context cache idle and no ring is active to be granted.
+- On the RTL of a426944 the ``fence`` run passes with ``+verilator+seed+1``, as the sign-off runs it, and with
+  ``+verilator+seed+2``. Without a seed argument, functions 1 and 3 deliver 39 and 38 descriptors while function 2
+  is fenced, against the run's bound of 40, so that bound is not shown to hold for every seed.
