@@ -72,7 +72,7 @@ proc place_ram {name orientation x y} {
 
 set way_width 33.25
 set way_height 46.8
-set channel 28.0
+set channel 40.0
 set north_band 27.0
 set ways_left [expr {($core_width - 2 * $way_width - $channel) / 2 - 8.0}]
 set ways_right [expr {$ways_left + $way_width + $channel}]

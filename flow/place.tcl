@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set density 0.62
+set density 0.58
 puts "place: cells cover [format %.1f [expr {100 * $cell_area / $free_area}]]% of the free core, target density $density"
 remove_buffers
 global_placement -skip_io -density $density
