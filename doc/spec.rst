@@ -421,8 +421,8 @@ Floorplan
 Region          Contents
 ==============  ============================================================================================
 North band      25 um under the AXI pins: AXI master and port registers, fill register, refill write buffer
-Centre-north    four data ways in a 2 x 2 block (94.5 x 93.6 um), left column MY, right column R0, pins facing a
-                central channel of 28 um that holds tag compare, hit vector and way select, so the 1,024 read
+Centre-north    four data ways in a 2 x 2 block (106.5 x 93.6 um), left column MY, right column R0, pins facing a
+                central channel of 40 um that holds tag compare, hit vector and way select, so the 1,024 read
                 wires stay inside it. The tag file (R0) sits at the south end of the channel
 East            the two prefetch banks facing each other across a channel of about 20 um (west bank MY, east
                 bank R0) that holds the TRB read path and descriptor assembly, descriptor pins above them and

@@ -60,13 +60,17 @@ puts [format "floorplan: utilization now %.1f%%, %.1f%% expected after growth of
 # MACROS
 # Positions in um from the core's corners, lower left of each macro. Left-column data ways are mirrored so that
 # both columns face the way-select channel; the tag file closes the channel's south end.
+# The SRAM pins lie on a 48 nm grid from the macro's origin, 12 nm above it, which is the M4 track grid only when
+# the origin sits on a multiple of 48 nm. Off that grid the pins fell between tracks and the detailed router
+# found no path into them (DRT-0255), so every macro's origin goes down to a multiple of 2.16 um, which is on the
+# track grid and on the row grid.
 proc place_ram {name orientation x y} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     error "floorplan: no macro $name"
   }
   set x [expr {$::margin + round($x / $::site_width) * $::site_width}]
-  set y [expr {$::margin + round($y / $::row_height) * $::row_height}]
+  set y [expr {floor(($::margin + $y) / 2.16 + 1e-6) * 2.16}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
@@ -116,6 +120,9 @@ foreach inst $rams {
   }
   if {[$inst getOrient] ni {R0 MY}} {
     error "floorplan: [$inst getName] in [$inst getOrient]"
+  }
+  if {[$box yMin] % 48} {
+    error "floorplan: [$inst getName] has its pins off the M4 tracks"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "floorplan: [$inst getName] leaves the core"

@@ -55,7 +55,7 @@ source flow/scan_stitch.tcl
 require_constrained
 
 # TIE CELLS
-# Synthesis keeps one tie cell for each level, and the constant-one net reached 159 pins across the core,
+# Synthesis keeps one tie cell for each level, and the constant-zero net reached 159 pins across the core,
 # through the SRAM pin columns. Each load gets a tie cell of its own beside it.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
