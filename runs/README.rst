@@ -29,10 +29,22 @@ Routing, ea13a7c         global route  -1,507.5  -3,036    --      38,757    -- 
 Routing, ea13a7c         detail route  --        --        --      --        --   --          packed_routing.rst
 CI of 8bcfd4c            placement     -90.0     -34.5     --      --        --   44,556      timing_round4_placement.rst
 Tree rework, 8a43ea6     clock tree    -243.8    -478      -4.1    --        --   --          clock_tree_rework.rst
+A: 28 um, 1975978        placement     -100.6    -42.0     --      --        --   --          wide_channel_routing.rst
+A: 28 um, 1975978        clock tree    -161.3    -168      -127.1  --        --   47,956      wide_channel_routing.rst
+A: 28 um, 1975978        global route  -1,367.5  -1,915    -140.0  59,152    --   --          wide_channel_routing.rst
+B: 40 um, 88bf6cd        placement     -121.2    -66.9     --      --        --   44,538      wide_channel_routing.rst
+B: 40 um, 88bf6cd        clock tree    -168.5    -192      15.0    --        --   47,336      wide_channel_routing.rst
+B: 40 um, 88bf6cd        global route  -1,860.0  -2,349    -267.7  34,578    --   --          wide_channel_routing.rst
+B: 40 um, 88bf6cd        detail route  --        --        --      --        --   --          wide_channel_routing.rst
+B, macros on M4 tracks   detail route  --        --        --      --        --   --          wide_channel_routing.rst
 =======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were
 rewritten before they landed; each names the landed commit whose RTL or flow it ran.
+
+The rows A and B ran the RTL of 8bcfd4c. B's first detailed route stopped on unroutable nets at SRAM pins that lay
+off the M4 tracks. The row after it is B's global routes with the macros moved onto the tracks by a one-off script,
+stopped by a memory watchdog at 40.9 GB during the first iteration (87,694 violations at 40%).
 
 The rows "Tree, flow of ea13a7c", "Routing, ea13a7c" and "Tree rework" ran the RTL of 47937ed. The hold figures of the tree rows are the worst slack where hold
 repair stopped, which works to a margin of 15 ps. Detailed routing of ea13a7c was stopped by a memory watchdog early in its
