@@ -37,6 +37,7 @@ B: 40 um, 88bf6cd        clock tree    -168.5    -192      15.0    --        -- 
 B: 40 um, 88bf6cd        global route  -1,860.0  -2,349    -267.7  34,578    --   --          wide_channel_routing.rst
 B: 40 um, 88bf6cd        detail route  --        --        --      --        --   --          wide_channel_routing.rst
 B, macros on M4 tracks   detail route  --        --        --      --        --   --          wide_channel_routing.rst
+CI of d903114            placement     -96.7     -34.0     --      --        --   44,518      wide_channel_routing.rst
 =======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were

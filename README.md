@@ -7,44 +7,44 @@ caches endpoint contexts in a 4-way cache, prefetches four TRBs for each of 128 
 to the protocol engine. Completions come back on a 96-bit stream and become event TRBs and interrupt messages,
 written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
-![Placement](runs/timing_round4_placement.png)
+![Placement](runs/wide_channel_placement.png)
 
-The picture is the placement that CI built from commit 8bcfd4c (runs/timing_round4_placement.rst): SRAMs in orange,
+The picture is the placement that CI built from commit d903114 (runs/wide_channel_routing.rst): SRAMs in orange,
 registers dark blue, M8 and M9 supply straps in red (VDD) and green (VSS). The core is 315.3 x 262.7 um.
 
 **The design is not signed off.** It is in its first full pass. Every testbench run passes and the RTL meets the
-mutant bar, but the netlist is four times the planned cell count, the core clock misses by 90 ps at placement,
-the clock tree misses its insertion and skew targets, global routing of the packed placement ends with overflow,
-and detailed routing of this size runs out of the build machine's memory, so no database has been routed and the
-outline and the RTL are not frozen.
+mutant bar, but the netlist is four times the planned cell count, the core clock misses by 97 ps at placement,
+the clock tree misses its insertion and skew targets, and global routing ends with overflow. Detailed routing now
+gets past the SRAM pins but outgrows the build machine's memory within its first iteration, so no database has
+been routed and the outline and the RTL are not frozen.
 
 ## Targets and results
 
-Placement, bench and mutant figures come from `make ci` on a clean checkout of 8bcfd4c with an empty HOME
-(synthesis 200,480 cells; the power-source, early sign-off and floorplan checks passed). Coverage is from 9d7a38c
-(the RTL changed since; coverage is not in CI). The clock-tree and hold figures are from flow/cts.tcl of 8a43ea6
-on the placement of the RTL of 47937ed (runs/clock_tree_rework.rst), and the routing figures from the flow of
-ea13a7c on the same RTL (runs/packed_routing.rst).
+Placement, bench and mutant figures come from `make ci` on a clean checkout of d903114 with an empty HOME
+(synthesis 200,480 cells; the power-source, early sign-off and floorplan checks passed). Coverage is from
+`signoff run --only coverage` on 04eb87e, whose RTL is that of d903114 (coverage is not in CI). The clock-tree,
+hold and routing figures are from run B of runs/wide_channel_routing.rst (flow of 88bf6cd, RTL of 8bcfd4c, which
+d903114 keeps), whose floorplan differs from d903114 only in the SRAM origins, moved by up to 2.1 um.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -90.0 ps, TNS -34.5 ns, 1,470 failing endpoints at placement (open); -1,507.5 ps at global routing of the older RTL | runs/timing_round4_placement.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +775.8 ps at placement | runs/timing_round4_placement.rst |
-| Hold at FF | slack >= 0 | hold repair after the tree ends at -4.1 ps on 3 endpoints (open; not routed) | runs/clock_tree_rework.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 200,480 after synthesis, 236,673 placed (open) | runs/timing_round4_placement.rst |
-| Outline | 1.2:1, 56% utilization | 315.3 x 262.7 um core, 54% after placement, 57% after the tree | runs/timing_round4_placement.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | WNS -96.7 ps, TNS -34.0 ns, 1,655 failing endpoints at placement (open); -168.5 ps after the tree and -1,860.0 ps at global routing in run B | runs/wide_channel_routing.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +822.6 ps at placement | runs/wide_channel_routing.rst |
+| Hold at FF | slack >= 0 | hold repair after the tree meets its 15 ps margin in run B (open; not routed, -267.7 ps at global routing) | runs/wide_channel_routing.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 200,480 after synthesis, 236,184 placed (open) | runs/wide_channel_routing.rst |
+| Outline | 1.2:1, 56% utilization | 315.3 x 262.7 um core, 54% after placement, 57% after the tree | runs/wide_channel_routing.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl in CI (pass) | |
-| Signal layers | M1 to M7 | set in the flow and held by the floorplan check; global routing of the packed placement used M2 to M7 and ended with 38,757 overflow (open) | runs/packed_routing.rst |
-| SLVT share | at most 32% of cells | 3.9% after placement, 6.4% after the tree | runs/timing_round4_placement.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | 108.7 ps / 605.6 ps at SS (open) | runs/clock_tree_rework.rst |
+| Signal layers | M1 to M7 | set in the flow and held by the floorplan check; global routing used M2 to M7 and ended with 34,578 overflow in run B (open) | runs/wide_channel_routing.rst |
+| SLVT share | at most 32% of cells | 4.0% after placement, 6.4% after the tree | runs/wide_channel_routing.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 102.5 ps / 500.7 ps at SS (open) | runs/wide_channel_routing.rst |
 | Static IR drop | 3% at 1.25 x virus power | not run | |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9811 (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
-| Coverage | 90% of lines and branches | pass on 9d7a38c | `signoff run --only coverage` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 26 of 30, 18 of 20 | `signoff run --only mutants` |
-| Bench run time | twelve runs, under 40 s together | 18.2 s of simulation (`rtl_simulation_s`) | `signoff run --only bench` |
+| Coverage | 90% of lines and branches | 97.6% of lines, 96.2% of branches on 04eb87e | `signoff run --only coverage` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants` |
+| Bench run time | twelve runs, under 40 s together | 19.4 s of simulation (`rtl_simulation_s`) | `signoff run --only bench` |
 
 ## Status
 
@@ -55,13 +55,14 @@ Closed:
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
 - Self-checking testbench with its reference model: all twelve runs pass, including `+test=fence` and `+test=miss`.
-- The mutant check passes and runs in CI (26 of 30 caught over all modules, 18 of 20 in control logic, on
-  8bcfd4c). Line and branch coverage passed on 9d7a38c.
-- The twelve bench runs take 18.2 s of simulation together (8bcfd4c), under the 40 s allowed. An earlier
+- The mutant check passes and runs in CI (26 of 30 caught over all modules, 19 of 20 in control logic, on
+  d903114). Line and branch coverage passed on 04eb87e (97.6% and 96.2%).
+- The twelve bench runs take 19.4 s of simulation together (d903114), under the 40 s allowed. An earlier
   machine, loaded by other runs, took 42 s.
 - Constraints for `func` and `shift`, and the flow through placement: synthesis flattened before mapping, a core
-  sized for 56%, placement packed at a target density of 0.62 and repaired for setup at the slow corner, and scan
-  chains stitched after global placement.
+  sized for 56%, SRAM origins on the M4 track grid, a 40 um way-select channel, placement at a target density of
+  0.58 repaired for setup at the slow corner, one tie cell a constant load, and scan chains stitched after global
+  placement.
 - Flow stages after placement (clock tree with the SRAM clock pins on the register tree and the scan chains
   reordered leaf by leaf, global routing, detailed routing, fill, GDS, LEF, Liberty per corner, netlist, SPEF,
   SDC) and `make signoff`. The clock tree and global routing have run on the real design.
@@ -72,11 +73,10 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Timing: -90.0 ps at placement (8bcfd4c). The fourth timing round made the fast-path flags, the landing and
-  doorbell compares per ring and prepared the credit outcomes, and took the core clock from -256.0 ps
-  (runs/timing_round4_placement.rst). The worst groups are now the refill commit into the bank enables (-90),
-  the moderation counters into the event slots (-89), the reverse map into the tag table (-89) and the lookup's
-  scan request into the AR stage (-87), with the grant loop close behind.
+- Timing: -96.7 ps at placement (d903114), against -90.0 ps at the denser placement of 8bcfd4c. The worst group is
+  the prefetch refill commit into the bank writes, with the cache's flush address and the grant loop behind it.
+  After the tree, paths from the single core reset register to the ring clock-gate enables lead (-168.5 ps in
+  run B).
 - Size: 200,480 cells after synthesis against 150,000 allowed, about 9,800 more than before the timing round,
   which added flags and compares per ring. The 36,600 flops (the plan estimated 16,000) and the
   64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
@@ -84,28 +84,30 @@ project's scripts:
   synthesis, so the block stays at 16.
 - Mutants: the survivors of the draw over all modules are a credit-count bit of the arbiter, a ring-index bit of
   the lookup's ring match, a bit of the fetch pick's prefix OR, and the interrupter SRAM's enable stuck at 1. In
-  control logic the fill request in the cache's job-ring logic survives, and, since the timing round, a mutant
-  that removes the reset of a ring's fill-wait flag, which no run catches yet. doc/verification.rst gives the
-  reason for the first five: all but the credit bit change nothing that the interface specification bounds. For the credit bit no
-  check of the grant shares has been found that the correct RTL holds: when every other function waits for the
-  prefetch bank that a cycle does not serve, a new round starts and one function can be granted for a whole burst,
-  so the interface's rule of w + 1 grants a round is weaker at the ports than it reads and needs restating.
+  control logic the fill request in the cache's job-ring logic survives. The fill-wait mutant is now caught by
+  `+test=reset_core`, which makes every ring of one function miss and wait for its fill before a second core reset.
+  doc/verification.rst gives the reason for the survivors: all but the credit bit change nothing that the
+  interface specification bounds. For the credit bit no check of the grant shares has been found that the correct
+  RTL holds: when every other function waits for the prefetch bank that a cycle does not serve, a new round starts
+  and one function can be granted for a whole burst, so the interface's rule of w + 1 grants a round is weaker at
+  the ports than it reads and needs restating.
+- `+test=fence` passes with the seed that the sign-off uses, but without a seed argument two functions deliver 39
+  and 38 descriptors against the run's bound of 40 (doc/verification.rst).
 - hit_latency is 11 against 10: a refill beat takes three cycles from R to its bank (review item R29).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
-- Clock tree: 605.6 ps insertion and 108.7 ps skew at SS against 350 and 80, with a trunk from the port, the
-  gated branches split by size and the early leaves padded (runs/clock_tree_rework.rst). The port sits at the
-  north-west corner, 285 um from the centre of the registers, and the trunk alone takes 209 ps, so the clock pins
-  move to the middle of the west edge next (about 62 ps in a trial). Hold repair ends at -4.1 ps on 3 endpoints,
-  and 50 slew violations remain on the clock inputs of the ring-key clock gates.
-- Routability: global routing of the packed placement ends after its bounded iterations with 38,757 overflow on
-  all layers, and the detours cost 1.2 ns of slack (-1,507.5 ps). The packing that bought the timing costs routing
-  room (runs/packed_routing.rst).
-- Routing: with the rail vias thinned from 7.0 million to 0.47 million cuts, detailed routing reached 10% of its
-  first iteration in 2.5 minutes at 18.6 GB, against 10 minutes and 33 GB before, but it still grew to about
-  32 GB soon after and was stopped with the machine nearly full. A second try fell back from 33.3 to 31.7 GB and
-  then stopped on unroutable nets (DRT-0255) in the tiles along the pin edges of the interrupter SRAM and the tag
-  file, where the placement packs logic. Not yet reached: a routed GDS, the whole sign-off run in both modes, power
-  and IR analysis and gate-level simulation.
+- Clock tree: 500.7 ps insertion and 102.5 ps skew at SS against 350 and 80 in run B, with the clock port now at
+  the middle of the west edge (a 160.8 um trunk in two stages, against 285 um in three). Hold repair met its 15 ps
+  margin with 11,833 buffers and the tree left no slew violation there. On the denser placement (run A) the same
+  script gave 201.9 ps of skew and stopped hold repair at -127.1 ps.
+- Routability: global routing of run B ends after its bounded iterations with 34,578 overflow (59,152 for the
+  28 um channel on the same RTL), most of it horizontal in the way-select channel between the two upper data ways,
+  and the detours cost 1.7 ns of slack (-1,860.0 ps).
+- Routing: detailed routing stopped on unroutable nets at SRAM pins until the SRAM origins were put on the M4
+  track grid. On run B's global routes with the macros moved onto the grid (a one-off test, replaced by the
+  floorplan change in d903114) it passed 40% of its first iteration with 87,694 violations, and then grew past
+  40 GB and was stopped. Not yet reached: a routed GDS, the whole sign-off run in both modes, power and IR analysis
+  and gate-level simulation of the final netlist. The sign-off's workload already runs on a placed netlist
+  (`+test=virus` in 43 s with Verilator), and its power check stops there because nothing is routed.
 
 ## Building and testing
 
@@ -115,14 +117,15 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-passed on a clean checkout of 8bcfd4c with an empty HOME in 36 minutes with 8 threads (about 4 minutes of bench,
-9 of mutants, 4 of synthesis and floorplan, and 19 of power grid, placement and checks), against the 20 minutes
-aimed at. An earlier, slower machine took 75.
+passed on a clean checkout of d903114 with an empty HOME in 35 minutes with 8 threads (about 4 minutes of bench,
+10 of mutants, and 21 of synthesis, floorplan, power grid, placement and checks), against the 20 minutes aimed at.
+An earlier, slower machine took 75.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`). It has not been run to the
 end. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, `model`
-(needs the Debian package `rumur`), `power-sources`.
+(needs the Debian package `rumur`), `power-sources`. `DRT_END_ITER` bounds the detailed router's iterations
+(64 by default, the router's own).
 
 Tools: Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Tcl with tcllib, the ASAP7 platform of
 OpenROAD-flow-scripts, and the installed `signoff` command, which is the project's sign-off and is not part of this
