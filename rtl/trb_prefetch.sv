@@ -475,11 +475,18 @@ module trb_prefetch #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic               buffer_free_any;            // the buffer is never full when a beat is pushed
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0][3:0]    bank_pick;
+  logic [1:0][3:0]    bank_pick;                  // registered from the next state of the entries
   logic [1:0]         bank_pick_any;
   logic [1:0]         bank_writable;
   logic [1:0][6:0]    commit_ring;
   logic [1:0][1:0]    commit_slot;
+  logic [1:0]         commit_epoch;
+  logic [3:0]         buffer_push;
+  logic [3:0]         buffer_move;
+  logic [3:0]         valid_idle;                 // entries of the next cycle when no grant reads a bank
+  logic [3:0]         valid_read;                 // the same when the grant reads the bank of the phase
+  logic [3:0][1:0]    slot_next;
+  logic [3:0]         epoch_next;
   logic [1:0]         commit_live;
   logic [1:0][127:0]  commit_data;
   logic [1:0][127:0]  commit_hit;
@@ -533,41 +540,96 @@ module trb_prefetch #(
     .any     (buffer_free_any)
   );
 
+  // NEXT REFILL PICK
+  // The pick of each bank is registered from the next state of the entries, so the ring checks below start from
+  // flops. Only the bank of the phase depends on the grant, which arrives late, so both outcomes are prepared and
+  // the grant selects between them.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_buffer_next
+    assign buffer_push[entry] = beat_push & buffer_free_pick[entry];
+    assign buffer_move[entry] = beat_flip & (buffer_ring[entry] == beat_ring) & (buffer_epoch[entry] == beat_epoch)
+                              & beat_keep[buffer_slot[entry]];
+    assign valid_idle[entry] = (buffer_valid[entry] & ~bank_pick[0][entry] & ~bank_pick[1][entry]) | buffer_push[entry];
+    assign valid_read[entry] = (buffer_valid[entry] & ~(phase ? bank_pick[0][entry] : bank_pick[1][entry]))
+                             | buffer_push[entry];
+    assign slot_next[entry] = buffer_push[entry] ? beat_slot : buffer_slot[entry];
+    assign epoch_next[entry] = buffer_push[entry] ? beat_epoch : (buffer_epoch[entry] ^ buffer_move[entry]);
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_pick
-    logic [3:0]        bank_request;
-    logic [3:0]        commit_epoch_column;
+    logic [3:0]        request_idle;
+    logic [3:0]        request_read;
+    logic [3:0]        pick_idle;
+    logic [3:0]        pick_read;
+    logic              any_idle;
+    logic              any_read;
+    logic [2:0]        head_idle;
+    logic [2:0]        head_read;
     logic [127:0]      commit_select;
     logic [127:0]      commit_match;
-    logic              commit_epoch;
     logic              commit_ready;
 
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
-      assign bank_request[entry] = buffer_valid[entry] & (buffer_slot[entry][0] == 1'(bank));
-      assign commit_epoch_column[entry] = bank_pick[bank][entry] & buffer_epoch[entry];
+      assign request_idle[entry] = valid_idle[entry] & (slot_next[entry][0] == 1'(bank));
+      assign request_read[entry] = valid_read[entry] & (slot_next[entry][0] == 1'(bank));
     end
 
-    priority_pick #(.WIDTH(4)) u_pick (
-      .request (bank_request),
-      .grant   (bank_pick[bank]),
-      .any     (bank_pick_any[bank])
+    priority_pick #(.WIDTH(4)) u_pick_idle (
+      .request (request_idle),
+      .grant   (pick_idle),
+      .any     (any_idle)
     );
 
-    onehot_mux #(.WIDTH(4), .DATA_BITS(7 + 2 + 128)) u_commit (
+    priority_pick #(.WIDTH(4)) u_pick_read (
+      .request (request_read),
+      .grant   (pick_read),
+      .any     (any_read)
+    );
+
+    onehot_mux #(.WIDTH(4), .DATA_BITS(3)) u_head_idle (
+      .select (pick_idle),
+      .data   ({slot_next[3], epoch_next[3], slot_next[2], epoch_next[2], slot_next[1], epoch_next[1],
+                slot_next[0], epoch_next[0]}),
+      .result (head_idle)
+    );
+
+    onehot_mux #(.WIDTH(4), .DATA_BITS(3)) u_head_read (
+      .select (pick_read),
+      .data   ({slot_next[3], epoch_next[3], slot_next[2], epoch_next[2], slot_next[1], epoch_next[1],
+                slot_next[0], epoch_next[0]}),
+      .result (head_read)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bank_pick[bank] <= '0;
+        bank_pick_any[bank] <= 1'b0;
+        commit_slot[bank] <= '0;
+        commit_epoch[bank] <= 1'b0;
+      end else if (grant_valid) begin
+        bank_pick[bank] <= pick_read;
+        bank_pick_any[bank] <= any_read;
+        {commit_slot[bank], commit_epoch[bank]} <= head_read;
+      end else begin
+        bank_pick[bank] <= pick_idle;
+        bank_pick_any[bank] <= any_idle;
+        {commit_slot[bank], commit_epoch[bank]} <= head_idle;
+      end
+    end
+
+    onehot_mux #(.WIDTH(4), .DATA_BITS(7 + 128)) u_commit (
       .select (bank_pick[bank]),
-      .data   ({buffer_ring[3], buffer_slot[3], buffer_data[3], buffer_ring[2], buffer_slot[2], buffer_data[2],
-                buffer_ring[1], buffer_slot[1], buffer_data[1], buffer_ring[0], buffer_slot[0], buffer_data[0]}),
-      .result ({commit_ring[bank], commit_slot[bank], commit_data[bank]})
+      .data   ({buffer_ring[3], buffer_data[3], buffer_ring[2], buffer_data[2],
+                buffer_ring[1], buffer_data[1], buffer_ring[0], buffer_data[0]}),
+      .result ({commit_ring[bank], commit_data[bank]})
     );
 
     // Each ring checks the picked entry against its own state, so the hit vector needs no 128-way read and no
     // wide OR in front of the ring flops. The ring select comes from the entries' own decodes.
-    assign commit_epoch = |commit_epoch_column;
-
     for (genvar ring = 0; ring < 128; ring++) begin : g_match
       assign commit_select[ring] = |(bank_pick[bank] & {entry_select[3][ring], entry_select[2][ring],
                                                         entry_select[1][ring], entry_select[0][ring]});
       assign commit_match[ring] = commit_select[ring] & ring_active[ring] & ~ring_fenced[ring]
-                                & (epoch[ring] == commit_epoch)
+                                & (epoch[ring] == commit_epoch[bank])
                                 & (slot_state[ring][{commit_slot[bank][1], 1'(bank)}] == SLOT_INFLIGHT);
     end
 
@@ -587,26 +649,18 @@ module trb_prefetch #(
     if (reset) begin
       buffer_valid <= '0;
     end else begin
-      for (int entry = 0; entry < 4; entry++) begin
-        if ((bank_pick[0][entry] & bank_writable[0]) | (bank_pick[1][entry] & bank_writable[1]))
-          buffer_valid[entry] <= 1'b0;
-        if (beat_push & buffer_free_pick[entry])
-          buffer_valid[entry] <= 1'b1;
-      end
+      buffer_valid <= grant_valid ? valid_read : valid_idle;
     end
   end
 
   always_ff @(posedge clk) begin
+    // Kept beats move to the new epoch with their ring
+    buffer_slot <= slot_next;
+    buffer_epoch <= epoch_next;
     for (int entry = 0; entry < 4; entry++) begin
-      if (beat_push & buffer_free_pick[entry]) begin
+      if (buffer_push[entry]) begin
         buffer_ring[entry] <= beat_ring;
-        buffer_slot[entry] <= beat_slot;
-        buffer_epoch[entry] <= beat_epoch;
         buffer_data[entry] <= beat_data;
-      end else if (beat_flip && buffer_ring[entry] == beat_ring && buffer_epoch[entry] == beat_epoch
-                   && beat_keep[buffer_slot[entry]]) begin
-        // Kept beats move to the new epoch with their ring
-        buffer_epoch[entry] <= ~beat_epoch;
       end
     end
   end
