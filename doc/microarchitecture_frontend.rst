@@ -224,7 +224,8 @@ Bits       Field          Use
 =========  =============  ======================================================
 
 Flops per interrupter hold the enqueue index, free places (13 bits), producer cycle state, enabled (ERSTSZ not 0),
-IE, IP, pending and IMODC. An event only reads the row, so events run one a cycle on any mix of interrupters.
+IE, IP, pending, IMODC and a flag that IMODC is 0, which loads with it. An event only reads the row, so events run
+one a cycle on any mix of interrupters.
 
 The unit takes the core reset from a register of its own, one cycle after the synchronizer, and the clear walk
 starts in that same cycle and keeps every port of the unit closed. The moderation counters, IMAN, IP, pending, the

@@ -980,29 +980,36 @@ module event_unit
   assign set_target = load_apply ? load_target : ride_target;
   assign set_value = load_apply ? load_value : ride_value;
 
+  // The zero flag of each counter is a flop of its own, loaded with the count, so the message selection starts
+  // from flops rather than from a 16-bit compare.
   for (genvar k = 0; k < INTERRUPTERS; k++) begin : g_moderation
     logic        set_hit;
     logic        moderation_clk;
     logic [15:0] count;
+    logic        zero;
 
     assign set_hit = set_apply && set_target == 6'(k);
-    assign moderation_zero[k] = count == '0;
+    assign moderation_zero[k] = zero;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (set_hit || (tick && !moderation_zero[k]) || walk_active),
+      .enable      (set_hit || (tick && !zero) || walk_active),
       .reset       (1'b0),
       .scan_enable (scan_en),
       .gated_clk   (moderation_clk)
     );
 
     always_ff @(posedge moderation_clk) begin
-      if (walk_active)
+      if (walk_active) begin
         count <= '0;
-      else if (set_hit)
+        zero <= 1'b1;
+      end else if (set_hit) begin
         count <= set_value;
-      else
+        zero <= set_value == '0;
+      end else begin
         count <= count - 16'd1;
+        zero <= count == 16'd1;
+      end
     end
 
     assign moderation[k] = count;
