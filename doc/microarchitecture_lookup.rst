@@ -248,8 +248,9 @@ when two queue entries are used. A SLOT_MAP write then:
 - writes the reverse map entry of the new physical slot,
 - holds the function in the arbiter and asks the cache engine to flush the function's lines.
 
-Reverse map lookups from the event unit are answered two cycles after acceptance and are refused in cycles in which
-the sequencer uses the reverse map.
+Reverse map lookups from the event unit are answered two cycles after acceptance. They are refused while the
+sequencer reads the reverse map, for the whole cycle of its check whether or not the check writes, and while it
+writes the new entry.
 
 Descriptor port
 ---------------

@@ -299,7 +299,9 @@ module remap #(
     endcase
   end
 
-  assign rev_lookup_ready = ~walk_active & ~rev_own_read & ~rev_own_write;
+  // A lookup is refused for the whole check, whether or not the check writes, so the SRAM data stays off the
+  // completion port's ready.
+  assign rev_lookup_ready = ~walk_active & (state != M_REV_READ) & (state != M_REV_CHECK) & (state != M_REV_SET);
 
   always_ff @(posedge clk) begin
     if (reset) begin
