@@ -168,34 +168,37 @@ module axi_master
   // READ ARBITRATION
   // Round-robin over the context, TRB, message and slot scan clients. The client is chosen from the requests
   // alone and the port state only enables the grant, so the core reset reaches the tracker entries through
-  // their gate enables and not through their data.
-  logic [3:0]  read_request;
-  logic [3:0]  read_grant;
-  logic [1:0]  read_last_grant;
-  logic        read_issue;
-  logic        ar_in_ready;
-  logic [66:0] ar_in_data;
-  logic [1:0]  read_grant_client;
+  // their gate enables and not through their data. The order of the clients comes from the last grant, so each
+  // client's pick is its request and no request ahead of it, and the one-hot pick selects the AR word directly.
+  logic [3:0]       read_request;
+  logic [3:0]       read_pick;
+  logic [3:0][3:0]  read_ahead;        // read_ahead[c][d]: client d comes before client c in the order
+  logic [3:0]       read_grant;
+  logic [1:0]       read_last_grant;
+  logic             read_issue;
+  logic             ar_in_ready;
+  logic [66:0]      ar_in_data;
+  logic [1:0]       read_grant_client;
 
   assign read_request = {scan_rd_req_valid, message_read_valid, trb_rd_req_valid, ctx_rd_req_valid};
 
   always_comb begin
-    logic [1:0] client;
-    read_grant_client = CLIENT_CONTEXT;
-    client = '0;
-    for (int step = 3; step >= 0; step--) begin
-      client = read_last_grant + 2'd1 + 2'(step);
-      if (read_request[client])
-        read_grant_client = client;
-    end
+    for (int c = 0; c < 4; c++)
+      for (int d = 0; d < 4; d++)
+        read_ahead[c][d] = (2'(d) - read_last_grant - 2'd1) < (2'(c) - read_last_grant - 2'd1);
   end
+
+  for (genvar c = 0; c < 4; c++) begin : g_read_pick
+    assign read_pick[c] = read_request[c] & ~|(read_ahead[c] & read_request);
+  end
+
+  onehot_encode #(.WIDTH(4)) u_read_client (
+    .onehot (read_pick),
+    .index  (read_grant_client)
+  );
 
   assign read_issue = open && ar_in_ready && read_id_available && |read_request;
-
-  always_comb begin
-    read_grant = '0;
-    read_grant[read_grant_client] = read_issue;
-  end
+  assign read_grant = read_issue ? read_pick : 4'd0;
 
   assign ctx_rd_req_ready = read_grant[0];
   assign trb_rd_req_ready = read_grant[1];
@@ -209,43 +212,27 @@ module axi_master
       read_last_grant <= read_grant_client;
   end
 
-  always_comb begin
-    case (read_grant_client)
-      CLIENT_TRB:
-        ar_in_data = {read_id_next, trb_rd_req_address, trb_rd_req_two_beats};
-      CLIENT_MESSAGE:
-        ar_in_data = {read_id_next, message_read_address, 1'b0};
-      CLIENT_SCAN:
-        ar_in_data = {read_id_next, scan_rd_req_address, 1'b0};
-      default:
-        ar_in_data = {read_id_next, ctx_rd_req_address, ctx_rd_req_two_beats};
-    endcase
-  end
+  logic [60:0] read_word;
+
+  onehot_mux #(.WIDTH(4), .DATA_BITS(61)) u_read_word (
+    .select (read_pick),
+    .data   ({scan_rd_req_address, 1'b0, message_read_address, 1'b0, trb_rd_req_address, trb_rd_req_two_beats,
+              ctx_rd_req_address, ctx_rd_req_two_beats}),
+    .result (read_word)
+  );
+
+  assign ar_in_data = {read_id_next, read_word};
 
   // Tracker entries, each loaded through its own clock gate at issue
   logic [9:0] issue_user;
   logic [3:0] issue_function;
 
-  always_comb begin
-    case (read_grant_client)
-      CLIENT_TRB: begin
-        issue_user = trb_rd_req_user;
-        issue_function = trb_rd_req_function;
-      end
-      CLIENT_MESSAGE: begin
-        issue_user = 10'(message_read_slot);
-        issue_function = message_read_function;
-      end
-      CLIENT_SCAN: begin
-        issue_user = 10'(scan_rd_req_user);
-        issue_function = scan_rd_req_function;
-      end
-      default: begin
-        issue_user = ctx_rd_req_user;
-        issue_function = ctx_rd_req_function;
-      end
-    endcase
-  end
+  onehot_mux #(.WIDTH(4), .DATA_BITS(14)) u_issue_label (
+    .select (read_pick),
+    .data   ({10'(scan_rd_req_user), scan_rd_req_function, 10'(message_read_slot), message_read_function,
+              trb_rd_req_user, trb_rd_req_function, ctx_rd_req_user, ctx_rd_req_function}),
+    .result ({issue_user, issue_function})
+  );
 
   for (genvar id = 0; id < READ_IDS; id++) begin : g_read_entry
     logic       entry_clk;
