@@ -53,8 +53,10 @@ Config bus
 ~~~~~~~~~~
 
 ``u_regs`` pops one entry a core cycle and registers ``cfg_write``, ``cfg_read``, ``cfg_address`` and
-``cfg_write_data``. Answers are the OR of every unit's ``*_read_done`` and ``*_read_data``. Only one read is in
-flight, because the AHB master waits for it.
+``cfg_write_data``. The doorbell unit compares the address and the doorbell target with every ring, so it gets its
+own registered copy of the bus (``doorbell_cfg_*``, target bits 4:0 only), which synthesis keeps apart. Answers are
+the OR of every unit's ``*_read_done`` and ``*_read_data``. Only one read is in flight, because the AHB master
+waits for it.
 
 The pop holds only while the register queue of the event unit or of the remap unit is nearly full
 (``event_config_hold``, ``remap_config_hold``). The event unit processes register operations at one every two

@@ -164,6 +164,10 @@ module alshain_xhci
   logic        event_config_hold;
   logic        remap_config_hold;
   logic        config_hold;
+  logic        doorbell_cfg_write;
+  logic        doorbell_cfg_read;
+  logic [14:0] doorbell_cfg_address;
+  logic [4:0]  doorbell_cfg_data;
 
   regs u_regs (
     .clk                (clk_core),
@@ -175,6 +179,10 @@ module alshain_xhci
     .cfg_read           (cfg_read),
     .cfg_address        (cfg_address),
     .cfg_write_data     (cfg_write_data),
+    .doorbell_cfg_write   (doorbell_cfg_write),
+    .doorbell_cfg_read    (doorbell_cfg_read),
+    .doorbell_cfg_address (doorbell_cfg_address),
+    .doorbell_cfg_data    (doorbell_cfg_data),
     .arbiter_read_done  (arbiter_read_done),
     .arbiter_read_data  (arbiter_read_data),
     .doorbell_read_done (doorbell_read_done),
@@ -393,8 +401,12 @@ module alshain_xhci
   doorbell #(
     .NUM_FUNCTIONS (NUM_FUNCTIONS)
   ) u_doorbell (
-    .clk   (clk_core),
-    .reset (core_reset),
+    .clk            (clk_core),
+    .reset          (core_reset),
+    .cfg_write      (doorbell_cfg_write),
+    .cfg_read       (doorbell_cfg_read),
+    .cfg_address    (doorbell_cfg_address),
+    .cfg_write_data (doorbell_cfg_data),
     .*
   );
 

@@ -11,10 +11,7 @@ module doorbell #(
   input  logic                              cfg_write,
   input  logic                              cfg_read,
   input  logic [14:0]                       cfg_address,
-  // The doorbell target is bits 4:0
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]                       cfg_write_data,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [4:0]                        cfg_write_data,     // the doorbell target
   output logic                              doorbell_read_done,
   output logic [31:0]                       doorbell_read_data,
 
@@ -345,19 +342,21 @@ module doorbell #(
   // DROPPED DOORBELLS
   logic [N-1:0][15:0] dropped;
   logic [15:0]        dropped_next;
-  logic               drop;
   logic               dropped_access;
 
-  assign drop = doorbell_write & fenced[doorbell_function] & (dropped[doorbell_function] != 16'hFFFF);
   assign dropped_next = dropped[doorbell_function] + 16'd1;
 
+  // Each function checks its own count for saturation, so the gate enable needs no select on the function number
   for (genvar f = 0; f < N; f++) begin : g_dropped
     logic        dropped_clock;
     logic [15:0] count;
+    logic        drop;
+
+    assign drop = doorbell_write & (doorbell_function == FUNCTION_BITS'(f)) & fenced[f] & (count != 16'hFFFF);
 
     clock_gate u_dropped_gate (
       .clk         (clk),
-      .enable      (drop & (doorbell_function == FUNCTION_BITS'(f))),
+      .enable      (drop),
       .reset       (reset),
       .scan_enable (scan_en),
       .gated_clk   (dropped_clock)

@@ -12,6 +12,10 @@ module regs
   output logic                  cfg_read,
   output logic [14:0]           cfg_address,
   output logic [31:0]           cfg_write_data,
+  output logic                  doorbell_cfg_write,
+  output logic                  doorbell_cfg_read,
+  output logic [14:0]           doorbell_cfg_address,
+  output logic [4:0]            doorbell_cfg_data,
 
   input  logic                  arbiter_read_done,
   input  logic [31:0]           arbiter_read_data,
@@ -55,6 +59,14 @@ module regs
       cfg_write_data <= entry.data;
     end
   end
+
+  // DOORBELL COPY
+  // The doorbell unit compares the address and the target with every ring, so it gets a bus of its own. The
+  // copies are kept apart in synthesis, which keeps that fanout off the config bus of the other units.
+  (* keep *) always_ff @(posedge clk) doorbell_cfg_write <= ~reset & pop & ~entry.read;
+  (* keep *) always_ff @(posedge clk) doorbell_cfg_read <= ~reset & pop & entry.read;
+  (* keep *) always_ff @(posedge clk) if (pop) doorbell_cfg_address <= entry.address;
+  (* keep *) always_ff @(posedge clk) if (pop) doorbell_cfg_data <= entry.data[4:0];
 
   // READ ANSWER COLLECTION
   // A read has exactly one answer: the owner's, or 0 from here for reserved and
