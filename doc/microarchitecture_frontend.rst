@@ -53,8 +53,10 @@ Config bus
 ~~~~~~~~~~
 
 ``u_regs`` pops one entry a core cycle and registers ``cfg_write``, ``cfg_read``, ``cfg_address`` and
-``cfg_write_data``. Answers are the OR of every unit's ``*_read_done`` and ``*_read_data``. Only one read is in
-flight, because the AHB master waits for it.
+``cfg_write_data``. The doorbell unit compares the address and the doorbell target with every ring, so it gets its
+own registered copy of the bus (``doorbell_cfg_*``, target bits 4:0 only), which synthesis keeps apart. Answers are
+the OR of every unit's ``*_read_done`` and ``*_read_data``. Only one read is in flight, because the AHB master
+waits for it.
 
 The pop holds only while the register queue of the event unit or of the remap unit is nearly full
 (``event_config_hold``, ``remap_config_hold``). The event unit processes register operations at one every two
@@ -224,7 +226,8 @@ Bits       Field          Use
 =========  =============  ======================================================
 
 Flops per interrupter hold the enqueue index, free places (13 bits), producer cycle state, enabled (ERSTSZ not 0),
-IE, IP, pending and IMODC. An event only reads the row, so events run one a cycle on any mix of interrupters.
+IE, IP, pending, IMODC and a flag that IMODC is 0, which loads with it. An event only reads the row, so events run
+one a cycle on any mix of interrupters.
 
 The unit takes the core reset from a register of its own, one cycle after the synchronizer, and the clear walk
 starts in that same cycle and keeps every port of the unit closed. The moderation counters, IMAN, IP, pending, the
