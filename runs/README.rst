@@ -38,6 +38,7 @@ B: 40 um, 88bf6cd        global route  -1,860.0  -2,349    -267.7  34,578    -- 
 B: 40 um, 88bf6cd        detail route  --        --        --      --        --   --          wide_channel_routing.rst
 B, macros on M4 tracks   detail route  --        --        --      --        --   --          wide_channel_routing.rst
 CI of d903114            placement     -96.7     -34.0     --      --        --   44,518      wide_channel_routing.rst
+CI of d6291cc            placement     -79.3     -30.0     --      --        --   44,983      wide_channel_routing.rst
 =======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were

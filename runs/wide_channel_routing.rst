@@ -124,6 +124,18 @@ Where B still overflows: of the 20,761 overflow in its congestion report, 16,602
 in the channel between the two upper data ways (x = 120 to 160 um, y = 180 to 220 um), where both ways bring 512
 signal pins each out on M4 towards each other, under the AXI band.
 
+The floorplan of d903114
+------------------------
+
+With the SRAM origins moved down onto the 2.16 um grid (by up to 2.1 um) and otherwise the flow of B, the clean
+checkout of d903114 placed at -96.7 ps (TNS -34.0 ns, 1,655 failing endpoints, 236,184 cells, 54%) and passed all
+eight floorplan checks, with the padded registers at 48.2% local density against 48.3% over the free core. The
+same placement at 4 and at 8 threads gave the same figures. It has not yet had a tree or routes.
+
+The fifth timing round, merged in d6291cc on this floorplan, placed at -79.3 ps in CI (TNS -30.0 ns, 1,151
+failing endpoints, 198,977 cells after synthesis and 234,768 placed, 54%). Its worst path now starts at the core
+reset register and ends on a ring clock-gate enable.
+
 Not checked
 -----------
 

@@ -9,33 +9,33 @@ written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
 ![Placement](runs/wide_channel_placement.png)
 
-The picture is the placement that CI built from commit d903114 (runs/wide_channel_routing.rst): SRAMs in orange,
+The picture is the placement that CI built from commit d6291cc (runs/wide_channel_routing.rst): SRAMs in orange,
 registers dark blue, M8 and M9 supply straps in red (VDD) and green (VSS). The core is 315.3 x 262.7 um.
 
 **The design is not signed off.** It is in its first full pass. Every testbench run passes and the RTL meets the
-mutant bar, but the netlist is four times the planned cell count, the core clock misses by 97 ps at placement,
+mutant bar, but the netlist is four times the planned cell count, the core clock misses by 79 ps at placement,
 the clock tree misses its insertion and skew targets, and global routing ends with overflow. Detailed routing now
 gets past the SRAM pins but outgrows the build machine's memory within its first iteration, so no database has
 been routed and the outline and the RTL are not frozen.
 
 ## Targets and results
 
-Placement, bench and mutant figures come from `make ci` on a clean checkout of d903114 with an empty HOME
-(synthesis 200,480 cells; the power-source, early sign-off and floorplan checks passed). Coverage is from
-`signoff run --only coverage` on 04eb87e, whose RTL is that of d903114 (coverage is not in CI). The clock-tree,
-hold and routing figures are from run B of runs/wide_channel_routing.rst (flow of 88bf6cd, RTL of 8bcfd4c, which
-d903114 keeps), whose floorplan differs from d903114 only in the SRAM origins, moved by up to 2.1 um.
+Placement, bench and mutant figures come from `make ci` on a clean checkout of d6291cc with an empty HOME
+(synthesis 198,977 cells; the power-source, early sign-off and floorplan checks passed). Coverage is from
+`signoff run --only coverage` on 04eb87e, before the fifth timing round (coverage is not in CI). The clock-tree,
+hold and routing figures are from run B of runs/wide_channel_routing.rst (flow of 88bf6cd on the RTL of 8bcfd4c),
+whose floorplan differs from d6291cc's only in the SRAM origins, moved by up to 2.1 um.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -96.7 ps, TNS -34.0 ns, 1,655 failing endpoints at placement (open); -168.5 ps after the tree and -1,860.0 ps at global routing in run B | runs/wide_channel_routing.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +822.6 ps at placement | runs/wide_channel_routing.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | WNS -79.3 ps, TNS -30.0 ns, 1,151 failing endpoints at placement (open); -168.5 ps after the tree and -1,860.0 ps at global routing in run B | runs/wide_channel_routing.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | WNS +685.3 ps at placement | runs/wide_channel_routing.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree meets its 15 ps margin in run B (open; not routed, -267.7 ps at global routing) | runs/wide_channel_routing.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 200,480 after synthesis, 236,184 placed (open) | runs/wide_channel_routing.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 198,977 after synthesis, 234,768 placed (open) | runs/wide_channel_routing.rst |
 | Outline | 1.2:1, 56% utilization | 315.3 x 262.7 um core, 54% after placement, 57% after the tree | runs/wide_channel_routing.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl in CI (pass) | |
 | Signal layers | M1 to M7 | set in the flow and held by the floorplan check; global routing used M2 to M7 and ended with 34,578 overflow in run B (open) | runs/wide_channel_routing.rst |
-| SLVT share | at most 32% of cells | 4.0% after placement, 6.4% after the tree | runs/wide_channel_routing.rst |
+| SLVT share | at most 32% of cells | 4.9% after placement, 6.4% after the tree in run B | runs/wide_channel_routing.rst |
 | Core clock skew / insertion | 80 ps / 350 ps | 102.5 ps / 500.7 ps at SS (open) | runs/wide_channel_routing.rst |
 | Static IR drop | 3% at 1.25 x virus power | not run | |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
@@ -44,7 +44,7 @@ d903114 keeps), whose floorplan differs from d903114 only in the SRAM origins, m
 | hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
 | Coverage | 90% of lines and branches | 97.6% of lines, 96.2% of branches on 04eb87e | `signoff run --only coverage` |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants` |
-| Bench run time | twelve runs, under 40 s together | 19.4 s of simulation (`rtl_simulation_s`) | `signoff run --only bench` |
+| Bench run time | twelve runs, under 40 s together | 21.1 s of simulation (`rtl_simulation_s`) | `signoff run --only bench` |
 
 ## Status
 
@@ -56,9 +56,9 @@ Closed:
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
 - Self-checking testbench with its reference model: all twelve runs pass, including `+test=fence` and `+test=miss`.
 - The mutant check passes and runs in CI (26 of 30 caught over all modules, 19 of 20 in control logic, on
-  d903114). Line and branch coverage passed on 04eb87e (97.6% and 96.2%).
-- The twelve bench runs take 19.4 s of simulation together (d903114), under the 40 s allowed. An earlier
-  machine, loaded by other runs, took 42 s.
+  d6291cc). Line and branch coverage passed on 04eb87e (97.6% and 96.2%).
+- The twelve bench runs take 21.1 s of simulation together (d6291cc, with other runs on the machine), under the
+  40 s allowed. An earlier machine, loaded by other runs, took 42 s.
 - Constraints for `func` and `shift`, and the flow through placement: synthesis flattened before mapping, a core
   sized for 56%, SRAM origins on the M4 track grid, a 40 um way-select channel, placement at a target density of
   0.58 repaired for setup at the slow corner, one tie cell a constant load, and scan chains stitched after global
@@ -73,12 +73,13 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Timing: -96.7 ps at placement (d903114), against -90.0 ps at the denser placement of 8bcfd4c. The worst group is
-  the prefetch refill commit into the bank writes, with the cache's flush address and the grant loop behind it.
-  After the tree, paths from the single core reset register to the ring clock-gate enables lead (-168.5 ps in
-  run B).
-- Size: 200,480 cells after synthesis against 150,000 allowed, about 9,800 more than before the timing round,
-  which added flags and compares per ring. The 36,600 flops (the plan estimated 16,000) and the
+- Timing: -79.3 ps at placement (d6291cc). The fifth timing round took the refill pick of each bank from the
+  entries' next state, gave every moderation counter a zero flag, refuses reverse-map lookups for the whole check
+  cycle, selects the AR word by a one-hot grant and gives the doorbell its own copy of the configuration bus. The
+  worst groups are now the single core reset register into the ring clock-gate enables (-79.3), the grant loop
+  from ring eligibility (-78.4), the fence flags into the lookup (-76.4) and the cache's victim address (-72.0).
+- Size: 198,977 cells after synthesis against 150,000 allowed, about 8,300 more than before the fourth timing
+  round, which added flags and compares per ring. The 36,254 flops (the plan estimated 16,000) and the
   64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
   (runs/routing_memory.rst counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first
   synthesis, so the block stays at 16.
@@ -117,8 +118,8 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-passed on a clean checkout of d903114 with an empty HOME in 35 minutes with 8 threads (about 4 minutes of bench,
-10 of mutants, and 21 of synthesis, floorplan, power grid, placement and checks), against the 20 minutes aimed at.
+passed on a clean checkout of d6291cc with an empty HOME in 35 minutes with 8 threads (about 4 minutes of bench,
+11 of mutants, and 20 of synthesis, floorplan, power grid, placement and checks), against the 20 minutes aimed at.
 An earlier, slower machine took 75.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off and the own checks
