@@ -39,6 +39,9 @@ B: 40 um, 88bf6cd        detail route  --        --        --      --        -- 
 B, macros on M4 tracks   detail route  --        --        --      --        --   --          wide_channel_routing.rst
 CI of d903114            placement     -96.7     -34.0     --      --        --   44,518      wide_channel_routing.rst
 CI of d6291cc            placement     -79.3     -30.0     --      --        --   44,983      wide_channel_routing.rst
+D: 60 um, d903114        placement     -135.3    -112.2    --      --        --   44,499      wide_channel_routing.rst
+D: 60 um, d903114        clock tree    -302.6    -257      4.1     --        --   47,600      wide_channel_routing.rst
+D: 60 um, d903114        global route  -1,328.1  -3,624    -561.0  26,490    --   --          wide_channel_routing.rst
 =======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were

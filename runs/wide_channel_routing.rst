@@ -132,6 +132,25 @@ checkout of d903114 placed at -96.7 ps (TNS -34.0 ns, 1,655 failing endpoints, 2
 eight floorplan checks, with the padded registers at 48.2% local density against 48.3% over the free core. The
 same placement at 4 and at 8 threads gave the same figures. It has not yet had a tree or routes.
 
+A third run (D) tried a 60 um channel on the floorplan of d903114, the RTL of 8bcfd4c, 8 threads. It placed at
+-135.3 ps (236,032 cells), the tree came out at 438.8 to 569.7 ps (skew 130.9 ps) with setup at -302.6 ps and
+hold at +4.1 ps where repair stopped, and global routing ended with 26,490 overflow (WNS -1,328.1 ps, hold
+-561.0 ps):
+
+::
+
+   Layer   D: overflow
+   M2           4707
+   M3           3614
+   M4           6761
+   M5           3535
+   M6           6448
+   M7           1425
+   Total       26490
+
+So the wider channel takes another quarter off the overflow but costs 14 to 39 ps of placed slack and more after
+the tree. It is not taken into the flow for now, and the channel stays at 40 um.
+
 The fifth timing round, merged in d6291cc on this floorplan, placed at -79.3 ps in CI (TNS -30.0 ns, 1,151
 failing endpoints, 198,977 cells after synthesis and 234,768 placed, 54%). Its worst path now starts at the core
 reset register and ends on a ring clock-gate enable.

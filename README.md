@@ -102,7 +102,8 @@ project's scripts:
   script gave 201.9 ps of skew and stopped hold repair at -127.1 ps.
 - Routability: global routing of run B ends after its bounded iterations with 34,578 overflow (59,152 for the
   28 um channel on the same RTL), most of it horizontal in the way-select channel between the two upper data ways,
-  and the detours cost 1.7 ns of slack (-1,860.0 ps).
+  and the detours cost 1.7 ns of slack (-1,860.0 ps). A 60 um channel took the overflow to 26,490 but lost 39 ps
+  of placed slack against the 40 um floorplan, so it was not taken.
 - Routing: detailed routing stopped on unroutable nets at SRAM pins until the SRAM origins were put on the M4
   track grid. On run B's global routes with the macros moved onto the grid (a one-off test, replaced by the
   floorplan change in d903114) it passed 40% of its first iteration with 87,694 violations, and then grew past
