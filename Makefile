@@ -133,8 +133,8 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 # Wall time and peak memory of each stage, beside its log
 TIMED = /usr/bin/time -o $(@D)/time.log -f "%e s, %M kB peak"
 
-# Detailed-routing iterations, 64 being the router's own default
-DRT_END_ITER ?= 64
+# Detailed-routing passes, of the six in flow/route.tcl
+DRT_STEPS ?= 6
 
 # Own checks that make signoff runs after the sign-off command
 PROJECT_CHECKS := check-floorplan scan-shift reset-check check-clock
@@ -148,7 +148,7 @@ $(BUILD)/grt/inputs.sha: $(CTS_DB) FORCE
 	$(call stamp,flow/global_route.tcl flow/common.tcl flow/platform.tcl $(STAGE_SDC) $(CTS_DB),)
 
 $(BUILD)/route/inputs.sha: $(GRT_DB) FORCE
-	$(call stamp,flow/route.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(GRT_DB),$(DRT_END_ITER))
+	$(call stamp,flow/route.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(GRT_DB),$(DRT_STEPS))
 
 $(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
 	$(call stamp,flow/final.tcl flow/common.tcl $(ROUTE_DB),)
@@ -177,7 +177,7 @@ $(GRT_DB): $(BUILD)/grt/inputs.sha
 route: $(ROUTE_DB)
 $(ROUTE_DB): $(BUILD)/route/inputs.sha
 	@echo "route: $(GRT_DB) -> $@"
-	@STAGE_DIR=$(@D) GRT_DB=$(GRT_DB) DRT_END_ITER=$(DRT_END_ITER) $(TIMED) $(OPENROAD) flow/route.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
+	@STAGE_DIR=$(@D) GRT_DB=$(GRT_DB) DRT_STEPS=$(DRT_STEPS) $(TIMED) $(OPENROAD) flow/route.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
 	@grep -A1 "^route:" $(@D)/log
 	@sed -n '/^reports (route)/,$$p' $(@D)/log
 	@cat $(@D)/clock_tree.rpt $(@D)/time.log

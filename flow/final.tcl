@@ -17,6 +17,22 @@ foreach inst [$block getInsts] {
 }
 puts "final: $fillers fillers"
 
+# NET NAMES
+# The clock tree's own buffers share their names with their output nets, which Verilog does not allow in one
+# module, so such a net takes a suffix before the netlist is written
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL"} {
+    error "final: cannot rename net $name, $new_name exists"
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from their instances"
+
 # SUPPLIES
 global_connect
 require_supplies

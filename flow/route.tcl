@@ -13,10 +13,28 @@ set block [ord::get_db_block]
 # DETAILED ROUTING
 # The guides come from the global routing stage's database
 set_routing_layers -signal M2-M7 -clock M4-M7
-# DRT_END_ITER bounds the search and repair iterations (the router's default is 64), so that a first pass
-# of a congested placement still ends with a database, its violations counted in drc.rpt
-set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter $end_iter
+
+# The router keeps every worker of a batch (up to 1,024) in memory until the batch ends. With its stock
+# workers of 7 x 7 routing cells that took the process past the machine's 47 GB within the first iteration,
+# so the iterations are run one by one with workers of 3 x 3 cells, which held it near 23 GB. The schedule
+# follows the stock one: a first pass over every net along the guides, then passes that rip up only around
+# violations, with the worker grid shifted each time. DRT_STEPS bounds the number of passes.
+set schedule {
+  {3  0 3 8  0  8 0.95 1 1}
+  {3 -1 8 8 32 16 0.95 0 0}
+  {3 -2 8 8 32 16 0.95 0 0}
+  {3  0 8 16 32 24 0.95 0 0}
+  {3 -1 8 16 32 24 0.95 0 0}
+  {3 -2 8 16 32 24 0.95 0 0}
+}
+set steps [expr {[info exists ::env(DRT_STEPS)] ? $::env(DRT_STEPS) : [llength $schedule]}]
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -single_step_dr
+foreach step [lrange $schedule 0 [expr {$steps - 1}]] {
+  puts "route: pass {$step} from [clock format [clock seconds] -format %H:%M]"
+  drt::step_dr {*}$step
+  puts "route: [detailed_route_num_drvs] violations after the pass"
+}
+drt::step_end
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
 
 # ANTENNAS

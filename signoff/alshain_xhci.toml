@@ -2,12 +2,13 @@ include = ["signoff/alshain_xhci.limits.toml", "signoff/alshain_xhci.power.toml"
 design = "design.json"
 
 [vars]
-database = "build/final/alshain_xhci.odb"
+build = "build"
+database = "$build/final/alshain_xhci.odb"
 
 [files]
-synth = "build/synth/alshain_xhci.v"
+synth = "$build/synth/alshain_xhci.v"
 odb = "$database"
-gds = "build/gds/alshain_xhci.gds"
+gds = "$build/gds/alshain_xhci.gds"
 
 # MODES
 [[mode]]
@@ -54,12 +55,6 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain and in the core domain for the AXI port"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are chain links and test_mode holds every synchronized reset inactive"
-
-[[crossing]]
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test inputs held constant in each mode"
@@ -71,8 +66,8 @@ reason = "Gray-coded FIFO pointers, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_fifo.fabric_request", "u_cdc_fifo.fabric_acknowledge", "u_cdc_fifo.core_request", "u_cdc_fifo.core_acknowledge"]
-reason = "reset handshake between the domains, each a level held until the other side answers"
+from = ["u_cdc_fifo.fabric_state", "u_cdc_fifo.fabric_acknowledge", "u_cdc_fifo.core_request", "u_cdc_fifo.core_acknowledge"]
+reason = "reset handshake between the domains, each a level held until the other side answers; the fabric request is one bit of the fabric side's state register in the netlist"
 
 [[crossing]]
 scheme = "synchroniser"
