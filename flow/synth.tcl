@@ -70,6 +70,9 @@ mark renamed
 # constant-0 net; flat, it had 199,737 cells, and ABC took 14 minutes either way.
 flatten
 opt -full -purge
+# The flop optimizer splits some multi-bit registers into new cells with internal names (401 of them, in the
+# AXI port stages), which sign-off could not pair with the RTL's registers, so they are named again
+yosys rename -wire t:*DFF* n:\$* %i
 mark flattened
 
 # MAPPING
