@@ -161,6 +161,20 @@ proc add_pad {iterm master location} {
   $iterm connect $output
 }
 
+# A driver that also feeds buffers or gates is never padded, because the pad would delay its whole subtree
+# as well. Padding such drivers pass after pass carried the latest register from 579 to 689 ps.
+proc drives_subtree {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set name [[[$load getInst] getMaster] getName]
+      if {[string match BUF* $name] || [string match ICG* $name]} { return 1 }
+    }
+  }
+  return 0
+}
+
 proc pad_early_drivers {passes} {
   global floor
   set block [ord::get_db_block]
@@ -183,6 +197,7 @@ proc pad_early_drivers {passes} {
       if {[tcl::mathfunc::min {*}$arrivals] > $floor - $pad_delay / 2} continue
       if {[tcl::mathfunc::max {*}$arrivals] + $pad_delay > $latest} continue
       set inst [$block findInst $name]
+      if {[drives_subtree $inst]} continue
       set input [$inst findITerm A]
       if {$input eq "NULL"} {
         set input [$inst findITerm CLK]
