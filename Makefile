@@ -139,7 +139,7 @@ DRT_STEPS ?= 6
 # Own checks that make signoff runs after the sign-off command
 PROJECT_CHECKS := check-floorplan scan-shift reset-check check-clock
 
-.PHONY: cts grt route final gds views signoff scan-shift reset-check check-clock
+.PHONY: cts grt route final gds views signoff scan-shift reset-check check-clock ir-maps
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,flow/cts.tcl flow/scan_reorder.tcl flow/common.tcl flow/platform.tcl flow/reports.tcl $(STAGE_SDC) $(PLACE_DB),)
@@ -229,13 +229,21 @@ reset-check: $(VIEW_DIR)/$(TOP).v
 check-clock: $(ROUTE_DB)
 	CHECK_DB=$(ROUTE_DB) CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef $(OPENROAD) scripts/check_clock.tcl
 
+# IR MAPS
+# One picture a rail from the sign-off run's node voltages, at the typical corner's 0.7 V
+IR_DIR := $(BUILD)/signoff/$(TOP)/ir
+DIE_WIDTH := $(shell echo $(CORE_SIZE) | awk '{print $$1 + 2.16}')
+ir-maps:
+	$(PYTHON_EXE) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv 0.7 0.7 $(DIE_WIDTH) $(BUILD)/signoff/ir_VDD.png
+	$(PYTHON_EXE) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 0.0 0.7 $(DIE_WIDTH) $(BUILD)/signoff/ir_VSS.png
+
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed, then runs the sign-off command and each own check, and fails
-# if any of them failed
+# Rebuilds every stage whose inputs changed, then runs the sign-off command, each own check and the IR maps,
+# and fails if any of them failed
 signoff: $(GDS) $(VIEWS)
 	@status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(PROJECT_CHECKS) ir-maps; do \
 	  $(MAKE) --no-print-directory $$check CHECK_FLOORPLAN_DB=$(FINAL_DB) || status=1; \
 	done; \
 	exit $$status
