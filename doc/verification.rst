@@ -91,6 +91,15 @@ After a fence is lifted a ring may start again either from its context in memory
 still holds, because the interface note leaves that open. The first descriptor after the restart may therefore skip
 forward along the ring, and every later one is checked strictly.
 
+The interface note promises that a fence holds up no other function, and gives no descriptor rate for a function.
+We check the promise as a wait. A function holds a TRB when the TRB that one of its rings owes next has come back on
+R with the contents that memory holds, and no beat of that ring without a valid TRB for its lap has come back since
+the TRB was read. Such a beat is a barrier, and the block drops every beat of the ring still in flight when it
+arrives, earlier ones in ring order too. While a function holds a TRB it must send a descriptor within
+10 + 2 x (sum of w + 1 over the other open functions) core cycles. The 10 cycles are the hit latency of the interface
+note, and the sum is one round of the other functions in each of the two prefetch banks. In the ``fence`` run the
+four other open functions have weight 0, so the limit is 18 cycles.
+
 The model is reset when ``rst_core_n`` is seen low, not when a run asks for the reset, because the block may still
 send an event, a message or a descriptor at the clock edge in between. A ring set up with DCS 0 starts with every
 unproduced slot holding cycle bit 1, as software leaves a ring on its second lap, so a zero word is never taken for
@@ -175,7 +184,7 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
      - Six functions busy; FN_FENCE written for one of them with its reads in flight and its completions held; five
        doorbells to it; SLVERR on a TRB fetch of another; both released
      - At most four descriptors after the fence, no event or write-back for it, FN_STATUS, FN_FENCE, FN_DROPPED,
-       other functions keep delivering, restart after release
+       every other function sending a descriptor within 18 cycles while it holds a TRB, restart after release
    * - ``remap``
      - A ring run once to idle, then busy again with its completions held, a fill of a second ring of the slot in
        flight (94-cycle fill latency), the SLOT_MAP write to a new physical slot and port, then a second guest slot
@@ -324,6 +333,22 @@ Limits
   with ``+verilator+seed+1``, and ``reset_core`` also from zeros. We take it to be equivalent at the ports. The
   ring state resets to free, so the flag clears in the first cycle after the reset, and in that cycle the clear
   walk holds the context cache idle and no ring is active to be granted.
-- On the RTL of a426944 the ``fence`` run passes with ``+verilator+seed+1``, as the sign-off runs it, and with
-  ``+verilator+seed+2``. Without a seed argument, functions 1 and 3 deliver 39 and 38 descriptors while function 2
-  is fenced, against the run's bound of 40, so that bound is not shown to hold for every seed.
+- The ``fence`` run used to require 40 descriptors from each open function while function 2 was fenced. That
+  figure was the bench's own. It passed with ``+verilator+seed+1`` and ``+verilator+seed+2`` but failed without a
+  seed argument (39 and 38 from functions 1 and 3) and for 11 of the seeds 1 to 20, down to 24. The count does not
+  depend on the start state (zeros, ones and random starts give the same counts for a seed), only on the random
+  memory latency, in three ways that the interface note leaves open:
+
+  - The block serves one context fill at a time, and each takes a read of 90 to 150 cycles, so the second ring of
+    a function may not be active when the fence is written. ``wait_running`` needs only eight descriptors of a
+    function, which its first ring gives. With seed 16, the second ring of function 0 had its context read about
+    420 core cycles after the fence write and sent 4 descriptors in the window.
+  - A ring holds four TRBs and gives at most four descriptors a memory round trip, about 100 to 160 cycles here.
+    The prefetch depth is not seen at the ports.
+  - A ring of two 32-slot segments loses a round trip at each Link TRB, because the block drains it before it
+    follows the link.
+
+  The run now checks the wait above instead and prints the counts. On the RTL of d6291cc the longest wait is 9 to
+  15 cycles without a seed argument and over seeds 1 to 80, and from starts of ones and of random values. On a copy
+  of the RTL whose arbiter closes every function for 24 cycles after a fence, the run fails without a seed argument
+  and with seeds 1 to 3, with waits of 20 to 32 cycles.

@@ -55,6 +55,7 @@ package xhci_model_pkg;
     int              context_fills;
 
     longint          fetched [longint unsigned];
+    longint          barrier_edge;       // last R beat of the ring that held no valid TRB for the ring's lap
     bit              may_resume_ahead;   // after a fence the block may resume from a cached dequeue pointer
     logic [127:0]    received_data [longint unsigned];
     longint          received_edge [longint unsigned];
@@ -74,6 +75,7 @@ package xhci_model_pkg;
       last_descriptor_edge = 0;
       context_fills = 0;
       may_resume_ahead = 0;
+      barrier_edge = -1;
     endfunction
 
     function int transfer_slots();
@@ -421,6 +423,25 @@ package xhci_model_pkg;
       return trb_cycle(trb) == ring.dequeue_cycle && is_transfer_type(trb_type(trb));
     endfunction
 
+    // The TRB that the ring owes next came back on R at or before the stamp, with the contents that memory holds.
+    function bit next_trb_back(ring_record ring, longint stamp);
+      normalize(ring);
+      return ring.received_data.exists(ring.dequeue_address)
+             && ring.received_data[ring.dequeue_address] == memory_read(ring.dequeue_address)
+             && ring.received_edge[ring.dequeue_address] <= stamp && trb_pending(ring);
+    endfunction
+
+    // As next_trb_back, for the beat of the latest read of that TRB, and with no barrier beat of the ring since
+    // that read was issued. A barrier drops every beat of the ring still in flight, earlier ones in ring order too.
+    function bit next_trb_held(ring_record ring, longint stamp);
+      longint unsigned address;
+      if (!next_trb_back(ring, stamp))
+        return 0;
+      address = ring.dequeue_address;
+      return ring.fetched.exists(address) && ring.received_edge[address] >= ring.fetched[address]
+             && ring.barrier_edge < ring.fetched[address];
+    endfunction
+
     // ------------------------------------------------------------------
     // SLOT MAPPING
 
@@ -650,12 +671,8 @@ package xhci_model_pkg;
         ring_record ring = rings[id];
         interrupter_record state = interrupters[ring.function_number * INTERRUPTERS_PER_FUNCTION
                                                 + int'(ring.context_image[159:150]) % INTERRUPTERS_PER_FUNCTION];
-        normalize(ring);
         // a ring whose event ring is (nearly) full may not be granted, so its doorbell is no hit
-        if (state.size - 1 - state.reserved - state.unconsumed() >= 4
-            && ring.received_data.exists(ring.dequeue_address)
-            && ring.received_data[ring.dequeue_address] == memory_read(ring.dequeue_address)
-            && ring.received_edge[ring.dequeue_address] <= stamp && trb_pending(ring))
+        if (state.size - 1 - state.reserved - state.unconsumed() >= 4 && next_trb_back(ring, stamp))
           ring.probe_edges.push_back(stamp);
         else
           latency_skipped++;
@@ -900,8 +917,12 @@ package xhci_model_pkg;
       if (stale || response != 2'b00)
         return;
       if (region.kind == REGION_RING && rings.exists(region.owner)) begin
-        rings[region.owner].received_data[address] = data;
-        rings[region.owner].received_edge[address] = stamp;
+        ring_record ring = rings[region.owner];
+        ring.received_data[address] = data;
+        ring.received_edge[address] = stamp;
+        normalize(ring);
+        if (trb_cycle(data) != ring.dequeue_cycle || !(is_transfer_type(trb_type(data)) || trb_type(data) == TRB_LINK))
+          ring.barrier_edge = stamp;
       end
     endfunction
 

@@ -321,6 +321,48 @@ package xhci_runs_pkg;
       end
     endtask
 
+    // SERVICE WATCH
+    bit          service_on = 0;
+    bit          service_held [NUM_FUNCTIONS];
+    longint      service_worst [NUM_FUNCTIONS];
+
+    // Longest time for which a function held the next TRB of one of its rings and sent no descriptor
+    task service_watch(int first, int last, int skip);
+      longint since [NUM_FUNCTIONS];
+      int seen [NUM_FUNCTIONS];
+      foreach (since[f]) begin
+        since[f] = -1;
+        seen[f] = function_deliveries(f);
+        service_held[f] = 0;
+        service_worst[f] = 0;
+      end
+      while (service_on) begin
+        longint stamp;
+        @(core_tick);
+        stamp = edge_now();
+        for (int f = first; f <= last; f++) begin
+          bit held = 0;
+          if (f == skip)
+            continue;
+          if (function_deliveries(f) != seen[f]) begin
+            seen[f] = function_deliveries(f);
+            since[f] = -1;
+          end
+          foreach (model.rings[id])
+            if (model.rings[id].function_number == f && model.rings[id].running && !model.rings[id].frozen
+                && model.next_trb_held(model.rings[id], stamp))
+              held = 1;
+          service_held[f] |= held;
+          if (!held)
+            since[f] = -1;
+          else if (since[f] < 0)
+            since[f] = stamp;
+          else if (stamp - since[f] > service_worst[f])
+            service_worst[f] = stamp - since[f];
+        end
+      end
+    endtask
+
     task finish_run();
       if (failures == 0)
         $display("BENCH PASS");
@@ -1059,6 +1101,7 @@ package xhci_runs_pkg;
       int target;
       bit seen;
       int open;
+      int service_limit;
 
       power_up();
       setup_msi_table();
@@ -1085,6 +1128,10 @@ package xhci_runs_pkg;
       foreach (others_before[f])
         others_before[f] = function_deliveries(f);
       reg_write(FN_FENCE + 8, 1);
+      service_on = 1;
+      fork
+        service_watch(0, 5, 2);
+      join_none
       ahb_wait_idle();
       core_cycles(100);
       repeat (5)
@@ -1092,13 +1139,24 @@ package xhci_runs_pkg;
       core_cycles(300);
       knobs.completion_hold[2] = 0;
       core_cycles(300);
+      service_on = 0;
       reg_check(function_register(2, FN_STATUS));
       reg_check(FN_FENCE + 8);
       reg_check(function_register(2, FN_DROPPED));
-      for (int f = 0; f <= 5; f++)
-        if (f != 2 && function_deliveries(f) - others_before[f] < 40)
-          fail($sformatf("function %0d delivered %0d descriptors while function 2 was fenced", f,
-                         function_deliveries(f) - others_before[f]));
+
+      // The hit latency, then one grant of each of the four other open functions (weight 0) in each bank
+      service_limit = HIT_LIMIT + 2 * 4;
+      for (int f = 0; f <= 5; f++) begin
+        if (f == 2)
+          continue;
+        note($sformatf("function %0d: %0d descriptors while function 2 was fenced, longest wait %0d core cycles", f,
+                       function_deliveries(f) - others_before[f], service_worst[f]));
+        if (!service_held[f])
+          fail($sformatf("function %0d held no TRB while function 2 was fenced", f));
+        else if (service_worst[f] > service_limit)
+          fail($sformatf("function %0d held a TRB for %0d core cycles without a descriptor while function 2 was fenced, limit %0d",
+                         f, service_worst[f], service_limit));
+      end
 
       // AXI ERROR RESPONSE on a TRB fetch of function 4
       target = pump_rings[$];
