@@ -278,6 +278,12 @@ fills, victim reads and write-back reads, and is charged to its function's weigh
 context cache and prefetch buffer reaches ``desc_valid`` at most 10 core cycles after it leaves the clock-crossing
 FIFO, while ``desc_ready`` is high.
 
+The two prefetch banks serve alternate core cycles, and a ring can be granted only in the cycles of the bank that
+holds its next TRB. A round ends at any grant for which no function with grants left in the round holds a TRB in
+that cycle's bank, so rounds can be short, and the shares of busy functions need not follow their weights. What
+the weights guarantee is a bound on runs: while another function holds prefetched TRBs in both banks, a function
+gets at most ``w + 1`` round-robin grants in a row.
+
 A function is fenced by a 1 written to FN_FENCE, or faults on an AXI error response to one of its transactions, a
 malformed TRB or context, or a doorbell to an unmapped guest slot. A fenced function gets no grant, its active rings
 are dropped without a context write-back, its queued doorbells are cleared, its later doorbells are dropped and

@@ -171,10 +171,10 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
      - Last TRBs and doorbells of eight rings, and register writes, streaming when ``rst_fabric_n`` falls, with
        ``desc_ready`` low; ``desc_ready`` raised during the reset; a write in the first fabric cycle after it; then
        all eight rings of functions 2, 5, 11 and 12 at once, with weights 4, 12, 13 and 10, at most two doorbells
-       of a function waiting for allocation
+       of a function waiting for allocation, then 600 cycles with ``desc_ready`` high half the time
      - Slave ready and OKAY in reset, descriptors keep leaving during it, writes answered OKAY before it take effect,
        the first access either ERROR or applied, no doorbell lost, each of the 32 rings delivering in an 800-cycle
-       window; R2
+       window, no function granted more than ``w + 1`` times in a row while another holds TRBs in both banks; R2
    * - ``power_up``
      - Twelve rings with 150-cycle memory latency and W stalls, both resets asserted together with at least ten reads
        outstanding, the interconnect reset with them
@@ -285,12 +285,21 @@ Limits
 - Values are two-state. Unknowns after reset are the subject of the four-state reset simulation and the gate-level
   runs from random and all-ones starts.
 - PORT_MAP is not changed while traffic runs, and FN_DROPPED and CPL_ERRORS are not driven to saturation.
-- Grant shares by weight are not checked. The ``reset_fabric`` run prints the descriptors of each of its four
-  weighted functions in its window, but no bound on them has been shown to hold on the block. A burst from full
-  prefetch buffers does not give one either. A ring is granted slot by slot across the two prefetch banks, so all
-  rings of a function can end up waiting for the same bank. When every other function waits for the bank that a
-  cycle does not serve, a new round starts and the function whose rings suit that bank is granted again. Such a
-  function can send every TRB it holds in one run while the other functions hold TRBs too.
+- Grant shares by weight are not checked, because the block does not keep them. In the 800-cycle window of
+  ``reset_fabric`` the four functions send about the same number of descriptors whatever their weights (179, 188,
+  191 and 200 for weights 4, 12, 13 and 10 with ``+verilator+seed+1``). R carries at most one TRB a cycle, so the
+  prefetch buffers are refilled no faster than grants empty them. A ring is granted slot by slot across the two
+  prefetch banks, so all rings of a function can end up waiting for the same bank. When every other function waits
+  for the bank that a cycle does not serve, a new round starts and the function whose rings suit that bank is
+  granted again.
+
+  We check the bound on runs that the interface note states instead. In a second window of 600 cycles,
+  ``desc_ready`` is high half the time, so the buffers fill and grants set the pace. A grant counts as contested when
+  another of the four functions held TRBs in both banks at every descriptor from the seventh before it on, because
+  the descriptor port has seven credits and a descriptor was granted after the seventh one before it had left. A
+  run of contested grants of one function may not exceed ``w + 1``. On the RTL of d6291cc the longest contested runs
+  reach exactly 5, 13, 14 and 11 for most seeds, and never more, without a seed argument, with seeds 1 to 20 and
+  from a start of all ones.
 - The case of R9 needs the block to evict the context of a ring that still holds prefetched TRBs. The ``miss`` run
   fails when no victim's context is filled a second time in a round, rather than passing without the case.
 - Allocation throughput is not specified, and the block serves one context fill at a time, so churn spread over all
@@ -301,8 +310,10 @@ Limits
   the interface note does not say when a TRB is examined. The ``faults`` run therefore checks only that nothing from
   the malformed TRB onwards is delivered.
 - With the bench of a426944, six mutants of the sign-off draw on the RTL of a426944 survived. With the bench of
-  8b5f1ce, five survive (26 of 30 caught over all modules, 19 of 20 in control logic). Four were judged, by reading
-  the RTL and the interface note rather than by a proof, to change nothing that the interface bounds:
+  8b5f1ce, five survived (26 of 30 caught over all modules, 19 of 20 in control logic). The run bound of
+  ``reset_fabric`` now catches the credit-count bit below, so four survive (27 of 30 and 19 of 20). They were
+  judged, by reading the RTL and the interface note rather than by a proof, to change nothing that the interface
+  bounds:
 
   - the interrupter SRAM's chip enable held at 1 adds reads whose data no stage takes, and during the clear walk
     writes zeros over rows that are already zero;
@@ -313,8 +324,15 @@ Limits
   - the fill request held at 0 in the context cache's job-ring logic only skips a load of the ring number that every
     ring fill repeats before using it.
 
-  The fifth, a credit-count bit of the arbiter stuck at 0, lets function 12 run past its weight. No check of the
-  grant shares caught it without also failing the correct RTL, for the reason in the first item of this list.
+  The credit-count mutant holds bit 2 of the grant count of function 12 at 0 (rtl/arbiter.sv, line 321), so the
+  count wraps from 3 to 0 and a function of weight 4 or more never runs out of grants in a round. No check of the
+  grant shares caught it, for the reason in the item on weights above. On a copy of the RTL with that bit held at
+  0 by hand, ``reset_fabric`` fails without a seed argument, with seeds 1 to 20 and from a start of all ones, with
+  contested runs of function 12 (weight 10) of 12 to 28 grants, for example::
+
+      BENCH FAIL 8633.006 ns [reset_fabric]: function 12 got 12 grants in a row while another function held TRBs in both banks, weight 10
+
+  The mutant check on the bench of this change reports it as caught by ``reset_fabric`` with the same line.
 
   The mutant that ``reset_core`` now catches is reported at the reset branch of a ring's fill-wait flag in the
   prefetch unit (rtl/trb_prefetch.sv, line 1188 of a426944), but it does not remove the reset. It holds the flag's

@@ -202,6 +202,7 @@ package xhci_model_pkg;
     bit                order_on;
     int                order_functions [$];
     longint            order_edges [$];
+    longint            order_ready [$];      // two bits a function: banks in which it held a TRB
 
     function new();
       foreach (interrupters[k])
@@ -723,6 +724,11 @@ package xhci_model_pkg;
 
       descriptors++;
       if (order_on) begin
+        longint ready = 0;
+        foreach (rings[r])
+          if (rings[r].running && !rings[r].frozen && next_trb_held(rings[r], stamp))
+            ready |= longint'(1) << (2 * rings[r].function_number + int'(rings[r].dequeue_address[4]));
+        order_ready.push_back(ready);
         order_functions.push_back(function_number);
         order_edges.push_back(core_edges_at(now_ps()));
       end

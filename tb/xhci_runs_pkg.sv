@@ -480,8 +480,59 @@ package xhci_runs_pkg;
         list = {list, $sformatf(" %0d (weight %0d)", function_deliveries(functions[n]) - counts[n], weights[n])};
       note($sformatf("descriptors of functions 2, 5, 11 and 12 in %0d core cycles:%s", window, list));
 
+      // WEIGHTED ROUNDS with desc_ready low half the time, so the prefetch buffers fill and grants set the pace
+      model.order_functions.delete();
+      model.order_edges.delete();
+      model.order_ready.delete();
+      model.order_on = 1;
+      knobs.desc_ready_percent = 50;
+      core_cycles(600);
+      knobs.desc_ready_percent = 100;
+      model.order_on = 0;
+      check_rounds(functions, weights);
+
       foreach (ids[i])
         model.rings[ids[i]].produce_ahead = 0;
+    endtask
+
+    // A function gets no more than w + 1 grants in a row while another function holds TRBs in both banks. The
+    // descriptor port has seven credits, so a descriptor was granted after the seventh one before it had left, and
+    // the other function must hold its TRBs at every descriptor from that one on.
+    task check_rounds(int functions [4], int weights [4]);
+      int run = 0;
+      int worst [4] = '{0, 0, 0, 0};
+      string list = "";
+      foreach (model.order_functions[i]) begin
+        int f = model.order_functions[i];
+        int n = -1;
+        bit contested = 0;
+        foreach (functions[k])
+          if (functions[k] == f)
+            n = k;
+        if (i == 0 || model.order_functions[i - 1] != f)
+          run = 0;
+        foreach (functions[k]) begin
+          bit ready = (functions[k] != f);
+          for (int j = (i > 7 ? i - 7 : 0); j <= i; j++)
+            if (((model.order_ready[j] >> (2 * functions[k])) & 3) != 3)
+              ready = 0;
+          contested |= ready;
+        end
+        if (n < 0 || !contested) begin
+          run = 0;
+          continue;
+        end
+        run++;
+        if (run > worst[n])
+          worst[n] = run;
+        if (run == weights[n] + 2)
+          fail($sformatf("function %0d got %0d grants in a row while another function held TRBs in both banks, weight %0d",
+                         f, run, weights[n]));
+      end
+      foreach (functions[n])
+        list = {list, $sformatf(" %0d (weight %0d)", worst[n], weights[n])};
+      note($sformatf("longest contested runs of functions 2, 5, 11 and 12 in %0d descriptors:%s",
+                     model.order_functions.size(), list));
     endtask
 
     task bursty_guest(input int ids [$]);
