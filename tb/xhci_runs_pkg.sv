@@ -321,6 +321,48 @@ package xhci_runs_pkg;
       end
     endtask
 
+    // SERVICE WATCH
+    bit          service_on = 0;
+    bit          service_held [NUM_FUNCTIONS];
+    longint      service_worst [NUM_FUNCTIONS];
+
+    // Longest time for which a function held the next TRB of one of its rings and sent no descriptor
+    task service_watch(int first, int last, int skip);
+      longint since [NUM_FUNCTIONS];
+      int seen [NUM_FUNCTIONS];
+      foreach (since[f]) begin
+        since[f] = -1;
+        seen[f] = function_deliveries(f);
+        service_held[f] = 0;
+        service_worst[f] = 0;
+      end
+      while (service_on) begin
+        longint stamp;
+        @(core_tick);
+        stamp = edge_now();
+        for (int f = first; f <= last; f++) begin
+          bit held = 0;
+          if (f == skip)
+            continue;
+          if (function_deliveries(f) != seen[f]) begin
+            seen[f] = function_deliveries(f);
+            since[f] = -1;
+          end
+          foreach (model.rings[id])
+            if (model.rings[id].function_number == f && model.rings[id].running && !model.rings[id].frozen
+                && model.next_trb_held(model.rings[id], stamp))
+              held = 1;
+          service_held[f] |= held;
+          if (!held)
+            since[f] = -1;
+          else if (since[f] < 0)
+            since[f] = stamp;
+          else if (stamp - since[f] > service_worst[f])
+            service_worst[f] = stamp - since[f];
+        end
+      end
+    endtask
+
     task finish_run();
       if (failures == 0)
         $display("BENCH PASS");
@@ -438,8 +480,59 @@ package xhci_runs_pkg;
         list = {list, $sformatf(" %0d (weight %0d)", function_deliveries(functions[n]) - counts[n], weights[n])};
       note($sformatf("descriptors of functions 2, 5, 11 and 12 in %0d core cycles:%s", window, list));
 
+      // WEIGHTED ROUNDS with desc_ready low half the time, so the prefetch buffers fill and grants set the pace
+      model.order_functions.delete();
+      model.order_edges.delete();
+      model.order_ready.delete();
+      model.order_on = 1;
+      knobs.desc_ready_percent = 50;
+      core_cycles(600);
+      knobs.desc_ready_percent = 100;
+      model.order_on = 0;
+      check_rounds(functions, weights);
+
       foreach (ids[i])
         model.rings[ids[i]].produce_ahead = 0;
+    endtask
+
+    // A function gets no more than w + 1 grants in a row while another function holds TRBs in both banks. The
+    // descriptor port has seven credits, so a descriptor was granted after the seventh one before it had left, and
+    // the other function must hold its TRBs at every descriptor from that one on.
+    task check_rounds(int functions [4], int weights [4]);
+      int run = 0;
+      int worst [4] = '{0, 0, 0, 0};
+      string list = "";
+      foreach (model.order_functions[i]) begin
+        int f = model.order_functions[i];
+        int n = -1;
+        bit contested = 0;
+        foreach (functions[k])
+          if (functions[k] == f)
+            n = k;
+        if (i == 0 || model.order_functions[i - 1] != f)
+          run = 0;
+        foreach (functions[k]) begin
+          bit ready = (functions[k] != f);
+          for (int j = (i > 7 ? i - 7 : 0); j <= i; j++)
+            if (((model.order_ready[j] >> (2 * functions[k])) & 3) != 3)
+              ready = 0;
+          contested |= ready;
+        end
+        if (n < 0 || !contested) begin
+          run = 0;
+          continue;
+        end
+        run++;
+        if (run > worst[n])
+          worst[n] = run;
+        if (run == weights[n] + 2)
+          fail($sformatf("function %0d got %0d grants in a row while another function held TRBs in both banks, weight %0d",
+                         f, run, weights[n]));
+      end
+      foreach (functions[n])
+        list = {list, $sformatf(" %0d (weight %0d)", worst[n], weights[n])};
+      note($sformatf("longest contested runs of functions 2, 5, 11 and 12 in %0d descriptors:%s",
+                     model.order_functions.size(), list));
     endtask
 
     task bursty_guest(input int ids [$]);
@@ -1059,6 +1152,7 @@ package xhci_runs_pkg;
       int target;
       bit seen;
       int open;
+      int service_limit;
 
       power_up();
       setup_msi_table();
@@ -1085,6 +1179,10 @@ package xhci_runs_pkg;
       foreach (others_before[f])
         others_before[f] = function_deliveries(f);
       reg_write(FN_FENCE + 8, 1);
+      service_on = 1;
+      fork
+        service_watch(0, 5, 2);
+      join_none
       ahb_wait_idle();
       core_cycles(100);
       repeat (5)
@@ -1092,13 +1190,24 @@ package xhci_runs_pkg;
       core_cycles(300);
       knobs.completion_hold[2] = 0;
       core_cycles(300);
+      service_on = 0;
       reg_check(function_register(2, FN_STATUS));
       reg_check(FN_FENCE + 8);
       reg_check(function_register(2, FN_DROPPED));
-      for (int f = 0; f <= 5; f++)
-        if (f != 2 && function_deliveries(f) - others_before[f] < 40)
-          fail($sformatf("function %0d delivered %0d descriptors while function 2 was fenced", f,
-                         function_deliveries(f) - others_before[f]));
+
+      // The hit latency, then one grant of each of the four other open functions (weight 0) in each bank
+      service_limit = HIT_LIMIT + 2 * 4;
+      for (int f = 0; f <= 5; f++) begin
+        if (f == 2)
+          continue;
+        note($sformatf("function %0d: %0d descriptors while function 2 was fenced, longest wait %0d core cycles", f,
+                       function_deliveries(f) - others_before[f], service_worst[f]));
+        if (!service_held[f])
+          fail($sformatf("function %0d held no TRB while function 2 was fenced", f));
+        else if (service_worst[f] > service_limit)
+          fail($sformatf("function %0d held a TRB for %0d core cycles without a descriptor while function 2 was fenced, limit %0d",
+                         f, service_worst[f], service_limit));
+      end
 
       // AXI ERROR RESPONSE on a TRB fetch of function 4
       target = pump_rings[$];
