@@ -4,8 +4,8 @@ Alshain-XHCI design review
 The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
 through it step by step, recomputed its budgets and reported only faults they could show, and the plan was then
 fixed. R1 to R16 come from that review. R17 to R22 come from a second review of the fixed plan, and each became a
-rule of the design. R23 to R26 were found by the models and the bench, and R27 to R30 while the RTL was reworked
-for timing. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
+rule of the design. R23 to R26 were found by the models and the bench, R27 to R31 while the RTL was reworked
+for timing, and R32 by the first sign-off run of a routed database. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
 Alshain-XHCI interface. Nothing in the requirements was eased by any fix.
 
 Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are the two Murphi models run by
@@ -238,3 +238,11 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - The arbiter hands the next state of both to the prefetch unit, which masks each ring's eligibility flop
        with it, so a fence or fault still stops the function's grants from the next cycle.
      - ``+test=fence``, ``+test=remap``; runs/packed_placement.rst
+   * - R32
+     - Synthesis recodes the fabric side's reset state machine of the clock-crossing FIFO. The request to the core
+       side, one state bit in the RTL, becomes an OR of two state bits in the netlist and can glitch into the
+       core's synchronizer during a state change.
+     - high
+     - Open. The request needs a register of its own, driven from the next state, so that the synchronizer sees
+       one flop.
+     - sign-off ``crossings``; runs/first_routed_pass.rst

@@ -4,45 +4,51 @@ Runs
 One row for each run of the flow that decided something. Times are at the SS corner. A dash means that the stage
 was not reached.
 
-=======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
-Run                      Stage         WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
-=======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
-Trial placement          placement     -1,035.7  -9,389    --      --        --   54,646      trial_placement.rst
-First flow run           placement     -1,187.2  -10,503   --      --        --   57,896      first_flow_placement.rst
-Placement of 9d0be5c     placement     -1,518.0  -11,055   --      --        --   57,728      first_clock_tree.rst
-First clock tree         clock tree    -1,222.1  -11,821   --      --        --   --          first_clock_tree.rst
-Timing rework            placement     -1,054.4  -2,610    --      --        --   50,172      timing_rework_placement.rst
-Routing of f812c01       global route  -1,325.6  -4,249    --      0         --   --          first_routing_attempt.rst
-Routing of f812c01       detail route  --        --        --      --        --   --          first_routing_attempt.rst
-Flat synthesis, 2a925c3  placement     -815.8    -2,620    --      --        --   45,242      rtl_round3_placement.rst
-CI of 59fb26d            placement     -914.5    -2,672    --      --        --   45,192      (below)
-Routing memory probes    detail route  --        --        --      --        --   --          routing_memory.rst
-56% outline, packed      placement     -803.1    -1,746    --      --        --   44,466      packed_placement.rst
-Setup repair, 26b4415    placement     -313.7    -686      --      --        --   44,488      packed_placement.rst
-Tree on the packing      clock tree    --        --        -109    --        --   --          packed_placement.rst
-CI, RTL of 47937ed       placement     -256.0    -388      --      --        --   43,884      packed_placement.rst
-Padding 16, fe40835      placement     -256.0    -394      --      --        --   43,884      packed_placement.rst
-CI of dcfe7e6            placement     -256.0    -394      --      --        --   43,884      packed_placement.rst
-Scarce flag registered   placement     -306.5    -556      --      --        --   43,669      packed_placement.rst
-Tree, flow of ea13a7c    clock tree    -288.7    -589      -89.6   --        --   47,535      packed_routing.rst
-Routing, ea13a7c         global route  -1,507.5  -3,036    --      38,757    --   --          packed_routing.rst
-Routing, ea13a7c         detail route  --        --        --      --        --   --          packed_routing.rst
-CI of 8bcfd4c            placement     -90.0     -34.5     --      --        --   44,556      timing_round4_placement.rst
-Tree rework, 8a43ea6     clock tree    -243.8    -478      -4.1    --        --   --          clock_tree_rework.rst
-A: 28 um, 1975978        placement     -100.6    -42.0     --      --        --   --          wide_channel_routing.rst
-A: 28 um, 1975978        clock tree    -161.3    -168      -127.1  --        --   47,956      wide_channel_routing.rst
-A: 28 um, 1975978        global route  -1,367.5  -1,915    -140.0  59,152    --   --          wide_channel_routing.rst
-B: 40 um, 88bf6cd        placement     -121.2    -66.9     --      --        --   44,538      wide_channel_routing.rst
-B: 40 um, 88bf6cd        clock tree    -168.5    -192      15.0    --        --   47,336      wide_channel_routing.rst
-B: 40 um, 88bf6cd        global route  -1,860.0  -2,349    -267.7  34,578    --   --          wide_channel_routing.rst
-B: 40 um, 88bf6cd        detail route  --        --        --      --        --   --          wide_channel_routing.rst
-B, macros on M4 tracks   detail route  --        --        --      --        --   --          wide_channel_routing.rst
-CI of d903114            placement     -96.7     -34.0     --      --        --   44,518      wide_channel_routing.rst
-CI of d6291cc            placement     -79.3     -30.0     --      --        --   44,983      wide_channel_routing.rst
-D: 60 um, d903114        placement     -135.3    -112.2    --      --        --   44,499      wide_channel_routing.rst
-D: 60 um, d903114        clock tree    -302.6    -257      4.1     --        --   47,600      wide_channel_routing.rst
-D: 60 um, d903114        global route  -1,328.1  -3,624    -561.0  26,490    --   --          wide_channel_routing.rst
-=======================  ============  ========  ========  ======  ========  ===  ==========  ===========================
+=======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
+Run                      Stage         WNS (ps)  TNS (ns)  Hold    Overflow  DRC      Area (um2)  Record
+=======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
+Trial placement          placement     -1,035.7  -9,389    --      --        --       54,646      trial_placement.rst
+First flow run           placement     -1,187.2  -10,503   --      --        --       57,896      first_flow_placement.rst
+Placement of 9d0be5c     placement     -1,518.0  -11,055   --      --        --       57,728      first_clock_tree.rst
+First clock tree         clock tree    -1,222.1  -11,821   --      --        --       --          first_clock_tree.rst
+Timing rework            placement     -1,054.4  -2,610    --      --        --       50,172      timing_rework_placement.rst
+Routing of f812c01       global route  -1,325.6  -4,249    --      0         --       --          first_routing_attempt.rst
+Routing of f812c01       detail route  --        --        --      --        --       --          first_routing_attempt.rst
+Flat synthesis, 2a925c3  placement     -815.8    -2,620    --      --        --       45,242      rtl_round3_placement.rst
+CI of 59fb26d            placement     -914.5    -2,672    --      --        --       45,192      (below)
+Routing memory probes    detail route  --        --        --      --        --       --          routing_memory.rst
+56% outline, packed      placement     -803.1    -1,746    --      --        --       44,466      packed_placement.rst
+Setup repair, 26b4415    placement     -313.7    -686      --      --        --       44,488      packed_placement.rst
+Tree on the packing      clock tree    --        --        -109    --        --       --          packed_placement.rst
+CI, RTL of 47937ed       placement     -256.0    -388      --      --        --       43,884      packed_placement.rst
+Padding 16, fe40835      placement     -256.0    -394      --      --        --       43,884      packed_placement.rst
+CI of dcfe7e6            placement     -256.0    -394      --      --        --       43,884      packed_placement.rst
+Scarce flag registered   placement     -306.5    -556      --      --        --       43,669      packed_placement.rst
+Tree, flow of ea13a7c    clock tree    -288.7    -589      -89.6   --        --       47,535      packed_routing.rst
+Routing, ea13a7c         global route  -1,507.5  -3,036    --      38,757    --       --          packed_routing.rst
+Routing, ea13a7c         detail route  --        --        --      --        --       --          packed_routing.rst
+CI of 8bcfd4c            placement     -90.0     -34.5     --      --        --       44,556      timing_round4_placement.rst
+Tree rework, 8a43ea6     clock tree    -243.8    -478      -4.1    --        --       --          clock_tree_rework.rst
+A: 28 um, 1975978        placement     -100.6    -42.0     --      --        --       --          wide_channel_routing.rst
+A: 28 um, 1975978        clock tree    -161.3    -168      -127.1  --        --       47,956      wide_channel_routing.rst
+A: 28 um, 1975978        global route  -1,367.5  -1,915    -140.0  59,152    --       --          wide_channel_routing.rst
+B: 40 um, 88bf6cd        placement     -121.2    -66.9     --      --        --       44,538      wide_channel_routing.rst
+B: 40 um, 88bf6cd        clock tree    -168.5    -192      15.0    --        --       47,336      wide_channel_routing.rst
+B: 40 um, 88bf6cd        global route  -1,860.0  -2,349    -267.7  34,578    --       --          wide_channel_routing.rst
+B: 40 um, 88bf6cd        detail route  --        --        --      --        --       --          wide_channel_routing.rst
+B, macros on M4 tracks   detail route  --        --        --      --        --       --          wide_channel_routing.rst
+CI of d903114            placement     -96.7     -34.0     --      --        --       44,518      wide_channel_routing.rst
+CI of d6291cc            placement     -79.3     -30.0     --      --        --       44,983      wide_channel_routing.rst
+D: 60 um, d903114        placement     -135.3    -112.2    --      --        --       44,499      wide_channel_routing.rst
+D: 60 um, d903114        clock tree    -302.6    -257      4.1     --        --       47,600      wide_channel_routing.rst
+D: 60 um, d903114        global route  -1,328.1  -3,624    -561.0  26,490    --       --          wide_channel_routing.rst
+Tree, d6291cc            clock tree    -167.5    -192      -139.7  --        --       --          first_routed_pass.rst
+Routing, d6291cc         global route  -1,146.2  -1,587    -300.2  74,758    --       --          first_routed_pass.rst
+Routing, d6291cc         detail route  -1,447.2  -2,862    --      --        609,813  --          first_routed_pass.rst
+Leaf pads, b7e002d       clock tree    -193.3    -211      -110.5  --        --       --          first_routed_pass.rst
+CI of 41a9ff2            placement     -71.5     -20.5     --      --        --       --          first_routed_pass.rst
+CI of 9b448b4            placement     -144.5    -139.8    --      --        --       --          first_routed_pass.rst
+=======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were
 rewritten before they landed; each names the landed commit whose RTL or flow it ran.
