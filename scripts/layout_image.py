@@ -57,6 +57,20 @@ for bterm in block.getBTerms():
             cx, cy = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
             fill(cx - 0.8 / scale, cy - 0.8 / scale, cx + 0.8 / scale, cy + 0.8 / scale, (0, 0, 0))
 
+# Router violations, when a report is given, one dark red dot each
+if os.environ.get("IMAGE_MARKERS"):
+    import re
+    with open(os.environ["IMAGE_MARKERS"]) as stream:
+        report = stream.read()
+    units = block.getDbUnitsPerMicron()
+    boxes = re.findall(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)", report)
+    if not boxes:
+        raise SystemExit(f"image: no violation boxes in {os.environ['IMAGE_MARKERS']}")
+    for box in boxes:
+        x0, y0, x1, y1 = (float(value) * units for value in box)
+        fill(x0, y0, max(x1, x0 + 1 / scale), max(y1, y0 + 1 / scale), (150, 0, 0), 0.25)
+    print(f"image: {len(boxes)} violations drawn")
+
 fill(0, 0, die.xMax(), 1 / scale, (0, 0, 0))
 fill(0, die.yMax() - 1 / scale, die.xMax(), die.yMax(), (0, 0, 0))
 fill(0, 0, 1 / scale, die.yMax(), (0, 0, 0))
