@@ -53,7 +53,9 @@ The grant is one cycle. Per-ring eligibility is computed by ``trb_prefetch`` in 
   enters the one-cycle grant.
 
 If the ring is granted in the cycle that computes its eligibility, the next slot is used instead of the current
-one. That choice is a final 2:1 multiplexer, so the grant reaches the eligibility flops through one gate.
+one. That choice is a final 2:1 multiplexer, so the grant reaches the eligibility flops through one gate. A refill
+write counts only when it goes into the bank that the next cycle reads, which no grant reads in this cycle, so the
+grant is not part of that term.
 
 A descriptor reserves its event place at issue (cycle 6), and the eligibility flops see the reservation six cycles
 after the grant, so up to five grants are not yet counted. An interrupter with eight free places or more has event

@@ -173,9 +173,9 @@ module axi_master
   logic [3:0]       read_request;
   logic [3:0]       read_pick;
   logic [3:0][3:0]  read_ahead;        // read_ahead[c][d]: client d comes before client c in the order
-  logic [3:0]       read_grant;
   logic [1:0]       read_last_grant;
   logic             read_issue;
+  logic             read_room;
   logic             ar_in_ready;
   logic [66:0]      ar_in_data;
   logic [1:0]       read_grant_client;
@@ -197,13 +197,16 @@ module axi_master
     .index  (read_grant_client)
   );
 
-  assign read_issue = open && ar_in_ready && read_id_available && |read_request;
-  assign read_grant = read_issue ? read_pick : 4'd0;
+  assign read_room = !draining && !walk_active && !port_reset && ar_in_ready && read_id_available;
+  assign read_issue = !reset && read_room && |read_request;
 
-  assign ctx_rd_req_ready = read_grant[0];
-  assign trb_rd_req_ready = read_grant[1];
-  assign message_read_ready = read_grant[2];
-  assign scan_rd_req_ready = read_grant[3];
+  // The TRB client's ready leaves the core reset out. Every register that a fetch commit changes in that unit is
+  // cleared by the same reset, so a commit in a reset cycle leaves nothing behind, and the reset net stays off the
+  // per-ring clock gate enables that the ready reaches.
+  assign ctx_rd_req_ready = read_issue && read_pick[0];
+  assign trb_rd_req_ready = read_room && read_pick[1];
+  assign message_read_ready = read_issue && read_pick[2];
+  assign scan_rd_req_ready = read_issue && read_pick[3];
 
   always_ff @(posedge clk) begin
     if (port_reset)

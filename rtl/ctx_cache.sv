@@ -163,7 +163,8 @@ module ctx_cache
   logic          job_error;
   logic [9:0]    victim_entry;
   logic [4:0]    victim_dci;
-  logic          victim_address;   // the state is S_WB_ADDRESS
+  logic [9:0]    address_entry;    // line in hand: the victim's in S_WB_ADDRESS, else the job's of the last cycle
+  logic [4:0]    address_dci;
   logic [255:0]  line;
   logic [5:0]    flush_set;
   logic [3:0]    flush_mask;
@@ -594,15 +595,12 @@ module ctx_cache
   );
 
   // ADDRESS OF THE LINE IN HAND
-  logic [9:0]  address_entry;
-  logic [4:0]  address_dci;
   logic [3:0]  address_function;
   logic [GUEST_BITS-1:0] address_guest;
 
-  // The source is chosen by a flop of its own rather than a state decode, because it fans out to the base address
-  // multiplexer.
-  assign address_entry = victim_address ? victim_entry : job_entry;
-  assign address_dci = victim_address ? victim_dci : job_dci;
+  // The entry is chosen a cycle ahead into flops of its own, because its function bits fan out to the base
+  // address multiplexer. They follow the job entry one cycle late, which no state that reads them can notice: the
+  // job entry changes only in S_IDLE, and no state that follows S_IDLE forms an address.
   assign address_function = 4'(address_entry >> GUEST_BITS);
   assign address_guest = address_entry[GUEST_BITS-1:0];
 
@@ -642,6 +640,8 @@ module ctx_cache
   assign clean_full = &clean_valid;
 
   always_ff @(posedge clk) begin
+    address_entry <= job_entry;
+    address_dci <= job_dci;
     if (reset) begin
       state <= S_IDLE;
       job <= JOB_FILL_ENGINE;
@@ -652,10 +652,8 @@ module ctx_cache
       flush_accept_valid <= 1'b0;
       writeback_valid <= '0;
       job_error <= 1'b0;
-      victim_address <= 1'b0;
     end else begin
       fill_done_valid <= 1'b0;
-      victim_address <= 1'b0;
       fill_ring_done_valid <= 1'b0;
       flush_accept_valid <= 1'b0;
 
@@ -722,7 +720,8 @@ module ctx_cache
         S_VICTIM_WAIT, S_FLUSH_WAY_WAIT: begin
           if (stage6_mine) begin
             state <= S_WB_ADDRESS;
-            victim_address <= 1'b1;
+            address_entry <= victim_entry;
+            address_dci <= victim_dci;
           end
         end
 
@@ -732,7 +731,8 @@ module ctx_cache
             victim_dci <= clean_tag[clean_head][4:0];
             if (stage6_tags[job_way][15] & stage6_tags[job_way][14] & (stage6_tags[job_way][8:0] == clean_tag[clean_head])) begin
               state <= S_WB_ADDRESS;
-              victim_address <= 1'b1;
+              address_entry <= entry_from(clean_tag[clean_head], clean_set[clean_head]);
+              address_dci <= clean_tag[clean_head][4:0];
             end else begin
               state <= S_IDLE;
             end

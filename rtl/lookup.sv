@@ -299,7 +299,7 @@ module lookup #(
   // that the ring still asks, so a doorbell that has just reached the ring keeps it. The ring key does not change
   // while the ring asks, so it is read behind the registered pick and stays off the late request path.
   // The pick runs in two levels, the lowest ring of each function beside the lowest function, so the function
-  // mask enters at the short level.
+  // mask and the fence enter at the short level.
   localparam int LOCAL_BITS = $clog2(R);
 
   logic [N-1:0]                 release_function_request;
@@ -335,7 +335,7 @@ module lookup #(
       .index  (release_local[f])
     );
 
-    assign release_function_request[f] = local_any & ~blocked[f];
+    assign release_function_request[f] = local_any & ~blocked[f] & ~fenced[f];
   end
 
   priority_pick #(.WIDTH(N)) u_release_pick (
@@ -384,7 +384,7 @@ module lookup #(
   );
 
   assign release_go = release_waiting & (|(ring_release_request & release_waiting_select))
-                    & ~blocked[32'(release_waiting_ring) / R];
+                    & ~blocked[32'(release_waiting_ring) / R] & ~fenced[32'(release_waiting_ring) / R];
 
   // CANDIDATE ENDPOINT
   // A scan step or a queued doorbell is registered as the candidate and matched against the function's rings in

@@ -140,6 +140,7 @@ module trb_prefetch #(
   logic [127:0][1:0]            stale_out;
   logic [127:0]                 need_fetch;
   logic [127:0]                 need_now;
+  logic [127:0][1:0]            ring_effective;    // slot of the fetch pointer after the rollback
 
   // EVENT DECODE
   logic [127:0] release_hit;
@@ -490,6 +491,7 @@ module trb_prefetch #(
   logic [1:0]         commit_live;
   logic [1:0][127:0]  commit_data;
   logic [1:0][127:0]  commit_hit;
+  logic [1:0][127:0]  commit_open_hit;            // the same for a bank that no grant reads
   logic [127:0]       refill_hit;
   logic [1:0]         refill_slot;
 
@@ -637,12 +639,14 @@ module trb_prefetch #(
     // next slot lies in the bank of the phase, so the other bank is always writable.
     assign bank_writable[bank] = ~(grant_valid & (phase == 1'(bank)));
     assign commit_ready = bank_pick_any[bank] & bank_writable[bank];
-    assign commit_hit[bank] = commit_ready ? commit_match : 128'd0;
+    assign commit_open_hit[bank] = bank_pick_any[bank] ? commit_match : 128'd0;
+    assign commit_hit[bank] = bank_writable[bank] ? commit_open_hit[bank] : 128'd0;
     assign commit_live[bank] = commit_ready & (|commit_match);
   end
 
-  // The write into the bank that the next cycle reads decides eligibility, and it never waits for a grant
-  assign refill_hit = phase ? commit_hit[0] : commit_hit[1];
+  // The write into the bank that the next cycle reads decides eligibility. No grant reads that bank in this
+  // cycle, so the grant stays out of the term.
+  assign refill_hit = phase ? commit_open_hit[0] : commit_open_hit[1];
   assign refill_slot = phase ? commit_slot[0] : commit_slot[1];
 
   always_ff @(posedge clk) begin
@@ -1187,6 +1191,7 @@ module trb_prefetch #(
 
     // FETCH NEED
     assign effective_slot = fetch_pointer[ring][1:0] - rollback[ring][1:0];
+    assign ring_effective[ring] = effective_slot;
 
     always_comb begin
       drained = 1'b1;
@@ -1201,8 +1206,8 @@ module trb_prefetch #(
                           & (slot_state[ring][effective_slot] == SLOT_EMPTY)
                           & (effective_slot[0] | (slot_state[ring][effective_slot + 2'd1] == SLOT_EMPTY));
 
-    assign ring_release_request[ring] = ring_active[ring] & empty[ring] & drained
-                                      & (current_out[ring] == 2'd0) & ~ring_fenced[ring];
+    // The fence is applied per function by the release pick
+    assign ring_release_request[ring] = ring_active[ring] & empty[ring] & drained & (current_out[ring] == 2'd0);
     assign ring_free[ring] = (ring_state[ring] == RING_FREE) & (current_out[ring] == 2'd0) & (stale_out[ring] == 2'd0);
     assign ring_matchable[ring] = (ring_state[ring] == RING_ALLOC) | ring_active[ring];
     assign ring_wait_fill[ring] = wait_fill[ring];
@@ -1401,13 +1406,13 @@ module trb_prefetch #(
   logic [127:0][INTR_BITS:0] side_column;
   logic [127:0]         op_onehot;
 
-  logic [127:0][62:0]   pointer_column;
+  logic [127:0][64:0]   pointer_column;
 
   prefetch_decode u_op_decode (.valid (engine_grant), .index (op_ring), .onehot (op_onehot));
 
   for (genvar ring = 0; ring < 128; ring++) begin : g_op_column
     assign side_column[ring] = {interrupter[ring], cycle_state[ring]};
-    assign pointer_column[ring] = {fetch_pointer[ring], rollback[ring]};
+    assign pointer_column[ring] = {fetch_pointer[ring], rollback[ring], ring_effective[ring]};
   end
 
   always_ff @(posedge clk) begin
@@ -1426,10 +1431,10 @@ module trb_prefetch #(
     stage4_slot <= grant_slot;
   end
 
-  onehot_mux #(.WIDTH(128), .DATA_BITS(63)) u_lookup_pointer (
+  onehot_mux #(.WIDTH(128), .DATA_BITS(65)) u_lookup_pointer (
     .select (stage4_onehot),
     .data   (pointer_column),
-    .result (stage4_pointer)
+    .result ({stage4_pointer, stage4_effective})
   );
 
   onehot_mux #(.WIDTH(128), .DATA_BITS(INTR_BITS + 1)) u_lookup_side (
@@ -1438,8 +1443,8 @@ module trb_prefetch #(
     .result ({stage4_interrupter, stage4_cycle})
   );
 
-  // The granted slot is behind the effective fetch pointer by one to four TRBs.
-  assign stage4_effective = stage4_pointer[4:3] - stage4_pointer[1:0];
+  // The granted slot is behind the effective fetch pointer by one to four TRBs. The effective slot comes with
+  // the pointer from the ring's own subtractor, so that only the distance follows the 128-way select.
   assign stage4_distance = (stage4_effective == stage4_slot) ? 3'd4 : {1'b0, stage4_effective - stage4_slot};
 
   always_ff @(posedge clk) begin
