@@ -243,6 +243,8 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
        side, one state bit in the RTL, becomes an OR of two state bits in the netlist and can glitch into the
        core's synchronizer during a state change.
      - high
-     - Open. The request needs a register of its own, driven from the next state, so that the synchronizer sees
-       one flop.
-     - sign-off ``crossings``; runs/first_routed_pass.rst
+     - The request has its own flop, set from the next state with the state register's reset value, so it changes
+       in the same cycle as before. In the synthesized netlist the first stage's D input is that flop's output
+       through the inverter of its QN pin, and no gate of the state register lies between.
+     - sign-off ``crossings``, with the crossing listed on ``u_cdc_fifo.fabric_request``; ``+test=reset_fabric``,
+       ``+test=power_up``

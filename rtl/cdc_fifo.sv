@@ -82,33 +82,41 @@ module cdc_fifo
   } fabric_state_t;
 
   fabric_state_t fabric_state;
+  fabric_state_t fabric_state_next;
   logic [PB-1:0] write_pointer;
   logic [PB-1:0] read_pointer_seen;
   logic          fabric_clear;
 
+  always_comb begin
+    fabric_state_next = fabric_state;
+    case (fabric_state)
+      FABRIC_REQUEST: begin
+        if (core_acknowledge_seen)
+          fabric_state_next = FABRIC_CLEARED;
+      end
+      FABRIC_CLEARED: begin
+        fabric_state_next = FABRIC_RELEASE;
+      end
+      FABRIC_RELEASE: begin
+        if (!core_acknowledge_seen)
+          fabric_state_next = FABRIC_UP;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // The request has its own flop, set from the next state. Synthesis recodes the
+  // state register, and a decode of it could glitch into the core's synchronizer.
   always_ff @(posedge clk_fabric) begin
     if (fabric_reset) begin
       fabric_state <= FABRIC_REQUEST;
+      fabric_request <= 1'b1;
     end else begin
-      case (fabric_state)
-        FABRIC_REQUEST: begin
-          if (core_acknowledge_seen)
-            fabric_state <= FABRIC_CLEARED;
-        end
-        FABRIC_CLEARED: begin
-          fabric_state <= FABRIC_RELEASE;
-        end
-        FABRIC_RELEASE: begin
-          if (!core_acknowledge_seen)
-            fabric_state <= FABRIC_UP;
-        end
-        default: begin
-        end
-      endcase
+      fabric_state <= fabric_state_next;
+      fabric_request <= fabric_state_next == FABRIC_REQUEST || fabric_state_next == FABRIC_CLEARED;
     end
   end
-
-  assign fabric_request = fabric_state == FABRIC_REQUEST || fabric_state == FABRIC_CLEARED;
 
   // A core request clears the pointer and is acknowledged once the pointer reads zero
   assign fabric_clear = (fabric_state == FABRIC_REQUEST && core_acknowledge_seen) || core_request_seen;

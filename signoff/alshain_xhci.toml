@@ -66,8 +66,8 @@ reason = "Gray-coded FIFO pointers, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_fifo.fabric_state", "u_cdc_fifo.fabric_acknowledge", "u_cdc_fifo.core_request", "u_cdc_fifo.core_acknowledge"]
-reason = "reset handshake between the domains, each a level held until the other side answers; the fabric request is one bit of the fabric side's state register in the netlist"
+from = ["u_cdc_fifo.fabric_request", "u_cdc_fifo.fabric_acknowledge", "u_cdc_fifo.core_request", "u_cdc_fifo.core_acknowledge"]
+reason = "reset handshake between the domains, each a level held until the other side answers"
 
 [[crossing]]
 scheme = "synchroniser"
