@@ -433,9 +433,11 @@ West            fabric band along the edge, then the FIFO, doorbell flops, port 
                 table (R0, pins toward the arbiter) between the arbiter and the cache block
 ==============  ============================================================================================
 
-Placement density over the doorbell, port remap and moderation counter flops is capped at 35%, below the average of
-43%, with partial placement blockages, because their clock buffers add local current peaks. The way-select channel,
-the prefetch channel and the bus corridors to the north and east edges are kept clear of dense straps.
+Placement density over the doorbell, port remap and moderation counter flops is held below the average over the free
+core, because their clock buffers add local current peaks. Global placement is capped in every 10 um bin that holds
+one of these flops, by a partial placement blockage at nine tenths of the average, and the flops are padded by 16
+sites either side within their rows. The way-select channel, the prefetch channel and the bus corridors to the north
+and east edges are kept clear of dense straps.
 
 Power grid
 ----------

@@ -10,9 +10,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # LOCAL DENSITY
-# Doorbell pending, port remap and moderation counter flops get 16 sites either side, so that their clock
-# buffers do not stack up into local current peaks. The placer packs to the target density over the padded
-# outlines, and with six sites the bins around these flops still came out above the average of the core.
+# Doorbell pending, port remap and moderation counter flops are held in sparse bins, so that their clock buffers
+# do not stack up into local current peaks. Global placement takes no padding of single instances, only its own
+# padding of every cell, so the padding below acts at legalization alone. It spaces the flops within a row, but
+# the row neighbours stay in the same bin, and the bins of these flops came out near the target density.
 set sparse {}
 foreach pattern $::env(SPARSE_REGISTERS) {
   set found [get_cells -quiet -filter "ref_name =~ SDFH*" $pattern]
@@ -23,6 +24,44 @@ foreach pattern $::env(SPARSE_REGISTERS) {
 }
 set_placement_padding -instances $sparse -left 16 -right 16
 puts "place: [llength $sparse] registers padded"
+
+# Trial placement at the target density used below
+global_placement -skip_io -density 0.58 -overflow 0.2
+
+# Each 10 um bin that holds one of these flops gets a soft blockage, which caps the density that global
+# placement packs into it and is ignored by legalization. The cap puts the bin a tenth below the average over
+# the free core, to leave room for the buffers that repair adds later.
+set cell_area 0.0
+set free_area [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] * [ord::dbu_to_microns [[$block getCoreArea] dy]]}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set cap [expr {100.0 * 0.9 * $cell_area / $free_area / 0.58}]
+
+set bin [ord::microns_to_dbu 10.0]
+set core [$block getCoreArea]
+set bins {}
+foreach cell $sparse {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  dict set bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] 1
+}
+foreach key [dict keys $bins] {
+  lassign $key x y
+  set x0 [expr {max($x * $bin, [$core xMin])}]
+  set y0 [expr {max($y * $bin, [$core yMin])}]
+  set x1 [expr {min(($x + 1) * $bin, [$core xMax])}]
+  set y1 [expr {min(($y + 1) * $bin, [$core yMax])}]
+  set screen [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $screen setMaxDensity $cap
+  $screen setSoft
+}
+puts "place: [dict size $bins] bins of padded registers capped at [format %.1f $cap]% for global placement"
 
 # GLOBAL PLACEMENT
 # The target density is well above the average over the free core, so that connected logic packs together and
