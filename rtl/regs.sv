@@ -61,12 +61,22 @@ module regs
   end
 
   // DOORBELL COPY
-  // The doorbell unit compares the address and the target with every ring, so it gets a bus of its own. The
-  // copies are kept apart in synthesis, which keeps that fanout off the config bus of the other units.
+  // The doorbell unit compares the address and the target with every ring, so it gets a bus of its own, which
+  // keeps that fanout off the config bus of the other units. Synthesis merged the address and target copies
+  // into the config bus in spite of their keep attributes, so they are cleared by the reset, which the config
+  // bus is not, and stay apart.
   (* keep *) always_ff @(posedge clk) doorbell_cfg_write <= ~reset & pop & ~entry.read;
   (* keep *) always_ff @(posedge clk) doorbell_cfg_read <= ~reset & pop & entry.read;
-  (* keep *) always_ff @(posedge clk) if (pop) doorbell_cfg_address <= entry.address;
-  (* keep *) always_ff @(posedge clk) if (pop) doorbell_cfg_data <= entry.data[4:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      doorbell_cfg_address <= '0;
+      doorbell_cfg_data <= '0;
+    end else if (pop) begin
+      doorbell_cfg_address <= entry.address;
+      doorbell_cfg_data <= entry.data[4:0];
+    end
+  end
 
   // READ ANSWER COLLECTION
   // A read has exactly one answer: the owner's, or 0 from here for reserved and
