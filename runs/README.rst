@@ -48,6 +48,9 @@ Routing, d6291cc         detail route  -1,447.2  -2,862    --      --        609
 Leaf pads, b7e002d       clock tree    -193.3    -211      -110.5  --        --       --          first_routed_pass.rst
 CI of 41a9ff2            placement     -71.5     -20.5     --      --        --       --          first_routed_pass.rst
 CI of 9b448b4            placement     -144.5    -139.8    --      --        --       --          first_routed_pass.rst
+Padding only, 4b433bd    placement     -68.2     -6.7      --      --        --       44,401      local_density_placement.rst
+Capped bins, eced28d     placement     -75.2     -11.7     --      --        --       44,248      local_density_placement.rst
+Doorbell copy, 5f8cc21   placement     -74.7     -23.0     --      --        --       44,361      local_density_placement.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were

@@ -51,6 +51,8 @@ come from runs/first_routed_pass.rst, which ran the RTL and placement of d6291cc
 Closed:
 
 - Interface specification, plan, review table (R1 to R32) and integration notes in doc/.
+- The fabric side's request into the core synchronizer of the clock-crossing FIFO comes from a flop of its own
+  (review item R32). Sign-off `crossings` passes on the placed database of 5f8cc21.
 - Murphi models of the prefetch protocol and of the lookup pipeline (`make model`), with every old rule shown
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
@@ -75,20 +77,17 @@ project's scripts:
 - Routing: one pass of detailed routing of the d6291cc placement left 609,813 violations, after global routing with
   74,758 overflow, 56% of it in and above the way-select channel between the upper data ways. The sign-off run
   found 8,776 shorts (lvs) and 26 DRC rules beyond those of stock blocks. Further passes and an ECO were not run.
-- Timing: -144.5 ps at placement (CI of 9b448b4), against -79.3 ps on d6291cc with the same RTL. The netlist
-  differs only by the renamed flops, which changed ABC's mapping (200,249 cells against 198,977), and the worst
-  path is now the core reset into the AW port stage. The sixth timing round (TRB ready without the core reset, the
-  fence at the function level in the release pick, the cache address registered a cycle ahead, the refill term from
-  the bank that no grant reads) placed at -71.5 ps in the CI of 41a9ff2, but that placement failed the own
-  local-density check (padded registers at 50.3% against 48.2% over the core, 50.2% with 20 sites of padding), so
-  the round was reverted (9b448b4) and waits for a placement that keeps those registers sparse. Routed, -1,447.2 ps
-  from the detours.
+- Timing: -74.7 ps at placement (`make place` of 5f8cc21, TNS -23.0 ns, 1,220 failing endpoints). The sixth
+  timing round (TRB ready without the core reset, the fence at the function level in the release pick, the cache
+  address registered a cycle ahead, the refill term from the bank that no grant reads) is back in. Placement caps
+  global placement's density in the bins of the padded registers, which now pass the local-density check at 41.5%
+  against 48.1% (runs/local_density_placement.rst). The grant loop of the prefetch unit and the config address
+  into the event and lookup units lead. The last CI, of 9b448b4 without the round, placed at -144.5 ps. Routed,
+  -1,447.2 ps from the detours.
 - Size: 200,249 cells after synthesis against 150,000 allowed. The 36,254 flops (the plan estimated 16,000) and
   the 64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
   (runs/routing_memory.rst counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first
   synthesis, so the block stays at 16.
-- Crossings: synthesis recodes the fabric side's reset state machine of the clock-crossing FIFO, so the request
-  into its synchronizer is an OR of two state bits and can glitch. The request needs a register of its own.
 - The `rtl` check failed on the routed run because the netlist of d6291cc had 401 flops with internal names.
   Synthesis names them again since b2689c8, which has not yet been through a routed run.
 - Clock tree: 789.4 ps insertion and 448.7 ps skew routed, against 350 and 80. The tree builder left 307 ps of skew
