@@ -2,15 +2,9 @@ Timing round 6 with capped density at the padded registers
 ==========================================================
 
 The sixth timing round placed clk_core at -71.5 ps in the CI of 41a9ff2, but the floorplan check failed on local
-density:
-
-::
-
-   density: 50.3% in ... bins of padded registers, 48.2% over the free core
-   FAIL local-density: 1 problems
-
-Twenty sites of padding instead of sixteen gave 50.2%, so the round was taken back out (9b448b4). We put it back
-unchanged (987fc7a) and looked for the cause in the placement.
+density, with the padded registers at 50.3% against 48.2% over the free core. Twenty sites of padding instead of
+sixteen gave 50.2%, so the round was taken back out (9b448b4). We put it back unchanged (987fc7a) and looked for
+the cause in the placement.
 
 Cause
 -----
@@ -35,8 +29,7 @@ all                      75    50.3%    against 47.9% over the free core
 =======================  ====  =======  ============================
 
 Of the 50.3%, 23.2 points were combinational cells (names from the flattened netlist), 8.5 the doorbell flops,
-7.4 the event unit's flops and 5.3 buffers and inverters. The counters' bins were the densest, with their
-decrement logic packed at the target around them.
+7.4 the event unit's flops and 5.3 buffers and inverters. The counters' bins were the densest.
 
 Fix
 ---
@@ -44,16 +37,16 @@ Fix
 The local-density part of the placement script (eced28d) now runs a trial global placement at the same target
 density, without timing and stopped at 20% overflow. Every 10 um bin, on the check's grid, that holds a padded
 register then gets a soft placement blockage with a maximum density of nine tenths of the average over the free
-core divided by the target. Global placement fills the rest of the bin's sites with fixed dummies, so it packs
-the bin to about 0.9 times the average. Legalization skips soft blockages.
-The padding of 16 sites stays, and the check is unchanged. The placement log shows:
+core divided by the target. Global placement turns the rest of the bin's sites (36.1% in the run below) into
+fixed dummies, so it packs the bin to about 0.9 times the average. Legalization skips soft blockages. The padding
+of 16 sites stays, and the check is unchanged. The placement log shows:
 
 ::
 
    place: 3086 registers padded
    place: 89 bins of padded registers capped at 63.9% for global placement
 
-The trial placement adds one more global placement without timing, a few minutes at this size.
+The trial placement and the blockages take about a minute and a half with 4 threads.
 
 Other changes
 -------------
