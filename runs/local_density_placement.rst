@@ -73,13 +73,15 @@ CI of 41a9ff2 (from the CI record)      -71.5     -20.5     --       --         
 4b433bd, padding only                   -68.2     -6.7      395      198,963      233,618   3.6%   --
 4b433bd, capped bins (eced28d)          -75.2     -11.7     607      198,963      231,717   3.7%   39.0 / 47.9%
 doorbell copy (5f8cc21)                 -74.7     -23.0     1,220    199,050      233,124   3.8%   41.5 / 48.1%
+5f8cc21, padding only (one-off)         -76.5     -27.5     1,639    199,050      233,658   4.0%   48.2 / 48.2%
+5f8cc21, cap at the average (one-off)   -75.7     -42.7     2,127    199,050      235,074   3.8%   44.4 / 49.2%
 ======================================  ========  ========  =======  ===========  ========  =====  =============
 
-clk_fabric had +826.6 ps, +829.9 ps and +943.1 ps of slack in the last three rows. With capped bins the
-check gave 39.0% in 98 bins (doorbell 39.2%, port remap 28.5%, counters 41.9%) and all eight floorplan checks
-passed. On the last row's database ``signoff run --early`` passed placement, exceptions, constrained and sdc.
+clk_fabric had +826.6 ps, +829.9 ps, +943.1 ps, +952.7 ps and +927.0 ps of slack in the last five rows. With
+capped bins (eced28d) the check gave 39.0% in 98 bins (doorbell 39.2%, port remap 28.5%, counters 41.9%) and all eight floorplan checks
+passed. On the database of 5f8cc21 ``signoff run --early`` passed placement, exceptions, constrained and sdc.
 
-The worst groups of the last row, from the placement's report by unit:
+The worst groups of the placement of 5f8cc21, from the report by unit:
 
 ::
 
@@ -90,9 +92,14 @@ The worst groups of the last row, from the placement's report by unit:
    clk_core     u_event          u_event               24     -67.1  u_event.load_target[0]$_DFF_P_/QN -> u_event.event_read_data[29]$_SDFF_PN0_/D
    clk_core     u_regs           u_lookup              32     -66.8  u_regs.cfg_address[6]$_DFFE_PP_/QN -> u_lookup.scan_rd_req_address[17]$_DFFE_PP_/D
 
+The two one-off rows placed the netlist of 5f8cc21 from the same power-grid database, with the placement
+script of 9b448b4 and with the cap at the full average instead of nine tenths. The first fails the check again
+(48.2% against 48.2%), so padding alone still does not hold these registers sparse. Of the three placements of
+this netlist, the capped bins at nine tenths gave the best TNS.
+
 The doorbell copy took the config address group from 42 failing paths at -75.2 ps to 2 at -72.0 ps. The grant
 loop (ring eligibility through the pick back into the eligibility flops) now leads with 609 failing paths against
-429 in the row before, and the lookup into the prefetch unit has 350, where it had none, so TNS doubled. Between two
+429 on eced28d, and the lookup into the prefetch unit has 350, where it had none, so TNS doubled. Between two
 placements of nearly the same netlist the worst slack of a group moves by several picoseconds, and one run each
 cannot tell the copy's effect on those groups from that spread.
 
@@ -103,8 +110,9 @@ equivalent against two), so the fill-request survivor of the first is not shown 
 Open
 ----
 
-- The target of -59 ps at placement is not met.
+- clk_core still misses by 74.7 ps at placement. No change here reached the grant loop, which leads.
 - On the RTL of 4b433bd the config address into the prefetch unit's fast-path flags went from -41.7 ps to
-  -75.2 ps with the capped bins. The doorbell's ring compares most likely share those bins with its flops and
-  were spread with them. This was not checked cell by cell.
+  -75.2 ps with the capped bins, and the worst slack from -68.2 to -75.2 ps. On the netlist of 5f8cc21 padding
+  alone placed worse than the capped bins. Three placements of one netlist spread by 1.8 ps in WNS and by 20 ns
+  in TNS, so single runs do not show what the cap costs in timing.
 - No clock tree or routing was run on these placements.
