@@ -79,7 +79,8 @@ doorbell copy (5f8cc21)                 -74.7     -23.0     1,220    199,050    
 
 clk_fabric had +826.6 ps, +829.9 ps, +943.1 ps, +952.7 ps and +927.0 ps of slack in the last five rows. With
 capped bins (eced28d) the check gave 39.0% in 98 bins (doorbell 39.2%, port remap 28.5%, counters 41.9%) and
-all eight floorplan checks passed. On the database of 5f8cc21 ``signoff run --early`` passed placement, exceptions, constrained and sdc.
+all eight floorplan checks passed. On the database of 5f8cc21 ``signoff run --early`` passed placement,
+exceptions, constrained and sdc.
 
 The worst groups of the placement of 5f8cc21, from the report by unit:
 
