@@ -13,6 +13,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode holds the test inputs high
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive while the chains shift. Timed as ports, each reset would also carry the
+# shift budget of 2.5 ns into the one-period bound of its synchronizer and could never pass.
+set_case_analysis 1 [get_ports {rst_core_n rst_fabric_n}]
 
 source constraints/common.sdc
 

@@ -101,3 +101,41 @@ proc report_clock_tree {file} {
   }
   close $stream
 }
+
+# Cells between the given SRAMs' signal pins and the first registers on either side
+proc sram_cone_cells {macros} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach name $macros {
+    set macro [$block findInst $name]
+    if {$macro eq "NULL"} {
+      error "no macro $name"
+    }
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      set forward [$iterm isOutputSignal]
+      set front [list [$iterm getNet]]
+      while {[llength $front]} {
+        set next {}
+        foreach net $front {
+          foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {$forward ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+            if {[dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] $inst
+            set master [[$inst getMaster] getName]
+            if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} continue
+            foreach other [$inst getITerms] {
+              if {[$other getNet] eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
+              if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend next [$other getNet] }
+            }
+          }
+        }
+        set front $next
+      }
+    }
+  }
+  return [dict values $cells]
+}
