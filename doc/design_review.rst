@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 through it step by step, recomputed its budgets and reported only faults they could show, and the plan was then
 fixed. R1 to R16 come from that review. R17 to R22 come from a second review of the fixed plan, and each became a
 rule of the design. R23 to R26 were found by the models and the bench, R27 to R31 while the RTL was reworked
-for timing, and R32 by the first sign-off run of a routed database. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
+for timing, and R32 and R33 by the first sign-off runs of a routed database. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
 Alshain-XHCI interface. Nothing in the requirements was eased by any fix.
 
 Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are the two Murphi models run by
@@ -248,3 +248,11 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
        through the inverter of its QN pin, and no gate of the state register lies between.
      - sign-off ``crossings``, with the crossing listed on ``u_cdc_fifo.fabric_request``; ``+test=reset_fabric``,
        ``+test=power_up``
+   * - R33
+     - In shift mode both resets carried the shift budget of 2.5 ns as ports and also the bound of one core period
+       from the common constraints, so the path into each reset synchronizer could never pass (-2,039 ps at SS on
+       ``rst_core_n``, whatever the layout).
+     - low
+     - The shift constraints hold both resets inactive by case analysis, as the tester does while the chains
+       shift. The reset crossings keep their bound in ``func``.
+     - sign-off ``sdc``, ``constrained`` and ``exceptions`` (early run on a placed database); ``slack`` in shift

@@ -358,7 +358,8 @@ Completion stream    1,176     470          671           470            671
 
 "Left" is the period less the budget and the setup uncertainty. The tightest is the AXI input at 491 ps, so the AXI
 port registers sit in the 25 um band under their pins. In ``func`` the resets, test and scan ports get 470 ps each
-way, and in ``shift`` every port gets 2.5 ns of the 10 ns period.
+way, and in ``shift`` every port gets 2.5 ns of the 10 ns period. The resets are held inactive in ``shift``, as the
+tester holds them while the chains shift, because their synchronizers allow one core period (R33).
 
 The way select of cycle 5 is the path that cannot be split:
 

@@ -51,6 +51,11 @@ CI of 9b448b4            placement     -144.5    -139.8    --      --        -- 
 Padding only, 4b433bd    placement     -68.2     -6.7      --      --        --       44,401      local_density_placement.rst
 Capped bins, eced28d     placement     -75.2     -11.7     --      --        --       44,248      local_density_placement.rst
 Doorbell copy, 5f8cc21   placement     -74.7     -23.0     --      --        --       44,361      local_density_placement.rst
+Fence 40 um, d6291cc     placement     -209.1    -261.1    --      --        --       45,285      way_select_fence.rst
+Fence 40 um, d6291cc     clock tree    -263.4    -516      -66.0   --        --       --          way_select_fence.rst
+Fence 40 um, d6291cc     global route  -1,401.1  -6,061    -594.5  22,264    --       --          way_select_fence.rst
+Fence 28 um, d6291cc     placement     -244.3    -468.1    --      --        --       44,930      way_select_fence.rst
+Fence 28 um, d6291cc     clock tree    -274.4    -607      0.3     --        --       --          way_select_fence.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were

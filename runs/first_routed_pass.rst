@@ -119,11 +119,51 @@ ir          fail    4.31% on VDD, 4.24% on VSS (30.2 and 29.7 mV) against 2.4%, 
 ==========  ======  ===============================================================================
 
 The IR figures are estimates, because they rest on the assumed SRAM power. The maps show the worst drop in each
-2 um bin, green at none and red at the worst (runs/first_routed_pass_ir_VDD.png and _VSS.png). The run had not
-ended when this record was written, about 100 minutes in: routing, power, slack, clocks, sdc,
-constrained, exceptions, levels, goals, faults and record had not reported, and the own checks and IR maps that
-make runs after it had not started. The maps were made by hand from the sign-off's node voltages with
-scripts/ir_map.py, as ``make ir-maps`` does.
+2 um bin, green at none and red at the worst (runs/first_routed_pass_ir_VDD.png and _VSS.png). The run was stopped about
+100 minutes in, before routing, power, slack, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record had reported, and before the own checks and IR maps that make runs after it. The maps were made by hand from
+the sign-off's node voltages with scripts/ir_map.py, as ``make ir-maps`` does.
+
+Remaining checks
+~~~~~~~~~~~~~~~~
+
+The checks that had not reported were run later on the same database and GDS, with the configuration of ccaecd8
+(which equals that of 15bd695): ``signoff run --only
+routing,antenna,power,slack,clocks,sdc,constrained,exceptions,levels,goals,faults,record -j 4``, and, because
+goals reads the bench's figures of its own run, ``--only frozen,rebuilt,bench,goals -j 2``. Every check of the
+sign-off command has now given a verdict on this database, across the three runs, though not in one run and
+without the routing check's rules item.
+
+===========  ======  ===============================================================================
+Check        Result  Items and cause
+===========  ======  ===============================================================================
+power        pass    4 of 4; 112.2 mW over the virus window (15,807 to 21,807 ns), an estimate,
+                     because the SRAM power is the assumed figure and glitch power is left out
+slack        open    20 of 36; setup -1,445.4 ps at SS in ``func`` (14,166 of 75,091 endpoints), hold
+                     -324.2 ps at FF (2,075 endpoints, scan paths in the prefetch ring table), pulse
+                     width -490 ps at clock pins behind 1 ns clock slews; in ``shift`` setup -2,039 ps on
+                     the reset inputs alone (R33)
+routing      open    4 of 6; 139,533 shorts; the rules item did not run, because the tool process of one
+                     tile was killed by signal 9 while other runs shared the machine
+clocks       fail    11 of 16; skew at the port registers 224.4 ps against 58.8 ps at SS (224 of 1,124
+                     registers), clock slew up to 1,025.6 ps against 60 ps at TT (4,841 of 36,254 pins)
+sdc          pass    23 of 23
+constrained  pass    19 of 19
+exceptions   pass    3 of 3
+goals        open    2 of 4; doorbell_rate 1.0 and trb_fetch_rate 1.0 pass, descriptor_rate 0.9811 and
+                     hit_latency 11 are on the pending list
+record       fail    runs/signoff.csv has no row yet, since no run was recorded
+antenna      n/a     the kit has no antenna rules
+levels       n/a     no hardened block
+faults       n/a     no project fault is listed
+frozen       n/a     nothing is frozen
+rebuilt      n/a     no committed view is listed
+===========  ======  ===============================================================================
+
+The shift-mode setup miss is a fault of the constraints, not of the layout: each reset carried the 2.5 ns shift
+budget into a bound of one core period. Shift mode now holds both resets inactive (R33), and an early run on a
+placed database passes sdc, constrained and exceptions with it. The record check needs a run with ``--record``,
+which waits for a routed database whose figures are worth keeping.
 
 Fixes that followed
 -------------------
@@ -139,6 +179,9 @@ Fixes that followed
   after repair -193.3 ps (-167.5).
 - Final stage (15bd695). The tree names its buffers and their output nets alike, which Verilog does not allow in
   one module, so sign-off's reading of the final netlist stopped. 9,665 nets are renamed.
+- Clock-crossing FIFO (4b433bd). The fabric request has its own flop (R32). Sign-off crossings passes 9 of 9 on a
+  placed database of that RTL (runs/local_density_placement.rst).
+- Shift constraints (fb63e3a). Both resets are held inactive in shift mode (R33).
 
 Not done
 --------
@@ -150,3 +193,5 @@ Not done
   registers at 50.3% against 48.2%, and 50.2% with 20 sites of padding), so it was reverted in 9b448b4. With the
   renamed flops alone, the CI of 9b448b4 placed at -144.5 ps (TNS -139.8 ns, 2,250 failing, 200,249 cells), against
   -79.3 ps for the same RTL before; the worst path is the core reset into the AW port stage.
+  The round is back on main since 4ec1b5c, with the padded registers' bins capped during global placement
+  (runs/local_density_placement.rst).
