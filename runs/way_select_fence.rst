@@ -41,6 +41,7 @@ Fence, 40 um                clock tree    -263.4    -515.9     -66.0   --       
 Fence, 40 um                global route  -1,401.1  -6,061.0   -594.5  22,264    4.31        71 min
 Fence, 28 um                placement     -244.3    -468.1     --      --        --          12 min
 Fence, 28 um                clock tree    -274.4    -607.0     0.3     --        --          21 min
+Fence, 28 um                global route  -3,444.9  -6,298.8   -1,451  15,636    4.41        63 min
 ==========================  ============  ========  =========  ======  ========  ==========  ========
 
 The hold column of the tree rows is where hold repair stopped. The fenced 40 um run stopped with 902 hold
@@ -63,10 +64,15 @@ horizontal, in a column from x 160 to 220 um, over the right-hand data ways and 
 interrupter state SRAM stands under them. Wires between the west and east halves of the die cross the cache block
 on M6 alone, because the SRAMs block M2 to M4, and below the block the interrupter state closes the last gap.
 
+The 28 um run with the interrupter state moved east cleared the south. Its horizontal overflow now lies only over
+the two columns of data ways (x 100 to 140 um and 160 to 200 um, y 100 to 260 um), and the total fell to 15,636.
+Its slack at global routing, -3,444.9 ps, was not analysed.
+
 Findings
 --------
 
 - The fence cures the channel. Overflow fell to 30% of the reference, and all but 303 of it is horizontal.
+- Moving the interrupter state out from under the data ways removed the overflow in the south.
 - It costs timing everywhere, not only in the cache. The worst placed paths moved from the grant loop (-79.3 ps)
   to the config bus into the prefetch flags (-209.1 ps), completions into the event unit, scan enable into the
   moderation counters and the core reset into the write-back data. Wire length grew by 9% at global routing,
@@ -78,6 +84,5 @@ Findings
 Not done
 --------
 
-- The 28 um run's global routing had not ended when this record was written.
 - No fence that keeps the prefetch registers near the middle, such as a channel fence on the lower ways only, or
   a region for the fetch-address registers next to the channel, was tried.
