@@ -60,9 +60,9 @@ Closed:
 - Self-checking testbench with its reference model: all twelve runs pass. `+test=fence` now bounds each open
   function's wait while it holds a TRB, which the interface states, instead of a count of 40 descriptors that the
   bench had chosen and that failed on 12 of 21 seeds; it passes without a seed and with seeds 1 to 80.
-- Mutants pass and run in CI: 27 of 30 over all modules and 20 of 20 in control logic (CI of fb63e3a). The credit-bit mutant of
-  the arbiter is now caught by `+test=reset_fabric`, which bounds runs of grants by weight while another function
-  holds TRBs in both prefetch banks (the rule as doc/interface.rst now states it).
+- Mutants pass and run in CI: 27 of 30 over all modules and 20 of 20 in control logic (CI of fb63e3a). The
+  credit-bit mutant of the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while
+  another function holds TRBs in both prefetch banks (the rule as doc/interface.rst now states it).
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views. Detailed routing
   runs pass by pass with 3 x 3 workers, because the router's stock workers outgrew the 47 GB machine
   (runs/first_routed_pass.rst).
@@ -87,19 +87,21 @@ project's scripts:
   machine. Further passes and an ECO were not run. The placer had filled the channel with 1,954 of the prefetch
   unit's fetch-address registers and their multiplexers. A fence that keeps only the way-select logic there
   (`WAY_SELECT_FENCE=1`) cut global-routing overflow to 22,264, but cost more than 100 ps at placement, so it is
-  off (runs/way_select_fence.rst). What remains is horizontal, where west-east wires cross the cache block.
+  off (runs/way_select_fence.rst). What remains is horizontal, where west-east wires cross the cache block. With a
+  28 um channel and the interrupter state moved east of the data ways, the fenced run's overflow fell to 15,636,
+  all over the two columns of data ways.
 - Clocks: sign-off measured 224.4 ps of skew at the port registers against 58.8 ps and clock slews up to 1,025.6 ps
   against 60 ps on the first routed database.
 - Record: runs/signoff.csv holds no recorded run yet.
 - Timing: -74.7 ps at placement (CI of fb63e3a, TNS -23.0 ns, 1,220 failing endpoints, equal to `make place` of
-  5f8cc21). The sixth
-  timing round (TRB ready without the core reset, the fence at the function level in the release pick, the cache
-  address registered a cycle ahead, the refill term from the bank that no grant reads) is back in. Placement caps
+  5f8cc21). The sixth timing round (TRB ready without the core reset, the fence at the function level in the
+  release pick, the cache address registered a cycle ahead, the refill term from the bank that no grant reads) is
+  back in. Placement caps
   global placement's density in the bins of the padded registers, which now pass the local-density check at 41.5%
   against 48.1% (runs/local_density_placement.rst). The grant loop of the prefetch unit and the config address
   into the event and lookup units lead. Routed, -1,445.4 ps in sign-off from the detours, with hold at -324.2 ps.
-- Size: 199,050 cells after synthesis (CI of fb63e3a) against 150,000 allowed. The 36,290 flops (the plan estimated 16,000) and
-  the 64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
+- Size: 199,050 cells after synthesis (CI of fb63e3a) against 150,000 allowed. The 36,290 flops (the plan
+  estimated 16,000) and the 64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
   (runs/routing_memory.rst counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first
   synthesis, so the block stays at 16.
 - The `rtl` check failed on the routed run because the netlist of d6291cc had 401 flops with internal names.
