@@ -57,6 +57,7 @@ Fence 40 um, d6291cc     global route  -1,401.1  -6,061    -594.5  22,264    -- 
 Fence 28 um, d6291cc     placement     -244.3    -468.1    --      --        --       44,930      way_select_fence.rst
 Fence 28 um, d6291cc     clock tree    -274.4    -607      0.3     --        --       --          way_select_fence.rst
 Fence 28 um, d6291cc     global route  -3,444.9  -6,299    -1,451  15,636    --       --          way_select_fence.rst
+Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        --       44,370      way_select_fence.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were

@@ -42,6 +42,7 @@ Fence, 40 um                global route  -1,401.1  -6,061.0   -594.5  22,264   
 Fence, 28 um                placement     -244.3    -468.1     --      --        --          12 min
 Fence, 28 um                clock tree    -274.4    -607.0     0.3     --        --          21 min
 Fence, 28 um                global route  -3,444.9  -6,298.8   -1,451  15,636    4.41        63 min
+Cap 25%, 40 um              placement     -116.4    -60.6      --      --        --          14 min
 ==========================  ============  ========  =========  ======  ========  ==========  ========
 
 The hold column of the tree rows is where hold repair stopped. The fenced 40 um run stopped with 902 hold
@@ -68,6 +69,26 @@ The 28 um run with the interrupter state moved east cleared the south. Its horiz
 the two columns of data ways (x 100 to 140 um and 160 to 200 um, y 100 to 260 um), and the total fell to 15,636.
 Its slack at global routing, -3,444.9 ps, was not analysed.
 
+A third run replaced the fence by a soft placement blockage over the same box with a maximum density of 25%, from a
+copy of the placement script of ccaecd8 that was not kept. That leaves room for the way-select logic after repair
+(about 450 um2) and for a third of the other logic that had sat there. Global placement left 5,839 cells (650 um2)
+in the channel, 101 of them fetch-address registers, and placement ended at -116.4 ps. It was not taken through
+the tree or global routing, because the detailed route below held most of the machine's memory.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The global routes of the fenced 40 um run went into one pass of detailed routing with 3 x 3 workers
+(``DRT_STEPS=1``, 6 threads), as in the first routed pass. Its violation count grew more slowly than the first
+routed pass's at the same points of the pass, and its memory stayed near 40 GB up to 70%, against a peak of 48.7 GB
+in the first routed pass::
+
+   Completing 10% with 24250 violations.
+   Completing 50% with 218676 violations.      (first routed pass: 330,714)
+   Completing 70% with 288085 violations.
+
+The pass had not ended when this record was written.
+
 Findings
 --------
 
@@ -79,7 +100,7 @@ Findings
   because the 1,954 fetch-address registers that had sat in the channel, with their multiplexers, left the middle
   of the die.
 - Placement timing at this size varies by tens of picoseconds from run to run (runs/local_density_placement.rst),
-  but both fenced runs lost more than 100 ps, so the fence stays off by default.
+  but both fenced runs lost more than 100 ps, so the fence stays off by default. The capped run lost 37 ps.
 
 Not done
 --------
