@@ -80,8 +80,8 @@ Detailed routing
 
 The global routes of the fenced 40 um run went into one pass of detailed routing with 3 x 3 workers
 (``DRT_STEPS=1``, 6 threads), as in the first routed pass. It had more violations than the first routed pass at
-10% of the pass (24,250 against 10,784) but a third fewer at 50% and 90%, and its memory stayed between 39 and 46 GB
-up to 90% (with a swap file this time), against a peak of 48.7 GB in the first routed pass::
+10% of the pass (24,250 against 10,784) but a third fewer at 50% and 90%, and its resident memory reached 46 GB by 80%
+of the pass (with a swap file this time), against a peak of 48.7 GB in the first routed pass::
 
    Completing 10% with 24250 violations.       (first routed pass: 10,784)
    Completing 50% with 218676 violations.      (first routed pass: 330,714)
