@@ -54,6 +54,7 @@ Doorbell copy, 5f8cc21   placement     -74.7     -23.0     --      --        -- 
 Fence 40 um, d6291cc     placement     -209.1    -261.1    --      --        --       45,285      way_select_fence.rst
 Fence 40 um, d6291cc     clock tree    -263.4    -516      -66.0   --        --       --          way_select_fence.rst
 Fence 40 um, d6291cc     global route  -1,401.1  -6,061    -594.5  22,264    --       --          way_select_fence.rst
+Fence 40 um, d6291cc     detail route  --        --        --      --        422,973  --          way_select_fence.rst
 Fence 28 um, d6291cc     placement     -244.3    -468.1    --      --        --       44,930      way_select_fence.rst
 Fence 28 um, d6291cc     clock tree    -274.4    -607      0.3     --        --       --          way_select_fence.rst
 Fence 28 um, d6291cc     global route  -3,444.9  -6,299    -1,451  15,636    --       --          way_select_fence.rst

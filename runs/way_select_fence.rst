@@ -87,8 +87,11 @@ of the pass (with a swap file this time), against a peak of 48.7 GB in the first
    Completing 50% with 218676 violations.      (first routed pass: 330,714)
    Completing 70% with 288085 violations.
    Completing 90% with 333794 violations.      (first routed pass: 533,239)
+   [INFO DRT-0199]   Number of violations = 422973.
+   [INFO DRT-0267] cpu time = 09:58:31, elapsed time = 01:44:59, memory = 41634.09 (MB), peak = 46780.36 (MB)
 
-The pass had not ended when this record was written.
+The pass ended with 422,973 violations, against 609,813 in the first routed pass, in 105 minutes against 65 with
+14 threads. Its timing after extraction had not been reported when this record was written.
 
 Findings
 --------

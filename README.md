@@ -87,7 +87,8 @@ project's scripts:
   machine. Further passes and an ECO were not run. The placer had filled the channel with 1,954 of the prefetch
   unit's fetch-address registers and their multiplexers. A fence that keeps only the way-select logic there
   (`WAY_SELECT_FENCE=1`) cut global-routing overflow to 22,264, but cost more than 100 ps at placement, so it is
-  off (runs/way_select_fence.rst). What remains is horizontal, where west-east wires cross the cache block. With a
+  off (runs/way_select_fence.rst). One detailed-routing pass on its global routes left 422,973 violations
+  against 609,813. What remains is horizontal, where west-east wires cross the cache block. With a
   28 um channel and the interrupter state moved east of the data ways, the fenced run's overflow fell to 15,636,
   all over the two columns of data ways.
 - Clocks: sign-off measured 224.4 ps of skew at the port registers against 58.8 ps and clock slews up to 1,025.6 ps
