@@ -242,10 +242,11 @@ ir-maps:
 
 # SIGN-OFF
 # Rebuilds every stage whose inputs changed, then runs the sign-off command, each own check and the IR maps,
-# and fails if any of them failed
+# and fails if any of them failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(GDS) $(VIEWS)
 	@status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS) ir-maps; do \
 	  $(MAKE) --no-print-directory $$check CHECK_FLOORPLAN_DB=$(FINAL_DB) || status=1; \
 	done; \
