@@ -74,23 +74,25 @@ proc place_ram {name orientation x y} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
+# Data ways in one column on the west edge, pins east, so that the way-select logic sits in an open band beside
+# them and no wire between the west and east halves of the die has to cross the cache on M6 alone. The tag file
+# faces the column across the band, at its middle, where the four ways' read data meet.
 set way_width 33.25
 set way_height 46.8
-set channel 40.0
-set north_band 27.0
-set ways_left [expr {($core_width - 2 * $way_width - $channel) / 2 - 8.0}]
-set ways_right [expr {$ways_left + $way_width + $channel}]
-set ways_top [expr {$core_height - $north_band - $way_height}]
-set ways_bottom [expr {$ways_top - $way_height - 2.16}]
-place_ram u_ctx_cache.u_way0.u_macro MY $ways_left $ways_top
-place_ram u_ctx_cache.u_way1.u_macro R0 $ways_right $ways_top
-place_ram u_ctx_cache.u_way2.u_macro MY $ways_left $ways_bottom
-place_ram u_ctx_cache.u_way3.u_macro R0 $ways_right $ways_bottom
-place_ram u_ctx_cache.u_tags.u_macro R0 [expr {$ways_left + $way_width + ($channel - 8.36) / 2}] \
-  [expr {$ways_bottom - 28.0 - 2.16}]
+set way_band 40.0
+set column_top [expr {$core_height - 12.0}]
+set column_bottom [expr {$column_top - 4 * $way_height - 3 * 2.16}]
+set way_y $column_top
+foreach way {0 1 2 3} {
+  set way_y [expr {$way_y - $way_height}]
+  place_ram u_ctx_cache.u_way$way.u_macro MY 0.0 $way_y
+  set way_y [expr {$way_y - 2.16}]
+}
+set tags_x [expr {$way_width + $way_band}]
+place_ram u_ctx_cache.u_tags.u_macro R0 $tags_x [expr {($column_top + $column_bottom) / 2 - 14.0}]
 
-# Slot table between the arbiter and the cache block, pins towards the arbiter
-place_ram u_remap.u_slot_table.u_macro R0 [expr {$ways_left - 16.72 - 8.0}] [expr {$ways_bottom + 20.0}]
+# Slot table south of the cache band, pins towards the AHB side
+place_ram u_remap.u_slot_table.u_macro R0 [expr {$tags_x + 30.0}] 12.0
 
 # Prefetch banks facing each other across the descriptor channel, clear of the east pins
 set bank_channel 20.0
@@ -101,7 +103,7 @@ place_ram u_trb_prefetch.u_bank0.u_macro MY $bank0_x $banks_y
 place_ram u_trb_prefetch.u_bank1.u_macro R0 $bank1_x $banks_y
 
 # South: interrupter state beside the event logic, reverse map facing the completion pins
-place_ram u_event.u_interrupter_state.u_macro R0 [expr {$ways_right + 4.0}] 2.16
+place_ram u_event.u_interrupter_state.u_macro R0 173.6 2.16
 place_ram u_remap.u_reverse_map.u_macro MY [expr {$bank0_x + 4.0}] 2.16
 
 # Every macro placed, inside the core, on the row grid, and apart

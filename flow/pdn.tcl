@@ -64,8 +64,8 @@ proc add_straps {layer width spacing pitch from to origin} {
 
 # M5 and M7 run north to south. Sparse over the way-select channel and the descriptor channel, which carry
 # the 1,024 way read wires and the TRB read path, and dense elsewhere for the flop arrays.
-lassign [macro_box u_ctx_cache.u_way0.u_macro] - - way_channel_left -
-lassign [macro_box u_ctx_cache.u_way1.u_macro] way_channel_right - - ways_top
+lassign [macro_box u_ctx_cache.u_way0.u_macro] - - way_channel_left ways_top
+lassign [macro_box u_ctx_cache.u_tags.u_macro] way_channel_right - - -
 lassign [macro_box u_trb_prefetch.u_bank0.u_macro] - - bank_channel_left -
 lassign [macro_box u_trb_prefetch.u_bank1.u_macro] bank_channel_right - - -
 foreach {layer width spacing dense sparse} {M5 0.12 0.072 5.4 16.2 M7 0.544 0.544 10.8 21.6} {
