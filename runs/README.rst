@@ -58,6 +58,12 @@ Fence 40 um, d6291cc     detail route  --        --        --      --        422
 Fence 28 um, d6291cc     placement     -244.3    -468.1    --      --        --       44,930      way_select_fence.rst
 Fence 28 um, d6291cc     clock tree    -274.4    -607      0.3     --        --       --          way_select_fence.rst
 Fence 28 um, d6291cc     global route  -3,444.9  -6,299    -1,451  15,636    --       --          way_select_fence.rst
+2 x 2, f3a3dc9           placement     -74.7     -23.0     --      --        --       44,361      west_column_floorplan.rst
+2 x 2, f3a3dc9           clock tree    -153.7    -219      -42.0   --        --       47,508      west_column_floorplan.rst
+2 x 2, f3a3dc9           global route  -1,187.4  -3,414    -250.0  23,218    --       --          west_column_floorplan.rst
+West column, d976c83     placement     -54.6     -24.8     --      --        --       44,826      west_column_floorplan.rst
+West column, d976c83     clock tree    -47.6     -11.3     12.7    --        --       47,424      west_column_floorplan.rst
+West column, d976c83     global route  -523.1    -561      -83.5   741       --       --          west_column_floorplan.rst
 Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        --       44,370      way_select_fence.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
