@@ -312,13 +312,16 @@ Pins per edge
 ======  ====================================================  ====  ===========  ==========  =========
 Edge    Ports                                                 Pins  Length (um)  um per pin  Layer
 ======  ====================================================  ====  ===========  ==========  =========
-North   AXI4: AW 80, W 147, B 10, AR 80, R 139                456   250          0.55        M5
-East    descriptor 162 (upper half), completion 98 (lower)    260   208          0.64, 1.06  M4
-West    AHB-Lite 89, clocks and resets 4, test 34             127   208          1.64        M4
-South   none                                                  0     250
+North   AXI4: AW 80, W 147, B 10, AR 80, R 139                456   269          0.59        M5
+East    descriptor 162 (upper half), completion 98 (lower)    260   124, 124     0.77, 1.27  M4
+West    AHB-Lite 89, clocks and resets 4, test 34             127   50           0.39        M4
+South   none                                                  0     317
 ======  ====================================================  ====  ===========  ==========  =========
 
-The densest edge, the north, places a pin every 11 M5 tracks (0.048 um pitch), so pin room is not a constraint. The load is on routing behind the north and east edges, which the floorplan keeps free of straps.
+The lengths are those of the held outline (die 317.4 x 264.9 um). The data ways stand along the west edge from
+56 um up, so the west pins share the 50 um below them, and the AXI pins start 10 um east of the column. The densest
+edge, the west, places a pin every 8 M4 tracks (0.048 um pitch), so pin room is not a constraint. The load is on
+routing behind the north and east edges, which the floorplan keeps free of dense straps.
 
 Bumps
 ~~~~~
@@ -375,7 +378,7 @@ Left for tag compare, hit vector and way select     876
 
 With the 5% late derate, 876 ps is 834 ps of SS delay, about 23 gate levels at 35 ps. The path needs about 12 (an
 XNOR, a four-level AND tree over tag and valid, four buffer levels to fan each hit bit out to 256 selectors, and an
-AND-OR over the four ways), about 420 ps, so about half the budget is left for the channel wires and the skew
+AND-OR over the four ways), about 420 ps, so about half the budget is left for the band's wires and the skew
 between the macro clock pins and the capture registers. The grant of cycle 3 is a 16-way pick of functions and an
 8-way pick of rings (16-way at N = 8) from registered eligibility bits, about 15 levels or 550 ps. Crossings between the clocks are
 bounded at one core period, 1.176 ns.
@@ -421,23 +424,26 @@ Floorplan
 ==============  ============================================================================================
 Region          Contents
 ==============  ============================================================================================
-North band      25 um under the AXI pins: AXI master and port registers, fill register, refill write buffer
-Centre-north    four data ways in a 2 x 2 block (106.5 x 93.6 um), left column MY, right column R0, pins facing a
-                central channel of 40 um that holds tag compare, hit vector and way select, so the 1,024 read
-                wires stay inside it. The tag file (R0) sits at the south end of the channel
+North band      under the AXI pins, east of the data ways: AXI master and port registers, fill register,
+                refill write buffer
+West edge       the four data ways in one column (33.25 x 193.7 um, all MY), flush with the core's west edge
+                from 12 um below its top, pins facing east into a way-select band of 40 um that holds tag
+                compare, hit vector and way select. The tag file (R0) faces the column across the band at its
+                middle, where the read data of the four ways meet. The band is open to the north, south and
+                east, so no wire has to cross an SRAM to reach it
 East            the two prefetch banks facing each other across a channel of about 20 um (west bank MY, east
                 bank R0) that holds the TRB read path and descriptor assembly, descriptor pins above them and
                 completion pins below
 South           interrupter rows with the event unit and moderation counters, the reverse map (R0) by the
-                completion pins
-West            fabric band along the edge, then the FIFO, doorbell flops, port remap flops and arbiter, the slot
-                table (R0, pins toward the arbiter) between the arbiter and the cache block
+                completion pins, and the slot table (R0) with its pins toward the AHB side
+South-west      fabric band below the data ways, with the AHB, reset, test and clock pins on the west edge under
+                the column, then the FIFO, doorbell flops and port remap flops
 ==============  ============================================================================================
 
 Placement density over the doorbell, port remap and moderation counter flops is held below the average over the free
 core, because their clock buffers add local current peaks. Global placement is capped in every 10 um bin that holds
 one of these flops, by a partial placement blockage at nine tenths of the average, and the flops are padded by 16
-sites either side within their rows. The way-select channel, the prefetch channel and the bus corridors to the north
+sites either side within their rows. The way-select band, the prefetch channel and the bus corridors to the north
 and east edges are kept clear of dense straps.
 
 Power grid
@@ -458,7 +464,7 @@ M9      vertical    power only, a VDD and a VSS strap under every bump column
 ======  ==========  ============================================================================================
 
 - Every bump column and row holds both rails, so each gets a strap of each net.
-- M5, M6 and M7 straps run at twice their normal pitch over the way-select channel, the prefetch channel and the AXI
+- M5, M6 and M7 straps run at two to three times their normal pitch over the way-select band, the prefetch channel and the AXI
   and descriptor bus corridors, with their via stacks placed outside those areas, and at full pitch over the flop
   arrays.
 - The M6 to M7 vias use cuts at 0.078 um pitch and the M8 to M9 vias at 0.097 um (a 0.040 um cut with 0.057 um
