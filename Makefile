@@ -30,9 +30,6 @@ CORE_SIZE ?= 315.252 262.71
 # Registers whose placement density is held below the average
 SPARSE_REGISTERS := u_doorbell.* u_remap.port_map* u_event.g_moderation*
 
-# Fence of the way-select channel during global placement (flow/place.tcl)
-WAY_SELECT_FENCE ?= 0
-
 .PHONY: all synth floorplan pdn place ci early check-floorplan power-sources model clean FORCE
 all: place
 
@@ -56,7 +53,7 @@ $(BUILD)/pdn/inputs.sha: $(FLOORPLAN_DB) FORCE
 
 $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
 	$(call stamp,flow/place.tcl flow/platform.tcl flow/common.tcl flow/scan_stitch.tcl flow/pins.tcl flow/reports.tcl \
-	  constraints/func.sdc constraints/common.sdc $(PDN_DB),$(SPARSE_REGISTERS) $(WAY_SELECT_FENCE))
+	  constraints/func.sdc constraints/common.sdc $(PDN_DB),$(SPARSE_REGISTERS))
 
 # STAGES
 synth: $(NETLIST)
@@ -83,7 +80,7 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha
 place: $(PLACE_DB)
 $(PLACE_DB): $(BUILD)/place/inputs.sha
 	@echo "place: $(PDN_DB) -> $@"
-	@STAGE_DIR=$(@D) PDN_DB=$(PDN_DB) SPARSE_REGISTERS="$(SPARSE_REGISTERS)" WAY_SELECT_FENCE=$(WAY_SELECT_FENCE) \
+	@STAGE_DIR=$(@D) PDN_DB=$(PDN_DB) SPARSE_REGISTERS="$(SPARSE_REGISTERS)" \
 	  $(OPENROAD) flow/place.tcl > $(@D)/log 2>&1 || { tail -30 $(@D)/log; exit 1; }
 	@sed -n '/^reports/,$$p' $(@D)/log
 	@IMAGE_DB=$@ IMAGE_PNG=$(@D)/$(TOP).png openroad -python -no_init scripts/layout_image.py > $(@D)/image.log 2>&1 \

@@ -26,38 +26,6 @@ foreach pattern $::env(SPARSE_REGISTERS) {
 set_placement_padding -instances $sparse -left 16 -right 16
 puts "place: [llength $sparse] registers padded"
 
-# WAY-SELECT CHANNEL
-# With WAY_SELECT_FENCE at 1, the channel between the data ways holds only the logic between the cache SRAMs'
-# pins and their first registers (tag compare, way select, fill and write-back data), which leaves its tracks to
-# the 2,080 pins that face it. Left open, the placer fills it with the prefetch unit's fetch-address registers and
-# their read multiplexers, and global routing overflows there. The fence holds through global placement only, so
-# that repair and hold buffers may still go into the channel. It is off by default, because it cost more than
-# 100 ps at placement.
-set channel ""
-if {$::env(WAY_SELECT_FENCE)} {
-  set cache_rams {}
-  foreach way {0 1 2 3} {
-    lappend cache_rams u_ctx_cache.u_way$way.u_macro
-  }
-  set left_way [[$block findInst u_ctx_cache.u_way0.u_macro] getBBox]
-  set right_way [[$block findInst u_ctx_cache.u_way1.u_macro] getBBox]
-  set tag_file [[$block findInst u_ctx_cache.u_tags.u_macro] getBBox]
-  set halo [ord::microns_to_dbu 2.16]
-  set channel [odb::dbRegion_create $block way_select]
-  $channel setRegionType EXCLUSIVE
-  odb::dbBox_create $channel [expr {[$left_way xMax] + $halo}] [$tag_file yMin] \
-    [expr {[$right_way xMin] - $halo}] [$left_way yMax]
-  set channel_group [odb::dbGroup_create $channel way_select]
-  set channel_cells [sram_cone_cells [concat $cache_rams u_ctx_cache.u_tags.u_macro]]
-  set channel_area 0.0
-  foreach inst $channel_cells {
-    $channel_group addInst $inst
-    set master [$inst getMaster]
-    set channel_area [expr {$channel_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-  puts [format "place: %d cells, %.0f um2, fenced in the way-select channel" [llength $channel_cells] $channel_area]
-}
-
 # Trial placement at the target density used below
 global_placement -skip_io -density 0.58 -overflow 0.2
 
@@ -121,10 +89,6 @@ global_placement -skip_io -density $density
 source flow/pins.tcl
 global_placement -timing_driven -density $density -timing_driven_net_reweight_overflow {40}
 write_db $out_dir/global.odb
-if {$channel ne ""} {
-  odb::dbGroup_destroy $channel_group
-  odb::dbRegion_destroy $channel
-}
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

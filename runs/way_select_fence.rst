@@ -111,3 +111,6 @@ Not done
 
 - No fence that keeps the prefetch registers near the middle, such as a channel fence on the lower ways only, or
   a region for the fetch-address registers next to the channel, was tried.
+
+The fence option was removed once the data ways moved into one column on the west edge, which has no enclosed
+channel (runs/west_column_floorplan.rst).

@@ -139,8 +139,7 @@ An earlier, slower machine took 75.
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
 targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views`, `ir-maps`,
 `model` (needs the Debian package `rumur`), `power-sources`. `DRT_STEPS` bounds the detailed router's passes (six by
-default, of flow/route.tcl's schedule), and `WAY_SELECT_FENCE=1` fences the way-select channel during global
-placement.
+default, of flow/route.tcl's schedule).
 
 Tools: Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Tcl with tcllib, the ASAP7 platform of
 OpenROAD-flow-scripts, and the installed `signoff` command, which is the project's sign-off and is not part of this
