@@ -19,11 +19,14 @@ puts "final: $fillers fillers"
 
 # NET NAMES
 # The clock tree's own buffers share their names with their output nets, which Verilog does not allow in one
-# module, so such a net takes a suffix before the netlist is written
+# module, so such a net takes a suffix before the netlist is written. So does an internal net that kept a port
+# bit's name after repair buffered the port: written as axi_wstrb[12], it would join the port in the netlist.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
+  set port [$block findBTerm $name]
+  set port_clash [expr {$port ne "NULL" && [$port getNet] ne $net}]
+  if {[$block findInst $name] eq "NULL" && !$port_clash} continue
   set new_name ${name}_net
   if {[$block findNet $new_name] ne "NULL"} {
     error "final: cannot rename net $name, $new_name exists"
