@@ -303,8 +303,8 @@ Utilization counts cells with taps, buffers and the clock tree, not fill or deca
 - At 1.2:1, the width is the square root of 51,300 x 1.2, 248 um, and the height is 207 um.
 - Standard-cell density outside the macros: 16,850 / (51,300 - 11,877) = 43%.
 
-We plan the first floorplan at 250 x 208 um. It is provisional until the first routed pass and is fixed at RTL
-freeze from that pass.
+We planned the first floorplan at 250 x 208 um, provisional until the first routed pass. The outline proposed at
+RTL freeze from the first full sign-off run is given under Status below.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -553,13 +553,21 @@ Each rate is taken over at least 2,000 cycles.
 Status
 ------
 
-The RTL is not frozen. The first synthesis of the full RTL gave 327,799 cells and 49,518 um2 with the macros,
-against the 9,000 um2 of cells estimated above. With the later RTL rounds and synthesis flattened before mapping,
-the netlist of 47937ed is 190,635 cells, and placement misses the core clock by 256 ps (see the run records). The
-ring table with its per-ring control, the outstanding-descriptor table and the per-interrupter state in flops hold
-most of the cells, and 36,600 flops are more than twice the 16,000 estimated, so the estimates above do not hold
-for this RTL. Detailed routing of an earlier 298,000-cell placement ran out of the build machine's 47 GB, so no
-routed pass exists yet. The core is now 315.25 x 262.71 um, the 1.2:1 outline that gives 56% with the placed area
-of 26b4415 and 4% more for the clock tree and hold buffers, which puts the bumps in six columns and five rows. It is
-held while the RTL changes, so that the bump map and power sources stay put, and fixed at freeze from the first
-routed pass.
+The RTL is frozen at 5f8cc21. Later RTL changes need a reason from a report, a review or a failing test.
+
+The first synthesis of the full RTL gave 327,799 cells and 49,518 um2 with the macros, against the 9,000 um2 of
+cells estimated above. The frozen RTL synthesizes flat to 199,050 cells with 36,290 flops, more than twice the
+16,000 estimated, because the ring table with its per-ring control, the outstanding-descriptor table and the
+per-interrupter state sit in flops with wide read multiplexers. The estimates above therefore do not hold for
+this RTL.
+
+The first full sign-off run (d976c83) routed the frozen RTL in the held core of 315.25 x 262.71 um. Its routed
+database holds 35,547 um2 of cells with taps, the clock tree, repair and hold buffers, and 11,877 um2 of macros,
+57.3% of the held core. We therefore propose the outline for freeze from that run:
+
+- Core area: (35,547 + 11,877) / 0.56 = 84,686 um2.
+- At 1.2:1 on the row and site grid: 318.816 x 265.680 um (984 rows of 0.27 um), 55.99%.
+- The die grows by 3.6 um in width and 3.0 um in height, so the bump array, centred on it, keeps six columns and
+  five rows and moves by under 2 um.
+
+The held outline stays in the flow until a run on the proposed one exists.

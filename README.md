@@ -7,120 +7,101 @@ caches endpoint contexts in a 4-way cache, prefetches four TRBs for each of 128 
 to the protocol engine. Completions come back on a 96-bit stream and become event TRBs and interrupt messages,
 written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
-![Routed](runs/first_routed_pass.png)
+![Routed](runs/full_signoff_run.png)
 
-The picture is the first routed database (runs/first_routed_pass.rst): the CI placement of d6291cc after the clock
-tree, global routing and one pass of detailed routing with the flow of 15bd695. SRAMs are orange, registers dark
-blue, M8 and M9 supply straps red (VDD) and green (VSS), and the router's reported violations faint dark red, in
-the SRAM pin columns and the way-select channel. The core is 315.3 x 262.7 um.
+The picture is the routed database of the full sign-off run of d976c83 (runs/full_signoff_run.rst): the four data
+ways in one column on the west edge with the tag file across the way-select band from them, the prefetch banks in
+the east, the interrupter state, slot table and reverse map in the south. SRAMs are orange, registers dark blue,
+M8 and M9 supply straps red (VDD) and green (VSS), and the router's 243,083 violations faint dark red, spread over
+the cell rows. The core is 315.3 x 262.7 um.
 
-**The design is not signed off.** It is in its first full pass. A routed database, a GDS and the hand-off views
-exist, and every check of the sign-off command has given a verdict on them, but the route is one unrepaired pass
-with 609,813 violations, so routing, DRC, LVS, clocks and timing fail by wide margins. The netlist is four times the
-planned cell count, the core clock misses by 74.7 ps at placement, and the clock tree misses its insertion and skew
-targets. The outline and the RTL are not frozen.
+**The design is not signed off.** `make signoff` has run once from synthesis to the sign-off command's checks on
+d976c83, with one unrepaired pass of detailed routing, so routing, DRC, LVS and routed timing fail by wide margins.
+The netlist is four times the planned cell count. The RTL is frozen at 5f8cc21. The routed area asks for a slightly
+larger outline than the one held (57.3% against 56%), which is proposed below and not yet built.
 
 ## Targets and results
 
-Placement figures come from `make ci` on a clean checkout of fb63e3a with an empty HOME. Routed figures
-come from runs/first_routed_pass.rst, which ran the RTL and placement of d6291cc with the flow of 15bd695, then
-`make signoff` on 15bd695 and later the checks that run had not reached. Coverage and gate-level simulation are
-from that sign-off run.
+Placement figures come from `make ci` on a clean checkout of d71132f with an empty HOME (the placement equals that
+of d976c83). Routed figures come from the `make signoff` run of d976c83 (runs/full_signoff_run.rst).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -74.7 ps, TNS -23.0 ns, 1,220 failing endpoints at placement; -1,445.4 ps in sign-off after one routing pass of d6291cc (open) | runs/first_routed_pass.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | +943.1 ps at placement, +668.4 ps routed | runs/first_routed_pass.rst |
-| Hold at FF | slack >= 0 | hold repair after the tree stopped at -139.7 ps (7,694 buffers); -324.2 ps in sign-off of the first routed database (open) | runs/first_routed_pass.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 199,050 after synthesis, 233,124 placed (open) | CI |
-| Outline | 1.2:1, 56% utilization | 315.3 x 262.7 um core, 53.6% after placement | CI |
+| Core clock at SS | 850 MHz, WNS >= 0 | WNS -54.6 ps, TNS -24.8 ns, 1,063 failing endpoints at placement (within the 59 ps of the trial-netlist bound); -47.6 ps after the tree, -523.1 ps at global routing, -677.6 ps after one routing pass (open) | CI, runs/full_signoff_run.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | +946.6 ps at placement, +935.0 ps routed | CI, runs/full_signoff_run.rst |
+| Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin to within 2.3 ps (12.7 ps, 11,012 buffers); -83.5 ps estimated at global routing | runs/full_signoff_run.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 199,050 after synthesis, 233,079 placed, 259,175 routed with taps (open) | CI, runs/full_signoff_run.rst |
+| Outline | 1.2:1, 56% utilization | 315.3 x 262.7 um core, 54.1% after placement, 57.3% routed; 318.8 x 265.7 um proposed (open) | runs/full_signoff_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass) | CI |
-| Signal layers | M1 to M7 | set in the flow and held by the floorplan check; global routing ended with 74,758 overflow, the first routing pass with 609,813 violations (open) | runs/first_routed_pass.rst |
-| SLVT share | at most 32% of cells | 3.8% after placement, 7.2% routed | CI, runs/first_routed_pass.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | 448.7 ps / 789.4 ps routed; 278.4 / 623.7 ps on the tree of b7e002d (open) | runs/first_routed_pass.rst |
-| Static IR drop | 3% at 1.25 x virus power | 4.31% on VDD and 4.24% on VSS at the typical corner, against 2.4%, an estimate resting on the assumed SRAM power (open; maps in runs/) | runs/first_routed_pass.rst |
+| Signal layers | M1 to M7 | set in the flow and held by the floorplan check; 741 global-routing overflow, 243,083 violations after one detailed-routing pass (open) | runs/full_signoff_run.rst |
+| SLVT share | at most 32% of cells | 3.8% after placement, 6.2% routed | CI, runs/full_signoff_run.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 110.6 / 503.0 ps after the tree, 214.7 / 553.1 ps routed (open) | runs/full_signoff_run.rst |
+| Static IR drop | 3% at 1.25 x virus power | 4.31% on VDD and 4.24% on VSS on the first routed pass of the old floorplan, an estimate resting on the assumed SRAM power (open) | runs/first_routed_pass.rst |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9811 (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
-| Coverage | 90% of lines and branches | pass in the sign-off run of 15bd695 | runs/first_routed_pass.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30, 20 of 20 | CI |
-| Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass in the sign-off run of 15bd695 | runs/first_routed_pass.rst |
+| Coverage | 90% of lines and branches | pass | runs/full_signoff_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30, 19 of 20 | CI |
+| Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass | runs/full_signoff_run.rst |
 
 ## Status
 
 Closed:
 
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
+- RTL freeze at 5f8cc21. Later RTL changes need a reason from a report, a review or a failing test.
+- Floorplan with the data ways in one column on the west edge, pins facing an open way-select band
+  (runs/west_column_floorplan.rst). On the same netlist it cut global-routing overflow from 23,218 to 741 and took
+  placement from -74.7 to -54.6 ps, which meets the placement bound of the trial netlist.
 - The fabric side's request into the core synchronizer of the clock-crossing FIFO comes from a flop of its own
-  (review item R32). Sign-off `crossings` passes on the placed database of 5f8cc21.
+  (review item R32). Sign-off `crossings` passes 9 of 9 on the routed database of d976c83.
 - Murphi models of the prefetch protocol and of the lookup pipeline (`make model`), with every old rule shown
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
-- Self-checking testbench with its reference model: all twelve runs pass. `+test=fence` now bounds each open
-  function's wait while it holds a TRB, which the interface states, instead of a count of 40 descriptors that the
-  bench had chosen and that failed on 12 of 21 seeds; it passes without a seed and with seeds 1 to 80.
-- Mutants pass and run in CI: 27 of 30 over all modules and 20 of 20 in control logic (CI of fb63e3a). The
-  credit-bit mutant of the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while
-  another function holds TRBs in both prefetch banks (the rule as doc/interface.rst now states it).
+- Self-checking testbench with its reference model: all twelve runs pass. `+test=fence` bounds each open
+  function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds 1 to 80.
+- Mutants pass and run in CI: 27 of 30 over all modules and 19 of 20 in control logic (CI of d71132f, sign-off
+  1.6d). The credit-bit mutant of the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by
+  weight while another function holds TRBs in both prefetch banks.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views. Detailed routing
   runs pass by pass with 3 x 3 workers, because the router's stock workers outgrew the 47 GB machine
   (runs/first_routed_pass.rst).
-- `make signoff` has run on a routed database (15bd695), and the checks that it had not reached when it was
-  stopped were run on the same database later, so every check of the sign-off command has given a verdict there
-  (runs/first_routed_pass.rst), though not in one run. Gate-level simulation (24 of 24), coverage, equivalence,
-  structure, placement, macros, grid, parasitics, corners, power (112.2 mW at the virus load, an estimate), sdc,
-  constrained and exceptions passed.
-- Shift mode holds both resets inactive (review item R33). Sign-off had timed them with the 2.5 ns shift budget
-  against the one-period bound of their synchronizers, which no layout could meet.
-- Own checks: scan shift through all 16 chains (pass on the placement of f812c01), four-state reset in Icarus (the 9
-  control outputs known after reset on the synthesized netlist of f812c01), clock skew and insertion, SLVT share,
+- `make signoff` has run from synthesis to the sign-off command on one database (d976c83). In that run lock,
+  design, bench, coverage, placement, gatesim (24 of 24), grid, crossings and mutants passed. Structure and equiv
+  failed on two AXI write-strobe bits that the final netlist wrote under a port bit's name; the final stage renames
+  such nets since 804568d, and `structure` (7 of 7) and `equiv` (6 of 6) pass on the final database written again
+  by it.
+- Shift mode holds both resets inactive (review item R33).
+- Own checks: scan shift through all 16 chains, four-state reset in Icarus, clock skew and insertion, SLVT share,
   IR maps, and the floorplan and scan check in CI. Each was seen to fail on a bad input.
 
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Routing: one pass of detailed routing of the d6291cc placement left 609,813 violations, after global routing with
-  74,758 overflow, 56% of it in and above the way-select channel between the upper data ways. Sign-off found
-  139,533 shorts (routing), 8,776 shorts (lvs) and 26 DRC rules beyond those of stock blocks; the routing check's
-  rules item did not run, because its tool process for one tile was killed by signal 9 while other runs shared the
-  machine. Further passes and an ECO were not run. The placer had filled the channel with 1,954 of the prefetch
-  unit's fetch-address registers and their multiplexers. A fence that keeps only the way-select logic there
-  (`WAY_SELECT_FENCE=1`) cut global-routing overflow to 22,264, but cost more than 100 ps at placement, so it is
-  off (runs/way_select_fence.rst). One detailed-routing pass on its global routes left 422,973 violations
-  against 609,813. What remains is horizontal, where west-east wires cross the cache block. With a
-  28 um channel and the interrupter state moved east of the data ways, the fenced run's overflow fell to 15,636,
-  all over the two columns of data ways.
-- Clocks: sign-off measured 224.4 ps of skew at the port registers against 58.8 ps and clock slews up to 1,025.6 ps
-  against 60 ps on the first routed database.
-- Record: runs/signoff.csv holds no recorded run yet.
-- Timing: -74.7 ps at placement (CI of fb63e3a, TNS -23.0 ns, 1,220 failing endpoints, equal to `make place` of
-  5f8cc21). The sixth timing round (TRB ready without the core reset, the fence at the function level in the
-  release pick, the cache address registered a cycle ahead, the refill term from the bank that no grant reads) is
-  back in. Placement caps
-  global placement's density in the bins of the padded registers, which now pass the local-density check at 41.5%
-  against 48.1% (runs/local_density_placement.rst). The grant loop of the prefetch unit and the config address
-  into the event and lookup units lead. Routed, -1,445.4 ps in sign-off from the detours, with hold at -324.2 ps.
-- Size: 199,050 cells after synthesis (CI of fb63e3a) against 150,000 allowed. The 36,290 flops (the plan
-  estimated 16,000) and the 64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
+- Routing: one pass of detailed routing of d976c83 left 243,083 violations, spread over the cell rows on M2 and M3
+  rather than gathered in a channel, after global routing with 741 overflow. Sign-off found 9,238 shorts (lvs) and
+  23 DRC rules beyond those of stock blocks. Further passes with larger workers, which the lower congestion may now
+  allow, and an ECO were not run.
+- Timing: -677.6 ps after the routing pass, led by the grant loop of the prefetch unit, with 2,148 slew and
+  capacitance misses on detoured nets.
+- Clock tree: 214.7 ps of skew and 553.1 ps of insertion routed, against 80 and 350. The trunk from the clock pin
+  below the data ways runs 236.9 um.
+- `rtl`: 464 registers of the RTL and the netlist have no partner, because synthesis recodes state registers (the
+  AHB slave's phase) and merges equal flops, so 21,742 next states could not be matched.
+- Outline: the routed database fills 57.3% of the held core. The 1.2:1 core for 56% is 318.816 x 265.680 um (35,547
+  um2 of cells with taps and 11,877 um2 of macros), which moves the bump map and needs a new run.
+- Size: 199,050 cells after synthesis against 150,000 allowed. The 36,290 flops (the plan estimated 16,000) and
+  the 64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
   (runs/routing_memory.rst counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first
   synthesis, so the block stays at 16.
-- The `rtl` check failed on the routed run because the netlist of d6291cc had 401 flops with internal names.
-  Synthesis names them again since b2689c8, which has not yet been through a routed run.
-- Clock tree: 789.4 ps insertion and 448.7 ps skew routed, against 350 and 80. The tree builder left 307 ps of skew
-  before padding on this placement (143 ps on run B's), and padding of branch drivers delayed whole subtrees until
-  b7e002d.
+- IR drop, clocks and electrical: figures of the first routed pass until the run of d976c83 reports them.
 - Mutant survivors: a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and the
-  interrupter SRAM's enable stuck at 1, over all modules. The fill request in the cache's job-ring logic survived
-  in control in earlier draws; the present draw does not hold it, so it is not shown caught.
-  doc/verification.rst gives the reasons.
-- IR drop: 4.31% on VDD and 4.24% on VSS (30.2 and 29.7 mV) at the typical corner against 2.4%, worst at the tag
-  file in the way-select channel, with the bumps as the only feed. An estimate, resting on the assumed SRAM power.
-  Maps: runs/first_routed_pass_ir_VDD.png and _VSS.png.
+  interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring logic in
+  control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
 - hit_latency is 11 against 10: a refill beat takes three cycles from R to its bank (review item R29).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
-- RTL freeze is not declared and the outline is not fixed: the netlist is still four times its plan and does not
-  route in the present outline.
+- The floorplan check's local-density item passes with no margin on this placement (48.8% against 48.8%).
 
 ## Building and testing
 
@@ -130,9 +111,9 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-passed on a clean checkout of fb63e3a with an empty HOME in 36 minutes with 8 threads, while other runs shared the
-machine (about 4 minutes of bench, 10 of mutants, and 20 of synthesis, floorplan, power grid, placement and checks),
-against the 20 minutes aimed at.
+passed on a clean checkout of d71132f with an empty HOME in 51 minutes with 8 threads, while detailed routing
+shared the machine (about 5 minutes of bench, 14 of mutants, and 30 of synthesis, floorplan, power grid, placement
+and checks), against the 20 minutes aimed at.
 An earlier, slower machine took 75.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
