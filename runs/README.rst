@@ -64,6 +64,7 @@ Fence 28 um, d6291cc     global route  -3,444.9  -6,299    -1,451  15,636    -- 
 West column, d976c83     placement     -54.6     -24.8     --      --        --       44,826      west_column_floorplan.rst
 West column, d976c83     clock tree    -47.6     -11.3     12.7    --        --       47,424      west_column_floorplan.rst
 West column, d976c83     global route  -523.1    -561      -83.5   741       --       --          west_column_floorplan.rst
+West column, d976c83     detail route  -677.6    -941      --      --        243,083  47,424      full_signoff_run.rst
 Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        --       44,370      way_select_fence.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
