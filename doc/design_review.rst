@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 through it step by step, recomputed its budgets and reported only faults they could show, and the plan was then
 fixed. R1 to R16 come from that review. R17 to R22 come from a second review of the fixed plan, and each became a
 rule of the design. R23 to R26 were found by the models and the bench, R27 to R31 while the RTL was reworked
-for timing, and R32 and R33 by the first sign-off runs of a routed database. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
+for timing, R32 and R33 by the first sign-off runs of a routed database, and R34 and R35 by the first full sign-off run. The fixes are described in the Alshain-XHCI specification, and what they mean at the ports in the
 Alshain-XHCI interface. Nothing in the requirements was eased by any fix.
 
 Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are the two Murphi models run by
@@ -256,3 +256,18 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - The shift constraints hold both resets inactive by case analysis, as the tester does while the chains
        shift. The reset crossings keep their bound in ``func``.
      - sign-off ``sdc``, ``constrained`` and ``exceptions`` (early run on a placed database); ``slack`` in shift
+   * - R34
+     - The plan's 2 x 2 block of data ways enclosed the way-select channel between two columns of SRAMs, which block
+       M2 to M4. The channel's logic reached the lookup unit to the west and the prefetch and event units to the
+       east across a column, on M6 alone: 904 and 1,122 nets crossed the two columns, and global routing overflowed
+       by 23,218, mostly over them.
+     - high
+     - The four data ways stand in one column on the west edge, pins east, and the tag file faces them across an
+       open way-select band. Overflow fell to 741 on the same netlist.
+     - runs/west_column_floorplan.rst; floorplan check in CI
+   * - R35
+     - After repair buffered an output port, the internal net kept the port bit's name, and the final netlist wrote
+       it as the port bit: two drivers and a loop on ``axi_wstrb[8]`` and ``axi_wstrb[12]``.
+     - high
+     - The final stage renames such nets before the netlist is written.
+     - sign-off ``structure`` and ``equiv`` on the final database (runs/full_signoff_run.rst)
