@@ -74,6 +74,14 @@ mutants     pass    2 of 2 (27 of 30 and 19 of 20)
 drc         open    23 rules beyond stock blocks' on 173 of 864 windows, most on M4 (M4.AUX.3 2,949
                     markers, M4.S.1 2,248, M4.S.2 1,909); 133,750 markers in 18 rules that stock blocks
                     break too are not judged
+electrical  open    1 of 13; 2,091 pins over the slew limit at SS (worst 1.36 ns against 0.32 ns), 1,248
+                    at TT, 1,164 at FF, and 2 over capacitance (66.0 fF against 46.1 fF), in both modes
+parasitics  pass    3 of 3
+slack       open    26 of 36; setup -677.7 ps at SS in ``func`` (6,722 of 75,163 endpoints, the grant
+                    loop), -262.1 ps at TT, -74.3 ps at FF; hold -109.3 ps at FF (747 endpoints, scan
+                    paths between prefetch registers), -95.2 at TT, -71.7 at SS; output setup -68.5 ps
+                    to ``scan_out[10]``; in ``shift`` setup passes and hold misses as in ``func``
+corners     pass    11 of 11
 antenna     n/a     the kit has no antenna rules
 rebuilt     n/a     no view is listed
 frozen      n/a     the configuration freezes nothing

@@ -29,7 +29,7 @@ of d976c83). Routed figures come from the `make signoff` run of d976c83 (runs/fu
 |---|---|---|---|
 | Core clock at SS | 850 MHz, WNS >= 0 | WNS -54.6 ps, TNS -24.8 ns, 1,063 failing endpoints at placement (within the 59 ps of the trial-netlist bound); -47.6 ps after the tree, -523.1 ps at global routing, -677.6 ps after one routing pass (open) | CI, runs/full_signoff_run.rst |
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +946.6 ps at placement, +935.0 ps routed | CI, runs/full_signoff_run.rst |
-| Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin to within 2.3 ps (12.7 ps, 11,012 buffers); -83.5 ps estimated at global routing | runs/full_signoff_run.rst |
+| Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin to within 2.3 ps (12.7 ps, 11,012 buffers); -109.3 ps at FF in sign-off after one routing pass (open) | runs/full_signoff_run.rst |
 | Cells | about 50,000 (sign-off allows 150,000) | 199,050 after synthesis, 233,079 placed, 259,175 routed with taps (open) | CI, runs/full_signoff_run.rst |
 | Outline | 1.2:1, 56% utilization | 315.3 x 262.7 um core, 54.1% after placement, 57.3% routed; 318.8 x 265.7 um proposed (open) | runs/full_signoff_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass) | CI |
@@ -83,8 +83,9 @@ project's scripts:
   rather than gathered in a channel, after global routing with 741 overflow. Sign-off found 9,238 shorts (lvs) and
   23 DRC rules beyond those of stock blocks. Further passes with larger workers, which the lower congestion may now
   allow, and an ECO were not run.
-- Timing: -677.6 ps after the routing pass, led by the grant loop of the prefetch unit, with 2,148 slew and
-  capacitance misses on detoured nets.
+- Timing: sign-off slack after the routing pass is -677.7 ps at SS (the grant loop of the prefetch unit, equal to
+  the flow's own report), hold -109.3 ps at FF on scan paths, and 2,091 pins miss the slew limit at SS on detoured
+  nets (electrical).
 - Clock tree: 214.7 ps of skew and 553.1 ps of insertion routed, against 80 and 350. The trunk from the clock pin
   below the data ways runs 236.9 um.
 - `rtl`: 464 registers of the RTL and the netlist have no partner, because synthesis recodes state registers (the
@@ -95,7 +96,7 @@ project's scripts:
   the 64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
   (runs/routing_memory.rst counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first
   synthesis, so the block stays at 16.
-- IR drop, clocks and electrical: figures of the first routed pass until the run of d976c83 reports them.
+- IR drop and clocks: figures of the first routed pass until the run of d976c83 reports them.
 - Mutant survivors: a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and the
   interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring logic in
   control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
