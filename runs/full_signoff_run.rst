@@ -102,3 +102,11 @@ buffers::
 The final stage now renames an internal net that carries a port bit's name (804568d), as it already did for nets
 named like their instances. On the routed database of this run, the final stage of 804568d renamed 378 nets
 instead of 376, and ``signoff run --only structure,equiv`` on its database passed structure 7 of 7 and equiv 6 of 6.
+
+Not reported
+~~~~~~~~~~~~
+
+The run was still going when this record was written, 70 minutes into the sign-off command: macros, power, ir,
+routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported, nor had the own
+checks and IR maps that make runs after it. So no single run has yet given every verdict, and runs/signoff.csv
+still holds no recorded run. The power check had run for over half an hour on one core.
