@@ -82,6 +82,8 @@ slack       open    26 of 36; setup -677.7 ps at SS in ``func`` (6,722 of 75,163
                     paths between prefetch registers), -95.2 at TT, -71.7 at SS; output setup -68.5 ps
                     to ``scan_out[10]``; in ``shift`` setup passes and hold misses as in ``func``
 corners     pass    11 of 11
+power       pass    4 of 4 after 92 minutes, with the virus window of 15,807 to 21,807 ns; an estimate,
+                    because the SRAM power is the assumed figure and glitch power is left out
 antenna     n/a     the kit has no antenna rules
 rebuilt     n/a     no view is listed
 frozen      n/a     the configuration freezes nothing
@@ -106,7 +108,7 @@ instead of 376, and ``signoff run --only structure,equiv`` on its database passe
 Not reported
 ~~~~~~~~~~~~
 
-The run was still going when this record was written, 70 minutes into the sign-off command: macros, power, ir,
+The run was still going when this record was written, 95 minutes into the sign-off command: macros, ir,
 routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported, nor had the own
 checks and IR maps that make runs after it. So no single run has yet given every verdict, and runs/signoff.csv
-still holds no recorded run. The power check had run for over half an hour on one core.
+still holds no recorded run. The power check took 92 minutes on one core.
