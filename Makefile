@@ -22,10 +22,9 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PDN_DB := $(BUILD)/pdn/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
-# Outline at 1.2:1 for 56% utilization, from the placed cell area of 26b4415 (33,300 um2 of cells, 11,877 um2 of
-# macros) with 4% more for the clock tree and hold buffers. It is held here so that the bump map and the power
-# sources stay put while the RTL changes; the outline is frozen with the RTL.
-CORE_SIZE ?= 315.252 262.71
+# Outline at 1.2:1 for 56% utilization, from the routed area of the frozen RTL (35,547 um2 of cells with taps and
+# 11,877 um2 of macros in the sign-off run of d976c83). It is fixed with the RTL, and the power sources follow it.
+CORE_SIZE ?= 318.816 265.68
 
 # Registers whose placement density is held below the average
 SPARSE_REGISTERS := u_doorbell.* u_remap.port_map* u_event.g_moderation*

@@ -303,8 +303,8 @@ Utilization counts cells with taps, buffers and the clock tree, not fill or deca
 - At 1.2:1, the width is the square root of 51,300 x 1.2, 248 um, and the height is 207 um.
 - Standard-cell density outside the macros: 16,850 / (51,300 - 11,877) = 43%.
 
-We planned the first floorplan at 250 x 208 um, provisional until the first routed pass. The outline proposed at
-RTL freeze from the first full sign-off run is given under Status below.
+We planned the first floorplan at 250 x 208 um, provisional until the first routed pass. The outline fixed at RTL
+freeze from the first full sign-off run is given under Status below.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -318,7 +318,8 @@ West    AHB-Lite 89, clocks and resets 4, test 34             127   50          
 South   none                                                  0     317
 ======  ====================================================  ====  ===========  ==========  =========
 
-The lengths are those of the held outline (die 317.4 x 264.9 um). The data ways stand along the west edge from
+The lengths are those of the first outline (die 317.4 x 264.9 um). The fixed outline adds 3.6 um to the north
+and south edges and 3.0 um to the east and west. The data ways stand along the west edge from
 56 um up, so the west pins share the 50 um below them, and the AXI pins start 10 um east of the column. The densest
 edge, the west, places a pin every 8 M4 tracks (0.048 um pitch), so pin room is not a constraint. The load is on
 routing behind the north and east edges, which the floorplan keeps free of dense straps.
@@ -326,12 +327,12 @@ routing behind the north and east edges, which the floorplan keeps free of dense
 Bumps
 ~~~~~
 
-The bump array is centred on the outline at 50 um pitch. The die of the held outline is 317.4 x 264.9 um. Across
-its width, six columns span 250 um and leave 33.7 um at each side. Across its height, five rows span 200 um and
-leave 32.4 um. That gives 30 bumps, 15 VDD and 15 VSS in a checkerboard, with VDD at the south-west bump.
+The bump array is centred on the outline at 50 um pitch. The die of the fixed outline is 320.976 x 267.84 um.
+Across its width, six columns span 250 um and leave 35.5 um at each side. Across its height, five rows span 200 um
+and leave 33.9 um. That gives 30 bumps, 15 VDD and 15 VSS in a checkerboard, with VDD at the south-west bump.
 
 - Inside the array, the farthest point from a bump of one rail is a bump of the other rail, 50 um away.
-- At a corner of the die the nearest bump is 47 um away and the nearest bump of the other rail 89 um. The corners
+- At a corner of the die the nearest bump is 49 um away and the nearest bump of the other rail 91 um. The corners
   hold only the ends of the fabric and AXI bands. The cache block and the prefetch banks, where the current is
   drawn, lie under the array, within 50 um of a bump of each rail.
 
@@ -563,11 +564,12 @@ this RTL.
 
 The first full sign-off run (d976c83) routed the frozen RTL in the held core of 315.25 x 262.71 um. Its routed
 database holds 35,547 um2 of cells with taps, the clock tree, repair and hold buffers, and 11,877 um2 of macros,
-57.3% of the held core. We therefore propose the outline for freeze from that run:
+57.3% of that core. The outline is fixed from that run:
 
 - Core area: (35,547 + 11,877) / 0.56 = 84,686 um2.
 - At 1.2:1 on the row and site grid: 318.816 x 265.680 um (984 rows of 0.27 um), 55.99%.
 - The die grows by 3.6 um in width and 3.0 um in height, so the bump array, centred on it, keeps six columns and
   five rows and moves by under 2 um.
 
-The held outline stays in the flow until a run on the proposed one exists.
+Placed with the fixed outline, the same netlist fills 52.9% of the core before the clock tree, and the local
+density of the padded registers is 41.9% against 47.4% over the free core (runs/fixed_outline_placement.rst).
