@@ -1,6 +1,9 @@
 include = ["signoff/alshain_xhci.limits.toml", "signoff/alshain_xhci.power.toml"]
 design = "design.json"
 
+# Each tool's time-out is tripled, because at 200,000 cells the power simulation alone takes about 90 minutes
+patience = 3
+
 [vars]
 build = "build"
 database = "$build/final/alshain_xhci.odb"
