@@ -45,9 +45,27 @@ proc mark {step} {
 }
 mark elaborated
 
+# REGISTERS AS WRITTEN
+# Sign-off pairs each register bit of the RTL with the flop of the same name, so registers are settled before
+# any optimization. Memories become flops here, because memory_dff would move read registers into the memory.
+# Each register bit gets a wire of its own, marked so that opt_clean keeps its name on the flop output where
+# another wire carries the same bit (g_ring[*].event_index repeats interrupter_q, and its name came first).
+yosys proc
+memory_collect
+memory_map
+splitnets
+setattr -set register_name 1 t:\$*dff* %co:+\[Q\] w:* %i
+simplemap t:\$*dff*
+
+# Flops stay apart until the design is flat. When opt_merge joins registers with the same input, sign-off can
+# pair them with the RTL only by behaviour, which took the rtl check 1,444 s instead of 841 s and left one more
+# point undecided. The RTL's own keep attributes are left as they are.
+setattr -set keep 1 -set keep_register 1 t:\$_*DFF*_ a:keep %d
+
 # GENERIC SYNTHESIS
 # No adder map and no pre-mapping by the internal ABC, so that the liberty ABC run below sees whole adders.
-synth -top $top -noabc -run :fine
+# State machines keep the RTL's encoding, because sign-off compares each state bit with the RTL's.
+synth -top $top -noabc -nofsm -run :fine
 synth -top $top -noabc -run fine:check
 chformal -remove
 delete t:\$print
@@ -70,9 +88,15 @@ mark renamed
 # constant-0 net; flat, it had 199,737 cells, and ABC took 14 minutes either way.
 flatten
 opt -full -purge
-# The flop optimizer splits some multi-bit registers into new cells with internal names (401 of them, in the
-# AXI port stages), which sign-off could not pair with the RTL's registers, so they are named again
+
+# Flops that nothing reads are removed once the keep attributes are gone
+setattr -unset keep -unset keep_register a:keep_register
+opt_clean -purge
+
+# The flop optimizer rebuilds a flop under an internal name when it takes in an enable or a reset that shows
+# only across unit boundaries, so those are named again
 yosys rename -wire t:*DFF* n:\$* %i
+setattr -unset register_name
 mark flattened
 
 # MAPPING
