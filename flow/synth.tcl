@@ -48,12 +48,14 @@ mark elaborated
 # REGISTERS AS WRITTEN
 # Sign-off pairs each register bit of the RTL with the flop of the same name, so registers are settled before
 # any optimization. Memories become flops here, because memory_dff would move read registers into the memory.
-# Each register bit gets a wire of its own, marked so that opt_clean keeps its name on the flop output where
-# another wire carries the same bit (g_ring[*].event_index repeats interrupter_q, and its name came first).
+# Register outputs are marked so that opt_clean keeps their names where another wire carries the same bits
+# (g_ring[*].event_index repeats interrupter_q, and its name came first).
 yosys proc
 memory_collect
 memory_map
-splitnets
+
+# No splitnets here: it orders the new bit wires differently from run to run, and the netlist then changed
+# by up to 1,000 cells between identical runs
 setattr -set register_name 1 t:\$*dff* %co:+\[Q\] w:* %i
 simplemap t:\$*dff*
 
