@@ -219,8 +219,8 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP).spef
 	@grep "^views:" $(@D)/log_$*
 
 # OWN CHECKS ON THE ROUTED DESIGN
-scan-shift: $(ROUTE_DB)
-	THREADS=4 scripts/scan_shift.sh $(ROUTE_DB) $(BUILD)/checks/scan_shift
+scan-shift: $(FINAL_DB)
+	THREADS=4 scripts/scan_shift.sh $(FINAL_DB) $(BUILD)/checks/scan_shift
 
 reset-check: $(VIEW_DIR)/$(TOP).v
 	scripts/reset_check.sh $(VIEW_DIR)/$(TOP).v $(BUILD)/checks/reset

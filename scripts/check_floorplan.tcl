@@ -254,9 +254,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-      lappend problems "[$net getName] routed on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                      $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} continue
+    if {[[$decoder getLayer] getRoutingLevel] > 7} {
+      lappend problems "[$net getName] routed on [[$decoder getLayer] getName]"
       break
     }
   }

@@ -1,18 +1,46 @@
-// Clock gate model of the kit's ICGx1, whose Liberty holds no function that Yosys can read.
-module ICGx1_ASAP7_75t_L (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
-
-  reg enable_latch;
-
-  // Transparent while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch <= ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-
+// Clock gate models of the kit's ICG cells, whose Liberty holds no function that Yosys can read.
+`define ICG_MODEL(NAME) \
+module NAME ( \
+  input  CLK, \
+  input  ENA, \
+  input  SE, \
+  output GCLK \
+); \
+  reg enable_latch; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      enable_latch <= ENA | SE; \
+  assign GCLK = CLK & enable_latch; \
 endmodule
+
+// Every size and threshold flavor, because timing repair resizes the gates
+`ICG_MODEL(ICGx1_ASAP7_75t_L)
+`ICG_MODEL(ICGx1_ASAP7_75t_R)
+`ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`ICG_MODEL(ICGx2_ASAP7_75t_L)
+`ICG_MODEL(ICGx2_ASAP7_75t_R)
+`ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx3_ASAP7_75t_L)
+`ICG_MODEL(ICGx3_ASAP7_75t_R)
+`ICG_MODEL(ICGx3_ASAP7_75t_SL)
+`ICG_MODEL(ICGx4_ASAP7_75t_L)
+`ICG_MODEL(ICGx4_ASAP7_75t_R)
+`ICG_MODEL(ICGx4_ASAP7_75t_SL)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx5_ASAP7_75t_L)
+`ICG_MODEL(ICGx5_ASAP7_75t_R)
+`ICG_MODEL(ICGx5_ASAP7_75t_SL)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_SL)
