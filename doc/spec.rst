@@ -573,3 +573,11 @@ database holds 35,547 um2 of cells with taps, the clock tree, repair and hold bu
 
 Placed with the fixed outline, the same netlist fills 52.9% of the core before the clock tree, and the local
 density of the padded registers is 41.9% against 47.4% over the free core (runs/fixed_outline_placement.rst).
+
+Routed at the fixed outline in the sign-off run of eceb3e5 (runs/fixed_outline_signoff_run.rst), the same netlist
+holds 35,291 um2 of cells with taps, the clock tree, repair and hold buffers, and 11,877 um2 of macros, 56.005% of
+the core, 4.5 um2 over 56% before any repair after routing. The design is not yet routed clean; the open items
+are listed in the README.
+
+Synthesis since f852a5d keeps every register of the RTL under its own name, for the sign-off command's rtl check,
+and gives 200,362 cells with 36,465 flops from the same RTL.

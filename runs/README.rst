@@ -66,6 +66,9 @@ West column, d976c83     clock tree    -47.6     -11.3     12.7    --        -- 
 West column, d976c83     global route  -523.1    -561      -83.5   741       --       --          west_column_floorplan.rst
 West column, d976c83     detail route  -677.6    -941      --      --        243,083  47,424      full_signoff_run.rst
 Fixed outline, 46e12a8   placement     -58.2     -9.1      --      --        --       44,786      fixed_outline_placement.rst
+Fixed outline, eceb3e5   clock tree    -54.3     -17.1     15.0    --        --       47,438      fixed_outline_signoff_run.rst
+Fixed outline, eceb3e5   global route  -463.4    -417      -14.0   236       --       --          fixed_outline_signoff_run.rst
+Fixed outline, eceb3e5   detail route  -550.2    -593      --      --        229,458  47,438      fixed_outline_signoff_run.rst
 Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        --       44,370      way_select_fence.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 

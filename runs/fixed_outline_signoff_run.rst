@@ -54,15 +54,61 @@ rows on M2 and M3::
 Sign-off
 --------
 
-Every check of the sign-off command reached a verdict (SIGNOFF FAIL, 18 passed). Passed: lock, design,
-structure, equiv, bench, coverage, gatesim, mutants, power, placement, grid, crossings, parasitics, corners and
-others. Open: size, rtl, routing, ir (4.70% on VDD, 4.15% on VSS against 2.4%, an estimate), drc, lvs (9,448
-shorts), slack (setup -550.2 ps at SS, hold -21.9 ps at FF on 71 endpoints), clocks, electrical (1,952 slew pins at
-SS) and goals. Failed: record, only because its pending row had nothing left to hold; the run wrote
-runs/signoff.csv and the row is removed.
+Every check of the sign-off command reached a verdict in both modes at SS, TT and FF: SIGNOFF FAIL, with 18
+checks passed, 10 open, 5 not applicable and 1 failed, in about 2.5 hours with 12 threads. Power at the virus
+load is 107.08 mW.
 
-The own checks failed to run on the routed design: the floorplan check stopped on a wire method missing from
-this OpenROAD (utilization 56.005% against 56% was reported before it), the scan shift read the routed rather
-than the final database, whose nets share names with the clock pads, and the reset check had a model only of
-ICGx1, while repair had sized all 868 clock gates to ICGx5 SLVT. The three scripts are corrected and were not run
-again.
+- Passed: lock, design, bench (16 of 16), coverage (97.5% of lines, 96.2% of branches), mutants (90% over all
+  modules, 95% in control), gatesim (24 of 24), equiv (6 of 6), structure (7 of 7), crossings (9 of 9),
+  placement, macros, grid (7 of 7), power, corners, parasitics, sdc, constrained and exceptions.
+- Open: size (198,720 cells against 150,000), rtl (13 outputs and 21,217 register next states differ, 332 RTL
+  registers without a partner, from the synthesis before f852a5d), routing (39,410 shorts), ir (4.70% on VDD and
+  4.15% on VSS against 2.4% at the tag file, an estimate), drc (24 rules beyond stock blocks' on 179 of 891
+  windows, M4.AUX.3 2,486 markers, M4.S.1 2,111, M4.S.2 1,609), lvs (9,448 shorts), slack, clocks (clock slew
+  126.5 ps against 60 ps at TT on 290 pins; port-register skew passes), electrical (1,952 pins over the slew
+  limit at SS, worst 0.946 ns) and goals (descriptor_rate 0.9811, hit_latency 11).
+- Not applicable: antenna (the kit has no antenna rules), frozen (the configuration freezes nothing), levels (no
+  hardened block), faults (none listed) and rebuilt (none listed).
+- Failed: record, only because the pending row of the record had nothing left to hold; the run wrote
+  runs/signoff.csv and the row is removed.
+
+The slack check's lines, in ns::
+
+   fail setup/func/SS : -0.55019 ns (at least 0), u_ctx_cache.pipe_hit$_SDFF_PP0_/QN to
+        u_trb_prefetch.bank_enable[1]$_SDFF_PP0_/D; 5084 of 75163 endpoints miss, by 593.6 ns in all
+   fail output_setup/func/SS : -0.12186 ns (at least 0), u_event.interrupt_enable[7]$_SDFFE_PP0P_/QN to scan_out[11]
+   fail setup/func/TT : -0.22127 ns; 368 of 75163 endpoints miss
+   fail setup/func/FF : -0.032833 ns; 1 of 75163 endpoints miss
+   fail hold/func/FF : -0.021918 ns (at least 0), u_trb_prefetch.fetch_column[6213]$_DFF_P_/QN to
+        u_trb_prefetch.fetch_column[4382]$_DFF_P_/SI; 71 of 75144 endpoints miss, by 0.3471 ns in all
+   fail hold/func/TT : -0.006326 ns; 5 of 75144 endpoints miss
+
+Shift mode gives the same hold figures. The IR maps of the run (``make ir-maps``) show the worst drop in each 2 um
+bin at the typical corner, from green at none to red at the rail's worst; the SRAMs, which have no rail nodes of
+their own but their supply pins, stay blank:
+
+.. image:: fixed_outline_signoff_run_ir_VDD.png
+
+.. image:: fixed_outline_signoff_run_ir_VSS.png
+
+The bumps show as green spots. The drop is largest next to the tag file, the one macro among the cell rows of the
+west half, and in the rows along the column of data ways on the west edge.
+
+Own checks
+----------
+
+In the run itself the floorplan check stopped on a wire method missing from this OpenROAD after reporting the
+utilization, the scan shift read the routed rather than the final database, whose nets share names with the
+clock pads, and the reset check had a model only of ICGx1, while repair had sized all 868 clock gates to ICGx5
+SLVT. The scripts were corrected in 96d7ea6 and run again on the same final database and views:
+
+- Floorplan check on the final database: 7 of 8 items pass (keep-outs, macro orientation, pin sides, 16 scan
+  chains of 2,529 or 2,530 registers on clk_core and 440 on clk_fabric, routing layers, local density, SLVT share
+  of 6.6%, 16,417 of 249,779 cells). The outline item fails: 56.005% against the bound of 56%. The rewritten
+  routing-layer item was seen to fail on a copy of the final database in which tests/cases/wire_on_m8.tcl gave
+  one net a wire on M8 (``FAIL routing-layers: 1 problems``, ``_000000_ routed on M8``).
+- Reset check (Icarus, four-state) on the hand-off netlist: 9 of 9 control outputs known from reset release
+  over 564 samples.
+- Scan shift (Verilator) on the final database: 16 of 16 chains pass after 5,124 shift cycles.
+- Clock check, in the run: clk_core at SS reaches 35,421 sinks (11 SRAM clock pins) at 335.4 to 450.1 ps, so
+  skew 114.6 ps against 80 and insertion 450.1 ps against 350, both failing.

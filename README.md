@@ -7,43 +7,47 @@ caches endpoint contexts in a 4-way cache, prefetches four TRBs for each of 128 
 to the protocol engine. Completions come back on a 96-bit stream and become event TRBs and interrupt messages,
 written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
-![Routed](runs/full_signoff_run.png)
+![Routed](runs/fixed_outline_signoff_run.png)
 
-The picture is the routed database of the full sign-off run of d976c83 (runs/full_signoff_run.rst): the four data
-ways in one column on the west edge with the tag file across the way-select band from them, the prefetch banks in
-the east, the interrupter state, slot table and reverse map in the south. SRAMs are orange, registers dark blue,
-M8 and M9 supply straps red (VDD) and green (VSS), and the router's 243,083 violations faint dark red, spread over
-the cell rows. The core is 315.3 x 262.7 um.
+The picture is the routed database of the sign-off run of eceb3e5 at the fixed outline
+(runs/fixed_outline_signoff_run.rst): the four data ways in one column on the west edge with the tag file across
+the way-select band from them, the prefetch banks in the east, the interrupter state, slot table and reverse map in
+the south. SRAMs are orange, registers dark blue, M8 and M9 supply straps red (VDD) and green (VSS), and the
+router's violation markers faint dark red, spread over the cell rows. The core is 318.816 x 265.680 um.
 
-**The design is not signed off.** `make signoff` has run once from synthesis to the sign-off command's checks on
-d976c83, with one unrepaired pass of detailed routing, so routing, DRC, LVS and routed timing fail by wide margins.
-The netlist is four times the planned cell count. The RTL is frozen at 5f8cc21. The routed area asks for a slightly
-larger outline than the one held (57.3% against 56%), which is proposed below and not yet built.
+**The design is not signed off.** `make signoff` of eceb3e5 ran from a clean build folder through synthesis, the
+flow to GDS, the hand-off views, every check of the sign-off command in both modes (`func` and `shift`) at SS, TT
+and FF, the own checks and the IR maps. Every check reached a verdict: SIGNOFF FAIL, with 18 checks passed. Detailed
+routing ran one unrepaired pass, so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is
+four times the planned cell count. The RTL is frozen at 5f8cc21 and the outline is fixed at 318.816 x 265.680 um.
+The design is flat, so the sign-off command's flat timing is the sign-off timing.
 
 ## Targets and results
 
-Placement figures come from `make ci` on a clean checkout of d71132f with an empty HOME (the placement equals that
-of d976c83). Routed figures come from the `make signoff` run of d976c83 (runs/full_signoff_run.rst).
+Placement figures come from `make ci` on a clean checkout of f852a5d with an empty HOME. Figures from the tree on
+come from the `make signoff` run of eceb3e5 (runs/fixed_outline_signoff_run.rst), whose netlist is the synthesis
+before f852a5d (199,050 cells).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -54.6 ps, TNS -24.8 ns, 1,063 failing endpoints at placement (within the 59 ps of the trial-netlist bound); -47.6 ps after the tree, -523.1 ps at global routing, -677.6 ps after one routing pass (open) | CI, runs/full_signoff_run.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | +946.6 ps at placement, +935.0 ps routed | CI, runs/full_signoff_run.rst |
-| Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin to within 2.3 ps (12.7 ps, 11,012 buffers); -109.3 ps at FF in sign-off after one routing pass (open) | runs/full_signoff_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 199,050 after synthesis, 233,079 placed, 259,175 routed with taps (open) | CI, runs/full_signoff_run.rst |
-| Outline | 1.2:1, 56% utilization | 315.3 x 262.7 um core, 54.1% after placement, 57.3% routed; 318.8 x 265.7 um proposed (open) | runs/full_signoff_run.rst |
-| Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass) | CI |
-| Signal layers | M1 to M7 | set in the flow and held by the floorplan check; 741 global-routing overflow, 243,083 violations after one detailed-routing pass (open) | runs/full_signoff_run.rst |
-| SLVT share | at most 32% of cells | 3.8% after placement, 6.2% routed | CI, runs/full_signoff_run.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | 110.6 / 503.0 ps after the tree, 214.7 / 553.1 ps routed (open) | runs/full_signoff_run.rst |
-| Static IR drop | 3% at 1.25 x virus power | 4.31% on VDD and 4.24% on VSS on the first routed pass of the old floorplan, an estimate resting on the assumed SRAM power (open) | runs/first_routed_pass.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | WNS -42.3 ps, TNS -3.2 ns, 272 failing endpoints at placement; -54.3 ps after the tree, -463.4 ps at global routing, -550.2 ps in sign-off after one routing pass, 5,084 endpoints (open) | CI, runs/fixed_outline_signoff_run.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | +925.5 ps after the tree; no fabric endpoint fails in sign-off | runs/fixed_outline_signoff_run.rst |
+| Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin (11,196 buffers); -21.9 ps at FF in sign-off on 71 scan inputs after one routing pass (open) | runs/fixed_outline_signoff_run.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 200,362 after synthesis of f852a5d; 198,720 as sign-off counts them in the run of eceb3e5 (open) | CI, runs/fixed_outline_signoff_run.rst |
+| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53.0% after placement, 56.005% in the final database (open by 4.5 um2) | CI, runs/fixed_outline_signoff_run.rst |
+| Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass) | CI, runs/fixed_outline_signoff_run.rst |
+| Signal layers | M1 to M7 | no net above M7 (sign-off routing and the floorplan check pass this item); 236 global-routing overflow, 229,458 violations after one detailed-routing pass (open) | runs/fixed_outline_signoff_run.rst |
+| SLVT share | at most 32% of cells | 3.9% after placement, 6.6% routed | CI, runs/fixed_outline_signoff_run.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 104.4 / 504.1 ps after the tree, 114.6 / 450.1 ps routed (open) | runs/fixed_outline_signoff_run.rst |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 4.70% on VDD and 4.15% on VSS, an estimate resting on the assumed SRAM power (open) | runs/fixed_outline_signoff_run.rst |
+| Power at the virus load | no limit; it drives the IR analysis | 107.08 mW in sign-off `power` | runs/fixed_outline_signoff_run.rst |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9811 (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
-| Coverage | 90% of lines and branches | pass | runs/full_signoff_run.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30, 19 of 20 | CI |
-| Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass | runs/full_signoff_run.rst |
+| Coverage | 90% of lines and branches | 97.5% of lines, 96.2% of branches | runs/fixed_outline_signoff_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | CI, runs/fixed_outline_signoff_run.rst |
+| Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass | runs/fixed_outline_signoff_run.rst |
 
 ## Status
 
@@ -51,58 +55,70 @@ Closed:
 
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
 - RTL freeze at 5f8cc21. Later RTL changes need a reason from a report, a review or a failing test.
+- Outline fixed at 318.816 x 265.680 um (1.2:1), sized for 56% from the routed area of the frozen RTL, with the
+  power sources generated from its bump map (runs/fixed_outline_placement.rst).
 - Floorplan with the data ways in one column on the west edge, pins facing an open way-select band
-  (runs/west_column_floorplan.rst). On the same netlist it cut global-routing overflow from 23,218 to 741 and took
-  placement from -74.7 to -54.6 ps, which meets the placement bound of the trial netlist.
+  (runs/west_column_floorplan.rst).
 - The fabric side's request into the core synchronizer of the clock-crossing FIFO comes from a flop of its own
-  (review item R32). Sign-off `crossings` passes 9 of 9 on the routed database of d976c83.
+  (review item R32). Sign-off `crossings` passes 9 of 9.
 - Murphi models of the prefetch protocol and of the lookup pipeline (`make model`), with every old rule shown
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
-- Self-checking testbench with its reference model: all twelve runs pass. `+test=fence` bounds each open
-  function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds 1 to 80.
-- Mutants pass and run in CI: 27 of 30 over all modules and 19 of 20 in control logic (CI of d71132f, sign-off
-  1.6d). The credit-bit mutant of the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by
-  weight while another function holds TRBs in both prefetch banks.
+- Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16. `+test=fence` bounds each
+  open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
+  1 to 80.
+- Mutants pass and run in CI: 27 of 30 over all modules and 19 of 20 in control logic. The credit-bit mutant of
+  the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while another function
+  holds TRBs in both prefetch banks.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views. Detailed routing
   runs pass by pass with 3 x 3 workers, because the router's stock workers outgrew the 47 GB machine
   (runs/first_routed_pass.rst).
-- `make signoff` has run from synthesis to the sign-off command on one database (d976c83). In that run lock,
-  design, bench, coverage, placement, gatesim (24 of 24), grid, crossings and mutants passed. Structure and equiv
-  failed on two AXI write-strobe bits that the final netlist wrote under a port bit's name; the final stage renames
-  such nets since 804568d, and `structure` (7 of 7) and `equiv` (6 of 6) pass on the final database written again
-  by it.
+- Synthesis keeps the RTL's registers and their names, and repeats exactly: two runs of f852a5d gave the same
+  netlist of 200,362 cells.
+- `make signoff` of eceb3e5 reached a verdict on every check. Passed: lock, design, bench, coverage, mutants,
+  gatesim (24 of 24), equiv (6 of 6), structure (7 of 7), crossings, placement, macros, grid (7 of 7), power,
+  corners, parasitics, sdc, constrained and exceptions. Not applicable: antenna (the kit has no antenna rules),
+  frozen, levels, faults and rebuilt.
 - Shift mode holds both resets inactive (review item R33).
-- Own checks: scan shift through all 16 chains, four-state reset in Icarus, clock skew and insertion, SLVT share,
-  IR maps, and the floorplan and scan check in CI. Each was seen to fail on a bad input.
+- Own checks on the final database of eceb3e5: the floorplan check passes keep-outs, macro orientation, pin sides,
+  scan chains (14 of 2,529 or 2,530 registers on clk_core, 2 of 440 on clk_fabric), routing layers, local density
+  and SLVT share (6.6%); the four-state reset check in Icarus finds all 9 control outputs known after reset;
+  the scan shift in Verilator passes all 16 chains after 5,124 shift cycles. Each own check was seen to fail on a
+  bad input.
 
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Routing: one pass of detailed routing of d976c83 left 243,083 violations, spread over the cell rows on M2 and M3
-  rather than gathered in a channel, after global routing with 741 overflow. Sign-off found 9,238 shorts (lvs) and
-  23 DRC rules beyond those of stock blocks. Further passes with larger workers, which the lower congestion may now
-  allow, and an ECO were not run.
-- Timing: sign-off slack after the routing pass is -677.7 ps at SS (the grant loop of the prefetch unit, equal to
-  the flow's own report), hold -109.3 ps at FF on scan paths, and 2,091 pins miss the slew limit at SS on detoured
-  nets (electrical).
-- Clock tree: 214.7 ps of skew and 553.1 ps of insertion routed, against 80 and 350. The trunk from the clock pin
-  below the data ways runs 236.9 um.
-- `rtl`: 464 registers of the RTL and the netlist have no partner, because synthesis recodes state registers (the
-  AHB slave's phase) and merges equal flops, so 21,742 next states could not be matched.
-- Outline: the routed database fills 57.3% of the held core. The 1.2:1 core for 56% is 318.816 x 265.680 um (35,547
-  um2 of cells with taps and 11,877 um2 of macros), which moves the bump map and needs a new run.
-- Size: 199,050 cells after synthesis against 150,000 allowed. The 36,290 flops (the plan estimated 16,000) and
-  the 64- and 128-way read multiplexers of the prefetch ring table and the event unit's tables hold most of them
-  (runs/routing_memory.rst counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first
-  synthesis, so the block stays at 16.
-- IR drop and clocks: figures of the first routed pass until the run of d976c83 reports them.
+- Routing: one pass of detailed routing left 229,458 violations, spread over the cell rows (most end-of-line
+  keep-outs and shorts on M2 and M3), after global routing with 236 overflow (147 on M4). Sign-off `routing` counts
+  39,410 shorts, `lvs` 9,448 shorted nets and `drc` 24 rules beyond those of stock blocks (M4.AUX.3 2,486 markers,
+  M4.S.1 2,111, M4.S.2 1,609). Further passes, repair after global routing and an ECO were not run; a trial of
+  repair after global routing is under way (runs/fixed_outline_signoff_run.rst).
+- Timing: sign-off setup slack is -550.2 ps at SS (u_ctx_cache.pipe_hit to u_trb_prefetch.bank_enable[1], 5,084
+  endpoints), -221.3 ps at TT and -32.8 ps at FF; hold -21.9 ps at FF on 71 scan inputs; output setup -121.9 ps to
+  scan_out[11]. Global routing alone took the worst path from -54.3 to -463.4 ps, with no repair on its
+  parasitics.
+- Electrical: 1,952 pins over the slew limit at SS (worst 0.946 ns against 0.32 ns) and 1 to 2 over capacitance.
+- Clock tree: 114.6 ps of skew and 450.1 ps of insertion routed at SS, against 80 and 350 (scripts/check_clock.tcl);
+  clock slew up to 126.5 ps against 60 ps at TT on 290 register clock pins (sign-off `clocks`). Port-register skew
+  passes.
+- IR drop: 4.70% on VDD (32.9 mV) and 4.15% on VSS at the typical corner against 2.4%, worst at the tag file, an
+  estimate resting on the assumed SRAM power. The maps are in runs/fixed_outline_signoff_run.rst.
+- `rtl`: in the run of eceb3e5, 13 outputs and 21,217 register next states differ and 332 RTL registers have no
+  partner, because that synthesis merged and recoded registers. The synthesis of f852a5d keeps every register:
+  on its floorplan database the check passes all items, 4 next states decided on 20,000 random cycles rather
+  than proved. The row stays until a full run shows it on the final database.
+- Outline: the final database fills 56.005% of the core, 4.5 um2 over the floorplan check's bound of 56%. The
+  outline was sized from the run of d976c83; repair after routing will add cells.
+- Size: 199,050 cells after synthesis in the run, 200,362 with the synthesis of f852a5d, against 150,000 allowed.
+  The 36,290 flops (the plan estimated 16,000) and the 64- and 128-way read multiplexers of the prefetch ring
+  table and the event unit's tables hold most of them (runs/routing_memory.rst counts the gates by RTL line).
+  `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block stays at 16.
 - Mutant survivors: a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and the
   interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring logic in
   control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
 - hit_latency is 11 against 10: a refill beat takes three cycles from R to its bank (review item R29).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
-- The floorplan check's local-density item passes with no margin on this placement (48.8% against 48.8%).
 
 ## Building and testing
 
@@ -112,10 +128,8 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-passed on a clean checkout of d71132f with an empty HOME in 51 minutes with 8 threads, while detailed routing
-shared the machine (about 5 minutes of bench, 14 of mutants, and 30 of synthesis, floorplan, power grid, placement
-and checks), against the 20 minutes aimed at.
-An earlier, slower machine took 75.
+passed on a clean checkout of 96d7ea6 with an empty HOME in 46 minutes with 8 threads, against the 20 minutes
+aimed at; the mutant check alone took 740 s in the CI of f852a5d.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
@@ -138,7 +152,7 @@ repository.
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | one Tcl script a flow stage |
 | scripts/ | own checks and generators |
-| tests/cases/ | own test inputs (the clock gate model for the scan and reset simulations) |
+| tests/cases/ | own test inputs (the clock gate model for the scan and reset simulations, a bad database for the routing-layer check) |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification and notes (reStructuredText) |
 | runs/ | run table and run records |
