@@ -80,14 +80,17 @@ foreach {layer width spacing dense sparse} {M5 0.12 0.072 5.4 16.2 M7 0.544 0.54
 add_straps M6 0.288 0.096 5.4 $core_bottom $ways_top $core_bottom
 add_straps M6 0.288 0.096 16.2 $ways_top $core_top $core_bottom
 
-# M8 and M9: a strap pair centred under every bump row and column, and one midway
+# M8 and M9: a strap pair centred under every bump row and column, and three between, a quarter of the bump
+# pitch apart. With one pair midway (half the pitch) the sign-off IR map of the first run at the fixed outline
+# gave a mean drop of 7.2 mV on VDD under the bumps and 10.5 mV 40 um from them, and with 15 bumps a rail
+# each carries about 10 mA. M8 and M9 carry no signals, so the extra straps cost no routing tracks.
 set power_width 1.6
 set power_spacing 1.6
 set pair [expr {$power_width + $power_spacing / 2}]
-set half_pitch [expr {$bump_pitch / 2}]
+set strap_pitch [expr {$bump_pitch / 4}]
 foreach {layer first origin} [list M9 $first_x $core_left M8 $first_y $core_bottom] {
-  set start [expr {$first - $pair - floor(($first - $pair - $origin) / $half_pitch) * $half_pitch}]
-  add_pdn_stripe -grid core -layer $layer -width $power_width -spacing $power_spacing -pitch $half_pitch \
+  set start [expr {$first - $pair - floor(($first - $pair - $origin) / $strap_pitch) * $strap_pitch}]
+  add_pdn_stripe -grid core -layer $layer -width $power_width -spacing $power_spacing -pitch $strap_pitch \
     -offset [expr {$start - $origin}] -starts_with POWER -extend_to_boundary
 }
 

@@ -94,6 +94,27 @@ their own but their supply pins, stay blank:
 The bumps show as green spots. The drop is largest next to the tag file, the one macro among the cell rows of the
 west half, and in the rows along the column of data ways on the west edge.
 
+The node voltages of the sign-off command's IR run (1,485,941 nodes a rail), read by zone against the limit of
+16.8 mV (2.4% of 0.7 V):
+
+==========================================  =========  ============  =========  ============
+Zone                                        VDD over   VDD worst     VSS over   VSS worst
+==========================================  =========  ============  =========  ============
+x under 34.3 um (data ways and their gaps)  0          16.2 mV       10,588     18.8 mV
+34.3 to 74.3 um (sparse M5 and M7 band)     11,297     22.9 mV       106        19.9 mV
+74.3 to 120 um                              1,548      18.2 mV       31         17.4 mV
+x from 120 um                               53         17.9 mV       8          17.8 mV
+SRAM supply nodes (10)                      6          32.9 mV       4          29.1 mV
+==========================================  =========  ============  =========  ============
+
+The voltage file gives each SRAM one node, at its centre; the tag file, 8.4 um wide, is crossed by
+one M5 strap of each net, and its node is 10 mV below the cells around it. Away from the band and the SRAMs the
+mean drop on VDD rises from 7.2 mV at the bumps to 10.5 mV 40 um from them, and the worst from 11.7 to 18.2 mV.
+Each of the 15 bumps of a rail carries about 10 mA, which spreads through M9 and M8 straps of 1.6 um at 0.401
+ohm a square, one pair every 25 um. So the drop is spread over the whole die, with the upper straps, the sparse
+band and the SRAM connections each adding to it. The upper straps carry no signals, so doubling them costs no
+routing track; the band and the SRAM connections trade against the way-select wires.
+
 Own checks
 ----------
 
