@@ -133,3 +133,27 @@ SLVT. The scripts were corrected in 96d7ea6 and run again on the same final data
 - Scan shift (Verilator) on the final database: 16 of 16 chains pass after 5,124 shift cycles.
 - Clock check, in the run: clk_core at SS reaches 35,421 sinks (11 SRAM clock pins) at 335.4 to 450.1 ps, so
   skew 114.6 ps against 80 and insertion 450.1 ps against 350, both failing.
+
+Repair at global routing, trial
+-------------------------------
+
+The run went from -54.3 ps after the tree to -463.4 ps at global routing with no repair on the routed
+parasitics, and the router's estimate found 732 slew and capacitance violations. A trial on the run's tree
+database (8 threads) added repair after global routing, each step followed by legalization and an incremental
+global route:
+
+===========================  ========  =========  ========  ========================
+Step                         WNS (ps)  TNS (ns)   Failing   Changes
+===========================  ========  =========  ========  ========================
+Global route, no repair      -463.4    -417.4     --        732 slew and cap pins
+repair_design                -277.9    -324.0     4,170     520 buffers in 319 nets
+repair_timing -setup         -159.9    -197.1     3,992     1,482 cells resized, 24 buffers
+===========================  ========  =========  ========  ========================
+
+Setup repair worked on the worst endpoint only (``-repair_tns 0``, 150 iterations, 14 minutes). Hold repair with
+a 15 ps margin then found 1,290 endpoints and stalled at -0.522 ps on ``u_trb_prefetch.fetch_column[2900]/SI``
+from iteration 240 on, inserting buffers that did not move the slack; a first trial, with hold before setup and
+no bound, stalled on the same pin for over 380 iterations, and the bound of 30 passes (``-max_passes``) did not
+stop the second. The trial was
+stopped there. The flow's global routing stage now repairs design rules and setup and leaves hold to the tree
+stage and to a repair after routing.
