@@ -92,12 +92,13 @@ project's scripts:
 - Routing: one pass of detailed routing left 229,458 violations, spread over the cell rows (most end-of-line
   keep-outs and shorts on M2 and M3), after global routing with 236 overflow (147 on M4). Sign-off `routing` counts
   39,410 shorts, `lvs` 9,448 shorted nets and `drc` 24 rules beyond those of stock blocks (M4.AUX.3 2,486 markers,
-  M4.S.1 2,111, M4.S.2 1,609). Further passes, repair after global routing and an ECO were not run; a trial of
-  repair after global routing is under way (runs/fixed_outline_signoff_run.rst).
+  M4.S.1 2,111, M4.S.2 1,609). Further passes and an ECO were not run.
 - Timing: sign-off setup slack is -550.2 ps at SS (u_ctx_cache.pipe_hit to u_trb_prefetch.bank_enable[1], 5,084
   endpoints), -221.3 ps at TT and -32.8 ps at FF; hold -21.9 ps at FF on 71 scan inputs; output setup -121.9 ps to
   scan_out[11]. Global routing alone took the worst path from -54.3 to -463.4 ps, with no repair on its
-  parasitics.
+  parasitics. On the same tree database, repair of slew, capacitance and setup after global routing, now in the
+  flow, took it to -159.9 ps; hold repair there stalled at -0.5 ps on one scan input and is left out
+  (runs/fixed_outline_signoff_run.rst).
 - Electrical: 1,952 pins over the slew limit at SS (worst 0.946 ns against 0.32 ns) and 1 to 2 over capacitance.
 - Clock tree: 114.6 ps of skew and 450.1 ps of insertion routed at SS, against 80 and 350 (scripts/check_clock.tcl);
   clock slew up to 126.5 ps against 60 ps at TT on 290 register clock pins (sign-off `clocks`). Port-register skew
