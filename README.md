@@ -104,7 +104,10 @@ project's scripts:
   clock slew up to 126.5 ps against 60 ps at TT on 290 register clock pins (sign-off `clocks`). Port-register skew
   passes.
 - IR drop: 4.70% on VDD (32.9 mV) and 4.15% on VSS at the typical corner against 2.4%, worst at the tag file, an
-  estimate resting on the assumed SRAM power. The maps are in runs/fixed_outline_signoff_run.rst.
+  estimate resting on the assumed SRAM power. The maps and the drop by zone are in
+  runs/fixed_outline_signoff_run.rst: the drop builds up away from the bumps, in the band of sparse M5 and M7
+  straps between the data ways and the tag file, and at the SRAM supply nodes (the tag file's 32.9 mV). Since
+  8f9c3cf the M8 and M9 straps are twice as dense; no IR run has measured that yet.
 - `rtl`: in the run of eceb3e5, 13 outputs and 21,217 register next states differ and 332 RTL registers have no
   partner, because that synthesis merged and recoded registers. The synthesis of f852a5d keeps every register:
   on its floorplan database the check passes all items, 4 next states decided on 20,000 random cycles rather
