@@ -70,11 +70,18 @@ Fixed outline, eceb3e5   clock tree    -54.3     -17.1     15.0    --        -- 
 Fixed outline, eceb3e5   global route  -463.4    -417      -14.0   236       --       --          fixed_outline_signoff_run.rst
 Fixed outline, eceb3e5   detail route  -550.2    -593      --      --        229,458  47,438      fixed_outline_signoff_run.rst
 GRT repair trial         global route  -159.9    -197      --      --        --       --          fixed_outline_signoff_run.rst
+Repair at GRT, 0962f49   placement     -42.3     -3.2      --      --        --       44,932      grt_repair_run.rst
+Repair at GRT, 0962f49   clock tree    -38.5     -6.0      9.0     --        --       47,553      grt_repair_run.rst
+Repair at GRT, 0962f49   global route  -155.2    -161      -44.7   663       --       --          grt_repair_run.rst
 Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        --       44,370      way_select_fence.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after
 global routing; its hold repair stalled and was stopped, and the incremental routes print no overflow.
+
+The rows "Repair at GRT, 0962f49" are a clean build of 0962f49 with the flow of f01abfa, whose global-routing
+stage repairs slew, capacitance and setup on the global routes; its overflow is counted before that repair and its
+hold figure is the router's estimate after it.
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were
 rewritten before they landed; each names the landed commit whose RTL or flow it ran.

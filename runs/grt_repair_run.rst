@@ -1,0 +1,41 @@
+Repair at global routing and the denser upper grid
+==================================================
+
+This run takes main at 0962f49 from a clean build folder through the flow of f01abfa (0962f49 changes only
+documents): synthesis that keeps every register of the RTL (f852a5d), the M8 and M9 straps a quarter of the bump
+pitch apart (8f9c3cf) and repair of slew, capacitance and setup after global routing (f01abfa). It used
+``make cts THREADS=8`` and then ``make views gds THREADS=10 DRT_STEPS=1``, so detailed routing ran one pass. An
+earlier start of the same run reached detailed routing before its machine was shut down; this one gave the same
+figures at every stage that both reached (synthesis 200,362 cells, placement -42.3 ps, the
+tree -38.5 ps with 11,719 hold buffers, global routing -433.5 ps before repair and -155.2 ps after it).
+
+Stages
+------
+
+==============  =======================  =====================  =====================
+Stage           Figure                   eceb3e5 (old grid)     this run
+==============  =======================  =====================  =====================
+Synthesis       cells / flops            199,050 / 36,290       200,362 / 36,465
+Placement       WNS / TNS / failing      -58.2 / -9.1 / 695     -42.3 / -3.2 / 272
+Clock tree      WNS / TNS / failing      -54.3 / -17.1 / 1,164  -38.5 / -6.0 / 449
+Clock tree      hold buffers, slack      11,196, 15.0 ps        11,719, 9.0 ps
+Clock tree      tree at SS (ps)          399.7 to 504.1         392.4 to 498.4
+Global route    overflow                 236                    663 (M4 386, M6 161)
+Global route    WNS / TNS, no repair     -463.4 / -417          -433.5 / -566
+Global route    slew and cap pins        732                    1,008
+Global route    after repair_design      --                     -386.8 ps, 754 buffers
+Global route    WNS / TNS after repair   --                     -155.2 / -160.6
+Global route    failing, slew and cap    --                     2,824, 96 pins
+Global route    hold (estimate)          -14.0                  -44.7
+==============  =======================  =====================  =====================
+
+WNS in ps and TNS in ns at SS from the flow's own reports. The placement equals that of the CI of f852a5d and of
+the CI of 0962f49.
+Hold repair after the tree stopped at 9.0 ps against its 15 ps margin. Global routing took 110 minutes (10.2 GB
+peak) while other runs shared the machine, most of it in repair_design, which put 754 buffers on 421 slew nets and 2 capacitance nets, and setup
+repair, which worked on the worst endpoint for 150 iterations.
+
+The overflow gathers in the upper middle of the core (x 140 to 210 um, y 160 to 260 um), over the ring pointer
+clock gates of the prefetch unit. Of the 242 congested global-routing cells that it reports, 167 lie on three M5
+strap columns, at x = 144.5, 166.1 and 187.7 um, where the supply vias stand from the M2 rails up to M5. The 96
+slew pins left reach up to 1.29 ns.
