@@ -39,3 +39,17 @@ The overflow gathers in the upper middle of the core (x 140 to 210 um, y 160 to 
 clock gates of the prefetch unit. Of the 242 congested global-routing cells that it reports, 167 lie on three M5
 strap columns, at x = 144.5, 166.1 and 187.7 um, where the supply vias stand from the M2 rails up to M5. The 96
 slew pins left reach up to 1.29 ns.
+
+Sign-off checks on the tree database
+------------------------------------
+
+While global and detailed routing ran, the sign-off command read the tree database, with the clock nets renamed
+apart from their buffers as the final stage does (a copy written by a one-off ``openroad`` script that runs the
+final stage's renaming loop, 267 nets; the unrenamed database stops the netlist reader on ``clock_gate_root``):
+
+- ``--only power,ir``: both stopped after 828 s with ``extraction found no routed net``. The power check extracts
+  the routed wires, so neither can judge a database before detailed routing, and the denser upper grid still
+  has no sign-off IR figure.
+- ``--only rtl,equiv,structure -j 3``: structure passed 7 of 7 and equiv 6 of 6 (compared with scan_en = 0). The
+  rtl check was stopped after 20 minutes, unfinished, when detailed routing (42.6 GB) and it (5.2 GB) left 1 GB
+  of the machine free; it has no verdict from this run.

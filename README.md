@@ -107,7 +107,10 @@ project's scripts:
   estimate resting on the assumed SRAM power. The maps and the drop by zone are in
   runs/fixed_outline_signoff_run.rst: the drop builds up away from the bumps, in the band of sparse M5 and M7
   straps between the data ways and the tag file, and at the SRAM supply nodes (the tag file's 32.9 mV). Since
-  8f9c3cf the M8 and M9 straps are twice as dense; no IR run has measured that yet.
+  8f9c3cf the M8 and M9 straps are twice as dense; no IR run has measured that yet. Sign-off `power` and `ir`
+  on the tree database of the clean build of 0962f49 stopped with an error, since the power check extracts the
+  routed nets and there were none; the routed database of that build came too late for them in the session
+  (runs/grt_repair_run.rst).
 - `rtl`: in the run of eceb3e5, 13 outputs and 21,217 register next states differ and 332 RTL registers have no
   partner, because that synthesis merged and recoded registers. The synthesis of f852a5d keeps every register:
   on its floorplan database the check passes all items, 4 next states decided on 20,000 random cycles rather
