@@ -73,6 +73,7 @@ GRT repair trial         global route  -159.9    -197      --      --        -- 
 Repair at GRT, 0962f49   placement     -42.3     -3.2      --      --        --       44,932      grt_repair_run.rst
 Repair at GRT, 0962f49   clock tree    -38.5     -6.0      9.0     --        --       47,553      grt_repair_run.rst
 Repair at GRT, 0962f49   global route  -155.2    -161      -44.7   663       --       --          grt_repair_run.rst
+Repair at GRT, 0962f49   detail route  -268.5    -390      --      --        244,328  47,752      grt_repair_run.rst
 Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        --       44,370      way_select_fence.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 

@@ -9,6 +9,11 @@ earlier start of the same run reached detailed routing before its machine was sh
 figures at every stage that both reached (synthesis 200,362 cells, placement -42.3 ps, the
 tree -38.5 ps with 11,719 hold buffers, global routing -433.5 ps before repair and -155.2 ps after it).
 
+.. image:: grt_repair_run.png
+
+The picture is the routed database: SRAMs orange, registers dark blue, and the M8 and M9 straps, now a pair
+every 12.5 um, red (VDD) and green (VSS). The router's violation markers are not drawn.
+
 Stages
 ------
 
@@ -27,6 +32,10 @@ Global route    after repair_design      --                     -386.8 ps, 754 b
 Global route    WNS / TNS after repair   --                     -155.2 / -160.6
 Global route    failing, slew and cap    --                     2,824, 96 pins
 Global route    hold (estimate)          -14.0                  -44.7
+Detail route    WNS / TNS / failing      -550.2 / -593 / --     -268.5 / -390 / 4,176
+Detail route    violations               229,458                244,328
+Detail route    tree at SS (ps)          335.4 to 450.1         317.3 to 499.8
+Detail route    design area              47,438 um2             47,752 um2 (56%)
 ==============  =======================  =====================  =====================
 
 WNS in ps and TNS in ns at SS from the flow's own reports. The placement equals that of the CI of f852a5d and of
@@ -39,6 +48,14 @@ The overflow gathers in the upper middle of the core (x 140 to 210 um, y 160 to 
 clock gates of the prefetch unit. Of the 242 congested global-routing cells that it reports, 167 lie on three M5
 strap columns, at x = 144.5, 166.1 and 187.7 um, where the supply vias stand from the M2 rails up to M5. The 96
 slew pins left reach up to 1.29 ns.
+
+One pass of detailed routing (10 threads, 42.6 GB resident as ``ps`` read it) took about two and a half hours and left
+244,328 violations, against 229,458 in the run of eceb3e5; the flow's routed timing at SS is -268.5 ps with
+4,176 failing endpoints, against -550.2 ps there, so the repair at global routing held about half of what
+routing had cost. The worst slew pins are on the ring pointer logic of the prefetch unit (1.61 ns against
+0.32 ns, ``_322798_/A1`` and its neighbours, and the placement buffers ``place36288`` and ``place36289``). The
+tree at SS spread from 317.3 to 499.8 ps after routing (182.5 ps of skew, against 106.0 after the tree). The
+final stage, the GDS, the views and the sign-off of the routed database did not run in the session.
 
 Sign-off checks on the tree database
 ------------------------------------

@@ -98,7 +98,9 @@ project's scripts:
   scan_out[11]. Global routing alone took the worst path from -54.3 to -463.4 ps, with no repair on its
   parasitics. On the same tree database, repair of slew, capacitance and setup after global routing, now in the
   flow, took it to -159.9 ps; hold repair there stalled at -0.5 ps on one scan input and is left out
-  (runs/fixed_outline_signoff_run.rst).
+  (runs/fixed_outline_signoff_run.rst). A clean build of 0962f49 with that repair reached -155.2 ps at global
+  routing and -268.5 ps (4,176 endpoints) in the flow's report after one routing pass, against -550.2 ps in the
+  run of eceb3e5; its sign-off did not run (runs/grt_repair_run.rst).
 - Electrical: 1,952 pins over the slew limit at SS (worst 0.946 ns against 0.32 ns) and 1 to 2 over capacitance.
 - Clock tree: 114.6 ps of skew and 450.1 ps of insertion routed at SS, against 80 and 350 (scripts/check_clock.tcl);
   clock slew up to 126.5 ps against 60 ps at TT on 290 register clock pins (sign-off `clocks`). Port-register skew
