@@ -431,11 +431,23 @@ module remap #(
   end
 
   // FLUSH REQUESTS AND HOLD
-  // The next hold goes to the arbiter too, which masks the function's rings in their eligibility flops
+  // A function is held while a SLOT_MAP write of its own waits in the queue, because a doorbell behind the write is
+  // matched at once and its lookup or allocation must not read the entry before the write is applied. The next
+  // hold goes to the arbiter too, which masks the function's rings in their eligibility flops.
+  logic [N-1:0] write_queued;
+
+  always_comb begin
+    for (int f = 0; f < N; f++) begin
+      write_queued[f] = 1'b0;
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        if (queue_valid[i] && !queue_read[i] && queue_entry[i][9:GUEST_BITS] == FUNCTION_BITS'(f))
+          write_queued[f] = 1'b1;
+    end
+  end
+
   always_comb begin
     for (int f = 0; f < N; f++)
-      remap_hold_next[f] = ~reset & (flush_request[f] | (apply_write && head_function == 4'(f))
-                                     | (flush_active && flush_function == 4'(f)));
+      remap_hold_next[f] = ~reset & (flush_request[f] | write_queued[f] | (flush_active && flush_function == 4'(f)));
   end
 
   always_ff @(posedge clk) begin
