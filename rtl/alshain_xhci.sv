@@ -388,6 +388,8 @@ module alshain_xhci
   logic                           fill_ring_done_valid;
   logic [6:0]                     fill_ring_done_ring;
   logic [NUM_FUNCTIONS-1:0]       flush_request;
+  logic [NUM_FUNCTIONS-1:0]       discard_start;
+  logic [NUM_FUNCTIONS-1:0]       discard_request;
   logic                           flush_accept_valid;
   logic [3:0]                     flush_accept_function;
   logic                           flush_active;

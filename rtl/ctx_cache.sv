@@ -47,8 +47,11 @@ module ctx_cache
   output logic                                fill_ring_done_valid,
   output logic [6:0]                          fill_ring_done_ring,
 
-  // SLOT FLUSH
+  // SLOT FLUSH AND DISCARD
   input  logic [NUM_FUNCTIONS-1:0]            flush_request,
+  input  logic [NUM_FUNCTIONS-1:0]            fenced,
+  input  logic [NUM_FUNCTIONS-1:0]            discard_start,
+  output logic [NUM_FUNCTIONS-1:0]            discard_request,
   output logic                                flush_accept_valid,
   output logic [3:0]                          flush_accept_function,
   output logic                                flush_active,
@@ -169,6 +172,7 @@ module ctx_cache
   logic [5:0]    flush_set;
   logic [3:0]    flush_mask;
   logic [3:0]    flush_dirty;
+  logic          flush_discard;     // the walk drops dirty lines instead of writing them back
   logic [3:0][15:0] flush_tags;
   logic [5:0]    engine_set;        // set and way of the last allocation-engine probe
   logic [1:0]    engine_way;
@@ -311,7 +315,7 @@ module ctx_cache
       S_FILL_WRITE: begin
         own_write_way = 1'b1;
         own_write_tag = 1'b1;
-        own_tag_entry = {1'b1, 1'b0, 5'd0, tag_of(job_entry, job_dci)};
+        own_tag_entry = {~job_error, 1'b0, 5'd0, tag_of(job_entry, job_dci)};
       end
       S_LINE_WRITE: begin
         own_write_way = 1'b1;
@@ -470,6 +474,7 @@ module ctx_cache
   logic [63:0][2:0] lru;
   logic [2:0]       lru_set;
   logic [1:0]       victim_way;
+  logic [1:0]       fill_way;
   logic [3:0]       invalid_ways;
   logic [3:0]       invalid_pick;
   logic             invalid_any;
@@ -504,6 +509,7 @@ module ctx_cache
   );
 
   assign victim_way = invalid_any ? invalid_way : {lru_set[0], lru_set[0] ? lru_set[2] : lru_set[1]};
+  assign fill_way = pipe_hit ? stage6_hit_way : victim_way;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -557,7 +563,7 @@ module ctx_cache
   );
 
   priority_pick #(.WIDTH(N)) u_flush_pick (
-    .request (flush_request),
+    .request (flush_request | discard_request),
     .grant   (flush_pick),
     .any     (flush_any)
   );
@@ -571,8 +577,24 @@ module ctx_cache
   assign cache_idle = (state == S_IDLE) & ~clean_full;
   assign write_line_ready = (state == S_IDLE) & ~walk_active;
   assign fill_request_ready = (state == S_IDLE) & ~walk_active & ~write_line_valid & ~clean_full & ~cache_hold
-                            & fill_request_valid;
+                            & ~flush_any & fill_request_valid;
   assign fill_ring_done_ring = job_ring;
+
+  // DISCARD
+  // A fence or a DCBA write asks for a walk that invalidates the function's lines without writing them back. Until
+  // the walk starts the request holds the function's allocations, and no line of the function is written back.
+  logic flush_take;
+  logic victim_void;
+
+  assign flush_take = (state == S_IDLE) & ~walk_active & ~write_line_valid & ~clean_full & ~cache_hold & flush_any;
+  assign victim_void = discard_request[wb_req_function[$clog2(N)-1:0]] | fenced[wb_req_function[$clog2(N)-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      discard_request <= '0;
+    else
+      discard_request <= discard_start | (discard_request & ~(N'(flush_take) << flush_pick_index[$clog2(N)-1:0]));
+  end
 
   // WRITE-BACK CONFLICTS
   // A fill of a line and a second write-back of a line both wait for the B of a write-back of that line in
@@ -673,13 +695,13 @@ module ctx_cache
             state <= S_CLEAN_READ;
           end else if (cache_hold) begin
             state <= S_IDLE;
-          end else if (fill_request_valid) begin
-            job <= JOB_FILL_ENGINE;
-            state <= S_PROBE;
           end else if (flush_any) begin
             job <= JOB_FLUSH;
             flush_accept_valid <= 1'b1;
             state <= function_cached[flush_pick_index[$clog2(N)-1:0]] ? S_FLUSH_READ : S_IDLE;
+          end else if (fill_request_valid) begin
+            job <= JOB_FILL_ENGINE;
+            state <= S_PROBE;
           end else if (wait_any) begin
             job <= JOB_FILL_RING;
             state <= S_PROBE;
@@ -694,16 +716,18 @@ module ctx_cache
             state <= S_PROBE_WAIT;
         end
 
+        // A fill for the allocation engine reads memory even when the line is cached. The cached copy takes the
+        // victim's place, so a dirty one is written back and its B awaited before the read.
         S_PROBE_WAIT: begin
           if (stage6_mine) begin
             job_set <= stage6_set;
-            if (pipe_hit) begin
+            if (pipe_hit & (job == JOB_FILL_RING)) begin
               state <= S_DONE;
             end else begin
-              job_way <= victim_way;
-              victim_entry <= entry_from(stage6_tags[victim_way][8:0], stage6_set);
-              victim_dci <= stage6_tags[victim_way][4:0];
-              if (stage6_tags[victim_way][15] & stage6_tags[victim_way][14])
+              job_way <= fill_way;
+              victim_entry <= entry_from(stage6_tags[fill_way][8:0], stage6_set);
+              victim_dci <= stage6_tags[fill_way][4:0];
+              if (stage6_tags[fill_way][15] & stage6_tags[fill_way][14])
                 state <= S_VICTIM_READ;
               else
                 state <= S_FILL_CHECK;
@@ -743,8 +767,9 @@ module ctx_cache
           state <= S_WB_SEND;
         end
 
+        // A line of a function fenced or with a discard pending is dropped here rather than written back
         S_WB_SEND: begin
-          if (wb_req_valid & wb_req_ready) begin
+          if ((wb_req_valid & wb_req_ready) | (~wb_req_valid & victim_void)) begin
             wb_req_valid <= 1'b0;
             case (job)
               JOB_CLEAN: state <= S_CLEAN_TAG;
@@ -781,12 +806,13 @@ module ctx_cache
           if (rd_resp_valid) begin
             if (rd_resp_error)
               job_error <= 1'b1;
+            // A flush, fence or discard of this function since the fill was issued makes the line stale. The way
+            // is then written invalid, because it may still hold the copy that the fill was to replace.
             if (rd_resp_last) begin
-              // A flush of this function since the fill was issued makes the line stale
-              if (job_error | rd_resp_error | flush_request[address_function[$clog2(N)-1:0]])
-                state <= S_DONE;
-              else
-                state <= S_FILL_WRITE;
+              if (flush_request[address_function[$clog2(N)-1:0]] | discard_request[address_function[$clog2(N)-1:0]]
+                  | fenced[address_function[$clog2(N)-1:0]])
+                job_error <= 1'b1;
+              state <= S_FILL_WRITE;
             end
           end
         end
@@ -846,12 +872,13 @@ module ctx_cache
             job_way <= clean_way[clean_head];
           end else if (cache_hold) begin
             job_set <= job_set;
-          end else if (fill_request_valid) begin
-            job_entry <= entry_of(fill_request_function, fill_request_guest_slot);
-            job_dci <= fill_request_dci;
           end else if (flush_any) begin
             job_entry <= 10'(32'(flush_pick_index) * SLOTS_PER_FN);
             flush_set <= '0;
+            flush_discard <= discard_request[flush_pick_index[$clog2(N)-1:0]];
+          end else if (fill_request_valid) begin
+            job_entry <= entry_of(fill_request_function, fill_request_guest_slot);
+            job_dci <= fill_request_dci;
           end else if (wait_any) begin
             job_ring <= wait_ring;
             job_entry <= entry_of(4'(32'(wait_ring) / RINGS_PER_FN), wait_key[GUEST_BITS+4:5]);
@@ -881,7 +908,7 @@ module ctx_cache
             flush_mask <= flush_match;
             flush_tags <= stage6_tags;
             for (int w = 0; w < 4; w++)
-              flush_dirty[w] <= flush_match[w] & stage6_tags[w][14];
+              flush_dirty[w] <= flush_match[w] & stage6_tags[w][14] & ~flush_discard;
           end
         end
         S_FLUSH_STEP: begin
@@ -913,10 +940,9 @@ module ctx_cache
     if (reset) begin
       function_cached <= '0;
     end else begin
-      if (state == S_IDLE && !walk_active && !write_line_valid && !clean_full && !cache_hold && !fill_request_valid
-          && flush_any)
+      if (flush_take)
         function_cached[flush_pick_index[$clog2(N)-1:0]] <= 1'b0;
-      if (cache_grant && (state == S_FILL_WRITE || state == S_LINE_WRITE))
+      if (cache_grant && ((state == S_FILL_WRITE && !job_error) || state == S_LINE_WRITE))
         function_cached[written_entry[GUEST_BITS +: $clog2(N)]] <= 1'b1;
     end
   end
@@ -962,7 +988,7 @@ module ctx_cache
   assign wb_req_function = 4'(victim_entry >> GUEST_BITS);
 
   always_ff @(posedge clk) begin
-    if (state == S_WB_SEND && ~wb_req_valid && writeback_free_any && ~victim_conflict)
+    if (state == S_WB_SEND && ~wb_req_valid && ~victim_void && writeback_free_any && ~victim_conflict)
       wb_req_user <= {6'd0, writeback_free_pick[3] | writeback_free_pick[2], writeback_free_pick[3] | writeback_free_pick[1]};
   end
 

@@ -17,6 +17,7 @@ module doorbell #(
 
   input  logic [NUM_FUNCTIONS-1:0]          fenced,
   input  logic [NUM_FUNCTIONS-1:0]          remap_hold,
+  input  logic [NUM_FUNCTIONS-1:0]          discard_request,
 
   // RING TABLE VIEW
   input  logic [127:0]                      ring_matchable,
@@ -174,7 +175,7 @@ module doorbell #(
   for (genvar f = 0; f < N; f++) begin : g_offer
     assign work[f] = queue_valid[f][0] | (|scan_bits[f]);
     assign taken[f] = request_taken & (taken_function == FUNCTION_BITS'(f));
-    assign offer[f] = work[f] & ~fenced[f] & ~remap_hold[f] & (|ring_free[f*R +: R]);
+    assign offer[f] = work[f] & ~fenced[f] & ~remap_hold[f] & ~discard_request[f] & (|ring_free[f*R +: R]);
   end
 
   always_ff @(posedge clk) begin

@@ -20,6 +20,8 @@ module lookup #(
 
   input  logic [NUM_FUNCTIONS-1:0]            fenced,
   input  logic [NUM_FUNCTIONS-1:0]            remap_hold,
+  input  logic [NUM_FUNCTIONS-1:0]            discard_request,
+  output logic [NUM_FUNCTIONS-1:0]            discard_start,
 
   // CYCLE 3 OPERATION
   input  logic                                grant_valid,
@@ -271,6 +273,8 @@ module lookup #(
   logic [31:0]             scan_running;       // bit 0 is never set
   logic                    stage6_engine;
   logic [FUNCTION_BITS-1:0] engine_function_index;
+  logic                    engine_filled;      // the context was read from memory for this operation
+  logic                    engine_fenced;      // the function was fenced since the operation started
 
   assign stage6_engine = stage6_valid & ~stage6_lookup;
   assign engine_function_index = engine_function[FUNCTION_BITS-1:0];
@@ -292,7 +296,7 @@ module lookup #(
     end
   end
 
-  assign blocked = fence_late | hold_late;
+  assign blocked = fence_late | hold_late | discard_request;
 
   // RELEASE PICK
   // The lowest ring asking for release is picked and registered a cycle ahead of the engine. The engine checks
@@ -601,11 +605,14 @@ module lookup #(
           end
         end
 
-        // A candidate of a fenced function is dropped, because the fence voids its queued doorbells
+        // A candidate of a fenced function is dropped, because the fence voids its queued doorbells. One whose
+        // function waits for a discard walk stays the candidate, so that the walk cannot drop a line it writes.
         E_MATCH: begin
           engine_state <= E_IDLE;
           if (fence_late[candidate_function[FUNCTION_BITS-1:0]]) begin
             candidate_valid <= 1'b0;
+          end else if (discard_request[candidate_function[FUNCTION_BITS-1:0]]) begin
+            candidate_valid <= 1'b1;
           end else if (match_any | free_any | (candidate_scan & scan_skip)) begin
             candidate_valid <= 1'b0;
             if (candidate_scan) begin
@@ -643,7 +650,7 @@ module lookup #(
         // Hold the cache engine so that the line found by the probe stays where it is. The late fence is enough
         // here, because E_WAIT checks the current one before anything is written.
         E_HOLD: begin
-          if (fence_late[engine_function_index]) begin
+          if (fence_late[engine_function_index] | engine_fenced) begin
             alloc_abort_valid <= ~engine_release & ~engine_check;
             alloc_abort_ring <= engine_ring;
             engine_state <= E_IDLE;
@@ -671,7 +678,7 @@ module lookup #(
               scan_issue_dci <= 5'd1;
               scan_returned <= 5'd0;
               engine_state <= E_IDLE;
-            end else if (fenced[engine_function_index]) begin
+            end else if (fenced[engine_function_index] | engine_fenced) begin
               alloc_abort_valid <= ~engine_release;
               alloc_abort_ring <= engine_ring;
               engine_state <= E_IDLE;
@@ -682,7 +689,7 @@ module lookup #(
               alloc_abort_valid <= 1'b1;
               alloc_abort_ring <= engine_ring;
               engine_state <= E_IDLE;
-            end else if (~pipe_hit) begin
+            end else if (~pipe_hit | (~engine_release & ~engine_filled)) begin
               fill_request_valid <= 1'b1;
               engine_state <= E_FILL;
             end else if (engine_release) begin
@@ -728,6 +735,20 @@ module lookup #(
     end
   end
 
+  // An allocation takes the context only from a fill of its own, so it never starts from a line cached before.
+  // A fence that comes and goes while the operation waits for its fill voids it all the same.
+  always_ff @(posedge clk) begin
+    if (reset || engine_state == E_IDLE || engine_state == E_MATCH) begin
+      engine_filled <= 1'b0;
+      engine_fenced <= 1'b0;
+    end else begin
+      if (engine_state == E_FILL_WAIT && fill_done_valid)
+        engine_filled <= 1'b1;
+      if (fenced[engine_function_index])
+        engine_fenced <= 1'b1;
+    end
+  end
+
   assign cache_hold = (engine_state == E_HOLD) | (engine_state == E_REQUEST) | (engine_state == E_WAIT);
   assign engine_request = engine_state == E_REQUEST;
 
@@ -735,7 +756,7 @@ module lookup #(
   // The line goes to the cache engine straight from stage 6, in the cycle of the release read. The hold keeps
   // the cache engine in S_IDLE from E_HOLD on, so it takes the line at once and no copy is kept here.
   assign write_line_valid = (engine_state == E_WAIT) & stage6_engine & ~engine_check & engine_release
-                          & ~fenced[engine_function_index] & pipe_hit;
+                          & ~fenced[engine_function_index] & ~engine_fenced & pipe_hit;
   assign write_line_data = {pipe_line[255:128], pipe_trb_address, pipe_line[67:65], pipe_cycle, pipe_line[63:0]};
 
   always_ff @(posedge clk) begin
@@ -748,7 +769,8 @@ module lookup #(
   assign fill_request_dci = engine_dci;
 
   // CONTEXT BASE REGISTERS
-  // Each half of a function's base sits behind its own clock gate, so the write needs no hold multiplexer.
+  // Each half of a function's base sits behind its own clock gate, so the write needs no hold multiplexer. A write
+  // of either half, like a fence, discards every line of the function that is cached.
   for (genvar f = 0; f < N; f++) begin : g_dcba
     logic         low_clock;
     logic         high_clock;
@@ -786,6 +808,7 @@ module lookup #(
     end
 
     assign dcba[f] = {high_q, low_q};
+    assign discard_start[f] = (fenced[f] & ~fence_late[f]) | (cfg_write & page_access & (page == FUNCTION_BITS'(f)));
   end
 
   always_ff @(posedge clk) begin

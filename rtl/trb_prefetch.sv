@@ -1209,7 +1209,9 @@ module trb_prefetch #(
     // The fence is applied per function by the release pick
     assign ring_release_request[ring] = ring_active[ring] & empty[ring] & drained & (current_out[ring] == 2'd0);
     assign ring_free[ring] = (ring_state[ring] == RING_FREE) & (current_out[ring] == 2'd0) & (stale_out[ring] == 2'd0);
-    assign ring_matchable[ring] = (ring_state[ring] == RING_ALLOC) | ring_active[ring];
+    // A doorbell for a ring that is still being allocated is queued, so that its own allocation reads the context
+    // after it.
+    assign ring_matchable[ring] = ring_active[ring];
     assign ring_wait_fill[ring] = wait_fill[ring];
     assign ring_read_slot[ring] = read_slot[ring];
 
