@@ -218,8 +218,9 @@ module cdc_fifo
 
   // CORE ANSWER TO A FABRIC RESET
   // With the core running, entries accepted before the fabric reset are drained
-  // first. The settle wait covers a pointer change still in its synchronizer. The
-  // clear wait lets the zero read pointer reach the fabric before the acknowledge.
+  // first, and a popped read must have had its answer returned. The settle wait
+  // covers a pointer change still in its synchronizer. The clear wait lets the
+  // zero read pointer reach the fabric before the acknowledge.
   typedef enum logic [2:0] {
     ANSWER_IDLE,
     ANSWER_SETTLE,

@@ -86,6 +86,18 @@ module regs
   logic [31:0] answer_data;
   logic        answer_pending;
   logic [31:0] answer_hold;
+  logic        read_waiting;      // popped, owner has not answered
+
+  // The drain after a fabric reset must wait for an answer still queued in a unit,
+  // or that answer would be returned to the next read.
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_waiting <= 1'b0;
+    else if (pop && entry.read)
+      read_waiting <= 1'b1;
+    else if (answer_done)
+      read_waiting <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -140,6 +152,6 @@ module regs
       response_data <= answer_done ? answer_data : answer_hold;
   end
 
-  assign response_idle = !answer_pending && !answer_done && !response_valid && !response_ack_seen;
+  assign response_idle = !read_waiting && !answer_pending && !answer_done && !response_valid && !response_ack_seen;
 
 endmodule
