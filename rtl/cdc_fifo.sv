@@ -192,28 +192,36 @@ module cdc_fifo
   } core_state_t;
 
   core_state_t core_state;
+  core_state_t core_state_next;
   logic        core_up;
 
+  always_comb begin
+    core_state_next = core_state;
+    case (core_state)
+      CORE_REQUEST: begin
+        if (fabric_acknowledge_seen && !walk_active)
+          core_state_next = CORE_RELEASE;
+      end
+      CORE_RELEASE: begin
+        if (!fabric_acknowledge_seen)
+          core_state_next = CORE_UP;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Request flop set from the next state, as on the fabric side
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       core_state <= CORE_REQUEST;
+      core_request <= 1'b1;
     end else begin
-      case (core_state)
-        CORE_REQUEST: begin
-          if (fabric_acknowledge_seen && !walk_active)
-            core_state <= CORE_RELEASE;
-        end
-        CORE_RELEASE: begin
-          if (!fabric_acknowledge_seen)
-            core_state <= CORE_UP;
-        end
-        default: begin
-        end
-      endcase
+      core_state <= core_state_next;
+      core_request <= core_state_next == CORE_REQUEST;
     end
   end
 
-  assign core_request = core_state == CORE_REQUEST;
   assign core_up = core_state == CORE_UP;
 
   // CORE ANSWER TO A FABRIC RESET
@@ -231,7 +239,9 @@ module cdc_fifo
   } answer_state_t;
 
   answer_state_t answer_state;
+  answer_state_t answer_state_next;
   logic [2:0]    answer_count;
+  logic [2:0]    answer_count_next;
   logic [PB-1:0] read_pointer;
   logic [PB-1:0] write_pointer_seen;
   logic          fifo_empty;
@@ -240,48 +250,55 @@ module cdc_fifo
   assign write_pointer_seen = from_gray(write_gray_seen);
   assign fifo_empty = read_pointer == write_pointer_seen;
 
+  always_comb begin
+    answer_state_next = answer_state;
+    answer_count_next = answer_count - 3'(answer_count != '0);
+    case (answer_state)
+      ANSWER_IDLE: begin
+        if (fabric_request_seen) begin
+          answer_state_next = core_up ? ANSWER_SETTLE : ANSWER_CLEAR;
+          answer_count_next = 3'd3;
+        end
+      end
+      ANSWER_SETTLE: begin
+        if (answer_count == '0)
+          answer_state_next = ANSWER_DRAIN;
+      end
+      ANSWER_DRAIN: begin
+        if (fifo_empty && response_idle) begin
+          answer_state_next = ANSWER_CLEAR;
+          answer_count_next = 3'd5;
+        end
+      end
+      ANSWER_CLEAR: begin
+        if (answer_count == '0)
+          answer_state_next = ANSWER_ACK;
+      end
+      ANSWER_ACK: begin
+        if (!fabric_request_seen) begin
+          answer_state_next = ANSWER_HOLD;
+          answer_count_next = 3'd2;
+        end
+      end
+      default: begin
+        if (answer_count == '0)
+          answer_state_next = ANSWER_IDLE;
+      end
+    endcase
+  end
+
+  // Acknowledge flop set from the next state, as the request
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       answer_state <= ANSWER_IDLE;
       answer_count <= '0;
+      core_acknowledge <= 1'b0;
     end else begin
-      answer_count <= answer_count - 3'(answer_count != '0);
-      case (answer_state)
-        ANSWER_IDLE: begin
-          if (fabric_request_seen) begin
-            answer_state <= core_up ? ANSWER_SETTLE : ANSWER_CLEAR;
-            answer_count <= 3'd3;
-          end
-        end
-        ANSWER_SETTLE: begin
-          if (answer_count == '0)
-            answer_state <= ANSWER_DRAIN;
-        end
-        ANSWER_DRAIN: begin
-          if (fifo_empty && response_idle) begin
-            answer_state <= ANSWER_CLEAR;
-            answer_count <= 3'd5;
-          end
-        end
-        ANSWER_CLEAR: begin
-          if (answer_count == '0)
-            answer_state <= ANSWER_ACK;
-        end
-        ANSWER_ACK: begin
-          if (!fabric_request_seen) begin
-            answer_state <= ANSWER_HOLD;
-            answer_count <= 3'd2;
-          end
-        end
-        default: begin
-          if (answer_count == '0)
-            answer_state <= ANSWER_IDLE;
-        end
-      endcase
+      answer_state <= answer_state_next;
+      answer_count <= answer_count_next;
+      core_acknowledge <= answer_state_next == ANSWER_ACK;
     end
   end
-
-  assign core_acknowledge = answer_state == ANSWER_ACK;
 
   // CORE POINTER
   // The read pointer stays at zero while the core recovers, and returns to zero
