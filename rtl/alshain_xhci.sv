@@ -126,6 +126,7 @@ module alshain_xhci
   logic                     walk_active_cache;
   logic                     walk_active_event;
   logic                     walk_active_axi;
+  logic                     port_draining;
   logic [NUM_FUNCTIONS-1:0] fenced;
   logic [NUM_FUNCTIONS-1:0] fenced_next;
 
@@ -206,6 +207,7 @@ module alshain_xhci
   clear_walk u_clear_walk (
     .clk                 (clk_core),
     .reset               (core_reset),
+    .port_draining       (port_draining),
     .walk_active         (walk_active),
     .walk_index          (walk_index),
     .walk_active_arbiter (walk_active_arbiter),
@@ -666,7 +668,8 @@ module alshain_xhci
     .message_write_function (message_write_function),
     .fault_valid            (fault_valid),
     .fault_function         (fault_function),
-    .fault_cause            (fault_cause)
+    .fault_cause            (fault_cause),
+    .port_draining          (port_draining)
   );
 
 endmodule

@@ -95,7 +95,8 @@ module axi_master
 
   output logic         fault_valid,
   output logic [3:0]   fault_function,
-  output logic [2:0]   fault_cause
+  output logic [2:0]   fault_cause,
+  output logic         port_draining     // core reset seen, port reset not taken yet
 );
 
   // PORT RESET
@@ -130,6 +131,7 @@ module axi_master
   end
 
   assign open = !reset && !draining && !walk_active && !port_reset;
+  assign port_draining = draining;
 
   // Responses are not passed to units that are in reset or have restarted since
   logic drain_or_reset;

@@ -4,6 +4,7 @@ module clear_walk
 (
   input  logic       clk,
   input  logic       reset,
+  input  logic       port_draining,
   output logic       walk_active,
   output logic [7:0] walk_index,
   output logic       walk_active_arbiter,
@@ -14,14 +15,18 @@ module clear_walk
   output logic       walk_active_axi
 );
 
+  logic walk_last;
   logic walk_continue;
 
-  assign walk_continue = reset || (walk_active && walk_index != 8'(WALK_CYCLES - 1));
+  // The walk holds its last row until the AXI port has taken its deferred reset, so
+  // every port stays closed while a transfer from before the reset is outstanding.
+  assign walk_last = walk_index == 8'(WALK_CYCLES - 1);
+  assign walk_continue = reset || (walk_active && (!walk_last || port_draining));
 
   always_ff @(posedge clk) begin
     if (reset)
       walk_index <= '0;
-    else if (walk_active)
+    else if (walk_active && !walk_last)
       walk_index <= walk_index + 8'd1;
   end
 
