@@ -24,7 +24,10 @@ clock-crossing FIFO. Two things do depend on the ratio:
 - Interrupt moderation counts 213 core cycles for each 250 ns step, so IMOD intervals stretch if the core clock is
   lowered.
 
-Both clocks must run whenever either reset is asserted, because the resets are synchronous inside.
+Both clocks must run whenever either reset is asserted, because the resets are synchronous inside. While neither
+reset is asserted, either clock may stop and restart at any time, and nothing is lost. The other domain waits at the
+crossing. With the core clock stopped, reads wait for their answer, writes get wait states once the FIFO is full,
+and moderation intervals stretch by the time the clock is stopped.
 
 Reset sequencing
 ----------------
@@ -42,6 +45,16 @@ own domain. The outcome of each case at the ports is specified in the Alshain-XH
 - After the core reset ends, a clear walk of 256 core cycles (301 ns at 850 MHz) rewrites the SRAMs. Until it ends
   the AHB slave answers ERROR, so boot software should poll a register (for example FN_STATUS) until it reads without
   error.
+- After a fabric reset alone, the AHB slave also answers ERROR until the handshake between the domains ends, and
+  software polls in the same way. The handshake first drains the FIFO, so it takes longest behind SLOT_MAP writes
+  with a slow core clock (243 fabric cycles with the FIFO full of SLOT_MAP writes and a 200 MHz core clock).
+- A reset of one domain alone must be held low for at least four cycles of that domain's clock. Its synchronizer
+  takes three edges, or four when the first sample is metastable, to assert the reset inside, and that reset must be
+  asserted by the first edge after the pin rises. A shorter fabric reset pulse can let the next read be taken before
+  the AHB slave is in reset, and that read is then ended OKAY with the data of the read before it.
+- Overlapping resets. Whenever both resets are low at the same time, whichever came first, the block resets as at
+  power-up. Its AXI port then resets at once and drops its outstanding reads and writes, so the AXI interconnect must
+  be reset with it.
 - ``test_mode`` holds both synchronized resets inactive, so the reset pins have no effect in ``shift``.
 
 Bump array

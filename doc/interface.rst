@@ -63,7 +63,8 @@ Address map
 -----------
 
 Byte address ``A`` is ``{ahb_haddr, 2'b00}``. Bit 16 selects the hypervisor window. Below it, bits 15:12 select the
-function page. Only word transfers are accepted.
+function page. Only word transfers are accepted. A transfer with any other ``ahb_hsize`` gets an ERROR response at
+every address and has no effect.
 
 Function page
 ~~~~~~~~~~~~~
@@ -83,7 +84,8 @@ Offset                 Name        Access  Fields
 0x414 + 0x20*i         ERBA_HI     RW      31:0: event ring base, bits 63:32
 0x418 + 0x20*i         ERDP_LO     RW      31:4: event ring dequeue pointer, bits 31:4
 0x41C + 0x20*i         ERDP_HI     RW      31:0: event ring dequeue pointer, bits 63:32
-0x800 + 4*g            DOORBELL    WO      4:0: DB target, the DCI (1 to 31). Reads return 0
+0x800 + 4*g            DOORBELL    WO      4:0: DB target, the DCI (1 to 31). Bits 31:5 are ignored.
+                                           Reads return 0
 =====================  ==========  ======  ==============================================================
 
 ``i`` is the function's own interrupter number (0 to 64/N - 1) and ``g`` its guest slot (0 to 1024/N - 1). A
@@ -164,16 +166,18 @@ Toggle cycle (bit 97)      Link TRB: 1 flips the ring's cycle state
 
 Each transfer TRB gives exactly one descriptor, in ring order for each ring. A Link TRB gives none and is followed.
 Order between rings is free. A malformed TRB faults its function, and no descriptor is sent for it or any later TRB
-of that function.
+of that function. TRBs ahead of it that have not yet been granted may be dropped with the fault.
 
 Event ring
 ~~~~~~~~~~
 
 Each interrupter has one event ring segment of ERSTSZ TRBs at ERBA. The block writes events at its enqueue index,
 starting at 0 with producer cycle state 1 when ERSTSZ is written, and flips the cycle state when the index wraps. The
-ring holds at most ERSTSZ - 1 events that software has not consumed. Software consumes events by writing ERDP, and
-the dequeue index is ``(ERDP - ERBA) / 16`` modulo ERSTSZ, taken from address bits 15:4. Writing ERSTSZ or ERBA
-while the interrupter has descriptors outstanding is a software error, and the events then written are undefined.
+ring holds at most ERSTSZ - 1 events that software has not consumed. Software consumes events by writing ERDP, which
+must point into the event ring segment, and the dequeue index is then ``(ERDP - ERBA) / 16``, taken from address
+bits 15:4. Any other ERDP value is a software error. Writing ERSTSZ or ERBA while the interrupter has descriptors
+outstanding is a software error, and the events then written are undefined. Rings whose interrupter has ERSTSZ = 0
+get no grant until ERSTSZ is written.
 
 A transfer event TRB:
 
@@ -250,7 +254,8 @@ Doorbells and rings
 
 A doorbell write for (function, guest slot, DCI) makes the block deliver, in order, every transfer TRB of that
 endpoint's ring from the TR dequeue pointer onward whose cycle bit matches, until it reads a TRB that does not
-match. A doorbell for a DCI of 0 is ignored. Doorbells to an endpoint that is already being served coalesce. A TRB
+match. A doorbell for DCI 0 is ignored in full. It starts nothing, never faults the function, even for an unmapped
+guest slot, and is not counted in FN_DROPPED. Doorbells to an endpoint that is already being served coalesce. A TRB
 that software writes before it rings is always delivered. A doorbell is never lost, whatever the load of its own or
 other functions.
 
@@ -260,14 +265,27 @@ TRB was fetched, it writes TR dequeue (the address of that TRB) and DCS back to 
 A doorbell to a guest slot whose SLOT_MAP entry is not valid faults the function, at the latest when the block first
 reads that entry for the doorbell. A context whose interrupter is out of range faults the function too.
 
+A doorbell may also start other endpoints of its guest slot. When the function's queue of endpoints waiting for a
+ring is full, the doorbell is served by a scan of the slot, which starts every endpoint of the slot whose context is
+Running. Every context of a mapped guest slot must therefore be either Running with a valid interrupter, or not
+Running.
+
 Interrupters and interrupt messages
 -----------------------------------
 
 When IE is 1, a written event makes the interrupter pending. A pending interrupter whose IMODC is 0 sends one
 message, then sets IP and loads IMODC with IMODI. IMODC counts down by one at each tick of a free-running 250 ns
-timer (213 core cycles) while it is above 0, so two messages of one interrupter are at least (IMODI - 1) x 250 ns
-apart. IP does not hold back later messages. A message is sent only after the B responses of all event writes that it announces. When IE is 0, events
-are written and no message is sent.
+timer (213 core cycles) while it is above 0, so the block issues two messages of one interrupter at least
+(IMODI - 1) x 250 ns apart. That spacing holds at the port while AW and W are ready. A message held there by
+``axi_awready`` or ``axi_wready`` low leaves late, and the next one can follow it closer than the spacing. IP does not
+hold back later messages. A message is sent only after the B responses of all event writes that it announces. When
+IE is 0, events are written and no new message is started, but a message already selected when IE is cleared is
+still sent.
+
+The time from the B of an event to the message that announces it has no bound of its own. It includes what is left
+of the moderation interval, a wait behind the messages of other interrupters, the read of the message table entry
+and the B responses of the function's other event writes, so it depends on IMODI, on the message traffic and on the
+response times of the AXI interconnect.
 
 Arbitration and fence
 ---------------------
@@ -287,10 +305,12 @@ gets at most ``w + 1`` round-robin grants in a row.
 A function is fenced by a 1 written to FN_FENCE, or faults on an AXI error response to one of its transactions, a
 malformed TRB or context, or a doorbell to an unmapped guest slot. A fenced function gets no grant, its active rings
 are dropped without a context write-back, its queued doorbells are cleared, its later doorbells are dropped and
-counted in FN_DROPPED, and read data or responses for its transactions are accepted and discarded. Completions of
-its outstanding descriptors free their tags and write no event. Up to four of its descriptors already granted may
-still be sent. Other functions are not held up at any point. A 0 written to FN_FENCE clears FENCED and FAULT, and
-the function starts again with no active ring.
+counted in FN_DROPPED (except those for DCI 0, which are ignored), and read data or responses for its transactions
+are accepted and discarded. Completions of its outstanding descriptors free their tags and write no event. Up to
+seven of its descriptors already granted may still be sent, all seven when ``desc_ready`` is held low. Other
+functions are not held up at any point. A 0 written to FN_FENCE clears FENCED and FAULT, and the function starts
+again with no active ring. A completion that arrives after the release writes its event, even for a descriptor
+sent before the fence. A 0 written to FN_FENCE of a function that is not fenced has no effect.
 
 Remap change
 ~~~~~~~~~~~~
@@ -299,8 +319,14 @@ A SLOT_MAP write also rewrites the reverse map entries of the old and new physic
 slot's cached contexts: dirty lines are written back, then invalidated, and a context fill in flight for it is
 dropped. The function gets no grant until its grants in flight have finished. Descriptors that leave within 300
 core cycles of the write's data phase may carry either mapping, when memory answers within 100 core cycles. Later
-ones carry the new mapping. Two guest slots mapped to one physical slot are a hypervisor error, and the reverse map
-then holds the later write.
+ones carry the new mapping. Only cycles with ``desc_ready`` high count towards the 300, because a descriptor built
+before the write and held at the port keeps the old mapping however late it leaves. Two guest slots mapped to one
+physical slot are a hypervisor error, and the reverse map then holds the later write.
+
+A PORT_MAP write takes effect in the same way, and descriptors carry either root port for the same 300 cycles.
+A completion accepted within 300 core cycles of a SLOT_MAP write's data phase, before or after it, may find either
+the old or the new reverse map entry. A completion of a slot that the write moved can therefore get guest slot 0 and
+code 5 even when it was accepted before the write.
 
 AXI master
 ----------
@@ -328,21 +354,27 @@ Interrupt message         write  1          four strobes set
 Resets
 ------
 
-``rst_core_n`` and ``rst_fabric_n`` are synchronized in their own domains. A reset of one domain alone is seen by the
-other through a request and acknowledge handshake, and the FIFO pointers are cleared by that handshake.
+``rst_core_n`` and ``rst_fabric_n`` are synchronized in their own domains, and each must be held low for the minimum
+width given in the Alshain-XHCI integration notes, section Reset sequencing. A reset of one domain alone is seen by
+the other through a request and acknowledge handshake, and the FIFO pointers are cleared by that handshake.
 
 - Both resets asserted together (power-up). Every register of both domains, the AXI port and its read tracker
   included, is reset at once, whatever it held.
 - Fabric reset alone. The AHB slave drives ``ahb_hreadyout`` high and OKAY while ``rst_fabric_n`` is low. Every
   transfer whose address phase comes later, before the handshake ends, gets ERROR. That includes a transfer in the
-  first cycles after ``rst_fabric_n`` rises, while the synchronized reset is still asserted, so no write is answered
-  OKAY and then dropped. Writes accepted before the reset are still applied. The core ports keep running.
+  first cycles after ``rst_fabric_n`` rises, while the synchronized reset is still asserted. Writes accepted before
+  the reset are still applied. A write whose data phase has not ended when ``rst_fabric_n`` falls is ended OKAY and
+  may be lost. That can happen only while a full FIFO holds the write in wait states. The FIFO fills under a long
+  run of writes when the core clock is slower than the fabric clock, and at the rated clocks only behind a long run
+  of SLOT_MAP writes, which the core applies more slowly than one a fabric cycle. The core ports keep running.
 - Core reset alone. Everything behind the FIFO restarts and queued entries are discarded. The AXI port finishes
   every handshake it has started, sends the W beats it still owes with WSTRB = 0, accepts R and B beats, and takes
   the reset only when it has no read or write outstanding. An AHB read waiting for its data gets ERROR.
 - After a core reset, a clear walk of 256 core cycles writes every tag, slot table, reverse map and interrupter row
-  to its empty value, because SRAM contents survive a reset. Until the walk ends, the AHB slave answers ERROR, and
-  ``desc_valid``, ``cpl_ready`` and every AXI valid stay low.
+  to its empty value, because SRAM contents survive a reset. Until the walk ends, the AHB slave answers ERROR,
+  ``desc_valid`` and ``cpl_ready`` stay low, and the AXI port takes no new request. Requests already in its AR and AW
+  stages when the synchronized reset acts, at most two on each channel, still go out after ``rst_core_n`` falls. Their
+  W beats follow, and those that have not reached the W output register by then go out with WSTRB = 0.
 
 A reset of the core clears all registers of the core domain. Host memory, and any context written back before the
 reset, keep their contents. The first access after the walk ends is served normally.
@@ -357,7 +389,8 @@ Two doorbells for one endpoint                          coalesce; each TRB is de
 Doorbell while its ring is being let go                 either the ring stays or it is let go and taken again; each
                                                         valid TRB after TR dequeue is delivered once
 Write then read of one register                         the read returns the written value
-SLOT_MAP write and descriptors of that slot in flight   either mapping for 300 core cycles, then the new one
+SLOT_MAP write and descriptors of that slot in flight   either mapping for 300 core cycles with ``desc_ready`` high,
+                                                        then the new one
 ERDP write and an event on that interrupter             order free; the ring never overflows
 Completions on one interrupter                          events in completion order
 FN_FENCE write and doorbells of that function           applied in FIFO order

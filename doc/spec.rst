@@ -397,7 +397,12 @@ a ring are in the loop. One descriptor a cycle needs 72 TRBs in the loop:
 - 72 beats in flight, 36 two-beat reads outstanding.
 
 The read tracker holds 40, which leaves four for context fills and message entry reads. The eight rings above 24
-also cover the round trip that a ring loses at each Link TRB, where it drains before following the link.
+also cover the round trip that a ring loses at each Link TRB, where it drains before following the link. They do not
+give back the R beats that the Link costs, which give no descriptor. R carries the Link TRB, twice when it arrives
+behind buffered TRBs and is fetched again after the drain, and the beats read past it when the segment does not end
+at a 4 KB boundary. With a Link every ``n`` ring slots, at most ``(n - 1) / n`` of the TRB beats on R give a
+descriptor, so once R is busy in every cycle the descriptor rate falls as segments get shorter. Message table reads
+take further beats, so one descriptor a cycle is not reached with any Link TRB in the rings.
 
 Events
 ~~~~~~

@@ -78,9 +78,11 @@ the block must do from memory and from the register writes that were answered OK
 - Registers. Every read is compared with the mirror, over the bits that are predictable (IP and IMODC are read and
   checked by the runs that drive them). Reset values, field widths, read-only registers, ignored offsets and the
   ERROR cases of the address map are all predicted.
-- Fence and faults. After a fence takes effect at most four descriptors of the function may leave, it writes no event
-  and no context, its doorbells are counted in FN_DROPPED, and FN_STATUS shows FENCED and the cause. An error
-  response to a read or a write faults the function that owns the address, with cause 1.
+- Fence and faults. After a fence takes effect the interface note lets up to seven descriptors of the function
+  leave. The model allows only four (``FENCE_LEFTOVER``), which holds in our runs because every run that fences a
+  function keeps ``desc_ready`` high. A fenced function writes no event and no context, its doorbells are counted in
+  FN_DROPPED, and FN_STATUS shows FENCED and the cause. An error response to a read or a write faults the function
+  that owns the address, with cause 1.
 - End state. When a run drains, every TRB that was written before a doorbell of its ring has been delivered, every
   predicted event has been written, and no descriptor is left without a completion.
 
@@ -183,8 +185,9 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
    * - ``fence``
      - Six functions busy; FN_FENCE written for one of them with its reads in flight and its completions held; five
        doorbells to it; SLVERR on a TRB fetch of another; both released
-     - At most four descriptors after the fence, no event or write-back for it, FN_STATUS, FN_FENCE, FN_DROPPED,
-       every other function sending a descriptor within 18 cycles while it holds a TRB, restart after release
+     - At most four descriptors after the fence (``desc_ready`` high), no event or write-back for it, FN_STATUS,
+       FN_FENCE, FN_DROPPED, every other function sending a descriptor within 18 cycles while it holds a TRB,
+       restart after release
    * - ``remap``
      - A ring run once to idle, then busy again with its completions held, a fill of a second ring of the slot in
        flight (94-cycle fill latency), the SLOT_MAP write to a new physical slot and port, then a second guest slot
@@ -256,6 +259,11 @@ taken while ``desc_ready`` was low. The latency of a hit is the number of core r
 that ends the doorbell's data phase up to the edge at which ``desc_valid`` first shows the next descriptor of that
 ring, minus 2.
 
+A hit in the interface note's sense also needs that TRB to stay in the prefetch buffer, so a doorbell whose next TRB
+came back on R but was dropped and fetched again before its descriptor is no hit. The block drops a beat that finds
+the refill buffer full, as the lookup note describes. The ``virus`` and ``miss`` runs do not yet leave such a
+doorbell out, and their worst latency can come from one.
+
 The FIFO crossing cannot be seen from the ports, so we bound it. The write enters the FIFO at the earliest at the
 fabric edge that ends its data phase, and its write pointer must pass the two synchronizer flops of ``clk_core``
 before the entry can be read. The entry therefore cannot leave the FIFO before the second core edge after that
@@ -306,9 +314,9 @@ Limits
   64 sets does not evict a victim within the run. The ``miss`` run therefore picks its endpoints with the set mapping
   of the lookup micro-architecture note (entry bits 5:0, the DCI shifted up by one and 39 times the function, XORed).
   If that mapping changes, the run fails its coverage check.
-- A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, because
-  the interface note does not say when a TRB is examined. The ``faults`` run therefore checks only that nothing from
-  the malformed TRB onwards is delivered.
+- A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, as the
+  interface note allows. The ``faults`` run therefore checks only that nothing from the malformed TRB onwards is
+  delivered.
 - With the bench of a426944, six mutants of the sign-off draw on the RTL of a426944 survived. With the bench of
   8b5f1ce, five survived (26 of 30 caught over all modules, 19 of 20 in control logic). The run bound of
   ``reset_fabric`` now catches the credit-count bit below, so four survive (27 of 30 and 19 of 20). They were

@@ -42,7 +42,7 @@ before f852a5d (199,050 cells).
 | Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 4.70% on VDD and 4.15% on VSS, an estimate resting on the assumed SRAM power (open) | runs/fixed_outline_signoff_run.rst |
 | Power at the virus load | no limit; it drives the IR analysis | 107.08 mW in sign-off `power` | runs/fixed_outline_signoff_run.rst |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
-| descriptor_rate | >= 1.0 per core cycle | 0.9811 (open) | `+test=virus` |
+| descriptor_rate | >= 1.0 per core cycle | 0.9811 with a Link TRB in every 64 ring slots (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
 | Coverage | 90% of lines and branches | 97.5% of lines, 96.2% of branches | runs/fixed_outline_signoff_run.rst |
@@ -127,7 +127,12 @@ project's scripts:
   interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring logic in
   control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
 - hit_latency is 11 against 10: a refill beat takes three cycles from R to its bank (review item R29).
-- descriptor_rate stays below 1.0, because the R channel also carries Link TRBs and interrupt message table reads.
+- descriptor_rate stays below 1.0, because the R channel also carries Link TRBs, the beats read past them and
+  interrupt message table reads. The 0.9811 of `+test=virus` comes from rings of one 64-slot segment, so one slot in
+  64 is a Link TRB, and half of those Links end a 4 KB page, where nothing is read past them. In the window R
+  carries a beat in every core cycle, and its 5,056 beats of TRB reads give 5,002 descriptors in 5,098 cycles. With a
+  Link every n slots at most (n - 1)/n of the TRB beats give a descriptor, so the rate falls as segments get shorter
+  (specification, section Throughput).
 
 ## Building and testing
 
