@@ -87,9 +87,10 @@ the block must do from memory and from the register writes that were answered OK
 Remap changes allow either mapping for 300 core cycles after the data phase of the SLOT_MAP write, as the interface
 note permits, and the new one after that.
 
-After a fence is lifted a ring may start again either from its context in memory or from a dequeue pointer the block
-still holds, because the interface note leaves that open. The first descriptor after the restart may therefore skip
-forward along the ring, and every later one is checked strictly.
+The block reads the context from memory whenever it starts working on an endpoint. After a fence is lifted, and after
+the guest has changed the context of an idle ring, the model therefore takes TR dequeue, DCS, EP state, CErr and EP
+type from the line in memory, and a context fill or write-back is matched to its ring by the line at which the ring's
+context stands under the present DCBA.
 
 The interface note promises that a fence holds up no other function, and gives no descriptor rate for a function.
 We check the promise as a wait. A function holds a TRB when the TRB that one of its rings owes next has come back on
@@ -182,17 +183,27 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
        operation afterwards with no response to the old reads; R17
    * - ``fence``
      - Six functions busy; FN_FENCE written for one of them with its reads in flight and its completions held; five
-       doorbells to it; SLVERR on a TRB fetch of another; both released
+       doorbells to it; SLVERR on a TRB fetch of another; both released. Then contexts changed by the guest on four
+       idle endpoints: EP state set to Running after a doorbell to the Stopped endpoint was discarded; TR dequeue
+       moved past three written TRBs while the function is fenced; DCBA moved while fenced to a base whose line
+       holds another TR dequeue, CErr and EP type; TR dequeue moved past three TRBs after the let-go's B
      - At most four descriptors after the fence, no event or write-back for it, FN_STATUS, FN_FENCE, FN_DROPPED,
-       every other function sending a descriptor within 18 cycles while it holds a TRB, restart after release
+       every other function sending a descriptor within 18 cycles while it holds a TRB, restart after release from
+       the context in memory; on each changed endpoint a context read at its line before the first descriptor,
+       exactly the TRBs after the new TR dequeue with the new CErr and EP type, and no write to the line at the
+       old base
    * - ``remap``
      - A ring run once to idle, then busy again with its completions held, a fill of a second ring of the slot in
        flight (94-cycle fill latency), the SLOT_MAP write to a new physical slot and port, then a second guest slot
        mapped to the same physical slot; a ring of function 0 run to idle, its CErr and EP type changed in memory,
-       its slot remapped and the ring started again
+       its slot remapped and the ring started again. Then three bursts of back-to-back writes on an idle block:
+       SLOT_MAP writes of two or three functions that hold no cached context (once with an FN_WEIGHT write
+       between), the SLOT_MAP write of an unmapped guest slot of another function, and one or four doorbells to
+       that slot
      - Either mapping within 300 cycles and the new one after, completions with the old slot get code 5, the
        advanced dequeue pointer kept, the later write owns the reverse map, the remapped idle context read again
-       and its new CErr and EP type in the descriptors; R7
+       and its new CErr and EP type in the descriptors; R7. Every doorbell behind the queued SLOT_MAP writes
+       served, and FN_STATUS 0
    * - ``event_full``
      - Eight functions busy, one interrupter with ERSTSZ 8 that the guest does not consume, then ERDP writes
      - Exactly seven descriptors for the full ring, the others above 0.5 descriptors a cycle, ERDP writes without wait
@@ -209,8 +220,11 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
        a TD published last, with and without a refill in flight; a Link at the end of a page whose next page answers
        DECERR; a ring across a 4 KB boundary; on both, the read that ends the page held 150 cycles; three segments
        starting mid-segment with DCS 0; DCI 0; a Stopped endpoint; twenty coalescing doorbells; doorbells while
-       rings are let go
-     - Every TRB once and in order, no read of the unmapped page, no fault; R5, R12, R18, R20
+       rings are let go. Then 24 rounds on one ring with reads answered 20 cycles after AR with the data as at AR:
+       TRB k written and rung, and TRB k + 1 written and rung 16 to 27 cycles (in turn) after the read of its slot
+       was issued, so that the doorbell meets the stale beat and the let-go
+     - Every TRB once and in order, no read of the unmapped page, no fault, TRB k + 1 sent within 400 cycles in
+       every round; R5, R12, R18, R20
    * - ``faults``
      - Completions with wrong slot, wrong DCI, a reserved bit, another function's slot and an unknown tag; a doorbell
        to an unmapped guest slot; a malformed TRB after five valid ones; a context naming interrupter 4; DECERR on a

@@ -56,7 +56,6 @@ package xhci_model_pkg;
 
     longint          fetched [longint unsigned];
     longint          barrier_edge;       // last R beat of the ring that held no valid TRB for the ring's lap
-    bit              may_resume_ahead;   // after a fence the block may resume from a cached dequeue pointer
     logic [127:0]    received_data [longint unsigned];
     longint          received_edge [longint unsigned];
     longint          probe_edges [$];
@@ -74,7 +73,6 @@ package xhci_model_pkg;
       initial_cycle = 1;
       last_descriptor_edge = 0;
       context_fills = 0;
-      may_resume_ahead = 0;
       barrier_edge = -1;
     endfunction
 
@@ -350,12 +348,13 @@ package xhci_model_pkg;
       rings[id].doorbell_after_write = 0;
     endfunction
 
-    // Restart the expectation of a ring from its context in memory (after a reset or a fence release).
-    function void sync_ring(int id, bit resume_ahead = 0);
+    // Restart the expectation of a ring from its context in memory (after a reset, a fence release or a context
+    // that software changed while the ring was idle).
+    function void sync_ring(int id);
       ring_record ring = rings[id];
       logic [255:0] line = memory_read_line(ring.context_line);
-      ring.may_resume_ahead = resume_ahead;
       ring.context_image = line;
+      ring.running = (line[2:0] == 3'd1);
       ring.dequeue_address = {line[127:68], 4'b0};
       ring.dequeue_cycle = line[64];
       ring.awake = 0;
@@ -367,31 +366,18 @@ package xhci_model_pkg;
       ring.fetched.delete();
     endfunction
 
-    function void sync_function(int function_number, bit resume_ahead = 0);
+    function void sync_function(int function_number);
       foreach (rings[id])
         if (rings[id].function_number == function_number)
-          sync_ring(id, resume_ahead);
+          sync_ring(id);
     endfunction
 
-    // Moves the expectation forward to the TRB that a descriptor carries, when resuming ahead is allowed.
-    function void resume_at(ring_record ring, logic [127:0] trb);
-      longint unsigned address = ring.dequeue_address;
-      bit cycle = ring.dequeue_cycle;
-      for (int step = 0; step < 64; step++) begin
-        logic [127:0] word = memory_read(address);
-        if (trb_type(word) == TRB_LINK && trb_cycle(word) == cycle) begin
-          address = {word[63:4], 4'b0};
-          if (word[97])
-            cycle ^= 1'b1;
-        end else if (trb_cycle(word) != cycle || !is_transfer_type(trb_type(word)))
-          return;
-        else if (word == trb) begin
-          ring.dequeue_address = address;
-          ring.dequeue_cycle = cycle;
-          return;
-        end else
-          address += 16;
-      end
+    // The ring whose context line holds an address; DCBA may have moved since the ring was set up.
+    function int ring_of_context(longint unsigned address);
+      foreach (rings[id])
+        if (rings[id].context_line == (address & ~64'h1f))
+          return id;
+      return -1;
     endfunction
 
     function int function_of_address(longint unsigned address);
@@ -503,7 +489,7 @@ package xhci_model_pkg;
     function void lift_fence(int function_number);
       fenced[function_number] = 0;
       fault_cause[function_number] = 0;
-      sync_function(function_number, 1);
+      sync_function(function_number);
     endfunction
 
     // ------------------------------------------------------------------
@@ -766,10 +752,6 @@ package xhci_model_pkg;
       end
 
       normalize(ring);
-      if (ring.may_resume_ahead) begin
-        ring.may_resume_ahead = 0;
-        resume_at(ring, data[127:0]);
-      end
       expected = memory_read(ring.dequeue_address);
       if (trb_cycle(expected) != ring.dequeue_cycle || !is_transfer_type(trb_type(expected)))
         fail($sformatf("ring %0d: descriptor %h where no valid transfer TRB is due (at %h: %h)",
@@ -893,7 +875,7 @@ package xhci_model_pkg;
         context_fills++;
         if (writebacks_open.exists(line) && writebacks_open[line] > 0)
           fail($sformatf("context fill of %h issued before the B of its write-back", line));
-        id = find_ring(region.owner, region.index / 32, region.index % 32);
+        id = ring_of_context(line);
         if (id >= 0)
           rings[id].context_fills++;
       end else if (region.kind == REGION_MSI_TABLE)
@@ -963,7 +945,7 @@ package xhci_model_pkg;
 
     function void writeback_done(write_record write, logic [127:0] data [2], logic [15:0] strobe [2]);
       int function_number = write.region.owner;
-      int id = find_ring(function_number, write.region.index / 32, write.region.index % 32);
+      int id = ring_of_context(write.address);
       logic [255:0] line = {data[1], data[0]};
       logic [255:0] keep = '1;
       longint unsigned written_dequeue;
@@ -975,7 +957,8 @@ package xhci_model_pkg;
       if (strobe[0] != 16'hffff || strobe[1] != 16'hffff)
         fail($sformatf("context write-back at %h with strobes %h %h", write.address, strobe[0], strobe[1]));
       if (id < 0) begin
-        fail($sformatf("context write-back at %h for an endpoint that was never set up", write.address));
+        fail($sformatf("context write-back at %h, which is the context line of no endpoint under the present DCBA",
+                       write.address));
         return;
       end
       ring = rings[id];

@@ -1143,8 +1143,178 @@ package xhci_runs_pkg;
       drain(12000);
     endtask
 
+    // CONTEXTS CHANGED BY SOFTWARE
+    // Software may change a context before the endpoint's first doorbell, while its function is fenced, or while
+    // its EP state is not Running, and the block reads the context again when it next starts the endpoint.
+
+    // One endpoint on its own function, with an interrupter that sends no messages
+    task context_endpoint(int function_number, int state, output int id);
+      setup_function(function_number);
+      map_slot(function_number, 5);
+      setup_interrupter(function_number * INTERRUPTERS_PER_FUNCTION, 64, 0, 0);
+      id = model.add_ring(function_number, 5, 6, 0, 0, 64, 1, 'h400, 1, state);
+      model.rings[id].random_types = 1;
+    endtask
+
+    // Waits until the ring has delivered what it owes and the write-back of its let-go has its B
+    task wait_let_go(int id, int limit, string what);
+      ring_record record = model.rings[id];
+      bit done = 0;
+      for (int n = 0; n < limit && !done; n++) begin
+        logic [255:0] line;
+        @(core_tick);
+        line = memory_read_line(record.context_line);
+        done = !model.trb_pending(record) && line[127:68] == record.dequeue_address[63:4]
+               && line[64] == record.dequeue_cycle
+               && !(model.writebacks_open.exists(record.context_line) && model.writebacks_open[record.context_line] != 0);
+      end
+      if (!done)
+        fail($sformatf("%s: ring %0d was not let go with its write-back answered within %0d core cycles", what, id,
+                       limit));
+    endtask
+
+    task wait_delivered_count(int id, int count, int limit);
+      for (int n = 0; n < limit && model.rings[id].delivered < count; n++)
+        @(core_tick);
+    endtask
+
+    // TR dequeue and DCS of a context line moved to the n-th TRB of the ring
+    function logic [255:0] context_at(int id, logic [255:0] line, int n);
+      longint unsigned address;
+      bit cycle;
+      int s;
+      int slot;
+      model.position(id, n, address, cycle, s, slot);
+      line[127:68] = address[63:4];
+      line[64] = cycle;
+      return line;
+    endfunction
+
+    // After the restart the context must have been read from its line by the first descriptor, and exactly the
+    // new TRBs delivered
+    task check_restart(int id, int fills, int delivered, int expected, string what);
+      ring_record record = model.rings[id];
+      int limit = 2000;
+      for (int n = 0; n < limit && record.delivered == delivered; n++)
+        @(core_tick);
+      if (record.context_fills == fills && record.delivered == delivered)
+        fail($sformatf("%s: ring %0d (function %0d) read no context at %h and sent nothing in %0d core cycles after it was rung again",
+                       what, id, record.function_number, record.context_line, limit));
+      else if (record.context_fills == fills)
+        fail($sformatf("%s: ring %0d (function %0d) started again without reading its context at %h", what, id,
+                       record.function_number, record.context_line));
+      wait_delivered_count(id, delivered + expected, limit);
+      core_cycles(300);
+      if (record.delivered - delivered != expected)
+        fail($sformatf("%s: ring %0d sent %0d descriptors after it was rung again, expected %0d", what, id,
+                       record.delivered - delivered, expected));
+    endtask
+
+    // Four TRBs run to the let-go, three more written but not rung, then a fence. TR dequeue is moved past the
+    // three in memory, or DCBA moves to a base whose line has another TR dequeue, CErr and EP type. After the
+    // release only the two TRBs written next may be sent.
+    task context_after_fence(int function_number, bit move_base);
+      string what = move_base ? "context moved with DCBA while fenced" : "context changed while fenced";
+      int id;
+      int fills;
+      int delivered;
+      longint unsigned old_line;
+      longint unsigned base;
+      logic [255:0] old_image;
+      logic [255:0] line;
+
+      context_endpoint(function_number, 1, id);
+      model.produce(id, 4);
+      ring(id);
+      wait_let_go(id, 3000, what);
+      model.produce(id, 3);
+      reg_write(FN_FENCE + 4 * function_number, 1);
+      ahb_wait_idle();
+      core_cycles(50);
+
+      old_line = model.rings[id].context_line;
+      old_image = memory_read_line(old_line);
+      if (move_base) begin
+        base = dcba_of(function_number) + 'h8000;
+        line = context_at(id, make_context(0, 0, 0), 7);
+        line[34:33] = ~old_image[34:33];
+        line[37:35] = (old_image[37:35] == 3'd7) ? 3'd1 : old_image[37:35] + 3'd1;
+        reg_write(function_register(function_number, DCBA_LO), base[31:0]);
+        reg_write(function_register(function_number, DCBA_HI), base[63:32]);
+        model.rings[id].context_line = base + 1024 * 5 + 32 * 6;
+      end else
+        line = context_at(id, old_image, 7);
+      memory_write_line(model.rings[id].context_line, line);
+      fills = model.rings[id].context_fills;
+      delivered = model.rings[id].delivered;
+      reg_write(FN_FENCE + 4 * function_number, 0);
+      ahb_wait_idle();
+
+      model.produce(id, 2);
+      ring(id);
+      check_restart(id, fills, delivered, 2, what);
+      wait_let_go(id, 3000, what);
+      if (move_base && memory_read_line(old_line) != old_image)
+        fail($sformatf("%s: context line %h at the old base was written after DCBA moved", what, old_line));
+      reg_check(function_register(function_number, FN_STATUS));
+    endtask
+
+    // A doorbell to a Stopped endpoint is discarded. Software then writes EP state 1 and rings again.
+    task context_after_stop(int function_number);
+      string what = "context restarted from Stopped";
+      int id;
+      int fills;
+      logic [255:0] line;
+
+      context_endpoint(function_number, 3, id);
+      model.produce(id, 3);
+      ring(id);
+      for (int n = 0; n < 2000 && model.rings[id].context_fills == 0; n++)
+        @(core_tick);
+      core_cycles(knobs.read_latency + 200);
+      line = memory_read_line(model.rings[id].context_line);
+      line[2:0] = 3'd1;
+      memory_write_line(model.rings[id].context_line, line);
+      model.sync_ring(id);
+      fills = model.rings[id].context_fills;
+      ring(id);
+      check_restart(id, fills, 0, 3, what);
+    endtask
+
+    // After the let-go software abandons three written TRBs by moving TR dequeue past them, and rings
+    task context_after_let_go(int function_number);
+      string what = "context changed after the let-go";
+      int id;
+      int fills;
+      int delivered;
+
+      context_endpoint(function_number, 1, id);
+      model.produce(id, 4);
+      ring(id);
+      wait_let_go(id, 3000, what);
+      model.produce(id, 3);
+      memory_write_line(model.rings[id].context_line, context_at(id, memory_read_line(model.rings[id].context_line), 7));
+      model.sync_ring(id);
+      fills = model.rings[id].context_fills;
+      delivered = model.rings[id].delivered;
+      model.produce(id, 2);
+      ring(id);
+      check_restart(id, fills, delivered, 2, what);
+    endtask
+
+    task contexts_changed();
+      knobs.read_latency = 64;
+      knobs.read_jitter = 0;
+      context_after_stop(10);
+      fork
+        context_after_fence(8, 0);
+        context_after_fence(9, 1);
+        context_after_let_go(11);
+      join
+    endtask
+
     // ==================================================================
-    // RUN fence: fence write and AXI error response while other functions run
+    // RUN fence: fence write and AXI error response while other functions run, then contexts changed by the guest
 
     task run_fence();
       int fenced_rings [$];
@@ -1242,10 +1412,67 @@ package xhci_runs_pkg;
           pump_rings.push_back(id);
       core_cycles(2500);
       drain(12000);
+
+      contexts_changed();
+      drain(4000);
+    endtask
+
+    // DOORBELLS BEHIND QUEUED SLOT_MAP WRITES
+    // The FIFO entries are applied in order, so a doorbell that follows the SLOT_MAP write of its guest slot finds
+    // the slot mapped, however many SLOT_MAP writes of other functions wait ahead of it. The other functions hold
+    // no cached context, so their flushes end at once and the doorbell reaches the slot table early.
+    task doorbell_behind_remaps(int function_number, int others [$], bit weight_write, int doorbells);
+      int ids [$];
+      int delivered;
+      logic [31:0] status;
+
+      setup_function(function_number);
+      setup_interrupter(function_number * INTERRUPTERS_PER_FUNCTION, 64, 0, 0);
+      for (int n = 0; n < doorbells; n++) begin
+        int id = model.add_ring(function_number, 1, 14 + n, 0, 0, 64);
+        model.produce(id, 2);
+        ids.push_back(id);
+      end
+      ahb_wait_idle();
+      core_cycles(50);
+
+      // one burst of back-to-back writes
+      foreach (others[i]) begin
+        map_slot(others[i], 1);
+        if (i == 0 && weight_write)
+          reg_write(FN_WEIGHT + 4 * function_number, 1);
+      end
+      map_slot(function_number, 1);
+      foreach (ids[i])
+        ring(ids[i]);
+      ahb_wait_idle();
+
+      for (int n = 0; n < 2000; n++) begin
+        delivered = 0;
+        foreach (ids[i])
+          delivered += model.rings[ids[i]].delivered;
+        if (delivered == 2 * doorbells)
+          break;
+        @(core_tick);
+      end
+      reg_read(function_register(function_number, FN_STATUS), status, 0);
+      if (delivered != 2 * doorbells || status != 0) begin
+        fail($sformatf("%0d doorbells of function %0d behind %0d queued SLOT_MAP writes: %0d of %0d TRBs delivered, FN_STATUS %h",
+                       doorbells, function_number, others.size() + 1, delivered, 2 * doorbells, status));
+        if (status[0])
+          model.fence(function_number, int'(status[3:1]), edge_now());
+      end
+    endtask
+
+    task remaps_ahead_of_doorbells();
+      doorbell_behind_remaps(15, {6, 7}, 1, 1);
+      doorbell_behind_remaps(14, {8, 9, 10}, 0, 1);
+      doorbell_behind_remaps(13, {11, 12}, 0, 4);
     endtask
 
     // ==================================================================
-    // RUN remap: slot remap with a written-back line, descriptors and a context fill in flight
+    // RUN remap: slot remap with a written-back line, descriptors and a context fill in flight, then doorbells
+    // behind queued SLOT_MAP writes
 
     task run_remap();
       int hot;
@@ -1330,6 +1557,9 @@ package xhci_runs_pkg;
       core_cycles(1500);
       drain(12000);
       reg_check(CPL_ERRORS);
+
+      remaps_ahead_of_doorbells();
+      drain(4000);
     endtask
 
     // ==================================================================
@@ -1566,7 +1796,8 @@ package xhci_runs_pkg;
     endtask
 
     // ==================================================================
-    // RUN ring_order: refills racing doorbells, TRBs published out of order, 4 KB boundaries, Links
+    // RUN ring_order: refills racing doorbells, TRBs published out of order, 4 KB boundaries, Links, doorbells at
+    // the let-go
 
     task race_doorbell(int id, int position, int delay, int count);
       longint unsigned address = model.sequence_address(id, position);
@@ -1583,6 +1814,51 @@ package xhci_runs_pkg;
       if (model.rings[id].produced < position + count)
         model.rings[id].produced = position + count;
       ring(id);
+    endtask
+
+    // DOORBELL AT THE LET-GO
+    // Memory answers 20 core cycles after AR with the data as it was at AR. TRB k is written and rung, and TRB
+    // k + 1 is written and rung 16 to 27 core cycles after the block issues the read of its slot, around the
+    // return of the stale beat and the let-go of the ring. The doorbell must never be lost.
+    task doorbell_at_let_go();
+      int id;
+      int lost = 0;
+      knobs.read_latency = 20;
+      knobs.read_jitter = 0;
+      setup_function(8);
+      map_slot(8, 3);
+      setup_interrupter(8 * INTERRUPTERS_PER_FUNCTION, 256, 0, 0);
+      id = model.add_ring(8, 3, 4, 0, 0, 64);
+      for (int round = 0; round < 24; round++) begin
+        int delay = 16 + round % 12;
+        int k = model.rings[id].produced;
+        longint unsigned next = model.sequence_address(id, k + 1);
+        longint rung;
+        ahb_wait_idle();
+        model.produce(id, 1);
+        ring(id);
+        ahb_wait_idle();
+        rung = edge_now();
+        for (int n = 0; n < 2000 && !(model.rings[id].fetched.exists(next) && model.rings[id].fetched[next] > rung); n++)
+          @(core_tick);
+        if (!(model.rings[id].fetched.exists(next) && model.rings[id].fetched[next] > rung))
+          fail($sformatf("doorbell at the let-go: no read of %h after TRB %0d was rung", next, k));
+        core_cycles(delay);
+        model.produce(id, 1);
+        ring(id);
+        wait_delivered_count(id, k + 2, 400);
+        if (model.rings[id].delivered < k + 2) begin
+          logic [255:0] line = memory_read_line(model.rings[id].context_line);
+          lost++;
+          fail($sformatf("doorbell lost: TRB %0d at %h written and rung %0d core cycles after the read of its slot, not sent in 400 core cycles (context TR dequeue %h)",
+                         k + 1, next, delay, {line[127:68], 4'b0}));
+          ring(id);
+          wait_delivered_count(id, k + 2, 2000);
+        end
+        wait_let_go(id, 2000, "doorbell at the let-go");
+      end
+      note($sformatf("doorbell at the let-go: %0d of 24 doorbells lost", lost));
+      knobs.read_latency = 64;
     endtask
 
     task run_ring_order();
@@ -1705,6 +1981,9 @@ package xhci_runs_pkg;
         fail($sformatf("%0d reads reached the unmapped page behind a Link", decerr_reads));
       for (int f = 0; f < 4; f++)
         reg_check(function_register(f, FN_STATUS));
+
+      doorbell_at_let_go();
+      drain(3000);
     endtask
 
     // ==================================================================
