@@ -183,10 +183,10 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
        operation afterwards with no response to the old reads; R17
    * - ``fence``
      - Six functions busy; FN_FENCE written for one of them with its reads in flight and its completions held; five
-       doorbells to it; SLVERR on a TRB fetch of another; both released. Then contexts changed by the guest on four
-       idle endpoints: EP state set to Running after a doorbell to the Stopped endpoint was discarded; TR dequeue
-       moved past three written TRBs while the function is fenced; DCBA moved while fenced to a base whose line
-       holds another TR dequeue, CErr and EP type; TR dequeue moved past three TRBs after the let-go's B
+       doorbells to it; SLVERR on a TRB fetch of another; both released. Then three endpoints whose contexts the
+       guest changes while their functions are fenced: TR dequeue moved past three written TRBs of an idle ring;
+       DCBA moved to a base whose line holds another TR dequeue, CErr and EP type; TR dequeue moved past the TRBs
+       left on a ring that was active at the fence
      - At most four descriptors after the fence, no event or write-back for it, FN_STATUS, FN_FENCE, FN_DROPPED,
        every other function sending a descriptor within 18 cycles while it holds a TRB, restart after release from
        the context in memory; on each changed endpoint a context read at its line before the first descriptor,
@@ -220,11 +220,14 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
        a TD published last, with and without a refill in flight; a Link at the end of a page whose next page answers
        DECERR; a ring across a 4 KB boundary; on both, the read that ends the page held 150 cycles; three segments
        starting mid-segment with DCS 0; DCI 0; a Stopped endpoint; twenty coalescing doorbells; doorbells while
-       rings are let go. Then 24 rounds on one ring with reads answered 20 cycles after AR with the data as at AR:
-       TRB k written and rung, and TRB k + 1 written and rung 16 to 27 cycles (in turn) after the read of its slot
-       was issued, so that the doorbell meets the stale beat and the let-go
-     - Every TRB once and in order, no read of the unmapped page, no fault, TRB k + 1 sent within 400 cycles in
-       every round; R5, R12, R18, R20
+       rings are let go. Then two idle endpoints whose contexts the guest changes: EP state set to Running after a
+       doorbell to the Stopped endpoint was discarded, and TR dequeue moved past three written TRBs after the
+       let-go's B. Last, 24 rounds on one ring with reads answered 20 cycles after AR with the data as at AR: TRB k
+       written and rung, and TRB k + 1 written and rung 16 to 27 cycles (in turn) after the read of its slot was
+       issued, so that the doorbell meets the stale beat and the let-go
+     - Every TRB once and in order, no read of the unmapped page, no fault; on each changed endpoint a context read
+       before the first descriptor and exactly the TRBs after the new TR dequeue; TRB k + 1 sent within 400 cycles
+       in every round; R5, R12, R18, R20
    * - ``faults``
      - Completions with wrong slot, wrong DCI, a reserved bit, another function's slot and an unknown tag; a doorbell
        to an unmapped guest slot; a malformed TRB after five valid ones; a context naming interrupter 4; DECERR on a

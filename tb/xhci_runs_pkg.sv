@@ -1259,6 +1259,33 @@ package xhci_runs_pkg;
       reg_check(function_register(function_number, FN_STATUS));
     endtask
 
+    // The fence comes while the ring is active, so its cached line may be dirty. The guest moves TR dequeue past
+    // the TRBs left on the ring, and after the release only the two TRBs written next may be sent.
+    task context_after_active_fence(int function_number);
+      string what = "context changed after a fence of the active ring";
+      int id;
+      int fills;
+      int delivered;
+
+      context_endpoint(function_number, 1, id);
+      model.produce(id, 8);
+      ring(id);
+      wait_delivered_count(id, 2, 3000);
+      reg_write(FN_FENCE + 4 * function_number, 1);
+      ahb_wait_idle();
+      core_cycles(300);
+      memory_write_line(model.rings[id].context_line, context_at(id, memory_read_line(model.rings[id].context_line), 8));
+      fills = model.rings[id].context_fills;
+      delivered = model.rings[id].delivered;
+      reg_write(FN_FENCE + 4 * function_number, 0);
+      ahb_wait_idle();
+
+      model.produce(id, 2);
+      ring(id);
+      check_restart(id, fills, delivered, 2, what);
+      wait_let_go(id, 3000, what);
+    endtask
+
     // A doorbell to a Stopped endpoint is discarded. Software then writes EP state 1 and rings again.
     task context_after_stop(int function_number);
       string what = "context restarted from Stopped";
@@ -1302,19 +1329,25 @@ package xhci_runs_pkg;
       check_restart(id, fills, delivered, 2, what);
     endtask
 
-    task contexts_changed();
+    task contexts_changed_while_fenced();
       knobs.read_latency = 64;
       knobs.read_jitter = 0;
-      context_after_stop(10);
       fork
         context_after_fence(8, 0);
         context_after_fence(9, 1);
+        context_after_active_fence(12);
+      join
+    endtask
+
+    task contexts_changed_while_idle();
+      fork
+        context_after_stop(10);
         context_after_let_go(11);
       join
     endtask
 
     // ==================================================================
-    // RUN fence: fence write and AXI error response while other functions run, then contexts changed by the guest
+    // RUN fence: fence write and AXI error response while other functions run, then contexts changed while fenced
 
     task run_fence();
       int fenced_rings [$];
@@ -1413,7 +1446,7 @@ package xhci_runs_pkg;
       core_cycles(2500);
       drain(12000);
 
-      contexts_changed();
+      contexts_changed_while_fenced();
       drain(4000);
     endtask
 
@@ -1796,8 +1829,8 @@ package xhci_runs_pkg;
     endtask
 
     // ==================================================================
-    // RUN ring_order: refills racing doorbells, TRBs published out of order, 4 KB boundaries, Links, doorbells at
-    // the let-go
+    // RUN ring_order: refills racing doorbells, TRBs published out of order, 4 KB boundaries, Links, contexts
+    // changed while idle, doorbells at the let-go
 
     task race_doorbell(int id, int position, int delay, int count);
       longint unsigned address = model.sequence_address(id, position);
@@ -1982,6 +2015,7 @@ package xhci_runs_pkg;
       for (int f = 0; f < 4; f++)
         reg_check(function_register(f, FN_STATUS));
 
+      contexts_changed_while_idle();
       doorbell_at_let_go();
       drain(3000);
     endtask
