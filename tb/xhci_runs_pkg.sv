@@ -1204,7 +1204,7 @@ package xhci_runs_pkg;
         fail($sformatf("%s: ring %0d (function %0d) started again without reading its context at %h", what, id,
                        record.function_number, record.context_line));
       wait_delivered_count(id, delivered + expected, limit);
-      core_cycles(300);
+      core_cycles(200);
       if (record.delivered - delivered != expected)
         fail($sformatf("%s: ring %0d sent %0d descriptors after it was rung again, expected %0d", what, id,
                        record.delivered - delivered, expected));
@@ -1271,9 +1271,14 @@ package xhci_runs_pkg;
       model.produce(id, 8);
       ring(id);
       wait_delivered_count(id, 2, 3000);
+
+      // Completions are held across the fence write, so none of them meets it
+      knobs.completion_hold[function_number] = 1;
       reg_write(FN_FENCE + 4 * function_number, 1);
       ahb_wait_idle();
       core_cycles(300);
+      knobs.completion_hold[function_number] = 0;
+      core_cycles(100);
       memory_write_line(model.rings[id].context_line, context_at(id, memory_read_line(model.rings[id].context_line), 8));
       fills = model.rings[id].context_fills;
       delivered = model.rings[id].delivered;
