@@ -66,6 +66,7 @@ module axi_checker (
       bursts.delete();
       w_beat <= 0;
       checker_reads_open <= 0;
+      checker_writes_open <= 0;
       foreach (read_open[i])
         read_open[i] = 0;
     end else begin
@@ -116,10 +117,14 @@ module axi_checker (
             fail($sformatf("write address %h is not aligned", awaddr));
           if (crosses_page(awaddr & ~64'hf, awlen))
             fail($sformatf("write at %h crosses a 4 KB boundary", awaddr));
+          checker_writes_open++;
           burst.beats = int'(awlen) + 1;
           burst.before_reset = !core_reset_n;
           bursts.push_back(burst);
         end
+
+        if (bvalid && bready)
+          checker_writes_open--;
 
         // WRITE DATA: beats in AW order, WLAST on the last, owed beats empty after a core reset
         if (wvalid && !w_waiting)

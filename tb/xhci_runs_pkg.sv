@@ -827,6 +827,96 @@ package xhci_runs_pkg;
         $display("FIGURE hit_latency %0d", model.latency_worst);
       $display("FIGURE virus_start_ns %0.1f", start_ns);
       $display("FIGURE virus_end_ns %0.1f", end_ns);
+
+      virus_odd_alignments(800);
+    endtask
+
+    // ODD RING ALIGNMENTS
+    // The same load on new rings: two of each function have four 64-TRB segments starting 16, 32 or 48 bytes
+    // past a 64-byte boundary, two have one 255-TRB segment at 32-byte alignment. Fetches then end at odd
+    // slots and page ends, so single-beat refills load the two banks unevenly. The segments are 1152 bytes apart
+    // rather than back to back. A fetch that runs past a Link is dropped by design, and with adjacent segments its
+    // beat would hold the Link's target, which would count as a hit that the block cannot serve.
+    task virus_odd_alignments(int window);
+      int odd_rings [$];
+      int order [$];
+      int slots [2];
+      int dcis [4];
+      bit primed = 0;
+      int fills_before;
+      longint start;
+
+      model.producer_on = 1;
+      for (int f = 0; f < NUM_FUNCTIONS; f++) begin
+        slots = '{4 + f % 3, 33 + f};
+        dcis = '{7, 20 + f % 4, 6 + f % 2, 21 + f % 2};
+        for (int j = 0; j < 4; j++) begin
+          int id;
+          if (j % 2 == 0)
+            id = model.add_ring(f, slots[j / 2], dcis[j], j, 16 * (1 + (f + j / 2) % 3), 64, 4, 'h480);
+          else
+            id = model.add_ring(f, slots[j / 2], dcis[j], j, 'h20 + 'h40 * (f % 4), 255, 1);
+          model.rings[id].produce_ahead = 16;
+          model.rings[id].random_types = 1;
+          model.produce(id, 16);
+          odd_rings.push_back(id);
+        end
+      end
+      start_consumer();
+      ring_allocating(odd_rings, 8000);
+      start = edge_now();
+      while (!primed && edge_now() - start < 8000) begin
+        core_cycles(64);
+        primed = 1;
+        foreach (odd_rings[i])
+          if (model.rings[odd_rings[i]].delivered < 4)
+            primed = 0;
+      end
+      if (!primed)
+        fail("rings at odd alignments not all running after 8000 core cycles");
+      consumer_on = 0;
+      consume_all();
+      ahb_wait_idle();
+
+      for (int n = 0; n < window + 60; n++) begin
+        int id;
+        if (order.size() == 0) begin
+          order = odd_rings;
+          order.shuffle();
+        end
+        id = order.pop_front();
+        void'(ahb_submit(ahb_make(1, doorbell_register(model.rings[id].function_number, model.rings[id].guest_slot),
+                                  model.rings[id].dci)));
+      end
+      model.latency_worst = 0;
+      model.latency_samples = 0;
+      model.latency_skipped = 0;
+      model.latency_worst_ring = -1;
+      foreach (model.latency_histogram[b])
+        model.latency_histogram[b] = 0;
+      model.latency_on = 1;
+      fabric_cycles(40);
+      fills_before = model.context_fills;
+      fabric_cycles(window);
+      model.latency_on = 0;
+      note($sformatf("odd alignments: %0d context fills in %0d fabric cycles; hit latency %0d at most 10, %0d from 11 to 20, %0d from 21 to 50, %0d above 50, %0d skipped; worst %0d on ring %0d for the doorbell at core edge %0d",
+                     model.context_fills - fills_before, window, model.latency_histogram[0],
+                     model.latency_histogram[1], model.latency_histogram[2], model.latency_histogram[3],
+                     model.latency_skipped, model.latency_worst, model.latency_worst_ring,
+                     model.latency_worst_doorbell));
+      // The limit is the figure of the standard load, one above the interface's 10, because a refill beat takes
+      // three cycles from R to its bank (review item R29, open).
+      if (model.latency_samples == 0)
+        fail("no doorbell that hits was measured on the rings at odd alignments");
+      else if (model.latency_worst > HIT_LIMIT + 1)
+        fail($sformatf("hit latency %0d core cycles on ring %0d (function %0d, first segment at page offset %h) for the doorbell at core edge %0d, limit %0d",
+                       model.latency_worst, model.latency_worst_ring,
+                       model.rings[model.latency_worst_ring].function_number,
+                       model.rings[model.latency_worst_ring].segment_base[0] & 'hfff,
+                       model.latency_worst_doorbell, HIT_LIMIT + 1));
+
+      // Every moderation counter still runs from the 10 us interval of the figures, so messages are not awaited.
+      drain(15000, 0);
     endtask
 
     // ==================================================================
@@ -1020,6 +1110,88 @@ package xhci_runs_pkg;
       ring_allocating(parked, 3000);
       start_consumer();
       drain(12000);
+
+      core_reset_with_late_responses(ids);
+    endtask
+
+    // LATE B ACROSS A CORE RESET
+    // The interconnect answers every write 600 to 1500 core cycles late, and the core reset comes while event
+    // writes and write-backs wait for their B. Boot software polls FN_STATUS, and no poll may be answered OKAY
+    // before every write and read issued ahead of the reset has its response.
+    task core_reset_with_late_responses(input int ids [$]);
+      int writes_at_reset;
+      int reads_at_reset;
+      int writebacks_at_reset;
+      int polls = 0;
+      int length = $urandom_range(3, 30);
+      bit error = 1;
+      logic [31:0] value;
+      longint start;
+      longint release_edge;
+
+      knobs.b_delay = 600;
+      knobs.b_jitter = 900;
+      guest_on = 1;
+      fork
+        bursty_guest(ids);
+      join_none
+      start_consumer();
+      start = edge_now();
+      writebacks_at_reset = 0;
+      while (edge_now() - start < 4000 && (checker_writes_open < 8 || writebacks_at_reset == 0)) begin
+        core_cycles(8);
+        writebacks_at_reset = 0;
+        foreach (model.writebacks_open[line])
+          writebacks_at_reset += model.writebacks_open[line];
+      end
+      guest_on = 0;
+      consumer_on = 0;
+      ahb_wait_idle();
+
+      @(core_tick);
+      knobs.core_reset_pin = 0;
+      knobs.ports_closed_from = edge_now() + 8;
+      knobs.ports_closed_until = edge_now() + 100000;
+      wait (!observed_core_reset_n);
+      writes_at_reset = checker_writes_open;
+      reads_at_reset = checker_reads_open;
+      writebacks_at_reset = 0;
+      foreach (model.writebacks_open[line])
+        writebacks_at_reset += model.writebacks_open[line];
+      model.core_reset();
+      core_cycles(length);
+      knobs.core_reset_pin = 1;
+      release_edge = edge_now();
+      knobs.ports_closed_until = release_edge + 256;
+      note($sformatf("core reset of %0d cycles with %0d writes (%0d write-backs) and %0d reads outstanding, B %0d to %0d cycles late",
+                     length, writes_at_reset, writebacks_at_reset, reads_at_reset, knobs.b_delay,
+                     knobs.b_delay + knobs.b_jitter));
+      if (writes_at_reset == 0 || writebacks_at_reset == 0)
+        fail($sformatf("late-B core reset: %0d writes and %0d write-backs without B at the reset, so the case is not exercised",
+                       writes_at_reset, writebacks_at_reset));
+
+      knobs.ahb_lenient = 1;
+      while (error && edge_now() - release_edge < 6000) begin
+        ahb_read(function_register(0, FN_STATUS), value, error, 0);
+        polls++;
+        if (!error && (checker_writes_open != 0 || checker_reads_open != 0))
+          fail($sformatf("FN_STATUS answered OKAY %0d core cycles after rst_core_n rose, with %0d writes still without B and %0d reads without R from before the core reset",
+                         edge_now() - release_edge, checker_writes_open, checker_reads_open));
+      end
+      knobs.ahb_lenient = 0;
+      if (error)
+        fail($sformatf("FN_STATUS still answered ERROR %0d core cycles after the late-B core reset", edge_now() - release_edge));
+      else
+        note($sformatf("first OKAY after the late-B core reset %0d core cycles after rst_core_n rose, poll %0d",
+                       edge_now() - release_edge, polls));
+
+      knobs.b_delay = 2;
+      knobs.b_jitter = 0;
+      start = edge_now();
+      while (checker_writes_open != 0 && edge_now() - start < 3000)
+        core_cycles(16);
+      if (checker_writes_open != 0)
+        fail($sformatf("%0d writes from before the late-B core reset never got their B", checker_writes_open));
     endtask
 
     // ==================================================================
@@ -1081,6 +1253,141 @@ package xhci_runs_pkg;
       model.producer_on = 1;
       full_functions(800);
       drain(12000);
+
+      fabric_reset_cutting_reads();
+    endtask
+
+    // SLOW READ CUT BY A FABRIC RESET
+    // SLOT_MAP writes of function 7 fill the remap queue, so a SLOT_MAP read behind them waits for the remap unit.
+    // The fabric reset comes while that read is in its wait states. Once a read is answered without error again,
+    // every read must return its own register.
+    task fabric_reset_cutting_reads();
+      int owner = 6;
+      int other = 7;
+      int entry_slot = 5;
+      int trials = 0;
+      int cut_reads = 0;
+      bit broken = 0;
+      int spare [11];
+      bit mapped [11];
+      logic [31:0] entry_value;
+      logic [31:0] expected [6];
+      int addresses [6];
+      string names [6];
+      int write_counts [2] = '{6, 10};
+      int cuts [2] = '{1, 6};          // fabric cycles from the read's address phase
+      int lengths [3] = '{6, 14, 22};  // fabric cycles of reset
+
+      for (int p = 0; p < 4; p++)
+        reg_write(port_map_register(owner, p), 3 * (p + 1));
+      entry_value = 32'h8000_0100 | next_physical_slot;
+      write_slot_map(owner, entry_slot, next_physical_slot, 1);
+      next_physical_slot++;
+      foreach (spare[i]) begin
+        spare[i] = next_physical_slot++;
+        mapped[i] = 0;
+      end
+      addresses[0] = function_register(owner, FN_STATUS);
+      names[0] = "FN_STATUS";
+      expected[0] = '0;
+      for (int p = 0; p < 4; p++) begin
+        addresses[1 + p] = port_map_register(owner, p);
+        names[1 + p] = $sformatf("PORT_MAP %0d", p);
+        expected[1 + p] = 3 * (p + 1);
+      end
+      addresses[5] = slot_map_register(owner, entry_slot);
+      names[5] = "SLOT_MAP entry 5";
+      expected[5] = entry_value;
+      ahb_wait_idle();
+
+      for (int a = 0; a < 2; a++)
+        for (int b = 0; b < 2; b++)
+          for (int c = 0; c < 3 && !broken; c++) begin
+            int writes = write_counts[a];
+            int cut = cuts[b];
+            int length = lengths[c];
+            ahb_request_t request;
+            int last_write;
+            int read;
+            bit cut_read;
+            bit error = 1;
+            int polls [5];
+            ahb_result_t result;
+            longint start;
+
+            trials++;
+            for (int i = 0; i < writes; i++) begin
+              request = ahb_make(1, slot_map_register(other, 4 * i), mapped[i] ? 32'h0 : (32'h8000_0000 | spare[i]));
+              request.keep = (i == writes - 1);
+              mapped[i] ^= 1'b1;
+              last_write = ahb_submit(request);
+            end
+            request = ahb_make(0, slot_map_register(owner, entry_slot), '0);
+            request.keep = 1;
+            request.check = 0;
+            read = ahb_submit(request);
+            while (ahb_queue.size() != 0)
+              @(fabric_tick);
+            fabric_cycles(cut);
+            cut_read = ahb_results[last_write].done && !ahb_results[read].done;
+            knobs.fabric_reset_pin = 0;
+            fabric_cycles(length);
+            knobs.fabric_reset_pin = 1;
+            if (cut_read)
+              cut_reads++;
+
+            // Polls go back to back, so an answer that comes late always meets a waiting read.
+            knobs.ahb_lenient = 1;
+            start = fabric_cycle;
+            while (error && fabric_cycle - start < 400) begin
+              for (int n = 0; n < 4; n++) begin
+                request = ahb_make(0, addresses[0], '0);
+                request.keep = 1;
+                request.check = 0;
+                polls[n] = ahb_submit(request);
+              end
+              for (int n = 0; n < 4; n++) begin
+                ahb_collect(polls[n], result);
+                if (!result.error && result.data != expected[0] && !broken) begin
+                  fail($sformatf("fabric reset of %0d cycles, %0d cycles into a SLOT_MAP read behind %0d SLOT_MAP writes: FN_STATUS of function %0d read %h, expected %h",
+                                 length, cut, writes, owner, result.data, expected[0]));
+                  broken = 1;
+                end
+                error &= result.error;
+              end
+            end
+            knobs.ahb_lenient = 0;
+            if (error) begin
+              fail($sformatf("FN_STATUS still answered ERROR 400 fabric cycles after a fabric reset of %0d cycles", length));
+              broken = 1;
+            end
+
+            // every register in a row, then the read that was cut
+            for (int r = 1; r < 6; r++) begin
+              request = ahb_make(0, addresses[r], '0);
+              request.keep = 1;
+              request.check = 0;
+              polls[r - 1] = ahb_submit(request);
+            end
+            for (int r = 1; r < 6; r++) begin
+              ahb_collect(polls[r - 1], result);
+              if (result.error) begin
+                fail($sformatf("%s of function %0d got ERROR after the fabric reset had ended", names[r], owner));
+                broken = 1;
+              end else if (result.data != expected[r] && !broken) begin
+                fail($sformatf("fabric reset of %0d cycles, %0d cycles into a SLOT_MAP read behind %0d SLOT_MAP writes: %s of function %0d read %h, expected %h",
+                               length, cut, writes, names[r], owner, result.data, expected[r]));
+                broken = 1;
+              end
+            end
+            if (ahb_results.exists(last_write))
+              ahb_results.delete(last_write);
+            if (ahb_results.exists(read))
+              ahb_results.delete(read);
+          end
+      note($sformatf("%0d fabric resets, %0d of them in the wait states of a slow read", trials, cut_reads));
+      if (cut_reads == 0)
+        fail("no fabric reset came while a slow read waited, so the case is not exercised");
     endtask
 
     // ==================================================================

@@ -143,6 +143,7 @@ package xhci_tb_pkg;
   // AXI CHECKER STATE
   int  checker_reads_open = 0;
   int  checker_most_reads = 0;
+  int  checker_writes_open = 0;          // AW accepted, B not yet
 
   // PROTOCOL ENGINE KNOBS
   bit  engine_idle = 1;
