@@ -914,9 +914,6 @@ package xhci_runs_pkg;
                        model.rings[model.latency_worst_ring].function_number,
                        model.rings[model.latency_worst_ring].segment_base[0] & 'hfff,
                        model.latency_worst_doorbell, HIT_LIMIT + 1));
-
-      // Every moderation counter still runs from the 10 us interval of the figures, so messages are not awaited.
-      drain(15000, 0);
     endtask
 
     // ==================================================================
