@@ -419,8 +419,11 @@ module lookup #(
     logic [N-1:0][GUEST_BITS+6:0] column;
     logic [GUEST_BITS+6:0]        selected;
 
+    // A ring waiting for its release still holds the endpoint here. The engine doorbell keeps the ring, where a
+    // second ring would read the context before the release has written it.
     for (genvar f = 0; f < N; f++) begin : g_column
-      assign column[f] = {ring_matchable[f*R + i], ring_free[f*R + i], ring_guest_slot[f*R + i], ring_dci[f*R + i]};
+      assign column[f] = {ring_matchable[f*R + i] | ring_release_request[f*R + i], ring_free[f*R + i],
+                          ring_guest_slot[f*R + i], ring_dci[f*R + i]};
     end
 
     onehot_mux #(.WIDTH(N), .DATA_BITS(GUEST_BITS + 7)) u_column (

@@ -1206,10 +1206,17 @@ module trb_prefetch #(
                           & (slot_state[ring][effective_slot] == SLOT_EMPTY)
                           & (effective_slot[0] | (slot_state[ring][effective_slot + 2'd1] == SLOT_EMPTY));
 
-    // The fence is applied per function by the release pick
-    assign ring_release_request[ring] = ring_active[ring] & empty[ring] & drained & (current_out[ring] == 2'd0);
+    // The fence is applied per function by the release pick. An engine doorbell takes the request back in its own
+    // cycle, because the engine can start the release in that cycle.
+    assign ring_release_request[ring] = ring_active[ring] & empty[ring] & drained & (current_out[ring] == 2'd0)
+                                      & ~doorbell_engine_hit[ring];
     assign ring_free[ring] = (ring_state[ring] == RING_FREE) & (current_out[ring] == 2'd0) & (stale_out[ring] == 2'd0);
-    assign ring_matchable[ring] = (ring_state[ring] == RING_ALLOC) | ring_active[ring];
+
+    // A doorbell from the FIFO must not join a ring whose release is requested or starting, because the release
+    // can start in the cycle of the match and would free the ring with the doorbell. It goes to the allocation
+    // queue instead, and the ring is taken again after the release.
+    assign ring_matchable[ring] = ((ring_state[ring] == RING_ALLOC) | ring_active[ring]) & ~ring_release_request[ring]
+                                & ~release_start_hit[ring];
     assign ring_wait_fill[ring] = wait_fill[ring];
     assign ring_read_slot[ring] = read_slot[ring];
 
