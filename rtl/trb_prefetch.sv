@@ -186,6 +186,7 @@ module trb_prefetch #(
   logic [3:0][1:0]    buffer_slot;
   logic [3:0]         buffer_epoch;
   logic [3:0][127:0]  buffer_data;
+  logic [3:0][3:0]    buffer_older;               // [i][j]: entry i was pushed before entry j
 
   // FETCH COMMIT, USED AHEAD OF ITS SECTION
   logic         fetch_commit;
@@ -488,6 +489,7 @@ module trb_prefetch #(
   logic [3:0]         valid_read;                 // the same when the grant reads the bank of the phase
   logic [3:0][1:0]    slot_next;
   logic [3:0]         epoch_next;
+  logic [3:0][3:0]    older_next;
   logic [1:0]         commit_live;
   logic [1:0][127:0]  commit_data;
   logic [1:0][127:0]  commit_hit;
@@ -545,7 +547,8 @@ module trb_prefetch #(
   // NEXT REFILL PICK
   // The pick of each bank is registered from the next state of the entries, so the ring checks below start from
   // flops. Only the bank of the phase depends on the grant, which arrives late, so both outcomes are prepared and
-  // the grant selects between them.
+  // the grant selects between them. Each bank writes its oldest entry first, so a beat waits only for the older
+  // beats of its own bank.
   for (genvar entry = 0; entry < 4; entry++) begin : g_buffer_next
     assign buffer_push[entry] = beat_push & buffer_free_pick[entry];
     assign buffer_move[entry] = beat_flip & (buffer_ring[entry] == beat_ring) & (buffer_epoch[entry] == beat_epoch)
@@ -555,6 +558,23 @@ module trb_prefetch #(
                              | buffer_push[entry];
     assign slot_next[entry] = buffer_push[entry] ? beat_slot : buffer_slot[entry];
     assign epoch_next[entry] = buffer_push[entry] ? beat_epoch : (buffer_epoch[entry] ^ buffer_move[entry]);
+  end
+
+  // A pushed entry is younger than every other
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++)
+        older_next[i][j] = (i != j) & (buffer_push[j] | (~buffer_push[i] & buffer_older[i][j]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 4; j++)
+          buffer_older[i][j] <= i < j;
+    end else begin
+      buffer_older <= older_next;
+    end
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_pick
@@ -575,17 +595,19 @@ module trb_prefetch #(
       assign request_read[entry] = valid_read[entry] & (slot_next[entry][0] == 1'(bank));
     end
 
-    priority_pick #(.WIDTH(4)) u_pick_idle (
-      .request (request_idle),
-      .grant   (pick_idle),
-      .any     (any_idle)
-    );
+    for (genvar entry = 0; entry < 4; entry++) begin : g_oldest
+      logic [3:0] ahead;
 
-    priority_pick #(.WIDTH(4)) u_pick_read (
-      .request (request_read),
-      .grant   (pick_read),
-      .any     (any_read)
-    );
+      for (genvar other = 0; other < 4; other++) begin : g_other
+        assign ahead[other] = older_next[other][entry];
+      end
+
+      assign pick_idle[entry] = request_idle[entry] & ~(|(request_idle & ahead));
+      assign pick_read[entry] = request_read[entry] & ~(|(request_read & ahead));
+    end
+
+    assign any_idle = |request_idle;
+    assign any_read = |request_read;
 
     onehot_mux #(.WIDTH(4), .DATA_BITS(3)) u_head_idle (
       .select (pick_idle),
