@@ -89,10 +89,13 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha
 power-sources: $(PDN_DB)
 	tclsh scripts/power_sources.tcl $(BUILD)/pdn/bumps.csv $(BUILD)/pdn/straps.csv signoff/$(TOP).power.toml
 
-# The floorplan check reads the placed database in CI and the final one in make signoff
+# The floorplan check reads the placed database in CI and the final one in make signoff, with the power grid's
+# bump file
 CHECK_FLOORPLAN_DB ?= $(PLACE_DB)
+CHECK_BUMPS ?= $(BUILD)/pdn/bumps.csv
 check-floorplan: $(CHECK_FLOORPLAN_DB)
-	CHECK_DB=$(CHECK_FLOORPLAN_DB) SPARSE_REGISTERS="$(SPARSE_REGISTERS)" $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_BUMPS=$(CHECK_BUMPS) SPARSE_REGISTERS="$(SPARSE_REGISTERS)" \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(PLACE_DB)
 	signoff run $(CONFIG) --early $(PLACE_DB) --out $(BUILD)/signoff/early -j $(THREADS)

@@ -330,6 +330,7 @@ Bumps
 The bump array is centred on the outline at 50 um pitch. The die of the fixed outline is 320.976 x 267.84 um.
 Across its width, six columns span 250 um and leave 35.5 um at each side. Across its height, five rows span 200 um
 and leave 33.9 um. That gives 30 bumps, 15 VDD and 15 VSS in a checkerboard, with VDD at the south-west bump.
+The outer bumps stand less than one pitch from each edge of the die, so the array covers the whole outline.
 
 - Inside the array, the farthest point from a bump of one rail is a bump of the other rail, 50 um away.
 - At a corner of the die the nearest bump is 49 um away and the nearest bump of the other rail 91 um. The corners
@@ -532,8 +533,8 @@ Edges                                       AXI north, streams east, rest west  
 Layers                                      signals M1 to M7, M8 and M9 power   sign-off routing
 Vt mix                                      SLVT at most 32% of cells           own check on the final netlist
 Core clock tree                             skew 80 ps, insertion 350 ps        own check on the clock tree report
-Supply                                      50 um bumps, checkerboard, no       sign-off grid, own floorplan check
-                                            other feed
+Supply                                      50 um bumps, checkerboard, no       own floorplan check (bump file and
+                                            other feed                          supply pins)
 Static IR drop                              3% at 1.25 x virus power            sign-off IR at 2.4%
 SRAM power for IR                           2.5 mW and 1.5 mW as listed         the specification's limits
 ==========================================  ==================================  ==========================================

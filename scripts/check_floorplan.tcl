@@ -124,6 +124,133 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin-sides $problems
 
+# SUPPLY
+# Bumps at 50 um pitch in a VDD and VSS checkerboard with VDD at the south-west bump, the array centred on the die
+# with less than a pitch to each edge, and no supply pin on the die edge. The bump file is the power grid stage's.
+set pitch 50.0
+set problems {}
+set bumps {}
+if {![info exists ::env(CHECK_BUMPS)] || ![file readable $::env(CHECK_BUMPS)]} {
+  lappend problems "no bump file to read"
+} else {
+  set stream [open $::env(CHECK_BUMPS)]
+  set header [gets $stream]
+  if {$header ne "name,net,x,y"} { lappend problems "bump file header '$header'" }
+  set number 1
+  while {[gets $stream line] >= 0} {
+    incr number
+    set fields [split $line ,]
+    lassign $fields name net x y
+    if {[llength $fields] != 4 || $net ni {VDD VSS} || ![string is double -strict $x] ||
+        ![string is double -strict $y]} {
+      lappend problems "bump file line $number not read: '$line'"
+      continue
+    }
+    lappend bumps [list $net $x $y]
+  }
+  close $stream
+  if {![llength $bumps]} { lappend problems "no bumps in $::env(CHECK_BUMPS)" }
+}
+
+if {![llength $problems]} {
+  set columns [lsort -real -unique [lmap bump $bumps { format %.3f [lindex $bump 1] }]]
+  set rows [lsort -real -unique [lmap bump $bumps { format %.3f [lindex $bump 2] }]]
+  set gaps {}
+  foreach axis {column row} positions [list $columns $rows] {
+    foreach low [lrange $positions 0 end-1] high [lrange $positions 1 end] {
+      set gap [expr {$high - $low}]
+      lappend gaps $gap
+      if {abs($gap - $pitch) > 0.002} {
+        lappend problems [format "${axis}s at %.3f and %.3f um, %.3f um apart" $low $high $gap]
+      }
+    }
+  }
+
+  # Nets by column and row
+  set grid {}
+  foreach bump $bumps {
+    lassign $bump net x y
+    set key [list [lsearch -exact -real $columns [format %.3f $x]] [lsearch -exact -real $rows [format %.3f $y]]]
+    if {[dict exists $grid $key]} { lappend problems "two bumps at $x, $y" }
+    dict set grid $key [list $net $x $y]
+  }
+  if {[dict size $grid] != [llength $columns] * [llength $rows]} {
+    lappend problems "[dict size $grid] bump positions in [llength $columns] columns and [llength $rows] rows"
+  }
+  dict for {key bump} $grid {
+    lassign $key column row
+    lassign $bump net x y
+    foreach neighbour [list [list [expr {$column + 1}] $row] [list $column [expr {$row + 1}]]] {
+      if {[dict exists $grid $neighbour] && [lindex [dict get $grid $neighbour] 0] eq $net} {
+        lappend problems "$net bumps side by side at $x, $y and [join [lrange [dict get $grid $neighbour] 1 2] {, }]"
+      }
+    }
+  }
+  if {[dict exists $grid {0 0}] && [lindex [dict get $grid {0 0}] 0] ne "VDD"} {
+    lappend problems "south-west bump on [lindex [dict get $grid {0 0}] 0]"
+  }
+
+  # Centre and margins against the die
+  set margins {}
+  foreach axis {x y} positions [list $columns $rows] low [list [um [$die xMin]] [um [$die yMin]]] \
+      high [list [um [$die xMax]] [um [$die yMax]]] {
+    set first [lindex $positions 0]
+    set last [lindex $positions end]
+    set offset [expr {($first + $last - $low - $high) / 2}]
+    if {abs($offset) > 0.005} { lappend problems [format "array centre %.3f um off the die centre in %s" $offset $axis] }
+    foreach margin [list [expr {$first - $low}] [expr {$high - $last}]] {
+      lappend margins [format %.3f $margin]
+      if {$margin < 0 || $margin >= $pitch} {
+        lappend problems [format "%.3f um from the outer bumps to the die edge in %s" $margin $axis]
+      }
+    }
+  }
+  set vdd [llength [lsearch -all -index 0 $bumps VDD]]
+  set spread "no"
+  if {[llength $gaps]} {
+    set spread [format "%.3f to %.3f" [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+  }
+  puts [format "supply: %d x %d bumps (%d VDD, %d VSS) %s um apart, %s um from the die edges" [llength $columns] \
+    [llength $rows] $vdd [expr {[llength $bumps] - $vdd}] $spread [join $margins /]]
+}
+
+# Supply pins and nets in the database
+proc on_die_edge {box} {
+  global die
+  return [expr {[$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin] || [$box xMax] >= [$die xMax] ||
+                [$box yMax] >= [$die yMax]}]
+}
+set supply_nets [lsort [lmap net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  $net getName
+}]]
+if {$supply_nets ne {VDD VSS}} { lappend problems "supply nets '$supply_nets', not VDD and VSS" }
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      incr supply_pins
+      if {[on_die_edge $shape]} {
+        lappend problems [format "%s pin on %s at %.3f, %.3f to %.3f, %.3f on the die edge" [$bterm getName] \
+          [[$shape getTechLayer] getName] [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || ![on_die_edge [$inst getBBox]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ni {POWER GROUND} && ($net eq "NULL" || [$net getSigType] ni {POWER GROUND})} continue
+    if {[on_die_edge [$iterm getBBox]]} {
+      lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on the die edge"
+    }
+  }
+}
+puts "supply: nets $supply_nets, $supply_pins supply pin shapes"
+verdict supply $problems
+
 # SCAN CHAINS
 # 14 chains on clk_core and 2 on clk_fabric, each from scan_in to scan_out through SI and QN, balanced within
 # its domain, covering every scan flop once, never ending on a synchronizer's first stage
