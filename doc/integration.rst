@@ -104,7 +104,7 @@ Hand-off views
 View                                Content
 ==================================  ==============================================================================
 GDS                                 the routed block with its SRAM placements
-LEF abstract                        outline, signal pins by edge, supply straps under the bumps, obstructions
+LEF abstract                        outline, signal pins by edge, VDD and VSS pins on M9 under the bumps, obstructions
 Liberty timing model                the block's port timing at the slow and fast corners, ``func`` mode
 Final netlist                       after scan stitching and the last change, ``scan_out`` driven
 SPEF                                extracted parasitics of the final routing

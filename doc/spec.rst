@@ -451,8 +451,9 @@ and east edges are kept clear of dense straps.
 Power grid
 ----------
 
-Supply comes only from the bumps. The IR analysis feeds each bump as points on its M9 straps within a 20 um square
-under it.
+Supply comes only from the bumps. Each rail has one block pin, made of its M9 straps within a 20 um square under
+each of its bumps, and no supply pin reaches the die edge. The IR analysis feeds each bump as points on the same
+straps.
 
 ======  ==========  ============================================================================================
 Layer   Direction   Use

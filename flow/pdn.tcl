@@ -37,13 +37,16 @@ set columns [expr {max(1, round($die_width / $bump_pitch))}]
 set rows [expr {max(1, round($die_height / $bump_pitch))}]
 set first_x [expr {$die_width / 2 - ($columns - 1) * $bump_pitch / 2}]
 set first_y [expr {$die_height / 2 - ($rows - 1) * $bump_pitch / 2}]
+set bumps {}
 set stream [open $out_dir/bumps.csv w]
 puts $stream "name,net,x,y"
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    puts $stream [format "B%d%d,%s,%.3f,%.3f" $column $row $net \
-      [expr {$first_x + $column * $bump_pitch}] [expr {$first_y + $row * $bump_pitch}]]
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    lappend bumps [list $net $x $y]
+    puts $stream [format "B%d%d,%s,%.3f,%.3f" $column $row $net $x $y]
   }
 }
 close $stream
@@ -111,7 +114,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -macro -default -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 
-pdngen
+# Supply pins are made under the bumps below. By default pdngen pins every strap end on the die edge.
+pdngen -dont_add_pins
 
 # PIN EDGES
 # Every macro has its signal pins on M4 along one edge. An M5 strap on or beside that edge leaves a pin no way
@@ -183,18 +187,48 @@ if {[llength $open]} {
 }
 
 # M9 STRAPS FOR THE FEED POINTS
+set m9_straps {}
 set stream [open $out_dir/straps.csv w]
 puts $stream "net,x_min,x_max,y_min,y_max"
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      dict lappend m9_straps $name [list [$box xMin] [$box xMax]]
       puts $stream [format "%s,%.3f,%.3f,%.3f,%.3f" $name [ord::dbu_to_microns [$box xMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
 }
 close $stream
+
+# SUPPLY PINS
+# The bumps are the only feed, so each net gets a pin on its M9 straps inside the 20 um square under each of
+# its bumps and nowhere else
+set m9 [[$block getTech] findLayer M9]
+set half_square [ord::microns_to_dbu 10.0]
+foreach name {VDD VSS} type {POWER GROUND} {
+  set net [$block findNet $name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  set pin [odb::dbBPin_create $bterm]
+  $pin setPlacementStatus FIRM
+  set shapes 0
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $name} continue
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    foreach strap [dict get $m9_straps $name] {
+      lassign $strap left right
+      if {abs(($left + $right) / 2 - $x) > $half_square} continue
+      odb::dbBox_create $pin $m9 $left [expr {$y - $half_square}] $right [expr {$y + $half_square}]
+      incr shapes
+    }
+  }
+  puts "pdn: $name pin with $shapes M9 shapes under its bumps"
+}
 
 write_db $out_dir/$top.odb
 puts "pdn: written $out_dir/$top.odb"
