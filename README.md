@@ -39,6 +39,7 @@ before f852a5d (199,050 cells).
 | Signal layers | M1 to M7 | no net above M7 (sign-off routing and the floorplan check pass this item); 236 global-routing overflow, 229,458 violations after one detailed-routing pass (open) | runs/fixed_outline_signoff_run.rst |
 | SLVT share | at most 32% of cells | 3.9% after placement, 6.6% routed | CI, runs/fixed_outline_signoff_run.rst |
 | Core clock skew / insertion | 80 ps / 350 ps | 104.4 / 504.1 ps after the tree, 114.6 / 450.1 ps routed (open) | runs/fixed_outline_signoff_run.rst |
+| Supply | 50 um bumps, checkerboard, no other feed | 6 x 5 bumps (15 a rail) 50.000 um apart in a checkerboard, centred on the die; VDD and VSS pins only on M9 under the bumps, none on the die edge (supply item of scripts/check_floorplan.tcl, pass on the placed database of 63258fd) | CI |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 4.70% on VDD and 4.15% on VSS, an estimate resting on the assumed SRAM power (open) | runs/fixed_outline_signoff_run.rst |
 | Power at the virus load | no limit; it drives the IR analysis | 107.08 mW in sign-off `power` | runs/fixed_outline_signoff_run.rst |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
@@ -85,6 +86,9 @@ Closed:
   and SLVT share (6.6%); the four-state reset check in Icarus finds all 9 control outputs known after reset;
   the scan shift in Verilator passes all 16 chains after 5,124 shift cycles. Each own check was seen to fail on a
   bad input.
+- The floorplan check's supply item holds the power grid's bump file and the database to the supply target. It
+  passes on the placed database of 63258fd and fails on each bad bump file in tests/cases/ (`make check-floorplan
+  CHECK_BUMPS=tests/cases/bumps_45um_pitch.csv`, likewise `bumps_same_rail.csv`).
 
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
@@ -162,7 +166,7 @@ repository.
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | one Tcl script a flow stage |
 | scripts/ | own checks and generators |
-| tests/cases/ | own test inputs (the clock gate model for the scan and reset simulations, a bad database for the routing-layer check) |
+| tests/cases/ | own test inputs (the clock gate model for the scan and reset simulations, a bad database for the routing-layer check, bad bump files for the supply check) |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification and notes (reStructuredText) |
 | runs/ | run table and run records |
