@@ -2568,6 +2568,9 @@ package xhci_runs_pkg;
           check_held(alone);
           model.order_functions.delete();
           model.order_edges.delete();
+          // Function 0 first finishes its let-go write-backs and context reads, whose cache bubbles would take
+          // cycles from the grants.
+          core_cycles(200);
           model.order_on = 1;
           setup_interrupter(11 * INTERRUPTERS_PER_FUNCTION + 1, 64, 0, 0);
         end
