@@ -467,16 +467,16 @@ M1, M2  rows        standard-cell rails
 M5      vertical    straps, and the connection to the macros' M4 supply pins
 M6      horizontal  straps
 M7      vertical    straps
-M8      horizontal  power only, a VDD and a VSS strap under every bump row
-M9      vertical    power only, a VDD and a VSS strap under every bump column
+M8      horizontal  power only, a VDD and a VSS strap pair under every bump row and three pairs between
+M9      vertical    power only, a VDD and a VSS strap pair under every bump column and three pairs between
 ======  ==========  ============================================================================================
 
 - Every bump column and row holds both rails, so each gets a strap of each net.
 - M5, M6 and M7 straps run at two to three times their normal pitch over the way-select band, the prefetch channel and the AXI
   and descriptor bus corridors, with their via stacks placed outside those areas, and at full pitch over the flop
   arrays.
-- The M6 to M7 vias use cuts at 0.078 um pitch and the M8 to M9 vias at 0.097 um (a 0.040 um cut with 0.057 um
-  spacing), as the ASAP7 rules require.
+- The M6 to M7 vias use cuts at 0.078 um pitch and the M8 to M9 vias 0.040 um cuts at 0.114 um pitch, as the ASAP7
+  rules require.
 - Timing is signed off after the last grid change.
 
 Clock plan
