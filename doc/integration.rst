@@ -40,14 +40,17 @@ own domain. The outcome of each case at the ports is specified in the Alshain-XH
   order. The AXI port resets at once in this case.
 - Core reset alone. It may be asserted at any time. The AXI port first finishes every transaction it has started, so
   the AXI interconnect must stay out of reset and keep answering until the block has taken its reset. How long that
-  takes depends on the interconnect's slowest outstanding response.
+  takes depends on the interconnect's slowest outstanding response, and the block stays closed until then.
 - Fabric reset alone. The core keeps running, and writes accepted before the reset are still applied.
-- After the core reset ends, a clear walk of 256 core cycles (301 ns at 850 MHz) rewrites the SRAMs. Until it ends
-  the AHB slave answers ERROR, so boot software should poll a register (for example FN_STATUS) until it reads without
-  error.
+- After the core reset ends, a clear walk of 256 core cycles (301 ns at 850 MHz) rewrites the SRAMs. The AHB slave
+  answers ERROR until the later of the walk's end and the AXI port's deferred reset, and for the few fabric cycles of
+  the handshake after it. Boot software should poll a register (for example FN_STATUS) until it reads without error,
+  and allow for at least the walk plus the interconnect's slowest response to a transaction outstanding at the
+  reset.
 - After a fabric reset alone, the AHB slave also answers ERROR until the handshake between the domains ends, and
-  software polls in the same way. The handshake first drains the FIFO, so it takes longest behind SLOT_MAP writes
-  with a slow core clock (243 fabric cycles with the FIFO full of SLOT_MAP writes and a 200 MHz core clock).
+  software polls in the same way. The handshake first drains the FIFO and waits for the answer to any read the core
+  had already taken, so it takes longest behind SLOT_MAP writes with a slow core clock (243 fabric cycles with the
+  FIFO full of SLOT_MAP writes and a 200 MHz core clock, longer when a SLOT_MAP read waits behind them).
 - A reset of one domain alone must be held low for at least four cycles of that domain's clock. Its synchronizer
   takes three edges, or four when the first sample is metastable, to assert the reset inside, and that reset must be
   asserted by the first edge after the pin rises. A shorter fabric reset pulse can let the next read be taken before

@@ -146,10 +146,29 @@ TR dequeue      127:68   TR dequeue pointer, bits 63:4
 Interrupter     159:150  interrupter target, the function's own number; above 64/N - 1 is malformed
 ==============  =======  ===============================================================
 
-The block loads TR dequeue and DCS when it starts working on the endpoint, and writes them back when it lets the
-ring go idle. While the ring is active the context in memory is not updated, and software must not change it.
-Software writes DCBA only while the function has no active ring (before its first doorbell, or after a fence).
-A ring that is active when DCBA is written writes its context back at the new base.
+The block reads the context from memory each time it starts working on the endpoint, whether or not it holds a
+copy, and takes EP state, TR dequeue, DCS, CErr, EP type and the interrupter from that read. A doorbell that starts
+an endpoint therefore always waits for a memory read. When the block lets the ring go idle it writes TR dequeue and
+DCS back. While the ring is active the context in memory is not updated.
+
+Software may change a context only at these times:
+
+- before the endpoint's first doorbell,
+- while the function is fenced. Context write-backs that the block issued on AXI before the fence, at most four,
+  can still land, up to the interconnect's write latency after the fence,
+- after a doorbell that the block discarded for its EP state, until the next doorbell to its guest slot.
+
+An EP state other than Running does not by itself free the context for change. A ring that is still active when
+software writes the EP state writes the whole line back at its let-go, with the EP state that the block read.
+
+The let-go's write-back has no time bound, and no register shows when it is in memory. It is issued at the latest
+when one of these forces it: the endpoint's next start, whose read waits for the write-back's B, a SLOT_MAP write to
+its guest slot, whose flush writes the slot's dirty lines back, or eviction from the cache. A fence or a DCBA write
+of the function discards a write-back not yet issued.
+
+Software writes DCBA only while the function has no active ring and no doorbell waiting (before its first
+doorbell, or while it is fenced). A write of DCBA_LO or DCBA_HI discards every context of the function that the
+block holds, without a write-back, and each endpoint's next start reads at the new base.
 
 Transfer ring
 ~~~~~~~~~~~~~
@@ -306,22 +325,27 @@ A function is fenced by a 1 written to FN_FENCE, or faults on an AXI error respo
 malformed TRB or context, or a doorbell to an unmapped guest slot. A fenced function gets no grant, its active rings
 are dropped without a context write-back, its queued doorbells are cleared, its later doorbells are dropped and
 counted in FN_DROPPED (except those for DCI 0, which are ignored), and read data or responses for its transactions
-are accepted and discarded. Completions of its outstanding descriptors free their tags and write no event. Up to
-seven of its descriptors already granted may still be sent, all seven when ``desc_ready`` is held low. Other
-functions are not held up at any point. A 0 written to FN_FENCE clears FENCED and FAULT, and the function starts
-again with no active ring. A completion that arrives after the release writes its event, even for a descriptor
-sent before the fence. A 0 written to FN_FENCE of a function that is not fenced has no effect.
+are accepted and discarded. Every context of the function that the block holds is discarded, dirty or not, and no
+write-back of the function is issued after the fence. Write-backs already issued on AXI, at most four, still
+complete. Completions of its outstanding descriptors free their tags and write no event. Up to seven of its
+descriptors already granted may still be sent, all seven when ``desc_ready`` is held low. Other functions are not
+held up at any point. A 0 written to FN_FENCE clears FENCED and FAULT, and the function starts again with no active
+ring. Each endpoint then starts again from its context in memory, so TRBs delivered since the last write-back that
+reached memory are delivered again unless software moves TR dequeue while the function is fenced. A completion
+that arrives after the release writes its event, even for a descriptor sent before the fence. A 0 written to
+FN_FENCE of a function that is not fenced has no effect.
 
 Remap change
 ~~~~~~~~~~~~
 
 A SLOT_MAP write also rewrites the reverse map entries of the old and new physical slots, and flushes that guest
 slot's cached contexts: dirty lines are written back, then invalidated, and a context fill in flight for it is
-dropped. The function gets no grant until its grants in flight have finished. Descriptors that leave within 300
-core cycles of the write's data phase may carry either mapping, when memory answers within 100 core cycles. Later
-ones carry the new mapping. Only cycles with ``desc_ready`` high count towards the 300, because a descriptor built
-before the write and held at the port keeps the old mapping however late it leaves. Two guest slots mapped to one
-physical slot are a hypervisor error, and the reverse map then holds the later write.
+dropped. From the cycle the write enters the remap unit's four-entry queue until its flush has ended, the function
+gets no grant and starts no endpoint, so a doorbell written after a SLOT_MAP write sees the new entry. Descriptors
+that leave within 300 core cycles of the write's data phase may carry either mapping, when memory answers within
+100 core cycles. Later ones carry the new mapping. Only cycles with ``desc_ready`` high count towards the 300,
+because a descriptor built before the write and held at the port keeps the old mapping however late it leaves. Two
+guest slots mapped to one physical slot are a hypervisor error, and the reverse map then holds the later write.
 
 A PORT_MAP write takes effect in the same way, and descriptors carry either root port for the same 300 cycles.
 A completion accepted within 300 core cycles of a SLOT_MAP write's data phase, before or after it, may find either
@@ -360,24 +384,34 @@ the other through a request and acknowledge handshake, and the FIFO pointers are
 
 - Both resets asserted together (power-up). Every register of both domains, the AXI port and its read tracker
   included, is reset at once, whatever it held.
-- Fabric reset alone. The AHB slave drives ``ahb_hreadyout`` high and OKAY while ``rst_fabric_n`` is low. Every
-  transfer whose address phase comes later, before the handshake ends, gets ERROR. That includes a transfer in the
-  first cycles after ``rst_fabric_n`` rises, while the synchronized reset is still asserted. Writes accepted before
-  the reset are still applied. A write whose data phase has not ended when ``rst_fabric_n`` falls is ended OKAY and
-  may be lost. That can happen only while a full FIFO holds the write in wait states. The FIFO fills under a long
-  run of writes when the core clock is slower than the fabric clock, and at the rated clocks only behind a long run
-  of SLOT_MAP writes, which the core applies more slowly than one a fabric cycle. The core ports keep running.
+- Fabric reset alone. The AHB slave takes ``rst_fabric_n`` through its synchronizer, so it enters reset about three
+  fabric edges after the pin falls (four when the first sample is metastable). Until then a data phase in progress
+  carries on, and a read keeps its wait states. From then until its synchronized reset is released, the slave drives
+  ``ahb_hreadyout`` high and OKAY. A read or write whose data phase has not ended when the slave enters reset is
+  ended there with OKAY, a read with data that is not its answer and a write possibly lost. A write can be caught so
+  only while a full FIFO holds it in wait states. The FIFO fills under a long run of writes when the core clock is
+  slower than the fabric clock, and at the rated clocks only behind a long run of SLOT_MAP writes, which the core
+  applies more slowly than one a fabric cycle. Every transfer whose address phase comes later, before the handshake
+  ends, gets ERROR. That includes a transfer in the first cycles after ``rst_fabric_n`` rises, while the
+  synchronized reset is still asserted. Writes accepted before the reset are still applied. A read that the core
+  took from the FIFO before the reset is answered, and the answer discarded, before the handshake ends, so the ERROR
+  period is longer by the time such a read waits in a unit (behind queued SLOT_MAP writes, for example). The core
+  ports keep running.
 - Core reset alone. Everything behind the FIFO restarts and queued entries are discarded. The AXI port finishes
   every handshake it has started, sends the W beats it still owes with WSTRB = 0, accepts R and B beats, and takes
-  the reset only when it has no read or write outstanding. An AHB read waiting for its data gets ERROR.
+  the reset only when it has no read or write outstanding, that is when every read has had its last R beat and
+  every write its B. An AHB read waiting for its data gets ERROR.
 - After a core reset, a clear walk of 256 core cycles writes every tag, slot table, reverse map and interrupter row
-  to its empty value, because SRAM contents survive a reset. Until the walk ends, the AHB slave answers ERROR,
-  ``desc_valid`` and ``cpl_ready`` stay low, and the AXI port takes no new request. Requests already in its AR and AW
-  stages when the synchronized reset acts, at most two on each channel, still go out after ``rst_core_n`` falls. Their
-  W beats follow, and those that have not reached the W output register by then go out with WSTRB = 0.
+  to its empty value, because SRAM contents survive a reset. Until the later of the walk's end and the AXI port
+  taking its reset, the AHB slave answers ERROR, ``desc_valid`` and ``cpl_ready`` stay low, and the AXI port takes
+  no new request. The handshake between the domains then takes a few fabric cycles more. The first OKAY therefore
+  means that nothing issued before the reset is still outstanding. If the interconnect never answers, the block
+  never opens. Requests already in the AR and AW stages when the synchronized reset acts, at most two on each
+  channel, still go out after ``rst_core_n`` falls. Their W beats follow, and those that have not reached the W
+  output register by then go out with WSTRB = 0.
 
 A reset of the core clears all registers of the core domain. Host memory, and any context written back before the
-reset, keep their contents. The first access after the walk ends is served normally.
+reset, keep their contents. The first access after the ports open is served normally.
 
 Conflicts on one address or resource
 ------------------------------------

@@ -67,7 +67,10 @@ Resets
 ------
 
 Each domain has its own ``reset_sync`` (two synchronizer flops and a register, held inactive by ``test_mode``).
-Four level signals cross between the domains, each from a flop into a ``sync_bit``:
+Four level signals cross between the domains, each from a flop into a ``sync_bit``. Each side sets its request and
+acknowledge flops from the next state of its state machine rather than decoding them from the state register, which
+synthesis may recode and whose decode could glitch. The crossing configuration of the sign-off names the four flops
+as synchronizer sources.
 
 ===========================  ==========  ======================================================
 Signal                       From        Meaning
@@ -84,12 +87,16 @@ handshake has finished and neither core signal is high.
 
 Fabric reset alone:
 
-1. The AHB slave is held in reset with ``ahb_hreadyout`` high and OKAY, and pushes nothing.
-   ``fabric_request`` is high. The master leaves reset with the pin, up to three fabric cycles before the slave,
-   whose reset comes through ``reset_sync``. A transfer seen while the slave is still in reset therefore gets ERROR,
+1. The AHB slave's reset comes through ``reset_sync``, about three fabric edges after the pin falls, and until then a
+   data phase in progress carries on. In reset the slave drives ``ahb_hreadyout`` high and OKAY, which ends a data
+   phase still open, and pushes nothing. ``fabric_request`` is high. The master leaves reset with the pin, up to
+   three fabric cycles before the slave. A transfer seen while the slave is still in reset therefore gets ERROR,
    like every transfer until the handshake ends, because OKAY would acknowledge a write that is never pushed.
 2. The core waits three cycles for a pointer change still in its synchronizer, then keeps popping until the FIFO
-   is empty and no read answer is in its return handshake.
+   is empty, every read it popped has been answered by its owner, and no read answer is in its return handshake.
+   ``u_regs`` marks a popped read as waiting (``read_waiting``) until the answer, because an owner such as the remap
+   queue can answer many cycles later, and that answer must not be returned to the next read. The answer to a read
+   cut by the reset goes through the return handshake and is discarded by the slave, which has no read waiting.
 3. The core clears its read pointer, waits five cycles so the zero pointer reaches the fabric, and raises
    ``core_acknowledge``. Pops stop from here.
 4. The fabric clears its write pointer and drops its request one cycle later, so the core sees the zero pointer
@@ -99,7 +106,8 @@ Fabric reset alone:
 
 Core reset alone:
 
-1. ``core_request`` is high from the reset to the end of the clear walk, and the read pointer is held at zero.
+1. ``core_request`` is high from the reset to the end of the clear walk (below), and the read pointer is held at
+   zero.
 2. The fabric sees the request. A read waiting for its answer gets ERROR, and every new transfer gets ERROR. The
    write pointer is cleared, discarding queued entries, and ``fabric_acknowledge`` rises once it reads zero.
 3. At the end of the walk the core drops its request. The fabric drops its acknowledge, and the core pops again
@@ -112,9 +120,10 @@ Clear walk
 ~~~~~~~~~~
 
 ``walk_active`` is high during the core reset and for 256 cycles after it, with ``walk_index`` counting 0 to 255.
-The event unit writes interrupter rows 0 to 63 to zero in the first 64 cycles. ``cpl_ready`` stays low, the
-event unit admits nothing, the AXI master accepts no request, and the fabric answers ERROR through
-``core_request``.
+The walk then holds row 255 while the AXI master drains (``port_draining``), so it ends at the later of its 256th
+cycle and the port's deferred reset. The event unit writes interrupter rows 0 to 63 to zero in the first 64 cycles.
+``cpl_ready`` stays low, the event unit admits nothing, the AXI master accepts no request, and the fabric answers
+ERROR through ``core_request``.
 
 AXI master
 ----------
@@ -128,7 +137,8 @@ The AXI master has its own reset, ``port_reset``, registered from:
   (``u_fabric_reset_seen``). The port resets at once, whatever its flops hold.
 - core reset alone: a ``draining`` flag is set. No new request is taken, the remaining entries of the AR, AW and
   W stages go out, a write-back whose second beat is owed sends it with WSTRB = 0, and R and B are accepted and
-  not passed on. ``port_reset`` asserts once no read ID is busy, no write waits for B and every stage is empty.
+  not passed on. ``port_reset`` asserts once no read ID is busy, no write waits for B and every stage is empty. The
+  flag goes to the clear walk as ``port_draining``.
 
 Responses are also not passed on while the core reset is asserted, because the units are in reset.
 

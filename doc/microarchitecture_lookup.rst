@@ -47,10 +47,10 @@ The grant is one cycle. Per-ring eligibility is computed by ``trb_prefetch`` in 
 
 - the ring is active and not waiting for a fill,
 - its next TRB slot is filled and lies in the bank that the next cycle reads,
-- its interrupter has event space (below), and its function is neither fenced nor held by a flush in the cycle
-  of the grant. The arbiter supplies that from the next state of its fence flops and of the remap unit's hold
-  flops, so a fence or a fault takes effect in the first cycle after it, as before, but the fence vector no longer
-  enters the one-cycle grant.
+- its interrupter has event space (below), and its function is neither fenced nor held by the remap unit (section
+  Remap) in the cycle of the grant. The arbiter supplies that from the next state of its fence flops and of the
+  remap unit's hold flops, so a fence or a fault takes effect in the first cycle after it, but the fence vector does
+  not enter the one-cycle grant.
 
 If the ring is granted in the cycle that computes its eligibility, the next slot is used instead of the current
 one. That choice is a final 2:1 multiplexer, so the grant reaches the eligibility flops through one gate. A refill
@@ -171,7 +171,9 @@ then the fetch commit), so the ring table needs no source multiplexer per bit.
 
 The banks are scheduled by parity. In a cycle of phase ``p`` the arbiter grants only rings whose next slot is in bank
 ``p``, so bank ``1 - p`` always takes a refill write and bank ``p`` takes one when nothing is granted. The refill
-buffer has four entries. At three it asks for a drain bubble, and a beat that finds it full is dropped and fetched
+buffer has four entries, and each bank writes its oldest entry first, by a 4x4 age matrix (``buffer_older``), so a
+beat waits only for older beats of its own bank. The bound on that wait is given in the specification, section TRB
+prefetch. At three entries the buffer asks for a drain bubble, and a beat that finds it full is dropped and fetched
 again, so the R channel is never held.
 
 Context cache
@@ -191,46 +193,77 @@ Line address       ``{DCBA(f)[63:10] + g, dci, 00000}``
 The set mixes the DCI in, so the 31 endpoint contexts of one guest slot fall in 31 different sets. The scramble is a
 Fibonacci multiple of the function number, so that equal guest slots and DCIs of different functions, which are the
 common case when guests are set up alike, land in sets far apart. The tag holds the function, so a victim's entry is
-rebuilt from tag and set. Lookups read the tags and all four ways every grant. The cache engine does one job at a time, each step in a bubble:
+rebuilt from tag and set. Lookups read the tags and all four ways every grant. The cache engine does one job at a
+time, each step in a bubble. It takes them in this order:
 
-- fill: probe the set, read a dirty victim and write it back, wait for the B response of any write-back of the
-  same line, read the line into the fill register, write it with its tag;
-- every write-back waits for the B response of an earlier write-back of the same line, because memory may complete
-  two writes of one address in either order;
-- line write: a released context goes into its way, marked dirty, and into a four-entry clean queue;
-- clean: read the line, write it back if it is still dirty and still the same tag, then clear the dirty bit;
-- flush: walk the 64 sets, write back the dirty lines of the function, then invalidate its lines.
+1. line write: a released context goes into its way, marked dirty, and into a four-entry clean queue;
+2. clean, when the clean queue is full;
+3. flush or discard of a function;
+4. fill for the allocation engine;
+5. fill for a ring that missed;
+6. clean, when nothing else waits.
 
 The allocation engine in ``lookup`` holds the cache engine between its probe and its line write, so the probed way
-cannot be replaced in between.
+cannot be replaced in between, and only jobs 1 and 2 run during the hold. The jobs do this:
+
+- fill: probe the set, read a dirty victim and write it back, wait for the B response of any write-back of the
+  same line, read the line into the fill register, write it with its tag. A fill for a ring that missed ends at a
+  probe that hits. A fill for the allocation engine reads memory even when the line is cached, and the cached way
+  takes the victim's place, so a dirty copy is written back and its B awaited before the read;
+- every write-back waits for the B response of an earlier write-back of the same line, because memory may complete
+  two writes of one address in either order;
+- clean: read the line, write it back if it is still dirty and still the same tag, then clear the dirty bit;
+- flush: walk the 64 sets, write back the dirty lines of the function, then invalidate its lines;
+- discard: the same walk, with dirty lines dropped instead of written back.
+
+The rising edge of a function's fence (a FN_FENCE write or a fault) and every write of its DCBA_LO or DCBA_HI set
+the function's discard request (``discard_request``). Until the discard walk starts, the function gets no
+allocation offer, slot-scan step or release, and its allocation fills wait. A write-back of a line whose function
+is fenced or has a discard pending is dropped before it is issued, whatever job it belongs to. A write-back already
+handed to the AXI port still goes out, at most four in all, the depth of the write-back tracker. A fill that returns
+for a function flushed, fenced or with a discard pending since it was issued writes its way invalid, because the
+way may still hold the copy that the fill was to replace.
 
 Allocation and release
 ----------------------
 
 ``doorbell`` keeps a two-entry allocation queue and a slot-scan bitmap per function, and offers one request at a
-time, round-robin, from functions that have a free ring and are neither fenced nor held by a flush. The engine in
-``lookup`` serves release requests first, then a running slot scan, then the offered request. While a scan waits
-for its EP-state reads the engine serves other requests.
+time, round-robin, from functions that have a free ring and are neither fenced, held by the remap unit nor waiting
+for a discard walk. The engine in ``lookup`` serves release requests first, then a running slot scan, then the
+offered request. While a scan waits for its EP-state reads the engine serves other requests.
 
-A doorbell that matches no ring enters its function's allocation queue one cycle after the match, from a pending
-register, and a repeat of the same endpoint in that cycle coalesces there. The engine registers its candidate and
-matches it against the function's rings one cycle later. Fence and remap hold reach the engine one cycle late,
-since they only stop new work, and an operation already started checks the current fence. A candidate that finds
-neither its ring nor a free ring stays the candidate and is tried again after any waiting release. A flush of a
-function that has no line in the cache ends at once.
+A doorbell from the FIFO joins a ring only when the ring is active and its release is neither requested nor
+starting (``ring_matchable``). Every other doorbell enters its function's allocation queue (or the slot-scan bitmap
+when the queue is full) one cycle after the match, from a pending register, and a repeat of the same endpoint in
+that cycle coalesces there. That includes a doorbell for a ring still being allocated, so that its own allocation
+reads the context after it, and a doorbell that meets a let-go, because the release can start in the cycle of the
+match and would free the ring with the doorbell.
+
+The engine registers its candidate and matches it against the function's rings one cycle later. Here a ring whose
+release is requested still holds the endpoint, so no second ring reads the context before the release has written
+it. A candidate that finds its ring sends an engine doorbell to it a cycle later, and that doorbell takes back the
+ring's release request in its own cycle. A candidate that finds no ring takes a free ring and is allocated. The
+engine serves one operation at a time, so a doorbell queued behind an allocation of its endpoint finds the ring
+active when the context was Running, and otherwise starts a new allocation with a new read. Fence, remap hold and
+discard requests reach the engine one cycle late, since they only stop new work, and an operation already started
+checks the current fence. A candidate that finds neither its ring nor a free ring, or whose function waits for a
+discard walk, stays the candidate and is tried again after any waiting release. A flush or discard of a function
+that has no line in the cache ends at once.
 
 The scan reads go through their own client of the AXI master (``scan_rd_req_*``), one beat each, labelled with the
-DCI. The EP state is never changed by the block, so memory holds the current value even when a dirty copy of the
-line is cached. A new scan starts only when every read of the last one has returned.
+DCI. The block writes EP state back as it read it, so memory holds the value the scan needs even when a dirty copy
+of the line is cached. A new scan starts only when every read of the last one has returned.
 
 ============  ===============================================================================================
 Operation     Steps
 ============  ===============================================================================================
 Allocate      take a free ring, read slot table entry and context in one bubble; unmapped slot faults
-              (cause 3); on a miss fill and retry; EP state other than Running frees the ring; an interrupter
-              of 64/N or more faults (cause 2); otherwise load TR dequeue, DCS and interrupter and activate
-Release       read the context in one bubble, replace TR dequeue by the effective fetch pointer and DCS by the
-              cycle state, hand the line to the cache engine as a dirty line write, free the ring
+              (cause 3); fill the line from memory, hit or miss, and read it again; EP state other than
+              Running frees the ring; an interrupter of 64/N or more faults (cause 2); otherwise load TR
+              dequeue, DCS and interrupter and activate. A fence between start and end aborts it
+Release       read the context in one bubble (on a miss fill and retry), replace TR dequeue by the effective
+              fetch pointer and DCS by the cycle state, hand the line to the cache engine as a dirty line
+              write, free the ring
 Slot scan     read the slot table entry in one bubble (an unmapped slot faults, cause 3), then read the first
               beat of the 31 contexts of the slot back to back and keep their EP states, then step through
               DCI 1 to 31: an endpoint that already has a ring gets a doorbell, a Running one takes a free ring
@@ -248,7 +281,13 @@ when two queue entries are used. A SLOT_MAP write then:
 
 - clears the reverse map entry of the old physical slot if it still names this guest slot,
 - writes the reverse map entry of the new physical slot,
-- holds the function in the arbiter and asks the cache engine to flush the function's lines.
+- asks the cache engine to flush the function's lines.
+
+The function is held from the cycle its SLOT_MAP write enters the queue, through the write's apply, until the flush
+that the apply starts has ended, because a doorbell behind the write is matched at once and must not read the slot
+table entry before the write is applied. The hold masks grants (in the arbiter, from the next state of the hold),
+allocation offers and slot-scan bits (in ``doorbell``), and scan checks, scan steps and releases (in the engine, one
+cycle late). SLOT_MAP reads in the queue hold nothing. PORT_MAP entries are flops without a queue, read at cycle 5.
 
 Reverse map lookups from the event unit are answered two cycles after acceptance. They are refused while the
 sequencer reads the reverse map, for the whole cycle of its check whether or not the check writes, and while it
@@ -265,22 +304,26 @@ Decisions where the interface specification is open
 
 - A remap flush covers every cached line of the function, not only the remapped guest slot. It writes back dirty
   lines first, and the extra misses are the only visible effect.
-- The context is read at allocation and by every lookup, but TR dequeue and DCS come only from the allocation read.
-  CErr and EP type in a descriptor come from the lookup's own read.
+- TR dequeue and DCS come only from the allocation read. CErr and EP type in a descriptor come from the lookup's own
+  read of the cached line.
 - A slot table entry that is invalid when a lookup reads it faults the function with cause 3, and the descriptor is
   not sent.
 - A SLOT_MAP write clears the old physical slot's reverse map entry only when that entry still names the written
   guest slot.
-- A doorbell to a ring that is being released enters the allocation queue, and the ring is taken again after the
-  release has written the context.
-- Dirty lines exist only between a release and its clean-queue write-back, so an eviction writes back only such a
-  line.
+- A doorbell that meets the let-go of its ring enters the allocation queue. When the engine takes it before the
+  release has started, its engine doorbell keeps the ring. Otherwise the ring is taken again after the release has
+  written the context.
+- Dirty lines exist only between a release and its write-back, so an eviction writes back only such a line.
 
 Known limits
 ------------
 
-- One fill is in flight at a time. Allocations that miss and lookup misses are served one after another. Under the
-  power-virus load every context stays cached, so the steady state sees no fill.
+- One fill is in flight at a time. Allocations, each with its fill, and lookup misses are served one after another.
+  Under the power-virus load the rings stay active and every context stays cached, so the steady state sees no
+  fill.
 - A set holds four contexts. Five busy contexts in one set miss on every lookup.
-- A flush walks all 64 sets and holds the function for about 320 cycles plus its write-backs.
+- A flush walks all 64 sets and holds the function for about 320 cycles plus its write-backs. A discard walks the
+  same way without write-backs.
+- Every allocation costs a memory round trip even when its line is cached, plus a write-back and its B when the line
+  is dirty. A doorbell to an idle endpoint is therefore never a cache hit.
 - The grant path (cycle 3) and the per-ring eligibility update have not yet been through timing analysis.

@@ -59,7 +59,8 @@ in g + 2, where the tag compare decides hit or miss, and reaches the descriptor 
   grants back to the count, returns the pointer to the missing slot, and skips the ring until its fill is written.
 - A fill line lands in the fill register and picks its victim then. A victim read, a fill write or a write-back read
   takes a cycle with no grant, in that order. A waiting doorbell grant goes first in a cycle that serves its bank.
-- R carries one beat a cycle. A refill beat waits at most one cycle for its write bank.
+- R carries one beat a cycle. Every refill is a pair whose two beats come back to back, so a refill beat waits at
+  most one cycle for its write bank.
 
 Checks:
 
@@ -86,13 +87,15 @@ Pipeline      two rings with four slots in two banks, one cache way, one fill re
 
 The message model leaves out the fence and AXI error responses, more than one ring, and a page crossing inside a
 segment at the 4-TRB page (the 2-TRB layout covers it). It also leaves out interrupt moderation, the read of the
-interrupt message table, and a full event ring.
+interrupt message table, and a full event ring. Its context side has no DCBA write and no allocation, so the discard
+of a function's lines and the context read at every allocation are not modelled.
 
 The pipeline model leaves out weights and functions (plain round-robin between rings), event-slot reservation and the
 fence. It holds ``desc_ready`` high, so stages 6 and 7 are a fixed delay. It takes every refilled TRB as valid (cycle
 bits belong to the message model), lets memory answer in any cycle, and returns a ring's refills in issue order
-without interleaved R bursts. The slot-table read and the tag-port timing are not modelled. With one way a second fill
-line can never land on a full fill register, so the model does not check that R is never held.
+without interleaved R bursts. It has no single-beat refills and no write buffer, so it does not check the longer
+wait of a beat behind single-beat reads. The slot-table read and the tag-port timing are not modelled. With one way
+a second fill line can never land on a full fill register, so the model does not check that R is never held.
 
 Results
 -------
@@ -250,6 +253,9 @@ Decisions the specification must state
   cancelled grants back, because refills can land in the same cycles.
 - The victim is chosen when a fill line lands, and lookups of the victim miss from then on. The victim read comes
   before the fill write, and write-back reads come last.
-- A refill pair returns as two R beats with no other beat between them, so each waits at most one cycle for its bank.
+- A refill pair returns as two R beats with no other beat between them, so with pair reads only each waits at most
+  one cycle for its bank. Single-beat reads can bring beats of one bank in consecutive cycles. Each bank writes its
+  oldest buffered beat first, so a beat behind ``k`` older beats of its bank waits at most ``2k + 1`` cycles, 7 with
+  the four-entry buffer.
 - The specification must say whether a fill write deferred by a doorbell grant may hold R, and where a hit's
   updated dequeue pointer is kept until write-back.

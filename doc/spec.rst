@@ -48,7 +48,9 @@ Alshain-XHCI interface (section Resets) are these:
 - Fabric reset alone. The FIFO is held, and the core side reads up to the last write pointer it saw before it
   acknowledges, so writes already answered OKAY are still applied. The core ports keep running.
 - After a core reset a clear walk of 256 core cycles writes every tag, slot table word, reverse map word and
-  interrupter row to its empty value, because SRAM contents survive a reset. The ports stay closed during the walk.
+  interrupter row to its empty value, because SRAM contents survive a reset. The walk holds its last row until the
+  AXI port has taken its deferred reset, and the ports stay closed until the walk ends. A write from before the
+  reset that landed after the block opened could overwrite what software has set up again.
 
 Sizing parameter
 ----------------
@@ -121,7 +123,8 @@ Doorbell intake
 ~~~~~~~~~~~~~~~
 
 - A doorbell whose guest slot and DCI match an active ring of its function sets that ring's pending bit, so repeated
-  doorbells coalesce.
+  doorbells coalesce. A ring whose release is requested or starting does not count, because the release could free
+  the ring with the doorbell.
 - Otherwise it enters the function's two-entry allocation queue. When that queue is full, the doorbell sets the guest
   slot's bit in the function's slot-scan bitmap, and the slot's endpoints are checked later.
 - The core side never blocks on one function, so a slow or fenced function cannot stop the FIFO and no doorbell is
@@ -149,8 +152,13 @@ TRB prefetch
 ~~~~~~~~~~~~
 
 - Bank 0 holds even TRB slots and bank 1 odd ones, at row {ring, slot[1]}. In even cycles the arbiter grants only
-  rings whose next TRB is in bank 0 and refill writes go to bank 1, and in odd cycles the reverse. A refill beat waits
-  at most one cycle, in a four-entry write buffer, so AXI R is never held.
+  rings whose next TRB is in bank 0 and refill writes go to bank 1, and in odd cycles the reverse.
+- Refill beats wait in a four-entry write buffer, and each bank writes its oldest entry first. With pair reads only,
+  a beat waits at most one cycle, because the two beats of a pair come back to back and go to different banks, so
+  no bank receives beats in consecutive cycles. Single-beat reads (an odd slot after a Link, the last TRB of a page)
+  can bring beats of one bank in consecutive cycles, and a bank takes a write for certain only every other cycle, so
+  a beat behind ``k`` older beats of its bank waits at most ``2k + 1`` cycles, 7 with four entries. A beat that finds
+  the buffer full is dropped and fetched again, so AXI R is never held.
 - A TRB slot is released for refill only when its lookup hits. A ring refills a pair of slots with one two-beat read
   once both slots of the pair have been read and hit.
 - A doorbell sets the ring's doorbell-seen flag. Issuing a fetch clears it only when the ring has no other fetch
@@ -173,13 +181,18 @@ Context cache
   the tag), four to a 64-bit word of the tag file. Replacement is pseudo-LRU in flops.
 - Both ports of the tag file run on ``clk_core``, so a lookup read and a fill or invalidate write share a cycle with
   no crossing.
-- A returning line waits in a 256-bit fill register. Dirty lines are written back on eviction and when a ring is let
-  go.
+- A returning line waits in a 256-bit fill register.
+- Every allocation reads its context from memory, even when the line is cached, and a dirty copy is written back
+  first. Lookups of an active ring read the cached line.
+- A let-go writes TR dequeue and DCS into the cached line, which is written back from a four-entry clean queue, on
+  eviction, by a remap flush, or before the endpoint's next allocation.
 - A fill for a line is held until the B response of any write-back of that line, so it never reads the context
   before the write-back lands.
-- A SLOT_MAP write flushes that guest slot only. The function is masked until its grants in flight finish, each dirty
-  line of the slot is written back and then invalidated, and a fill in flight for it is marked stale and dropped on
-  return.
+- A SLOT_MAP write flushes every cached line of its function. The function is masked from the queueing of the write
+  until the flush ends, each dirty line is written back and then invalidated, and a fill in flight for the function
+  is marked stale and dropped on return.
+- A fence or a DCBA write discards every cached line of the function, dirty or clean, with no write-back, and a fill
+  in flight for the function is dropped on return.
 
 Events and interrupters
 ~~~~~~~~~~~~~~~~~~~~~~~

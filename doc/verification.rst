@@ -74,14 +74,16 @@ the block must do from memory and from the register writes that were answered OK
 - Context write-backs. A write to a context line is two beats with all strobes, changes no bits other than TR dequeue
   and DCS, and carries a dequeue pointer that the ring can stand at, no more than a few TRBs ahead of the last
   descriptor. When the block is idle, every ring that was rung has its context written back with TR dequeue at the
-  first TRB not delivered and the matching DCS. A fenced function writes no context back.
+  first TRB not delivered and the matching DCS. A context write-back of a fenced function whose AW valid
+  first appears more than 16 core cycles after the fence is an error, which leaves room for write-backs issued
+  before it.
 - Registers. Every read is compared with the mirror, over the bits that are predictable (IP and IMODC are read and
   checked by the runs that drive them). Reset values, field widths, read-only registers, ignored offsets and the
   ERROR cases of the address map are all predicted.
 - Fence and faults. After a fence takes effect the interface note lets up to seven descriptors of the function
   leave. The model allows only four (``FENCE_LEFTOVER``), which holds in our runs because every run that fences a
-  function keeps ``desc_ready`` high. A fenced function writes no event and no context, its doorbells are counted in
-  FN_DROPPED, and FN_STATUS shows FENCED and the cause. An error response to a read or a write faults the function
+  function keeps ``desc_ready`` high. A fenced function writes no event, its doorbells are counted in FN_DROPPED,
+  and FN_STATUS shows FENCED and the cause. An error response to a read or a write faults the function
   that owns the address, with cause 1.
 - End state. When a run drains, every TRB that was written before a doorbell of its ring has been delivered, every
   predicted event has been written, and no descriptor is left without a completion.
@@ -136,7 +138,7 @@ AXI and stream checks
 Runs
 ----
 
-The review items are those of the Alshain-XHCI design review (R1 to R22).
+The review items are those of the Alshain-XHCI design review.
 
 .. list-table::
    :header-rows: 1
@@ -155,9 +157,13 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
      - All 16 functions, four rings each on two guest slots, every ring starting at slot 0 and half of them ending
        with a Link at a 4 KB boundary, 64 interrupters with IE set (IMODI 1 while priming, 40 from just before the
        window), a doorbell in every fabric cycle for 2,400 fabric cycles, TRBs with random payload refilled as they
-       are delivered, 64-cycle memory latency
+       are delivered, 64-cycle memory latency. After the figures, 64 new rings on the same slots, two of each
+       function with four 64-TRB segments starting 16, 32 or 48 bytes past a 64-byte boundary and two with one
+       255-TRB segment at 32-byte alignment, so that single-beat refills load the banks unevenly, with a doorbell in
+       every fabric cycle for 800 fabric cycles
      - The figures below, every moderation counter running through the window and reading back close to the value
-       its last message predicts, every model check; R10, R11, R14, R19
+       its last message predicts, every model check; on the new rings a hit latency of at most 11, one above the
+       interface note's 10 because of R29; R10, R11, R14, R19
    * - ``reset_core``
      - Short TDs on eight rings, four of them running over the end of a 4 KB page, so that rings go idle often; W
        held after the first beat of a context write-back and
@@ -165,19 +171,28 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
        rings started again from memory. Then all eight rings of function 14 hold four TRBs each on an interrupter
        without an event ring, a SLOT_MAP write flushes their contexts, and the event ring is set up with context
        reads answering 120 cycles late, so that every first grant misses; a second core reset one cycle after the
-       last fill read; registers programmed again and the same endpoints rung, with those of functions 0 to 3
+       last fill read; registers programmed again and the same endpoints rung, with those of functions 0 to 3. Last,
+       the same traffic with every B returned 600 to 1,500 core cycles late, a third core reset of 3 to 30 cycles
+       while event writes and context write-backs wait for their B, and FN_STATUS polled from the first fabric cycle
+       after it
      - Owed beat with WSTRB = 0, ports closed during the walk, AHB ERROR until the walk ends, registers and slot table
        back to 0, the first access served normally, events after the reset, a context fill for every flushed ring
        within 4,000 core cycles, the reads outstanding at the second reset answered, delivery from the contexts in
-       memory after it; R1, R6
+       memory after it; at the third reset at least one write-back without B, no OKAY while a write from before the
+       reset lacks its B or a read its R, an OKAY within 6,000 core cycles; R1, R6
    * - ``reset_fabric``
      - Last TRBs and doorbells of eight rings, and register writes, streaming when ``rst_fabric_n`` falls, with
        ``desc_ready`` low; ``desc_ready`` raised during the reset; a write in the first fabric cycle after it; then
        all eight rings of functions 2, 5, 11 and 12 at once, with weights 4, 12, 13 and 10, at most two doorbells
-       of a function waiting for allocation, then 600 cycles with ``desc_ready`` high half the time
+       of a function waiting for allocation, then 600 cycles with ``desc_ready`` high half the time. Then twelve
+       fabric resets of 6, 14 or 22 cycles, each 1 or 6 fabric cycles after a SLOT_MAP read of one function was
+       issued behind 6 or 10 SLOT_MAP writes of another, so that the read waits in the remap queue
      - Slave ready and OKAY in reset, descriptors keep leaving during it, writes answered OKAY before it take effect,
        the first access either ERROR or applied, no doorbell lost, each of the 32 rings delivering in an 800-cycle
-       window, no function granted more than ``w + 1`` times in a row while another holds TRBs in both banks; R2
+       window, no function granted more than ``w + 1`` times in a row while another holds TRBs in both banks; after
+       each of the twelve resets FN_STATUS answering OKAY within 400 fabric cycles, then FN_STATUS, PORT_MAP 0 to 3
+       and the SLOT_MAP entry each returning its own value, and at least one reset cutting a read in its wait
+       states; R2
    * - ``power_up``
      - Twelve rings with 150-cycle memory latency and W stalls, both resets asserted together with at least ten reads
        outstanding, the interconnect reset with them
@@ -189,8 +204,9 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
        guest changes while their functions are fenced: TR dequeue moved past three written TRBs of an idle ring;
        DCBA moved to a base whose line holds another TR dequeue, CErr and EP type; TR dequeue moved past the TRBs
        left on a ring that was active at the fence
-     - At most four descriptors after the fence (``desc_ready`` high), no event or write-back for it, FN_STATUS, FN_FENCE, FN_DROPPED,
-       every other function sending a descriptor within 18 cycles while it holds a TRB, restart after release from
+     - At most four descriptors after the fence (``desc_ready`` high), no event for it and no write-back started
+       after it, FN_STATUS, FN_FENCE, FN_DROPPED, every other function sending a descriptor within 18 cycles while
+       it holds a TRB, restart after release from
        the context in memory; on each changed endpoint a context read at its line before the first descriptor,
        exactly the TRBs after the new TR dequeue with the new CErr and EP type, and no write to the line at the
        old base
@@ -240,8 +256,9 @@ The review items are those of the Alshain-XHCI design review (R1 to R22).
      - Event B held 300 cycles, an interrupter with IE 0, continuous events at IMODI 3, IP cleared by writing 1,
        write-back B held 400 cycles while the same rings are rung again. Beside them, functions 11 and 14 each
        hold five rings on an interrupter without an event ring, so a sixth endpoint takes the sixth ring of the
-       function and holds four TRBs on its own such interrupter. Function 11 then gets its event ring, and
-       function 14 gets a SLOT_MAP write first
+       function and holds four TRBs on its own such interrupter. Function 11 then gets its event ring, after a
+       wait of 200 core cycles so that the cache bubbles of function 0's let-go write-backs and context reads have
+       ended, and function 14 gets a SLOT_MAP write first
      - Message only after the B of its event, none with IE 0, spacing, IMODC at or below IMODI, IP, fills after the
        write-back B, the four held TRBs of function 11 leaving within six cycles, the four of function 14
        delivered after the flush; R4, R21
