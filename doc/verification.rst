@@ -277,8 +277,10 @@ ring, minus 2.
 
 A hit in the interface note's sense also needs that TRB to stay in the prefetch buffer, so a doorbell whose next TRB
 came back on R but was dropped and fetched again before its descriptor is no hit. The block drops a beat that finds
-the refill buffer full, as the lookup note describes. The ``virus`` and ``miss`` runs do not yet leave such a
-doorbell out, and their worst latency can come from one.
+the refill buffer full, as the lookup note describes. At the ports such a drop shows as a second read of the TRB
+on AR, so the bench skips a doorbell when the latest read of its next TRB had not returned at the data phase, or
+when that TRB is read again before its descriptor. The log of the ``virus`` run gives their number among the
+skipped doorbells.
 
 The FIFO crossing cannot be seen from the ports, so we bound it. The write enters the FIFO at the earliest at the
 fabric edge that ends its data phase, and its write pointer must pass the two synchronizer flops of ``clk_core``

@@ -59,6 +59,7 @@ package xhci_model_pkg;
     logic [127:0]    received_data [longint unsigned];
     longint          received_edge [longint unsigned];
     longint          probe_edges [$];
+    longint          probe_reads [$];    // AR edge of the next TRB's beat at each probed doorbell
 
     function new();
       delivered = 0;
@@ -191,6 +192,7 @@ package xhci_model_pkg;
     longint            latency_worst;
     int                latency_samples;
     int                latency_skipped;
+    int                latency_refetched;  // of the skipped, next TRB dropped and read again
     int                latency_histogram [4];
     int                latency_worst_ring;
     longint            latency_worst_doorbell;
@@ -233,6 +235,7 @@ package xhci_model_pkg;
       latency_worst = 0;
       latency_samples = 0;
       latency_skipped = 0;
+      latency_refetched = 0;
       latency_worst_ring = -1;
       latency_worst_doorbell = 0;
       foreach (latency_histogram[b])
@@ -363,6 +366,7 @@ package xhci_model_pkg;
       ring.received_data.delete();
       ring.received_edge.delete();
       ring.probe_edges.delete();
+      ring.probe_reads.delete();
       ring.fetched.delete();
     endfunction
 
@@ -416,6 +420,11 @@ package xhci_model_pkg;
       return ring.received_data.exists(ring.dequeue_address)
              && ring.received_data[ring.dequeue_address] == memory_read(ring.dequeue_address)
              && ring.received_edge[ring.dequeue_address] <= stamp && trb_pending(ring);
+    endfunction
+
+    // AR edge of the latest read of the TRB at the dequeue pointer
+    function longint last_read(ring_record ring);
+      return ring.fetched.exists(ring.dequeue_address) ? ring.fetched[ring.dequeue_address] : -1;
     endfunction
 
     // As next_trb_back, for the beat of the latest read of that TRB, and with no barrier beat of the ring since
@@ -659,10 +668,15 @@ package xhci_model_pkg;
         interrupter_record state = interrupters[ring.function_number * INTERRUPTERS_PER_FUNCTION
                                                 + int'(ring.context_image[159:150]) % INTERRUPTERS_PER_FUNCTION];
         // a ring whose event ring is (nearly) full may not be granted, so its doorbell is no hit
-        if (state.size - 1 - state.reserved - state.unconsumed() >= 4 && next_trb_back(ring, stamp))
-          ring.probe_edges.push_back(stamp);
-        else
+        if (state.size - 1 - state.reserved - state.unconsumed() < 4 || !next_trb_back(ring, stamp)) begin
           latency_skipped++;
+        end else if (last_read(ring) > ring.received_edge[ring.dequeue_address]) begin
+          latency_skipped++;
+          latency_refetched++;
+        end else begin
+          ring.probe_edges.push_back(stamp);
+          ring.probe_reads.push_back(last_read(ring));
+        end
       end
     endfunction
 
@@ -776,13 +790,14 @@ package xhci_model_pkg;
         fail($sformatf("interrupter %0d: descriptor granted with %0d reserved and %0d unconsumed events on a ring of %0d",
                        k, state.reserved, state.unconsumed(), state.size));
 
-      ring.dequeue_address += 16;
-      ring.delivered++;
-      ring.last_descriptor_edge = stamp;
+      // The block dropped the beat that a doorbell found if the TRB was read again, so that doorbell is no hit
       foreach (ring.probe_edges[p]) begin
         if (ready_low_edge >= ring.probe_edges[p])
           latency_skipped++;
-        else begin
+        else if (last_read(ring) != ring.probe_reads[p]) begin
+          latency_skipped++;
+          latency_refetched++;
+        end else begin
           longint latency = stamp - ring.probe_edges[p] - SYNC_EDGES;
           latency_samples++;
           latency_histogram[latency <= HIT_LIMIT ? 0 : latency <= 20 ? 1 : latency <= 50 ? 2 : 3]++;
@@ -794,6 +809,10 @@ package xhci_model_pkg;
         end
       end
       ring.probe_edges.delete();
+      ring.probe_reads.delete();
+      ring.dequeue_address += 16;
+      ring.delivered++;
+      ring.last_descriptor_edge = stamp;
       if (producer_on && ring.produce_ahead > 0 && ring.produced < ring.delivered + ring.produce_ahead)
         produce(id, ring.delivered + ring.produce_ahead - ring.produced);
     endfunction

@@ -786,9 +786,9 @@ package xhci_runs_pkg;
                      ahb_counted_doorbells, ahb_counted_cycles, engine_counted_descriptors,
                      engine_counted_cycles, memory_accepted_trb_beats, memory_offered_trb_cycles,
                      model.context_fills - fills_before));
-      note($sformatf("R beats per core cycle %0.3f, most reads outstanding %0d, hit doorbells measured %0d, skipped %0d",
+      note($sformatf("R beats per core cycle %0.3f, most reads outstanding %0d, hit doorbells measured %0d, skipped %0d (%0d with the next TRB read again)",
                      real'(memory_accepted_beats) / memory_counted_cycles, checker_most_reads,
-                     model.latency_samples, model.latency_skipped));
+                     model.latency_samples, model.latency_skipped, model.latency_refetched));
 
       ahb_wait_idle();
 
@@ -891,6 +891,7 @@ package xhci_runs_pkg;
       model.latency_worst = 0;
       model.latency_samples = 0;
       model.latency_skipped = 0;
+      model.latency_refetched = 0;
       model.latency_worst_ring = -1;
       foreach (model.latency_histogram[b])
         model.latency_histogram[b] = 0;
@@ -899,10 +900,10 @@ package xhci_runs_pkg;
       fills_before = model.context_fills;
       fabric_cycles(window);
       model.latency_on = 0;
-      note($sformatf("odd alignments: %0d context fills in %0d fabric cycles; hit latency %0d at most 10, %0d from 11 to 20, %0d from 21 to 50, %0d above 50, %0d skipped; worst %0d on ring %0d for the doorbell at core edge %0d",
+      note($sformatf("odd alignments: %0d context fills in %0d fabric cycles; hit latency %0d at most 10, %0d from 11 to 20, %0d from 21 to 50, %0d above 50, %0d skipped (%0d with the next TRB read again); worst %0d on ring %0d for the doorbell at core edge %0d",
                      model.context_fills - fills_before, window, model.latency_histogram[0],
                      model.latency_histogram[1], model.latency_histogram[2], model.latency_histogram[3],
-                     model.latency_skipped, model.latency_worst, model.latency_worst_ring,
+                     model.latency_skipped, model.latency_refetched, model.latency_worst, model.latency_worst_ring,
                      model.latency_worst_doorbell));
       // The limit is the figure of the standard load, one above the interface's 10, because a refill beat takes
       // three cycles from R to its bank (review item R29, open).
