@@ -75,6 +75,8 @@ Repair at GRT, 0962f49   clock tree    -38.5     -6.0      9.0     --        -- 
 Repair at GRT, 0962f49   global route  -155.2    -161      -44.7   663       --       --          grt_repair_run.rst
 Repair at GRT, 0962f49   detail route  -268.5    -390      --      --        244,328  47,752      grt_repair_run.rst
 Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        --       44,370      way_select_fence.rst
+RTL mends, 65faff3       placement     -70.5     -15.6     --      --        --       45,239      rtl_mends_run.rst
+RTL mends, 65faff3       clock tree    -60.8     -13.2     15.0    --        --       47,698      rtl_mends_run.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after

@@ -1,0 +1,43 @@
+Layout of the RTL mends of 65faff3
+==================================
+
+This run takes 65faff3 from a clean build folder through the flow of f01abfa, with the power grid of 63258fd, which
+makes each supply pin of M9 straps under its bumps instead of the strap ends on the die edge. The RTL differs from
+the run of 0962f49 (runs/grt_repair_run.rst) by the mends of seven defects found by tests at the ports: the context
+read at every start of an endpoint and the discard of a function's cached contexts at a fence or DCBA write, the
+remap hold from the queueing of a SLOT_MAP write, the fabric-reset drain that waits for a popped read's answer, the
+reset handshake's levels from flops of their own, the clear walk held while the AXI port drains, the doorbell match
+that leaves out a ring whose release is requested, and the refill buffer's oldest-first writes. It used
+``make grt THREADS=8`` while the CI of the same commits shared the machine.
+
+Stages
+------
+
+==============  =======================  =====================  =====================
+Stage           Figure                   0962f49                65faff3
+==============  =======================  =====================  =====================
+Synthesis       cells / flops            200,362 / 36,465       202,436 / 36,499
+Placement       WNS / TNS / failing      -42.3 / -3.2 / 272     -70.5 / -15.6 / 894
+Placement       design area              44,932 um2             45,239 um2 (53%)
+Placement       SLVT share               3.9%                   3.7%
+Clock tree      WNS / TNS / failing      -38.5 / -6.0 / 449     -60.8 / -13.2 / 864
+Clock tree      hold buffers, slack      11,719, 9.0 ps         11,332, 15.0 ps
+Clock tree      tree at SS (ps)          392.4 to 498.4         395.9 to 498.4
+Clock tree      design area              47,553 um2             47,698 um2 (56%)
+==============  =======================  =====================  =====================
+
+WNS in ps and TNS in ns at SS from the flow's own reports. The clock-tree stage took 34 minutes (6.2 GB peak),
+and hold repair met its 15 ps margin.
+
+The worst paths at placement run through the new logic, grouped by the units at their ends:
+
+::
+
+  clk_core     u_regs           u_lookup              30     -70.5  u_regs.cfg_address[3]$_DFFE_PP_/QN -> u_lookup.scan_rd_req_address[61]$_DFFE_PP_/D
+  clk_core     u_lookup         u_trb_prefetch        24     -69.7  u_lookup.release_start_ring[2]$_DFFE_PP_/QN -> u_trb_prefetch.ring_urgent[93]$_SDFF_PP0_/D
+  clk_core     u_trb_prefetch   u_trb_prefetch       461     -66.8  u_trb_prefetch.beat_ring[3]$_DFF_P_/QN -> u_trb_prefetch.bank_pick[0]$_SDFF_PP0_/D
+
+The first is a DCBA register write, decoded in the core, that raises the discard request and holds the slot scan,
+whose read address is chosen in the same cycle. The second is the release start, which now leaves a ring out of
+the doorbell match, so it reaches the fast-path urgency flags through the match. The third is the refill buffer's
+pick of the oldest entry of each bank, which replaced a fixed priority.

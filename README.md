@@ -19,21 +19,29 @@ router's violation markers faint dark red, spread over the cell rows. The core i
 flow to GDS, the hand-off views, every check of the sign-off command in both modes (`func` and `shift`) at SS, TT
 and FF, the own checks and the IR maps. Every check reached a verdict: SIGNOFF FAIL, with 18 checks passed. Detailed
 routing ran one unrepaired pass, so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is
-four times the planned cell count. The RTL is frozen at 5f8cc21 and the outline is fixed at 318.816 x 265.680 um.
-The design is flat, so the sign-off command's flat timing is the sign-off timing.
+four times the planned cell count. The outline is fixed at 318.816 x 265.680 um. The design is flat, so the sign-off
+command's flat timing is the sign-off timing.
+
+The RTL was frozen at 5f8cc21 and changed at 65faff3, because tests at the ports found seven defects: endpoint
+contexts cached before a fence, a DCBA write or a let-go were used again, a doorbell behind queued SLOT_MAP writes
+faulted its function, reads after a fabric reset returned the answer of the read before, the core side's reset
+request and acknowledge reached their synchronizers through a decode, the ports opened after a core reset while
+AXI writes still had no B, a doorbell meeting the let-go of its ring was lost, and the refill write buffer could
+starve a beat. Every sign-off figure in this README from the tree on still comes from the RTL before that change.
+The layout of the current RTL has reached the clock tree (runs/rtl_mends_run.rst) and has not been signed off.
 
 ## Targets and results
 
-Placement figures come from `make ci` on a clean checkout of f852a5d with an empty HOME. Figures from the tree on
-come from the `make signoff` run of eceb3e5 (runs/fixed_outline_signoff_run.rst), whose netlist is the synthesis
-before f852a5d (199,050 cells).
+Placement and synthesis figures come from a clean build of 65faff3 (runs/rtl_mends_run.rst). Figures from the tree
+on come from the `make signoff` run of eceb3e5 (runs/fixed_outline_signoff_run.rst), whose netlist is the synthesis
+of the RTL before 65faff3 and before f852a5d (199,050 cells). Bench figures come from `make ci` of 9cda342.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -42.3 ps, TNS -3.2 ns, 272 failing endpoints at placement; -54.3 ps after the tree, -463.4 ps at global routing, -550.2 ps in sign-off after one routing pass, 5,084 endpoints (open) | CI, runs/fixed_outline_signoff_run.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | WNS -70.5 ps, TNS -15.6 ns, 894 failing endpoints at placement of 65faff3 (-42.3 ps with the RTL before); -54.3 ps after the tree, -463.4 ps at global routing, -550.2 ps in sign-off after one routing pass, 5,084 endpoints (open) | runs/rtl_mends_run.rst, runs/fixed_outline_signoff_run.rst |
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +925.5 ps after the tree; no fabric endpoint fails in sign-off | runs/fixed_outline_signoff_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin (11,196 buffers); -21.9 ps at FF in sign-off on 71 scan inputs after one routing pass (open) | runs/fixed_outline_signoff_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 200,362 after synthesis of f852a5d; 198,720 as sign-off counts them in the run of eceb3e5 (open) | CI, runs/fixed_outline_signoff_run.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,436 after synthesis of 65faff3 (200,362 before it); 198,720 as sign-off counts them in the run of eceb3e5 (open) | CI, runs/fixed_outline_signoff_run.rst |
 | Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53.0% after placement, 56.005% in the final database (open by 4.5 um2) | CI, runs/fixed_outline_signoff_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass) | CI, runs/fixed_outline_signoff_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (sign-off routing and the floorplan check pass this item); 236 global-routing overflow, 229,458 violations after one detailed-routing pass (open) | runs/fixed_outline_signoff_run.rst |
@@ -45,9 +53,9 @@ before f852a5d (199,050 cells).
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9811 with a Link TRB in every 64 ring slots (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
-| hit_latency | <= 10 core cycles | 11 (open) | `+test=virus` |
+| hit_latency | <= 10 core cycles | 11 on the sign-off seed; on rings of 64-TRB segments at odd offsets 10 to 70 over seeds 1 to 10 (open) | `+test=virus` |
 | Coverage | 90% of lines and branches | 97.5% of lines, 96.2% of branches | runs/fixed_outline_signoff_run.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | CI, runs/fixed_outline_signoff_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | CI of 65faff3 |
 | Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass | runs/fixed_outline_signoff_run.rst |
 
 ## Status
@@ -55,7 +63,10 @@ before f852a5d (199,050 cells).
 Closed:
 
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
-- RTL freeze at 5f8cc21. Later RTL changes need a reason from a report, a review or a failing test.
+- RTL freeze at 5f8cc21, and the change of 65faff3 for the seven defects above. Each has a bench test that fails on
+  the RTL before the change and passes after it, except the reset handshake's decode, whose glitch a zero-delay
+  simulation cannot show; sign-off `crossings` names the new flops. Later RTL changes need a reason from a report,
+  a review or a failing test.
 - Outline fixed at 318.816 x 265.680 um (1.2:1), sized for 56% from the routed area of the frozen RTL, with the
   power sources generated from its bump map (runs/fixed_outline_placement.rst).
 - Floorplan with the data ways in one column on the west edge, pins facing an open way-select band
@@ -68,7 +79,7 @@ Closed:
 - Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16. `+test=fence` bounds each
   open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
   1 to 80.
-- Mutants pass and run in CI: 27 of 30 over all modules and 19 of 20 in control logic. The credit-bit mutant of
+- Mutants pass and run in CI: 27 of 30 over all modules and 17 of 20 in control logic (CI of 65faff3). The credit-bit mutant of
   the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while another function
   holds TRBs in both prefetch banks.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views. Detailed routing
@@ -93,6 +104,12 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
+- Layout of the current RTL: the mends of 65faff3 are not yet laid out past the clock tree, and no sign-off has read
+  them. At placement the core clock is at -70.5 ps (894 endpoints) against -42.3 ps with the RTL before, and after the
+  tree at -60.8 ps (864 endpoints) against -38.5 ps, with hold repaired to its 15 ps margin. The new
+  worst paths run from a DCBA register write through the discard hold to the slot scan's read address, from the
+  release start through the doorbell match to the ring urgency flags, and through the refill buffer's oldest-first
+  pick (runs/rtl_mends_run.rst).
 - Routing: one pass of detailed routing left 229,458 violations, spread over the cell rows (most end-of-line
   keep-outs and shorts on M2 and M3), after global routing with 236 overflow (147 on M4). Sign-off `routing` counts
   39,410 shorts, `lvs` 9,448 shorted nets and `drc` 24 rules beyond those of stock blocks (M4.AUX.3 2,486 markers,
@@ -123,14 +140,24 @@ project's scripts:
   than proved. The row stays until a full run shows it on the final database.
 - Outline: the final database fills 56.005% of the core, 4.5 um2 over the floorplan check's bound of 56%. The
   outline was sized from the run of d976c83; repair after routing will add cells.
-- Size: 199,050 cells after synthesis in the run, 200,362 with the synthesis of f852a5d, against 150,000 allowed.
+- Size: 199,050 cells after synthesis in the run, 200,362 with the synthesis of f852a5d and 202,436 with that of
+  65faff3, against 150,000 allowed.
   The 36,290 flops (the plan estimated 16,000) and the 64- and 128-way read multiplexers of the prefetch ring
   table and the event unit's tables hold most of them (runs/routing_memory.rst counts the gates by RTL line).
   `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block stays at 16.
-- Mutant survivors: a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and the
-  interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring logic in
-  control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
-- hit_latency is 11 against 10: a refill beat takes three cycles from R to its bank (review item R29).
+- Mutant survivors (CI of 65faff3): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR
+  and the interrupter SRAM's enable stuck at 1 over all modules; in control, the fill request in the cache's
+  job-ring logic, the flag that a function has cached lines (inverted at its clear, `rtl/ctx_cache.sv`), and the
+  cancel term of one ring's granted-eligibility flag (`rtl/trb_prefetch.sv`). doc/verification.rst gives the
+  reasons, read from the RTL rather than proved.
+- hit_latency is 11 against 10 on the sign-off seed of `+test=virus`: a refill beat takes three cycles from R to
+  its bank (review item R29). The phase of that run with rings of four 64-TRB segments at odd 16-byte offsets
+  passes its limit of 11 on the sign-off seed, but over seeds 1 to 10 its worst real hit was 10, 10, 42, 70, 11, 15,
+  61, 38, 12 and 11 cycles, so the run fails with seeds 3, 4, 6, 7, 8 and 9, and sign-off `coverage` stopped on it
+  (13 cycles with the coverage build's start state). The refill buffer is no longer the cause (no beat waited in it
+  on those seeds). Around the slow doorbells the tags are nearly all outstanding, so grants stop while the free
+  tags are no more than the lookups in flight, and the four-entry fast-path queue is full, so the rung ring waits
+  for the round-robin instead of the next grant of its bank, against the interface's rule.
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs, the beats read past them and
   interrupt message table reads. The 0.9811 of `+test=virus` comes from rings of one 64-slot segment, so one slot in
   64 is a Link TRB, and half of those Links end a 4 KB page, where nothing is read past them. In the window R
