@@ -363,7 +363,8 @@ Limits
   - one inverted stage of the fetch pick's prefix OR moves where the fetch rotation starts, and the order of fetches
     between rings is free;
   - the fill request held at 0 in the context cache's job-ring logic only skips a load of the ring number that every
-    ring fill repeats before using it.
+    ring fill repeats before using it. The ring number is loaded under the same conditions in the cycle that a ring
+    fill starts, and it is read only when that fill ends, so no output changes.
 
   The credit-count mutant holds bit 2 of the grant count of function 12 at 0 (rtl/arbiter.sv, line 321), so the
   count wraps from 3 to 0 and a function of weight 4 or more never runs out of grants in a round. No check of the
@@ -392,6 +393,29 @@ Limits
   with ``+verilator+seed+1``, and ``reset_core`` also from zeros. We take it to be equivalent at the ports. The
   ring state resets to free, so the flag clears in the first cycle after the reset, and in that cycle the clear
   walk holds the context cache idle and no ring is active to be granted.
+
+  With the RTL that reads every context at its start, the check on 65faff3 found two more control mutants that no
+  run caught (27 of 30 and 17 of 20, the job-ring mutant above being the third). Both are caught now:
+
+  - The flag that marks a function as holding cached lines is cleared whenever no flush is taken, instead of when
+    one is (rtl/ctx_cache.sv, line 944). A discard walk then ends at once and leaves the function's lines valid, so
+    a let-go line that is still dirty is written back after a DCBA write, at the new base. The ``fence`` run now
+    lets six rings of function 13 go together while context write-backs wait 400 cycles for their B, so the four
+    write-back trackers are full and the last lines wait in the clean queue, and then writes DCBA. It fails if
+    every write-back was issued before the DCBA write. With the mutant it fails with::
+
+        BENCH FAIL 12290.534 ns [fence]: context write-back at 5a3cc3a580d094a0, which is the context line of no endpoint under the present DCBA
+
+  - The cancel term is inverted in the eligibility that ring 93 keeps after a grant (rtl/trb_prefetch.sv, line
+    1204), so the ring is not granted in the cycle after a grant. Ring 93 is the sixth ring of function 11, for
+    which the ``interrupts`` run checks that four prefetched TRBs leave within five cycles. A doorbell queued
+    behind an allocation can be served out of order, though, and the sixth endpoint had taken another ring. It is
+    now rung once the other five hold their TRBs, which adds no time to the run, and with the mutant the run fails
+    with::
+
+        BENCH FAIL 3489.516 ns [interrupts]: four prefetched TRBs of one ring left over 10 core cycles
+
+  Both lines come from the sign-off's mutated netlist of 65faff3, built with this bench.
 - The ``fence`` run used to require 40 descriptors from each open function while function 2 was fenced. That
   figure was the bench's own. It passed with ``+verilator+seed+1`` and ``+verilator+seed+2`` but failed without a
   seed argument (39 and 38 from functions 1 and 3) and for 11 of the seeds 1 to 20, down to 24. The count does not

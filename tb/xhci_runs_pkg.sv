@@ -1655,6 +1655,62 @@ package xhci_runs_pkg;
       join
     endtask
 
+    // Six rings let go together while every context write-back waits long for its B, so the four write-back
+    // trackers fill and the last let-go lines stay dirty in the cache. A DCBA write then discards them, and no
+    // write may reach either base.
+    task let_go_lines_discarded_by_dcba(int function_number);
+      string what = "let-go lines discarded by a DCBA write";
+      int ids [$];
+      int unissued = 0;
+      longint unsigned base = dcba_of(function_number) + 'h8000;
+
+      knobs.read_latency = 20;
+      setup_function(function_number);
+      map_slot(function_number, 5);
+      for (int dci = 2; dci < 8; dci++) begin
+        int id = new_ring(function_number, 5, dci, 0, 0, 64);
+        model.produce(id, 1);
+        ring(id);
+        ids.push_back(id);
+      end
+      foreach (ids[i])
+        for (int n = 0; n < 3000 && !model.rings[ids[i]].received_data.exists(model.sequence_address(ids[i], 0)); n++)
+          @(core_tick);
+
+      // The TRBs wait for an event ring, so the six rings drain and ask for their let-go within a few cycles
+      knobs.writeback_b_extra = 400;
+      setup_interrupter(function_number * INTERRUPTERS_PER_FUNCTION, 64, 0, 0);
+      foreach (ids[i])
+        wait_delivered_count(ids[i], 1, 2000);
+      core_cycles(50);
+      foreach (ids[i])
+        if (!model.writebacks_open.exists(model.rings[ids[i]].context_line)
+            || model.writebacks_open[model.rings[ids[i]].context_line] == 0)
+          unissued++;
+      if (unissued == 0)
+        fail($sformatf("%s: all six let-go write-backs were issued before the DCBA write", what));
+
+      // A write-back issued after the DCBA write would go to the new base, where no context is yet
+      reg_write(function_register(function_number, DCBA_LO), base[31:0]);
+      reg_write(function_register(function_number, DCBA_HI), base[63:32]);
+      ahb_wait_idle();
+      knobs.writeback_b_extra = 0;
+      foreach (ids[i])
+        for (int n = 0; n < 2000 && model.writebacks_open.exists(model.rings[ids[i]].context_line)
+                                  && model.writebacks_open[model.rings[ids[i]].context_line] != 0; n++)
+          @(core_tick);
+      core_cycles(100);
+      foreach (ids[i]) begin
+        ring_record record = model.rings[ids[i]];
+        longint unsigned line = base + 1024 * 5 + 32 * record.dci;
+        if (memory_read_line(line) != '0)
+          fail($sformatf("%s: context line %h at the new base was written", what, line));
+        memory_write_line(line, context_at(ids[i], record.context_image, 1));
+        record.context_line = line;
+      end
+      knobs.read_latency = 64;
+    endtask
+
     // ==================================================================
     // RUN fence: fence write and AXI error response while other functions run, then contexts changed while fenced
 
@@ -1756,6 +1812,7 @@ package xhci_runs_pkg;
       drain(12000);
 
       contexts_changed_while_fenced();
+      let_go_lines_discarded_by_dcba(13);
       drain(4000);
     endtask
 
@@ -2496,9 +2553,8 @@ package xhci_runs_pkg;
       drain(12000);
     endtask
 
-    // Five rings of a function hold a TRB each that is never granted, because their interrupter has no event ring,
-    // so the sixth endpoint rung takes the sixth ring of the function. It uses the second interrupter, which has no
-    // event ring yet either.
+    // Five rings of a function hold a TRB each that is never granted, because their interrupter has no event ring.
+    // The sixth endpoint uses the second interrupter, which has no event ring yet either, and is rung by the caller.
     task park_function(int function_number, int guest_slot, output int alone);
       setup_function(function_number, 15);
       map_slot(function_number, guest_slot);
@@ -2509,6 +2565,15 @@ package xhci_runs_pkg;
       end
       alone = new_ring(function_number, guest_slot, 7, 1, 0, 64);
       model.produce(alone, 4);
+    endtask
+
+    // Doorbells queued behind an allocation can be served out of order, so the sixth endpoint is rung only once
+    // the five hold their TRBs, and then takes the sixth ring of the function.
+    task ring_after_parked(int alone);
+      foreach (model.rings[id])
+        if (model.rings[id].function_number == model.rings[alone].function_number && id != alone)
+          for (int n = 0; n < 3000 && !model.rings[id].received_data.exists(model.sequence_address(id, 0)); n++)
+            @(core_tick);
       ring(alone);
     endtask
 
@@ -2536,6 +2601,10 @@ package xhci_runs_pkg;
 
       power_up();
       setup_msi_table();
+
+      // SIXTH RING OF FUNCTIONS 11 AND 14
+      // Function 11 first, so that its five rings are active when its sixth endpoint is rung
+      park_function(11, 30, alone);
       for (int f = 0; f < 4; f++) begin
         setup_function(f);
         map_slot(f, 5);
@@ -2546,10 +2615,8 @@ package xhci_runs_pkg;
       setup_interrupter(3, 64, 0, 1);
       for (int f = 1; f < 4; f++)
         setup_interrupter(f * INTERRUPTERS_PER_FUNCTION + f, 64, 0, 1);
-
-      // SIXTH RING OF FUNCTIONS 11 AND 14
-      park_function(11, 30, alone);
       park_function(14, 30, flushed);
+      ring(flushed);
 
       // rule 5: messages wait for the B of the events they announce
       knobs.event_b_extra = 300;
@@ -2561,6 +2628,8 @@ package xhci_runs_pkg;
         ring(delayed);
         ring(disabled);
         core_cycles(350);
+        if (n == 1)
+          ring_after_parked(alone);
 
         // Prefetched TRBs are granted one a core cycle, so the four that the sixth ring of function 11 holds
         // leave together once its interrupter gets an event ring.
