@@ -417,7 +417,8 @@ Limits
 
         BENCH FAIL 3489.516 ns [interrupts]: four prefetched TRBs of one ring left over 10 core cycles
 
-  Both lines come from the sign-off's mutated netlist of 65faff3, built with this bench.
+  Both lines come from the sign-off's mutated netlist of 65faff3, built with this bench. The mutant check of
+  3e2cdf2 reports both as caught, with 27 of 30 and 19 of 20.
 - The ``fence`` run used to require 40 descriptors from each open function while function 2 was fenced. That
   figure was the bench's own. It passed with ``+verilator+seed+1`` and ``+verilator+seed+2`` but failed without a
   seed argument (39 and 38 from functions 1 and 3) and for 11 of the seeds 1 to 20, down to 24. The count does not

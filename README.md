@@ -34,7 +34,7 @@ The layout of the current RTL has reached the clock tree (runs/rtl_mends_run.rst
 
 Placement and synthesis figures come from a clean build of 65faff3 (runs/rtl_mends_run.rst). Figures from the tree
 on come from the `make signoff` run of eceb3e5 (runs/fixed_outline_signoff_run.rst), whose netlist is the synthesis
-of the RTL before 65faff3 and before f852a5d (199,050 cells). Bench figures come from `make ci` of 9cda342.
+of the RTL before 65faff3 and before f852a5d (199,050 cells). Bench and mutant figures come from `make ci` of 3e2cdf2.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -55,7 +55,7 @@ of the RTL before 65faff3 and before f852a5d (199,050 cells). Bench figures come
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 11 on the sign-off seed; on rings of 64-TRB segments at odd offsets 10 to 70 over seeds 1 to 10 (open) | `+test=virus` |
 | Coverage | 90% of lines and branches | 97.5% of lines, 96.2% of branches | runs/fixed_outline_signoff_run.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | CI of 65faff3 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | CI of 3e2cdf2 |
 | Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass | runs/fixed_outline_signoff_run.rst |
 
 ## Status
@@ -79,7 +79,7 @@ Closed:
 - Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16. `+test=fence` bounds each
   open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
   1 to 80.
-- Mutants pass and run in CI: 27 of 30 over all modules and 17 of 20 in control logic (CI of 65faff3). The credit-bit mutant of
+- Mutants pass and run in CI: 27 of 30 over all modules and 19 of 20 in control logic (CI of 3e2cdf2). The credit-bit mutant of
   the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while another function
   holds TRBs in both prefetch banks.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views. Detailed routing
@@ -145,11 +145,9 @@ project's scripts:
   The 36,290 flops (the plan estimated 16,000) and the 64- and 128-way read multiplexers of the prefetch ring
   table and the event unit's tables hold most of them (runs/routing_memory.rst counts the gates by RTL line).
   `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block stays at 16.
-- Mutant survivors (CI of 65faff3): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR
-  and the interrupter SRAM's enable stuck at 1 over all modules; in control, the fill request in the cache's
-  job-ring logic, the flag that a function has cached lines (inverted at its clear, `rtl/ctx_cache.sv`), and the
-  cancel term of one ring's granted-eligibility flag (`rtl/trb_prefetch.sv`). doc/verification.rst gives the
-  reasons, read from the RTL rather than proved.
+- Mutant survivors (CI of 3e2cdf2): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
+  OR and the interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring
+  logic in control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
 - hit_latency is 11 against 10 on the sign-off seed of `+test=virus`: a refill beat takes three cycles from R to
   its bank (review item R29). The phase of that run with rings of four 64-TRB segments at odd 16-byte offsets
   passes its limit of 11 on the sign-off seed, but over seeds 1 to 10 its worst real hit was 10, 10, 42, 70, 11, 15,
