@@ -24,10 +24,16 @@ Clock tree      WNS / TNS / failing      -38.5 / -6.0 / 449     -60.8 / -13.2 / 
 Clock tree      hold buffers, slack      11,719, 9.0 ps         11,332, 15.0 ps
 Clock tree      tree at SS (ps)          392.4 to 498.4         395.9 to 498.4
 Clock tree      design area              47,553 um2             47,698 um2 (56%)
+Global route    overflow                 663 (M4 386, M6 161)   827 (M4 481, M6 253)
+Global route    WNS / TNS, no repair     -433.5 / -566          -356.2 / -482
+Global route    hold (estimate)          --                     -72.8 before repair
+Global route    slew and cap pins        1,008                  941
 ==============  =======================  =====================  =====================
 
 WNS in ps and TNS in ns at SS from the flow's own reports. The clock-tree stage took 34 minutes (6.2 GB peak),
-and hold repair met its 15 ps margin.
+and hold repair met its 15 ps margin. Global routing left 827 overflow after its 15 congestion iterations, against
+663 in the run of 0962f49; the repair of slew, capacitance and setup on the global routes was still running when
+this record was written.
 
 The worst paths at placement run through the new logic, grouped by the units at their ends:
 

@@ -28,7 +28,7 @@ faulted its function, reads after a fabric reset returned the answer of the read
 request and acknowledge reached their synchronizers through a decode, the ports opened after a core reset while
 AXI writes still had no B, a doorbell meeting the let-go of its ring was lost, and the refill write buffer could
 starve a beat. Every sign-off figure in this README from the tree on still comes from the RTL before that change.
-The layout of the current RTL has reached the clock tree (runs/rtl_mends_run.rst) and has not been signed off.
+The layout of the current RTL has reached global routing (runs/rtl_mends_run.rst) and has not been signed off.
 
 ## Targets and results
 
@@ -104,9 +104,10 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: the mends of 65faff3 are not yet laid out past the clock tree, and no sign-off has read
-  them. At placement the core clock is at -70.5 ps (894 endpoints) against -42.3 ps with the RTL before, and after the
-  tree at -60.8 ps (864 endpoints) against -38.5 ps, with hold repaired to its 15 ps margin. The new
+- Layout of the current RTL: the mends of 65faff3 are not yet laid out past global routing, and no sign-off has
+  read them. At placement the core clock is at -70.5 ps (894 endpoints) against -42.3 ps with the RTL before, and after the
+  tree at -60.8 ps (864 endpoints) against -38.5 ps, with hold repaired to its 15 ps margin. Global routing left
+  827 overflow (663 before) and -356.2 ps before its repair. The new
   worst paths run from a DCBA register write through the discard hold to the slot scan's read address, from the
   release start through the doorbell match to the ring urgency flags, and through the refill buffer's oldest-first
   pick (runs/rtl_mends_run.rst).
