@@ -10,6 +10,11 @@ reset handshake's levels from flops of their own, the clear walk held while the 
 that leaves out a ring whose release is requested, and the refill buffer's oldest-first writes. It used
 ``make grt THREADS=8`` while the CI of the same commits shared the machine.
 
+.. image:: rtl_mends_run.png
+
+The picture is the placed database: SRAMs orange, registers dark blue, and the M8 and M9 straps red (VDD) and
+green (VSS). The floorplan is that of the run of 0962f49.
+
 Stages
 ------
 
