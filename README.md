@@ -172,9 +172,9 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-passed on a clean checkout of 8f9c3cf with an empty HOME in 46 minutes with 8 threads, and on one of 0962f49 in
-82 minutes while a flow run shared the machine, against the 20 minutes aimed at; the mutant check alone took
-903 s in the CI of 0962f49.
+passed on a clean checkout of 3e2cdf2 with an empty HOME in 49 minutes with 8 threads, while a flow run shared the
+machine, against the 20 minutes aimed at; the mutant check alone took 841 s. The bench's twelve runs took 44 to 48
+s together on that loaded machine, over the 40 s that the sign-off command asks for.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
