@@ -77,15 +77,13 @@ Repair at GRT, 0962f49   detail route  -268.5    -390      --      --        244
 Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        --       44,370      way_select_fence.rst
 RTL mends, 65faff3       placement     -70.5     -15.6     --      --        --       45,239      rtl_mends_run.rst
 RTL mends, 65faff3       clock tree    -60.8     -13.2     15.0    --        --       47,698      rtl_mends_run.rst
-RTL mends, 65faff3       global route  -356.2    -482      -72.8   827       --       --          rtl_mends_run.rst
+RTL mends, 65faff3       global route  -240.1    -562      -72.8   827       --       --          rtl_mends_run.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after
 global routing; its hold repair stalled and was stopped, and the incremental routes print no overflow.
 
-The global-route row of "RTL mends, 65faff3" gives the figures before the repair on the global routes.
-
-The rows "Repair at GRT, 0962f49" are a clean build of 0962f49 with the flow of f01abfa, whose global-routing
+The rows "Repair at GRT, 0962f49" and "RTL mends, 65faff3" are a clean build of 0962f49 with the flow of f01abfa, whose global-routing
 stage repairs slew, capacitance and setup on the global routes; its overflow is counted before that repair and its
 hold figure is the router's estimate after it.
 

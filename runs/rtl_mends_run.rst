@@ -31,14 +31,19 @@ Clock tree      tree at SS (ps)          392.4 to 498.4         395.9 to 498.4
 Clock tree      design area              47,553 um2             47,698 um2 (56%)
 Global route    overflow                 663 (M4 386, M6 161)   827 (M4 481, M6 253)
 Global route    WNS / TNS, no repair     -433.5 / -566          -356.2 / -482
-Global route    hold (estimate)          --                     -72.8 before repair
 Global route    slew and cap pins        1,008                  941
+Global route    buffers on slew nets     754 on 421 nets        626 on 377 nets
+Global route    WNS / TNS after repair   -155.2 / -161          -240.1 / -562
+Global route    slew and cap pins left   96                     108
+Global route    hold (estimate)          -44.7                  -72.8
 ==============  =======================  =====================  =====================
 
 WNS in ps and TNS in ns at SS from the flow's own reports. The clock-tree stage took 34 minutes (6.2 GB peak),
 and hold repair met its 15 ps margin. Global routing left 827 overflow after its 15 congestion iterations, against
-663 in the run of 0962f49; the repair of slew, capacitance and setup on the global routes was still running when
-this record was written.
+663 in the run of 0962f49. The stage took 74 minutes (10.0 GB peak). Its repair took the worst path from -356.2 to
+-240.1 ps, against -155.2 ps in the run of 0962f49, while the total negative slack grew from -482 to -562 ns, since
+setup repair works on the worst endpoints only. Detailed routing, the final stage and the sign-off of this
+database have not run.
 
 The worst paths at placement run through the new logic, grouped by the units at their ends:
 

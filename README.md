@@ -107,7 +107,7 @@ project's scripts:
 - Layout of the current RTL: the mends of 65faff3 are not yet laid out past global routing, and no sign-off has
   read them. At placement the core clock is at -70.5 ps (894 endpoints) against -42.3 ps with the RTL before, and after the
   tree at -60.8 ps (864 endpoints) against -38.5 ps, with hold repaired to its 15 ps margin. Global routing left
-  827 overflow (663 before) and -356.2 ps before its repair. The new
+  827 overflow (663 before) and -240.1 ps after its repair (-155.2 ps before). The new
   worst paths run from a DCBA register write through the discard hold to the slot scan's read address, from the
   release start through the doorbell match to the ring urgency flags, and through the refill buffer's oldest-first
   pick (runs/rtl_mends_run.rst).
