@@ -83,9 +83,9 @@ RTL mends, 65faff3       global route  -240.1    -562      -72.8   827       -- 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after
 global routing; its hold repair stalled and was stopped, and the incremental routes print no overflow.
 
-The rows "Repair at GRT, 0962f49" and "RTL mends, 65faff3" are a clean build of 0962f49 with the flow of f01abfa, whose global-routing
-stage repairs slew, capacitance and setup on the global routes; its overflow is counted before that repair and its
-hold figure is the router's estimate after it.
+The rows "Repair at GRT, 0962f49" are a clean build of 0962f49 with the flow of f01abfa, whose global-routing
+stage repairs slew, capacitance and setup on the global routes. In its global-route row, and in that of "RTL mends,
+65faff3", the overflow is counted before that repair and the hold figure is the router's estimate after it.
 
 The rows from "56% outline, packed" to "Padding 16" were run on an earlier build machine from commits that were
 rewritten before they landed; each names the landed commit whose RTL or flow it ran.
