@@ -86,7 +86,11 @@ cycle registers a one-hot pick for the next cycle: the oldest ring whose next TR
 that has event space. A ring whose doorbell was matched in the last cycle is not in that pick yet, and is offered
 when the pick is empty. The arbiter sees at most one fast-path ring a cycle, so fast-path rings are granted in
 doorbell order, each in the first cycle that serves its bank. A ring leaves the queue at its grant, at a miss or when
-it stops being active. A doorbell that finds the queue full is served by the round-robin.
+it stops being active.
+
+The queue fills when grants pause, for want of a free tag or of a descriptor credit. A doorbell that finds it full
+still puts its ring on the fast path, without an entry, and the ring is offered as urgent whenever the pick is empty.
+It is then granted ahead of the round-robin and of bubbles, but rings that join the queue later can pass it.
 
 Each function's pick carries the whole cycle-4 word: context set, function, guest slot, DCI, read slot and ring.
 The set (guest slot, DCI and the function's scramble, XORed) is formed beside the per-function picks, in parallel

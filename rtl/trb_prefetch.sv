@@ -128,7 +128,6 @@ module trb_prefetch #(
   logic [127:0]                 join_ready;
   logic [127:0]                 fast_join;
   logic [127:0]                 fast_ready;        // the next cycle can grant it, registered from next state
-  logic                         fast_room;
   logic [127:0]                 doorbell_seen;
   logic [127:0]                 epoch;
   logic [127:0]                 empty;
@@ -978,11 +977,12 @@ module trb_prefetch #(
   // the last cycle is not in that pick yet, and a ring whose next TRB is written into the bank only in the cycle of
   // the pick misses it too. Both are offered as urgent when the pick is empty, because a beat takes three cycles
   // from R to the bank and a doorbell that landed on it would otherwise lose a bank turn.
+  // A join that finds the queue full stays on the fast path without an entry and is offered the same way, so a
+  // pause of the grants (no free tag, no descriptor credit) never hands a doorbell ring back to the round-robin.
   localparam int FAST_DEPTH = 4;
 
   logic [FAST_DEPTH-1:0]       fast_valid;
   logic [FAST_DEPTH-1:0][6:0]  fast_ring;
-  logic                        join_valid;
   logic [6:0]                  join_ring;
   logic                        join_live;
   logic [FAST_DEPTH-1:0]       fast_keep;
@@ -991,24 +991,18 @@ module trb_prefetch #(
   logic [FAST_DEPTH:0]         fast_pick;
   logic                        fast_pick_any;
   logic [127:0]                fast_top_next;
-  logic [2:0]                  fast_count;
 
   // Only the ring of the last cycle's doorbell can be marked new, so the new flags are read with a plain OR
   // instead of a multiplexer on the registered ring number.
   assign join_live = |urgent_new;
 
   always_comb begin
-    fast_count = '0;
     for (int entry = 0; entry < FAST_DEPTH; entry++) begin
       fast_keep[entry] = fast_valid[entry] & urgent[fast_ring[entry]];
       fast_candidate[entry] = fast_keep[entry] & fast_ready[fast_ring[entry]];
-      fast_count = fast_count + 3'(fast_valid[entry]);
     end
     fast_candidate[FAST_DEPTH] = |(urgent_new & fast_ready);
   end
-
-  // A join needs room for itself and for the one still waiting to enter
-  assign fast_room = (32'(fast_count) + 32'(join_valid)) < FAST_DEPTH;
 
   priority_pick #(.WIDTH(FAST_DEPTH + 1)) u_fast_pick (
     .request (fast_candidate),
@@ -1036,10 +1030,8 @@ module trb_prefetch #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      join_valid <= 1'b0;
       fast_valid <= '0;
     end else begin
-      join_valid <= doorbell_ring_valid;
       // Kept entries move up in order, and the ring that joined goes behind them
       fast_valid <= '0;
       begin
@@ -1248,7 +1240,7 @@ module trb_prefetch #(
     assign join_ready[ring] = ring_active[ring] & ~urgent[ring] & ~wait_fill[ring] & space_ok
                             & ((slot_state[ring][read_slot[ring]] == SLOT_FILLED)
                              | ((slot_state[ring][read_slot[ring]] == SLOT_INFLIGHT) & landing));
-    assign fast_join[ring] = doorbell_fifo_hit[ring] & fast_room & join_ready[ring];
+    assign fast_join[ring] = doorbell_fifo_hit[ring] & join_ready[ring];
 
     // The urgent output is registered from the next state of the fast-path flags and of the pick, so it leaves
     // the unit from a flop and the pick's fanout stays out of the arbiter's grant loop.
