@@ -53,7 +53,7 @@ of the RTL before 65faff3 and before f852a5d (199,050 cells). Bench and mutant f
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9811 with a Link TRB in every 64 ring slots (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
-| hit_latency | <= 10 core cycles | 11 on the sign-off seed; on rings of 64-TRB segments at odd offsets 10 to 70 over seeds 1 to 10 (open) | `+test=virus` |
+| hit_latency | <= 10 core cycles | 11 on the sign-off seed; on rings of 64-TRB segments at odd offsets 10 to 15 over seeds 1 to 10 (open) | `+test=virus` |
 | Coverage | 90% of lines and branches | 97.5% of lines, 96.2% of branches | runs/fixed_outline_signoff_run.rst |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | CI of 3e2cdf2 |
 | Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass | runs/fixed_outline_signoff_run.rst |
@@ -149,14 +149,16 @@ project's scripts:
 - Mutant survivors (CI of 3e2cdf2): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
   OR and the interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring
   logic in control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
-- hit_latency is 11 against 10 on the sign-off seed of `+test=virus`: a refill beat takes three cycles from R to
-  its bank (review item R29). The phase of that run with rings of four 64-TRB segments at odd 16-byte offsets
-  passes its limit of 11 on the sign-off seed, but over seeds 1 to 10 its worst real hit was 10, 10, 42, 70, 11, 15,
-  61, 38, 12 and 11 cycles, so the run fails with seeds 3, 4, 6, 7, 8 and 9, and sign-off `coverage` stopped on it
-  (13 cycles with the coverage build's start state). The refill buffer is no longer the cause (no beat waited in it
-  on those seeds). Around the slow doorbells the tags are nearly all outstanding, so grants stop while the free
-  tags are no more than the lookups in flight, and the four-entry fast-path queue is full, so the rung ring waits
-  for the round-robin instead of the next grant of its bank, against the interface's rule.
+- hit_latency is 11 against 10 on the sign-off seed of `+test=virus`: a refill beat takes three cycles from R to its
+  bank (review item R29). The phase of that run with rings of four 64-TRB segments at odd 16-byte offsets passes its
+  limit of 11 on the sign-off seed, but over seeds 1 to 10 its worst real hit is 10, 10, 12, 15, 11, 15, 13, 13, 12
+  and 11 cycles, so the run fails with seeds 3, 4, 6, 7, 8 and 9, and sign-off `coverage` stops on it (13 cycles
+  with the coverage build's start state). In that phase the bench's protocol engine returns at most one completion a
+  cycle, picked at random among those due, so a completion comes 58 to 66 cycles after its descriptor on average
+  instead of the 4 to 20 it is set for, and no more than seven tags are free in any cycle. From issue to release a
+  tag is out for 61 to 69 cycles on average, of which the block holds it for about three. Grants pause while the
+  free tags are no more than the lookups in flight, and the worst doorbell of each failing seed lost one to four
+  turns of its bank to such pauses.
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs, the beats read past them and
   interrupt message table reads. The 0.9811 of `+test=virus` comes from rings of one 64-slot segment, so one slot in
   64 is a Link TRB, and half of those Links end a 4 KB page, where nothing is read past them. In the window R
