@@ -130,7 +130,9 @@ AXI and stream checks
 - Each outstanding read has its own ARID, and no more than 40 reads are outstanding.
 - A context fill is not issued while a write-back of that line has no B.
 - A TRB fetch of the first TRB of a 4 KB page follows the return of a valid transfer TRB at the end of the previous
-  page of that ring, and never follows a Link TRB there.
+  page of that ring, and never follows a Link TRB there. A fetch at the TR dequeue pointer that the model expects
+  next is exempt from the first rule, because the block starts a ring at TR dequeue from the context (after a core
+  reset, for example) and owes no TRB before it.
 - From eight core cycles after ``rst_core_n`` falls until 256 cycles after it rises, no new AR or AW valid,
   ``desc_valid`` or ``cpl_ready`` may appear.
 - AHB: ERROR is the two-cycle response, and the slave is ready and OKAY whenever it owns no data phase.

@@ -908,9 +908,12 @@ package xhci_model_pkg;
         if (preceding.kind == REGION_RING && preceding.owner == region.owner && rings.exists(region.owner)) begin
           ring_record ring = rings[region.owner];
           logic [127:0] trb = memory_read(previous);
+          normalize(ring);
+
+          // A ring starts at its TR dequeue pointer, so the fetch there waits for no TRB before it.
           if (trb_type(trb) == TRB_LINK)
             fail($sformatf("fetch of %h beyond the Link TRB that ends its 4 KB page", address));
-          else if (is_transfer_type(trb_type(trb))
+          else if (is_transfer_type(trb_type(trb)) && address != ring.dequeue_address
                    && !(ring.received_data.exists(previous) && ring.received_data[previous] == trb
                         && ring.received_edge[previous] < stamp))
             fail($sformatf("fetch of %h before the TRB at %h that ends the page has returned", address, previous));
