@@ -372,7 +372,8 @@ Interrupt message         write  1          four strobes set
   IDs.
 - A context fill for a line waits for the B response of any write-back of that line.
 - Fetches end at a 4 KB boundary. The block fetches the TRB beyond a boundary only after the TRB before it has
-  returned valid and is not a Link TRB.
+  returned valid and is not a Link TRB. A ring whose TR dequeue pointer is the first TRB of a page starts there
+  with no such wait.
 - An error response (SLVERR or DECERR) to a transaction made for a function faults that function.
 
 Resets
