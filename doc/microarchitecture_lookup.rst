@@ -33,6 +33,18 @@ only while a credit is left and ``tag_free_count`` exceeds the lookups between c
 one cycle after its descriptor leaves, or at cycle 6 when the lookup sends nothing. With ``desc_ready`` high a
 credit is back six cycles after its grant, so seven credits keep one grant a cycle with one to spare.
 
+A round-robin grant also needs more than two tags free beyond those lookups (``TAG_RESERVE``), so the last tags are
+kept for the fast path. When the protocol engine holds nearly all 64 tags, tags come back at most one a cycle, and a
+round-robin grant would otherwise take the tag that a fast-path ring of the other bank waits for, which costs that
+ring two cycles for each turn of its bank. The reserve is the number of fast-path rings that can wait for a tag at
+once. They are granted in doorbell order, each in a cycle of its own bank, and the banks alternate, so the next two
+cycles serve at most one waiting ring of each bank. Both find a tag at their next turn after any round-robin grant,
+and a later fast-path ring waits only for the rings ahead of it and for returned tags.
+
+``lookup`` registers the round-robin enable from the next cycle's count: free tags, plus the tag released in this
+cycle, less the lookups in flight and this cycle's grant. A miss or a dropped lookup at cycle 6 is left out of that
+count, because the tag hit arrives late, so round-robin grants can stay off for one cycle more than needed.
+
 A miss at cycle 6 cancels the lookup and every younger lookup of the same ring at cycles 4 and 5, drops a grant to
 that ring in the same cycle, restores the ring's read slot to the missing TRB, turns its granted slots back to
 filled, and sets the ring's wait-for-fill flag. The cache engine fills the line and clears the flag. The arbiter
@@ -73,7 +85,8 @@ Priority                            Rule
 ==================================  =========================================================================
 Fast path                           the oldest waiting doorbell ring (below), charged to its function's credit
 Bubble                              remap, then cache engine, then allocation engine, then refill drain
-Weighted round-robin                ``w + 1`` grants a round, rotating among functions with credit left
+Weighted round-robin                ``w + 1`` grants a round, rotating among functions with credit left, while
+                                    more than ``TAG_RESERVE`` tags are free beyond the lookups in flight
 New round                           no eligible function has credit: credits reset, rotation past the last
 ==================================  =========================================================================
 
@@ -88,9 +101,10 @@ when the pick is empty. The arbiter sees at most one fast-path ring a cycle, so 
 doorbell order, each in the first cycle that serves its bank. A ring leaves the queue at its grant, at a miss or when
 it stops being active.
 
-The queue fills when grants pause, for want of a free tag or of a descriptor credit. A doorbell that finds it full
-still puts its ring on the fast path, without an entry, and the ring is offered as urgent whenever the pick is empty.
-It is then granted ahead of the round-robin and of bubbles, but rings that join the queue later can pass it.
+The queue fills when grants pause, for want of a descriptor credit or once the reserve of free tags is used up. A
+doorbell that finds it full still puts its ring on the fast path, without an entry, and the ring is offered as urgent
+whenever the pick is empty. It is then granted ahead of the round-robin and of bubbles, but rings that join the queue
+later can pass it.
 
 Each function's pick carries the whole cycle-4 word: context set, function, guest slot, DCI, read slot and ring.
 The set (guest slot, DCI and the function's scramble, XORed) is formed beside the per-function picks, in parallel

@@ -239,6 +239,7 @@ module alshain_xhci
   logic [4:0]  issue_dci;
   logic [5:0]  tag_next;
   logic [6:0]  tag_free_count;
+  logic        tag_release;
   logic        rev_lookup_valid;
   logic [7:0]  rev_lookup_slot;
   logic        rev_lookup_ready;
@@ -304,6 +305,7 @@ module alshain_xhci
 
   // Grant and operation
   logic                     grant_enable;
+  logic                     round_robin_enable;
   logic                     engine_request;
   logic [3:0]               engine_function;
   logic [GUEST_BITS-1:0]    engine_guest_slot;
@@ -543,6 +545,7 @@ module alshain_xhci
     .issue_dci              (issue_dci),
     .tag_next               (tag_next),
     .tag_free_count         (tag_free_count),
+    .tag_release            (tag_release),
     .event_space            (event_space),
     .event_some             (event_some),
     .event_space_next       (event_space_next),

@@ -45,6 +45,7 @@ module arbiter
   input  logic [NUM_FUNCTIONS-1:0]                remap_hold_next,
   output logic [NUM_FUNCTIONS-1:0]                function_open_next,
   input  logic                                    grant_enable,
+  input  logic                                    round_robin_enable,
 
   // BUBBLE REQUESTS
   input  logic                                    engine_request,
@@ -209,7 +210,7 @@ module arbiter
   assign bubble_request = remap_request | cache_request | engine_request | drain_request;
   assign take_urgent = grant_possible & urgent_found_any;
   assign bubble = ~walk_active & ~take_urgent & bubble_request;
-  assign take_normal = grant_possible & ~urgent_found_any & ~bubble_request & normal_found_any;
+  assign take_normal = grant_possible & round_robin_enable & ~urgent_found_any & ~bubble_request & normal_found_any;
   assign new_round = take_normal & ~credit_found_any;
 
   assign remap_grant = bubble & remap_request;

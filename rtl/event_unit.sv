@@ -33,6 +33,7 @@ module event_unit
   input  logic [4:0]               issue_dci,
   output logic [5:0]               tag_next,
   output logic [6:0]               tag_free_count,
+  output logic                     tag_release,
   output logic [63:0]              event_space,
   output logic [63:0]              event_some,
   output logic [63:0]              event_space_next,
@@ -185,7 +186,6 @@ module event_unit
   // offer is picked from both cases and the late issue_valid only selects between them. A tag released in
   // this cycle is not offered before the next one, which never leaves a granted lookup without a tag,
   // because the grant limit counts only tags that were free when it was given.
-  logic            tag_release;
   logic [TAGS-1:0] issue_tag_hit;
   logic [TAGS-1:0] release_tag_hit;
   logic [TAGS-1:0] offered_tag;

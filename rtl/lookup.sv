@@ -31,6 +31,7 @@ module lookup #(
   input  logic [3:0]                          op_function,
   input  logic [4:0]                          op_dci,
   output logic                                grant_enable,
+  output logic                                round_robin_enable,
   output logic                                engine_request,
   output logic [3:0]                          engine_function,
   output logic [GUEST_BITS-1:0]               engine_guest_slot,
@@ -121,6 +122,7 @@ module lookup #(
   output logic [4:0]                          issue_dci,
   input  logic [5:0]                          tag_next,
   input  logic [6:0]                          tag_free_count,
+  input  logic                                tag_release,
   output logic                                desc_in_valid,
   output logic [159:0]                        desc_in_data,
   input  logic                                desc_departed,
@@ -136,6 +138,7 @@ module lookup #(
   localparam int FUNCTION_BITS = $clog2(N);
   localparam int INTR_PER_FN = 64 / NUM_FUNCTIONS;
   localparam int DESC_CREDITS = 7;                 // entries of the descriptor port
+  localparam int TAG_RESERVE = 2;                  // free tags kept for fast-path grants, one per bank
 
   // PIPELINE STAGES 4 TO 6
   logic                  stage4_valid;
@@ -238,6 +241,22 @@ module lookup #(
       credits <= 3'(DESC_CREDITS);
     else
       credits <= credits - 3'(grant_valid) + credits_returned;
+  end
+
+  // Round-robin grants stop while no more than TAG_RESERVE tags are left beyond the lookups in flight, so a
+  // fast-path ring of either bank finds a tag at its next turn. The flag is registered from the next cycle's count,
+  // with the late tag hit left out, so a miss or dropped lookup only holds round-robin grants back for a cycle.
+  logic [7:0] tags_unclaimed;
+
+  assign tags_unclaimed = 8'(tag_free_count) + 8'(tag_release) - 8'(lookups_in_flight);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      round_robin_enable <= 1'b1;
+    else if (grant_valid)
+      round_robin_enable <= tags_unclaimed > 8'(TAG_RESERVE + 1);
+    else
+      round_robin_enable <= tags_unclaimed > 8'(TAG_RESERVE);
   end
 
   // ENGINE
