@@ -51,10 +51,10 @@ of the RTL before 65faff3 and before f852a5d (199,050 cells). Bench and mutant f
 | Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 4.70% on VDD and 4.15% on VSS, an estimate resting on the assumed SRAM power (open) | runs/fixed_outline_signoff_run.rst |
 | Power at the virus load | no limit; it drives the IR analysis | 107.08 mW in sign-off `power` | runs/fixed_outline_signoff_run.rst |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
-| descriptor_rate | >= 1.0 per core cycle | 0.9811 with a Link TRB in every 64 ring slots (open) | `+test=virus` |
+| descriptor_rate | >= 1.0 per core cycle | 0.9815 with a Link TRB in every 64 ring slots (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
-| hit_latency | <= 10 core cycles | 11 on the sign-off seed; on rings of 64-TRB segments at odd offsets 10 to 15 over seeds 1 to 10 (open) | `+test=virus` |
-| Coverage | 90% of lines and branches | 97.5% of lines, 96.2% of branches | runs/fixed_outline_signoff_run.rst |
+| hit_latency | <= 10 core cycles | 9 on the sign-off seed, 8 to 9 over seeds 1 to 20; 7 to 9 on rings of 64-TRB segments at odd offsets (666d25f) | `+test=virus` |
+| Coverage | 90% of lines and branches | 97.7% of lines, 96.8% of branches in sign-off `coverage` of 666d25f | `signoff run --only coverage` |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | CI of 3e2cdf2 |
 | Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass | runs/fixed_outline_signoff_run.rst |
 
@@ -149,20 +149,21 @@ project's scripts:
 - Mutant survivors (CI of 3e2cdf2): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
   OR and the interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring
   logic in control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
-- hit_latency is 11 against 10 on the sign-off seed of `+test=virus`: a refill beat takes three cycles from R to its
-  bank (review item R29). The phase of that run with rings of four 64-TRB segments at odd 16-byte offsets passes its
-  limit of 11 on the sign-off seed, but over seeds 1 to 10 its worst real hit is 10, 10, 12, 15, 11, 15, 13, 13, 12
-  and 11 cycles, so the run fails with seeds 3, 4, 6, 7, 8 and 9, and sign-off `coverage` stops on it (13 cycles
-  with the coverage build's start state). In that phase the bench's protocol engine returns at most one completion a
-  cycle, picked at random among those due, so a completion comes 58 to 66 cycles after its descriptor on average
-  instead of the 4 to 20 it is set for, and no more than seven tags are free in any cycle. From issue to release a
-  tag is out for 61 to 69 cycles on average, of which the block holds it for about three. Grants pause while the
-  free tags are no more than the lookups in flight, and the worst doorbell of each failing seed lost one to four
-  turns of its bank to such pauses.
+- hit_latency of `+test=virus` (666d25f) is 9 on the sign-off seed and 8 to 9 over seeds 1 to 20. Its phase with
+  rings of four 64-TRB segments at odd 16-byte offsets reaches 7 to 9 over the same seeds, against the run's limit of
+  11 there. In that phase the bench's protocol engine returns at most one completion a cycle, so almost all 64 tags
+  stay outstanding, and round-robin grants leave the last two free tags to doorbell rings
+  (doc/microarchitecture_lookup.rst).
+- `+test=virus` with seed 2 (`+verilator+seed+2`, alone or with `+verilator+rand+reset+2`) fails its moderation
+  check: interrupter 58 reads IMODC 4 where the bench expects at most 3. IMODC is reloaded by a ride on a completion
+  of its interrupter or by a queued reload operation, and under the virus load 2% to 5% of reloads come more than one
+  250 ns step after the message write, at most 312 to 468 cycles over seeds 1 to 20. The bench allows less than one
+  step for a counter near 0. The reload path is unchanged by 666d25f, and its parent fails the same way on seed 6
+  (interrupter 62).
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs, the beats read past them and
-  interrupt message table reads. The 0.9811 of `+test=virus` comes from rings of one 64-slot segment, so one slot in
+  interrupt message table reads. The 0.9815 of `+test=virus` comes from rings of one 64-slot segment, so one slot in
   64 is a Link TRB, and half of those Links end a 4 KB page, where nothing is read past them. In the window R
-  carries a beat in every core cycle, and its 5,056 beats of TRB reads give 5,002 descriptors in 5,098 cycles. With a
+  carries a beat in every core cycle, and its 5,048 beats of TRB reads give 5,004 descriptors in 5,098 cycles. With a
   Link every n slots at most (n - 1)/n of the TRB beats give a descriptor, so the rate falls as segments get shorter
   (specification, section Throughput).
 
