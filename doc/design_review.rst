@@ -217,12 +217,12 @@ Bench runs are named as ``+test=NAME``. "Message model" and "pipeline model" are
      - With the refill path registered, a beat takes three cycles from R to its bank, and a doorbell whose next TRB
        is still landing waits for its bank's turn behind other fast-path rings. The worst hit takes 11 cycles.
      - medium
-     - Open. In a cycle without an ordered fast-path pick every fast-path ring is offered as urgent, which brought
-       the worst case from 173 to 11 cycles, not to 10. Writing a pushed beat for its ring's read slot straight
-       into its bank, when that bank holds no buffered entry, gave 9 to 10 cycles on four seeds but lowered
-       ``descriptor_rate`` from 0.9811 to 0.9803 on the sign-off seed, and it is a bypass that the pipeline model
-       would need first, so it is not taken.
-     - ``+test=virus`` ``hit_latency``
+     - In a cycle without an ordered fast-path pick every fast-path ring is offered as urgent, which brought the
+       worst case from 173 to 11 cycles. The last cycle came from round-robin grants in the other bank that took
+       the tag a rung ring was waiting for. Round-robin grants now leave the last two free tags to fast-path
+       rings, and the worst hit is 9 cycles on the sign-off seed and 8 to 9 over seeds 1 to 20. The refill path
+       keeps its three cycles.
+     - ``+test=virus`` ``hit_latency``, and its phase at odd offsets with a limit of 10
    * - R30
      - A ring whose interrupter had no event space still joined the four-entry fast-path queue on a doorbell. In
        ``+test=miss`` the blocked victim rings filled the queue, and a doorbell of a busy ring that found it full

@@ -164,8 +164,8 @@ The review items are those of the Alshain-XHCI design review.
        255-TRB segment at 32-byte alignment, so that single-beat refills load the banks unevenly, with a doorbell in
        every fabric cycle for 800 fabric cycles
      - The figures below, every moderation counter running through the window and reading back close to the value
-       its last message predicts, every model check; on the new rings a hit latency of at most 11, one above the
-       interface note's 10 because of R29; R10, R11, R14, R19
+       its last message predicts, every model check; on the new rings a hit latency of at most 10; R10, R11,
+       R14, R19
    * - ``reset_core``
      - Short TDs on eight rings, four of them running over the end of a 4 KB page, so that rings go idle often; W
        held after the first beat of a context write-back and

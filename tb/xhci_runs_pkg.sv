@@ -905,16 +905,14 @@ package xhci_runs_pkg;
                      model.latency_histogram[1], model.latency_histogram[2], model.latency_histogram[3],
                      model.latency_skipped, model.latency_refetched, model.latency_worst, model.latency_worst_ring,
                      model.latency_worst_doorbell));
-      // The limit is the figure of the standard load, one above the interface's 10, because a refill beat takes
-      // three cycles from R to its bank (review item R29, open).
       if (model.latency_samples == 0)
         fail("no doorbell that hits was measured on the rings at odd alignments");
-      else if (model.latency_worst > HIT_LIMIT + 1)
+      else if (model.latency_worst > HIT_LIMIT)
         fail($sformatf("hit latency %0d core cycles on ring %0d (function %0d, first segment at page offset %h) for the doorbell at core edge %0d, limit %0d",
                        model.latency_worst, model.latency_worst_ring,
                        model.rings[model.latency_worst_ring].function_number,
                        model.rings[model.latency_worst_ring].segment_base[0] & 'hfff,
-                       model.latency_worst_doorbell, HIT_LIMIT + 1));
+                       model.latency_worst_doorbell, HIT_LIMIT));
     endtask
 
     // ==================================================================
