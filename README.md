@@ -7,159 +7,162 @@ caches endpoint contexts in a 4-way cache, prefetches four TRBs for each of 128 
 to the protocol engine. Completions come back on a 96-bit stream and become event TRBs and interrupt messages,
 written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
-![Routed](runs/fixed_outline_signoff_run.png)
+![Routed](runs/rtl_mends_routed.png)
 
-The picture is the routed database of the sign-off run of eceb3e5 at the fixed outline
-(runs/fixed_outline_signoff_run.rst): the four data ways in one column on the west edge with the tag file across
-the way-select band from them, the prefetch banks in the east, the interrupter state, slot table and reverse map in
-the south. SRAMs are orange, registers dark blue, M8 and M9 supply straps red (VDD) and green (VSS), and the
-router's violation markers faint dark red, spread over the cell rows. The core is 318.816 x 265.680 um.
+The picture is the final database of the layout of 65faff3 (runs/rtl_mends_run.rst): the four data ways in one
+column on the west edge with the tag file across the way-select band from them, the prefetch banks in the east, the
+interrupter state, slot table and reverse map in the south. SRAMs are orange, registers dark blue, fillers light
+blue, and the M8 and M9 supply straps red (VDD) and green (VSS). The core is 318.816 x 265.680 um.
 
-**The design is not signed off.** `make signoff` of eceb3e5 ran from a clean build folder through synthesis, the
-flow to GDS, the hand-off views, every check of the sign-off command in both modes (`func` and `shift`) at SS, TT
-and FF, the own checks and the IR maps. Every check reached a verdict: SIGNOFF FAIL, with 18 checks passed. Detailed
-routing ran one unrepaired pass, so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is
-four times the planned cell count. The outline is fixed at 318.816 x 265.680 um. The design is flat, so the sign-off
-command's flat timing is the sign-off timing.
+**The design is not signed off.** `make signoff` of 65faff3 ran on a build folder that had taken 65faff3 from
+synthesis through global routing, one pass of detailed routing, the GDS and the hand-off views, and then every
+check of the sign-off command in both modes (`func` and `shift`) at SS, TT and FF. When this README was written,
+27 checks had a verdict: 16 passed, 6 were open under signoff/pending, 3 were not applicable, coverage stopped on
+a run that fails in its build (hit latency, since mended), and gatesim failed; `rtl` passed every item of its own and
+failed only on a pending row with nothing left to hold. The routing, IR (VDD done, VSS running), goals and record
+checks had not ended. Detailed routing ran one unrepaired pass,
+so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is four times the planned cell count.
+The design is flat, so the sign-off command's flat timing is the sign-off timing.
 
 The RTL was frozen at 5f8cc21 and changed at 65faff3, because tests at the ports found seven defects: endpoint
 contexts cached before a fence, a DCBA write or a let-go were used again, a doorbell behind queued SLOT_MAP writes
 faulted its function, reads after a fabric reset returned the answer of the read before, the core side's reset
 request and acknowledge reached their synchronizers through a decode, the ports opened after a core reset while
 AXI writes still had no B, a doorbell meeting the let-go of its ring was lost, and the refill write buffer could
-starve a beat. Every sign-off figure in this README from the tree on still comes from the RTL before that change.
-The layout of the current RTL has reached global routing (runs/rtl_mends_run.rst) and has not been signed off.
+starve a beat. It changed again at 8a5c6ea for the hit latency under the virus load: a doorbell that finds the
+fast-path queue full keeps its ring on the fast path (d1be260), and round-robin grants leave the last two free tags
+to fast-path rings (666d25f). The layout and sign-off figures below are those of 65faff3. The RTL of 8a5c6ea has
+been synthesized (201,759 cells) and placed (-78.0 ps, 883 failing endpoints) and has no later figure.
 
 ## Targets and results
 
-Placement and synthesis figures come from a clean build of 65faff3 (runs/rtl_mends_run.rst). Figures from the tree
-on come from the `make signoff` run of eceb3e5 (runs/fixed_outline_signoff_run.rst), whose netlist is the synthesis
-of the RTL before 65faff3 and before f852a5d (199,050 cells). Bench and mutant figures come from `make ci` of 3e2cdf2.
+Layout and sign-off figures come from the clean build of 65faff3 and its `make signoff` (runs/rtl_mends_run.rst),
+bench, goal and mutant figures from `make ci` of 8a5c6ea, and IR and power figures from the `make signoff` run of
+eceb3e5 (runs/fixed_outline_signoff_run.rst), the last whose power and IR checks ran, on the grid before the denser
+M8 and M9 straps.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | WNS -70.5 ps, TNS -15.6 ns, 894 failing endpoints at placement of 65faff3 (-42.3 ps with the RTL before); -54.3 ps after the tree, -463.4 ps at global routing, -550.2 ps in sign-off after one routing pass, 5,084 endpoints (open) | runs/rtl_mends_run.rst, runs/fixed_outline_signoff_run.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | +925.5 ps after the tree; no fabric endpoint fails in sign-off | runs/fixed_outline_signoff_run.rst |
-| Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin (11,196 buffers); -21.9 ps at FF in sign-off on 71 scan inputs after one routing pass (open) | runs/fixed_outline_signoff_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 202,436 after synthesis of 65faff3 (200,362 before it); 198,720 as sign-off counts them in the run of eceb3e5 (open) | CI, runs/fixed_outline_signoff_run.rst |
-| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53.0% after placement, 56.005% in the final database (open by 4.5 um2) | CI, runs/fixed_outline_signoff_run.rst |
-| Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass) | CI, runs/fixed_outline_signoff_run.rst |
-| Signal layers | M1 to M7 | no net above M7 (sign-off routing and the floorplan check pass this item); 236 global-routing overflow, 229,458 violations after one detailed-routing pass (open) | runs/fixed_outline_signoff_run.rst |
-| SLVT share | at most 32% of cells | 3.9% after placement, 6.6% routed | CI, runs/fixed_outline_signoff_run.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | 104.4 / 504.1 ps after the tree, 114.6 / 450.1 ps routed (open) | runs/fixed_outline_signoff_run.rst |
-| Supply | 50 um bumps, checkerboard, no other feed | 6 x 5 bumps (15 a rail) 50.000 um apart in a checkerboard, centred on the die; VDD and VSS pins only on M9 under the bumps, none on the die edge (supply item of scripts/check_floorplan.tcl, pass on the placed database of 63258fd) | CI |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 4.70% on VDD and 4.15% on VSS, an estimate resting on the assumed SRAM power (open) | runs/fixed_outline_signoff_run.rst |
-| Power at the virus load | no limit; it drives the IR analysis | 107.08 mW in sign-off `power` | runs/fixed_outline_signoff_run.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | -399.0 ps at SS in sign-off of 65faff3, 6,724 of 75,581 endpoints, -1,025 ns in all, after one unrepaired routing pass; -70.5 ps at placement, -60.8 ps after the tree, -240.1 ps after the repair at global routing; -78.0 ps at placement of 8a5c6ea (open) | runs/rtl_mends_run.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | +850.9 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/rtl_mends_run.rst |
+| Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin (11,332 buffers); in sign-off -93.8 ps at FF on 846 endpoints (u_trb_prefetch.join_ring to fast_ring), -75.9 ps at TT and -57.1 ps at SS, after one routing pass with no repair (open) | runs/rtl_mends_run.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,436 after synthesis of 65faff3, 202,110 as sign-off counts them; 201,759 after synthesis of 8a5c6ea (open) | runs/rtl_mends_run.rst |
+| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53.0% after placement, 56.5% in the final database of 65faff3 (open by 0.5 points) | runs/rtl_mends_run.rst |
+| Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database of 65faff3) | runs/rtl_mends_run.rst |
+| Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 827 global-routing overflow, 235,572 violations after one detailed-routing pass (open) | runs/rtl_mends_run.rst |
+| SLVT share | at most 32% of cells | 3.7% after placement, 6.2% routed | runs/rtl_mends_run.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 102.5 / 498.4 ps after the tree, 211.5 / 529.0 ps routed in the flow report (open) | runs/rtl_mends_run.rst |
+| Supply | 50 um bumps, checkerboard, no other feed | 6 x 5 bumps (15 a rail) 50.000 um apart in a checkerboard, centred on the die; VDD and VSS pins only on M9 under the bumps, none on the die edge (supply item of scripts/check_floorplan.tcl, pass on the final database of 65faff3) | runs/rtl_mends_run.rst |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 3.67% on VDD (25.7 mV) in sign-off of 65faff3 on the doubled M8 and M9 straps, VSS not yet judged; 4.70% on VDD and 4.15% on VSS on the grid before (eceb3e5); estimates resting on the assumed SRAM power (open) | runs/rtl_mends_run.rst |
+| Power at the virus load | no limit; it drives the IR analysis | sign-off `power` passes for 65faff3; its instance powers sum to 85.5 mW (107.08 mW in the run of eceb3e5) | runs/rtl_mends_run.rst |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9815 with a Link TRB in every 64 ring slots (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
-| hit_latency | <= 10 core cycles | 9 on the sign-off seed, 8 to 9 over seeds 1 to 20; 7 to 9 on rings of 64-TRB segments at odd offsets (666d25f) | `+test=virus` |
+| hit_latency | <= 10 core cycles | 9 on the sign-off seed, 8 to 9 over seeds 1 to 20; 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
 | Coverage | 90% of lines and branches | 97.7% of lines, 96.8% of branches in sign-off `coverage` of 666d25f | `signoff run --only coverage` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | CI of 3e2cdf2 |
-| Gate-level simulation | bench on the synthesized and final netlists | 24 of 24 runs pass | runs/fixed_outline_signoff_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | CI of 8a5c6ea |
+| Gate-level simulation | bench on the synthesized and final netlists | 20 of 24 in sign-off of 65faff3: virus and reset_core fail from the third random start on both netlists (since mended); the RTL of 8a5c6ea fails virus from the second start on the moderation check (open) | runs/rtl_mends_run.rst |
 
 ## Status
 
 Closed:
 
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
-- RTL freeze at 5f8cc21, and the change of 65faff3 for the seven defects above. Each has a bench test that fails on
-  the RTL before the change and passes after it, except the reset handshake's decode, whose glitch a zero-delay
-  simulation cannot show; sign-off `crossings` names the new flops. Later RTL changes need a reason from a report,
-  a review or a failing test.
+- RTL freeze at 5f8cc21, the change of 65faff3 for the seven defects above and that of 8a5c6ea for the hit
+  latency. Each has a bench test that fails on the RTL before the change and passes after it, except the reset
+  handshake's decode, whose glitch a zero-delay simulation cannot show; sign-off `crossings` passes 9 of 9 on the
+  final database of 65faff3 with the new flops named. Later RTL changes need a reason from a report, a review or a
+  failing test.
+- hit_latency: 9 on the sign-off seed of `+test=virus` and 8 to 9 over seeds 1 to 20 (8a5c6ea). The run's phase
+  with rings of four 64-TRB segments at odd 16-byte offsets holds the interface's 10 cycles (7 to 9 over the same
+  seeds and the gate-level start states), which it failed with 38 to 108 cycles before d1be260 and 12 to 15 before
+  666d25f. In that phase the tags are nearly all out, since completions come back at most one a cycle, and
+  round-robin grants leave the last two free tags to fast-path rings (doc/microarchitecture_lookup.rst). Review
+  item R29 is closed by it.
 - Outline fixed at 318.816 x 265.680 um (1.2:1), sized for 56% from the routed area of the frozen RTL, with the
   power sources generated from its bump map (runs/fixed_outline_placement.rst).
 - Floorplan with the data ways in one column on the west edge, pins facing an open way-select band
   (runs/west_column_floorplan.rst).
 - The fabric side's request into the core synchronizer of the clock-crossing FIFO comes from a flop of its own
-  (review item R32). Sign-off `crossings` passes 9 of 9.
+  (review item R32).
 - Murphi models of the prefetch protocol and of the lookup pipeline (`make model`), with every old rule shown
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
 - Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16. `+test=fence` bounds each
   open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
   1 to 80.
-- Mutants pass and run in CI: 27 of 30 over all modules and 19 of 20 in control logic (CI of 3e2cdf2). The credit-bit mutant of
-  the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while another function
-  holds TRBs in both prefetch banks.
+- Mutants pass and run in CI: 27 of 30 over all modules and 20 of 20 in control logic (CI of 8a5c6ea). The
+  credit-bit mutant of the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while
+  another function holds TRBs in both prefetch banks.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views. Detailed routing
   runs pass by pass with 3 x 3 workers, because the router's stock workers outgrew the 47 GB machine
   (runs/first_routed_pass.rst).
 - Synthesis keeps the RTL's registers and their names, and repeats exactly: two runs of f852a5d gave the same
-  netlist of 200,362 cells.
-- `make signoff` of eceb3e5 reached a verdict on every check. Passed: lock, design, bench, coverage, mutants,
-  gatesim (24 of 24), equiv (6 of 6), structure (7 of 7), crossings, placement, macros, grid (7 of 7), power,
-  corners, parasitics, sdc, constrained and exceptions. Not applicable: antenna (the kit has no antenna rules),
-  frozen, levels, faults and rebuilt.
+  netlist of 200,362 cells. Sign-off `rtl` passes every item on the final database of 65faff3 (4 of 111,967
+  compare points, u_event.p3_reserved[3] to [6], rest on 20,000 random cycles rather than a proof).
+- In `make signoff` of 65faff3, passed: lock, design, structure (7 of 7), equiv (6 of 6), placement, bench,
+  mutants, grid (7 of 7), crossings (9 of 9), parasitics, corners, exceptions, constrained, sdc, power and macros
+  (23 of 23). Not applicable:
+  antenna (the kit has no antenna rules), frozen and rebuilt.
 - Shift mode holds both resets inactive (review item R33).
-- Own checks on the final database of eceb3e5: the floorplan check passes keep-outs, macro orientation, pin sides,
-  scan chains (14 of 2,529 or 2,530 registers on clk_core, 2 of 440 on clk_fabric), routing layers, local density
-  and SLVT share (6.6%); the four-state reset check in Icarus finds all 9 control outputs known after reset;
-  the scan shift in Verilator passes all 16 chains after 5,124 shift cycles. Each own check was seen to fail on a
-  bad input.
+- Own checks on the final database of 65faff3: the floorplan check passes keep-outs, macro orientation, pin
+  sides, supply, scan chains (14 of 2,544 or 2,545 registers on clk_core, 2 of 438 on clk_fabric), routing layers,
+  local density and SLVT share (6.2%). Each own check was seen to fail on a bad input.
 - The floorplan check's supply item holds the power grid's bump file and the database to the supply target. It
-  passes on the placed database of 63258fd and fails on each bad bump file in tests/cases/ (`make check-floorplan
+  passes on the final database of 65faff3 and fails on each bad bump file in tests/cases/ (`make check-floorplan
   CHECK_BUMPS=tests/cases/bumps_45um_pitch.csv`, likewise `bumps_same_rail.csv`).
 
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: the mends of 65faff3 are not yet laid out past global routing, and no sign-off has
-  read them. At placement the core clock is at -70.5 ps (894 endpoints) against -42.3 ps with the RTL before, and after the
-  tree at -60.8 ps (864 endpoints) against -38.5 ps, with hold repaired to its 15 ps margin. Global routing left
-  827 overflow (663 before) and -240.1 ps after its repair (-155.2 ps before). The new
-  worst paths run from a DCBA register write through the discard hold to the slot scan's read address, from the
-  release start through the doorbell match to the ring urgency flags, and through the refill buffer's oldest-first
-  pick (runs/rtl_mends_run.rst).
-- Routing: one pass of detailed routing left 229,458 violations, spread over the cell rows (most end-of-line
-  keep-outs and shorts on M2 and M3), after global routing with 236 overflow (147 on M4). Sign-off `routing` counts
-  39,410 shorts, `lvs` 9,448 shorted nets and `drc` 24 rules beyond those of stock blocks (M4.AUX.3 2,486 markers,
-  M4.S.1 2,111, M4.S.2 1,609). Further passes and an ECO were not run.
-- Timing: sign-off setup slack is -550.2 ps at SS (u_ctx_cache.pipe_hit to u_trb_prefetch.bank_enable[1], 5,084
-  endpoints), -221.3 ps at TT and -32.8 ps at FF; hold -21.9 ps at FF on 71 scan inputs; output setup -121.9 ps to
-  scan_out[11]. Global routing alone took the worst path from -54.3 to -463.4 ps, with no repair on its
-  parasitics. On the same tree database, repair of slew, capacitance and setup after global routing, now in the
-  flow, took it to -159.9 ps; hold repair there stalled at -0.5 ps on one scan input and is left out
-  (runs/fixed_outline_signoff_run.rst). A clean build of 0962f49 with that repair reached -155.2 ps at global
-  routing and -268.5 ps (4,176 endpoints) in the flow's report after one routing pass, against -550.2 ps in the
-  run of eceb3e5; its sign-off did not run (runs/grt_repair_run.rst).
-- Electrical: 1,952 pins over the slew limit at SS (worst 0.946 ns against 0.32 ns) and 1 to 2 over capacitance.
-- Clock tree: 114.6 ps of skew and 450.1 ps of insertion routed at SS, against 80 and 350 (scripts/check_clock.tcl);
-  clock slew up to 126.5 ps against 60 ps at TT on 290 register clock pins (sign-off `clocks`). Port-register skew
-  passes.
-- IR drop: 4.70% on VDD (32.9 mV) and 4.15% on VSS at the typical corner against 2.4%, worst at the tag file, an
-  estimate resting on the assumed SRAM power. The maps and the drop by zone are in
-  runs/fixed_outline_signoff_run.rst: the drop builds up away from the bumps, in the band of sparse M5 and M7
-  straps between the data ways and the tag file, and at the SRAM supply nodes (the tag file's 32.9 mV). Since
-  8f9c3cf the M8 and M9 straps are twice as dense; no IR run has measured that yet. Sign-off `power` and `ir`
-  on the tree database of the clean build of 0962f49 stopped with an error, since the power check extracts the
-  routed nets and there were none; the routed database of that build came too late for them in the session
-  (runs/grt_repair_run.rst).
-- `rtl`: in the run of eceb3e5, 13 outputs and 21,217 register next states differ and 332 RTL registers have no
-  partner, because that synthesis merged and recoded registers. The synthesis of f852a5d keeps every register:
-  on its floorplan database the check passes all items, 4 next states decided on 20,000 random cycles rather
-  than proved. The row stays until a full run shows it on the final database.
-- Outline: the final database fills 56.005% of the core, 4.5 um2 over the floorplan check's bound of 56%. The
-  outline was sized from the run of d976c83; repair after routing will add cells.
-- Size: 199,050 cells after synthesis in the run, 200,362 with the synthesis of f852a5d and 202,436 with that of
-  65faff3, against 150,000 allowed.
-  The 36,290 flops (the plan estimated 16,000) and the 64- and 128-way read multiplexers of the prefetch ring
-  table and the event unit's tables hold most of them (runs/routing_memory.rst counts the gates by RTL line).
-  `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block stays at 16.
-- Mutant survivors (CI of 3e2cdf2): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
-  OR and the interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring
-  logic in control. doc/verification.rst gives the reasons, read from the RTL rather than proved.
-- hit_latency of `+test=virus` (666d25f) is 9 on the sign-off seed and 8 to 9 over seeds 1 to 20. Its phase with
-  rings of four 64-TRB segments at odd 16-byte offsets reaches 7 to 9 over the same seeds, against the run's limit of
-  11 there. In that phase the bench's protocol engine returns at most one completion a cycle, so almost all 64 tags
-  stay outstanding, and round-robin grants leave the last two free tags to doorbell rings
-  (doc/microarchitecture_lookup.rst).
-- `+test=virus` with seed 2 (`+verilator+seed+2`, alone or with `+verilator+rand+reset+2`) fails its moderation
-  check: interrupter 58 reads IMODC 4 where the bench expects at most 3. IMODC is reloaded by a ride on a completion
-  of its interrupter or by a queued reload operation, and under the virus load 2% to 5% of reloads come more than one
-  250 ns step after the message write, at most 312 to 468 cycles over seeds 1 to 20. The bench allows less than one
-  step for a counter near 0. The reload path is unchanged by 666d25f, and its parent fails the same way on seed 6
-  (interrupter 62).
+- Layout of the current RTL: 8a5c6ea is placed only (-78.0 ps, 883 endpoints, against -70.5 ps and 894 for
+  65faff3). The sign-off figures below are those of 65faff3, whose layout went through one pass of detailed
+  routing (runs/rtl_mends_run.rst).
+- Routing: global routing left 827 overflow (M4 481, M6 253) and one pass of detailed routing 235,572 violations,
+  spread over the cell rows. Sign-off `lvs` counts 9,177 shorts and `drc` fails 22 of its 25 items, with rules
+  beyond those of stock blocks (M4.AUX.3 2,779 markers, M4.S.1 2,161, M4.S.2 1,834, M5.S.2 459, M6.AUX.3 117 and
+  others). Further passes and an ECO were not run.
+- Timing: sign-off setup slack is -399.0 ps at SS (u_trb_prefetch.stage4_onehot to stage5_pointer, 6,724
+  endpoints, -1,025 ns in all) and -137.9 ps at TT (23 endpoints); hold -93.8 ps at FF (846 endpoints, -14.0 ns,
+  u_trb_prefetch.join_ring to fast_ring), -75.9 ps at TT and -57.1 ps at SS, the same in shift; output setup
+  -40.4 ps to scan_out[9]. The repair at global routing had reached -240.1 ps; the routed worst path loses most in
+  two long wires, and the spread of the tree doubled in routing, with no repair after it.
+- Electrical: 732 pins over the slew limit at SS (worst 1.511 ns against 0.32 ns, place18121/A), 370 at TT and 390
+  at FF, none over capacitance.
+- Clock tree: 211.5 ps of skew and 529.0 ps of insertion routed at SS in the flow report, against 80 and 350; clock
+  slew up to 168.8 ps against 60 ps at TT on 386 of 36,499 register clock pins, and the port registers' skew up to
+  94.6 ps against 58.8 ps (5 of 1,161 at FF), both in sign-off `clocks`.
+- IR drop: the sign-off IR check of 65faff3 gave 3.67% on VDD (25.7 mV worst, 5.7 mV mean) at the typical corner
+  against 2.4%, on the grid with the doubled M8 and M9 straps (8f9c3cf); its VSS half had not ended when this
+  README was written. On the grid before, the run of eceb3e5 gave 4.70% on VDD (32.9 mV) and 4.15% on VSS, worst
+  at the tag file (runs/fixed_outline_signoff_run.rst). Both are estimates resting on the assumed SRAM power.
+- Gate-level simulation: sign-off `gatesim` of 65faff3 passes 20 of 24. `+test=virus` failed from the third random
+  start on both netlists (hit latency 42, mended by 8a5c6ea), and `+test=reset_core` from the same start on a false
+  alarm of the bench's page-end fetch check, which did not allow a ring that starts at the first TRB of a page
+  (mended in the bench, 5621861). The RTL bench of 8a5c6ea still fails `+test=virus` from the second start, on
+  the moderation check below.
+- Coverage: sign-off `coverage` of 65faff3 stopped on `+test=virus` (hit latency 13 in its coverage build). On the
+  RTL of 666d25f it passes with 97.7% of lines and 96.8% of branches (`signoff run --only coverage`).
+- Interrupt moderation: `+test=virus` with seed 2 (`+verilator+seed+2`, alone or with `+verilator+rand+reset+2`)
+  fails its moderation check: interrupter 58 reads IMODC 4 where the bench expects at most 3. IMODC is reloaded by
+  a ride on a completion of its interrupter or by a queued reload operation, and under the virus load 2% to 5% of
+  reloads come more than one 250 ns step after the message write, at most 312 to 468 core cycles over seeds 1 to
+  20, against the front-end note's "about 130". One counter of the event unit times the queued reloads of all four
+  message slots, any slot's ride or accept restarts it, and the lowest slot is always taken first. The interface
+  gives no bound on the reload, and the bench's margin rests on the note; which of the two changes is not decided.
+  The RTL before 666d25f fails the same way on seed 6 (interrupter 62).
+- Four-state reset check: on the final netlist of 65faff3, 3 of the 9 control outputs are known after reset
+  (ahb_hreadyout and ahb_hresp unknown at the release, the AXI valids and desc_valid from about 400 ns); all 9
+  were known on the netlist of eceb3e5.
+- Outline: the final database of 65faff3 fills 56.5% of the core, over the floorplan check's bound of 56%.
+- Size: 202,110 cells as sign-off counts them in the run of 65faff3 (202,436 after synthesis, 201,759 for
+  8a5c6ea), against 150,000 allowed. The 36,499 flops (the plan estimated 16,000) and the 64- and 128-way read
+  multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
+  counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
+  stays at 16.
+- Mutant survivors (CI of 8a5c6ea): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
+  OR and the interrupter SRAM's enable stuck at 1, all over all modules. doc/verification.rst gives the reasons,
+  read from the RTL rather than proved.
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs, the beats read past them and
   interrupt message table reads. The 0.9815 of `+test=virus` comes from rings of one 64-slot segment, so one slot in
   64 is a Link TRB, and half of those Links end a 4 KB page, where nothing is read past them. In the window R
@@ -175,9 +178,10 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-passed on a clean checkout of 3e2cdf2 with an empty HOME in 49 minutes with 8 threads, while a flow run shared the
-machine, against the 20 minutes aimed at; the mutant check alone took 841 s. The bench's twelve runs took 44 to 48
-s together on that loaded machine, over the 40 s that the sign-off command asks for.
+passed on a clean checkout of 8a5c6ea with an empty HOME in 47 minutes with 8 threads, while a sign-off run and a
+flow run shared the machine, against the 20 minutes aimed at; the mutant check alone took 763 s. The bench's twelve
+runs took 41.7 to 49.3 s together in sign-off bench runs on the loaded machine during this change, over the 40 s
+that the sign-off command asks for.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
