@@ -78,6 +78,9 @@ Cap 25%, d6291cc         placement     -116.4    -60.6     --      --        -- 
 RTL mends, 65faff3       placement     -70.5     -15.6     --      --        --       45,239      rtl_mends_run.rst
 RTL mends, 65faff3       clock tree    -60.8     -13.2     15.0    --        --       47,698      rtl_mends_run.rst
 RTL mends, 65faff3       global route  -240.1    -562      -72.8   827       --       --          rtl_mends_run.rst
+RTL mends, 65faff3       detail route  -399.0    -1,016    --      --        235,572  --          rtl_mends_run.rst
+Fast-path join, d1be260  placement     -63.4     -9.3      --      --        --       --          rtl_mends_run.rst
+Tag reserve, 8a5c6ea     placement     -78.0     -20.4     --      --        --       --          rtl_mends_run.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after

@@ -158,3 +158,21 @@ The project's own checks on the same databases:
   ``ahb_hreadyout`` and ``ahb_hresp`` are unknown at the release, and the AXI valids and ``desc_valid`` from about
   400 ns. All 9 were known on the netlist of eceb3e5, so the cause lies in the RTL of 65faff3 or in its netlist;
   it is not yet found.
+
+Placement of the later RTL
+--------------------------
+
+The two later changes of the hit latency were placed with the same flow (``make grt THREADS=4`` in build folders
+of their own, on a machine shared with the sign-off run and the CI). Both runs were stopped or still running after
+the tree, so only placement and synthesis figures stand:
+
+=========================  ===================  =====================  ====================
+Figure                     65faff3              d1be260                8a5c6ea
+=========================  ===================  =====================  ====================
+Synthesis cells            202,436              202,303                201,759
+Placement WNS / TNS        -70.5 / -15.6        -63.4 / -9.3           -78.0 / -20.4
+Placement failing          894                  568                    883
+SLVT share after placing   3.7%                 3.6%                   3.8%
+=========================  ===================  =====================  ====================
+
+The tree of d1be260 reached -62.4 ps; that build was stopped in global routing when 666d25f came.
