@@ -163,8 +163,8 @@ Placement of the later RTL
 --------------------------
 
 The two later changes of the hit latency were placed with the same flow (``make grt THREADS=4`` in build folders
-of their own, on a machine shared with the sign-off run and the CI). Both runs were stopped or still running after
-the tree, so only placement and synthesis figures stand:
+of their own, on a machine shared with the sign-off run and the CI). Neither got past the tree, so only placement
+and synthesis figures stand:
 
 =========================  ===================  =====================  ====================
 Figure                     65faff3              d1be260                8a5c6ea
@@ -175,4 +175,5 @@ Placement failing          894                  568                    883
 SLVT share after placing   3.7%                 3.6%                   3.8%
 =========================  ===================  =====================  ====================
 
-The tree of d1be260 reached -62.4 ps; that build was stopped in global routing when 666d25f came.
+The tree of d1be260 reached -62.4 ps, and that build was stopped in global routing when 666d25f came. The build
+of 8a5c6ea was stopped in the tree stage when the AHB slave's reset term changed.
