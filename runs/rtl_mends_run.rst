@@ -134,6 +134,7 @@ clocks         open      clock slew 168.8 ps at TT on 386 register pins; port-re
 sdc            pass      23 of 23
 power          pass      4 of 4
 macros         pass      23 of 23
+ir             open      3.67% on VDD, 3.24% on VSS against 2.4%
 =============  ========  ==========================================================================================
 
 The hold misses at FF start at the fast-path queue's ring registers of the prefetch unit (``join_ring`` to
@@ -143,9 +144,16 @@ the reset_core failure is the bench's page-end fetch check, which did not allow 
 TRB of a page after the core reset (mended in the bench, 5621861). The sum of the instance powers that the power
 check wrote (``power/instances.tsv``) is 85.5 mW, of which each SRAM gives 2.4 to 2.6 mW and the tag file 4.7 mW.
 
-The IR check on VDD gave a worst drop of 25.7 mV (3.67%) against 16.8 mV, with a mean of 5.7 mV, on the grid with
-the doubled M8 and M9 straps; the run of eceb3e5 gave 32.9 mV (4.70%) on the grid before. The VSS half of the IR
-check, routing, goals and the record had not ended.
+The IR check gave a worst drop of 25.7 mV (3.67%) on VDD, with a mean of 5.7 mV, and 22.7 mV (3.24%) on VSS,
+against 16.8 mV, both at the tag file ``u_ctx_cache.u_tags`` (78.5, 156.5 um), on the grid with the doubled M8
+and M9 straps. The run of eceb3e5 gave 32.9 mV (4.70%) and 29.1 mV (4.15%) on the grid before. The routing check,
+goals and the record had not ended when this record was written.
+
+::
+
+  OPEN  ir           0 of 2 items passed, 7933 s
+          fail drop/VDD: 3.67 % (at most 2.4), 25.7 mV at u_ctx_cache.u_tags.u_macro (78.484, 156.48)
+          fail drop/VSS: 3.2416 % (at most 2.4), 22.7 mV at u_ctx_cache.u_tags.u_macro (78.484, 156.48)
 
 The project's own checks on the same databases:
 

@@ -17,10 +17,9 @@ blue, and the M8 and M9 supply straps red (VDD) and green (VSS). The core is 318
 **The design is not signed off.** `make signoff` of 65faff3 ran on a build folder that had taken 65faff3 from
 synthesis through global routing, one pass of detailed routing, the GDS and the hand-off views, and then every
 check of the sign-off command in both modes (`func` and `shift`) at SS, TT and FF. When this README was written,
-27 checks had a verdict: 16 passed, 6 were open under signoff/pending, 3 were not applicable, coverage stopped on
+28 checks had a verdict: 16 passed, 7 were open under signoff/pending, 3 were not applicable, coverage stopped on
 a run that fails in its build (hit latency, since mended), and gatesim failed; `rtl` passed every item of its own and
-failed only on a pending row with nothing left to hold. The routing, IR (VDD done, VSS running), goals and record
-checks had not ended. Detailed routing ran one unrepaired pass,
+failed only on a pending row with nothing left to hold. The routing, goals and record checks had not ended. Detailed routing ran one unrepaired pass,
 so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is four times the planned cell count.
 The design is flat, so the sign-off command's flat timing is the sign-off timing.
 
@@ -53,7 +52,7 @@ M8 and M9 straps.
 | SLVT share | at most 32% of cells | 3.7% after placement, 6.2% routed | runs/rtl_mends_run.rst |
 | Core clock skew / insertion | 80 ps / 350 ps | 102.5 / 498.4 ps after the tree, 211.5 / 529.0 ps routed in the flow report (open) | runs/rtl_mends_run.rst |
 | Supply | 50 um bumps, checkerboard, no other feed | 6 x 5 bumps (15 a rail) 50.000 um apart in a checkerboard, centred on the die; VDD and VSS pins only on M9 under the bumps, none on the die edge (supply item of scripts/check_floorplan.tcl, pass on the final database of 65faff3) | runs/rtl_mends_run.rst |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 3.67% on VDD (25.7 mV) in sign-off of 65faff3 on the doubled M8 and M9 straps, VSS not yet judged; 4.70% on VDD and 4.15% on VSS on the grid before (eceb3e5); estimates resting on the assumed SRAM power (open) | runs/rtl_mends_run.rst |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 3.67% on VDD (25.7 mV) and 3.24% on VSS (22.7 mV) in sign-off of 65faff3 on the doubled M8 and M9 straps, worst at the tag file; 4.70% and 4.15% on the grid before (eceb3e5); estimates resting on the assumed SRAM power (open) | runs/rtl_mends_run.rst |
 | Power at the virus load | no limit; it drives the IR analysis | sign-off `power` passes for 65faff3; its instance powers sum to 85.5 mW (107.08 mW in the run of eceb3e5) | runs/rtl_mends_run.rst |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9815 with a Link TRB in every 64 ring slots (open) | `+test=virus` |
@@ -132,10 +131,11 @@ project's scripts:
 - Clock tree: 211.5 ps of skew and 529.0 ps of insertion routed at SS in the flow report, against 80 and 350; clock
   slew up to 168.8 ps against 60 ps at TT on 386 of 36,499 register clock pins, and the port registers' skew up to
   94.6 ps against 58.8 ps (5 of 1,161 at FF), both in sign-off `clocks`.
-- IR drop: the sign-off IR check of 65faff3 gave 3.67% on VDD (25.7 mV worst, 5.7 mV mean) at the typical corner
-  against 2.4%, on the grid with the doubled M8 and M9 straps (8f9c3cf); its VSS half had not ended when this
-  README was written. On the grid before, the run of eceb3e5 gave 4.70% on VDD (32.9 mV) and 4.15% on VSS, worst
-  at the tag file (runs/fixed_outline_signoff_run.rst). Both are estimates resting on the assumed SRAM power.
+- IR drop: the sign-off IR check of 65faff3 gave 3.67% on VDD (25.7 mV worst, 5.7 mV mean) and 3.24% on VSS
+  (22.7 mV) at the typical corner against 2.4%, on the grid with the doubled M8 and M9 straps (8f9c3cf), worst at
+  the tag file u_ctx_cache.u_tags. On the grid before, the run of eceb3e5 gave 4.70% on VDD (32.9 mV) and 4.15% on
+  VSS, worst at the same macro (runs/fixed_outline_signoff_run.rst). Both are estimates resting on the assumed
+  SRAM power.
 - Gate-level simulation: sign-off `gatesim` of 65faff3 passes 20 of 24. `+test=virus` failed from the third random
   start on both netlists (hit latency 42, mended by 8a5c6ea), and `+test=reset_core` from the same start on a false
   alarm of the bench's page-end fetch check, which did not allow a ring that starts at the first TRB of a page
