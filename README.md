@@ -17,7 +17,7 @@ blue, and the M8 and M9 supply straps red (VDD) and green (VSS). The core is 318
 **The design is not signed off.** `make signoff` of 65faff3 ran on a build folder that had taken 65faff3 from
 synthesis through global routing, one pass of detailed routing, the GDS and the hand-off views, and then every
 check of the sign-off command in both modes (`func` and `shift`) at SS, TT and FF. When this README was written,
-28 checks had a verdict: 16 passed, 7 were open under signoff/pending, 3 were not applicable, coverage stopped on
+29 checks had a verdict: 16 passed, 7 were open under signoff/pending, 3 were not applicable, coverage stopped on
 a run that fails in its build (hit latency, since mended), and gatesim failed; `rtl` passed every item of its own and
 failed only on a pending row with nothing left to hold. The routing, goals and record checks had not ended. Detailed routing ran one unrepaired pass,
 so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is four times the planned cell count.
