@@ -140,6 +140,11 @@ module ahb_slave
         endcase
       end
     end
+
+    // Every branch above already gives 1 here. The term is repeated without the phase, so that the flop leaves
+    // an unknown start under reset in four-state simulation, where the phase decode would keep it unknown.
+    if (reset && !transfer)
+      ahb_hreadyout <= 1'b1;
   end
 
   // Address phase fields, kept for the data phase
