@@ -30,8 +30,10 @@ request and acknowledge reached their synchronizers through a decode, the ports 
 AXI writes still had no B, a doorbell meeting the let-go of its ring was lost, and the refill write buffer could
 starve a beat. It changed again at 8a5c6ea for the hit latency under the virus load: a doorbell that finds the
 fast-path queue full keeps its ring on the fast path (d1be260), and round-robin grants leave the last two free tags
-to fast-path rings (666d25f). The layout and sign-off figures below are those of 65faff3. The RTL of 8a5c6ea has
-been synthesized (201,759 cells) and placed (-78.0 ps, 883 failing endpoints) and has no later figure.
+to fast-path rings (666d25f). At 921415c the AHB slave's reset term of hreadyout no longer reads the phase, an
+equivalent change that lets the four-state reset check see the outputs known. The layout and sign-off figures
+below are those of 65faff3. The RTL of 8a5c6ea was placed (-78.0 ps, 883 failing endpoints), and that of 921415c
+is synthesized only (202,854 cells).
 
 ## Targets and results
 
@@ -114,7 +116,8 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: 8a5c6ea is placed only (-78.0 ps, 883 endpoints, against -70.5 ps and 894 for
+- Layout of the current RTL: 921415c is synthesized only (202,854 cells), and 8a5c6ea, which differs from it in
+  the AHB slave's equivalent reset term, was placed (-78.0 ps, 883 endpoints, against -70.5 ps and 894 for
   65faff3). The sign-off figures below are those of 65faff3, whose layout went through one pass of detailed
   routing (runs/rtl_mends_run.rst).
 - Routing: global routing left 827 overflow (M4 481, M6 253) and one pass of detailed routing 235,572 violations,
@@ -152,8 +155,10 @@ project's scripts:
   gives no bound on the reload, and the bench's margin rests on the note; which of the two changes is not decided.
   The RTL before 666d25f fails the same way on seed 6 (interrupter 62).
 - Four-state reset check: on the final netlist of 65faff3, 3 of the 9 control outputs are known after reset
-  (ahb_hreadyout and ahb_hresp unknown at the release, the AXI valids and desc_valid from about 400 ns); all 9
-  were known on the netlist of eceb3e5.
+  (ahb_hreadyout and ahb_hresp unknown at the release, the AXI valids and desc_valid from about 400 ns). The AHB
+  slave's reset branch tested the phase, which synthesis no longer recodes since 910a168, so the unknown phase
+  kept hreadyout unknown in four-state simulation. With the equivalent change of 921415c, the synthesized netlist
+  gives 9 of 9; no final netlist of it exists yet.
 - Outline: the final database of 65faff3 fills 56.5% of the core, over the floorplan check's bound of 56%.
 - Size: 202,110 cells as sign-off counts them in the run of 65faff3 (202,436 after synthesis, 201,759 for
   8a5c6ea), against 150,000 allowed. The 36,499 flops (the plan estimated 16,000) and the 64- and 128-way read
