@@ -47,7 +47,7 @@ M8 and M9 straps.
 | Core clock at SS | 850 MHz, WNS >= 0 | -399.0 ps at SS in sign-off of 65faff3, 6,724 of 75,581 endpoints, -1,025 ns in all, after one unrepaired routing pass; -70.5 ps at placement, -60.8 ps after the tree, -240.1 ps after the repair at global routing; -78.0 ps at placement of 8a5c6ea (open) | runs/rtl_mends_run.rst |
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +850.9 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/rtl_mends_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin (11,332 buffers); in sign-off -93.8 ps at FF on 846 endpoints (u_trb_prefetch.join_ring to fast_ring), -75.9 ps at TT and -57.1 ps at SS, after one routing pass with no repair (open) | runs/rtl_mends_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 202,436 after synthesis of 65faff3, 202,110 as sign-off counts them; 201,759 after synthesis of 8a5c6ea (open) | runs/rtl_mends_run.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,436 after synthesis of 65faff3, 202,110 as sign-off counts them; 201,759 after synthesis of 8a5c6ea and 202,854 of 921415c (open) | runs/rtl_mends_run.rst |
 | Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53.0% after placement, 56.5% in the final database of 65faff3 (open by 0.5 points) | runs/rtl_mends_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database of 65faff3) | runs/rtl_mends_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 827 global-routing overflow, 235,572 violations after one detailed-routing pass (open) | runs/rtl_mends_run.rst |
@@ -161,7 +161,7 @@ project's scripts:
   gives 9 of 9; no final netlist of it exists yet.
 - Outline: the final database of 65faff3 fills 56.5% of the core, over the floorplan check's bound of 56%.
 - Size: 202,110 cells as sign-off counts them in the run of 65faff3 (202,436 after synthesis, 201,759 for
-  8a5c6ea), against 150,000 allowed. The 36,499 flops (the plan estimated 16,000) and the 64- and 128-way read
+  8a5c6ea and 202,854 for 921415c), against 150,000 allowed. The 36,499 flops (the plan estimated 16,000) and the 64- and 128-way read
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
   stays at 16.
