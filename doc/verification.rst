@@ -369,7 +369,9 @@ Limits
   - the fill request held at 0 in the context cache's job-ring logic only skips a load of the ring number that every
     ring fill repeats before using it. The ring number is loaded under the same conditions in the cycle that a ring
     fill starts, and it is read only when that fill ends, so no output changes. The mutant check of 8a5c6ea
-    proved this mutant equivalent and drew another in its place, and caught 20 of 20 in control logic.
+    proved this mutant equivalent and drew another in its place (20 of 20 in control logic). In the check of
+    921415c, on a loaded machine, the proof did not end within its time, and the mutant stayed a survivor (19 of
+    20).
 
   The credit-count mutant holds bit 2 of the grant count of function 12 at 0 (rtl/arbiter.sv, line 321), so the
   count wraps from 3 to 0 and a function of weight 4 or more never runs out of grants in a round. No check of the

@@ -61,7 +61,7 @@ M8 and M9 straps.
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 9 on the sign-off seed, 8 to 9 over seeds 1 to 20; 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
 | Coverage | 90% of lines and branches | 97.7% of lines, 96.8% of branches in sign-off `coverage` of 666d25f | `signoff run --only coverage` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | CI of 8a5c6ea |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30); 100% (20 of 20) in the CI of 8a5c6ea, 95% (19 of 20) in that of 921415c, where the proof that the job-ring mutant changes no output did not end in time | CI of 8a5c6ea and 921415c |
 | Gate-level simulation | bench on the synthesized and final netlists | 20 of 24 in sign-off of 65faff3: virus and reset_core fail from the third random start on both netlists (since mended); the RTL of 8a5c6ea fails virus from the second start on the moderation check (open) | runs/rtl_mends_run.rst |
 
 ## Status
@@ -92,7 +92,8 @@ Closed:
 - Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16. `+test=fence` bounds each
   open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
   1 to 80.
-- Mutants pass and run in CI: 27 of 30 over all modules and 20 of 20 in control logic (CI of 8a5c6ea). The
+- Mutants pass and run in CI: 27 of 30 over all modules and 19 or 20 of 20 in control logic (CI of 8a5c6ea and
+  921415c). The
   credit-bit mutant of the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while
   another function holds TRBs in both prefetch banks.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views. Detailed routing
@@ -165,8 +166,9 @@ project's scripts:
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
   stays at 16.
-- Mutant survivors (CI of 8a5c6ea): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
-  OR and the interrupter SRAM's enable stuck at 1, all over all modules. doc/verification.rst gives the reasons,
+- Mutant survivors (CI of 921415c): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
+  OR and the interrupter SRAM's enable stuck at 1 over all modules, and the fill request in the cache's job-ring
+  logic in control, which the CI of 8a5c6ea proved equivalent and that of 921415c left undecided. doc/verification.rst gives the reasons,
   read from the RTL rather than proved.
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs, the beats read past them and
   interrupt message table reads. The 0.9815 of `+test=virus` comes from rings of one 64-slot segment, so one slot in
