@@ -19,8 +19,9 @@ synthesis through global routing, one pass of detailed routing, the GDS and the 
 check of the sign-off command in both modes (`func` and `shift`) at SS, TT and FF. When this README was written,
 29 checks had a verdict: 16 passed, 7 were open under signoff/pending, 3 were not applicable, coverage stopped on
 a run that fails in its build (hit latency, since mended), and gatesim failed; `rtl` passed every item of its own and
-failed only on a pending row with nothing left to hold. The routing, goals and record checks had not ended. Detailed routing ran one unrepaired pass,
-so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is four times the planned cell count.
+failed only on a pending row with nothing left to hold. The routing, goals and record checks had not ended.
+Detailed routing ran one unrepaired pass, so routing, DRC, LVS and routed timing fail by wide margins, and the
+netlist is four times the planned cell count.
 The design is flat, so the sign-off command's flat timing is the sign-off timing.
 
 The RTL was frozen at 5f8cc21 and changed at 65faff3, because tests at the ports found seven defects: endpoint
@@ -37,10 +38,9 @@ is synthesized only (202,854 cells).
 
 ## Targets and results
 
-Layout and sign-off figures come from the clean build of 65faff3 and its `make signoff` (runs/rtl_mends_run.rst),
-bench, goal and mutant figures from `make ci` of 8a5c6ea, and IR and power figures from the `make signoff` run of
-eceb3e5 (runs/fixed_outline_signoff_run.rst), the last whose power and IR checks ran, on the grid before the denser
-M8 and M9 straps.
+Layout, sign-off, power and IR figures come from the clean build of 65faff3 and its `make signoff`
+(runs/rtl_mends_run.rst), and bench, goal and mutant figures from `make ci` of 8a5c6ea and 921415c. Figures of
+earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
