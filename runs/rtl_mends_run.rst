@@ -100,8 +100,12 @@ after it.
 Sign-off
 --------
 
-``make signoff`` ran the sign-off command with 12 jobs on the final database and views. The checks that had a
-verdict when this record was written, in the order they ended:
+``make signoff`` ran the sign-off command with 12 jobs on the final database and views, in 2 h 48 min. Every
+check reached a verdict, in the order below::
+
+  SIGNOFF FAIL alshain_xhci (not signed off): 16 passed; failed: coverage, gatesim, rtl; open: size, routing, ir,
+  drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 
 =============  ========  ==========================================================================================
 Check          Verdict   Figures
@@ -135,19 +139,21 @@ sdc            pass      23 of 23
 power          pass      4 of 4
 macros         pass      23 of 23
 ir             open      3.67% on VDD, 3.24% on VSS against 2.4%
+routing        open      42 of 46 items fail; 41,201 shorts, most markers end-of-line keep-outs on M2 (41,841)
+goals          open      descriptor_rate 0.9811, hit_latency 11 (9 with the RTL of 8a5c6ea)
+record         n/a       19 figures written to runs/signoff.csv
 =============  ========  ==========================================================================================
 
 The hold misses at FF start at the fast-path queue's ring registers of the prefetch unit (``join_ring`` to
 ``fast_ring``); hold repair met its margin after the tree, and the routed tree spreads twice as far. The two
 bench failures in gatesim come from the third random start. The hit latency is mended in the RTL of 8a5c6ea, and
 the reset_core failure is the bench's page-end fetch check, which did not allow a ring that starts at the first
-TRB of a page after the core reset (mended in the bench, 5621861). The sum of the instance powers that the power
-check wrote (``power/instances.tsv``) is 85.5 mW, of which each SRAM gives 2.4 to 2.6 mW and the tag file 4.7 mW.
+TRB of a page after the core reset (mended in the bench, 5621861). The power at the virus load is 107.46 mW
+(``power_mw`` in runs/signoff.csv), against 107.08 mW in the run of eceb3e5.
 
 The IR check gave a worst drop of 25.7 mV (3.67%) on VDD, with a mean of 5.7 mV, and 22.7 mV (3.24%) on VSS,
 against 16.8 mV, both at the tag file ``u_ctx_cache.u_tags`` (78.5, 156.5 um), on the grid with the doubled M8
-and M9 straps. The run of eceb3e5 gave 32.9 mV (4.70%) and 29.1 mV (4.15%) on the grid before. The routing check,
-goals and the record had not ended when this record was written.
+and M9 straps. The run of eceb3e5 gave 32.9 mV (4.70%) and 29.1 mV (4.15%) on the grid before.
 
 ::
 

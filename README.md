@@ -16,12 +16,12 @@ blue, and the M8 and M9 supply straps red (VDD) and green (VSS). The core is 318
 
 **The design is not signed off.** `make signoff` of 65faff3 ran on a build folder that had taken 65faff3 from
 synthesis through global routing, one pass of detailed routing, the GDS and the hand-off views, and then every
-check of the sign-off command in both modes (`func` and `shift`) at SS, TT and FF. When this README was written,
-29 checks had a verdict: 16 passed, 7 were open under signoff/pending, 3 were not applicable, coverage stopped on
-a run that fails in its build (hit latency, since mended), and gatesim failed; `rtl` passed every item of its own and
-failed only on a pending row with nothing left to hold. The routing, goals and record checks had not ended.
-Detailed routing ran one unrepaired pass, so routing, DRC, LVS and routed timing fail by wide margins, and the
-netlist is four times the planned cell count.
+check of the sign-off command in both modes (`func` and `shift`) at SS, TT and FF. Every check reached a verdict:
+SIGNOFF FAIL, with 16 checks passed, 9 open under signoff/pending, 6 not applicable and 3 failed. Coverage stopped
+on a run that fails in its build and gatesim failed on two runs from one random start (both since mended), and
+`rtl` passed every item of its own and failed only on a pending row with nothing left to hold. Detailed routing ran
+one unrepaired pass, so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is four times the
+planned cell count.
 The design is flat, so the sign-off command's flat timing is the sign-off timing.
 
 The RTL was frozen at 5f8cc21 and changed at 65faff3, because tests at the ports found seven defects: endpoint
@@ -55,7 +55,7 @@ earlier runs are named by their commit.
 | Core clock skew / insertion | 80 ps / 350 ps | 102.5 / 498.4 ps after the tree, 211.5 / 529.0 ps routed in the flow report (open) | runs/rtl_mends_run.rst |
 | Supply | 50 um bumps, checkerboard, no other feed | 6 x 5 bumps (15 a rail) 50.000 um apart in a checkerboard, centred on the die; VDD and VSS pins only on M9 under the bumps, none on the die edge (supply item of scripts/check_floorplan.tcl, pass on the final database of 65faff3) | runs/rtl_mends_run.rst |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 3.67% on VDD (25.7 mV) and 3.24% on VSS (22.7 mV) in sign-off of 65faff3 on the doubled M8 and M9 straps, worst at the tag file; 4.70% and 4.15% on the grid before (eceb3e5); estimates resting on the assumed SRAM power (open) | runs/rtl_mends_run.rst |
-| Power at the virus load | no limit; it drives the IR analysis | sign-off `power` passes for 65faff3; its instance powers sum to 85.5 mW (107.08 mW in the run of eceb3e5) | runs/rtl_mends_run.rst |
+| Power at the virus load | no limit; it drives the IR analysis | 107.46 mW in sign-off `power` of 65faff3 (107.08 mW in the run of eceb3e5) | runs/rtl_mends_run.rst, runs/signoff.csv |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9815 with a Link TRB in every 64 ring slots (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
@@ -104,7 +104,8 @@ Closed:
   compare points, u_event.p3_reserved[3] to [6], rest on 20,000 random cycles rather than a proof).
 - In `make signoff` of 65faff3, passed: lock, design, structure (7 of 7), equiv (6 of 6), placement, bench,
   mutants, grid (7 of 7), crossings (9 of 9), parasitics, corners, exceptions, constrained, sdc, power and macros
-  (23 of 23). Not applicable:
+  (23 of 23). Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and record
+  (19 figures written to runs/signoff.csv). Not applicable:
   antenna (the kit has no antenna rules), frozen and rebuilt.
 - Shift mode holds both resets inactive (review item R33).
 - Own checks on the final database of 65faff3: the floorplan check passes keep-outs, macro orientation, pin
@@ -122,7 +123,8 @@ project's scripts:
   65faff3). The sign-off figures below are those of 65faff3, whose layout went through one pass of detailed
   routing (runs/rtl_mends_run.rst).
 - Routing: global routing left 827 overflow (M4 481, M6 253) and one pass of detailed routing 235,572 violations,
-  spread over the cell rows. Sign-off `lvs` counts 9,177 shorts and `drc` fails 22 of its 25 items, with rules
+  spread over the cell rows. Sign-off `routing` counts 41,201 shorts and fails 42 of its 46 items (most
+  end-of-line keep-outs on M2, 41,841 markers), `lvs` counts 9,177 shorts and `drc` fails 22 of its 25 items, with rules
   beyond those of stock blocks (M4.AUX.3 2,779 markers, M4.S.1 2,161, M4.S.2 1,834, M5.S.2 459, M6.AUX.3 117 and
   others). Further passes and an ECO were not run.
 - Timing: sign-off setup slack is -399.0 ps at SS (u_trb_prefetch.stage4_onehot to stage5_pointer, 6,724
