@@ -187,8 +187,9 @@ The test command, which `.ci/run` calls, is:
 
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. It
-passed on a clean checkout of 8a5c6ea with an empty HOME in 47 minutes with 8 threads, while a sign-off run and a
-flow run shared the machine, against the 20 minutes aimed at; the mutant check alone took 763 s. The bench's twelve
+passed on a clean checkout of the tree of 921415c with an empty HOME in 51 minutes with 8 threads (47 minutes for
+8a5c6ea), while a sign-off run and a flow run shared the machine, against the 20 minutes aimed at; the mutant check
+alone took 940 s. Later commits change documents and run records only. The bench's twelve
 runs took 41.7 to 49.3 s together in sign-off bench runs on the loaded machine during this change, over the 40 s
 that the sign-off command asks for.
 
