@@ -110,7 +110,8 @@ Closed:
 - Shift mode holds both resets inactive (review item R33).
 - Own checks on the final database of 65faff3: the floorplan check passes keep-outs, macro orientation, pin
   sides, supply, scan chains (14 of 2,544 or 2,545 registers on clk_core, 2 of 438 on clk_fabric), routing layers,
-  local density and SLVT share (6.2%). Each own check was seen to fail on a bad input.
+  local density and SLVT share (6.2%), and the scan shift in Verilator passes all 16 chains after 5,154 shift
+  cycles. Each own check was seen to fail on a bad input.
 - The floorplan check's supply item holds the power grid's bump file and the database to the supply target. It
   passes on the final database of 65faff3 and fails on each bad bump file in tests/cases/ (`make check-floorplan
   CHECK_BUMPS=tests/cases/bumps_45um_pitch.csv`, likewise `bumps_same_rail.csv`).
