@@ -88,6 +88,8 @@ Fair offer, b396ebb      clock tree    -68.6     -35.7     -4.6    --        -- 
 Caps 4/5, b396ebb        placement     -65.7     -36.0     --      --        --       --          fair_offer_run.rst
 Padding 24, b396ebb      placement     -80.0     -11.8     --      --        --       --          fair_offer_run.rst
 Neighbour caps, b396ebb  placement     -81.7     -27.8     --      --        --       --          fair_offer_run.rst
+Fair offer, b396ebb      global route  -377.2    -738      -65.9   695       --       --          fair_offer_run.rst
+Fair offer, b396ebb      detail route  -474.1    -972      --      --        244,423  --          fair_offer_run.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after

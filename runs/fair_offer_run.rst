@@ -55,6 +55,96 @@ Layout of b396ebb
 ``make grt THREADS=8`` from a clean build folder, while the CI of 563eb57 shared the machine. Synthesis gave
 202,353 cells.
 
+==============================  =====================  =====================
+Figure                          65faff3                b396ebb
+==============================  =====================  =====================
+Synthesis cells                 202,436                202,353
+Placement WNS / TNS / failing   -70.5 / -15.6 / 894    -62.5 / -8.9 / 619
+Placement design area           45,239 um2 (53%)       45,224 um2 (53%)
+Clock tree WNS / TNS / failing  -60.8 / -13.2 / 864    -68.6 / -35.7 / 1,953
+Clock tree, hold                15.0 ps margin met     -4.6 ps, margin not met
+Hold buffers                    11,332                 12,723
+Tree at SS (ps)                 395.9 to 498.4         383.7 to 524.0
+Clock tree design area          47,698 um2 (56%)       47,890 um2 (57%)
+==============================  =====================  =====================
+
+The tree stage took 42 minutes (6.4 GB peak). Hold repair stopped at -4.6 ps on ``u_axi_master.r_data[65]``, and
+the tree spreads 140.3 ps at SS against 102.5 ps for 65faff3. Global routing was started again after the
+floorplan check below had been settled, on the same tree database.
+
+Routing of b396ebb
+------------------
+
+Global routing was run again on the tree database above with ``make grt THREADS=8``, then one pass of detailed
+routing with ``make route DRT_STEPS=1 THREADS=10``, as for 65faff3. The run shared the machine with a testbench
+build of three threads.
+
+.. image:: fair_offer_routed.png
+
+The picture is the final database: SRAMs orange, registers dark blue, fillers light blue, and the M8 and M9 straps
+red (VDD) and green (VSS).
+
+==============================  =====================  =====================
+Figure                          65faff3                b396ebb
+==============================  =====================  =====================
+Overflow                        827 (M4 481, M6 253)   695 (M4 413, M6 175)
+WNS / TNS, no repair            -356.2 / -482          -508.9 / -955
+Slew and cap pins, no repair    941                    893
+Buffers on slew nets            626 on 377 nets        636 on 374 nets
+WNS / TNS after repair          -240.1 / -562          -377.2 / -738
+Slew and cap pins left          108                    85
+Hold (estimate)                 -72.8                  -65.9
+Stage time, peak memory         74 min, 10.0 GB        70 min, 10.0 GB
+Violations after one pass       235,572                244,423
+Routed WNS / TNS / failing      -399.0 / -1,016 /      -474.1 / -972 / 7,295
+                                6,707
+Routed tree at SS (ps)          317.5 to 529.0         330.9 to 539.8
+Routing stage time, peak        99 min, 44.5 GB        106 min, 45.6 GB
+==============================  =====================  =====================
+
+WNS and TNS in ps and ns at SS from the flow's own reports. Global routing left less overflow than in the run of
+65faff3, but its setup repair, which works on the worst endpoints only, stopped at -377.2 ps on the prefetch
+unit's fast-path flags. Its iterations worked mostly on the ring table's pointer registers (``g_ring[64]``,
+``g_ring[47]`` and ``g_ring[11]``, bit 55 of ``pointer_q``), and the worst slack it printed swung from -481.9 ps
+to -787.3 ps and back before it ended.
+
+The routed worst path runs inside the prefetch unit, from ``ring_eligible[81]`` to ``fast_ready[37]``, through
+34 cells. Four of them take 121 to 158 ps each, driving long routed wires (``_296594_``, ``_296756_``,
+``place18859`` and ``_343651_``), and the launching register's clock arrives 41 ps after the capturing one's,
+after the reconvergence pessimism is taken off. The failing paths, grouped by the units at their ends (count,
+worst slack in ps):
+
+::
+
+  clk_core     u_trb_prefetch   u_trb_prefetch      5547    -474.1  ring_eligible[81] -> fast_ready[37]
+  clk_core     u_trb_prefetch   u_lookup              66    -361.3  current_out[111] -> alloc_start_ring[0]
+  clk_core     u_lookup         u_trb_prefetch       104    -342.3  engine_doorbell_valid -> ring_urgent[47]
+  clk_core     u_lookup         u_lookup              59    -322.7  engine_doorbell_valid -> candidate_onehot[15]
+  clk_core     u_axi_master     u_trb_prefetch       106    -299.5  rd_resp_user[7] -> held_active
+
+Local density
+-------------
+
+``make ci`` of 563eb57 failed in its floorplan check: the 10 um bins that hold the padded doorbell, port-remap and
+moderation-counter registers averaged 49.2% against 48.0% over the free core, where 921415c had 46.3%. Three
+placements of b396ebb, each with one flow change, left it where it was:
+
+=========================================  ======================  ======================
+Change                                     Local / average         WNS / TNS / failing
+=========================================  ======================  ======================
+none (flow of 65faff3)                     49.2% / 48.0%           -62.5 / -8.9 / 619
+bin caps at four fifths of the average     49.1% / 48.1%           -65.7 / -36.0 / 1,492
+24 sites of padding instead of 16          49.1% / 48.0%           -80.0 / -11.8 / 701
+caps on the neighbouring bins as well      49.3% / 48.1%           -81.7 / -27.8 / 918
+=========================================  ======================  ======================
+
+A fourth, capping the bins where the timing-driven pass left the registers and resuming placement, did nothing,
+because the placer skips an incremental run once every instance is placed. The caps act on global placement,
+and the timing-driven pass then moves the registers out of the capped bins. The densest of their bins (60% to
+67%) lie in x 130 to 170 um and y 50 to 80 um, among the FN_DROPPED counters and the port-remap registers, and
+leaving the FN_DROPPED counters and the register read data out of the set gives 49.4%. The miss is listed in signoff/pending under
+``local-density``, and the flow stays as it was.
+
 ECO trial on the routed database of 65faff3
 -------------------------------------------
 
@@ -83,43 +173,3 @@ the figure after it is optimistic. The router stopped on a pin that the repair d
 trap of an ECO route on a routed block: the wires of such nets must be destroyed so that the router accesses the
 pin again. An ECO stage therefore needs that step, a second extraction after the route, and a repair loop that
 judges the new nets on their routes.
-
-==============================  =====================  =====================
-Figure                          65faff3                b396ebb
-==============================  =====================  =====================
-Synthesis cells                 202,436                202,353
-Placement WNS / TNS / failing   -70.5 / -15.6 / 894    -62.5 / -8.9 / 619
-Placement design area           45,239 um2 (53%)       45,224 um2 (53%)
-Clock tree WNS / TNS / failing  -60.8 / -13.2 / 864    -68.6 / -35.7 / 1,953
-Clock tree, hold                15.0 ps margin met     -4.6 ps, margin not met
-Hold buffers                    11,332                 12,723
-Tree at SS (ps)                 395.9 to 498.4         383.7 to 524.0
-Clock tree design area          47,698 um2 (56%)       47,890 um2 (57%)
-==============================  =====================  =====================
-
-The tree stage took 42 minutes (6.4 GB peak). Hold repair stopped at -4.6 ps on ``u_axi_master.r_data[65]``, and
-the tree spreads 140.3 ps at SS against 102.5 ps for 65faff3. Global routing was started again after the
-floorplan check below had been settled, on the same tree database.
-
-Local density
--------------
-
-``make ci`` of 563eb57 failed in its floorplan check: the 10 um bins that hold the padded doorbell, port-remap and
-moderation-counter registers averaged 49.2% against 48.0% over the free core, where 921415c had 46.3%. Three
-placements of b396ebb, each with one flow change, left it where it was:
-
-=========================================  ======================  ======================
-Change                                     Local / average         WNS / TNS / failing
-=========================================  ======================  ======================
-none (flow of 65faff3)                     49.2% / 48.0%           -62.5 / -8.9 / 619
-bin caps at four fifths of the average     49.1% / 48.1%           -65.7 / -36.0 / 1,492
-24 sites of padding instead of 16          49.1% / 48.0%           -80.0 / -11.8 / 701
-caps on the neighbouring bins as well      49.3% / 48.1%           -81.7 / -27.8 / 918
-=========================================  ======================  ======================
-
-A fourth, capping the bins where the timing-driven pass left the registers and resuming placement, did nothing,
-because the placer skips an incremental run once every instance is placed. The caps act on global placement,
-and the timing-driven pass then moves the registers out of the capped bins. The densest of their bins (60% to
-67%) lie in x 130 to 170 um and y 50 to 80 um, among the FN_DROPPED counters and the port-remap registers, and
-leaving the FN_DROPPED counters and the register read data out of the set gives 49.4%. The miss is listed in signoff/pending under
-``local-density``, and the flow stays as it was.

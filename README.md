@@ -38,7 +38,8 @@ allocation engine busy, because the allocation offer's picks among functions, be
 slot-scan bitmap, and within the bitmap could pass over it (9019678), and a queued IMODC reload could come 300 to
 470 core cycles after its message, because one counter timed the reloads of all four message slots (2712e39). The
 layout and sign-off figures below are those of 65faff3. The layout of b396ebb has been placed (-62.5 ps, 619
-failing endpoints) and its clock tree built (-68.6 ps), and its global routing is running
+failing endpoints), its clock tree built (-68.6 ps), routed globally (695 overflow, -377.2 ps after repair) and
+detailed-routed in one pass (244,423 violations, -474.1 ps), and its sign-off has not finished
 (runs/fair_offer_run.rst).
 
 ## Targets and results
@@ -142,8 +143,9 @@ project's scripts:
 
 - Layout of the current RTL: b396ebb synthesizes to 202,353 cells, places at -62.5 ps with 619 failing endpoints
   (65faff3: -70.5 ps, 894) and reaches -68.6 ps with 1,953 after the tree, whose hold repair stopped at -4.6 ps
-  and whose spread is 140.3 ps at SS. Its global routing is running; detailed routing, an ECO stage and sign-off
-  remain (runs/fair_offer_run.rst). The doorbell unit's paths improved from -28.2 to -8.9 ps. The sign-off
+  and whose spread is 140.3 ps at SS. Global routing left 695 overflow and -377.2 ps after its repair, and one
+  pass of detailed routing 244,423 violations and -474.1 ps with 7,295 failing endpoints; an ECO stage and
+  sign-off remain (runs/fair_offer_run.rst). The doorbell unit's paths improved from -28.2 to -8.9 ps. The sign-off
   figures below are those of 65faff3, whose layout went through one pass of detailed routing
   (runs/rtl_mends_run.rst).
 - ECO after routing: the flow has no stage after detailed routing yet. A trial on the routed database of 65faff3
