@@ -122,6 +122,47 @@ worst slack in ps):
   clk_core     u_lookup         u_lookup              59    -322.7  engine_doorbell_valid -> candidate_onehot[15]
   clk_core     u_axi_master     u_trb_prefetch       106    -299.5  rd_resp_user[7] -> held_active
 
+Sign-off of b396ebb
+-------------------
+
+``make signoff THREADS=12 DRT_STEPS=1 SIGNOFF_ARGS=--record`` on c85549d took the routed database through the
+final stage, the GDS and the views, and ran the sign-off command with 12 jobs in 3 h 10 min, most of it in
+``routing``. Every check reached a verdict::
+
+  SIGNOFF FAIL alshain_xhci (not signed off): 18 passed; failed: gatesim; open: size, routing, ir, drc, lvs,
+  slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  ========  ==========================================================================================
+Check          Verdict   Figures
+=============  ========  ==========================================================================================
+size           open      202,026 cells, buffers and ties aside, against 150,000
+equiv, rtl     pass      6 of 6 and 7 of 7; 4 of 112,468 compare points rest on 20,000 random cycles
+bench          pass      16 of 16; the twelve runs took 62 s
+coverage       pass      3 of 3; 97.7% of lines, 96.8% of branches
+gatesim        fail      24 of 25: all 48 runs on each netlist pass, and the pending row had nothing left to hold;
+                         ``signoff run --only gatesim`` without the row passed 24 of 24 on the same netlists
+mutants        pass      27 of 30 and 20 of 20; survivors 3, 13 and 20, as in the CI of bab6aee
+crossings      pass      9 of 9
+electrical     open      885 slew pins at SS (worst 0.940 ns), 495 at TT, 521 at FF
+slack          open      setup -474.1 ps at SS (7,259 endpoints), -131.1 ps at TT (337); hold -79.3 ps at FF
+                         (4,928), -62.9 ps at TT, -56.0 ps at SS; shift setup passes
+drc            open      24 of 27 items fail on 179 of 891 windows (M4.AUX.3 2,556, M4.S.1 2,095, M4.S.2 1,954)
+lvs            open      9,464 shorts
+clocks         open      clock slew 150.1 ps at TT on 688 register pins; port-register skew up to 117.3 ps
+ir             open      3.71% on VDD (26.0 mV), 3.27% on VSS, against 2.4%
+power          pass      108.62 mW at the virus load
+routing        open      44 of 48 items fail; 42,888 shorts, most markers end-of-line keep-outs on M2 (39,614)
+goals          open      descriptor_rate 0.9821; doorbell_rate, trb_fetch_rate 1.0 and hit_latency 9 pass
+=============  ========  ==========================================================================================
+
+The own checks then ran on the final database and netlist. The floorplan check passed 8 of 9 items and left
+the outline open (56.7% against 56%), the scan shift passed all 16 chains after 5,178 shift cycles, and the
+four-state reset check found all 9 control outputs known from the release. The clock check failed on skew
+(208.9 ps against 80 ps) and insertion (539.8 ps against 350 ps) at SS.
+
+The routed layout has no ECO stage behind it, so the hold misses, the slew pins and the router's shorts are
+those of one unrepaired pass. Further passes of detailed routing and an ECO stage were not run.
+
 Local density
 -------------
 

@@ -7,21 +7,21 @@ caches endpoint contexts in a 4-way cache, prefetches four TRBs for each of 128 
 to the protocol engine. Completions come back on a 96-bit stream and become event TRBs and interrupt messages,
 written over a 128-bit AXI4 master. The block holds ten SRAMs.
 
-![Routed](runs/rtl_mends_routed.png)
+![Routed](runs/fair_offer_routed.png)
 
-The picture is the final database of the layout of 65faff3 (runs/rtl_mends_run.rst): the four data ways in one
+The picture is the final database of the layout of b396ebb (runs/fair_offer_run.rst): the four data ways in one
 column on the west edge with the tag file across the way-select band from them, the prefetch banks in the east, the
 interrupter state, slot table and reverse map in the south. SRAMs are orange, registers dark blue, fillers light
 blue, and the M8 and M9 supply straps red (VDD) and green (VSS). The core is 318.816 x 265.680 um.
 
-**The design is not signed off.** `make signoff` of 65faff3 ran on a build folder that had taken 65faff3 from
-synthesis through global routing, one pass of detailed routing, the GDS and the hand-off views, and then every
-check of the sign-off command in both modes (`func` and `shift`) at SS, TT and FF. Every check reached a verdict:
-SIGNOFF FAIL, with 16 checks passed, 9 open under signoff/pending, 6 not applicable and 3 failed. Coverage stopped
-on a run that fails in its build and gatesim failed on two runs from one random start (both since mended), and
-`rtl` passed every item of its own and failed only on a pending row with nothing left to hold. Detailed routing ran
-one unrepaired pass, so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is four times the
-planned cell count.
+**The design is not signed off.** `make signoff` of c85549d (RTL of b396ebb) ran on a build folder that had taken
+the RTL from synthesis through global routing, one pass of detailed routing, the GDS and the hand-off views, and
+then every check of the sign-off command in both modes (`func` and `shift`) at SS, TT and FF. Every check reached
+a verdict: SIGNOFF FAIL, with 18 checks passed, 9 open under signoff/pending, 6 not applicable and 1 failed.
+Gate-level simulation passed every run on both netlists, and its fail was only its pending row with nothing left
+to hold; the row is gone, and `signoff run --only gatesim` then passed 24 of 24 on the same netlists. Detailed
+routing ran one unrepaired pass, so routing, DRC, LVS and routed timing fail by wide margins, and the netlist is
+four times the planned cell count.
 The design is flat, so the sign-off command's flat timing is the sign-off timing.
 
 The RTL was frozen at 5f8cc21 and changed at 65faff3, because tests at the ports found seven defects: endpoint
@@ -37,39 +37,35 @@ mended: a doorbell to another guest slot could wait without bound while other en
 allocation engine busy, because the allocation offer's picks among functions, between a function's queue and its
 slot-scan bitmap, and within the bitmap could pass over it (9019678), and a queued IMODC reload could come 300 to
 470 core cycles after its message, because one counter timed the reloads of all four message slots (2712e39). The
-layout and sign-off figures below are those of 65faff3. The layout of b396ebb has been placed (-62.5 ps, 619
-failing endpoints), its clock tree built (-68.6 ps), routed globally (695 overflow, -377.2 ps after repair) and
-detailed-routed in one pass (244,423 violations, -474.1 ps), and its sign-off has not finished
-(runs/fair_offer_run.rst).
+layout and sign-off figures below are those of b396ebb (runs/fair_offer_run.rst).
 
 ## Targets and results
 
-Layout, sign-off, power and IR figures come from the clean build of 65faff3 and its `make signoff`
-(runs/rtl_mends_run.rst), bench and goal figures from sign-off `bench` of 563eb57 (RTL of b396ebb), and mutant
-figures from `make ci` of bab6aee. Placement and tree figures of b396ebb come from runs/fair_offer_run.rst. Figures of
-earlier runs are named by their commit.
+Layout, sign-off, power, IR, bench, coverage and goal figures come from the clean build of b396ebb and `make
+signoff` of c85549d (runs/fair_offer_run.rst), and mutant figures from the same run and from `make ci` of bab6aee.
+Figures of earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | -399.0 ps at SS in sign-off of 65faff3, 6,724 of 75,581 endpoints, -1,025 ns in all, after one unrepaired routing pass; -70.5 ps at placement, -60.8 ps after the tree, -240.1 ps after the repair at global routing; -62.5 ps at placement and -68.6 ps after the tree for b396ebb (open) | runs/rtl_mends_run.rst |
-| Fabric clock at SS | 400 MHz, WNS >= 0 | +850.9 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/rtl_mends_run.rst |
-| Hold at FF | slack >= 0 | hold repair after the tree met its 15 ps margin (11,332 buffers); in sign-off -93.8 ps at FF on 846 endpoints (u_trb_prefetch.join_ring to fast_ring), -75.9 ps at TT and -57.1 ps at SS, after one routing pass with no repair (open) | runs/rtl_mends_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 202,436 after synthesis of 65faff3, 202,110 as sign-off counts them; 201,759 after synthesis of 8a5c6ea, 202,854 of 921415c and 202,353 of b396ebb (open) | runs/rtl_mends_run.rst |
-| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53.0% after placement, 56.5% in the final database of 65faff3 (open by 0.5 points) | runs/rtl_mends_run.rst |
-| Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database of 65faff3) | runs/rtl_mends_run.rst |
-| Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 827 global-routing overflow, 235,572 violations after one detailed-routing pass (open) | runs/rtl_mends_run.rst |
-| SLVT share | at most 32% of cells | 3.7% after placement, 6.2% routed | runs/rtl_mends_run.rst |
-| Core clock skew / insertion | 80 ps / 350 ps | 102.5 / 498.4 ps after the tree, 211.5 / 529.0 ps routed in the flow report; 140.3 / 524.0 ps after the tree of b396ebb (open) | runs/rtl_mends_run.rst |
-| Supply | 50 um bumps, checkerboard, no other feed | 6 x 5 bumps (15 a rail) 50.000 um apart in a checkerboard, centred on the die; VDD and VSS pins only on M9 under the bumps, none on the die edge (supply item of scripts/check_floorplan.tcl, pass on the final database of 65faff3) | runs/rtl_mends_run.rst |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 3.67% on VDD (25.7 mV) and 3.24% on VSS (22.7 mV) in sign-off of 65faff3 on the doubled M8 and M9 straps, worst at the tag file; 4.70% and 4.15% on the grid before (eceb3e5); estimates resting on the assumed SRAM power (open) | runs/rtl_mends_run.rst |
-| Power at the virus load | no limit; it drives the IR analysis | 107.46 mW in sign-off `power` of 65faff3 (107.08 mW in the run of eceb3e5) | runs/rtl_mends_run.rst, runs/signoff.csv |
+| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints) (open) | runs/fair_offer_run.rst |
+| Fabric clock at SS | 400 MHz, WNS >= 0 | +857.0 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/fair_offer_run.rst |
+| Hold at FF | slack >= 0 | hold repair after the tree stopped at -4.6 ps (12,723 buffers); in sign-off -79.3 ps at FF on 4,928 endpoints (u_event.s4_guest_slot to the event queue), -62.9 ps at TT (2,307) and -56.0 ps at SS (200), after one routing pass with no repair (open) | runs/fair_offer_run.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside (open) | runs/fair_offer_run.rst |
+| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database (open by 0.7 points) | runs/fair_offer_run.rst |
+| Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database) | runs/fair_offer_run.rst |
+| Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 695 global-routing overflow, 244,423 violations after one detailed-routing pass (open) | runs/fair_offer_run.rst |
+| SLVT share | at most 32% of cells | 3.7% after placement, 6.6% routed (17,064 of 257,829 cells) | runs/fair_offer_run.rst |
+| Core clock skew / insertion | 80 ps / 350 ps | 140.3 / 524.0 ps after the tree, 208.9 / 539.8 ps routed in the flow report (open) | runs/fair_offer_run.rst |
+| Supply | 50 um bumps, checkerboard, no other feed | 6 x 5 bumps (15 a rail) 50.000 um apart in a checkerboard, centred on the die; VDD and VSS pins only on M9 under the bumps, none on the die edge (supply item of scripts/check_floorplan.tcl, pass on the final database) | runs/fair_offer_run.rst |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 3.71% on VDD (26.0 mV) and 3.27% on VSS (22.9 mV) in sign-off, worst at the tag file u_ctx_cache.u_tags; estimates resting on the assumed SRAM power (open) | runs/fair_offer_run.rst |
+| Power at the virus load | no limit; it drives the IR analysis | 108.62 mW in sign-off `power` | runs/fair_offer_run.rst, runs/signoff.csv |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.9821 on 64 rings of one 64-slot segment, half of them ending a 4 KB page, with software writing each ring 16 TRBs ahead of its last descriptor; about 0.955 for full rings of that shape from the Link costs in the specification, section Throughput (open) | `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
-| Coverage | 90% of lines and branches | 97.7% of lines (2,203 of 2,255), 96.7% of branches (1,008 of 1,042) in sign-off `coverage` of 563eb57 | `signoff run --only coverage` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30) and 100% (20 of 20) in the CI of bab6aee; the CI of 563eb57 left two more, caught since by checks of `+test=interrupts` | CI of 563eb57 and bab6aee |
-| Gate-level simulation | bench on the synthesized and final netlists | 20 of 24 in sign-off of 65faff3: virus and reset_core fail from the third random start on both netlists (since mended); not yet run on netlists of b396ebb, whose RTL bench passes `+test=virus` from the random start states (open) | runs/rtl_mends_run.rst |
+| Coverage | 90% of lines and branches | 97.7% of lines, 96.8% of branches in sign-off `coverage` | runs/fair_offer_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30) and 100% (20 of 20) in sign-off `mutants` and in the CI of bab6aee | runs/fair_offer_run.rst |
+| Gate-level simulation | bench on the synthesized and final netlists | every run passes on both netlists from four start states in sign-off (48 runs each); 24 of 24 items in `signoff run --only gatesim` once the pending row was removed | runs/fair_offer_run.rst |
 
 ## Status
 
@@ -80,7 +76,7 @@ Closed:
   and that of b396ebb for the starved doorbell and the IMODC reload. Each has a bench test that fails on the RTL
   before the change and passes after it, except the reset
   handshake's decode, whose glitch a zero-delay simulation cannot show; sign-off `crossings` passes 9 of 9 on the
-  final database of 65faff3 with the new flops named. Later RTL changes need a reason from a report, a review or a
+  final database of b396ebb with the new flops named. Later RTL changes need a reason from a report, a review or a
   failing test.
 - hit_latency: 9 on the sign-off seed of `+test=virus` and 8 to 9 over seeds 1 to 20 (8a5c6ea). The run's phase
   with rings of four 64-TRB segments at odd 16-byte offsets holds the interface's 10 cycles (7 to 9 over the same
@@ -122,77 +118,65 @@ Closed:
   runs pass by pass with 3 x 3 workers, because the router's stock workers outgrew the 47 GB machine
   (runs/first_routed_pass.rst).
 - Synthesis keeps the RTL's registers and their names, and repeats exactly: two runs of f852a5d gave the same
-  netlist of 200,362 cells. Sign-off `rtl` passes every item on the final database of 65faff3 (4 of 111,967
+  netlist of 200,362 cells. Sign-off `rtl` passes 7 of 7 on the final database of b396ebb (4 of 112,468
   compare points, u_event.p3_reserved[3] to [6], rest on 20,000 random cycles rather than a proof).
-- In `make signoff` of 65faff3, passed: lock, design, structure (7 of 7), equiv (6 of 6), placement, bench,
-  mutants, grid (7 of 7), crossings (9 of 9), parasitics, corners, exceptions, constrained, sdc, power and macros
-  (23 of 23). Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and record
-  (19 figures written to runs/signoff.csv). Not applicable:
-  antenna (the kit has no antenna rules), frozen and rebuilt.
+- In `make signoff` of c85549d (RTL of b396ebb), passed: lock, design, structure (7 of 7), equiv (6 of 6),
+  placement, bench, coverage, crossings (9 of 9), rtl (7 of 7), mutants, power, grid (7 of 7), parasitics,
+  corners, exceptions, constrained, sdc and macros (23 of 23). Not applicable: frozen, antenna (the kit has no
+  antenna rules), rebuilt, levels, faults and record (19 figures written to runs/signoff.csv). Gatesim passed
+  every run on both netlists and failed only on its stale pending row; without the row, `signoff run --only
+  gatesim` on the same netlists passed 24 of 24.
 - Shift mode holds both resets inactive (review item R33).
-- Own checks on the final database of 65faff3: the floorplan check passes keep-outs, macro orientation, pin
-  sides, supply, scan chains (14 of 2,544 or 2,545 registers on clk_core, 2 of 438 on clk_fabric), routing layers,
-  local density and SLVT share (6.2%), and the scan shift in Verilator passes all 16 chains after 5,154 shift
-  cycles. Each own check was seen to fail on a bad input.
+- Own checks on the final database of b396ebb: the floorplan check passes keep-outs, macro orientation, pin
+  sides, supply, scan chains (14 of 2,556 or 2,557 registers on clk_core, 2 of 438 on clk_fabric), routing
+  layers, local density and SLVT share (6.6%), the scan shift in Verilator passes all 16 chains after 5,178
+  shift cycles, and the four-state reset check finds 9 of 9 control outputs known from the release on the final
+  netlist. Each own check was seen to fail on a bad input.
 - The floorplan check's supply item holds the power grid's bump file and the database to the supply target. It
-  passes on the final database of 65faff3 and fails on each bad bump file in tests/cases/ (`make check-floorplan
+  passes on the final database of b396ebb and fails on each bad bump file in tests/cases/ (`make check-floorplan
   CHECK_BUMPS=tests/cases/bumps_45um_pitch.csv`, likewise `bumps_same_rail.csv`).
 
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: b396ebb synthesizes to 202,353 cells, places at -62.5 ps with 619 failing endpoints
-  (65faff3: -70.5 ps, 894) and reaches -68.6 ps with 1,953 after the tree, whose hold repair stopped at -4.6 ps
-  and whose spread is 140.3 ps at SS. Global routing left 695 overflow and -377.2 ps after its repair, and one
-  pass of detailed routing 244,423 violations and -474.1 ps with 7,295 failing endpoints; an ECO stage and
-  sign-off remain (runs/fair_offer_run.rst). The doorbell unit's paths improved from -28.2 to -8.9 ps. The sign-off
-  figures below are those of 65faff3, whose layout went through one pass of detailed routing
-  (runs/rtl_mends_run.rst).
-- ECO after routing: the flow has no stage after detailed routing yet. A trial on the routed database of 65faff3
-  repaired hold with 311 buffers, routed the changed nets globally, and then stopped in the detailed router on a
-  pin without access (DRT-1231) of a net it had not touched (runs/fair_offer_run.rst).
+- Layout of the current RTL: b396ebb went through the flow of 65faff3 with one unrepaired pass of detailed
+  routing. Placement gave -62.5 ps with 619 failing endpoints, the tree -68.6 ps (hold repair stopped at
+  -4.6 ps), global routing 695 overflow and -377.2 ps after its repair, and the pass 244,423 violations and
+  -474.1 ps with 7,295 failing endpoints (runs/fair_offer_run.rst). The setup repair at global routing stops
+  on the prefetch unit's fast-path flags and ring-table pointer registers.
+- ECO after routing: the flow has no stage after detailed routing yet, and the layout of b396ebb had none. A
+  trial on the routed database of 65faff3 repaired hold with 311 buffers, routed the changed nets globally, and
+  then stopped in the detailed router on a pin without access (DRT-1231) of a net it had not touched
+  (runs/fair_offer_run.rst).
 - Local density: the bins of the padded doorbell, port-remap and moderation-counter registers average 49.2%
   against 48.0% over the free core at placement of b396ebb, where the floorplan target asks for less than the
   average (921415c: 46.3%). Denser bin caps, wider padding and caps on neighbouring bins each left it at 49.1% to
   49.3% (runs/fair_offer_run.rst). It is listed under `local-density` in signoff/pending.
-- Routing: global routing left 827 overflow (M4 481, M6 253) and one pass of detailed routing 235,572 violations,
-  spread over the cell rows. Sign-off `routing` counts 41,201 shorts and fails 42 of its 46 items (most
-  end-of-line keep-outs on M2, 41,841 markers), `lvs` counts 9,177 shorts and `drc` fails 22 of its 25 items, with rules
-  beyond those of stock blocks (M4.AUX.3 2,779 markers, M4.S.1 2,161, M4.S.2 1,834, M5.S.2 459, M6.AUX.3 117 and
-  others). Further passes and an ECO were not run.
-- Timing: sign-off setup slack is -399.0 ps at SS (u_trb_prefetch.stage4_onehot to stage5_pointer, 6,724
-  endpoints, -1,025 ns in all) and -137.9 ps at TT (23 endpoints); hold -93.8 ps at FF (846 endpoints, -14.0 ns,
-  u_trb_prefetch.join_ring to fast_ring), -75.9 ps at TT and -57.1 ps at SS, the same in shift; output setup
-  -40.4 ps to scan_out[9]. The repair at global routing had reached -240.1 ps; the routed worst path loses most in
-  two long wires, and the spread of the tree doubled in routing, with no repair after it.
-- Electrical: 732 pins over the slew limit at SS (worst 1.511 ns against 0.32 ns, place18121/A), 370 at TT and 390
-  at FF, none over capacitance.
-- Clock tree: 211.5 ps of skew and 529.0 ps of insertion routed at SS in the flow report, against 80 and 350; clock
-  slew up to 168.8 ps against 60 ps at TT on 386 of 36,499 register clock pins, and the port registers' skew up to
-  94.6 ps against 58.8 ps (5 of 1,161 at FF), both in sign-off `clocks`.
-- IR drop: the sign-off IR check of 65faff3 gave 3.67% on VDD (25.7 mV worst, 5.7 mV mean) and 3.24% on VSS
-  (22.7 mV) at the typical corner against 2.4%, on the grid with the doubled M8 and M9 straps (8f9c3cf), worst at
-  the tag file u_ctx_cache.u_tags. On the grid before, the run of eceb3e5 gave 4.70% on VDD (32.9 mV) and 4.15% on
-  VSS, worst at the same macro (runs/fixed_outline_signoff_run.rst). Both are estimates resting on the assumed
-  SRAM power.
-- Gate-level simulation: sign-off `gatesim` of 65faff3 passes 20 of 24. `+test=virus` failed from the third random
-  start on both netlists (hit latency 42, mended by 8a5c6ea), and `+test=reset_core` from the same start on a false
-  alarm of the bench's page-end fetch check, which did not allow a ring that starts at the first TRB of a page
-  (mended in the bench, 5621861). No netlist of b396ebb has been simulated yet.
-- Coverage: sign-off `coverage` of 65faff3 stopped on `+test=virus` (hit latency 13 in its coverage build). On the
-  tree of 563eb57 it passes with 97.7% of lines and 96.7% of branches (`signoff run --only coverage`).
-- Four-state reset check: on the final netlist of 65faff3, 3 of the 9 control outputs are known after reset
-  (ahb_hreadyout and ahb_hresp unknown at the release, the AXI valids and desc_valid from about 400 ns). The AHB
-  slave's reset branch tested the phase, which synthesis no longer recodes since 910a168, so the unknown phase
-  kept hreadyout unknown in four-state simulation. With the equivalent change of 921415c, the synthesized netlist
-  gives 9 of 9, as does that of b396ebb; no final netlist of either exists yet.
-- Outline: the final database of 65faff3 fills 56.5% of the core, over the floorplan check's bound of 56%.
-- Size: 202,110 cells as sign-off counts them in the run of 65faff3 (202,436 after synthesis, 201,759 for
-  8a5c6ea and 202,854 for 921415c), against 150,000 allowed. The 36,499 flops (the plan estimated 16,000) and the 64- and 128-way read
+- Routing: global routing left 695 overflow (M4 413, M6 175) and one pass of detailed routing 244,423
+  violations, spread over the cell rows. Sign-off `routing` counts 42,888 shorts and fails 44 of its 48 items
+  (most end-of-line keep-outs on M2, 39,614 markers), `lvs` counts 9,464 shorts and `drc` fails 24 of its 27
+  items, with rules beyond those of stock blocks (M4.AUX.3 2,556 markers, M4.S.1 2,095, M4.S.2 1,954, V4.S.1-2-3
+  715 and others). Further passes and an ECO were not run.
+- Timing: sign-off setup slack is -474.1 ps at SS (u_trb_prefetch.ring_eligible to fast_ready, 7,259
+  endpoints, -964 ns in all) and -131.1 ps at TT (337 endpoints); hold -79.3 ps at FF (4,928 endpoints,
+  -143.4 ns, u_event.s4_guest_slot to the event queue), -62.9 ps at TT and -56.0 ps at SS, the same in shift.
+  The repair at global routing had reached -377.2 ps; the routed worst path loses most in four long wires, and
+  the spread of the tree grew in routing, with no repair after it.
+- Electrical: 885 pins over the slew limit at SS (worst 0.940 ns against 0.32 ns, place40078/A), 495 at TT and
+  521 at FF, none over capacitance.
+- Clock tree: 208.9 ps of skew and 539.8 ps of insertion routed at SS (scripts/check_clock.tcl), against 80 and
+  350; clock slew up to 150.1 ps against 60 ps at TT on 688 of 36,666 register clock pins, and the port
+  registers' skew up to 117.3 ps against 58.8 ps (266 of 1,161 at SS), both in sign-off `clocks`.
+- IR drop: the sign-off IR check gave 3.71% on VDD (26.0 mV) and 3.27% on VSS (22.9 mV) at the typical corner
+  against 2.4%, worst at the tag file u_ctx_cache.u_tags, on the grid with the doubled M8 and M9 straps (8f9c3cf).
+  The run of 65faff3 gave 3.67% and 3.24%. Both rest on the assumed SRAM power.
+- Outline: the final database of b396ebb fills 56.7% of the core, over the floorplan check's bound of 56%.
+- Size: 202,026 cells as sign-off counts them in the run of b396ebb (202,353 after the flow's synthesis),
+  against 150,000 allowed. The 36,666 registers (the plan estimated 16,000) and the 64- and 128-way read
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
   stays at 16.
-- Mutant survivors (CI of bab6aee): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
+- Mutant survivors (sign-off of c85549d and CI of bab6aee): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
   OR and the interrupter SRAM's enable stuck at 1, all over all modules. doc/verification.rst gives the reasons,
   read from the RTL rather than proved.
 - descriptor_rate stays below 1.0, because the R channel also carries Link TRBs, the beats read past them and
@@ -217,7 +201,7 @@ for `local-density` now; any other failed item fails the run. It
 passed on a clean checkout of bab6aee with an empty HOME in 40 minutes with 8 threads, while a global route of the
 flow shared the machine, against the 20 minutes aimed at; the mutant check took 593 s and placement gave -62.5 ps
 with 619 failing endpoints. Later commits change documents and run records only. The bench's twelve runs took 54 s
-together in that CI and 63 s in sign-off `bench` of 563eb57 (the virus run 27 s of it, with its doorbell load),
+together in that CI, 63 s in sign-off `bench` of 563eb57 and 62 s in `make signoff` of c85549d (the virus run 27 s of it, with its doorbell load),
 over the 40 s that the sign-off command asks for; they took 41.7 to 49.3 s before the doorbell load.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
