@@ -408,24 +408,47 @@ and 2 for the bank turn and the write. A ring of four TRBs therefore gives at mo
 refetched only when both its slots have been read, so on average one slot a ring waits for its partner and three TRBs
 a ring are in the loop. One descriptor a cycle needs 72 TRBs in the loop:
 
-- at least 72 / 3 = 24 busy rings (the virus run keeps two in each of the 16 functions, 32),
+- at least 72 / 3 = 24 busy rings (the virus run keeps four in each of the 16 functions, 64),
 - 72 beats in flight, 36 two-beat reads outstanding.
 
-The read tracker holds 40, which leaves four for context fills and message entry reads. The eight rings above 24
+The read tracker holds 40, which leaves four for context fills and message entry reads. Busy rings above 24
 also cover the round trip that a ring loses at each Link TRB, where it drains before following the link. They do not
 give back the R beats that each Link costs and that give no descriptor:
 
 - the Link itself, once when the ring has drained before it arrives, and twice when it arrives behind buffered
-  TRBs and is fetched again after the drain, which is the usual case in a ring that software keeps full,
+  TRBs and is fetched again after the drain, which is the usual case in a ring that software keeps written ahead,
 - the second TRB of its pair when the Link is the first TRB of a 32-byte pair,
 - the next pair, two beats, when the Link's pair does not end a 4 KB page and the ring has room to fetch on past the
   Link before it returns.
 
-With a Link every ``n`` ring slots, at most ``(n - 1) / n`` of the TRB beats give a descriptor. In full rings of
-64-slot segments the Link is the second TRB of its pair and costs 2 beats where the segment ends a page and 4 where
-it does not, so with R busy in every cycle the rate is about 63 / 65 = 0.969 and 63 / 67 = 0.940. A full 255-slot
-segment that ends a page costs 3 beats a Link, about 254 / 257 = 0.988. Message table reads take further beats, so
-one descriptor a cycle is not reached with any Link TRB in the rings.
+Four things set the descriptor rate that the block sustains while every lookup hits:
+
+- The ring shape. With a Link every ``n`` ring slots that costs ``L`` beats, at most ``(n - 1) / (n - 1 + L)`` of
+  the TRB beats give a descriptor. By the prices above a full 255-slot segment that ends a page at 32-byte alignment
+  costs 3 beats a Link, about 254 / 257 = 0.988.
+- Memory latency. R is busy in every cycle only while the 40 read tags, 80 beats, cover a read's round trip of the
+  latency and about 8 cycles. Beyond that R carries about 80 / (latency + 8) beats a cycle.
+- The interrupters' intervals. Each interrupt message reads its table entry, one beat of R, so the messages of 64
+  interrupters take about 64 / (213 x IMODI) of the R cycles, with 1 / IMODI averaged over the interrupters.
+- How far ahead software writes. A ring buffers four TRBs, so writing further ahead than that gains nothing once
+  the ring runs. Fewer than eight TRBs ahead has not been measured.
+
+The sustained rate is then about ``(R beats a cycle - message beats a cycle) x (n - 1) / (n - 1 + L)``. A rate taken
+soon after doorbells resume from a time without them is higher: the block starts with TRBs fetched before and spends
+them over the next several thousand cycles. The sustained rate was measured on 64 rings of one 64-slot segment, half
+of them ending a 4 KB page, written 16 TRBs ahead, with reads answered after 64 core cycles and IMODI 16 to 31
+(runs/descriptor_rate.rst):
+
+- R carried a beat in every cycle, message table reads took 1.4% of them, and each Link cost exactly its two reads,
+  where its segment ends a page and where it does not. The TRB beats that gave no descriptor were the Links' own,
+  so no ring fetched past its Link.
+- The block sustained 0.956 descriptors a core cycle (0.9558 to 0.9568 over eight seeds), (1 - 0.014) x 63 / 65.
+- The rate was 0.969 with IE clear, 0.941 at IMODI 4 to 19 and 0.966 at IMODI 64 to 79. From 8 to 62 TRBs ahead, and
+  with every Link or no Link ending a page, it stayed within 0.9553 to 0.9567. At 32 cycles of latency it was
+  0.955, and at 128 cycles R was busy 58% of the cycles and the rate 0.552.
+- The first 3,000 cycles after the doorbells resumed gave 0.982 to 0.983, and the rate settled about 7,000 cycles in.
+
+So one descriptor a cycle is not reached with any Link TRB in the rings, or with interrupt messages.
 
 Events
 ~~~~~~

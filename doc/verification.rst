@@ -377,6 +377,11 @@ Limits
 - Values are two-state. Unknowns after reset are the subject of the four-state reset simulation and the gate-level
   runs from random and all-ones starts.
 - PORT_MAP is not changed while traffic runs, and FN_DROPPED and CPL_ERRORS are not driven to saturation.
+- The ``virus`` window opens 40 fabric cycles after the doorbells resume from a pause, while the prefetch still
+  holds the TRBs that it fetched in the pause. Its ``descriptor_rate`` therefore counts TRBs fetched before the
+  window and is higher than the rate that the block sustains on the same rings: 0.9821 in sign-off of c85549d,
+  against 0.956 sustained at IMODI 16 to 31 (runs/descriptor_rate.rst). In that measurement the first 3,000 cycles
+  after the doorbells resume give 0.982 to 0.983, and the rate settles about 7,000 cycles in.
 - Grant shares by weight are not checked, because the block does not keep them. In the 800-cycle window of
   ``reset_fabric`` the four functions send about the same number of descriptors whatever their weights (179, 188,
   191 and 200 for weights 4, 12, 13 and 10 with ``+verilator+seed+1``). R carries at most one TRB a cycle, so the

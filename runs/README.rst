@@ -120,3 +120,6 @@ recognized only synchronizers whose instance is named ``u_sync``. With the stitc
 register (26b4415), the placement was repeated from the same power-grid database and all eight floorplan checks passed; the
 figures in the row are from that repeat (237,313 placed cells, SLVT 2.5%, 42.6% utilization). It differs from the
 2a925c3 placement by 99 ps on the same grant-loop paths, with one equivalent RTL statement changed in between.
+
+runs/descriptor_rate.rst is a bench measurement rather than a run of the flow: the descriptor rate that the block
+sustains on the rings of ``+test=virus``, taken with the probe of runs/descriptor_rate.patch.

@@ -43,6 +43,8 @@ layout and sign-off figures below are those of b396ebb (runs/fair_offer_run.rst)
 
 Layout, sign-off, power, IR, bench, coverage and goal figures come from the clean build of b396ebb and `make
 signoff` of c85549d (runs/fair_offer_run.rst), and mutant figures from the same run and from `make ci` of bab6aee.
+The sustained descriptor rate comes from a measurement on the RTL of b396ebb and the bench of a8a72f5
+(runs/descriptor_rate.rst).
 Figures of earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
@@ -60,7 +62,7 @@ Figures of earlier runs are named by their commit.
 | Static IR drop | 3% at 1.25 x virus power (2.4% at the virus power) | 3.71% on VDD (26.0 mV) and 3.27% on VSS (22.9 mV) in sign-off, worst at the tag file u_ctx_cache.u_tags; estimates resting on the assumed SRAM power (open) | runs/fair_offer_run.rst |
 | Power at the virus load | no limit; it drives the IR analysis | 108.62 mW in sign-off `power` | runs/fair_offer_run.rst, runs/signoff.csv |
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
-| descriptor_rate | >= 1.0 per core cycle | 0.9821 on 64 rings of one 64-slot segment, half of them ending a 4 KB page, with software writing each ring 16 TRBs ahead of its last descriptor; about 0.955 for full rings of that shape from the Link costs in the specification, section Throughput (open) | `+test=virus` |
+| descriptor_rate | >= 1.0 per core cycle | 0.956 sustained (0.9558 to 0.9568 over eight seeds) on 64 rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead, with reads answered after 64 core cycles and IMODI 16 to 31; set by the ring shape, memory latency and the interrupters' intervals, while writing 8 to 62 TRBs ahead changed it by no more than the seeds' spread (specification, section Throughput). `+test=virus` prints 0.9821, because its window opens as the doorbells resume after a pause and counts TRBs fetched in the pause (open) | runs/descriptor_rate.rst, `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
 | Coverage | 90% of lines and branches | 97.7% of lines, 96.8% of branches in sign-off `coverage` | runs/fair_offer_run.rst |
@@ -179,14 +181,17 @@ project's scripts:
 - Mutant survivors (sign-off of c85549d and CI of bab6aee): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
   OR and the interrupter SRAM's enable stuck at 1, all over all modules. doc/verification.rst gives the reasons,
   read from the RTL rather than proved.
-- descriptor_rate stays below 1.0, because the R channel also carries Link TRBs, the beats read past them and
-  interrupt message table reads. In `+test=virus` the 64 rings are one 64-slot segment each, half of them ending a
-  4 KB page, and software keeps each ring 16 TRBs ahead of its last descriptor. In its window R carries a beat in
-  nearly every core cycle (0.997 beats a cycle), and 5,042 beats of TRB reads give 5,007 descriptors in 5,098 cycles
-  (sign-off `bench` of 563eb57). The specification, section
-  Throughput, gives what each Link costs on R, so that the rate of any ring shape can be worked out. Rings of this
-  shape that software keeps full lose 2 beats a Link where the segment ends a page and 4 where it does not, about
-  0.955 descriptors a cycle.
+- descriptor_rate: the block sustains 0.956 descriptors a core cycle (0.9558 to 0.9568 over eight seeds) on 64
+  rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead of the last descriptor, with
+  reads answered after 64 core cycles, IMODI 16 to 31 and completions 12 cycles after their descriptors
+  (runs/descriptor_rate.rst). R carries a beat in every cycle. Each Link TRB is read twice and gives no descriptor,
+  so 63 descriptors take 65 TRB beats, and each interrupt message reads its table entry, 1.4% of the beats at these
+  intervals. The ring shape, the memory latency and the interrupters' intervals set the rate, while writing 8 to
+  62 TRBs ahead changed it by no more than the seeds' spread. The specification, section Throughput, gives the
+  rule. The
+  `+test=virus` window opens 40 fabric cycles after the doorbells resume from a pause, while the prefetch still
+  holds TRBs fetched in the pause, so its 0.9821 (5,007 descriptors from 5,042 TRB beats in 5,098 cycles) is higher
+  than the sustained rate; sign-off `goals` reads that figure.
 
 ## Building and testing
 
