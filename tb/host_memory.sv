@@ -285,10 +285,12 @@ module host_memory (
         presented_busy = 0;
         bvalid <= 0;
       end
+      // B responses of one ID leave in the order of their writes, as AXI requires, so a response whose delay has
+      // run out still waits for the older ones of its ID
       if (!presented_busy) begin
         automatic int choices [$];
         foreach (responses[i])
-          if (responses[i].due_edge <= stamp)
+          if (responses[i].due_edge <= stamp && oldest_of_id(i))
             choices.push_back(i);
         if (choices.size() != 0) begin
           automatic int index = choices[$urandom_range(choices.size() - 1)];
@@ -309,6 +311,13 @@ module host_memory (
       if (model.function_of_address(reads[i].address) >= 0)
         memory_open_reads[model.function_of_address(reads[i].address)]++;
   end
+
+  function automatic bit oldest_of_id(int index);
+    for (int i = 0; i < index; i++)
+      if (responses[i].id == responses[index].id)
+        return 0;
+    return 1;
+  endfunction
 
   function automatic bit idle();
     return reads.size() == 0 && !current_busy && writes.size() == 0 && responses.size() == 0 && !presented_busy;

@@ -2319,8 +2319,316 @@ package xhci_runs_pkg;
     endtask
 
     // ==================================================================
+    // ENDPOINTS WAITING FOR A RING
+    // A function owns eight rings, and nothing limits how many of its endpoints software keeps busy. An endpoint
+    // that finds every ring of its function taken must still be served while the others keep streaming, and it must
+    // hold up no other function. Memory answers reads after 2 to 340 core cycles and B after 1 to 120, and takes AR,
+    // AW and W in 70% of cycles.
+    //
+    // A waiting endpoint needs one busy ring of its function to send the four TRBs it holds and those in flight
+    // (340 cycles), to write its context back (B within 120), and then its own context read and first TRB fetch
+    // (340 each), about 1,200 core cycles with the queueing behind other reads. It may also wait for the context
+    // reads of endpoints of its function rung before it, or, as the second of two waiting together, for the rings
+    // given back to the endpoints let go for the first. RING_WAIT_LIMIT allows eight rounds of 1,200 cycles. An
+    // allocation that waits for no ring follows the engine's operation in progress (at most a context read and a
+    // write-back) with a context read and a TRB fetch, about 1,300 cycles, so ALLOCATION_LIMIT is 2,000.
+    localparam int RING_WAIT_LIMIT = 10000;
+    localparam int ALLOCATION_LIMIT = 2000;
+
+    // A busy ring has sent what it held at a doorbell, and what it had in flight, HELD_DRAIN core cycles later. One
+    // that keeps its ring then sends a TRB at least every 1,000 cycles, even when it has read a TRB not yet written
+    // and has to read it again, so the streaming check looks at least that long.
+    localparam int HELD_DRAIN = 600;
+    localparam int STREAM_WINDOW = HELD_DRAIN + 1000;
+
+    typedef struct {
+      int     id;
+      int     base;                       // TRBs delivered before the doorbell
+      int     count;                      // TRBs owed
+      longint since;                      // core edge of the doorbell
+      int     limit;
+    } service_wait_t;
+
+    bit          busy_on = 0;
+    int          busy_rings [$];
+
+    // Every 16 core cycles the guest writes four more TRBs on each busy ring that has fewer than six not yet
+    // delivered, and rings it.
+    task keep_busy();
+      while (busy_on) begin
+        core_cycles(16);
+        foreach (busy_rings[i]) begin
+          int id = busy_rings[i];
+          if (busy_on && model.rings[id].produced - model.rings[id].delivered < 6) begin
+            model.produce(id, 4);
+            ring(id);
+          end
+        end
+      end
+    endtask
+
+    // Function with four interrupters whose events the consumer takes, and its guest slots mapped
+    task setup_busy_function(int function_number, input int guest_slots [$]);
+      setup_function(function_number);
+      for (int k = 0; k < INTERRUPTERS_PER_FUNCTION; k++)
+        setup_interrupter(function_number * INTERRUPTERS_PER_FUNCTION + k, 1024, 1, 1);
+      foreach (guest_slots[s])
+        map_slot(function_number, guest_slots[s]);
+    endtask
+
+    function string endpoint_name(int id);
+      ring_record record = model.rings[id];
+      return $sformatf("ring %0d (function %0d slot %0d DCI %0d)", id, record.function_number, record.guest_slot,
+                       record.dci);
+    endfunction
+
+    function service_wait_t owed(int id, int count, longint since, int limit);
+      service_wait_t entry;
+      entry.id = id;
+      entry.base = model.rings[id].delivered;
+      entry.count = count;
+      entry.since = since;
+      entry.limit = limit;
+      return entry;
+    endfunction
+
+    function int fewest_delivered(int ids [$]);
+      int fewest = -1;
+      foreach (ids[i])
+        if (fewest < 0 || model.rings[ids[i]].delivered < fewest)
+          fewest = model.rings[ids[i]].delivered;
+      return fewest;
+    endfunction
+
+    // Waits until every endpoint listed has delivered what it owes, or until the last of their limits has passed,
+    // and fails for each endpoint that missed its own limit. Gives the core edge at which each was served, or -1.
+    task wait_served(string what, input service_wait_t waits [$], output longint served [$]);
+      longint last_deadline = 0;
+      bit done = 0;
+      served.delete();
+      foreach (waits[i]) begin
+        served.push_back(-1);
+        if (waits[i].since + waits[i].limit > last_deadline)
+          last_deadline = waits[i].since + waits[i].limit;
+      end
+      while (!done && edge_now() <= last_deadline) begin
+        core_cycles(8);
+        done = 1;
+        foreach (waits[i]) begin
+          if (served[i] < 0 && model.rings[waits[i].id].delivered >= waits[i].base + waits[i].count)
+            served[i] = edge_now();
+          if (served[i] < 0)
+            done = 0;
+        end
+      end
+      foreach (waits[i])
+        if (served[i] < 0 || served[i] - waits[i].since > waits[i].limit)
+          fail($sformatf("%s: %s delivered %0d of %0d TRBs in the %0d core cycles after its doorbell, limit %0d",
+                         what, endpoint_name(waits[i].id), model.rings[waits[i].id].delivered - waits[i].base,
+                         waits[i].count, edge_now() - waits[i].since, waits[i].limit));
+    endtask
+
+    // Busy rings that were streaming at the doorbell, those with a descriptor in the 400 core cycles before it
+    function void streaming_at(input int ids [$], input longint rung, output bit streaming [$]);
+      streaming.delete();
+      foreach (ids[i])
+        streaming.push_back(model.rings[ids[i]].delivered > 0 && model.rings[ids[i]].last_descriptor_edge >= rung - 400);
+    endfunction
+
+    task count_after_drain(input int ids [$], output int counts [$]);
+      core_cycles(HELD_DRAIN);
+      counts.delete();
+      foreach (ids[i])
+        counts.push_back(model.rings[ids[i]].delivered);
+    endtask
+
+    // Rings that were streaming at the doorbell must keep going while the ninth endpoint waits. Only one of them may
+    // send nothing once it has sent what it held.
+    task check_streaming(string what, input int ids [$], input bit streaming [$], input int counts [$],
+                         input longint rung);
+      int stopped = 0;
+      string list = "";
+      if (edge_now() - rung < STREAM_WINDOW)
+        core_cycles(int'(STREAM_WINDOW - (edge_now() - rung)));
+      foreach (ids[i]) begin
+        if (!streaming[i]) begin
+          list = {list, " -"};
+          continue;
+        end
+        list = {list, $sformatf(" %0d", model.rings[ids[i]].delivered - counts[i])};
+        if (model.rings[ids[i]].delivered == counts[i])
+          stopped++;
+      end
+      if (stopped > 1)
+        fail($sformatf("%s: %0d busy rings sent nothing from %0d to %0d core cycles after the doorbell, at most one may be let go:%s",
+                       what, stopped, HELD_DRAIN, edge_now() - rung, list));
+      else
+        note($sformatf("%s: busy rings sent%s TRBs from %0d to %0d core cycles after the doorbell", what, list,
+                       HELD_DRAIN, edge_now() - rung));
+    endtask
+
+    // Eight endpoints on guest slot 1 of a function stream on its eight rings, and a ninth, on guest slot 9, gets
+    // three TRBs. Early, the ninth is rung 500 core cycles after the eight, while the scan of slot 1 is still
+    // starting them. Late, it is rung once each of the eight has delivered eight TRBs, and at least 2,000 cycles
+    // after them, so the eight are streaming and must keep going.
+    task ninth_endpoint(int function_number, bit late);
+      string what = $sformatf("ninth endpoint of function %0d rung early", function_number);
+      int busy [$];
+      bit streaming [$];
+      int counts [$];
+      int ninth;
+      service_wait_t waits [$];
+      longint served [$];
+      longint start;
+      longint rung;
+
+      if (late)
+        what = $sformatf("ninth endpoint of function %0d rung late", function_number);
+      setup_busy_function(function_number, '{1, 9});
+      for (int r = 0; r < RINGS_PER_FUNCTION; r++)
+        busy.push_back(new_ring(function_number, 1, 2 + 3 * r, r % 4, 0, 16));
+      ninth = new_ring(function_number, 9, 4, 0, 0, 16);
+      ahb_wait_idle();
+
+      start = edge_now();
+      foreach (busy[i]) begin
+        model.produce(busy[i], 6);
+        ring(busy[i]);
+        busy_rings.push_back(busy[i]);
+      end
+      core_cycles(late ? 2000 : 500);
+      while (late && edge_now() - start < RING_WAIT_LIMIT && fewest_delivered(busy) < 8)
+        core_cycles(16);
+
+      model.produce(ninth, 3);
+      ring(ninth);
+      rung = edge_now();
+      waits.push_back(owed(ninth, 3, rung, RING_WAIT_LIMIT));
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], 1, rung, RING_WAIT_LIMIT));
+      if (late)
+        streaming_at(busy, rung, streaming);
+      fork
+        wait_served(what, waits, served);
+        if (late)
+          count_after_drain(busy, counts);
+      join
+      if (served[0] >= 0)
+        note($sformatf("%s: %s served %0d core cycles after its doorbell", what, endpoint_name(ninth),
+                       served[0] - rung));
+      if (late)
+        check_streaming(what, busy, streaming, counts, rung);
+      busy_rings = busy_rings.find(id) with (model.rings[id].function_number != function_number);
+    endtask
+
+    // Five endpoints of function f stream. A sixth and two endpoints of guest slot 7 join them, and two more
+    // endpoints of slot 7 get three TRBs each. The five doorbells go out back to back, so the queue of endpoints
+    // waiting for a ring fills and slot 7 is left to a scan that finds no free ring for one of its endpoints. An
+    // endpoint of function g is rung 2,000 core cycles later.
+    task scan_without_ring(int f, int g);
+      string what = $sformatf("scan of function %0d without a ring", f);
+      int busy [$];
+      int joining [$];
+      int short_ones [$];
+      int other;
+      service_wait_t waits [$];
+      longint served [$];
+      longint rung;
+
+      setup_busy_function(f, '{1, 2, 3, 4, 5, 6, 7});
+      setup_busy_function(g, '{2});
+      for (int n = 0; n < 5; n++)
+        busy.push_back(new_ring(f, 1 + n, 2 + 3 * n, n % 4, 0, 16));
+      joining.push_back(new_ring(f, 6, 4, 1, 0, 16));
+      joining.push_back(new_ring(f, 7, 2, 2, 0, 16));
+      joining.push_back(new_ring(f, 7, 3, 3, 0, 16));
+      short_ones.push_back(new_ring(f, 7, 5, 0, 0, 16));
+      short_ones.push_back(new_ring(f, 7, 9, 1, 0, 16));
+      other = new_ring(g, 2, 6, 0, 0, 16);
+      ahb_wait_idle();
+
+      foreach (busy[i]) begin
+        model.produce(busy[i], 6);
+        ring(busy[i]);
+        busy_rings.push_back(busy[i]);
+      end
+      core_cycles(500);
+
+      foreach (joining[i])
+        model.produce(joining[i], 6);
+      foreach (short_ones[i])
+        model.produce(short_ones[i], 3);
+      foreach (joining[i])
+        ring(joining[i]);
+      foreach (short_ones[i])
+        ring(short_ones[i]);
+      rung = edge_now();
+      foreach (short_ones[i])
+        waits.push_back(owed(short_ones[i], 3, rung, RING_WAIT_LIMIT));
+      foreach (joining[i]) begin
+        waits.push_back(owed(joining[i], 1, rung, RING_WAIT_LIMIT));
+        busy_rings.push_back(joining[i]);
+      end
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], 1, rung, RING_WAIT_LIMIT));
+
+      fork
+        begin
+          wait_served(what, waits, served);
+          if (served[0] >= 0 && served[1] >= 0)
+            note($sformatf("%s: %s and %s served %0d and %0d core cycles after their doorbells", what,
+                           endpoint_name(short_ones[0]), endpoint_name(short_ones[1]), served[0] - rung,
+                           served[1] - rung));
+        end
+        begin
+          service_wait_t other_wait [$];
+          longint other_served [$];
+          core_cycles(2000);
+          model.produce(other, 3);
+          ring(other);
+          other_wait.push_back(owed(other, 3, edge_now(), ALLOCATION_LIMIT));
+          wait_served(what, other_wait, other_served);
+          if (other_served[0] >= 0)
+            note($sformatf("%s: %s served %0d core cycles after its doorbell", what, endpoint_name(other),
+                           other_served[0] - other_wait[0].since));
+        end
+      join
+    endtask
+
+    task endpoints_waiting_for_rings();
+      knobs.read_latency = 2;
+      knobs.read_jitter = 338;
+      knobs.b_delay = 1;
+      knobs.b_jitter = 119;
+      knobs.arready_percent = 70;
+      knobs.awready_percent = 70;
+      knobs.wready_percent = 70;
+      busy_on = 1;
+      fork
+        keep_busy();
+      join_none
+
+      // both forms of the ninth endpoint side by side, then the scan
+      fork
+        ninth_endpoint(12, 0);
+        ninth_endpoint(13, 1);
+      join
+      scan_without_ring(14, 15);
+
+      busy_on = 0;
+      drain(8000);
+      knobs.read_latency = 64;
+      knobs.read_jitter = 0;
+      knobs.b_delay = 2;
+      knobs.b_jitter = 0;
+      knobs.arready_percent = 100;
+      knobs.awready_percent = 100;
+      knobs.wready_percent = 100;
+    endtask
+
+    // ==================================================================
     // RUN ring_order: refills racing doorbells, TRBs published out of order, 4 KB boundaries, Links, contexts
-    // changed while idle, doorbells at the let-go
+    // changed while idle, doorbells at the let-go, endpoints waiting for a ring
 
     task race_doorbell(int id, int position, int delay, int count);
       longint unsigned address = model.sequence_address(id, position);
@@ -2508,6 +2816,8 @@ package xhci_runs_pkg;
       contexts_changed_while_idle();
       doorbell_at_let_go();
       drain(3000);
+
+      endpoints_waiting_for_rings();
     endtask
 
     // ==================================================================
