@@ -148,8 +148,9 @@ Interrupter     159:150  interrupter target, the function's own number; above 64
 
 The block reads the context from memory each time it starts working on the endpoint, whether or not it holds a
 copy, and takes EP state, TR dequeue, DCS, CErr, EP type and the interrupter from that read. A doorbell that starts
-an endpoint therefore always waits for a memory read. When the block lets the ring go idle it writes TR dequeue and
-DCS back. While the ring is active the context in memory is not updated.
+an endpoint therefore always waits for a memory read. When the block lets the ring go, because it has gone idle or
+because another endpoint of the function waits for a ring (Doorbells and rings), it writes TR dequeue and DCS back.
+While the ring is active the context in memory is not updated.
 
 Software may change a context only at these times:
 
@@ -276,11 +277,21 @@ A doorbell write for (function, guest slot, DCI) makes the block deliver, in ord
 endpoint's ring from the TR dequeue pointer onward whose cycle bit matches, until it reads a TRB that does not
 match. A doorbell for DCI 0 is ignored in full. It starts nothing, never faults the function, even for an unmapped
 guest slot, and is not counted in FN_DROPPED. Doorbells to an endpoint that is already being served coalesce. A TRB
-that software writes before it rings is always delivered. A doorbell is never lost, whatever the load of its own or
-other functions.
+that software writes before it rings is always delivered. A doorbell is never lost, whatever the load of other
+functions, and whatever the load of its own function while no more than 128/N + 8 of its endpoints (16 at N = 16)
+have TRBs waiting at once.
 
 After the block reads a TRB whose cycle bit does not match and no doorbell for that endpoint has arrived since that
 TRB was fetched, it writes TR dequeue (the address of that TRB) and DCS back to the context and lets the ring go.
+
+While every ring of a function is active and another endpoint of the function waits for a ring, the block also lets
+one of the active rings go, taking the function's rings in turn. That ring fetches no more TRBs and delivers the
+ones it has fetched. The block then writes TR dequeue (the address of the first TRB not delivered, which can be a
+Link TRB not yet followed) and DCS back, lets the ring go, and starts the endpoint again from its context once the
+function has a free ring, as a doorbell to it would. The rings of a function are shared in this way among up to
+128/N + 8 endpoints with TRBs waiting. With more, a doorbell of the function can wait until one of them reads a TRB
+whose cycle bit does not match. A ring let go for another endpoint gives software no time of its own to change the
+context.
 
 A doorbell to a guest slot whose SLOT_MAP entry is not valid faults the function, at the latest when the block first
 reads that entry for the doorbell. A context whose interrupter is out of range faults the function too.

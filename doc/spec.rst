@@ -57,9 +57,9 @@ Sizing parameter
 
 ``NUM_FUNCTIONS`` (N) is 8 to 16, and we build at 16. The shares of rings, interrupters and guest slots follow N as
 the Alshain-XHCI interface gives them. In hardware, only the per-function state scales: two allocation queue
-entries, FN_DROPPED, DCBA, weight, credit, fence and fault, and four port remap entries. The SRAMs, the ring table,
-the outstanding-descriptor table and the interrupter flops do not. Going from 16 to 8 saves about 830 flops (300 um2,
-2% of the cell area), so N is not a lever on the outline, which we size at 16.
+entries, a nine-entry restart list and a stopped scan, FN_DROPPED, DCBA, weight, credit, fence and fault, and four
+port remap entries. The SRAMs, the ring table, the outstanding-descriptor table and the interrupter flops do not.
+Going from 16 to 8 saves about 1,800 flops (about 650 um2), so N is not a lever on the outline, which we size at 16.
 
 Units and data flow
 -------------------
@@ -127,6 +127,10 @@ Doorbell intake
   the ring with the doorbell.
 - Otherwise it enters the function's two-entry allocation queue. When that queue is full, the doorbell sets the guest
   slot's bit in the function's slot-scan bitmap, and the slot's endpoints are checked later.
+- While all eight rings of a function are active and work of the function waits for a ring, one of them yields in
+  turn: it fetches no more, delivers what it holds and is released with TR dequeue at its next TRB, and its endpoint
+  waits in the function's nine-entry restart list to be started again by its own guest slot and DCI. Up to 16
+  endpoints of a function with work share its rings in this way.
 - The core side never blocks on one function, so a slow or fenced function cannot stop the FIFO and no doorbell is
   lost.
 
@@ -247,11 +251,12 @@ Unit                Contents                                                    
 FIFO, write side    16 x 54 storage, pointers and synchronizers                         885
 AHB slave           54 input, 34 output, phase and handshake registers                  130
 FIFO read, regs     configuration bus 49, pointers, read data return                    110
-Doorbell            queues 16 x 2 x 12, bitmap 1,024, its start 16 x 6, FN_DROPPED      1,830
+Doorbell            queues 16 x 2 x 12, restart lists 16 x 9 x 12, bitmap 1,024,        3,800
+                    its start 16 x 6, stopped scans 16 x 12, FN_DROPPED
 Arbiter             16 x 12 weight, credit, fence and fault, pick state                 240
-Ring table          128 x (fetch address 60, key 11, state 18)                          11,390
+Ring table          128 x (fetch address 60, key 11, state 19), yield turn 16 x 8       11,650
 Prefetch, other     write buffer 4 x 137, fetch issue                                   630
-Lookup              DCBA 16 x 54, stages 5 x 25, line, TRB and slot word 400, assembly  1,650
+Lookup              DCBA 16 x 54, stages 5 x 25, line, TRB and slot word 400, assembly  1,710
 Descriptor port     2 x 161                                                             320
 Remap               port remap 16 x 4 x 4, pipelines                                    350
 Context cache       pseudo-LRU 64 x 3, fill and write-back registers, miss state        900
@@ -260,16 +265,19 @@ Event               tag table 64 x 73, free tags, interrupters 64 x 26,         
 Completion port     2 x 97                                                              195
 AXI master          port registers 453, tracker 40 x 17, write path                     1,610
 Resets, walk        synchronizers, handshake, row counter                               30
-Total                                                                                   28,680
+Total                                                                                   30,960
 ==================  ==================================================================  ======
 
-That is about 28,500 flops, 1,015 of them on ``clk_fabric``. The ring state is the cycle state for fetch and for
-delivery, the TRB count, read pointer, four slot flags, pending, doorbell-seen, epoch, active, fetches outstanding
-and fill wait. No address is kept per prefetched TRB, because the Link rule under TRB prefetch lets the fetch
+That is about 31,000 flops, 1,015 of them on ``clk_fabric``. The ring state is the cycle state for fetch and for
+delivery, the TRB count, read pointer, four slot flags, pending, doorbell-seen, epoch, active, fetches outstanding,
+fill wait and yield. No address is kept per prefetched TRB, because the Link rule under TRB prefetch lets the fetch
 pointer give it. A second 60-bit pointer a ring would have added 7,680 flops (2,800 um2).
 
 Cell area
 ~~~~~~~~~
+
+The cell area and the first outline were planned on the 28,500 flops counted before the restart lists. The outline
+has since been fixed from the routed area (Status).
 
 ==========================================================  =========
 Item                                                        um2

@@ -24,8 +24,9 @@ File                           Contents
                                programming, ERDP updates) and the twelve runs
 ``tb/ahb_master.sv``           AHB-Lite master: back-to-back transfers, IDLE and BUSY cycles, a second slave
                                that inserts wait states, response checks
-``tb/host_memory.sv``          AXI4 memory: 64-cycle read latency, responses reordered across IDs, B delays,
-                               error injection, DECERR pages, stalls on W
+``tb/host_memory.sv``          AXI4 memory: 64-cycle read latency, responses reordered across IDs, B delays
+                               (B responses of one ID in write order), error injection, DECERR pages, stalls
+                               on W
 ``tb/axi_checker.sv``          AXI4 protocol checks on every channel
 ``tb/protocol_engine.sv``      descriptor sink with ``desc_ready`` stalls, completions returned out of order
 ``tb/alshain_xhci_tb.sv``      clocks, pins, the block, the components above, watchdog
@@ -73,7 +74,8 @@ the block must do from memory and from the register writes that were answered OK
   When the block is idle, every event written with IE set has been announced.
 - Context write-backs. A write to a context line is two beats with all strobes, changes no bits other than TR dequeue
   and DCS, and carries a dequeue pointer that the ring can stand at, no more than a few TRBs ahead of the last
-  descriptor. When the block is idle, every ring that was rung has its context written back with TR dequeue at the
+  descriptor. A pointer at a valid Link TRB counts as the position that the Link leads to, because a ring let go for
+  another endpoint can stand on a Link that it has not followed. When the block is idle, every ring that was rung has its context written back with TR dequeue at the
   first TRB not delivered and the matching DCS. A context write-back of a fenced function whose AW valid
   first appears more than 16 core cycles after the fence is an error, which leaves room for write-backs issued
   before it.
@@ -105,8 +107,8 @@ arrives, earlier ones in ring order too. While a function holds a TRB it must se
 note, and the sum is one round of the other functions in each of the two prefetch banks. In the ``fence`` run the
 four other open functions have weight 0, so the limit is 18 cycles.
 
-The interface note also promises that a doorbell is never lost, whatever the load of its own or other functions,
-and gives no time for it either. We check it as a wait under a doorbell load in which the other endpoints of each
+The interface note also promises that a doorbell is never lost, whatever the load of other functions and, up to
+16 endpoints with work, of its own, and gives no time for it either. We check it as a wait under a doorbell load in which the other endpoints of each
 function keep the allocation engine busy:
 
 - Guest slots 0 to 6 of every function are mapped. Three endpoints on guest slots 0 to 2 deliver two TRBs each and
@@ -127,6 +129,29 @@ and once with short transfers, where the guest writes one TRB on each let-go rin
 
 On the RTL of 921415c the ``virus`` run fails this check on empty rings, with 10, 7 and 11 of the 16 fourth
 endpoints not served within the bound without a seed argument and with ``+seed=1`` and ``+seed=2``.
+
+The ``ring_order`` run ends with endpoints that wait for a ring while every ring of their function is kept busy.
+Memory answers reads after 2 to 340 core cycles and writes with B 1 to 120 cycles after the last W beat, and AR, AW
+and W are taken in 70% of cycles. A busy endpoint gets four more TRBs and a doorbell whenever fewer than six of its
+TRBs are not yet delivered, checked every 16 core cycles.
+
+- Ninth endpoint. Eight endpoints of a function stream on its eight rings, and a ninth, on a guest slot of its own,
+  gets three TRBs and a doorbell 500 core cycles after them (function 12) or once each of the eight has sent eight
+  TRBs (function 13). Both forms run side by side.
+- Scan without a ring. Five endpoints of function 14 stream. Then a sixth endpoint and two endpoints of guest slot 7
+  get six TRBs, two more endpoints of slot 7 with higher DCIs get three, and the five doorbells go out back to back,
+  so that the allocation queue fills and the scan of slot 7 finds no free ring for an endpoint. The sixth endpoint
+  and the first two of slot 7 are then kept busy too. 2,000 core cycles later an idle endpoint of function 15 gets
+  three TRBs and a doorbell.
+
+Each waiting endpoint must deliver its TRBs within 10,000 core cycles of its doorbell. That allows eight rounds of
+about 1,200 cycles, each a busy ring sending what it holds and the reads in flight (340 cycles), its context
+write-back (B within 120), and the waiting endpoint's context read and TRB fetch (340 each). The endpoint of
+function 15 must deliver within 2,000 cycles, one operation in the engine plus a context read and a TRB fetch. Every
+busy endpoint must deliver within 10,000 cycles of the doorbell, and in the late form at most one of the rings that
+were streaming at the doorbell may send nothing from 600 cycles after it to the end of the wait. On the RTL of
+6279c9d both ninth endpoints and both short endpoints of slot 7 deliver nothing in 10,000 cycles, without a seed
+argument and with seeds 1 to 8, and the endpoint of function 15 misses its 2,000 cycles on six of those nine runs.
 
 The frontend micro-architecture note bounds the IMODC reload at 130 core cycles after the message write. Normally a
 reload rides on a completion of its own interrupter or is queued behind an empty register queue, and only a slot
@@ -288,10 +313,13 @@ The review items are those of the Alshain-XHCI design review.
        doorbell to the Stopped endpoint was discarded, and TR dequeue moved past three written TRBs after the
        let-go's B. Last, 24 rounds on one ring with reads answered 20 cycles after AR with the data as at AR: TRB k
        written and rung, and TRB k + 1 written and rung 16 to 27 cycles (in turn) after the read of its slot was
-       issued, so that the doorbell meets the stale beat and the let-go
+       issued, so that the doorbell meets the stale beat and the let-go. Then endpoints waiting for a ring while
+       every ring of their function is busy: a ninth endpoint of two functions, and a slot scan that finds no free
+       ring followed by a doorbell of another function (Reference model)
      - Every TRB once and in order, no read of the unmapped page, no fault; on each changed endpoint a context read
        before the first descriptor and exactly the TRBs after the new TR dequeue; TRB k + 1 sent within 400 cycles
-       in every round; R5, R12, R18, R20
+       in every round; waiting endpoints served within 10,000 cycles and the other function's within 2,000, while
+       the busy ones keep sending; R5, R12, R18, R20
    * - ``faults``
      - Completions with wrong slot, wrong DCI, a reserved bit, another function's slot and an unknown tag; a doorbell
        to an unmapped guest slot; a malformed TRB after five valid ones; a context naming interrupter 4; DECERR on a

@@ -361,6 +361,20 @@ module alshain_xhci
   logic [6:0]            release_done_ring;
   logic                  engine_doorbell_valid;
   logic [6:0]            engine_doorbell_ring;
+  logic [127:0]          ring_restart;
+  logic [NUM_FUNCTIONS-1:0] ring_wanted;
+  logic [NUM_FUNCTIONS-1:0] scan_ring_wait;
+  logic                  restart_push_valid;
+  logic [3:0]            restart_push_function;
+  logic [GUEST_BITS-1:0] restart_push_guest_slot;
+  logic [4:0]            restart_push_dci;
+  logic                  keyed_done_valid;
+  logic                  keyed_retry_valid;
+  logic [NUM_FUNCTIONS-1:0] restart_room;
+  logic                  scan_resume_valid;
+  logic [3:0]            scan_resume_function;
+  logic [GUEST_BITS-1:0] scan_resume_guest_slot;
+  logic [4:0]            scan_resume_dci;
 
   // Lookup pipeline data
   logic         pipe_hit;

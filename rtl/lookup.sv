@@ -58,6 +58,7 @@ module lookup #(
   output logic [1:0]                          cancel_slot,
   input  logic [127:0]                        ring_free,
   input  logic [127:0]                        ring_release_request,
+  input  logic [127:0]                        ring_restart,
   input  logic [127:0]                        ring_matchable,
   input  logic [127:0][GUEST_BITS-1:0]        ring_guest_slot,
   input  logic [127:0][4:0]                   ring_dci,
@@ -86,6 +87,20 @@ module lookup #(
   input  logic [4:0]                          alloc_request_dci,
   input  logic                                alloc_request_scan,
   output logic                                alloc_request_ready,
+
+  // RESTARTS AFTER A YIELD
+  output logic                                restart_push_valid,
+  output logic [3:0]                          restart_push_function,
+  output logic [GUEST_BITS-1:0]               restart_push_guest_slot,
+  output logic [4:0]                          restart_push_dci,
+  output logic                                keyed_done_valid,
+  output logic                                keyed_retry_valid,
+  output logic [NUM_FUNCTIONS-1:0]            scan_ring_wait,
+  input  logic [NUM_FUNCTIONS-1:0]            restart_room,
+  output logic                                scan_resume_valid,
+  output logic [3:0]                          scan_resume_function,
+  output logic [GUEST_BITS-1:0]               scan_resume_guest_slot,
+  output logic [4:0]                          scan_resume_dci,
 
   // CONTEXT CACHE ENGINE
   output logic                                cache_hold,
@@ -286,6 +301,7 @@ module lookup #(
   logic [3:0]              scan_function;
   logic [GUEST_BITS-1:0]   scan_guest_slot;
   logic [4:0]              scan_dci;
+  logic [4:0]              scan_start_dci;     // first step, above 1 when a stopped scan goes on
   logic [4:0]              scan_issue_dci;
   logic [4:0]              scan_returned;
   logic [5:0]              scan_open;          // reads issued and not answered
@@ -294,6 +310,8 @@ module lookup #(
   logic [FUNCTION_BITS-1:0] engine_function_index;
   logic                    engine_filled;      // the context was read from memory for this operation
   logic                    engine_fenced;      // the function was fenced since the operation started
+  logic                    engine_restart;     // the released ring yielded with TRBs left
+  logic                    scan_wait;          // the scan step waits for a free ring of its function
 
   assign stage6_engine = stage6_valid & ~stage6_lookup;
   assign engine_function_index = engine_function[FUNCTION_BITS-1:0];
@@ -410,9 +428,8 @@ module lookup #(
                     & ~blocked[32'(release_waiting_ring) / R] & ~fenced[32'(release_waiting_ring) / R];
 
   // CANDIDATE ENDPOINT
-  // A scan step or a queued doorbell is registered as the candidate and matched against the function's rings in
-  // the next cycle (E_MATCH). A queued doorbell that finds neither its ring nor a free one stays the candidate
-  // and is tried again after any waiting release.
+  // A scan step, a queued doorbell or a yielded endpoint is registered as the candidate and matched against the
+  // function's rings in the next cycle (E_MATCH).
   logic                    candidate_valid;
   logic                    candidate_scan;     // candidate is a scan step, else a queued doorbell
   // Function numbers are four bits wide; with eight functions the top bit is always 0
@@ -432,8 +449,21 @@ module lookup #(
   logic                    scan_blocked;
   logic                    scan_ready;
 
+  // A step that found no free ring waits for one of its function without holding up other requests, and the
+  // function lets a ring go for it. The free rings are seen a cycle late, which keeps the ring table off the
+  // allocation ready. The step checks the current ones again.
+  logic [N-1:0] function_free;
+  logic         scan_free;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < N; f++)
+      function_free[f] <= |ring_free[f*R +: R];
+  end
+
+  assign scan_free = function_free[scan_function[FUNCTION_BITS-1:0]];
   assign scan_blocked = blocked[scan_function[FUNCTION_BITS-1:0]];
-  assign scan_ready = scan_active & (scan_mode != SCAN_READ) & ~scan_blocked;
+  assign scan_ready = scan_active & (scan_mode != SCAN_READ) & ~scan_blocked & (~scan_wait | scan_free);
+  assign scan_ring_wait = (scan_active & scan_wait) ? N'(1) << scan_function[FUNCTION_BITS-1:0] : '0;
 
   // The candidate function is also kept one-hot, so each select line drives one column of the ring view
   logic [N-1:0] candidate_onehot;
@@ -539,7 +569,28 @@ module lookup #(
       engine_doorbell_valid <= 1'b0;
       lookup_fault_valid <= 1'b0;
       fill_request_valid <= 1'b0;
+      restart_push_valid <= 1'b0;
+      keyed_done_valid <= 1'b0;
+      keyed_retry_valid <= 1'b0;
+      scan_resume_valid <= 1'b0;
+      scan_wait <= 1'b0;
     end else begin
+      restart_push_valid <= 1'b0;
+      keyed_done_valid <= 1'b0;
+      keyed_retry_valid <= 1'b0;
+      scan_resume_valid <= 1'b0;
+
+      // A waiting step whose function cannot let a ring go stops the scan, which goes on later from that step, so
+      // that other functions' scans do not wait for it.
+      if (scan_active & scan_wait & ~scan_free & ~restart_room[scan_function[FUNCTION_BITS-1:0]]
+          & (engine_state == E_IDLE)) begin
+        scan_active <= 1'b0;
+        scan_wait <= 1'b0;
+        scan_resume_valid <= 1'b1;
+        scan_resume_function <= scan_function;
+        scan_resume_guest_slot <= scan_guest_slot;
+        scan_resume_dci <= scan_dci;
+      end
       alloc_start_valid <= 1'b0;
       alloc_activate_valid <= 1'b0;
       alloc_abort_valid <= 1'b0;
@@ -574,7 +625,7 @@ module lookup #(
       end
       if (scan_active & (scan_mode == SCAN_READ) & (scan_returned == 5'd31)) begin
         scan_mode <= SCAN_STEP;
-        scan_dci <= 5'd1;
+        scan_dci <= scan_start_dci;
       end
 
       case (engine_state)
@@ -585,6 +636,7 @@ module lookup #(
             release_start_valid <= 1'b1;
             release_start_ring <= release_waiting_ring;
             engine_release <= 1'b1;
+            engine_restart <= |(ring_restart & release_waiting_select);
             engine_check <= 1'b0;
             engine_ring <= release_waiting_ring;
             engine_function <= 4'(32'(release_waiting_ring) / R);
@@ -601,6 +653,7 @@ module lookup #(
             engine_dci <= 5'd1;
             engine_state <= E_HOLD;
           end else if (scan_ready) begin
+            scan_wait <= 1'b0;
             candidate_valid <= 1'b1;
             candidate_scan <= 1'b1;
             candidate_function <= scan_function;
@@ -611,10 +664,12 @@ module lookup #(
           end else if (alloc_request_ready) begin
             if (alloc_request_scan) begin
               scan_active <= 1'b1;
+              scan_wait <= 1'b0;
               scan_mode <= SCAN_CHECK;
               scan_function <= alloc_request_function;
               scan_guest_slot <= alloc_request_guest_slot;
               scan_dci <= 5'd1;
+              scan_start_dci <= alloc_request_dci;
             end else begin
               candidate_valid <= 1'b1;
               candidate_scan <= 1'b0;
@@ -637,6 +692,7 @@ module lookup #(
             candidate_valid <= 1'b1;
           end else if (match_any | free_any | (candidate_scan & scan_skip)) begin
             candidate_valid <= 1'b0;
+            keyed_done_valid <= ~candidate_scan;
             if (candidate_scan) begin
               if (candidate_dci == 5'd31)
                 scan_active <= 1'b0;
@@ -666,6 +722,12 @@ module lookup #(
             end
           end else if (candidate_scan) begin
             candidate_valid <= 1'b0;
+            scan_wait <= 1'b1;
+          end else begin
+            // Every ring of the function was taken since the offer. The entry stays at the head of its queue or
+            // list and is offered again, so that it does not hold the engine.
+            candidate_valid <= 1'b0;
+            keyed_retry_valid <= 1'b1;
           end
         end
 
@@ -717,6 +779,10 @@ module lookup #(
             end else if (engine_release) begin
               release_done_valid <= 1'b1;
               release_done_ring <= engine_ring;
+              restart_push_valid <= engine_restart;
+              restart_push_function <= engine_function;
+              restart_push_guest_slot <= engine_guest_slot;
+              restart_push_dci <= engine_dci;
               engine_state <= E_IDLE;
             end else if (~context_running) begin
               alloc_abort_valid <= 1'b1;

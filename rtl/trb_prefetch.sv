@@ -12,6 +12,7 @@ module trb_prefetch #(
   input  logic [NUM_FUNCTIONS-1:0]          fenced,
   input  logic [NUM_FUNCTIONS-1:0]          fenced_next,
   input  logic [NUM_FUNCTIONS-1:0]          function_open_next,
+  input  logic [NUM_FUNCTIONS-1:0]          ring_wanted,
   input  logic [63:0]                       event_space,
   input  logic [63:0]                       event_some,
   input  logic [63:0]                       event_space_next,
@@ -32,6 +33,7 @@ module trb_prefetch #(
   output logic [127:0]                      ring_matchable,
   output logic [127:0]                      ring_free,
   output logic [127:0]                      ring_release_request,
+  output logic [127:0]                      ring_restart,
   output logic [127:0]                      ring_wait_fill,
   output logic [127:0][GUEST_BITS-1:0]      ring_guest_slot,
   output logic [127:0][4:0]                 ring_dci,
@@ -131,6 +133,7 @@ module trb_prefetch #(
   logic [127:0]                 doorbell_seen;
   logic [127:0]                 epoch;
   logic [127:0]                 empty;
+  logic [127:0]                 yield;             // lets its endpoint go for another one of its function
   logic [127:0]                 link_wait;
   logic [127:0]                 page_wait;
   logic [127:0]                 order_wait;
@@ -177,6 +180,50 @@ module trb_prefetch #(
   for (genvar ring = 0; ring < 128; ring++) begin : g_ring_flags
     assign ring_fenced[ring] = fenced[ring / R];
     assign ring_active[ring] = ring_state[ring] == RING_ACTIVE;
+  end
+
+  // RING YIELD
+  // A function whose rings are all taken while work of its own waits for a ring lets one active ring go, taken in
+  // turn. The ring fetches nothing more, delivers what it holds and is then released like an idle ring, with TR
+  // dequeue at its next TRB, and the engine queues its endpoint to start again. Nothing yields while a ring of the
+  // function is free, idle, being released or already yielding, so one ring is let go at a time.
+  logic [127:0] yield_hit;
+
+  for (genvar f = 0; f < NUM_FUNCTIONS; f++) begin : g_yield
+    logic [R-1:0] taken;
+    logic [R-1:0] eligible;
+    logic [R-1:0] pick;
+    logic [R-1:0] pick_prefix;
+    logic [R-1:0] start_mask;
+    logic         pick_any;
+    logic         start;
+
+    for (genvar i = 0; i < R; i++) begin : g_ring
+      assign eligible[i] = ring_active[f*R + i] & ~empty[f*R + i] & ~yield[f*R + i];
+      assign taken[i] = eligible[i] | (ring_state[f*R + i] == RING_ALLOC);
+    end
+
+    rotate_pick #(.WIDTH(R)) u_yield_pick (
+      .request    (eligible),
+      .start_mask (start_mask),
+      .grant      (pick),
+      .any        (pick_any)
+    );
+
+    prefix_or #(.WIDTH(R)) u_yield_prefix (
+      .value  (pick),
+      .result (pick_prefix)
+    );
+
+    assign start = ring_wanted[f] & (&taken) & pick_any & ~fenced[f];
+    assign yield_hit[f*R +: R] = start ? pick : '0;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        start_mask <= '1;
+      else if (start)
+        start_mask <= pick[R-1] ? '1 : pick_prefix & ~pick;
+    end
   end
 
   // REFILL BUFFER ENTRIES
@@ -1214,7 +1261,7 @@ module trb_prefetch #(
           drained = 1'b0;
     end
 
-    assign need_now[ring] = ring_active[ring] & ~empty[ring] & ~page_wait[ring] & ~ring_fenced[ring]
+    assign need_now[ring] = ring_active[ring] & ~empty[ring] & ~yield[ring] & ~page_wait[ring] & ~ring_fenced[ring]
                           & (stale_out[ring] == 2'd0) & (current_out[ring] != 2'd3) & (~link_wait[ring] | drained)
                           & (~order_wait[ring] | (current_out[ring] == 2'd0))
                           & (slot_state[ring][effective_slot] == SLOT_EMPTY)
@@ -1222,8 +1269,9 @@ module trb_prefetch #(
 
     // The fence is applied per function by the release pick. An engine doorbell takes the request back in its own
     // cycle, because the engine can start the release in that cycle.
-    assign ring_release_request[ring] = ring_active[ring] & empty[ring] & drained & (current_out[ring] == 2'd0)
-                                      & ~doorbell_engine_hit[ring];
+    assign ring_release_request[ring] = ring_active[ring] & (empty[ring] | yield[ring]) & drained
+                                      & (current_out[ring] == 2'd0) & ~doorbell_engine_hit[ring];
+    assign ring_restart[ring] = yield[ring] & ~empty[ring];
     assign ring_free[ring] = (ring_state[ring] == RING_FREE) & (current_out[ring] == 2'd0) & (stale_out[ring] == 2'd0);
     // A doorbell from the FIFO joins only an active ring. One for a ring that is still being allocated is queued,
     // so that its own allocation reads the context after it. One for a ring whose release is requested or starting
@@ -1281,6 +1329,7 @@ module trb_prefetch #(
         order_wait[ring] <= 1'b0;
         wait_fill[ring] <= 1'b0;
         need_fetch[ring] <= 1'b0;
+        yield[ring] <= 1'b0;
       end else begin
         ring_state[ring] <= state_next;
         slot_state[ring] <= slots_next;
@@ -1289,6 +1338,7 @@ module trb_prefetch #(
         stale_out[ring] <= stale_next;
         wait_fill[ring] <= wait_fill_next;
         need_fetch[ring] <= need_now[ring] & ~commit_onehot[ring];
+        yield[ring] <= (yield[ring] | yield_hit[ring]) & (state_next == RING_ACTIVE);
 
         if (flip)
           epoch[ring] <= ~epoch[ring];

@@ -974,6 +974,7 @@ package xhci_model_pkg;
       logic [255:0] line = {data[1], data[0]};
       logic [255:0] keep = '1;
       longint unsigned written_dequeue;
+      bit written_cycle;
       longint unsigned address;
       bit cycle;
       bit found = 0;
@@ -995,12 +996,23 @@ package xhci_model_pkg;
         fail($sformatf("ring %0d: write-back changed context bits other than TR dequeue and DCS: %h, read as %h",
                        id, line, ring.context_image));
       written_dequeue = {line[127:68], 4'b0};
+      written_cycle = line[64];
+      // A ring let go for another endpoint can stand on a Link TRB that it has not followed. Its valid Links are
+      // followed here, so the position compares with the ring's.
+      for (int hop = 0; hop < 4; hop++) begin
+        logic [127:0] trb = memory_read(written_dequeue);
+        if (trb_type(trb) != TRB_LINK || trb_cycle(trb) != written_cycle)
+          break;
+        written_dequeue = {trb[63:4], 4'b0};
+        if (trb[97])
+          written_cycle ^= 1'b1;
+      end
       normalize(ring);
       address = ring.dequeue_address;
       cycle = ring.dequeue_cycle;
       for (int step = 0; step < 12 && !found; step++) begin
         logic [127:0] trb = memory_read(address);
-        if (address == written_dequeue && cycle == line[64])
+        if (address == written_dequeue && cycle == written_cycle)
           found = 1;
         else if (trb_type(trb) == TRB_LINK && trb_cycle(trb) == cycle) begin
           address = {trb[63:4], 4'b0};
@@ -1011,7 +1023,7 @@ package xhci_model_pkg;
       end
       if (!found)
         fail($sformatf("ring %0d: write-back TR dequeue %h DCS %0d, the ring stands at %h DCS %0d",
-                       id, written_dequeue, line[64], ring.dequeue_address, ring.dequeue_cycle));
+                       id, {line[127:68], 4'b0}, line[64], ring.dequeue_address, ring.dequeue_cycle));
     endfunction
 
     function void event_done(write_record write, logic [127:0] data, logic [15:0] strobe);
