@@ -209,6 +209,7 @@ module doorbell #(
   logic [N-1:0]             offer_held;
   logic                     offer_held_valid;
   logic [N-1:0]             keyed_valid;       // a queue or list head can be offered
+  logic [N-1:0]             bitmap_ready;      // a stopped scan, or a set bit while the list has room
   logic [N-1:0]             keyed_turn;        // a queue or list head goes first
   logic [N-1:0]             restart_pick;      // the list head goes before the queue head
   logic [N-1:0]             scan_turn;         // the bitmap goes first after a keyed request
@@ -218,6 +219,8 @@ module doorbell #(
   logic                     request_taken;
   logic                     request_taken_late;
   logic                     alloc_request_restart;
+  logic                     alloc_request_resume;     // the request goes on with the stopped scan
+  logic                     alloc_request_partial;    // from the stopped step, so its slot's bit stays
   logic [N-1:0]             taken;
 
   assign request_taken = alloc_request_valid & alloc_request_ready;
@@ -227,9 +230,10 @@ module doorbell #(
     assign keyed_valid[f] = (queue_valid[f][0] & ~queue_busy[f]) | (restart_valid[f][0] & ~restart_busy[f]);
     assign restart_pick[f] = restart_valid[f][0] & ~restart_busy[f]
                            & (restart_turn[f] | ~queue_valid[f][0] | queue_busy[f]);
-    assign work[f] = keyed_valid[f] | (|scan_bits[f]) | resume_valid[f];
-    assign keyed_turn[f] = keyed_valid[f] & ~(scan_turn[f] & ((|scan_bits[f]) | resume_valid[f]));
     assign restart_room[f] = ~restart_valid[f][RESTARTS-1];
+    assign bitmap_ready[f] = ((|scan_bits[f]) & restart_room[f]) | resume_valid[f];
+    assign work[f] = keyed_valid[f] | bitmap_ready[f];
+    assign keyed_turn[f] = keyed_valid[f] & ~(scan_turn[f] & bitmap_ready[f]);
     assign offer[f] = work[f] & ~fenced[f] & ~remap_hold[f] & ~discard_request[f] & (|ring_free[f*R +: R]);
   end
 
@@ -294,7 +298,7 @@ module doorbell #(
     held_dci = '0;
     held_last = '0;
     for (int f = 0; f < N; f++) begin
-      held_bits = held_bits | (scan_bits[f] & {SLOTS_PER_FN{offer_held[f]}});
+      held_bits = held_bits | (scan_bits[f] & {SLOTS_PER_FN{offer_held[f] & restart_room[f]}});
       held_live = held_live | (offer_held[f] & offer_ready[f] & work[f]);
       held_first = held_first | (keyed_turn[f] & offer_held[f]);
       held_restart = held_restart | (restart_pick[f] & offer_held[f]);
@@ -353,7 +357,8 @@ module doorbell #(
   end
 
   // A stopped scan goes on from the step where it stopped. A doorbell to its slot since then asks for the whole
-  // slot again, so a set bit of that slot starts the scan from the first endpoint.
+  // slot again, so a set bit of that slot starts the scan from the first endpoint, and otherwise the bit is kept
+  // for a scan of its own.
   logic resume_whole;
 
   assign resume_whole = held_bits[held_resume_guest];
@@ -363,6 +368,8 @@ module doorbell #(
     alloc_request_function <= 4'(held_function);
     alloc_request_scan <= ~held_first & (scan_found | held_resume);
     alloc_request_restart <= held_first & held_restart;
+    alloc_request_resume <= ~held_first & held_resume;
+    alloc_request_partial <= ~held_first & held_resume & ~resume_whole;
     if (held_first)
       alloc_request_guest_slot <= held_guest;
     else if (held_resume)
@@ -413,7 +420,7 @@ module doorbell #(
     assign push_first = pop[f] ? ~queue_valid[f][1] : ~queue_valid[f][0];
     assign mark = scan_mark & pending_onehot[f];
     assign resume = scan_resume_valid & (scan_resume_function[FUNCTION_BITS-1:0] == FUNCTION_BITS'(f));
-    assign clear = taken[f] & alloc_request_scan;
+    assign clear = taken[f] & alloc_request_scan & ~alloc_request_partial;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -436,7 +443,7 @@ module doorbell #(
           resume_valid[f] <= 1'b1;
           resume_guest[f] <= scan_resume_guest_slot;
           resume_dci[f] <= scan_resume_dci;
-        end else if (clear) begin
+        end else if (taken[f] & alloc_request_resume) begin
           resume_valid[f] <= 1'b0;
         end
         if (queue_busy[f] & (keyed_done_valid | keyed_retry_valid))

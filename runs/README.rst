@@ -90,6 +90,9 @@ Padding 24, b396ebb      placement     -80.0     -11.8     --      --        -- 
 Neighbour caps, b396ebb  placement     -81.7     -27.8     --      --        --       --          fair_offer_run.rst
 Fair offer, b396ebb      global route  -377.2    -738      -65.9   695       --       --          fair_offer_run.rst
 Fair offer, b396ebb      detail route  -474.1    -972      --      --        244,423  --          fair_offer_run.rst
+List behind pending      placement     -49.1     -15.9     --      --        --       47,461      ring_sharing.rst
+List at the ring match   placement     -109.0    -93.4     --      --        --       47,621      ring_sharing.rst
+Ring sharing, 9921416    placement     -57.9     -10.7     --      --        --       47,423      ring_sharing.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after

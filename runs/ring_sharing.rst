@@ -1,0 +1,91 @@
+Rings shared in turn
+====================
+
+Tests at the ports found two ways in which a doorbell waited without bound on the RTL of b396ebb. A function offered
+its queued doorbells and slot-scan bitmap only while it had a free ring, and a ring was let go only after it read a
+TRB whose cycle bit did not match. A ninth endpoint of a function whose eight endpoints software kept busy was
+therefore never served. A slot scan whose step found no free ring was tried again from the idle state ahead of every
+allocation request, so while the function's rings stayed busy the engine served releases and nothing else, and the
+allocations of every function stopped.
+
+The mend (9921416) shares a function's rings in turn. While every ring of a function is active or being allocated
+and work of the function waits for a ring, one active ring, taken in turn, yields. It fetches nothing more, delivers
+what it holds and is released like an idle ring, with TR dequeue at the first TRB not delivered. Its endpoint then
+waits in the function's nine-entry restart list and is started again by its own guest slot and DCI, so no scan reads
+contexts that no doorbell asked for. A doorbell to a listed endpoint coalesces with its entry. A queue or list head
+that finds no free ring stays in place and is offered again, and a scan step that finds none waits without holding
+the engine. When the list is full the scan stops and goes on later from that step, so an overloaded function holds
+up no other function's scan. The interface note, section Doorbells and rings, gives the rule and its bound of 16
+endpoints with work per function, and the lookup note, section Allocation and release, the mechanism.
+
+Tests
+-----
+
+The ``ring_order`` run now ends with endpoints waiting for a ring (doc/verification.rst): a ninth endpoint of two
+functions, rung early and late, and a scan that finds no free ring followed by a doorbell of another function.
+Memory answers reads after 2 to 340 core cycles and B after 1 to 120, with AR, AW and W taken in 70% of cycles.
+
+==========================  ================================  ======================================
+Check                       RTL of 6279c9d, 9 runs            RTL of 9921416, 10 runs
+==========================  ================================  ======================================
+Ninth endpoint, early       0 of 3 TRBs in 10,008 cycles      served after 4,072 to 5,968 cycles
+Ninth endpoint, late        0 of 3 TRBs in 10,008 cycles      served after 736 to 3,680 cycles
+Slot 7, DCIs 5 and 9        0 of 3 TRBs in 10,008 cycles      served after 3,272 to 6,584 cycles
+Function 15's endpoint      misses 2,000 cycles in 6 runs     served after 232 to 1,232 cycles
+==========================  ================================  ======================================
+
+The old RTL fails the phase without a seed argument and with seeds 1 to 8, and the new one passes it without a seed
+and with seeds 1 to 9. Cycles are counted from each endpoint's doorbell. Two bench changes came with it:
+
+- The memory model returned B responses of one AXI ID out of order whenever their delays varied, which AXI forbids.
+  The block matches each B to its event in issue order, so it then sent interrupt messages ahead of the B of the
+  events they announce, on both RTLs. The model now returns them in write order. Only ``power_up``, whose B delays
+  vary by 30 cycles, changes in timing, and it still passes.
+- A ring let go for another endpoint right after the last TRB of a segment writes TR dequeue at the Link TRB, with
+  the cycle state before the toggle. The model's write-back check now follows valid Links from the written pointer,
+  so such a pointer counts as the position the Link leads to. Before the change the check failed 2 to 6 times a
+  run on these write-backs, and no TRB was lost or repeated.
+
+Sign-off ``bench`` of 9921416 passes 16 of 16, with the twelve runs taking 46 s while a placement and other
+simulations shared the machine. ``virus`` prints the figures of b396ebb unchanged (doorbell rate 1.0, descriptor rate 0.9821, hit
+latency 9), and its doorbell load serves the fourth endpoints at the same cycles. Sign-off ``coverage`` passes.
+Left uncovered in the new code: the stopped scan (its store, its offer and the scan's stop) and a keyed candidate
+that finds no free ring.
+
+Synthesis and placement
+-----------------------
+
+The restart lists add 1,728 flops and the stopped scans 192, with their shift and compare logic, and the
+netlist has 2,299 more registers in all. Three placements
+of the flow of 65faff3 followed each other as the RTL took its final form:
+
+===================================================  =========  ==========  ========  =========  =======
+RTL                                                  Cells      WNS (ps)    TNS (ns)  Failing    Flops
+===================================================  =========  ==========  ========  =========  =======
+b396ebb                                              202,353    -62.5       -8.9      619        36,666
+List searched behind the pending register            217,782    -49.1       -15.9     1,281      --
+List searched with the ring match                    217,820    -109.0      -93.4     3,271      --
+9921416, free rings seen a cycle late by the scan    217,454    -57.9       -10.7     789        38,965
+===================================================  =========  ==========  ========  =========  =======
+
+The second placement lost most on paths from the prefetch unit's fetch counts through the ring table's free flags,
+the waiting scan's ready and the engine's acceptance into the doorbell unit's queue and bitmap registers (391
+failing, -79.2 ps), and from the engine doorbell through the release request (-108 ps). Registering the function's
+free-ring flag for the waiting scan took the ring table off the acceptance path, since the step checks the current
+free rings again. The worst placed paths of 9921416 are those of b396ebb's kind: the engine stage into the prefetch
+unit's urgency flags (-57.9 ps), the scan address (-56.6 ps) and the doorbell unit's offer (-55.2 ps, 9 paths).
+
+::
+
+  clock            wns_ps       tns_ps    failing
+  clk_core          -57.9     -10678.6        789
+  clk_fabric        963.3          0.0          0
+  cells 254681 (no taps or macros): LVT 109945, RVT 134032, SLVT 10704 (4.2%)
+
+Not done
+--------
+
+- Detailed routing, the ECO stage and sign-off of 9921416. The last finished layout is that of b396ebb
+  (runs/fair_offer_run.rst).
+- Gate-level simulation, mutants on a netlist and the four-state reset check of the new RTL.
+- A test of a function with more than 16 endpoints with work, where its scans stop and go on later.

@@ -36,8 +36,15 @@ equivalent change that lets the four-state reset check see the outputs known. At
 mended: a doorbell to another guest slot could wait without bound while other endpoints of its function kept the
 allocation engine busy, because the allocation offer's picks among functions, between a function's queue and its
 slot-scan bitmap, and within the bitmap could pass over it (9019678), and a queued IMODC reload could come 300 to
-470 core cycles after its message, because one counter timed the reloads of all four message slots (2712e39). The
-layout and sign-off figures below are those of b396ebb (runs/fair_offer_run.rst).
+470 core cycles after its message, because one counter timed the reloads of all four message slots (2712e39). At
+9921416 the rings of a function are shared in turn: a doorbell to a ninth endpoint of a function whose eight rings
+were kept busy was never served, and a slot scan whose step found no free ring held the allocation engine, so the
+allocations of every function stopped. Now a function with work waiting for a ring lets one of its busy rings go,
+and the ring's endpoint waits in a restart list of the function (runs/ring_sharing.rst).
+
+The last finished layout, and with it every layout and sign-off figure below, is that of b396ebb
+(runs/fair_offer_run.rst). The RTL of 9921416 has been synthesized, placed, given its clock tree and globally routed
+only (runs/ring_sharing.rst); it has not been through detailed routing or sign-off.
 
 ## Targets and results
 
@@ -49,10 +56,10 @@ Figures of earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints) (open) | runs/fair_offer_run.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints); the RTL of 9921416 placed at -57.9 ps with 789 failing endpoints (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +857.0 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/fair_offer_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree stopped at -4.6 ps (12,723 buffers); in sign-off -79.3 ps at FF on 4,928 endpoints (u_event.s4_guest_slot to the event queue), -62.9 ps at TT (2,307) and -56.0 ps at SS (200), after one routing pass with no repair (open) | runs/fair_offer_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside (open) | runs/fair_offer_run.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 9921416 synthesizes to 217,454, with 2,299 more registers, 1,920 of them in the restart lists and stopped scans (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
 | Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database (open by 0.7 points) | runs/fair_offer_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database) | runs/fair_offer_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 695 global-routing overflow, 244,423 violations after one detailed-routing pass (open) | runs/fair_offer_run.rst |
@@ -74,9 +81,9 @@ Figures of earlier runs are named by their commit.
 Closed:
 
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
-- RTL freeze at 5f8cc21, the change of 65faff3 for the seven defects above, that of 8a5c6ea for the hit latency
-  and that of b396ebb for the starved doorbell and the IMODC reload. Each has a bench test that fails on the RTL
-  before the change and passes after it, except the reset
+- RTL freeze at 5f8cc21, the change of 65faff3 for the seven defects above, that of 8a5c6ea for the hit latency,
+  that of b396ebb for the starved doorbell and the IMODC reload, and that of 9921416 for the endpoints waiting for a
+  ring. Each has a bench test that fails on the RTL before the change and passes after it, except the reset
   handshake's decode, whose glitch a zero-delay simulation cannot show; sign-off `crossings` passes 9 of 9 on the
   final database of b396ebb with the new flops named. Later RTL changes need a reason from a report, a review or a
   failing test.
@@ -86,12 +93,18 @@ Closed:
   666d25f. In that phase the tags are nearly all out, since completions come back at most one a cycle, and
   round-robin grants leave the last two free tags to fast-path rings (doc/microarchitecture_lookup.rst). Review
   item R29 is closed by it.
-- A doorbell is served under any doorbell load: function turns move only when the engine takes a request, each
-  function alternates between its allocation queue and its slot-scan bitmap, and the bitmap pick rotates
-  (doc/microarchitecture_lookup.rst, Allocation and release). The doorbell load in `+test=virus` serves every
-  function's fourth endpoint within 40,000 core cycles while its other endpoints are rung in every fabric cycle
-  (worst 20,030 over seeds 1 to 15 and three random start states); on the RTL of 921415c 7 to 11 of 16 are not
-  served.
+- A doorbell is served under any doorbell load of other functions, and of its own while no more than 16 of its
+  endpoints have work: function turns move only when the engine takes a request, each function alternates between
+  its keyed requests (allocation queue and restart list) and its slot-scan bitmap, and the bitmap pick rotates. A
+  function whose rings are all busy lets one go in turn, and its endpoint waits in the restart list; a scan step
+  that finds no free ring holds up no other request (doc/microarchitecture_lookup.rst, Allocation and release). The
+  doorbell load in `+test=virus` serves every function's fourth endpoint within 40,000 core cycles while its other
+  endpoints are rung in every fabric cycle (worst 20,030 over seeds 1 to 15 and three random start states, RTL of
+  b396ebb); on the RTL of 921415c 7 to 11 of 16 are not served. The last phase of `+test=ring_order` serves a ninth
+  endpoint of a function whose eight endpoints stream, and the endpoints of a slot whose scan finds no free ring,
+  within 10,000 core cycles, and another function's doorbell within 2,000, without a seed and with seeds 1 to 9 on
+  the RTL of 9921416. On the RTL of 6279c9d the ninth endpoints and the slot's endpoints are not served in 10,000
+  cycles, and the other function's doorbell misses its 2,000 in six of nine runs (runs/ring_sharing.rst).
 - Interrupt moderation: each message slot times its own wait for a reload ride, so IMODC is loaded at most 130
   core cycles after the message write (doc/microarchitecture_frontend.rst). On the event unit's change alone
   (2712e39) the worst reload came 116 to 120 cycles after its message over `+test=virus` seeds 1 to 12 and the
@@ -141,7 +154,9 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: b396ebb went through the flow of 65faff3 with one unrepaired pass of detailed
+- Layout of the current RTL: 9921416 has been synthesized (217,454 cells) and placed at -57.9 ps with 789 failing
+  endpoints (runs/ring_sharing.rst). Its clock tree, routing, ECO and sign-off have not been run. The last finished
+  layout is that of b396ebb, which went through the flow of 65faff3 with one unrepaired pass of detailed
   routing. Placement gave -62.5 ps with 619 failing endpoints, the tree -68.6 ps (hold repair stopped at
   -4.6 ps), global routing 695 overflow and -377.2 ps after its repair, and the pass 244,423 violations and
   -474.1 ps with 7,295 failing endpoints (runs/fair_offer_run.rst). The setup repair at global routing stops
@@ -205,9 +220,10 @@ floorplan check reports a failed item whose name is a key of signoff/pending as 
 for `local-density` now; any other failed item fails the run. It
 passed on a clean checkout of bab6aee with an empty HOME in 40 minutes with 8 threads, while a global route of the
 flow shared the machine, against the 20 minutes aimed at; the mutant check took 593 s and placement gave -62.5 ps
-with 619 failing endpoints. Later commits change documents and run records only. The bench's twelve runs took 54 s
-together in that CI, 63 s in sign-off `bench` of 563eb57 and 62 s in `make signoff` of c85549d (the virus run 27 s of it, with its doorbell load),
-over the 40 s that the sign-off command asks for; they took 41.7 to 49.3 s before the doorbell load.
+with 619 failing endpoints. The bench's twelve runs took 54 s together in that CI, 63 s in sign-off `bench` of
+563eb57 and 62 s in `make signoff` of c85549d (the virus run 27 s of it, with its doorbell load), over the 40 s that
+the sign-off command asks for; they took 41.7 to 49.3 s before the doorbell load. They took 46 s in sign-off
+`bench` of 9921416 while a placement and other simulations shared the machine (runs/ring_sharing.rst).
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
