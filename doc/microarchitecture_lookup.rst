@@ -283,8 +283,9 @@ when an earlier operation of its function took the last free ring after the offe
 engine, so it cannot hold it, and its entry is offered again. A scan step that finds no free ring waits for one
 while the engine serves other requests, and its function lets a ring go for it. When the function's restart list
 is full the scan stops there instead and is kept as the function's stopped scan, which the bitmap turn offers ahead
-of any set bit and which goes on from that step, or from DCI 1 when a doorbell has set its slot's bit since. So a
-scan never holds up other functions' scans without bound.
+of any set bit and which goes on from that step, or from DCI 1 when a doorbell has set its slot's bit since. A set
+bit is offered only while the function's list has room, so only one scan of a function can stop, and a scan never
+holds up other functions' scans without bound.
 
 Rings of a function are shared in turn when more of its endpoints have work than it has rings. A function yields
 one ring while work waits for a ring (a queued doorbell, a set bitmap bit, a stopped scan, a restart list entry or a
