@@ -2616,6 +2616,7 @@ package xhci_runs_pkg;
       scan_without_ring(14, 15);
 
       busy_on = 0;
+      busy_rings.delete();
       drain(8000);
       knobs.read_latency = 64;
       knobs.read_jitter = 0;
@@ -2627,8 +2628,130 @@ package xhci_runs_pkg;
     endtask
 
     // ==================================================================
+    // OVERLOADED FUNCTION
+    // Function f keeps 18 endpoints busy, two more than its eight rings and nine-entry restart list serve in turn.
+    // Doorbells that meet a let-go overflow its allocation queue, so scans of its busy slots keep coming, and once
+    // the list is full a scan step finds no free ring and nothing of f yields for it. That scan must stop and wait
+    // aside. Two new endpoints of f and three on guest slot 20 are rung back to back then, and they wait for a ring
+    // of f like the busy ones. Five doorbells of function g on five guest slots follow, overflow g's own queue, and
+    // g's scans must not wait for f. Memory answers after 64 core cycles.
+    //
+    // g has free rings, so each of its endpoints needs an allocation, or a slot scan and an allocation: the slot
+    // table read, 31 EP-state reads one a cycle, the context read and the first TRB fetch, about 250 cycles. Scans
+    // run one at a time and g's take turns with f's. While f's list has room a scan of f can wait for a yield at
+    // each of its three endpoints (about 250 cycles each), so each of g's three scans can wait about 750 cycles
+    // behind one of f's. With the two allocations that is about 3,300 cycles, so OTHER_LIMIT is 4,000. Once the
+    // list is full, f offers nothing until a ring of it is free, and g's scans wait only for each other.
+    //
+    // When software stops writing them, f's busy endpoints on rings send the nine TRBs at most that they hold and
+    // let go, about 400 cycles. The other fifteen endpoints of f then start on the eight rings in two rounds. Each
+    // round is eight allocations with their context reads on the one engine (about 800 cycles) and the delivery
+    // and let-go (about 400), and slots 20 to 22 need scans besides, about 3,300 cycles in all, so DRAIN_LIMIT is
+    // 6,000.
+    localparam int OVERLOAD_SETTLE_WINDOW = 600;
+    localparam int OVERLOAD_SETTLE_LIMIT = 8000;
+    localparam int OVERLOAD_OTHER_LIMIT = 4000;
+    localparam int OVERLOAD_DRAIN_LIMIT = 6000;
+
+    function int recent_senders(input int ids [$], int window);
+      int count = 0;
+      foreach (ids[i])
+        if (model.rings[ids[i]].delivered > 0 && model.rings[ids[i]].last_descriptor_edge >= edge_now() - window)
+          count++;
+      return count;
+    endfunction
+
+    // g keeps the set-up of an earlier phase and only gets new guest slots, because a DCBA write would discard the
+    // let-go lines that it may still hold.
+    task overloaded_function(int f, int g);
+      string what = $sformatf("function %0d overloaded", f);
+      int busy [$];
+      int waiting [$];
+      int others [$];
+      int all [$];
+      service_wait_t waits [$];
+      longint served [$];
+      longint start;
+      longint stopped;
+      longint last = 0;
+      int sent = 0;
+
+      setup_busy_function(f, '{1, 2, 3, 4, 5, 6, 20, 21, 22});
+      for (int n = 0; n < 5; n++)
+        map_slot(g, 30 + n);
+      for (int n = 0; n < 18; n++)
+        busy.push_back(new_ring(f, 1 + n / 3, 2 + 3 * (n % 3) + n / 3, n % 4, 0, 16));
+      waiting.push_back(new_ring(f, 21, 4, 1, 0, 16));
+      waiting.push_back(new_ring(f, 22, 5, 2, 0, 16));
+      for (int n = 0; n < 3; n++)
+        waiting.push_back(new_ring(f, 20, 3 + 3 * n, n, 0, 16));
+      for (int n = 0; n < 5; n++)
+        others.push_back(new_ring(g, 30 + n, 2 + n, n % 4, 0, 16));
+      ahb_wait_idle();
+
+      busy_on = 1;
+      fork
+        keep_busy();
+      join_none
+      start = edge_now();
+      foreach (busy[i]) begin
+        model.produce(busy[i], 6);
+        ring(busy[i]);
+        busy_rings.push_back(busy[i]);
+      end
+
+      // The rings have taken turns once sixteen endpoints have sent, and have stopped when only the eight on
+      // them send
+      while (edge_now() - start < OVERLOAD_SETTLE_LIMIT
+             && (recent_senders(busy, int'(edge_now() - start)) < 2 * RINGS_PER_FUNCTION
+                 || recent_senders(busy, OVERLOAD_SETTLE_WINDOW) > RINGS_PER_FUNCTION))
+        core_cycles(16);
+      note($sformatf("%s: %0d busy endpoints have sent, %0d of them in the last %0d core cycles, %0d core cycles after the first doorbell",
+                     what, recent_senders(busy, int'(edge_now() - start)), recent_senders(busy, OVERLOAD_SETTLE_WINDOW),
+                     OVERLOAD_SETTLE_WINDOW, edge_now() - start));
+
+      // two new endpoints, then slot 20
+      foreach (waiting[i]) begin
+        model.produce(waiting[i], 3);
+        ring(waiting[i]);
+      end
+      core_cycles(300);
+
+      // five guest slots of g
+      foreach (others[i])
+        model.produce(others[i], 3);
+      foreach (others[i])
+        ring(others[i]);
+      foreach (others[i])
+        waits.push_back(owed(others[i], 3, edge_now(), OVERLOAD_OTHER_LIMIT));
+      wait_served(what, waits, served);
+      foreach (others[i])
+        if (served[i] >= 0)
+          note($sformatf("%s: %s served %0d core cycles after its doorbell", what, endpoint_name(others[i]),
+                         served[i] - waits[i].since));
+
+      // software stops writing, and everything of f comes out
+      busy_on = 0;
+      busy_rings.delete();
+      stopped = edge_now();
+      waits.delete();
+      all = {busy, waiting};
+      foreach (all[i])
+        waits.push_back(owed(all[i], model.rings[all[i]].produced - model.rings[all[i]].delivered, stopped,
+                             OVERLOAD_DRAIN_LIMIT));
+      wait_served(what, waits, served);
+      foreach (served[i])
+        if (served[i] > last)
+          last = served[i];
+      foreach (waiting[i])
+        sent += model.rings[waiting[i]].delivered;
+      note($sformatf("%s: slot 20 and the two new endpoints sent %0d of 15 TRBs, the function all it owed %0d core cycles after writes stopped",
+                     what, sent, last - stopped));
+    endtask
+
+    // ==================================================================
     // RUN ring_order: refills racing doorbells, TRBs published out of order, 4 KB boundaries, Links, contexts
-    // changed while idle, doorbells at the let-go, endpoints waiting for a ring
+    // changed while idle, doorbells at the let-go, endpoints waiting for a ring, an overloaded function
 
     task race_doorbell(int id, int position, int delay, int count);
       longint unsigned address = model.sequence_address(id, position);
@@ -2818,6 +2941,8 @@ package xhci_runs_pkg;
       drain(3000);
 
       endpoints_waiting_for_rings();
+      overloaded_function(9, 15);
+      drain(8000);
     endtask
 
     // ==================================================================
