@@ -153,6 +153,16 @@ were streaming at the doorbell may send nothing from 600 cycles after it to the 
 6279c9d both ninth endpoints and both short endpoints of slot 7 deliver nothing in 10,000 cycles, without a seed
 argument and with seeds 1 to 8, and the endpoint of function 15 misses its 2,000 cycles on six of those nine runs.
 
+The run ends with a function beyond its sharing. Function 9 keeps 18 endpoints busy, two more than its rings and
+restart list serve in turn, with reads answered after 64 core cycles. Once its list is full a scan of one of its
+slots finds no free ring and must stop. Two new endpoints of function 9 and three on a new guest slot are then rung
+back to back, and five doorbells of function 15 on five guest slots follow, overflowing its queue. Each endpoint of
+function 15 must deliver within 4,000 core cycles, which allows each of its three scans to wait about 750 cycles
+behind a scan of function 9 that waits for yields while the list has room, plus two allocations. When software
+stops writing, every endpoint of function 9 must deliver what it owes within 6,000 cycles. On a copy of the RTL of
+9921416 with the scan's stop taken out by hand (the stop condition tied low), four of the five endpoints of function
+15 deliver nothing in 4,000 cycles, without a seed argument and with seeds 1 to 8.
+
 The frontend micro-architecture note bounds the IMODC reload at 130 core cycles after the message write. Normally a
 reload rides on a completion of its own interrupter or is queued behind an empty register queue, and only a slot
 that has waited 108 cycles in SLOT_LOAD forces its reload. The ``interrupts`` run builds the case in which only that

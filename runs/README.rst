@@ -93,6 +93,8 @@ Fair offer, b396ebb      detail route  -474.1    -972      --      --        244
 List behind pending      placement     -49.1     -15.9     --      --        --       47,461      ring_sharing.rst
 List at the ring match   placement     -109.0    -93.4     --      --        --       47,621      ring_sharing.rst
 Ring sharing, 9921416    placement     -57.9     -10.7     --      --        --       47,423      ring_sharing.rst
+Ring sharing, 87e0a84    placement     -85.9     -30.1     --      --        --       47,489      ring_sharing.rst
+Ring sharing, 87e0a84    clock tree    -87.5     -70.4     -18.0   --        --       50,263      ring_sharing.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after

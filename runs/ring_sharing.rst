@@ -35,7 +35,18 @@ Function 15's endpoint      misses 2,000 cycles in 6 runs     served after 232 t
 ==========================  ================================  ======================================
 
 The old RTL fails the phase without a seed argument and with seeds 1 to 8, and the new one passes it without a seed
-and with seeds 1 to 9. Cycles are counted from each endpoint's doorbell. Two bench changes came with it:
+and with simulator seeds 1 to 9. Cycles are counted from each endpoint's doorbell.
+
+Scans of an overloaded function could then be checked. ``ring_order`` now ends with function 9 keeping 18 endpoints
+busy, beyond its sharing, while function 15 overflows its queue (doc/verification.rst). The phase passes on
+9921416, but reading that RTL for it showed two faults of the stopped scan, mended at 87e0a84 and not shown by any
+run: any scan request of the function taken after the stop cleared the stopped scan, and a second stop could
+overwrite the first. Now only the request that goes on
+with the stopped scan clears it, a function's set bits are offered only while its restart list has room, and a
+request that goes on from the stopped step leaves its slot's bit for a whole scan. On 87e0a84 the run passes without
+a seed and with simulator seeds 1 to 8. With simulator seed 1, the sign-off configuration, one scan stops and goes
+on from the stopped step; without a seed and with seed 3 none stops. On a copy of 9921416 with the stop tied low,
+four of function 15's five endpoints deliver nothing within 4,000 cycles on all nine runs. Two bench changes came with it:
 
 - The memory model returned B responses of one AXI ID out of order whenever their delays varied, which AXI forbids.
   The block matches each B to its event in issue order, so it then sent interrupt messages ahead of the B of the
@@ -66,6 +77,7 @@ b396ebb                                              202,353    -62.5       -8.9
 List searched behind the pending register            217,782    -49.1       -15.9     1,281      --
 List searched with the ring match                    217,820    -109.0      -93.4     3,271      --
 9921416, free rings seen a cycle late by the scan    217,454    -57.9       -10.7     789        38,965
+87e0a84, the stopped scan mended                     217,685    -85.9       -30.1     1,229      38,967
 ===================================================  =========  ==========  ========  =========  =======
 
 The second placement lost most on paths from the prefetch unit's fetch counts through the ring table's free flags,
@@ -82,10 +94,27 @@ unit's urgency flags (-57.9 ps), the scan address (-56.6 ps) and the doorbell un
   clk_fabric        963.3          0.0          0
   cells 254681 (no taps or macros): LVT 109945, RVT 134032, SLVT 10704 (4.2%)
 
+The placement of 87e0a84, whose change touches only the doorbell unit's offer, lost 28 ps against 9921416 on paths
+that neither change touched: the prefetch unit's eligibility into the context cache's way address (-85.9 ps), the
+release start into the R beat's held state (-85.6 ps), the fetch pick (-80.4 ps, 636 paths) and the completion
+buffer into the event unit (-78.3 ps). We take it as the spread between placements of this netlist, about 30 ps
+here, and ran the tree and global routing on it:
+
+==========================  ===========================  ===========================
+Figure                      b396ebb                      87e0a84
+==========================  ===========================  ===========================
+Tree WNS / TNS / failing    -68.6 ps / -35.7 ns / 1,953  -87.5 ps / -70.4 ns / 2,474
+Hold after repair           -4.6 ps, 12,723 buffers      -18.0 ps, 13,735 buffers
+Skew / insertion at SS      140.3 / 524.0 ps             146.6 / 531.7 ps
+Design area after the tree  47,890 um2                   50,263 um2 (59%)
+==========================  ===========================  ===========================
+
 Not done
 --------
 
 - Detailed routing, the ECO stage and sign-off of 9921416. The last finished layout is that of b396ebb
   (runs/fair_offer_run.rst).
 - Gate-level simulation, mutants on a netlist and the four-state reset check of the new RTL.
-- A test of a function with more than 16 endpoints with work, where its scans stop and go on later.
+- The stopped scan that goes on from DCI 1 because a doorbell set its slot's bit in between is not reached by any
+  run. The overloaded function of ``ring_order`` reaches the stop and the partial resume in the sign-off
+  configuration of the run.

@@ -37,14 +37,14 @@ mended: a doorbell to another guest slot could wait without bound while other en
 allocation engine busy, because the allocation offer's picks among functions, between a function's queue and its
 slot-scan bitmap, and within the bitmap could pass over it (9019678), and a queued IMODC reload could come 300 to
 470 core cycles after its message, because one counter timed the reloads of all four message slots (2712e39). At
-9921416 the rings of a function are shared in turn: a doorbell to a ninth endpoint of a function whose eight rings
+9921416 and 87e0a84 the rings of a function are shared in turn: a doorbell to a ninth endpoint of a function whose eight rings
 were kept busy was never served, and a slot scan whose step found no free ring held the allocation engine, so the
 allocations of every function stopped. Now a function with work waiting for a ring lets one of its busy rings go,
 and the ring's endpoint waits in a restart list of the function (runs/ring_sharing.rst).
 
 The last finished layout, and with it every layout and sign-off figure below, is that of b396ebb
-(runs/fair_offer_run.rst). The RTL of 9921416 has been synthesized, placed, given its clock tree and globally routed
-only (runs/ring_sharing.rst); it has not been through detailed routing or sign-off.
+(runs/fair_offer_run.rst). The RTL of 87e0a84 has been synthesized and placed, and its clock tree and global routing
+were run after it (runs/ring_sharing.rst); it has not been through detailed routing or sign-off.
 
 ## Targets and results
 
@@ -56,10 +56,10 @@ Figures of earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints); the RTL of 9921416 placed at -57.9 ps with 789 failing endpoints (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints); the RTL of 87e0a84 placed at -85.9 ps with 1,229 failing endpoints, and the first form of the change (9921416) at -57.9 ps with 789 (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +857.0 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/fair_offer_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree stopped at -4.6 ps (12,723 buffers); in sign-off -79.3 ps at FF on 4,928 endpoints (u_event.s4_guest_slot to the event queue), -62.9 ps at TT (2,307) and -56.0 ps at SS (200), after one routing pass with no repair (open) | runs/fair_offer_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 9921416 synthesizes to 217,454, with 2,299 more registers, 1,920 of them in the restart lists and stopped scans (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685, with 2,301 more registers, 1,920 of them in the restart lists and stopped scans (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
 | Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database (open by 0.7 points) | runs/fair_offer_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database) | runs/fair_offer_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 695 global-routing overflow, 244,423 violations after one detailed-routing pass (open) | runs/fair_offer_run.rst |
@@ -72,8 +72,8 @@ Figures of earlier runs are named by their commit.
 | descriptor_rate | >= 1.0 per core cycle | 0.956 sustained (0.9558 to 0.9568 over eight seeds) on 64 rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead, with reads answered after 64 core cycles and IMODI 16 to 31; set by the ring shape, memory latency and the interrupters' intervals, while writing 8 to 62 TRBs ahead changed it by no more than the seeds' spread (specification, section Throughput). `+test=virus` prints 0.9821, because its window opens as the doorbells resume after a pause and counts TRBs fetched in the pause (open) | runs/descriptor_rate.rst, `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
-| Coverage | 90% of lines and branches | 97.7% of lines, 96.8% of branches in sign-off `coverage` | runs/fair_offer_run.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 90% (27 of 30) and 100% (20 of 20) in sign-off `mutants` and in the CI of bab6aee | runs/fair_offer_run.rst |
+| Coverage | 90% of lines and branches | 98.1% of lines, 97.7% of branches in sign-off `coverage` of 87e0a84; 97.7% and 96.8% for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) and 90% (18 of 20) in sign-off `mutants` of 9921416, whose yield picks of functions 0 and 7 no run makes share their rings (open); 90% (27 of 30) and 100% (20 of 20) for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
 | Gate-level simulation | bench on the synthesized and final netlists | every run passes on both netlists from four start states in sign-off (48 runs each); 24 of 24 items in `signoff run --only gatesim` once the pending row was removed | runs/fair_offer_run.rst |
 
 ## Status
@@ -82,8 +82,8 @@ Closed:
 
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
 - RTL freeze at 5f8cc21, the change of 65faff3 for the seven defects above, that of 8a5c6ea for the hit latency,
-  that of b396ebb for the starved doorbell and the IMODC reload, and that of 9921416 for the endpoints waiting for a
-  ring. Each has a bench test that fails on the RTL before the change and passes after it, except the reset
+  that of b396ebb for the starved doorbell and the IMODC reload, and those of 9921416 and 87e0a84 for the endpoints
+  waiting for a ring. Each has a bench test that fails on the RTL before the change and passes after it, except the reset
   handshake's decode, whose glitch a zero-delay simulation cannot show; sign-off `crossings` passes 9 of 9 on the
   final database of b396ebb with the new flops named. Later RTL changes need a reason from a report, a review or a
   failing test.
@@ -102,8 +102,9 @@ Closed:
   endpoints are rung in every fabric cycle (worst 20,030 over seeds 1 to 15 and three random start states, RTL of
   b396ebb); on the RTL of 921415c 7 to 11 of 16 are not served. The last phase of `+test=ring_order` serves a ninth
   endpoint of a function whose eight endpoints stream, and the endpoints of a slot whose scan finds no free ring,
-  within 10,000 core cycles, and another function's doorbell within 2,000, without a seed and with seeds 1 to 9 on
-  the RTL of 9921416. On the RTL of 6279c9d the ninth endpoints and the slot's endpoints are not served in 10,000
+  within 10,000 core cycles, and another function's doorbell within 2,000, without a seed and with simulator seeds
+  1 to 8 on the RTL of 87e0a84. A function that keeps 18 endpoints busy, beyond its sharing, holds up no scan of another
+  function. On the RTL of 6279c9d the ninth endpoints and the slot's endpoints are not served in 10,000
   cycles, and the other function's doorbell misses its 2,000 in six of nine runs (runs/ring_sharing.rst).
 - Interrupt moderation: each message slot times its own wait for a reload ride, so IMODC is loaded at most 130
   core cycles after the message write (doc/microarchitecture_frontend.rst). On the event unit's change alone
@@ -122,7 +123,8 @@ Closed:
 - Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16. `+test=fence` bounds each
   open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
   1 to 80.
-- Mutants pass and run in CI: 27 of 30 over all modules and 20 of 20 in control logic (CI of bab6aee). The
+- Mutants run in CI. On the RTL of b396ebb they passed, 27 of 30 over all modules and 20 of 20 in control logic
+  (CI of bab6aee); on 9921416 they do not (Open, below). The
   draw of 563eb57 left ring 107's interrupter clock gate stuck open and a stuck bit of a message slot's reload wait
   counter. `+test=interrupts` now checks that a ring keeps its interrupter across later activations and that each
   message slot's IMODC reload comes within 130 core cycles under continuous completions and register writes, and
@@ -154,8 +156,9 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: 9921416 has been synthesized (217,454 cells) and placed at -57.9 ps with 789 failing
-  endpoints (runs/ring_sharing.rst). Its clock tree, routing, ECO and sign-off have not been run. The last finished
+- Layout of the current RTL: 87e0a84 has been synthesized (217,685 cells) and placed at -85.9 ps with 1,229
+  failing endpoints, where the first form of the change (9921416) had placed at -57.9 ps with 789
+  (runs/ring_sharing.rst). Its detailed routing, ECO and sign-off have not been run. The last finished
   layout is that of b396ebb, which went through the flow of 65faff3 with one unrepaired pass of detailed
   routing. Placement gave -62.5 ps with 619 failing endpoints, the tree -68.6 ps (hold repair stopped at
   -4.6 ps), global routing 695 overflow and -377.2 ps after its repair, and the pass 244,423 violations and
@@ -193,9 +196,14 @@ project's scripts:
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
   stays at 16.
-- Mutant survivors (sign-off of c85549d and CI of bab6aee): a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix
-  OR and the interrupter SRAM's enable stuck at 1, all over all modules. doc/verification.rst gives the reasons,
-  read from the RTL rather than proved.
+- Mutants: 25 of 30 over all modules and 18 of 20 in control logic in sign-off `mutants` of 9921416, against 26
+  and 14 needed, listed under `alshain_xhci:mutants:all` in signoff/pending. New survivors are bits of the yield
+  picks of functions 0 and 7 and, in control logic, function 1's eligibility and function 3's restart list fill,
+  all in logic repeated for each function while only functions 9 and 12 to 14 share their rings in any run; a phase
+  in which every function shares its rings is not yet in the bench. The older survivors (sign-off of c85549d and
+  CI of bab6aee) are a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and the
+  interrupter SRAM's enable stuck at 1. doc/verification.rst gives the reasons for those, read from the RTL rather
+  than proved.
 - descriptor_rate: the block sustains 0.956 descriptors a core cycle (0.9558 to 0.9568 over eight seeds) on 64
   rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead of the last descriptor, with
   reads answered after 64 core cycles, IMODI 16 to 31 and completions 12 cycles after their descriptors
