@@ -95,6 +95,7 @@ List at the ring match   placement     -109.0    -93.4     --      --        -- 
 Ring sharing, 9921416    placement     -57.9     -10.7     --      --        --       47,423      ring_sharing.rst
 Ring sharing, 87e0a84    placement     -85.9     -30.1     --      --        --       47,489      ring_sharing.rst
 Ring sharing, 87e0a84    clock tree    -87.5     -70.4     -18.0   --        --       50,263      ring_sharing.rst
+Ring sharing, 87e0a84    global route  -332.6    -671      -98.5   617       --       --          ring_sharing.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after

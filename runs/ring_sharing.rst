@@ -63,6 +63,21 @@ latency 9), and its doorbell load serves the fourth endpoints at the same cycles
 Left uncovered in the new code: the stopped scan (its store, its offer and the scan's stop) and a keyed candidate
 that finds no free ring.
 
+Sign-off ``mutants`` of 9921416 and ``make ci`` of 3c9383c (RTL of 87e0a84) catch 25 of 30 over all modules,
+against 26 needed, and 18 of 20 in control logic. Besides the three survivors of b396ebb, two bits of the yield
+picks survive, of functions 0 and 7, and in control logic the restart list fill of function 3 with, on 9921416,
+the eligibility of a ring of function 1 and, on 87e0a84, function 5's stopped-scan DCI under a fence:
+
+::
+
+  survivor 3 (all): rtl/priority_pick.sv:20: u_trb_prefetch.g_yield[7].u_yield_pick.u_upper.prefix[28] inverted
+  survivor 21 (all): rtl/rotate_pick.sv:28: u_trb_prefetch.g_yield[0].u_yield_pick.u_lower.grant[0] inverted
+  survivor 99 (control): rtl/doorbell.sv:526: u_doorbell.g_restart[3].kept[7] stuck at 1
+
+The sharing logic is repeated for each function, and only functions 9 and 12 to 14 share their rings in any run.
+A phase in which every function shares its rings is the better test. It was not finished, and the miss is listed
+in signoff/pending.
+
 Synthesis and placement
 -----------------------
 
@@ -98,7 +113,8 @@ The placement of 87e0a84, whose change touches only the doorbell unit's offer, l
 that neither change touched: the prefetch unit's eligibility into the context cache's way address (-85.9 ps), the
 release start into the R beat's held state (-85.6 ps), the fetch pick (-80.4 ps, 636 paths) and the completion
 buffer into the event unit (-78.3 ps). We take it as the spread between placements of this netlist, about 30 ps
-here, and ran the tree and global routing on it:
+here, and ran the tree and global routing on it (``make grt THREADS=8``, 32 min for the tree and 72 min for global
+routing with its repair, at 6.3 and 10.5 GB):
 
 ==========================  ===========================  ===========================
 Figure                      b396ebb                      87e0a84
@@ -107,12 +123,22 @@ Tree WNS / TNS / failing    -68.6 ps / -35.7 ns / 1,953  -87.5 ps / -70.4 ns / 2
 Hold after repair           -4.6 ps, 12,723 buffers      -18.0 ps, 13,735 buffers
 Skew / insertion at SS      140.3 / 524.0 ps             146.6 / 531.7 ps
 Design area after the tree  47,890 um2                   50,263 um2 (59%)
+Global routing overflow     695 (M4 413, M6 175)         617 (M4 384, M6 162)
+GRT WNS before repair       -508.9 ps                    -452.1 ps
+GRT WNS / TNS after repair  -377.2 ps / -738 ns          -332.6 ps / -671 ns
+Slew and cap pins left      85                           74
+Hold at global routing      -65.9 ps                     -98.5 ps
 ==========================  ===========================  ===========================
+
+.. image:: ring_sharing_routed_global.png
+
+The picture is the database of 87e0a84 after global routing: cells blue, SRAMs orange, the M8 and M9 straps red
+and green. The floorplan is that of b396ebb, and the cells fill the same region, a little denser.
 
 Not done
 --------
 
-- Detailed routing, the ECO stage and sign-off of 9921416. The last finished layout is that of b396ebb
+- Detailed routing, the ECO stage and sign-off of 87e0a84. The last finished layout is that of b396ebb
   (runs/fair_offer_run.rst).
 - Gate-level simulation, mutants on a netlist and the four-state reset check of the new RTL.
 - The stopped scan that goes on from DCI 1 because a doorbell set its slot's bit in between is not reached by any

@@ -43,8 +43,8 @@ allocations of every function stopped. Now a function with work waiting for a ri
 and the ring's endpoint waits in a restart list of the function (runs/ring_sharing.rst).
 
 The last finished layout, and with it every layout and sign-off figure below, is that of b396ebb
-(runs/fair_offer_run.rst). The RTL of 87e0a84 has been synthesized and placed, and its clock tree and global routing
-were run after it (runs/ring_sharing.rst); it has not been through detailed routing or sign-off.
+(runs/fair_offer_run.rst). The RTL of 87e0a84 has been synthesized, placed, given its clock tree and globally routed
+(runs/ring_sharing.rst); it has not been through detailed routing or sign-off.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ Figures of earlier runs are named by their commit.
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
 | Coverage | 90% of lines and branches | 98.1% of lines, 97.7% of branches in sign-off `coverage` of 87e0a84; 97.7% and 96.8% for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) and 90% (18 of 20) in sign-off `mutants` of 9921416, whose yield picks of functions 0 and 7 no run makes share their rings (open); 90% (27 of 30) and 100% (20 of 20) for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) and 90% (18 of 20) in sign-off `mutants` of 9921416 and in `make ci` of 3c9383c, whose yield picks of functions 0 and 7 no run makes share their rings (open); 90% (27 of 30) and 100% (20 of 20) for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
 | Gate-level simulation | bench on the synthesized and final netlists | every run passes on both netlists from four start states in sign-off (48 runs each); 24 of 24 items in `signoff run --only gatesim` once the pending row was removed | runs/fair_offer_run.rst |
 
 ## Status
@@ -157,7 +157,8 @@ Open, each also in signoff/pending where the sign-off command judges it, or unde
 project's scripts:
 
 - Layout of the current RTL: 87e0a84 has been synthesized (217,685 cells) and placed at -85.9 ps with 1,229
-  failing endpoints, where the first form of the change (9921416) had placed at -57.9 ps with 789
+  failing endpoints, where the first form of the change (9921416) had placed at -57.9 ps with 789. The tree gave
+  -87.5 ps (hold repair stopped at -18.0 ps), and global routing 617 overflow and -332.6 ps after its repair
   (runs/ring_sharing.rst). Its detailed routing, ECO and sign-off have not been run. The last finished
   layout is that of b396ebb, which went through the flow of 65faff3 with one unrepaired pass of detailed
   routing. Placement gave -62.5 ps with 619 failing endpoints, the tree -68.6 ps (hold repair stopped at
@@ -196,11 +197,12 @@ project's scripts:
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
   stays at 16.
-- Mutants: 25 of 30 over all modules and 18 of 20 in control logic in sign-off `mutants` of 9921416, against 26
-  and 14 needed, listed under `alshain_xhci:mutants:all` in signoff/pending. New survivors are bits of the yield
-  picks of functions 0 and 7 and, in control logic, function 1's eligibility and function 3's restart list fill,
-  all in logic repeated for each function while only functions 9 and 12 to 14 share their rings in any run; a phase
-  in which every function shares its rings is not yet in the bench. The older survivors (sign-off of c85549d and
+- Mutants: 25 of 30 over all modules and 18 of 20 in control logic in sign-off `mutants` of 9921416 and in `make
+  ci` of 3c9383c (RTL of 87e0a84), against 26 and 14 needed, listed under `alshain_xhci:mutants:all` in
+  signoff/pending. New survivors are bits of the yield picks of functions 0 and 7 and, in control logic, function
+  1's eligibility (9921416), function 3's restart list fill and function 5's stopped-scan DCI under a fence
+  (87e0a84), all in logic repeated for each function while only functions 9 and 12 to 14 share their rings in any
+  run; a phase in which every function shares its rings is not yet in the bench. The older survivors (sign-off of c85549d and
   CI of bab6aee) are a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and the
   interrupter SRAM's enable stuck at 1. doc/verification.rst gives the reasons for those, read from the RTL rather
   than proved.
