@@ -37,22 +37,22 @@ mended: a doorbell to another guest slot could wait without bound while other en
 allocation engine busy, because the allocation offer's picks among functions, between a function's queue and its
 slot-scan bitmap, and within the bitmap could pass over it (9019678), and a queued IMODC reload could come 300 to
 470 core cycles after its message, because one counter timed the reloads of all four message slots (2712e39). At
-9921416 and 87e0a84 the rings of a function are shared in turn: a doorbell to a ninth endpoint of a function whose eight rings
-were kept busy was never served, and a slot scan whose step found no free ring held the allocation engine, so the
-allocations of every function stopped. Now a function with work waiting for a ring lets one of its busy rings go,
-and the ring's endpoint waits in a restart list of the function (runs/ring_sharing.rst).
+9921416 and 87e0a84 the rings of a function are shared in turn: a doorbell to a ninth endpoint of a function whose
+eight rings were kept busy was never served, and a slot scan whose step found no free ring held the allocation
+engine, so the allocations of every function stopped. Now a function with work waiting for a ring lets one of its
+busy rings go, and the ring's endpoint waits in a restart list of the function (runs/ring_sharing.rst).
 
-The last finished layout, and with it every layout and sign-off figure below, is that of b396ebb
-(runs/fair_offer_run.rst). The RTL of 87e0a84 has been synthesized, placed, given its clock tree and globally routed
-(runs/ring_sharing.rst); it has not been through detailed routing or sign-off.
+The last finished layout is that of b396ebb (runs/fair_offer_run.rst). The RTL of 87e0a84 has been synthesized,
+placed, given its clock tree and globally routed (runs/ring_sharing.rst); it has not been through detailed routing
+or sign-off.
 
 ## Targets and results
 
-Layout, sign-off, power, IR, bench, coverage and goal figures come from the clean build of b396ebb and `make
-signoff` of c85549d (runs/fair_offer_run.rst), and mutant figures from the same run and from `make ci` of bab6aee.
-The sustained descriptor rate comes from a measurement on the RTL of b396ebb and the bench of a8a72f5
-(runs/descriptor_rate.rst).
-Figures of earlier runs are named by their commit.
+Layout, sign-off, power, IR and goal figures come from the clean build of b396ebb and `make signoff` of c85549d
+(runs/fair_offer_run.rst). Figures of the RTL of 87e0a84 (synthesis, placement, tree, global routing, bench,
+coverage, mutants) come from the build and runs of runs/ring_sharing.rst and from `make ci` of 3c9383c, and are
+named as such. The sustained descriptor rate comes from a measurement on the RTL of b396ebb and the bench of
+a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -120,7 +120,8 @@ Closed:
 - Murphi models of the prefetch protocol and of the lookup pipeline (`make model`), with every old rule shown
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
-- Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16. `+test=fence` bounds each
+- Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16 on 87e0a84 (and in `make ci`
+  of 3c9383c). `+test=fence` bounds each
   open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
   1 to 80.
 - Mutants run in CI. On the RTL of b396ebb they passed, 27 of 30 over all modules and 20 of 20 in control logic
@@ -227,13 +228,14 @@ The test command, which `.ci/run` calls, is:
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. The
 floorplan check reports a failed item whose name is a key of signoff/pending as open and does not fail on it, as
-for `local-density` now; any other failed item fails the run. It
-passed on a clean checkout of bab6aee with an empty HOME in 40 minutes with 8 threads, while a global route of the
-flow shared the machine, against the 20 minutes aimed at; the mutant check took 593 s and placement gave -62.5 ps
-with 619 failing endpoints. The bench's twelve runs took 54 s together in that CI, 63 s in sign-off `bench` of
-563eb57 and 62 s in `make signoff` of c85549d (the virus run 27 s of it, with its doorbell load), over the 40 s that
-the sign-off command asks for; they took 41.7 to 49.3 s before the doorbell load. They took 46 s in sign-off
-`bench` of 9921416 while a placement and other simulations shared the machine (runs/ring_sharing.rst).
+for `outline` and `local-density` now; any other failed item fails the run. The sign-off command reports the
+mutant miss as open under its pending row in the same way. It passed on a clean checkout of 3c9383c with an empty
+HOME in 49 minutes with 8 threads, while a global route of the flow shared the machine, against the 20 minutes aimed
+at: bench 16 of 16 (the runs took 50 s together), mutants open at 25 of 30 and 18 of 20 (790 s), placement at
+-85.9 ps with 1,229 failing endpoints, the early sign-off 4 passed, and the floorplan check 7 of 9 with outline and
+local density open. Later commits change documents and run records only. The bench's twelve runs took 62 s in
+`make signoff` of c85549d (the virus run 27 s of it, with its doorbell load), over the 40 s that the sign-off
+command asks for, and 46 to 50 s for 9921416 and 87e0a84 on the present machine while other work shared it.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
