@@ -83,9 +83,10 @@ Closed:
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
 - RTL freeze at 5f8cc21, the change of 65faff3 for the seven defects above, that of 8a5c6ea for the hit latency,
   that of b396ebb for the starved doorbell and the IMODC reload, and those of 9921416 and 87e0a84 for the endpoints
-  waiting for a ring. Each has a bench test that fails on the RTL before the change and passes after it, except the reset
-  handshake's decode, whose glitch a zero-delay simulation cannot show; sign-off `crossings` passes 9 of 9 on the
-  final database of b396ebb with the new flops named. Later RTL changes need a reason from a report, a review or a
+  waiting for a ring. Each has a bench test that fails on the RTL before the change and passes after it, except
+  the reset handshake's decode, whose glitch a zero-delay simulation cannot show (sign-off `crossings` passes 9 of 9
+  on the final database of b396ebb with the new flops named), and the two faults of the stopped scan mended at
+  87e0a84, which were found by reading the RTL and which no run shows. Later RTL changes need a reason from a report, a review or a
   failing test.
 - hit_latency: 9 on the sign-off seed of `+test=virus` and 8 to 9 over seeds 1 to 20 (8a5c6ea). The run's phase
   with rings of four 64-TRB segments at odd 16-byte offsets holds the interface's 10 cycles (7 to 9 over the same
