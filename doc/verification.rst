@@ -228,8 +228,8 @@ The review items are those of the Alshain-XHCI design review.
      - Drives
      - Checks and review items
    * - ``basic``
-     - Reset values of every register kind, two write patterns, wrong sizes, interrupters and doorbells beyond the
-       function's share, IDLE, BUSY and SEQ transfers, a second slave with wait states in front of a transfer, then
+     - Reset values of every register kind, three write patterns (all ones, random, zero), each function's
+       FN_WEIGHT written with f and then 15 - f, wrong sizes, interrupters and doorbells beyond the function's share, IDLE, BUSY and SEQ transfers, a second slave with wait states in front of a transfer, then
        a smoke transfer on two rings (one of three short segments) with messages, IP cleared by writing 1, and a
        second round that starts from the written-back contexts
      - Register mirror, AHB responses, FN_DROPPED counting only real transfers, every model check; R4, R13

@@ -604,6 +604,16 @@ package xhci_runs_pkg;
         reg_check(MSI_BASE_HI);
       end
 
+      // EVERY WEIGHT BIT: the patterns above give the two FN_WEIGHT registers of the window only 3, 4 and 5 when
+      // the random pattern has bit 3 clear. Here each function's weight takes f and then 15 - f, so every bit of
+      // every FN_WEIGHT is read back both as 1 and as 0, with the unused bits written as ones.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int f = 0; f < NUM_FUNCTIONS; f++)
+          reg_write(FN_WEIGHT + 4 * f, 32'hffff_fff0 | 32'(pass == 0 ? f : 15 - f));
+        for (int f = 0; f < NUM_FUNCTIONS; f++)
+          reg_check(FN_WEIGHT + 4 * f);
+      end
+
       // ERROR RESPONSES: sizes, interrupters and doorbells beyond the function's share
       ahb_write(function_register(4, DCBA_LO), 32'hffff_ffff, 0);
       ahb_write(function_register(4, DCBA_LO), 32'hffff_ffff, 1);

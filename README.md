@@ -132,7 +132,10 @@ Closed:
   message slot's IMODC reload comes within 130 core cycles under continuous completions and register writes, and
   each check fails on its mutation applied by hand. The
   credit-bit mutant of the arbiter is caught by `+test=reset_fabric`, which bounds runs of grants by weight while
-  another function holds TRBs in both prefetch banks.
+  another function holds TRBs in both prefetch banks. `+test=basic` writes each function's FN_WEIGHT with f and
+  then 15 - f and reads both back, so every weight bit is seen as 1 and as 0; on a copy of the RTL whose weight
+  write drops bit 3 (rtl/arbiter.sv, line 363) it fails at the first read of a weight of 8 or more. On the RTL as it
+  stands the run passes without a seed and with seeds 1, 2, 3 and 7 (local builds of the bench).
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views. Detailed routing
   runs pass by pass with 3 x 3 workers, because the router's stock workers outgrew the 47 GB machine
   (runs/first_routed_pass.rst).
