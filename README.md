@@ -72,7 +72,7 @@ a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their c
 | descriptor_rate | >= 1.0 per core cycle | 0.956 sustained (0.9558 to 0.9568 over eight seeds) on 64 rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead, with reads answered after 64 core cycles and IMODI 16 to 31; set by the ring shape, memory latency and the interrupters' intervals, while writing 8 to 62 TRBs ahead changed it by no more than the seeds' spread (specification, section Throughput). `+test=virus` prints 0.9821, because its window opens as the doorbells resume after a pause and counts TRBs fetched in the pause (open) | runs/descriptor_rate.rst, `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
-| Coverage | 90% of lines and branches | 98.1% of lines, 97.7% of branches in sign-off `coverage` of 87e0a84; 97.7% and 96.8% for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
+| Coverage | 90% of lines and branches | 98.1% of lines, 97.7% of branches in sign-off `coverage` of 87e0a84 and of 48cb7b6; 97.7% and 96.8% for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) and 90% (18 of 20) in sign-off `mutants` of 9921416 and in `make ci` of 3c9383c, whose yield picks of functions 0 and 7 no run makes share their rings (open); 90% (27 of 30) and 100% (20 of 20) for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
 | Gate-level simulation | bench on the synthesized and final netlists | every run passes on both netlists from four start states in sign-off (48 runs each); 24 of 24 items in `signoff run --only gatesim` once the pending row was removed | runs/fair_offer_run.rst |
 
@@ -122,7 +122,7 @@ Closed:
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
 - Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16 on 87e0a84 (and in `make ci`
-  of 3c9383c). `+test=fence` bounds each
+  of 3c9383c), and on the bench of 48cb7b6 (sign-off `bench` and `make ci`). `+test=fence` bounds each
   open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
   1 to 80.
 - Mutants run in CI. On the RTL of b396ebb they passed, 27 of 30 over all modules and 20 of 20 in control logic
@@ -233,13 +233,15 @@ It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. The
 floorplan check reports a failed item whose name is a key of signoff/pending as open and does not fail on it, as
 for `outline` and `local-density` now; any other failed item fails the run. The sign-off command reports the
-mutant miss as open under its pending row in the same way. It passed on a clean checkout of 3c9383c with an empty
-HOME in 49 minutes with 8 threads, while a global route of the flow shared the machine, against the 20 minutes aimed
-at: bench 16 of 16 (the runs took 50 s together), mutants open at 25 of 30 and 18 of 20 (790 s), placement at
--85.9 ps with 1,229 failing endpoints, the early sign-off 4 passed, and the floorplan check 7 of 9 with outline and
-local density open. Later commits change documents and run records only. The bench's twelve runs took 62 s in
+mutant miss as open under its pending row in the same way. It passed on a clean checkout of 48cb7b6 with an empty
+HOME in 63 minutes with 8 threads, while a sign-off bench and coverage run shared the machine, against the 20
+minutes aimed at: bench 16 of 16 (the runs took 79 s together), mutants open at 25 of 30 and 18 of 20 (894 s),
+placement at -85.9 ps with 1,229 failing endpoints, the early sign-off 4 passed, and the floorplan check 7 of 9
+with outline and local density open. The CI of 3c9383c took 49 minutes with the same results and 50 s of bench
+runs. The bench's twelve runs took 62 s in
 `make signoff` of c85549d (the virus run 27 s of it, with its doorbell load), over the 40 s that the sign-off
-command asks for, and 46 to 50 s for 9921416 and 87e0a84 on the present machine while other work shared it.
+command asks for, 46 to 50 s for 9921416 and 87e0a84, and 78 and 79 s for the bench of 48cb7b6 (67 s for that of fa51d9f), on the present
+machine while other work shared it.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
