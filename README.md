@@ -238,10 +238,9 @@ HOME in 63 minutes with 8 threads, while a sign-off bench and coverage run share
 minutes aimed at: bench 16 of 16 (the runs took 79 s together), mutants open at 25 of 30 and 18 of 20 (894 s),
 placement at -85.9 ps with 1,229 failing endpoints, the early sign-off 4 passed, and the floorplan check 7 of 9
 with outline and local density open. The CI of 3c9383c took 49 minutes with the same results and 50 s of bench
-runs. The bench's twelve runs took 62 s in
-`make signoff` of c85549d (the virus run 27 s of it, with its doorbell load), over the 40 s that the sign-off
-command asks for, 46 to 50 s for 9921416 and 87e0a84, and 78 and 79 s for the bench of 48cb7b6 (67 s for that of fa51d9f), on the present
-machine while other work shared it.
+runs. The bench's twelve runs took 62 s in `make signoff` of c85549d (the virus run 27 s of it, with its
+doorbell load), over the 40 s that the sign-off command asks for, 46 to 50 s for 9921416 and 87e0a84, and 78 and
+79 s for the bench of 48cb7b6 (67 s for that of fa51d9f), on the present machine while other work shared it.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
