@@ -13,6 +13,7 @@
   "rtl/ctx_cache.sv",
   "rtl/desc_out.sv",
   "rtl/doorbell.sv",
+  "rtl/restart_pool.sv",
   "rtl/event_unit.sv",
   "rtl/lookup.sv",
   "rtl/onehot_encode.sv",

@@ -370,11 +370,6 @@ module alshain_xhci
   logic [4:0]            restart_push_dci;
   logic                  keyed_done_valid;
   logic                  keyed_retry_valid;
-  logic [NUM_FUNCTIONS-1:0] restart_room;
-  logic                  scan_resume_valid;
-  logic [3:0]            scan_resume_function;
-  logic [GUEST_BITS-1:0] scan_resume_guest_slot;
-  logic [4:0]            scan_resume_dci;
 
   // Lookup pipeline data
   logic         pipe_hit;

@@ -46,11 +46,6 @@ module doorbell #(
   input  logic                              keyed_done_valid,
   input  logic                              keyed_retry_valid,
   input  logic [NUM_FUNCTIONS-1:0]          scan_ring_wait,
-  input  logic                              scan_resume_valid,
-  input  logic [3:0]                        scan_resume_function,
-  input  logic [GUEST_BITS-1:0]             scan_resume_guest_slot,
-  input  logic [4:0]                        scan_resume_dci,
-  output logic [NUM_FUNCTIONS-1:0]          restart_room,
   output logic [NUM_FUNCTIONS-1:0]          ring_wanted
 );
 
@@ -59,7 +54,6 @@ module doorbell #(
   localparam int SLOTS_PER_FN = 1024 / NUM_FUNCTIONS;
   localparam int FUNCTION_BITS = $clog2(N);
   localparam int LOCAL_BITS = $clog2(R);
-  localparam int RESTARTS = 9;                 // yielded endpoints waiting per function
 
   // DECODE
   logic                     doorbell_write;
@@ -130,31 +124,8 @@ module doorbell #(
   logic [GUEST_BITS-1:0]    pending_guest;
   logic [4:0]               pending_dci;
   logic                     pending_repeat;
-  logic                     pending_listed;    // its endpoint waits in the function's restart list
+  logic                     pending_listed;    // its endpoint waits among the let-go endpoints
   logic                     listed;
-
-  // A doorbell to a yielded endpoint waits in its entry, so no start of the endpoint can pass the one that the
-  // entry makes. The lists are searched in the cycle of the ring match, each entry comparing itself, and an entry
-  // written in that cycle is compared on the write port.
-  logic [N-1:0][RESTARTS-1:0]                 restart_valid;
-  logic [N-1:0][RESTARTS-1:0][GUEST_BITS-1:0] restart_guest;
-  logic [N-1:0][RESTARTS-1:0][4:0]            restart_dci;
-  logic [N-1:0]                               restart_match;
-
-  for (genvar f = 0; f < N; f++) begin : g_restart_match
-    logic [RESTARTS-1:0] entry_match;
-
-    for (genvar entry = 0; entry < RESTARTS; entry++) begin : g_entry
-      assign entry_match[entry] = restart_valid[f][entry] & (restart_guest[f][entry] == doorbell_guest)
-                                & (restart_dci[f][entry] == doorbell_dci);
-    end
-
-    assign restart_match[f] = (doorbell_function == FUNCTION_BITS'(f)) & (|entry_match);
-  end
-
-  assign listed = (|restart_match)
-                | (restart_push_valid & (restart_push_function[FUNCTION_BITS-1:0] == doorbell_function)
-                   & (restart_push_guest_slot == doorbell_guest) & (restart_push_dci == doorbell_dci));
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -175,11 +146,13 @@ module doorbell #(
   logic [N-1:0][1:0][GUEST_BITS-1:0]   queue_guest;
   logic [N-1:0][1:0][4:0]              queue_dci;
   logic [N-1:0][SLOTS_PER_FN-1:0]      scan_bits;
-  logic [N-1:0]                        restart_busy;      // list head is the engine's candidate
+  logic [N-1:0]                        restart_busy;      // restart head is the engine's candidate
   logic [N-1:0]                        queue_busy;        // queue head is the engine's candidate
-  logic [N-1:0]                        resume_valid;      // a scan stopped part way, to go on later
-  logic [N-1:0][GUEST_BITS-1:0]        resume_guest;
-  logic [N-1:0][4:0]                   resume_dci;
+  logic [N-1:0]                        restart_head_valid;
+  logic [N-1:0][GUEST_BITS-1:0]        restart_head_guest;
+  logic [N-1:0][4:0]                   restart_head_dci;
+  logic [N-1:0]                        restart_waiting;   // let-go endpoints of the function wait
+  logic                                restart_room;
   logic                                queued_match;
   logic                                enqueue;
   logic                                scan_mark;
@@ -208,43 +181,40 @@ module doorbell #(
   logic [N-1:0]             offer_start;       // functions above the last one taken
   logic [N-1:0]             offer_held;
   logic                     offer_held_valid;
-  logic [N-1:0]             keyed_valid;       // a queue or list head can be offered
-  logic [N-1:0]             bitmap_ready;      // a stopped scan, or a set bit while the list has room
-  logic [N-1:0]             keyed_turn;        // a queue or list head goes first
-  logic [N-1:0]             restart_pick;      // the list head goes before the queue head
+  logic [N-1:0]             keyed_valid;       // a queue or restart head can be offered
+  logic [N-1:0]             bitmap_ready;
+  logic [N-1:0]             keyed_turn;        // a queue or restart head goes first
+  logic [N-1:0]             restart_pick;      // the restart head goes before the queue head
   logic [N-1:0]             scan_turn;         // the bitmap goes first after a keyed request
-  logic [N-1:0]             restart_turn;      // the list head goes first after a queue pop
+  logic [N-1:0]             restart_turn;      // the restart head goes first after a queue pop
   logic [N-1:0][GUEST_BITS-1:0] scan_last;     // guest slot of the last bitmap request taken
   logic [N-1:0]             request_onehot;
   logic                     request_taken;
   logic                     request_taken_late;
   logic                     alloc_request_restart;
-  logic                     alloc_request_resume;     // the request goes on with the stopped scan
-  logic                     alloc_request_partial;    // from the stopped step, so its slot's bit stays
   logic [N-1:0]             taken;
 
   assign request_taken = alloc_request_valid & alloc_request_ready;
   assign taken = request_taken ? request_onehot : '0;
 
   for (genvar f = 0; f < N; f++) begin : g_offer
-    assign keyed_valid[f] = (queue_valid[f][0] & ~queue_busy[f]) | (restart_valid[f][0] & ~restart_busy[f]);
-    assign restart_pick[f] = restart_valid[f][0] & ~restart_busy[f]
+    assign keyed_valid[f] = (queue_valid[f][0] & ~queue_busy[f]) | (restart_head_valid[f] & ~restart_busy[f]);
+    assign restart_pick[f] = restart_head_valid[f] & ~restart_busy[f]
                            & (restart_turn[f] | ~queue_valid[f][0] | queue_busy[f]);
-    assign restart_room[f] = ~restart_valid[f][RESTARTS-1];
-    assign bitmap_ready[f] = ((|scan_bits[f]) & restart_room[f]) | resume_valid[f];
+    assign bitmap_ready[f] = |scan_bits[f];
     assign work[f] = keyed_valid[f] | bitmap_ready[f];
     assign keyed_turn[f] = keyed_valid[f] & ~(scan_turn[f] & bitmap_ready[f]);
     assign offer[f] = work[f] & ~fenced[f] & ~remap_hold[f] & ~discard_request[f] & (|ring_free[f*R +: R]);
   end
 
-  // A function with work waiting for a ring asks for a yield only while its list can take the endpoint let go
+  // A function with work waiting for a ring asks for a yield
   always_ff @(posedge clk) begin
     if (reset)
       ring_wanted <= '0;
     else
       for (int f = 0; f < N; f++)
-        ring_wanted[f] <= (queue_valid[f][0] | restart_valid[f][0] | (|scan_bits[f]) | resume_valid[f]
-                         | scan_ring_wait[f]) & ~fenced[f] & ~remap_hold[f] & ~discard_request[f] & restart_room[f];
+        ring_wanted[f] <= (queue_valid[f][0] | restart_waiting[f] | (|scan_bits[f]) | scan_ring_wait[f]) & ~fenced[f]
+                        & ~remap_hold[f] & ~discard_request[f] & restart_room;
   end
 
   always_ff @(posedge clk) begin
@@ -274,9 +244,6 @@ module doorbell #(
   logic                     held_live;
   logic                     held_first;
   logic                     held_restart;
-  logic                     held_resume;
-  logic [GUEST_BITS-1:0]    held_resume_guest;
-  logic [4:0]               held_resume_dci;
   logic [GUEST_BITS-1:0]    held_guest;
   logic [4:0]               held_dci;
   logic [GUEST_BITS-1:0]    held_last;
@@ -291,22 +258,17 @@ module doorbell #(
     held_live = 1'b0;
     held_first = 1'b0;
     held_restart = 1'b0;
-    held_resume = 1'b0;
-    held_resume_guest = '0;
-    held_resume_dci = '0;
     held_guest = '0;
     held_dci = '0;
     held_last = '0;
     for (int f = 0; f < N; f++) begin
-      held_bits = held_bits | (scan_bits[f] & {SLOTS_PER_FN{offer_held[f] & restart_room[f]}});
+      held_bits = held_bits | (scan_bits[f] & {SLOTS_PER_FN{offer_held[f]}});
       held_live = held_live | (offer_held[f] & offer_ready[f] & work[f]);
       held_first = held_first | (keyed_turn[f] & offer_held[f]);
       held_restart = held_restart | (restart_pick[f] & offer_held[f]);
-      held_resume = held_resume | (resume_valid[f] & offer_held[f]);
-      held_resume_guest = held_resume_guest | (resume_guest[f] & {GUEST_BITS{offer_held[f]}});
-      held_resume_dci = held_resume_dci | (resume_dci[f] & {5{offer_held[f]}});
-      held_guest = held_guest | ((restart_pick[f] ? restart_guest[f][0] : queue_guest[f][0]) & {GUEST_BITS{offer_held[f]}});
-      held_dci = held_dci | ((restart_pick[f] ? restart_dci[f][0] : queue_dci[f][0]) & {5{offer_held[f]}});
+      held_guest = held_guest | ((restart_pick[f] ? restart_head_guest[f] : queue_guest[f][0])
+                                 & {GUEST_BITS{offer_held[f]}});
+      held_dci = held_dci | ((restart_pick[f] ? restart_head_dci[f] : queue_dci[f][0]) & {5{offer_held[f]}});
       held_last = held_last | (scan_last[f] & {GUEST_BITS{offer_held[f]}});
     end
   end
@@ -356,32 +318,13 @@ module doorbell #(
     end
   end
 
-  // A stopped scan goes on from the step where it stopped. A doorbell to its slot since then asks for the whole
-  // slot again, so a set bit of that slot starts the scan from the first endpoint, and otherwise the bit is kept
-  // for a scan of its own.
-  logic resume_whole;
-
-  assign resume_whole = held_bits[held_resume_guest];
-
   always_ff @(posedge clk) begin
     request_onehot <= offer_held;
     alloc_request_function <= 4'(held_function);
-    alloc_request_scan <= ~held_first & (scan_found | held_resume);
+    alloc_request_scan <= ~held_first & scan_found;
     alloc_request_restart <= held_first & held_restart;
-    alloc_request_resume <= ~held_first & held_resume;
-    alloc_request_partial <= ~held_first & held_resume & ~resume_whole;
-    if (held_first)
-      alloc_request_guest_slot <= held_guest;
-    else if (held_resume)
-      alloc_request_guest_slot <= held_resume_guest;
-    else
-      alloc_request_guest_slot <= scan_guest;
-    if (held_first)
-      alloc_request_dci <= held_dci;
-    else if (held_resume & ~resume_whole)
-      alloc_request_dci <= held_resume_dci;
-    else
-      alloc_request_dci <= 5'd1;
+    alloc_request_guest_slot <= held_first ? held_guest : scan_guest;
+    alloc_request_dci <= held_first ? held_dci : 5'd1;
   end
 
   // QUEUE AND BITMAP STATE
@@ -408,7 +351,6 @@ module doorbell #(
     logic                  first_clock;
     logic                  second_clock;
     logic                  mark;
-    logic                  resume;
     logic                  clear;
     logic [GUEST_BITS-1:0] first_guest;
     logic [4:0]            first_dci;
@@ -419,8 +361,7 @@ module doorbell #(
     assign push = enqueue & pending_onehot[f];
     assign push_first = pop[f] ? ~queue_valid[f][1] : ~queue_valid[f][0];
     assign mark = scan_mark & pending_onehot[f];
-    assign resume = scan_resume_valid & (scan_resume_function[FUNCTION_BITS-1:0] == FUNCTION_BITS'(f));
-    assign clear = taken[f] & alloc_request_scan & ~alloc_request_partial;
+    assign clear = taken[f] & alloc_request_scan;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -429,7 +370,6 @@ module doorbell #(
         scan_turn[f] <= 1'b0;
         restart_turn[f] <= 1'b0;
         scan_last[f] <= '0;
-        resume_valid[f] <= 1'b0;
         queue_busy[f] <= 1'b0;
       end else if (fenced[f]) begin
         queue_busy[f] <= 1'b0;
@@ -437,15 +377,7 @@ module doorbell #(
         scan_bits[f] <= '0;
         scan_turn[f] <= 1'b0;
         restart_turn[f] <= 1'b0;
-        resume_valid[f] <= 1'b0;
       end else begin
-        if (resume) begin
-          resume_valid[f] <= 1'b1;
-          resume_guest[f] <= scan_resume_guest_slot;
-          resume_dci[f] <= scan_resume_dci;
-        end else if (taken[f] & alloc_request_resume) begin
-          resume_valid[f] <= 1'b0;
-        end
         if (queue_busy[f] & (keyed_done_valid | keyed_retry_valid))
           queue_busy[f] <= 1'b0;
         else if (taken[f] & ~alloc_request_scan & ~alloc_request_restart)
@@ -504,57 +436,84 @@ module doorbell #(
     assign queue_dci[f] = {second_dci, first_dci};
   end
 
-  // RESTART LISTS
-  // Endpoints let go by a yield wait here, oldest first, for a ring of their function. The head stays in the list
-  // while it is the engine's candidate, and leaves once the engine has found its ring or started its allocation.
+  // LET-GO ENDPOINTS
+  // An endpoint let go by a yield joins the pool unless it already waits in the queue, under its slot's scan bit
+  // or in the pending register, so that only one start of it waits. The pool entry is written a cycle later, and a
+  // doorbell matched meanwhile is compared with the entry on its way.
+  logic                     push_covered;
+  logic                     push_now;
+  logic                     push_valid;
+  logic [FUNCTION_BITS-1:0] push_function;
+  logic [GUEST_BITS-1:0]    push_guest;
+  logic [4:0]               push_dci;
+  logic                     pool_hit;
+  logic [N-1:0]             restart_head_done;
+
+  always_comb begin
+    push_covered = scan_bits[restart_push_function[FUNCTION_BITS-1:0]][restart_push_guest_slot];
+    for (int entry = 0; entry < 2; entry++)
+      if (queue_valid[restart_push_function[FUNCTION_BITS-1:0]][entry]
+          && queue_guest[restart_push_function[FUNCTION_BITS-1:0]][entry] == restart_push_guest_slot
+          && queue_dci[restart_push_function[FUNCTION_BITS-1:0]][entry] == restart_push_dci)
+        push_covered = 1'b1;
+    if (pending_valid && pending_function == restart_push_function[FUNCTION_BITS-1:0]
+        && pending_guest == restart_push_guest_slot && pending_dci == restart_push_dci)
+      push_covered = 1'b1;
+  end
+
+  assign push_now = restart_push_valid & ~fenced[restart_push_function[FUNCTION_BITS-1:0]] & ~push_covered;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      push_valid <= 1'b0;
+    else
+      push_valid <= push_now;
+    push_function <= restart_push_function[FUNCTION_BITS-1:0];
+    push_guest <= restart_push_guest_slot;
+    push_dci <= restart_push_dci;
+  end
+
+  restart_pool #(
+    .NUM_FUNCTIONS (N)
+  ) u_restart_pool (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .fenced           (fenced),
+    .push_valid       (push_valid),
+    .push_function    (push_function),
+    .push_guest_slot  (push_guest),
+    .push_dci         (push_dci),
+    .probe_function   (doorbell_function),
+    .probe_guest_slot (doorbell_guest),
+    .probe_dci        (doorbell_dci),
+    .probe_hit        (pool_hit),
+    .head_valid       (restart_head_valid),
+    .head_guest_slot  (restart_head_guest),
+    .head_dci         (restart_head_dci),
+    .head_done        (restart_head_done),
+    .waiting          (restart_waiting),
+    .room             (restart_room)
+  );
+
+  assign listed = pool_hit
+                | (push_valid & (push_function == doorbell_function) & (push_guest == doorbell_guest)
+                   & (push_dci == doorbell_dci))
+                | (push_now & (restart_push_function[FUNCTION_BITS-1:0] == doorbell_function)
+                   & (restart_push_guest_slot == doorbell_guest) & (restart_push_dci == doorbell_dci));
+
+  // The restart head stays in the pool while it is the engine's candidate, and leaves once the engine has found
+  // its ring or started its allocation
   for (genvar f = 0; f < N; f++) begin : g_restart
-    logic                push;
-    logic                pop_head;
-    logic                retry;
-    logic [RESTARTS-1:0] kept;
-    logic [RESTARTS-1:0] fill;
-
-    assign push = restart_push_valid & (restart_push_function[FUNCTION_BITS-1:0] == FUNCTION_BITS'(f));
-    assign pop_head = keyed_done_valid & restart_busy[f];
-    assign retry = keyed_retry_valid & restart_busy[f];
-    assign kept = pop_head ? (restart_valid[f] >> 1) : restart_valid[f];
-
-    for (genvar entry = 0; entry < RESTARTS; entry++) begin : g_fill
-      if (entry == 0) begin : g_head
-        assign fill[entry] = push & ~kept[entry];
-      end else begin : g_rest
-        assign fill[entry] = push & ~kept[entry] & kept[entry - 1];
-      end
-    end
+    assign restart_head_done[f] = keyed_done_valid & restart_busy[f];
 
     always_ff @(posedge clk) begin
-      if (reset || fenced[f]) begin
-        restart_valid[f] <= '0;
+      if (reset || fenced[f])
         restart_busy[f] <= 1'b0;
-      end else begin
-        restart_valid[f] <= kept | fill;
-        if (pop_head | retry)
-          restart_busy[f] <= 1'b0;
-        else if (taken[f] & alloc_request_restart)
-          restart_busy[f] <= 1'b1;
-      end
-    end
-
-    for (genvar entry = 0; entry < RESTARTS; entry++) begin : g_entry
-      always_ff @(posedge clk) begin
-        if (fill[entry]) begin
-          restart_guest[f][entry] <= restart_push_guest_slot;
-          restart_dci[f][entry] <= restart_push_dci;
-        end else if (pop_head && entry < RESTARTS - 1) begin
-          restart_guest[f][entry] <= restart_guest[f][(entry + 1) % RESTARTS];
-          restart_dci[f][entry] <= restart_dci[f][(entry + 1) % RESTARTS];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!reset && push && !fenced[f])
-        assert (!kept[RESTARTS-1]) else $error("restart list of function %0d overflows", f);
+      else if ((keyed_done_valid | keyed_retry_valid) & restart_busy[f])
+        restart_busy[f] <= 1'b0;
+      else if (taken[f] & alloc_request_restart)
+        restart_busy[f] <= 1'b1;
     end
   end
 

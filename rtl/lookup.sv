@@ -96,11 +96,6 @@ module lookup #(
   output logic                                keyed_done_valid,
   output logic                                keyed_retry_valid,
   output logic [NUM_FUNCTIONS-1:0]            scan_ring_wait,
-  input  logic [NUM_FUNCTIONS-1:0]            restart_room,
-  output logic                                scan_resume_valid,
-  output logic [3:0]                          scan_resume_function,
-  output logic [GUEST_BITS-1:0]               scan_resume_guest_slot,
-  output logic [4:0]                          scan_resume_dci,
 
   // CONTEXT CACHE ENGINE
   output logic                                cache_hold,
@@ -301,7 +296,6 @@ module lookup #(
   logic [3:0]              scan_function;
   logic [GUEST_BITS-1:0]   scan_guest_slot;
   logic [4:0]              scan_dci;
-  logic [4:0]              scan_start_dci;     // first step, above 1 when a stopped scan goes on
   logic [4:0]              scan_issue_dci;
   logic [4:0]              scan_returned;
   logic [5:0]              scan_open;          // reads issued and not answered
@@ -465,6 +459,13 @@ module lookup #(
   assign scan_ready = scan_active & (scan_mode != SCAN_READ) & ~scan_blocked & (~scan_wait | scan_free);
   assign scan_ring_wait = (scan_active & scan_wait) ? N'(1) << scan_function[FUNCTION_BITS-1:0] : '0;
 
+  // A running scan of the released endpoint's slot that has not yet passed its DCI starts it again, so the
+  // endpoint is not put aside as well
+  logic scan_covers;
+
+  assign scan_covers = scan_active & (scan_function == engine_function) & (scan_guest_slot == engine_guest_slot)
+                     & ((scan_mode != SCAN_STEP) | (engine_dci >= scan_dci));
+
   // The candidate function is also kept one-hot, so each select line drives one column of the ring view
   logic [N-1:0] candidate_onehot;
 
@@ -572,25 +573,11 @@ module lookup #(
       restart_push_valid <= 1'b0;
       keyed_done_valid <= 1'b0;
       keyed_retry_valid <= 1'b0;
-      scan_resume_valid <= 1'b0;
       scan_wait <= 1'b0;
     end else begin
       restart_push_valid <= 1'b0;
       keyed_done_valid <= 1'b0;
       keyed_retry_valid <= 1'b0;
-      scan_resume_valid <= 1'b0;
-
-      // A waiting step whose function cannot let a ring go stops the scan, which goes on later from that step, so
-      // that other functions' scans do not wait for it.
-      if (scan_active & scan_wait & ~scan_free & ~restart_room[scan_function[FUNCTION_BITS-1:0]]
-          & (engine_state == E_IDLE)) begin
-        scan_active <= 1'b0;
-        scan_wait <= 1'b0;
-        scan_resume_valid <= 1'b1;
-        scan_resume_function <= scan_function;
-        scan_resume_guest_slot <= scan_guest_slot;
-        scan_resume_dci <= scan_dci;
-      end
       alloc_start_valid <= 1'b0;
       alloc_activate_valid <= 1'b0;
       alloc_abort_valid <= 1'b0;
@@ -625,7 +612,7 @@ module lookup #(
       end
       if (scan_active & (scan_mode == SCAN_READ) & (scan_returned == 5'd31)) begin
         scan_mode <= SCAN_STEP;
-        scan_dci <= scan_start_dci;
+        scan_dci <= 5'd1;
       end
 
       case (engine_state)
@@ -669,7 +656,6 @@ module lookup #(
               scan_function <= alloc_request_function;
               scan_guest_slot <= alloc_request_guest_slot;
               scan_dci <= 5'd1;
-              scan_start_dci <= alloc_request_dci;
             end else begin
               candidate_valid <= 1'b1;
               candidate_scan <= 1'b0;
@@ -725,7 +711,7 @@ module lookup #(
             scan_wait <= 1'b1;
           end else begin
             // Every ring of the function was taken since the offer. The entry stays at the head of its queue or
-            // list and is offered again, so that it does not hold the engine.
+            // the pool and is offered again, so that it does not hold the engine.
             candidate_valid <= 1'b0;
             keyed_retry_valid <= 1'b1;
           end
@@ -779,7 +765,7 @@ module lookup #(
             end else if (engine_release) begin
               release_done_valid <= 1'b1;
               release_done_ring <= engine_ring;
-              restart_push_valid <= engine_restart;
+              restart_push_valid <= engine_restart & ~scan_covers;
               restart_push_function <= engine_function;
               restart_push_guest_slot <= engine_guest_slot;
               restart_push_dci <= engine_dci;
