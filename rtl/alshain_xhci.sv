@@ -370,6 +370,7 @@ module alshain_xhci
   logic [4:0]            restart_push_dci;
   logic                  keyed_done_valid;
   logic                  keyed_retry_valid;
+  logic                  release_restarting;
 
   // Lookup pipeline data
   logic         pipe_hit;

@@ -21,6 +21,8 @@ module doorbell #(
 
   // RING TABLE VIEW
   input  logic [127:0]                      ring_matchable,
+  input  logic [127:0]                      ring_release_request,
+  input  logic [127:0]                      ring_restart,
   input  logic [127:0]                      ring_free,
   input  logic [127:0][GUEST_BITS-1:0]      ring_guest_slot,
   input  logic [127:0][4:0]                 ring_dci,
@@ -46,6 +48,10 @@ module doorbell #(
   input  logic                              keyed_done_valid,
   input  logic                              keyed_retry_valid,
   input  logic [NUM_FUNCTIONS-1:0]          scan_ring_wait,
+  input  logic                              release_restarting,   // the engine releases a yielded ring
+  input  logic [3:0]                        engine_function,
+  input  logic [GUEST_BITS-1:0]             engine_guest_slot,
+  input  logic [4:0]                        engine_dci,
   output logic [NUM_FUNCTIONS-1:0]          ring_wanted
 );
 
@@ -73,6 +79,7 @@ module doorbell #(
   // Every ring compares its own key, so the match needs no multiplexer on the function number, and the prefetch
   // unit takes the one-hot hit without decoding the ring number again.
   logic [N-1:0][R-1:0] function_match;
+  logic [N-1:0][R-1:0] function_yielded;   // the ring's endpoint goes to the restart pool at its release
   logic [N-1:0][R-1:0] function_pick;
   logic [N-1:0]        function_any;
   logic [R-1:0]        match_pick;
@@ -87,8 +94,11 @@ module doorbell #(
     assign live = doorbell_write & addressed & ~fenced[f];
 
     for (genvar i = 0; i < R; i++) begin : g_ring
-      assign function_match[f][i] = addressed & ring_matchable[f*R + i] & (ring_guest_slot[f*R + i] == doorbell_guest)
-                                  & (ring_dci[f*R + i] == doorbell_dci);
+      logic key_match;
+
+      assign key_match = addressed & (ring_guest_slot[f*R + i] == doorbell_guest) & (ring_dci[f*R + i] == doorbell_dci);
+      assign function_match[f][i] = key_match & ring_matchable[f*R + i];
+      assign function_yielded[f][i] = key_match & ring_release_request[f*R + i] & ring_restart[f*R + i];
     end
 
     priority_pick #(.WIDTH(R)) u_match_pick (
@@ -456,7 +466,7 @@ module doorbell #(
           && queue_guest[restart_push_function[FUNCTION_BITS-1:0]][entry] == restart_push_guest_slot
           && queue_dci[restart_push_function[FUNCTION_BITS-1:0]][entry] == restart_push_dci)
         push_covered = 1'b1;
-    if (pending_valid && pending_function == restart_push_function[FUNCTION_BITS-1:0]
+    if (pending_valid && !pending_listed && pending_function == restart_push_function[FUNCTION_BITS-1:0]
         && pending_guest == restart_push_guest_slot && pending_dci == restart_push_dci)
       push_covered = 1'b1;
   end
@@ -496,7 +506,12 @@ module doorbell #(
     .room             (restart_room)
   );
 
+  // A doorbell that meets the let-go of a yielded ring coalesces with the restart that the release queues, so it
+  // adds no queue entry or scan. The ring asks for release only once drained, so its restart flag holds until then.
   assign listed = pool_hit
+                | (|function_yielded)
+                | (release_restarting & (engine_function[FUNCTION_BITS-1:0] == doorbell_function)
+                   & (engine_guest_slot == doorbell_guest) & (engine_dci == doorbell_dci))
                 | (push_valid & (push_function == doorbell_function) & (push_guest == doorbell_guest)
                    & (push_dci == doorbell_dci))
                 | (push_now & (restart_push_function[FUNCTION_BITS-1:0] == doorbell_function)

@@ -96,6 +96,7 @@ module lookup #(
   output logic                                keyed_done_valid,
   output logic                                keyed_retry_valid,
   output logic [NUM_FUNCTIONS-1:0]            scan_ring_wait,
+  output logic                                release_restarting,
 
   // CONTEXT CACHE ENGINE
   output logic                                cache_hold,
@@ -308,6 +309,7 @@ module lookup #(
   logic                    scan_wait;          // the scan step waits for a free ring of its function
 
   assign stage6_engine = stage6_valid & ~stage6_lookup;
+  assign release_restarting = (engine_state != E_IDLE) & engine_release & engine_restart;
   assign engine_function_index = engine_function[FUNCTION_BITS-1:0];
 
   // Fence and remap hold, one cycle late. They only keep new engine work from starting, and the result of a
