@@ -39,23 +39,11 @@ module restart_pool #(
   logic [WORDS-1:0][FUNCTION_BITS-1:0] owner_function;
   logic [WORDS-1:0][GUEST_BITS-1:0]    owner_guest;
   logic [WORDS-1:0]                    used;
-  logic [WORDS-1:0][N-1:0]             owner_onehot;
   logic [WORDS-1:0]                    kill;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_owner
     assign used[w] = |mask[w];
-    assign owner_onehot[w] = used[w] ? (N'(1) << owner_function[w]) : '0;
-    assign kill[w] = reset | (|(owner_onehot[w] & fenced));
-  end
-
-  for (genvar f = 0; f < N; f++) begin : g_waiting
-    logic [WORDS-1:0] column;
-
-    for (genvar w = 0; w < WORDS; w++) begin : g_word
-      assign column[w] = owner_onehot[w][f];
-    end
-
-    assign waiting[f] = |column;
+    assign kill[w] = reset | (used[w] & fenced[owner_function[w]]);
   end
 
   // PUSH
@@ -105,6 +93,42 @@ module restart_pool #(
   );
 
   assign clear_bits = clear_valid ? (31'(1) << (clear_dci - 5'd1)) : '0;
+
+  // WORDS OF EACH FUNCTION
+  // A head done empties at most one word, which shows in the next cycle. A fence clears the function's words.
+  logic [N-1:0][WORD_BITS:0]   word_count;
+  logic                        check_valid;
+  logic [WORD_BITS-1:0]        check_word;
+  logic [N-1:0]                check_onehot;
+  logic                        emptied;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      check_valid <= 1'b0;
+    else
+      check_valid <= clear_valid;
+    check_word <= clear_word;
+    check_onehot <= head_done;
+  end
+
+  assign emptied = check_valid & ~used[check_word];
+
+  for (genvar f = 0; f < N; f++) begin : g_count
+    logic taken;
+    logic freed;
+
+    assign taken = allocate & (push_function == FUNCTION_BITS'(f));
+    assign freed = emptied & check_onehot[f] & (word_count[f] != '0);
+
+    always_ff @(posedge clk) begin
+      if (reset || fenced[f])
+        word_count[f] <= '0;
+      else
+        word_count[f] <= word_count[f] + (WORD_BITS + 1)'(taken) - (WORD_BITS + 1)'(freed);
+    end
+
+    assign waiting[f] = word_count[f] != '0;
+  end
 
   // Masks and owners sit behind clock gates of their own word. Push and head done come from different states of
   // the allocation engine, so one set of bit lines serves both.
@@ -220,12 +244,15 @@ module restart_pool #(
 
   // HEAD PICK
   // A function without a head gets the next endpoint after its last head, in the order of word and DCI: a higher
-  // DCI of the last head's word, else the lowest DCI of the function's next word, wrapping round.
-  typedef enum logic [1:0] {
+  // DCI of the last head's word, else the lowest DCI of the function's next word, wrapping round. Each word read
+  // is registered before it is searched.
+  typedef enum logic [2:0] {
     PICK_IDLE,
+    PICK_LAST_READ,
     PICK_LAST,
     PICK_WORD,
-    PICK_READ
+    PICK_READ,
+    PICK_NEXT
   } pick_state_t;
 
   pick_state_t                 pick_state;
@@ -234,9 +261,11 @@ module restart_pool #(
   logic                        need_any;
   logic [N-1:0]                need_start;
   logic [N-1:0]                need_prefix;
+  logic [FUNCTION_BITS-1:0]    need_function;
+  logic [WORD_BITS-1:0]        need_last_word;
+  logic [4:0]                  need_last_dci;
   logic [N-1:0]                pick_onehot;
   logic [FUNCTION_BITS-1:0]    pick_function;
-  logic [WORD_BITS-1:0]        pick_word;
   logic [N-1:0][WORD_BITS-1:0] last_word;
   logic [N-1:0][4:0]           last_dci;
   logic [WORD_BITS-1:0]        pick_last_word;
@@ -257,43 +286,42 @@ module restart_pool #(
     .result (need_prefix)
   );
 
-  onehot_encode #(.WIDTH(N), .INDEX_BITS(FUNCTION_BITS)) u_pick_function (
-    .onehot (pick_onehot),
-    .index  (pick_function)
+  onehot_encode #(.WIDTH(N), .INDEX_BITS(FUNCTION_BITS)) u_need_function (
+    .onehot (need_pick),
+    .index  (need_function)
   );
 
   onehot_mux #(.WIDTH(N), .DATA_BITS(WORD_BITS)) u_last_word (
-    .select (pick_onehot),
+    .select (need_pick),
     .data   (last_word),
-    .result (pick_last_word)
+    .result (need_last_word)
   );
 
   onehot_mux #(.WIDTH(N), .DATA_BITS(5)) u_last_dci (
-    .select (pick_onehot),
+    .select (need_pick),
     .data   (last_dci),
-    .result (pick_last_dci)
+    .result (need_last_dci)
   );
 
   assign pick_fenced = |(pick_onehot & fenced);
 
   // Read port
-  localparam int READ_BITS = 1 + FUNCTION_BITS + GUEST_BITS + 31;
+  localparam int READ_BITS = GUEST_BITS + 31;
 
   logic [WORD_BITS-1:0]             read_index;
   logic [WORDS-1:0]                 read_select;
   logic [WORDS-1:0][READ_BITS-1:0]  read_data;
   logic [READ_BITS-1:0]             read_word;
-  logic                             read_used;
-  logic [FUNCTION_BITS-1:0]         read_function;
-  logic [GUEST_BITS-1:0]            read_guest;
-  logic [30:0]                      read_mask;
   logic                             read_owned;
-
-  assign read_index = (pick_state == PICK_LAST) ? pick_last_word : pick_word;
+  logic                             word_owned;
+  logic [GUEST_BITS-1:0]            word_guest;
+  logic [30:0]                      word_mask;
+  logic [WORDS-1:0]                 word_request;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_read
     assign read_select[w] = read_index == WORD_BITS'(w);
-    assign read_data[w] = {used[w], owner_function[w], owner_guest[w], mask[w]};
+    assign read_data[w] = {owner_guest[w], mask[w]};
+    assign word_request[w] = used[w] & (owner_function[w] == pick_function);
   end
 
   onehot_mux #(.WIDTH(WORDS), .DATA_BITS(READ_BITS)) u_read (
@@ -302,8 +330,7 @@ module restart_pool #(
     .result (read_word)
   );
 
-  assign {read_used, read_function, read_guest, read_mask} = read_word;
-  assign read_owned = read_used & (read_function == pick_function);
+  assign read_owned = |(word_request & read_select);
 
   // DCIs above the last head, and the lowest DCI of the word read
   logic [30:0] above_pick;
@@ -314,13 +341,13 @@ module restart_pool #(
   logic [4:0]  lowest_index;
 
   priority_pick #(.WIDTH(31)) u_above_pick (
-    .request (read_mask & ({31{1'b1}} << pick_last_dci)),
+    .request (word_mask & ({31{1'b1}} << pick_last_dci)),
     .grant   (above_pick),
     .any     (above_any)
   );
 
   priority_pick #(.WIDTH(31)) u_lowest_pick (
-    .request (read_mask),
+    .request (word_mask),
     .grant   (lowest_pick),
     .any     (lowest_any)
   );
@@ -336,14 +363,12 @@ module restart_pool #(
   );
 
   // Next word of the function after the last head's
-  logic [WORDS-1:0]     word_request;
   logic [WORDS-1:0]     word_start;
   logic [WORDS-1:0]     word_grant;
   logic                 word_any;
   logic [WORD_BITS-1:0] word_index;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_word_request
-    assign word_request[w] = |(owner_onehot[w] & pick_onehot);
+  for (genvar w = 0; w < WORDS; w++) begin : g_word_start
     assign word_start[w] = WORD_BITS'(w) > pick_last_word;
   end
 
@@ -363,8 +388,8 @@ module restart_pool #(
   logic       head_load;
   logic [4:0] load_dci;
 
-  assign head_load = ~pick_fenced & read_owned & (((pick_state == PICK_LAST) & above_any)
-                                                | ((pick_state == PICK_READ) & lowest_any));
+  assign head_load = ~pick_fenced & word_owned & (((pick_state == PICK_LAST) & above_any)
+                                                | ((pick_state == PICK_NEXT) & lowest_any));
   assign load_dci = ((pick_state == PICK_LAST) ? above_index : lowest_index) + 5'd1;
 
   always_ff @(posedge clk) begin
@@ -382,9 +407,19 @@ module restart_pool #(
         PICK_IDLE: begin
           if (need_any) begin
             pick_onehot <= need_pick;
-            pick_state <= PICK_LAST;
+            pick_function <= need_function;
+            pick_last_word <= need_last_word;
+            pick_last_dci <= need_last_dci;
+            read_index <= need_last_word;
+            pick_state <= PICK_LAST_READ;
             need_start <= need_pick[N-1] ? '1 : need_prefix & ~need_pick;
           end
+        end
+
+        PICK_LAST_READ, PICK_READ: begin
+          word_owned <= read_owned;
+          {word_guest, word_mask} <= read_word;
+          pick_state <= (pick_state == PICK_READ) ? PICK_NEXT : PICK_LAST;
         end
 
         PICK_LAST: begin
@@ -392,7 +427,7 @@ module restart_pool #(
         end
 
         PICK_WORD: begin
-          pick_word <= word_index;
+          read_index <= word_index;
           pick_state <= (word_any & ~pick_fenced) ? PICK_READ : PICK_IDLE;
         end
 
@@ -414,7 +449,7 @@ module restart_pool #(
     always_ff @(posedge clk) begin
       if (head_load & pick_onehot[f]) begin
         head_word[f] <= read_index;
-        head_guest_slot[f] <= read_guest;
+        head_guest_slot[f] <= word_guest;
         head_dci[f] <= load_dci;
       end
     end
