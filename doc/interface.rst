@@ -277,9 +277,8 @@ A doorbell write for (function, guest slot, DCI) makes the block deliver, in ord
 endpoint's ring from the TR dequeue pointer onward whose cycle bit matches, until it reads a TRB that does not
 match. A doorbell for DCI 0 is ignored in full. It starts nothing, never faults the function, even for an unmapped
 guest slot, and is not counted in FN_DROPPED. Doorbells to an endpoint that is already being served coalesce. A TRB
-that software writes before it rings is always delivered. A doorbell is never lost, whatever the load of other
-functions, and whatever the load of its own function while no more than 128/N + 8 of its endpoints (16 at N = 16)
-have TRBs waiting at once.
+that software writes before it rings is always delivered. A doorbell is never lost, whatever the load of its own or
+other functions.
 
 After the block reads a TRB whose cycle bit does not match and no doorbell for that endpoint has arrived since that
 TRB was fetched, it writes TR dequeue (the address of that TRB) and DCS back to the context and lets the ring go.
@@ -288,10 +287,9 @@ While every ring of a function is active and another endpoint of the function wa
 one of the active rings go, taking the function's rings in turn. That ring fetches no more TRBs and delivers the
 ones it has fetched. The block then writes TR dequeue (the address of the first TRB not delivered, which can be a
 Link TRB not yet followed) and DCS back, lets the ring go, and starts the endpoint again from its context once the
-function has a free ring, as a doorbell to it would. The rings of a function are shared in this way among up to
-128/N + 8 endpoints with TRBs waiting. With more, a doorbell of the function can wait until one of them reads a TRB
-whose cycle bit does not match. A ring let go for another endpoint gives software no time of its own to change the
-context.
+function has a free ring, as a doorbell to it would. The rings of a function are shared in this way among all of
+its endpoints with TRBs waiting, each taking its turn. A ring let go for another endpoint gives software no time of
+its own to change the context.
 
 A doorbell to a guest slot whose SLOT_MAP entry is not valid faults the function, at the latest when the block first
 reads that entry for the doorbell. A context whose interrupter is out of range faults the function too.
@@ -357,7 +355,9 @@ gets no grant and starts no endpoint, so a doorbell written after a SLOT_MAP wri
 that leave within 300 core cycles of the write's data phase may carry either mapping, when memory answers within
 100 core cycles. Later ones carry the new mapping. Only cycles with ``desc_ready`` high count towards the 300,
 because a descriptor built before the write and held at the port keeps the old mapping however late it leaves. Two
-guest slots mapped to one physical slot are a hypervisor error, and the reverse map then holds the later write.
+guest slots mapped to one physical slot are a hypervisor error, and the reverse map then holds the later write. With
+many such slots, or many guest slots unmapped while endpoints of them were let go for others, an endpoint waiting for
+a ring can wait until a ring of its function reads a TRB whose cycle bit does not match.
 
 A PORT_MAP write takes effect in the same way, and descriptors carry either root port for the same 300 cycles.
 A completion accepted within 300 core cycles of a SLOT_MAP write's data phase, before or after it, may find either

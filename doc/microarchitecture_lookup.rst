@@ -245,11 +245,11 @@ way may still hold the copy that the fill was to replace.
 Allocation and release
 ----------------------
 
-``doorbell`` keeps a two-entry allocation queue, a slot-scan bitmap and a nine-entry restart list per function, and
-offers one request at a time from functions that have a free ring and are neither fenced, held by the remap unit nor
+``doorbell`` keeps a two-entry allocation queue and a slot-scan bitmap per function, and the restart pool of
+endpoints let go for others (below) with a head per function. It offers one request at a time from functions that have a free ring and are neither fenced, held by the remap unit nor
 waiting for a discard walk. The offer passes round-robin among those functions and moves on only when the engine
 takes a request, so the engine's pace cannot skip a function. Within a function the keyed requests (queue head and
-restart list head, which take turns) and the bitmap take turns while both hold work, and the bitmap pick rotates,
+restart head, which take turns) and the bitmap take turns while both hold work, and the bitmap pick rotates,
 starting above the guest slot last taken. A set bit is therefore served within two turns of its function for every
 other bit set, however often the function's other endpoints ring. The offered function is registered a cycle before
 its queue head and bitmap are read, and nothing is offered in the two cycles after the engine takes a request, so a
@@ -277,29 +277,40 @@ discard requests reach the engine one cycle late, since they only stop new work,
 checks the current fence. A candidate whose function waits for a discard walk stays the candidate and is tried
 again after any waiting release. A flush or discard of a function that has no line in the cache ends at once.
 
-A queue or list head taken by the engine stays in place, marked as the engine's candidate, and leaves once the
+A queue or restart head taken by the engine stays in place, marked as the engine's candidate, and leaves once the
 engine has found its ring or started its allocation. A keyed candidate finds neither its ring nor a free ring only
 when an earlier operation of its function took the last free ring after the offer. It is then dropped from the
 engine, so it cannot hold it, and its entry is offered again. A scan step that finds no free ring waits for one
-while the engine serves other requests, and its function lets a ring go for it. When the function's restart list
-is full the scan stops there instead and is kept as the function's stopped scan, which the bitmap turn offers ahead
-of any set bit and which goes on from that step, or from DCI 1 when a doorbell has set its slot's bit since. A set
-bit is offered only while the function's list has room, so only one scan of a function can stop, and a scan never
-holds up other functions' scans without bound.
+while the engine serves other requests, and its function lets a ring go for it. The step takes the ring that the
+yield frees ahead of any offered request, so the wait, and the time by which the scan holds up other functions'
+scans, is one drain and release.
 
 Rings of a function are shared in turn when more of its endpoints have work than it has rings. A function yields
-one ring while work waits for a ring (a queued doorbell, a set bitmap bit, a stopped scan, a restart list entry or a
-waiting scan step), its restart list has room, and each of its rings is being allocated or is active with no
-mismatch seen and no yield, so no ring of it is free or about to be. ``trb_prefetch`` picks the ring in turn among
+one ring while work waits for a ring (a queued doorbell, a set bitmap bit, an endpoint in the restart pool or a
+waiting scan step), the pool has room, and each of its rings is being allocated or is active with no mismatch seen
+and no yield, so no ring of it is free or about to be. ``trb_prefetch`` picks the ring in turn among
 the function's active rings. A yielding ring issues no fetch, delivers what it holds, and asks for release once it
 has drained with no read outstanding, as an idle ring does. The release writes the effective fetch pointer as TR
 dequeue, which is then the first TRB not delivered, and the cycle state as DCS. When the ring yielded without a
-mismatch seen since its last doorbell, the engine puts its endpoint into the function's restart list as the release
-ends. The list head is started by its own guest slot and DCI, so no other context is read, and a doorbell to an
-endpoint in the list coalesces with the entry, so no start of that endpoint overtakes the entry's. One ring of a function yields at
-a time, and a yield starts only while the list has room, so the list never overflows. With nine entries, up to 16
-endpoints of a function with work take turns on its eight rings: eight on rings and eight in the list, with one
-entry left for the endpoint of the yield under way.
+mismatch seen since its last doorbell, the endpoint is put into the restart pool as the release ends, unless it
+already waits elsewhere: in its function's allocation queue, under its slot's bitmap bit, in the pending register,
+or at or after the step of a running scan of its slot. An endpoint with work therefore waits in one place.
+
+The restart pool holds one 31-bit DCI mask per guest slot with endpoints in it, tagged with the function and guest
+slot, in 256 + 2N words (288 at N = 16). An endpoint sets its DCI in its slot's word, or takes the lowest free word,
+and a word is free again once its mask is empty. Every guest slot with work is mapped, and no two mapped guest slots
+share one of the 256 physical slots, so at most 256 words are in use. A yield starts only while N + 3 words are free,
+because each function has at most one let-go under way, the count of used words is three cycles old, and a cycle
+takes at most one word. A fence clears the function's words.
+
+Each function's head is the next endpoint of the pool to start. A small picker fills an empty head with the
+function's next endpoint after the last head in the order of word and DCI: a higher DCI of the last head's word, else
+the lowest DCI of the function's next word, wrapping round. Every endpoint in the pool thus becomes head in turn,
+whatever the number of endpoints that wait. The head is started by its own guest slot and DCI, so no other context
+is read, and stays in the pool until the engine has found its ring or started its allocation. A doorbell to an
+endpoint in the pool coalesces with it, in the cycle of the ring match, so no start of that endpoint overtakes the
+pool's. The pool entry is written a cycle after the release ends, and a doorbell matched in between is compared
+with the entry on its way.
 
 The scan reads go through their own client of the AXI master (``scan_rd_req_*``), one beat each, labelled with the
 DCI. The block writes EP state back as it read it, so memory holds the value the scan needs even when a dirty copy
@@ -315,12 +326,11 @@ Allocate      take a free ring, read slot table entry and context in one bubble;
 Release       read the context in one bubble (on a miss fill and retry), replace TR dequeue by the effective
               fetch pointer and DCS by the cycle state, hand the line to the cache engine as a dirty line
               write, free the ring, and put the endpoint of a ring that yielded with TRBs left into the
-              restart list
+              restart pool unless it waits elsewhere
 Slot scan     read the slot table entry in one bubble (an unmapped slot faults, cause 3), then read the first
               beat of the 31 contexts of the slot back to back and keep their EP states, then step through
               DCI 1 to 31: an endpoint that already has a ring gets a doorbell, a Running one takes a free ring
-              (waiting for one, or stopping the scan when the restart list is full) and is allocated like a
-              doorbell, any other is skipped
+              (waiting for one) and is allocated like a doorbell, any other is skipped
 ============  ===============================================================================================
 
 Remap
@@ -379,7 +389,10 @@ Known limits
   same way without write-backs.
 - Every allocation costs a memory round trip even when its line is cached, plus a write-back and its B when the line
   is dirty. A doorbell to an idle endpoint is therefore never a cache hit.
-- A function shares its eight rings among at most 16 endpoints with work. With more, its restart list stays full,
-  no ring yields, and a doorbell of the function waits until one of its endpoints runs out of TRBs. Each turn costs
-  a release with its write-back and an allocation with its read.
+- Each turn of a shared ring costs a release with its write-back and an allocation with its read, and the engine
+  does one operation at a time for the whole block. An endpoint of a function with E endpoints with work waits about
+  E - 8 turns of that function.
+- Two guest slots mapped to one physical slot (a hypervisor error), or guest slots unmapped while endpoints of them
+  wait in the restart pool, can fill more than 256 words. While fewer than N + 3 words are free no function yields,
+  and an endpoint that waits for a ring waits until a ring of its function runs out of TRBs.
 - The grant path (cycle 3) and the per-ring eligibility update have not yet been through timing analysis.
