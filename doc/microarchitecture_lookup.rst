@@ -265,7 +265,10 @@ starting (``ring_matchable``). Every other doorbell enters its function's alloca
 when the queue is full) one cycle after the match, from a pending register, and a repeat of the same endpoint in
 that cycle coalesces there. That includes a doorbell for a ring still being allocated, so that its own allocation
 reads the context after it, and a doorbell that meets a let-go, because the release can start in the cycle of the
-match and would free the ring with the doorbell.
+match and would free the ring with the doorbell. A doorbell that meets the let-go of a yielded ring is the
+exception: the release puts the endpoint into the restart pool, so the doorbell coalesces with that restart and
+adds no queue entry or scan. Such a ring asks for release only once it has drained with no read outstanding, so it
+cannot turn empty before the release.
 
 The engine registers its candidate and matches it against the function's rings one cycle later. Here a ring whose
 release is requested still holds the endpoint, so no second ring reads the context before the release has written
@@ -375,7 +378,8 @@ Decisions where the interface specification is open
   guest slot.
 - A doorbell that meets the let-go of its ring enters the allocation queue. When the engine takes it before the
   release has started, its engine doorbell keeps the ring. Otherwise the ring is taken again after the release has
-  written the context.
+  written the context. A doorbell that meets the let-go of a yielded ring waits with its endpoint in the restart
+  pool instead.
 - Dirty lines exist only between a release and its write-back, so an eviction writes back only such a line.
 
 Known limits
