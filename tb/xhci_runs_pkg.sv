@@ -2359,21 +2359,31 @@ package xhci_runs_pkg;
       int     limit;
     } service_wait_t;
 
+    localparam int BUSY_QUEUE_LIMIT = 16;
+
     bit          busy_on = 0;
     int          busy_rings [$];
+    int          busy_depth [int];             // TRBs not yet delivered below which the guest writes more
+    int          busy_batch [int];             // TRBs written then
 
     // Every 16 core cycles the guest writes four more TRBs on each busy ring that has fewer than six not yet
-    // delivered, and rings it.
+    // delivered, and rings it, unless a ring was given other figures. At most 16 AHB writes wait in the queue, and
+    // the ring served first moves on each round, so no ring is starved of writes.
     task keep_busy();
+      int first = 0;
       while (busy_on) begin
         core_cycles(16);
-        foreach (busy_rings[i]) begin
-          int id = busy_rings[i];
-          if (busy_on && model.rings[id].produced - model.rings[id].delivered < 6) begin
-            model.produce(id, 4);
+        for (int n = 0; n < busy_rings.size(); n++) begin
+          int id = busy_rings[(first + n) % busy_rings.size()];
+          int depth = busy_depth.exists(id) ? busy_depth[id] : 6;
+          int batch = busy_batch.exists(id) ? busy_batch[id] : 4;
+          if (busy_on && ahb_queue.size() < BUSY_QUEUE_LIMIT
+              && model.rings[id].produced - model.rings[id].delivered < depth) begin
+            model.produce(id, batch);
             ring(id);
           end
         end
+        first++;
       end
     endtask
 
@@ -2412,7 +2422,8 @@ package xhci_runs_pkg;
 
     // Waits until every endpoint listed has delivered what it owes, or until the last of their limits has passed,
     // and fails for each endpoint that missed its own limit. Gives the core edge at which each was served, or -1.
-    task wait_served(string what, input service_wait_t waits [$], output longint served [$]);
+    task wait_served(string what, input service_wait_t waits [$], output longint served [$],
+                     input string since_what = "its doorbell");
       longint last_deadline = 0;
       bit done = 0;
       served.delete();
@@ -2433,9 +2444,9 @@ package xhci_runs_pkg;
       end
       foreach (waits[i])
         if (served[i] < 0 || served[i] - waits[i].since > waits[i].limit)
-          fail($sformatf("%s: %s delivered %0d of %0d TRBs in the %0d core cycles after its doorbell, limit %0d",
+          fail($sformatf("%s: %s delivered %0d of %0d TRBs in the %0d core cycles after %s, limit %0d",
                          what, endpoint_name(waits[i].id), model.rings[waits[i].id].delivered - waits[i].base,
-                         waits[i].count, edge_now() - waits[i].since, waits[i].limit));
+                         waits[i].count, edge_now() - waits[i].since, since_what, waits[i].limit));
     endtask
 
     // Busy rings that were streaming at the doorbell, those with a descriptor in the 400 core cycles before it
