@@ -2650,29 +2650,28 @@ package xhci_runs_pkg;
 
     // ==================================================================
     // OVERLOADED FUNCTION
-    // Function f keeps 18 endpoints busy, two more than its eight rings and nine-entry restart list serve in turn.
-    // Doorbells that meet a let-go overflow its allocation queue, so scans of its busy slots keep coming, and once
-    // the list is full a scan step finds no free ring and nothing of f yields for it. That scan must stop and wait
-    // aside. Two new endpoints of f and three on guest slot 20 are rung back to back then, and they wait for a ring
-    // of f like the busy ones. Five doorbells of function g on five guest slots follow, overflow g's own queue, and
-    // g's scans must not wait for f. Memory answers after 64 core cycles.
+    // Function f keeps 18 endpoints busy, more than twice its eight rings, so its rings are shared in turn while the
+    // guest keeps writing. Doorbells that meet a let-go overflow its allocation queue, so scans of its busy slots
+    // keep coming, and a scan step can find no free ring. Once sixteen of them have sent, two new endpoints of f and
+    // three on guest slot 20 are rung back to back, and they wait for a ring of f like the busy ones. Five doorbells
+    // of function g on five guest slots follow, overflow g's own queue, and g's scans must not wait for f. Memory
+    // answers after 64 core cycles.
     //
     // g has free rings, so each of its endpoints needs an allocation, or a slot scan and an allocation: the slot
     // table read, 31 EP-state reads one a cycle, the context read and the first TRB fetch, about 250 cycles. Scans
-    // run one at a time and g's take turns with f's. While f's list has room a scan of f can wait for a yield at
-    // each of its three endpoints (about 250 cycles each), so each of g's three scans can wait about 750 cycles
-    // behind one of f's. With the two allocations that is about 3,300 cycles, so OTHER_LIMIT is 4,000. Once the
-    // list is full, f offers nothing until a ring of it is free, and g's scans wait only for each other.
+    // run one at a time and g's take turns with f's. A scan of f can wait for a yield at each of its three endpoints
+    // (about 250 cycles each), so each of g's three scans can wait about 750 cycles behind one of f's. With the two
+    // allocations that is about 3,300 cycles, so OTHER_LIMIT is 4,000.
     //
-    // When software stops writing them, f's busy endpoints on rings send the nine TRBs at most that they hold and
-    // let go, about 400 cycles. The other fifteen endpoints of f then start on the eight rings in two rounds. Each
-    // round is eight allocations with their context reads on the one engine (about 800 cycles) and the delivery
-    // and let-go (about 400), and slots 20 to 22 need scans besides, about 3,300 cycles in all, so DRAIN_LIMIT is
-    // 6,000.
-    localparam int OVERLOAD_SETTLE_WINDOW = 600;
+    // At the new doorbells f has 23 endpoints with work, so 15 of them wait for its eight rings. A turn is a busy
+    // ring sending what it holds and what it has in flight (about 100 cycles), its release with the context
+    // write-back, and the next endpoint's context read and first TRB fetch (64 cycles each), about 300 cycles with
+    // the engine's bubbles. An endpoint waits for at most the 15 turns ahead of it, about 4,500 cycles, g's
+    // allocations and scans hold the engine for about 1,300 more, and a busy endpoint then sends the nine TRBs at
+    // most that it owes in three fetches. SHARE_LIMIT is 8,000.
     localparam int OVERLOAD_SETTLE_LIMIT = 8000;
     localparam int OVERLOAD_OTHER_LIMIT = 4000;
-    localparam int OVERLOAD_DRAIN_LIMIT = 6000;
+    localparam int OVERLOAD_SHARE_LIMIT = 8000;
 
     function int recent_senders(input int ids [$], int window);
       int count = 0;
@@ -2689,11 +2688,10 @@ package xhci_runs_pkg;
       int busy [$];
       int waiting [$];
       int others [$];
-      int all [$];
       service_wait_t waits [$];
       longint served [$];
       longint start;
-      longint stopped;
+      longint rung;
       longint last = 0;
       int sent = 0;
 
@@ -2721,53 +2719,57 @@ package xhci_runs_pkg;
         busy_rings.push_back(busy[i]);
       end
 
-      // The rings have taken turns once sixteen endpoints have sent, and have stopped when only the eight on
-      // them send
-      while (edge_now() - start < OVERLOAD_SETTLE_LIMIT
-             && (recent_senders(busy, int'(edge_now() - start)) < 2 * RINGS_PER_FUNCTION
-                 || recent_senders(busy, OVERLOAD_SETTLE_WINDOW) > RINGS_PER_FUNCTION))
+      // sixteen busy endpoints have sent, so the rings have taken turns
+      while (edge_now() - start < OVERLOAD_SETTLE_LIMIT && recent_senders(busy, int'(edge_now() - start)) < 16)
         core_cycles(16);
-      note($sformatf("%s: %0d busy endpoints have sent, %0d of them in the last %0d core cycles, %0d core cycles after the first doorbell",
-                     what, recent_senders(busy, int'(edge_now() - start)), recent_senders(busy, OVERLOAD_SETTLE_WINDOW),
-                     OVERLOAD_SETTLE_WINDOW, edge_now() - start));
+      note($sformatf("%s: %0d busy endpoints have sent, %0d core cycles after the first doorbell", what,
+                     recent_senders(busy, int'(edge_now() - start)), edge_now() - start));
 
       // two new endpoints, then slot 20
       foreach (waiting[i]) begin
         model.produce(waiting[i], 3);
         ring(waiting[i]);
       end
-      core_cycles(300);
+      rung = edge_now();
+      foreach (waiting[i])
+        waits.push_back(owed(waiting[i], 3, rung, OVERLOAD_SHARE_LIMIT));
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, rung,
+                             OVERLOAD_SHARE_LIMIT));
 
-      // five guest slots of g
-      foreach (others[i])
-        model.produce(others[i], 3);
-      foreach (others[i])
-        ring(others[i]);
-      foreach (others[i])
-        waits.push_back(owed(others[i], 3, edge_now(), OVERLOAD_OTHER_LIMIT));
-      wait_served(what, waits, served);
-      foreach (others[i])
-        if (served[i] >= 0)
-          note($sformatf("%s: %s served %0d core cycles after its doorbell", what, endpoint_name(others[i]),
-                         served[i] - waits[i].since));
+      fork
+        begin
+          wait_served(what, waits, served, "the new doorbells");
+          foreach (served[i])
+            if (served[i] - rung > last)
+              last = served[i] - rung;
+          foreach (waiting[i])
+            sent += model.rings[waiting[i]].delivered;
+          note($sformatf("%s: slot 20 and the two new endpoints sent %0d of 15 TRBs, every endpoint of the function what it owed %0d core cycles after the new doorbells",
+                         what, sent, last));
+        end
 
-      // software stops writing, and everything of f comes out
+        // five guest slots of g
+        begin
+          service_wait_t other_waits [$];
+          longint other_served [$];
+          core_cycles(300);
+          foreach (others[i])
+            model.produce(others[i], 3);
+          foreach (others[i])
+            ring(others[i]);
+          foreach (others[i])
+            other_waits.push_back(owed(others[i], 3, edge_now(), OVERLOAD_OTHER_LIMIT));
+          wait_served(what, other_waits, other_served);
+          foreach (others[i])
+            if (other_served[i] >= 0)
+              note($sformatf("%s: %s served %0d core cycles after its doorbell", what, endpoint_name(others[i]),
+                             other_served[i] - other_waits[i].since));
+        end
+      join
+
       busy_on = 0;
       busy_rings.delete();
-      stopped = edge_now();
-      waits.delete();
-      all = {busy, waiting};
-      foreach (all[i])
-        waits.push_back(owed(all[i], model.rings[all[i]].produced - model.rings[all[i]].delivered, stopped,
-                             OVERLOAD_DRAIN_LIMIT));
-      wait_served(what, waits, served);
-      foreach (served[i])
-        if (served[i] > last)
-          last = served[i];
-      foreach (waiting[i])
-        sent += model.rings[waiting[i]].delivered;
-      note($sformatf("%s: slot 20 and the two new endpoints sent %0d of 15 TRBs, the function all it owed %0d core cycles after writes stopped",
-                     what, sent, last - stopped));
     endtask
 
     // ==================================================================
