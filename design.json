@@ -85,6 +85,7 @@
    "+test=event_full",
    "+test=miss",
    "+test=ring_order",
+   "+test=ring_share",
    "+test=faults",
    "+test=interrupts"
   ],

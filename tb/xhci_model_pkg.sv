@@ -183,6 +183,7 @@ package xhci_model_pkg;
     int                events_written;
     int                messages_written;
     int                writebacks;
+    int                slot_scans;         // one-beat reads of DCI 1, each the first read of a slot scan
     int                context_fills;
     bit                producer_on;
     int                next_ring_id;
@@ -228,6 +229,7 @@ package xhci_model_pkg;
       events_written = 0;
       messages_written = 0;
       writebacks = 0;
+      slot_scans = 0;
       context_fills = 0;
       producer_on = 1;
       next_ring_id = 0;
@@ -892,6 +894,8 @@ package xhci_model_pkg;
         longint unsigned line = address & ~64'h1f;
         int id;
         context_fills++;
+        if (beats == 1 && address[9:0] == 10'h020)
+          slot_scans++;
 
         // A slot scan reads one beat of the line for its EP state, which the write-back carries unchanged, so only a
         // two-beat fill must wait for the B.

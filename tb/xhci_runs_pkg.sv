@@ -2969,6 +2969,310 @@ package xhci_runs_pkg;
     endtask
 
     // ==================================================================
+    // RUN ring_share: the rings of a function shared in turn among more of its endpoints with work than it has
+    // rings, while the guest keeps writing and ringing
+    //
+    // Memory answers reads 2 to 340 core cycles after AR and writes with B 1 to 120 cycles after the last W beat,
+    // and takes AR, AW and W in 70% of cycles, except in the last phase. Descriptors are completed within 20 cycles.
+    // A turn of a ring costs about 1,200 cycles at these latencies, as in the ninth-endpoint case of ring_order:
+    // the yielding ring sends what it holds and what it has in flight (340), its context write-back (B within
+    // 120), and the next endpoint's context read and first TRB fetch (340 each), with the queueing behind other
+    // reads. Each limit below counts the turns that an endpoint can wait behind, and then the fetches of what it
+    // owes, four TRBs at most to a fetch.
+    //
+    // SIXTEEN_LIMIT: sixteen endpoints of a function have work, so eight wait, and an endpoint waits for at most
+    // eight turns. The phase runs on two functions side by side. In each turn the other function's release or
+    // allocation can take the engine first, a context read and a write-back (about 460 cycles), and a scan step of
+    // the other function that waits for a ring holds the scans for one drain and release (about 500). Eight turns
+    // of 2,160 cycles are about 17,300, and up to nine owed TRBs need three fetches, about 1,000.
+    //
+    // MANY_LIMIT: 21 endpoints have work, so 13 wait, about 15,600 cycles, and up to 31 owed TRBs need eight
+    // fetches, about 2,700.
+    //
+    // EVERY_LIMIT: every function keeps 10 to 12 endpoints busy, 175 on the 128 rings, and memory answers reads
+    // after 24 to 40 cycles and B after 4 to 12, with AR, AW and W always ready. An allocation reads the slot table
+    // entry and the context in a bubble, the context from memory and the filled line again, about 60 cycles. A
+    // release reads the line in a bubble, a hit, and hands its write-back to the cache engine, whose B comes before
+    // the endpoint's next context read, about 20 cycles, or 60 on a miss. The engine does one operation at a time
+    // for the whole block, so one turn of each of the 16 functions holds it for at most 16 x 120 = 1,920 cycles.
+    // Before its release a yielding ring sends the four TRBs it holds through a descriptor port that 128 busy
+    // rings share, about 512 cycles, and that overlaps other functions' engine work. An endpoint waits for at most
+    // the four turns of its function ahead of it and its own allocation, 5 x 2,432 = 12,160 cycles, and then sends
+    // up to nine owed TRBs at the shared port, about 1,200.
+    localparam int SHARE_SIXTEEN_LIMIT = 19000;
+    localparam int SHARE_MANY_LIMIT = 20000;
+    localparam int SHARE_EVERY_LIMIT = 14000;
+    localparam int SHARE_EVENT_RING = 4096;
+
+    // While its endpoints have work, some ring of a function keeps its endpoint, and such a ring sends a TRB at
+    // least every 1,000 core cycles (HELD_DRAIN and STREAM_WINDOW above).
+    localparam int SHARE_GAP_LIMIT = 1000;
+
+    bit          share_set_up [int];
+    bit          gap_on = 0;
+    longint      gap_worst [int];
+    longint      gap_end [int];                // core edge at which the longest stretch ended
+
+    // A function is set up once, so that a later phase only maps new guest slots and writes no DCBA over let-go
+    // lines that the block may still hold.
+    task share_function(int function_number, input int guest_slots [$]);
+      if (!share_set_up.exists(function_number)) begin
+        setup_function(function_number);
+        for (int k = 0; k < INTERRUPTERS_PER_FUNCTION; k++)
+          setup_interrupter(function_number * INTERRUPTERS_PER_FUNCTION + k, SHARE_EVENT_RING, 1, 1);
+        share_set_up[function_number] = 1;
+      end
+      foreach (guest_slots[s])
+        if (!physical_of.exists(function_number * SLOTS_PER_FUNCTION + guest_slots[s]))
+          map_slot(function_number, guest_slots[s]);
+    endtask
+
+    task start_busy(int id, int count, int depth, int batch);
+      while (ahb_queue.size() >= BUSY_QUEUE_LIMIT)
+        @(fabric_tick);
+      busy_depth[id] = depth;
+      busy_batch[id] = batch;
+      model.produce(id, count);
+      ring(id);
+      busy_rings.push_back(id);
+    endtask
+
+    task stop_busy(input int ids [$]);
+      foreach (ids[i]) begin
+        busy_rings = busy_rings.find(id) with (id != ids[i]);
+        busy_depth.delete(ids[i]);
+        busy_batch.delete(ids[i]);
+      end
+    endtask
+
+    // Longest stretch, for each function, in which none of the listed endpoints sent a descriptor
+    task gap_watch(input int ids [$]);
+      longint last [int];
+      int seen [int];
+      gap_worst.delete();
+      gap_end.delete();
+      foreach (ids[i]) begin
+        int f = model.rings[ids[i]].function_number;
+        last[f] = edge_now();
+        seen[f] = 0;
+        gap_worst[f] = 0;
+        gap_end[f] = 0;
+      end
+      foreach (ids[i])
+        seen[model.rings[ids[i]].function_number] += model.rings[ids[i]].delivered;
+
+      while (gap_on) begin
+        int total [int];
+        core_cycles(8);
+        foreach (seen[f])
+          total[f] = 0;
+        foreach (ids[i])
+          total[model.rings[ids[i]].function_number] += model.rings[ids[i]].delivered;
+        foreach (seen[f]) begin
+          if (total[f] != seen[f]) begin
+            seen[f] = total[f];
+            last[f] = edge_now();
+          end else if (edge_now() - last[f] > gap_worst[f]) begin
+            gap_worst[f] = edge_now() - last[f];
+            gap_end[f] = edge_now();
+          end
+        end
+      end
+    endtask
+
+    // Waits for what the endpoints owe while the guest keeps writing, and checks that their functions keep sending
+    task share_wait(string what, input int ids [$], input service_wait_t waits [$], input string since_what);
+      longint served [$];
+      longint last = 0;
+      int missed = 0;
+
+      int scans = model.slot_scans;
+      int fills = model.context_fills;
+      int writebacks = model.writebacks;
+      int descriptors = model.descriptors;
+      longint start = edge_now();
+
+      gap_on = 1;
+      fork
+        gap_watch(ids);
+      join_none
+      wait_served(what, waits, served, since_what);
+      gap_on = 0;
+      core_cycles(8);
+      note($sformatf("%s: %0d slot scans, %0d context reads, %0d write-backs and %0d descriptors in %0d core cycles",
+                     what, model.slot_scans - scans, model.context_fills - fills, model.writebacks - writebacks,
+                     model.descriptors - descriptors, edge_now() - start));
+
+      foreach (gap_worst[f]) begin
+        if (gap_worst[f] > SHARE_GAP_LIMIT)
+          fail($sformatf("%s: function %0d sent no descriptor for %0d core cycles up to core edge %0d while its endpoints had work, limit %0d",
+                         what, f, gap_worst[f], gap_end[f], SHARE_GAP_LIMIT));
+        else if (waits.size() <= 32)
+          note($sformatf("%s: function %0d sent a descriptor at least every %0d core cycles", what, f,
+                         gap_worst[f]));
+      end
+      foreach (served[i]) begin
+        if (served[i] < 0)
+          missed++;
+        else if (served[i] - waits[i].since > last)
+          last = served[i] - waits[i].since;
+      end
+      note($sformatf("%s: %0d of %0d endpoints served, the last %0d core cycles after %s", what,
+                     waits.size() - missed, waits.size(), last, since_what));
+      if (waits.size() <= 32) begin
+        string list = "";
+        foreach (served[i])
+          list = {list, served[i] < 0 ? " -" : $sformatf(" %0d", served[i] - waits[i].since)};
+        note($sformatf("%s: core cycles to each endpoint's last owed TRB:%s", what, list));
+      end
+    endtask
+
+    // SIXTEEN ENDPOINTS
+    // Fifteen endpoints of function f on guest slots 0 to 15, up to four on a slot, stream on rings of one to three
+    // segments. 500 core cycles after their first doorbells, a sixteenth endpoint on slot 15 gets three TRBs and one
+    // doorbell. Each of the fifteen owes the TRBs written before that doorbell.
+    task sixteen_endpoints(int f);
+      string what = $sformatf("sixteen endpoints of function %0d", f);
+      int slots [15] = '{0, 0, 0, 0, 3, 3, 3, 7, 7, 9, 11, 13, 13, 15, 15};
+      int segment_slots [3] = '{16, 8, 6};
+      int busy [$];
+      int sixteenth;
+      service_wait_t waits [$];
+      longint rung;
+
+      share_function(f, '{0, 3, 7, 9, 11, 13, 15});
+      foreach (slots[n])
+        busy.push_back(new_ring(f, slots[n], 1 + (7 * n + 3) % 31, n % 4, 0, segment_slots[n % 3], 1 + n % 3));
+      sixteenth = new_ring(f, 15, 26, 2, 0, 16);
+      ahb_wait_idle();
+
+      foreach (busy[i])
+        start_busy(busy[i], 6, 6, 4);
+      core_cycles(500);
+
+      model.produce(sixteenth, 3);
+      ring(sixteenth);
+      rung = edge_now();
+      waits.push_back(owed(sixteenth, 3, rung, SHARE_SIXTEEN_LIMIT));
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, rung,
+                             SHARE_SIXTEEN_LIMIT));
+      share_wait(what, busy, waits, "the sixteenth doorbell");
+      stop_busy(busy);
+    endtask
+
+    // MANY ENDPOINTS
+    // Twenty endpoints of function f, each on a guest slot of its own, stream on rings of one 64-TRB segment. The
+    // guest writes 24 TRBs on each and rings it, then eight more whenever fewer than 24 are not yet delivered. 500
+    // core cycles after the first doorbells, a 21st endpoint gets three TRBs and one doorbell.
+    task many_endpoints(int f);
+      string what = $sformatf("21 endpoints of function %0d", f);
+      int slots [$];
+      int busy [$];
+      int extra;
+      service_wait_t waits [$];
+      longint rung;
+
+      for (int n = 0; n <= 20; n++)
+        slots.push_back(2 * n + 1);
+      share_function(f, slots);
+      for (int n = 0; n < 20; n++)
+        busy.push_back(new_ring(f, slots[n], 1 + (11 * n + 4) % 31, n % 4, 0, 64));
+      extra = new_ring(f, slots[20], 7, 1, 0, 16);
+      ahb_wait_idle();
+
+      foreach (busy[i])
+        start_busy(busy[i], 24, 24, 8);
+      core_cycles(500);
+
+      model.produce(extra, 3);
+      ring(extra);
+      rung = edge_now();
+      waits.push_back(owed(extra, 3, rung, SHARE_MANY_LIMIT));
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, rung,
+                             SHARE_MANY_LIMIT));
+      share_wait(what, busy, waits, "the 21st doorbell");
+      stop_busy(busy);
+    endtask
+
+    // EVERY FUNCTION
+    // Every function keeps 10 to 12 endpoints busy on guest slots 48 to 55, so all sixteen share their rings at
+    // once. 1,000 core cycles after the last first doorbell, each endpoint owes the TRBs written so far.
+    task every_function();
+      string what = "every function sharing";
+      int busy [$];
+      service_wait_t waits [$];
+      longint point;
+
+      for (int f = 0; f < NUM_FUNCTIONS; f++) begin
+        share_function(f, '{48, 49, 50, 51, 52, 53, 54, 55});
+        for (int n = 0; n < 10 + f % 3; n++)
+          busy.push_back(new_ring(f, 48 + n % 8, 1 + (3 * n + f) % 31, n % 4, 0, 16));
+      end
+      ahb_wait_idle();
+
+      foreach (busy[i])
+        start_busy(busy[i], 6, 6, 4);
+      core_cycles(1000);
+
+      point = edge_now();
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, point,
+                             SHARE_EVERY_LIMIT));
+      share_wait(what, busy, waits, "the point");
+      stop_busy(busy);
+    endtask
+
+    task run_ring_share();
+      power_up();
+      setup_msi_table();
+      start_consumer();
+
+      // random memory timing
+      knobs.read_latency = 2;
+      knobs.read_jitter = 338;
+      knobs.b_delay = 1;
+      knobs.b_jitter = 119;
+      knobs.arready_percent = 70;
+      knobs.awready_percent = 70;
+      knobs.wready_percent = 70;
+      busy_on = 1;
+      fork
+        keep_busy();
+      join_none
+
+      // sixteen endpoints on two functions side by side, desc_ready random
+      knobs.desc_ready_percent = 80;
+      fork
+        sixteen_endpoints(9);
+        sixteen_endpoints(12);
+      join
+      knobs.desc_ready_percent = 100;
+      drain(12000);
+
+      many_endpoints(3);
+      busy_on = 0;
+      drain(12000);
+
+      // every function, fast memory
+      knobs.read_latency = 24;
+      knobs.read_jitter = 16;
+      knobs.b_delay = 4;
+      knobs.b_jitter = 8;
+      knobs.arready_percent = 100;
+      knobs.awready_percent = 100;
+      knobs.wready_percent = 100;
+      busy_on = 1;
+      fork
+        keep_busy();
+      join_none
+      every_function();
+      busy_on = 0;
+      drain(12000);
+    endtask
+
+    // ==================================================================
     // RUN faults: unmapped slot, malformed TRB and context, AXI DECERR, completion errors
 
     task run_faults();
@@ -3500,6 +3804,7 @@ package xhci_runs_pkg;
         "event_full":   run_event_full();
         "miss":         run_miss();
         "ring_order":   run_ring_order();
+        "ring_share":   run_ring_share();
         "faults":       run_faults();
         "interrupts":   run_interrupts();
         default:        fail($sformatf("unknown run %s", name));
