@@ -21,7 +21,7 @@ File                           Contents
 ``tb/xhci_model_pkg.sv``       reference model: rings, slot mapping, register mirror, tags, event rings,
                                interrupters, fence and fault state
 ``tb/xhci_runs_pkg.sv``        guest software (contexts, rings, event rings, message table, register
-                               programming, ERDP updates) and the twelve runs
+                               programming, ERDP updates) and the thirteen runs
 ``tb/ahb_master.sv``           AHB-Lite master: back-to-back transfers, IDLE and BUSY cycles, a second slave
                                that inserts wait states, response checks
 ``tb/host_memory.sv``          AXI4 memory: 64-cycle read latency, responses reordered across IDs, B delays
@@ -107,8 +107,8 @@ arrives, earlier ones in ring order too. While a function holds a TRB it must se
 note, and the sum is one round of the other functions in each of the two prefetch banks. In the ``fence`` run the
 four other open functions have weight 0, so the limit is 18 cycles.
 
-The interface note also promises that a doorbell is never lost, whatever the load of other functions and, up to
-16 endpoints with work, of its own, and gives no time for it either. We check it as a wait under a doorbell load in which the other endpoints of each
+The interface note also promises that a doorbell is never lost, whatever the load of other functions or of its own,
+and gives no time for it either. We check it as a wait under a doorbell load in which the other endpoints of each
 function keep the allocation engine busy:
 
 - Guest slots 0 to 6 of every function are mapped. Three endpoints on guest slots 0 to 2 deliver two TRBs each and
@@ -133,7 +133,7 @@ endpoints not served within the bound without a seed argument and with ``+seed=1
 The ``ring_order`` run ends with endpoints that wait for a ring while every ring of their function is kept busy.
 Memory answers reads after 2 to 340 core cycles and writes with B 1 to 120 cycles after the last W beat, and AR, AW
 and W are taken in 70% of cycles. A busy endpoint gets four more TRBs and a doorbell whenever fewer than six of its
-TRBs are not yet delivered, checked every 16 core cycles.
+TRBs are not yet delivered, checked every 16 core cycles, with at most 16 AHB writes queued.
 
 - Ninth endpoint. Eight endpoints of a function stream on its eight rings, and a ninth, on a guest slot of its own,
   gets three TRBs and a doorbell 500 core cycles after them (function 12) or once each of the eight has sent eight
@@ -153,15 +153,80 @@ were streaming at the doorbell may send nothing from 600 cycles after it to the 
 6279c9d both ninth endpoints and both short endpoints of slot 7 deliver nothing in 10,000 cycles, without a seed
 argument and with seeds 1 to 8, and the endpoint of function 15 misses its 2,000 cycles on six of those nine runs.
 
-The run ends with a function beyond its sharing. Function 9 keeps 18 endpoints busy, two more than its rings and
-restart list serve in turn, with reads answered after 64 core cycles. Once its list is full a scan of one of its
-slots finds no free ring and must stop. Two new endpoints of function 9 and three on a new guest slot are then rung
-back to back, and five doorbells of function 15 on five guest slots follow, overflowing its queue. Each endpoint of
-function 15 must deliver within 4,000 core cycles, which allows each of its three scans to wait about 750 cycles
-behind a scan of function 9 that waits for yields while the list has room, plus two allocations. When software
-stops writing, every endpoint of function 9 must deliver what it owes within 6,000 cycles. On a copy of the RTL of
-9921416 with the scan's stop taken out by hand (the stop condition tied low), four of the five endpoints of function
-15 deliver nothing in 4,000 cycles, without a seed argument and with seeds 1 to 8.
+The run ends with a function far beyond its rings. Function 9 keeps 18 endpoints busy, with reads answered after 64
+core cycles, so that doorbells meeting a let-go overflow its queue and scans of its busy slots find no free ring.
+Once sixteen of them have sent, two new endpoints of function 9 and three on a new guest slot are rung back to back,
+and five doorbells of function 15 on five guest slots follow, overflowing its queue. Each endpoint of function 15
+must deliver within 4,000 core cycles, which allows each of its three scans to wait about 750 cycles behind a scan
+of function 9 that waits for a yield, plus two allocations. While software keeps writing, each of the 23 endpoints
+of function 9 must also deliver, within 8,000 core cycles of the new doorbells, what it owed at them. Fifteen of
+them wait for the eight rings, a turn costs about 300 cycles at this latency, and the work of function 15 holds the
+engine for about 1,300 more. On a copy of the RTL of 9921416 with the scan's stop taken out by hand (the stop
+condition tied low), four of the five endpoints of function 15 deliver nothing in 4,000 cycles, without a seed
+argument and with seeds 1 to 8. On the RTL of 87e0a84 all five new endpoints of function 9 and ten of its busy ones
+deliver nothing in 8,000 cycles without a seed argument, for example::
+
+    BENCH FAIL 52876.436 ns [ring_order]: function 9 overloaded: ring 80 (function 9 slot 20 DCI 3) delivered 0 of 3 TRBs in the 8008 core cycles after the new doorbells, limit 8000
+
+The ``ring_share`` run checks the sharing itself. While more endpoints of a function have work than it has rings,
+each of them must be served while software keeps writing and ringing, and the function must keep sending. Every 16
+core cycles the guest writes more TRBs on each busy ring that has too few not yet delivered and rings it, with at
+most 16 AHB writes queued. Every function of the run has four interrupters with event rings of 4,096 TRBs, which the
+guest keeps consuming, and completions follow descriptors after 4 to 20 core cycles. In the first two phases memory
+answers reads after 2 to 340 core cycles and writes with B 1 to 120 cycles after the last W beat, and takes AR, AW
+and W in 70% of cycles.
+
+==================  ======================================================================================  =======
+Phase               Load                                                                                    Limit
+==================  ======================================================================================  =======
+Sixteen endpoints   Functions 9 and 12 side by side. On each, fifteen endpoints on guest slots 0 to 15      19,000
+                    (four on slot 0, three on slot 3, two on slots 7, 13 and 15) stream on rings of one to
+                    three segments, with six TRBs written and rung, then four more whenever fewer than six
+                    are not yet delivered. 500 core cycles later a sixteenth endpoint on slot 15 gets
+                    three TRBs and one doorbell. ``desc_ready`` is high in 80% of cycles.
+21 endpoints        Function 3. Twenty endpoints, each on a guest slot of its own, stream on rings of one   20,000
+                    64-TRB segment, with 24 TRBs written and rung, then eight more whenever fewer than 24
+                    are not yet delivered. 500 core cycles later a 21st endpoint gets three TRBs and one
+                    doorbell.
+Every function      Every function keeps 10 to 12 endpoints busy on guest slots 48 to 55, 175 in all, on    14,000
+                    rings of one 16-TRB segment, refilled as in the first phase. Memory answers reads
+                    after 24 to 40 core cycles and B after 4 to 12, and AR, AW and W are always ready.
+==================  ======================================================================================  =======
+
+Each endpoint must deliver, within the limit in core cycles, the TRBs written before the last doorbell of its phase,
+or in the last phase before a point 1,000 core cycles after the first doorbells. No function may go more than 1,000
+core cycles without a descriptor while it waits, because a ring that keeps its endpoint sends a TRB at least that
+often. Each phase ends with a drain and the end-state checks.
+
+The limits count the turns that an endpoint can wait behind, and then the fetches of what it owes. At the random
+latencies a turn costs about 1,200 core cycles, as for the ninth endpoint above. With sixteen endpoints, eight wait,
+and in each turn the other function's release or allocation (about 460 cycles) and a scan step of the other function
+that waits for a ring (one drain and release, about 500) can come first, so eight turns take about 17,300 cycles.
+With 21 endpoints, thirteen wait, about 15,600 cycles, and up to 31 owed TRBs need eight fetches. In the last phase
+the engine does one release or allocation at a time for the whole block, at most 120 cycles each at these latencies,
+so one turn of every function holds it for up to 1,920 cycles, and a yielding ring needs about 512 cycles to send its
+four TRBs through a descriptor port that 128 busy rings share. An endpoint waits for at most the four turns of its
+function ahead of it and its own allocation, about 12,200 cycles, and then sends up to nine owed TRBs. The last phase
+is the one in which the yield of every function acts.
+
+On the RTL of 87e0a84 all three phases fail without a seed argument and with seeds 1 to 3. In the first phase one
+or two endpoints on slot 0 of function 9 or 12 deliver nothing, in the second four to six endpoints of function 3
+deliver none of their 24 TRBs, and in the last more than a hundred endpoints of all sixteen functions deliver none
+of their six, which ends the run at 40 failures. For example, without a seed argument::
+
+    BENCH FAIL 23546.773 ns [ring_share]: sixteen endpoints of function 9: ring 3 (function 9 slot 0 DCI 25) delivered 0 of 6 TRBs in the 19008 core cycles after the sixteenth doorbell, limit 19000
+    BENCH FAIL 54212.331 ns [ring_share]: 21 endpoints of function 3: ring 47 (function 3 slot 31 DCI 15) delivered 0 of 24 TRBs in the 20008 core cycles after the 21st doorbell, limit 20000
+
+On the RTL of d275fd4 the first two phases pass without a seed argument and with seeds 1 to 3, the last endpoint
+served 14,200 to 14,600 and 10,700 to 12,700 core cycles after the last doorbell, and no function went more than 480
+cycles without a descriptor. The last phase fails on the same runs. In a run of that phase alone with its limit
+lifted, every endpoint is served, the last one about 57,000 core cycles after the point, and the log counts 125 slot
+scans and 144 context write-backs in that time. A doorbell that meets a let-go overflows the two-entry queue into a
+slot scan, scans run one at a time for the whole block, and a scan step that waits for a ring holds every other
+function's scans for one drain and release of its own function. When no function's queue overflows at the start,
+which the guest arranges by ringing at most two endpoints of a function ahead of their allocation, the last endpoint
+is still served only about 36,000 cycles after the point, with 4 slot scans and 205 write-backs, so the block took
+about 177 cycles a turn and about four times the turns counted above.
 
 The frontend micro-architecture note bounds the IMODC reload at 130 core cycles after the message write. Normally a
 reload rides on a completion of its own interrupter or is queued behind an empty register queue, and only a slot
@@ -324,12 +389,19 @@ The review items are those of the Alshain-XHCI design review.
        let-go's B. Last, 24 rounds on one ring with reads answered 20 cycles after AR with the data as at AR: TRB k
        written and rung, and TRB k + 1 written and rung 16 to 27 cycles (in turn) after the read of its slot was
        issued, so that the doorbell meets the stale beat and the let-go. Then endpoints waiting for a ring while
-       every ring of their function is busy: a ninth endpoint of two functions, and a slot scan that finds no free
-       ring followed by a doorbell of another function (Reference model)
+       every ring of their function is busy: a ninth endpoint of two functions, a slot scan that finds no free
+       ring followed by a doorbell of another function, and a function with 18 busy endpoints and five more rung
+       while software keeps writing (Reference model)
      - Every TRB once and in order, no read of the unmapped page, no fault; on each changed endpoint a context read
        before the first descriptor and exactly the TRBs after the new TR dequeue; TRB k + 1 sent within 400 cycles
        in every round; waiting endpoints served within 10,000 cycles and the other function's within 2,000, while
-       the busy ones keep sending; R5, R12, R18, R20
+       the busy ones keep sending; in the overloaded function every endpoint served within 8,000 cycles while
+       software keeps writing, and the other function's within 4,000; R5, R12, R18, R20
+   * - ``ring_share``
+     - Sixteen endpoints with work on each of functions 9 and 12, 21 on function 3, then 10 to 12 on every function
+       at once, software writing and ringing throughout (Reference model)
+     - Every endpoint delivers what it owed within 19,000, 20,000 and 14,000 cycles, every function sends a
+       descriptor at least every 1,000 cycles, every TRB once and in order
    * - ``faults``
      - Completions with wrong slot, wrong DCI, a reserved bit, another function's slot and an unknown tag; a doorbell
        to an unmapped guest slot; a malformed TRB after five valid ones; a context naming interrupter 4; DECERR on a
