@@ -3009,7 +3009,7 @@ package xhci_runs_pkg;
     localparam int SHARE_GAP_LIMIT = 1000;
 
     bit          share_set_up [int];
-    bit          gap_on = 0;
+    bit          gap_on [int];                 // a watch runs while its function's bit is set
     longint      gap_worst [int];
     longint      gap_end [int];                // core edge at which the longest stretch ended
 
@@ -3045,12 +3045,12 @@ package xhci_runs_pkg;
       end
     endtask
 
-    // Longest stretch, for each function, in which none of the listed endpoints sent a descriptor
+    // Longest stretch, for each function, in which none of the listed endpoints sent a descriptor. Two phases can
+    // watch at once, so each touches only the entries of its own functions.
     task gap_watch(input int ids [$]);
       longint last [int];
       int seen [int];
-      gap_worst.delete();
-      gap_end.delete();
+      bit running = 1;
       foreach (ids[i]) begin
         int f = model.rings[ids[i]].function_number;
         last[f] = edge_now();
@@ -3061,7 +3061,7 @@ package xhci_runs_pkg;
       foreach (ids[i])
         seen[model.rings[ids[i]].function_number] += model.rings[ids[i]].delivered;
 
-      while (gap_on) begin
+      while (running) begin
         int total [int];
         core_cycles(8);
         foreach (seen[f])
@@ -3077,6 +3077,9 @@ package xhci_runs_pkg;
             gap_end[f] = edge_now();
           end
         end
+        running = 0;
+        foreach (seen[f])
+          running |= gap_on[f];
       end
     endtask
 
@@ -3091,19 +3094,24 @@ package xhci_runs_pkg;
       int writebacks = model.writebacks;
       int descriptors = model.descriptors;
       longint start = edge_now();
+      bit functions [int];
 
-      gap_on = 1;
+      foreach (ids[i])
+        functions[model.rings[ids[i]].function_number] = 1;
+      foreach (functions[f])
+        gap_on[f] = 1;
       fork
         gap_watch(ids);
       join_none
       wait_served(what, waits, served, since_what);
-      gap_on = 0;
+      foreach (functions[f])
+        gap_on[f] = 0;
       core_cycles(8);
       note($sformatf("%s: %0d slot scans, %0d context reads, %0d write-backs and %0d descriptors in %0d core cycles",
                      what, model.slot_scans - scans, model.context_fills - fills, model.writebacks - writebacks,
                      model.descriptors - descriptors, edge_now() - start));
 
-      foreach (gap_worst[f]) begin
+      foreach (functions[f]) begin
         if (gap_worst[f] > SHARE_GAP_LIMIT)
           fail($sformatf("%s: function %0d sent no descriptor for %0d core cycles up to core edge %0d while its endpoints had work, limit %0d",
                          what, f, gap_worst[f], gap_end[f], SHARE_GAP_LIMIT));
