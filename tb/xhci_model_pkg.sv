@@ -53,6 +53,7 @@ package xhci_model_pkg;
     bit              frozen;
     longint          last_descriptor_edge;
     int              context_fills;
+    int              writebacks;
 
     longint          fetched [longint unsigned];
     longint          barrier_edge;       // last R beat of the ring that held no valid TRB for the ring's lap
@@ -74,6 +75,7 @@ package xhci_model_pkg;
       initial_cycle = 1;
       last_descriptor_edge = 0;
       context_fills = 0;
+      writebacks = 0;
       barrier_edge = -1;
     endfunction
 
@@ -992,6 +994,7 @@ package xhci_model_pkg;
         return;
       end
       ring = rings[id];
+      ring.writebacks++;
       if (fenced[function_number] && write.first_edge > fence_edge[function_number] + 16)
         fail($sformatf("context write-back of ring %0d after its function was fenced", id));
       keep[64] = 0;
