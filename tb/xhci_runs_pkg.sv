@@ -2989,19 +2989,33 @@ package xhci_runs_pkg;
     // MANY_LIMIT: 21 endpoints have work, so 13 wait, about 15,600 cycles, and up to 31 owed TRBs need eight
     // fetches, about 2,700.
     //
-    // EVERY_LIMIT: every function keeps 10 to 12 endpoints busy, 175 on the 128 rings, and memory answers reads
-    // after 24 to 40 cycles and B after 4 to 12, with AR, AW and W always ready. An allocation reads the slot table
-    // entry and the context in a bubble, the context from memory and the filled line again, about 60 cycles. A
-    // release reads the line in a bubble, a hit, and hands its write-back to the cache engine, whose B comes before
-    // the endpoint's next context read, about 20 cycles, or 60 on a miss. The engine does one operation at a time
-    // for the whole block, so one turn of each of the 16 functions holds it for at most 16 x 120 = 1,920 cycles.
-    // Before its release a yielding ring sends the four TRBs it holds through a descriptor port that 128 busy
-    // rings share, about 512 cycles, and that overlaps other functions' engine work. An endpoint waits for at most
-    // the four turns of its function ahead of it and its own allocation, 5 x 2,432 = 12,160 cycles, and then sends
-    // up to nine owed TRBs at the shared port, about 1,200.
+    // EVERY_LIMIT: every function keeps 9 or 10 endpoints busy, 152 on the 128 rings, and memory answers reads
+    // after 24 to 40 cycles and B after 4 to 12, with AR, AW and W always ready. The endpoints start before the
+    // point, so what counts is the turns after it. A turn is a release and an allocation, and the engine does one
+    // operation at a time for the whole block:
+    //   - release: the line read in a bubble (about 6), a hit because no cache set holds more than four of the
+    //     phase's contexts, and its write-back by the cache engine, which the next operation waits for. The
+    //     write-back can queue behind event writes on W and gets B within 12, about 30 cycles.
+    //   - allocation: offer and match (about 5), the slot table entry and the context read in a bubble (6), the
+    //     fill and the line read again (6). The fill's AR is answered within 40 cycles, but its two beats can
+    //     queue behind the TRB beats of the other 39 reads that the tracker holds, about 40 + 78 + 4 = 122.
+    // That is at most about 175 cycles a turn (SHARE_TURN). An endpoint on a ring at the point can be let go
+    // before it has sent what it owes, and in the restart pool every other endpoint of its function can start
+    // ahead of it once, so it needs up to a full rotation of its function, 10 turns. Between two turns of one
+    // function each other function takes at most one, so that is 16 x 10 = 160 turns, 28,000 cycles. Then it sends
+    // up to nine owed TRBs, one in every 128 grants of a port that the 128 rings share, about 1,200 with the fetch.
+    //
+    // The start takes 128 first allocations of at most 140 cycles each and up to two turns of each function, about
+    // 23,500 cycles, and is bounded by EVERY_LIMIT too.
+    //
+    // LET_GO_WINDOW: the prefetch unit takes a function's active rings in turn, so a ring that holds an endpoint
+    // at the point is let go within the turn under way and eight more. That is 16 x 9 = 144 turns, 25,200 cycles,
+    // and the yielding ring first sends the four TRBs it holds at the shared port, about 500.
     localparam int SHARE_SIXTEEN_LIMIT = 19000;
     localparam int SHARE_MANY_LIMIT = 20000;
-    localparam int SHARE_EVERY_LIMIT = 14000;
+    localparam int SHARE_TURN = 175;
+    localparam int SHARE_EVERY_LIMIT = NUM_FUNCTIONS * (RINGS_PER_FUNCTION + 2) * SHARE_TURN + 1200;
+    localparam int SHARE_LET_GO_WINDOW = NUM_FUNCTIONS * (RINGS_PER_FUNCTION + 1) * SHARE_TURN + 500;
     localparam int SHARE_EVENT_RING = 4096;
 
     // While its endpoints have work, some ring of a function keeps its endpoint, and such a ring sends a TRB at
@@ -3204,31 +3218,98 @@ package xhci_runs_pkg;
       stop_busy(busy);
     endtask
 
+    // Gives the core edge by which each endpoint had been let go at least once since its first doorbell, or -1
+    task let_go_watch(input int ids [$], input longint point, output longint let_go [$]);
+      int left = ids.size();
+      let_go.delete();
+      foreach (ids[i])
+        let_go.push_back(-1);
+      while (left > 0 && edge_now() - point <= SHARE_LET_GO_WINDOW) begin
+        foreach (ids[i])
+          if (let_go[i] < 0 && model.rings[ids[i]].writebacks > 0) begin
+            let_go[i] = edge_now();
+            left--;
+          end
+        if (left > 0)
+          core_cycles(8);
+      end
+    endtask
+
     // EVERY FUNCTION
-    // Every function keeps 10 to 12 endpoints busy on guest slots 48 to 55, so all sixteen share their rings at
-    // once. 1,000 core cycles after the last first doorbell, each endpoint owes the TRBs written so far.
+    // Every function keeps 9 or 10 endpoints busy on guest slots 48 to 55, so all sixteen share their rings at
+    // once. At most two endpoints of a function are rung ahead of their first context read, so that the start
+    // does not overflow the allocation queues into slot scans. Once every endpoint has started, each owes the TRBs
+    // written so far, and each must have been let go for another endpoint at least once.
     task every_function();
       string what = "every function sharing";
       int busy [$];
+      int unrung [NUM_FUNCTIONS][$];
+      int starting [NUM_FUNCTIONS][$];
+      bit starts_left = 1;
       service_wait_t waits [$];
+      longint let_go [$];
+      int scans;
+      longint start;
       longint point;
+      longint last = 0;
+      int missed = 0;
 
+      // DCIs put at most four of the phase's contexts in one cache set
       for (int f = 0; f < NUM_FUNCTIONS; f++) begin
         share_function(f, '{48, 49, 50, 51, 52, 53, 54, 55});
-        for (int n = 0; n < 10 + f % 3; n++)
-          busy.push_back(new_ring(f, 48 + n % 8, 1 + (3 * n + f) % 31, n % 4, 0, 16));
+        for (int n = 0; n < RINGS_PER_FUNCTION + 1 + f % 2; n++) begin
+          unrung[f].push_back(new_ring(f, 48 + n % 8, 1 + (12 * n + 11) % 31, n % 4, 0, 16));
+          busy.push_back(unrung[f][$]);
+        end
       end
       ahb_wait_idle();
 
-      foreach (busy[i])
-        start_busy(busy[i], 6, 6, 4);
-      core_cycles(1000);
+      // paced start
+      scans = model.slot_scans;
+      start = edge_now();
+      while (starts_left && edge_now() - start <= SHARE_EVERY_LIMIT) begin
+        starts_left = 0;
+        for (int f = 0; f < NUM_FUNCTIONS; f++) begin
+          starting[f] = starting[f].find(id) with (model.rings[id].context_fills == 0
+                                                    && model.rings[id].delivered == 0);
+          while (starting[f].size() < 2 && unrung[f].size() > 0) begin
+            int next = unrung[f].pop_front();
+            start_busy(next, 6, 6, 4);
+            starting[f].push_back(next);
+          end
+          if (starting[f].size() > 0 || unrung[f].size() > 0)
+            starts_left = 1;
+        end
+        if (starts_left)
+          core_cycles(8);
+      end
+
+      for (int f = 0; f < NUM_FUNCTIONS; f++)
+        foreach (starting[f][i])
+          fail($sformatf("%s: %s was rung and not started in the %0d core cycles after the first doorbell, limit %0d",
+                         what, endpoint_name(starting[f][i]), edge_now() - start, SHARE_EVERY_LIMIT));
 
       point = edge_now();
+      note($sformatf("%s: start ended %0d core cycles after the first doorbell, %0d slot scans", what,
+                     point - start, model.slot_scans - scans));
       foreach (busy[i])
         waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, point,
                              SHARE_EVERY_LIMIT));
-      share_wait(what, busy, waits, "the point");
+      fork
+        share_wait(what, busy, waits, "the point");
+        let_go_watch(busy, point, let_go);
+      join
+
+      foreach (let_go[i]) begin
+        if (let_go[i] < 0) begin
+          missed++;
+          fail($sformatf("%s: %s was not let go from its first doorbell to %0d core cycles after the point, limit %0d",
+                         what, endpoint_name(busy[i]), edge_now() - point, SHARE_LET_GO_WINDOW));
+        end else if (let_go[i] - point > last)
+          last = let_go[i] - point;
+      end
+      note($sformatf("%s: %0d of %0d endpoints let go, the last %0d core cycles after the point", what,
+                     busy.size() - missed, busy.size(), last));
       stop_busy(busy);
     endtask
 
