@@ -53,6 +53,7 @@ package xhci_model_pkg;
     bit              frozen;
     longint          last_descriptor_edge;
     int              context_fills;
+    int              writebacks;
 
     longint          fetched [longint unsigned];
     longint          barrier_edge;       // last R beat of the ring that held no valid TRB for the ring's lap
@@ -74,6 +75,7 @@ package xhci_model_pkg;
       initial_cycle = 1;
       last_descriptor_edge = 0;
       context_fills = 0;
+      writebacks = 0;
       barrier_edge = -1;
     endfunction
 
@@ -183,6 +185,7 @@ package xhci_model_pkg;
     int                events_written;
     int                messages_written;
     int                writebacks;
+    int                slot_scans;         // one-beat reads of DCI 1, each the first read of a slot scan
     int                context_fills;
     bit                producer_on;
     int                next_ring_id;
@@ -228,6 +231,7 @@ package xhci_model_pkg;
       events_written = 0;
       messages_written = 0;
       writebacks = 0;
+      slot_scans = 0;
       context_fills = 0;
       producer_on = 1;
       next_ring_id = 0;
@@ -892,6 +896,8 @@ package xhci_model_pkg;
         longint unsigned line = address & ~64'h1f;
         int id;
         context_fills++;
+        if (beats == 1 && address[9:0] == 10'h020)
+          slot_scans++;
 
         // A slot scan reads one beat of the line for its EP state, which the write-back carries unchanged, so only a
         // two-beat fill must wait for the B.
@@ -988,6 +994,7 @@ package xhci_model_pkg;
         return;
       end
       ring = rings[id];
+      ring.writebacks++;
       if (fenced[function_number] && write.first_edge > fence_edge[function_number] + 16)
         fail($sformatf("context write-back of ring %0d after its function was fenced", id));
       keep[64] = 0;

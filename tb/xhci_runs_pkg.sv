@@ -2359,21 +2359,31 @@ package xhci_runs_pkg;
       int     limit;
     } service_wait_t;
 
+    localparam int BUSY_QUEUE_LIMIT = 16;
+
     bit          busy_on = 0;
     int          busy_rings [$];
+    int          busy_depth [int];             // TRBs not yet delivered below which the guest writes more
+    int          busy_batch [int];             // TRBs written then
 
     // Every 16 core cycles the guest writes four more TRBs on each busy ring that has fewer than six not yet
-    // delivered, and rings it.
+    // delivered, and rings it, unless a ring was given other figures. At most 16 AHB writes wait in the queue, and
+    // the ring served first moves on each round, so no ring is starved of writes.
     task keep_busy();
+      int first = 0;
       while (busy_on) begin
         core_cycles(16);
-        foreach (busy_rings[i]) begin
-          int id = busy_rings[i];
-          if (busy_on && model.rings[id].produced - model.rings[id].delivered < 6) begin
-            model.produce(id, 4);
+        for (int n = 0; n < busy_rings.size(); n++) begin
+          int id = busy_rings[(first + n) % busy_rings.size()];
+          int depth = busy_depth.exists(id) ? busy_depth[id] : 6;
+          int batch = busy_batch.exists(id) ? busy_batch[id] : 4;
+          if (busy_on && ahb_queue.size() < BUSY_QUEUE_LIMIT
+              && model.rings[id].produced - model.rings[id].delivered < depth) begin
+            model.produce(id, batch);
             ring(id);
           end
         end
+        first++;
       end
     endtask
 
@@ -2412,7 +2422,8 @@ package xhci_runs_pkg;
 
     // Waits until every endpoint listed has delivered what it owes, or until the last of their limits has passed,
     // and fails for each endpoint that missed its own limit. Gives the core edge at which each was served, or -1.
-    task wait_served(string what, input service_wait_t waits [$], output longint served [$]);
+    task wait_served(string what, input service_wait_t waits [$], output longint served [$],
+                     input string since_what = "its doorbell");
       longint last_deadline = 0;
       bit done = 0;
       served.delete();
@@ -2433,9 +2444,9 @@ package xhci_runs_pkg;
       end
       foreach (waits[i])
         if (served[i] < 0 || served[i] - waits[i].since > waits[i].limit)
-          fail($sformatf("%s: %s delivered %0d of %0d TRBs in the %0d core cycles after its doorbell, limit %0d",
+          fail($sformatf("%s: %s delivered %0d of %0d TRBs in the %0d core cycles after %s, limit %0d",
                          what, endpoint_name(waits[i].id), model.rings[waits[i].id].delivered - waits[i].base,
-                         waits[i].count, edge_now() - waits[i].since, waits[i].limit));
+                         waits[i].count, edge_now() - waits[i].since, since_what, waits[i].limit));
     endtask
 
     // Busy rings that were streaming at the doorbell, those with a descriptor in the 400 core cycles before it
@@ -2639,29 +2650,28 @@ package xhci_runs_pkg;
 
     // ==================================================================
     // OVERLOADED FUNCTION
-    // Function f keeps 18 endpoints busy, two more than its eight rings and nine-entry restart list serve in turn.
-    // Doorbells that meet a let-go overflow its allocation queue, so scans of its busy slots keep coming, and once
-    // the list is full a scan step finds no free ring and nothing of f yields for it. That scan must stop and wait
-    // aside. Two new endpoints of f and three on guest slot 20 are rung back to back then, and they wait for a ring
-    // of f like the busy ones. Five doorbells of function g on five guest slots follow, overflow g's own queue, and
-    // g's scans must not wait for f. Memory answers after 64 core cycles.
+    // Function f keeps 18 endpoints busy, more than twice its eight rings, so its rings are shared in turn while the
+    // guest keeps writing. Doorbells that meet a let-go overflow its allocation queue, so scans of its busy slots
+    // keep coming, and a scan step can find no free ring. Once sixteen of them have sent, two new endpoints of f and
+    // three on guest slot 20 are rung back to back, and they wait for a ring of f like the busy ones. Five doorbells
+    // of function g on five guest slots follow, overflow g's own queue, and g's scans must not wait for f. Memory
+    // answers after 64 core cycles.
     //
     // g has free rings, so each of its endpoints needs an allocation, or a slot scan and an allocation: the slot
     // table read, 31 EP-state reads one a cycle, the context read and the first TRB fetch, about 250 cycles. Scans
-    // run one at a time and g's take turns with f's. While f's list has room a scan of f can wait for a yield at
-    // each of its three endpoints (about 250 cycles each), so each of g's three scans can wait about 750 cycles
-    // behind one of f's. With the two allocations that is about 3,300 cycles, so OTHER_LIMIT is 4,000. Once the
-    // list is full, f offers nothing until a ring of it is free, and g's scans wait only for each other.
+    // run one at a time and g's take turns with f's. A scan of f can wait for a yield at each of its three endpoints
+    // (about 250 cycles each), so each of g's three scans can wait about 750 cycles behind one of f's. With the two
+    // allocations that is about 3,300 cycles, so OTHER_LIMIT is 4,000.
     //
-    // When software stops writing them, f's busy endpoints on rings send the nine TRBs at most that they hold and
-    // let go, about 400 cycles. The other fifteen endpoints of f then start on the eight rings in two rounds. Each
-    // round is eight allocations with their context reads on the one engine (about 800 cycles) and the delivery
-    // and let-go (about 400), and slots 20 to 22 need scans besides, about 3,300 cycles in all, so DRAIN_LIMIT is
-    // 6,000.
-    localparam int OVERLOAD_SETTLE_WINDOW = 600;
+    // At the new doorbells f has 23 endpoints with work, so 15 of them wait for its eight rings. A turn is a busy
+    // ring sending what it holds and what it has in flight (about 100 cycles), its release with the context
+    // write-back, and the next endpoint's context read and first TRB fetch (64 cycles each), about 300 cycles with
+    // the engine's bubbles. An endpoint waits for at most the 15 turns ahead of it, about 4,500 cycles, g's
+    // allocations and scans hold the engine for about 1,300 more, and a busy endpoint then sends the nine TRBs at
+    // most that it owes in three fetches. SHARE_LIMIT is 8,000.
     localparam int OVERLOAD_SETTLE_LIMIT = 8000;
     localparam int OVERLOAD_OTHER_LIMIT = 4000;
-    localparam int OVERLOAD_DRAIN_LIMIT = 6000;
+    localparam int OVERLOAD_SHARE_LIMIT = 8000;
 
     function int recent_senders(input int ids [$], int window);
       int count = 0;
@@ -2678,11 +2688,10 @@ package xhci_runs_pkg;
       int busy [$];
       int waiting [$];
       int others [$];
-      int all [$];
       service_wait_t waits [$];
       longint served [$];
       longint start;
-      longint stopped;
+      longint rung;
       longint last = 0;
       int sent = 0;
 
@@ -2710,53 +2719,57 @@ package xhci_runs_pkg;
         busy_rings.push_back(busy[i]);
       end
 
-      // The rings have taken turns once sixteen endpoints have sent, and have stopped when only the eight on
-      // them send
-      while (edge_now() - start < OVERLOAD_SETTLE_LIMIT
-             && (recent_senders(busy, int'(edge_now() - start)) < 2 * RINGS_PER_FUNCTION
-                 || recent_senders(busy, OVERLOAD_SETTLE_WINDOW) > RINGS_PER_FUNCTION))
+      // sixteen busy endpoints have sent, so the rings have taken turns
+      while (edge_now() - start < OVERLOAD_SETTLE_LIMIT && recent_senders(busy, int'(edge_now() - start)) < 16)
         core_cycles(16);
-      note($sformatf("%s: %0d busy endpoints have sent, %0d of them in the last %0d core cycles, %0d core cycles after the first doorbell",
-                     what, recent_senders(busy, int'(edge_now() - start)), recent_senders(busy, OVERLOAD_SETTLE_WINDOW),
-                     OVERLOAD_SETTLE_WINDOW, edge_now() - start));
+      note($sformatf("%s: %0d busy endpoints have sent, %0d core cycles after the first doorbell", what,
+                     recent_senders(busy, int'(edge_now() - start)), edge_now() - start));
 
       // two new endpoints, then slot 20
       foreach (waiting[i]) begin
         model.produce(waiting[i], 3);
         ring(waiting[i]);
       end
-      core_cycles(300);
+      rung = edge_now();
+      foreach (waiting[i])
+        waits.push_back(owed(waiting[i], 3, rung, OVERLOAD_SHARE_LIMIT));
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, rung,
+                             OVERLOAD_SHARE_LIMIT));
 
-      // five guest slots of g
-      foreach (others[i])
-        model.produce(others[i], 3);
-      foreach (others[i])
-        ring(others[i]);
-      foreach (others[i])
-        waits.push_back(owed(others[i], 3, edge_now(), OVERLOAD_OTHER_LIMIT));
-      wait_served(what, waits, served);
-      foreach (others[i])
-        if (served[i] >= 0)
-          note($sformatf("%s: %s served %0d core cycles after its doorbell", what, endpoint_name(others[i]),
-                         served[i] - waits[i].since));
+      fork
+        begin
+          wait_served(what, waits, served, "the new doorbells");
+          foreach (served[i])
+            if (served[i] - rung > last)
+              last = served[i] - rung;
+          foreach (waiting[i])
+            sent += model.rings[waiting[i]].delivered;
+          note($sformatf("%s: slot 20 and the two new endpoints sent %0d of 15 TRBs, every endpoint of the function what it owed %0d core cycles after the new doorbells",
+                         what, sent, last));
+        end
 
-      // software stops writing, and everything of f comes out
+        // five guest slots of g
+        begin
+          service_wait_t other_waits [$];
+          longint other_served [$];
+          core_cycles(300);
+          foreach (others[i])
+            model.produce(others[i], 3);
+          foreach (others[i])
+            ring(others[i]);
+          foreach (others[i])
+            other_waits.push_back(owed(others[i], 3, edge_now(), OVERLOAD_OTHER_LIMIT));
+          wait_served(what, other_waits, other_served);
+          foreach (others[i])
+            if (other_served[i] >= 0)
+              note($sformatf("%s: %s served %0d core cycles after its doorbell", what, endpoint_name(others[i]),
+                             other_served[i] - other_waits[i].since));
+        end
+      join
+
       busy_on = 0;
       busy_rings.delete();
-      stopped = edge_now();
-      waits.delete();
-      all = {busy, waiting};
-      foreach (all[i])
-        waits.push_back(owed(all[i], model.rings[all[i]].produced - model.rings[all[i]].delivered, stopped,
-                             OVERLOAD_DRAIN_LIMIT));
-      wait_served(what, waits, served);
-      foreach (served[i])
-        if (served[i] > last)
-          last = served[i];
-      foreach (waiting[i])
-        sent += model.rings[waiting[i]].delivered;
-      note($sformatf("%s: slot 20 and the two new endpoints sent %0d of 15 TRBs, the function all it owed %0d core cycles after writes stopped",
-                     what, sent, last - stopped));
     endtask
 
     // ==================================================================
@@ -2953,6 +2966,399 @@ package xhci_runs_pkg;
       endpoints_waiting_for_rings();
       overloaded_function(9, 15);
       drain(8000);
+    endtask
+
+    // ==================================================================
+    // RUN ring_share: the rings of a function shared in turn among more of its endpoints with work than it has
+    // rings, while the guest keeps writing and ringing
+    //
+    // Memory answers reads 2 to 340 core cycles after AR and writes with B 1 to 120 cycles after the last W beat,
+    // and takes AR, AW and W in 70% of cycles, except in the last phase. Descriptors are completed within 20 cycles.
+    // A turn of a ring costs about 1,200 cycles at these latencies, as in the ninth-endpoint case of ring_order:
+    // the yielding ring sends what it holds and what it has in flight (340), its context write-back (B within
+    // 120), and the next endpoint's context read and first TRB fetch (340 each), with the queueing behind other
+    // reads. Each limit below counts the turns that an endpoint can wait behind, and then the fetches of what it
+    // owes, four TRBs at most to a fetch.
+    //
+    // SIXTEEN_LIMIT: sixteen endpoints of a function have work, so eight wait, and an endpoint waits for at most
+    // eight turns. The phase runs on two functions side by side. In each turn the other function's release or
+    // allocation can take the engine first, a context read and a write-back (about 460 cycles), and a scan step of
+    // the other function that waits for a ring holds the scans for one drain and release (about 500). Eight turns
+    // of 2,160 cycles are about 17,300, and up to nine owed TRBs need three fetches, about 1,000.
+    //
+    // MANY_LIMIT: 21 endpoints have work, so 13 wait, about 15,600 cycles, and up to 31 owed TRBs need eight
+    // fetches, about 2,700.
+    //
+    // EVERY_LIMIT: every function keeps 9 or 10 endpoints busy, 152 on the 128 rings, and memory answers reads
+    // after 24 to 40 cycles and B after 4 to 12, with AR, AW and W always ready. The endpoints start before the
+    // point, so what counts is the turns after it. A turn is a release and an allocation, and the engine does one
+    // operation at a time for the whole block:
+    //   - release: the line read in a bubble (about 6), a hit because no cache set holds more than four of the
+    //     phase's contexts, and its write-back by the cache engine, which the next operation waits for. The
+    //     write-back can queue behind event writes on W and gets B within 12, about 30 cycles.
+    //   - allocation: offer and match (about 5), the slot table entry and the context read in a bubble (6), the
+    //     fill and the line read again (6). The fill's AR is answered within 40 cycles, but its two beats can
+    //     queue behind the TRB beats of the other 39 reads that the tracker holds, about 40 + 78 + 4 = 122.
+    // That is at most about 175 cycles a turn (SHARE_TURN). An endpoint on a ring at the point can be let go
+    // before it has sent what it owes, and in the restart pool every other endpoint of its function can start
+    // ahead of it once, so it needs up to a full rotation of its function, 10 turns. Between two turns of one
+    // function each other function takes at most one, so that is 16 x 10 = 160 turns, 28,000 cycles. Then it sends
+    // up to nine owed TRBs, one in every 128 grants of a port that the 128 rings share, about 1,200 with the fetch.
+    //
+    // The start takes 128 first allocations of at most 140 cycles each and up to two turns of each function, about
+    // 23,500 cycles, and is bounded by EVERY_LIMIT too.
+    //
+    // LET_GO_WINDOW: the prefetch unit takes a function's active rings in turn, so a ring that holds an endpoint
+    // at the point is let go within the turn under way and eight more. That is 16 x 9 = 144 turns, 25,200 cycles,
+    // and the yielding ring first sends the four TRBs it holds at the shared port, about 500.
+    localparam int SHARE_SIXTEEN_LIMIT = 19000;
+    localparam int SHARE_MANY_LIMIT = 20000;
+    localparam int SHARE_TURN = 175;
+    localparam int SHARE_EVERY_LIMIT = NUM_FUNCTIONS * (RINGS_PER_FUNCTION + 2) * SHARE_TURN + 1200;
+    localparam int SHARE_LET_GO_WINDOW = NUM_FUNCTIONS * (RINGS_PER_FUNCTION + 1) * SHARE_TURN + 500;
+    localparam int SHARE_EVENT_RING = 4096;
+
+    // While its endpoints have work, some ring of a function keeps its endpoint, and such a ring sends a TRB at
+    // least every 1,000 core cycles (HELD_DRAIN and STREAM_WINDOW above).
+    localparam int SHARE_GAP_LIMIT = 1000;
+
+    bit          share_set_up [int];
+    bit          gap_on [int];                 // a watch runs while its function's bit is set
+    longint      gap_worst [int];
+    longint      gap_end [int];                // core edge at which the longest stretch ended
+
+    // A function is set up once, so that a later phase only maps new guest slots and writes no DCBA over let-go
+    // lines that the block may still hold.
+    task share_function(int function_number, input int guest_slots [$]);
+      if (!share_set_up.exists(function_number)) begin
+        setup_function(function_number);
+        for (int k = 0; k < INTERRUPTERS_PER_FUNCTION; k++)
+          setup_interrupter(function_number * INTERRUPTERS_PER_FUNCTION + k, SHARE_EVENT_RING, 1, 1);
+        share_set_up[function_number] = 1;
+      end
+      foreach (guest_slots[s])
+        if (!physical_of.exists(function_number * SLOTS_PER_FUNCTION + guest_slots[s]))
+          map_slot(function_number, guest_slots[s]);
+    endtask
+
+    task start_busy(int id, int count, int depth, int batch);
+      while (ahb_queue.size() >= BUSY_QUEUE_LIMIT)
+        @(fabric_tick);
+      busy_depth[id] = depth;
+      busy_batch[id] = batch;
+      model.produce(id, count);
+      ring(id);
+      busy_rings.push_back(id);
+    endtask
+
+    task stop_busy(input int ids [$]);
+      foreach (ids[i]) begin
+        busy_rings = busy_rings.find(id) with (id != ids[i]);
+        busy_depth.delete(ids[i]);
+        busy_batch.delete(ids[i]);
+      end
+    endtask
+
+    // Longest stretch, for each function, in which none of the listed endpoints sent a descriptor. Two phases can
+    // watch at once, so each touches only the entries of its own functions.
+    task gap_watch(input int ids [$]);
+      longint last [int];
+      int seen [int];
+      bit running = 1;
+      foreach (ids[i]) begin
+        int f = model.rings[ids[i]].function_number;
+        last[f] = edge_now();
+        seen[f] = 0;
+        gap_worst[f] = 0;
+        gap_end[f] = 0;
+      end
+      foreach (ids[i])
+        seen[model.rings[ids[i]].function_number] += model.rings[ids[i]].delivered;
+
+      while (running) begin
+        int total [int];
+        core_cycles(8);
+        foreach (seen[f])
+          total[f] = 0;
+        foreach (ids[i])
+          total[model.rings[ids[i]].function_number] += model.rings[ids[i]].delivered;
+        foreach (seen[f]) begin
+          if (total[f] != seen[f]) begin
+            seen[f] = total[f];
+            last[f] = edge_now();
+          end else if (edge_now() - last[f] > gap_worst[f]) begin
+            gap_worst[f] = edge_now() - last[f];
+            gap_end[f] = edge_now();
+          end
+        end
+        running = 0;
+        foreach (seen[f])
+          running |= gap_on[f];
+      end
+    endtask
+
+    // Waits for what the endpoints owe while the guest keeps writing, and checks that their functions keep sending
+    task share_wait(string what, input int ids [$], input service_wait_t waits [$], input string since_what);
+      longint served [$];
+      longint last = 0;
+      int missed = 0;
+
+      int scans = model.slot_scans;
+      int fills = model.context_fills;
+      int writebacks = model.writebacks;
+      int descriptors = model.descriptors;
+      longint start = edge_now();
+      bit functions [int];
+
+      foreach (ids[i])
+        functions[model.rings[ids[i]].function_number] = 1;
+      foreach (functions[f])
+        gap_on[f] = 1;
+      fork
+        gap_watch(ids);
+      join_none
+      wait_served(what, waits, served, since_what);
+      foreach (functions[f])
+        gap_on[f] = 0;
+      core_cycles(8);
+      note($sformatf("%s: %0d slot scans, %0d context reads, %0d write-backs and %0d descriptors in %0d core cycles",
+                     what, model.slot_scans - scans, model.context_fills - fills, model.writebacks - writebacks,
+                     model.descriptors - descriptors, edge_now() - start));
+
+      foreach (functions[f]) begin
+        if (gap_worst[f] > SHARE_GAP_LIMIT)
+          fail($sformatf("%s: function %0d sent no descriptor for %0d core cycles up to core edge %0d while its endpoints had work, limit %0d",
+                         what, f, gap_worst[f], gap_end[f], SHARE_GAP_LIMIT));
+        else if (waits.size() <= 32)
+          note($sformatf("%s: function %0d sent a descriptor at least every %0d core cycles", what, f,
+                         gap_worst[f]));
+      end
+      foreach (served[i]) begin
+        if (served[i] < 0)
+          missed++;
+        else if (served[i] - waits[i].since > last)
+          last = served[i] - waits[i].since;
+      end
+      note($sformatf("%s: %0d of %0d endpoints served, the last %0d core cycles after %s", what,
+                     waits.size() - missed, waits.size(), last, since_what));
+      if (waits.size() <= 32) begin
+        string list = "";
+        foreach (served[i])
+          list = {list, served[i] < 0 ? " -" : $sformatf(" %0d", served[i] - waits[i].since)};
+        note($sformatf("%s: core cycles to each endpoint's last owed TRB:%s", what, list));
+      end
+    endtask
+
+    // SIXTEEN ENDPOINTS
+    // Fifteen endpoints of function f on guest slots 0 to 15, up to four on a slot, stream on rings of one to three
+    // segments. 500 core cycles after their first doorbells, a sixteenth endpoint on slot 15 gets three TRBs and one
+    // doorbell. Each of the fifteen owes the TRBs written before that doorbell.
+    task sixteen_endpoints(int f);
+      string what = $sformatf("sixteen endpoints of function %0d", f);
+      int slots [15] = '{0, 0, 0, 0, 3, 3, 3, 7, 7, 9, 11, 13, 13, 15, 15};
+      int segment_slots [3] = '{16, 8, 6};
+      int busy [$];
+      int sixteenth;
+      service_wait_t waits [$];
+      longint rung;
+
+      share_function(f, '{0, 3, 7, 9, 11, 13, 15});
+      foreach (slots[n])
+        busy.push_back(new_ring(f, slots[n], 1 + (7 * n + 3) % 31, n % 4, 0, segment_slots[n % 3], 1 + n % 3));
+      sixteenth = new_ring(f, 15, 26, 2, 0, 16);
+      ahb_wait_idle();
+
+      foreach (busy[i])
+        start_busy(busy[i], 6, 6, 4);
+      core_cycles(500);
+
+      model.produce(sixteenth, 3);
+      ring(sixteenth);
+      rung = edge_now();
+      waits.push_back(owed(sixteenth, 3, rung, SHARE_SIXTEEN_LIMIT));
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, rung,
+                             SHARE_SIXTEEN_LIMIT));
+      share_wait(what, busy, waits, "the sixteenth doorbell");
+      stop_busy(busy);
+    endtask
+
+    // MANY ENDPOINTS
+    // Twenty endpoints of function f, each on a guest slot of its own, stream on rings of one 64-TRB segment. The
+    // guest writes 24 TRBs on each and rings it, then eight more whenever fewer than 24 are not yet delivered. 500
+    // core cycles after the first doorbells, a 21st endpoint gets three TRBs and one doorbell.
+    task many_endpoints(int f);
+      string what = $sformatf("21 endpoints of function %0d", f);
+      int slots [$];
+      int busy [$];
+      int extra;
+      service_wait_t waits [$];
+      longint rung;
+
+      for (int n = 0; n <= 20; n++)
+        slots.push_back(2 * n + 1);
+      share_function(f, slots);
+      for (int n = 0; n < 20; n++)
+        busy.push_back(new_ring(f, slots[n], 1 + (11 * n + 4) % 31, n % 4, 0, 64));
+      extra = new_ring(f, slots[20], 7, 1, 0, 16);
+      ahb_wait_idle();
+
+      foreach (busy[i])
+        start_busy(busy[i], 24, 24, 8);
+      core_cycles(500);
+
+      model.produce(extra, 3);
+      ring(extra);
+      rung = edge_now();
+      waits.push_back(owed(extra, 3, rung, SHARE_MANY_LIMIT));
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, rung,
+                             SHARE_MANY_LIMIT));
+      share_wait(what, busy, waits, "the 21st doorbell");
+      stop_busy(busy);
+    endtask
+
+    // Gives the core edge by which each endpoint had been let go at least once since its first doorbell, or -1
+    task let_go_watch(input int ids [$], input longint point, output longint let_go [$]);
+      int left = ids.size();
+      let_go.delete();
+      foreach (ids[i])
+        let_go.push_back(-1);
+      while (left > 0 && edge_now() - point <= SHARE_LET_GO_WINDOW) begin
+        foreach (ids[i])
+          if (let_go[i] < 0 && model.rings[ids[i]].writebacks > 0) begin
+            let_go[i] = edge_now();
+            left--;
+          end
+        if (left > 0)
+          core_cycles(8);
+      end
+    endtask
+
+    // EVERY FUNCTION
+    // Every function keeps 9 or 10 endpoints busy on guest slots 48 to 55, so all sixteen share their rings at
+    // once. At most two endpoints of a function are rung ahead of their first context read, so that the start
+    // does not overflow the allocation queues into slot scans. Once every endpoint has started, each owes the TRBs
+    // written so far, and each must have been let go for another endpoint at least once.
+    task every_function();
+      string what = "every function sharing";
+      int busy [$];
+      int unrung [NUM_FUNCTIONS][$];
+      int starting [NUM_FUNCTIONS][$];
+      bit starts_left = 1;
+      service_wait_t waits [$];
+      longint let_go [$];
+      int scans;
+      longint start;
+      longint point;
+      longint last = 0;
+      int missed = 0;
+
+      // DCIs put at most four of the phase's contexts in one cache set
+      for (int f = 0; f < NUM_FUNCTIONS; f++) begin
+        share_function(f, '{48, 49, 50, 51, 52, 53, 54, 55});
+        for (int n = 0; n < RINGS_PER_FUNCTION + 1 + f % 2; n++) begin
+          unrung[f].push_back(new_ring(f, 48 + n % 8, 1 + (12 * n + 11) % 31, n % 4, 0, 16));
+          busy.push_back(unrung[f][$]);
+        end
+      end
+      ahb_wait_idle();
+
+      // paced start
+      scans = model.slot_scans;
+      start = edge_now();
+      while (starts_left && edge_now() - start <= SHARE_EVERY_LIMIT) begin
+        starts_left = 0;
+        for (int f = 0; f < NUM_FUNCTIONS; f++) begin
+          starting[f] = starting[f].find(id) with (model.rings[id].context_fills == 0
+                                                    && model.rings[id].delivered == 0);
+          while (starting[f].size() < 2 && unrung[f].size() > 0) begin
+            int next = unrung[f].pop_front();
+            start_busy(next, 6, 6, 4);
+            starting[f].push_back(next);
+          end
+          if (starting[f].size() > 0 || unrung[f].size() > 0)
+            starts_left = 1;
+        end
+        if (starts_left)
+          core_cycles(8);
+      end
+
+      for (int f = 0; f < NUM_FUNCTIONS; f++)
+        foreach (starting[f][i])
+          fail($sformatf("%s: %s was rung and not started in the %0d core cycles after the first doorbell, limit %0d",
+                         what, endpoint_name(starting[f][i]), edge_now() - start, SHARE_EVERY_LIMIT));
+
+      point = edge_now();
+      note($sformatf("%s: start ended %0d core cycles after the first doorbell, %0d slot scans", what,
+                     point - start, model.slot_scans - scans));
+      foreach (busy[i])
+        waits.push_back(owed(busy[i], model.rings[busy[i]].produced - model.rings[busy[i]].delivered, point,
+                             SHARE_EVERY_LIMIT));
+      fork
+        share_wait(what, busy, waits, "the point");
+        let_go_watch(busy, point, let_go);
+      join
+
+      foreach (let_go[i]) begin
+        if (let_go[i] < 0) begin
+          missed++;
+          fail($sformatf("%s: %s was not let go from its first doorbell to %0d core cycles after the point, limit %0d",
+                         what, endpoint_name(busy[i]), edge_now() - point, SHARE_LET_GO_WINDOW));
+        end else if (let_go[i] - point > last)
+          last = let_go[i] - point;
+      end
+      note($sformatf("%s: %0d of %0d endpoints let go, the last %0d core cycles after the point", what,
+                     busy.size() - missed, busy.size(), last));
+      stop_busy(busy);
+    endtask
+
+    task run_ring_share();
+      power_up();
+      setup_msi_table();
+      start_consumer();
+
+      // random memory timing
+      knobs.read_latency = 2;
+      knobs.read_jitter = 338;
+      knobs.b_delay = 1;
+      knobs.b_jitter = 119;
+      knobs.arready_percent = 70;
+      knobs.awready_percent = 70;
+      knobs.wready_percent = 70;
+      busy_on = 1;
+      fork
+        keep_busy();
+      join_none
+
+      // sixteen endpoints on two functions side by side, desc_ready random
+      knobs.desc_ready_percent = 80;
+      fork
+        sixteen_endpoints(9);
+        sixteen_endpoints(12);
+      join
+      knobs.desc_ready_percent = 100;
+      drain(12000);
+
+      many_endpoints(3);
+      busy_on = 0;
+      drain(12000);
+
+      // every function, fast memory
+      knobs.read_latency = 24;
+      knobs.read_jitter = 16;
+      knobs.b_delay = 4;
+      knobs.b_jitter = 8;
+      knobs.arready_percent = 100;
+      knobs.awready_percent = 100;
+      knobs.wready_percent = 100;
+      busy_on = 1;
+      fork
+        keep_busy();
+      join_none
+      every_function();
+      busy_on = 0;
+      drain(12000);
     endtask
 
     // ==================================================================
@@ -3487,6 +3893,7 @@ package xhci_runs_pkg;
         "event_full":   run_event_full();
         "miss":         run_miss();
         "ring_order":   run_ring_order();
+        "ring_share":   run_ring_share();
         "faults":       run_faults();
         "interrupts":   run_interrupts();
         default:        fail($sformatf("unknown run %s", name));
