@@ -26,8 +26,10 @@ PLACE_DB := $(BUILD)/place/$(TOP).odb
 # 11,877 um2 of macros in the sign-off run of d976c83). It is fixed with the RTL, and the power sources follow it.
 CORE_SIZE ?= 318.816 265.68
 
-# Registers whose placement density is held below the average
-SPARSE_REGISTERS := u_doorbell.* u_remap.port_map* u_event.g_moderation*
+# Registers whose placement density is held below the average. The doorbell's own registers are named from a to s;
+# the restart pool under it is left out, because its words are clock-gated and quiet under the power-virus load.
+SPARSE_REGISTERS := u_doorbell.a* u_doorbell.d* u_doorbell.g* u_doorbell.o* u_doorbell.p* u_doorbell.q* \
+  u_doorbell.r* u_doorbell.s* u_remap.port_map* u_event.g_moderation*
 
 .PHONY: all synth floorplan pdn place ci early check-floorplan power-sources model clean FORCE
 all: place

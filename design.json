@@ -86,8 +86,7 @@
    "+test=event_full",
    "+test=miss",
    "+test=ring_order",
-   "+test=ring_share",
-   "+test=faults",
+    "+test=faults",
    "+test=interrupts"
   ],
   "timescale": "1ns/1ps"

@@ -21,7 +21,7 @@ File                           Contents
 ``tb/xhci_model_pkg.sv``       reference model: rings, slot mapping, register mirror, tags, event rings,
                                interrupters, fence and fault state
 ``tb/xhci_runs_pkg.sv``        guest software (contexts, rings, event rings, message table, register
-                               programming, ERDP updates) and the thirteen runs
+                               programming, ERDP updates) and the twelve runs
 ``tb/ahb_master.sv``           AHB-Lite master: back-to-back transfers, IDLE and BUSY cycles, a second slave
                                that inserts wait states, response checks
 ``tb/host_memory.sv``          AXI4 memory: 64-cycle read latency, responses reordered across IDs, B delays
@@ -168,7 +168,7 @@ deliver nothing in 8,000 cycles without a seed argument, for example::
 
     BENCH FAIL 52876.436 ns [ring_order]: function 9 overloaded: ring 80 (function 9 slot 20 DCI 3) delivered 0 of 3 TRBs in the 8008 core cycles after the new doorbells, limit 8000
 
-The ``ring_share`` run checks the sharing itself. While more endpoints of a function have work than it has rings,
+The ``ring_order`` run then checks the sharing itself, in three phases after a power-up of their own. While more endpoints of a function have work than it has rings,
 each of them must be served while software keeps writing and ringing, and the function must keep sending. Every 16
 core cycles the guest writes more TRBs on each busy ring that has too few not yet delivered and rings it, with at
 most 16 AHB writes queued. Every function of the run has four interrupters with event rings of 4,096 TRBs, which the
@@ -240,7 +240,7 @@ after the point and the last one let go 10,648 to 12,936 cycles after it.
 On the RTL of 84f8124 every phase passes without a seed argument and with seeds 1 to 3, and no function of the first
 two phases went more than 480 core cycles without a descriptor. In the last phase the start sent at most three slot
 scans, and the block needed 80 to 86 core cycles for each write-back after the point, about half the 175 counted for
-a turn. The whole run takes 37 to 38 s of wall time on this machine.
+a turn. The three phases took 37 to 38 s of wall time on this machine as a run of their own.
 
 =====  ===========================  ============  ==================  ===========  ===========  ===========
 Seed   Sixteen endpoints, 9 and 12  21 endpoints  Start (slot scans)  Last served  Last let go  Write-backs
@@ -417,19 +417,16 @@ The review items are those of the Alshain-XHCI design review.
        issued, so that the doorbell meets the stale beat and the let-go. Then endpoints waiting for a ring while
        every ring of their function is busy: a ninth endpoint of two functions, a slot scan that finds no free
        ring followed by a doorbell of another function, and a function with 18 busy endpoints and five more rung
-       while software keeps writing (Reference model)
+       while software keeps writing. After a power-up, sixteen endpoints with work on each of functions 9 and 12,
+       21 on function 3, then 9 or 10 on every function at once, started at most two ahead of their allocation,
+       software writing and ringing throughout (Reference model)
      - Every TRB once and in order, no read of the unmapped page, no fault; on each changed endpoint a context read
        before the first descriptor and exactly the TRBs after the new TR dequeue; TRB k + 1 sent within 400 cycles
        in every round; waiting endpoints served within 10,000 cycles and the other function's within 2,000, while
        the busy ones keep sending; in the overloaded function every endpoint served within 8,000 cycles while
-       software keeps writing, and the other function's within 4,000; R5, R12, R18, R20
-   * - ``ring_share``
-     - Sixteen endpoints with work on each of functions 9 and 12, 21 on function 3, then 9 or 10 on every function
-       at once, started at most two ahead of their allocation, software writing and ringing throughout (Reference
-       model)
-     - Every endpoint delivers what it owed within 19,000, 20,000 and 29,200 cycles, in the last phase every
-       endpoint let go at least once, every function sends a descriptor at least every 1,000 cycles, every TRB once
-       and in order
+       software keeps writing, and the other function's within 4,000; in the sharing phases every endpoint
+       delivers what it owed within 19,000, 20,000 and 29,200 cycles, in the last one every endpoint let go at
+       least once, every function sends a descriptor at least every 1,000 cycles; R5, R12, R18, R20
    * - ``faults``
      - Completions with wrong slot, wrong DCI, a reserved bit, another function's slot and an unknown tag; a doorbell
        to an unmapped guest slot; a malformed TRB after five valid ones; a context naming interrupter 4; DECERR on a

@@ -2969,8 +2969,8 @@ package xhci_runs_pkg;
     endtask
 
     // ==================================================================
-    // RUN ring_share: the rings of a function shared in turn among more of its endpoints with work than it has
-    // rings, while the guest keeps writing and ringing
+    // RING SHARING, at the end of ring_order: the rings of a function shared in turn among more of its endpoints
+    // with work than it has rings, while the guest keeps writing and ringing
     //
     // Memory answers reads 2 to 340 core cycles after AR and writes with B 1 to 120 cycles after the last W beat,
     // and takes AR, AW and W in 70% of cycles, except in the last phase. Descriptors are completed within 20 cycles.
@@ -3315,6 +3315,7 @@ package xhci_runs_pkg;
 
     task run_ring_share();
       power_up();
+      physical_of.delete();     // the core reset cleared the slot table
       setup_msi_table();
       start_consumer();
 
@@ -3892,8 +3893,10 @@ package xhci_runs_pkg;
         "remap":        run_remap();
         "event_full":   run_event_full();
         "miss":         run_miss();
-        "ring_order":   run_ring_order();
-        "ring_share":   run_ring_share();
+        "ring_order":   begin
+                          run_ring_order();
+                          run_ring_share();
+                        end
         "faults":       run_faults();
         "interrupts":   run_interrupts();
         default:        fail($sformatf("unknown run %s", name));

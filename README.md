@@ -40,10 +40,16 @@ slot-scan bitmap, and within the bitmap could pass over it (9019678), and a queu
 9921416 and 87e0a84 the rings of a function are shared in turn: a doorbell to a ninth endpoint of a function whose
 eight rings were kept busy was never served, and a slot scan whose step found no free ring held the allocation
 engine, so the allocations of every function stopped. Now a function with work waiting for a ring lets one of its
-busy rings go, and the ring's endpoint waits in a restart list of the function (runs/ring_sharing.rst).
+busy rings go, and the ring's endpoint waits in a restart list of the function (runs/ring_sharing.rst). From
+d275fd4 on, such endpoints wait in a restart pool instead. The nine-entry lists took endpoints that already waited
+in the allocation queue or under a slot's scan bit and then filled, which stopped every yield, and their size
+bounded the endpoints that took turns, so with more than 16 endpoints of a function with work some got nothing
+while software kept the others fed. The pool keeps one DCI mask for each guest slot with endpoints let go, enough
+for every mapped slot, and takes an endpoint only when it waits nowhere else (runs/restart_pool.rst).
 
-The last finished layout is that of b396ebb (runs/fair_offer_run.rst). The RTL of 87e0a84 has been synthesized,
-placed, given its clock tree and globally routed (runs/ring_sharing.rst); it has not been through detailed routing
+The last finished layout is that of b396ebb (runs/fair_offer_run.rst). The RTL of 87e0a84 was synthesized,
+placed, given its clock tree and globally routed (runs/ring_sharing.rst). The present RTL, whose last change is
+38aa538, has been synthesized and placed (runs/restart_pool.rst); it has not been through the clock tree, routing
 or sign-off.
 
 ## Targets and results
@@ -94,19 +100,24 @@ Closed:
   666d25f. In that phase the tags are nearly all out, since completions come back at most one a cycle, and
   round-robin grants leave the last two free tags to fast-path rings (doc/microarchitecture_lookup.rst). Review
   item R29 is closed by it.
-- A doorbell is served under any doorbell load of other functions, and of its own while no more than 16 of its
-  endpoints have work: function turns move only when the engine takes a request, each function alternates between
-  its keyed requests (allocation queue and restart list) and its slot-scan bitmap, and the bitmap pick rotates. A
-  function whose rings are all busy lets one go in turn, and its endpoint waits in the restart list; a scan step
-  that finds no free ring holds up no other request (doc/microarchitecture_lookup.rst, Allocation and release). The
+- A doorbell is served under any doorbell load of its own or other functions: function turns move only when the
+  engine takes a request, each function alternates between its keyed requests (allocation queue and restart head)
+  and its slot-scan bitmap, and the bitmap pick rotates. A function whose rings are all busy lets one go in turn,
+  and its endpoint waits in the restart pool, which holds every endpoint of every mapped guest slot and gives each
+  function's endpoints their turns in order; a scan step that finds no free ring holds up no other request
+  (doc/microarchitecture_lookup.rst, Allocation and release). The
   doorbell load in `+test=virus` serves every function's fourth endpoint within 40,000 core cycles while its other
   endpoints are rung in every fabric cycle (worst 20,030 over seeds 1 to 15 and three random start states, RTL of
   b396ebb); on the RTL of 921415c 7 to 11 of 16 are not served. The last phase of `+test=ring_order` serves a ninth
   endpoint of a function whose eight endpoints stream, and the endpoints of a slot whose scan finds no free ring,
   within 10,000 core cycles, and another function's doorbell within 2,000, without a seed and with simulator seeds
-  1 to 8 on the RTL of 87e0a84. A function that keeps 18 endpoints busy, beyond its sharing, holds up no scan of another
-  function. On the RTL of 6279c9d the ninth endpoints and the slot's endpoints are not served in 10,000
-  cycles, and the other function's doorbell misses its 2,000 in six of nine runs (runs/ring_sharing.rst).
+  1 to 8 on the RTL of 87e0a84. On the RTL of 6279c9d the ninth endpoints and the slot's endpoints are not served
+  in 10,000 cycles, and the other function's doorbell misses its 2,000 in six of nine runs (runs/ring_sharing.rst).
+  The run then serves every endpoint of a function that keeps 23 endpoints busy within 8,000 cycles while software
+  keeps writing, and its ring sharing phases (sixteen endpoints with work on two functions, 21 on one, and 9 or 10
+  on every function at once) serve each endpoint within 19,000, 20,000 and 29,200 cycles and let every endpoint of
+  the last phase go in turn (doc/verification.rst). On the RTL of 87e0a84 the overloaded function and the sixteen
+  endpoints fail (runs/restart_pool.rst).
 - Interrupt moderation: each message slot times its own wait for a reload ride, so IMODC is loaded at most 130
   core cycles after the message write (doc/microarchitecture_frontend.rst). On the event unit's change alone
   (2712e39) the worst reload came 116 to 120 cycles after its message over `+test=virus` seeds 1 to 12 and the
