@@ -226,18 +226,20 @@ the remaining doorbells would each start a slot scan. Scans run one at a time fo
 would then measure the scans instead of the sharing. The guest therefore rings at most two endpoints of a function
 ahead of their first context read.
 
-On the RTL of 87e0a84 the first two phases fail without a seed argument and with seeds 1 to 3. In the first phase
-one to three endpoints on slot 0 of functions 9 and 12 deliver nothing, and in the second four to six endpoints of
-function 3 deliver none of their 24 TRBs. For example, without a seed argument::
+On the RTL of 87e0a84 the first two phases fail without a seed argument and with seeds 1 to 3, run on their own.
+In the first phase one to three endpoints on slot 0 of functions 9 and 12 deliver nothing, and in the second four
+to six endpoints of function 3 deliver none of their 24 TRBs. Within ``ring_order`` the same happens without a
+seed argument and with seed 1, and the run then outlasts the bench's watchdog of 150 us, which the run on the present
+RTL ends well before (129 to 132 us). For example, without a seed argument::
 
-    BENCH FAIL 23546.773 ns [ring_share]: sixteen endpoints of function 9: ring 3 (function 9 slot 0 DCI 25) delivered 0 of 6 TRBs in the 19008 core cycles after the sixteenth doorbell, limit 19000
-    BENCH FAIL 54212.331 ns [ring_share]: 21 endpoints of function 3: ring 47 (function 3 slot 31 DCI 15) delivered 0 of 24 TRBs in the 20008 core cycles after the 21st doorbell, limit 20000
+    BENCH FAIL 79812.081 ns [ring_order]: sixteen endpoints of function 9: ring 91 (function 9 slot 0 DCI 25) delivered 0 of 6 TRBs in the 19008 core cycles after the sixteenth doorbell, limit 19000
+    BENCH FAIL 109984.476 ns [ring_order]: 21 endpoints of function 3: ring 134 (function 3 slot 29 DCI 4) delivered 0 of 24 TRBs in the 20008 core cycles after the 21st doorbell, limit 20000
 
 The last phase passes on that RTL on the same four runs, because no function has more than 128/N + 8 endpoints with
 work, the most among which the rings of 87e0a84 are shared. The last endpoint is served 6,048 to 8,696 core cycles
 after the point and the last one let go 10,648 to 12,936 cycles after it.
 
-On the RTL of 84f8124 every phase passes without a seed argument and with seeds 1 to 3, and no function of the first
+On the RTL of 38aa538 every phase passes without a seed argument and with seeds 1 to 3, and no function of the first
 two phases went more than 480 core cycles without a descriptor. In the last phase the start sent at most three slot
 scans, and the block needed 80 to 86 core cycles for each write-back after the point, about half the 175 counted for
 a turn. The three phases took 37 to 38 s of wall time on this machine as a run of their own.

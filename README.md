@@ -55,9 +55,10 @@ or sign-off.
 ## Targets and results
 
 Layout, sign-off, power, IR and goal figures come from the clean build of b396ebb and `make signoff` of c85549d
-(runs/fair_offer_run.rst). Figures of the RTL of 87e0a84 (synthesis, placement, tree, global routing, bench,
-coverage, mutants) come from the build and runs of runs/ring_sharing.rst and from `make ci` of 3c9383c, and are
-named as such. The sustained descriptor rate comes from a measurement on the RTL of b396ebb and the bench of
+(runs/fair_offer_run.rst). Figures of the RTL of 87e0a84 (synthesis, placement, tree, global routing) come from
+the build and runs of runs/ring_sharing.rst. Figures of the present RTL (38aa538) come from runs/restart_pool.rst,
+sign-off `bench` and `coverage` of 680204f and the CI run of ccf87d3 (Building and testing), and are named as
+such. The sustained descriptor rate comes from a measurement on the RTL of b396ebb and the bench of
 a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
@@ -65,7 +66,7 @@ a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their c
 | Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints); the RTL of 87e0a84 placed at -85.9 ps with 1,229 failing endpoints, and the first form of the change (9921416) at -57.9 ps with 789 (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +857.0 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/fair_offer_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree stopped at -4.6 ps (12,723 buffers); in sign-off -79.3 ps at FF on 4,928 endpoints (u_event.s4_guest_slot to the event queue), -62.9 ps at TT (2,307) and -56.0 ps at SS (200), after one routing pass with no repair (open) | runs/fair_offer_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685, with 2,301 more registers, 1,920 of them in the restart lists and stopped scans (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685, and the present RTL to 301,109 with 49,830 registers, about 12,800 of them and most of the added logic in the restart pool (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
 | Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database (open by 0.7 points) | runs/fair_offer_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database) | runs/fair_offer_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 695 global-routing overflow, 244,423 violations after one detailed-routing pass (open) | runs/fair_offer_run.rst |
@@ -77,8 +78,8 @@ a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their c
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.956 sustained (0.9558 to 0.9568 over eight seeds) on 64 rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead, with reads answered after 64 core cycles and IMODI 16 to 31; set by the ring shape, memory latency and the interrupters' intervals, while writing 8 to 62 TRBs ahead changed it by no more than the seeds' spread (specification, section Throughput). `+test=virus` prints 0.9821, because its window opens as the doorbells resume after a pause and counts TRBs fetched in the pause (open) | runs/descriptor_rate.rst, `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
-| hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
-| Coverage | 90% of lines and branches | 98.1% of lines, 97.7% of branches in sign-off `coverage` of 87e0a84 and of 48cb7b6; 97.7% and 96.8% for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
+| hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb, and sign-off `bench` of 680204f); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
+| Coverage | 90% of lines and branches | 98.1% of lines and 97.7% of branches in sign-off `coverage` of 680204f (RTL of 38aa538), with every line and branch of the restart pool covered; the same for 87e0a84 and 48cb7b6, 97.7% and 96.8% for b396ebb | runs/restart_pool.rst, runs/fair_offer_run.rst |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) and 90% (18 of 20) in sign-off `mutants` of 9921416 and in `make ci` of 3c9383c, whose yield picks of functions 0 and 7 no run makes share their rings (open); 90% (27 of 30) and 100% (20 of 20) for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
 | Gate-level simulation | bench on the synthesized and final netlists | every run passes on both netlists from four start states in sign-off (48 runs each); 24 of 24 items in `signoff run --only gatesim` once the pending row was removed | runs/fair_offer_run.rst |
 
@@ -88,8 +89,8 @@ Closed:
 
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
 - RTL freeze at 5f8cc21, the change of 65faff3 for the seven defects above, that of 8a5c6ea for the hit latency,
-  that of b396ebb for the starved doorbell and the IMODC reload, and those of 9921416 and 87e0a84 for the endpoints
-  waiting for a ring. Each has a bench test that fails on the RTL before the change and passes after it, except
+  that of b396ebb for the starved doorbell and the IMODC reload, those of 9921416 and 87e0a84 for the endpoints
+  waiting for a ring, and those of d275fd4, e358a79 and 38aa538 for the restart pool. Each has a bench test that fails on the RTL before the change and passes after it, except
   the reset handshake's decode, whose glitch a zero-delay simulation cannot show (sign-off `crossings` passes 9 of 9
   on the final database of b396ebb with the new flops named), and the two faults of the stopped scan mended at
   87e0a84, which were found by reading the RTL and which no run shows. Later RTL changes need a reason from a report, a review or a
@@ -133,7 +134,8 @@ Closed:
   failing and every fixed rule passing.
 - Full-size RTL of every unit, lint-clean, with all ten SRAMs behind wrappers.
 - Self-checking testbench with its reference model: sign-off `bench` passes 16 of 16 on 87e0a84 (and in `make ci`
-  of 3c9383c), and on the bench of 48cb7b6 (sign-off `bench` and `make ci`). `+test=fence` bounds each
+  of 3c9383c), on the bench of 48cb7b6 (sign-off `bench` and `make ci`), and 17 of 17 on 680204f, the present RTL
+  with the ring sharing phases as a thirteenth run, which the design check then refused (runs/restart_pool.rst). `+test=fence` bounds each
   open function's wait while it holds a TRB, which the interface states; it passes without a seed and with seeds
   1 to 80.
 - Mutants run in CI. On the RTL of b396ebb they passed, 27 of 30 over all modules and 20 of 20 in control logic
