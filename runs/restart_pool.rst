@@ -73,6 +73,27 @@ to stop, passes again with seed 1, which it failed on d275fd4 with two stopped r
 Sign-off ``coverage`` of 680204f gives 98.1% of lines and 97.7% of branches, with every line and branch of the
 pool covered.
 
+Mutants
+-------
+
+The new RTL changes the draw. ``make ci`` of ccf87d3 caught 23 of 30 over all modules (76.7%, against 85%) and 20
+of 20 in control logic, in 1,540 s. The survivors:
+
+==================================================================  ==============================================
+Mutant                                                              Why no run catches it
+==================================================================  ==============================================
+u_restart_pool.u_word_pick.u_lower.prefix[154] stuck at 0           no run fills the pool past a few dozen words
+u_restart_pool.u_read select of word 219 inverted, bit 22           the same
+u_restart_pool.word_count of function 13, bit 6 stuck at 1          the function then yields with nothing waiting,
+                                                                    a needless let-go that no check catches
+g_yield[0].u_yield_pick lower grant bit 0 inverted                  as on 87e0a84, read from the RTL, not proved
+lookup ring match, a ring-index bit; fetch pick prefix OR; the      those of b396ebb (doc/verification.rst)
+interrupter SRAM's enable stuck at 1
+==================================================================  ==============================================
+
+A check that no ring of a function is let go while no other endpoint of it waits, and a run that lets endpoints
+of more guest slots wait at once, would answer the first three. Neither is in the bench yet.
+
 Size and timing
 ---------------
 

@@ -79,8 +79,8 @@ a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their c
 | descriptor_rate | >= 1.0 per core cycle | 0.956 sustained (0.9558 to 0.9568 over eight seeds) on 64 rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead, with reads answered after 64 core cycles and IMODI 16 to 31; set by the ring shape, memory latency and the interrupters' intervals, while writing 8 to 62 TRBs ahead changed it by no more than the seeds' spread (specification, section Throughput). `+test=virus` prints 0.9821, because its window opens as the doorbells resume after a pause and counts TRBs fetched in the pause (open) | runs/descriptor_rate.rst, `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb, and sign-off `bench` of 680204f); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
-| Coverage | 90% of lines and branches | 98.1% of lines and 97.7% of branches in sign-off `coverage` of 680204f (RTL of 38aa538), with every line and branch of the restart pool covered; the same for 87e0a84 and 48cb7b6, 97.7% and 96.8% for b396ebb | runs/restart_pool.rst, runs/fair_offer_run.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) and 90% (18 of 20) in sign-off `mutants` of 9921416 and in `make ci` of 3c9383c, whose yield picks of functions 0 and 7 no run makes share their rings (open); 90% (27 of 30) and 100% (20 of 20) for b396ebb | runs/ring_sharing.rst, runs/fair_offer_run.rst |
+| Coverage | 90% of lines and branches | 98.1% of lines and 97.7% of branches in sign-off `coverage` of ccf87d3 and of 680204f (RTL of 38aa538), with every line and branch of the restart pool covered; the same for 87e0a84 and 48cb7b6, 97.7% and 96.8% for b396ebb | runs/restart_pool.rst, runs/fair_offer_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 76.7% (23 of 30) and 100% (20 of 20) in `make ci` of ccf87d3, with three survivors in the restart pool and one in function 0's yield pick (open); 83.3% and 90% for 87e0a84, 90% (27 of 30) and 100% for b396ebb | runs/restart_pool.rst, runs/fair_offer_run.rst |
 | Gate-level simulation | bench on the synthesized and final netlists | every run passes on both netlists from four start states in sign-off (48 runs each); 24 of 24 items in `signoff run --only gatesim` once the pending row was removed | runs/fair_offer_run.rst |
 
 ## Status
@@ -215,15 +215,15 @@ project's scripts:
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
   stays at 16.
-- Mutants: 25 of 30 over all modules and 18 of 20 in control logic in sign-off `mutants` of 9921416 and in `make
-  ci` of 3c9383c (RTL of 87e0a84), against 26 and 14 needed, listed under `alshain_xhci:mutants:all` in
-  signoff/pending. New survivors are bits of the yield picks of functions 0 and 7 and, in control logic, function
-  1's eligibility (9921416), function 3's restart list fill and function 5's stopped-scan DCI under a fence
-  (87e0a84), all in logic repeated for each function while only functions 9 and 12 to 14 share their rings in any
-  run; a phase in which every function shares its rings is not yet in the bench. The older survivors (sign-off of c85549d and
-  CI of bab6aee) are a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and the
-  interrupter SRAM's enable stuck at 1. doc/verification.rst gives the reasons for those, read from the RTL rather
-  than proved.
+- Mutants: 23 of 30 over all modules and 20 of 20 in control logic in `make ci` of ccf87d3, against 26 and 14
+  needed, listed under `alshain_xhci:mutants:all` in signoff/pending. Three survivors are in the restart pool: bit
+  154 of the word pick's prefix and the read port's select of word 219, which no run reaches because none fills
+  more than a few dozen words, and a bit of function 13's word count stuck at 1, which only makes the function yield
+  when nothing waits, a needless let-go that no check catches. A bit of function 0's yield pick survives as it did
+  on 87e0a84, although every function now shares its rings in `+test=ring_order`. The older survivors (sign-off of
+  c85549d and CI of bab6aee) are a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and
+  the interrupter SRAM's enable stuck at 1. doc/verification.rst gives the reasons for those, read from the RTL
+  rather than proved.
 - descriptor_rate: the block sustains 0.956 descriptors a core cycle (0.9558 to 0.9568 over eight seeds) on 64
   rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead of the last descriptor, with
   reads answered after 64 core cycles, IMODI 16 to 31 and completions 12 cycles after their descriptors
