@@ -96,6 +96,8 @@ Ring sharing, 9921416    placement     -57.9     -10.7     --      --        -- 
 Ring sharing, 87e0a84    placement     -85.9     -30.1     --      --        --       47,489      ring_sharing.rst
 Ring sharing, 87e0a84    clock tree    -87.5     -70.4     -18.0   --        --       50,263      ring_sharing.rst
 Ring sharing, 87e0a84    global route  -332.6    -671      -98.5   617       --       --          ring_sharing.rst
+Restart pool, d275fd4    placement     -635.6    -686.8    --      --        --       --          restart_pool.rst
+CI of ccf87d3            placement     -300.9    -228.6    --      --        --       61,833      restart_pool.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after

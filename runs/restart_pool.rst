@@ -126,3 +126,19 @@ The placement of d275fd4 was stopped after its repair: cells covered 70.2% of th
 stopped too: the doorbell's registers are padded for sparse placement, and the pattern ``u_doorbell.*`` took in
 the pool's 12,800 registers as well (16,108 padded registers in 345 capped bins). The patterns now name the
 doorbell's own registers.
+
+``make ci`` of ccf87d3 then placed 38aa538 with 3,318 padded registers in 106 bins: design area 61,833 um2, 73%
+utilization, and 371,876 cells after repair with 4.6% SLVT. From the flow's report::
+
+    clock            wns_ps       tns_ps    failing
+    clk_core         -300.9    -228608.5       5723
+    clk_fabric        936.0          0.0          0
+
+    u_regs      -> u_doorbell   -300.9  u_regs.doorbell_cfg_address[5] -> u_doorbell.pending_listed
+    u_doorbell  -> u_doorbell   -264.8  u_restart_pool.pick_function[1] -> u_restart_pool.read_index[3]
+    u_event     -> u_event      -177.6  u_event.g_moderation[15].zero -> u_event.slot_interrupter[2][0]
+
+The doorbell's search of the pool (key compare over 288 words, the mask read and the DCI select) lies in the
+ring-match cycle, and the word pick over 288 words in one picker cycle. Both can take a register stage: the picker
+is not on any latency path, and the search could move to the pending cycle. That is not yet done. 87e0a84 had placed
+at -85.9 ps with 1,229 failing endpoints.

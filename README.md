@@ -67,7 +67,7 @@ a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their c
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +857.0 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/fair_offer_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree stopped at -4.6 ps (12,723 buffers); in sign-off -79.3 ps at FF on 4,928 endpoints (u_event.s4_guest_slot to the event queue), -62.9 ps at TT (2,307) and -56.0 ps at SS (200), after one routing pass with no repair (open) | runs/fair_offer_run.rst |
 | Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685, and the present RTL to 301,109 with 49,830 registers, about 12,800 of them and most of the added logic in the restart pool (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
-| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database (open by 0.7 points) | runs/fair_offer_run.rst |
+| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database ; 73.0% at placement of 38aa538 in the CI of ccf87d3 (open by 0.7 points) | runs/fair_offer_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database) | runs/fair_offer_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 695 global-routing overflow, 244,423 violations after one detailed-routing pass (open) | runs/fair_offer_run.rst |
 | SLVT share | at most 32% of cells | 3.7% after placement, 6.6% routed (17,064 of 257,829 cells) | runs/fair_offer_run.rst |
@@ -174,10 +174,12 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: 87e0a84 has been synthesized (217,685 cells) and placed at -85.9 ps with 1,229
-  failing endpoints, where the first form of the change (9921416) had placed at -57.9 ps with 789. The tree gave
-  -87.5 ps (hold repair stopped at -18.0 ps), and global routing 617 overflow and -332.6 ps after its repair
-  (runs/ring_sharing.rst). Its detailed routing, ECO and sign-off have not been run. The last finished
+- Layout of the current RTL: 38aa538 synthesizes to 301,109 cells and places in `make ci` of ccf87d3 at -300.9 ps
+  with 5,723 failing endpoints (-228.6 ns in all) and 73% utilization. The worst paths are new: the doorbell's
+  search of the restart pool into the pending register (-300.9 ps) and the pool's word pick (-264.8 ps), then the
+  event unit's moderation and W paths (-177 ps) as before (runs/restart_pool.rst). Its clock tree, routing, ECO and
+  sign-off have not been run. 87e0a84 had placed at -85.9 ps with 1,229 failing endpoints and reached global
+  routing with 617 overflow and -332.6 ps after its repair (runs/ring_sharing.rst). The last finished
   layout is that of b396ebb, which went through the flow of 65faff3 with one unrepaired pass of detailed
   routing. Placement gave -62.5 ps with 619 failing endpoints, the tree -68.6 ps (hold repair stopped at
   -4.6 ps), global routing 695 overflow and -377.2 ps after its repair, and the pass 244,423 violations and
@@ -187,10 +189,6 @@ project's scripts:
   trial on the routed database of 65faff3 repaired hold with 311 buffers, routed the changed nets globally, and
   then stopped in the detailed router on a pin without access (DRT-1231) of a net it had not touched
   (runs/fair_offer_run.rst).
-- Local density: the bins of the padded doorbell, port-remap and moderation-counter registers average 49.2%
-  against 48.0% over the free core at placement of b396ebb, where the floorplan target asks for less than the
-  average (921415c: 46.3%). Denser bin caps, wider padding and caps on neighbouring bins each left it at 49.1% to
-  49.3% (runs/fair_offer_run.rst). It is listed under `local-density` in signoff/pending.
 - Routing: global routing left 695 overflow (M4 413, M6 175) and one pass of detailed routing 244,423
   violations, spread over the cell rows. Sign-off `routing` counts 42,888 shorts and fails 44 of its 48 items
   (most end-of-line keep-outs on M2, 39,614 markers), `lvs` counts 9,464 shorts and `drc` fails 24 of its 27
@@ -209,7 +207,8 @@ project's scripts:
 - IR drop: the sign-off IR check gave 3.71% on VDD (26.0 mV) and 3.27% on VSS (22.9 mV) at the typical corner
   against 2.4%, worst at the tag file u_ctx_cache.u_tags, on the grid with the doubled M8 and M9 straps (8f9c3cf).
   The run of 65faff3 gave 3.67% and 3.24%. Both rest on the assumed SRAM power.
-- Outline: the final database of b396ebb fills 56.7% of the core, over the floorplan check's bound of 56%.
+- Outline: the final database of b396ebb fills 56.7% of the core, over the floorplan check's bound of 56%, and the
+  placement of 38aa538 73.0% of the same fixed core (CI of ccf87d3), mostly for the restart pool.
 - Size: 202,026 cells as sign-off counts them in the run of b396ebb (202,353 after the flow's synthesis),
   against 150,000 allowed. The 36,666 registers (the plan estimated 16,000) and the 64- and 128-way read
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
@@ -245,15 +244,13 @@ The test command, which `.ci/run` calls, is:
 It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`, the flow through placement, the
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. The
 floorplan check reports a failed item whose name is a key of signoff/pending as open and does not fail on it, as
-for `outline` and `local-density` now; any other failed item fails the run. The sign-off command reports the
-mutant miss as open under its pending row in the same way. It passed on a clean checkout of 48cb7b6 with an empty
-HOME in 63 minutes with 8 threads, while a sign-off bench and coverage run shared the machine, against the 20
-minutes aimed at: bench 16 of 16 (the runs took 79 s together), mutants open at 25 of 30 and 18 of 20 (894 s),
-placement at -85.9 ps with 1,229 failing endpoints, the early sign-off 4 passed, and the floorplan check 7 of 9
-with outline and local density open. The CI of 3c9383c took 49 minutes with the same results and 50 s of bench
-runs. The bench's twelve runs took 62 s in `make signoff` of c85549d (the virus run 27 s of it, with its
-doorbell load), over the 40 s that the sign-off command asks for, 46 to 50 s for 9921416 and 87e0a84, and 78 and
-79 s for the bench of 48cb7b6 (67 s for that of fa51d9f), on the present machine while other work shared it.
+for `outline` now; any other failed item fails the run. The sign-off command reports the
+mutant miss as open under its pending row in the same way. It passed on a clean checkout of ccf87d3 with an empty
+HOME in 115 minutes with 8 threads: bench 16 of 16 (the twelve runs took 182 s together, over the 40 s that
+the sign-off command asks for, since ``ring_order`` now holds the ring sharing phases and takes 54 to 59 s alone),
+mutants open at 23 of 30 and 20 of 20 (1,540 s), placement at -300.9 ps with 5,723 failing endpoints, the early sign-off 4 passed,
+and the floorplan check 8 of 9 with the outline open (73.0%); local density now passes (67.7% in the bins of
+padded registers against 72.0% over the free core). The CI of 48cb7b6 (RTL of 87e0a84) took 63 minutes, with 79 s of bench runs.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
