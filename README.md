@@ -67,7 +67,7 @@ a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their c
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +857.0 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/fair_offer_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree stopped at -4.6 ps (12,723 buffers); in sign-off -79.3 ps at FF on 4,928 endpoints (u_event.s4_guest_slot to the event queue), -62.9 ps at TT (2,307) and -56.0 ps at SS (200), after one routing pass with no repair (open) | runs/fair_offer_run.rst |
 | Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685, and the present RTL to 301,109 with 49,830 registers, about 12,800 of them and most of the added logic in the restart pool (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
-| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database ; 73.0% at placement of 38aa538 in the CI of ccf87d3 (open by 0.7 points) | runs/fair_offer_run.rst |
+| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database of b396ebb and 73.0% at placement of 38aa538 in the CI of ccf87d3 (open) | runs/fair_offer_run.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database) | runs/fair_offer_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 695 global-routing overflow, 244,423 violations after one detailed-routing pass (open) | runs/fair_offer_run.rst |
 | SLVT share | at most 32% of cells | 3.7% after placement, 6.6% routed (17,064 of 257,829 cells) | runs/fair_offer_run.rst |
