@@ -289,8 +289,8 @@ yield frees ahead of any offered request, so the wait, and the time by which the
 scans, is one drain and release.
 
 Rings of a function are shared in turn when more of its endpoints have work than it has rings. A function yields
-one ring while work waits for a ring (a queued doorbell, a set bitmap bit, an endpoint in the restart pool or a
-waiting scan step), the pool has room, and each of its rings is being allocated or is active with no mismatch seen
+one ring while work waits for a ring (a queued doorbell, a set bitmap bit, an endpoint in its taken word of the
+restart pool or a waiting scan step), the pool has room, and each of its rings is being allocated or is active with no mismatch seen
 and no yield, so no ring of it is free or about to be. ``trb_prefetch`` picks the ring in turn among
 the function's active rings. A yielding ring issues no fetch, delivers what it holds, and asks for release once it
 has drained with no read outstanding, as an idle ring does. The release writes the effective fetch pointer as TR
@@ -300,20 +300,28 @@ already waits elsewhere: in its function's allocation queue, under its slot's bi
 or at or after the step of a running scan of its slot. An endpoint with work therefore waits in one place.
 
 The restart pool holds one 31-bit DCI mask per guest slot with endpoints in it, tagged with the function and guest
-slot, in 256 + 2N words (288 at N = 16). An endpoint sets its DCI in its slot's word, or takes the lowest free word,
-and a word is free again once its mask is empty. Every guest slot with work is mapped, and no two mapped guest slots
-share one of the 256 physical slots, so at most 256 words are in use. A yield starts only while N + 3 words are free,
-because each function has at most one let-go under way, the count of used words is three cycles old, and a cycle
-takes at most one word. A fence clears the function's words.
+slot, in 256 + N + 3 words (275 at N = 16). An endpoint sets its DCI in its slot's word, or takes the lowest free
+word. One owner comparator per word serves, in this order, the let-go's search for its slot's word, the removal
+of a queued endpoint (below), the clearing of a fenced function's words and the picker's search. Every guest slot
+with work is mapped, and no two mapped guest slots share one of the 256 physical slots, so at most 256 words are in
+use. Because free words are taken lowest first, one of the top N + 3 words is in use only after more than 256 were
+in use at once. A yield starts only while all of them are free, which leaves a word for the let-go that each
+function can have under way.
 
-Each function's head is the next endpoint of the pool to start. A small picker fills an empty head with the
-function's next endpoint after the last head in the order of word and DCI: a higher DCI of the last head's word, else
-the lowest DCI of the function's next word, wrapping round. Every endpoint in the pool thus becomes head in turn,
-whatever the number of endpoints that wait. The head is started by its own guest slot and DCI, so no other context
-is read, and stays in the pool until the engine has found its ring or started its allocation. A doorbell to an
-endpoint in the pool coalesces with it, in the cycle of the ring match, so no start of that endpoint overtakes the
-pool's. The pool entry is written a cycle after the release ends, and a doorbell matched in between is compared
-with the entry on its way.
+A function with words in the pool and no taken word has a small picker search its next word after the last one it
+took, sixteen words a cycle, wrapping round. The word found is read into the function's taken word and freed in
+the pool. The function's head is the lowest DCI of its taken word, and it stays there until the engine has found its
+ring or started its allocation, so every DCI of the word is started once, in turn, before the function takes its
+next word. Every endpoint in the pool thus becomes head in turn, whatever the number of endpoints that wait. The head
+is started by its own guest slot and DCI, so no other context is read. A doorbell to an endpoint in its function's
+taken word coalesces with it in the cycle of the ring match, and the pool entry is written a cycle after the
+release ends, with a doorbell matched in between compared with the entry on its way. A doorbell to an endpoint
+still in an untaken word is queued, or marks its slot's bitmap bit, as any other, and takes the endpoint out of its
+word a cycle later, so the endpoint waits in one place and does not ask for a second yield. A word left empty stays
+in use until its function takes it, so only a non-empty taken word counts as work waiting for a yield. A newer
+doorbell replaces a removal still waiting for the comparator. An endpoint whose removal was replaced, or whose word
+was taken before the removal, starts from both places. The later start finds its ring, or starts it from its
+context and lets it go again if it has no TRBs.
 
 The scan reads go through their own client of the AXI master (``scan_rd_req_*``), one beat each, labelled with the
 DCI. The block writes EP state back as it read it, so memory holds the value the scan needs even when a dirty copy
@@ -397,6 +405,6 @@ Known limits
   does one operation at a time for the whole block. An endpoint of a function with E endpoints with work waits about
   E - 8 turns of that function.
 - Two guest slots mapped to one physical slot (a hypervisor error), or guest slots unmapped while endpoints of them
-  wait in the restart pool, can fill more than 256 words. While fewer than N + 3 words are free no function yields,
-  and an endpoint that waits for a ring waits until a ring of its function runs out of TRBs.
+  wait in the restart pool, can put more than 256 words in use. Until the top N + 3 words are free again no function
+  yields, and an endpoint that waits for a ring waits until a ring of its function runs out of TRBs.
 - The grant path (cycle 3) and the per-ring eligibility update have not yet been through timing analysis.

@@ -57,7 +57,7 @@ Sizing parameter
 
 ``NUM_FUNCTIONS`` (N) is 8 to 16, and we build at 16. The shares of rings, interrupters and guest slots follow N as
 the Alshain-XHCI interface gives them. In hardware, only the per-function state scales: two allocation queue
-entries, a restart head and two words of the restart pool, FN_DROPPED, DCBA, weight, credit, fence and fault, and
+entries, a taken word and one word of the restart pool, FN_DROPPED, DCBA, weight, credit, fence and fault, and
 four port remap entries. The SRAMs, the ring table, the outstanding-descriptor table and the interrupter flops do not.
 Going from 16 to 8 saves about 1,800 flops (about 650 um2), so N is not a lever on the outline, which we size at 16.
 
@@ -130,7 +130,7 @@ Doorbell intake
 - While all eight rings of a function are active and work of the function waits for a ring, one of them yields in
   turn: it fetches no more, delivers what it holds and is released with TR dequeue at its next TRB, and its endpoint
   waits in the restart pool to be started again by its own guest slot and DCI. The pool keeps a DCI mask for each
-  guest slot with endpoints in it, 256 + 2N words for the 256 physical slots, so every endpoint of a function with
+  guest slot with endpoints in it, 256 + N + 3 words for the 256 physical slots, so every endpoint of a function with
   work takes its turn on the function's rings, however many there are.
 - The core side never blocks on one function, so a slow or fenced function cannot stop the FIFO and no doorbell is
   lost.

@@ -1,9 +1,9 @@
-// Endpoints let go by a yield, kept as one DCI mask per guest slot, with a head per function to start next.
+// Endpoints let go by a yield, kept as one DCI mask per guest slot and taken a word at a time by their function.
 module restart_pool #(
   parameter int NUM_FUNCTIONS = 16,
   localparam int GUEST_BITS = $clog2(1024 / NUM_FUNCTIONS),
   localparam int FUNCTION_BITS = $clog2(NUM_FUNCTIONS),
-  localparam int WORDS = 256 + 2 * NUM_FUNCTIONS,
+  localparam int WORDS = 256 + NUM_FUNCTIONS + 3,
   localparam int WORD_BITS = $clog2(WORDS)
 ) (
   input  logic                                     clk,
@@ -17,11 +17,17 @@ module restart_pool #(
   input  logic [GUEST_BITS-1:0]                    push_guest_slot,
   input  logic [4:0]                               push_dci,
 
+  // DOORBELL QUEUED OR SCANNED
+  input  logic                                     clear_valid,
+  input  logic [FUNCTION_BITS-1:0]                 clear_function,
+  input  logic [GUEST_BITS-1:0]                    clear_guest_slot,
+  input  logic [4:0]                               clear_dci,
+
   // SEARCH FOR A DOORBELL
   input  logic [FUNCTION_BITS-1:0]                 probe_function,
   input  logic [GUEST_BITS-1:0]                    probe_guest_slot,
   input  logic [4:0]                               probe_dci,
-  output logic                                     probe_hit,
+  output logic                                     probe_hit,     // the endpoint is in its function's taken word
 
   // HEADS
   output logic [NUM_FUNCTIONS-1:0]                 head_valid,
@@ -33,139 +39,118 @@ module restart_pool #(
 );
 
   localparam int N = NUM_FUNCTIONS;
+  localparam int GROUP = 16;
+  localparam int GROUPS = (WORDS + GROUP - 1) / GROUP;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int PADDED = GROUPS * GROUP;
 
   // WORDS
+  logic [WORDS-1:0]                    valid;
   logic [WORDS-1:0][30:0]              mask;              // bit d - 1 for DCI d
   logic [WORDS-1:0][FUNCTION_BITS-1:0] owner_function;
   logic [WORDS-1:0][GUEST_BITS-1:0]    owner_guest;
-  logic [WORDS-1:0]                    used;
-  logic [WORDS-1:0]                    kill;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_owner
-    assign used[w] = |mask[w];
-    assign kill[w] = reset | (used[w] & fenced[owner_function[w]]);
+  // OWNER COMPARE
+  // One comparator a word serves the let-go, the removal of a queued endpoint, the fence clear and the search, in
+  // that order of priority. Each waits while one before it uses the comparator.
+  logic                     held_valid;
+  logic [FUNCTION_BITS-1:0] held_function;
+  logic [GUEST_BITS-1:0]    held_guest;
+  logic [4:0]               held_dci;
+  logic                     kill_valid;
+  logic [FUNCTION_BITS-1:0] kill_function;
+  logic [FUNCTION_BITS-1:0] pick_function;
+  logic [FUNCTION_BITS-1:0] compare_function;
+  logic [GUEST_BITS-1:0]    compare_guest;
+  logic [WORDS-1:0]         function_match;
+  logic [WORDS-1:0]         slot_hit;
+  logic                     remove_go;
+  logic                     kill_go;
+
+  assign compare_function = push_valid ? push_function : held_valid ? held_function : kill_valid ? kill_function
+                          : pick_function;
+  assign compare_guest = push_valid ? push_guest_slot : held_guest;
+  assign remove_go = held_valid & ~push_valid;
+  assign kill_go = kill_valid & ~push_valid & ~held_valid;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_match
+    assign function_match[w] = valid[w] & (owner_function[w] == compare_function);
+    assign slot_hit[w] = function_match[w] & (owner_guest[w] == compare_guest);
   end
 
   // PUSH
   // An endpoint joins the word of its guest slot, or takes the lowest free word
-  logic [WORDS-1:0] push_hit;
-  logic [WORDS-1:0] free_pick;
-  logic             free_any;
-  logic             push_found;
-  logic             allocate;
-  logic [WORDS-1:0] push_word;
-  logic [30:0]      set_bits;
+  logic                         push_found;
+  logic                         allocate;
+  logic [PADDED-1:0]            free_padded;
+  logic [GROUPS-1:0]            group_free;
+  logic [GROUPS-1:0]            free_group;
+  logic                         free_any;
+  logic [GROUP-1:0]             free_bits;
+  logic [GROUP-1:0]             free_position;
+  logic [WORDS-1:0]             free_onehot;
+  logic [WORDS-1:0]             write;
+  logic [30:0]                  set_bits;
+  logic [30:0]                  keep_bits;
+  logic [30:0]                  remove_bits;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_push_hit
-    assign push_hit[w] = used[w] & (owner_function[w] == push_function) & (owner_guest[w] == push_guest_slot);
+  assign push_found = |slot_hit;
+  assign allocate = push_valid & ~push_found;
+  assign free_padded = PADDED'(~valid);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_free
+    assign group_free[g] = |free_padded[g*GROUP +: GROUP];
   end
 
-  priority_pick #(.WIDTH(WORDS)) u_free_pick (
-    .request (~used),
-    .grant   (free_pick),
+  priority_pick #(.WIDTH(GROUPS)) u_free_group (
+    .request (group_free),
+    .grant   (free_group),
     .any     (free_any)
   );
 
-  assign push_found = |push_hit;
-  assign allocate = push_valid & ~push_found;
-  assign push_word = ~push_valid ? '0 : push_found ? push_hit : free_pick;
+  onehot_mux #(.WIDTH(GROUPS), .DATA_BITS(GROUP)) u_free_bits (
+    .select (free_group),
+    .data   (free_padded),
+    .result (free_bits)
+  );
+
+  priority_pick #(.WIDTH(GROUP)) u_free_position (
+    .request (free_bits),
+    .grant   (free_position),
+    .any     ()
+  );
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_free_onehot
+    assign free_onehot[w] = free_group[w / GROUP] & free_position[w % GROUP];
+    assign write[w] = push_valid ? (push_found ? slot_hit[w] : free_onehot[w]) : remove_go & slot_hit[w];
+  end
+
   assign set_bits = push_valid ? (31'(1) << (push_dci - 5'd1)) : '0;
+  assign remove_bits = 31'(1) << (held_dci - 5'd1);
+  assign keep_bits = push_valid ? {31{push_found}} : ~remove_bits;
 
-  // HEAD DONE
-  logic [N-1:0][WORD_BITS-1:0] head_word;
-  logic                        clear_valid;
-  logic [WORD_BITS-1:0]        clear_word;
-  logic [4:0]                  clear_dci;
-  logic [30:0]                 clear_bits;
-
-  assign clear_valid = |(head_done & head_valid);
-
-  onehot_mux #(.WIDTH(N), .DATA_BITS(WORD_BITS)) u_clear_word (
-    .select (head_done),
-    .data   (head_word),
-    .result (clear_word)
-  );
-
-  onehot_mux #(.WIDTH(N), .DATA_BITS(5)) u_clear_dci (
-    .select (head_done),
-    .data   (head_dci),
-    .result (clear_dci)
-  );
-
-  assign clear_bits = clear_valid ? (31'(1) << (clear_dci - 5'd1)) : '0;
-
-  // WORDS OF EACH FUNCTION
-  // A head done empties at most one word, which shows in the next cycle. A fence clears the function's words.
-  logic [N-1:0][WORD_BITS:0]   word_count;
-  logic                        check_valid;
-  logic [WORD_BITS-1:0]        check_word;
-  logic [N-1:0]                check_onehot;
-  logic                        emptied;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      check_valid <= 1'b0;
-    else
-      check_valid <= clear_valid;
-    check_word <= clear_word;
-    check_onehot <= head_done;
-  end
-
-  assign emptied = check_valid & ~used[check_word];
-
-  for (genvar f = 0; f < N; f++) begin : g_count
-    logic taken;
-    logic freed;
-
-    assign taken = allocate & (push_function == FUNCTION_BITS'(f));
-    assign freed = emptied & check_onehot[f] & (word_count[f] != '0);
-
-    always_ff @(posedge clk) begin
-      if (reset || fenced[f])
-        word_count[f] <= '0;
-      else
-        word_count[f] <= word_count[f] + (WORD_BITS + 1)'(taken) - (WORD_BITS + 1)'(freed);
-    end
-
-    assign waiting[f] = word_count[f] != '0;
-  end
-
-  // Masks and owners sit behind clock gates of their own word. Push and head done come from different states of
-  // the allocation engine, so one set of bit lines serves both.
+  // A new word starts from the pushed DCI alone, so a freed word's old mask needs no clearing. A write into a
+  // word that the comparator matched writes the owner that the word already holds, so owner and mask share one
+  // gate.
   for (genvar w = 0; w < WORDS; w++) begin : g_word
-    logic mask_clock;
-    logic owner_clock;
-    logic clear_here;
+    logic word_clock;
 
-    assign clear_here = clear_valid & (clear_word == WORD_BITS'(w));
-
-    clock_gate u_mask_gate (
+    clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (push_word[w] | clear_here | (kill[w] & used[w])),
+      .enable      (write[w]),
       .reset       (reset),
       .scan_enable (scan_en),
-      .gated_clk   (mask_clock)
-    );
-
-    clock_gate u_owner_gate (
-      .clk         (clk),
-      .enable      (allocate & free_pick[w]),
-      .reset       (reset),
-      .scan_enable (scan_en),
-      .gated_clk   (owner_clock)
+      .gated_clk   (word_clock)
     );
 
     logic [30:0]              word_mask;
     logic [FUNCTION_BITS-1:0] word_function;
     logic [GUEST_BITS-1:0]    word_guest;
 
-    always_ff @(posedge mask_clock) begin
-      word_mask <= kill[w] ? '0 : ((word_mask | set_bits) & ~clear_bits);
-    end
-
-    always_ff @(posedge owner_clock) begin
-      word_function <= push_function;
-      word_guest <= push_guest_slot;
+    always_ff @(posedge word_clock) begin
+      word_mask <= set_bits | (word_mask & keep_bits);
+      word_function <= compare_function;
+      word_guest <= compare_guest;
     end
 
     assign mask[w] = word_mask;
@@ -173,89 +158,63 @@ module restart_pool #(
     assign owner_guest[w] = word_guest;
   end
 
+  // REMOVAL OF A QUEUED ENDPOINT
+  // A doorbell that is queued or marks a scan takes its endpoint out of the untaken words, so that the endpoint
+  // does not wait twice and ask for a second yield. A word left empty stays in use until it is taken. A newer
+  // doorbell replaces one still held.
   always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push_valid && clear_valid)) else $error("let-go and head done in one cycle");
-      assert (!(allocate && !free_any)) else $error("no free word for a let-go endpoint");
+    if (reset)
+      held_valid <= 1'b0;
+    else
+      held_valid <= clear_valid | (held_valid & ~remove_go);
+    if (clear_valid) begin
+      held_function <= clear_function;
+      held_guest <= clear_guest_slot;
+      held_dci <= clear_dci;
     end
   end
 
-  // ROOM
-  // Each function has at most one let-go under way. The count of used words is three cycles old at a yield start,
-  // and a cycle takes at most one word, so a yield starts only while N + 3 words are free.
-  localparam int CHUNKS = 32;
-  localparam int CHUNK_WORDS = (WORDS + CHUNKS - 1) / CHUNKS;
+  // FENCE CLEAR
+  // Each fenced function has its words freed once, one function a cycle
+  logic [N-1:0] killed;
+  logic [N-1:0] kill_pick;
+  logic [WORDS-1:0] kill;
 
-  logic [CHUNKS*CHUNK_WORDS-1:0]       used_padded;
-  logic [CHUNKS-1:0][3:0]              chunk_count;
-  logic [5:0][CHUNKS-1:0][WORD_BITS:0] count_tree;
-  logic [WORD_BITS:0]                  used_count;
+  priority_pick #(.WIDTH(N)) u_kill_pick (
+    .request (fenced & ~killed),
+    .grant   (kill_pick),
+    .any     (kill_valid)
+  );
 
-  assign used_padded = (CHUNKS * CHUNK_WORDS)'(used);
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHUNKS; c++) begin
-      logic [3:0] count;
-      count = '0;
-      for (int k = 0; k < CHUNK_WORDS; k++)
-        count = count + 4'(used_padded[c * CHUNK_WORDS + k]);
-      chunk_count[c] <= count;
-    end
-  end
-
-  for (genvar c = 0; c < CHUNKS; c++) begin : g_count_leaf
-    assign count_tree[0][c] = (WORD_BITS + 1)'(chunk_count[c]);
-  end
-
-  for (genvar level = 0; level < 5; level++) begin : g_count_level
-    for (genvar c = 0; c < CHUNKS; c++) begin : g_count_node
-      if (c < (CHUNKS >> (level + 1))) begin : g_sum
-        assign count_tree[level + 1][c] = count_tree[level][2 * c] + count_tree[level][2 * c + 1];
-      end else begin : g_unused
-        assign count_tree[level + 1][c] = '0;
-      end
-    end
-  end
+  onehot_encode #(.WIDTH(N), .INDEX_BITS(FUNCTION_BITS)) u_kill_function (
+    .onehot (kill_pick),
+    .index  (kill_function)
+  );
 
   always_ff @(posedge clk) begin
     if (reset)
-      used_count <= '0;
+      killed <= '0;
     else
-      used_count <= count_tree[5][0];
+      killed <= fenced & (killed | (kill_go ? kill_pick : '0));
   end
 
-  assign room = 32'(used_count) <= WORDS - N - 3;
+  assign kill = kill_go ? function_match : '0;
 
-  // SEARCH FOR A DOORBELL
-  logic [WORDS-1:0] probe_word;
-  logic [30:0]      probe_mask;
-
-  for (genvar w = 0; w < WORDS; w++) begin : g_probe
-    assign probe_word[w] = used[w] & (owner_function[w] == probe_function) & (owner_guest[w] == probe_guest_slot);
-  end
-
-  onehot_mux #(.WIDTH(WORDS), .DATA_BITS(31)) u_probe_mask (
-    .select (probe_word),
-    .data   (mask),
-    .result (probe_mask)
-  );
-
-  assign probe_hit = (probe_dci != 5'd0) & probe_mask[probe_dci - 5'd1];
-
-  // HEAD PICK
-  // A function without a head gets the next endpoint after its last head, in the order of word and DCI: a higher
-  // DCI of the last head's word, else the lowest DCI of the function's next word, wrapping round. Each word read
-  // is registered before it is searched.
-  typedef enum logic [2:0] {
+  // SEARCH
+  // A function without a taken word searches its next word after the last one taken, a group of sixteen words a
+  // cycle, wrapping round. The group of the last word is looked at again last, for the words at or below it.
+  typedef enum logic [1:0] {
     PICK_IDLE,
-    PICK_LAST_READ,
-    PICK_LAST,
-    PICK_WORD,
-    PICK_READ,
-    PICK_NEXT
+    PICK_SEARCH,
+    PICK_READ
   } pick_state_t;
 
   pick_state_t                 pick_state;
+  logic [N-1:0][30:0]          taken_mask;
+  logic [N-1:0][GUEST_BITS-1:0] taken_guest;
+  logic [N-1:0]                taken_any;
+  logic [N-1:0][WORD_BITS:0]   word_count;
+  logic [N-1:0][WORD_BITS-1:0] last_word;
   logic [N-1:0]                need;
   logic [N-1:0]                need_pick;
   logic                        need_any;
@@ -263,16 +222,21 @@ module restart_pool #(
   logic [N-1:0]                need_prefix;
   logic [FUNCTION_BITS-1:0]    need_function;
   logic [WORD_BITS-1:0]        need_last_word;
-  logic [4:0]                  need_last_dci;
   logic [N-1:0]                pick_onehot;
-  logic [FUNCTION_BITS-1:0]    pick_function;
-  logic [N-1:0][WORD_BITS-1:0] last_word;
-  logic [N-1:0][4:0]           last_dci;
-  logic [WORD_BITS-1:0]        pick_last_word;
-  logic [4:0]                  pick_last_dci;
   logic                        pick_fenced;
+  logic [GROUP_BITS-1:0]       search_group;
+  logic [GROUP_BITS:0]         search_count;
+  logic                        search_first;
+  logic [3:0]                  last_position;
+  logic [GROUPS-1:0]           read_group;
+  logic [GROUP-1:0]            read_position;
+  logic [WORD_BITS-1:0]        read_index;
+  logic                        take;
 
-  assign need = waiting & ~head_valid & ~fenced;
+  for (genvar f = 0; f < N; f++) begin : g_need
+    assign taken_any[f] = |taken_mask[f];
+    assign need[f] = (word_count[f] != '0) & ~taken_any[f] & ~fenced[f];
+  end
 
   rotate_pick #(.WIDTH(N)) u_need_pick (
     .request    (need),
@@ -297,64 +261,171 @@ module restart_pool #(
     .result (need_last_word)
   );
 
-  onehot_mux #(.WIDTH(N), .DATA_BITS(5)) u_last_dci (
-    .select (need_pick),
-    .data   (last_dci),
-    .result (need_last_dci)
-  );
-
   assign pick_fenced = |(pick_onehot & fenced);
 
-  // Read port
-  localparam int READ_BITS = GUEST_BITS + 31;
+  // Group search
+  logic [GROUPS-1:0][GROUP-1:0] request_groups;
+  logic [GROUP-1:0]             group_request;
+  logic [GROUP-1:0]             above_last;
+  logic [GROUP-1:0]             position_pick;
+  logic                         position_any;
+  logic [3:0]                   position_index;
+  logic                         search_go;
 
-  logic [WORD_BITS-1:0]             read_index;
-  logic [WORDS-1:0]                 read_select;
-  logic [WORDS-1:0][READ_BITS-1:0]  read_data;
-  logic [READ_BITS-1:0]             read_word;
-  logic                             read_owned;
-  logic                             word_owned;
-  logic [GUEST_BITS-1:0]            word_guest;
-  logic [30:0]                      word_mask;
-  logic [WORDS-1:0]                 word_request;
+  assign request_groups = PADDED'(function_match);
+  assign search_go = (pick_state == PICK_SEARCH) & ~push_valid & ~held_valid & ~kill_valid;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_read
-    assign read_select[w] = read_index == WORD_BITS'(w);
-    assign read_data[w] = {owner_guest[w], mask[w]};
-    assign word_request[w] = used[w] & (owner_function[w] == pick_function);
+  for (genvar p = 0; p < GROUP; p++) begin : g_above
+    assign above_last[p] = ~search_first | (4'(p) > last_position);
   end
 
-  onehot_mux #(.WIDTH(WORDS), .DATA_BITS(READ_BITS)) u_read (
+  assign group_request = request_groups[search_group] & above_last;
+
+  priority_pick #(.WIDTH(GROUP)) u_position_pick (
+    .request (group_request),
+    .grant   (position_pick),
+    .any     (position_any)
+  );
+
+  onehot_encode #(.WIDTH(GROUP), .INDEX_BITS(4)) u_position_index (
+    .onehot (position_pick),
+    .index  (position_index)
+  );
+
+  // Read of the word found
+  logic [WORDS-1:0]                  read_select;
+  logic [WORDS-1:0][GUEST_BITS+30:0] read_data;
+  logic [GUEST_BITS+30:0]            read_word;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_read
+    assign read_select[w] = read_group[w / GROUP] & read_position[w % GROUP];
+    assign read_data[w] = {owner_guest[w], mask[w]};
+  end
+
+  onehot_mux #(.WIDTH(WORDS), .DATA_BITS(GUEST_BITS + 31)) u_read (
     .select (read_select),
     .data   (read_data),
     .result (read_word)
   );
 
-  assign read_owned = |(word_request & read_select);
+  // The word is taken in a cycle without a let-go or a removal, so no change to it is lost
+  assign take = (pick_state == PICK_READ) & ~push_valid & ~held_valid & ~pick_fenced;
 
-  // DCIs above the last head, and the lowest DCI of the word read
-  logic [30:0] above_pick;
-  logic        above_any;
-  logic [30:0] lowest_pick;
-  logic        lowest_any;
-  logic [4:0]  above_index;
-  logic [4:0]  lowest_index;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_state <= PICK_IDLE;
+      pick_onehot <= '0;
+      pick_function <= '0;
+      need_start <= '1;
+    end else begin
+      case (pick_state)
+        PICK_IDLE: begin
+          if (need_any) begin
+            pick_onehot <= need_pick;
+            pick_function <= need_function;
+            search_group <= need_last_word[WORD_BITS-1:4];
+            last_position <= need_last_word[3:0];
+            search_first <= 1'b1;
+            search_count <= '0;
+            pick_state <= PICK_SEARCH;
+            need_start <= need_pick[N-1] ? '1 : need_prefix & ~need_pick;
+          end
+        end
 
-  priority_pick #(.WIDTH(31)) u_above_pick (
-    .request (word_mask & ({31{1'b1}} << pick_last_dci)),
-    .grant   (above_pick),
-    .any     (above_any)
+        PICK_SEARCH: begin
+          if (pick_fenced) begin
+            pick_state <= PICK_IDLE;
+          end else if (search_go) begin
+            if (position_any) begin
+              read_group <= GROUPS'(1) << search_group;
+              read_position <= position_pick;
+              read_index <= WORD_BITS'({search_group, position_index});
+              pick_state <= PICK_READ;
+            end else if (search_count == (GROUP_BITS + 1)'(GROUPS)) begin
+              pick_state <= PICK_IDLE;
+            end else begin
+              search_group <= (search_group == GROUP_BITS'(GROUPS - 1)) ? '0 : search_group + 1'b1;
+              search_first <= 1'b0;
+              search_count <= search_count + 1'b1;
+            end
+          end
+        end
+
+        PICK_READ: begin
+          if (take | pick_fenced)
+            pick_state <= PICK_IDLE;
+        end
+
+        default: begin
+          pick_state <= PICK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // WORD STATE
+  always_ff @(posedge clk) begin
+    if (reset)
+      valid <= '0;
+    else
+      valid <= (valid | (allocate ? free_onehot : '0)) & ~(take ? read_select : '0) & ~kill;
+  end
+
+  for (genvar f = 0; f < N; f++) begin : g_count
+    logic added;
+    logic removed;
+
+    assign added = allocate & (push_function == FUNCTION_BITS'(f));
+    assign removed = take & pick_onehot[f];
+
+    always_ff @(posedge clk) begin
+      if (reset || fenced[f])
+        word_count[f] <= '0;
+      else
+        word_count[f] <= word_count[f] + (WORD_BITS + 1)'(added) - (WORD_BITS + 1)'(removed);
+      if (reset)
+        last_word[f] <= '0;
+      else if (removed)
+        last_word[f] <= read_index;
+    end
+
+    // Words in the pool can be empty after removals, so only the taken word counts as waiting work. A function
+    // whose taken word runs empty asks for no yield while its picker searches.
+    assign waiting[f] = taken_any[f];
+  end
+
+  // ROOM
+  // Words are taken lowest first, so a word among the top N + 3 is in use only after more than 256 were in use at
+  // once. While they are all free, each function's let-go under way has a word.
+  assign room = ~|valid[WORDS-1 -: N + 3];
+
+  // TAKEN WORDS AND HEADS
+  // The head is the lowest DCI of the taken word. It is found again, one function a cycle, after the word is
+  // taken and after each head is done, and stays in the word until the engine has found its ring or started its
+  // allocation.
+  logic [N-1:0] refresh;
+  logic [N-1:0] refresh_pick;
+  logic [30:0]  refresh_mask;
+  logic [30:0]  lowest_pick;
+  logic         lowest_any;
+  logic [4:0]   lowest_index;
+
+  priority_pick #(.WIDTH(N)) u_refresh_pick (
+    .request (refresh),
+    .grant   (refresh_pick),
+    .any     ()
+  );
+
+  onehot_mux #(.WIDTH(N), .DATA_BITS(31)) u_refresh_mask (
+    .select (refresh_pick),
+    .data   (taken_mask),
+    .result (refresh_mask)
   );
 
   priority_pick #(.WIDTH(31)) u_lowest_pick (
-    .request (word_mask),
+    .request (refresh_mask),
     .grant   (lowest_pick),
     .any     (lowest_any)
-  );
-
-  onehot_encode #(.WIDTH(31), .INDEX_BITS(5)) u_above_index (
-    .onehot (above_pick),
-    .index  (above_index)
   );
 
   onehot_encode #(.WIDTH(31), .INDEX_BITS(5)) u_lowest_index (
@@ -362,96 +433,72 @@ module restart_pool #(
     .index  (lowest_index)
   );
 
-  // Next word of the function after the last head's
-  logic [WORDS-1:0]     word_start;
-  logic [WORDS-1:0]     word_grant;
-  logic                 word_any;
-  logic [WORD_BITS-1:0] word_index;
+  for (genvar f = 0; f < N; f++) begin : g_taken
+    logic        load;
+    logic        done;
+    logic        taken_clock;
+    logic [30:0] done_bits;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_word_start
-    assign word_start[w] = WORD_BITS'(w) > pick_last_word;
+    assign load = take & pick_onehot[f];
+    assign done = head_done[f] & head_valid[f];
+    assign done_bits = done ? (31'(1) << (head_dci[f] - 5'd1)) : '0;
+
+    clock_gate u_taken_gate (
+      .clk         (clk),
+      .enable      (load | done | (fenced[f] & taken_any[f])),
+      .reset       (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (taken_clock)
+    );
+
+    logic [30:0]           function_mask;
+    logic [GUEST_BITS-1:0] function_guest;
+
+    always_ff @(posedge taken_clock) begin
+      if (reset || fenced[f])
+        function_mask <= '0;
+      else if (load)
+        function_mask <= read_word[30:0];
+      else
+        function_mask <= function_mask & ~done_bits;
+      if (load)
+        function_guest <= read_word[GUEST_BITS+30:31];
+    end
+
+    assign taken_mask[f] = function_mask;
+    assign taken_guest[f] = function_guest;
+
+    always_ff @(posedge clk) begin
+      if (reset || fenced[f]) begin
+        refresh[f] <= 1'b0;
+        head_valid[f] <= 1'b0;
+      end else if (load | done) begin
+        refresh[f] <= 1'b1;
+        head_valid[f] <= 1'b0;
+      end else if (refresh_pick[f]) begin
+        refresh[f] <= 1'b0;
+        head_valid[f] <= lowest_any;
+      end
+      if (refresh_pick[f])
+        head_dci[f] <= lowest_index + 5'd1;
+    end
+
+    assign head_guest_slot[f] = taken_guest[f];
   end
 
-  rotate_pick #(.WIDTH(WORDS)) u_word_pick (
-    .request    (word_request),
-    .start_mask (word_start),
-    .grant      (word_grant),
-    .any        (word_any)
-  );
+  // SEARCH FOR A DOORBELL
+  // Only the taken word is searched. A doorbell to an endpoint still in an untaken word is queued as usual, and
+  // the later start of the word finds the endpoint's ring or starts it from its context once more.
+  logic [30:0]           probe_mask;
+  logic [GUEST_BITS-1:0] probe_guest;
 
-  onehot_encode #(.WIDTH(WORDS), .INDEX_BITS(WORD_BITS)) u_word_index (
-    .onehot (word_grant),
-    .index  (word_index)
-  );
-
-  // Head registers
-  logic       head_load;
-  logic [4:0] load_dci;
-
-  assign head_load = ~pick_fenced & word_owned & (((pick_state == PICK_LAST) & above_any)
-                                                | ((pick_state == PICK_NEXT) & lowest_any));
-  assign load_dci = ((pick_state == PICK_LAST) ? above_index : lowest_index) + 5'd1;
+  assign probe_mask = taken_mask[probe_function];
+  assign probe_guest = taken_guest[probe_function];
+  assign probe_hit = (probe_dci != 5'd0) & (probe_guest == probe_guest_slot) & probe_mask[probe_dci - 5'd1];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pick_state <= PICK_IDLE;
-      pick_onehot <= '0;
-      need_start <= '1;
-      head_valid <= '0;
-      last_word <= '0;
-      last_dci <= '0;
-    end else begin
-      head_valid <= head_valid & ~head_done & ~fenced;
-
-      case (pick_state)
-        PICK_IDLE: begin
-          if (need_any) begin
-            pick_onehot <= need_pick;
-            pick_function <= need_function;
-            pick_last_word <= need_last_word;
-            pick_last_dci <= need_last_dci;
-            read_index <= need_last_word;
-            pick_state <= PICK_LAST_READ;
-            need_start <= need_pick[N-1] ? '1 : need_prefix & ~need_pick;
-          end
-        end
-
-        PICK_LAST_READ, PICK_READ: begin
-          word_owned <= read_owned;
-          {word_guest, word_mask} <= read_word;
-          pick_state <= (pick_state == PICK_READ) ? PICK_NEXT : PICK_LAST;
-        end
-
-        PICK_LAST: begin
-          pick_state <= (head_load | pick_fenced) ? PICK_IDLE : PICK_WORD;
-        end
-
-        PICK_WORD: begin
-          read_index <= word_index;
-          pick_state <= (word_any & ~pick_fenced) ? PICK_READ : PICK_IDLE;
-        end
-
-        default: begin
-          pick_state <= PICK_IDLE;
-        end
-      endcase
-
-      for (int f = 0; f < N; f++)
-        if (head_load & pick_onehot[f]) begin
-          head_valid[f] <= 1'b1;
-          last_word[f] <= read_index;
-          last_dci[f] <= load_dci;
-        end
-    end
-  end
-
-  for (genvar f = 0; f < N; f++) begin : g_head
-    always_ff @(posedge clk) begin
-      if (head_load & pick_onehot[f]) begin
-        head_word[f] <= read_index;
-        head_guest_slot[f] <= word_guest;
-        head_dci[f] <= load_dci;
-      end
+    if (!reset) begin
+      assert (!(allocate && !free_any)) else $error("no free word for a let-go endpoint");
     end
   end
 
