@@ -70,7 +70,7 @@ module restart_pool #(
   assign compare_function = push_valid ? push_function : held_valid ? held_function : kill_valid ? kill_function
                           : pick_function;
   assign compare_guest = push_valid ? push_guest_slot : held_guest;
-  assign remove_go = held_valid & ~push_valid;
+  assign remove_go = held_valid & ~push_valid & ~push_write;
   assign kill_go = kill_valid & ~push_valid & ~held_valid;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_match
@@ -79,7 +79,8 @@ module restart_pool #(
   end
 
   // PUSH
-  // An endpoint joins the word of its guest slot, or takes the lowest free word
+  // An endpoint joins the word of its guest slot, or takes the lowest free word. The word is chosen in the cycle
+  // of the push and written in the next, so the 275-way search does not reach the word gates.
   logic                         push_found;
   logic                         allocate;
   logic [PADDED-1:0]            free_padded;
@@ -90,6 +91,14 @@ module restart_pool #(
   logic [GROUP-1:0]             free_position;
   logic [WORDS-1:0]             free_onehot;
   logic [WORDS-1:0]             write;
+  logic                         push_write;
+  logic [WORDS-1:0]             push_words;
+  logic                         push_join;
+  logic [4:0]                   push_write_dci;
+  logic [FUNCTION_BITS-1:0]     push_write_function;
+  logic [GUEST_BITS-1:0]        push_write_guest;
+  logic [FUNCTION_BITS-1:0]     write_function;
+  logic [GUEST_BITS-1:0]        write_guest;
   logic [30:0]                  set_bits;
   logic [30:0]                  keep_bits;
   logic [30:0]                  remove_bits;
@@ -122,12 +131,26 @@ module restart_pool #(
 
   for (genvar w = 0; w < WORDS; w++) begin : g_free_onehot
     assign free_onehot[w] = free_group[w / GROUP] & free_position[w % GROUP];
-    assign write[w] = push_valid ? (push_found ? slot_hit[w] : free_onehot[w]) : remove_go & slot_hit[w];
   end
 
-  assign set_bits = push_valid ? (31'(1) << (push_dci - 5'd1)) : '0;
+  always_ff @(posedge clk) begin
+    if (reset)
+      push_write <= 1'b0;
+    else
+      push_write <= push_valid;
+    push_words <= push_found ? slot_hit : free_onehot;
+    push_join <= push_found;
+    push_write_dci <= push_dci;
+    push_write_function <= push_function;
+    push_write_guest <= push_guest_slot;
+  end
+
+  assign write = push_write ? push_words : (remove_go ? slot_hit : '0);
+  assign set_bits = push_write ? (31'(1) << (push_write_dci - 5'd1)) : '0;
   assign remove_bits = 31'(1) << (held_dci - 5'd1);
-  assign keep_bits = push_valid ? {31{push_found}} : ~remove_bits;
+  assign keep_bits = push_write ? {31{push_join}} : ~remove_bits;
+  assign write_function = push_write ? push_write_function : held_function;
+  assign write_guest = push_write ? push_write_guest : held_guest;
 
   // A new word starts from the pushed DCI alone, so a freed word's old mask needs no clearing. A write into a
   // word that the comparator matched writes the owner that the word already holds, so owner and mask share one
@@ -149,8 +172,8 @@ module restart_pool #(
 
     always_ff @(posedge word_clock) begin
       word_mask <= set_bits | (word_mask & keep_bits);
-      word_function <= compare_function;
-      word_guest <= compare_guest;
+      word_function <= write_function;
+      word_guest <= write_guest;
     end
 
     assign mask[w] = word_mask;
@@ -273,7 +296,7 @@ module restart_pool #(
   logic                         search_go;
 
   assign request_groups = PADDED'(function_match);
-  assign search_go = (pick_state == PICK_SEARCH) & ~push_valid & ~held_valid & ~kill_valid;
+  assign search_go = (pick_state == PICK_SEARCH) & ~push_valid & ~push_write & ~held_valid & ~kill_valid;
 
   for (genvar p = 0; p < GROUP; p++) begin : g_above
     assign above_last[p] = ~search_first | (4'(p) > last_position);
@@ -309,7 +332,7 @@ module restart_pool #(
   );
 
   // The word is taken in a cycle without a let-go or a removal, so no change to it is lost
-  assign take = (pick_state == PICK_READ) & ~push_valid & ~held_valid & ~pick_fenced;
+  assign take = (pick_state == PICK_READ) & ~push_valid & ~push_write & ~held_valid & ~pick_fenced;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -499,6 +522,7 @@ module restart_pool #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(allocate && !free_any)) else $error("no free word for a let-go endpoint");
+      assert (!(push_valid && push_write)) else $error("let-go endpoints in two cycles in a row");
     end
   end
 
