@@ -198,29 +198,41 @@ module restart_pool #(
   end
 
   // FENCE CLEAR
-  // Each fenced function has its words freed once, one function a cycle
-  logic [N-1:0] killed;
-  logic [N-1:0] kill_pick;
-  logic [WORDS-1:0] kill;
+  // Each fenced function has its words freed once, one function a cycle. The function to clear is registered, so
+  // the fence does not reach the comparators in its own cycle.
+  logic [N-1:0]             killed;
+  logic [N-1:0]             kill_request;
+  logic [N-1:0]             kill_pick;
+  logic [FUNCTION_BITS-1:0] kill_pick_function;
+  logic [N-1:0]             kill_onehot;
+  logic [WORDS-1:0]         kill;
+
+  assign kill_request = fenced & ~killed & ~(kill_go ? kill_onehot : '0);
 
   priority_pick #(.WIDTH(N)) u_kill_pick (
-    .request (fenced & ~killed),
+    .request (kill_request),
     .grant   (kill_pick),
-    .any     (kill_valid)
+    .any     ()
   );
 
   onehot_encode #(.WIDTH(N), .INDEX_BITS(FUNCTION_BITS)) u_kill_function (
     .onehot (kill_pick),
-    .index  (kill_function)
+    .index  (kill_pick_function)
   );
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       killed <= '0;
-    else
-      killed <= fenced & (killed | (kill_go ? kill_pick : '0));
+      kill_onehot <= '0;
+      kill_function <= '0;
+    end else begin
+      killed <= fenced & (killed | (kill_go ? kill_onehot : '0));
+      kill_onehot <= kill_pick;
+      kill_function <= kill_pick_function;
+    end
   end
 
+  assign kill_valid = |(kill_onehot & fenced & ~killed);
   assign kill = kill_go ? function_match : '0;
 
   // SEARCH
