@@ -253,8 +253,8 @@ FIFO, write side    16 x 54 storage, pointers and synchronizers                 
 AHB slave           54 input, 34 output, phase and handshake registers                  130
 FIFO read, regs     configuration bus 49, pointers, read data return                    110
 Doorbell            queues 16 x 2 x 12, bitmap 1,024, its start 16 x 6, FN_DROPPED      1,900
-Restart pool        288 x (DCI mask 31, function and guest slot 10), heads              12,800
-                    and last heads 16 x 35, word counts, head picker
+Restart pool        275 x (DCI mask 31, function and guest slot 10, valid), chosen      13,000
+                    word 275, taken words 16 x 37, word counts, search and head state
 Arbiter             16 x 12 weight, credit, fence and fault, pick state                 240
 Ring table          128 x (fetch address 60, key 11, state 19), yield turn 16 x 8       11,650
 Prefetch, other     write buffer 4 x 137, fetch issue                                   630
@@ -267,10 +267,10 @@ Event               tag table 64 x 73, free tags, interrupters 64 x 26,         
 Completion port     2 x 97                                                              195
 AXI master          port registers 453, tracker 40 x 17, write path                     1,610
 Resets, walk        synchronizers, handshake, row counter                               30
-Total                                                                                   41,860
+Total                                                                                   42,060
 ==================  ==================================================================  ======
 
-That is about 41,900 flops, 1,015 of them on ``clk_fabric``. The ring state is the cycle state for fetch and for
+That is about 42,100 flops, 1,015 of them on ``clk_fabric``. The ring state is the cycle state for fetch and for
 delivery, the TRB count, read pointer, four slot flags, pending, doorbell-seen, epoch, active, fetches outstanding,
 fill wait and yield. No address is kept per prefetched TRB, because the Link rule under TRB prefetch lets the fetch
 pointer give it. A second 60-bit pointer a ring would have added 7,680 flops (2,800 um2).

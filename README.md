@@ -45,29 +45,35 @@ d275fd4 on, such endpoints wait in a restart pool instead. The nine-entry lists 
 in the allocation queue or under a slot's scan bit and then filled, which stopped every yield, and their size
 bounded the endpoints that took turns, so with more than 16 endpoints of a function with work some got nothing
 while software kept the others fed. The pool keeps one DCI mask for each guest slot with endpoints let go, enough
-for every mapped slot, and takes an endpoint only when it waits nowhere else (runs/restart_pool.rst).
+for every mapped slot, and takes an endpoint only when it waits nowhere else (runs/restart_pool.rst). At f2c1860,
+23f803d and 86c0703 the pool was rebuilt around one owner comparator per word and a word taken whole by its
+function, which cut its logic from about 106,000 cells to about 44,000; its 13,000 flops remain
+(runs/lean_restart_pool.rst).
 
-The last finished layout is that of b396ebb (runs/fair_offer_run.rst). The RTL of 87e0a84 was synthesized,
-placed, given its clock tree and globally routed (runs/ring_sharing.rst). The present RTL, whose last change is
-38aa538, has been synthesized and placed (runs/restart_pool.rst); it has not been through the clock tree, routing
-or sign-off.
+The last finished layout is that of b396ebb (runs/fair_offer_run.rst). It has no ring sharing: while a guest keeps
+the eight rings of a function streaming, the function's other endpoints with TRBs written and rung get nothing, so
+that layout does not serve the case that the restart pool mends. The RTL of 87e0a84 was synthesized, placed, given
+its clock tree and globally routed (runs/ring_sharing.rst). The present RTL, whose last change is 86c0703, has been
+synthesized and placed (runs/lean_restart_pool.rst); its clock tree and global routing are under way, and it has
+not been through detailed routing, the ECO stage or sign-off.
 
 ## Targets and results
 
 Layout, sign-off, power, IR and goal figures come from the clean build of b396ebb and `make signoff` of c85549d
 (runs/fair_offer_run.rst). Figures of the RTL of 87e0a84 (synthesis, placement, tree, global routing) come from
-the build and runs of runs/ring_sharing.rst. Figures of the present RTL (38aa538) come from runs/restart_pool.rst,
-sign-off `bench` and `coverage` of 680204f and the CI run of ccf87d3 (Building and testing), and are named as
+the build and runs of runs/ring_sharing.rst. Figures of the present RTL (86c0703) come from runs/lean_restart_pool.rst
+and the CI run named in Building and testing, figures of 38aa538 from runs/restart_pool.rst, sign-off `bench` and
+`coverage` of 680204f and the CI run of ccf87d3, and are named as
 such. The sustained descriptor rate comes from a measurement on the RTL of b396ebb and the bench of
 a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints); the RTL of 87e0a84 placed at -85.9 ps with 1,229 failing endpoints, and the first form of the change (9921416) at -57.9 ps with 789 (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints); the RTL of 87e0a84 placed at -85.9 ps with 1,229 failing endpoints, the first form of the change (9921416) at -57.9 ps with 789, and the present RTL (86c0703) at -213.7 ps with 6,167 (-230.9 ns in all) (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst, runs/lean_restart_pool.rst |
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +857.0 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/fair_offer_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree stopped at -4.6 ps (12,723 buffers); in sign-off -79.3 ps at FF on 4,928 endpoints (u_event.s4_guest_slot to the event queue), -62.9 ps at TT (2,307) and -56.0 ps at SS (200), after one routing pass with no repair (open) | runs/fair_offer_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685, and the present RTL to 301,109 with 49,830 registers, about 12,800 of them and most of the added logic in the restart pool (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst |
-| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database of b396ebb and 73.0% at placement of 38aa538 in the CI of ccf87d3 (open) | runs/fair_offer_run.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685 with 38,967 registers, 38aa538 to 301,109, and the present RTL (86c0703) to 262,706 with 50,039 registers, about 13,000 of them in the restart pool (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst, runs/lean_restart_pool.rst |
+| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database of b396ebb, 56.1% at placement of 87e0a84, 73.0% at placement of 38aa538 in the CI of ccf87d3 and 65.4% at placement of 86c0703 (open) | runs/fair_offer_run.rst, runs/lean_restart_pool.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database) | runs/fair_offer_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 695 global-routing overflow, 244,423 violations after one detailed-routing pass (open) | runs/fair_offer_run.rst |
 | SLVT share | at most 32% of cells | 3.7% after placement, 6.6% routed (17,064 of 257,829 cells) | runs/fair_offer_run.rst |
@@ -90,7 +96,8 @@ Closed:
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
 - RTL freeze at 5f8cc21, the change of 65faff3 for the seven defects above, that of 8a5c6ea for the hit latency,
   that of b396ebb for the starved doorbell and the IMODC reload, those of 9921416 and 87e0a84 for the endpoints
-  waiting for a ring, and those of d275fd4, e358a79 and 38aa538 for the restart pool. Each has a bench test that fails on the RTL before the change and passes after it, except
+  waiting for a ring, those of d275fd4, e358a79 and 38aa538 for the restart pool, and those of f2c1860, 23f803d and 86c0703 for its
+  lean form. Each has a bench test that fails on the RTL before the change and passes after it, except
   the reset handshake's decode, whose glitch a zero-delay simulation cannot show (sign-off `crossings` passes 9 of 9
   on the final database of b396ebb with the new flops named), and the two faults of the stopped scan mended at
   87e0a84, which were found by reading the RTL and which no run shows. Later RTL changes need a reason from a report, a review or a
@@ -174,11 +181,11 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: 38aa538 synthesizes to 301,109 cells and places in `make ci` of ccf87d3 at -300.9 ps
-  with 5,723 failing endpoints (-228.6 ns in all) and 73% utilization. The worst paths are new: the doorbell's
-  search of the restart pool into the pending register (-300.9 ps) and the pool's word pick (-264.8 ps), then the
-  event unit's moderation and W paths (-177 ps) as before (runs/restart_pool.rst). Its clock tree, routing, ECO and
-  sign-off have not been run. 87e0a84 had placed at -85.9 ps with 1,229 failing endpoints and reached global
+- Layout of the current RTL: 86c0703 synthesizes to 262,706 cells and places at -213.7 ps with 6,167 failing
+  endpoints (-230.9 ns in all) and 65.4% utilization, against -300.9 ps and 73% for 38aa538. The worst paths are
+  the FN_DROPPED counters' address decode (-213.7 ps), the fence flags into the pool's picker (-169.8 ps), the
+  completion buffer into the event unit (-129.2 ps) and the lookup engine (-128.2 ps) (runs/lean_restart_pool.rst).
+  Its clock tree and global routing were started; detailed routing, ECO and sign-off have not been run. 87e0a84 had placed at -85.9 ps with 1,229 failing endpoints and reached global
   routing with 617 overflow and -332.6 ps after its repair (runs/ring_sharing.rst). The last finished
   layout is that of b396ebb, which went through the flow of 65faff3 with one unrepaired pass of detailed
   routing. Placement gave -62.5 ps with 619 failing endpoints, the tree -68.6 ps (hold repair stopped at
@@ -208,12 +215,15 @@ project's scripts:
   against 2.4%, worst at the tag file u_ctx_cache.u_tags, on the grid with the doubled M8 and M9 straps (8f9c3cf).
   The run of 65faff3 gave 3.67% and 3.24%. Both rest on the assumed SRAM power.
 - Outline: the final database of b396ebb fills 56.7% of the core, over the floorplan check's bound of 56%, and the
-  placement of 38aa538 73.0% of the same fixed core (CI of ccf87d3), mostly for the restart pool.
+  placement of 86c0703 65.4% of the same fixed core, mostly for the restart pool's flops. The pool must keep every
+  endpoint of every mapped guest slot, at least 256 x 31 bits, and none of the ten SRAMs has room for them
+  (runs/lean_restart_pool.rst).
 - Size: 202,026 cells as sign-off counts them in the run of b396ebb (202,353 after the flow's synthesis),
   against 150,000 allowed. The 36,666 registers (the plan estimated 16,000) and the 64- and 128-way read
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
-  stays at 16.
+  stays at 16. The present RTL (86c0703) synthesizes to 262,706 cells with 50,039 registers, the restart pool's
+  13,000 flops and 44,000 cells of its logic among them.
 - Mutants: 23 of 30 over all modules and 20 of 20 in control logic in `make ci` of ccf87d3, against 26 and 14
   needed, listed under `alshain_xhci:mutants:all` in signoff/pending. Three survivors are in the restart pool: bit
   154 of the word pick's prefix and the read port's select of word 219, which no run reaches because none fills
