@@ -98,6 +98,9 @@ Ring sharing, 87e0a84    clock tree    -87.5     -70.4     -18.0   --        -- 
 Ring sharing, 87e0a84    global route  -332.6    -671      -98.5   617       --       --          ring_sharing.rst
 Restart pool, d275fd4    placement     -635.6    -686.8    --      --        --       --          restart_pool.rst
 CI of ccf87d3            placement     -300.9    -228.6    --      --        --       61,833      restart_pool.rst
+Lean pool, f2c1860       placement     -267.8    -1,788    --      --        --       55,259      lean_restart_pool.rst
+Write registered, 23f80  placement     -220.6    -235.2    --      --        --       55,283      lean_restart_pool.rst
+Fence registered, 86c07  placement     -213.7    -230.9    --      --        --       55,409      lean_restart_pool.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after

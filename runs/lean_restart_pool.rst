@@ -76,6 +76,28 @@ the fence flags' 9,289 paths into the pool were most of the failing endpoints. T
 prefetch unit's and the lookup's own, which placed at -62.5 ps on b396ebb and -85.9 ps on 87e0a84 in a core
 filled to 53% and 56%; they lose most on wire length in the fuller core.
 
+The two fixes, each placed from its own synthesis with the same flow:
+
+======================  =========  ===========  =======  =======  ==============================================
+RTL                     WNS (ps)   TNS (ns)     Failing  Util.    Worst path
+======================  =========  ===========  =======  =======  ==============================================
+f2c1860                 -267.8     -1,788.4     13,976   65%      prefetch ring_eligible to slot_state
+23f803d                 -220.6     -235.2       4,596    65%      u_arbiter.fenced[3] to a pool word count
+86c0703                 -213.7     -230.9       6,167    65.4%    u_regs.doorbell_cfg_address to FN_DROPPED
+======================  =========  ===========  =======  =======  ==============================================
+
+On 86c0703 the paths by unit pair begin::
+
+    u_regs      -> u_doorbell   154   -213.7  doorbell_cfg_address[11] -> g_dropped[6].count[15]
+    u_arbiter   -> u_doorbell   581   -169.8  fenced[4] -> u_restart_pool.read_position[11]
+    u_cpl_in    -> u_event      107   -129.2  u_buffer.read_pointer[0] -> tag_free_count[4]
+    u_lookup    -> u_lookup     107   -128.2  engine_doorbell_ring[0] -> alloc_start_guest_slot[4]
+
+The fence still reaches the picker's registers through the search's abort, and the picker's read of the word
+found into a taken word is at -95.0 ps. The floorplan check on the placed database of 86c0703 passes 8 of 9 items,
+with the outline open at 65.4% and local density passing (57.5% in the 83 bins of padded registers against 62.7%
+over the free core).
+
 Mutants
 -------
 
