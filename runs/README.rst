@@ -101,6 +101,8 @@ CI of ccf87d3            placement     -300.9    -228.6    --      --        -- 
 Lean pool, f2c1860       placement     -267.8    -1,788    --      --        --       55,259      lean_restart_pool.rst
 Write registered, 23f80  placement     -220.6    -235.2    --      --        --       55,283      lean_restart_pool.rst
 Fence registered, 86c07  placement     -213.7    -230.9    --      --        --       55,409      lean_restart_pool.rst
+Fence registered, 86c07  clock tree    -186.9    -901.0    --      --        --       --          lean_restart_pool.rst
+Fence registered, 86c07  global route  -1,010.6  -4,900    -215.7  6,812     --       --          lean_restart_pool.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after
@@ -134,3 +136,6 @@ figures in the row are from that repeat (237,313 placed cells, SLVT 2.5%, 42.6% 
 
 runs/descriptor_rate.rst is a bench measurement rather than a run of the flow: the descriptor rate that the block
 sustains on the rings of ``+test=virus``, taken with the probe of runs/descriptor_rate.patch.
+
+The global-route row of 86c0703 gives the slack before the stage's repair, which had not ended when the figures
+were taken, and the hold figure is the worst hold slack before that repair.

@@ -98,6 +98,24 @@ found into a taken word is at -95.0 ps. The floorplan check on the placed databa
 with the outline open at 65.4% and local density passing (57.5% in the 83 bins of padded registers against 62.7%
 over the free core).
 
+Clock tree and global routing of 86c0703
+----------------------------------------
+
+``make grt`` (8 threads) took the placed database of 86c0703 through the tree in 38 minutes (7.2 GB peak)::
+
+    clock            wns_ps       tns_ps    failing
+    clk_core         -186.9    -901006.5      13167
+    clock        corner   sinks    min_ps   mean_ps    max_ps   skew_ps
+    clk_core     slow     49173     385.7     491.1     549.2     163.5
+
+Hold repair inserted 9,498 buffers and stopped short of its margin (RSZ-0064). Global routing left 6,812 overflow
+(14 horizontal and 15 vertical at worst), against 695 for b396ebb and 617 for 87e0a84, with 57.3% of the routing
+resources used; before its repair the routes gave -1,010.6 ps of setup and -215.7 ps of hold, with 2,955 slew and
+capacitance violations. The repair was still running when these figures were taken, so the stage has no final
+figure here, and detailed routing, the ECO stage, sign-off and the IR analysis were not run on this RTL. The extra
+flops of the pool fill the core to 65% where the outline was sized for 56%, and the overflow shows that the fixed
+outline cannot route them as the design stands.
+
 Mutants
 -------
 
@@ -118,4 +136,7 @@ Bench time
 
 The model runs at 2.5 to 3.2 us of simulated time a second on the new RTL, against 3.5 to 4.1 on 87e0a84 and 1.9
 to 2.3 on 38aa538, in local builds of the bench with 4 to 8 runs side by side. ``+test=virus`` simulates 125 us
-on every RTL, and took 47 to 51 s against 35.6 s on 87e0a84.
+on every RTL, and took 47 to 51 s against 35.6 s on 87e0a84. Sign-off ``bench`` of 249ab8f (RTL of 86c0703)
+passed 16 of 16 and reports 92 s for the twelve runs, against 182 s for 38aa538 and 79 s for 87e0a84, with
+``+test=virus`` at doorbell_rate 1.0, descriptor_rate 0.9821, trb_fetch_rate 1.0 and hit_latency 9 on the
+sign-off seed, as before the pool.

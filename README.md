@@ -84,9 +84,9 @@ a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their c
 | doorbell_rate | >= 1.0 per fabric cycle | 1.0000 | `+test=virus` |
 | descriptor_rate | >= 1.0 per core cycle | 0.956 sustained (0.9558 to 0.9568 over eight seeds) on 64 rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead, with reads answered after 64 core cycles and IMODI 16 to 31; set by the ring shape, memory latency and the interrupters' intervals, while writing 8 to 62 TRBs ahead changed it by no more than the seeds' spread (specification, section Throughput). `+test=virus` prints 0.9821, because its window opens as the doorbells resume after a pause and counts TRBs fetched in the pause (open) | runs/descriptor_rate.rst, `+test=virus` |
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
-| hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb, and sign-off `bench` of 680204f); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
+| hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb, sign-off `bench` of 680204f and of 249ab8f, RTL of 86c0703); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
 | Coverage | 90% of lines and branches | 98.1% of lines and 97.7% of branches in sign-off `coverage` of ccf87d3 and of 680204f (RTL of 38aa538), with every line and branch of the restart pool covered; the same for 87e0a84 and 48cb7b6, 97.7% and 96.8% for b396ebb | runs/restart_pool.rst, runs/fair_offer_run.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 76.7% (23 of 30) and 100% (20 of 20) in `make ci` of ccf87d3, with three survivors in the restart pool and one in function 0's yield pick (open); 83.3% and 90% for 87e0a84, 90% (27 of 30) and 100% for b396ebb | runs/restart_pool.rst, runs/fair_offer_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) over all modules in `signoff run --only mutants` of f2c1860, with one survivor in the restart pool and one in function 0's yield pick (open); 76.7% and 100% in `make ci` of ccf87d3 (38aa538); 83.3% and 90% for 87e0a84, 90% (27 of 30) and 100% for b396ebb | runs/lean_restart_pool.rst, runs/fair_offer_run.rst |
 | Gate-level simulation | bench on the synthesized and final netlists | every run passes on both netlists from four start states in sign-off (48 runs each); 24 of 24 items in `signoff run --only gatesim` once the pending row was removed | runs/fair_offer_run.rst |
 
 ## Status
@@ -224,15 +224,15 @@ project's scripts:
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
   stays at 16. The present RTL (86c0703) synthesizes to 262,706 cells with 50,039 registers, the restart pool's
   13,000 flops and 44,000 cells of its logic among them.
-- Mutants: 23 of 30 over all modules and 20 of 20 in control logic in `make ci` of ccf87d3, against 26 and 14
-  needed, listed under `alshain_xhci:mutants:all` in signoff/pending. Three survivors are in the restart pool: bit
-  154 of the word pick's prefix and the read port's select of word 219, which no run reaches because none fills
-  more than a few dozen words, and a bit of function 13's word count stuck at 1, which only makes the function yield
-  when nothing waits, a needless let-go that no check catches. A bit of function 0's yield pick survives as it did
-  on 87e0a84, although every function now shares its rings in `+test=ring_order`. The older survivors (sign-off of
+- Mutants: 25 of 30 over all modules in `signoff run --only mutants` of f2c1860 with the bench of 77de4df, against
+  26 needed, listed under `alshain_xhci:mutants:all` in signoff/pending. The draw changed with the lean restart pool.
+  One survivor is in the pool, a bit of the keep mask of word 100, which no run reaches because none holds more than
+  a few dozen words. A bit of function 0's yield pick survives as it did on 87e0a84 and 38aa538: it only makes the
+  function yield when nothing waits, a needless let-go that no check catches. The older survivors (sign-off of
   c85549d and CI of bab6aee) are a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and
   the interrupter SRAM's enable stuck at 1. doc/verification.rst gives the reasons for those, read from the RTL
-  rather than proved.
+  rather than proved. A run that holds endpoints of more than 100 guest slots in the pool at once, and a check that
+  no ring is let go while no other endpoint of its function waits, are not yet in the bench.
 - descriptor_rate: the block sustains 0.956 descriptors a core cycle (0.9558 to 0.9568 over eight seeds) on 64
   rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead of the last descriptor, with
   reads answered after 64 core cycles, IMODI 16 to 31 and completions 12 cycles after their descriptors
@@ -255,12 +255,16 @@ It runs `signoff run signoff/alshain_xhci.toml --only lock,design,bench,mutants`
 generated power sources check, `signoff run --early` on the placed database and the floorplan and scan check. The
 floorplan check reports a failed item whose name is a key of signoff/pending as open and does not fail on it, as
 for `outline` now; any other failed item fails the run. The sign-off command reports the
-mutant miss as open under its pending row in the same way. It passed on a clean checkout of ccf87d3 with an empty
-HOME in 115 minutes with 8 threads: bench 16 of 16 (the twelve runs took 182 s together, over the 40 s that
-the sign-off command asks for, since ``ring_order`` now holds the ring sharing phases and takes 54 to 59 s alone),
-mutants open at 23 of 30 and 20 of 20 (1,540 s), placement at -300.9 ps with 5,723 failing endpoints, the early sign-off 4 passed,
-and the floorplan check 8 of 9 with the outline open (73.0%); local density now passes (67.7% in the bins of
-padded registers against 72.0% over the free core). The CI of 48cb7b6 (RTL of 87e0a84) took 63 minutes, with 79 s of bench runs.
+mutant miss as open under its pending row in the same way.
+
+Sign-off `lock`, `design` and `bench` of 249ab8f (RTL of 86c0703) pass: bench 16 of 16, with the twelve runs taking
+92 s together (182 s on 38aa538 and 79 s on 87e0a84, against the 40 s that the sign-off command asks for), and
+`+test=virus` prints doorbell_rate 1.0, descriptor_rate 0.9821, trb_fetch_rate 1.0 and hit_latency 9. `make ci`
+of 249ab8f on a clean checkout with an empty HOME had not finished when these figures were written. The last
+finished CI is that of ccf87d3 (RTL of 38aa538), which passed in 115 minutes with 8 threads: bench 16 of 16,
+mutants open at 23 of 30 and 20 of 20 (1,540 s), placement at -300.9 ps with 5,723 failing endpoints, the early
+sign-off 4 passed, and the floorplan check 8 of 9 with the outline open (73.0%). The CI of 48cb7b6 (RTL of
+87e0a84) took 63 minutes, with 79 s of bench runs.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
