@@ -52,7 +52,9 @@ module restart_pool #(
 
   // OWNER COMPARE
   // One comparator a word serves the let-go, the removal of a queued endpoint, the fence clear and the search, in
-  // that order of priority. Each waits while one before it uses the comparator.
+  // that order of priority. Each waits while one before it uses the comparator. The removal, the fence clear and
+  // the search also wait in the cycle that writes a let-go's word, because the comparator still sees the word's
+  // earlier owner in that cycle.
   logic                     held_valid;
   logic [FUNCTION_BITS-1:0] held_function;
   logic [GUEST_BITS-1:0]    held_guest;
@@ -71,7 +73,7 @@ module restart_pool #(
                           : pick_function;
   assign compare_guest = push_valid ? push_guest_slot : held_guest;
   assign remove_go = held_valid & ~push_valid & ~push_write;
-  assign kill_go = kill_valid & ~push_valid & ~held_valid;
+  assign kill_go = kill_valid & ~push_valid & ~push_write & ~held_valid;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_match
     assign function_match[w] = valid[w] & (owner_function[w] == compare_function);
@@ -535,6 +537,7 @@ module restart_pool #(
     if (!reset) begin
       assert (!(allocate && !free_any)) else $error("no free word for a let-go endpoint");
       assert (!(push_valid && push_write)) else $error("let-go endpoints in two cycles in a row");
+      assert (!(push_write && (remove_go || kill_go || search_go))) else $error("owner compare while a word is written");
     end
   end
 
