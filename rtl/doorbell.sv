@@ -538,12 +538,9 @@ module doorbell #(
 
   // DROPPED DOORBELLS
   logic [N-1:0][15:0] dropped;
-  logic [15:0]        dropped_next;
   logic               dropped_access;
 
-  assign dropped_next = dropped[doorbell_function] + 16'd1;
-
-  // Each function checks its own count for saturation, so the gate enable needs no select on the function number
+  // Each counter adds to its own count, so the doorbell's function number reaches only the gate enables
   for (genvar f = 0; f < N; f++) begin : g_dropped
     logic        dropped_clock;
     logic [15:0] count;
@@ -563,7 +560,7 @@ module doorbell #(
       if (reset)
         count <= '0;
       else
-        count <= dropped_next;
+        count <= count + 16'd1;
     end
 
     assign dropped[f] = count;

@@ -59,6 +59,7 @@ module restart_pool #(
   logic [FUNCTION_BITS-1:0] held_function;
   logic [GUEST_BITS-1:0]    held_guest;
   logic [4:0]               held_dci;
+  logic                     kill_slot;
   logic                     kill_valid;
   logic [FUNCTION_BITS-1:0] kill_function;
   logic [FUNCTION_BITS-1:0] pick_function;
@@ -69,7 +70,7 @@ module restart_pool #(
   logic                     remove_go;
   logic                     kill_go;
 
-  assign compare_function = push_valid ? push_function : held_valid ? held_function : kill_valid ? kill_function
+  assign compare_function = push_valid ? push_function : held_valid ? held_function : kill_slot ? kill_function
                           : pick_function;
   assign compare_guest = push_valid ? push_guest_slot : held_guest;
   assign remove_go = held_valid & ~push_valid & ~push_write;
@@ -234,7 +235,11 @@ module restart_pool #(
     end
   end
 
-  assign kill_valid = |(kill_onehot & fenced & ~killed);
+  // The comparator is given to a clear from the clear's own registers, so the fence flags, which come from the
+  // arbiter, do not reach the comparators and the search. A clear whose fence has just ended holds the search
+  // for that cycle and frees nothing.
+  assign kill_slot = |(kill_onehot & ~killed);
+  assign kill_valid = kill_slot & |(kill_onehot & fenced);
   assign kill = kill_go ? function_match : '0;
 
   // SEARCH
@@ -310,7 +315,7 @@ module restart_pool #(
   logic                         search_go;
 
   assign request_groups = PADDED'(function_match);
-  assign search_go = (pick_state == PICK_SEARCH) & ~push_valid & ~push_write & ~held_valid & ~kill_valid;
+  assign search_go = (pick_state == PICK_SEARCH) & ~push_valid & ~push_write & ~held_valid & ~kill_slot;
 
   for (genvar p = 0; p < GROUP; p++) begin : g_above
     assign above_last[p] = ~search_first | (4'(p) > last_position);
