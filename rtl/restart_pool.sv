@@ -413,11 +413,13 @@ module restart_pool #(
       valid <= (valid | (allocate ? free_onehot : '0)) & ~(take ? read_select : '0) & ~kill;
   end
 
+  // A new word is counted in the cycle that writes it, so the let-go's search does not reach the counts. The
+  // picker, the counts' only reader, could not search the word before that cycle anyway.
   for (genvar f = 0; f < N; f++) begin : g_count
     logic added;
     logic removed;
 
-    assign added = allocate & (push_function == FUNCTION_BITS'(f));
+    assign added = push_write & ~push_join & (push_write_function == FUNCTION_BITS'(f));
     assign removed = take & pick_onehot[f];
 
     always_ff @(posedge clk) begin
