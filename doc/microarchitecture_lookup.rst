@@ -302,7 +302,10 @@ or at or after the step of a running scan of its slot. An endpoint with work the
 The restart pool holds one 31-bit DCI mask per guest slot with endpoints in it, tagged with the function and guest
 slot, in 256 + N + 3 words (275 at N = 16). An endpoint sets its DCI in its slot's word, or takes the lowest free
 word. One owner comparator per word serves, in this order, the let-go's search for its slot's word, the removal
-of a queued endpoint (below), the clearing of a fenced function's words and the picker's search. Every guest slot
+of a queued endpoint (below), the clearing of a fenced function's words and the picker's search. The let-go's word
+is chosen in the cycle of the push and written in the next. The other three users wait in that cycle, because the
+comparator still holds the word's earlier owner until the write, and a clear that took it would free a word that
+has just passed to another function. Every guest slot
 with work is mapped, and no two mapped guest slots share one of the 256 physical slots, so at most 256 words are in
 use. Because free words are taken lowest first, one of the top N + 3 words is in use only after more than 256 were
 in use at once. A yield starts only while all of them are free, which leaves a word for the let-go that each
