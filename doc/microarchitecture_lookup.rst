@@ -305,7 +305,9 @@ word. One owner comparator per word serves, in this order, the let-go's search f
 of a queued endpoint (below), the clearing of a fenced function's words and the picker's search. The let-go's word
 is chosen in the cycle of the push and written in the next. The other three users wait in that cycle, because the
 comparator still holds the word's earlier owner until the write, and a clear that took it would free a word that
-has just passed to another function. Every guest slot
+has just passed to another function. A new word is counted for its function in that write cycle too. The clear
+takes the comparator while its own registers hold a fenced function not yet cleared, and the fence flags decide
+only whether it frees words, so they do not reach the comparators. Every guest slot
 with work is mapped, and no two mapped guest slots share one of the 256 physical slots, so at most 256 words are in
 use. Because free words are taken lowest first, one of the top N + 3 words is in use only after more than 256 were
 in use at once. A yield starts only while all of them are free, which leaves a word for the let-go that each
