@@ -314,8 +314,10 @@ in use at once. A yield starts only while all of them are free, which leaves a w
 function can have under way.
 
 A function with words in the pool and no taken word has a small picker search its next word after the last one it
-took, sixteen words a cycle, wrapping round. The word found is read into the function's taken word and freed in
-the pool. The function's head is the lowest DCI of its taken word, and it stays there until the engine has found its
+took, sixteen words every two cycles, wrapping round. A group's matches are registered in one cycle and picked
+among in the next, so the comparators and the pick do not share a cycle. A match stays a word of the function until
+it is taken, unless a fence of the function clears it, and that fence also ends the search. The word found is read
+into the function's taken word and freed in the pool. The function's head is the lowest DCI of its taken word, and it stays there until the engine has found its
 ring or started its allocation, so every DCI of the word is started once, in turn, before the function takes its
 next word. Every endpoint in the pool thus becomes head in turn, whatever the number of endpoints that wait. The head
 is started by its own guest slot and DCI, so no other context is read. A doorbell to an endpoint in its function's

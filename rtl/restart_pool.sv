@@ -243,11 +243,15 @@ module restart_pool #(
   assign kill = kill_go ? function_match : '0;
 
   // SEARCH
-  // A function without a taken word searches its next word after the last one taken, a group of sixteen words a
-  // cycle, wrapping round. The group of the last word is looked at again last, for the words at or below it.
+  // A function without a taken word searches its next word after the last one taken, a group of sixteen words
+  // every two cycles, wrapping round. The group of the last word is looked at again last, for the words at or
+  // below it. The group's matches are registered before the pick among them, so the comparators and the pick do
+  // not share a cycle. A match stays a word of the function until the picker takes it, unless a fence clears it,
+  // and the fence also ends the search.
   typedef enum logic [1:0] {
     PICK_IDLE,
     PICK_SEARCH,
+    PICK_CHECK,
     PICK_READ
   } pick_state_t;
 
@@ -308,6 +312,7 @@ module restart_pool #(
   // Group search
   logic [GROUPS-1:0][GROUP-1:0] request_groups;
   logic [GROUP-1:0]             group_request;
+  logic [GROUP-1:0]             group_hits;
   logic [GROUP-1:0]             above_last;
   logic [GROUP-1:0]             position_pick;
   logic                         position_any;
@@ -324,7 +329,7 @@ module restart_pool #(
   assign group_request = request_groups[search_group] & above_last;
 
   priority_pick #(.WIDTH(GROUP)) u_position_pick (
-    .request (group_request),
+    .request (group_hits),
     .grant   (position_pick),
     .any     (position_any)
   );
@@ -378,18 +383,26 @@ module restart_pool #(
           if (pick_fenced) begin
             pick_state <= PICK_IDLE;
           end else if (search_go) begin
-            if (position_any) begin
-              read_group <= GROUPS'(1) << search_group;
-              read_position <= position_pick;
-              read_index <= WORD_BITS'({search_group, position_index});
-              pick_state <= PICK_READ;
-            end else if (search_count == (GROUP_BITS + 1)'(GROUPS)) begin
-              pick_state <= PICK_IDLE;
-            end else begin
-              search_group <= (search_group == GROUP_BITS'(GROUPS - 1)) ? '0 : search_group + 1'b1;
-              search_first <= 1'b0;
-              search_count <= search_count + 1'b1;
-            end
+            group_hits <= group_request;
+            pick_state <= PICK_CHECK;
+          end
+        end
+
+        PICK_CHECK: begin
+          if (pick_fenced) begin
+            pick_state <= PICK_IDLE;
+          end else if (position_any) begin
+            read_group <= GROUPS'(1) << search_group;
+            read_position <= position_pick;
+            read_index <= WORD_BITS'({search_group, position_index});
+            pick_state <= PICK_READ;
+          end else if (search_count == (GROUP_BITS + 1)'(GROUPS)) begin
+            pick_state <= PICK_IDLE;
+          end else begin
+            search_group <= (search_group == GROUP_BITS'(GROUPS - 1)) ? '0 : search_group + 1'b1;
+            search_first <= 1'b0;
+            search_count <= search_count + 1'b1;
+            pick_state <= PICK_SEARCH;
           end
         end
 
