@@ -1948,6 +1948,8 @@ package xhci_runs_pkg;
       contexts_changed_while_fenced();
       let_go_lines_discarded_by_dcba(13);
       drain(4000);
+
+      fence_beside_sharing(6, 7);
     endtask
 
     // DOORBELLS BEHIND QUEUED SLOT_MAP WRITES
@@ -2365,6 +2367,7 @@ package xhci_runs_pkg;
     int          busy_rings [$];
     int          busy_depth [int];             // TRBs not yet delivered below which the guest writes more
     int          busy_batch [int];             // TRBs written then
+    int          busy_batch_top [int];         // largest random batch, when a ring has one
 
     // Every 16 core cycles the guest writes four more TRBs on each busy ring that has fewer than six not yet
     // delivered, and rings it, unless a ring was given other figures. At most 16 AHB writes wait in the queue, and
@@ -2377,6 +2380,8 @@ package xhci_runs_pkg;
           int id = busy_rings[(first + n) % busy_rings.size()];
           int depth = busy_depth.exists(id) ? busy_depth[id] : 6;
           int batch = busy_batch.exists(id) ? busy_batch[id] : 4;
+          if (busy_batch_top.exists(id))
+            batch = $urandom_range(batch, busy_batch_top[id]);
           if (busy_on && ahb_queue.size() < BUSY_QUEUE_LIMIT
               && model.rings[id].produced - model.rings[id].delivered < depth) begin
             model.produce(id, batch);
@@ -3056,6 +3061,7 @@ package xhci_runs_pkg;
         busy_rings = busy_rings.find(id) with (id != ids[i]);
         busy_depth.delete(ids[i]);
         busy_batch.delete(ids[i]);
+        busy_batch_top.delete(ids[i]);
       end
     endtask
 
@@ -3360,6 +3366,237 @@ package xhci_runs_pkg;
       every_function();
       busy_on = 0;
       drain(12000);
+    endtask
+
+    // ==================================================================
+    // FENCE BESIDE SHARING, at the end of fence
+    // Two functions keep 24 endpoints busy each, one a guest slot, so both let rings go in turn and every let-go
+    // takes a restart pool word of its own. A fence clears the fenced function's words, and a cleared word still
+    // names its last owner. A let-go of the other function that is written into such a word in the cycle of a
+    // clear must keep its word, or its endpoint is never started again.
+    //
+    // Free words are taken lowest first. Function a starts first, so its waiting endpoints hold the lowest words,
+    // and function b is started once a has filled them. As b's rings are all taken, and before b lets one go, the
+    // guest stops writing for a and writes FN_FENCE of a as 1, 1, 0 over and over. The first fence clears a's
+    // words, and b's let-gos then take them one after another, each meeting a clear of a in about a third of its
+    // write cycles. Every endpoint of b must then deliver another TRB within FENCE_SHARE_TURNS. The roles are
+    // swapped for a second round, since b's endpoints then wait in the lowest words, and at the end every endpoint
+    // of a must deliver every TRB written and rung.
+    //
+    // Memory answers reads after 2 to 19 core cycles and writes with B 1 to 40 cycles after the last W beat, and
+    // takes AR, AW and W in 70% of cycles. Completions follow descriptors within 60 cycles.
+    localparam int FENCE_SHARE_ENDPOINTS = 24;
+    localparam int FENCE_TOGGLE_CYCLES = 2000;
+    localparam int FENCE_SHARE_QUIET = 2000;
+
+    // An endpoint is given 150 TRBs at its start and 60 to 100 more whenever it has delivered them all, so that
+    // it still has TRBs when its ring is let go. An endpoint waits for at most the 16 others of its function and
+    // its own turn, about 200 core cycles each at these latencies, so FENCE_SHARE_TURNS is 6,000. At the end the
+    // 24 endpoints of a function owe at most 3,600 TRBs, about 4,500 cycles at a descriptor port that is ready
+    // 80% of the time, and FENCE_SHARE_LIMIT adds the turns to that.
+    localparam int FENCE_SHARE_START_TRBS = 150;
+    localparam int FENCE_SHARE_TURNS = 6000;
+    localparam int FENCE_SHARE_LIMIT = 10000;
+
+    function int descriptors_open(int function_number);
+      int count = 0;
+      foreach (model.tag_busy[t])
+        if (model.tag_busy[t] && model.tags[t].function_number == function_number)
+          count++;
+      return count;
+    endfunction
+
+    function int writebacks_in_flight(input int ids [$]);
+      int count = 0;
+      foreach (ids[i])
+        if (model.writebacks_open.exists(model.rings[ids[i]].context_line))
+          count += model.writebacks_open[model.rings[ids[i]].context_line];
+      return count;
+    endfunction
+
+    function int started(input int ids [$], input int fills [$]);
+      int count = 0;
+      foreach (ids[i])
+        if (model.rings[ids[i]].context_fills > fills[i])
+          count++;
+      return count;
+    endfunction
+
+    // A function with endpoints on as many guest slots, each ring two 128-TRB segments
+    task sharing_endpoints(int function_number, int count, output int ids [$]);
+      int first = $urandom_range(63);
+      int slots [$];
+      ids.delete();
+      for (int n = 0; n < count; n++)
+        slots.push_back((first + 5 * n) % SLOTS_PER_FUNCTION);
+      setup_busy_function(function_number, slots);
+      foreach (slots[n]) begin
+        int id = model.add_ring(function_number, slots[n], $urandom_range(1, 31),
+                                $urandom_range(INTERRUPTERS_PER_FUNCTION - 1), 0, 128, 2, 'h800);
+        model.rings[id].random_types = 1;
+        ids.push_back(id);
+      end
+    endtask
+
+    // The guest rings each endpoint with its first TRBs, at most two ahead of their next context read
+    task start_sharing(input int ids [$]);
+      int fills [$];
+      int next = 0;
+      foreach (ids[i])
+        fills.push_back(model.rings[ids[i]].context_fills);
+      while (next < ids.size()) begin
+        if (next - started(ids, fills) < 2) begin
+          start_busy(ids[next], FENCE_SHARE_START_TRBS, 1, 60);
+          busy_batch_top[ids[next]] = 100;
+          next++;
+        end else
+          core_cycles(4);
+      end
+    endtask
+
+    // The first fence of f waits until the write-backs that the block issued before it are answered, because a
+    // write-back that lands after the fence is lifted would move TR dequeue under the model. FN_FENCE of f is then
+    // written 1, 1, 0 whenever fewer than four AHB writes wait. At the end the fence is written once more, and
+    // once the function's descriptors are completed and its write-backs answered, the guest moves TR dequeue of
+    // each context past the TRBs written and lifts the fence. Completions of f are held until then, so that none
+    // meets a fence write.
+    task fence_toggles(string what, int f, input int ids [$], int cycles);
+      longint start;
+      int fences = 1;
+      stop_busy(ids);
+      knobs.desc_ready_percent = 100;
+      knobs.completion_hold[f] = 1;
+      ahb_wait_idle();
+      core_cycles(50);
+      reg_write(FN_FENCE + 4 * f, 1);
+      ahb_wait_idle();
+      start = edge_now();
+      core_cycles(50);
+      while (writebacks_in_flight(ids) != 0 && edge_now() - start < 500)
+        core_cycles(2);
+      start = edge_now();
+      while (edge_now() - start < cycles) begin
+        if (ahb_queue.size() < 4) begin
+          reg_write(FN_FENCE + 4 * f, 1);
+          reg_write(FN_FENCE + 4 * f, 1);
+          reg_write(FN_FENCE + 4 * f, 0);
+          fences++;
+        end
+        @(fabric_tick);
+      end
+      reg_write(FN_FENCE + 4 * f, 1);
+      ahb_wait_idle();
+      core_cycles(100);
+      knobs.completion_hold[f] = 0;
+      knobs.desc_ready_percent = 80;
+      start = edge_now();
+      while ((descriptors_open(f) != 0 || writebacks_in_flight(ids) != 0) && edge_now() - start < 2000)
+        core_cycles(8);
+      if (descriptors_open(f) != 0 || writebacks_in_flight(ids) != 0)
+        fail($sformatf("%s: %0d descriptors without completion and %0d write-backs without B 2000 core cycles after the fence of function %0d",
+                       what, descriptors_open(f), writebacks_in_flight(ids), f));
+      foreach (ids[i])
+        memory_write_line(model.rings[ids[i]].context_line,
+                          context_at(ids[i], memory_read_line(model.rings[ids[i]].context_line),
+                                     model.rings[ids[i]].produced));
+      reg_write(FN_FENCE + 4 * f, 0);
+      reg_check(function_register(f, FN_STATUS));
+      ahb_wait_idle();
+      note($sformatf("%s: %0d fences of function %0d in %0d core cycles", what, fences, f, cycles));
+    endtask
+
+    // Starts the endpoints of b, and fences a over and over from the point at which b holds all its rings
+    task fences_beside_start(string what, int a, input int fenced_ids [$], input int other_ids [$]);
+      int fills [$];
+      foreach (other_ids[i])
+        fills.push_back(model.rings[other_ids[i]].context_fills);
+      fork
+        start_sharing(other_ids);
+        begin
+          while (started(other_ids, fills) < RINGS_PER_FUNCTION)
+            core_cycles(2);
+          fence_toggles(what, a, fenced_ids, FENCE_TOGGLE_CYCLES);
+        end
+      join
+    endtask
+
+    // The endpoint still owes a TRB written before its doorbell
+    function bit still_owes(int id);
+      ring_record ring = model.rings[id];
+      return !ring.frozen && ring.running && ring.doorbell_after_write && model.trb_pending(ring);
+    endfunction
+
+    // Waits until every endpoint listed has delivered every TRB written and rung, and fails for each one that has
+    // not when the block has been idle for FENCE_SHARE_QUIET core cycles or the limit has passed
+    task wait_all_delivered(string what, input int ids [$], int limit);
+      longint start = edge_now();
+      bit done = 0;
+      while (!done && edge_now() - start < limit) begin
+        core_cycles(8);
+        done = 1;
+        foreach (ids[i])
+          if (still_owes(ids[i]))
+            done = 0;
+        if (!done && memory_idle && engine_idle && edge_now() - last_activity > FENCE_SHARE_QUIET)
+          break;
+      end
+      foreach (ids[i])
+        if (still_owes(ids[i]))
+          fail($sformatf("%s: %s never delivered the TRB at %h, written and rung, %0d core cycles after writes stopped, block idle for %0d",
+                         what, endpoint_name(ids[i]), model.rings[ids[i]].dequeue_address, edge_now() - start,
+                         edge_now() - last_activity));
+      if (done)
+        note($sformatf("%s: every endpoint delivered every TRB %0d core cycles after writes stopped", what,
+                       edge_now() - start));
+    endtask
+
+    task fence_beside_sharing(int a, int b);
+      string what = $sformatf("fences of function %0d beside function %0d", a, b);
+      int a_ids [$];
+      int b_ids [$];
+      int all_ids [$];
+      service_wait_t waits [$];
+      longint served [$];
+
+      knobs.read_latency = 2;
+      knobs.read_jitter = 17;
+      knobs.b_delay = 1;
+      knobs.b_jitter = 39;
+      knobs.arready_percent = 70;
+      knobs.awready_percent = 70;
+      knobs.wready_percent = 70;
+      knobs.completion_latency_max = 60;
+      knobs.desc_ready_percent = 80;
+
+      sharing_endpoints(a, FENCE_SHARE_ENDPOINTS, a_ids);
+      sharing_endpoints(b, FENCE_SHARE_ENDPOINTS, b_ids);
+      ahb_wait_idle();
+      busy_on = 1;
+      fork
+        keep_busy();
+      join_none
+
+      // a fills the lowest words, then b starts while a is fenced over and over
+      start_sharing(a_ids);
+      core_cycles(500);
+      fences_beside_start($sformatf("fences of function %0d while function %0d starts", a, b), a, a_ids, b_ids);
+
+      // every endpoint of b gets a ring again
+      foreach (b_ids[i])
+        waits.push_back(owed(b_ids[i], 1, edge_now(), FENCE_SHARE_TURNS));
+      wait_served(what, waits, served, "the fences");
+
+      // the same with the roles swapped: b now waits in the lowest words
+      fences_beside_start($sformatf("fences of function %0d while function %0d starts", b, a), b, b_ids, a_ids);
+
+      // every endpoint of a delivers everything that it was given
+      stop_busy(a_ids);
+      busy_on = 0;
+      ahb_wait_idle();
+      all_ids = {a_ids, b_ids};
+      wait_all_delivered(what, all_ids, FENCE_SHARE_LIMIT);
+      knobs.completion_latency_max = 20;
+      drain(8000);
     endtask
 
     // ==================================================================
