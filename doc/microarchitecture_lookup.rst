@@ -326,9 +326,11 @@ release ends, with a doorbell matched in between compared with the entry on its 
 still in an untaken word is queued, or marks its slot's bitmap bit, as any other, and takes the endpoint out of its
 word a cycle later, so the endpoint waits in one place and does not ask for a second yield. A word left empty stays
 in use until its function takes it, so only a non-empty taken word counts as work waiting for a yield. A newer
-doorbell replaces a removal still waiting for the comparator. An endpoint whose removal was replaced, or whose word
-was taken before the removal, starts from both places. The later start finds its ring, or starts it from its
-context and lets it go again if it has no TRBs.
+doorbell replaces a removal still waiting for the comparator. The picker takes no word in a cycle in which a doorbell
+of its function searches the taken word or asks for a removal, because the search would then miss an endpoint on
+its way into the taken word and the removal would miss it in the pool. An endpoint whose removal was replaced
+starts from both places. The later start finds its ring, or starts it from its context and lets it go again if it
+has no TRBs.
 
 The scan reads go through their own client of the AXI master (``scan_rd_req_*``), one beat each, labelled with the
 DCI. The block writes EP state back as it read it, so memory holds the value the scan needs even when a dirty copy

@@ -498,6 +498,7 @@ module doorbell #(
     .clear_function   (pending_function),
     .clear_guest_slot (pending_guest),
     .clear_dci        (pending_dci),
+    .probe_valid      (doorbell_write),
     .probe_function   (doorbell_function),
     .probe_guest_slot (doorbell_guest),
     .probe_dci        (doorbell_dci),

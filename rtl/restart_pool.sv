@@ -24,6 +24,7 @@ module restart_pool #(
   input  logic [4:0]                               clear_dci,
 
   // SEARCH FOR A DOORBELL
+  input  logic                                     probe_valid,
   input  logic [FUNCTION_BITS-1:0]                 probe_function,
   input  logic [GUEST_BITS-1:0]                    probe_guest_slot,
   input  logic [4:0]                               probe_dci,
@@ -355,8 +356,14 @@ module restart_pool #(
     .result (read_word)
   );
 
-  // The word is taken in a cycle without a let-go or a removal, so no change to it is lost
-  assign take = (pick_state == PICK_READ) & ~push_valid & ~push_write & ~held_valid & ~pick_fenced;
+  // The word is taken in a cycle without a let-go or a removal, so no change to it is lost. It is also not taken
+  // while a doorbell of its function searches the taken word or asks for a removal, because that doorbell would
+  // miss the endpoint in both places and start it a second time.
+  logic doorbell_near;
+
+  assign doorbell_near = (probe_valid & (probe_function == pick_function))
+                       | (clear_valid & (clear_function == pick_function));
+  assign take = (pick_state == PICK_READ) & ~push_valid & ~push_write & ~held_valid & ~pick_fenced & ~doorbell_near;
 
   always_ff @(posedge clk) begin
     if (reset) begin
