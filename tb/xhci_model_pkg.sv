@@ -55,6 +55,18 @@ package xhci_model_pkg;
     int              context_fills;
     int              writebacks;
 
+    // what the ports show of the ring's turns, for the let-go check
+    longint          fill_edge;          // AR of the last two-beat context read
+    longint          hold_start;         // the read that began the present holding of a ring
+    longint          fill_return_edge;   // last beat of the last two-beat context read
+    longint          writeback_edge;     // AW of the last context write-back
+    bit              maybe_pooled;       // a let-go that may have put the endpoint in the restart pool
+    longint          doorbell_edge;
+    longint          rung_address;       // first TRB not written at the last doorbell
+    bit              rung_cycle;
+    bit              involved;
+    int              involved_peak;      // most endpoints of the function involved since hold_start
+
     longint          fetched [longint unsigned];
     longint          barrier_edge;       // last R beat of the ring that held no valid TRB for the ring's lap
     logic [127:0]    received_data [longint unsigned];
@@ -77,6 +89,16 @@ package xhci_model_pkg;
       context_fills = 0;
       writebacks = 0;
       barrier_edge = -1;
+      fill_edge = -1;
+      hold_start = -1;
+      fill_return_edge = -1;
+      writeback_edge = -1;
+      maybe_pooled = 0;
+      doorbell_edge = -1;
+      rung_address = 0;
+      rung_cycle = 0;
+      involved = 0;
+      involved_peak = 0;
     endfunction
 
     function int transfer_slots();
@@ -201,6 +223,17 @@ package xhci_model_pkg;
     longint            latency_worst_doorbell;
     longint            ready_low_edge;
 
+    // let-go check
+    bit                letgo_check_on;
+    int                function_rings [NUM_FUNCTIONS][$];
+    int                involved_count [NUM_FUNCTIONS];
+    longint            scan_edge [int];      // last slot scan read, by function and guest slot
+    longint            unsettled_edge [NUM_FUNCTIONS];
+    longint            fence_change_edge [NUM_FUNCTIONS];
+    longint            remap_edge [NUM_FUNCTIONS];
+    longint            reset_edge;
+    int                letgos_checked;
+
     // descriptor order, for the grant spacing checks
     bit                order_on;
     int                order_functions [$];
@@ -246,6 +279,15 @@ package xhci_model_pkg;
         latency_histogram[b] = 0;
       ready_low_edge = 0;
       order_on = 0;
+      letgo_check_on = 1;
+      foreach (involved_count[f]) begin
+        involved_count[f] = 0;
+        fence_change_edge[f] = -1;
+        remap_edge[f] = -1000000;
+        unsettled_edge[f] = -1000000;
+      end
+      reset_edge = -1;
+      letgos_checked = 0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -291,6 +333,8 @@ package xhci_model_pkg;
         write_link(ring, s, initial_cycle ^ 1'b1);
       rings[ring.id] = ring;
       ring_key[key_of(function_number, guest_slot, dci)] = ring.id;
+      function_rings[function_number].push_back(ring.id);
+      refresh_involved(ring.id);
       return ring.id;
     endfunction
 
@@ -339,6 +383,7 @@ package xhci_model_pkg;
       if (slot == ring.segment_slots[s] - 2)
         write_link(ring, s, cycle);
       ring.doorbell_after_write = 0;
+      refresh_involved(id);
     endfunction
 
     // Guest publishes the next TRBs of a ring in order, rewriting Links lap by lap.
@@ -353,6 +398,7 @@ package xhci_model_pkg;
     function void write_trb(int id, longint unsigned address, logic [127:0] trb);
       memory_write(address, trb);
       rings[id].doorbell_after_write = 0;
+      refresh_involved(id);
     endfunction
 
     // Restart the expectation of a ring from its context in memory (after a reset, a fence release or a context
@@ -372,6 +418,7 @@ package xhci_model_pkg;
       ring.probe_edges.delete();
       ring.probe_reads.delete();
       ring.fetched.delete();
+      refresh_involved(id);
     endfunction
 
     function void sync_function(int function_number);
@@ -482,6 +529,7 @@ package xhci_model_pkg;
       slot_map[entry] = value;
       if (value[31])
         reverse_map[value[7:0]] = entry;
+      remap_edge[entry / SLOTS_PER_FUNCTION] = stamp;
     endfunction
 
     // ------------------------------------------------------------------
@@ -493,6 +541,15 @@ package xhci_model_pkg;
         fault_cause[function_number] = cause;
         fence_edge[function_number] = stamp;
         leftover[function_number] = 0;
+      end
+      // the fence drops the function's rings and restart pool words
+      fence_change_edge[function_number] = stamp;
+      foreach (function_rings[function_number][i]) begin
+        ring_record ring = rings[function_rings[function_number][i]];
+        if (holds_ring(ring))
+          ring.writeback_edge = stamp;
+        ring.maybe_pooled = 0;
+        refresh_involved(ring.id);
       end
       foreach (rings[id])
         if (rings[id].function_number == function_number)
@@ -643,8 +700,10 @@ package xhci_model_pkg;
           int function_number = (offset - 'h1440) / 4;
           if (data[0])
             fence(function_number, 4, stamp + SYNC_EDGES + 3);
-          else if (fenced[function_number])
+          else if (fenced[function_number]) begin
+            fence_change_edge[function_number] = stamp;
             lift_fence(function_number);
+          end
         end
       end
     endfunction
@@ -667,6 +726,19 @@ package xhci_model_pkg;
         return;
       rings[id].awake = 1;
       rings[id].doorbell_after_write = 1;
+      if (!settled(rings[id], stamp))
+        unsettled_edge[function_number] = stamp;
+      rings[id].doorbell_edge = stamp;
+      begin
+        longint unsigned address;
+        bit cycle;
+        int s;
+        int slot;
+        position(id, rings[id].produced, address, cycle, s, slot);
+        rings[id].rung_address = address;
+        rings[id].rung_cycle = cycle;
+      end
+      refresh_involved(id);
       if (latency_on && rings[id].running) begin
         ring_record ring = rings[id];
         interrupter_record state = interrupters[ring.function_number * INTERRUPTERS_PER_FUNCTION
@@ -706,8 +778,18 @@ package xhci_model_pkg;
         fault_cause[f] = 0;
         dropped[f] = 0;
       end
-      foreach (rings[id])
+      reset_edge = core_edges_at(now_ps());
+      scan_edge.delete();
+      foreach (rings[id]) begin
         rings[id].frozen = 1;
+        rings[id].fill_edge = -1;
+        rings[id].hold_start = -1;
+        rings[id].fill_return_edge = -1;
+        rings[id].writeback_edge = -1;
+        rings[id].doorbell_edge = -1;
+        rings[id].maybe_pooled = 0;
+        refresh_involved(id);
+      end
     endfunction
 
     // ------------------------------------------------------------------
@@ -817,6 +899,7 @@ package xhci_model_pkg;
       ring.dequeue_address += 16;
       ring.delivered++;
       ring.last_descriptor_edge = stamp;
+      refresh_involved(id);
       if (producer_on && ring.produce_ahead > 0 && ring.produced < ring.delivered + ring.produce_ahead)
         produce(id, ring.delivered + ring.produce_ahead - ring.produced);
     endfunction
@@ -906,6 +989,10 @@ package xhci_model_pkg;
         id = ring_of_context(line);
         if (id >= 0)
           rings[id].context_fills++;
+        if (beats == 2 && id >= 0)
+          context_read(id, stamp);
+        else if (beats == 1)
+          scan_read(region.owner, address, stamp);
       end else if (region.kind == REGION_MSI_TABLE)
         interrupters[region.owner].table_reads.push_back(stamp);
       if (region.kind == REGION_RING && rings.exists(region.owner))
@@ -935,6 +1022,11 @@ package xhci_model_pkg;
       region_t region = region_of(address);
       if (stale || response != 2'b00)
         return;
+      if (region.kind == REGION_CONTEXT && address[4]) begin
+        int id = ring_of_context(address);
+        if (id >= 0)
+          rings[id].fill_return_edge = stamp;
+      end
       if (region.kind == REGION_RING && rings.exists(region.owner)) begin
         ring_record ring = rings[region.owner];
         ring.received_data[address] = data;
@@ -1031,6 +1123,7 @@ package xhci_model_pkg;
       if (!found)
         fail($sformatf("ring %0d: write-back TR dequeue %h DCS %0d, the ring stands at %h DCS %0d",
                        id, {line[127:68], 4'b0}, line[64], ring.dequeue_address, ring.dequeue_cycle));
+      context_written(id, line, write.first_edge);
     endfunction
 
     function void event_done(write_record write, logic [127:0] data, logic [15:0] strobe);
@@ -1106,6 +1199,175 @@ package xhci_model_pkg;
         if (state.enable)
           state.b_edges.push_back(stamp);
       end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // LET-GO CHECK
+    // A function lets a ring go for another endpoint only while each of its rings holds an endpoint and one more
+    // waits for a ring. Neither the yield nor the restart pool shows at the ports, so an endpoint counts as involved
+    // whenever something can give it a ring or a wait for one: a ring held from its context read to its write-back
+    // or a fence, a doorbell since shortly before its last context read, and for a Running context also TRBs
+    // written and not delivered, a scan of its slot since that read, or a let-go that may have left it in the
+    // restart pool. The last stays counted until a context read that follows no doorbell of the endpoint and no
+    // scan of its slot, because an endpoint started from elsewhere can still wait in the pool. A let-go with
+    // written and rung TRBs left is needless when no more endpoints of the function than it has rings were
+    // involved at any time from the ring's context read on.
+    //
+    // A doorbell that finds its endpoint's ring being allocated is queued all the same, and the queue entry asks
+    // for a yield until the engine finds the ring, which waits for a free ring of the function. Such an entry and
+    // the double starts of the restart pool are waits that no endpoint of ours stands for. A let-go is therefore
+    // judged only when no doorbell of its function came, from UNSETTLED_WINDOW core cycles before the ring's
+    // context read on, to an endpoint other than one whose ring had been active for a while.
+    localparam int DOORBELL_SLACK = 16;
+    localparam int SETTLE_CYCLES = 16;
+    localparam int UNSETTLED_WINDOW = 2000;
+
+    // The endpoint holds a ring whose context read returned SETTLE_CYCLES before the stamp
+    function bit settled(ring_record ring, longint stamp);
+      return holds_ring(ring) && ring.fill_return_edge >= ring.hold_start && ring.fill_return_edge + SETTLE_CYCLES <= stamp;
+    endfunction
+
+    function bit context_running(ring_record ring);
+      logic [127:0] low = memory_read(ring.context_line);
+      return low[2:0] == 3'd1;
+    endfunction
+
+    // TRB at the TR dequeue of the context in memory, for rings that the model no longer follows
+    function bit context_pending(ring_record ring);
+      logic [255:0] line = memory_read_line(ring.context_line);
+      longint unsigned address = {line[127:68], 4'b0};
+      bit cycle = line[64];
+      for (int hop = 0; hop < 4; hop++) begin
+        logic [127:0] trb = memory_read(address);
+        if (trb_type(trb) != TRB_LINK || trb_cycle(trb) != cycle)
+          return trb_cycle(trb) == cycle && is_transfer_type(trb_type(trb));
+        address = {trb[63:4], 4'b0};
+        if (trb[97])
+          cycle ^= 1'b1;
+      end
+      return 0;
+    endfunction
+
+    function longint slot_scan_edge(ring_record ring);
+      int key = ring.function_number * SLOTS_PER_FUNCTION + ring.guest_slot;
+      return scan_edge.exists(key) ? scan_edge[key] : -1;
+    endfunction
+
+    function bit holds_ring(ring_record ring);
+      return ring.fill_edge > ring.writeback_edge;
+    endfunction
+
+    function void refresh_involved(int id);
+      ring_record ring = rings[id];
+      int f = ring.function_number;
+      bit now = holds_ring(ring) || (ring.doorbell_edge >= 0 && ring.doorbell_edge > ring.fill_edge - DOORBELL_SLACK)
+                || (context_running(ring)
+                    && ((ring.frozen ? context_pending(ring) : trb_pending(ring)) || ring.maybe_pooled
+                        || slot_scan_edge(ring) > ring.fill_edge));
+      if (now == ring.involved)
+        return;
+      ring.involved = now;
+      involved_count[f] += now ? 1 : -1;
+      if (now)
+        foreach (function_rings[f][i]) begin
+          ring_record other = rings[function_rings[f][i]];
+          if (holds_ring(other) && other.involved_peak < involved_count[f])
+            other.involved_peak = involved_count[f];
+        end
+    endfunction
+
+    // Two-beat read of the ring's context line: an allocation, or a fill for a release or a lookup that missed
+    function void context_read(int id, longint stamp);
+      ring_record ring = rings[id];
+      if (!holds_ring(ring)) begin
+        ring.hold_start = stamp;
+        if (ring.doorbell_edge <= ring.writeback_edge && slot_scan_edge(ring) <= ring.writeback_edge)
+          ring.maybe_pooled = 0;
+      end
+      ring.fill_edge = stamp;
+      refresh_involved(id);
+      if (ring.hold_start == stamp)
+        ring.involved_peak = involved_count[ring.function_number];
+    endfunction
+
+    // One-beat read of a slot scan; the slot is found by the context lines of the function's rings
+    function void scan_read(int function_number, longint unsigned address, longint stamp);
+      if (function_number < 0 || function_number >= NUM_FUNCTIONS)
+        return;
+      foreach (function_rings[function_number][i]) begin
+        ring_record ring = rings[function_rings[function_number][i]];
+        if ((ring.context_line >> 10) == (address >> 10)) begin
+          scan_edge[function_number * SLOTS_PER_FUNCTION + ring.guest_slot] = stamp;
+          refresh_involved(ring.id);
+        end
+      end
+    endfunction
+
+    // A read of the written TR dequeue, or of a valid Link on from it, issued since the ring was taken, that did
+    // not return the TRB that memory holds now: the ring may have found no TRB there and gone idle.
+    function bit may_have_gone_idle(ring_record ring, logic [255:0] line);
+      longint unsigned address = {line[127:68], 4'b0};
+      bit cycle = line[64];
+      for (int hop = 0; hop < 5; hop++) begin
+        logic [127:0] trb = memory_read(address);
+        if (ring.fetched.exists(address) && ring.fetched[address] >= ring.hold_start
+            && !(ring.received_edge.exists(address) && ring.received_edge[address] >= ring.fetched[address]
+                 && ring.received_data[address] == trb && trb_cycle(trb) == cycle))
+          return 1;
+        if (trb_type(trb) != TRB_LINK || trb_cycle(trb) != cycle)
+          return 0;
+        address = {trb[63:4], 4'b0};
+        if (trb[97])
+          cycle ^= 1'b1;
+      end
+      return 0;
+    endfunction
+
+    // Transfer TRBs from the written TR dequeue up to the first TRB not written at the last doorbell, or 0 when
+    // that point is not reached over valid TRBs
+    function int rung_left(ring_record ring, logic [255:0] line);
+      longint unsigned address = {line[127:68], 4'b0};
+      bit cycle = line[64];
+      int left = 0;
+      for (int step = 0; step < ring.transfer_slots() + ring.segment_slots.size(); step++) begin
+        logic [127:0] trb = memory_read(address);
+        if (address == ring.rung_address && cycle == ring.rung_cycle)
+          return left;
+        if (trb_cycle(trb) != cycle)
+          return 0;
+        if (trb_type(trb) == TRB_LINK) begin
+          address = {trb[63:4], 4'b0};
+          if (trb[97])
+            cycle ^= 1'b1;
+        end else begin
+          left++;
+          address += 16;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Context write-back of a ring that the model follows
+    function void context_written(int id, logic [255:0] line, longint stamp);
+      ring_record ring = rings[id];
+      int f = ring.function_number;
+      bit idle = may_have_gone_idle(ring, line);
+      if (letgo_check_on && !ring.frozen && !fenced[f] && holds_ring(ring) && !idle
+          && ring.hold_start > fence_change_edge[f] && ring.hold_start > remap_edge[f] + REMAP_WINDOW
+          && ring.hold_start > reset_edge && ring.hold_start > unsettled_edge[f] + UNSETTLED_WINDOW) begin
+        int left = rung_left(ring, line);
+        if (left > 0) begin
+          letgos_checked++;
+          if (ring.involved_peak <= RINGS_PER_FUNCTION)
+            fail($sformatf("ring %0d (function %0d slot %0d DCI %0d) let go with %0d TRBs written and rung left (TR dequeue %h), while at most %0d endpoints of its function had work, a ring or a wait for one since its context read at core edge %0d",
+                           id, f, ring.guest_slot, ring.dci, left, {line[127:68], 4'b0}, ring.involved_peak,
+                           ring.hold_start));
+        end
+      end
+      ring.writeback_edge = stamp;
+      if (!idle)
+        ring.maybe_pooled = 1;
+      refresh_involved(id);
     endfunction
 
     // ------------------------------------------------------------------

@@ -364,6 +364,8 @@ package xhci_runs_pkg;
     endtask
 
     task finish_run();
+      note($sformatf("%0d let-gos with written and rung TRBs left checked against the endpoints of their function",
+                     model.letgos_checked));
       if (failures == 0)
         $display("BENCH PASS");
       else
@@ -3113,6 +3115,7 @@ package xhci_runs_pkg;
       int fills = model.context_fills;
       int writebacks = model.writebacks;
       int descriptors = model.descriptors;
+      int checked = model.letgos_checked;
       longint start = edge_now();
       bit functions [int];
 
@@ -3127,9 +3130,9 @@ package xhci_runs_pkg;
       foreach (functions[f])
         gap_on[f] = 0;
       core_cycles(8);
-      note($sformatf("%s: %0d slot scans, %0d context reads, %0d write-backs and %0d descriptors in %0d core cycles",
+      note($sformatf("%s: %0d slot scans, %0d context reads, %0d write-backs and %0d descriptors in %0d core cycles, %0d let-gos with TRBs left checked",
                      what, model.slot_scans - scans, model.context_fills - fills, model.writebacks - writebacks,
-                     model.descriptors - descriptors, edge_now() - start));
+                     model.descriptors - descriptors, edge_now() - start, model.letgos_checked - checked));
 
       foreach (functions[f]) begin
         if (gap_worst[f] > SHARE_GAP_LIMIT)
