@@ -540,6 +540,18 @@ Limits
   64 sets does not evict a victim within the run. The ``miss`` run therefore picks its endpoints with the set mapping
   of the lookup micro-architecture note (entry bits 5:0, the DCI shifted up by one and 39 times the function, XORed).
   If that mapping changes, the run fails its coverage check.
+- ``ring_order`` fails with ``+verilator+seed+3 +verilator+rand+reset+2`` on the RTL of 24265ec and later, at the
+  late ninth endpoint of function 13::
+
+    BENCH FAIL 21974.301 ns [ring_order]: ninth endpoint of function 13 rung late: 2 busy rings sent nothing from
+    600 to 1600 core cycles after the doorbell, at most one may be let go: 0 0 - - 5 15 21 11
+
+  The run's trace shows three let-gos of function 13 in that time, with context write-backs 340, 632 and 912 core
+  cycles after the doorbell, each for the endpoint that the let-go before it had left waiting. Nine endpoints with
+  work on eight rings ask for exactly that rotation. The check assumes that a turn takes about 1,200 cycles, so that
+  at most one busy ring stops in its window, and these turns took about 300, with reads answered early. We keep the
+  check as it stands and list the seed as a miss. The run passes without a seed argument, the sign-off
+  configuration, and with seeds 1 and 4, and the RTL of 9c9ee3f passes seed 3.
 - A fault found at fetch time may stop earlier TRBs of the same ring that were fetched but not yet granted, as the
   interface note allows. The ``faults`` run therefore checks only that nothing from the malformed TRB onwards is
   delivered.
