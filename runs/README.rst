@@ -103,6 +103,12 @@ Write registered, 23f80  placement     -220.6    -235.2    --      --        -- 
 Fence registered, 86c07  placement     -213.7    -230.9    --      --        --       55,409      lean_restart_pool.rst
 Fence registered, 86c07  clock tree    -186.9    -901.0    --      --        --       --          lean_restart_pool.rst
 Fence registered, 86c07  global route  -1,010.6  -4,900    -215.7  6,812     --       --          lean_restart_pool.rst
+87e0a84, &nf mapping     placement     -82.4     -34.0     --      --        --       44,172      fence_clear_and_mapping.rst
+&nf mapping, 5cff6b0     placement     -223.3    -126.6    --      --        --       52,410      fence_clear_and_mapping.rst
+&nf mapping, 5cff6b0     clock tree    -256.6    -329.5    --      --        --       56,055      fence_clear_and_mapping.rst
+&nf mapping, 5cff6b0     global route  -713.3    -1,343    -73.8   0         --       --          fence_clear_and_mapping.rst
+Count at write, 9c9ee3f  placement     -172.1    -119.0    --      --        --       52,569      fence_clear_and_mapping.rst
+Take held, 87b79c6       placement     -70.2     -58.2     --      --        --       52,432      fence_clear_and_mapping.rst
 =======================  ============  ========  ========  ======  ========  =======  ==========  ===========================
 
 The row "GRT repair trial" is the tree database of eceb3e5 with repair of slew, capacitance and setup after
@@ -137,5 +143,5 @@ figures in the row are from that repeat (237,313 placed cells, SLVT 2.5%, 42.6% 
 runs/descriptor_rate.rst is a bench measurement rather than a run of the flow: the descriptor rate that the block
 sustains on the rings of ``+test=virus``, taken with the probe of runs/descriptor_rate.patch.
 
-The global-route row of 86c0703 gives the slack before the stage's repair, which had not ended when the figures
-were taken, and the hold figure is the worst hold slack before that repair.
+The global-route rows of 86c0703 and of 5cff6b0 give the slack before the stage's repair, which had not ended when
+the figures were taken, and the hold figure is the worst hold slack before that repair.

@@ -48,32 +48,40 @@ while software kept the others fed. The pool keeps one DCI mask for each guest s
 for every mapped slot, and takes an endpoint only when it waits nowhere else (runs/restart_pool.rst). At f2c1860,
 23f803d and 86c0703 the pool was rebuilt around one owner comparator per word and a word taken whole by its
 function, which cut its logic from about 106,000 cells to about 44,000; its 13,000 flops remain
-(runs/lean_restart_pool.rst).
+(runs/lean_restart_pool.rst). At 5cff6b0 the pool's fence clear waits while a let-go's word is written. A clear
+that ran in that cycle still saw the word's earlier owner, so it could free a word that had just passed to another
+function, and that function's endpoint, with TRBs written and rung, was never started again. 208dc88, 9c9ee3f and
+24265ec shorten the placed paths through the pool and the FN_DROPPED counters, and 87b79c6 keeps the picker from
+taking a word while a doorbell of its function searches for the endpoint, which could start it twice. From 1a8a45a
+synthesis maps with ABC's `&nf`, which takes the flops' inverted outputs into the logic they feed and removed
+about 47,000 inverters (runs/fence_clear_and_mapping.rst).
 
 The last finished layout is that of b396ebb (runs/fair_offer_run.rst). It has no ring sharing: while a guest keeps
 the eight rings of a function streaming, the function's other endpoints with TRBs written and rung get nothing, so
 that layout does not serve the case that the restart pool mends. The RTL of 87e0a84 was synthesized, placed, given
-its clock tree and globally routed (runs/ring_sharing.rst). The present RTL, whose last change is 86c0703, has been
-synthesized and placed (runs/lean_restart_pool.rst); its clock tree and global routing are under way, and it has
-not been through detailed routing, the ECO stage or sign-off.
+its clock tree and globally routed (runs/ring_sharing.rst). The present RTL, whose last change is 87b79c6, has been
+synthesized and placed with the flow of 1a8a45a, and the RTL of 5cff6b0 was also given its clock tree and
+globally routed (runs/fence_clear_and_mapping.rst). No RTL with the restart pool has been through detailed routing,
+the ECO stage, sign-off or the IR analysis.
 
 ## Targets and results
 
 Layout, sign-off, power, IR and goal figures come from the clean build of b396ebb and `make signoff` of c85549d
 (runs/fair_offer_run.rst). Figures of the RTL of 87e0a84 (synthesis, placement, tree, global routing) come from
-the build and runs of runs/ring_sharing.rst. Figures of the present RTL (86c0703) come from runs/lean_restart_pool.rst
-and the CI run named in Building and testing, figures of 38aa538 from runs/restart_pool.rst, sign-off `bench` and
+the build and runs of runs/ring_sharing.rst. Figures of the present RTL (87b79c6) and of the new mapping come from
+runs/fence_clear_and_mapping.rst and the CI run named in Building and testing, those of 86c0703 from
+runs/lean_restart_pool.rst, figures of 38aa538 from runs/restart_pool.rst, sign-off `bench` and
 `coverage` of 680204f and the CI run of ccf87d3, and are named as
 such. The sustained descriptor rate comes from a measurement on the RTL of b396ebb and the bench of
 a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints); the RTL of 87e0a84 placed at -85.9 ps with 1,229 failing endpoints, the first form of the change (9921416) at -57.9 ps with 789, and the present RTL (86c0703) at -213.7 ps with 6,167 (-230.9 ns in all) (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst, runs/lean_restart_pool.rst |
+| Core clock at SS | 850 MHz, WNS >= 0 | -474.1 ps at SS in sign-off, 7,259 of 75,915 endpoints, -964 ns in all, after one unrepaired routing pass (u_trb_prefetch.ring_eligible to fast_ready); -62.5 ps at placement, -68.6 ps after the tree, -377.2 ps after the repair at global routing; -131.1 ps at TT (337 endpoints); the RTL of 87e0a84 placed at -85.9 ps with 1,229 failing endpoints, the first form of the change (9921416) at -57.9 ps with 789, 86c0703 at -213.7 ps with 6,167 (-230.9 ns in all), and the present RTL (87b79c6) with the flow of 1a8a45a at -70.2 ps with 2,564 (-58.2 ns in all), against -82.4 ps with 1,077 for 87e0a84 under the same flow (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst, runs/fence_clear_and_mapping.rst |
 | Fabric clock at SS | 400 MHz, WNS >= 0 | +857.0 ps routed in the flow report; no fabric endpoint fails in sign-off | runs/fair_offer_run.rst |
 | Hold at FF | slack >= 0 | hold repair after the tree stopped at -4.6 ps (12,723 buffers); in sign-off -79.3 ps at FF on 4,928 endpoints (u_event.s4_guest_slot to the event queue), -62.9 ps at TT (2,307) and -56.0 ps at SS (200), after one routing pass with no repair (open) | runs/fair_offer_run.rst |
-| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685 with 38,967 registers, 38aa538 to 301,109, and the present RTL (86c0703) to 262,706 with 50,039 registers, about 13,000 of them in the restart pool (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst, runs/lean_restart_pool.rst |
-| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database of b396ebb, 56.1% at placement of 87e0a84, 73.0% at placement of 38aa538 in the CI of ccf87d3 and 65.4% at placement of 86c0703 (open) | runs/fair_offer_run.rst, runs/lean_restart_pool.rst |
+| Cells | about 50,000 (sign-off allows 150,000) | 202,353 after the flow's synthesis, 202,026 as sign-off counts them, buffers and ties aside; the RTL of 87e0a84 synthesizes to 217,685 with 38,967 registers, 38aa538 to 301,109, and 86c0703 to 262,706 with 50,039 registers. From 1a8a45a synthesis takes the flops' inverted outputs into their logic: the present RTL (87b79c6) gives 215,989 cells with 50,055 registers, about 13,000 of them in the restart pool, and 87e0a84 182,519 (open) | runs/fair_offer_run.rst, runs/ring_sharing.rst, runs/fence_clear_and_mapping.rst |
+| Outline | 1.2:1, 56% utilization | 318.816 x 265.680 um core, 53% after placement, 56.7% in the final database of b396ebb, 56.1% at placement of 87e0a84, 73.0% at placement of 38aa538 in the CI of ccf87d3, 65.4% at placement of 86c0703, and 61.9% at placement of the present RTL (87b79c6) with the flow of 1a8a45a, against 52% for 87e0a84 under the same flow (open) | runs/fair_offer_run.rst, runs/fence_clear_and_mapping.rst |
 | Pin edges | AXI north, streams east, AHB and test west | held by scripts/check_floorplan.tcl (pass on the final database) | runs/fair_offer_run.rst |
 | Signal layers | M1 to M7 | no net above M7 (the floorplan check passes this item); 695 global-routing overflow, 244,423 violations after one detailed-routing pass (open) | runs/fair_offer_run.rst |
 | SLVT share | at most 32% of cells | 3.7% after placement, 6.6% routed (17,064 of 257,829 cells) | runs/fair_offer_run.rst |
@@ -96,8 +104,11 @@ Closed:
 - Interface specification, plan, review table (R1 to R33) and integration notes in doc/.
 - RTL freeze at 5f8cc21, the change of 65faff3 for the seven defects above, that of 8a5c6ea for the hit latency,
   that of b396ebb for the starved doorbell and the IMODC reload, those of 9921416 and 87e0a84 for the endpoints
-  waiting for a ring, those of d275fd4, e358a79 and 38aa538 for the restart pool, and those of f2c1860, 23f803d and 86c0703 for its
-  lean form. Each has a bench test that fails on the RTL before the change and passes after it, except
+  waiting for a ring, those of d275fd4, e358a79 and 38aa538 for the restart pool, those of f2c1860, 23f803d and
+  86c0703 for its lean form, and that of 5cff6b0 for its fence clear, which lost another function's let-go endpoint
+  (`+test=fence` fails on 86c0703 without a seed and with simulator seeds 1 to 3, and passes on 5cff6b0 and
+  87b79c6). The changes of 208dc88, 9c9ee3f and 24265ec shorten placed paths and are checked by the same runs.
+  87b79c6 closes a double start found by reading the RTL, which no run shows. Each has a bench test that fails on the RTL before the change and passes after it, except
   the reset handshake's decode, whose glitch a zero-delay simulation cannot show (sign-off `crossings` passes 9 of 9
   on the final database of b396ebb with the new flops named), and the two faults of the stopped scan mended at
   87e0a84, which were found by reading the RTL and which no run shows. Later RTL changes need a reason from a report, a review or a
@@ -181,12 +192,18 @@ Closed:
 Open, each also in signoff/pending where the sign-off command judges it, or under a key of its own for the
 project's scripts:
 
-- Layout of the current RTL: 86c0703 synthesizes to 262,706 cells and places at -213.7 ps with 6,167 failing
-  endpoints (-230.9 ns in all) and 65.4% utilization, against -300.9 ps and 73% for 38aa538. The worst paths are
-  the FN_DROPPED counters' address decode (-213.7 ps), the fence flags into the pool's picker (-169.8 ps), the
-  completion buffer into the event unit (-129.2 ps) and the lookup engine (-128.2 ps) (runs/lean_restart_pool.rst).
-  Its clock tree and global routing were started; detailed routing, ECO and sign-off have not been run. 87e0a84 had placed at -85.9 ps with 1,229 failing endpoints and reached global
-  routing with 617 overflow and -332.6 ps after its repair (runs/ring_sharing.rst). The last finished
+- Layout of the current RTL: 87b79c6 synthesizes to 215,989 cells with the flow of 1a8a45a and places at
+  -70.2 ps with 2,564 failing endpoints (-58.2 ns in all) and 61.9% utilization, against -82.4 ps, 1,077 endpoints
+  and 52% for 87e0a84 under the same flow. So it is no slower at its worst path, but more endpoints fail, the core
+  is fuller than the 56% it was sized for, and it is about 33,500 cells and 5,900 um2 larger than 87e0a84 under
+  one script, mostly for the restart pool's store of 256 x 31 bits and more, which fits in none of the ten SRAMs.
+  The worst paths are the pool's read of the word found into a taken word (-70.2 ps), the lookup engine
+  (-70.0 ps) and the prefetch unit's ring table (-64.6 ps). The RTL of 5cff6b0 with the same flow reached global
+  routing with no overflow (6,812 for 86c0703 with the old script) and -713.3 ps before the stage's repair, which
+  had not ended (runs/fence_clear_and_mapping.rst). Detailed routing, ECO, sign-off and the IR analysis have not
+  been run on any RTL with the restart pool, so the present RTL has no finished layout. 87e0a84 had placed at
+  -85.9 ps with 1,229 failing endpoints and reached global routing with 617 overflow and -332.6 ps after its repair
+  (runs/ring_sharing.rst). The last finished
   layout is that of b396ebb, which went through the flow of 65faff3 with one unrepaired pass of detailed
   routing. Placement gave -62.5 ps with 619 failing endpoints, the tree -68.6 ps (hold repair stopped at
   -4.6 ps), global routing 695 overflow and -377.2 ps after its repair, and the pass 244,423 violations and
