@@ -2370,6 +2370,7 @@ package xhci_runs_pkg;
     int          busy_depth [int];             // TRBs not yet delivered below which the guest writes more
     int          busy_batch [int];             // TRBs written then
     int          busy_batch_top [int];         // largest random batch, when a ring has one
+    bit          busy_held [int];              // written only while its endpoint holds a ring
 
     // Every 16 core cycles the guest writes four more TRBs on each busy ring that has fewer than six not yet
     // delivered, and rings it, unless a ring was given other figures. At most 16 AHB writes wait in the queue, and
@@ -2385,7 +2386,8 @@ package xhci_runs_pkg;
           if (busy_batch_top.exists(id))
             batch = $urandom_range(batch, busy_batch_top[id]);
           if (busy_on && ahb_queue.size() < BUSY_QUEUE_LIMIT
-              && model.rings[id].produced - model.rings[id].delivered < depth) begin
+              && model.rings[id].produced - model.rings[id].delivered < depth
+              && !(busy_held.exists(id) && !model.settled(model.rings[id], edge_now()))) begin
             model.produce(id, batch);
             ring(id);
           end
@@ -3064,11 +3066,13 @@ package xhci_runs_pkg;
         busy_depth.delete(ids[i]);
         busy_batch.delete(ids[i]);
         busy_batch_top.delete(ids[i]);
+        busy_held.delete(ids[i]);
       end
     endtask
 
-    // Longest stretch, for each function, in which none of the listed endpoints sent a descriptor. Two phases can
-    // watch at once, so each touches only the entries of its own functions.
+    // Longest stretch, for each function, in which none of the listed endpoints sent a descriptor while one of them
+    // had TRBs written and not delivered. Two phases can watch at once, so each touches only the entries of its own
+    // functions.
     task gap_watch(input int ids [$]);
       longint last [int];
       int seen [int];
@@ -3085,13 +3089,19 @@ package xhci_runs_pkg;
 
       while (running) begin
         int total [int];
+        bit owing [int];
         core_cycles(8);
-        foreach (seen[f])
-          total[f] = 0;
-        foreach (ids[i])
-          total[model.rings[ids[i]].function_number] += model.rings[ids[i]].delivered;
         foreach (seen[f]) begin
-          if (total[f] != seen[f]) begin
+          total[f] = 0;
+          owing[f] = 0;
+        end
+        foreach (ids[i]) begin
+          total[model.rings[ids[i]].function_number] += model.rings[ids[i]].delivered;
+          owing[model.rings[ids[i]].function_number] |= !model.rings[ids[i]].frozen && model.rings[ids[i]].running
+                                                         && model.trb_pending(model.rings[ids[i]]);
+        end
+        foreach (seen[f]) begin
+          if (total[f] != seen[f] || !owing[f]) begin
             seen[f] = total[f];
             last[f] = edge_now();
           end else if (edge_now() - last[f] > gap_worst[f]) begin
@@ -3322,13 +3332,122 @@ package xhci_runs_pkg;
       stop_busy(busy);
     endtask
 
-    task run_ring_share();
-      power_up();
-      physical_of.delete();     // the core reset cleared the slot table
-      setup_msi_table();
-      start_consumer();
+    // MANY GUEST SLOTS
+    // Functions 1 to 15 keep 22 endpoints busy each, DCI 15 and DCI 31 on each of eleven guest slots. With eight
+    // rings a function, 14 endpoints of each wait at once, on some eight of its slots, so the restart pool holds
+    // over 100 words, and a let-go often joins the word that its slot's other endpoint already holds. The guest
+    // rings each endpoint with SLOT_TRBS TRBs, at most two of a function ahead of their first context read, DCI 15
+    // first. It writes four more, with a doorbell, only while the endpoint holds a ring and has fewer than six not
+    // yet delivered, so every endpoint has TRBs when it is let go and none is rung while it waits in the pool.
+    // SLOT_KEEP core cycles after the last start the guest stops writing (the point), and every endpoint must
+    // deliver its TRBs. Descriptor gaps are not bounded here, because after the point a function can have all its
+    // rings waiting for turns of the engine.
+    //
+    // Function 0 has eight endpoints, one a guest slot and as many as its rings, each with SLOT_LONE_TRBS TRBs and
+    // one doorbell at the start, so that none of its rings may be let go while they have work, and no later
+    // doorbell keeps the model's let-go check from judging its let-gos.
+    //
+    // Memory answers reads after 2 to 4 core cycles and writes with B 1 to 3 cycles after the last W beat, so that
+    // turns are short.
+    localparam int SLOT_TRBS = 6;
+    localparam int SLOT_LONE_TRBS = 240;
+    localparam int SLOT_KEEP = 1000;
 
-      // random memory timing
+    // An endpoint waits at the point for at most the other 13 waiting endpoints of its function and its own turn,
+    // with one turn of each other function between two of its function. The owed TRBs then take about 1,000 core
+    // cycles.
+    localparam int SLOT_LIMIT = NUM_FUNCTIONS * (22 - RINGS_PER_FUNCTION + 1) * SHARE_TURN + 1000;
+
+    // The start is 330 first allocations, and each function restarts an endpoint from the pool between two of
+    // them, so it takes up to 660 turns of the block, about 100 core cycles each at these latencies.
+    localparam int SLOT_START_LIMIT = 660 * 100;
+
+    task many_slots();
+      string what = "many guest slots";
+      int functions [$];
+      int lone [$];
+      int unrung [NUM_FUNCTIONS][$];
+      int starting [NUM_FUNCTIONS][$];
+      int all [$];
+      bit starts_left = 1;
+      service_wait_t waits [$];
+      longint start;
+      longint point;
+
+      // guest slots that the earlier phases of ring_order leave free in every function
+      for (int f = 1; f < NUM_FUNCTIONS; f++)
+        functions.push_back(f);
+      foreach (functions[i]) begin
+        int f = functions[i];
+        int slots [$] = '{16, 18, 38, 56, 57, 58, 59, 60, 61, 62, 63};
+        share_function(f, slots);
+        foreach (slots[n]) begin
+          unrung[f].push_back(new_ring(f, slots[n], 15, n % 4, 0, 64));
+          unrung[f].push_back(new_ring(f, slots[n], 31, (n + 1) % 4, 0, 64));
+        end
+        foreach (unrung[f][n])
+          all.push_back(unrung[f][n]);
+      end
+      share_function(0, '{16, 17, 18, 19, 20, 21, 22, 23});
+      for (int n = 0; n < RINGS_PER_FUNCTION; n++)
+        lone.push_back(model.add_ring(0, 16 + n, 1 + (5 * n + 2) % 31, n % 4, 0, 128, 2, 'h800));
+      ahb_wait_idle();
+      foreach (lone[i]) begin
+        model.rings[lone[i]].random_types = 1;
+        model.produce(lone[i], SLOT_LONE_TRBS);
+        ring(lone[i]);
+      end
+
+      // paced start, as in the every-function phase
+      start = edge_now();
+      while (starts_left && edge_now() - start <= SLOT_START_LIMIT) begin
+        starts_left = 0;
+        foreach (functions[i]) begin
+          int f = functions[i];
+          starting[f] = starting[f].find(id) with (model.rings[id].context_fills == 0
+                                                    && model.rings[id].delivered == 0);
+          while (starting[f].size() < 2 && unrung[f].size() > 0) begin
+            int next = unrung[f].pop_front();
+            start_busy(next, SLOT_TRBS, 6, 4);
+            busy_held[next] = 1;
+            starting[f].push_back(next);
+          end
+          if (starting[f].size() > 0 || unrung[f].size() > 0)
+            starts_left = 1;
+        end
+        if (starts_left)
+          core_cycles(8);
+      end
+      foreach (functions[i])
+        foreach (starting[functions[i]][n])
+          fail($sformatf("%s: %s was rung and not started in the %0d core cycles after the first doorbell, limit %0d",
+                         what, endpoint_name(starting[functions[i]][n]), edge_now() - start, SLOT_START_LIMIT));
+
+      core_cycles(SLOT_KEEP);
+      stop_busy(all);
+      ahb_wait_idle();
+      point = edge_now();
+      note($sformatf("%s: writes stopped %0d core cycles after the first doorbell", what, point - start));
+      foreach (all[i])
+        waits.push_back(owed(all[i], model.rings[all[i]].produced - model.rings[all[i]].delivered, point,
+                             SLOT_LIMIT));
+      foreach (lone[i])
+        waits.push_back(owed(lone[i], model.rings[lone[i]].produced - model.rings[lone[i]].delivered, point,
+                             SLOT_LIMIT));
+      begin
+        longint served [$];
+        longint last = 0;
+        int checked = model.letgos_checked;
+        wait_served(what, waits, served, "the point");
+        foreach (served[i])
+          if (served[i] - point > last)
+            last = served[i] - point;
+        note($sformatf("%s: %0d endpoints served, the last %0d core cycles after the point, %0d let-gos with TRBs left checked",
+                       what, waits.size(), last, model.letgos_checked - checked));
+      end
+    endtask
+
+    task random_memory();
       knobs.read_latency = 2;
       knobs.read_jitter = 338;
       knobs.b_delay = 1;
@@ -3336,39 +3455,77 @@ package xhci_runs_pkg;
       knobs.arready_percent = 70;
       knobs.awready_percent = 70;
       knobs.wready_percent = 70;
-      busy_on = 1;
-      fork
-        keep_busy();
-      join_none
+    endtask
 
-      // sixteen endpoints on two functions side by side, desc_ready random
-      knobs.desc_ready_percent = 80;
-      fork
-        sixteen_endpoints(9);
-        sixteen_endpoints(12);
-      join
-      knobs.desc_ready_percent = 100;
-      drain(12000);
-
-      many_endpoints(3);
-      busy_on = 0;
-      drain(12000);
-
-      // every function, fast memory
-      knobs.read_latency = 24;
-      knobs.read_jitter = 16;
-      knobs.b_delay = 4;
-      knobs.b_jitter = 8;
+    task ready_memory(int latency, int jitter, int b_delay, int b_jitter);
+      knobs.read_latency = latency;
+      knobs.read_jitter = jitter;
+      knobs.b_delay = b_delay;
+      knobs.b_jitter = b_jitter;
       knobs.arready_percent = 100;
       knobs.awready_percent = 100;
       knobs.wready_percent = 100;
+    endtask
+
+    // Power-up of the sharing phases, with an empty slot table
+    task share_power_up();
+      power_up();
+      physical_of.delete();
+      next_physical_slot = 1;
+      share_set_up.delete();
+      setup_msi_table();
+      start_consumer();
+    endtask
+
+    task share_phase(string phase);
       busy_on = 1;
       fork
         keep_busy();
       join_none
-      every_function();
+      case (phase)
+        // sixteen endpoints on two functions side by side, desc_ready random
+        "sixteen": begin
+          random_memory();
+          knobs.desc_ready_percent = 80;
+          fork
+            sixteen_endpoints(9);
+            sixteen_endpoints(12);
+          join
+          knobs.desc_ready_percent = 100;
+        end
+        "21": begin
+          random_memory();
+          many_endpoints(3);
+        end
+        "every": begin
+          ready_memory(24, 16, 4, 8);
+          every_function();
+        end
+        "slots": begin
+          ready_memory(2, 2, 1, 2);
+          many_slots();
+        end
+        default: fail($sformatf("unknown sharing phase %s", phase));
+      endcase
       busy_on = 0;
       drain(12000);
+    endtask
+
+    // The sharing phases in turn, or only the one named. The phase of many guest slots maps 173 more, so it
+    // starts from a power-up of its own, because the 256 physical slots do not hold the mappings of all four.
+    task run_ring_share(string only);
+      string phases [4] = '{"sixteen", "21", "every", "slots"};
+      if (only != "" && !(only inside {"sixteen", "21", "every", "slots"})) begin
+        fail($sformatf("unknown sharing phase %s", only));
+        return;
+      end
+      share_power_up();
+      foreach (phases[i])
+        if (only == "" || only == phases[i]) begin
+          if (only == "" && phases[i] == "slots")
+            share_power_up();
+          share_phase(phases[i]);
+        end
     endtask
 
     // ==================================================================
@@ -4134,8 +4291,10 @@ package xhci_runs_pkg;
         "event_full":   run_event_full();
         "miss":         run_miss();
         "ring_order":   begin
-                          run_ring_order();
-                          run_ring_share();
+                          string phase = "";
+                          if (!$value$plusargs("phase=%s", phase))
+                            run_ring_order();
+                          run_ring_share(phase);
                         end
         "faults":       run_faults();
         "interrupts":   run_interrupts();

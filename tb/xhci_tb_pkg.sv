@@ -117,7 +117,7 @@ package xhci_tb_pkg;
   logic   observed_hreadyout = 1;
   logic   observed_hresp = 0;
   longint last_activity = 0;
-  real    watchdog_ns = 150000.0;
+  real    watchdog_ns = 300000.0;
 
   bit     trace_on = 0;                 // +trace prints every transfer at the ports
 
