@@ -6,7 +6,7 @@ from the Alshain-XHCI interface note. It runs on Verilator (``--binary --timing`
 Each run is chosen with ``+test=NAME`` and an optional ``+seed=N``. ``+period_ns`` sets the core clock period, and
 the fabric clock is fixed at 2.5 ns. A run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line that starts with ``BENCH FAIL`` and says what was expected and what was seen. A watchdog ends any run that is
-still going after 150 us of simulated time.
+still going after 300 us of simulated time.
 
 Testbench
 ---------
@@ -79,6 +79,21 @@ the block must do from memory and from the register writes that were answered OK
   first TRB not delivered and the matching DCS. A context write-back of a fenced function whose AW valid
   first appears more than 16 core cycles after the fence is an error, which leaves room for write-backs issued
   before it.
+- Let-gos. A function may let a ring go for another endpoint only while each of its rings holds an endpoint and another
+  endpoint waits for a ring. Neither the yield nor the restart pool shows at the ports, so for each function the model
+  counts the endpoints that can hold a ring or wait for one. An endpoint counts while it holds a ring, from the context
+  read that starts it to its write-back or a fence, after a doorbell until a context read that comes more than 16 core
+  cycles later, and, when its context is Running, while it has TRBs written and not delivered, after a scan read of its
+  slot until its next context read, and after a let-go that may have left it in the restart pool. A let-go counts as
+  such unless the ring had read the TRB at the written TR dequeue since its start and found it invalid, which is how a
+  ring goes idle. It stays counted until a context read that follows no doorbell of the endpoint and no scan of its
+  slot, because an endpoint started from elsewhere can still wait in the pool. A write-back that leaves TRBs written and
+  rung, of a ring that did not go idle, fails when no more endpoints of the function than it has rings were counted at
+  any time from the ring's context read on. The let-go is not judged when a fence or a reset of its function falls in
+  that time, or a SLOT_MAP write of it from 300 core cycles before the context read on. Nor is it judged when, from
+  2,000 core cycles before the context read on, a doorbell of the function came to an endpoint whose ring had not been
+  active for 16 cycles. Such a doorbell can leave an entry in the allocation queue that asks for a yield until the
+  engine finds the endpoint's ring already active, a wait that no endpoint stands for.
 - Registers. Every read is compared with the mirror, over the bits that are predictable (IP and IMODC are read and
   checked by the runs that drive them). Reset values, field widths, read-only registers, ignored offsets and the
   ERROR cases of the address map are all predicted.
@@ -106,6 +121,36 @@ arrives, earlier ones in ring order too. While a function holds a TRB it must se
 10 + 2 x (sum of w + 1 over the other open functions) core cycles. The 10 cycles are the hit latency of the interface
 note, and the sum is one round of the other functions in each of the two prefetch banks. In the ``fence`` run the
 four other open functions have weight 0, so the limit is 18 cycles.
+
+The ``fence`` run ends with fences beside a function that shares its rings. A fence clears the restart pool words
+of its function, and a cleared word keeps the number of its last owner. A let-go of another function that is
+written into such a word in the cycle of a clear must keep its word, or its endpoint is never started again.
+Functions 6 and 7 keep 24 endpoints busy each, one a guest slot, each on a ring of two 128-TRB segments. An endpoint
+gets 150 TRBs with its first doorbell, at most two of a function ahead of their first context read, and 60 to 100
+more whenever it has delivered them all. Memory answers reads after 2 to 19 core cycles and writes with B 1 to 40
+cycles after the last W beat, and takes AR, AW and W in 70% of cycles. ``desc_ready`` is high in 80% of cycles,
+and completions follow descriptors within 60 cycles.
+
+- Free words are taken lowest first. Function 6 starts first, so its waiting endpoints hold the lowest words.
+- Function 7 is started next. When it holds all eight of its rings, before it lets one go, the guest stops
+  writing for function 6 and fences it, which clears its words. For the next 2,000 core cycles the guest writes
+  FN_FENCE of function 6 as 1, 1, 0 whenever fewer than four AHB writes wait, so a clear comes every six core
+  cycles or so. Function 7's let-gos take the cleared words one after another, and each write of a word meets a
+  clear in about a third of the cases.
+- Completions of the fenced function are held across these writes. At the end the guest fences it once more, waits
+  for its completions and write-backs, moves TR dequeue of its contexts past the TRBs written and lifts the fence.
+- Every endpoint of function 7 must then deliver another TRB within 6,000 core cycles. It waits for at most the 16
+  others of its function and its own turn, about 200 cycles each at these latencies.
+- The same follows with the roles swapped, since function 7's endpoints now wait in the lowest words. At the end
+  the guest stops writing, and every endpoint must deliver every TRB written and rung within 10,000 core cycles.
+  The run fails at once for the endpoints still owing when the block has been idle for 2,000 cycles.
+
+On the RTL of 86c0703 the clear did not wait for the write of a let-go's word, so it took the word from its new
+owner. The run fails there without a seed argument and with ``+verilator+seed+1`` to ``+verilator+seed+3`` (with
+``+verilator+rand+reset+2``), with 3 to 8 endpoints never started again, at least one in each round. For
+example, without a seed argument::
+
+    BENCH FAIL 28611.404 ns [fence]: fences of function 6 beside function 7: ring 45 (function 7 slot 37 DCI 9) delivered 0 of 1 TRBs in the 6008 core cycles after the fences, limit 6000
 
 The interface note also promises that a doorbell is never lost, whatever the load of other functions or of its own,
 and gives no time for it either. We check it as a wait under a doorbell load in which the other endpoints of each
@@ -168,13 +213,15 @@ deliver nothing in 8,000 cycles without a seed argument, for example::
 
     BENCH FAIL 52876.436 ns [ring_order]: function 9 overloaded: ring 80 (function 9 slot 20 DCI 3) delivered 0 of 3 TRBs in the 8008 core cycles after the new doorbells, limit 8000
 
-The ``ring_order`` run then checks the sharing itself, in three phases after a power-up of their own. While more endpoints of a function have work than it has rings,
-each of them must be served while software keeps writing and ringing, and the function must keep sending. Every 16
-core cycles the guest writes more TRBs on each busy ring that has too few not yet delivered and rings it, with at
-most 16 AHB writes queued. Every function of the run has four interrupters with event rings of 4,096 TRBs, which the
-guest keeps consuming, and completions follow descriptors after 4 to 20 core cycles. In the first two phases memory
-answers reads after 2 to 340 core cycles and writes with B 1 to 120 cycles after the last W beat, and takes AR, AW
-and W in 70% of cycles.
+The ``ring_order`` run then checks the sharing itself, in four phases after a power-up of their own. The fourth phase
+has a power-up of its own as well, because the 256 physical slots cannot hold the mappings of all four. With
+``+phase=NAME`` (``sixteen``, ``21``, ``every`` or ``slots``) the run does only that phase after its power-up. While
+more endpoints of a function have work than it has rings, each of them must be served while software keeps writing and
+ringing, and the function must keep sending. Every 16 core cycles the guest writes more TRBs on each busy ring that has
+too few not yet delivered and rings it, with at most 16 AHB writes queued. Every function of the run has four
+interrupters with event rings of 4,096 TRBs, which the guest keeps consuming, and completions follow descriptors after 4
+to 20 core cycles. In the first two phases memory answers reads after 2 to 340 core cycles and writes with B 1 to 120
+cycles after the last W beat, and takes AR, AW and W in 70% of cycles.
 
 ==================  ======================================================================================  =======
 Phase               Load                                                                                    Limit
@@ -193,14 +240,23 @@ Every function      Every function keeps 9 or 10 endpoints busy on guest slots 4
                     most four of the contexts in one cache set. At most two endpoints of a function are
                     rung ahead of their first context read. Memory answers reads after 24 to 40 core
                     cycles and B after 4 to 12, and AR, AW and W are always ready.
+Many guest slots    Functions 1 to 15 keep 22 endpoints busy each, DCI 15 and DCI 31 on each of eleven      43,000
+                    guest slots, 330 in all, on rings of one 64-TRB segment, started as in the phase above,
+                    DCI 15 first. Six TRBs are written at the start and four more whenever fewer than six
+                    are not yet delivered, but only while the endpoint holds a ring whose context read
+                    returned at least 16 core cycles before. Function 0 has eight endpoints, one a guest
+                    slot, with 240 TRBs each and one doorbell. Memory answers reads after 2 to 4 core
+                    cycles and B after 1 to 3, and AR, AW and W are always ready.
 ==================  ======================================================================================  =======
 
-Each endpoint must deliver, within the limit in core cycles, the TRBs written before the last doorbell of its phase,
-or in the last phase before the point at which every endpoint has had its first context read or descriptor. In the
-last phase every endpoint must also have been let go, its context written back, at least once between its first
-doorbell and 25,700 core cycles after the point, which shows that each function's rings are taken in turn. No
-function may go more than 1,000 core cycles without a descriptor while it waits, because a ring that keeps its
-endpoint sends a TRB at least that often. Each phase ends with a drain and the end-state checks.
+Each endpoint must deliver, within the limit in core cycles, the TRBs written before the last doorbell of its phase. In
+the every-function phase the limit counts from the point at which every endpoint has had its first context read or
+descriptor, and in the phase of many guest slots from the point at which the guest stops writing. In the every-function
+phase every endpoint must also have been let go, its context written back, at least once between its first doorbell and
+25,700 core cycles after the point, which shows that each function's rings are taken in turn. In the first three phases
+no function may go more than 1,000 core cycles without a descriptor while one of its endpoints has TRBs written and not
+delivered, because a ring that keeps its endpoint sends a TRB at least that often. Each phase ends with a drain and the
+end-state checks.
 
 The limits count the turns that an endpoint can wait behind, and then the fetches of what it owes. At the random
 latencies a turn costs about 1,200 core cycles, as for the ninth endpoint above. With sixteen endpoints, eight wait,
@@ -226,23 +282,70 @@ the remaining doorbells would each start a slot scan. Scans run one at a time fo
 would then measure the scans instead of the sharing. The guest therefore rings at most two endpoints of a function
 ahead of their first context read.
 
+The phase of many guest slots is there for the restart pool itself. Free words are taken lowest first, so word 100 is
+used only while endpoints of at least 101 (function, guest slot) pairs wait at once. Here each of functions 1 to 15 has
+14 endpoints waiting once all are started, on some eight of its eleven slots. The guest writes only for endpoints that
+hold a ring, because a doorbell to an endpoint in the pool takes it out of its word, so every endpoint keeps TRBs while
+it waits. The two endpoints of a slot often wait together, and the let-go of the second then joins the word that holds
+the first. 1,000 core cycles after the last start the guest stops writing (the point), and every endpoint must deliver
+what it owes within 43,000 core cycles. An endpoint waits for at most the 13 other waiting endpoints of its function and
+its own turn, with one turn of each other function between two of its function, which gives 240 turns of 175 cycles, and
+the owed TRBs take about 1,000 more. The start must end within 66,000 core cycles. It is 330 first allocations, with a
+restart from the pool between two of them in each function, up to 660 turns of the block at about 100 cycles a turn at
+these latencies. Within ``ring_order`` it took 35,300 to 48,800 cycles without a seed argument and with
+``+verilator+seed+1`` and ``2``. Descriptor gaps are not bounded in this phase, because after the point a function can
+have all its rings waiting for turns of the engine.
+
+On a copy of the RTL that prints the restart pool's words in use (not part of the bench), the phase holds up to 111
+words at once without a seed argument, and a let-go joins a word that holds DCI 15 at each of words 96 to 108, word
+100 once. On a copy whose word 100 drops DCI 15 whenever it is written, the phase fails with::
+
+    BENCH FAIL 103808.757 ns [ring_order]: many guest slots: ring 280 (function 13 slot 61 DCI 15) delivered 0 of 8 TRBs in the 43008 core cycles after the point, limit 43000
+
+Function 0 has no more endpoints than rings in this phase, so the model's let-go check judges every let-go of its
+rings that leaves TRBs (Reference model). On a copy of the RTL in which function 0 asks for a yield whenever one
+of its rings is active (the start term of its yield pick, ``g_yield`` in the prefetch unit), the phase fails with
+fourteen such let-gos, the first::
+
+    BENCH FAIL 13654.677 ns [ring_order]: ring 331 (function 0 slot 17 DCI 8) let go with 188 TRBs written and rung left (TR dequeue fffffffffe296340), while at most 8 endpoints of its function had work, a ring or a wait for one since its context read at core edge 4014
+
+On the present RTL the check judges 61 let-gos in ``ring_order`` without a seed argument (81 with
+``+verilator+seed+1``), 28 in ``fence`` and none in the other runs.
+
 On the RTL of 87e0a84 the first two phases fail without a seed argument and with seeds 1 to 3, run on their own.
 In the first phase one to three endpoints on slot 0 of functions 9 and 12 deliver nothing, and in the second four
-to six endpoints of function 3 deliver none of their 24 TRBs. Within ``ring_order`` the same happens without a
-seed argument and with seed 1, and the run then outlasts the bench's watchdog of 150 us, which the run on the present
-RTL ends well before (129 to 132 us). For example, without a seed argument::
+to six endpoints of function 3 deliver none of their 24 TRBs. Within ``ring_order`` the same happened without a
+seed argument and with seed 1, and the run then outlasted the watchdog, at that time 150 us. For example, without
+a seed argument::
 
     BENCH FAIL 79812.081 ns [ring_order]: sixteen endpoints of function 9: ring 91 (function 9 slot 0 DCI 25) delivered 0 of 6 TRBs in the 19008 core cycles after the sixteenth doorbell, limit 19000
     BENCH FAIL 109984.476 ns [ring_order]: 21 endpoints of function 3: ring 134 (function 3 slot 29 DCI 4) delivered 0 of 24 TRBs in the 20008 core cycles after the 21st doorbell, limit 20000
 
-The last phase passes on that RTL on the same four runs, because no function has more than 128/N + 8 endpoints with
-work, the most among which the rings of 87e0a84 are shared. The last endpoint is served 6,048 to 8,696 core cycles
-after the point and the last one let go 10,648 to 12,936 cycles after it.
+The every-function phase passes on that RTL on the same four runs, because no function has more than 128/N + 8
+endpoints with work, the most among which the rings of 87e0a84 are shared. The last endpoint is served 6,048 to
+8,696 core cycles after the point and the last one let go 10,648 to 12,936 cycles after it. The phase of many guest
+slots, with 22 endpoints with work in each function, fails there: run alone without a seed argument, the two
+endpoints on slot 61 of every one of functions 1 to 15 are not started within the 66,000 cycles, for example::
 
-On the RTL of 38aa538 every phase passes without a seed argument and with seeds 1 to 3, and no function of the first
-two phases went more than 480 core cycles without a descriptor. In the last phase the start sent at most three slot
-scans, and the block needed 80 to 86 core cycles for each write-back after the point, about half the 175 counted for
-a turn. The three phases took 37 to 38 s of wall time on this machine as a run of their own.
+    BENCH FAIL 80019.233 ns [ring_order]: many guest slots: ring 16 (function 1 slot 61 DCI 15) was rung and not started in the 66004 core cycles after the first doorbell, limit 66000
+
+Each phase run alone with ``+phase`` and no seed argument, on the present bench:
+
+=============  ================================================  ===============================
+``+phase``     RTL of 87e0a84                                    RTL of 5cff6b0
+=============  ================================================  ===============================
+``sixteen``    fails, one endpoint of function 9 sends nothing   passes (24 us, 13.2 s)
+``21``         fails, five endpoints of function 3 send nothing  passes (28 us, 12.3 s)
+``every``      passes                                            passes (40 us, 21.2 s)
+``slots``      fails, 30 endpoints not started in time           passes (69 us, 37.8 s)
+=============  ================================================  ===============================
+
+The times in brackets are simulated time and wall time on this machine, each with one other simulation running.
+
+On the RTL of 38aa538 the first three phases pass without a seed argument and with seeds 1 to 3, and no function of
+the first two went more than 480 core cycles without a descriptor. In the every-function phase the start sent at
+most three slot scans, and the block needed 80 to 86 core cycles for each write-back after the point, about half the
+175 counted for a turn. The three phases took 37 to 38 s of wall time on this machine as a run of their own.
 
 =====  ===========================  ============  ==================  ===========  ===========  ===========
 Seed   Sixteen endpoints, 9 and 12  21 endpoints  Start (slot scans)  Last served  Last let go  Write-backs
@@ -254,7 +357,7 @@ none   14,024 and 12,456            15,272        16,164 (0)          7,640     
 =====  ===========================  ============  ==================  ===========  ===========  ===========
 
 The first two columns give the core cycles from the last doorbell to the last endpoint served. The start is counted
-from the first doorbell of the last phase, and the last three columns from its point.
+from the first doorbell of the every-function phase, and the last three columns from its point.
 
 The frontend micro-architecture note bounds the IMODC reload at 130 core cycles after the message write. Normally a
 reload rides on a completion of its own interrupter or is queued behind an empty register queue, and only a slot
@@ -377,13 +480,16 @@ The review items are those of the Alshain-XHCI design review.
        doorbells to it; SLVERR on a TRB fetch of another; both released. Then three endpoints whose contexts the
        guest changes while their functions are fenced: TR dequeue moved past three written TRBs of an idle ring;
        DCBA moved to a base whose line holds another TR dequeue, CErr and EP type; TR dequeue moved past the TRBs
-       left on a ring that was active at the fence
+       left on a ring that was active at the fence. Last, functions 6 and 7 with 24 endpoints each sharing their
+       rings, function 6 fenced over and over while function 7's let-gos take the pool words it left, then the
+       roles swapped
      - At most four descriptors after the fence (``desc_ready`` high), no event for it and no write-back started
        after it, FN_STATUS, FN_FENCE, FN_DROPPED, every other function sending a descriptor within 18 cycles while
        it holds a TRB, restart after release from
        the context in memory; on each changed endpoint a context read at its line before the first descriptor,
        exactly the TRBs after the new TR dequeue with the new CErr and EP type, and no write to the line at the
-       old base
+       old base; beside the fences every endpoint of the other function started again within 6,000 core cycles,
+       and at the end every TRB written and rung delivered
    * - ``remap``
      - A ring run once to idle, then busy again with its completions held, a fill of a second ring of the slot in
        flight (94-cycle fill latency), the SLOT_MAP write to a new physical slot and port, then a second guest slot
@@ -421,14 +527,17 @@ The review items are those of the Alshain-XHCI design review.
        ring followed by a doorbell of another function, and a function with 18 busy endpoints and five more rung
        while software keeps writing. After a power-up, sixteen endpoints with work on each of functions 9 and 12,
        21 on function 3, then 9 or 10 on every function at once, started at most two ahead of their allocation,
-       software writing and ringing throughout (Reference model)
+       software writing and ringing throughout (Reference model). After another power-up, 22 endpoints on eleven
+       guest slots of each of functions 1 to 15, written only while they hold a ring, and eight endpoints of
+       function 0. ``+phase=NAME`` runs one of these phases alone
      - Every TRB once and in order, no read of the unmapped page, no fault; on each changed endpoint a context read
        before the first descriptor and exactly the TRBs after the new TR dequeue; TRB k + 1 sent within 400 cycles
        in every round; waiting endpoints served within 10,000 cycles and the other function's within 2,000, while
        the busy ones keep sending; in the overloaded function every endpoint served within 8,000 cycles while
        software keeps writing, and the other function's within 4,000; in the sharing phases every endpoint
-       delivers what it owed within 19,000, 20,000 and 29,200 cycles, in the last one every endpoint let go at
-       least once, every function sends a descriptor at least every 1,000 cycles; R5, R12, R18, R20
+       delivers what it owed within 19,000, 20,000, 29,200 and 43,000 cycles, in the third one every endpoint let
+       go at least once, in the first three every function sends a descriptor at least every 1,000 cycles; no
+       let-go of function 0 with TRBs left; R5, R12, R18, R20
    * - ``faults``
      - Completions with wrong slot, wrong DCI, a reserved bit, another function's slot and an unknown tag; a doorbell
        to an unmapped guest slot; a malformed TRB after five valid ones; a context naming interrupter 4; DECERR on a
@@ -506,11 +615,29 @@ array (sign-off corrects this, and local runs use a corrected copy under ``build
     obj_dir/Valshain_xhci_tb +test=virus +period_ns=1.176
 
 ``+trace`` prints every AHB transfer, AXI address, write burst, descriptor and completion, which is the quickest way
-to follow a failure.
+to follow a failure. With ``+test=ring_order``, ``+phase=NAME`` runs one sharing phase alone after its power-up.
 
 Limits
 ------
 
+- The let-go check of the model counts every endpoint that might hold a ring or wait for one, so it can only fail
+  a function that has at most as many endpoints busy as rings, and it does not judge a function's let-gos near
+  doorbells that may have been queued behind an allocation. In the sharing phases the guest rings busy endpoints
+  all the time, so most let-gos there are not judged. Function 0 of the phase of many guest slots is the case
+  built for it.
+- The fences beside a sharing function do not aim at single let-gos, whose pool writes the ports do not show. They
+  rely on the fenced function's cleared words lying lowest in the pool and on a clear every six core cycles or so,
+  which meets about a third of the let-gos that take such a word. On the copy of the RTL of 86c0703 that prints
+  the pool's words, 14 and 13 let-gos took a cleared word in the two rounds without a seed argument, and five of
+  them met a clear.
+- The bench cannot see how many restart pool words are in use. The figure for the phase of many guest slots comes
+  from a copy of the RTL that prints it, and from a copy whose word 100 drops DCI 15, which the phase catches.
+- The bench takes far longer than the 40 s of runs that the sign-off command asks for. On this machine, with the
+  local build and two simulations at a time, the twelve runs took 263 s, against 224 s before the fences beside a
+  sharing function and the phase of many guest slots. ``fence`` took 18.0 s against 8.0 s (33 us of simulated
+  time against 14 us) and ``ring_order`` 110.1 s against 83.7 s (191 us against 131 us). Every word of the pool
+  needs a let-go of its own, and the engine takes about 100 core cycles for each start with its let-go, so the
+  phase of many guest slots cannot reach 100 words much faster.
 - Values are two-state. Unknowns after reset are the subject of the four-state reset simulation and the gate-level
   runs from random and all-ones starts.
 - PORT_MAP is not changed while traffic runs, and FN_DROPPED and CPL_ERRORS are not driven to saturation.
