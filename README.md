@@ -133,10 +133,13 @@ Closed:
   1 to 8 on the RTL of 87e0a84. On the RTL of 6279c9d the ninth endpoints and the slot's endpoints are not served
   in 10,000 cycles, and the other function's doorbell misses its 2,000 in six of nine runs (runs/ring_sharing.rst).
   The run then serves every endpoint of a function that keeps 23 endpoints busy within 8,000 cycles while software
-  keeps writing, and its ring sharing phases (sixteen endpoints with work on two functions, 21 on one, and 9 or 10
-  on every function at once) serve each endpoint within 19,000, 20,000 and 29,200 cycles and let every endpoint of
-  the last phase go in turn (doc/verification.rst). On the RTL of 87e0a84 the overloaded function and the sixteen
-  endpoints fail (runs/restart_pool.rst).
+  keeps writing, and its ring sharing phases (sixteen endpoints with work on two functions, 21 on one, 9 or 10 on
+  every function at once, and 22 on each of functions 1 to 15 over eleven guest slots each, which holds more than
+  100 restart pool words at once) serve each endpoint within 19,000, 20,000, 29,200 and 43,000 cycles and let every
+  endpoint of the third phase go in turn (doc/verification.rst). Throughout, the reference model fails a let-go that
+  leaves TRBs written and rung while no more endpoints of its function than it has rings held a ring or waited for
+  one. Run alone with `+phase=NAME`, the sixteen, 21 and many-guest-slots phases fail on the RTL of 87e0a84, and
+  the every-function phase passes there, because no function in it has more than 16 endpoints with work.
 - Interrupt moderation: each message slot times its own wait for a reload ride, so IMODC is loaded at most 130
   core cycles after the message write (doc/microarchitecture_frontend.rst). On the event unit's change alone
   (2712e39) the worst reload came 116 to 120 cycles after its message over `+test=virus` seeds 1 to 12 and the
