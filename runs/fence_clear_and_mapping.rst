@@ -145,6 +145,31 @@ overflow, against 6,812 for 86c0703 with the old script and 617 for 87e0a84, wit
 -215.7 ps on 86c0703). The repair was at -411.7 ps, in the prefetch unit's fast-path flags, when these figures were
 taken, so the stage has no final figure here. The placement of 87b79c6 has not been taken through the tree.
 
+Mutants and bench time
+----------------------
+
+``signoff run --only mutants`` drew the same 30 mutants over all modules on the RTL of 87b79c6 with two benches:
+
+======================================  ========  ==============================================================
+Bench                                   Caught    Survivors
+======================================  ========  ==============================================================
+fae044b (CI guard), before the phase    24 of 30  pool keep-mask bit 14 of word 100, pool read select of word 219,
+of many guest slots                               function 0's yield pick (lower grant bit 0), and those of
+                                                  b396ebb (lookup ring-index constant, fetch prefix OR, the
+                                                  interrupter SRAM's enable)
+acefd38, with that phase and the        25 of 30  the same less the keep-mask bit of word 100
+model's let-go check
+======================================  ========  ==============================================================
+
+The phase of many guest slots holds up to about 111 words at once, so word 219 is not reached. The yield-pick
+mutant lets ring 0 of function 0 go beside the ring that yields for a waiting endpoint, which happens only while
+more endpoints of the function than it has rings have work, and there the let-go check does not judge. Both stay
+open under the pending row, with 85% needed.
+
+Sign-off ``bench`` of acefd38 passed 16 of 16 with the twelve runs at 177 s together on a loaded machine, and 111 s
+in the CI guard of fae044b before the new phase, against 92 s for 86c0703 and 79 s for 87e0a84. The phase of many
+guest slots adds about 60 us of simulated time to ``ring_order`` and the fence case about 19 us to ``fence``.
+
 Not run
 -------
 

@@ -94,7 +94,7 @@ a8a72f5 (runs/descriptor_rate.rst). Figures of earlier runs are named by their c
 | trb_fetch_rate | >= 1.0 per core cycle | 1.0000 | `+test=virus` |
 | hit_latency | <= 10 core cycles | 9 on the sign-off seed (b396ebb, sign-off `bench` of 680204f and of 249ab8f, RTL of 86c0703); 8 to 9 over seeds 1 to 20 and 7 to 9 on rings of 64-TRB segments at odd offsets (8a5c6ea) | `+test=virus` |
 | Coverage | 90% of lines and branches | 98.1% of lines and 97.7% of branches in sign-off `coverage` of ccf87d3 and of 680204f (RTL of 38aa538), with every line and branch of the restart pool covered; the same for 87e0a84 and 48cb7b6, 97.7% and 96.8% for b396ebb | runs/restart_pool.rst, runs/fair_offer_run.rst |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) over all modules in `signoff run --only mutants` of f2c1860, with one survivor in the restart pool and one in function 0's yield pick (open); 76.7% and 100% in `make ci` of ccf87d3 (38aa538); 83.3% and 90% for 87e0a84, 90% (27 of 30) and 100% for b396ebb | runs/lean_restart_pool.rst, runs/fair_offer_run.rst |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 83.3% (25 of 30) over all modules in `signoff run --only mutants` of acefd38 (RTL of 87b79c6), with one survivor in the restart pool's read select of word 219 and one in function 0's yield pick (open); 80% (24 of 30) in the CI guard of fae044b, before the phase of many guest slots; 83.3% for f2c1860; 76.7% and 100% in `make ci` of ccf87d3 (38aa538); 83.3% and 90% for 87e0a84, 90% (27 of 30) and 100% for b396ebb | runs/lean_restart_pool.rst, runs/fair_offer_run.rst |
 | Gate-level simulation | bench on the synthesized and final netlists | every run passes on both netlists from four start states in sign-off (48 runs each); 24 of 24 items in `signoff run --only gatesim` once the pending row was removed | runs/fair_offer_run.rst |
 
 ## Status
@@ -277,14 +277,10 @@ floorplan check reports a failed item whose name is a key of signoff/pending as 
 for `outline` now; any other failed item fails the run. The sign-off command reports the
 mutant miss as open under its pending row in the same way.
 
-Sign-off `lock`, `design` and `bench` of 249ab8f (RTL of 86c0703) pass: bench 16 of 16, with the twelve runs taking
-92 s together (182 s on 38aa538 and 79 s on 87e0a84, against the 40 s that the sign-off command asks for), and
-`+test=virus` prints doorbell_rate 1.0, descriptor_rate 0.9821, trb_fetch_rate 1.0 and hit_latency 9. `make ci`
-of 249ab8f on a clean checkout with an empty HOME had not finished when these figures were written. The last
-finished CI is that of ccf87d3 (RTL of 38aa538), which passed in 115 minutes with 8 threads: bench 16 of 16,
-mutants open at 23 of 30 and 20 of 20 (1,540 s), placement at -300.9 ps with 5,723 failing endpoints, the early
-sign-off 4 passed, and the floorplan check 8 of 9 with the outline open (73.0%). The CI of 48cb7b6 (RTL of
-87e0a84) took 63 minutes, with 79 s of bench runs.
+Sign-off `lock`, `design` and `bench` of acefd38 (RTL of 87b79c6, with the phase of many guest slots) pass: bench
+16 of 16, with the twelve runs taking 177 s together on a loaded machine (111 s in the CI guard of fae044b, before
+that phase; 92 s for 86c0703 and 79 s for 87e0a84, against the 40 s that the sign-off command asks for), and
+`+test=virus` prints doorbell_rate 1.0, descriptor_rate 0.9821, trb_fetch_rate 1.0 and hit_latency 9. CI_GUARD_TEXT
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
