@@ -235,24 +235,27 @@ project's scripts:
   against 2.4%, worst at the tag file u_ctx_cache.u_tags, on the grid with the doubled M8 and M9 straps (8f9c3cf).
   The run of 65faff3 gave 3.67% and 3.24%. Both rest on the assumed SRAM power.
 - Outline: the final database of b396ebb fills 56.7% of the core, over the floorplan check's bound of 56%, and the
-  placement of 86c0703 65.4% of the same fixed core, mostly for the restart pool's flops. The pool must keep every
-  endpoint of every mapped guest slot, at least 256 x 31 bits, and none of the ten SRAMs has room for them
-  (runs/lean_restart_pool.rst).
+  placement of the present RTL (87b79c6) 61.9% of the same fixed core with the flow of 1a8a45a (65.4% for 86c0703
+  with the old mapping), against 52% for 87e0a84 under the same flow, mostly for the restart pool's flops. The pool
+  must keep every endpoint of every mapped guest slot, at least 256 x 31 bits, and none of the ten SRAMs has room
+  for them (runs/fence_clear_and_mapping.rst).
 - Size: 202,026 cells as sign-off counts them in the run of b396ebb (202,353 after the flow's synthesis),
   against 150,000 allowed. The 36,666 registers (the plan estimated 16,000) and the 64- and 128-way read
   multiplexers of the prefetch ring table and the event unit's tables hold most of them (runs/routing_memory.rst
   counts the gates by RTL line). `NUM_FUNCTIONS` = 8 saved only about 1% at the first synthesis, so the block
-  stays at 16. The present RTL (86c0703) synthesizes to 262,706 cells with 50,039 registers, the restart pool's
-  13,000 flops and 44,000 cells of its logic among them.
-- Mutants: 25 of 30 over all modules in `signoff run --only mutants` of f2c1860 with the bench of 77de4df, against
-  26 needed, listed under `alshain_xhci:mutants:all` in signoff/pending. The draw changed with the lean restart pool.
-  One survivor is in the pool, a bit of the keep mask of word 100, which no run reaches because none holds more than
-  a few dozen words. A bit of function 0's yield pick survives as it did on 87e0a84 and 38aa538: it only makes the
-  function yield when nothing waits, a needless let-go that no check catches. The older survivors (sign-off of
-  c85549d and CI of bab6aee) are a ring-index bit of the lookup's ring match, a bit of the fetch pick's prefix OR and
-  the interrupter SRAM's enable stuck at 1. doc/verification.rst gives the reasons for those, read from the RTL
-  rather than proved. A run that holds endpoints of more than 100 guest slots in the pool at once, and a check that
-  no ring is let go while no other endpoint of its function waits, are not yet in the bench.
+  stays at 16. The present RTL (87b79c6) synthesizes to 215,989 cells with 50,055 registers with the flow of
+  1a8a45a, whose ABC script takes the flops' inverted outputs into their logic, and the restart pool's 13,000 flops
+  are among them. 87e0a84 gives 182,519 cells under the same flow (runs/fence_clear_and_mapping.rst).
+- Mutants: 25 of 30 over all modules in `signoff run --only mutants` of acefd38 (RTL of 87b79c6), against 26
+  needed, listed under `alshain_xhci:mutants:all` in signoff/pending. The phase of many guest slots in
+  `+test=ring_order` now catches the keep-mask bit of word 100 (24 of 30 without it, in the CI guard of fae044b).
+  One survivor is in the pool's read of the word found, the select of word 219, which no run reaches because at
+  most about 111 words are in use at once. A bit of function 0's yield pick survives as it did on 87e0a84 and
+  38aa538: it lets ring 0 go beside a ring that yields for a waiting endpoint, which happens only while more
+  endpoints of the function than it has rings have work, and there the reference model's let-go check does not
+  judge. The older survivors (sign-off of c85549d and CI of bab6aee) are a ring-index bit of the lookup's ring
+  match, a bit of the fetch pick's prefix OR and the interrupter SRAM's enable stuck at 1. doc/verification.rst
+  gives the reasons for those, read from the RTL rather than proved.
 - descriptor_rate: the block sustains 0.956 descriptors a core cycle (0.9558 to 0.9568 over eight seeds) on 64
   rings of one 64-slot segment, half of them ending a 4 KB page, written 16 TRBs ahead of the last descriptor, with
   reads answered after 64 core cycles, IMODI 16 to 31 and completions 12 cycles after their descriptors
@@ -264,6 +267,12 @@ project's scripts:
   `+test=virus` window opens 40 fabric cycles after the doorbells resume from a pause, while the prefetch still
   holds TRBs fetched in the pause, so its 0.9821 (5,007 descriptors from 5,042 TRB beats in 5,098 cycles) is higher
   than the sustained rate; sign-off `goals` reads that figure.
+- Bench time: the twelve runs take 177 s together in sign-off of acefd38 on a loaded machine, against the 40 s that
+  the sign-off command asks for and 79 s for 87e0a84. The restart pool slows the model, and the fence case and the
+  phase of many guest slots add about 80 us of simulated time.
+- `+test=ring_order` with simulator seed 3 fails at the late ninth endpoint on the RTL of 24265ec and later, because
+  its check assumes turns of about 1,200 cycles and the rotation there took about 300; it is listed as a miss in
+  doc/verification.rst, and the sign-off configuration passes.
 
 ## Building and testing
 
@@ -280,7 +289,13 @@ mutant miss as open under its pending row in the same way.
 Sign-off `lock`, `design` and `bench` of acefd38 (RTL of 87b79c6, with the phase of many guest slots) pass: bench
 16 of 16, with the twelve runs taking 177 s together on a loaded machine (111 s in the CI guard of fae044b, before
 that phase; 92 s for 86c0703 and 79 s for 87e0a84, against the 40 s that the sign-off command asks for), and
-`+test=virus` prints doorbell_rate 1.0, descriptor_rate 0.9821, trb_fetch_rate 1.0 and hit_latency 9. CI_GUARD_TEXT
+`+test=virus` prints doorbell_rate 1.0, descriptor_rate 0.9821, trb_fetch_rate 1.0 and hit_latency 9. `make ci`
+of fae044b (RTL of 87b79c6, before the phase of many guest slots) on a clean checkout with an empty HOME passed in
+93 minutes with 8 threads: design 14 of 14, bench 16 of 16, mutants open at 24 of 30 and 20 of 20, placement at
+-70.2 ps with 2,564 failing endpoints (the same figures as the build of runs/fence_clear_and_mapping.rst), the early
+sign-off 4 passed, and the floorplan check 8 of 9 with the outline open (61.9%). The later commits change the
+bench, documents and pending rows; sign-off `lock`, `design`, `bench` and `mutants` of acefd38 give the figures
+above and mutants open at 25 of 30.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views and runs the whole sign-off, the own checks
 (`check-floorplan` on the final database, `scan-shift`, `reset-check`, `check-clock`) and the IR maps. Other
